@@ -10,3 +10,4 @@ check-hash-generated:
 	$(PYTHON) scripts/gen_hash.py --sv $(BUILD)/hash/shun_hash_pkg.sv --cpp $(BUILD)/hash/hash_matrices.h
 	cmp $(BUILD)/hash/shun_hash_pkg.sv rtl/generated/shun_hash_pkg.sv
 	cmp $(BUILD)/hash/hash_matrices.h model/include/hash_matrices.h
+IO_SRC := rtl/io/ddr_in.sv rtl/io/ddr_out.sv

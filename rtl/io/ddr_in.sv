@@ -1,0 +1,30 @@
+// Input DDR register
+
+module ddr_in #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] pad,
+  output logic [WIDTH-1:0] rise,
+  output logic [WIDTH-1:0] fall
+);
+
+`ifdef SYNTHESIS
+  for (genvar i = 0; i < WIDTH; i++) begin : cell
+    IDDRX1F iddr (.D(pad[i]), .SCLK(clk), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+  end
+`else
+  // Present both halves on the rising edge, as the cell does
+  logic [WIDTH-1:0] rise_capture;
+  logic [WIDTH-1:0] fall_capture;
+
+  always_ff @(posedge clk) rise_capture <= pad;
+  always_ff @(negedge clk) fall_capture <= pad;
+
+  always_ff @(posedge clk) begin
+    rise <= rise_capture;
+    fall <= fall_capture;
+  end
+`endif
+
+endmodule

@@ -1,0 +1,29 @@
+// Output DDR register
+
+module ddr_out #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] rise,
+  input  logic [WIDTH-1:0] fall,
+  output logic [WIDTH-1:0] pad
+);
+
+`ifdef SYNTHESIS
+  for (genvar i = 0; i < WIDTH; i++) begin : cell
+    ODDRX1F oddr (.D0(rise[i]), .D1(fall[i]), .SCLK(clk), .RST(1'b0), .Q(pad[i]));
+  end
+`else
+  // Register both halves on the rising edge and send the second half while the clock is low
+  logic [WIDTH-1:0] rise_hold;
+  logic [WIDTH-1:0] fall_hold;
+
+  always_ff @(posedge clk) begin
+    rise_hold <= rise;
+    fall_hold <= fall;
+  end
+
+  assign pad = clk ? rise_hold : fall_hold;
+`endif
+
+endmodule
