@@ -1,0 +1,135 @@
+// Frame FIFO, rx_clk to core_clk, block RAM
+
+module frame_fifo #(
+  parameter int WIDTH = 72,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                wr_clk,
+  input  logic                wr_rst_in,
+  input  logic                wr_valid,
+  input  logic [WIDTH-1:0]    wr_data,
+  output logic [DEPTH_LOG2:0] wr_level,
+  output logic                wr_rst,
+  output logic                wr_in_reset,
+
+  input  logic                rd_clk,
+  input  logic                rd_rst_in,
+  output logic                rd_valid,
+  input  logic                rd_ready,
+  output logic [WIDTH-1:0]    rd_data,
+  output logic                rd_rst,
+  output logic                rd_in_reset
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] value);
+    logic [DEPTH_LOG2:0] result;
+    result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+      result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  // Reset both sides together
+  // A reset on either side is taken by both, and neither side moves until the
+  // other has left reset too, so the two pointers always restart as a pair.
+  logic rst_any;
+  logic wr_alive;
+  logic rd_alive;
+  logic rd_alive_at_wr;
+  logic wr_alive_at_rd;
+
+  assign rst_any = wr_rst_in | rd_rst_in;
+
+  reset_sync wr_reset_sync (.clk(wr_clk), .rst_async(rst_any), .rst(wr_rst));
+  reset_sync rd_reset_sync (.clk(rd_clk), .rst_async(rst_any), .rst(rd_rst));
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_alive <= 1'b0;
+    else wr_alive <= 1'b1;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_alive <= 1'b0;
+    else rd_alive <= 1'b1;
+
+  sync_bits rd_alive_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_alive), .q(rd_alive_at_wr));
+  sync_bits wr_alive_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_alive), .q(wr_alive_at_rd));
+
+  assign wr_in_reset = !(wr_alive && rd_alive_at_wr);
+  assign rd_in_reset = !(rd_alive && wr_alive_at_rd);
+
+  // Storage
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  // Pointers
+  logic [DEPTH_LOG2:0] rd_pointer;
+  logic [DEPTH_LOG2:0] rd_pointer_gray;
+
+  // Write side
+  logic [DEPTH_LOG2:0] wr_pointer;
+  logic [DEPTH_LOG2:0] wr_pointer_gray;
+  logic [DEPTH_LOG2:0] rd_pointer_gray_at_wr;
+  logic [DEPTH_LOG2:0] rd_pointer_at_wr;
+  logic wr_fire;
+
+  assign wr_level = wr_pointer - rd_pointer_at_wr;
+  assign wr_fire = wr_valid && !wr_in_reset && wr_level != DEPTH[DEPTH_LOG2:0];
+
+  always_ff @(posedge wr_clk)
+    if (wr_fire) storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_pointer <= '0;
+      wr_pointer_gray <= '0;
+    end else if (wr_fire) begin
+      wr_pointer <= wr_pointer + 1'b1;
+      wr_pointer_gray <= to_gray(wr_pointer + 1'b1);
+    end
+  end
+
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (
+    .clk(wr_clk), .rst(wr_rst), .d(rd_pointer_gray), .q(rd_pointer_gray_at_wr));
+
+  // Decode the read pointer a cycle late, so the level only ever reads high
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) rd_pointer_at_wr <= '0;
+    else rd_pointer_at_wr <= from_gray(rd_pointer_gray_at_wr);
+
+  // Read side
+  // The RAM output register is the output stage. A word is fetched whenever
+  // that stage is empty or being emptied, so reads run at one word a cycle.
+  logic [DEPTH_LOG2:0] wr_pointer_gray_at_rd;
+  logic fetch;
+  logic rd_loaded;
+
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (
+    .clk(rd_clk), .rst(rd_rst), .d(wr_pointer_gray), .q(wr_pointer_gray_at_rd));
+
+  assign fetch = !rd_in_reset && wr_pointer_gray_at_rd != rd_pointer_gray && (!rd_loaded || rd_ready);
+  assign rd_valid = rd_loaded && !rd_in_reset;
+
+  always_ff @(posedge rd_clk)
+    if (fetch) rd_data <= storage[rd_pointer[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      rd_pointer <= '0;
+      rd_pointer_gray <= '0;
+      rd_loaded <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_pointer <= rd_pointer + 1'b1;
+        rd_pointer_gray <= to_gray(rd_pointer + 1'b1);
+      end
+      if (fetch) rd_loaded <= 1'b1;
+      else if (rd_ready) rd_loaded <= 1'b0;
+    end
+  end
+
+endmodule
