@@ -38,8 +38,8 @@ PLL = {
     "CLKFB_DIV": 6,
     "CLKOP": (3, 2, 0),
     "CLKOS": (5, 4, 0),
-    "CLKOS2": (3, 2, 0),
-    "CLKOS3": (3, 2, 0),
+    "CLKOS2": (3, 2, 1),
+    "CLKOS3": (3, 2, 2),
 }
 
 IOBUF_KEYS = {"IO_TYPE", "DRIVE", "SLEWRATE", "PULLMODE", "HYSTERESIS", "OPENDRAIN", "TERMINATION"}

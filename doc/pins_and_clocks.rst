@@ -1,0 +1,434 @@
+Pins and clocks
+===============
+
+The enforcer is an LFE5U-85F, speed grade 8, in the CABGA554 package, which has 259 user I/O
+balls in eight banks. Each external device sits on its own side of the die, so every bank runs
+at one voltage and every interface keeps its signals together. The pinout is fixed in
+``constraints/shun.lpf`` and is used unchanged by the report upgrade. The port names are those of
+``shun_top`` and are listed, ball by ball, in ``doc/interface.rst``.
+
+Pin and bank plan
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Banks
+     - VCCIO
+     - I/O standard
+     - Pins
+   * - Four RGMII PHYs (14 pins each, reset and link included)
+     - left
+     - 6 (ports 0 and 1), 7 (ports 2 and 3)
+     - 2.5 V
+     - LVCMOS25
+     - 56
+   * - PHY management (MDC, MDIO)
+     - left
+     - 6
+     - 2.5 V
+     - LVCMOS25
+     - 2
+   * - SRAM A (22 address, 36 DQ, clock, 9 control)
+     - right
+     - 2 and 3
+     - 1.8 V
+     - LVCMOS18
+     - 68
+   * - 125 MHz oscillator
+     - right
+     - 2 (PCLKT2_0)
+     - 1.8 V
+     - LVCMOS18
+     - 1
+   * - SRAM B (22 address, 36 DQ, clock, 9 control)
+     - top
+     - 0 and 1
+     - 1.8 V
+     - LVCMOS18
+     - 68
+   * - Host port (QSPI 6, interrupt, reset, two bypass outputs)
+     - bottom
+     - 4
+     - 3.3 V
+     - LVCMOS33
+     - 10
+   * - Total
+     -
+     -
+     -
+     -
+     - 205 of 259
+
+The use of each bank, as printed by ``make check-pins``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Used
+     - Balls
+   * - 0
+     - top
+     - 1.8 V
+     - 30
+     - 32
+   * - 1
+     - top
+     - 1.8 V
+     - 38
+     - 40
+   * - 2
+     - right
+     - 1.8 V
+     - 22
+     - 32
+   * - 3
+     - right
+     - 1.8 V
+     - 47
+     - 48
+   * - 4
+     - bottom
+     - 3.3 V
+     - 10
+     - 14
+   * - 6
+     - left
+     - 2.5 V
+     - 30
+     - 48
+   * - 7
+     - left
+     - 2.5 V
+     - 28
+     - 32
+   * - 8
+     - bottom (configuration)
+     - n/a
+     - 0
+     - 13
+
+The top side is the tightest, with four balls spare. They are the general-purpose PLL inputs of the
+upper-left and upper-right corners (A2, A3, A24, A25), which stay unconnected.
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+The four receive clocks must enter on clock pins, and the only four true PCLK inputs of the left
+side sit together at rows 44 and 47. Port 0 takes PCLKT6_0 (H2), port 1 PCLKT6_1 (H3), port 2
+PCLKT7_0 (N6) and port 3 PCLKT7_1 (K4). Each port's RX_CTL and RXD sit in the PIO rows next to
+its clock, and its transmit group, PHY reset and link input follow further along the same bank.
+Ports 0 and 1 are in bank 6, ports 2 and 3 in bank 7. MDC and MDIO are in bank 6.
+
+Each SRAM keeps its 22 address lines, nine controls and forwarded clock in one block of 32
+adjacent balls, with the clock in the middle of the block (W22 for bank A, D18 for bank B). The 36
+DQ lines form four lanes of nine (DQ[9k+8:9k], written under BW#[k]). Every lane takes nine
+adjacent balls, and lane 0 lies next to the address block. Bank A has its address block in the
+lower half of bank 3 and its lanes from the top of bank 3 up into bank 2. Bank B has its lanes in
+bank 0 and the start of bank 1, and its address block in the rest of bank 1. Lane 1 of bank A
+crosses from bank 3 into bank 2 and lane 0 of bank B from bank 0 into bank 1. Both banks of each
+pair run at 1.8 V and no DQS logic is used, so the crossing costs nothing.
+
+The oscillator enters on PCLKT2_0 (N21) and drives the primary clock network directly. Its
+complement ball N22 is left unused so that no SRAM data line switches next to it. The four VREF
+balls (H5, N2, H22, N25) are unused. The upper-right PLL is reached from the oscillator net
+through general routing, and the corner's own PLL input balls (C25, C26) are left free.
+
+The bottom bank holds the QSPI pins, the interrupt, the host reset input and the two bypass
+outputs, with four balls spare.
+
+Drive settings
+~~~~~~~~~~~~~~
+
+Every output and bidirectional port carries DRIVE and SLEWRATE in the LPF. The SRAM and RGMII
+signals use 8 mA with the fast slew rate, and the slow control outputs (PHY resets, MDC, MDIO,
+interrupt) use 4 mA with the slow slew rate. The QSPI data lines and bypass outputs use 8 mA, slow.
+Inputs carry a pull mode instead: pull-up on QSPI CS#, the QSPI data lines, the host reset and
+MDIO, pull-down on SCLK and the PHY link inputs (so a missing PHY reads as link down), and none on
+the clocks, RGMII receive lines and SRAM data.
+
+Note that nextpnr warns "Trellis limitation: DRIVE can only be set on 3V3 IO pins". The DRIVE
+values of the 1.8 V and 2.5 V banks are therefore not programmed into the bitstream, and those
+pins keep the device's default drive. The timing budgets do not depend on the drive figure beyond
+the assumed output delays in ``doc/timing_budget.rst``.
+
+The pins check
+~~~~~~~~~~~~~~
+
+``make check-pins`` runs ``scripts/check_pins.py`` against the Trellis I/O database for the device
+and then places and routes a stub top level with every port, the PLL and one register per clock,
+using the real LPF. The script fails on an unknown ball, a ball used twice, a port outside the
+banks of its interface, an I/O standard that does not match the bank's voltage, a receive clock or
+the oscillator off its named PCLKT ball, a missing FREQUENCY on those clocks, an output without
+DRIVE and SLEWRATE, an unparsed LPF line, and any difference between the constrained ports and
+``constraints/ports.txt``. That file lists the ports of ``shun_top`` and is kept equal to them.
+The tool run fails unless nextpnr routes the stub, places the PLL at the upper-right site
+(EHXPLL_UR) and prints no warning other than the drive limitation above.
+
+A copy of the LPF with ``rgmii_rxc[0]`` and ``rgmii_rx_ctl[0]`` swapped fails with
+"rgmii_rxc[0] on H1 (PCLKC6_0), must be on PCLKT6_0".
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Network
+     - Logic
+   * - core_clk
+     - 125 MHz
+     - oscillator on PCLKT2_0, no PLL
+     - primary
+     - port streams, transmit MACs, host port, statistics, fault monitor, timestamp and second
+       counters
+   * - rx_clk[0:3]
+     - 125 MHz, 100 ppm
+     - PHY RXC on PCLKT6_0, PCLKT6_1, PCLKT7_0, PCLKT7_1
+     - primary
+     - RGMII receive, receive MAC, write side of the frame FIFO
+   * - sram_clk
+     - 150 MHz
+     - EHXPLLL CLKOP (feedback)
+     - primary
+     - both SRAM controllers, forwarded SRAM clocks
+   * - lookup_clk
+     - 90 MHz
+     - EHXPLLL CLKOS
+     - primary
+     - lookup engine, schedulers, exact confirm, aging, update engine
+   * - capture_clk_a
+     - 150 MHz, +15 degrees
+     - EHXPLLL CLKOS2
+     - primary
+     - read-data capture registers of bank A
+   * - capture_clk_b
+     - 150 MHz, +30 degrees
+     - EHXPLLL CLKOS3
+     - primary
+     - read-data capture registers of bank B
+
+The forwarding path uses core_clk and the receive clocks only, so it keeps running when the PLL
+unlocks. The oscillator is the one single point of failure of the design.
+
+PLL settings
+~~~~~~~~~~~~
+
+The PLL is the EHXPLLL of the upper-right corner, with CLKI at 125 MHz and feedback from CLKOP.
+Its output frequency is f_VCO / DIV and the VCO runs at (f_CLKI / CLKI_DIV) x CLKFB_DIV x
+CLKOP_DIV. The device limits the phase detector to 3.125-400 MHz and the VCO to 400-800 MHz.
+
+A 450 MHz VCO needs 450 / 125 = 18 / 5. With CLKOP_DIV = 3 (150 MHz on CLKOP), CLKI_DIV = 5 and
+CLKFB_DIV = 6, the phase detector runs at 25 MHz and the VCO at 25 x 6 x 3 = 450 MHz. Both
+required frequencies divide it exactly, 450 / 3 = 150 MHz and 450 / 5 = 90 MHz, so no compromise is
+needed.
+
+A phase is set in whole VCO periods by CPHASE and in eighths of a VCO period by FPHASE. One
+eighth of 2.222 ns is 277.8 ps, which is 15 degrees of a 150 MHz clock. The phase of an output
+relative to CLKOP is (CPHASE - CLKOP_CPHASE) VCO periods plus FPHASE eighths, and CPHASE = DIV - 1
+is taken as zero phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - DIV
+     - CPHASE
+     - FPHASE
+     - Frequency
+     - Phase to CLKOP
+   * - CLKOP
+     - sram_clk
+     - 3
+     - 2
+     - 0
+     - 150 MHz
+     - 0
+   * - CLKOS
+     - lookup_clk
+     - 5
+     - 4
+     - 0
+     - 90 MHz
+     - unrelated, crossed asynchronously
+   * - CLKOS2
+     - capture_clk_a
+     - 3
+     - 2
+     - 1
+     - 150 MHz
+     - +15 degrees (0.278 ns)
+   * - CLKOS3
+     - capture_clk_b
+     - 3
+     - 2
+     - 2
+     - 150 MHz
+     - +30 degrees (0.556 ns)
+
+The capture phases come from the read budget in ``doc/timing_budget.rst`` and must be derived again
+from the board's measured flight times. In the pins check run, nextpnr placed the PLL at
+X125/Y4/EHXPLL_UR and derived 150.0 MHz for sram_clk and both capture clocks and 90.0 MHz for
+lookup_clk from these settings. The PLL's LOCK output goes to the fault monitor.
+
+Clock crossings
+---------------
+
+Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from the primitives in
+``rtl/common``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Kind
+     - Count
+   * - rx_clk[p]
+     - core_clk
+     - frames with trailer
+     - asynchronous FIFO, block RAM
+     - 4
+   * - core_clk
+     - lookup_clk
+     - lookup requests
+     - asynchronous FIFO
+     - 4
+   * - lookup_clk
+     - core_clk
+     - decisions
+     - asynchronous FIFO
+     - 4
+   * - core_clk
+     - lookup_clk
+     - host operation, held until its completion returns
+     - request level and two-flop synchronizer, data held stable
+     - 1
+   * - lookup_clk
+     - core_clk
+     - completion
+     - toggle and two-flop synchronizer, data held stable
+     - 1
+   * - lookup_clk
+     - sram_clk
+     - SRAM commands, per bank
+     - asynchronous FIFO
+     - 2
+   * - sram_clk
+     - lookup_clk
+     - SRAM read returns, per bank
+     - asynchronous FIFO
+     - 2
+   * - capture_clk_a, capture_clk_b
+     - sram_clk
+     - captured read data
+     - short asynchronous FIFO
+     - 2
+   * - core_clk
+     - lookup_clk
+     - current second with its valid flag
+     - handshake
+     - 1
+   * - core_clk
+     - lookup_clk
+     - port resets (port_flush[3:0]) and epochs
+     - two-flop synchronizer
+     - 4
+   * - rx_clk[p]
+     - core_clk
+     - in-band link status
+     - two-flop synchronizer
+     - 4
+   * - lookup_clk, sram_clk
+     - core_clk
+     - clock toggles for the fault monitor
+     - two-flop synchronizer
+     - 2
+   * - PLL LOCK, reset-seen flags
+     - core_clk
+     - fault inputs
+     - two-flop synchronizer
+     - 3
+   * - pins
+     - core_clk
+     - QSPI SCLK, CS# and IO[3:0]
+     - three-flop synchronizer
+     - 6
+   * - pins
+     - core_clk
+     - PHY link inputs
+     - two-flop synchronizer
+     - 4
+   * - reset sources
+     - every domain
+     - resets
+     - reset synchronizer (asynchronous assert, synchronous release)
+     - 13
+
+A crossing FIFO takes a reset on either side as a reset of both sides and accepts no transfer until
+both have left it.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Asserted by
+     - Effect
+   * - core_rst
+     - core_clk
+     - configuration, host_reset_n low
+     - whole core domain, and through it every other reset
+   * - stream_rst[p]
+     - core_clk
+     - core_rst, CONTROL.STREAM_RESET[p], link of port p down
+     - port p's core-side stream, hold queue and transmitter; tables untouched
+   * - rx_rst[p]
+     - rx_clk[p]
+     - the same sources as stream_rst[p]
+     - port p's receive MAC and frame FIFO write side
+   * - lookup_rst
+     - lookup_clk
+     - core_rst, CONTROL.LOOKUP_RESET, sram_rst, PLL unlock
+     - lookup engine, schedulers, update engine; in-flight lookups discarded, SRAM contents kept
+   * - sram_rst
+     - sram_clk and both capture clocks
+     - core_rst, CONTROL.SRAM_RESET, PLL unlock
+     - both SRAM controllers, taken only at a command boundary
+
+An SRAM-side reset always resets the lookup side as well, because reads in flight never return. A
+lost link resets only its own port, and the tables survive.
+
+Fault monitor and bypass
+------------------------
+
+The fault monitor runs in core_clk and puts both segments in bypass when any of these is seen:
+
+- PLL LOCK low (two-flop synchronizer),
+- no change of a lookup_clk or sram_clk toggle within 64 core cycles,
+- a lapse of the host watchdog,
+- any lookup-side or SRAM-side reset, whatever its cause or length. Each reset sets a flag
+  asynchronously, so a LOCK drop shorter than a core cycle is still seen.
+
+Each toggle is bit 3 of a free-running counter in its own domain, so it changes every 8 cycles of
+that clock (89 ns for lookup_clk, 53 ns for sram_clk). A stopped clock is seen within 64 core cycles
+(512 ns) plus two cycles of synchronizer, and bypass follows in a few more core cycles, far inside
+the 1 ms limit. In bypass the hold queues release every frame without waiting, late decisions are
+discarded and no lookup requests are sent. The flags stay set until the host clears them with
+CONTROL.FAULT_CLEAR, and enforcement returns only when the host enables it again. After any fault
+other than the watchdog the host runs REBUILD first (``doc/interface.rst``).
