@@ -206,7 +206,7 @@ Clocks
      - primary
      - lookup engine, schedulers, exact confirm, aging, update engine
    * - capture_clk_a
-     - 150 MHz, +15 degrees
+     - 150 MHz, 0 degrees
      - EHXPLLL CLKOS2
      - primary
      - read-data capture registers of bank A
@@ -264,9 +264,9 @@ is taken as zero phase.
      - capture_clk_a
      - 3
      - 2
-     - 1
+     - 0
      - 150 MHz
-     - +15 degrees (0.278 ns)
+     - 0 degrees
    * - CLKOS3
      - capture_clk_b
      - 3
@@ -275,7 +275,9 @@ is taken as zero phase.
      - 150 MHz
      - +30 degrees (0.556 ns)
 
-The capture phases come from the read budget in ``doc/timing_budget.rst`` and must be derived again
+The capture phases come from the read budget in ``doc/timing_budget.rst``, where the longer
+flight to the top side moves bank B two steps later than bank A. Bank A happens to round to zero,
+but it keeps its own output so that either phase can be moved alone. Both must be derived again
 from the board's measured flight times. In the pins check run, nextpnr placed the PLL at
 X125/Y4/EHXPLL_UR and derived 150.0 MHz for sram_clk and both capture clocks and 90.0 MHz for
 lookup_clk from these settings. The PLL's LOCK output goes to the fault monitor.
