@@ -1,0 +1,988 @@
+Specification
+=============
+
+The enforcer sits in line on two copper segments. Ports 0 and 1 form segment A and ports 2 and 3
+form segment B, and every frame received on port p is sent out of its partner, port p XOR 1. Each
+frame's source key is looked up in a counting Bloom filter and a hashed exact table, both held in
+two external 4M x 36 synchronous SRAM banks. A frame is dropped only when the exact table confirms
+its key with a live entry. Every other frame leaves unchanged, FCS included. The management
+processor inserts and deletes keys over the QSPI host port while traffic runs.
+
+The guarantees that this document builds on are these:
+
+* Once an insert is acknowledged, a lookup that decides after the acknowledgment drops the key
+  until a delete is acknowledged or the TTL expires.
+* Once a delete is acknowledged or the TTL has expired, no lookup that decides afterwards drops
+  the key.
+* No operation changes another key's verdict, and a fault makes both segments forward everything.
+
+A frame's verdict is fixed when its lookup decides. A frame whose lookup decided before an
+acknowledgment can still leave the hold queue after the host has seen that acknowledgment.
+
+Ports, registers, the QSPI protocol, the operation format and the outcome of colliding requests
+are given in the interface specification (doc/interface.rst). Pins, banks, clocks and reset
+sources are in the pin and clock plan (doc/pins_and_clocks.rst), and the external interface
+budgets in doc/timing_budget.rst. The Murphi models are described in doc/protocol_models.rst, and
+the C++ reference model, with the exact placement and victim rule, in doc/model.rst.
+
+Frame path
+----------
+
+Each port has its own stream, and the streams never exchange frames. The stream of port p runs
+through these stages:
+
+#. RGMII receive and the receive MAC, in rx_clk[p], strip the preamble, check the FCS and the
+   length, and write 72-bit words (64 data bits and a ctrl byte) into the frame FIFO as they
+   arrive. The receive side also writes the trailer word.
+#. The framer, in core_clk, reads the frame FIFO, puts the metadata word and the sequence header
+   in front of the frame and streams it on from its first word.
+#. The parser watches the stream and extracts the key. Key hashing computes the four filter
+   indices and the two bucket indices, and the request crosses to lookup_clk in the port's request
+   FIFO.
+#. The hold queue of port p stores the frame in block RAM and releases it in order once its
+   decision is in.
+#. The transmit MAC of the partner port sends it (core_clk, PHY internal delays in both
+   directions).
+
+Push bus
+~~~~~~~~
+
+Stages pass frames on the 64-bit push bus of the reference design ("NetFPGA: Reusable Router
+Architecture for Experimental Research", section 2.2 Packet Bus). A word is data[63:0] with its
+ctrl[7:0], written when wr is high. The receiver's rdy means that it has room for at least two
+more words, so a sender that samples rdy in a register can still write in the cycle in which rdy
+falls. Byte 0 of the frame is data[63:56].
+
+.. list-table:: Frame on the push bus
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Word
+     - ctrl
+     - data
+   * - metadata
+     - 0xFF
+     - [63:48] destination port one-hot, [47:32] word length (always 0), [31:16] source port,
+       [15:0] byte length (always 0)
+   * - sequence header
+     - 0xFE
+     - [63:32] receive timestamp (bits 31:0 of the timestamp counter), [20] reserved (0),
+       [19:16] port epoch, [11:0] sequence number, other bits 0
+   * - data
+     - 0x00
+     - eight frame bytes
+   * - last data
+     - one-hot
+     - 0x80 when only byte 0 is valid, 0x40 for bytes 0 and 1, down to 0x01 for all eight
+   * - trailer
+     - 0xFD
+     - [36:32] receive status, [31:16] data word count, [15:0] byte length with FCS
+
+The receive status bits are: bit 0 FCS error, bit 1 RX_ER seen, bit 2 truncated, bit 3 runt
+(shorter than 64 bytes), bit 4 aborted (cut short by a reset or a frame FIFO overflow). The
+destination one-hot names the partner port.
+
+The metadata word keeps the layout of the reference design, but its two length fields are zero,
+and the lengths travel in the trailer. This is a deliberate departure. The reference design's
+receive queues fill the lengths in at the head, which is only possible once the FCS has arrived,
+so every frame would be stored and forwarded. A 1,518-byte frame takes (8 + 1,518) x 8 ns =
+12,208 ns on the wire, and its first word could not leave the framer before then. The parser sees
+its key only after that, so the long frame leaves at about 12.96 us, after parsing, lookup and
+release (about 0.75 us), and takes 12.2 us to send. A 64-byte frame received right behind it
+starts 12,304 ns after the long one and leaves after it, at about 25.26 us. Its added latency is
+then about 12.96 us against the 2 us limit, and about 17.2 us behind a 2,048-byte frame. With the
+lengths in a trailer every frame is cut through, and each frame's latency is the one derived
+under Latency, whatever precedes it.
+
+Bit 20 of the sequence header is reserved and always 0. A frame without a key is reported to the
+hold queue by the local pass path of its stream, not by this bit.
+
+Frame length and errors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest frame is 2,048 bytes, counted without the preamble and with the FCS. This admits a
+1,518-byte frame with two VLAN tags added (1,526 bytes) and the 2,000-byte envelope frames of
+IEEE 802.3. A longer
+frame is cut after 2,048 bytes with the truncated status, and the rest of it is discarded on
+receive. Jumbo frames are not carried.
+
+Frames with a bad FCS, RX_ER, a runt or a truncation are forwarded, because the error is only
+known at the end and the frame has already been cut through. The transmit MAC never sends the
+last data word before it has read the trailer, and when any status bit is set it asserts TX_ER
+during that word so that the next hop discards the frame. A frame cut short by a reset also ends
+with TX_ER.
+
+Hold queue and transmitter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold queue of each port is 16 KB of block RAM (2,048 words of 72 bits). It records the
+decision of each frame by sequence number, so decisions may arrive out of order while frames leave
+in order. The frame at the head is released when its decision is in and either 64 bytes of it are
+queued or it is complete. A dropped frame is discarded whole. Decisions come from the lookup
+domain as {epoch, seq, drop}, and frames without a key get a local pass decision in core_clk. A
+decision whose epoch is not the port's current epoch, or whose sequence number is not that of a
+queued frame still waiting, is discarded and counted as late.
+
+The transmit MAC regenerates the preamble and sends with a 12-byte inter-frame gap. While its
+hold queue holds more than 2 KB it shortens the gap, never below 8 bytes, so that a local
+oscillator up to 200 ppm slower than the far-end transmitter cannot fill the queue. Frames for a
+port whose link is down are discarded as they reach the head of the hold queue, and counted.
+
+Parser and key
+--------------
+
+The parser reads the ethertype at frame bytes 12 and 13. A value of 0x8100, 0x88A8 or 0x9100 is a
+VLAN tag, and the parser steps four bytes on to the next ethertype. It walks at most two tags, in
+any order of those values, and a third tag means that the frame has no key.
+
+.. list-table:: Keys
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Ethertype after the tags
+     - Source field
+     - Key (65 bits)
+   * - 0x0800 (IPv4)
+     - IP header bytes 12 to 15
+     - {1'b0, 32'b0, source address}
+   * - 0x86DD (IPv6)
+     - IP header bytes 8 to 15 (upper half of the source)
+     - {1'b1, source address bits 127:64}
+   * - anything else
+     - none
+     - no key
+
+The parser takes the field by position. It checks neither the IP version, the header length, the
+checksum nor the fragment fields, because a frame that carries a shunned source in that position
+must be stopped whatever else it claims. A frame that ends before the last byte of its source
+field has no key. A frame without a key needs no lookup and passes with a local decision.
+
+The last key byte is furthest into the frame for IPv4 or IPv6 with two tags: frame byte 37, or 46
+bytes after the start of the preamble. The shortest frame that still carries a key is 30 bytes,
+which sets the highest lookup rate (see Lookup rate).
+
+The key splits into a 46-bit tag (key[64:19]) and a 19-bit low part (key[18:0]). An IPv4 key has
+bits 63:32 at zero, so its tag holds only address bits 31:19.
+
+Hash functions
+--------------
+
+Every hash is an H3 hash: each output bit is the XOR of the key bits selected by one row of a
+fixed random matrix, so no multiplier is used. The matrices are made by scripts/gen_hash.py from a
+fixed splitmix64 seed (0x5348554E2D483301), and every matrix is drawn again until it has full
+rank. The script writes rtl/generated/shun_hash_pkg.sv and model/include/hash_matrices.h, and the
+first line of each says that it is generated, by which script and with which seed. The check
+hash-generated of make test runs the script again and compares both files.
+
+.. list-table:: Hashes
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Function
+     - Input and output
+     - Use
+   * - filter_hash(i, key), i = 0 to 3
+     - 65 to 23 bits
+     - bits 22:3 select the word of partition i, bits 2:0 the counter in that word
+   * - bucket_hash(b, tag), b = 0 (A) or 1 (B)
+     - 46 to 19 bits
+     - bucket in bank b is key[18:0] XOR bucket_hash(b, tag)
+
+The tag and the bucket index give back the whole key, so an entry stores only the tag. An entry
+found in bank b at bucket x belongs to key {tag, x XOR bucket_hash(b, tag)}, and its other
+candidate bucket is x XOR bucket_hash(0, tag) XOR bucket_hash(1, tag).
+
+The hashes are linear and the seed is public. The sizes below assume keys that were not chosen
+against the matrices, and keys that are chosen that way can crowd a bucket pair. Two keys with the
+same tag never share a candidate bucket in either bank, so a block of addresses that differ only
+in their low 19 bits spreads perfectly.
+
+Tables in SRAM
+--------------
+
+Each bank is a 4M x 36 pipelined synchronous SRAM without bus turnaround, with a read latency of
+two cycles, run at 150 MHz. Bank A holds filter partitions 0 and 1 and bank B partitions 2 and 3,
+so a key's four counters lie in four different words, two in each bank.
+
+.. list-table:: Map of each bank (22-bit word address)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Address
+     - Contents
+   * - 0x000000 to 0x0FFFFF
+     - filter partition 0 (bank A) or 2 (bank B), 1M words
+   * - 0x100000 to 0x1FFFFF
+     - filter partition 1 (bank A) or 3 (bank B), 1M words
+   * - 0x200000 to 0x3FFFFF
+     - exact buckets, address {1, bucket[18:0], slot, word}, 512K buckets of two entries
+
+Filter word
+~~~~~~~~~~~
+
+A filter word holds eight 4-bit counters in four 9-bit lanes. Lane k is bits 9k+8 to 9k and holds
+{odd parity, counter 2k+1, counter 2k}, so counter c sits at bit 9 x (c / 2) + 4 x (c mod 2). The
+empty word, all counters zero with good parity, is 36'h8_0402_0100. An all-zero word, which is
+what a torn write leaves, has bad parity in every lane.
+
+Exact entry
+~~~~~~~~~~~
+
+An entry is 72 bits in two consecutive words:
+
+.. list-table:: Entry words
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Bits
+   * - 0
+     - [35] valid, [34:0] tag[45:11]
+   * - 1
+     - [35:25] tag[10:0], [24:1] expiry second, [0] parity
+
+The parity bit makes the XOR of all 72 bits 1. The entry has 71 bits of content and one spare
+bit, so there is no room for a parity bit per byte, and one odd parity bit covers the whole entry.
+An entry matches a key when it is valid, its parity is good, its tag equals the key's tag and its
+expiry is live (see TTL and expiry).
+
+An entry is made invalid in one of two ways, and both keep its 72-bit parity odd. A valid bit
+flipped by an upset then gives an entry with bad parity, which never matches:
+
+* Invalidating a valid entry writes word 0 alone as {1'b0, ~w[34], w[33:0]}, where w is word 0
+  as read (w[34] is tag[45]). Two bits change, so the parity of a good entry stays odd.
+* The empty entry, written at power-up, by CLEAR and by REBUILD over an entry with bad parity, is
+  word 0 = 36'h0_0000_0001 and word 1 = 36'h0.
+
+If word 0 were written as zero, the entry's parity would depend on the old word 1, and half of all
+invalidated entries would come back as valid entries with good parity after a single upset of the
+valid bit.
+
+Sizes
+~~~~~
+
+Here M is 2^20. The design is rated at 1.5M = 1,572,864 keys, which is above the customer's
+1,500,000.
+
+.. list-table:: Table sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Arithmetic
+   * - Filter counters
+     - 2 banks x 2M words x 8 = 32M counters, 8M per partition
+   * - Exact entries
+     - 2 banks x 512K buckets x 2 = 2M entries
+   * - Load at the rated key count
+     - 1.5M / 2M = 75% (71.5% at 1,500,000 keys)
+   * - SRAM used
+     - filter 4M words x 36 + buckets 4M words x 36 = 288 Mbit, both banks full
+
+The load stays well below the threshold of about 90% for a cuckoo table with two choices and two
+entries per bucket. Insert success at this load, with the move limit of the reference model, comes
+from the model study (make studies, record in runs/).
+
+With one counter per partition, the ideal false-positive rate of the filter, the share of clean
+keys that reach the exact table, is (1 - e^(-4n/m))^4 with m = 32M counters:
+
+.. list-table:: Filter false-positive rate
+   :header-rows: 1
+   :widths: 44 20 18 18
+
+   * - Keys counted (n)
+     - 4n / m
+     - Rate
+     - Margin to 1%
+   * - 1,500,000
+     - 0.1788
+     - 0.072%
+     - 13.9 x
+   * - 1.5M (1,572,864)
+     - 0.1875
+     - 0.085%
+     - 11.7 x
+   * - 1.5M and 100,000 expired entries awaiting reclamation
+     - 0.1994
+     - 0.107%
+     - 9.4 x
+   * - 1.5M and 200,000 expired entries awaiting reclamation
+     - 0.2113
+     - 0.132%
+     - 7.6 x
+
+The design figure is 0.085%. A figure of 0.07% comes from mixing 1.5 x 10^6 keys with 2^25
+counters and understates the rated case. Expired entries count until aging reclaims them, and
+saturated counters and replayed operations add a little more. The model study measures the real
+rate with these hashes, random and clustered keys, churn and replay over-counts (make studies,
+record in runs/). The requirement is no more than 1%.
+
+Lookup
+------
+
+A lookup runs in two phases in lookup_clk:
+
+#. Read the four filter words, two per bank. If any selected counter is zero in a lane with good
+   parity, the key is absent and the frame passes. A lane with bad parity counts as nonzero, so a
+   parity error costs only a bucket read.
+#. Read both candidate buckets, four words per bank, each entry's two words back to back. Drop the
+   frame if any of the four entries matches, otherwise pass it.
+
+An entry with bad parity never matches, because it cannot be trusted to hold the key, so a
+parity error in the exact table fails open. The next REBUILD replaces such an entry and reports
+it, so that the host can insert the key again.
+
+Every confirmed drop also produces a hit record {port, key, second} at the lookup engine's hit
+record output (see Room for the report upgrade).
+
+Issue numbers and the in-flight table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup gets an issue number in the cycle in which its first read enters a command FIFO, in
+either bank. Issue numbers are 8 bits and count up by one per lookup. The in-flight table has 16
+entries, and lookup n uses entry n mod 16, so a new lookup waits while the lookup 16 before it
+still holds its entry. The engine keeps the oldest undecided issue number, which passes over
+decided lookups in order.
+
+A port whose stream is reset has its lookups flushed. A flushed lookup sends no decision and
+counts as decided at once for the drain barrier, but it keeps its in-flight entry until every read
+that it has outstanding has returned, so that no return is credited to a newer lookup. A flushed
+lookup never starts its second phase. A decision for a port whose decision FIFO is in reset is
+discarded and counts as decided.
+
+The engine takes no request until its copy of the current second is valid (see Second counter).
+
+Bank schedulers
+~~~~~~~~~~~~~~~
+
+Each bank has a scheduler with three sources in fixed priority: lookups first, then the update
+engine, then the aging scanner. A source can lock the scheduler for the next cycle, and uses this
+for the two words of an entry, for reads and writes alike. The scheduler places at most one access
+per lookup_clk cycle into the bank's command FIFO. The command FIFO and the SRAM keep that order,
+so every read returns the data of every write placed before it. Read data comes back in order,
+tagged with the source and a field of that source's own.
+
+Each scheduler holds 32 credits, one for each entry of its return FIFO, and places a read only
+with a credit in hand. The update engine may hold at most 4 reads outstanding per bank and the
+scanner at most 4, so lookups always have at least 24 credits, more than the 13 that a stream of
+one read per cycle needs (see Buffers and queues).
+
+A lookup waits at most one cycle for a locked update or scan pair in each phase, so update and
+aging load cannot stretch lookup latency beyond that.
+
+Updates
+-------
+
+The update engine in lookup_clk is the only writer of both tables. It runs one operation at a
+time, host operations before aging deletes, and its accesses in each bank stay in program order.
+Since the command FIFO is in order, a read always sees every earlier write of the engine, and no
+address compare is needed. The only tracking that remains is the issue counter, the in-flight
+table and the oldest undecided issue number.
+
+Ordering terms
+~~~~~~~~~~~~~~
+
+A write is placed when it enters its bank's command FIFO, and complete when the SRAM has taken its
+data.
+
+Fence
+   A read placed in a bank after the writes to be fenced. Because the SRAM executes commands in
+   order, its return shows that every earlier write to that bank is complete. A reset of the
+   command FIFO can drop a write that is placed but not complete, and a fence is the only proof
+   that it was not dropped.
+
+Drain
+   Let T be the issue counter in the cycle after a write is placed. The drain of that write has
+   ended when every lookup with an issue number below T has decided or been flushed, which is when
+   the oldest undecided issue number reaches T. A lookup numbered T or later placed its first read
+   after the write, so all its reads in that bank come after the write in the command FIFO.
+
+Design rules
+~~~~~~~~~~~~
+
+The update engine follows these rules. Each comes from a failing case in doc/design_review.rst.
+
+#. An operation is acknowledged only when every write of it is complete (a fence in each bank
+   that it wrote) and its last write has drained. Until its completion reaches the core domain,
+   the core side holds the operation and sends it again after a lookup-side reset.
+#. A slot is filled by writing word 1 and then word 0 with the valid bit. A slot is invalidated by
+   writing word 0 first. A slot that holds a valid entry is always invalidated before its word 1
+   is overwritten. The two words of an entry are placed back to back, for reads and writes, so no
+   lookup sees one old and one new word.
+#. A write in one bank that depends on an earlier write of the same operation in the other bank
+   is placed only after a fence of the other bank. This covers counter increments before the
+   entry that they count, an invalidation before the decrements that uncount it, and a copy before
+   the erase of its source. A write that depends on one in its own bank needs no fence.
+#. A counter changes only in a read, modify and write of its whole word, and before writing the
+   word back the engine sets both counters of every lane with bad parity to 15 and counts each such
+   lane. A saturated counter is never decremented, so the lost value can only over-count.
+#. An entry carries one odd parity bit over all 72 bits, since it has no room for one per byte.
+   Every entry write, invalidations included, leaves the parity of a good entry odd.
+#. An operation acts on every matching copy of its key, and a key's counters are decremented once,
+   only when the operation has invalidated a copy and no valid copy of the key is left.
+#. The second counter has no reset other than power-up, when both banks are cleared too, and the
+   lookup side's copy of it must be valid before any lookup or aging step runs.
+
+With these rules an operation is idempotent, and an operation cut off at any point leaves the
+tables with every key present or absent as before and with counters that can only be too high. A
+replay after a lookup-side reset therefore can only over-count, which raises the false-positive
+rate a little and never hides a key.
+
+Operations
+~~~~~~~~~~
+
+An operation is {opcode, key, ttl, host_tag}, and its completion {host_tag, status, detail}. The
+codes are in rtl/shun_pkg.sv. A TTL outside 1 to 2^23 - 2 seconds completes with TTL_REJECTED and
+changes nothing. An unknown opcode, and AGE_DELETE from the host, complete with BAD_OPCODE.
+
+.. list-table:: Operations
+   :header-rows: 1
+   :widths: 17 63 20
+
+   * - Operation
+     - Steps in order
+     - Completed when
+   * - INSERT, key present
+     - read both buckets; rewrite word 1 (expiry and parity) of every valid copy with good parity
+     - fence and drain, status REFRESHED
+   * - INSERT, key absent
+     - read both buckets; take a free slot, else retire an expired occupant, else walk and move
+       entries up to the move limit; increment the four counters; fence the bank that will not
+       hold the entry; write word 1, then word 0
+     - fence and drain, status INSERTED
+   * - retire (inside INSERT)
+     - a conditional delete of the occupant's key: read its other bucket, invalidate every copy
+       expired at that read, fence, decrement its counters if no valid copy is left
+     - part of the insert
+   * - move (inside INSERT)
+     - write the entry into its destination slot in its other bucket, word 1 then word 0; fence
+       and drain; invalidate the source slot. Moves run from the far end of the chain back to the
+       new key's slot
+     - part of the insert
+   * - DELETE
+     - read both buckets; invalidate every valid copy with good parity; fence; decrement the four
+       counters once if any copy was invalidated
+     - fence and drain, status DELETED, or ABSENT with no write
+   * - AGE_DELETE (internal)
+     - read both buckets; invalidate only the copies expired at that read; fence; decrement once
+       if any copy was invalidated and no valid copy is left
+     - not reported
+   * - REBUILD
+     - write every filter word empty; then read every bucket, increment the counters of every
+       valid entry with good parity, live or expired, and replace every valid entry with bad parity
+       by the empty entry
+     - fence, status REBUILT, detail = entries replaced
+   * - CLEAR
+     - write every filter word empty and every entry empty, word 0 first
+     - fence, status CLEARED
+
+A free slot is one whose entry is invalid, or valid with bad parity. A slot with bad parity is
+invalidated (word 0 first) before it is filled, the event is counted as an entry parity error, and
+the counters of whatever key it held are left as they are. Moves never change counters. The move
+limit, the order in which slots are tried and the choice of the entry to move are the reference
+model's (doc/model.rst, section Exact placement and victim rule), and the RTL follows them
+exactly.
+
+An insert that finds no slot within the move limit completes with TABLE_FULL. It has then changed
+no counter and written no entry of its key. Entries that were moved stay present in their new
+slots, and expired occupants that were retired stay deleted.
+
+REBUILD counts expired entries too, because aging will decrement their counters when it reclaims
+them. REBUILD is accepted only while enforcement is disabled, because it sets every counter to
+zero before recounting, and a lookup during that time would pass blocked keys. The host port
+completes a REBUILD sent while enforcement is enabled with BAD_OPCODE and does not pass it on.
+
+A replayed operation can complete differently from its first run: a replayed INSERT of an absent
+key can report REFRESHED, a replayed DELETE can report ABSENT, and a replayed REBUILD reports only
+the entries that it replaced itself. The reference model used by the testbench must accept either
+outcome after a lookup-side reset.
+
+Counters
+~~~~~~~~
+
+Counters are 4 bits. An increment of a counter at 15 leaves it at 15. A decrement leaves a
+counter at 15 unchanged, and a decrement of a counter at zero leaves it at zero and is counted as
+an underflow, which the design rules above should make impossible. Lookups treat a lane with bad
+parity as two nonzero counters. The update engine, on any word that it reads for a change, sets
+both counters of each lane with bad parity to 15 with good parity, counts the error and then
+applies its change. Parity is then computed again for every lane, which is safe only because the
+bad lanes have been saturated first.
+
+TTL and expiry
+~~~~~~~~~~~~~~
+
+Expiry is stored as a second of the 24-bit second counter, expiry = now + ttl modulo 2^24. An
+entry is live while (expiry - now), taken as a signed 24-bit number, is greater than zero. The
+counter wraps after 2^24 s (194 days), and the signed difference keeps the compare right across
+the wrap: at second 16,776,000 an insert with a TTL of 3,600 s stores expiry 2,384, and the
+difference is +3,600.
+
+The largest live difference is 2^23 - 1. The TTL limit of 2^23 - 2 s (97 days) keeps one second of
+margin below it, the length of one aging period, so that a second that steps between the moment
+an expiry is computed and the moment it is compared cannot push a new entry out of range. An
+entry stops matching as soon as it expires, and aging only reclaims its slot and its counters.
+
+An expired entry that stays in the table for 2^23 s after its expiry becomes live again, because
+the difference turns positive. Aging reaches every expired entry within about a second, so this
+happens only if aging stops for that long (see Aging).
+
+The second counter runs from the 125 MHz oscillator, so TTLs carry its tolerance of 100 ppm.
+
+Aging
+-----
+
+The scanner reads the two buckets at each bucket index, one in each bank, at one index every 128
+lookup_clk cycles, so a full pass of 512K indices takes 0.75 s. A pass starts at each step of the
+lookup side's second. If the previous pass is still running, the new one starts when it ends, and
+the late start is counted. For every valid entry with good parity that has expired, the scanner
+rebuilds the key from the tag and the bucket and queues an AGE_DELETE. The aging queue holds 16
+keys, and the scanner pauses while it is full.
+
+The scanner only queues conditional deletes. The decision is taken inside the serialized
+AGE_DELETE, which reads both buckets again, so a key refreshed after the scan read is kept.
+
+Each completed pass is reported to the core domain, which counts the seconds since the last one.
+If that count reaches 2^22 s (48.5 days), the tables are marked stale, because an expired entry
+could come back to life within the following 2^22 s. While they are stale, enforcement cannot be
+enabled until a CLEAR has completed.
+
+Faults and bypass
+-----------------
+
+The enforcer fails open. The core domain watches the faults below, and any one of them puts both
+segments in bypass.
+
+.. list-table:: Faults
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Fault
+     - How it is seen
+     - Time to bypass
+   * - PLL unlock
+     - LOCK low asserts the lookup and SRAM resets asynchronously, and those set the fault
+     - under 0.1 us
+   * - lookup_clk or sram_clk stopped
+     - a toggle divided by 16 in that domain shows no edge for 64 core_clk cycles
+     - under 0.6 us
+   * - host watchdog lapse
+     - the watchdog register is not written within its programmed period
+     - under 0.1 us
+   * - any lookup-side or SRAM-side reset
+     - the reset sets the fault flag asynchronously, whatever its cause or length
+     - under 0.1 us
+   * - decision timeout
+     - a frame has waited 4,096 core_clk cycles (32.8 us) for its decision
+     - 32.8 us
+
+All of these are well inside the 1 ms limit. A decision timeout never fires in normal operation,
+where every decision arrives within about 0.9 us of the frame's first word reaching the hold
+queue (see Latency). When it fires, the reset controller also pulses the lookup reset, so that a
+stuck lookup engine cannot send late decisions, and the event is counted. A PLL unlock or a
+stopped clock holds the lookup and SRAM resets until the clocks run again with the PLL locked.
+
+In bypass the hold queues release every frame without waiting for its decision and discard late
+decisions, and no lookup requests are sent. A frame that starts in bypass passes even if bypass
+ends before it leaves, because it never had a request. Frames whose decision was already drop
+are still dropped. Host operations continue if the lookup side is running.
+
+The forwarding path runs entirely on core_clk from the oscillator and never depends on the PLL.
+The oscillator itself is a single point of failure.
+
+Leaving bypass
+~~~~~~~~~~~~~~
+
+Bypass ends only when the host clears the fault and enables enforcement. The enable takes effect
+only when all of these hold, and each of them is shown in a status bit listed in the interface
+specification:
+
+* the power-up clear has completed,
+* no REBUILD or CLEAR is running,
+* no lookup-side or SRAM-side reset is asserted and the clocks are running with the PLL locked,
+* the lookup side's copy of the second is valid,
+* no REBUILD is required, and the tables are not stale.
+
+Any lookup-side or SRAM-side reset sets "rebuild required", and a REBUILD that completes clears
+it. The rebuild clears every counter and counts them again from the exact table, so counts lost
+to a torn or dropped write and over-counts left by replays are both repaired. Its detail reports
+the entries with bad parity that it found. A watchdog lapse alone needs no rebuild.
+
+Resets and power-up
+-------------------
+
+Each domain has its own reset, asserted asynchronously and released synchronously. Every crossing
+FIFO takes a reset of either side on both sides, with both pointers together, and accepts no
+transfer while either side is in reset. No port accepts a transfer while the logic behind it is
+in reset. A push bus input holds rdy low, a crossing FIFO holds its ready low, the operation and
+second handshakes hold their acknowledgment, and the register bridge answers an access to a
+register in reset without touching it (the result is in the interface specification).
+
+Power-up
+~~~~~~~~
+
+Power-up here means configuration of the device, whether or not the SRAMs lost power. The second
+counter and its divider, the port epochs and the "tables cleared" flag start from their
+configuration values, all zero, and no reset clears them later. The core side then sends CLEAR as
+its first operation and holds it like any other until its completion arrives, so a lookup reset
+during the clear repeats it. The clear writes 4M words per bank at one word per lookup_clk cycle
+and takes 46.6 ms. Enforcement stays disabled until the host enables it.
+
+The second counter is cleared only here, together with both banks, because every stored expiry is
+a value of that counter. If the counter were reset alone, a live entry could look expired or an
+expired one live for up to 2^23 s.
+
+Second counter
+~~~~~~~~~~~~~~
+
+The core domain counts core_clk cycles to 125,000,000 and then steps the 24-bit second. It sends
+the second to the lookup domain through a held handshake at each step, and again as soon as that
+handshake leaves reset. After a lookup-side reset, the lookup side's copy is invalid until the
+first value arrives. No lookup, no aging step and no operation that reads the second runs until
+then.
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Asserted by
+     - Effect
+   * - core
+     - power-up, host reset pin
+     - Holds every other domain in reset with it, because the reset controller, the fault
+       monitor and the held operation live in core_clk. Frames in flight are cut short with
+       TX_ER, statistics are cleared, and the operation in progress is lost with its completion,
+       so the host sends again every operation without a completion (operations are idempotent).
+       SRAM contents, the second counter, its divider and the port epochs are kept. It ends in
+       bypass with enforcement disabled and rebuild required.
+   * - rx_clk[p]
+     - the port p reset (alone only when a testbench forces it)
+     - Alone, the receive MAC drops its frame in progress and the frame FIFO is reset as a whole.
+       The framer ends the frame that it was streaming with an aborted trailer, so the partner's
+       transmit MAC ends it with TX_ER. A request already sent is decided normally. The epoch
+       does not change, and nothing on the lookup side changes.
+   * - port p
+     - core reset, link loss on port p (the PHY's link pin), rx_clk[p] stopped for 64 core_clk
+       cycles
+     - Resets rx_clk[p], the stream of port p (framer, parser, hashing, request and decision
+       FIFOs), the hold queue of frames from p and the transmit MAC of p. The lookup engine
+       flushes port p's lookups, which count as decided for the drain. The epoch of p steps by one
+       when the reset ends, so a late decision never matches a new frame. The partner's transmit
+       MAC ends a frame from p that it was sending with TX_ER, and the partner's frames for p are
+       discarded and counted while p is down. No fault is raised, the tables are untouched and the
+       other three ports lose nothing.
+   * - lookup
+     - core reset, SRAM reset, PLL unlock, stopped clock, decision timeout, host command
+     - Sets the fault, so both segments go to bypass. In-flight lookups, scheduler credits, the
+       aging pass and the aging queue are discarded, and all request, decision, command and
+       return FIFOs and the handshakes are reset. The SRAM controllers see their command FIFOs
+       in reset and idle at a command boundary. The core side sends the held operation again
+       after the reset ends. The second copy is invalid until it is reloaded. Tables are kept.
+   * - sram
+     - core reset, PLL unlock, stopped clock, host command
+     - Always asserts the lookup reset too, because reads outstanding at the reset never return.
+       Each controller takes the reset only at a command boundary: a write whose address is out
+       is finished with its data, and then CE# stays high. The capture FIFOs are reset.
+       Otherwise the effect is that of a lookup reset.
+
+The controller's pin registers have no asynchronous reset, so a write whose address has been
+taken by the SRAM always gets its data cycle. If sram_clk stops between the address and the data
+of a write, the controller keeps its state and finishes the data cycle on the first edges after
+the clock returns. The clock and reset plan must gate sram_clk and the SRAM clock output cleanly
+while the PLL is unlocked so that the SRAM never sees a runt clock pulse.
+
+Budgets
+-------
+
+Times below are in cycles of lookup_clk (11.1 ns, L), sram_clk (6.67 ns, S) and core_clk (8 ns,
+C). They are derived here, and the testbench and the long Verilator runs measure them.
+
+Lookup rate
+~~~~~~~~~~~
+
+A minimum frame takes 84 bytes on the wire, so four ports deliver one every 168 ns, 5.95 million a
+second. At 90 MHz that is 15.1 cycles of lookup_clk per frame, taken as 15. A frame of 30 bytes,
+the shortest with a key, takes 8 + 30 + 12 = 50 bytes, or 400 ns per port and 100 ns across four
+ports. Such runts are invalid Ethernet frames, but a faulty or hostile source can send them at
+line rate, so the lookup side is sized for one lookup every 9 cycles, 10 million a second.
+
+SRAM access budget
+~~~~~~~~~~~~~~~~~~
+
+Each bank takes at most one access per lookup_clk cycle from its scheduler, 90 million a second,
+below the 150 million cycles of the SRAM. A lookup costs 2 reads per bank, and 6 when the filter
+hits.
+
+.. list-table:: Accesses per bank
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Per second
+     - Per 15-cycle slot
+   * - lookups, every minimum frame hitting
+     - 5.95M x 6 = 35.7M
+     - 6
+   * - aging, one pass a second
+     - 512K x 4 = 2.1M
+     - 0.35
+   * - updates, 100,000 a second (see below)
+     - about 2.1M
+     - 0.35
+   * - total
+     - 39.9M of 90M (44%)
+     - 6.7 of 15
+   * - lookups, 30-byte keyed frames all hitting, with aging and updates
+     - 10M x 6 + 4.2M = 64.2M of 90M (71%)
+     - 6.4 of 9
+
+The customer's budget of 210 million accesses a second for both banks assumes 70% efficiency at
+150 MHz. The binding limit here is the schedulers' 180 million a second, and the worst case above
+uses 128 million of it.
+
+Round trip
+~~~~~~~~~~
+
+The round trip of a read, from the cycle it is placed to the cycle its data can be used, is:
+
+.. list-table:: Read round trip
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - ns
+   * - place into the command FIFO
+     - 1 L
+     - 11.1
+   * - write pointer synchronized into sram_clk
+     - 3 S
+     - 20.0
+   * - controller reads the FIFO and drives the address
+     - 2 S
+     - 13.3
+   * - SRAM read latency
+     - 2 S
+     - 13.3
+   * - board flight and capture in capture_clk
+     - 1 S
+     - 6.7
+   * - capture FIFO into sram_clk
+     - 3 S
+     - 20.0
+   * - return FIFO write and synchronization into lookup_clk
+     - 1 S + 3 L
+     - 40.0
+   * - pop and use
+     - 1 L
+     - 11.1
+   * - total
+     - 5 L + 12 S
+     - 135.5
+
+This is 12.2 cycles of lookup_clk. The budget R used below is 13 L (144 ns), which leaves 9 ns for
+the capture phase and board flight of doc/timing_budget.rst.
+
+Latency
+~~~~~~~
+
+Latency runs from the first bit of the preamble in to the first bit of the preamble out, for a
+64-byte frame with two VLAN tags, with all four ports hitting in the same cycle and this port's
+lookup last in line, and with an update pair locking each scheduler in each phase.
+
+.. list-table:: Latency of a 64-byte frame
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - Step
+     - Time
+     - Ends at (ns)
+   * - last key byte on the wire (46 bytes with the preamble)
+     - 368 ns
+     - 368
+   * - rest of its 8-byte word
+     - 2 bytes
+     - 384
+   * - RGMII input and receive MAC
+     - 3 rx_clk
+     - 408
+   * - frame FIFO crossing
+     - 4 C
+     - 440
+   * - parse and hash
+     - 2 C
+     - 456
+   * - request FIFO crossing
+     - 1 C + 4 L
+     - 508
+   * - wait for three other lookups' filter reads and one update pair
+     - 7 L
+     - 586
+   * - filter reads and round trip
+     - 2 L + R
+     - 753
+   * - wait for other lookups' bucket reads and one update pair
+     - 7 L
+     - 831
+   * - bucket reads, round trip and compare
+     - 4 L + R + 1 L
+     - 1,031
+   * - decision FIFO crossing
+     - 1 L + 4 C
+     - 1,074
+   * - release, hold queue read, transmit MAC and output register
+     - 6 C
+     - 1,122
+
+The result is 1,122 ns against a target of 1.25 us and a limit of 2 us. Between the target and the
+limit, 0.75 us is kept for the report upgrade. The lookup itself, from the request leaving its
+FIFO to the decision, takes 47 L (522 ns) at most, and 33 L (367 ns) with no other lookup in the
+way. The 64-byte frame is complete in the hold queue at about 650 ns, long before its decision,
+and a longer frame is at least 64 bytes deep by then, so the release waits for nothing else.
+With cut-through, a frame queued behind a long one leaves with the same latency, because the
+transmitter sends the long frame at the rate it arrives.
+
+Update throughput
+~~~~~~~~~~~~~~~~~
+
+An operation's time is set by its round trips. Let D be the part of a drain that outlasts the
+fence issued with it. A lookup decides at most 40 L after its first read (the last five lookup
+steps of the latency table), and the fence returns R + 1 = 14 L after the write, so D is at most
+26 L.
+
+.. list-table:: Operation times (R = 13 L, D at most 26 L)
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Step
+     - Formula
+     - Worst case
+   * - refresh
+     - (4 + R) + (2 + R) + D
+     - 58 L, 0.64 us
+   * - insert, free slot
+     - (4 + R) read + (4 + R) counters + (1 + R) fence + (3 + R) entry and fence + D
+     - 90 L, 1.00 us
+   * - retire
+     - (4 + R) read + (2 + R) invalidate and fence + (4 + R) counters
+     - 49 L, 0.54 us
+   * - each move
+     - (4 + R) walk read + (3 + R) copy and fence + D + 1 erase
+     - 60 L, 0.67 us
+   * - delete
+     - (4 + R) read + (2 + R) invalidate and fence + (4 + R) counters + (1 + R) fence + D
+     - 89 L, 0.99 us
+   * - aging delete
+     - (4 + R) read + (2 + R) invalidate and fence + (4 + R) counters
+     - 49 L, 0.54 us
+
+An insert with m moves and a retire takes at most 139 + 60m cycles. At 100,000 operations a
+second the engine has 900 cycles for each, so the host rate is met for any mean below 12 moves an
+insert. The mean and the tail of m at 75% load come from the model study (make studies, record in
+runs/); the worst single insert is bounded by the move limit of doc/model.rst. Aging at 100,000
+expiries a second takes 49 x 100,000 = 4.9M cycles a second, 5.4% of the engine. An insert with
+one move and a retire makes about 42 SRAM accesses across both banks, so 100,000 a second is
+about 2.1M per bank.
+
+REBUILD writes 2M filter words per bank (23.3 ms), then reads 512K bucket pairs and counts up to
+1.5M entries at about 4 + R cycles each, 34M cycles in all. It takes about 0.4 s.
+
+Aging scan rate
+~~~~~~~~~~~~~~~
+
+A pass reads 512K buckets of 4 words in each bank, 2.1M reads per bank per second, 2.3% of the
+scheduler's slots. At one index every 128 cycles the pass takes 512K x 128 / 90 MHz = 0.75 s, so
+it ends before the next step of the second with 0.25 s to spare for pauses. An expired entry is
+queued within 0.75 s of its expiry, and at 100,000 expiries a second no more than about 100,000
+expired entries wait at any time. Inserts reuse expired slots at once, so churn never leaves the
+table fuller than its live keys.
+
+Buffers and queues
+~~~~~~~~~~~~~~~~~~
+
+Every depth below holds at line rate with the far-end transmitters and the local oscillator up to
+200 ppm apart.
+
+.. list-table:: Depths
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Buffer
+     - Depth
+     - Reason
+   * - frame FIFO (rx_clk to core_clk, block RAM)
+     - 512 x 72
+     - The core side reads a word per cycle, eight times the arrival rate, so the FIFO only
+       fills while the stream is held. 512 words hold 32.8 us of traffic with its trailers (439
+       words of minimum frames, 390 of the shortest runts), which covers the decision timeout.
+   * - hold queue (block RAM)
+     - 16 KB, 2,048 x 72
+     - Normal backlog is one decision latency, 1.2 us or 150 bytes. The gap shortening starts at
+       2 KB and holds the backlog to that plus one 2,048-byte frame, because an 8-byte gap gains
+       at least 4 / 2,068 = 1,934 ppm against 200 ppm. A stall up to the decision timeout adds
+       32.8 us of traffic, 6.2 KB as runts with their framing words. The sum is about 10.4 KB.
+   * - decision scoreboard
+     - 512 frames
+     - The shortest frame takes 4 words of the hold queue (metadata, sequence header, one data
+       word, trailer), so at most 2,048 / 4 = 512 frames are queued.
+   * - sequence number
+     - 12 bits
+     - A decision is taken only if its number lies between the oldest queued frame and the
+       newest. 4,096 numbers are 8 times the window, and a decision delayed by the 3,584 frames
+       needed to alias would have to be 602 us late, while the timeout ends every lookup within
+       32.8 us.
+   * - epoch
+     - 4 bits
+     - Steps at each port reset, which lasts far longer than any decision is in flight.
+   * - request FIFO (per port)
+     - 8
+     - A port sends a request at most every 400 ns and the engine takes one within 8 cycles. A
+       request is never dropped outside bypass. If the FIFO is full, key hashing holds the
+       request and offers it each cycle, and holds the stream if the next frame's request is
+       ready first. In bypass, or while the FIFO is in reset, the frame passes locally.
+   * - in-flight table
+     - 16
+     - A lookup lasts at most 47 L, and in that time four ports of 30-byte frames start at most
+       8 lookups. 16 entries leave room for flushed lookups whose reads are still returning.
+   * - decision FIFO (per port)
+     - 16
+     - A port has at most 16 lookups in flight, so the engine never waits for room.
+   * - SRAM command FIFO (per bank)
+     - 16
+     - It is written at 90 MHz at most and read at 150 MHz, so it holds only the commands in
+       synchronization, about 4.
+   * - SRAM return FIFO and credits (per bank)
+     - 32
+     - A stream of one read per cycle needs R = 13 credits, the update engine and the scanner
+       hold at most 4 each, and 21 is rounded up. Credits make overflow impossible.
+   * - capture FIFO (per bank)
+     - 8
+     - Same frequency on both sides and a pointer round trip of about 6 cycles.
+   * - aging queue
+     - 16 keys
+     - The scanner pauses when it is full, so the depth only sets how often it pauses.
+   * - issue number
+     - 8 bits
+     - The oldest undecided number is never more than 16 behind the counter.
+
+Room for the report upgrade
+---------------------------
+
+The upgrade that follows the first release batches confirmed hits into report frames carrying key,
+port and timestamp, and sends them out of one chosen port. It must fit within a tenth more logic
+in the confirm engine and one transmit path, with the same pins and clocks. The first release
+keeps these provisions:
+
+* The lookup engine has a hit record output, one record {port, key, second} (hit_record_t) with a
+  valid strobe for every confirmed drop, in lookup_clk. It has no ready and is left unconnected in
+  the first release, and the upgrade adds its FIFO.
+* The input of each transmit MAC is a push bus, so a stage that merges report frames can be put in
+  front of one of them without changing the hold queue.
+* 0.75 us of the latency limit is kept free. A minimum report frame of 84 bytes delays a frame
+  behind it by 672 ns, within that margin.
+* The timestamp counter runs in core_clk from the first release. It is 48 bits wide, counts
+  core_clk cycles and is reset with the core domain, and the sequence header of every frame
+  carries its bits 31:0.
