@@ -1,0 +1,34 @@
+// Transmit path formats
+
+package port_tx_pkg;
+
+  localparam int QUEUE_WORDS = shun_pkg::HOLD_QUEUE_BYTES / 8;
+  localparam int LEVEL_W = $clog2(QUEUE_WORDS) + 1;
+  localparam int STAT_W = 32;
+
+  // Counters kept by the hold queue
+  typedef struct packed {
+    logic [STAT_W-1:0] dropped;
+    logic [STAT_W-1:0] bypassed;
+    logic [STAT_W-1:0] timeouts;
+    logic [STAT_W-1:0] discarded;
+    logic [STAT_W-1:0] late;
+  } hold_queue_stats_t;
+
+  // Counters kept by the transmit MAC
+  typedef struct packed {
+    logic [STAT_W-1:0] sent;
+    logic [STAT_W-1:0] errored;
+  } mac_tx_stats_t;
+
+  typedef struct packed {
+    logic [STAT_W-1:0] sent;
+    logic [STAT_W-1:0] errored;
+    logic [STAT_W-1:0] dropped;
+    logic [STAT_W-1:0] bypassed;
+    logic [STAT_W-1:0] timeouts;
+    logic [STAT_W-1:0] discarded;
+    logic [STAT_W-1:0] late;
+  } port_tx_stats_t;
+
+endpackage
