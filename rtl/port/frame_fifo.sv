@@ -76,9 +76,15 @@ module frame_fifo #(
   logic [DEPTH_LOG2:0] rd_pointer_gray_at_wr;
   logic [DEPTH_LOG2:0] rd_pointer_at_wr;
   logic wr_fire;
+  logic wr_open;
 
   assign wr_level = wr_pointer - rd_pointer_at_wr;
-  assign wr_fire = wr_valid && !wr_in_reset && wr_level != DEPTH[DEPTH_LOG2:0];
+  assign wr_fire = wr_valid && wr_open;
+
+  // Decide a cycle ahead whether the next write fits, counting this one
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_open <= 1'b0;
+    else wr_open <= !wr_in_reset && 32'(wr_level) + 32'(wr_fire) < DEPTH;
 
   always_ff @(posedge wr_clk)
     if (wr_fire) storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
@@ -102,32 +108,43 @@ module frame_fifo #(
     else rd_pointer_at_wr <= from_gray(rd_pointer_gray_at_wr);
 
   // Read side
-  // The RAM output register is the output stage. A word is fetched whenever
-  // that stage is empty or being emptied, so reads run at one word a cycle.
+  // The RAM output register holds one word and a fabric register after it
+  // holds the next, because the RAM's clock-to-out leaves no time for logic
+  // at the core clock.
   logic [DEPTH_LOG2:0] wr_pointer_gray_at_rd;
+  logic [WIDTH-1:0] ram_data;
+  logic ram_loaded;
   logic fetch;
   logic rd_loaded;
+  logic advance;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (
     .clk(rd_clk), .rst(rd_rst), .d(wr_pointer_gray), .q(wr_pointer_gray_at_rd));
 
-  assign fetch = !rd_in_reset && wr_pointer_gray_at_rd != rd_pointer_gray && (!rd_loaded || rd_ready);
+  assign advance = ram_loaded && (!rd_loaded || rd_ready);
+  assign fetch = !rd_in_reset && wr_pointer_gray_at_rd != rd_pointer_gray && (!ram_loaded || advance);
   assign rd_valid = rd_loaded && !rd_in_reset;
 
   always_ff @(posedge rd_clk)
-    if (fetch) rd_data <= storage[rd_pointer[DEPTH_LOG2-1:0]];
+    if (fetch) ram_data <= storage[rd_pointer[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk)
+    if (advance) rd_data <= ram_data;
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_pointer <= '0;
       rd_pointer_gray <= '0;
+      ram_loaded <= 1'b0;
       rd_loaded <= 1'b0;
     end else begin
       if (fetch) begin
         rd_pointer <= rd_pointer + 1'b1;
         rd_pointer_gray <= to_gray(rd_pointer + 1'b1);
       end
-      if (fetch) rd_loaded <= 1'b1;
+      if (fetch) ram_loaded <= 1'b1;
+      else if (advance) ram_loaded <= 1'b0;
+      if (advance) rd_loaded <= 1'b1;
       else if (rd_ready) rd_loaded <= 1'b0;
     end
   end

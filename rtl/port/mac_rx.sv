@@ -51,9 +51,22 @@ module mac_rx
   logic [3:0] drop_count;
 
   // Every data word is written with room left for the trailer and one more
-  // word, so a frame cut short by a full FIFO can always be closed.
-  logic room;
-  assign room = fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 3);
+  // word, so a frame cut short by a full FIFO can always be closed. The room
+  // flags are registered and can miss the two writes before them, which only
+  // the trailer of the previous frame can be when a frame starts, so starting
+  // takes one slot more.
+  logic room_word;
+  logic room_frame;
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+      room_word <= 1'b0;
+      room_frame <= 1'b0;
+    end else begin
+      room_word <= fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 3);
+      room_frame <= fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
+    end
+  end
 
   logic [2:0] lane;
   assign lane = byte_count[2:0];
@@ -92,7 +105,7 @@ module mac_rx
               error_seen <= rx_er;
               if (fifo_in_reset) begin
                 state <= S_DISCARD;
-              end else if (!room) begin
+              end else if (!room_frame) begin
                 state <= S_DISCARD;
                 drop_count <= drop_count + 1'b1;
               end else begin
@@ -104,7 +117,7 @@ module mac_rx
           end
 
         S_DATA: begin
-          if (word_full && (!rx_dv || byte_count == MAX_BYTES || !room)) begin
+          if (word_full && (!rx_dv || byte_count == MAX_BYTES || !room_word)) begin
             // Close the frame on its last full word
             fifo_wr <= 1'b1;
             fifo_data <= {8'h01, buffer};

@@ -24,25 +24,59 @@ module parser
     return ethertype == 16'h8100 || ethertype == 16'h88A8 || ethertype == 16'h9100;
   endfunction
 
-  // Classify the word on the bus
+  // Register and classify the word on the bus
+  logic [63:0] word;
   logic is_metadata;
   logic is_sequence;
   logic is_trailer;
   logic is_data;
   logic is_last;
   logic [3:0] valid_bytes;
-
-  assign is_metadata = bus_wr && bus_ctrl == CTRL_METADATA;
-  assign is_sequence = bus_wr && bus_ctrl == CTRL_SEQUENCE;
-  assign is_trailer = bus_wr && bus_ctrl == CTRL_TRAILER;
-  assign is_data = bus_wr && !(bus_ctrl == CTRL_METADATA || bus_ctrl == CTRL_SEQUENCE
-                               || bus_ctrl == CTRL_TRAILER);
-  assign is_last = bus_ctrl != CTRL_DATA;
+  logic [3:0] last_bytes;
+  logic low_vlan;
+  logic low_ipv4;
+  logic low_ipv6;
+  logic high_vlan;
+  logic high_ipv4;
+  logic high_ipv6;
 
   always_comb begin
-    valid_bytes = 4'd8;
+    last_bytes = 4'd8;
     for (int lane = 0; lane < 8; lane++)
-      if (bus_ctrl[7 - lane]) valid_bytes = 4'(lane + 1);
+      if (bus_ctrl[7 - lane]) last_bytes = 4'(lane + 1);
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      word <= '0;
+      is_metadata <= 1'b0;
+      is_sequence <= 1'b0;
+      is_trailer <= 1'b0;
+      is_data <= 1'b0;
+      is_last <= 1'b0;
+      valid_bytes <= '0;
+      low_vlan <= 1'b0;
+      low_ipv4 <= 1'b0;
+      low_ipv6 <= 1'b0;
+      high_vlan <= 1'b0;
+      high_ipv4 <= 1'b0;
+      high_ipv6 <= 1'b0;
+    end else begin
+      word <= bus_data;
+      is_metadata <= bus_wr && bus_ctrl == CTRL_METADATA;
+      is_sequence <= bus_wr && bus_ctrl == CTRL_SEQUENCE;
+      is_trailer <= bus_wr && bus_ctrl == CTRL_TRAILER;
+      is_data <= bus_wr && !(bus_ctrl == CTRL_METADATA || bus_ctrl == CTRL_SEQUENCE
+                             || bus_ctrl == CTRL_TRAILER);
+      is_last <= bus_ctrl != CTRL_DATA;
+      valid_bytes <= last_bytes;
+      low_vlan <= is_vlan(bus_data[31:16]);
+      low_ipv4 <= bus_data[31:16] == TYPE_IPV4;
+      low_ipv6 <= bus_data[31:16] == TYPE_IPV6;
+      high_vlan <= is_vlan(bus_data[63:48]);
+      high_ipv4 <= bus_data[63:48] == TYPE_IPV4;
+      high_ipv6 <= bus_data[63:48] == TYPE_IPV6;
+    end
   end
 
   // Frame state
@@ -57,9 +91,8 @@ module parser
   logic [63:0] previous_word;
 
   // Work out where the key lies from the ethertypes in words 1 and 2
-  logic [15:0] type_word1;
-  logic [15:0] type_word2_first;
-  logic [15:0] type_word2_second;
+  // Word 1 holds the first ethertype in its low half. Word 2 holds the one
+  // behind a tag in its high half and the one behind a second tag in its low half.
   logic set_plan;
   logic set_v6;
   logic [2:0] set_word;
@@ -67,10 +100,6 @@ module parser
   logic [2:0] set_lane;
   logic set_one_tag;
   logic no_key;
-
-  assign type_word1 = bus_data[31:16];
-  assign type_word2_first = bus_data[63:48];
-  assign type_word2_second = bus_data[31:16];
 
   always_comb begin
     set_plan = 1'b0;
@@ -81,11 +110,11 @@ module parser
     set_one_tag = 1'b0;
     no_key = 1'b0;
     if (is_data && word_index == 3'd1) begin
-      if (is_vlan(type_word1)) begin
+      if (low_vlan) begin
         set_one_tag = 1'b1;
-      end else if (type_word1 == TYPE_IPV4) begin
+      end else if (low_ipv4) begin
         set_plan = 1'b1;
-      end else if (type_word1 == TYPE_IPV6) begin
+      end else if (low_ipv6) begin
         set_plan = 1'b1;
         set_v6 = 1'b1;
         set_shift = 4'd6;
@@ -94,21 +123,21 @@ module parser
       end
     end else if (is_data && word_index == 3'd2 && one_tag) begin
       set_word = 3'd4;
-      if (is_vlan(type_word2_first)) begin
-        if (type_word2_second == TYPE_IPV4) begin
+      if (high_vlan) begin
+        if (low_ipv4) begin
           set_plan = 1'b1;
-        end else if (type_word2_second == TYPE_IPV6) begin
+        end else if (low_ipv6) begin
           set_plan = 1'b1;
           set_v6 = 1'b1;
           set_shift = 4'd6;
         end else begin
           no_key = 1'b1;
         end
-      end else if (type_word2_first == TYPE_IPV4) begin
+      end else if (high_ipv4) begin
         set_plan = 1'b1;
         set_shift = 4'd6;
         set_lane = 3'd1;
-      end else if (type_word2_first == TYPE_IPV6) begin
+      end else if (high_ipv6) begin
         set_plan = 1'b1;
         set_v6 = 1'b1;
         set_shift = 4'd2;
@@ -127,7 +156,7 @@ module parser
   logic key_done;
   logic [KEY_W-1:0] key;
 
-  assign window = {previous_word, bus_data, 32'b0};
+  assign window = {previous_word, word, 32'b0};
   assign window_bytes = window[159 - 8 * plan_shift -: 64];
   assign key_done = is_data && planned && word_index == plan_word
                     && (!is_last || valid_bytes > 4'(plan_lane));
@@ -161,12 +190,12 @@ module parser
       end
 
       if (is_sequence) begin
-        parse_seq <= bus_data[SEQ_W-1:0];
-        parse_epoch <= bus_data[16 +: EPOCH_W];
+        parse_seq <= word[SEQ_W-1:0];
+        parse_epoch <= word[16 +: EPOCH_W];
       end
 
       if (is_data) begin
-        previous_word <= bus_data;
+        previous_word <= word;
         if (word_index != 3'd7) word_index <= word_index + 1'b1;
         if (set_one_tag) one_tag <= 1'b1;
         if (set_plan) begin
@@ -183,8 +212,8 @@ module parser
         reported <= 1'b1;
         parse_valid <= 1'b1;
         parse_has_key <= key_done;
-        parse_key <= key_done ? key : '0;
       end
+      if (key_done) parse_key <= key;
     end
   end
 
