@@ -51,7 +51,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - The scanner queues conditional deletes that read both buckets again and remove only
        copies expired at that read.
-     - murphi/messages.m; tb/top age_delete_vs_refresh
+     - * murphi/messages.m
+       * tb/top age_delete_vs_refresh
      - open
    * - R4
      - A host-commanded lookup reset, or a LOCK drop shorter than the synchronizer, discards
@@ -68,7 +69,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - medium
      - Reset only at a command boundary, odd parity, bad lanes saturated on update, REBUILD
        required after any lookup-side or SRAM-side reset.
-     - sram_reset_write_offsets; tb/top domain_reset_each with the rebuild
+     - * sram_reset_write_offsets
+       * tb/top domain_reset_each with the rebuild
      - open
    * - R6
      - At second 16,776,000 an insert with a TTL of 3,600 s stores expiry 2,384, which a plain
@@ -76,7 +78,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - medium
      - Expiry compared as a signed 24-bit difference, TTL above 2^23 - 2 s rejected with
        TTL_REJECTED.
-     - tb/top ttl_wrap and ttl_rejected; make check-model-unit
+     - * tb/top ttl_wrap and ttl_rejected
+       * make check-model-unit
      - open
    * - R7
      - 1.5 million live keys and 100,000 new keys a second at a 15 s TTL. With a 10 s scan about
@@ -99,7 +102,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - Acknowledge only after a fence in each written bank has returned and the last write has
        drained. The core side holds the operation and replays it after a lookup-side reset.
-     - murphi/pipeline.m; tb/top domain_reset_each
+     - * murphi/pipeline.m
+       * tb/top domain_reset_each
      - open
    * - S2
      - K is deleted by clearing the valid bit. Key J with the same upper tag bits is then written
@@ -108,7 +112,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - Fill word 1 first and word 0 with the valid bit last, invalidate word 0 first, and place
        the two words of an entry back to back for reads and writes.
-     - tb/top entry_word_order; murphi/pipeline.m
+     - * tb/top entry_word_order
+       * murphi/pipeline.m
      - open
    * - S3
      - A filter lane has a flipped bit. An update of another counter in the word recomputes
@@ -116,15 +121,16 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - On update, every lane with bad parity is set to 15 in both counters with good parity and
        counted. Lookups treat a bad lane as nonzero.
-     - tb/top parity_update_saturates; make check-model-unit
+     - * tb/top parity_update_saturates
+       * make check-model-unit
      - open
    * - S4
      - Byte parity for every word leaves no room in the entry, which has 71 bits of content in
        72, so the entry format cannot be built as stated.
      - medium
      - Byte parity only in filter words, one odd parity bit over the whole 72-bit entry.
-     - make check-model-unit (every single-bit error in an entry stops a match); tb/top
-       entry_word_order
+     - * make check-model-unit (every single-bit error in an entry stops a match)
+       * tb/top entry_word_order
      - open
    * - S5
      - A reset clears the second counter at second 5,000,000 and keeps the tables. An entry due
@@ -133,7 +139,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - The second counter has no reset but power-up, which also clears both banks. The lookup
        side's copy is invalid after a lookup reset and reloaded before any lookup or aging step.
-     - tb/top domain_reset_each (second unchanged by every reset); tb/top ttl_wrap
+     - * tb/top domain_reset_each (second unchanged by every reset)
+       * tb/top ttl_wrap
      - open
    * - F1
      - DELETE of K, with K's copy in bank A and two of its counters in bank B. Bank B's
@@ -145,8 +152,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - A write that depends on a write of the same operation in the other bank waits for a
        fence of that bank: increments before the entry, invalidation before decrements, copy
        before erase.
-     - murphi/pipeline.m, with a reset that drops each command FIFO's contents; tb/top
-       domain_reset_each
+     - * murphi/pipeline.m, with a reset that drops each command FIFO's contents
+       * tb/top domain_reset_each
      - open
    * - F2
      - A lookup reset between a move's copy and its erase leaves key V in both banks, counted
@@ -156,7 +163,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - A retire is a conditional delete of the occupant's key, reading its other bucket. Counters
        are decremented only when a copy was invalidated and no valid copy is left.
-     - make check-model-unit, interrupted move then retire and aging; murphi/messages.m
+     - * make check-model-unit, interrupted move then retire and aging
+       * murphi/messages.m
      - open
    * - F3
      - A delete writes word 0 as zero, and word 1 keeps a live expiry. If word 1 has even parity,
@@ -165,8 +173,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - low
      - Invalidation writes word 0 as {0, ~w[34], w[33:0]} and the empty entry is 36'h1 and 0, so
        invalid entries keep odd parity and an upset of the valid bit gives bad parity.
-     - make check-model-unit (flip each bit of invalidated and empty entries); tb/top
-       entry_word_order
+     - * make check-model-unit (flip each bit of invalidated and empty entries)
+       * tb/top entry_word_order
      - open
    * - F4
      - Four ports each receive back-to-back 30-byte frames with shunned IPv4 sources, one lookup
@@ -194,8 +202,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - low
      - The core counts seconds since the last complete aging pass. At 2^22 s the tables are
        stale, and enforcement cannot be enabled until CLEAR has completed.
-     - tb/top aging_stale (to be written), with the second counter forced forward;
-       make check-model-unit
+     - * tb/top aging_stale (to be written), with the second counter forced forward
+       * make check-model-unit
      - open
    * - F7
      - The host sends REBUILD during traffic. Every counter is empty for about 23 ms before the
@@ -238,7 +246,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - low
      - A slot that holds a valid entry, good parity or bad, is invalidated before its word 1 is
        overwritten.
-     - make check-model-unit; tb/top entry_word_order
+     - * make check-model-unit
+       * tb/top entry_word_order
      - open
 
 How this review was done

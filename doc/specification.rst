@@ -280,8 +280,9 @@ Here M is 2^20. The design is rated at 1.5M = 1,572,864 keys, which is above the
      - filter 4M words x 36 + buckets 4M words x 36 = 288 Mbit, both banks full
 
 The load stays well below the threshold of about 90% for a cuckoo table with two choices and two
-entries per bucket. Insert success at this load, with the move limit of the reference model, comes
-from the model study (make studies, record in runs/).
+entries per bucket. Insert success at this load, with the move limit of the reference model, is
+measured by the model study (make studies), which keeps its record in runs/. No record of it
+exists yet, so this document gives no measured figure for it.
 
 With one counter per partition, the ideal false-positive rate of the filter, the share of clean
 keys that reach the exact table, is (1 - e^(-4n/m))^4 with m = 32M counters:
@@ -313,9 +314,9 @@ keys that reach the exact table, is (1 - e^(-4n/m))^4 with m = 32M counters:
 
 The design figure is 0.085%. A figure of 0.07% comes from mixing 1.5 x 10^6 keys with 2^25
 counters and understates the rated case. Expired entries count until aging reclaims them, and
-saturated counters and replayed operations add a little more. The model study measures the real
-rate with these hashes, random and clustered keys, churn and replay over-counts (make studies,
-record in runs/). The requirement is no more than 1%.
+saturated counters and replayed operations add a little more. The model study (make studies,
+record in runs/) measures the real rate with these hashes, random and clustered keys, churn and
+replay over-counts, and has not been run yet. The requirement is no more than 1%.
 
 Lookup
 ------
@@ -443,37 +444,51 @@ changes nothing. An unknown opcode, and AGE_DELETE from the host, complete with 
      - Steps in order
      - Completed when
    * - INSERT, key present
-     - read both buckets; rewrite word 1 (expiry and parity) of every valid copy with good parity
+     - #. Read both buckets.
+       #. Rewrite word 1 (expiry and parity) of every valid copy with good parity.
      - fence and drain, status REFRESHED
    * - INSERT, key absent
-     - read both buckets; take a free slot, else retire an expired occupant, else walk and move
-       entries up to the move limit; increment the four counters; fence the bank that will not
-       hold the entry; write word 1, then word 0
+     - #. Read both buckets.
+       #. Take a free slot, else retire an expired occupant, else walk and move entries up to
+          the move limit.
+       #. Increment the four counters.
+       #. Fence the bank that will not hold the entry.
+       #. Write word 1, then word 0.
      - fence and drain, status INSERTED
    * - retire (inside INSERT)
-     - a conditional delete of the occupant's key: read its other bucket, invalidate every copy
-       expired at that read, fence, decrement its counters if no valid copy is left
+     - A conditional delete of the occupant's key:
+
+       #. Read the occupant's other bucket.
+       #. Invalidate every copy expired at that read.
+       #. Fence.
+       #. Decrement its counters if no valid copy is left.
      - part of the insert
    * - move (inside INSERT)
-     - write the entry into its destination slot in its other bucket, word 1 then word 0; fence
-       and drain; invalidate the source slot. Moves run from the far end of the chain back to the
-       new key's slot
+     - Moves run from the far end of the chain back to the new key's slot. Each one:
+
+       #. Writes the entry into its destination slot in its other bucket, word 1 then word 0.
+       #. Fences and drains.
+       #. Invalidates the source slot.
      - part of the insert
    * - DELETE
-     - read both buckets; invalidate every valid copy with good parity; fence; decrement the four
-       counters once if any copy was invalidated
+     - #. Read both buckets.
+       #. Invalidate every valid copy with good parity.
+       #. Fence.
+       #. Decrement the four counters once if any copy was invalidated.
      - fence and drain, status DELETED, or ABSENT with no write
    * - AGE_DELETE (internal)
-     - read both buckets; invalidate only the copies expired at that read; fence; decrement once
-       if any copy was invalidated and no valid copy is left
+     - #. Read both buckets.
+       #. Invalidate only the copies expired at that read.
+       #. Fence.
+       #. Decrement once if any copy was invalidated and no valid copy is left.
      - not reported
    * - REBUILD
-     - write every filter word empty; then read every bucket, increment the counters of every
-       valid entry with good parity, live or expired, and replace every valid entry with bad parity
-       by the empty entry
+     - #. Write every filter word empty.
+       #. Read every bucket, increment the counters of every valid entry with good parity, live
+          or expired, and replace every valid entry with bad parity by the empty entry.
      - fence, status REBUILT, detail = entries replaced
    * - CLEAR
-     - write every filter word empty and every entry empty, word 0 first
+     - #. Write every filter word empty and every entry empty, word 0 first.
      - fence, status CLEARED
 
 A free slot is one whose entry is invalid, or valid with bad parity. A slot with bad parity is
@@ -698,7 +713,8 @@ Budgets
 -------
 
 Times below are in cycles of lookup_clk (11.1 ns, L), sram_clk (6.67 ns, S) and core_clk (8 ns,
-C). They are derived here, and the testbench and the long Verilator runs measure them.
+C). They are derived here from the stated stages, and the testbench and the long Verilator runs
+must show the design within them.
 
 Lookup rate
 ~~~~~~~~~~~
@@ -737,7 +753,7 @@ hits.
      - 6.7 of 15
    * - lookups, 30-byte keyed frames all hitting, with aging and updates
      - 10M x 6 + 4.2M = 64.2M of 90M (71%)
-     - 6.4 of 9
+     - 6.4 of a 9-cycle slot
 
 The customer's budget of 210 million accesses a second for both banks assumes 70% efficiency at
 150 MHz. The binding limit here is the schedulers' 180 million a second, and the worst case above
@@ -882,7 +898,8 @@ steps of the latency table), and the fence returns R + 1 = 14 L after the write,
 An insert with m moves and a retire takes at most 139 + 60m cycles. At 100,000 operations a
 second the engine has 900 cycles for each, so the host rate is met for any mean below 12 moves an
 insert. The mean and the tail of m at 75% load come from the model study (make studies, record in
-runs/); the worst single insert is bounded by the move limit of doc/model.rst. Aging at 100,000
+runs/), which has not been run yet. The worst single insert is bounded by the move limit of
+doc/model.rst. Aging at 100,000
 expiries a second takes 49 x 100,000 = 4.9M cycles a second, 5.4% of the engine. An insert with
 one move and a retire makes about 42 SRAM accesses across both banks, so 100,000 a second is
 about 2.1M per bank.
