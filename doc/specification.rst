@@ -899,10 +899,9 @@ An insert with m moves and a retire takes at most 139 + 60m cycles. At 100,000 o
 second the engine has 900 cycles for each, so the host rate is met for any mean below 12 moves an
 insert. The mean and the tail of m at 75% load come from the model study (make studies, record in
 runs/), which has not been run yet. The worst single insert is bounded by the move limit of
-doc/model.rst. Aging at 100,000
-expiries a second takes 49 x 100,000 = 4.9M cycles a second, 5.4% of the engine. An insert with
-one move and a retire makes about 42 SRAM accesses across both banks, so 100,000 a second is
-about 2.1M per bank.
+doc/model.rst. Aging at 100,000 expiries a second takes 49 x 100,000 = 4.9M cycles a second, 5.4%
+of the engine. An insert with one move and a retire makes about 42 SRAM accesses across both
+banks, so 100,000 a second is about 2.1M per bank.
 
 REBUILD writes 2M filter words per bank (23.3 ms), then reads 512K bucket pairs and counts up to
 1.5M entries at about 4 + R cycles each, 34M cycles in all. It takes about 0.4 s.
