@@ -21,8 +21,8 @@ acknowledgment can still leave the hold queue after the host has seen that ackno
 
 Ports, registers, the QSPI protocol, the operation format and the outcome of colliding requests
 are given in the interface specification (doc/interface.rst). Pins, banks, clocks and reset
-sources are in the pin and clock plan (doc/pins_and_clocks.rst), and the external interface
-budgets in doc/timing_budget.rst. The Murphi models are described in doc/protocol_models.rst, and
+sources are in the pin and clock plan (doc/pins_and_clocks.rst, sections Clocks, Resets and Fault
+monitor and bypass), and the external interface budgets in doc/timing_budget.rst. The Murphi models are described in doc/protocol_models.rst, and
 the C++ reference model, with the exact placement and victim rule, in doc/model.rst.
 
 Frame path
@@ -680,8 +680,8 @@ Reset of each domain
        transmit MAC ends it with TX_ER. A request already sent is decided normally. The epoch
        does not change, and nothing on the lookup side changes.
    * - port p
-     - core reset, link loss on port p (the PHY's link pin), rx_clk[p] stopped for 64 core_clk
-       cycles
+     - core reset, host command, link loss on port p (the PHY's link pin), rx_clk[p] stopped
+       for 64 core_clk cycles
      - Resets rx_clk[p], the stream of port p (framer, parser, hashing, request and decision
        FIFOs), the hold queue of frames from p and the transmit MAC of p. The lookup engine
        flushes port p's lookups, which count as decided for the drain. The epoch of p steps by one
