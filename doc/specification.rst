@@ -22,8 +22,9 @@ acknowledgment can still leave the hold queue after the host has seen that ackno
 Ports, registers, the QSPI protocol, the operation format and the outcome of colliding requests
 are given in the interface specification (doc/interface.rst). Pins, banks, clocks and reset
 sources are in the pin and clock plan (doc/pins_and_clocks.rst, sections Clocks, Resets and Fault
-monitor and bypass), and the external interface budgets in doc/timing_budget.rst. The Murphi models are described in doc/protocol_models.rst, and
-the C++ reference model, with the exact placement and victim rule, in doc/model.rst.
+monitor and bypass), and the external interface budgets in doc/timing_budget.rst. The Murphi
+models are described in doc/protocol_models.rst, and the C++ reference model, with the exact
+placement and victim rule, in doc/model.rst.
 
 Frame path
 ----------
