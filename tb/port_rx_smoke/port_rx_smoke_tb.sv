@@ -38,11 +38,12 @@ module port_rx_smoke_tb;
 
   always @(posedge core_clk) timestamp <= timestamp + 1'b1;
 
-  // Push back on the bus one cycle in four
+  // Push back on the bus one cycle in four, or hold it off entirely
   int rdy_phase = 0;
+  logic hold_off = 1'b0;
   always @(posedge core_clk) begin
     rdy_phase <= rdy_phase + 1;
-    out_rdy <= (rdy_phase % 4) != 3;
+    out_rdy <= (rdy_phase % 4) != 3 && !hold_off;
   end
 
   int errors = 0;
@@ -62,6 +63,10 @@ module port_rx_smoke_tb;
   logic [KEY_W-1:0] expected_key [$];
   logic [SEQ_W-1:0] expected_seq [$];
   int frames_sent = 0;
+
+  // In loose mode only the frame structure is checked
+  logic loose = 1'b0;
+  int error_byte = -1;
 
   function automatic logic [31:0] crc32(input int length);
     logic [31:0] crc;
@@ -93,27 +98,37 @@ module port_rx_smoke_tb;
     logic [31:0] fcs;
     int words;
     int last_lanes;
+    int bus_length;
+    logic [STATUS_W-1:0] status;
     logic [63:0] word;
     fcs = crc32(frame_length);
     if (bad_fcs) fcs = fcs ^ 32'h1;
     for (int i = 0; i < 4; i++) frame[frame_length + i] = fcs[8 * i +: 8];
     frame_length += 4;
+    if (loose) return;
+
+    bus_length = frame_length > MAX_FRAME_BYTES ? MAX_FRAME_BYTES : frame_length;
+    status = '0;
+    status[STATUS_FCS_ERROR] = bad_fcs && frame_length <= MAX_FRAME_BYTES;
+    status[STATUS_RX_ERROR] = error_byte >= 0 && error_byte < bus_length;
+    status[STATUS_TRUNCATED] = frame_length > MAX_FRAME_BYTES;
+    status[STATUS_RUNT] = frame_length < 64;
 
     expected_words.push_back({CTRL_METADATA, 16'(1 << PARTNER), 16'h0, 16'(PORT), 16'h0});
     expected_words.push_back({CTRL_SEQUENCE, 32'h0, 11'h0, 1'b0, epoch, 4'h0, 12'(frames_sent)});
-    words = (frame_length + 7) / 8;
+    words = (bus_length + 7) / 8;
     for (int w = 0; w < words; w++) begin
       word = '0;
       for (int lane = 0; lane < 8; lane++)
-        if (8 * w + lane < frame_length) word[63 - 8 * lane -: 8] = frame[8 * w + lane];
+        if (8 * w + lane < bus_length) word[63 - 8 * lane -: 8] = frame[8 * w + lane];
       if (w == words - 1) begin
-        last_lanes = frame_length - 8 * w;
+        last_lanes = bus_length - 8 * w;
         expected_words.push_back({8'h80 >> (last_lanes - 1), word});
       end else begin
         expected_words.push_back({CTRL_DATA, word});
       end
     end
-    expected_words.push_back({CTRL_TRAILER, 27'h0, 4'b0, bad_fcs, 16'(words), 16'(frame_length)});
+    expected_words.push_back({CTRL_TRAILER, 27'h0, status, 16'(words), 16'(bus_length)});
     expected_has_key.push_back(has_key);
     expected_key.push_back(key);
     expected_seq.push_back(12'(frames_sent));
@@ -136,17 +151,80 @@ module port_rx_smoke_tb;
     for (int i = 0; i < bytes; i++) rgmii_byte(1'b0, 8'hDD);
   endtask
 
-  task automatic send_frame;
+  task automatic rgmii_error_byte(input logic [7:0] value);
+    @(negedge rx_clk);
+    #2000;
+    rgmii_rx_ctl = 1'b1;
+    rgmii_rxd = value[3:0];
+    @(posedge rx_clk);
+    #2000;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = value[7:4];
+  endtask
+
+  task automatic send_bytes(input int count);
     for (int i = 0; i < 7; i++) rgmii_byte(1'b1, 8'h55);
     rgmii_byte(1'b1, 8'hD5);
-    for (int i = 0; i < frame_length; i++) rgmii_byte(1'b1, frame[i]);
+    for (int i = 0; i < count; i++)
+      if (i == error_byte) rgmii_error_byte(frame[i]);
+      else rgmii_byte(1'b1, frame[i]);
+  endtask
+
+  task automatic send_frame;
+    send_bytes(frame_length);
     rgmii_idle(12);
   endtask
+
+  task automatic wait_quiet;
+    int quiet;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge core_clk);
+      quiet = out_wr ? 0 : quiet + 1;
+    end
+  endtask
+
+  // Check the push-bus handshake and the frame structure
+  logic rdy_last = 1'b0;
+  int structure = 0;
+  int data_words = 0;
+  logic last_marked = 1'b0;
+  logic [STATUS_W-1:0] last_status;
+  always @(posedge core_clk) begin
+    rdy_last <= out_rdy;
+    if (out_wr) begin
+      if (!rdy_last) fail("word written a cycle after ready was low");
+      case (out_ctrl)
+        CTRL_METADATA: begin
+          if (structure != 0) fail("metadata inside a frame");
+          structure = 1;
+          data_words = 0;
+          last_marked = 1'b0;
+        end
+        CTRL_SEQUENCE: begin
+          if (structure != 1) fail("sequence header out of place");
+          structure = 2;
+        end
+        CTRL_TRAILER: begin
+          if (structure != 2) fail("trailer out of place");
+          if (out_data[31:16] != 16'(data_words)) fail("trailer word count");
+          if (!last_marked && !out_data[32 + STATUS_ABORTED]) fail("trailer after an unmarked word");
+          last_status = out_data[32 +: STATUS_W];
+          structure = 0;
+        end
+        default: begin
+          if (structure != 2 || last_marked) fail("data word out of place");
+          data_words++;
+          last_marked = out_ctrl != CTRL_DATA;
+        end
+      endcase
+    end
+  end
 
   // Check every word on the bus
   int words_seen = 0;
   always @(posedge core_clk) begin
-    if (out_wr) begin
+    if (out_wr && !loose) begin
       words_seen++;
       if (expected_words.size() == 0) begin
         fail($sformatf("unexpected word ctrl %02h data %016h", out_ctrl, out_data));
@@ -167,7 +245,7 @@ module port_rx_smoke_tb;
   // Check requests and local passes
   int reports_seen = 0;
   always @(posedge core_clk) begin
-    if ((request_valid && request_ready) || local_valid) begin
+    if (((request_valid && request_ready) || local_valid) && !loose) begin
       reports_seen++;
       if (expected_seq.size() == 0) begin
         fail("report with none expected");
@@ -256,7 +334,7 @@ module port_rx_smoke_tb;
     send_frame();
 
     rgmii_idle(40);
-    repeat (50) @(posedge core_clk);
+    wait_quiet();
 
     $display("port_rx smoke: checking totals");
     if (expected_words.size() != 0) fail($sformatf("%0d bus words missing", expected_words.size()));
@@ -270,6 +348,105 @@ module port_rx_smoke_tb;
     if (stats.bytes != 48'(64 + 82 + 71 + 64 + 94 + 104)) fail($sformatf("stats.bytes %0d", stats.bytes));
     if (!link_up) fail("link_up low with in-band status up");
 
+    $display("port_rx smoke: runt IPv4 frame");
+    start_frame(36);
+    put16(12, 16'h0800);
+    {frame[26], frame[27], frame[28], frame[29]} = 32'h0A0B0C0D;
+    finish_frame(1'b1, {1'b0, 32'h0, 32'h0A0B0C0D}, 1'b0);
+    send_frame();
+
+    $display("port_rx smoke: IPv4 frame too short for its source");
+    start_frame(24);
+    put16(12, 16'h0800);
+    finish_frame(1'b0, '0, 1'b0);
+    send_frame();
+
+    $display("port_rx smoke: frame with RX_ER");
+    start_frame(60);
+    put16(12, 16'h86DD);
+    for (int i = 0; i < 8; i++) frame[22 + i] = 8'h11 * 8'(i);
+    error_byte = 40;
+    finish_frame(1'b1, {1'b1, 64'h0011223344556677}, 1'b0);
+    send_frame();
+    error_byte = -1;
+
+    $display("port_rx smoke: frame of 2,048 bytes");
+    start_frame(2044);
+    put16(12, 16'h0800);
+    {frame[26], frame[27], frame[28], frame[29]} = 32'h0A000001;
+    finish_frame(1'b1, {1'b0, 32'h0, 32'h0A000001}, 1'b0);
+    send_frame();
+
+    $display("port_rx smoke: frame of 2,100 bytes, truncated");
+    start_frame(2096);
+    put16(12, 16'h0800);
+    {frame[26], frame[27], frame[28], frame[29]} = 32'h0A000002;
+    finish_frame(1'b1, {1'b0, 32'h0, 32'h0A000002}, 1'b0);
+    send_frame();
+
+    $display("port_rx smoke: SFD with no bytes");
+    send_bytes(0);
+    rgmii_idle(12);
+
+    $display("port_rx smoke: triple-tagged frame");
+    start_frame(60);
+    put16(12, 16'h8100);
+    put16(16, 16'h8100);
+    put16(20, 16'h8100);
+    put16(24, 16'h0800);
+    finish_frame(1'b0, '0, 1'b0);
+    send_frame();
+
+    rgmii_idle(40);
+    wait_quiet();
+    if (expected_words.size() != 0) fail($sformatf("%0d bus words missing", expected_words.size()));
+    if (expected_seq.size() != 0) fail($sformatf("%0d key reports missing", expected_seq.size()));
+    if (stats.runts != 32'd2 || stats.truncated != 32'd1 || stats.rx_errors != 32'd1
+        || stats.no_key != 32'd3 || stats.overflows != 32'd0)
+      fail($sformatf("error counts runts %0d truncated %0d rx_errors %0d no_key %0d overflows %0d",
+                     stats.runts, stats.truncated, stats.rx_errors, stats.no_key, stats.overflows));
+
+    $display("port_rx smoke: FIFO overflow with the bus held off");
+    loose = 1'b1;
+    hold_off = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      start_frame(996);
+      put16(12, 16'h0800);
+      finish_frame(1'b0, '0, 1'b0);
+      send_frame();
+    end
+    hold_off = 1'b0;
+    wait_quiet();
+    if (stats.overflows == 32'd0) fail("no overflow counted");
+    $display("  %0d frames on the bus, %0d overflows", stats.frames, stats.overflows);
+
+    $display("port_rx smoke: receive reset inside a frame");
+    start_frame(500);
+    put16(12, 16'h0800);
+    finish_frame(1'b0, '0, 1'b0);
+    send_bytes(300);
+    rx_rst = 1'b1;
+    rgmii_byte(1'b1, 8'h00);
+    rx_rst = 1'b0;
+    for (int i = 301; i < frame_length; i++) rgmii_byte(1'b1, frame[i]);
+    rgmii_idle(40);
+    wait_quiet();
+    if (!last_status[STATUS_ABORTED]) fail("frame cut by the receive reset not closed as aborted");
+    loose = 1'b0;
+    frames_sent = int'(stats.frames);
+
+    $display("port_rx smoke: IPv4 frame after the reset");
+    start_frame(60);
+    put16(12, 16'h0800);
+    {frame[26], frame[27], frame[28], frame[29]} = 32'hAC100001;
+    finish_frame(1'b1, {1'b0, 32'h0, 32'hAC100001}, 1'b0);
+    send_frame();
+    rgmii_idle(40);
+    wait_quiet();
+    if (expected_words.size() != 0) fail($sformatf("%0d bus words missing", expected_words.size()));
+    if (expected_seq.size() != 0) fail($sformatf("%0d key reports missing", expected_seq.size()));
+    if (!link_up) fail("link_up low after the receive reset");
+
     $display("port_rx smoke: %0d bus words, %0d reports, %0d errors", words_seen, reports_seen, errors);
     if (errors == 0) $display("PASS port_rx_smoke");
     else $display("FAIL port_rx_smoke");
@@ -277,7 +454,7 @@ module port_rx_smoke_tb;
   end
 
   initial begin
-    #20_000_000;
+    #200_000_000;
     $display("FAIL port_rx_smoke: time-out");
     $finish;
   end
