@@ -1,0 +1,47 @@
+// Synchronous FIFO
+
+module host_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head,
+  output logic                  empty,
+  output logic                  full,
+  output logic [DEPTH_LOG2:0]   level
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH_LOG2:0] write_pointer;
+  logic [DEPTH_LOG2:0] read_pointer;
+  logic do_push;
+  logic do_pop;
+
+  assign level = write_pointer - read_pointer;
+  assign empty = level == '0;
+  assign full = level == DEPTH[DEPTH_LOG2:0];
+  assign do_push = push && !full;
+  assign do_pop = pop && !empty;
+  assign head = storage[read_pointer[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge clk)
+    if (do_push) storage[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (do_push) write_pointer <= write_pointer + 1'b1;
+      if (do_pop) read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+endmodule

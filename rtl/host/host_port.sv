@@ -1,0 +1,512 @@
+// Host register port
+
+module host_port
+  import shun_pkg::*;
+  import host_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_rst,
+
+  input  logic                  qspi_sclk,
+  input  logic                  qspi_cs_n,
+  input  logic [3:0]            qspi_io_in,
+  output logic [3:0]            qspi_io_out,
+  output logic [3:0]            qspi_io_oe,
+  output logic                  host_irq_n,
+
+  output logic                  mdc,
+  output logic                  mdio_out,
+  output logic                  mdio_oe,
+  input  logic                  mdio_in,
+  output logic [PORT_COUNT-1:0] phy_reset,
+
+  output logic                  operation_valid,
+  input  logic                  operation_ready,
+  output operation_t            operation,
+  input  logic                  completion_valid,
+  output logic                  completion_ready,
+  input  completion_t           completion,
+
+  output logic [PORT_COUNT-1:0] reset_port,
+  output logic                  reset_lookup,
+  output logic                  reset_sram,
+  output logic                  watchdog_lapsed,
+  output logic                  fault_clear,
+  output logic                  enforce_enable,
+  output logic                  enforce_disable,
+
+  input  logic                  bypass,
+  input  logic [4:0]            fault_cause,
+  input  logic                  fault_present,
+  input  logic [PORT_COUNT-1:0] link_up,
+  input  logic [PORT_COUNT-1:0] inband_link_up,
+  input  logic [63:0]           timestamp,
+  input  logic [SECOND_W-1:0]   second,
+  input  port_events_t [PORT_COUNT-1:0] port_events
+);
+
+  // QSPI slave
+  logic write_valid;
+  logic [15:2] write_address;
+  logic [31:0] write_data;
+  logic read_request;
+  logic [15:2] read_address;
+  logic read_valid;
+  logic [31:0] read_data;
+  logic read_commit;
+  logic [15:2] commit_address;
+  logic io_oe;
+
+  qspi_slave slave (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .qspi_sclk(qspi_sclk),
+    .qspi_cs_n(qspi_cs_n),
+    .qspi_io_in(qspi_io_in),
+    .qspi_io_out(qspi_io_out),
+    .qspi_io_oe(io_oe),
+    .write_valid(write_valid),
+    .write_address(write_address),
+    .write_data(write_data),
+    .read_request(read_request),
+    .read_address(read_address),
+    .read_valid(read_valid),
+    .read_data(read_data),
+    .read_commit(read_commit),
+    .commit_address(commit_address)
+  );
+
+  assign qspi_io_oe = {4{io_oe}};
+
+  // Decode word addresses
+  logic [15:0] write_word;
+  logic [15:0] read_word;
+  logic [15:0] commit_word;
+
+  assign write_word = {write_address, 2'b00};
+  assign read_word = {read_address, 2'b00};
+  assign commit_word = {commit_address, 2'b00};
+
+  function automatic logic is_write(input logic [15:0] address);
+    return write_valid && write_word == address;
+  endfunction
+
+  // Command FIFO
+  localparam int COMMAND_DEPTH = 1 << COMMAND_DEPTH_LOG2;
+
+  logic [KEY_W-1:0] staged_key;
+  logic [SECOND_W-1:0] staged_ttl;
+  logic [19:0] staged_command;
+  operation_t command_in;
+  operation_t command_head;
+  logic command_push;
+  logic command_pop;
+  logic command_empty;
+  logic command_full;
+  logic [COMMAND_DEPTH_LOG2:0] command_level;
+
+  always_comb begin
+    command_in.opcode = write_data[19:16];
+    command_in.key = staged_key;
+    command_in.ttl = staged_ttl;
+    command_in.host_tag = write_data[15:0];
+  end
+  assign command_push = is_write(REG_OP_COMMAND) && !command_full;
+
+  host_fifo #(.WIDTH($bits(operation_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
+    .clk(core_clk),
+    .rst(core_rst),
+    .push(command_push),
+    .push_data(command_in),
+    .pop(command_pop),
+    .head(command_head),
+    .empty(command_empty),
+    .full(command_full),
+    .level(command_level)
+  );
+
+  // Status FIFO
+  completion_t status_in;
+  completion_t status_head;
+  logic status_push;
+  logic status_pop;
+  logic status_empty;
+  logic status_full;
+  logic [STATUS_DEPTH_LOG2:0] status_level;
+
+  host_fifo #(.WIDTH($bits(completion_t)), .DEPTH_LOG2(STATUS_DEPTH_LOG2)) status_fifo (
+    .clk(core_clk),
+    .rst(core_rst),
+    .push(status_push),
+    .push_data(status_in),
+    .pop(status_pop),
+    .head(status_head),
+    .empty(status_empty),
+    .full(status_full),
+    .level(status_level)
+  );
+
+  // Issue operations one at a time, in order
+  // An operation leaves only when the status FIFO has room for its completion,
+  // so a completion is never refused. Opcodes the host may not use and INSERT
+  // TTLs out of range are completed here without reaching the lookup side.
+  logic in_flight;
+  logic can_issue;
+  logic opcode_allowed;
+  logic ttl_allowed;
+  logic local_reject;
+  logic [STATUS_CODE_W-1:0] reject_code;
+  logic completion_take;
+
+  assign opcode_allowed = command_head.opcode == OP_INSERT || command_head.opcode == OP_DELETE
+                       || command_head.opcode == OP_REBUILD || command_head.opcode == OP_CLEAR;
+  assign ttl_allowed = command_head.opcode != OP_INSERT
+                    || (command_head.ttl != '0 && command_head.ttl <= SECOND_W'(TTL_MAX));
+  assign can_issue = !command_empty && !in_flight && !status_full;
+  assign local_reject = can_issue && !(opcode_allowed && ttl_allowed);
+  assign reject_code = opcode_allowed ? ST_TTL_REJECTED : ST_BAD_OPCODE;
+
+  assign operation_valid = can_issue && opcode_allowed && ttl_allowed;
+  assign operation = command_head;
+  assign command_pop = local_reject || (operation_valid && operation_ready);
+
+  assign completion_ready = in_flight && !status_full;
+  assign completion_take = completion_valid && completion_ready;
+  assign status_push = completion_take || local_reject;
+  always_comb begin
+    status_in = completion;
+    if (!completion_take) begin
+      status_in.host_tag = command_head.host_tag;
+      status_in.status = reject_code;
+      status_in.detail = '0;
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      in_flight <= 1'b0;
+    else if (operation_valid && operation_ready)
+      in_flight <= 1'b1;
+    else if (completion_take)
+      in_flight <= 1'b0;
+  end
+
+  // Watchdog
+  logic [23:0] watchdog_period;
+  logic [23:0] watchdog_remaining;
+  logic [6:0] microsecond_count;
+  logic watchdog_reload;
+
+  assign watchdog_reload = is_write(REG_WATCHDOG_KICK) || is_write(REG_WATCHDOG_PERIOD);
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      watchdog_period <= WATCHDOG_PERIOD_RESET;
+      watchdog_remaining <= WATCHDOG_PERIOD_RESET;
+      microsecond_count <= '0;
+    end else begin
+      if (is_write(REG_WATCHDOG_PERIOD))
+        watchdog_period <= write_data[23:0];
+      if (watchdog_reload) begin
+        watchdog_remaining <= is_write(REG_WATCHDOG_PERIOD) ? write_data[23:0] : watchdog_period;
+        microsecond_count <= '0;
+      end else if (microsecond_count == 7'(CORE_CYCLES_PER_US - 1)) begin
+        microsecond_count <= '0;
+        if (watchdog_remaining != '0)
+          watchdog_remaining <= watchdog_remaining - 1'b1;
+      end else begin
+        microsecond_count <= microsecond_count + 1'b1;
+      end
+    end
+  end
+
+  // Hold the lapse while the counter stays at zero
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      watchdog_lapsed <= 1'b0;
+    else
+      watchdog_lapsed <= watchdog_period != '0 && watchdog_remaining == '0;
+  end
+
+  // Rebuild flag
+  // Any fault but the watchdog may have left the filter short of counts, so
+  // the flag stays set while such a cause is latched and clears only on a
+  // REBUILT or CLEARED completion after the causes are cleared.
+  logic rebuild_needed;
+  logic table_fault;
+
+  assign table_fault = fault_cause[0] || fault_cause[1] || fault_cause[2] || fault_cause[4];
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      rebuild_needed <= 1'b1;
+    else if (table_fault)
+      rebuild_needed <= 1'b1;
+    else if (completion_take && (completion.status == ST_REBUILT || completion.status == ST_CLEARED))
+      rebuild_needed <= 1'b0;
+  end
+
+  // Control, scratch, interrupt enable and PHY control
+  logic [31:0] scratch;
+  logic [3:0] irq_enable;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      scratch <= '0;
+      irq_enable <= '0;
+      reset_port <= '0;
+      reset_lookup <= 1'b0;
+      reset_sram <= 1'b0;
+      phy_reset <= '0;
+      fault_clear <= 1'b0;
+      enforce_enable <= 1'b0;
+      enforce_disable <= 1'b0;
+    end else begin
+      fault_clear <= 1'b0;
+      enforce_enable <= 1'b0;
+      enforce_disable <= 1'b0;
+      if (is_write(REG_SCRATCH))
+        scratch <= write_data;
+      if (is_write(REG_IRQ_ENABLE))
+        irq_enable <= write_data[3:0];
+      if (is_write(REG_PHY_CONTROL))
+        phy_reset <= write_data[3:0];
+      if (is_write(REG_CONTROL)) begin
+        enforce_enable <= write_data[0] && !write_data[1] && !rebuild_needed;
+        enforce_disable <= write_data[1];
+        fault_clear <= write_data[2];
+        reset_port <= write_data[11:8];
+        reset_lookup <= write_data[12];
+        reset_sram <= write_data[13];
+      end
+    end
+  end
+
+  // Operation staging registers and counters
+  logic [31:0] issued_count;
+  logic [31:0] completed_count;
+  logic [31:0] dropped_count;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      staged_key <= '0;
+      staged_ttl <= '0;
+      staged_command <= '0;
+      issued_count <= '0;
+      completed_count <= '0;
+      dropped_count <= '0;
+    end else begin
+      if (is_write(REG_OP_KEY_LOW))
+        staged_key[31:0] <= write_data;
+      if (is_write(REG_OP_KEY_HIGH))
+        staged_key[63:32] <= write_data;
+      if (is_write(REG_OP_KEY_TTL)) begin
+        staged_key[64] <= write_data[31];
+        staged_ttl <= write_data[23:0];
+      end
+      if (is_write(REG_OP_COMMAND)) begin
+        staged_command <= write_data[19:0];
+        if (command_full)
+          dropped_count <= dropped_count + 1'b1;
+        else
+          issued_count <= issued_count + 1'b1;
+      end
+      if (status_push)
+        completed_count <= completed_count + 1'b1;
+    end
+  end
+
+  // MDIO master
+  // MDC runs at core_clk / 64 (1.95 MHz). Output bits change while MDC is low
+  // and input bits are taken at its rising edge, as clause 22 expects.
+  logic mdio_busy;
+  logic [5:0] mdio_phase;
+  logic [5:0] mdio_bit;
+  logic mdio_read;
+  logic [63:0] mdio_frame;
+  logic [15:0] mdio_read_data;
+  (* async_reg = "true" *) logic [1:0] mdio_sync;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      mdio_busy <= 1'b0;
+      mdio_phase <= '0;
+      mdio_bit <= '0;
+      mdio_read <= 1'b0;
+      mdio_frame <= '0;
+      mdio_read_data <= '0;
+      mdio_sync <= '0;
+      mdc <= 1'b0;
+      mdio_out <= 1'b1;
+      mdio_oe <= 1'b0;
+    end else begin
+      mdio_sync <= {mdio_sync[0], mdio_in};
+      if (!mdio_busy) begin
+        mdc <= 1'b0;
+        mdio_oe <= 1'b0;
+        if (is_write(REG_MDIO_COMMAND)) begin
+          mdio_busy <= 1'b1;
+          mdio_phase <= '0;
+          mdio_bit <= '0;
+          mdio_read <= write_data[27:26] == 2'b10;
+          mdio_frame <= {32'hFFFF_FFFF, 2'b01, write_data[27:26], write_data[25:16],
+                         write_data[27:26] == 2'b10 ? 2'b11 : 2'b10, write_data[15:0]};
+        end
+      end else begin
+        mdio_phase <= mdio_phase + 1'b1;
+        if (mdio_phase == 6'd0) begin
+          mdc <= 1'b0;
+          mdio_oe <= !(mdio_read && mdio_bit >= 6'd46);
+          mdio_out <= mdio_frame[63];
+          mdio_frame <= {mdio_frame[62:0], 1'b0};
+        end
+        if (mdio_phase == 6'd32) begin
+          mdc <= 1'b1;
+          if (mdio_read && mdio_bit >= 6'd48)
+            mdio_read_data <= {mdio_read_data[14:0], mdio_sync[1]};
+        end
+        if (mdio_phase == 6'd63) begin
+          mdio_bit <= mdio_bit + 1'b1;
+          if (mdio_bit == 6'd63)
+            mdio_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Statistics
+  logic bypass_before;
+  logic lapsed_before;
+  logic stats_request;
+  logic stats_valid;
+  logic [63:0] stats_value;
+  logic [STAT_INDEX_W-1:0] stats_index;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      bypass_before <= 1'b1;
+      lapsed_before <= 1'b0;
+    end else begin
+      bypass_before <= bypass;
+      lapsed_before <= watchdog_lapsed;
+    end
+  end
+
+  host_stats statistics (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .port_events(port_events),
+    .bypass_entry(bypass && !bypass_before),
+    .watchdog_lapse(watchdog_lapsed && !lapsed_before),
+    .completion(status_push),
+    .read_request(stats_request),
+    .read_index(stats_index),
+    .read_valid(stats_valid),
+    .read_value(stats_value)
+  );
+
+  logic in_statistics;
+  logic [15:0] statistics_offset;
+
+  assign statistics_offset = read_word - REG_STATISTICS;
+  assign in_statistics = read_word >= REG_STATISTICS
+                      && statistics_offset < 16'(8 * STAT_COUNT);
+  assign stats_index = statistics_offset[STAT_INDEX_W+2:3];
+  assign stats_request = read_request && in_statistics && !read_word[2];
+
+  // Register reads
+  // A register is read when the slave fetches its word. Reading a low half
+  // captures the high half, and reading STATUS_HEAD captures the detail.
+  logic [31:0] timestamp_high;
+  logic [31:0] statistics_high;
+  logic [DETAIL_W-1:0] detail_hold;
+  logic head_fetched;
+  logic stats_pending;
+  logic [3:0] irq_status;
+
+  assign irq_status = {!mdio_busy, command_empty && !in_flight, |fault_cause, !status_empty};
+  assign status_pop = read_commit && commit_word == REG_STATUS_HEAD && head_fetched;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      read_valid <= 1'b0;
+      read_data <= '0;
+      timestamp_high <= '0;
+      statistics_high <= '0;
+      detail_hold <= '0;
+      head_fetched <= 1'b0;
+      stats_pending <= 1'b0;
+    end else begin
+      read_valid <= 1'b0;
+
+      if (status_pop)
+        head_fetched <= 1'b0;
+
+      if (stats_valid && stats_pending) begin
+        stats_pending <= 1'b0;
+        read_valid <= 1'b1;
+        read_data <= stats_value[31:0];
+        statistics_high <= stats_value[63:32];
+      end
+
+      if (read_request) begin
+        if (stats_request) begin
+          stats_pending <= 1'b1;
+        end else begin
+          read_valid <= 1'b1;
+          read_data <= '0;
+          if (in_statistics)
+            read_data <= statistics_high;
+          case (read_word)
+            REG_ID: read_data <= ID_VALUE;
+            REG_VERSION: read_data <= VERSION_VALUE;
+            REG_SCRATCH: read_data <= scratch;
+            REG_CONTROL: read_data <= {18'd0, reset_sram, reset_lookup, reset_port, 8'd0};
+            REG_STATUS: read_data <= {18'd0, command_empty, in_flight, inband_link_up, link_up,
+                                      2'd0, bypass, fault_present};
+            REG_FAULT: read_data <= {23'd0, rebuild_needed, 3'd0, fault_cause};
+            REG_IRQ_ENABLE: read_data <= {28'd0, irq_enable};
+            REG_IRQ_STATUS: read_data <= {28'd0, irq_status};
+            REG_WATCHDOG_PERIOD: read_data <= {8'd0, watchdog_period};
+            REG_WATCHDOG_KICK: read_data <= {8'd0, watchdog_remaining};
+            REG_CURRENT_SECOND: read_data <= 32'(second);
+            REG_TIMESTAMP_LOW: begin
+              read_data <= timestamp[31:0];
+              timestamp_high <= timestamp[63:32];
+            end
+            REG_TIMESTAMP_HIGH: read_data <= timestamp_high;
+            REG_PHY_CONTROL: read_data <= {28'd0, phy_reset};
+            REG_MDIO_STATUS: read_data <= {mdio_busy, 15'd0, mdio_read_data};
+            REG_OP_KEY_LOW: read_data <= staged_key[31:0];
+            REG_OP_KEY_HIGH: read_data <= staged_key[63:32];
+            REG_OP_KEY_TTL: read_data <= {staged_key[64], 7'd0, staged_ttl};
+            REG_OP_COMMAND: read_data <= {12'd0, staged_command};
+            REG_OP_SPACE: read_data <= 32'(COMMAND_DEPTH) - 32'(command_level);
+            REG_OP_ISSUED: read_data <= issued_count;
+            REG_OP_COMPLETED: read_data <= completed_count;
+            REG_OP_DROPPED: read_data <= dropped_count;
+            REG_STATUS_HEAD: begin
+              read_data <= {!status_empty, 11'd0,
+                            status_empty ? 4'd0 : status_head.status,
+                            status_empty ? 16'd0 : status_head.host_tag};
+              head_fetched <= !status_empty;
+              detail_hold <= status_empty ? '0 : status_head.detail;
+            end
+            REG_STATUS_DETAIL: read_data <= 32'(detail_hold);
+            REG_STATUS_LEVEL: read_data <= 32'(status_level);
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // Interrupt
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      host_irq_n <= 1'b1;
+    else
+      host_irq_n <= !(|(irq_enable & irq_status));
+  end
+
+endmodule

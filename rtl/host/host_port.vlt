@@ -1,0 +1,5 @@
+`verilator_config
+// Shared packages carry formats for every unit, so most of their items are unused here
+lint_off -rule UNUSEDPARAM -file "*rtl/shun_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shun_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/host/host_pkg.sv"
