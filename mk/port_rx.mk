@@ -19,11 +19,18 @@ check-lint-port-rx:
 	done
 	@echo "lint-port-rx: all modules clean"
 
-# Synthesize port_rx alone; the frame FIFO must map to two DP16KD
+# Elaborate every module alone in read_slang, then synthesize port_rx; the
+# frame FIFO must map to two DP16KD
 CHECKS += synth-port-rx
 .PHONY: check-synth-port-rx
 check-synth-port-rx:
 	@mkdir -p $(PORT_RX_BUILD)
+	@set -e; for top in $(PORT_RX_MODULES); do \
+		echo "synth-port-rx: read_slang $$top"; \
+		yosys -q -l $(PORT_RX_BUILD)/elab_$$top.log \
+			-p "read_slang -D SYNTHESIS $(PORT_RX_CELLS_BB) $(PORT_RX_ALL) --top $$top; hierarchy -top $$top" \
+			|| { grep -A3 "error" $(PORT_RX_BUILD)/elab_$$top.log; exit 1; }; \
+	done
 	rm -f $(PORT_RX_BUILD)/stat.txt
 	timeout 900 yosys -q -l $(PORT_RX_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(PORT_RX_CELLS_BB) \
 		$(PORT_RX_ALL) --top port_rx; synth_ecp5 -nowidelut -top port_rx -json $(PORT_RX_BUILD)/port_rx.json; \
