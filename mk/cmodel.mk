@@ -20,11 +20,31 @@ $(MODEL_BUILD)/unit_tests: model/tests/unit_tests.cc $(MODEL_BUILD)/libshun_mode
 $(MODEL_BUILD)/studies: model/studies/studies.cc $(MODEL_BUILD)/libshun_model.a $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_BUILD)/libshun_model.a -o $@
 
-# Build the model and run its unit tests
+$(MODEL_BUILD)/hash_vectors: model/tests/hash_vectors.cc $(MODEL_BUILD)/libshun_model.a $(MODEL_HEADERS)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_BUILD)/libshun_model.a -o $@
+
+# Build the model, run its unit tests, then call the DPI functions from a Verilator testbench
+MODEL_DPI_SV := model/dpi/shun_model_dpi_pkg.sv model/tests/dpi_top.sv
+MODEL_VERILATOR_ROOT = $(shell verilator --getenv VERILATOR_ROOT)
 CHECKS += model-unit
 .PHONY: check-model-unit
-check-model-unit: $(MODEL_BUILD)/unit_tests
+check-model-unit: $(MODEL_BUILD)/unit_tests $(MODEL_BUILD)/libshun_model.a
 	$(MODEL_BUILD)/unit_tests
+	rm -rf $(MODEL_BUILD)/dpi
+	verilator -Wall --binary -j 2 --Mdir $(MODEL_BUILD)/dpi --top-module dpi_top -CFLAGS "-std=c++17 -O2" \
+	  $(MODEL_DPI_SV) $(abspath $(MODEL_BUILD)/libshun_model.a)
+	$(MODEL_BUILD)/dpi/Vdpi_top
+	printf '#include "Vdpi_top__Dpi.h"\n#include "shun_model_dpi.h"\n' > $(MODEL_BUILD)/dpi/prototypes.cc
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -fsyntax-only -I$(MODEL_VERILATOR_ROOT)/include \
+	  -I$(MODEL_VERILATOR_ROOT)/include/vltstd -I$(MODEL_BUILD)/dpi $(MODEL_BUILD)/dpi/prototypes.cc
+
+# Compare the model's hashes with shun_hash_pkg in Icarus
+CHECKS += model-hash-rtl
+.PHONY: check-model-hash-rtl
+check-model-hash-rtl: $(MODEL_BUILD)/hash_vectors
+	$(MODEL_BUILD)/hash_vectors 3000 > $(MODEL_BUILD)/hash_vectors.txt
+	iverilog -g2012 -Wall -o $(MODEL_BUILD)/hash_check.vvp rtl/generated/shun_hash_pkg.sv model/tests/hash_check_tb.sv
+	vvp -n $(MODEL_BUILD)/hash_check.vvp +vectors=$(MODEL_BUILD)/hash_vectors.txt
 
 # Run the full-size studies and rewrite their record
 .PHONY: studies-model
