@@ -65,6 +65,12 @@ module async_fifo #(
   assign wr_in_reset = !(wr_alive && rd_alive_at_wr);
   assign rd_in_reset = !(rd_alive && wr_alive_at_rd);
 
+  // Pointers
+  logic [DEPTH_LOG2:0] rd_pointer;
+  logic [DEPTH_LOG2:0] rd_pointer_gray;
+  logic [DEPTH_LOG2:0] wr_pointer_gray_at_rd;
+  logic rd_fire;
+
   // Storage
   logic [WIDTH-1:0] storage [DEPTH];
 
@@ -97,10 +103,6 @@ module async_fifo #(
     .clk(wr_clk), .rst(wr_rst), .d(rd_pointer_gray), .q(rd_pointer_gray_at_wr));
 
   // Read side
-  logic [DEPTH_LOG2:0] rd_pointer;
-  logic [DEPTH_LOG2:0] rd_pointer_gray;
-  logic [DEPTH_LOG2:0] wr_pointer_gray_at_rd;
-  logic rd_fire;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (
     .clk(rd_clk), .rst(rd_rst), .d(wr_pointer_gray), .q(wr_pointer_gray_at_rd));

@@ -10,7 +10,7 @@ module ddr_in #(
 );
 
 `ifdef SYNTHESIS
-  for (genvar i = 0; i < WIDTH; i++) begin : cell
+  for (genvar i = 0; i < WIDTH; i++) begin : lane
     IDDRX1F iddr (.D(pad[i]), .SCLK(clk), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
   end
 `else

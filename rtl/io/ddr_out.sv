@@ -10,7 +10,7 @@ module ddr_out #(
 );
 
 `ifdef SYNTHESIS
-  for (genvar i = 0; i < WIDTH; i++) begin : cell
+  for (genvar i = 0; i < WIDTH; i++) begin : lane
     ODDRX1F oddr (.D0(rise[i]), .D1(fall[i]), .SCLK(clk), .RST(1'b0), .Q(pad[i]));
   end
 `else
