@@ -20,7 +20,8 @@ module key_hash
   output logic               local_valid,
   output logic [SEQ_W-1:0]   local_seq,
   output logic               count_no_key,
-  output logic               count_refused
+  output logic               count_refused,
+  output logic               stream_hold
 );
 
   // Register the parser's report
@@ -62,28 +63,62 @@ module key_hash
 
   logic offer_valid;
   logic offer_present;
+  lookup_request_t offer;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       offer_valid <= 1'b0;
       offer_present <= 1'b0;
-      request <= '0;
+      offer <= '0;
     end else begin
       offer_valid <= key_valid;
       if (key_valid) begin
         offer_present <= key_present;
-        request.epoch <= key_epoch;
-        request.seq <= key_seq;
-        request.key <= key;
-        request.filter <= filter;
-        request.bucket <= bucket;
+        offer.epoch <= key_epoch;
+        offer.seq <= key_seq;
+        offer.key <= key;
+        offer.filter <= filter;
+        offer.bucket <= bucket;
       end
     end
   end
 
-  // Offer the request for one cycle; a frame not taken then passes locally
-  assign request_valid = offer_valid && offer_present && !bypass;
+  // Hold requests until the request FIFO takes them
+  // A refused request is never passed locally outside bypass, because its frame
+  // would then escape a lookup. The queue holds the stream back before it fills.
+  localparam int PENDING_LOG2 = 2;
+  localparam int PENDING = 1 << PENDING_LOG2;
 
+  lookup_request_t pending [PENDING];
+  logic [PENDING_LOG2:0] pending_write;
+  logic [PENDING_LOG2:0] pending_read;
+  logic [PENDING_LOG2:0] pending_count;
+  logic push;
+  logic pop;
+  logic drain_local;
+
+  assign pending_count = pending_write - pending_read;
+  assign push = offer_valid && offer_present;
+  assign request_valid = pending_count != '0 && !bypass;
+  assign request = pending[pending_read[PENDING_LOG2-1:0]];
+  assign drain_local = pending_count != '0 && bypass && !(offer_valid && !offer_present);
+  assign pop = (request_valid && request_ready) || drain_local;
+  assign stream_hold = pending_count >= (PENDING_LOG2 + 1)'(PENDING / 2);
+
+  always_ff @(posedge core_clk)
+    if (push) pending[pending_write[PENDING_LOG2-1:0]] <= offer;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      pending_write <= '0;
+      pending_read <= '0;
+    end else begin
+      if (push) pending_write <= pending_write + 1'b1;
+      if (pop) pending_read <= pending_read + 1'b1;
+    end
+  end
+
+  // Pass frames with no key, and held requests once bypass is on
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       local_valid <= 1'b0;
@@ -91,10 +126,10 @@ module key_hash
       count_no_key <= 1'b0;
       count_refused <= 1'b0;
     end else begin
-      local_valid <= offer_valid && !(request_valid && request_ready);
-      local_seq <= request.seq;
+      local_valid <= (offer_valid && !offer_present) || drain_local;
+      local_seq <= drain_local ? request.seq : offer.seq;
       count_no_key <= offer_valid && !offer_present;
-      count_refused <= offer_valid && offer_present && !(request_valid && request_ready);
+      count_refused <= drain_local;
     end
   end
 

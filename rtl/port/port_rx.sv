@@ -97,6 +97,8 @@ module port_rx
   // Core side stream
   logic out_cut;
 
+  logic stream_hold;
+
   framer #(.PORT(PORT)) frame (
     .core_clk(core_clk),
     .core_rst(core_rst),
@@ -108,7 +110,7 @@ module port_rx
     .out_data(out_data),
     .out_ctrl(out_ctrl),
     .out_wr(out_wr),
-    .out_rdy(out_rdy),
+    .out_rdy(out_rdy && !stream_hold),
     .out_cut(out_cut),
     .epoch(epoch)
   );
@@ -150,7 +152,8 @@ module port_rx
     .local_valid(local_valid),
     .local_seq(local_seq),
     .count_no_key(count_no_key),
-    .count_refused(count_refused)
+    .count_refused(count_refused),
+    .stream_hold(stream_hold)
   );
 
   // Link status from the in-band bits
