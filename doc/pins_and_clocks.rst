@@ -165,8 +165,9 @@ and then places and routes a stub top level with every port, the PLL and one reg
 using the real LPF. The script fails on an unknown ball, a ball used twice, a port outside the
 banks of its interface, an I/O standard that does not match the bank's voltage, a receive clock or
 the oscillator off its named PCLKT ball, a missing FREQUENCY on those clocks, an output without
-DRIVE and SLEWRATE, an unparsed LPF line, and any difference between the constrained ports and
-``constraints/ports.txt``. That file lists the ports of ``shun_top`` and is kept equal to them.
+DRIVE and SLEWRATE, an unparsed LPF line, any difference between the constrained ports and
+``constraints/ports.txt``, and any difference between the LPF and the port table of
+``doc/interface.rst``. That file lists the ports of ``shun_top`` and is kept equal to them.
 The tool run fails unless nextpnr routes the stub, places the PLL at the upper-right site
 (EHXPLL_UR) and prints no warning other than the drive limitation above.
 
@@ -422,14 +423,14 @@ Fault monitor and bypass
 The fault monitor runs in core_clk and puts both segments in bypass when any of these is seen:
 
 - PLL LOCK low (two-flop synchronizer),
-- no change of a lookup_clk or sram_clk toggle within 64 core cycles,
+- no change of the lookup_clk or sram_clk beat for 512 core cycles,
 - a lapse of the host watchdog,
 - any lookup-side or SRAM-side reset, whatever its cause or length. Each reset sets a flag
   asynchronously, so a LOCK drop shorter than a core cycle is still seen.
 
-Each toggle is bit 3 of a free-running counter in its own domain, so it changes every 8 cycles of
-that clock (89 ns for lookup_clk, 53 ns for sram_clk). A stopped clock is seen within 64 core cycles
-(512 ns) plus two cycles of synchronizer, and bypass follows in a few more core cycles, far inside
+Each beat is the top bit of a 5-bit counter in its own domain, so it changes every 16 cycles of
+that clock (178 ns for lookup_clk, 107 ns for sram_clk). A stopped clock is seen within 512 core
+cycles (4.1 us) plus two cycles of synchronizer, and bypass follows one core cycle later, far inside
 the 1 ms limit. In bypass the hold queues release every frame without waiting, late decisions are
 discarded and no lookup requests are sent. The flags stay set until the host clears them with
 CONTROL.FAULT_CLEAR, and enforcement returns only when the host enables it again. After any fault

@@ -5,14 +5,15 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/datab
 PINS_IODB := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 ECP5_CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-# Check the LPF against the package and the port list, then place and route a stub with it
+# Check the LPF against the package, the port list and the interface document, then place and
+# route a stub with it
 # The only nextpnr warning allowed is that Trellis programs DRIVE on 3.3 V banks alone.
 CHECKS += pins
 .PHONY: check-pins
 check-pins:
 	@mkdir -p $(BUILD)/pins
 	$(PYTHON) scripts/check_pins.py --lpf $(PINS_LPF) --ports $(PINS_PORTS) --iodb $(PINS_IODB) \
-		--stub $(BUILD)/pins/stub_top.sv
+		--doc doc/interface.rst --stub $(BUILD)/pins/stub_top.sv
 	yosys -q -l $(BUILD)/pins/yosys.log -p "read_slang $(ECP5_CELLS_BB) $(BUILD)/pins/stub_top.sv --top shun_top; \
 		synth_ecp5 -nowidelut -top shun_top -json $(BUILD)/pins/stub.json"
 	timeout 600 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/pins/stub.json \

@@ -48,6 +48,7 @@ DRIVES = {"4", "8", "12", "16"}
 LOCATE_RE = re.compile(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"$')
 IOBUF_RE = re.compile(r'IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\w+)*)$')
 FREQUENCY_RE = re.compile(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHZ$')
+DOC_ROW_RE = re.compile(r'^\s+"([^"]+)", (\w+), (\d+), (\w+), (\w+), "([^"]*)", "[^"]*"$')
 
 
 def load_balls(iodb_path):
@@ -195,6 +196,37 @@ def write_stub(path, ports_path):
         handle.write("\n".join(lines))
 
 
+def check_doc(path, ports, locate, iobuf, balls, errors):
+    """Compare the port table of the interface document with the constraints."""
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = DOC_ROW_RE.match(line.rstrip("\n"))
+            if not match:
+                continue
+            port, ball, bank, direction, io_type, settings = match.groups()
+            if port in rows:
+                errors.append("%s:%d: %s listed twice" % (path, number, port))
+            rows[port] = (number, ball, int(bank), direction, io_type, settings)
+    for port, direction in ports.items():
+        if port not in rows:
+            errors.append("%s: no row for %s" % (path, port))
+            continue
+        number, ball, bank, doc_direction, io_type, settings = rows[port]
+        lpf_ball = locate.get(port, ("", 0))[0]
+        lpf_settings = dict(iobuf.get(port, ({}, 0))[0])
+        lpf_io_type = lpf_settings.pop("IO_TYPE", "")
+        lpf_rest = " ".join("%s=%s" % item for item in lpf_settings.items())
+        expected = (lpf_ball, balls.get(lpf_ball, {}).get("bank", -1), direction, lpf_io_type, lpf_rest)
+        if (ball, bank, doc_direction, io_type, settings) != expected:
+            errors.append("%s:%d: %s documented as %s, constrained as %s"
+                          % (path, number, port, (ball, bank, doc_direction, io_type, settings), expected))
+    for port in rows:
+        if port not in ports:
+            errors.append("%s:%d: %s is not a top-level port" % (path, rows[port][0], port))
+    return len(rows)
+
+
 def interface_of(port):
     for name, pattern, banks in INTERFACES:
         if re.match(pattern, port):
@@ -208,6 +240,7 @@ def main():
     parser.add_argument("--ports", required=True)
     parser.add_argument("--iodb", required=True)
     parser.add_argument("--stub", help="also write a stub top with every port for the tool run")
+    parser.add_argument("--doc", help="interface document whose port table must match the LPF")
     args = parser.parse_args()
 
     if args.stub:
@@ -297,6 +330,14 @@ def main():
     for (kind, name) in frequency:
         if kind == "PORT" and name not in ports:
             errors.append("FREQUENCY on %s, which is not a top-level port" % name)
+
+    # Compare the documented port table
+    if args.doc:
+        if not os.path.isfile(args.doc):
+            errors.append("cannot read %s" % args.doc)
+        else:
+            count = check_doc(args.doc, ports, locate, iobuf, balls, errors)
+            print("check_pins: %d port rows in %s" % (count, args.doc))
 
     # Count by bank
     per_bank = {}
