@@ -14,3 +14,12 @@ check-lint-host:
 	@echo "lint-host: yosys read_slang"
 	yosys -q -p "read_slang -D SYNTHESIS rtl/shun_pkg.sv $(HOST_SRC) --top host_port; hierarchy -check -top host_port"
 	@echo "lint-host: clean"
+
+# Run the host port testbench in Icarus
+CHECKS += host-tb
+.PHONY: check-host-tb
+check-host-tb:
+	@mkdir -p $(BUILD)/host
+	iverilog -g2012 -o $(BUILD)/host/host_port_tb.vvp rtl/shun_pkg.sv $(HOST_SRC) tb/host/host_port_tb.sv
+	timeout 300 vvp -n $(BUILD)/host/host_port_tb.vvp | tee $(BUILD)/host/host_port_tb.log
+	grep -q "^host_port_tb: PASS" $(BUILD)/host/host_port_tb.log

@@ -87,10 +87,6 @@ module host_port
   assign read_word = {read_address, 2'b00};
   assign commit_word = {commit_address, 2'b00};
 
-  function automatic logic is_write(input logic [15:0] address);
-    return write_valid && write_word == address;
-  endfunction
-
   // Command FIFO
   localparam int COMMAND_DEPTH = 1 << COMMAND_DEPTH_LOG2;
 
@@ -111,7 +107,7 @@ module host_port
     command_in.ttl = staged_ttl;
     command_in.host_tag = write_data[15:0];
   end
-  assign command_push = is_write(REG_OP_COMMAND) && !command_full;
+  assign command_push = (write_valid && write_word == REG_OP_COMMAND) && !command_full;
 
   host_fifo #(.WIDTH($bits(operation_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
     .clk(core_clk),
@@ -197,7 +193,7 @@ module host_port
   logic [6:0] microsecond_count;
   logic watchdog_reload;
 
-  assign watchdog_reload = is_write(REG_WATCHDOG_KICK) || is_write(REG_WATCHDOG_PERIOD);
+  assign watchdog_reload = (write_valid && write_word == REG_WATCHDOG_KICK) || (write_valid && write_word == REG_WATCHDOG_PERIOD);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -205,10 +201,10 @@ module host_port
       watchdog_remaining <= WATCHDOG_PERIOD_RESET;
       microsecond_count <= '0;
     end else begin
-      if (is_write(REG_WATCHDOG_PERIOD))
+      if ((write_valid && write_word == REG_WATCHDOG_PERIOD))
         watchdog_period <= write_data[23:0];
       if (watchdog_reload) begin
-        watchdog_remaining <= is_write(REG_WATCHDOG_PERIOD) ? write_data[23:0] : watchdog_period;
+        watchdog_remaining <= (write_valid && write_word == REG_WATCHDOG_PERIOD) ? write_data[23:0] : watchdog_period;
         microsecond_count <= '0;
       end else if (microsecond_count == 7'(CORE_CYCLES_PER_US - 1)) begin
         microsecond_count <= '0;
@@ -265,13 +261,13 @@ module host_port
       fault_clear <= 1'b0;
       enforce_enable <= 1'b0;
       enforce_disable <= 1'b0;
-      if (is_write(REG_SCRATCH))
+      if ((write_valid && write_word == REG_SCRATCH))
         scratch <= write_data;
-      if (is_write(REG_IRQ_ENABLE))
+      if ((write_valid && write_word == REG_IRQ_ENABLE))
         irq_enable <= write_data[3:0];
-      if (is_write(REG_PHY_CONTROL))
+      if ((write_valid && write_word == REG_PHY_CONTROL))
         phy_reset <= write_data[3:0];
-      if (is_write(REG_CONTROL)) begin
+      if ((write_valid && write_word == REG_CONTROL)) begin
         enforce_enable <= write_data[0] && !write_data[1] && !rebuild_needed;
         enforce_disable <= write_data[1];
         fault_clear <= write_data[2];
@@ -296,15 +292,15 @@ module host_port
       completed_count <= '0;
       dropped_count <= '0;
     end else begin
-      if (is_write(REG_OP_KEY_LOW))
+      if ((write_valid && write_word == REG_OP_KEY_LOW))
         staged_key[31:0] <= write_data;
-      if (is_write(REG_OP_KEY_HIGH))
+      if ((write_valid && write_word == REG_OP_KEY_HIGH))
         staged_key[63:32] <= write_data;
-      if (is_write(REG_OP_KEY_TTL)) begin
+      if ((write_valid && write_word == REG_OP_KEY_TTL)) begin
         staged_key[64] <= write_data[31];
         staged_ttl <= write_data[23:0];
       end
-      if (is_write(REG_OP_COMMAND)) begin
+      if ((write_valid && write_word == REG_OP_COMMAND)) begin
         staged_command <= write_data[19:0];
         if (command_full)
           dropped_count <= dropped_count + 1'b1;
@@ -344,7 +340,7 @@ module host_port
       if (!mdio_busy) begin
         mdc <= 1'b0;
         mdio_oe <= 1'b0;
-        if (is_write(REG_MDIO_COMMAND)) begin
+        if ((write_valid && write_word == REG_MDIO_COMMAND)) begin
           mdio_busy <= 1'b1;
           mdio_phase <= '0;
           mdio_bit <= '0;
