@@ -1,7 +1,10 @@
 // Input DDR register
 
 module ddr_in #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  // verilator lint_off UNUSEDPARAM
+  parameter string DELAY_MODE = "NONE"
+  // verilator lint_on UNUSEDPARAM
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] pad,
@@ -11,7 +14,16 @@ module ddr_in #(
 
 `ifdef SYNTHESIS
   for (genvar i = 0; i < WIDTH; i++) begin : lane
-    IDDRX1F iddr (.D(pad[i]), .SCLK(clk), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+    logic delayed;
+
+    // Centre the data on the clock after its insertion delay through the primary network
+    if (DELAY_MODE == "NONE") begin : direct
+      assign delayed = pad[i];
+    end else begin : delay
+      DELAYG #(.DEL_MODE(DELAY_MODE)) delay_cell (.A(pad[i]), .Z(delayed));
+    end
+
+    IDDRX1F iddr (.D(delayed), .SCLK(clk), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
   end
 `else
   // Present both halves on the rising edge, as the cell does

@@ -16,7 +16,7 @@ module rgmii_rx (
   logic [4:0] fall;
 
   // Capture both edges; the PHY delays RXC, so data is centred on each edge
-  ddr_in #(.WIDTH(5)) capture (
+  ddr_in #(.WIDTH(5), .DELAY_MODE("SCLK_CENTERED")) capture (
     .clk(rx_clk),
     .pad({rgmii_rx_ctl, rgmii_rxd}),
     .rise(rise),
