@@ -30,7 +30,17 @@ CLOCK_PINS = {
     "rgmii_rxc[2]": "PCLKT7_0",
     "rgmii_rxc[3]": "PCLKT7_1",
 }
-CLOCK_MHZ = 125.0
+
+# Interfaces of the plan table in the clock and pin document, by a word of their name
+PLAN_INTERFACES = [
+    ("RGMII", r"(rgmii_|phy_)"),
+    ("PHY management", r"(mdc|mdio)$"),
+    ("SRAM A", r"sram_a_"),
+    ("SRAM B", r"sram_b_"),
+    ("oscillator", r"osc_clk$"),
+    ("Host port", r"(qspi_|host_|bypass_)"),
+]
+PLAN_DOC = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "pins_and_clocks.rst")
 
 # EHXPLLL settings: 125 MHz in, VCO 450 MHz, output divide with coarse and fine phase
 PLL = {
@@ -49,6 +59,180 @@ LOCATE_RE = re.compile(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"$')
 IOBUF_RE = re.compile(r'IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\w+)*)$')
 FREQUENCY_RE = re.compile(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHZ$')
 DOC_ROW_RE = re.compile(r'^\s+"([^"]+)", (\w+), (\d+), (\w+), (\w+), "([^"]*)", "[^"]*"$')
+
+
+def read_list_tables(path):
+    """Return (section title, rows) for every list-table of an RST file, rows as lists of cells."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    tables = []
+    title = ""
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if index + 1 < len(lines) and line.strip() and re.match(r"^([=~\-^])\1+$", lines[index + 1]) \
+                and len(lines[index + 1]) >= len(line.strip()):
+            title = line.strip()
+        if not line.startswith(".. list-table::"):
+            index += 1
+            continue
+        rows = []
+        index += 1
+        while index < len(lines) and (not lines[index].strip() or lines[index].startswith(" ")):
+            text = lines[index]
+            row_match = re.match(r"^\s+\* - ?(.*)$", text)
+            cell_match = re.match(r"^\s+- ?(.*)$", text)
+            if row_match:
+                rows.append([row_match.group(1).strip()])
+            elif cell_match and rows:
+                rows[-1].append(cell_match.group(1).strip())
+            elif text.strip() and rows and not text.strip().startswith(":"):
+                rows[-1][-1] = (rows[-1][-1] + " " + text.strip()).strip()
+            index += 1
+        tables.append((title, rows))
+    return tables
+
+
+def find_table(tables, header, errors, path):
+    for title, rows in tables:
+        if rows and rows[0] == header:
+            return rows[1:]
+    errors.append("%s: no table with the columns %s" % (path, ", ".join(header)))
+    return []
+
+
+def megahertz(text):
+    match = re.match(r"^([0-9.]+) MHz\b", text)
+    return float(match.group(1)) if match else None
+
+
+def check_clock_plan(path, ports, locate, balls, frequency, errors):
+    """Compare the LPF frequencies and the PLL settings with the clock table of the document."""
+    tables = read_list_tables(path)
+    rows = find_table(tables, ["Clock", "Frequency", "Source", "Network", "Logic"], errors, path)
+    clocks = {}
+    pin_clock = {}
+    pll_clock = {}
+    for row in rows:
+        if len(row) != 5:
+            errors.append("%s: clock row with %d cells: %s" % (path, len(row), row[0]))
+            continue
+        name, rate, source = row[0], megahertz(row[1]), row[2]
+        if rate is None:
+            errors.append("%s: cannot read the frequency of %s: %s" % (path, name, row[1]))
+            continue
+        match = re.match(r"^(\w+)\[(\d+):(\d+)\]$", name)
+        names = ["%s[%d]" % (match.group(1), bit) for bit in range(int(match.group(2)), int(match.group(3)) + 1)] \
+            if match else [name]
+        for clock in names:
+            clocks[clock] = rate
+        functions = re.findall(r"PCLKT\d_\d", source)
+        if functions and len(functions) != len(names):
+            errors.append("%s: %s lists %d clock pins for %d clocks" % (path, name, len(functions), len(names)))
+        for clock, function in zip(names, functions):
+            pin_clock[function] = clock
+        match = re.match(r"^EHXPLLL (CLKOP|CLKOS|CLKOS2|CLKOS3)\b", source)
+        if match:
+            pll_clock[match.group(1)] = name
+    print("check_pins: %d clocks in %s" % (len(clocks), os.path.relpath(path)))
+
+    # Every clock input takes the FREQUENCY of its documented clock
+    expected = {}
+    for port, function in CLOCK_PINS.items():
+        clock = pin_clock.get(function)
+        if clock is None:
+            errors.append("%s: no clock enters on %s (%s)" % (path, function, port))
+            continue
+        expected[("PORT", port)] = (clock, clocks[clock])
+        if port in ports and frequency.get(("PORT", port)) != clocks[clock]:
+            found = frequency.get(("PORT", port))
+            errors.append("%s (%s) needs FREQUENCY PORT %g MHZ, the LPF has %s"
+                          % (port, clock, clocks[clock], "none" if found is None else "%g MHZ" % found))
+
+    # A PLL output may be constrained by net name, and then at its documented rate
+    reference = expected.get(("PORT", "osc_clk"), (None, None))[1]
+    if reference is not None:
+        vco = reference / PLL["CLKI_DIV"] * PLL["CLKFB_DIV"] * PLL["CLKOP"][0]
+        if not 400.0 <= vco <= 800.0:
+            errors.append("PLL VCO at %g MHz is outside 400-800 MHz" % vco)
+        for output in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            clock = pll_clock.get(output)
+            if clock is None:
+                errors.append("%s: no clock is taken from EHXPLLL %s" % (path, output))
+                continue
+            rate = vco / PLL[output][0]
+            if abs(rate - clocks[clock]) > 0.01:
+                errors.append("PLL %s gives %s %.3f MHz, the document says %g MHz" % (output, clock, rate, clocks[clock]))
+    for (kind, name), value in sorted(frequency.items()):
+        if kind == "NET":
+            clock = re.split(r"[/.]", name)[-1]
+            if clock not in pll_clock.values():
+                errors.append("FREQUENCY NET %s names no PLL clock of %s" % (name, path))
+            elif value != clocks[clock]:
+                errors.append("FREQUENCY NET %s is %g MHZ, %s runs at %g MHz" % (name, value, clock, clocks[clock]))
+        elif (kind, name) not in expected and name in ports:
+            errors.append("FREQUENCY PORT %s, which is not a clock input" % name)
+
+
+def check_pin_plan(path, ports, locate, iobuf, balls, errors):
+    """Compare the side, banks, I/O standard and pin count of every interface with the plan tables."""
+    tables = read_list_tables(path)
+    rows = find_table(tables, ["Interface", "Side", "Banks", "VCCIO", "I/O standard", "Pins"], errors, path)
+    claimed = {}
+    used = 0
+    for row in rows:
+        if len(row) != 6:
+            errors.append("%s: plan row with %d cells: %s" % (path, len(row), row[0]))
+            continue
+        interface, side, bank_text, voltage, io_type, count = row
+        if interface == "Total":
+            match = re.match(r"^(\d+) of (\d+)$", count)
+            if not match:
+                errors.append("%s: cannot read the total %s" % (path, count))
+            elif (int(match.group(1)), int(match.group(2))) != (len(locate), PACKAGE_IO):
+                errors.append("%s: total says %s, the LPF places %d of %d" % (path, count, len(locate), PACKAGE_IO))
+            continue
+        patterns = [pattern for word, pattern in PLAN_INTERFACES if word in interface]
+        if len(patterns) != 1:
+            errors.append("%s: cannot tell the ports of plan row %s" % (path, interface))
+            continue
+        banks = {int(number) for number in re.findall(r"\d+", re.sub(r"\([^)]*\)", "", bank_text))}
+        members = [port for port in ports if re.match(patterns[0], port)]
+        if not count.isdigit() or int(count) != len(members):
+            errors.append("%s: %s has %s pins, the port list has %d" % (path, interface, count, len(members)))
+        for port in members:
+            claimed.setdefault(port, []).append(interface)
+            ball = locate.get(port, (None, 0))[0]
+            if ball not in balls:
+                continue
+            bank = balls[ball]["bank"]
+            if bank not in banks or BANK_SIDE[bank] != side:
+                errors.append("%s on %s in bank %d (%s side), the plan puts %s on the %s side in bank %s"
+                              % (port, ball, bank, BANK_SIDE[bank], interface, side, bank_text))
+            port_type = iobuf.get(port, ({}, 0))[0].get("IO_TYPE")
+            if port_type != io_type:
+                errors.append("%s is %s, the plan gives %s %s" % (port, port_type, interface, io_type))
+            if BANK_VOLTAGE.get(bank) is not None and "%s V" % BANK_VOLTAGE[bank] != voltage:
+                errors.append("%s: %s at %s, but bank %d runs at %s V" % (path, interface, voltage, bank, BANK_VOLTAGE[bank]))
+        used += len(members)
+    for port in ports:
+        if len(claimed.get(port, [])) != 1:
+            errors.append("%s: %s is in %d rows of the plan" % (path, port, len(claimed.get(port, []))))
+
+    # Compare the bank use table with the placed ports
+    rows = find_table(tables, ["Bank", "Side", "VCCIO", "Used", "Balls"], errors, path)
+    for row in rows:
+        if len(row) != 5 or not row[0].isdigit():
+            errors.append("%s: cannot read bank row %s" % (path, " | ".join(row)))
+            continue
+        bank = int(row[0])
+        size = sum(1 for info in balls.values() if info["bank"] == bank)
+        placed = sum(1 for ball, _ in locate.values() if ball in balls and balls[ball]["bank"] == bank)
+        if bank in BANK_VOLTAGE and (row[1] != BANK_SIDE[bank] or row[2] != "%s V" % BANK_VOLTAGE[bank]):
+            errors.append("%s: bank %d is %s at %s, the script has %s at %s V"
+                          % (path, bank, row[1], row[2], BANK_SIDE[bank], BANK_VOLTAGE[bank]))
+        if row[3] != str(placed) or row[4] != str(size):
+            errors.append("%s: bank %d uses %s of %s, the LPF places %d of %d" % (path, bank, row[3], row[4], placed, size))
 
 
 def load_balls(iodb_path):
@@ -241,6 +425,7 @@ def main():
     parser.add_argument("--iodb", required=True)
     parser.add_argument("--stub", help="also write a stub top with every port for the tool run")
     parser.add_argument("--doc", help="interface document whose port table must match the LPF")
+    parser.add_argument("--plan", default=PLAN_DOC, help="pin and clock document with the plan and clock tables")
     args = parser.parse_args()
 
     if args.stub:
@@ -325,11 +510,16 @@ def main():
         if ball in balls and balls[ball]["function"] != function:
             errors.append("%s on %s (%s), must be on %s"
                           % (port, ball, balls[ball]["function"] or "no clock function", function))
-        if frequency.get(("PORT", port)) != CLOCK_MHZ:
-            errors.append("%s needs FREQUENCY PORT %g MHZ" % (port, CLOCK_MHZ))
     for (kind, name) in frequency:
         if kind == "PORT" and name not in ports:
             errors.append("FREQUENCY on %s, which is not a top-level port" % name)
+
+    # Compare the pin plan and the clock plan
+    if not os.path.isfile(args.plan):
+        errors.append("cannot read %s" % args.plan)
+    else:
+        check_clock_plan(args.plan, ports, locate, balls, frequency, errors)
+        check_pin_plan(args.plan, ports, locate, iobuf, balls, errors)
 
     # Compare the documented port table
     if args.doc:
