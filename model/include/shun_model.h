@@ -23,8 +23,9 @@ constexpr uint32_t kSecondMask = (1u << 24) - 1;
 constexpr uint32_t kTtlMax = (1u << 23) - 2;
 constexpr uint32_t kDetailMask = (1u << 24) - 1;
 constexpr int kCounterMax = 15;
-constexpr int kMoveLimitMax = 90;
-constexpr int kDefaultMoveLimit = 32;
+// Search depth of an insert, which is also its largest number of moves
+constexpr int kMoveLimitMax = 7;
+constexpr int kDefaultMoveLimit = 5;
 constexpr size_t kTraceLimit = size_t(1) << 20;
 
 enum Opcode : int {
@@ -151,14 +152,43 @@ struct OperationStats {
   uint64_t fences[kBankCount] = {0, 0};
   uint64_t waits = 0;
   uint64_t drains = 0;
-  uint32_t walk_reads = 0;
+  uint32_t search_reads = 0;
   uint32_t moves = 0;
+  uint32_t retired = 0;
   uint32_t entry_parity_errors = 0;
   uint32_t filter_parity_errors = 0;
   uint64_t accesses() const {
     return reads[0] + reads[1] + writes[0] + writes[1] + fences[0] + fences[1];
   }
 };
+
+// Update throughput model
+struct TimingParams {
+  double lookup_mhz = 90.0;
+  int slot_cycles = 15;
+  int lookup_accesses_per_slot = 6;
+  int round_trip = 24;
+  int drain = 63;
+};
+
+// Lookup-clock cycles of one operation's program, fed one step at a time
+class OperationTimer {
+ public:
+  explicit OperationTimer(const TimingParams& params = TimingParams());
+  void start();
+  void step(AccessKind kind, int bank);
+  double cycles() const;
+
+ private:
+  TimingParams params_;
+  double per_access_;
+  double now_;
+  double issue_[kBankCount];
+  double read_return_;
+  double last_write_;
+};
+
+double operation_cycles(const std::vector<Access>& trace, const TimingParams& params);
 
 struct ModelCounters {
   uint64_t entry_parity_errors = 0;
@@ -201,6 +231,9 @@ class Model {
   bool trace_truncated() const { return trace_truncated_; }
   const OperationStats& last_stats() const { return stats_; }
   const ModelCounters& counters() const { return counters_; }
+  // Cycles of the last operation under the throughput model
+  void set_timing(const TimingParams& params) { timer_ = OperationTimer(params); }
+  double last_cycles() const { return timer_.cycles(); }
 
   // Partial execution, for replay tests: the next operation stops before its step `budget`
   void set_step_budget(int64_t budget) { pending_budget_ = budget; }
@@ -256,7 +289,6 @@ class Model {
 
   Completion insert(const Key& key, uint32_t ttl, uint32_t now);
   Completion remove(const Key& key, uint32_t now, bool expired_only);
-  bool choice_bit(const Key& key, int bit) const;
   Completion rebuild();
   Completion clear();
 
@@ -268,6 +300,7 @@ class Model {
   std::vector<Access> trace_;
   OperationStats stats_;
   ModelCounters counters_;
+  OperationTimer timer_;
 
   bool journal_enabled_ = false;
   int64_t pending_budget_ = -1;
@@ -280,17 +313,5 @@ class Model {
   bool undo_enabled_ = false;
   std::vector<JournalEntry> undo_;
 };
-
-// Update throughput model
-struct TimingParams {
-  double lookup_mhz = 90.0;
-  int slot_cycles = 15;
-  int lookup_accesses_per_slot = 6;
-  int round_trip = 24;
-  int drain = 63;
-};
-
-// Lookup-clock cycles that one operation's trace takes
-double operation_cycles(const std::vector<Access>& trace, const TimingParams& params);
 
 }  // namespace shun

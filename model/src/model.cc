@@ -96,6 +96,7 @@ void Model::set_word(int bank, uint32_t address, uint64_t value) {
 // Access program
 
 void Model::record(AccessKind kind, int bank, uint32_t address, uint64_t data) {
+  timer_.step(kind, bank);
   if (!trace_enabled_) return;
   if (trace_.size() >= kTraceLimit) {
     trace_truncated_ = true;
@@ -229,13 +230,9 @@ void Model::update_counters(const Key& key, int delta) {
 
 // Invalidate an expired occupant; the counter reads that follow also fence the invalidation
 void Model::retire(const Slot& slot, const SlotView& view) {
+  ++stats_.retired;
   write(slot.bank, entry_address(slot.bucket, slot.slot, 0), 0);
   update_counters(key_from_entry(slot.bank, slot.bucket, view.entry.tag), -1);
-}
-
-// Victim choice bits: filter hashes 0..3 of the new key, concatenated from bit 0 of hash 0
-bool Model::choice_bit(const Key& key, int bit) const {
-  return (filter_hash(bit / kFilterHashBits, key) >> (bit % kFilterHashBits)) & 1;
 }
 
 // Operations
@@ -244,6 +241,7 @@ Completion Model::apply(const Operation& operation, Source source) {
   trace_.clear();
   trace_truncated_ = false;
   stats_ = OperationStats();
+  timer_.start();
   aborted_ = false;
   op_journal_.clear();
   for (int bank = 0; bank < kBankCount; ++bank) covered_[bank] = last_read_mark_[bank] = 0;
@@ -321,35 +319,44 @@ Completion Model::insert(const Key& key, uint32_t ttl, uint32_t now) {
   Slot destination = target >= 0 ? home_slot(target) : Slot{0, 0, 0};
   uint32_t moves = 0;
   if (target < 0) {
-    // Walk the cuckoo graph, reading only
-    std::vector<Slot> path;
-    std::vector<SlotView> occupants;
-    int first = static_cast<int>(filter_hash(0, key) & 3);
-    path.push_back(home_slot(first));
-    occupants.push_back(view[first]);
+    // Search breadth first from the four home slots, reading only
+    struct Node {
+      Slot slot;
+      SlotView occupant;
+      int parent;
+      int depth;
+    };
+    std::vector<Node> nodes;
+    for (int i = 0; i < 4; ++i) nodes.push_back({home_slot(i), view[i], -1, 1});
     bool found = false;
     Slot end{0, 0, 0};
-    for (int walk = 1; walk <= move_limit_; ++walk) {
-      int bank = 1 - path.back().bank;
-      uint32_t bucket = alternate_bucket(path.back().bucket, occupants.back().entry.tag);
+    int last = -1;
+    for (size_t head = 0; head < nodes.size() && !found; ++head) {
+      const Node node = nodes[head];
+      if (node.depth > move_limit_) break;
+      const int bank = 1 - node.slot.bank;
+      const uint32_t bucket = alternate_bucket(node.slot.bucket, node.occupant.entry.tag);
       SlotView candidate[2];
       read_bucket(bank, bucket, candidate);
       wait();
-      ++stats_.walk_reads;
+      ++stats_.search_reads;
 
-      // A copy of the entry being moved, left by an interrupted move, counts as free
+      // Slots on the node's own path are never taken again
+      bool on_path[2] = {false, false};
+      for (int n = static_cast<int>(head); n >= 0; n = nodes[n].parent)
+        if (nodes[n].slot.bank == bank && nodes[n].slot.bucket == bucket) on_path[nodes[n].slot.slot] = true;
+
+      // A copy of the occupant, left by an interrupted move, counts as free
       int pick = -1;
       bool expired = false;
-      const uint64_t moving = occupants.back().entry.tag;
       for (int slot = 0; slot < 2 && pick < 0; ++slot) {
-        const SlotView& view = candidate[slot];
-        if (free_slot(view) || view.entry.tag == moving) pick = slot;
+        const SlotView& seen = candidate[slot];
+        if (!on_path[slot] && (free_slot(seen) || seen.entry.tag == node.occupant.entry.tag)) pick = slot;
       }
       for (int slot = 0; slot < 2 && pick < 0; ++slot) {
-        if (expired_slot(candidate[slot], now)) {
-          pick = slot;
-          expired = true;
-        }
+        if (on_path[slot] || !expired_slot(candidate[slot], now)) continue;
+        pick = slot;
+        expired = true;
       }
       if (pick >= 0) {
         end = Slot{bank, bucket, pick};
@@ -360,29 +367,27 @@ Completion Model::insert(const Key& key, uint32_t ttl, uint32_t now) {
           ++counters_.entry_parity_errors;
         }
         found = true;
+        last = static_cast<int>(head);
         break;
       }
-
-      Slot next{bank, bucket, choice_bit(key, walk + 1) ? 1 : 0};
-      if (std::find(path.begin(), path.end(), next) != path.end()) {
-        next.slot ^= 1;
-        if (std::find(path.begin(), path.end(), next) != path.end()) break;
-      }
-      path.push_back(next);
-      occupants.push_back(candidate[next.slot]);
+      if (node.depth == move_limit_) continue;
+      for (int slot = 0; slot < 2; ++slot)
+        if (!on_path[slot]) nodes.push_back({Slot{bank, bucket, slot}, candidate[slot], static_cast<int>(head), node.depth + 1});
     }
     if (!found) return {kTableFull, 0};
 
     // Move from the far end back, each copy complete and drained before its source is erased
+    std::vector<int> chain;
+    for (int n = last; n >= 0; n = nodes[n].parent) chain.push_back(n);
     Slot hole = end;
-    for (size_t j = path.size(); j > 0; --j) {
-      const SlotView& occupant = occupants[j - 1];
+    for (int n : chain) {
+      const SlotView& occupant = nodes[n].occupant;
       write(hole.bank, entry_address(hole.bucket, hole.slot, 1), occupant.word1);
       write(hole.bank, entry_address(hole.bucket, hole.slot, 0), occupant.word0);
       fence(hole.bank);
       wait();
       drain();
-      hole = path[j - 1];
+      hole = nodes[n].slot;
       write(hole.bank, entry_address(hole.bucket, hole.slot, 0), 0);
       ++moves;
     }
@@ -556,33 +561,46 @@ uint64_t Model::age_pass(uint32_t now) {
 
 // Throughput model
 
-double operation_cycles(const std::vector<Access>& trace, const TimingParams& params) {
-  const double per_access =
-      static_cast<double>(params.slot_cycles) / (params.slot_cycles - params.lookup_accesses_per_slot);
-  double now = 0;
-  double issue[kBankCount] = {0, 0};
-  double read_return = 0;
-  double last_write = -std::numeric_limits<double>::infinity();
-  for (const Access& access : trace) {
-    switch (access.kind) {
-      case AccessKind::kRead:
-      case AccessKind::kFence:
-        issue[access.bank] = std::max(issue[access.bank], now) + per_access;
-        read_return = std::max(read_return, issue[access.bank] + params.round_trip);
-        break;
-      case AccessKind::kWrite:
-        issue[access.bank] = std::max(issue[access.bank], now) + per_access;
-        last_write = std::max(last_write, issue[access.bank]);
-        break;
-      case AccessKind::kWait:
-        now = std::max({now, read_return, issue[0], issue[1]});
-        break;
-      case AccessKind::kDrain:
-        now = std::max(now, last_write + params.drain);
-        break;
-    }
+OperationTimer::OperationTimer(const TimingParams& params)
+    : params_(params),
+      per_access_(static_cast<double>(params.slot_cycles) / (params.slot_cycles - params.lookup_accesses_per_slot)) {
+  start();
+}
+
+void OperationTimer::start() {
+  now_ = 0;
+  issue_[0] = issue_[1] = 0;
+  read_return_ = 0;
+  last_write_ = -std::numeric_limits<double>::infinity();
+}
+
+// Update accesses get the cycles that worst-case lookups leave; a drain ends a fixed time after the last write
+void OperationTimer::step(AccessKind kind, int bank) {
+  switch (kind) {
+    case AccessKind::kRead:
+    case AccessKind::kFence:
+      issue_[bank] = std::max(issue_[bank], now_) + per_access_;
+      read_return_ = std::max(read_return_, issue_[bank] + params_.round_trip);
+      break;
+    case AccessKind::kWrite:
+      issue_[bank] = std::max(issue_[bank], now_) + per_access_;
+      last_write_ = std::max(last_write_, issue_[bank]);
+      break;
+    case AccessKind::kWait:
+      now_ = std::max({now_, read_return_, issue_[0], issue_[1]});
+      break;
+    case AccessKind::kDrain:
+      now_ = std::max(now_, last_write_ + params_.drain);
+      break;
   }
-  return std::max({now, issue[0], issue[1]});
+}
+
+double OperationTimer::cycles() const { return std::max({now_, issue_[0], issue_[1]}); }
+
+double operation_cycles(const std::vector<Access>& trace, const TimingParams& params) {
+  OperationTimer timer(params);
+  for (const Access& access : trace) timer.step(access.kind, access.bank);
+  return timer.cycles();
 }
 
 }  // namespace shun

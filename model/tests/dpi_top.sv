@@ -31,8 +31,8 @@ module dpi_top;
     failed = 0;
     model = shun_model_create();
     shun_model_reset(model);
-    shun_model_set_move_limit(model, 32);
-    expect_equal("move limit", 64'(shun_model_move_limit(model)), 32);
+    shun_model_set_move_limit(model, 5);
+    expect_equal("move limit", 64'(shun_model_move_limit(model)), 5);
 
     // Parse an untagged IPv4 frame from 192.168.0.1
     $display("dpi: parser");

@@ -380,6 +380,7 @@ void test_insert_program() {
   double step = 15.0 / 9.0;
   double expected = 4 * step + 24 + 2 * step + 24 + 2 * step + step + 24 + 2 * step + 63;
   CHECK(std::fabs(cycles - expected) < 1e-6);
+  CHECK(std::fabs(model.last_cycles() - expected) < 1e-6);
 }
 
 void test_refresh_and_delete_programs() {
@@ -680,62 +681,64 @@ void test_rebuild() {
   CHECK_EQ(counter_total(model), total);
 }
 
-// Build a chain of `length` full buckets behind a new key, then insert it
+// Fill every bucket that an insert of a new key searches before its first node at depth `length`
 struct Chain {
   Key key;
   std::vector<Key> residents;
-  std::vector<std::pair<Key, int>> expected_moves;
 };
 
 Chain build_chain(Model& model, Random& random, int length, uint32_t now, bool end_expired) {
+  struct Node {
+    int bank;
+    Key occupant;
+    int depth;
+  };
+  auto fresh_key = [&](int bank, uint32_t bucket) {
+    return key_from_entry(bank, bucket, random.next() & ((1ULL << kTagBits) - 1));
+  };
   Chain chain;
   chain.key = random.key();
   uint32_t home[2] = {bucket_index(0, chain.key), bucket_index(1, chain.key)};
   std::set<std::pair<int, uint32_t>> used = {{0, home[0]}, {1, home[1]}};
-  Key occupants[4];
+  std::vector<Node> nodes;
   for (int i = 0; i < 4; ++i) {
-    occupants[i] = key_from_entry(i >> 1, home[i >> 1], random.next() & ((1ULL << kTagBits) - 1));
-    load_entry(model, i >> 1, home[i >> 1], i & 1, occupants[i], now + 1000);
-    chain.residents.push_back(occupants[i]);
+    Key occupant = fresh_key(i >> 1, home[i >> 1]);
+    load_entry(model, i >> 1, home[i >> 1], i & 1, occupant, now + 1000);
+    chain.residents.push_back(occupant);
+    nodes.push_back({i >> 1, occupant, 1});
   }
-  int first = filter_hash(0, chain.key) & 3;
-  int bank = first >> 1;
-  Key victim = occupants[first];
-  for (int step = 1; step <= length; ++step) {
-    int next_bank = 1 - bank;
-    uint32_t next_bucket = bucket_index(next_bank, victim);
-    if (used.count({next_bank, next_bucket})) {
+  for (size_t head = 0; head < nodes.size(); ++head) {
+    const Node node = nodes[head];
+    int bank = 1 - node.bank;
+    uint32_t bucket = bucket_index(bank, node.occupant);
+    if (!used.insert({bank, bucket}).second) {
       model.reset();
       return build_chain(model, random, length, now, end_expired);
     }
-    used.insert({next_bank, next_bucket});
-    if (step == length) {
+    if (node.depth == length) {
       if (end_expired) {
-        Key old = key_from_entry(next_bank, next_bucket, random.next() & ((1ULL << kTagBits) - 1));
-        load_entry(model, next_bank, next_bucket, 0, old, now);
-        Key live = key_from_entry(next_bank, next_bucket, random.next() & ((1ULL << kTagBits) - 1));
-        load_entry(model, next_bank, next_bucket, 1, live, now + 1000);
+        load_entry(model, bank, bucket, 0, fresh_key(bank, bucket), now);
+        Key live = fresh_key(bank, bucket);
+        load_entry(model, bank, bucket, 1, live, now + 1000);
         chain.residents.push_back(live);
       }
       break;
     }
-    Key fill[2];
     for (int slot = 0; slot < 2; ++slot) {
-      fill[slot] = key_from_entry(next_bank, next_bucket, random.next() & ((1ULL << kTagBits) - 1));
-      load_entry(model, next_bank, next_bucket, slot, fill[slot], now + 1000);
-      chain.residents.push_back(fill[slot]);
+      Key occupant = fresh_key(bank, bucket);
+      load_entry(model, bank, bucket, slot, occupant, now + 1000);
+      chain.residents.push_back(occupant);
+      nodes.push_back({bank, occupant, node.depth + 1});
     }
-    int choice = (filter_hash((step + 1) / 23, chain.key) >> ((step + 1) % 23)) & 1;
-    bank = next_bank;
-
-    victim = fill[choice];
   }
   return chain;
 }
 
+uint32_t search_reads_for(int length) { return 4 * ((1u << (length - 1)) - 1) + 1; }
+
 void test_cuckoo_chain() {
   Random random(51);
-  for (int length : {1, 2, 5, 12}) {
+  for (int length : {1, 2, 3, 5}) {
     for (bool end_expired : {false, true}) {
       Model& model = fresh_model();
       Chain chain = build_chain(model, random, length, 500, end_expired);
@@ -743,7 +746,8 @@ void test_cuckoo_chain() {
       CHECK_EQ(completion.status, kInserted);
       CHECK_EQ(completion.detail, static_cast<uint32_t>(length));
       CHECK_EQ(model.last_stats().moves, static_cast<uint32_t>(length));
-      CHECK_EQ(model.last_stats().walk_reads, static_cast<uint32_t>(length));
+      CHECK_EQ(model.last_stats().search_reads, search_reads_for(length));
+      CHECK_EQ(model.last_stats().retired, end_expired ? 1u : 0u);
       CHECK_EQ(model.last_stats().drains, static_cast<uint64_t>(length + 1));
       CHECK(model.lookup(chain.key, 501).drop);
       for (const Key& resident : chain.residents) {
@@ -755,35 +759,39 @@ void test_cuckoo_chain() {
     }
   }
 
-  // One move: the program of a relocation
+  // One move: the program of a relocation, always from A0 first
   Model& model = fresh_model();
   Chain chain = build_chain(model, random, 1, 500, false);
   CHECK_EQ(run(model, kOpInsert, chain.key, 60, 500).status, kInserted);
-  std::string text = trace_text(model.trace());
-  bool victim_in_a = (filter_hash(0, chain.key) & 2) == 0;
-  std::string expected = victim_in_a ? "RRRRrrrr.rrrr.wwf.DWRRrr.WWwwf.WWF.D" : "RRRRrrrr.RRRR.WWF.DwRRrr.WWwwF.wwf.D";
-  CHECK_EQ(text, expected);
+  CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.rrrr.wwf.DWRRrr.WWwwf.WWF.D"));
+  const std::vector<Access>& trace = model.trace();
+  uint32_t home = bucket_index(0, chain.key);
+  CHECK_EQ(trace[19].address, entry_address(home, 0, 0));
+  CHECK_EQ(trace[19].data, 0ULL);
+  CHECK_EQ(trace[14].data, model.word(1, trace[14].address));
 }
 
 void test_table_full() {
   Random random(61);
 
-  // A chain longer than the limit leaves the table untouched
+  // A chain one level deeper than the limit leaves the table untouched
   Model& model = fresh_model();
-  model.set_move_limit(6);
-  Chain chain = build_chain(model, random, 7, 500, false);
+  Chain chain = build_chain(model, random, kDefaultMoveLimit + 1, 500, false);
   model.checkpoint();
   Completion completion = run(model, kOpInsert, chain.key, 60, 500);
   CHECK_EQ(completion.status, kTableFull);
-  CHECK_EQ(model.last_stats().walk_reads, 6u);
+  CHECK_EQ(model.last_stats().search_reads, search_reads_for(kDefaultMoveLimit + 1) - 1);
   CHECK_EQ(model.last_stats().writes[0] + model.last_stats().writes[1], 0ULL);
   CHECK(model.written_since_checkpoint().empty());
   CHECK(!model.lookup(chain.key, 501).drop);
-  model.set_move_limit(7);
-  CHECK_EQ(run(model, kOpInsert, chain.key, 60, 500).status, kInserted);
+  model.set_move_limit(kDefaultMoveLimit + 1);
+  completion = run(model, kOpInsert, chain.key, 60, 500);
+  CHECK_EQ(completion.status, kInserted);
+  CHECK_EQ(completion.detail, static_cast<uint32_t>(kDefaultMoveLimit + 1));
+  for (const Key& resident : chain.residents) CHECK(model.lookup(resident, 501).drop);
   model.rollback();
 
-  // Five keys on one bucket pair: the walk closes on itself after four reads
+  // Five keys on one bucket pair: each root's branches end once their path holds all four slots, after 7 reads
   fresh_model();
   Key key = random.key();
   uint32_t home[2] = {bucket_index(0, key), bucket_index(1, key)};
@@ -796,7 +804,7 @@ void test_table_full() {
   }
   completion = run(model, kOpInsert, key, 100, 10);
   CHECK_EQ(completion.status, kTableFull);
-  CHECK_EQ(model.last_stats().walk_reads, 4u);
+  CHECK_EQ(model.last_stats().search_reads, 28u);
   for (const Key& resident : residents) CHECK(model.lookup(resident, 11).drop);
 
   // Once one of them expires its slot is taken
@@ -903,6 +911,7 @@ void run_replay_scenario(const Scenario& scenario) {
   for (int crash = 0; crash < steps; ++crash) {
     for (const auto& loss : losses) {
       model.checkpoint();
+      uint64_t underflows = model.counters().counter_underflows;
       model.set_step_budget(crash);
       Completion partial = model.apply(scenario.operation, scenario.source);
       if (partial.status != kAborted) report_failure(__FILE__, __LINE__, scenario.name + ": crash did not stop it");
@@ -915,6 +924,7 @@ void run_replay_scenario(const Scenario& scenario) {
                        scenario.name + ": replay status " + status_name(replay.status) + " after crash at step " +
                            std::to_string(crash));
       problem = check_invariants(model, scenario, now, false);
+      if (problem.empty() && model.counters().counter_underflows != underflows) problem = "counter decremented below zero";
       if (!problem.empty())
         report_failure(__FILE__, __LINE__,
                        scenario.name + ": " + problem + " after crash at step " + std::to_string(crash) +
@@ -1113,6 +1123,7 @@ void test_dpi() {
 
   shun_model_set_move_limit(handle, 200);
   CHECK_EQ(shun_model_move_limit(handle), kMoveLimitMax);
+  shun_model_set_move_limit(handle, kDefaultMoveLimit);
   shun_model_reset(handle);
   CHECK_EQ(shun_model_read_word(handle, 1, 7), kFilterWordEmpty);
   CHECK_EQ(shun_model_lookup(handle, key.high, key.low, 101, &filter), 0);
