@@ -1,0 +1,60 @@
+// Host operation bridge
+
+module operation_bridge
+  import shun_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst,
+
+  input  logic        host_valid,
+  output logic        host_ready,
+  input  operation_t  host_operation,
+  output logic        host_completion_valid,
+  input  logic        host_completion_ready,
+  output completion_t host_completion,
+
+  output logic        send_valid,
+  input  logic        send_ready,
+  output operation_t  send_operation,
+  input  logic        send_in_reset,
+  input  logic        return_valid,
+  output logic        return_ready,
+  input  completion_t return_completion
+);
+
+  // Hold one operation until its completion returns
+  // A lookup-side reset empties both crossing FIFOs, so the held operation is
+  // sent again once they leave reset. Operations are idempotent, so a replay
+  // of one that had already run is harmless.
+  logic busy;
+  logic unsent;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      busy <= 1'b0;
+      unsent <= 1'b0;
+      send_operation <= '0;
+    end else begin
+      if (host_valid && host_ready) begin
+        busy <= 1'b1;
+        unsent <= 1'b1;
+        send_operation <= host_operation;
+      end else if (busy && send_in_reset) begin
+        unsent <= 1'b1;
+      end else if (send_valid && send_ready) begin
+        unsent <= 1'b0;
+      end
+      if (return_valid && return_ready)
+        busy <= 1'b0;
+    end
+  end
+
+  assign host_ready = !busy;
+  assign send_valid = unsent && !send_in_reset;
+
+  // Pass the completion straight to the host
+  assign host_completion_valid = return_valid && busy;
+  assign host_completion = return_completion;
+  assign return_ready = host_completion_ready || !busy;
+
+endmodule

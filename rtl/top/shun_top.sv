@@ -1,0 +1,571 @@
+// Shun-list enforcer top level
+
+module shun_top
+  import shun_pkg::*;
+  import port_pkg::*;
+  import port_tx_pkg::*;
+  import host_pkg::*;
+#(
+  // Capture phases in steps of 15 degrees, from the SRAM read budget
+  parameter int CAPTURE_A_STEPS = 0,
+  parameter int CAPTURE_B_STEPS = 2,
+  parameter int POWER_UP_CYCLES = 1024,
+  parameter int CYCLES_PER_SECOND = CORE_CYCLES_PER_SECOND
+) (
+  input  logic        osc_clk,
+
+  input  logic [3:0]  rgmii_rxc,
+  input  logic [3:0]  rgmii_rx_ctl,
+  input  logic [15:0] rgmii_rxd,
+  output logic [3:0]  rgmii_txc,
+  output logic [3:0]  rgmii_tx_ctl,
+  output logic [15:0] rgmii_txd,
+  output logic [3:0]  phy_reset_n,
+  input  logic [3:0]  phy_link,
+  output logic        mdc,
+  inout  wire         mdio,
+
+  output logic        sram_a_clk,
+  output logic [21:0] sram_a_address,
+  inout  wire  [35:0] sram_a_dq,
+  output logic        sram_a_ce_n,
+  output logic        sram_a_we_n,
+  output logic        sram_a_adv_ld_n,
+  output logic        sram_a_oe_n,
+  output logic        sram_a_cke_n,
+  output logic [3:0]  sram_a_bw_n,
+
+  output logic        sram_b_clk,
+  output logic [21:0] sram_b_address,
+  inout  wire  [35:0] sram_b_dq,
+  output logic        sram_b_ce_n,
+  output logic        sram_b_we_n,
+  output logic        sram_b_adv_ld_n,
+  output logic        sram_b_oe_n,
+  output logic        sram_b_cke_n,
+  output logic [3:0]  sram_b_bw_n,
+
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        host_irq_n,
+  input  logic        host_reset_n,
+  output logic        bypass_a,
+  output logic        bypass_b
+);
+
+  localparam int REQUEST_W = $bits(lookup_request_t);
+  localparam int DECISION_W = $bits(decision_t);
+  localparam int COMMAND_W = $bits(sram_command_t);
+  localparam int RETURN_W = $bits(sram_return_t);
+  localparam int OPERATION_W = $bits(operation_t);
+  localparam int COMPLETION_W = $bits(completion_t);
+
+  // Clocks
+  logic core_clk;
+  logic sram_clk;
+  logic lookup_clk;
+  logic capture_clk_a;
+  logic capture_clk_b;
+  logic pll_lock;
+  logic [PORT_COUNT-1:0] rx_clk;
+
+  clock_gen #(
+    .CAPTURE_A_STEPS(CAPTURE_A_STEPS),
+    .CAPTURE_B_STEPS(CAPTURE_B_STEPS)
+  ) clocks (
+    .osc_clk(osc_clk),
+    .core_clk(core_clk),
+    .sram_clk(sram_clk),
+    .lookup_clk(lookup_clk),
+    .capture_clk_a(capture_clk_a),
+    .capture_clk_b(capture_clk_b),
+    .pll_lock(pll_lock)
+  );
+
+  assign rx_clk = rgmii_rxc;
+
+  // Resets
+  logic core_rst;
+  logic [PORT_COUNT-1:0] rx_rst;
+  logic [PORT_COUNT-1:0] port_rst;
+  logic lookup_rst;
+  logic sram_rst;
+  logic [PORT_COUNT-1:0] link_up;
+  logic [PORT_COUNT-1:0] reset_port;
+  logic reset_lookup;
+  logic reset_sram;
+
+  reset_ctrl #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) resets (
+    .core_clk(core_clk),
+    .rx_clk(rx_clk),
+    .lookup_clk(lookup_clk),
+    .sram_clk(sram_clk),
+    .host_reset_n(host_reset_n),
+    .pll_lock(pll_lock),
+    .phy_link(phy_link),
+    .reset_port(reset_port),
+    .reset_lookup(reset_lookup),
+    .reset_sram(reset_sram),
+    .core_rst(core_rst),
+    .rx_rst(rx_rst),
+    .port_rst(port_rst),
+    .lookup_rst(lookup_rst),
+    .sram_rst(sram_rst),
+    .link_up(link_up)
+  );
+
+  // Faults and bypass
+  logic bypass;
+  logic [4:0] fault_cause;
+  logic fault_present;
+  logic watchdog_lapsed;
+  logic fault_clear;
+  logic enforce_enable;
+  logic enforce_disable;
+
+  fault_monitor faults (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .lookup_clk(lookup_clk),
+    .sram_clk(sram_clk),
+    .pll_lock(pll_lock),
+    .lookup_rst(lookup_rst),
+    .sram_rst(sram_rst),
+    .watchdog_lapsed(watchdog_lapsed),
+    .fault_clear(fault_clear),
+    .enforce_enable(enforce_enable),
+    .enforce_disable(enforce_disable),
+    .bypass(bypass),
+    .fault_cause(fault_cause),
+    .fault_present(fault_present)
+  );
+
+  assign bypass_a = bypass;
+  assign bypass_b = bypass;
+
+  // Time
+  logic [63:0] timestamp;
+  logic [SECOND_W-1:0] second;
+  logic [SECOND_W-1:0] lookup_second;
+  logic lookup_second_valid;
+
+  time_base #(.CYCLES_PER_SECOND(CYCLES_PER_SECOND)) time_counters (
+    .core_clk(core_clk),
+    .lookup_clk(lookup_clk),
+    .lookup_rst(lookup_rst),
+    .timestamp(timestamp),
+    .second(second),
+    .lookup_second(lookup_second),
+    .lookup_second_valid(lookup_second_valid)
+  );
+
+  // Port streams
+  logic [PORT_COUNT-1:0][EPOCH_W-1:0] epoch;
+  logic [PORT_COUNT-1:0][63:0] stream_data;
+  logic [PORT_COUNT-1:0][7:0] stream_ctrl;
+  logic [PORT_COUNT-1:0] stream_wr;
+  logic [PORT_COUNT-1:0] stream_rdy;
+  logic [PORT_COUNT-1:0] request_wr_valid;
+  logic [PORT_COUNT-1:0] request_wr_ready;
+  lookup_request_t [PORT_COUNT-1:0] request_wr;
+  logic [PORT_COUNT-1:0] local_valid;
+  logic [PORT_COUNT-1:0][SEQ_W-1:0] local_seq;
+  logic [PORT_COUNT-1:0] stream_link_up;
+  port_rx_stats_t [PORT_COUNT-1:0] rx_stats;
+  port_tx_stats_t [PORT_COUNT-1:0] tx_stats;
+  port_events_t [PORT_COUNT-1:0] events;
+
+  logic [PORT_COUNT-1:0] decision_rd_valid;
+  logic [PORT_COUNT-1:0] decision_rd_ready;
+  decision_t [PORT_COUNT-1:0] decision_rd;
+
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : port
+    localparam int PARTNER = p ^ 1;
+
+    port_rx #(.PORT(p)) receive (
+      .rx_clk(rx_clk[p]),
+      .rx_rst(rx_rst[p]),
+      .rgmii_rxd(rgmii_rxd[4*p +: 4]),
+      .rgmii_rx_ctl(rgmii_rx_ctl[p]),
+      .core_clk(core_clk),
+      .core_rst(port_rst[p]),
+      .timestamp(timestamp[31:0]),
+      .bypass(bypass),
+      .epoch(epoch[p]),
+      .out_data(stream_data[p]),
+      .out_ctrl(stream_ctrl[p]),
+      .out_wr(stream_wr[p]),
+      .out_rdy(stream_rdy[p]),
+      .request_valid(request_wr_valid[p]),
+      .request(request_wr[p]),
+      .request_ready(request_wr_ready[p]),
+      .local_valid(local_valid[p]),
+      .local_seq(local_seq[p]),
+      .link_up(stream_link_up[p]),
+      .stats(rx_stats[p])
+    );
+
+    // Send the partner's frames, held until their decisions arrive
+    port_tx #(.PORT(p)) transmit (
+      .core_clk(core_clk),
+      .core_rst(port_rst[p]),
+      .tx_stream_rst(port_rst[PARTNER]),
+      .in_data(stream_data[PARTNER]),
+      .in_ctrl(stream_ctrl[PARTNER]),
+      .in_wr(stream_wr[PARTNER]),
+      .in_rdy(stream_rdy[PARTNER]),
+      .epoch(epoch[PARTNER]),
+      .decision_valid(decision_rd_valid[PARTNER]),
+      .decision(decision_rd[PARTNER]),
+      .decision_ready(decision_rd_ready[PARTNER]),
+      .local_valid(local_valid[PARTNER]),
+      .local_seq(local_seq[PARTNER]),
+      .bypass(bypass),
+      .rgmii_txd(rgmii_txd[4*p +: 4]),
+      .rgmii_tx_ctl(rgmii_tx_ctl[p]),
+      .rgmii_txc(rgmii_txc[p]),
+      .stats(tx_stats[p])
+    );
+
+    // Turn the port's counters into statistics events
+    port_events event_source (
+      .core_clk(core_clk),
+      .core_rst(core_rst),
+      .rx_rst(port_rst[p]),
+      .tx_rst(port_rst[p] || port_rst[PARTNER]),
+      .rx_stats(rx_stats[p]),
+      .tx_stats(tx_stats[p]),
+      .link_up(link_up[p]),
+      .events(events[p])
+    );
+  end
+
+  // Cross requests to lookup_clk and decisions back
+  logic [PORT_COUNT-1:0] request_rd_valid;
+  logic [PORT_COUNT-1:0] request_rd_ready;
+  lookup_request_t [PORT_COUNT-1:0] request_rd;
+  logic [PORT_COUNT-1:0] request_rd_in_reset;
+  logic [PORT_COUNT-1:0] decision_wr_valid;
+  logic [PORT_COUNT-1:0] decision_wr_ready;
+  decision_t [PORT_COUNT-1:0] decision_wr;
+  logic [PORT_COUNT-1:0] decision_wr_in_reset;
+  logic [PORT_COUNT-1:0] port_flush;
+
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : crossing
+    async_fifo #(.WIDTH(REQUEST_W), .DEPTH_LOG2(4)) request_fifo (
+      .wr_clk(core_clk),
+      .wr_rst_in(port_rst[p]),
+      .wr_valid(request_wr_valid[p]),
+      .wr_ready(request_wr_ready[p]),
+      .wr_data(request_wr[p]),
+      .wr_level(),
+      .rd_clk(lookup_clk),
+      .rd_rst_in(lookup_rst),
+      .rd_valid(request_rd_valid[p]),
+      .rd_ready(request_rd_ready[p]),
+      .rd_data(request_rd[p]),
+      .wr_in_reset(),
+      .rd_in_reset(request_rd_in_reset[p])
+    );
+
+    async_fifo #(.WIDTH(DECISION_W), .DEPTH_LOG2(4)) decision_fifo (
+      .wr_clk(lookup_clk),
+      .wr_rst_in(lookup_rst),
+      .wr_valid(decision_wr_valid[p]),
+      .wr_ready(decision_wr_ready[p]),
+      .wr_data(decision_wr[p]),
+      .wr_level(),
+      .rd_clk(core_clk),
+      .rd_rst_in(port_rst[p]),
+      .rd_valid(decision_rd_valid[p]),
+      .rd_ready(decision_rd_ready[p]),
+      .rd_data(decision_rd[p]),
+      .wr_in_reset(decision_wr_in_reset[p]),
+      .rd_in_reset()
+    );
+
+    // Flush a port on the lookup side while either of its crossings is in reset
+    assign port_flush[p] = request_rd_in_reset[p] || decision_wr_in_reset[p];
+  end
+
+  // Cross host operations and their completions
+  logic host_operation_valid;
+  logic host_operation_ready;
+  operation_t host_operation;
+  logic host_completion_valid;
+  logic host_completion_ready;
+  completion_t host_completion;
+
+  logic operation_wr_valid;
+  logic operation_wr_ready;
+  operation_t operation_wr;
+  logic operation_wr_in_reset;
+  logic completion_rd_valid;
+  logic completion_rd_ready;
+  completion_t completion_rd;
+
+  operation_bridge operations (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .host_valid(host_operation_valid),
+    .host_ready(host_operation_ready),
+    .host_operation(host_operation),
+    .host_completion_valid(host_completion_valid),
+    .host_completion_ready(host_completion_ready),
+    .host_completion(host_completion),
+    .send_valid(operation_wr_valid),
+    .send_ready(operation_wr_ready),
+    .send_operation(operation_wr),
+    .send_in_reset(operation_wr_in_reset),
+    .return_valid(completion_rd_valid),
+    .return_ready(completion_rd_ready),
+    .return_completion(completion_rd)
+  );
+
+  logic operation_rd_valid;
+  logic operation_rd_ready;
+  operation_t operation_rd;
+  logic completion_wr_valid;
+  logic completion_wr_ready;
+  completion_t completion_wr;
+
+  async_fifo #(.WIDTH(OPERATION_W), .DEPTH_LOG2(1)) operation_fifo (
+    .wr_clk(core_clk),
+    .wr_rst_in(core_rst),
+    .wr_valid(operation_wr_valid),
+    .wr_ready(operation_wr_ready),
+    .wr_data(operation_wr),
+    .wr_level(),
+    .rd_clk(lookup_clk),
+    .rd_rst_in(lookup_rst),
+    .rd_valid(operation_rd_valid),
+    .rd_ready(operation_rd_ready),
+    .rd_data(operation_rd),
+    .wr_in_reset(operation_wr_in_reset),
+    .rd_in_reset()
+  );
+
+  async_fifo #(.WIDTH(COMPLETION_W), .DEPTH_LOG2(1)) completion_fifo (
+    .wr_clk(lookup_clk),
+    .wr_rst_in(lookup_rst),
+    .wr_valid(completion_wr_valid),
+    .wr_ready(completion_wr_ready),
+    .wr_data(completion_wr),
+    .wr_level(),
+    .rd_clk(core_clk),
+    .rd_rst_in(core_rst),
+    .rd_valid(completion_rd_valid),
+    .rd_ready(completion_rd_ready),
+    .rd_data(completion_rd),
+    .wr_in_reset(),
+    .rd_in_reset()
+  );
+
+  // Lookup side
+  logic [BANK_COUNT-1:0] command_wr_valid;
+  logic [BANK_COUNT-1:0] command_wr_ready;
+  sram_command_t [BANK_COUNT-1:0] command_wr;
+  logic [BANK_COUNT-1:0] return_rd_valid;
+  logic [BANK_COUNT-1:0] return_rd_ready;
+  sram_return_t [BANK_COUNT-1:0] return_rd;
+  logic hit_valid;
+  hit_record_t hit;
+
+  lookup_side lookup (
+    .lookup_clk(lookup_clk),
+    .lookup_rst(lookup_rst),
+    .request_valid(request_rd_valid),
+    .request_ready(request_rd_ready),
+    .request(request_rd),
+    .decision_valid(decision_wr_valid),
+    .decision_ready(decision_wr_ready),
+    .decision(decision_wr),
+    .port_flush(port_flush),
+    .second(lookup_second),
+    .second_valid(lookup_second_valid),
+    .operation_valid(operation_rd_valid),
+    .operation_ready(operation_rd_ready),
+    .operation(operation_rd),
+    .completion_valid(completion_wr_valid),
+    .completion_ready(completion_wr_ready),
+    .completion(completion_wr),
+    .command_valid(command_wr_valid),
+    .command_ready(command_wr_ready),
+    .command(command_wr),
+    .return_valid(return_rd_valid),
+    .return_ready(return_rd_ready),
+    .return_data(return_rd),
+    .hit_valid(hit_valid),
+    .hit(hit)
+  );
+
+  // SRAM banks
+  logic [BANK_COUNT-1:0] command_rd_valid;
+  logic [BANK_COUNT-1:0] command_rd_ready;
+  sram_command_t [BANK_COUNT-1:0] command_rd;
+  logic [BANK_COUNT-1:0] return_wr_valid;
+  sram_return_t [BANK_COUNT-1:0] return_wr;
+  logic [BANK_COUNT-1:0] capture_clk;
+  logic [BANK_COUNT-1:0] sram_clk_pin;
+  logic [BANK_COUNT-1:0][SRAM_ADDR_W-1:0] sram_address;
+  logic [BANK_COUNT-1:0][SRAM_DATA_W-1:0] dq_out;
+  logic [BANK_COUNT-1:0][SRAM_DATA_W-1:0] dq_in;
+  logic [BANK_COUNT-1:0] dq_oe;
+  logic [BANK_COUNT-1:0] sram_ce_n;
+  logic [BANK_COUNT-1:0] sram_we_n;
+  logic [BANK_COUNT-1:0] sram_adv_ld_n;
+  logic [BANK_COUNT-1:0] sram_oe_n;
+  logic [BANK_COUNT-1:0] sram_cke_n;
+  logic [BANK_COUNT-1:0][3:0] sram_bw_n;
+
+  assign capture_clk = {capture_clk_b, capture_clk_a};
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
+    // Commands to sram_clk, read data back to lookup_clk
+    // The scheduler never has more reads out than the return FIFO holds, so
+    // the controller writes returns without a ready.
+    async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(4)) command_fifo (
+      .wr_clk(lookup_clk),
+      .wr_rst_in(lookup_rst),
+      .wr_valid(command_wr_valid[b]),
+      .wr_ready(command_wr_ready[b]),
+      .wr_data(command_wr[b]),
+      .wr_level(),
+      .rd_clk(sram_clk),
+      .rd_rst_in(sram_rst),
+      .rd_valid(command_rd_valid[b]),
+      .rd_ready(command_rd_ready[b]),
+      .rd_data(command_rd[b]),
+      .wr_in_reset(),
+      .rd_in_reset()
+    );
+
+    async_fifo #(.WIDTH(RETURN_W), .DEPTH_LOG2(4)) return_fifo (
+      .wr_clk(sram_clk),
+      .wr_rst_in(sram_rst),
+      .wr_valid(return_wr_valid[b]),
+      .wr_ready(),
+      .wr_data(return_wr[b]),
+      .wr_level(),
+      .rd_clk(lookup_clk),
+      .rd_rst_in(lookup_rst),
+      .rd_valid(return_rd_valid[b]),
+      .rd_ready(return_rd_ready[b]),
+      .rd_data(return_rd[b]),
+      .wr_in_reset(),
+      .rd_in_reset()
+    );
+
+    sram_ctrl #(.BANK(b)) controller (
+      .sram_clk(sram_clk),
+      .sram_rst(sram_rst),
+      .capture_clk(capture_clk[b]),
+      .cmd_valid(command_rd_valid[b]),
+      .cmd_ready(command_rd_ready[b]),
+      .cmd(command_rd[b]),
+      .ret_valid(return_wr_valid[b]),
+      .ret(return_wr[b]),
+      .sram_clk_out(sram_clk_pin[b]),
+      .sram_address(sram_address[b]),
+      .dq_out(dq_out[b]),
+      .dq_oe(dq_oe[b]),
+      .dq_in(dq_in[b]),
+      .sram_ce_n(sram_ce_n[b]),
+      .sram_we_n(sram_we_n[b]),
+      .sram_adv_ld_n(sram_adv_ld_n[b]),
+      .sram_oe_n(sram_oe_n[b]),
+      .sram_cke_n(sram_cke_n[b]),
+      .sram_bw_n(sram_bw_n[b])
+    );
+  end
+
+  // Bank A pins
+  assign sram_a_clk = sram_clk_pin[0];
+  assign sram_a_address = sram_address[0];
+  assign sram_a_ce_n = sram_ce_n[0];
+  assign sram_a_we_n = sram_we_n[0];
+  assign sram_a_adv_ld_n = sram_adv_ld_n[0];
+  assign sram_a_oe_n = sram_oe_n[0];
+  assign sram_a_cke_n = sram_cke_n[0];
+  assign sram_a_bw_n = sram_bw_n[0];
+
+  for (genvar i = 0; i < SRAM_DATA_W; i++) begin : sram_a_pad
+    BB dq (.I(dq_out[0][i]), .T(!dq_oe[0]), .O(dq_in[0][i]), .B(sram_a_dq[i]));
+  end
+
+  // Bank B pins
+  assign sram_b_clk = sram_clk_pin[1];
+  assign sram_b_address = sram_address[1];
+  assign sram_b_ce_n = sram_ce_n[1];
+  assign sram_b_we_n = sram_we_n[1];
+  assign sram_b_adv_ld_n = sram_adv_ld_n[1];
+  assign sram_b_oe_n = sram_oe_n[1];
+  assign sram_b_cke_n = sram_cke_n[1];
+  assign sram_b_bw_n = sram_bw_n[1];
+
+  for (genvar i = 0; i < SRAM_DATA_W; i++) begin : sram_b_pad
+    BB dq (.I(dq_out[1][i]), .T(!dq_oe[1]), .O(dq_in[1][i]), .B(sram_b_dq[i]));
+  end
+
+  // Host port
+  logic [3:0] qspi_io_out;
+  logic [3:0] qspi_io_oe;
+  logic [3:0] qspi_io_in;
+  logic mdio_out;
+  logic mdio_oe;
+  logic mdio_in;
+  logic [PORT_COUNT-1:0] phy_reset;
+
+  host_port host (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .qspi_sclk(qspi_sclk),
+    .qspi_cs_n(qspi_cs_n),
+    .qspi_io_in(qspi_io_in),
+    .qspi_io_out(qspi_io_out),
+    .qspi_io_oe(qspi_io_oe),
+    .host_irq_n(host_irq_n),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_oe(mdio_oe),
+    .mdio_in(mdio_in),
+    .phy_reset(phy_reset),
+    .operation_valid(host_operation_valid),
+    .operation_ready(host_operation_ready),
+    .operation(host_operation),
+    .completion_valid(host_completion_valid),
+    .completion_ready(host_completion_ready),
+    .completion(host_completion),
+    .reset_port(reset_port),
+    .reset_lookup(reset_lookup),
+    .reset_sram(reset_sram),
+    .watchdog_lapsed(watchdog_lapsed),
+    .fault_clear(fault_clear),
+    .enforce_enable(enforce_enable),
+    .enforce_disable(enforce_disable),
+    .bypass(bypass),
+    .fault_cause(fault_cause),
+    .fault_present(fault_present),
+    .link_up(link_up),
+    .inband_link_up(stream_link_up),
+    .timestamp(timestamp),
+    .second(second),
+    .port_events(events)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : qspi_pad
+    BB io (.I(qspi_io_out[i]), .T(!qspi_io_oe[i]), .O(qspi_io_in[i]), .B(qspi_io[i]));
+  end
+
+  BB mdio_pad (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));
+
+  // Hold each PHY in reset with the core and on the host's request
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      phy_reset_n <= '0;
+    else
+      phy_reset_n <= ~phy_reset;
+  end
+
+endmodule

@@ -1,0 +1,17 @@
+`verilator_config
+// Unused status outputs of the crossing FIFOs and the PLL are left open on purpose
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
+// Registers with no reset take their configuration value, written as an initializer
+lint_off -rule PROCASSINIT -file "*rtl/top/reset_ctrl.sv"
+lint_off -rule PROCASSINIT -file "*rtl/top/fault_monitor.sv"
+lint_off -rule PROCASSINIT -file "*rtl/top/time_base.sv"
+// The hit record is kept at the top for the report upgrade and has no reader yet
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/shun_top.sv" -match "*'hit*"
+// Events are taken from the low bits of each counter, and some counters have no event
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/port_events.sv" -match "*_stats'*"
+// Placeholders stand in for units not yet written and ignore most of their inputs
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/placeholders/*.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/top/placeholders/*.sv"
+// Cell models carry every vendor parameter and use blocking timing code
+lint_off -file "*tb/models/ecp5/*.sv"
+lint_off -rule ZERODLY -file "*tb/models/ecp5/*.sv"

@@ -1,0 +1,172 @@
+// EHXPLLL behavioural model
+
+`timescale 1ns / 1ps
+
+module EHXPLLL #(
+  parameter int CLKI_DIV = 1,
+  parameter int CLKFB_DIV = 1,
+  parameter int CLKOP_DIV = 8,
+  parameter int CLKOS_DIV = 8,
+  parameter int CLKOS2_DIV = 8,
+  parameter int CLKOS3_DIV = 8,
+  parameter string CLKOP_ENABLE = "ENABLED",
+  parameter string CLKOS_ENABLE = "DISABLED",
+  parameter string CLKOS2_ENABLE = "DISABLED",
+  parameter string CLKOS3_ENABLE = "DISABLED",
+  parameter int CLKOP_CPHASE = 0,
+  parameter int CLKOS_CPHASE = 0,
+  parameter int CLKOS2_CPHASE = 0,
+  parameter int CLKOS3_CPHASE = 0,
+  parameter int CLKOP_FPHASE = 0,
+  parameter int CLKOS_FPHASE = 0,
+  parameter int CLKOS2_FPHASE = 0,
+  parameter int CLKOS3_FPHASE = 0,
+  parameter string FEEDBK_PATH = "CLKOP",
+  parameter string CLKOP_TRIM_POL = "RISING",
+  parameter int CLKOP_TRIM_DELAY = 0,
+  parameter string CLKOS_TRIM_POL = "RISING",
+  parameter int CLKOS_TRIM_DELAY = 0,
+  parameter string OUTDIVIDER_MUXA = "DIVA",
+  parameter string OUTDIVIDER_MUXB = "DIVB",
+  parameter string OUTDIVIDER_MUXC = "DIVC",
+  parameter string OUTDIVIDER_MUXD = "DIVD",
+  parameter int PLL_LOCK_MODE = 0,
+  parameter int PLL_LOCK_DELAY = 200,
+  parameter string STDBY_ENABLE = "DISABLED",
+  parameter string REFIN_RESET = "DISABLED",
+  parameter string SYNC_ENABLE = "DISABLED",
+  parameter string INT_LOCK_STICKY = "ENABLED",
+  parameter string DPHASE_SOURCE = "DISABLED",
+  parameter string PLLRST_ENA = "DISABLED",
+  parameter string INTFB_WAKE = "DISABLED",
+  // Model only: input cycles of a steady period before LOCK rises
+  parameter int LOCK_CYCLES = 16
+) (
+  input  logic CLKI,
+  input  logic CLKFB,
+  input  logic PHASESEL1,
+  input  logic PHASESEL0,
+  input  logic PHASEDIR,
+  input  logic PHASESTEP,
+  input  logic PHASELOADREG,
+  input  logic STDBY,
+  input  logic PLLWAKESYNC,
+  input  logic RST,
+  input  logic ENCLKOP,
+  input  logic ENCLKOS,
+  input  logic ENCLKOS2,
+  input  logic ENCLKOS3,
+  output logic CLKOP,
+  output logic CLKOS,
+  output logic CLKOS2,
+  output logic CLKOS3,
+  output logic LOCK,
+  output logic INTLOCK,
+  output logic REFCLK,
+  output logic CLKINTFB
+);
+
+  // Feedback divider of the loop, set by the output that closes it
+  function automatic int feedback_output_div();
+    case (FEEDBK_PATH)
+      "CLKOP", "INT_OP": return CLKOP_DIV;
+      "CLKOS", "INT_OS": return CLKOS_DIV;
+      "CLKOS2", "INT_OS2": return CLKOS2_DIV;
+      "CLKOS3", "INT_OS3": return CLKOS3_DIV;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Measure the input period on every rising edge
+  realtime input_period = 0.0;
+  realtime last_edge = -1.0;
+  int steady_cycles = 0;
+  logic locked = 1'b0;
+  int unsigned lock_epoch = 0;
+
+  always @(posedge CLKI or posedge RST) begin
+    if (RST) begin
+      steady_cycles = 0;
+      last_edge = -1.0;
+      locked = 1'b0;
+    end else begin
+      if (last_edge >= 0.0) begin
+        realtime period;
+        period = $realtime - last_edge;
+        if (input_period > 0.0 && period > 0.99 * input_period && period < 1.01 * input_period)
+          steady_cycles = steady_cycles + 1;
+        else
+          steady_cycles = 0;
+        input_period = period;
+      end
+      last_edge = $realtime;
+      if (!locked && steady_cycles >= LOCK_CYCLES) begin
+        locked = 1'b1;
+        lock_epoch = lock_epoch + 1;
+      end
+    end
+  end
+
+  // Drop lock when the input stops for two periods
+  always begin
+    if (locked && input_period > 0.0) begin
+      #(input_period / 2.0);
+      if ($realtime - last_edge > 2.0 * input_period) begin
+        locked = 1'b0;
+        steady_cycles = 0;
+      end
+    end else begin
+      @(posedge CLKI or posedge locked);
+    end
+  end
+
+  assign LOCK = locked;
+  assign INTLOCK = locked;
+  assign REFCLK = CLKI;
+
+  // VCO period from the measured input, the dividers and the feedback path
+  function automatic realtime vco_period();
+    return input_period * CLKI_DIV / (CLKFB_DIV * feedback_output_div());
+  endfunction
+
+  // Delay of an output after lock, from its coarse and fine phase, within one output period
+  function automatic realtime output_offset(input int div, input int cphase, input int fphase);
+    real steps;
+    steps = (cphase - (div - 1)) + fphase / 8.0;
+    while (steps < 0.0) steps = steps + div;
+    while (steps >= div) steps = steps - div;
+    return vco_period() * steps;
+  endfunction
+
+  // Run one output while locked, restarting its phase at each new lock
+  `define EHXPLLL_OUTPUT(clock, enable, div, cphase, fphase) \
+    initial begin : run_``clock \
+      int unsigned epoch; \
+      clock = 1'b0; \
+      forever begin \
+        wait (locked); \
+        epoch = lock_epoch; \
+        if (enable == "ENABLED") begin \
+          #(output_offset(div, cphase, fphase)); \
+          while (locked && epoch == lock_epoch) begin \
+            clock = 1'b1; \
+            #(vco_period() * div / 2.0); \
+            clock = 1'b0; \
+            #(vco_period() * div / 2.0); \
+          end \
+        end else begin \
+          wait (!locked || epoch != lock_epoch); \
+        end \
+        if (epoch == lock_epoch) wait (!locked); \
+      end \
+    end
+
+  `EHXPLLL_OUTPUT(CLKOP, CLKOP_ENABLE, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE)
+  `EHXPLLL_OUTPUT(CLKOS, CLKOS_ENABLE, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE)
+  `EHXPLLL_OUTPUT(CLKOS2, CLKOS2_ENABLE, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE)
+  `EHXPLLL_OUTPUT(CLKOS3, CLKOS3_ENABLE, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE)
+  `undef EHXPLLL_OUTPUT
+
+  assign CLKINTFB = CLKOP;
+
+endmodule
