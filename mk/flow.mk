@@ -1,0 +1,74 @@
+# Synthesis, place and route, and bitstream of shun_top
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_FILES := flow/files.f
+FLOW_SRC := $(shell cat $(FLOW_FILES))
+FLOW_LPF := constraints/shun.lpf
+FLOW_PORTS := constraints/ports.txt
+FLOW_JSON := $(FLOW_BUILD)/shun_top.json
+FLOW_STAT := $(FLOW_BUILD)/synth_stat.json
+FLOW_STAGE := $(PYTHON) flow/stage.py
+FLOW_REPORT := $(PYTHON) flow/report.py
+NEXTPNR_DEVICE := --85k --package CABGA554 --speed 8
+PNR_TIMEOUT ?= 90m
+PNR_SEEDS ?= 1 2 3 4
+
+# Clock targets that the routed design must show
+FLOW_CLOCKS := osc_clk=125 rgmii_rxc[0]=125 rgmii_rxc[1]=125 rgmii_rxc[2]=125 rgmii_rxc[3]=125 \
+	lookup_clk=90 sram_clk=150 capture_clk[0]=150 capture_clk[1]=150
+
+.PHONY: synth pnr pnr-seeds bit
+
+# Synthesize and print the utilization
+synth:
+	@mkdir -p $(FLOW_BUILD)
+	@$(FLOW_STAGE) --name synth --inputs flow/synth.ys flow/ecp5_cells.sv $(FLOW_FILES) $(FLOW_SRC) \
+		--outputs $(FLOW_JSON) $(FLOW_STAT) --console $(FLOW_BUILD)/synth.console -- \
+		yosys -q -l $(FLOW_BUILD)/synth.log -p "script flow/synth.ys; \
+		tee -q -o $(FLOW_STAT) stat -json; write_json $(FLOW_JSON)"
+	@$(FLOW_REPORT) synth $(FLOW_STAT)
+
+# Place and route one seed
+PNR_DIR = $(FLOW_BUILD)/pnr-s$(SEED)
+
+pnr: synth
+	@mkdir -p $(PNR_DIR)
+	@status=0; $(FLOW_STAGE) --name pnr-s$(SEED) --inputs $(FLOW_JSON) $(FLOW_LPF) \
+		--outputs $(PNR_DIR)/shun_top.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
+		--console $(PNR_DIR)/nextpnr.console -- \
+		timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_JSON) --lpf $(FLOW_LPF) \
+		--placer static --seed $(SEED) --textcfg $(PNR_DIR)/shun_top.config \
+		--report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log \
+		|| status=$$?; \
+	$(FLOW_REPORT) pnr --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log \
+		--expect $(FLOW_CLOCKS) > $(PNR_DIR)/summary.txt; \
+	report=$$?; cat $(PNR_DIR)/summary.txt; [ $$status -eq 0 ] && [ $$report -eq 0 ]
+
+# Place and route every seed side by side, each in its own folder
+pnr-seeds: synth
+	@$(MAKE) --no-print-directory -k -j $(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
+
+pnr-seed-%:
+	@$(MAKE) --no-print-directory pnr SEED=$*
+
+# Pack the bitstream of one seed
+bit: pnr
+	@$(FLOW_STAGE) --name bit-s$(SEED) --inputs $(PNR_DIR)/shun_top.config \
+		--outputs $(PNR_DIR)/shun_top.bit -- \
+		ecppack --compress $(PNR_DIR)/shun_top.config $(PNR_DIR)/shun_top.bit
+
+# Check that the whole design synthesizes
+CHECKS += synth
+.PHONY: check-synth check-pack
+check-synth: synth
+
+# Check that the synthesized design packs with every pin and PLL clock in place
+CHECKS += pack
+check-pack: synth
+	@mkdir -p $(FLOW_BUILD)/pack
+	@$(FLOW_STAGE) --name pack --inputs $(FLOW_JSON) $(FLOW_LPF) \
+		--outputs $(FLOW_BUILD)/pack/nextpnr.log --console $(FLOW_BUILD)/pack/nextpnr.console -- \
+		timeout 600 nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_JSON) --lpf $(FLOW_LPF) --pack-only \
+		-l $(FLOW_BUILD)/pack/nextpnr.log
+	@$(FLOW_REPORT) pack --log $(FLOW_BUILD)/pack/nextpnr.log --ports $(FLOW_PORTS) --pll-bel EHXPLL_UR \
+		--expect $(FLOW_CLOCKS)
