@@ -608,6 +608,36 @@ def command_draw(args):
     return 0
 
 
+# Marking a row
+
+def command_mark(args):
+    """Set the state of one row; nothing else in the table changes."""
+    if not STATE_RE.match(args.state):
+        print("plant_faults: error: state must be live, 'equivalent: reason' or 'removed: reason'")
+        return 1
+    path = os.path.join(ROOT, args.table)
+    errors = []
+    rows = read_table(path, errors)
+    if errors:
+        for error in errors:
+            print("plant_faults: error: " + error)
+        return 1
+    target = [row for row in rows if row["id"] == args.id]
+    if not target:
+        print("plant_faults: error: no row %s" % args.id)
+        return 1
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    number = target[0]["line"] - 1
+    fields = lines[number].split("\t")
+    fields[COLUMNS.index("state")] = args.state.replace("\t", " ")
+    lines[number] = "\t".join(fields)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    print("plant_faults: %s is now %s" % (args.id, args.state))
+    return 0
+
+
 # Checking the table
 
 def command_check_table(args):
@@ -844,12 +874,18 @@ def main():
 
     commands.add_parser("check-table", help="check that every live anchor is in its file")
 
+    mark = commands.add_parser("mark", help="set a row's state, for example 'equivalent: reason'")
+    mark.add_argument("id")
+    mark.add_argument("state")
+
     args = parser.parse_args()
     try:
         if args.command == "draw":
             return command_draw(args)
         if args.command == "run":
             return command_run(args)
+        if args.command == "mark":
+            return command_mark(args)
         return command_check_table(args)
     except (RuntimeError, OSError) as error:
         print("plant_faults: error: %s" % error)
