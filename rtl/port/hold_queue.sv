@@ -81,13 +81,14 @@ module hold_queue
   // Write side
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] read_ptr_ahead;
   logic [PTR_W-1:0] used;
   logic write_en;
+  logic read_issued;
   logic sequence_write;
   logic trailer_write;
   logic [WORD_W-1:0] write_word;
 
-  assign used = write_ptr - read_ptr;
   assign write_en = in_wr && alive && !used[PTR_W-1];
   assign sequence_write = write_en && in_ctrl == CTRL_SEQUENCE;
   assign trailer_write = write_en && in_ctrl == CTRL_TRAILER;
@@ -100,15 +101,19 @@ module hold_queue
   end
 
   // Frame storage
+  // A slot is never read while it is written, so synthesis adds no collision logic.
+  (* no_rw_check *)
   logic [WORD_W-1:0] memory [DEPTH];
   logic [WORD_W-1:0] memory_q;
+  logic memory_enable;
   logic read_issue;
 
   always_ff @(posedge core_clk)
     if (write_en) memory[write_ptr[DEPTH_LOG2-1:0]] <= write_word;
 
+  // Read into an empty memory stage; an empty slot read here is never marked valid
   always_ff @(posedge core_clk)
-    if (read_issue) memory_q <= memory[read_ptr[DEPTH_LOG2-1:0]];
+    if (memory_enable) memory_q <= memory[read_ptr[DEPTH_LOG2-1:0]];
 
   // Count frames in the queue
   logic [COUNT_W-1:0] outstanding;
@@ -119,6 +124,8 @@ module hold_queue
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       write_ptr <= '0;
+      used <= '0;
+      read_issued <= 1'b0;
       newest_seq <= '0;
       outstanding <= '0;
       trailers_written <= '0;
@@ -126,17 +133,27 @@ module hold_queue
       level <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(write_en);
+      read_issued <= read_issue;
+      used <= used + PTR_W'(write_en) - PTR_W'(read_issued);
       if (sequence_write) newest_seq <= in_data[SEQ_W-1:0];
-      outstanding <= outstanding + COUNT_W'(sequence_write) - COUNT_W'(release_frame);
+      case ({sequence_write, release_frame})
+        2'b10: outstanding <= outstanding + 1'b1;
+        2'b01: outstanding <= outstanding - 1'b1;
+        default: outstanding <= outstanding;
+      endcase
       trailers_written <= trailers_written + PTR_W'(trailer_write);
+      // Leave room for two words after this cycle's write, and keep at most SLOTS - 2
+      // frames outstanding; reads free space a cycle late
       in_rdy <= alive
-                && (PTR_W + 1)'(used) + (PTR_W + 1)'(write_en) <= (PTR_W + 1)'(DEPTH - 2)
-                && outstanding + COUNT_W'(sequence_write) <= COUNT_W'(SLOTS - 2);
+                && (write_en ? used <= PTR_W'(DEPTH - 3) : used <= PTR_W'(DEPTH - 2))
+                && (sequence_write ? outstanding <= COUNT_W'(SLOTS - 5)
+                                   : outstanding <= COUNT_W'(SLOTS - 4));
       level <= used;
     end
   end
 
   // Decision scoreboard, indexed by the low bits of the sequence number
+  (* no_rw_check *)
   logic [1:0] scoreboard [SLOTS];
   logic [1:0] scoreboard_q;
   logic scoreboard_write;
@@ -144,8 +161,25 @@ module hold_queue
   logic [1:0] scoreboard_value;
   logic [SLOT_LOG2-1:0] head_slot;
 
+  logic scoreboard_write_q;
+  logic [SLOT_LOG2-1:0] scoreboard_index_q;
+  logic [1:0] scoreboard_value_q;
+
+  // Register the write port to keep the arbitration off the collision check
+  always_ff @(posedge core_clk or posedge stream_rst) begin
+    if (stream_rst) begin
+      scoreboard_write_q <= 1'b0;
+      scoreboard_index_q <= '0;
+      scoreboard_value_q <= '0;
+    end else begin
+      scoreboard_write_q <= scoreboard_write;
+      scoreboard_index_q <= scoreboard_index;
+      scoreboard_value_q <= scoreboard_value;
+    end
+  end
+
   always_ff @(posedge core_clk)
-    if (scoreboard_write) scoreboard[scoreboard_index] <= scoreboard_value;
+    if (scoreboard_write_q) scoreboard[scoreboard_index_q] <= scoreboard_value_q;
 
   always_ff @(posedge core_clk)
     scoreboard_q <= scoreboard[head_slot];
@@ -154,23 +188,35 @@ module hold_queue
   logic allocate;
   logic [SLOT_LOG2-1:0] allocate_index;
   logic local_pending;
+  logic local_checked;
+  logic local_window;
   logic [SEQ_W-1:0] local_pending_seq;
   logic remote_pending;
+  logic remote_checked;
+  logic remote_window;
+  logic remote_epoch_ok;
   decision_t remote;
+  logic [SEQ_W-1:0] newest_next;
   logic [SEQ_W-1:0] local_distance;
   logic [SEQ_W-1:0] remote_distance;
   logic local_ok;
+  logic local_stale;
   logic remote_ok;
   logic local_write;
   logic remote_write;
   logic remote_late;
 
-  // A sequence number is outstanding while it lies within the frames not yet released
-  assign local_distance = newest_seq - local_pending_seq;
-  assign remote_distance = newest_seq - remote.seq;
-  assign local_ok = SEQ_W'(outstanding) > local_distance;
-  assign remote_ok = !bypass_now && remote.epoch == epoch && SEQ_W'(outstanding) > remote_distance;
-  assign remote_late = remote_pending && !remote_ok;
+  // A sequence number is outstanding while its distance below the newest one is less
+  // than the count of frames not yet released. The distance is registered against the
+  // value newest_seq takes in the next cycle, and the compare is registered once more.
+  // The compare is then a cycle old, so a decision may still be taken for the frame
+  // released in the cycle before. That slot is dead and is cleared again when it is
+  // next allocated, because at most SLOTS - 2 frames are ever outstanding.
+  assign newest_next = sequence_write ? in_data[SEQ_W-1:0] : newest_seq;
+  assign local_ok = local_checked && local_window;
+  assign local_stale = local_checked && !local_window;
+  assign remote_ok = remote_checked && remote_window && remote_epoch_ok && !bypass_now;
+  assign remote_late = remote_checked && !(remote_window && remote_epoch_ok && !bypass_now);
   assign decision_ready = alive && !remote_pending;
 
   // Share the write port: allocation, then local, then lookup decisions
@@ -182,12 +228,12 @@ module hold_queue
     remote_write = 1'b0;
     if (allocate) begin
       scoreboard_write = 1'b1;
-    end else if (local_pending && local_ok) begin
+    end else if (local_ok) begin
       scoreboard_write = 1'b1;
       scoreboard_index = local_pending_seq[SLOT_LOG2-1:0];
       scoreboard_value = 2'b10;
       local_write = 1'b1;
-    end else if (remote_pending && remote_ok) begin
+    end else if (remote_ok) begin
       scoreboard_write = 1'b1;
       scoreboard_index = remote.seq[SLOT_LOG2-1:0];
       scoreboard_value = {1'b1, remote.drop};
@@ -195,77 +241,114 @@ module hold_queue
     end
   end
 
-  // A local decision arrives at least two cycles after its sequence header, so one
-  // holding register is enough behind the single allocation cycle.
+  // A local decision arrives at least two cycles after its sequence header and after
+  // the previous local decision, so one holding register is enough.
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       allocate <= 1'b0;
       allocate_index <= '0;
       local_pending <= 1'b0;
+      local_checked <= 1'b0;
+      local_window <= 1'b0;
       local_pending_seq <= '0;
+      local_distance <= '0;
       remote_pending <= 1'b0;
+      remote_checked <= 1'b0;
+      remote_window <= 1'b0;
+      remote_epoch_ok <= 1'b0;
       remote <= '0;
+      remote_distance <= '0;
     end else begin
       allocate <= sequence_write;
       if (sequence_write) allocate_index <= in_data[SLOT_LOG2-1:0];
 
       if (local_valid && alive) begin
         local_pending <= 1'b1;
+        local_checked <= 1'b0;
         local_pending_seq <= local_seq;
-      end else if (local_write || !local_ok) begin
+      end else if (local_write || local_stale) begin
         local_pending <= 1'b0;
+        local_checked <= 1'b0;
+      end else begin
+        local_checked <= local_pending;
       end
+      local_distance <= newest_next - (local_valid ? local_seq : local_pending_seq);
+      local_window <= SEQ_W'(outstanding) > local_distance;
 
       if (decision_valid && decision_ready) begin
         remote_pending <= 1'b1;
+        remote_checked <= 1'b0;
         remote <= decision;
       end else if (remote_write || remote_late) begin
         remote_pending <= 1'b0;
+        remote_checked <= 1'b0;
+      end else begin
+        remote_checked <= remote_pending;
       end
+      remote_distance <= newest_next - (decision_ready ? decision.seq : remote.seq);
+      remote_window <= SEQ_W'(outstanding) > remote_distance;
+      remote_epoch_ok <= (decision_ready ? decision.epoch : remote.epoch) == epoch;
     end
   end
 
-  // Read pipeline: memory output, then the word register, stalled together
+  // Read pipeline: memory output, a capture register beside the block RAM, then the
+  // word register. The block RAM has no output register and a 4.3 ns clock-to-out, so
+  // its output goes straight into a flop that has no enable. A read starts only into an
+  // empty memory stage, which keeps the block RAM enable on one flop, so reads run at a
+  // word every three cycles, more than twice the line rate.
   logic memory_valid;
   logic [PTR_W-1:0] memory_ptr;
+  logic [WORD_W-1:0] capture;
+  logic capture_valid;
   logic word_valid;
   logic [WORD_W-1:0] word;
   logic [PTR_W-1:0] word_ptr;
   logic [7:0] word_ctrl;
   logic take;
   logic advance;
+  logic move;
 
   assign word_ctrl = word[71:64];
   assign advance = !word_valid || take;
-  assign read_issue = alive && read_ptr != write_ptr && (!memory_valid || advance);
+  assign move = capture_valid && advance;
+  assign memory_enable = !memory_valid;
+  assign read_issue = alive && read_ptr != write_ptr && memory_enable;
+
+  always_ff @(posedge core_clk)
+    capture <= memory_q;
 
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       read_ptr <= '0;
+      read_ptr_ahead <= PTR_W'(1);
       memory_ptr <= '0;
       memory_valid <= 1'b0;
+      capture_valid <= 1'b0;
       word_valid <= 1'b0;
       word_ptr <= '0;
     end else begin
       if (read_issue) begin
-        read_ptr <= read_ptr + 1'b1;
+        // Step from a precomputed pointer to keep the issue off the carry chain
+        read_ptr <= read_ptr_ahead;
+        read_ptr_ahead <= read_ptr_ahead + 1'b1;
         memory_ptr <= read_ptr;
       end
       if (read_issue) memory_valid <= 1'b1;
-      else if (advance) memory_valid <= 1'b0;
+      else if (move) memory_valid <= 1'b0;
+      capture_valid <= memory_valid && !move;
       if (advance) begin
-        word_valid <= memory_valid;
+        word_valid <= capture_valid;
         word_ptr <= memory_ptr;
       end
     end
   end
 
   always_ff @(posedge core_clk)
-    if (advance) word <= memory_q;
+    if (move) word <= capture;
 
   // Release state
   // The metadata word waits in the word register and the sequence header in the
-  // stalled memory stage, so both still go out in front of the frame.
+  // capture register, so both still go out in front of the frame.
   typedef enum logic [2:0] {FIND_META, FIND_SEQ, CHECK_SEQ, WAIT, SEND, DROP} read_state_t;
 
   read_state_t state;
@@ -275,12 +358,16 @@ module hold_queue
   logic head_bypass;
   logic [PTR_W-1:0] frame_start;
   logic [PTR_W-1:0] trailers_taken;
+  logic first_word;
   logic next_frame;
+  logic read_ok;
   logic decided_ok;
+  logic [1:0] decision_bits;
   logic decided;
   logic timed_out;
   logic enough_words;
   logic complete;
+  logic can_send;
   logic out_ok;
   logic forward;
   logic count_dropped;
@@ -288,8 +375,13 @@ module hold_queue
   logic count_timeout;
   logic count_discarded;
 
-  assign decided = decided_ok && scoreboard_q[1];
-  assign next_frame = word_ctrl == CTRL_METADATA && word_ptr != frame_start;
+  assign decided = decided_ok && decision_bits[1];
+  assign can_send = complete || enough_words;
+  assign release_frame = state == WAIT
+                         && (tx_down
+                             || (bypass_now || head_bypass ? can_send
+                                 : decided && decision_bits[0] || can_send && (decided || timed_out)));
+  assign next_frame = word_ctrl == CTRL_METADATA && !first_word;
 
   always_comb begin
     case (state)
@@ -314,7 +406,7 @@ module hold_queue
         if (word_valid && word_ctrl == CTRL_METADATA) state_next = FIND_SEQ;
 
       FIND_SEQ:
-        if (memory_valid) state_next = CHECK_SEQ;
+        if (capture_valid) state_next = CHECK_SEQ;
 
       CHECK_SEQ:
         if (sequence_ctrl == CTRL_SEQUENCE) begin
@@ -330,17 +422,17 @@ module hold_queue
           state_next = DROP;
           count_discarded = 1'b1;
         end else if (bypass_now || head_bypass) begin
-          if (complete || enough_words) begin
+          if (can_send) begin
             state_next = SEND;
             count_bypassed = 1'b1;
           end
-        end else if (decided && scoreboard_q[0]) begin
+        end else if (decided && decision_bits[0]) begin
           state_next = DROP;
           count_dropped = 1'b1;
         end else if (decided) begin
-          if (complete || enough_words) state_next = SEND;
+          if (can_send) state_next = SEND;
         end else if (timed_out) begin
-          if (complete || enough_words) begin
+          if (can_send) begin
             state_next = SEND;
             count_timeout = 1'b1;
           end
@@ -365,10 +457,9 @@ module hold_queue
     endcase
   end
 
-  assign release_frame = state == WAIT && state_next != WAIT;
-
-  // The scoreboard read is ignored for a cycle after a write to the same slot,
-  // because block RAM gives no defined result for a read that collides with a write.
+  // The scoreboard read is registered once more, because the block RAM has no output
+  // register. A read that collides with a write to the same slot is ignored, because
+  // block RAM gives no defined result for it.
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       state <= FIND_META;
@@ -377,8 +468,11 @@ module hold_queue
       head_stamp <= '0;
       head_bypass <= 1'b0;
       frame_start <= '0;
+      first_word <= 1'b0;
       trailers_taken <= '0;
+      read_ok <= 1'b0;
       decided_ok <= 1'b0;
+      decision_bits <= '0;
       timed_out <= 1'b0;
       enough_words <= 1'b0;
       complete <= 1'b0;
@@ -388,15 +482,20 @@ module hold_queue
         head_stamp <= word[47:32];
         head_bypass <= word[0];
         frame_start <= word_ptr;
+        first_word <= 1'b1;
+      end else if (take) begin
+        first_word <= 1'b0;
       end
-      if (state == FIND_SEQ && memory_valid) begin
-        sequence_ctrl <= memory_q[71:64];
-        head_slot <= memory_q[SLOT_LOG2-1:0];
+      if (state == FIND_SEQ && capture_valid) begin
+        sequence_ctrl <= capture[71:64];
+        head_slot <= capture[SLOT_LOG2-1:0];
       end
       if (take && word_ctrl == CTRL_TRAILER) trailers_taken <= trailers_taken + 1'b1;
 
-      decided_ok <= state == WAIT
-                    && !(scoreboard_write && scoreboard_index == head_slot);
+      read_ok <= (state == CHECK_SEQ || state == WAIT)
+                 && !(scoreboard_write_q && scoreboard_index_q == head_slot);
+      decided_ok <= read_ok;
+      decision_bits <= scoreboard_q;
       timed_out <= now - head_stamp >= STAMP_W'(TIMEOUT_CYCLES);
       enough_words <= write_ptr - frame_start >= PTR_W'(RELEASE_WORDS);
       complete <= trailers_written != trailers_taken;

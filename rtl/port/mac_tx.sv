@@ -32,19 +32,52 @@ module mac_tx
   localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
   localparam logic [7:0] SFD_BYTE = 8'hD5;
 
-  // Word buffer
-  logic [71:0] buffer [BUFFER_WORDS];
+  // Word buffer, with the control byte decoded on the way in
+  typedef struct packed {
+    logic metadata;
+    logic seq_header;
+    logic data;
+    logic last;
+    logic trailer;
+    logic error;
+    logic [3:0] bytes;
+    logic [63:0] word;
+  } entry_t;
+
+  entry_t arriving;
+  entry_t buffer [BUFFER_WORDS];
+  entry_t head;
   logic [BUFFER_LOG2:0] write_ptr;
   logic [BUFFER_LOG2:0] read_ptr;
   logic [BUFFER_LOG2:0] fill;
   logic push;
-  logic [1:0] pop;
+  logic pop;
+  logic head_valid;
+
+  // Byte 0 sits in bits 63:56, so 8'h80 marks one valid byte and 8'h01 eight
+  always_comb begin
+    arriving.metadata = in_ctrl == CTRL_METADATA;
+    arriving.seq_header = in_ctrl == CTRL_SEQUENCE;
+    arriving.data = in_ctrl == CTRL_DATA;
+    arriving.trailer = in_ctrl == CTRL_TRAILER;
+    arriving.error = |in_data[32 +: STATUS_W];
+    arriving.word = in_data;
+    arriving.last = 1'b0;
+    arriving.bytes = 4'd8;
+    for (int lane = 0; lane < 8; lane++)
+      if (in_ctrl == 8'(1 << lane)) begin
+        arriving.last = 1'b1;
+        arriving.bytes = 4'(8 - lane);
+      end
+  end
 
   assign fill = write_ptr - read_ptr;
   assign push = in_wr && !fill[BUFFER_LOG2];
+  assign head_valid = fill != '0;
+  assign head = buffer[read_ptr[BUFFER_LOG2-1:0]];
 
   always_ff @(posedge core_clk)
-    if (push) buffer[write_ptr[BUFFER_LOG2-1:0]] <= {in_ctrl, in_data};
+    if (push) buffer[write_ptr[BUFFER_LOG2-1:0]] <= arriving;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -58,68 +91,42 @@ module mac_tx
     end
   end
 
-  // Decode the head word and the one behind it
-  logic [71:0] head;
-  logic [7:0] head_ctrl;
-  logic [7:0] next_ctrl;
-  logic [STATUS_W-1:0] next_status;
-  logic head_valid;
-  logic next_valid;
-  logic head_data;
-  logic head_last;
-  logic next_trailer;
-  logic next_error;
-  logic [3:0] last_bytes;
+  // Staging word in front of the shifter; a last word is closed by its trailer
+  // The trailer's error flag is read as it closes a last word, never from the staging word
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t staged;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic staged_valid;
+  logic staged_closed;
+  logic staged_bad;
+  logic take;
+  logic close;
 
-  assign head = buffer[read_ptr[BUFFER_LOG2-1:0]];
-  assign head_ctrl = head[71:64];
-  assign {next_ctrl, next_status} = {buffer[read_ptr[BUFFER_LOG2-1:0] + 1'b1][71:64],
-                                     buffer[read_ptr[BUFFER_LOG2-1:0] + 1'b1][32 +: STATUS_W]};
-  assign head_valid = fill != '0;
-  assign next_valid = fill > (BUFFER_LOG2 + 1)'(1);
-  assign head_data = head_ctrl == CTRL_DATA;
-  assign head_last = head_ctrl != '0 && (head_ctrl & (head_ctrl - 1'b1)) == '0;
-  assign next_trailer = next_ctrl == CTRL_TRAILER;
-  assign next_error = |next_status;
+  assign close = staged_valid && staged.last && !staged_closed && head_valid;
+  assign pop = head_valid && (!staged_valid || take || (close && head.trailer));
 
-  // Byte 0 sits in bits 63:56, so 8'h80 marks one valid byte and 8'h01 eight
-  always_comb begin
-    last_bytes = 4'd8;
-    for (int lane = 0; lane < 8; lane++)
-      if (head_ctrl[lane]) last_bytes = 4'(8 - lane);
-  end
-
-  // Take the next word into the shifter; a last word waits until its trailer is in
-  logic load_ok;
-  logic load_cut;
-  logic [1:0] load_pop;
-  logic load_last;
-  logic load_bad;
-
-  always_comb begin
-    load_ok = 1'b0;
-    load_cut = 1'b0;
-    load_pop = 2'd0;
-    load_last = 1'b0;
-    load_bad = 1'b0;
-    if (!head_valid) begin
-      load_ok = 1'b0;
-    end else if (head_data) begin
-      load_ok = 1'b1;
-      load_pop = 2'd1;
-    end else if (head_last) begin
-      if (next_valid) begin
-        load_ok = 1'b1;
-        load_last = 1'b1;
-        load_pop = next_trailer ? 2'd2 : 2'd1;
-        load_bad = !next_trailer || next_error;
-      end
-    end else begin
-      // A trailer with no last word, or the next frame's header: the frame was cut short
-      load_cut = 1'b1;
-      load_pop = {1'b0, head_ctrl == CTRL_TRAILER};
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      staged <= '0;
+      staged_valid <= 1'b0;
+      staged_closed <= 1'b0;
+      staged_bad <= 1'b0;
+    end else if (!staged_valid || take) begin
+      staged <= head;
+      staged_valid <= head_valid;
+      staged_closed <= 1'b0;
+      staged_bad <= 1'b0;
+    end else if (close) begin
+      // Anything but a trailer behind a last word means the frame was cut short
+      staged_closed <= 1'b1;
+      staged_bad <= !head.trailer || head.error;
     end
   end
+
+  // Decide what the shifter takes at the end of a word
+  logic ready_word;
+
+  assign ready_word = staged_valid && (staged.data || (staged.last && staged_closed));
 
   // Transmit state
   typedef enum logic [2:0] {IDLE, HEADER, READY, PREAMBLE, DATA, CUT, DISCARD} tx_state_t;
@@ -143,10 +150,11 @@ module mac_tx
   logic slot_er;
   logic [7:0] slot_data;
   logic frame_end;
+  logic word_end;
+  logic final_byte;
   logic at_limit;
 
   assign gap_ok = gap >= GAP_W'(short_gap ? SHORT_GAP_BYTES : GAP_BYTES);
-  assign at_limit = frame_bytes == FRAME_BYTES_W'(MAX_FRAME_BYTES - 1);
 
   always_comb begin
     state_next = state;
@@ -154,7 +162,7 @@ module mac_tx
     bytes_left_next = bytes_left;
     last_word_next = last_word;
     frame_bad_next = frame_bad;
-    pop = 2'd0;
+    take = 1'b0;
     slot_en = 1'b0;
     slot_er = 1'b0;
     slot_data = 8'h00;
@@ -163,18 +171,18 @@ module mac_tx
     case (state)
       // Skip everything up to a metadata word
       IDLE:
-        if (head_valid) begin
-          pop = 2'd1;
-          if (head_ctrl == CTRL_METADATA) state_next = HEADER;
+        if (staged_valid) begin
+          take = 1'b1;
+          if (staged.metadata) state_next = HEADER;
         end
 
       HEADER:
-        if (head_valid) begin
-          if (head_ctrl == CTRL_SEQUENCE) begin
-            pop = 2'd1;
+        if (staged_valid) begin
+          if (staged.seq_header) begin
+            take = 1'b1;
             state_next = READY;
-          end else if (head_ctrl == CTRL_METADATA) begin
-            pop = 2'd1;
+          end else if (staged.metadata) begin
+            take = 1'b1;
           end else begin
             state_next = IDLE;
           end
@@ -182,36 +190,27 @@ module mac_tx
 
       // Start once the gap has passed and the first word can be sent whole
       READY:
-        if (head_valid) begin
-          if (head_data || (head_last && next_valid)) begin
-            if (gap_ok) begin
-              slot_en = 1'b1;
-              slot_data = PREAMBLE_BYTE;
-              state_next = PREAMBLE;
-            end
-          end else if (!head_last) begin
-            pop = {1'b0, head_ctrl == CTRL_TRAILER};
-            state_next = IDLE;
+        if (ready_word) begin
+          if (gap_ok) begin
+            slot_en = 1'b1;
+            slot_data = PREAMBLE_BYTE;
+            state_next = PREAMBLE;
           end
+        end else if (staged_valid && !staged.last) begin
+          take = staged.trailer;
+          state_next = IDLE;
         end
 
       PREAMBLE: begin
         slot_en = 1'b1;
         slot_data = preamble_count == 3'd7 ? SFD_BYTE : PREAMBLE_BYTE;
         if (preamble_count == 3'd7) begin
-          frame_bad_next = 1'b0;
+          take = 1'b1;
+          shifter_next = staged.word;
+          bytes_left_next = staged.last ? staged.bytes : 4'd8;
+          last_word_next = staged.last;
+          frame_bad_next = staged.last && staged_bad;
           state_next = DATA;
-          bytes_left_next = 4'd0;
-          if (load_ok) begin
-            pop = load_pop;
-            shifter_next = head[63:0];
-            bytes_left_next = load_last ? last_bytes : 4'd8;
-            last_word_next = load_last;
-            frame_bad_next = load_bad;
-          end else if (load_cut) begin
-            pop = load_pop;
-            state_next = CUT;
-          end
         end
       end
 
@@ -228,7 +227,7 @@ module mac_tx
           bytes_left_next = bytes_left - 1'b1;
         end
 
-        if (bytes_left == 4'd1 && last_word) begin
+        if (final_byte) begin
           frame_end = 1'b1;
           state_next = IDLE;
         end else if (at_limit) begin
@@ -237,15 +236,16 @@ module mac_tx
           frame_bad_next = 1'b1;
           frame_end = 1'b1;
           state_next = DISCARD;
-        end else if (bytes_left <= 4'd1) begin
-          if (load_ok) begin
-            pop = load_pop;
-            shifter_next = head[63:0];
-            bytes_left_next = load_last ? last_bytes : 4'd8;
-            last_word_next = load_last;
-            frame_bad_next = frame_bad_next || load_bad;
-          end else if (load_cut) begin
-            pop = load_pop;
+        end else if (word_end) begin
+          if (ready_word) begin
+            take = 1'b1;
+            shifter_next = staged.word;
+            bytes_left_next = staged.last ? staged.bytes : 4'd8;
+            last_word_next = staged.last;
+            frame_bad_next = frame_bad_next || (staged.last && staged_bad);
+          end else if (staged_valid && !staged.last) begin
+            // A trailer with no last word, or the next frame's header: the frame was cut short
+            take = staged.trailer;
             state_next = CUT;
           end
         end
@@ -262,12 +262,12 @@ module mac_tx
 
       // Drop the rest of an over-long frame
       DISCARD:
-        if (head_valid) begin
-          if (head_ctrl == CTRL_METADATA) begin
+        if (staged_valid) begin
+          if (staged.metadata) begin
             state_next = IDLE;
           end else begin
-            pop = 2'd1;
-            if (head_ctrl == CTRL_TRAILER) state_next = IDLE;
+            take = 1'b1;
+            if (staged.trailer) state_next = IDLE;
           end
         end
 
@@ -285,6 +285,9 @@ module mac_tx
       frame_bad <= 1'b0;
       preamble_count <= '0;
       frame_bytes <= '0;
+      word_end <= 1'b0;
+      final_byte <= 1'b0;
+      at_limit <= 1'b0;
       gap <= '0;
       short_gap <= 1'b0;
       tx_data <= '0;
@@ -298,6 +301,11 @@ module mac_tx
       frame_bad <= frame_bad_next;
       preamble_count <= state == PREAMBLE || state_next == PREAMBLE ? preamble_count + 1'b1 : 3'd0;
       frame_bytes <= state == DATA ? frame_bytes + 1'b1 : '0;
+
+      // Look one slot ahead: the end of a word, the end of the frame and the length limit
+      word_end <= bytes_left_next <= 4'd1 && !(bytes_left_next == 4'd1 && last_word_next);
+      final_byte <= bytes_left_next == 4'd1 && last_word_next;
+      at_limit <= state == DATA && frame_bytes == FRAME_BYTES_W'(MAX_FRAME_BYTES - 2);
       if (slot_en) gap <= '0;
       else if (gap != '1) gap <= gap + 1'b1;
       short_gap <= queue_level > LEVEL_W'(GAP_WATERMARK);

@@ -1,0 +1,267 @@
+// port_tx smoke testbench
+`timescale 1ns / 1ps
+
+module port_tx_smoke_tb;
+  import shun_pkg::*;
+  import port_tx_pkg::*;
+
+  localparam logic [EPOCH_W-1:0] EPOCH = 4'd3;
+
+  logic core_clk = 1'b0;
+  logic core_rst = 1'b1;
+  logic tx_stream_rst = 1'b1;
+
+  always #4 core_clk = !core_clk;
+
+  logic [63:0] in_data = '0;
+  logic [7:0] in_ctrl = '0;
+  logic in_wr = 1'b0;
+  logic in_rdy;
+  logic decision_valid = 1'b0;
+  decision_t decision = '0;
+  logic decision_ready;
+  logic local_valid = 1'b0;
+  logic [SEQ_W-1:0] local_seq = '0;
+  logic [3:0] rgmii_txd;
+  logic rgmii_tx_ctl;
+  logic rgmii_txc;
+  port_tx_stats_t stats;
+
+  port_tx #(.PORT(1)) dut (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .tx_stream_rst(tx_stream_rst),
+    .in_data(in_data),
+    .in_ctrl(in_ctrl),
+    .in_wr(in_wr),
+    .in_rdy(in_rdy),
+    .epoch(EPOCH),
+    .decision_valid(decision_valid),
+    .decision(decision),
+    .decision_ready(decision_ready),
+    .local_valid(local_valid),
+    .local_seq(local_seq),
+    .bypass(1'b0),
+    .rgmii_txd(rgmii_txd),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txc(rgmii_txc),
+    .stats(stats)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    $display("FAIL %s", message);
+    errors++;
+  endtask
+
+  function automatic logic [7:0] frame_byte(input int seq, input int index);
+    return 8'((seq * 7 + index * 13 + 1) & 8'hFF);
+  endfunction
+
+  // Push bus driver, changing inputs on the falling edge
+  task automatic push_word(input logic [7:0] ctrl, input logic [63:0] data);
+    @(negedge core_clk);
+    while (!in_rdy) @(negedge core_clk);
+    in_wr = 1'b1;
+    in_ctrl = ctrl;
+    in_data = data;
+    @(negedge core_clk);
+    in_wr = 1'b0;
+  endtask
+
+  // Decision FIFO model
+  logic [$bits(decision_t)-1:0] decisions[$];
+
+  initial begin
+    logic fire;
+    forever begin
+      @(negedge core_clk);
+      decision_valid = decisions.size() > 0;
+      if (decision_valid) decision = decisions[0];
+      fire = decision_valid && decision_ready;
+      @(posedge core_clk);
+      if (fire) void'(decisions.pop_front());
+    end
+  end
+
+  task automatic local_pass(input int seq);
+    @(negedge core_clk);
+    local_valid = 1'b1;
+    local_seq = SEQ_W'(seq);
+    @(negedge core_clk);
+    local_valid = 1'b0;
+  endtask
+
+  task automatic remote(input int seq, input logic [EPOCH_W-1:0] epoch, input logic drop);
+    decision_t entry;
+    entry.epoch = epoch;
+    entry.seq = SEQ_W'(seq);
+    entry.drop = drop;
+    decisions.push_back(entry);
+  endtask
+
+  // Send one frame on the push bus: metadata, sequence header, data, trailer
+  task automatic send_frame(input int seq, input int length, input logic [STATUS_W-1:0] status);
+    logic [63:0] data;
+    int words;
+    words = (length + 7) / 8;
+    push_word(CTRL_METADATA, {16'h0002, 16'h0000, 16'h0000, 16'h0000});
+    push_word(CTRL_SEQUENCE, {32'h0000_1000 + 32'(seq), 11'h0, 1'b0, EPOCH, 4'h0, 12'(seq)});
+    for (int word = 0; word < words; word++) begin
+      int valid;
+      valid = length - word * 8 < 8 ? length - word * 8 : 8;
+      data = '0;
+      for (int lane = 0; lane < valid; lane++)
+        data[63 - 8 * lane -: 8] = frame_byte(seq, word * 8 + lane);
+      push_word(word == words - 1 ? 8'h80 >> (valid - 1) : CTRL_DATA, data);
+    end
+    push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)});
+  endtask
+
+  // RGMII monitor: low nibble and TX_EN on the rising half, high nibble and TX_EN ^ TX_ER on the falling half
+  int expected_seq[$];
+  int expected_length[$];
+  int expected_error_from[$];
+  logic [7:0] wire_bytes[$];
+  logic wire_errors[$];
+  logic [3:0] rise_nibble;
+  logic rise_ctl;
+  logic in_frame = 1'b0;
+  int gap = 100;
+  int frames_seen = 0;
+
+  always @(posedge core_clk) begin
+    #2;
+    rise_nibble = rgmii_txd;
+    rise_ctl = rgmii_tx_ctl;
+    if (rgmii_txc !== 1'b1) fail("TXC is not high in the rising half");
+  end
+
+  always @(negedge core_clk) begin
+    logic [7:0] value;
+    logic enable;
+    logic error;
+    #2;
+    if (rgmii_txc !== 1'b0) fail("TXC is not low in the falling half");
+    value = {rgmii_txd, rise_nibble};
+    enable = rise_ctl;
+    error = rgmii_tx_ctl ^ rise_ctl;
+    if (enable === 1'b1) begin
+      if (!in_frame && gap < 12) fail($sformatf("inter-frame gap of %0d bytes", gap));
+      in_frame = 1'b1;
+      wire_bytes.push_back(value);
+      wire_errors.push_back(error);
+    end else if (enable === 1'b0) begin
+      if (error === 1'b1) fail("TX_ER outside a frame");
+      if (in_frame) check_frame();
+      if (in_frame) gap = 0;
+      in_frame = 1'b0;
+      gap++;
+    end else if (!core_rst) begin
+      fail("TX_CTL is unknown");
+    end
+  end
+
+  task automatic check_frame();
+    int seq;
+    int length;
+    int error_from;
+    frames_seen++;
+    if (expected_seq.size() == 0) begin
+      fail($sformatf("unexpected frame of %0d bytes on the wire", wire_bytes.size()));
+    end else begin
+      seq = expected_seq.pop_front();
+      length = expected_length.pop_front();
+      error_from = expected_error_from.pop_front();
+      $display("port_tx_smoke: frame seq %0d on the wire, %0d bytes after the SFD",
+               seq, wire_bytes.size() - 8);
+      if (wire_bytes.size() != length + 8)
+        fail($sformatf("seq %0d: %0d bytes on the wire, expected %0d with preamble",
+                       seq, wire_bytes.size(), length + 8));
+      for (int i = 0; i < wire_bytes.size(); i++) begin
+        logic [7:0] want;
+        logic want_error;
+        want = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : frame_byte(seq, i - 8);
+        want_error = i >= 8 && error_from >= 0 && i - 8 >= error_from;
+        if (wire_bytes[i] !== want)
+          fail($sformatf("seq %0d byte %0d is %02x, expected %02x", seq, i, wire_bytes[i], want));
+        if (wire_errors[i] !== want_error)
+          fail($sformatf("seq %0d byte %0d has TX_ER %0b, expected %0b", seq, i, wire_errors[i], want_error));
+      end
+    end
+    wire_bytes.delete();
+    wire_errors.delete();
+  endtask
+
+  task automatic expect_frame(input int seq, input int length, input int error_from);
+    expected_seq.push_back(seq);
+    expected_length.push_back(length);
+    expected_error_from.push_back(error_from);
+  endtask
+
+  task automatic check_count(input string name, input logic [STAT_W-1:0] value, input int want);
+    if (value !== STAT_W'(want)) fail($sformatf("%s is %0d, expected %0d", name, value, want));
+    else $display("port_tx_smoke: %s = %0d", name, value);
+  endtask
+
+  initial begin
+    $display("port_tx_smoke: reset");
+    repeat (10) @(posedge core_clk);
+    core_rst <= 1'b0;
+    tx_stream_rst <= 1'b0;
+    repeat (10) @(posedge core_clk);
+
+    // Seq 16 passes locally after its first three data words
+    $display("port_tx_smoke: seq 16, 64 bytes, local pass");
+    expect_frame(16, 64, -1);
+    fork
+      send_frame(16, 64, '0);
+      begin
+        repeat (12) @(posedge core_clk);
+        local_pass(16);
+      end
+    join
+
+    // Seq 17 is dropped by the lookup side, whose decision comes after that of seq 18
+    $display("port_tx_smoke: seq 17, 100 bytes, remote drop");
+    send_frame(17, 100, '0);
+
+    // Seq 18 passes by the lookup side, after a decision with a stale epoch is discarded
+    $display("port_tx_smoke: seq 18, 77 bytes, stale decision then remote pass");
+    expect_frame(18, 77, -1);
+    send_frame(18, 77, '0);
+    remote(18, EPOCH - 1'b1, 1'b1);
+    remote(18, EPOCH, 1'b0);
+    remote(17, EPOCH, 1'b1);
+
+    // Seq 19 passes locally but its trailer reports an FCS error: TX_ER on its last word
+    $display("port_tx_smoke: seq 19, 70 bytes, local pass, FCS error in the trailer");
+    expect_frame(19, 70, 64);
+    send_frame(19, 70, 5'b00001);
+    local_pass(19);
+
+    repeat (600) @(posedge core_clk);
+
+    if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
+    if (frames_seen != 3) fail($sformatf("%0d frames on the wire, expected 3", frames_seen));
+    check_count("sent", stats.sent, 3);
+    check_count("errored", stats.errored, 1);
+    check_count("dropped", stats.dropped, 1);
+    check_count("late", stats.late, 1);
+    check_count("timeouts", stats.timeouts, 0);
+    check_count("bypassed", stats.bypassed, 0);
+    check_count("discarded", stats.discarded, 0);
+
+    if (errors == 0) $display("PASS port_tx_smoke");
+    else $display("FAIL port_tx_smoke: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200us;
+    $display("FAIL port_tx_smoke: timed out");
+    $finish;
+  end
+
+endmodule
