@@ -5,8 +5,8 @@ module port_tx_smoke_tb;
   import shun_pkg::*;
   import port_tx_pkg::*;
 
-  localparam logic [EPOCH_W-1:0] EPOCH = 4'd3;
-
+  logic [EPOCH_W-1:0] epoch = 4'd3;
+  logic bypass = 1'b0;
   logic core_clk = 1'b0;
   logic core_rst = 1'b1;
   logic tx_stream_rst = 1'b1;
@@ -35,13 +35,13 @@ module port_tx_smoke_tb;
     .in_ctrl(in_ctrl),
     .in_wr(in_wr),
     .in_rdy(in_rdy),
-    .epoch(EPOCH),
+    .epoch(epoch),
     .decision_valid(decision_valid),
     .decision(decision),
     .decision_ready(decision_ready),
     .local_valid(local_valid),
     .local_seq(local_seq),
-    .bypass(1'b0),
+    .bypass(bypass),
     .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_txc(rgmii_txc),
@@ -101,25 +101,35 @@ module port_tx_smoke_tb;
     decisions.push_back(entry);
   endtask
 
-  // Send one frame on the push bus: metadata, sequence header, data, trailer
-  task automatic send_frame(input int seq, input int length, input logic [STATUS_W-1:0] status);
+  // Send one frame on the push bus: metadata, sequence header, data, trailer. A frame
+  // can be paced at line rate, or stopped after some data words without its trailer.
+  task automatic send_frame_paced(input int seq, input int length, input logic [STATUS_W-1:0] status,
+                                  input int spacing, input int stop_after);
     logic [63:0] data;
     int words;
     words = (length + 7) / 8;
     push_word(CTRL_METADATA, {16'h0002, 16'h0000, 16'h0000, 16'h0000});
-    push_word(CTRL_SEQUENCE, {32'h0000_1000 + 32'(seq), 11'h0, 1'b0, EPOCH, 4'h0, 12'(seq)});
+    push_word(CTRL_SEQUENCE, {32'h0000_1000 + 32'(seq), 11'h0, 1'b0, epoch, 4'h0, 12'(seq)});
     for (int word = 0; word < words; word++) begin
       int valid;
+      if (stop_after >= 0 && word >= stop_after) return;
       valid = length - word * 8 < 8 ? length - word * 8 : 8;
       data = '0;
       for (int lane = 0; lane < valid; lane++)
         data[63 - 8 * lane -: 8] = frame_byte(seq, word * 8 + lane);
       push_word(word == words - 1 ? 8'h80 >> (valid - 1) : CTRL_DATA, data);
+      repeat (spacing) @(negedge core_clk);
     end
     push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)});
   endtask
 
+  task automatic send_frame(input int seq, input int length, input logic [STATUS_W-1:0] status);
+    send_frame_paced(seq, length, status, 0, -1);
+  endtask
+
   // RGMII monitor: low nibble and TX_EN on the rising half, high nibble and TX_EN ^ TX_ER on the falling half
+  localparam int CUT = -2;
+
   int expected_seq[$];
   int expected_length[$];
   int expected_error_from[$];
@@ -176,15 +186,22 @@ module port_tx_smoke_tb;
       error_from = expected_error_from.pop_front();
       $display("port_tx_smoke: frame seq %0d on the wire, %0d bytes after the SFD",
                seq, wire_bytes.size() - 8);
-      if (wire_bytes.size() != length + 8)
+      // A cut frame is a prefix of the frame that ends with one error byte
+      if (error_from == CUT) begin
+        if (wire_bytes.size() < 10 || wire_bytes.size() >= length + 8)
+          fail($sformatf("seq %0d: cut frame of %0d bytes on the wire", seq, wire_bytes.size()));
+      end else if (wire_bytes.size() != length + 8) begin
         fail($sformatf("seq %0d: %0d bytes on the wire, expected %0d with preamble",
                        seq, wire_bytes.size(), length + 8));
+      end
       for (int i = 0; i < wire_bytes.size(); i++) begin
         logic [7:0] want;
         logic want_error;
+        logic last;
+        last = i == wire_bytes.size() - 1;
         want = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : frame_byte(seq, i - 8);
-        want_error = i >= 8 && error_from >= 0 && i - 8 >= error_from;
-        if (wire_bytes[i] !== want)
+        want_error = error_from == CUT ? last : i >= 8 && error_from >= 0 && i - 8 >= error_from;
+        if (wire_bytes[i] !== want && !(error_from == CUT && last))
           fail($sformatf("seq %0d byte %0d is %02x, expected %02x", seq, i, wire_bytes[i], want));
         if (wire_errors[i] !== want_error)
           fail($sformatf("seq %0d byte %0d has TX_ER %0b, expected %0b", seq, i, wire_errors[i], want_error));
@@ -231,9 +248,9 @@ module port_tx_smoke_tb;
     $display("port_tx_smoke: seq 18, 77 bytes, stale decision then remote pass");
     expect_frame(18, 77, -1);
     send_frame(18, 77, '0);
-    remote(18, EPOCH - 1'b1, 1'b1);
-    remote(18, EPOCH, 1'b0);
-    remote(17, EPOCH, 1'b1);
+    remote(18, epoch - 1'b1, 1'b1);
+    remote(18, epoch, 1'b0);
+    remote(17, epoch, 1'b1);
 
     // Seq 19 passes locally but its trailer reports an FCS error: TX_ER on its last word
     $display("port_tx_smoke: seq 19, 70 bytes, local pass, FCS error in the trailer");
@@ -242,16 +259,83 @@ module port_tx_smoke_tb;
     local_pass(19);
 
     repeat (600) @(posedge core_clk);
-
-    if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
     if (frames_seen != 3) fail($sformatf("%0d frames on the wire, expected 3", frames_seen));
     check_count("sent", stats.sent, 3);
     check_count("errored", stats.errored, 1);
     check_count("dropped", stats.dropped, 1);
     check_count("late", stats.late, 1);
-    check_count("timeouts", stats.timeouts, 0);
-    check_count("bypassed", stats.bypassed, 0);
-    check_count("discarded", stats.discarded, 0);
+
+    // Seq 20 leaves in bypass without a decision; its drop decision comes too late
+    $display("port_tx_smoke: seq 20, 90 bytes, bypass");
+    bypass = 1'b1;
+    expect_frame(20, 90, -1);
+    send_frame(20, 90, '0);
+    repeat (300) @(posedge core_clk);
+    remote(20, epoch, 1'b1);
+    repeat (20) @(posedge core_clk);
+    bypass = 1'b0;
+    check_count("bypassed", stats.bypassed, 1);
+    check_count("late", stats.late, 2);
+
+    // Seq 21 never gets a decision and leaves on the timeout
+    $display("port_tx_smoke: seq 21, 64 bytes, decision timeout");
+    expect_frame(21, 64, -1);
+    send_frame(21, 64, '0);
+    repeat (900) @(posedge core_clk);
+    if (stats.sent != 4) fail("seq 21 left before the timeout");
+    repeat (600) @(posedge core_clk);
+    check_count("timeouts", stats.timeouts, 1);
+
+    // Seq 22 is cut through at line rate when its source resets: it ends with TX_ER
+    $display("port_tx_smoke: seq 22, 1000 bytes at line rate, source reset while it is sent");
+    expect_frame(22, 1000, CUT);
+    fork
+      send_frame_paced(22, 1000, '0, 7, 40);
+      begin
+        repeat (30) @(posedge core_clk);
+        local_pass(22);
+      end
+    join
+    @(posedge core_clk);
+    tx_stream_rst <= 1'b1;
+    repeat (4) @(posedge core_clk);
+    tx_stream_rst <= 1'b0;
+    epoch <= epoch + 1'b1;
+    repeat (200) @(posedge core_clk);
+    check_count("errored", stats.errored, 2);
+
+    // The stream starts again at seq 0 of the next epoch, and access works at once
+    $display("port_tx_smoke: seq 0 after the source reset, 66 bytes, local pass");
+    expect_frame(0, 66, -1);
+    send_frame(0, 66, '0);
+    local_pass(0);
+    repeat (300) @(posedge core_clk);
+
+    // Seq 1 arrives while the transmitter is in reset and is discarded
+    $display("port_tx_smoke: seq 1, 80 bytes, transmitter in reset");
+    core_rst <= 1'b1;
+    repeat (4) @(posedge core_clk);
+    send_frame(1, 80, '0);
+    local_pass(1);
+    repeat (100) @(posedge core_clk);
+    core_rst <= 1'b0;
+    check_count("discarded", stats.discarded, 1);
+
+    $display("port_tx_smoke: seq 2 after the transmitter reset, 72 bytes, local pass");
+    expect_frame(2, 72, -1);
+    send_frame(2, 72, '0);
+    local_pass(2);
+    repeat (300) @(posedge core_clk);
+
+    if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
+    if (frames_seen != 8) fail($sformatf("%0d frames on the wire, expected 8", frames_seen));
+    check_count("sent", stats.sent, 8);
+    check_count("errored", stats.errored, 2);
+    check_count("dropped", stats.dropped, 1);
+    check_count("late", stats.late, 2);
+    check_count("timeouts", stats.timeouts, 1);
+    check_count("bypassed", stats.bypassed, 1);
+    check_count("discarded", stats.discarded, 1);
 
     if (errors == 0) $display("PASS port_tx_smoke");
     else $display("FAIL port_tx_smoke: %0d errors", errors);
