@@ -17,3 +17,19 @@ check-lint-top:
 		| { grep -v "sorry: constant selects in always_\* processes" || true; }
 	@test -s $(BUILD)/top/lint.vvp
 	@echo "lint-top: clean"
+
+# Run the reset, fault and time units of the top in Icarus and Verilator
+TOP_UNITS_SRC := rtl/shun_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/top/reset_ctrl.sv \
+	rtl/top/fault_monitor.sv rtl/top/time_base.sv tb/top/top_units_tb.sv
+
+CHECKS += top-units
+.PHONY: check-top-units
+check-top-units:
+	@mkdir -p $(BUILD)/top
+	@echo "top-units: icarus"
+	iverilog -g2012 -o $(BUILD)/top/units.vvp -s top_units_tb $(TOP_UNITS_SRC)
+	vvp -n $(BUILD)/top/units.vvp
+	@echo "top-units: verilator"
+	verilator --binary --timing -Wno-fatal --top-module top_units_tb -Mdir $(BUILD)/top/units_obj \
+		-o units $(TOP_UNITS_SRC) > $(BUILD)/top/units_build.log
+	$(BUILD)/top/units_obj/units

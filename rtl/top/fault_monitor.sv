@@ -142,6 +142,8 @@ module fault_monitor #(
       enforcing <= 1'b1;
   end
 
+  initial bypass = 1'b1;
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst)
       bypass <= 1'b1;

@@ -47,7 +47,8 @@ module reset_ctrl
 
   // Assemble the core reset
   // A second copy of the request feeds the other domains, so no net is used
-  // both as an asynchronous reset and as data.
+  // both as an asynchronous reset and as data. The request rises at the first
+  // clock edge after configuration, and the bypass outputs start high anyway.
   logic core_request;
   logic core_request_copy;
 
