@@ -281,7 +281,8 @@ class Model {
   void read_bucket(int bank, uint32_t bucket, SlotView view[2]);
   void update_counters(const Key& key, int delta);
   uint64_t adjust_counter(uint64_t word, int counter, int delta);
-  void retire(const Slot& slot, const SlotView& view);
+  void retire(const Slot& slot, const SlotView bucket[2], uint32_t now);
+  void vacate(const Slot& slot, const SlotView& view);
   bool free_slot(const SlotView& view) const { return !view.entry.valid || !view.parity_ok; }
   bool expired_slot(const SlotView& view, uint32_t now) const {
     return view.entry.valid && view.parity_ok && !expiry_live(view.entry.expiry, now);

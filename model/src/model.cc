@@ -228,11 +228,47 @@ void Model::update_counters(const Key& key, int delta) {
     write(filter_bank(index), address[index], adjust_counter(value[index], hash[index] & 7, delta));
 }
 
-// Invalidate an expired occupant; the counter reads that follow also fence the invalidation
-void Model::retire(const Slot& slot, const SlotView& view) {
+// Retire the expired occupant of `slot` as an aging delete of its key would, with the slot's own bucket
+// already read: every expired copy goes, and the key is uncounted once no valid copy is left. The counter
+// reads come after the invalidations in both banks, so they also fence them.
+void Model::retire(const Slot& slot, const SlotView bucket[2], uint32_t now) {
   ++stats_.retired;
+  const uint64_t tag = bucket[slot.slot].entry.tag;
+  const Key occupant = key_from_entry(slot.bank, slot.bucket, tag);
+  const int other_bank = 1 - slot.bank;
+  const uint32_t other_bucket = bucket_index(other_bank, occupant);
+  SlotView other[2];
+  read_bucket(other_bank, other_bucket, other);
+  wait();
+
+  auto copy = [&](const SlotView& view) { return view.entry.valid && view.parity_ok && view.entry.tag == tag; };
+  bool kept = false;
   write(slot.bank, entry_address(slot.bucket, slot.slot, 0), 0);
-  update_counters(key_from_entry(slot.bank, slot.bucket, view.entry.tag), -1);
+  const SlotView& neighbour = bucket[slot.slot ^ 1];
+  if (copy(neighbour)) {
+    if (expiry_live(neighbour.entry.expiry, now))
+      kept = true;
+    else
+      write(slot.bank, entry_address(slot.bucket, slot.slot ^ 1, 0), 0);
+  }
+  for (int index = 0; index < 2; ++index) {
+    if (!copy(other[index])) continue;
+    if (expiry_live(other[index].entry.expiry, now))
+      kept = true;
+    else
+      write(other_bank, entry_address(other_bucket, index, 0), 0);
+  }
+  if (!kept) update_counters(occupant, -1);
+}
+
+// Invalidate a free slot that still holds a valid word 0, so that no lookup sees its word 0 with a new word 1
+void Model::vacate(const Slot& slot, const SlotView& view) {
+  if (!view.entry.valid) return;
+  if (!view.parity_ok) {
+    ++stats_.entry_parity_errors;
+    ++counters_.entry_parity_errors;
+  }
+  write(slot.bank, entry_address(slot.bucket, slot.slot, 0), 0);
 }
 
 // Operations
@@ -306,13 +342,10 @@ Completion Model::insert(const Key& key, uint32_t ttl, uint32_t now) {
   int target = -1;
   for (int i = 0; i < 4 && target < 0; ++i)
     if (free_slot(view[i])) target = i;
-  if (target >= 0 && view[target].entry.valid) {
-    ++stats_.entry_parity_errors;
-    ++counters_.entry_parity_errors;
-  }
+  if (target >= 0) vacate(home_slot(target), view[target]);
   for (int i = 0; i < 4 && target < 0; ++i) {
     if (!expired_slot(view[i], now)) continue;
-    retire(home_slot(i), view[i]);
+    retire(home_slot(i), view + (i & 2), now);
     target = i;
   }
 
@@ -360,12 +393,10 @@ Completion Model::insert(const Key& key, uint32_t ttl, uint32_t now) {
       }
       if (pick >= 0) {
         end = Slot{bank, bucket, pick};
-        if (expired) {
-          retire(end, candidate[pick]);
-        } else if (candidate[pick].entry.valid && !candidate[pick].parity_ok) {
-          ++stats_.entry_parity_errors;
-          ++counters_.entry_parity_errors;
-        }
+        if (expired)
+          retire(end, candidate, now);
+        else
+          vacate(end, candidate[pick]);
         found = true;
         last = static_cast<int>(head);
         break;
@@ -459,6 +490,7 @@ Completion Model::rebuild() {
         update_counters(key_from_entry(i >> 1, bucket, view[i].entry.tag), +1);
       } else {
         write(i >> 1, entry_address(bucket, i & 1, 0), 0);
+        write(i >> 1, entry_address(bucket, i & 1, 1), 0);
         ++lost;
         ++stats_.entry_parity_errors;
         ++counters_.entry_parity_errors;

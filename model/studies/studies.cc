@@ -374,18 +374,26 @@ FillRun fill_table(Model& model, const std::vector<Key>& keys, uint32_t now) {
 int main(int argc, char** argv) {
   const char* out_path = nullptr;
   bool quick = false;
+  TimingParams timing;
   for (int i = 1; i < argc; ++i) {
-    if (!std::strcmp(argv[i], "--out") && i + 1 < argc)
+    if (!std::strcmp(argv[i], "--out") && i + 1 < argc) {
       out_path = argv[++i];
-    else if (!std::strcmp(argv[i], "--quick"))
+    } else if (!std::strcmp(argv[i], "--quick")) {
       quick = true;
-    else {
-      std::fprintf(stderr, "usage: studies [--out FILE] [--quick]\n");
+    } else if (!std::strcmp(argv[i], "--round-trip") && i + 1 < argc) {
+      timing.round_trip = std::atoi(argv[++i]);
+    } else if (!std::strcmp(argv[i], "--drain") && i + 1 < argc) {
+      timing.drain = std::atoi(argv[++i]);
+    } else {
+      std::fprintf(stderr, "usage: studies [--out FILE] [--quick] [--round-trip CYCLES] [--drain CYCLES]\n");
       return 2;
     }
   }
+  if (timing.round_trip <= 0 || timing.drain <= 0) {
+    std::fprintf(stderr, "studies: round trip and drain must be positive\n");
+    return 2;
+  }
   const auto start = std::chrono::steady_clock::now();
-  const TimingParams timing;
   const double cycles_per_second = timing.lookup_mhz * 1e6;
   bool bars_met = true;
   std::vector<std::string> misses;
@@ -547,11 +555,14 @@ int main(int argc, char** argv) {
   std::printf("studies: churn of %d keys a second for %d s\n", churn_rate, warm_seconds + measured_seconds);
   std::fflush(stdout);
   model.reset();
+  model.set_write_journal(true);
   Histogram churn_moves;
   uint64_t churn_failures = 0;
   uint64_t churn_inserts = 0;
   uint64_t churn_age_deletes = 0;
   uint64_t churn_age_absent = 0;
+  uint64_t churn_crashes = 0;
+  uint64_t churn_operations = 0;
   uint64_t max_valid = 0;
   uint64_t max_expired = 0;
   uint64_t min_live = ~0ULL;
@@ -564,9 +575,29 @@ int main(int argc, char** argv) {
   uint32_t clean_next = 0;
   std::vector<Key> expired_keys;
   uint64_t key_index = 0;
+  Random crash_random(0xC4A5u);
+  const uint32_t sample_keys = quick ? 5000 : 50000;
+  Occupancy churn_final;
+  CleanResult churn_clean;
+  uint32_t churn_end = 0;
+
+  // Every thousandth operation stops at a random step, loses unfenced writes of one bank and runs again
+  auto apply_churn = [&](int opcode, const Key& key, uint32_t ttl, uint32_t now, Source source) {
+    if (++churn_operations % 1000 == 0) {
+      model.set_step_budget(static_cast<int64_t>(crash_random.next() % 40));
+      if (run(model, opcode, key, ttl, now, source).status == kAborted) {
+        ++churn_crashes;
+        int loss = static_cast<int>(crash_random.next() % 3);
+        model.drop_unfenced_writes(static_cast<int>(crash_random.next() & 1), loss == 2 ? 1000 : loss);
+      }
+    }
+    return run(model, opcode, key, ttl, now, source);
+  };
+
   for (int second = 0; second < warm_seconds + measured_seconds; ++second) {
     const uint32_t now = (churn_start + second) & kSecondMask;
     const bool measured = second >= warm_seconds;
+    const bool last = second == warm_seconds + measured_seconds - 1;
     double busy = 0;
     uint64_t accesses[2] = {0, 0};
     uint32_t scan_next = 0;
@@ -583,7 +614,7 @@ int main(int argc, char** argv) {
         accesses[1] += 4;
         if (model.scan_bucket(scan_next, now, &expired_keys) == 0) continue;
         for (const Key& key : expired_keys) {
-          Completion completion = run(model, kOpAgeDelete, key, 0, now, Source::kScanner);
+          Completion completion = apply_churn(kOpAgeDelete, key, 0, now, Source::kScanner);
           if (completion.status == kDeleted)
             ++churn_age_deletes;
           else
@@ -594,41 +625,57 @@ int main(int argc, char** argv) {
     };
     for (int i = 0; i < churn_rate; ++i) {
       Key key = ipv4_key(mix32(static_cast<uint32_t>(key_index++)));
-      Completion completion = run(model, kOpInsert, key, churn_ttl, now);
+      Completion completion = apply_churn(kOpInsert, key, churn_ttl, now, Source::kHost);
       ++churn_inserts;
       if (completion.status == kTableFull) ++churn_failures;
       if (completion.status == kInserted && measured) churn_moves.add(completion.detail);
       account(insert_kind(model, completion.status));
       scan_to(static_cast<uint32_t>((static_cast<uint64_t>(i + 1) * kBucketCount) / churn_rate));
 
-      // Sample the table four times a second
-      if ((i + 1) % (churn_rate / 4) == 0 && measured) {
+      // Sample the table four times a second, before the scan has reached every expired entry
+      if ((i + 1) % (churn_rate / 4) == churn_rate / 8 && measured) {
         Occupancy sample = occupancy(model, now);
         max_valid = std::max(max_valid, sample.valid);
         max_expired = std::max(max_expired, sample.expired);
         min_live = std::min(min_live, sample.live);
         max_live = std::max(max_live, sample.live);
+        uint64_t hits = 0;
+        for (uint32_t k = 0; k < sample_keys; ++k)
+          hits += model.decide(ipv4_key(mix32(kCleanBase + clean_next++)), now).filter_hit;
+        max_sample_rate = std::max(max_sample_rate, static_cast<double>(hits) / sample_keys);
+      }
+
+      // End the run halfway through its last second, with expired entries still resident
+      if (last && i + 1 == churn_rate / 2) {
+        churn_end = now;
+        churn_final = occupancy(model, now);
+        churn_clean = measure_clean(model, now, [&](const std::function<void(const Key&)>& visit) {
+          for (uint32_t k = 0; k < (quick ? kCleanMinimum / 10 : kCleanMinimum); ++k)
+            visit(ipv4_key(mix32(kCleanBase + 0x10000000u + k)));
+        });
+        break;
       }
     }
+    if (last) break;
     scan_to(kBucketCount);
     if (measured) {
       total_busy += busy;
       max_busy = std::max(max_busy, busy);
       for (int bank = 0; bank < 2; ++bank) max_second_accesses[bank] = std::max(max_second_accesses[bank], accesses[bank]);
-      uint64_t hits = 0;
-      const uint32_t sample_keys = quick ? 20000 : 200000;
-      for (uint32_t i = 0; i < sample_keys; ++i) hits += model.decide(ipv4_key(mix32(kCleanBase + clean_next++)), now).filter_hit;
-      max_sample_rate = std::max(max_sample_rate, static_cast<double>(hits) / sample_keys);
     }
     std::printf("studies: churn second %d (now %u): %.1f%% engine busy\n", second, now, 100 * busy / cycles_per_second);
     std::fflush(stdout);
   }
-  const uint32_t churn_end = (churn_start + warm_seconds + measured_seconds - 1) & kSecondMask;
-  Occupancy churn_final = occupancy(model, churn_end);
-  CleanResult churn_clean = measure_clean(model, churn_end, [&](const std::function<void(const Key&)>& visit) {
-    for (uint32_t i = 0; i < (quick ? kCleanMinimum / 10 : kCleanMinimum); ++i)
-      visit(ipv4_key(mix32(kCleanBase + 0x10000000u + i)));
-  });
+  model.set_write_journal(false);
+
+  // Counts above what the valid entries need: replays and parity repairs only add
+  uint64_t counter_sum = 0;
+  for (int bank = 0; bank < 2; ++bank)
+    for (uint32_t address = 0; address < kBucketBase; ++address)
+      for (int counter = 0; counter < 8; ++counter) counter_sum += counter_get(model.word(bank, address), counter);
+  const int64_t counter_excess = static_cast<int64_t>(counter_sum) - 4 * static_cast<int64_t>(churn_final.valid);
+  if (counter_excess < 0) misses.push_back("churn left fewer counts than valid entries");
+  if (model.counters().counter_underflows > 0) misses.push_back("churn decremented a counter below zero");
   FilterFill churn_fill = filter_fill(model);
   double churn_rate_final = static_cast<double>(churn_clean.filter_hits) / churn_clean.tested;
   if (churn_failures > 0) misses.push_back("churn had failed inserts");
@@ -721,10 +768,14 @@ int main(int argc, char** argv) {
 
   report.line("## Churn");
   report.line();
-  report.line(format("%d new random IPv4 keys a second with a TTL of %u s, the aging scan spread over each second "
-                     "between the inserts, %d s to fill and %d s measured. The run starts at second %u, so the second "
-                     "counter wraps during it. Occupancy is sampled four times a second.",
-                     churn_rate, churn_ttl, warm_seconds, measured_seconds, churn_start));
+  report.line(format("%s new random IPv4 keys a second with a TTL of %u s, the aging scan spread over each second "
+                     "between the inserts, %d s to fill and %d s measured, the last of them cut at its half. The run "
+                     "starts at second %u, so the second counter wraps during it. Occupancy and the false-positive "
+                     "rate are sampled four times a second, at its first, third, fifth and seventh eighth. "
+                     "Every thousandth operation (inserts and aging deletes) is stopped before a random step among its "
+                     "first 40, loses none, one or all of the writes of one bank that no read had covered yet, and is "
+                     "run again, as after a lookup-side reset.",
+                     with_commas(churn_rate).c_str(), churn_ttl, warm_seconds, measured_seconds, churn_start));
   report.line();
   report.line("| Figure | Value |");
   report.line("|---|---|");
@@ -736,12 +787,15 @@ int main(int argc, char** argv) {
   report.line(format("| Expired entries awaiting the scan, most | %s |", with_commas(max_expired).c_str()));
   report.line(format("| Valid entries, most (occupancy) | %s (%.1f%%) |", with_commas(max_valid).c_str(),
                      100.0 * max_valid / (4.0 * kBucketCount)));
-  report.line(format("| Valid entries at the end | %s, %s of them expired |", with_commas(churn_final.valid).c_str(),
-                     with_commas(churn_final.expired).c_str()));
+  report.line(format("| Valid entries at the end (second %u, halfway) | %s, %s of them expired |", churn_end,
+                     with_commas(churn_final.valid).c_str(), with_commas(churn_final.expired).c_str()));
   report.line(format("| False-positive rate at the end, expired entries counted | %.4f%% of %s clean keys |",
                      100 * churn_rate_final, with_commas(churn_clean.tested).c_str()));
-  report.line(format("| False-positive rate, worst one-second sample | %.4f%% of %s clean keys |", 100 * max_sample_rate,
-                     with_commas(quick ? 20000 : 200000).c_str()));
+  report.line(format("| False-positive rate, worst quarter-second sample | %.4f%% of %s clean keys |", 100 * max_sample_rate,
+                     with_commas(sample_keys).c_str()));
+  report.line(format("| Operations crashed and replayed | %s of %s |", with_commas(churn_crashes).c_str(),
+                     with_commas(churn_operations).c_str()));
+  report.line(format("| Counts above four per valid entry at the end | %lld |", static_cast<long long>(counter_excess)));
   report.line(format("| Largest counter at the end | %d |", churn_fill.max_counter));
   report.line();
 
@@ -750,9 +804,9 @@ int main(int argc, char** argv) {
   report.line(format("Cycles are lookup_clk cycles at %.0f MHz. Each bank scheduler issues one access a cycle, and "
                      "lookups take their worst case of %d accesses per bank in every %d-cycle slot, so an update access "
                      "costs %.2f cycles. A read returns %d cycles after issue and a drain ends %d cycles after the "
-                     "operation's last write was placed (two read round trips and one slot, for the lookups issued "
-                     "before it to decide). Both round-trip figures are assumptions, to be replaced by the RTL's "
-                     "own. Accesses count reads, writes and fence reads per bank. The aging scan is not in these "
+                     "operation's last write was placed (by default two read round trips and one slot, for the "
+                     "lookups issued before it to decide). Both figures are assumptions, to be replaced by the RTL's "
+                     "own through the --round-trip and --drain options. Accesses count reads, writes and fence reads per bank. The aging scan is not in these "
                      "times. It takes 2,097,152 reads a bank every second, from what the lookups and updates leave.",
                      timing.lookup_mhz, timing.lookup_accesses_per_slot, timing.slot_cycles,
                      static_cast<double>(timing.slot_cycles) / (timing.slot_cycles - timing.lookup_accesses_per_slot),
@@ -771,18 +825,19 @@ int main(int argc, char** argv) {
                        with_commas(static_cast<uint64_t>(cycles_per_second / profile.mean_cycles())).c_str()));
   }
   report.line();
-  report.line(format("REBUILD at 1.5 million keys takes %.0f cycles (%.1f ms) with %s reads and %s writes a bank. "
-                     "CLEAR takes %.0f cycles (%.1f ms).",
-                     rebuild_cycles, 1e3 * rebuild_cycles / cycles_per_second,
+  report.line(format("REBUILD at 1.5 million keys takes %s cycles (%.1f ms) with %s reads and %s writes in bank A. "
+                     "CLEAR takes %s cycles (%.1f ms).",
+                     with_commas(static_cast<uint64_t>(rebuild_cycles)).c_str(), 1e3 * rebuild_cycles / cycles_per_second,
                      with_commas(rebuild_stats.reads[0] + rebuild_stats.fences[0]).c_str(),
-                     with_commas(rebuild_stats.writes[0]).c_str(), clear_cycles, 1e3 * clear_cycles / cycles_per_second));
+                     with_commas(rebuild_stats.writes[0]).c_str(), with_commas(static_cast<uint64_t>(clear_cycles)).c_str(),
+                     1e3 * clear_cycles / cycles_per_second));
   report.line();
   report.line(format("Under the churn the engine runs %.0f operations a second (inserts and aging deletes) with a mean "
                      "of %.1f cycles each, so it sustains %s operations a second against the bar of 100,000. It is busy "
                      "%.1f%% of the measured time and %.1f%% of the busiest second. The busiest second placed %s update "
                      "and scan accesses in bank A and %s in bank B, against %s that the lookups leave each bank.",
-                     churn_ops / measured_seconds, churn_mean, with_commas(static_cast<uint64_t>(sustained)).c_str(),
-                     100 * total_busy / (cycles_per_second * measured_seconds), 100 * max_busy / cycles_per_second,
+                     churn_ops / (measured_seconds - 0.5), churn_mean, with_commas(static_cast<uint64_t>(sustained)).c_str(),
+                     100 * total_busy / (cycles_per_second * (measured_seconds - 1)), 100 * max_busy / cycles_per_second,
                      with_commas(max_second_accesses[0]).c_str(), with_commas(max_second_accesses[1]).c_str(),
                      with_commas(static_cast<uint64_t>(cycles_per_second * (timing.slot_cycles - timing.lookup_accesses_per_slot) /
                                                        timing.slot_cycles))

@@ -580,6 +580,82 @@ void test_entry_parity() {
   for (int index = 0; index < 4; ++index) CHECK_EQ(counter_value(model, key, index), 2);
 }
 
+// Sum of all counters of both banks
+uint64_t counter_total(const Model& model) {
+  uint64_t total = 0;
+  for (int bank = 0; bank < 2; ++bank)
+    for (uint32_t address = 0; address < kBucketBase; ++address)
+      for (int counter = 0; counter < 8; ++counter) total += counter_get(model.word(bank, address), counter);
+  return total;
+}
+
+// Fill a new key's four home slots, the first with an expired key that has a second copy in its other bucket
+struct RetireCase {
+  Key key;
+  Key occupant;
+  std::vector<Key> live;
+  uint32_t copy_bucket;
+};
+
+RetireCase build_retire_case(Model& model, Random& random, uint32_t now, uint32_t copy_expiry) {
+  RetireCase result;
+  result.key = random.key();
+  uint32_t home[2] = {bucket_index(0, result.key), bucket_index(1, result.key)};
+  for (int i = 0; i < 4; ++i) {
+    Key resident = key_from_entry(i >> 1, home[i >> 1], random.next() & ((1ULL << kTagBits) - 1));
+    load_entry(model, i >> 1, home[i >> 1], i & 1, resident, i == 0 ? now : now + 100);
+    if (i == 0)
+      result.occupant = resident;
+    else
+      result.live.push_back(resident);
+  }
+  result.copy_bucket = bucket_index(1, result.occupant);
+  Entry copy = entry_make(key_tag(result.occupant), copy_expiry);
+  model.set_word(1, entry_address(result.copy_bucket, 0, 1), entry_word1(copy));
+  model.set_word(1, entry_address(result.copy_bucket, 0, 0), entry_word0(copy));
+  return result;
+}
+
+void test_retire() {
+  Random random(91);
+  const uint32_t now = 300;
+
+  // Both copies expired: both go and the key is uncounted once
+  Model& model = fresh_model();
+  RetireCase retire_case = build_retire_case(model, random, now, now - 1);
+  Completion completion = run(model, kOpInsert, retire_case.key, 20, now);
+  CHECK_EQ(completion.status, kInserted);
+  CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.rrrr.WwRRrr.WWwwRRrr.WWwwf.WWF.D"));
+  CHECK_EQ(model.last_stats().retired, 1u);
+  CHECK(copies_of(model, retire_case.occupant).empty());
+  CHECK_EQ(model.word(1, entry_address(retire_case.copy_bucket, 0, 0)), 0ULL);
+  for (int index = 0; index < 4; ++index) CHECK_EQ(counter_value(model, retire_case.occupant, index), 0);
+  CHECK(copies_of(model, retire_case.key) == std::vector<int>{0});
+  CHECK_EQ(counter_total(model), 16ULL);
+
+  // A live copy stays, and so do the key's counts
+  fresh_model();
+  retire_case = build_retire_case(model, random, now, now + 50);
+  CHECK_EQ(run(model, kOpInsert, retire_case.key, 20, now).status, kInserted);
+  CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.rrrr.WRRrr.WWwwf.WWF.D"));
+  CHECK(copies_of(model, retire_case.occupant) == std::vector<int>{2});
+  for (int index = 0; index < 4; ++index) CHECK_EQ(counter_value(model, retire_case.occupant, index), 1);
+  CHECK(model.lookup(retire_case.occupant, now + 1).drop);
+
+  // A free slot that holds a valid entry with bad parity is invalidated before it is filled
+  fresh_model();
+  Key key = random.key();
+  uint32_t home = bucket_index(0, key);
+  Entry broken = entry_make(0x123456789ULL, 999);
+  model.set_word(0, entry_address(home, 0, 1), entry_word1(broken) ^ 2);
+  model.set_word(0, entry_address(home, 0, 0), entry_word0(broken));
+  CHECK_EQ(run(model, kOpInsert, key, 20, now).status, kInserted);
+  CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.WRRrr.WWwwf.WWF.D"));
+  CHECK_EQ(model.trace()[9].address, entry_address(home, 0, 0));
+  CHECK_EQ(model.trace()[9].data, 0ULL);
+  CHECK_EQ(model.last_stats().entry_parity_errors, 1u);
+}
+
 void test_age_race() {
   Model& model = fresh_model();
   Key key = ipv4_key(0x0D0D0D0D);
@@ -622,15 +698,6 @@ void test_age_pass() {
     CHECK_EQ(model.word(1, address), kFilterWordEmpty);
     if (g_check_failures > 0) break;
   }
-}
-
-// Sum of all counters of both banks
-uint64_t counter_total(const Model& model) {
-  uint64_t total = 0;
-  for (int bank = 0; bank < 2; ++bank)
-    for (uint32_t address = 0; address < kBucketBase; ++address)
-      for (int counter = 0; counter < 8; ++counter) total += counter_get(model.word(bank, address), counter);
-  return total;
 }
 
 void test_rebuild() {
@@ -984,6 +1051,30 @@ void test_replay_after_crash() {
     scenario.target_present_after = true;
     run_replay_scenario(scenario);
   }
+  {
+    Scenario scenario;
+    scenario.name = "insert over an expired entry with a second copy";
+    Model& scratch = fresh_model();
+    RetireCase retire_case = build_retire_case(scratch, random, now, now - 2);
+    std::vector<std::pair<uint32_t, uint64_t>> image[2];
+    for (int bank = 0; bank < 2; ++bank)
+      for (uint32_t address = 0; address < kBankWords; ++address) {
+        uint64_t empty = address < kBucketBase ? kFilterWordEmpty : 0;
+        if (scratch.word(bank, address) != empty) image[bank].push_back({address, scratch.word(bank, address)});
+      }
+    scenario.build = [=](Model& model) {
+      for (int bank = 0; bank < 2; ++bank)
+        for (const auto& word : image[bank]) model.set_word(bank, word.first, word.second);
+    };
+    scenario.operation = {kOpInsert, retire_case.key, 60, now};
+    scenario.source = Source::kHost;
+    scenario.keys = retire_case.live;
+    scenario.must_stay = retire_case.live;
+    scenario.keys.push_back(retire_case.occupant);
+    scenario.keys.push_back(retire_case.key);
+    scenario.target_present_after = true;
+    run_replay_scenario(scenario);
+  }
   for (bool end_expired : {false, true}) {
     Scenario scenario;
     scenario.name = end_expired ? "insert with three moves onto an expired entry" : "insert with three moves";
@@ -1186,6 +1277,7 @@ int main() {
       {"counter saturation", test_counter_saturation},
       {"filter parity on update", test_filter_parity_on_update},
       {"entry parity", test_entry_parity},
+      {"retire of an expired occupant", test_retire},
       {"aging delete after refresh", test_age_race},
       {"aging pass", test_age_pass},
       {"rebuild recount", test_rebuild},
