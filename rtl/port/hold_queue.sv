@@ -368,6 +368,7 @@ module hold_queue
   logic enough_words;
   logic complete;
   logic can_send;
+  logic expired;
   logic out_ok;
   logic forward;
   logic count_dropped;
@@ -377,10 +378,11 @@ module hold_queue
 
   assign decided = decided_ok && decision_bits[1];
   assign can_send = complete || enough_words;
+  assign expired = decided_ok && !decision_bits[1] && timed_out;
   assign release_frame = state == WAIT
                          && (tx_down
                              || (bypass_now || head_bypass ? can_send
-                                 : decided && decision_bits[0] || can_send && (decided || timed_out)));
+                                 : decided && decision_bits[0] || can_send && (decided || expired)));
   assign next_frame = word_ctrl == CTRL_METADATA && !first_word;
 
   always_comb begin
@@ -431,7 +433,9 @@ module hold_queue
           count_dropped = 1'b1;
         end else if (decided) begin
           if (can_send) state_next = SEND;
-        end else if (timed_out) begin
+        end else if (expired) begin
+          // A frame may have waited in the queue longer than the timeout, so the
+          // timeout counts only once the scoreboard read shows no decision
           if (can_send) begin
             state_next = SEND;
             count_timeout = 1'b1;

@@ -59,9 +59,8 @@ module port_tx_smoke_tb;
     return 8'((seq * 7 + index * 13 + 1) & 8'hFF);
   endfunction
 
-  // Push bus driver, changing inputs on the falling edge
+  // Push bus driver, called on a falling edge; words go out back to back
   task automatic push_word(input logic [7:0] ctrl, input logic [63:0] data);
-    @(negedge core_clk);
     while (!in_rdy) @(negedge core_clk);
     in_wr = 1'b1;
     in_ctrl = ctrl;
@@ -108,6 +107,7 @@ module port_tx_smoke_tb;
     logic [63:0] data;
     int words;
     words = (length + 7) / 8;
+    @(negedge core_clk);
     push_word(CTRL_METADATA, {16'h0002, 16'h0000, 16'h0000, 16'h0000});
     push_word(CTRL_SEQUENCE, {32'h0000_1000 + 32'(seq), 11'h0, 1'b0, epoch, 4'h0, 12'(seq)});
     for (int word = 0; word < words; word++) begin
@@ -139,6 +139,8 @@ module port_tx_smoke_tb;
   logic rise_ctl;
   logic in_frame = 1'b0;
   int gap = 100;
+  int min_gap = 12;
+  int gaps[$];
   int frames_seen = 0;
 
   always @(posedge core_clk) begin
@@ -158,7 +160,11 @@ module port_tx_smoke_tb;
     enable = rise_ctl;
     error = rgmii_tx_ctl ^ rise_ctl;
     if (enable === 1'b1) begin
-      if (!in_frame && gap < 12) fail($sformatf("inter-frame gap of %0d bytes", gap));
+      if (!in_frame && gap < min_gap) fail($sformatf("inter-frame gap of %0d bytes", gap));
+      if (!in_frame && gap < 100) begin
+        $display("port_tx_smoke: gap of %0d bytes before the next frame", gap);
+        gaps.push_back(gap);
+      end
       in_frame = 1'b1;
       wire_bytes.push_back(value);
       wire_errors.push_back(error);
@@ -327,9 +333,25 @@ module port_tx_smoke_tb;
     local_pass(2);
     repeat (300) @(posedge core_clk);
 
+    // Seqs 3 to 9 fill the queue past the watermark before they are released: the
+    // gaps shrink to 8 bytes while the queue is above it and return to 12 below it
+    $display("port_tx_smoke: seqs 3 to 9, 800 bytes each, released together");
+    gaps.delete();
+    min_gap = 8;
+    for (int seq = 3; seq <= 9; seq++) begin
+      expect_frame(seq, 800, -1);
+      send_frame(seq, 800, '0);
+    end
+    for (int seq = 3; seq <= 9; seq++) local_pass(seq);
+    repeat (6500) @(posedge core_clk);
+    if (gaps.size() != 6) fail($sformatf("%0d gaps seen between seqs 3 to 9, expected 6", gaps.size()));
+    else if (gaps[0] != 8 || gaps[5] != 12)
+      fail($sformatf("gaps %0d first and %0d last, expected 8 and 12", gaps[0], gaps[5]));
+    min_gap = 12;
+
     if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
-    if (frames_seen != 8) fail($sformatf("%0d frames on the wire, expected 8", frames_seen));
-    check_count("sent", stats.sent, 8);
+    if (frames_seen != 15) fail($sformatf("%0d frames on the wire, expected 15", frames_seen));
+    check_count("sent", stats.sent, 15);
     check_count("errored", stats.errored, 2);
     check_count("dropped", stats.dropped, 1);
     check_count("late", stats.late, 2);
