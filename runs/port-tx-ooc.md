@@ -1,0 +1,78 @@
+# port_tx out of context
+
+port_tx (hold queue, transmit MAC and RGMII pads of one port) was placed and routed alone on the
+LFE5U-85F, CABGA554, speed grade 8, with a 125 MHz constraint on core_clk. The target is about a
+third above that, 166 MHz, so that the block keeps its margin once it shares the die. You repeat
+the run with:
+
+    make pnr-port-tx SEED=<n>
+
+The target synthesizes port_tx with Yosys 0.69 (read_slang, synth_ecp5 -nowidelut) and runs
+nextpnr-ecp5 0.11.1 with `--out-of-context --freq 125`. It fails when the reported frequency is
+below 166 MHz. ddr_out is synthesized from its flop model in this run because an ODDRX1F cannot
+be packed without its pad, so the report names the clock after rgmii_txc, which that model drives
+from core_clk.
+
+## Result
+
+At commit 96bcfc4 every seed tried meets 166 MHz.
+
+| Seed | Max frequency (MHz) | Critical path |
+|---|---|---|
+| 1 | 169.58 | frame memory DOB to capture register |
+| 2 | 170.27 | frame memory DOB to capture register |
+| 3 | 167.64 | frame memory DOB to capture register |
+| 4 | 169.52 | frame memory DOB to capture register |
+
+Resources on seed 1 (nextpnr): 1,271 TRELLIS_COMB, 944 TRELLIS_FF, 19 TRELLIS_RAMW and
+9 DP16KD. The synthesis check with the ODDRX1F cells (`make check-synth-port-tx`) reports 585
+LUT4, 225 CCU2C, 934 TRELLIS_FF, 19 TRELLIS_DPR16X4, 9 DP16KD and 6 ODDRX1F.
+
+The limit on every seed is the block RAM clock-to-out, as on seed 1:
+
+    clk-to-q  4.26  4.26 Source queue.memory.0.3.DOB7
+    routing   1.63  5.90 Net queue.memory_q[34] (51,22) -> (51,5)
+    setup     0.00  5.90 Source queue.capture_TRELLIS_FF_Q_56.M
+
+## How it got there
+
+The first run reached 95 MHz. Its critical path ran from the scoreboard block RAM output, which
+has no output register and a 4.26 ns clock-to-out, through the release decision into the frame
+counter. Each later run removed the worst path found in the one before.
+
+| Change | Seed 1 (MHz) |
+|---|---|
+| First version | 95.06 |
+| Scoreboard read registered before the release decision | 111.93 |
+| Scoreboard write port registered | 118.71 |
+| MAC: control decoded on entry, staging word before the shifter | 129.38 |
+| Occupancy kept as a counter, ready compared against constants | 122.03 |
+| Decision distance registered against the next newest sequence number | 128.85 |
+| First-word flag, reads counted into occupancy a cycle late | 139.33 |
+| Read pointer stepped from a precomputed value | 133.71 |
+| Release condition written directly, counter stepped by cases | 150.74 |
+| `no_rw_check` on both memories (drops collision muxes after DOB) | 163.96 |
+| Block RAM enable taken from the stall alone | 141.26 |
+| Block RAM enabled only into an empty stage | 156.94 |
+| MAC word end, frame end and length limit looked up a slot ahead | 164.18 |
+| Capture register with no enable after the block RAM | 161.47 |
+| Decision window compare registered | 170.04 |
+| Timeout counted only on a valid scoreboard read (functional fix) | 169.58 |
+
+Some steps lost frequency on seed 1 while removing their path, because placement moved the
+block RAMs and their loads apart. The enable taken from the stall alone was replaced in the
+next step.
+
+Before the window compare was registered, seeds 2 to 4 gave 161.63, 162.87 and 171.12 MHz. With
+it, seeds 1 to 8 gave 170.04, 172.53, 171.17, 158.28, 171.79, 165.73, 168.18 and 169.64 MHz,
+each limited by the block RAM output routing. Seed 4 placed the capture register 2.06 ns from
+the block RAM. The constraint does not change this: placing at `--freq 166` gave the same four
+figures on seeds 1 to 4.
+
+## Open points
+
+The margin above 166 MHz rests on the routing from the DP16KD outputs to the capture register.
+Yosys does not infer the DP16KD output register. Using it would take the 4.26 ns block RAM
+clock-to-out off this path, but it needs a DP16KD instantiated with REGMODE=OUTREG in a wrapper
+where vendor cells are allowed.
+nextpnr reported no hold analysis in these runs, so hold is unchecked here.
