@@ -680,18 +680,35 @@ def copy_tree(root, files, destination):
         shutil.copy2(source, target, follow_symlinks=False)
 
 
+RUNNING = []
+
+
+def stop(signum, frame):
+    """Take the running check down with this script, since it runs in its own process group."""
+    for process in RUNNING:
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except OSError:
+            pass
+    print("planted-faults: FAIL, stopped by signal %d" % signum)
+    sys.exit(1)
+
+
 def run_make(copy, check, log_path, limit):
     """Run one check in a copy; return its exit code, or None on a time-out."""
     command = ["make", "--no-print-directory", "check-" + check, "BUILD=" + os.path.join(copy, "build")]
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, cwd=copy, stdout=log, stderr=subprocess.STDOUT, env=make_env(),
                                    start_new_session=True)
+        RUNNING.append(process)
         try:
             return process.wait(timeout=limit)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             return None
+        finally:
+            RUNNING.remove(process)
 
 
 def check_exists(copy, check):
@@ -767,6 +784,7 @@ def command_run(args):
         print("planted-faults: FAIL, row %s is not live" % name)
         failed += 1
 
+    begun = time.time()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
     try:
@@ -799,6 +817,10 @@ def command_run(args):
     for row in selected:
         start = time.time()
         label = "%s %s %s" % (row["id"], row["file"], row["operator"])
+        if start - begun > args.budget:
+            print("planted-faults: %s FAIL, not run because the %d s budget is spent" % (label, args.budget))
+            failed += 1
+            continue
         copy = os.path.join(build, row["id"])
         copy_tree(root, files, copy)
         lines, index = find_anchor(copy, row)
@@ -871,6 +893,7 @@ def main():
     run.add_argument("ids", nargs="*")
     run.add_argument("--build", default="build/faults")
     run.add_argument("--limit", type=int, default=300, help="seconds allowed for one check")
+    run.add_argument("--budget", type=int, default=3600, help="seconds after which no further row is started")
 
     commands.add_parser("check-table", help="check that every live anchor is in its file")
 
@@ -879,6 +902,8 @@ def main():
     mark.add_argument("state")
 
     args = parser.parse_args()
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
     try:
         if args.command == "draw":
             return command_draw(args)
