@@ -1,5 +1,5 @@
 `verilator_config
-// The shared package declares every format of the design, and a single unit uses few of them
+// shun_pkg declares every format of the design, and a single unit uses few of them
 lint_off -rule UNUSEDPARAM -file "*rtl/shun_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shun_pkg.sv"
 // The transmit package is compiled with each module, and rgmii_tx alone uses none of it
