@@ -1,0 +1,67 @@
+# Top-level testbench
+TOP_TB_BUILD := $(BUILD)/top_tb
+TOP_TB_DESIGN := $(shell cat flow/files.f)
+TOP_TB_MODELS := tb/models/ecp5/BB.sv tb/models/ecp5/EHXPLLL.sv tb/models/rgmii_phy.sv tb/models/zbt_sram.sv
+TOP_TB_BENCH := model/dpi/shun_model_dpi_pkg.sv tb/top/top_tb_pkg.sv tb/top/qspi_host.sv tb/top/top_tb.sv
+TOP_TB_INCLUDES := tb/top/top_checker.svh tb/top/top_host.svh tb/top/top_traffic.svh tb/top/top_tests.svh
+TOP_TB_CXX := tb/top/top_tb_dpi.cc
+TOP_TB_MODEL_CXX := model/src/hash.cc model/src/parser.cc model/src/model.cc model/dpi/shun_model_dpi.cc
+TOP_TB_MODEL_HEADERS := model/include/shun_model.h model/include/hash_matrices.h model/dpi/shun_model_dpi.h
+TOP_TB_SEED ?= 1
+TOP_TB_JOBS ?= 4
+
+# Units still standing in as placeholders are named to the testbench, which fails the tests that need them
+TOP_TB_DEFINES := $(if $(filter rtl/top/placeholders/lookup_side.sv,$(TOP_TB_DESIGN)),+define+TOP_TB_LOOKUP_PLACEHOLDER) \
+	$(if $(filter rtl/top/placeholders/sram_ctrl.sv,$(TOP_TB_DESIGN)),+define+TOP_TB_SRAM_PLACEHOLDER)
+
+# Tests run by top-tests, each selected by +test
+TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_rejected age_delete_vs_refresh \
+	domain_reset_each parity_update_saturates entry_word_order rebuild_enforcing decision_timeout request_hold \
+	power_up_clear
+
+TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
+	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \
+	-CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath model/dpi)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+	rtl/top/shun_top.vlt tb/top/top_tb.vlt $(TOP_TB_DESIGN) $(TOP_TB_MODELS) $(TOP_TB_BENCH) $(abspath $(TOP_TB_CXX)) \
+	$(addprefix $(CURDIR)/,$(TOP_TB_MODEL_CXX))
+
+TOP_TB_DEPENDS := flow/files.f $(TOP_TB_DESIGN) $(TOP_TB_MODELS) $(TOP_TB_BENCH) $(TOP_TB_INCLUDES) $(TOP_TB_CXX) \
+	tb/top/top_tb.vlt rtl/top/shun_top.vlt $(TOP_TB_MODEL_CXX) $(TOP_TB_MODEL_HEADERS)
+
+$(TOP_TB_BUILD)/sim/Vtop_tb: $(TOP_TB_DEPENDS)
+	@mkdir -p $(TOP_TB_BUILD)
+	@echo "top-tb: building the testbench with Verilator"
+	rm -rf $(TOP_TB_BUILD)/sim
+	$(TOP_TB_VERILATOR) --Mdir $(TOP_TB_BUILD)/sim > $(TOP_TB_BUILD)/build.log 2>&1 \
+		|| { tail -40 $(TOP_TB_BUILD)/build.log; exit 1; }
+
+# Run one test and require its PASS line
+define top_tb_run
+	@echo "top-tb: running $(1)"
+	@cd $(TOP_TB_BUILD) && timeout $(3) ./sim/Vtop_tb +test=$(1) +seed=$(TOP_TB_SEED) \
+		+latency_log=latency_$(1).csv $(2) > $(1).log 2>&1; status=$$?; \
+		grep -E "^\[|^(PASS|FAIL) |ERROR|%Error|Assertion" $(1).log | tail -60; \
+		if [ $$status -eq 124 ]; then echo "top-tb: $(1) timed out"; exit 1; fi; \
+		grep -q "^PASS $(1)$$" $(1).log
+endef
+
+# Short traffic on all four ports with a few operations
+CHECKS += top-smoke
+.PHONY: check-top-smoke top-tests top-test-%
+check-top-smoke: $(TOP_TB_BUILD)/sim/Vtop_tb
+	$(call top_tb_run,smoke,,900)
+
+# Every named test, outside CI
+top-tests: $(TOP_TB_BUILD)/sim/Vtop_tb
+	@failed=""; for test in $(TOP_TB_TESTS); do \
+		$(MAKE) --no-print-directory top-test-$$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "top-tests: failed:$$failed"; exit 1; fi; \
+	echo "top-tests: every test passed"
+
+top-test-%: $(TOP_TB_BUILD)/sim/Vtop_tb
+	$(call top_tb_run,$*,$(TOP_TB_ARGS_$*),$(or $(TOP_TB_LIMIT_$*),3600))
+
+# The real power-up clear takes about 47 ms of simulated time per bank pass
+TOP_TB_ARGS_power_up_clear := +real_clear +timeout_us=200000
+TOP_TB_LIMIT_power_up_clear := 36000

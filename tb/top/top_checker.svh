@@ -1,0 +1,418 @@
+// Scoreboard of the top-level testbench
+
+  // Model verdict for a key at a second
+  function automatic bit model_drop(input key_t key, input int second);
+    int filter_hit;
+    return shun_model_lookup(model, key.high, key.low, second & SECOND_MASK, filter_hit) != 0;
+  endfunction
+
+  function automatic void add_sample(Frame frame, input longint unsigned at, input bit drop);
+    frame.sample_time.push_back(at);
+    frame.sample_drop.push_back(drop);
+  endfunction
+
+  // First verdict of a frame, taken when its last key byte has arrived
+  function automatic void take_key_sample(Frame frame);
+    add_sample(frame, frame.t_key, model_drop(frame.key, second_now));
+    if (now_ps() < second_step_time + SECOND_LAG)
+      add_sample(frame, frame.t_key, model_drop(frame.key, second_before));
+    open_frames.push_back(frame);
+  endfunction
+
+  // Bypass over an interval: any time high, and high throughout
+  function automatic bit bypass_any(input longint unsigned start, input longint unsigned stop);
+    bit value = 1'b1;
+    for (int i = 0; i < bypass_time.size(); i++) begin
+      if (bypass_time[i] > stop)
+        break;
+      value = bypass_value[i];
+      if (value && (i + 1 == bypass_time.size() || bypass_time[i + 1] > start))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit bypass_all(input longint unsigned start, input longint unsigned stop);
+    for (int i = 0; i < bypass_time.size(); i++) begin
+      if (bypass_time[i] > stop)
+        break;
+      if (!bypass_value[i] && (i + 1 == bypass_time.size() || bypass_time[i + 1] > start))
+        return 1'b0;
+    end
+    return bypass_time.size() != 0 && bypass_time[0] <= start;
+  endfunction
+
+  // Mark frames of some source ports as possibly lost or cut around a reset
+  function automatic void add_loss_window(input int ports, input longint unsigned start, input longint unsigned stop);
+    loss_window_t window;
+    window.ports = ports;
+    window.start = start > LOSS_BEFORE ? start - LOSS_BEFORE : 0;
+    window.stop = stop + LOSS_AFTER;
+    loss_windows.push_back(window);
+  endfunction
+
+  function automatic bit in_loss_window(Frame frame);
+    longint unsigned last_in;
+    last_in = frame.t_in + longint'(frame.bytes.size() + 8) * 8 * NS;
+    foreach (loss_windows[i])
+      if (loss_windows[i].ports[frame.port] && last_in >= loss_windows[i].start && frame.t_in <= loss_windows[i].stop)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string frame_text(Frame frame);
+    string text;
+    text = $sformatf("port %0d frame %0d (%0d bytes", frame.port, frame.id, frame.bytes.size());
+    if (frame.has_key)
+      text = {text, ", ", key_text(frame.key)};
+    if (frame.note != "")
+      text = {text, ", ", frame.note};
+    return {text, ")"};
+  endfunction
+
+  // Match a frame seen leaving port out_port with the partner's input frames
+  function automatic void handle_output(input int out_port, input logic [7:0] bytes[$], input logic tx_error,
+                                        input longint unsigned t_out, input int gap, input int preamble);
+    int source;
+    int id;
+    int match;
+    Frame frame;
+    int first_difference;
+
+    source = out_port ^ 1;
+    outputs_total[out_port]++;
+    if (preamble != 7)
+      fail($sformatf("port %0d sent a preamble of %0d bytes", out_port, preamble));
+    if (gap < 8 && outputs_total[out_port] > 1)
+      fail($sformatf("port %0d sent an inter-frame gap of %0d bytes", out_port, gap));
+
+    // Identify the frame by the number in its source MAC address
+    id = -1;
+    if (bytes.size() >= 12 && bytes[6] == 8'h02 && bytes[7] == 8'(source))
+      id = int'({bytes[8], bytes[9], bytes[10], bytes[11]});
+    match = -1;
+    foreach (expected[source][i])
+      if (expected[source][i].id == id) begin
+        match = i;
+        break;
+      end
+
+    if (match < 0) begin
+      if (expected[source].size() != 0 && tx_error) begin
+        frame = expected[source].pop_front();
+        frame.state = FRAME_CUT;
+        frame.t_out = t_out;
+        resolved.push_back(frame);
+        return;
+      end
+      fail($sformatf("port %0d sent a %0d-byte frame that matches no frame received on port %0d", out_port,
+                     bytes.size(), source));
+      return;
+    end
+
+    // Frames ahead of the match were not forwarded
+    for (int i = 0; i < match; i++) begin
+      frame = expected[source].pop_front();
+      frame.state = FRAME_DROPPED;
+      resolved.push_back(frame);
+    end
+
+    frame = expected[source].pop_front();
+    frame.t_out = t_out;
+    first_difference = -1;
+    for (int i = 0; i < bytes.size() && i < frame.out_length; i++)
+      if (bytes[i] !== frame.bytes[i]) begin
+        first_difference = i;
+        break;
+      end
+
+    if (first_difference < 0 && bytes.size() == frame.out_length) begin
+      frame.state = FRAME_FORWARDED;
+      if (tx_error !== frame.bad_trailer) begin
+        if (tx_error === 1'b1)
+          frame.state = FRAME_CUT;
+        else
+          fail($sformatf("%s left port %0d without TX_ER although its trailer is bad", frame_text(frame), out_port));
+      end
+    end else if (tx_error === 1'b1 && (first_difference < 0 || first_difference >= bytes.size() - 8)) begin
+      frame.state = FRAME_CUT;
+    end else begin
+      frame.state = FRAME_CUT;
+      if (first_difference < 0)
+        fail($sformatf("%s left port %0d with %0d bytes instead of %0d", frame_text(frame), out_port, bytes.size(),
+                       frame.out_length));
+      else
+        fail($sformatf("%s left port %0d with byte %0d = %02h instead of %02h", frame_text(frame), out_port,
+                       first_difference, bytes[first_difference], frame.bytes[first_difference]));
+    end
+    resolved.push_back(frame);
+  endfunction
+
+  // Judge a frame whose fate and window are known
+  function automatic void judge(Frame frame);
+    longint unsigned window_end;
+    longint unsigned latency;
+    bit pass_allowed;
+    bit drop_allowed;
+    bit lost_allowed;
+    int out_port;
+
+    out_port = frame.port ^ 1;
+    lost_allowed = in_loss_window(frame);
+    window_end = frame.state == FRAME_FORWARDED ? frame.t_out : frame.t_in + LATENCY_LIMIT;
+
+    pass_allowed = !frame.has_key || bypass_any(frame.t_in, window_end);
+    drop_allowed = 1'b0;
+    for (int i = 0; i < frame.sample_time.size(); i++)
+      if (frame.sample_time[i] <= window_end) begin
+        if (frame.sample_drop[i])
+          drop_allowed = 1'b1;
+        else
+          pass_allowed = 1'b1;
+      end
+
+    // A frame that starts in bypass never had a request
+    if (frame.has_key && bypass_all(frame.t_in, frame.t_key + BYPASS_SAMPLE))
+      drop_allowed = 1'b0;
+
+    case (frame.state)
+      FRAME_FORWARDED: begin
+        frames_forwarded[frame.port]++;
+        if (!pass_allowed && !lost_allowed)
+          fail($sformatf("%s passed to port %0d, but the model confirms its key for the whole window", frame_text(frame),
+                         out_port));
+        latency = frame.t_out - frame.t_in;
+        if (latency_file != 0)
+          $fdisplay(latency_file, "%0d,%0d,%0d,%0d,%0d,%0d,%0d", frame.port, out_port, frame.id, frame.bytes.size(),
+                    frame.t_in / NS, frame.t_out / NS, latency / NS);
+        if (!lost_allowed) begin
+          latency_sum += latency;
+          latency_count++;
+          if (latency > latency_worst) begin
+            latency_worst = latency;
+            latency_worst_what = frame_text(frame);
+          end
+          if (frame.bytes.size() == 64) begin
+            latency_count_64++;
+            if (latency > latency_worst_64)
+              latency_worst_64 = latency;
+          end
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("%s took %0d ns from port %0d to port %0d, above the 2 us limit", frame_text(frame),
+                           latency / NS, frame.port, out_port));
+        end
+        if (verbose)
+          note($sformatf("%s forwarded, latency %0d ns", frame_text(frame), latency / NS));
+      end
+      FRAME_CUT: begin
+        frames_lost[frame.port]++;
+        if (!lost_allowed)
+          fail($sformatf("%s was cut short with TX_ER on port %0d outside any reset", frame_text(frame), out_port));
+      end
+      default: begin
+        if (!frame.started) begin
+          fail($sformatf("%s was never sent by its PHY", frame_text(frame)));
+        end else if (lost_allowed && !(drop_allowed && frame.has_key)) begin
+          frames_lost[frame.port]++;
+        end else begin
+          frames_dropped[frame.port]++;
+          if (!drop_allowed)
+            fail($sformatf("%s was not forwarded to port %0d, but the model does not confirm its key",
+                           frame_text(frame), out_port));
+          else if (verbose)
+            note($sformatf("%s dropped", frame_text(frame)));
+        end
+      end
+    endcase
+  endfunction
+
+  // Judge every resolved frame whose window has closed and that no operation in flight can still change
+  function automatic void finalize_frames(input bit at_end);
+    Frame keep[$];
+    Frame frame;
+    longint unsigned window_end;
+
+    if (at_end)
+      for (int p = 0; p < 4; p++)
+        while (expected[p].size() != 0) begin
+          frame = expected[p].pop_front();
+          frame.state = FRAME_DROPPED;
+          resolved.push_back(frame);
+        end
+
+    foreach (resolved[i]) begin
+      frame = resolved[i];
+      window_end = frame.state == FRAME_FORWARDED ? frame.t_out : frame.t_in + LATENCY_LIMIT;
+      if (!at_end && (now_ps() < window_end + US || (operation_busy && operation_now.taken <= window_end)
+                      || (frame.has_key && frame.sample_time.size() == 0))) begin
+        keep.push_back(frame);
+      end else begin
+        judge(frame);
+        for (int j = 0; j < open_frames.size(); j++)
+          if (open_frames[j] == frame) begin
+            open_frames.delete(j);
+            break;
+          end
+      end
+    end
+    resolved = keep;
+  endfunction
+
+  // Operation handed to the lookup side
+  function automatic void operation_taken(input operation_t operation);
+    if (operation_busy)
+      fail($sformatf("the bridge took tag %0d while tag %0d had no completion", operation.host_tag,
+                     operation_now.tag));
+    operation_now.opcode = int'(operation.opcode);
+    operation_now.key.high = 64'(operation.key[64]);
+    operation_now.key.low = operation.key[63:0];
+    operation_now.ttl = int'(operation.ttl);
+    operation_now.tag = int'(operation.host_tag);
+    operation_now.taken = now_ps();
+    operation_now.replayed = 1'b0;
+    operation_busy = 1'b1;
+    last_take = now_ps();
+    if (verbose)
+      note($sformatf("tag %0d: %s %s taken", operation_now.tag, opcode_name(operation_now.opcode),
+                     key_text(operation_now.key)));
+  endfunction
+
+  // Completion entering the status FIFO: apply the operation to the model and check the status
+  function automatic void operation_acked(input completion_t completion);
+    int status;
+    int model_status;
+    int detail;
+    int second;
+    bit accepted;
+
+    completions_at_bridge++;
+    status = int'(completion.status);
+    if (!operation_busy) begin
+      fail($sformatf("completion for tag %0d with no operation in flight", completion.host_tag));
+      return;
+    end
+    if (int'(completion.host_tag) != operation_now.tag)
+      fail($sformatf("completion carries tag %0d, the operation in flight has tag %0d", completion.host_tag,
+                     operation_now.tag));
+
+    // Let the model reclaim what aging may already have removed
+    second = dut.lookup_second_valid ? int'(dut.lookup_second) : second_now;
+    if ((operation_now.opcode == OP_INSERT && status == ST_INSERTED)
+        || (operation_now.opcode == OP_DELETE && status == ST_ABSENT))
+      void'(shun_model_age_delete(model, operation_now.key.high, operation_now.key.low, second));
+
+    model_status = shun_model_apply(model, operation_now.opcode, operation_now.key.high, operation_now.key.low,
+                                    operation_now.ttl, second, detail);
+    accepted = model_status == status;
+    if (!accepted && operation_now.replayed)
+      accepted = (model_status == ST_INSERTED && status == ST_REFRESHED)
+                 || (model_status == ST_DELETED && status == ST_ABSENT);
+    if (!accepted)
+      fail($sformatf("tag %0d: %s %s completed %s, the model says %s%s", operation_now.tag,
+                     opcode_name(operation_now.opcode), key_text(operation_now.key), status_name(status),
+                     status_name(model_status),
+                     LOOKUP_BUILT ? "" : " (the update engine is not built)"));
+    else if (verbose)
+      note($sformatf("tag %0d: %s %s completed %s", operation_now.tag, opcode_name(operation_now.opcode),
+                     key_text(operation_now.key), status_name(status)));
+
+    operation_now.acked = now_ps();
+    operation_now.status = status;
+    completion_status[operation_now.tag] = status;
+
+    // Frames whose window reaches back to the take may see the new state
+    foreach (open_frames[i])
+      if (operation_now.opcode == OP_CLEAR || operation_now.opcode == OP_REBUILD
+          || open_frames[i].key == operation_now.key)
+        add_sample(open_frames[i], operation_now.taken, model_drop(open_frames[i].key, second_now));
+    operation_busy = 1'b0;
+  endfunction
+
+  // Core second stepped: later lookups may see the new second
+  function automatic void second_stepped(input int second);
+    second_before = second_now;
+    second_now = second;
+    second_step_time = now_ps();
+    foreach (open_frames[i])
+      add_sample(open_frames[i], now_ps(), model_drop(open_frames[i].key, second));
+  endfunction
+
+  // Tables: compare both banks with the model word by word
+  function automatic logic [35:0] sram_read(input int bank, input int address);
+    return bank == 0 ? sram_a.backdoor_read(22'(address)) : sram_b.backdoor_read(22'(address));
+  endfunction
+
+  task automatic sram_write(input int bank, input int address, input logic [35:0] value);
+    if (bank == 0)
+      sram_a.backdoor_write(22'(address), value);
+    else
+      sram_b.backdoor_write(22'(address), value);
+  endtask
+
+  function automatic bit counters_cover(input logic [35:0] actual, input logic [35:0] wanted);
+    for (int counter = 0; counter < 8; counter++)
+      if (actual[9 * (counter / 2) + 4 * (counter % 2) +: 4] < wanted[9 * (counter / 2) + 4 * (counter % 2) +: 4])
+        return 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      if (!(^actual[9 * lane +: 9]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string word_text(input int address, input logic [35:0] value);
+    if (address < BUCKET_BASE)
+      return $sformatf("filter word %09h", value);
+    return $sformatf("bucket %0d slot %0d word %0d = %09h", (address >> 2) & 20'h7FFFF, (address >> 1) & 1,
+                     address & 1, value);
+  endfunction
+
+  function automatic int compare_tables(input bit counters_may_be_high, input string when);
+    int mismatches;
+    logic [35:0] actual;
+    logic [35:0] wanted;
+    mismatches = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int address = 0; address < BANK_WORDS; address++) begin
+        actual = sram_read(bank, address);
+        wanted = 36'(shun_model_read_word(model, bank, address));
+        if (actual === wanted)
+          continue;
+        if (counters_may_be_high && address < BUCKET_BASE && counters_cover(actual, wanted))
+          continue;
+        mismatches++;
+        if (mismatches <= 10)
+          fail($sformatf("tables %s: bank %s address %06h holds %s, the model has %09h", when, bank == 0 ? "A" : "B",
+                         address, word_text(address, actual), wanted));
+      end
+    if (mismatches > 0)
+      fail($sformatf("tables %s: %0d words differ from the model", when, mismatches));
+    else
+      note($sformatf("tables %s: both banks equal the model's image", when));
+    return mismatches;
+  endfunction
+
+  // Copy the model's image into both banks
+  task automatic load_tables;
+    for (int bank = 0; bank < 2; bank++)
+      for (int address = 0; address < BANK_WORDS; address++)
+        sram_write(bank, address, 36'(shun_model_read_word(model, bank, address)));
+  endtask
+
+  // Whether the design's table holds a valid copy of a key
+  function automatic bit design_has_key(input key_t key);
+    longint unsigned tag;
+    int bucket;
+    logic [35:0] word0;
+    logic [35:0] word1;
+    tag = key_tag(key);
+    for (int bank = 0; bank < 2; bank++) begin
+      bucket = shun_model_bucket_index(bank, key.high, key.low);
+      for (int slot = 0; slot < 2; slot++) begin
+        word0 = sram_read(bank, BUCKET_BASE | (bucket << 2) | (slot << 1));
+        word1 = sram_read(bank, BUCKET_BASE | (bucket << 2) | (slot << 1) | 1);
+        if (word0[35] && ^{word0, word1} && {word0[34:0], word1[35:25]} == tag[45:0])
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
