@@ -8,6 +8,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 
 def content_hash(command, inputs):
@@ -50,13 +51,15 @@ def main():
     if os.path.exists(stamp):
         os.remove(stamp)
     print("%s: running %s" % (args.name, " ".join(command)), flush=True)
+    start = time.time()
     if args.console:
         with open(args.console, "w") as console:
             result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT)
     else:
         result = subprocess.run(command)
+    elapsed = time.time() - start
     if result.returncode != 0:
-        print("%s: command failed with exit %d" % (args.name, result.returncode))
+        print("%s: command failed with exit %d after %.0f s" % (args.name, result.returncode, elapsed))
         return result.returncode
     absent = [path for path in args.outputs if not os.path.isfile(path)]
     if absent:
@@ -64,7 +67,7 @@ def main():
         return 1
     with open(stamp, "w") as handle:
         handle.write(wanted + "\n")
-    print("%s: done, stamp %s" % (args.name, wanted[:12]))
+    print("%s: done in %.0f s, stamp %s" % (args.name, elapsed, wanted[:12]))
     return 0
 
 
