@@ -126,7 +126,7 @@ def pack(args):
                 wanted_pins += int(fields[2])
     pins = sum(1 for line in lines if PIN_RE.match(line))
     plls = [PLL_RE.match(line).groups() for line in lines if PLL_RE.match(line)]
-    errors = [line for line in lines if line.startswith("ERROR")]
+    errors = [line for line in lines if line.startswith("ERROR") or "out of legal range" in line]
 
     print("pack summary")
     print("  pins constrained to a site: %d of %d" % (pins, wanted_pins))
