@@ -795,7 +795,8 @@ int main(int argc, char** argv) {
                      with_commas(sample_keys).c_str()));
   report.line(format("| Operations crashed and replayed | %s of %s |", with_commas(churn_crashes).c_str(),
                      with_commas(churn_operations).c_str()));
-  report.line(format("| Counts above four per valid entry at the end | %lld |", static_cast<long long>(counter_excess)));
+  report.line(format("| Counts above four per valid entry at the end | %s%s |", counter_excess < 0 ? "-" : "",
+                     with_commas(static_cast<uint64_t>(std::llabs(counter_excess))).c_str()));
   report.line(format("| Largest counter at the end | %d |", churn_fill.max_counter));
   report.line();
 
@@ -832,11 +833,11 @@ int main(int argc, char** argv) {
                      with_commas(rebuild_stats.writes[0]).c_str(), with_commas(static_cast<uint64_t>(clear_cycles)).c_str(),
                      1e3 * clear_cycles / cycles_per_second));
   report.line();
-  report.line(format("Under the churn the engine runs %.0f operations a second (inserts and aging deletes) with a mean "
+  report.line(format("Under the churn the engine runs %s operations a second (inserts and aging deletes) with a mean "
                      "of %.1f cycles each, so it sustains %s operations a second against the bar of 100,000. It is busy "
                      "%.1f%% of the measured time and %.1f%% of the busiest second. The busiest second placed %s update "
                      "and scan accesses in bank A and %s in bank B, against %s that the lookups leave each bank.",
-                     churn_ops / (measured_seconds - 0.5), churn_mean, with_commas(static_cast<uint64_t>(sustained)).c_str(),
+                     with_commas(static_cast<uint64_t>(churn_ops / (measured_seconds - 0.5))).c_str(), churn_mean, with_commas(static_cast<uint64_t>(sustained)).c_str(),
                      100 * total_busy / (cycles_per_second * (measured_seconds - 1)), 100 * max_busy / cycles_per_second,
                      with_commas(max_second_accesses[0]).c_str(), with_commas(max_second_accesses[1]).c_str(),
                      with_commas(static_cast<uint64_t>(cycles_per_second * (timing.slot_cycles - timing.lookup_accesses_per_slot) /
