@@ -33,3 +33,13 @@ check-top-units:
 	verilator --binary --timing -Wno-fatal --top-module top_units_tb -Mdir $(BUILD)/top/units_obj \
 		-o units $(TOP_UNITS_SRC) > $(BUILD)/top/units_build.log
 	$(BUILD)/top/units_obj/units
+
+# Run the whole top in four-state Icarus and check that no control output is unknown after reset
+CHECKS += top-xcheck
+.PHONY: check-top-xcheck
+check-top-xcheck:
+	@mkdir -p $(BUILD)/top
+	@rm -f $(BUILD)/top/xcheck.vvp
+	iverilog -g2012 -o $(BUILD)/top/xcheck.vvp -s top_xcheck_tb -f flow/files.f $(TOP_MODELS) \
+		tb/top/top_xcheck_tb.sv 2>&1 | { grep -v "sorry: constant selects in always_\* processes" || true; }
+	vvp -n $(BUILD)/top/xcheck.vvp

@@ -47,7 +47,8 @@ module sram_ctrl
     end else begin
       read_pending <= {read_pending[1:0], cmd_valid && !cmd.write};
       read_tag <= {read_tag[1:0], cmd.tag};
-      issued <= cmd;
+      if (cmd_valid)
+        issued <= cmd;
       issued_valid <= cmd_valid;
     end
   end
