@@ -17,7 +17,7 @@ PNR_SEEDS ?= 1 2 3 4
 FLOW_CLOCKS := osc_clk=125 rgmii_rxc[0]=125 rgmii_rxc[1]=125 rgmii_rxc[2]=125 rgmii_rxc[3]=125 \
 	lookup_clk=90 sram_clk=150 capture_clk[0]=150 capture_clk[1]=150
 
-.PHONY: synth pnr pnr-seeds bit
+.PHONY: synth pnr pnr-top pnr-seeds bit
 
 # Synthesize and print the utilization
 synth:
@@ -29,9 +29,12 @@ synth:
 	@$(FLOW_REPORT) synth $(FLOW_STAT)
 
 # Place and route one seed
+# Other make files may add their own runs to pnr, so the seeds call pnr-top.
 PNR_DIR = $(FLOW_BUILD)/pnr-s$(SEED)
 
-pnr: synth
+pnr: pnr-top
+
+pnr-top: synth
 	@mkdir -p $(PNR_DIR)
 	@status=0; $(FLOW_STAGE) --name pnr-s$(SEED) --inputs $(FLOW_JSON) $(FLOW_LPF) \
 		--outputs $(PNR_DIR)/shun_top.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
@@ -49,10 +52,10 @@ pnr-seeds: synth
 	@$(MAKE) --no-print-directory -k -j $(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
 
 pnr-seed-%:
-	@$(MAKE) --no-print-directory pnr SEED=$*
+	@$(MAKE) --no-print-directory pnr-top SEED=$*
 
 # Pack the bitstream of one seed
-bit: pnr
+bit: pnr-top
 	@$(FLOW_STAGE) --name bit-s$(SEED) --inputs $(PNR_DIR)/shun_top.config \
 		--outputs $(PNR_DIR)/shun_top.bit -- \
 		ecppack --compress $(PNR_DIR)/shun_top.config $(PNR_DIR)/shun_top.bit
