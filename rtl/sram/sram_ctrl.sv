@@ -1,0 +1,205 @@
+// SRAM bank controller
+
+module sram_ctrl
+  import shun_pkg::*;
+#(
+  parameter int BANK = 0,
+  parameter bit CAPTURE_FIRST_HALF = 1'b1,
+  parameter int CAPTURE_EDGE = 2
+) (
+  input  logic                   sram_clk,
+  input  logic                   sram_rst,
+  input  logic                   capture_clk,
+
+  input  logic                   cmd_valid,
+  output logic                   cmd_ready,
+  input  sram_command_t          cmd,
+
+  output logic                   ret_valid,
+  output sram_return_t           ret,
+
+  output logic                   sram_clk_out,
+  output logic [SRAM_ADDR_W-1:0] sram_address,
+  output logic [SRAM_DATA_W-1:0] dq_out,
+  output logic                   dq_oe,
+  input  logic [SRAM_DATA_W-1:0] dq_in,
+  output logic                   sram_ce_n,
+  output logic                   sram_we_n,
+  output logic                   sram_adv_ld_n,
+  output logic                   sram_oe_n,
+  output logic                   sram_cke_n,
+  output logic [3:0]             sram_bw_n
+);
+
+  localparam int FLUSH_CYCLES = 6;
+  localparam int SETTLE_CYCLES = 4;
+
+  // Synchronize the reset request
+  // Nothing in the issue path is cleared by sram_rst itself. The request is
+  // seen through two flops (stop) and only gates the step onto the pins, so an
+  // access that reached the pins always gets its data cycle.
+  logic stop;
+
+  sync_bits stop_sync (.clk(sram_clk), .rst(1'b0), .d(sram_rst), .q(stop));
+
+  // Sequence the reset
+  typedef enum logic [1:0] {
+    DRAIN = 2'd0,
+    CLEAR = 2'd1,
+    WAKE  = 2'd2,
+    RUN   = 2'd3
+  } phase_t;
+
+  phase_t phase;
+  phase_t phase_next;
+  logic [FLUSH_CYCLES-1:0] flush;
+  logic [SETTLE_CYCLES-1:0] settle;
+  logic flushed;
+  logic settled;
+  logic accepting;
+  logic clear;
+  logic capture_in_reset;
+
+  assign flushed = flush[FLUSH_CYCLES-1];
+  assign settled = settle[SETTLE_CYCLES-1];
+
+  always_comb begin
+    phase_next = phase;
+    if (stop)
+      phase_next = flushed ? CLEAR : DRAIN;
+    else
+      case (phase)
+        DRAIN: if (flushed) phase_next = CLEAR;
+        CLEAR: phase_next = WAKE;
+        WAKE:  if (settled) phase_next = RUN;
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge sram_clk) begin
+    phase <= phase_next;
+    accepting <= phase_next == RUN;
+    clear <= phase_next == CLEAR;
+
+    if (phase == RUN)
+      flush <= '0;
+    else
+      flush <= {flush[FLUSH_CYCLES-2:0], 1'b1};
+
+    if (phase != WAKE || capture_in_reset)
+      settle <= '0;
+    else
+      settle <= {settle[SETTLE_CYCLES-2:0], 1'b1};
+  end
+
+  // Refuse commands at once on reset
+  assign cmd_ready = accepting && !stop && !sram_rst;
+
+  // Accept, hold and issue stages
+  // A command taken in the cycle that sram_rst rises may be torn, because the
+  // command FIFO is reset at the same moment. Two stages between acceptance
+  // and issue let stop kill it before any of it reaches the pins.
+  logic accept_valid;
+  logic hold_valid;
+  logic issue_valid;
+  sram_command_t accept_cmd;
+  sram_command_t hold_cmd;
+  sram_command_t issue_cmd;
+  logic issue;
+  logic issue_write;
+
+  always_ff @(posedge sram_clk) begin
+    accept_valid <= cmd_valid && cmd_ready;
+    accept_cmd <= cmd;
+    hold_valid <= accept_valid;
+    hold_cmd <= accept_cmd;
+    issue_valid <= hold_valid;
+    issue_cmd <= hold_cmd;
+  end
+
+  assign issue = issue_valid && !stop;
+  assign issue_write = issue && issue_cmd.write;
+
+  // Drive address and controls
+  logic [SRAM_ADDR_W+8:0] control_next;
+  logic [SRAM_ADDR_W+8:0] control_pins;
+
+  assign control_next = {
+    issue_cmd.address,
+    !issue,
+    !issue_write,
+    1'b0,
+    !(accepting && !stop),
+    1'b0,
+    issue_write ? 4'h0 : 4'hF
+  };
+
+  ddr_out #(.WIDTH(SRAM_ADDR_W + 9)) control_out (
+    .clk(sram_clk), .rise(control_next), .fall(control_next), .pad(control_pins));
+
+  assign {sram_address, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_bw_n} =
+    control_pins;
+
+  // Forward the clock inverted
+  // The SRAM samples address, controls and write data half a cycle after they
+  // change, which centres them at its pins since all go through the same cells.
+  ddr_out #(.WIDTH(1)) clock_out (
+    .clk(sram_clk), .rise(1'b0), .fall(1'b1), .pad(sram_clk_out));
+
+  // Delay write data two cycles
+  logic write_1;
+  logic write_2;
+  logic [SRAM_DATA_W-1:0] data_1;
+  logic [SRAM_DATA_W-1:0] data_2;
+
+  always_ff @(posedge sram_clk) begin
+    write_1 <= issue_write;
+    data_1 <= issue_cmd.data;
+    write_2 <= write_1;
+    data_2 <= data_1;
+    dq_oe <= write_2;
+  end
+
+  ddr_out #(.WIDTH(SRAM_DATA_W)) data_out (
+    .clk(sram_clk), .rise(data_2), .fall(data_2), .pad(dq_out));
+
+  // Mark reads for the capture side
+  logic read_mark;
+  logic [SRAM_TAG_W-1:0] read_tag;
+
+  always_ff @(posedge sram_clk) begin
+    read_mark <= issue && !issue_cmd.write;
+    read_tag <= issue_cmd.tag;
+  end
+
+  // Capture read data
+  logic word_valid;
+  sram_return_t word;
+
+  sram_capture #(
+    .BANK(BANK),
+    .CAPTURE_FIRST_HALF(CAPTURE_FIRST_HALF),
+    .CAPTURE_EDGE(CAPTURE_EDGE)
+  ) capture (
+    .sram_clk(sram_clk),
+    .capture_clk(capture_clk),
+    .clear(clear),
+    .read_mark(read_mark),
+    .read_tag(read_tag),
+    .dq_in(dq_in),
+    .word_valid(word_valid),
+    .word(word),
+    .in_reset(capture_in_reset)
+  );
+
+  // Return words while running
+  logic ret_valid_q;
+
+  always_ff @(posedge sram_clk) begin
+    ret_valid_q <= word_valid && accepting && !stop;
+    ret <= word;
+  end
+
+  assign ret_valid = ret_valid_q && !sram_rst;
+
+endmodule
