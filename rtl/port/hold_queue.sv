@@ -4,7 +4,7 @@ module hold_queue
   import shun_pkg::*;
   import port_tx_pkg::*;
 #(
-  parameter int TIMEOUT_CYCLES = 1000
+  parameter int TIMEOUT_CYCLES = 4096
 ) (
   input  logic               core_clk,
   // Each reset is also sampled as a level by the other side through sync_bits
@@ -84,14 +84,13 @@ module hold_queue
   logic [PTR_W-1:0] read_ptr_ahead;
   logic [PTR_W-1:0] used;
   logic write_en;
-  logic read_issued;
+  logic take;
+  logic took;
   logic sequence_write;
-  logic trailer_write;
   logic [WORD_W-1:0] write_word;
 
   assign write_en = in_wr && alive && !used[PTR_W-1];
   assign sequence_write = write_en && in_ctrl == CTRL_SEQUENCE;
-  assign trailer_write = write_en && in_ctrl == CTRL_TRAILER;
 
   // Stamp arrival time and bypass into the metadata length fields, which are zero on the bus
   always_comb begin
@@ -116,34 +115,58 @@ module hold_queue
     if (memory_enable) memory_q <= memory[read_ptr[DEPTH_LOG2-1:0]];
 
   // Count frames in the queue
+  // A frame is ready to be cut through once its first 64 bytes or its trailer are in.
+  // Frames become ready in the order they arrive, so the head is ready while more
+  // frames have become ready than heads have been passed.
   logic [COUNT_W-1:0] outstanding;
   logic [SEQ_W-1:0] newest_seq;
-  logic [PTR_W-1:0] trailers_written;
+  logic [3:0] frame_words;
+  logic frame_ready;
+  logic [COUNT_W-1:0] frames_ready;
+  logic [COUNT_W-1:0] heads_passed;
+  logic head_ready;
   logic release_frame;
+  logic ready_write;
+
+  assign ready_write = write_en && in_ctrl != CTRL_METADATA && !frame_ready
+                       && (frame_words == 4'(RELEASE_WORDS - 1) || in_ctrl == CTRL_TRAILER);
+  assign head_ready = frames_ready != heads_passed;
 
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       write_ptr <= '0;
       used <= '0;
-      read_issued <= 1'b0;
+      took <= 1'b0;
       newest_seq <= '0;
       outstanding <= '0;
-      trailers_written <= '0;
+      frame_words <= '0;
+      frame_ready <= 1'b0;
+      frames_ready <= '0;
       in_rdy <= 1'b0;
       level <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(write_en);
-      read_issued <= read_issue;
-      used <= used + PTR_W'(write_en) - PTR_W'(read_issued);
+      took <= take;
+      used <= used + PTR_W'(write_en) - PTR_W'(took);
       if (sequence_write) newest_seq <= in_data[SEQ_W-1:0];
       case ({sequence_write, release_frame})
         2'b10: outstanding <= outstanding + 1'b1;
         2'b01: outstanding <= outstanding - 1'b1;
         default: outstanding <= outstanding;
       endcase
-      trailers_written <= trailers_written + PTR_W'(trailer_write);
+
+      if (write_en && in_ctrl == CTRL_METADATA) begin
+        frame_words <= 4'd1;
+        frame_ready <= 1'b0;
+      end else if (write_en) begin
+        if (frame_words != 4'(RELEASE_WORDS)) frame_words <= frame_words + 1'b1;
+        if (ready_write) frame_ready <= 1'b1;
+      end
+      if (ready_write) frames_ready <= frames_ready + 1'b1;
+
       // Leave room for two words after this cycle's write, and keep at most SLOTS - 2
-      // frames outstanding; reads free space a cycle late
+      // frames outstanding. A word holds its place until the release logic has taken it,
+      // a cycle late, so the queue and its read pipeline together hold DEPTH words.
       in_rdy <= alive
                 && (write_en ? used <= PTR_W'(DEPTH - 3) : used <= PTR_W'(DEPTH - 2))
                 && (sequence_write ? outstanding <= COUNT_W'(SLOTS - 5)
@@ -241,12 +264,38 @@ module hold_queue
     end
   end
 
-  // A local decision arrives at least two cycles after its sequence header and after
-  // the previous local decision, so one holding register is enough.
+  // Queue local decisions, which can arrive in consecutive cycles; one that finds the
+  // queue empty and the check stage free goes straight to the check stage
+  localparam int LOCAL_LOG2 = 4;
+  localparam int LOCAL_DEPTH = 1 << LOCAL_LOG2;
+
+  logic [SEQ_W-1:0] local_queue [LOCAL_DEPTH];
+  logic [LOCAL_LOG2:0] local_write_ptr;
+  logic [LOCAL_LOG2:0] local_read_ptr;
+  logic [SEQ_W-1:0] local_queue_head;
+  logic local_queued;
+  logic local_free;
+  logic local_from_queue;
+  logic local_direct;
+  logic local_push;
+
+  assign local_queued = local_write_ptr != local_read_ptr;
+  assign local_queue_head = local_queue[local_read_ptr[LOCAL_LOG2-1:0]];
+  assign local_free = !local_pending || local_write || local_stale;
+  assign local_from_queue = local_free && local_queued;
+  assign local_direct = local_free && !local_queued && local_valid && alive;
+  assign local_push = local_valid && alive && !local_direct
+                      && (local_write_ptr - local_read_ptr) != (LOCAL_LOG2 + 1)'(LOCAL_DEPTH);
+
+  always_ff @(posedge core_clk)
+    if (local_push) local_queue[local_write_ptr[LOCAL_LOG2-1:0]] <= local_seq;
+
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       allocate <= 1'b0;
       allocate_index <= '0;
+      local_write_ptr <= '0;
+      local_read_ptr <= '0;
       local_pending <= 1'b0;
       local_checked <= 1'b0;
       local_window <= 1'b0;
@@ -262,17 +311,20 @@ module hold_queue
       allocate <= sequence_write;
       if (sequence_write) allocate_index <= in_data[SLOT_LOG2-1:0];
 
-      if (local_valid && alive) begin
+      if (local_push) local_write_ptr <= local_write_ptr + 1'b1;
+      if (local_from_queue) local_read_ptr <= local_read_ptr + 1'b1;
+      if (local_from_queue || local_direct) begin
         local_pending <= 1'b1;
         local_checked <= 1'b0;
-        local_pending_seq <= local_seq;
+        local_pending_seq <= local_from_queue ? local_queue_head : local_seq;
       end else if (local_write || local_stale) begin
         local_pending <= 1'b0;
         local_checked <= 1'b0;
       end else begin
         local_checked <= local_pending;
       end
-      local_distance <= newest_next - (local_valid ? local_seq : local_pending_seq);
+      local_distance <= newest_next - (local_from_queue ? local_queue_head
+                                       : local_direct ? local_seq : local_pending_seq);
       local_window <= SEQ_W'(outstanding) > local_distance;
 
       if (decision_valid && decision_ready) begin
@@ -291,73 +343,106 @@ module hold_queue
     end
   end
 
-  // Read pipeline: memory output, a capture register beside the block RAM, then the
-  // word register. The block RAM has no output register and a 4.3 ns clock-to-out, so
-  // its output goes straight into a flop that has no enable. A read starts only into an
-  // empty memory stage, which keeps the block RAM enable on one flop, so reads run at a
-  // word every three cycles, more than twice the line rate.
+  // Read pipeline: memory output, a capture register beside the block RAM, a prefetch
+  // FIFO, then the word register that the release logic works on. The block RAM has no
+  // output register and a 4.3 ns clock-to-out, so its output goes straight into a flop
+  // with no enable. Reads are issued against credits for the prefetch FIFO, so every
+  // word read moves on each cycle and the block RAM enable comes from flops only.
+  localparam int PREFETCH_LOG2 = 2;
+  localparam int PREFETCH = 1 << PREFETCH_LOG2;
+
+  typedef struct packed {
+    logic metadata;
+    logic seq_header;
+    logic trailer;
+    logic [WORD_W-1:0] word;
+  } prefetch_t;
+
   logic memory_valid;
-  logic [PTR_W-1:0] memory_ptr;
   logic [WORD_W-1:0] capture;
   logic capture_valid;
+  prefetch_t captured;
+  prefetch_t prefetch [PREFETCH];
+  prefetch_t next;
+  logic [PREFETCH_LOG2:0] prefetch_write;
+  logic [PREFETCH_LOG2:0] prefetch_read;
+  logic [PREFETCH_LOG2:0] prefetch_count;
+  logic next_valid;
+  logic credit;
   logic word_valid;
+  logic word_metadata;
+  logic word_trailer;
   logic [WORD_W-1:0] word;
-  logic [PTR_W-1:0] word_ptr;
   logic [7:0] word_ctrl;
-  logic take;
   logic advance;
-  logic move;
 
+  assign credit = (PREFETCH_LOG2 + 1)'(prefetch_count) + (PREFETCH_LOG2 + 1)'(memory_valid)
+                  + (PREFETCH_LOG2 + 1)'(capture_valid) < (PREFETCH_LOG2 + 1)'(PREFETCH);
+  assign memory_enable = credit;
+  assign read_issue = alive && credit && read_ptr != write_ptr;
+
+  assign captured.metadata = capture[71:64] == CTRL_METADATA;
+  assign captured.seq_header = capture[71:64] == CTRL_SEQUENCE;
+  assign captured.trailer = capture[71:64] == CTRL_TRAILER;
+  assign captured.word = capture;
+
+  assign prefetch_count = prefetch_write - prefetch_read;
+  assign next_valid = prefetch_count != '0;
+  assign next = prefetch[prefetch_read[PREFETCH_LOG2-1:0]];
   assign word_ctrl = word[71:64];
-  assign advance = !word_valid || take;
-  assign move = capture_valid && advance;
-  assign memory_enable = !memory_valid;
-  assign read_issue = alive && read_ptr != write_ptr && memory_enable;
+  assign advance = next_valid && (!word_valid || take);
 
   always_ff @(posedge core_clk)
     capture <= memory_q;
+
+  always_ff @(posedge core_clk)
+    if (capture_valid) prefetch[prefetch_write[PREFETCH_LOG2-1:0]] <= captured;
 
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       read_ptr <= '0;
       read_ptr_ahead <= PTR_W'(1);
-      memory_ptr <= '0;
       memory_valid <= 1'b0;
       capture_valid <= 1'b0;
+      prefetch_write <= '0;
+      prefetch_read <= '0;
       word_valid <= 1'b0;
-      word_ptr <= '0;
+      word_metadata <= 1'b0;
+      word_trailer <= 1'b0;
     end else begin
       if (read_issue) begin
         // Step from a precomputed pointer to keep the issue off the carry chain
         read_ptr <= read_ptr_ahead;
         read_ptr_ahead <= read_ptr_ahead + 1'b1;
-        memory_ptr <= read_ptr;
       end
-      if (read_issue) memory_valid <= 1'b1;
-      else if (move) memory_valid <= 1'b0;
-      capture_valid <= memory_valid && !move;
+      memory_valid <= read_issue;
+      capture_valid <= memory_valid;
+      if (capture_valid) prefetch_write <= prefetch_write + 1'b1;
+      if (advance) prefetch_read <= prefetch_read + 1'b1;
       if (advance) begin
-        word_valid <= capture_valid;
-        word_ptr <= memory_ptr;
+        word_valid <= 1'b1;
+        word_metadata <= next.metadata;
+        word_trailer <= next.trailer;
+      end else if (take) begin
+        word_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge core_clk)
-    if (move) word <= capture;
+    if (advance) word <= next.word;
 
   // Release state
-  // The metadata word waits in the word register and the sequence header in the
-  // capture register, so both still go out in front of the frame.
-  typedef enum logic [2:0] {FIND_META, FIND_SEQ, CHECK_SEQ, WAIT, SEND, DROP} read_state_t;
+  // The metadata word waits in the word register and the sequence header at the head of
+  // the prefetch FIFO, so both still go out in front of the frame. A decision for the
+  // head frame releases it at once, without waiting for the scoreboard.
+  typedef enum logic [1:0] {FIND_META, WAIT, SEND, DROP} read_state_t;
 
   read_state_t state;
   read_state_t state_next;
-  logic [7:0] sequence_ctrl;
+  logic [SEQ_W-1:0] head_seq;
   logic [STAMP_W-1:0] head_stamp;
   logic head_bypass;
-  logic [PTR_W-1:0] frame_start;
-  logic [PTR_W-1:0] trailers_taken;
   logic first_word;
   logic next_frame;
   logic read_ok;
@@ -365,10 +450,14 @@ module hold_queue
   logic [1:0] decision_bits;
   logic decided;
   logic timed_out;
-  logic enough_words;
-  logic complete;
-  logic can_send;
   logic expired;
+  logic remote_head;
+  logic local_head;
+  logic pass_decided;
+  logic drop_decided;
+  logic bypassed;
+  logic release_send;
+  logic malformed;
   logic out_ok;
   logic forward;
   logic count_dropped;
@@ -376,19 +465,22 @@ module hold_queue
   logic count_timeout;
   logic count_discarded;
 
+  assign head_slot = head_seq[SLOT_LOG2-1:0];
   assign decided = decided_ok && decision_bits[1];
-  assign can_send = complete || enough_words;
   assign expired = decided_ok && !decision_bits[1] && timed_out;
-  assign release_frame = state == WAIT
-                         && (tx_down
-                             || (bypass_now || head_bypass ? can_send
-                                 : decided && decision_bits[0] || can_send && (decided || expired)));
-  assign next_frame = word_ctrl == CTRL_METADATA && !first_word;
+  assign remote_head = remote_pending && remote.seq == head_seq && remote.epoch == epoch && !bypass_now;
+  assign local_head = local_pending && local_pending_seq == head_seq;
+  assign drop_decided = decided && decision_bits[0] || remote_head && remote.drop;
+  assign pass_decided = decided && !decision_bits[0] || remote_head && !remote.drop || local_head;
+  assign bypassed = bypass_now || head_bypass;
+  assign release_send = head_ready && (pass_decided || bypassed || expired);
+  assign release_frame = state == WAIT && (tx_down || drop_decided || release_send);
+  assign malformed = state == FIND_META && word_valid && word_metadata && next_valid && !next.seq_header;
+  assign next_frame = word_metadata && !first_word;
 
   always_comb begin
     case (state)
-      FIND_META: take = word_valid && word_ctrl != CTRL_METADATA;
-      CHECK_SEQ: take = word_valid && sequence_ctrl != CTRL_SEQUENCE;
+      FIND_META: take = word_valid && (!word_metadata || malformed);
       SEND: take = word_valid && !next_frame && out_ok;
       DROP: take = word_valid && !next_frame;
       default: take = 1'b0;
@@ -404,48 +496,29 @@ module hold_queue
     count_timeout = 1'b0;
     count_discarded = 1'b0;
     case (state)
+      // Wait for the metadata word with its sequence header behind it
       FIND_META:
-        if (word_valid && word_ctrl == CTRL_METADATA) state_next = FIND_SEQ;
+        if (malformed) count_discarded = 1'b1;
+        else if (word_valid && word_metadata && next_valid) state_next = WAIT;
 
-      FIND_SEQ:
-        if (capture_valid) state_next = CHECK_SEQ;
-
-      CHECK_SEQ:
-        if (sequence_ctrl == CTRL_SEQUENCE) begin
-          state_next = WAIT;
-        end else begin
-          state_next = FIND_META;
-          count_discarded = 1'b1;
-        end
-
-      // Fail open in bypass, and hold a pass until the frame can be cut through
+      // A recorded drop holds in bypass too; every other frame fails open
       WAIT:
         if (tx_down) begin
           state_next = DROP;
           count_discarded = 1'b1;
-        end else if (bypass_now || head_bypass) begin
-          if (can_send) begin
-            state_next = SEND;
-            count_bypassed = 1'b1;
-          end
-        end else if (decided && decision_bits[0]) begin
+        end else if (drop_decided) begin
           state_next = DROP;
           count_dropped = 1'b1;
-        end else if (decided) begin
-          if (can_send) state_next = SEND;
-        end else if (expired) begin
-          // A frame may have waited in the queue longer than the timeout, so the
-          // timeout counts only once the scoreboard read shows no decision
-          if (can_send) begin
-            state_next = SEND;
-            count_timeout = 1'b1;
-          end
+        end else if (release_send) begin
+          state_next = SEND;
+          count_bypassed = !pass_decided && bypassed;
+          count_timeout = !pass_decided && !bypassed;
         end
 
       SEND:
         if (word_valid && next_frame) begin
           state_next = FIND_META;
-        end else if (take && word_ctrl == CTRL_TRAILER) begin
+        end else if (take && word_trailer) begin
           state_next = FIND_META;
         end else if (tx_down) begin
           state_next = DROP;
@@ -454,7 +527,7 @@ module hold_queue
 
       DROP:
         if (word_valid && next_frame) state_next = FIND_META;
-        else if (take && word_ctrl == CTRL_TRAILER) state_next = FIND_META;
+        else if (take && word_trailer) state_next = FIND_META;
 
       default:
         state_next = FIND_META;
@@ -467,42 +540,30 @@ module hold_queue
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
       state <= FIND_META;
-      sequence_ctrl <= '0;
-      head_slot <= '0;
+      head_seq <= '0;
       head_stamp <= '0;
       head_bypass <= 1'b0;
-      frame_start <= '0;
       first_word <= 1'b0;
-      trailers_taken <= '0;
+      heads_passed <= '0;
       read_ok <= 1'b0;
       decided_ok <= 1'b0;
       decision_bits <= '0;
       timed_out <= 1'b0;
-      enough_words <= 1'b0;
-      complete <= 1'b0;
     end else begin
       state <= state_next;
-      if (state == FIND_META && word_valid && word_ctrl == CTRL_METADATA) begin
+      if (state == FIND_META) begin
+        head_seq <= next.word[SEQ_W-1:0];
         head_stamp <= word[47:32];
         head_bypass <= word[0];
-        frame_start <= word_ptr;
-        first_word <= 1'b1;
-      end else if (take) begin
-        first_word <= 1'b0;
       end
-      if (state == FIND_SEQ && capture_valid) begin
-        sequence_ctrl <= capture[71:64];
-        head_slot <= capture[SLOT_LOG2-1:0];
-      end
-      if (take && word_ctrl == CTRL_TRAILER) trailers_taken <= trailers_taken + 1'b1;
+      if (release_frame || malformed) heads_passed <= heads_passed + 1'b1;
+      if (release_frame) first_word <= 1'b1;
+      else if (take) first_word <= 1'b0;
 
-      read_ok <= (state == CHECK_SEQ || state == WAIT)
-                 && !(scoreboard_write_q && scoreboard_index_q == head_slot);
-      decided_ok <= read_ok;
+      read_ok <= state == WAIT && !(scoreboard_write_q && scoreboard_index_q == head_slot);
+      decided_ok <= read_ok && state == WAIT;
       decision_bits <= scoreboard_q;
       timed_out <= now - head_stamp >= STAMP_W'(TIMEOUT_CYCLES);
-      enough_words <= write_ptr - frame_start >= PTR_W'(RELEASE_WORDS);
-      complete <= trailers_written != trailers_taken;
     end
   end
 
@@ -531,13 +592,12 @@ module hold_queue
         end
       end else if (source_reset) begin
         abort_pending <= open;
-      end else if (forward && (open || word_ctrl == CTRL_METADATA)) begin
+      end else if (forward && (open || word_metadata)) begin
         // Clear the stamp and flag from the metadata length fields
         out_wr <= 1'b1;
         out_ctrl <= word_ctrl;
-        out_data <= word_ctrl == CTRL_METADATA
-                    ? {word[63:48], 16'h0, word[31:16], 16'h0} : word[63:0];
-        open <= word_ctrl != CTRL_TRAILER;
+        out_data <= word_metadata ? {word[63:48], 16'h0, word[31:16], 16'h0} : word[63:0];
+        open <= !word_trailer;
       end
     end
   end

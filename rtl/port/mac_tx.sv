@@ -4,7 +4,7 @@ module mac_tx
   import shun_pkg::*;
   import port_tx_pkg::*;
 #(
-  parameter int GAP_WATERMARK = 512
+  parameter int GAP_WATERMARK = QUEUE_WORDS / 8
 ) (
   input  logic               core_clk,
   input  logic               core_rst,
@@ -91,45 +91,56 @@ module mac_tx
     end
   end
 
-  // Staging word in front of the shifter; a last word is closed by its trailer
-  // The trailer's error flag is read as it closes a last word, never from the staging word
+  // Staging word in front of the shifter. A data word is closed by the word behind it,
+  // which tells whether it ends the frame: a trailer, or the next frame's header when
+  // the frame was cut short. The trailer is taken as it closes the word.
+  // The trailer's error flag is read as it closes a word, never from the staging word
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t staged;
   /* verilator lint_on UNUSEDSIGNAL */
   logic staged_valid;
   logic staged_closed;
+  logic staged_final;
   logic staged_bad;
+  logic stage_hold;
   logic take;
+  logic skip;
   logic close;
 
-  assign close = staged_valid && staged.last && !staged_closed && head_valid;
-  assign pop = head_valid && (!staged_valid || take || (close && head.trailer));
+  assign close = staged_valid && (staged.data || staged.last) && !staged_closed && head_valid;
+  assign pop = head_valid && (skip || (!stage_hold && (!staged_valid || take))
+                              || (close && head.trailer));
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       staged <= '0;
       staged_valid <= 1'b0;
       staged_closed <= 1'b0;
+      staged_final <= 1'b0;
       staged_bad <= 1'b0;
-    end else if (!staged_valid || take) begin
+    end else if (!stage_hold && (!staged_valid || take)) begin
       staged <= head;
       staged_valid <= head_valid;
       staged_closed <= 1'b0;
+      staged_final <= 1'b0;
       staged_bad <= 1'b0;
     end else if (close) begin
-      // Anything but a trailer behind a last word means the frame was cut short
       staged_closed <= 1'b1;
-      staged_bad <= !head.trailer || head.error;
+      staged_final <= staged.last || !head.data && !head.last;
+      if (head.trailer) staged_bad <= head.error || !staged.last;
+      else staged_bad <= staged.last || !head.data && !head.last;
+    end else if (take) begin
+      staged_valid <= 1'b0;
     end
   end
 
-  // Decide what the shifter takes at the end of a word
+  // A word can go to the shifter once it is closed
   logic ready_word;
 
-  assign ready_word = staged_valid && (staged.data || (staged.last && staged_closed));
+  assign ready_word = staged_valid && (staged.data || staged.last) && staged_closed;
 
   // Transmit state
-  typedef enum logic [2:0] {IDLE, HEADER, READY, PREAMBLE, DATA, CUT, DISCARD} tx_state_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, CUT, DISCARD} tx_state_t;
 
   tx_state_t state;
   tx_state_t state_next;
@@ -156,6 +167,10 @@ module mac_tx
 
   assign gap_ok = gap >= GAP_W'(short_gap ? SHORT_GAP_BYTES : GAP_BYTES);
 
+  // In IDLE the MAC also works on the buffer head itself, so the preamble starts in the
+  // cycle the metadata word arrives; the rest of the frame is staged meanwhile.
+  assign stage_hold = state == IDLE;
+
   always_comb begin
     state_next = state;
     shifter_next = shifter;
@@ -163,54 +178,50 @@ module mac_tx
     last_word_next = last_word;
     frame_bad_next = frame_bad;
     take = 1'b0;
+    skip = 1'b0;
     slot_en = 1'b0;
     slot_er = 1'b0;
     slot_data = 8'h00;
     frame_end = 1'b0;
 
     case (state)
-      // Skip everything up to a metadata word
+      // Skip everything up to a metadata word, then start once the gap has passed
       IDLE:
         if (staged_valid) begin
-          take = 1'b1;
-          if (staged.metadata) state_next = HEADER;
-        end
-
-      HEADER:
-        if (staged_valid) begin
-          if (staged.seq_header) begin
-            take = 1'b1;
-            state_next = READY;
-          end else if (staged.metadata) begin
-            take = 1'b1;
-          end else begin
-            state_next = IDLE;
-          end
-        end
-
-      // Start once the gap has passed and the first word can be sent whole
-      READY:
-        if (ready_word) begin
-          if (gap_ok) begin
+          if (!staged.metadata || gap_ok) take = 1'b1;
+          if (staged.metadata && gap_ok) begin
             slot_en = 1'b1;
             slot_data = PREAMBLE_BYTE;
             state_next = PREAMBLE;
           end
-        end else if (staged_valid && !staged.last) begin
-          take = staged.trailer;
-          state_next = IDLE;
+        end else if (head_valid) begin
+          if (!head.metadata || gap_ok) skip = 1'b1;
+          if (head.metadata && gap_ok) begin
+            slot_en = 1'b1;
+            slot_data = PREAMBLE_BYTE;
+            state_next = PREAMBLE;
+          end
         end
 
+      // Drop the sequence header while the preamble goes out
       PREAMBLE: begin
         slot_en = 1'b1;
         slot_data = preamble_count == 3'd7 ? SFD_BYTE : PREAMBLE_BYTE;
+        if (staged_valid && staged.seq_header) take = 1'b1;
         if (preamble_count == 3'd7) begin
-          take = 1'b1;
-          shifter_next = staged.word;
-          bytes_left_next = staged.last ? staged.bytes : 4'd8;
-          last_word_next = staged.last;
-          frame_bad_next = staged.last && staged_bad;
+          frame_bad_next = 1'b0;
+          bytes_left_next = 4'd0;
           state_next = DATA;
+          if (ready_word) begin
+            take = 1'b1;
+            shifter_next = staged.word;
+            bytes_left_next = staged.last ? staged.bytes : 4'd8;
+            last_word_next = staged_final;
+            frame_bad_next = staged_final && staged_bad;
+          end else if (staged_valid && !staged.data && !staged.last && !staged.seq_header) begin
+            take = staged.trailer;
+            state_next = CUT;
+          end
         end
       end
 
@@ -241,17 +252,16 @@ module mac_tx
             take = 1'b1;
             shifter_next = staged.word;
             bytes_left_next = staged.last ? staged.bytes : 4'd8;
-            last_word_next = staged.last;
-            frame_bad_next = frame_bad_next || (staged.last && staged_bad);
-          end else if (staged_valid && !staged.last) begin
-            // A trailer with no last word, or the next frame's header: the frame was cut short
+            last_word_next = staged_final;
+            frame_bad_next = frame_bad_next || (staged_final && staged_bad);
+          end else if (staged_valid && !staged.data && !staged.last) begin
             take = staged.trailer;
             state_next = CUT;
           end
         end
       end
 
-      // End a cut frame with one error byte
+      // End a frame that has no data word with one error byte
       CUT: begin
         slot_en = 1'b1;
         slot_er = 1'b1;
@@ -274,6 +284,13 @@ module mac_tx
       default:
         state_next = IDLE;
     endcase
+  end
+
+  // Power-up values keep the pins defined before the first clock edge of reset
+  initial begin
+    tx_data = '0;
+    tx_en = 1'b0;
+    tx_er = 1'b0;
   end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -299,7 +316,7 @@ module mac_tx
       bytes_left <= bytes_left_next;
       last_word <= last_word_next;
       frame_bad <= frame_bad_next;
-      preamble_count <= state == PREAMBLE || state_next == PREAMBLE ? preamble_count + 1'b1 : 3'd0;
+      preamble_count <= state_next == PREAMBLE ? preamble_count + 1'b1 : 3'd0;
       frame_bytes <= state == DATA ? frame_bytes + 1'b1 : '0;
 
       // Look one slot ahead: the end of a word, the end of the frame and the length limit

@@ -192,7 +192,7 @@ module port_tx_smoke_tb;
       error_from = expected_error_from.pop_front();
       $display("port_tx_smoke: frame seq %0d on the wire, %0d bytes after the SFD",
                seq, wire_bytes.size() - 8);
-      // A cut frame is a prefix of the frame that ends with one error byte
+      // A cut frame is a prefix of the frame whose final word is sent with TX_ER
       if (error_from == CUT) begin
         if (wire_bytes.size() < 10 || wire_bytes.size() >= length + 8)
           fail($sformatf("seq %0d: cut frame of %0d bytes on the wire", seq, wire_bytes.size()));
@@ -203,11 +203,10 @@ module port_tx_smoke_tb;
       for (int i = 0; i < wire_bytes.size(); i++) begin
         logic [7:0] want;
         logic want_error;
-        logic last;
-        last = i == wire_bytes.size() - 1;
         want = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : frame_byte(seq, i - 8);
-        want_error = error_from == CUT ? last : i >= 8 && error_from >= 0 && i - 8 >= error_from;
-        if (wire_bytes[i] !== want && !(error_from == CUT && last))
+        want_error = error_from == CUT ? i >= wire_bytes.size() - 8
+                                       : i >= 8 && error_from >= 0 && i - 8 >= error_from;
+        if (wire_bytes[i] !== want)
           fail($sformatf("seq %0d byte %0d is %02x, expected %02x", seq, i, wire_bytes[i], want));
         if (wire_errors[i] !== want_error)
           fail($sformatf("seq %0d byte %0d has TX_ER %0b, expected %0b", seq, i, wire_errors[i], want_error));
@@ -287,7 +286,7 @@ module port_tx_smoke_tb;
     $display("port_tx_smoke: seq 21, 64 bytes, decision timeout");
     expect_frame(21, 64, -1);
     send_frame(21, 64, '0);
-    repeat (900) @(posedge core_clk);
+    repeat (4000) @(posedge core_clk);
     if (stats.sent != 4) fail("seq 21 left before the timeout");
     repeat (600) @(posedge core_clk);
     check_count("timeouts", stats.timeouts, 1);
