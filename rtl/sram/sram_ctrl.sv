@@ -5,7 +5,9 @@ module sram_ctrl
 #(
   parameter int BANK = 0,
   parameter bit CAPTURE_FIRST_HALF = 1'b1,
-  parameter int CAPTURE_EDGE = 2
+  parameter int CAPTURE_EDGE = 3,
+  parameter bit WRITE_READ_GAP = 1'b1,
+  parameter bit READ_WRITE_GAP = 1'b1
 ) (
   input  logic                   sram_clk,
   input  logic                   sram_rst,
@@ -60,13 +62,24 @@ module sram_ctrl
   logic clear;
   logic capture_in_reset;
 
+  logic accept_valid;
+  logic hold_valid;
+  logic issue_valid;
+  sram_command_t accept_cmd;
+  sram_command_t hold_cmd;
+  sram_command_t issue_cmd;
+  logic issue;
+  logic issue_write;
+
   assign flushed = flush[FLUSH_CYCLES-1];
   assign settled = settle[SETTLE_CYCLES-1];
 
   always_comb begin
     phase_next = phase;
-    if (stop)
-      phase_next = flushed ? CLEAR : DRAIN;
+    if (stop && flushed)
+      phase_next = CLEAR;
+    else if (stop)
+      phase_next = DRAIN;
     else
       case (phase)
         DRAIN: if (flushed) phase_next = CLEAR;
@@ -93,21 +106,20 @@ module sram_ctrl
   end
 
   // Refuse commands at once on reset
-  assign cmd_ready = accepting && !stop && !sram_rst;
+  // A command that turns the bus round straight after the one accepted in the
+  // previous cycle waits one cycle, which leaves an idle bus cycle between the
+  // FPGA's write data and the SRAM's read data in either order.
+  logic turnaround;
+
+  assign turnaround = cmd_valid && accept_valid &&
+                      ((WRITE_READ_GAP && accept_cmd.write && !cmd.write) ||
+                       (READ_WRITE_GAP && !accept_cmd.write && cmd.write));
+  assign cmd_ready = accepting && !stop && !sram_rst && !turnaround;
 
   // Accept, hold and issue stages
   // A command taken in the cycle that sram_rst rises may be torn, because the
   // command FIFO is reset at the same moment. Two stages between acceptance
   // and issue let stop kill it before any of it reaches the pins.
-  logic accept_valid;
-  logic hold_valid;
-  logic issue_valid;
-  sram_command_t accept_cmd;
-  sram_command_t hold_cmd;
-  sram_command_t issue_cmd;
-  logic issue;
-  logic issue_write;
-
   always_ff @(posedge sram_clk) begin
     accept_valid <= cmd_valid && cmd_ready;
     accept_cmd <= cmd;
