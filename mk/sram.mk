@@ -34,8 +34,11 @@ check-synth-sram:
 		--top sram_ctrl; synth_ecp5 -nowidelut -top sram_ctrl -json $(SRAM_BUILD)/sram_ctrl.json; \
 		tee -q -o $(SRAM_BUILD)/stat.txt stat; \
 		select -assert-min 1 t:TRELLIS_FF r:SRMODE=ASYNC %i; \
-		select -set pin_cone t:ODDRX1F o:dq_oe %u %ci*:-TRELLIS_FF[DI,CE,LSR,CLK,M]:-ODDRX1F[SCLK,RST]; \
+		select -set pin_regs t:ODDRX1F o:dq_oe %ci1 t:TRELLIS_FF %i %u; \
+		select -set pin_cone @pin_regs %ci1:+ODDRX1F[D0,D1]:+TRELLIS_FF[DI] \
+			%ci*:-TRELLIS_FF[DI,CE,LSR,CLK,M]:-ODDRX1F[SCLK,RST] @pin_regs %u; \
 		tee -q -o $(SRAM_BUILD)/pin_flops.txt select -list @pin_cone t:TRELLIS_FF %i; \
+		select -assert-count 69 @pin_regs; \
 		select -assert-min 100 @pin_cone t:TRELLIS_FF %i; \
 		select -assert-none @pin_cone t:TRELLIS_FF %i r:SRMODE=ASYNC %i"
 	@awk '$$2 == "cells" || $$2 ~ /^(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|ODDRX1F|IDDRX1F)$$/ \
@@ -77,3 +80,30 @@ check-sram-smoke:
 			|| { echo "sram-smoke: $$name was not caught"; exit 1; }; \
 	done
 	@echo "sram-smoke: every run as expected"
+
+# Place and route one controller out of context at both capture halves, outside CI
+# ddr_in and ddr_out are synthesized from their flop models here, because their
+# cells cannot be packed without pads. Both clocks must reach SRAM_FMAX_MHZ.
+SRAM_FMAX_MHZ ?= 200
+.PHONY: pnr-sram
+pnr: pnr-sram
+pnr-sram:
+	@mkdir -p $(SRAM_BUILD)
+	@set -e; for half in 1 0; do \
+		echo "pnr-sram: CAPTURE_FIRST_HALF=$$half"; \
+		timeout 600 yosys -q -l $(SRAM_BUILD)/synth_ooc_$$half.log -p "read_slang --no-synthesis-define \
+			-G CAPTURE_FIRST_HALF=$$half $(SRAM_ALL) --top sram_ctrl; synth_ecp5 -nowidelut -top sram_ctrl \
+			-json $(SRAM_BUILD)/sram_ctrl_ooc_$$half.json"; \
+		timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(SRAM_FMAX_MHZ) \
+			--seed $(SEED) --json $(SRAM_BUILD)/sram_ctrl_ooc_$$half.json \
+			--report $(SRAM_BUILD)/ooc_report_$$half.json > $(SRAM_BUILD)/ooc_$$half.log 2>&1 \
+			|| { tail -20 $(SRAM_BUILD)/ooc_$$half.log; exit 1; }; \
+		grep -E "TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:" $(SRAM_BUILD)/ooc_$$half.log | tail -3; \
+		grep -E "Max frequency for clock|Max delay" $(SRAM_BUILD)/ooc_$$half.log | tail -5; \
+		grep "Max frequency for clock" $(SRAM_BUILD)/ooc_$$half.log | tail -2 | awk -v limit=$(SRAM_FMAX_MHZ) \
+			'{ for (i = 1; i <= NF; i++) if ($$i == "MHz") { mhz = $$(i - 1); break } \
+			   if (mhz + 0 < limit) { print "pnr-sram: " mhz " MHz is below " limit " MHz"; bad = 1 } \
+			   count++ } \
+			 END { if (count != 2) { print "pnr-sram: expected two clocks in the report"; exit 1 } exit bad }'; \
+	done
+	@echo "pnr-sram: both clocks at or above $(SRAM_FMAX_MHZ) MHz at both capture halves"

@@ -3,7 +3,6 @@
 module sram_capture
   import shun_pkg::*;
 #(
-  parameter int BANK = 0,
   parameter bit CAPTURE_FIRST_HALF = 1'b1,
   parameter int CAPTURE_EDGE = 2
 ) (
@@ -76,7 +75,7 @@ module sram_capture
     .clk(capture_clk), .pad(dq_in), .rise(captured), .fall(unused_captured_fall));
 
   // Cross into sram_clk
-  logic write_ready;
+  logic unused_write_ready;
   logic [3:0] unused_level;
   logic unused_write_in_reset;
 
@@ -84,7 +83,7 @@ module sram_capture
     .wr_clk(capture_clk),
     .wr_rst_in(clear),
     .wr_valid(mark_pipe[MARK_STAGES-1]),
-    .wr_ready(write_ready),
+    .wr_ready(unused_write_ready),
     .wr_data({tag_pipe[MARK_STAGES-1], captured}),
     .wr_level(unused_level),
     .rd_clk(sram_clk),
@@ -95,12 +94,5 @@ module sram_capture
     .wr_in_reset(unused_write_in_reset),
     .rd_in_reset(in_reset)
   );
-
-`ifndef SYNTHESIS
-  // Flag a lost word
-  always @(posedge capture_clk)
-    if (mark_pipe[MARK_STAGES-1] && !write_ready)
-      $error("sram_capture bank %0d: read word lost at the capture FIFO", BANK);
-`endif
 
 endmodule

@@ -189,7 +189,6 @@ module sram_ctrl
   sram_return_t word;
 
   sram_capture #(
-    .BANK(BANK),
     .CAPTURE_FIRST_HALF(CAPTURE_FIRST_HALF),
     .CAPTURE_EDGE(CAPTURE_EDGE)
   ) capture (

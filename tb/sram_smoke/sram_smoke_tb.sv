@@ -167,6 +167,11 @@ module sram_smoke_tb;
       fail("ret_valid high during sram_rst");
   end
 
+  // Watch for a read word refused by a full or resetting capture FIFO
+  always @(posedge capture_clk)
+    if (dut.capture.fifo.wr_valid === 1'b1 && dut.capture.fifo.wr_ready !== 1'b1)
+      fail("read word lost at the capture FIFO");
+
   // Watch the bus for two drivers at the part
   logic fpga_drives_at_part = 1'b0;
   int contention = 0;
