@@ -231,6 +231,7 @@ module rgmii_phy #(
   int seen_bytes = 0;
   int idle_bytes = 1000;
   int carrier_errors = 0;
+  int unknown_control = 0;
   int bytes_in_frame = 0;
   logic [4:0] rise_sample;
   logic tx_en;
@@ -246,6 +247,8 @@ module rgmii_phy #(
     tx_er = rise_sample[4] ^ tx_ctl;
     tx_byte = {txd, rise_sample[3:0]};
     slot = frames_seen % MAX_FRAMES;
+    if ((rise_sample[4] !== 1'b0 && rise_sample[4] !== 1'b1) || (tx_ctl !== 1'b0 && tx_ctl !== 1'b1))
+      unknown_control++;
     if (tx_en === 1'b1) begin
       if (!in_frame) begin
         in_frame = 1'b1;
@@ -276,7 +279,7 @@ module rgmii_phy #(
         seen_length[slot] = bytes_in_frame;
         frames_seen++;
       end
-      if (tx_er !== 1'b0) carrier_errors++;
+      if (tx_er === 1'b1) carrier_errors++;
       idle_bytes++;
     end
   end

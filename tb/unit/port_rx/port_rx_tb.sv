@@ -20,9 +20,11 @@ module port_rx_tb;
   logic core_clk = 1'b0;
   always #(CORE_HALF_PS) core_clk = ~core_clk;
 
+  // Resets rise after time zero so that asynchronous resets see an edge
   logic rx_clk;
-  logic rx_rst = 1'b1;
-  logic core_rst = 1'b1;
+  logic rx_rst = 1'b0;
+  logic core_rst = 1'b0;
+  initial #1000 {rx_rst, core_rst} = 2'b11;
   logic [3:0] rgmii_rxd;
   logic rgmii_rx_ctl;
   logic [31:0] timestamp = '0;
