@@ -48,8 +48,8 @@ check-synth-sram:
 		      " and " idd + 0; exit 1 } }' $(SRAM_BUILD)/stat.txt
 	@echo "synth-sram: every pin registered, no asynchronous reset in front of the output registers"
 
-# Run the controller into the SRAM model at both capture halves, then a wrong capture edge and a missing
-# turnaround gap, each of which must fail
+# Run the controller into the SRAM model at both capture halves in Icarus, then a wrong capture edge and a
+# missing turnaround gap, each of which must fail, then the first run again in Verilator
 SRAM_SMOKE_RUNS := bank-a:1:3:0:1 bank-b:1:3:556:1 second-half:0:2:5000:1
 SRAM_SMOKE_BAD_RUNS := wrong-edge:1:2:0:1 no-gap:1:3:0:0
 
@@ -79,6 +79,15 @@ check-sram-smoke:
 		grep -q "^sram-smoke: FAIL" $(SRAM_BUILD)/smoke/$$name.log \
 			|| { echo "sram-smoke: $$name was not caught"; exit 1; }; \
 	done
+	@echo "sram-smoke: bank-a in Verilator"
+	rm -rf $(SRAM_BUILD)/smoke/verilator
+	timeout 900 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-TIMESCALEMOD --top-module sram_smoke_tb --Mdir $(SRAM_BUILD)/smoke/verilator $(SRAM_MODEL) \
+		$(SRAM_ALL) tb/sram_smoke/sram_smoke_tb.sv > $(SRAM_BUILD)/smoke/verilator.log 2>&1 \
+		|| { tail -20 $(SRAM_BUILD)/smoke/verilator.log; exit 1; }
+	timeout 300 $(SRAM_BUILD)/smoke/verilator/Vsram_smoke_tb > $(SRAM_BUILD)/smoke/bank-a-verilator.log 2>&1 || true
+	@grep -E "^(sram-smoke|read latency|model|reads returned|\[cycle)" $(SRAM_BUILD)/smoke/bank-a-verilator.log | head -20
+	@grep -q "^sram-smoke: PASS" $(SRAM_BUILD)/smoke/bank-a-verilator.log
 	@echo "sram-smoke: every run as expected"
 
 # Place and route one controller out of context at both capture halves, outside CI
