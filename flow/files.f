@@ -19,7 +19,8 @@ rtl/port/rgmii_tx.sv
 rtl/port/mac_tx.sv
 rtl/port/hold_queue.sv
 rtl/port/port_tx.sv
-rtl/top/placeholders/sram_ctrl.sv
+rtl/sram/sram_capture.sv
+rtl/sram/sram_ctrl.sv
 rtl/top/placeholders/lookup_side.sv
 rtl/host/host_fifo.sv
 rtl/host/qspi_slave.sv

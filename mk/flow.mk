@@ -69,9 +69,10 @@ check-synth: synth
 CHECKS += pack
 check-pack: synth
 	@mkdir -p $(FLOW_BUILD)/pack
-	@$(FLOW_STAGE) --name pack --inputs $(FLOW_JSON) $(FLOW_LPF) \
+	@status=0; $(FLOW_STAGE) --name pack --inputs $(FLOW_JSON) $(FLOW_LPF) \
 		--outputs $(FLOW_BUILD)/pack/nextpnr.log --console $(FLOW_BUILD)/pack/nextpnr.console -- \
 		timeout 600 nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_JSON) --lpf $(FLOW_LPF) --pack-only \
-		-l $(FLOW_BUILD)/pack/nextpnr.log
-	@$(FLOW_REPORT) pack --log $(FLOW_BUILD)/pack/nextpnr.log --ports $(FLOW_PORTS) --pll-bel EHXPLL_UR \
-		--expect $(FLOW_CLOCKS)
+		-l $(FLOW_BUILD)/pack/nextpnr.log || status=$$?; \
+	$(FLOW_REPORT) pack --log $(FLOW_BUILD)/pack/nextpnr.log --ports $(FLOW_PORTS) --pll-bel EHXPLL_UR \
+		--expect $(FLOW_CLOCKS); \
+	report=$$?; [ $$status -eq 0 ] && [ $$report -eq 0 ]

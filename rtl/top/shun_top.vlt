@@ -9,6 +9,9 @@ lint_off -rule PROCASSINIT -file "*rtl/top/time_base.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/shun_top.sv" -match "*'hit*"
 // Events are taken from the low bits of each counter, and some counters have no event
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/port_events.sv" -match "*_stats'*"
+// Port resets are also read as data: the hold queue samples its transmitter's reset through a
+// synchronizer, and the statistics events are muted during a port reset
+lint_off -rule SYNCASYNCNET -file "*rtl/common/reset_sync.sv" -match "*stream_reset_sync__rst*"
 // Placeholders stand in for units not yet written and ignore most of their inputs
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/placeholders/*.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/top/placeholders/*.sv"
