@@ -34,7 +34,7 @@ PNR_DIR = $(FLOW_BUILD)/pnr-s$(SEED)
 
 pnr: pnr-top
 
-pnr-top: synth
+pnr-top: $(if $(PNR_NO_SYNTH),,synth)
 	@mkdir -p $(PNR_DIR)
 	@status=0; $(FLOW_STAGE) --name pnr-s$(SEED) --inputs $(FLOW_JSON) $(FLOW_LPF) \
 		--outputs $(PNR_DIR)/shun_top.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
@@ -48,11 +48,13 @@ pnr-top: synth
 	report=$$?; cat $(PNR_DIR)/summary.txt; [ $$status -eq 0 ] && [ $$report -eq 0 ]
 
 # Place and route every seed side by side, each in its own folder
+# The seeds share the one netlist synthesized first, so none of them starts
+# another synthesis when a source changes under the run.
 pnr-seeds: synth
 	@$(MAKE) --no-print-directory -k -j $(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
 
 pnr-seed-%:
-	@$(MAKE) --no-print-directory pnr-top SEED=$*
+	@$(MAKE) --no-print-directory pnr-top SEED=$* PNR_NO_SYNTH=1
 
 # Pack the bitstream of one seed
 bit: pnr-top
