@@ -111,6 +111,30 @@ pair is as well.
 - The next run should use the real SRAM controller, and the lookup side once it exists, so that the
   lookup_clk, sram_clk and capture-clock figures mean something. Seeds 2 to 4 were not run.
 
+## Seeds 2 and 3
+
+Seeds 2 and 3 were run side by side with `make pnr-seeds PNR_SEEDS="2 3"` on a later netlist (commit
+3c9417b, with the transmit path of commit 41758aa, the SRAM placeholder that holds its pins and
+other changes that were uncommitted at the time). A source edited during the run made both seeds
+start their own synthesis into the same folder. Both produced the same netlist (content hash
+4f1e69840713, 14,489 LUT4 sites, 9,647 flip-flops and 46 DP16KD), and `pnr-seeds` now keeps every
+seed on the netlist synthesized first. nextpnr took 308 s for seed 2 and 285 s for seed 3.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Target |
+|---|---|---|---|---|
+| core_clk | 106.94 | 105.92 | 102.91 | 125.00 |
+| rx_clk[0] | 155.69 | 164.26 | 163.48 | 125.00 |
+| rx_clk[1] | 179.95 | 174.89 | 175.53 | 125.00 |
+| rx_clk[2] | 181.98 | 159.44 | 169.84 | 125.00 |
+| rx_clk[3] | 185.15 | 166.17 | 173.91 | 125.00 |
+| lookup_clk (placeholder) | 112.96 | 113.69 | 117.88 | 90.00 |
+| sram_clk (placeholder) | 172.06 | 174.40 | 167.14 | 150.01 |
+| TRELLIS_COMB placed | 14,970 | 15,683 | 15,683 | 83,640 |
+
+core_clk misses on every seed, each time in the host port's statistics path (9.44 ns on seed 2, of
+which 5.96 ns is routing). Every reported crossing of seeds 2 and 3 is under its bound as well, the
+largest being 2.98 ns from core_clk to lookup_clk on seed 3. Seed 4 was not run.
+
 ![Placement by clock domain](pnr-top-placeholders-s1.png)
 
 The picture was drawn by `runs/placement.py` from the routed design. Logic tiles are coloured by
