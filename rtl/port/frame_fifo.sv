@@ -38,16 +38,30 @@ module frame_fifo #(
   // Reset both sides together
   // A reset on either side is taken by both, and neither side moves until the
   // other has left reset too, so the two pointers always restart as a pair.
-  logic rst_any;
+  // verilator lint_off SYNCASYNCNET
+  logic wr_rst_local;
+  logic rd_rst_local;
+  // verilator lint_on SYNCASYNCNET
+  logic rd_rst_at_wr;
+  logic wr_rst_at_rd;
   logic wr_alive;
   logic rd_alive;
   logic rd_alive_at_wr;
   logic wr_alive_at_rd;
 
-  assign rst_any = wr_rst_in | rd_rst_in;
+  reset_sync wr_local_sync (.clk(wr_clk), .rst_async(wr_rst_in), .rst(wr_rst_local));
+  reset_sync rd_local_sync (.clk(rd_clk), .rst_async(rd_rst_in), .rst(rd_rst_local));
 
-  reset_sync wr_reset_sync (.clk(wr_clk), .rst_async(rst_any), .rst(wr_rst));
-  reset_sync rd_reset_sync (.clk(rd_clk), .rst_async(rst_any), .rst(rd_rst));
+  // Take the other side's reset on the clock
+  // An asynchronous clear from the other domain could change this side's outputs
+  // between its clock edges and tear a word that the logic behind it is taking.
+  sync_bits #(.RESET_VALUE(1'b1)) rd_reset_seen (
+    .clk(wr_clk), .rst(wr_rst_local), .d(rd_rst_local), .q(rd_rst_at_wr));
+  sync_bits #(.RESET_VALUE(1'b1)) wr_reset_seen (
+    .clk(rd_clk), .rst(rd_rst_local), .d(wr_rst_local), .q(wr_rst_at_rd));
+
+  reset_sync wr_reset_sync (.clk(wr_clk), .rst_async(wr_rst_in | rd_rst_at_wr), .rst(wr_rst));
+  reset_sync rd_reset_sync (.clk(rd_clk), .rst_async(rd_rst_in | wr_rst_at_rd), .rst(rd_rst));
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) wr_alive <= 1'b0;
