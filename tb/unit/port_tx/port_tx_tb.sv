@@ -216,7 +216,6 @@ module port_tx_tb;
   int since_write = 0;
   int writing_word = -1;
   int data_count [FRAMES];
-  int first_cycle_write = 0;
 
   always @(posedge core_clk) begin
     // Record the word taken at this edge
@@ -256,6 +255,21 @@ module port_tx_tb;
       since_write = 1;
     end
   end
+
+  // Write the next word in the first cycle after a reset ends, if rdy is up by then
+  task automatic first_cycle_write(input string which);
+    #1;
+    if (in_rdy === 1'b1 && word_head < word_tail) begin
+      in_wr = 1'b1;
+      {in_ctrl, in_data} = word_queue[word_head % WORDS];
+      writing_word = word_head;
+      word_head++;
+      since_write = 1;
+      $display("  first cycle after the %s reset: word written", which);
+    end else begin
+      $display("  note: in_rdy low in the first cycle after the %s reset", which);
+    end
+  endtask
 
   // Decisions in the order given, each presented once its frame's header is in
   // and held until taken
@@ -921,6 +935,7 @@ module port_tx_tb;
     f = make_frame(120, '0, FATE_SEND, 1, 1'b0);
     push_decision(f, 1'b0, 2);
     @(posedge core_clk) core_rst <= 1'b0;
+    first_cycle_write("transmitter");
     source_enable = 1'b1;
     f = make_frame(64, '0, FATE_SEND, 1, 1'b0);
     push_local(f, 1);
@@ -953,16 +968,18 @@ module port_tx_tb;
     @(posedge core_clk);
     word_head = word_tail;
     decision_head = decision_tail;
-    repeat (40) @(posedge core_clk);
     // A stale decision waits at the input across the release
     push_raw_decision(f, epoch, frame_seq[f % FRAMES], 1'b0, 0);
+    repeat (40) @(posedge core_clk);
+    if (decision_valid !== 1'b1) fail("stale decision not presented in reset");
     source_enable = 1'b0;
     tx_stream_rst <= 1'b0;
     epoch <= epoch + 1'b1;
     next_seq = '0;
-    @(posedge core_clk);
+    #1;
     f = make_frame(90, '0, FATE_SEND, 1, 1'b0);
     push_decision(f, 1'b0, 1);
+    first_cycle_write("stream");
     source_enable = 1'b1;
     wait_quiet(300);
     expect_stat("late", stats.late, stats_before.late, 1);

@@ -1,0 +1,41 @@
+# Unit testbenches
+UNIT_BUILD := $(BUILD)/unit
+UNIT_TIME_LIMIT ?= 300
+UNIT_IVERILOG := iverilog -g2012 -Wno-timescale
+
+# Fail on any missing source, then build and run one testbench in Icarus.
+# The run passes only with exit status 0 and a closing tally with no failure.
+# $(1) build folder, $(2) top module, $(3) sources, $(4) extra iverilog options
+define unit_icarus
+	@for file in $(3); do test -f $$file || { echo "missing source $$file"; exit 1; }; done
+	@mkdir -p $(1)
+	rm -f $(1)/$(2).vvp $(1)/run.log
+	$(UNIT_IVERILOG) $(4) -s $(2) -o $(1)/$(2).vvp $(3) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	@test -s $(1)/$(2).vvp || { echo "$(2) did not build"; exit 1; }
+	@{ timeout $(UNIT_TIME_LIMIT) vvp -n $(1)/$(2).vvp; echo "exit status $$?"; } 2>&1 | tee $(1)/run.log
+	@grep -q "^exit status 0$$" $(1)/run.log
+	@grep -Eq "^[1-9][0-9]* passed, 0 failed$$" $(1)/run.log
+endef
+
+UNIT_PKG_SRC := rtl/shun_pkg.sv rtl/generated/shun_hash_pkg.sv
+
+# Port receive stream
+UNIT_PORT_RX_SRC := $(UNIT_PKG_SRC) rtl/port/port_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+	rtl/io/ddr_in.sv rtl/port/rgmii_rx.sv rtl/port/mac_rx.sv rtl/port/frame_fifo.sv rtl/port/framer.sv \
+	rtl/port/parser.sv rtl/port/key_hash.sv rtl/port/port_rx.sv tb/models/rgmii_phy.sv \
+	tb/unit/port_rx/port_rx_tb.sv
+
+CHECKS += unit-port-rx
+.PHONY: check-unit-port-rx
+check-unit-port-rx:
+	$(call unit_icarus,$(UNIT_BUILD)/port_rx,port_rx_tb,$(UNIT_PORT_RX_SRC),)
+
+# Port transmit stream
+UNIT_PORT_TX_SRC := $(UNIT_PKG_SRC) rtl/common/sync_bits.sv rtl/io/ddr_out.sv rtl/port/port_tx_pkg.sv \
+	rtl/port/hold_queue.sv rtl/port/mac_tx.sv rtl/port/rgmii_tx.sv rtl/port/port_tx.sv \
+	tb/models/rgmii_phy.sv tb/unit/port_tx/port_tx_tb.sv
+
+CHECKS += unit-port-tx
+.PHONY: check-unit-port-tx
+check-unit-port-tx:
+	$(call unit_icarus,$(UNIT_BUILD)/port_tx,port_tx_tb,$(UNIT_PORT_TX_SRC),)
