@@ -211,10 +211,12 @@ module hold_queue
   logic allocate;
   logic [SLOT_LOG2-1:0] allocate_index;
   logic local_pending;
+  logic local_counted;
   logic local_checked;
   logic local_window;
   logic [SEQ_W-1:0] local_pending_seq;
   logic remote_pending;
+  logic remote_counted;
   logic remote_checked;
   logic remote_window;
   logic remote_epoch_ok;
@@ -228,18 +230,22 @@ module hold_queue
   logic local_write;
   logic remote_write;
   logic remote_late;
+  logic local_used;
+  logic remote_used;
 
   // A sequence number is outstanding while its distance below the newest one is less
-  // than the count of frames not yet released. The distance is registered against the
-  // value newest_seq takes in the next cycle, and the compare is registered once more.
+  // than the count of frames not yet released. The distance is registered a cycle after
+  // the decision, against the value newest_seq takes in the next cycle, and the compare
+  // is registered once more, so a decision is checked two cycles after it is taken.
   // The compare is then a cycle old, so a decision may still be taken for the frame
   // released in the cycle before. That slot is dead and is cleared again when it is
   // next allocated, because at most SLOTS - 2 frames are ever outstanding.
   assign newest_next = sequence_write ? in_data[SEQ_W-1:0] : newest_seq;
-  assign local_ok = local_checked && local_window;
-  assign local_stale = local_checked && !local_window;
-  assign remote_ok = remote_checked && remote_window && remote_epoch_ok && !bypass_now;
-  assign remote_late = remote_checked && !(remote_window && remote_epoch_ok && !bypass_now);
+  assign local_ok = local_checked && local_window && !local_used;
+  assign local_stale = local_checked && !local_window && !local_used;
+  assign remote_ok = remote_checked && remote_window && remote_epoch_ok && !bypass_now && !remote_used;
+  assign remote_late = remote_checked && !(remote_window && remote_epoch_ok && !bypass_now)
+                       && !remote_used;
   assign decision_ready = alive && !remote_pending;
 
   // Share the write port: allocation, then local, then lookup decisions
@@ -281,7 +287,7 @@ module hold_queue
 
   assign local_queued = local_write_ptr != local_read_ptr;
   assign local_queue_head = local_queue[local_read_ptr[LOCAL_LOG2-1:0]];
-  assign local_free = !local_pending || local_write || local_stale;
+  assign local_free = !local_pending || local_write || local_stale || local_used;
   assign local_from_queue = local_free && local_queued;
   assign local_direct = local_free && !local_queued && local_valid && alive;
   assign local_push = local_valid && alive && !local_direct
@@ -297,11 +303,13 @@ module hold_queue
       local_write_ptr <= '0;
       local_read_ptr <= '0;
       local_pending <= 1'b0;
+      local_counted <= 1'b0;
       local_checked <= 1'b0;
       local_window <= 1'b0;
       local_pending_seq <= '0;
       local_distance <= '0;
       remote_pending <= 1'b0;
+      remote_counted <= 1'b0;
       remote_checked <= 1'b0;
       remote_window <= 1'b0;
       remote_epoch_ok <= 1'b0;
@@ -315,31 +323,36 @@ module hold_queue
       if (local_from_queue) local_read_ptr <= local_read_ptr + 1'b1;
       if (local_from_queue || local_direct) begin
         local_pending <= 1'b1;
+        local_counted <= 1'b0;
         local_checked <= 1'b0;
         local_pending_seq <= local_from_queue ? local_queue_head : local_seq;
-      end else if (local_write || local_stale) begin
+      end else if (local_write || local_stale || local_used) begin
         local_pending <= 1'b0;
+        local_counted <= 1'b0;
         local_checked <= 1'b0;
       end else begin
-        local_checked <= local_pending;
+        local_counted <= local_pending;
+        local_checked <= local_counted;
       end
-      local_distance <= newest_next - (local_from_queue ? local_queue_head
-                                       : local_direct ? local_seq : local_pending_seq);
+      local_distance <= newest_next - local_pending_seq;
       local_window <= SEQ_W'(outstanding) > local_distance;
 
       if (decision_valid && decision_ready) begin
         remote_pending <= 1'b1;
+        remote_counted <= 1'b0;
         remote_checked <= 1'b0;
         remote <= decision;
-      end else if (remote_write || remote_late) begin
+      end else if (remote_write || remote_late || remote_used) begin
         remote_pending <= 1'b0;
+        remote_counted <= 1'b0;
         remote_checked <= 1'b0;
       end else begin
-        remote_checked <= remote_pending;
+        remote_counted <= remote_pending;
+        remote_checked <= remote_counted;
       end
-      remote_distance <= newest_next - (decision_ready ? decision.seq : remote.seq);
+      remote_distance <= newest_next - remote.seq;
       remote_window <= SEQ_W'(outstanding) > remote_distance;
-      remote_epoch_ok <= (decision_ready ? decision.epoch : remote.epoch) == epoch;
+      remote_epoch_ok <= remote.epoch == epoch;
     end
   end
 
@@ -453,6 +466,9 @@ module hold_queue
   logic expired;
   logic remote_head;
   logic local_head;
+  logic local_match;
+  logic remote_match;
+  logic head_settled;
   logic pass_decided;
   logic drop_decided;
   logic bypassed;
@@ -468,13 +484,16 @@ module hold_queue
   assign head_slot = head_seq[SLOT_LOG2-1:0];
   assign decided = decided_ok && decision_bits[1];
   assign expired = decided_ok && !decision_bits[1] && timed_out;
-  assign remote_head = remote_pending && remote.seq == head_seq && remote.epoch == epoch && !bypass_now;
-  assign local_head = local_pending && local_pending_seq == head_seq;
+  assign remote_head = remote_pending && !remote_used && remote_match && !bypass_now;
+  assign local_head = local_pending && local_counted && head_settled && local_match && !local_used;
   assign drop_decided = decided && decision_bits[0] || remote_head && remote.drop;
   assign pass_decided = decided && !decision_bits[0] || remote_head && !remote.drop || local_head;
   assign bypassed = bypass_now || head_bypass;
   assign release_send = head_ready && (pass_decided || bypassed || expired);
   assign release_frame = state == WAIT && (tx_down || drop_decided || release_send);
+
+  // A decision that releases the head frame directly is used up there. It is retired a
+  // cycle later, which is still before its own check can count it late.
   assign malformed = state == FIND_META && word_valid && word_metadata && next_valid && !next.seq_header;
   assign next_frame = word_metadata && !first_word;
 
@@ -545,6 +564,11 @@ module hold_queue
       head_bypass <= 1'b0;
       first_word <= 1'b0;
       heads_passed <= '0;
+      local_used <= 1'b0;
+      remote_used <= 1'b0;
+      local_match <= 1'b0;
+      remote_match <= 1'b0;
+      head_settled <= 1'b0;
       read_ok <= 1'b0;
       decided_ok <= 1'b0;
       decision_bits <= '0;
@@ -557,6 +581,16 @@ module hold_queue
         head_bypass <= word[0];
       end
       if (release_frame || malformed) heads_passed <= heads_passed + 1'b1;
+      local_used <= release_frame && local_head && !local_write && !local_stale;
+
+      // Match a local decision against the head a cycle after either was loaded, and a
+      // lookup decision against the values that both registers take at this edge
+      local_match <= local_pending_seq == head_seq;
+      head_settled <= state == WAIT;
+      remote_match <= (decision_valid && decision_ready ? decision.seq : remote.seq)
+                      == (state == FIND_META ? next.word[SEQ_W-1:0] : head_seq)
+                      && (decision_valid && decision_ready ? decision.epoch : remote.epoch) == epoch;
+      remote_used <= release_frame && remote_head && !remote_write && !remote_late;
       if (release_frame) first_word <= 1'b1;
       else if (take) first_word <= 1'b0;
 
