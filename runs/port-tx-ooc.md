@@ -15,24 +15,23 @@ from core_clk.
 
 ## Result
 
-At commit 96bcfc4 every seed tried meets 166 MHz.
+At commit 268a4ba every seed tried meets 166 MHz.
 
 | Seed | Max frequency (MHz) | Critical path |
 |---|---|---|
-| 1 | 169.58 | frame memory DOB to capture register |
-| 2 | 170.27 | frame memory DOB to capture register |
-| 3 | 167.64 | frame memory DOB to capture register |
-| 4 | 169.52 | frame memory DOB to capture register |
+| 1 | 175.96 | MAC state to the enable of a statistics counter |
+| 2 | 171.79 | prefetch pointer to the enable of a statistics counter |
+| 3 | 175.59 | frame memory DOB to capture register |
+| 4 | 171.35 | frame memory DOB to capture register |
 
-Resources on seed 1 (nextpnr): 1,271 TRELLIS_COMB, 944 TRELLIS_FF, 19 TRELLIS_RAMW and
-9 DP16KD. The synthesis check with the ODDRX1F cells (`make check-synth-port-tx`) reports 585
-LUT4, 225 CCU2C, 934 TRELLIS_FF, 19 TRELLIS_DPR16X4, 9 DP16KD and 6 ODDRX1F.
+Resources on seed 1 (nextpnr): 1,461 TRELLIS_COMB, 924 TRELLIS_FF, 41 TRELLIS_RAMW and
+9 DP16KD. The synthesis check with the ODDRX1F cells (`make check-synth-port-tx`) reports 676
+LUT4, 213 CCU2C, 914 TRELLIS_FF, 41 TRELLIS_DPR16X4, 9 DP16KD and 6 ODDRX1F.
 
-The limit on every seed is the block RAM clock-to-out, as on seed 1:
+The block RAM path on seeds 3 and 4 is the floor for this structure:
 
-    clk-to-q  4.26  4.26 Source queue.memory.0.3.DOB7
-    routing   1.63  5.90 Net queue.memory_q[34] (51,22) -> (51,5)
-    setup     0.00  5.90 Source queue.capture_TRELLIS_FF_Q_56.M
+    clk-to-q  4.26  4.26 Source queue.memory.0.3.DOB8
+    setup     0.00  5.70 Source queue.capture_TRELLIS_FF_Q_1.M
 
 ## How it got there
 
@@ -59,15 +58,36 @@ counter. Each later run removed the worst path found in the one before.
 | Decision window compare registered | 170.04 |
 | Timeout counted only on a valid scoreboard read (functional fix) | 169.58 |
 
+Seeds 1 to 4 gave 169.58, 170.27, 167.64 and 169.52 MHz at that point (commit 96bcfc4).
+
 Some steps lost frequency on seed 1 while removing their path, because placement moved the
 block RAMs and their loads apart. The enable taken from the stall alone was replaced in the
 next step.
 
 Before the window compare was registered, seeds 2 to 4 gave 161.63, 162.87 and 171.12 MHz. With
 it, seeds 1 to 8 gave 170.04, 172.53, 171.17, 158.28, 171.79, 165.73, 168.18 and 169.64 MHz,
-each limited by the block RAM output routing. Seed 4 placed the capture register 2.06 ns from
-the block RAM. The constraint does not change this: placing at `--freq 166` gave the same four
-figures on seeds 1 to 4.
+each limited by the block RAM output routing. The constraint does not change this: placing at
+`--freq 166` gave the same four figures on seeds 1 to 4.
+
+The design was then brought in line with the specification and its unit testbench: drops read
+through at a word per cycle, a released frame starting within six cycles, the 2 KB gap watermark,
+the 4,096-cycle timeout, and local decisions in consecutive cycles. That added a prefetch FIFO, a
+direct release on the head frame's own decision and a local decision queue, and each addition
+first put its own path on top. The unit testbench allows six cycles from release to the first
+preamble byte. Run with a budget of four it failed at five cycles, and run with a budget of five
+it passed both before and after the head match was registered, so the worst release takes five
+cycles.
+
+| Change | Seeds 1 to 4 (MHz) |
+|---|---|
+| Specification alignment (prefetch FIFO, direct release, local queue) | 153.96, 151.19, 157.88, 156.79 |
+| Decision distance computed from its own register, checked at two cycles | 168.44, 167.59, not run, not run |
+| Decision used by a direct release retired in the same cycle | 131.18, 141.32, 133.33, 140.69 |
+| The same, retired a cycle later | 167.22, 164.50, 157.43, 169.09 |
+| Head match registered | 175.96, 171.79, 175.59, 171.35 |
+
+The third row fixed decisions counted late after a direct release, and its timing was repaired
+in the fourth.
 
 ## Open points
 
