@@ -100,7 +100,8 @@ module hold_queue
   end
 
   // Frame storage
-  // A slot is never read while it is written, so synthesis adds no collision logic.
+  // A slot read while it is written never enters a valid stage, so synthesis adds no
+  // collision logic.
   (* no_rw_check *)
   logic [WORD_W-1:0] memory [DEPTH];
   logic [WORD_W-1:0] memory_q;
@@ -110,7 +111,7 @@ module hold_queue
   always_ff @(posedge core_clk)
     if (write_en) memory[write_ptr[DEPTH_LOG2-1:0]] <= write_word;
 
-  // Read into an empty memory stage; an empty slot read here is never marked valid
+  // Read whenever there is credit; a slot read before it is written is never marked valid
   always_ff @(posedge core_clk)
     if (memory_enable) memory_q <= memory[read_ptr[DEPTH_LOG2-1:0]];
 
