@@ -206,23 +206,27 @@ def pnr(args):
         if verdict != "PASS":
             problems.append("clock %s misses its target (%.2f of %.2f MHz)" % (name, achieved, target))
 
-    # Hold every crossing within one period of the faster of its two clocks
-    # nextpnr reports only the worst path of each pair, so a pair under the
-    # bound has every path under it. That keeps the bits of a gray pointer
-    # within one sampling period of each other.
+    # Hold every crossing within one period of the faster of its two clocks, or
+    # half of it between opposite edges. nextpnr reports only the worst path of
+    # each pair, so a pair under the bound has every path under it. That keeps
+    # the bits of a gray pointer within one sampling period of each other.
     target = {clock_name(net): mhz for net, mhz in constraints.items()}
     print("cross-domain paths as reported (worst path of each pair)")
-    print("  %-16s %-16s %9s %9s" % ("from", "to", "delay ns", "bound ns"))
+    print("  %-22s %-22s %9s %9s" % ("from", "to", "delay ns", "bound ns"))
     for source, sink, delay in crossings:
         source_name = clock_name(re.sub(r"^(posedge|negedge) ", "", source))
         sink_name = clock_name(re.sub(r"^(posedge|negedge) ", "", sink))
+        source_label = source_name + (" (fall)" if source.startswith("negedge") else "")
+        sink_label = sink_name + (" (fall)" if sink.startswith("negedge") else "")
         if "<async>" in (source_name, sink_name):
-            print("  %-16s %-16s %9.2f %9s" % (source_name, sink_name, delay, "pin"))
+            print("  %-22s %-22s %9.2f %9s" % (source_label, sink_label, delay, "pin"))
             continue
         if source_name not in target or sink_name not in target:
             raise ReportError("crossing %s -> %s names a clock with no constraint" % (source_name, sink_name))
         bound = 1000.0 / max(target[source_name], target[sink_name])
-        print("  %-16s %-16s %9.2f %9.2f%s" % (source_name, sink_name, delay, bound,
+        if source.startswith("negedge") != sink.startswith("negedge"):
+            bound /= 2.0
+        print("  %-22s %-22s %9.2f %9.2f%s" % (source_label, sink_label, delay, bound,
                                              "" if delay <= bound else "  OVER"))
         if delay > bound:
             problems.append("crossing %s -> %s takes %.2f ns, over its %.2f ns bound"
