@@ -927,26 +927,33 @@ task automatic test_statistics();
   settle(STAT_SETTLE + 10);
   check(m_stat[33] > 64'h1_0000_0000, "counter 33 did not pass 2^32 in the test");
 
-  // The high half returns the capture of the last low-half read, of whichever counter
-  // Single-word frames in mode 3 end on a rising edge, so no later word is fetched.
+  // The high half returns the capture of the last low-half read, of whichever counter. A read of
+  // a high half alone also fetches the next low half, which the host never samples.
   saved_mode = spi_mode;
-  spi_mode = 3;
-  load_counter(33, 64'h0000_0001_FFFF_FD44);
-  read_reg(A_STATISTICS + 16'd264, low);
-  check_value("counter 33 low half", low, 32'hFFFF_FD44);
-  pulse_rx_frame(2, 1500);
-  read_reg(A_STATISTICS + 16'd268, low);
-  check_value("counter 33 high half captured before its low half wrapped", low, 32'h0000_0001);
-  read_reg(A_STATISTICS + 16'd264, low);
-  check_value("counter 33 low half after the wrap", low, 32'h0000_0320);
-  read_reg(A_STATISTICS + 16'd268, low);
-  check_value("counter 33 high half after the wrap", low, 32'h0000_0002);
-  read_reg(A_STATISTICS + 16'd0, low);
-  read_reg(A_STATISTICS + 16'd268, low);
-  check_value("counter 33 high half after the low half of counter 0", low, 32'd0);
-  read_reg(A_STATISTICS + 16'd264, low);
-  read_reg(A_STATISTICS + 16'd4, low);
-  check_value("counter 0 high half after the low half of counter 33", low, 32'h0000_0002);
+  for (int mode = 0; mode < 2; mode++) begin
+    spi_mode = (mode == 0) ? 3 : 0;
+    load_counter(33, 64'h0000_0001_FFFF_FD44);
+    load_counter(34, 64'h0000_0009_0000_0000);
+    read_reg(A_STATISTICS + 16'd264, low);
+    check_value("counter 33 low half", low, 32'hFFFF_FD44);
+    pulse_rx_frame(2, 1500);
+    read_reg(A_STATISTICS + 16'd268, low);
+    check_value($sformatf("mode %0d: counter 33 high half captured before its low half wrapped", spi_mode), low,
+                32'h0000_0001);
+    read_reg(A_STATISTICS + 16'd268, low);
+    check_value($sformatf("mode %0d: counter 33 high half read again, after a frame that fetched counter 34 low half unsampled",
+                          spi_mode), low, 32'h0000_0001);
+    read_reg(A_STATISTICS + 16'd264, low);
+    check_value("counter 33 low half after the wrap", low, 32'h0000_0320);
+    read_reg(A_STATISTICS + 16'd268, low);
+    check_value("counter 33 high half after the wrap", low, 32'h0000_0002);
+    read_reg(A_STATISTICS + 16'd0, low);
+    read_reg(A_STATISTICS + 16'd268, low);
+    check_value("counter 33 high half after the low half of counter 0", low, 32'd0);
+    read_reg(A_STATISTICS + 16'd264, low);
+    read_reg(A_STATISTICS + 16'd4, low);
+    check_value("counter 0 high half after the low half of counter 33", low, 32'h0000_0002);
+  end
   spi_mode = saved_mode;
 
   check_counter("after traffic", 32);
@@ -985,6 +992,11 @@ task automatic test_timestamp();
   check_timestamp("timestamp low, then high in a later frame", {high, low}, fetch);
   read_reg(A_TIMESTAMP_HIGH, rd[5]);
   check_value("TIMESTAMP_HIGH read twice", rd[5], high);
+
+  // A read of CURRENT_SECOND alone fetches TIMESTAMP_LOW, which the host never samples
+  read_reg(A_CURRENT_SECOND, rd[5]);
+  read_reg(A_TIMESTAMP_HIGH, rd[5]);
+  check_value("TIMESTAMP_HIGH after a frame that fetched TIMESTAMP_LOW unsampled", rd[5], high);
   spi_mode = saved_mode;
   @(negedge core_clk);
   timestamp_running = 1'b0;
