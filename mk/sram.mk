@@ -44,7 +44,7 @@ check-synth-sram:
 	@awk '$$2 == "cells" || $$2 ~ /^(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|ODDRX1F|IDDRX1F)$$/ \
 		{ print "synth-sram: " $$2 " " $$1 }' $(SRAM_BUILD)/stat.txt
 	@awk '$$2 == "ODDRX1F" { odd = $$1 } $$2 == "IDDRX1F" { idd = $$1 } \
-		END { if (odd != 68 || idd != 36) { print "synth-sram: expected 68 ODDRX1F and 36 IDDRX1F, got " odd + 0 \
+		END { if (odd != 68 || idd != 0) { print "synth-sram: expected 68 ODDRX1F and no IDDRX1F, got " odd + 0 \
 		      " and " idd + 0; exit 1 } }' $(SRAM_BUILD)/stat.txt
 	@echo "synth-sram: every pin registered, no asynchronous reset in front of the output registers"
 

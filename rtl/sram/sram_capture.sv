@@ -67,12 +67,17 @@ module sram_capture
       tag_pipe[i] <= tag_pipe[i - 1];
   end
 
-  // Register the bus at the pins
+  // Register the bus in fabric flops beside the pins
+  // Each DQ pin's I/O cell already holds the write-data register on sram_clk and
+  // takes only one clock, so the capture registers sit in the fabric. The second
+  // stage keeps the latency that the capture edge count assumes.
+  logic [SRAM_DATA_W-1:0] captured_at_pins;
   logic [SRAM_DATA_W-1:0] captured;
-  logic [SRAM_DATA_W-1:0] unused_captured_fall;
 
-  ddr_in #(.WIDTH(SRAM_DATA_W)) data_in (
-    .clk(capture_clk), .pad(dq_in), .rise(captured), .fall(unused_captured_fall));
+  always_ff @(posedge capture_clk) begin
+    captured_at_pins <= dq_in;
+    captured <= captured_at_pins;
+  end
 
   // Cross into sram_clk
   logic unused_write_ready;
