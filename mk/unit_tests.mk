@@ -59,3 +59,35 @@ check-unit-sram-ctrl:
 $(UNIT_SRAM_RUNS): unit-sram-ctrl-%:
 	$(call unit_icarus,$(UNIT_BUILD)/sram_ctrl/$*,sram_ctrl_tb,$(UNIT_SRAM_SRC),\
 		$(addprefix -Psram_ctrl_tb.,$(join BANK= CAPTURE_PHASE_PS= FLIGHT_PS= SLOW_CORNER=,$(UNIT_SRAM_RUN_$*))))
+
+# Lint the testbenches and the PHY model with the units they drive, outside CI
+UNIT_VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wno-TIMESCALEMOD
+.PHONY: lint-unit
+lint-unit:
+	verilator --lint-only -Wall $(UNIT_VERILATOR_FLAGS) --top-module port_rx_tb tb/unit/unit.vlt rtl/port/port_rx.vlt \
+		$(UNIT_PORT_RX_SRC)
+	verilator --lint-only -Wall $(UNIT_VERILATOR_FLAGS) --top-module port_tx_tb tb/unit/unit.vlt rtl/port/port_tx.vlt \
+		$(UNIT_PORT_TX_SRC)
+	verilator --lint-only -Wall $(UNIT_VERILATOR_FLAGS) --top-module sram_ctrl_tb tb/unit/unit.vlt rtl/sram/sram.vlt \
+		$(UNIT_SRAM_SRC)
+	@echo "lint-unit: clean"
+
+# Run the port testbenches in Verilator, outside CI because each build takes minutes
+.PHONY: unit-verilator
+unit-verilator:
+	@set -e; for name in port_rx port_tx; do \
+		case $$name in port_rx) sources="$(UNIT_PORT_RX_SRC)";; port_tx) sources="$(UNIT_PORT_TX_SRC)";; esac; \
+		rm -rf $(UNIT_BUILD)/verilator/$$name; \
+		mkdir -p $(UNIT_BUILD)/verilator; \
+		echo "unit-verilator: building $$name"; \
+		timeout 1800 verilator --binary -j 2 $(UNIT_VERILATOR_FLAGS) -Wno-fatal -Wno-lint -Wno-style \
+			--top-module $${name}_tb --Mdir $(UNIT_BUILD)/verilator/$$name -o $${name}_tb $$sources \
+			> $(UNIT_BUILD)/verilator/$$name.log 2>&1 || { tail -20 $(UNIT_BUILD)/verilator/$$name.log; exit 1; }; \
+	done
+	@status=0; for name in port_rx port_tx; do \
+		echo "unit-verilator: running $$name"; \
+		log=$(UNIT_BUILD)/verilator/$$name-run.log; \
+		timeout $(UNIT_TIME_LIMIT) $(UNIT_BUILD)/verilator/$$name/$${name}_tb > $$log 2>&1 || status=1; \
+		grep -E "FAIL|note|passed," $$log; \
+		grep -Eq "^[1-9][0-9]* passed, 0 failed$$" $$log || status=1; \
+	done; exit $$status

@@ -356,12 +356,15 @@ module port_tx_tb;
   always @(posedge core_clk)
     if (tx_stream_rst && (in_rdy === 1'b1 || decision_ready === 1'b1)) rdy_in_reset++;
 
-  // Transmit pins quiet while the transmitter is in reset, from its second cycle
+  // Transmit pins quiet while the transmitter is in reset, from its second
+  // cycle, looked at between clock edges
   int transmit_in_reset = 0;
-  logic core_rst_held = 1'b0;
-  always @(posedge core_clk) core_rst_held <= core_rst;
-  always @(core_clk)
-    if (core_rst && core_rst_held && rgmii_tx_ctl !== 1'b0) transmit_in_reset++;
+  int reset_cycles = 0;
+  always @(posedge core_clk) reset_cycles <= core_rst ? reset_cycles + 1 : 0;
+  always @(core_clk) begin
+    #(CORE_HALF_PS / 2);
+    if (core_rst && reset_cycles >= 2 && rgmii_tx_ctl !== 1'b0) transmit_in_reset++;
+  end
 
   // Check decoded frames against the frames that must leave, in order
   int phy_checked = 0;
@@ -618,17 +621,17 @@ module port_tx_tb;
   // Reset everything after a failed test so that the next one starts clean
   task automatic recover;
     @(posedge core_clk);
-    core_rst <= 1'b1;
-    tx_stream_rst <= 1'b1;
+    #1 core_rst = 1'b1;
+    tx_stream_rst = 1'b1;
     word_head = word_tail;
     decision_head = decision_tail;
     local_head = local_tail;
     decision_valid <= 1'b0;
     presented = -1;
     repeat (20) @(posedge core_clk);
-    core_rst <= 1'b0;
-    tx_stream_rst <= 1'b0;
-    epoch <= epoch + 1'b1;
+    #1 core_rst = 1'b0;
+    tx_stream_rst = 1'b0;
+    epoch = epoch + 1'b1;
     next_seq = '0;
     repeat (300) @(posedge core_clk);
     phy_checked = phy.frames_seen;
@@ -641,10 +644,10 @@ module port_tx_tb;
   // Stream reset: the source port's epoch steps when it ends, and its numbers restart
   task automatic stream_reset_pulse(input int cycles);
     @(posedge core_clk);
-    tx_stream_rst <= 1'b1;
+    #1 tx_stream_rst = 1'b1;
     repeat (cycles) @(posedge core_clk);
-    tx_stream_rst <= 1'b0;
-    epoch <= epoch + 1'b1;
+    #1 tx_stream_rst = 1'b0;
+    epoch = epoch + 1'b1;
     next_seq = '0;
   endtask
 
@@ -659,8 +662,8 @@ module port_tx_tb;
     $display("port_tx unit test, port %0d fed from port %0d", PORT, SOURCE);
     for (int i = 0; i < FRAMES; i++) bypass_seen[i] = 1'b0;
     repeat (8) @(posedge core_clk);
-    core_rst <= 1'b0;
-    tx_stream_rst <= 1'b0;
+    #1 core_rst = 1'b0;
+    tx_stream_rst = 1'b0;
     repeat (20) @(posedge core_clk);
     phy.unknown_control = 0;
 
@@ -842,14 +845,16 @@ module port_tx_tb;
     push_decision(f, 1'b1, 5);
     for (int n = 0; n < 6; n++) f = make_frame(random_range(60, 300), '0, FATE_SEND, 1, 1'b0);
     wait_quiet(50);
-    @(posedge core_clk) bypass <= 1'b1;
+    @(posedge core_clk);
+    #1 bypass = 1'b1;
     for (int n = 0; n < 20; n++) begin
       f = make_frame(random_range(400, 1000), '0, FATE_SEND, 1, 1'b0);
       if (n == 3) push_decision(f, 1'b1, 2);
     end
     // Drop bypass while the last frames are still queued; they started in bypass
     while (word_head < word_tail) @(posedge core_clk);
-    @(posedge core_clk) bypass <= 1'b0;
+    @(posedge core_clk);
+    #1 bypass = 1'b0;
     f = make_frame(100, '0, FATE_SEND, 1, 1'b0);
     push_decision(f, 1'b0, 10);
     wait_quiet(300);
@@ -915,14 +920,17 @@ module port_tx_tb;
     repeat (200) @(posedge core_clk);
     if (phy.frames_seen != phy_checked)
       $display("  note: the frame left at its timeout, before bypass");
-    @(posedge core_clk) bypass <= 1'b1;
+    @(posedge core_clk);
+    #1 bypass = 1'b1;
     wait_quiet(100);
-    @(posedge core_clk) bypass <= 1'b0;
+    @(posedge core_clk);
+    #1 bypass = 1'b0;
     test_end();
 
     // Transmitter in reset: frames reaching the head are discarded and counted
     test_begin("transmitter_reset");
-    @(posedge core_clk) core_rst <= 1'b1;
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
     for (int n = 0; n < 8; n++) begin
       f = make_frame(random_range(60, 500), '0, FATE_GONE, 1, 1'b0);
       push_decision(f, 1'b0, 10);
@@ -934,7 +942,8 @@ module port_tx_tb;
     source_enable = 1'b0;
     f = make_frame(120, '0, FATE_SEND, 1, 1'b0);
     push_decision(f, 1'b0, 2);
-    @(posedge core_clk) core_rst <= 1'b0;
+    @(posedge core_clk);
+    #1 core_rst = 1'b0;
     first_cycle_write("transmitter");
     source_enable = 1'b1;
     f = make_frame(64, '0, FATE_SEND, 1, 1'b0);
@@ -947,9 +956,11 @@ module port_tx_tb;
     frame_error_optional[f % FRAMES] = 1'b1;
     push_decision(f, 1'b0, 5);
     wait_for(f, 400);
-    @(posedge core_clk) core_rst <= 1'b1;
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
     repeat (30) @(posedge core_clk);
-    @(posedge core_clk) core_rst <= 1'b0;
+    @(posedge core_clk);
+    #1 core_rst = 1'b0;
     f = make_frame(200, '0, FATE_SEND, 1, 1'b0);
     push_decision(f, 1'b0, 5);
     test_end();
@@ -964,7 +975,7 @@ module port_tx_tb;
     end
     wait_for(f, 300);
     // The source's framer is reset with the stream: drop its unsent words
-    tx_stream_rst <= 1'b1;
+    #1 tx_stream_rst = 1'b1;
     @(posedge core_clk);
     word_head = word_tail;
     decision_head = decision_tail;
@@ -973,8 +984,8 @@ module port_tx_tb;
     repeat (40) @(posedge core_clk);
     if (decision_valid !== 1'b1) fail("stale decision not presented in reset");
     source_enable = 1'b0;
-    tx_stream_rst <= 1'b0;
-    epoch <= epoch + 1'b1;
+    #1 tx_stream_rst = 1'b0;
+    epoch = epoch + 1'b1;
     next_seq = '0;
     #1;
     f = make_frame(90, '0, FATE_SEND, 1, 1'b0);

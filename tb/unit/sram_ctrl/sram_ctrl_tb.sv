@@ -349,6 +349,7 @@ module sram_ctrl_tb;
     logic [SRAM_DATA_W-1:0] now_word;
     logic [SRAM_DATA_W-1:0] probe_word;
     logic write_taken;
+    string where;
 
     wait_idle();
     first_index = random_range(0, ADDRESSES - 16);
@@ -414,16 +415,16 @@ module sram_ctrl_tb;
 
     // Each write's address either reached the SRAM with its data, or never did
     repeat (40) @(posedge sram_clk);
+    where = $sformatf("burst %0d, offset %0d", burst, offset);
+    if (half_cycle) where = {where, ".5"};
+    if (stop_clock) where = {where, " with the clock stopped"};
     for (int i = 0; i < burst; i++) begin
       now_word = sram.backdoor_read(address_of[first_index + i]);
       write_taken = address_taken_since(taken_before, address_of[first_index + i]);
       if (write_taken && now_word !== new_word[i])
-        fail($sformatf("burst %0d offset %0d%s%s: write %0d taken by the SRAM, word %h, written %h", burst,
-                       offset, half_cycle ? ".5" : "", stop_clock ? " clock stopped" : "", i, now_word,
-                       new_word[i]));
+        fail($sformatf("%s: write %0d taken by the SRAM, word %h, written %h", where, i, now_word, new_word[i]));
       if (!write_taken && now_word !== old_word[i])
-        fail($sformatf("burst %0d offset %0d%s%s: write %0d not taken, word %h, was %h", burst, offset,
-                       half_cycle ? ".5" : "", stop_clock ? " clock stopped" : "", i, now_word, old_word[i]));
+        fail($sformatf("%s: write %0d not taken, word %h, was %h", where, i, now_word, old_word[i]));
       shadow[first_index + i] = now_word;
       if (write_taken) writes_taken++;
       else writes_not_taken++;
