@@ -292,6 +292,9 @@ module sram_ctrl_tb;
   endtask
 
   int writes_taken = 0;
+  int first_accept_delay = 0;
+  longint release_cycle;
+  int release_accepted;
   int writes_not_taken = 0;
   int reads_dropped = 0;
   longint unsigned undriven_before;
@@ -403,6 +406,8 @@ module sram_ctrl_tb;
 
     // Release, and offer a write and its read from the first cycle after it
     sram_rst <= 1'b0;
+    release_cycle = cycle + 1;
+    release_accepted = accepted_count;
     push_write(probe_index - 1, random_word());
     push_read(probe_index - 1);
     #1;
@@ -414,6 +419,8 @@ module sram_ctrl_tb;
     offering = 1'b1;
 
     // Each write's address either reached the SRAM with its data, or never did
+    while (accepted_count == release_accepted) @(posedge sram_clk);
+    if (cycle - release_cycle > first_accept_delay) first_accept_delay = int'(cycle - release_cycle);
     repeat (40) @(posedge sram_clk);
     where = $sformatf("burst %0d, offset %0d", burst, offset);
     if (half_cycle) where = {where, ".5"};
@@ -444,11 +451,14 @@ module sram_ctrl_tb;
   task automatic reset_summary;
     $display("  %s: %0d writes reached the SRAM whole, %0d never started, %0d reads dropped", test_name,
              writes_taken, writes_not_taken, reads_dropped);
+    $display("  %s: the command offered from the first cycle after release was taken within %0d cycles",
+             test_name, first_accept_delay);
     if (writes_taken == 0 || writes_not_taken == 0 || reads_dropped == 0)
       fail("the resets did not fall both before and after the address cycle");
     writes_taken = 0;
     writes_not_taken = 0;
     reads_dropped = 0;
+    first_accept_delay = 0;
   endtask
 
   initial begin
