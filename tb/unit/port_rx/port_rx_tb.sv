@@ -176,7 +176,7 @@ module port_rx_tb;
     end
   endfunction
 
-  // Work out the key from the specification's rules
+  // Work out the expected key from the tags and the ethertype
   task automatic key_of_frame(input int length, output logic has_key, output logic [KEY_W-1:0] key);
     int offset;
     int tags;

@@ -11,9 +11,9 @@ module port_tx_tb;
   localparam int FRAMES = 2048;
   localparam int RING = 1 << 20;
   localparam int WORDS = 1 << 16;
-  localparam int QUEUE_WORDS_SPEC = HOLD_QUEUE_BYTES / 8;
+  localparam int QUEUE_CAPACITY_WORDS = HOLD_QUEUE_BYTES / 8;
   localparam int WATERMARK_WORDS = 2048 / 8;
-  localparam int TIMEOUT_SPEC = 4096;
+  localparam int TIMEOUT_CYCLES = 4096;
   localparam int RELEASE_CYCLES = 6;
   localparam int TX_DELAY = 2000;
 
@@ -884,10 +884,10 @@ module port_tx_tb;
     $display("  queue_full_backpressure: about %0d words queued at back-pressure", level_words);
     if (rdy_fall_cycle < 0) fail("in_rdy never fell with the queue full");
     // Allow for words already read into the transmit MAC
-    if (level_words > QUEUE_WORDS_SPEC + 16) fail($sformatf("%0d words queued in a queue of %0d", level_words,
-                                                           QUEUE_WORDS_SPEC));
-    if (level_words < QUEUE_WORDS_SPEC - 16)
-      fail($sformatf("back-pressure with only %0d of %0d words queued", level_words, QUEUE_WORDS_SPEC));
+    if (level_words > QUEUE_CAPACITY_WORDS + 16) fail($sformatf("%0d words queued in a queue of %0d", level_words,
+                                                           QUEUE_CAPACITY_WORDS));
+    if (level_words < QUEUE_CAPACITY_WORDS - 16)
+      fail($sformatf("back-pressure with only %0d of %0d words queued", level_words, QUEUE_CAPACITY_WORDS));
     for (int n = frames_made - 14; n < frames_made; n++) push_decision(n, 1'b0, 1);
     test_end();
 
@@ -906,14 +906,14 @@ module port_tx_tb;
     timeouts_before = stats.timeouts;
     f = make_frame(100, '0, FATE_SEND, 1, 1'b0);
     while (frame_header_cycle[f % FRAMES] < 0) @(posedge core_clk);
-    while (stats.timeouts == timeouts_before && cycle < frame_header_cycle[f % FRAMES] + 2 * TIMEOUT_SPEC)
+    while (stats.timeouts == timeouts_before && cycle < frame_header_cycle[f % FRAMES] + 2 * TIMEOUT_CYCLES)
       @(posedge core_clk);
     if (stats.timeouts == timeouts_before)
       fail("no timeout counted");
-    else if (cycle - frame_header_cycle[f % FRAMES] < TIMEOUT_SPEC
-             || cycle - frame_header_cycle[f % FRAMES] > TIMEOUT_SPEC + 64)
+    else if (cycle - frame_header_cycle[f % FRAMES] < TIMEOUT_CYCLES
+             || cycle - frame_header_cycle[f % FRAMES] > TIMEOUT_CYCLES + 64)
       fail($sformatf("timeout counted %0d cycles after the frame arrived, expected %0d", cycle -
-                     frame_header_cycle[f % FRAMES], TIMEOUT_SPEC));
+                     frame_header_cycle[f % FRAMES], TIMEOUT_CYCLES));
     else
       $display("  decision_timeout: counted %0d cycles after the frame arrived", cycle - frame_header_cycle[f % FRAMES]);
     // The fault monitor answers with bypass
