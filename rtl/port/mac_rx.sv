@@ -73,7 +73,8 @@ module mac_rx
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      state <= S_DISCARD;
+      // Hunt for a preamble at once; a frame joined after its SFD fails the 0x55 test
+      state <= S_IDLE;
       byte_count <= '0;
       word_count <= '0;
       buffer <= '0;
