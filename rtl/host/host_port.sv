@@ -51,6 +51,7 @@ module host_port
   logic [31:0] write_data;
   logic read_request;
   logic [15:2] read_address;
+  logic read_burst;
   logic read_valid;
   logic [31:0] read_data;
   logic read_commit;
@@ -70,6 +71,7 @@ module host_port
     .write_data(write_data),
     .read_request(read_request),
     .read_address(read_address),
+    .read_burst(read_burst),
     .read_valid(read_valid),
     .read_data(read_data),
     .read_commit(read_commit),
@@ -411,16 +413,33 @@ module host_port
   assign stats_request = read_request && in_statistics && !read_word[2];
 
   // Register reads
-  // A register is read when the slave fetches its word. Reading a low half
-  // captures the high half, and reading STATUS_HEAD captures the detail.
+  // A word is fetched before the host samples it, and the last fetch of a
+  // frame is never sampled. Its captures therefore wait in the _next registers
+  // and take effect when the slave commits the word, after its eighth nibble.
+  // The following word of the same burst, fetched before that commit, reads
+  // the waiting capture.
   logic [31:0] timestamp_high;
+  logic [31:0] timestamp_high_next;
   logic [31:0] statistics_high;
+  logic [31:0] statistics_high_next;
   logic [DETAIL_W-1:0] detail_hold;
+  logic [DETAIL_W-1:0] detail_next;
   logic head_fetched;
   logic stats_pending;
+  logic timestamp_low_before;
+  logic statistics_low_before;
+  logic head_before;
   logic [3:0] irq_status;
 
   assign irq_status = {!mdio_busy, command_empty && !in_flight, |fault_cause, !status_empty};
+
+  // Decode the committed word
+  logic [15:0] commit_offset;
+  logic commit_statistics_low;
+
+  assign commit_offset = commit_word - REG_STATISTICS;
+  assign commit_statistics_low = commit_word >= REG_STATISTICS && commit_offset < 16'(8 * STAT_COUNT)
+                              && !commit_word[2];
   assign status_pop = read_commit && commit_word == REG_STATUS_HEAD && head_fetched;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -428,31 +447,48 @@ module host_port
       read_valid <= 1'b0;
       read_data <= '0;
       timestamp_high <= '0;
+      timestamp_high_next <= '0;
       statistics_high <= '0;
+      statistics_high_next <= '0;
       detail_hold <= '0;
+      detail_next <= '0;
       head_fetched <= 1'b0;
       stats_pending <= 1'b0;
+      timestamp_low_before <= 1'b0;
+      statistics_low_before <= 1'b0;
+      head_before <= 1'b0;
     end else begin
       read_valid <= 1'b0;
 
-      if (status_pop)
-        head_fetched <= 1'b0;
+      // Commit the captures of a sampled word
+      if (read_commit) begin
+        if (commit_word == REG_TIMESTAMP_LOW)
+          timestamp_high <= timestamp_high_next;
+        if (commit_statistics_low)
+          statistics_high <= statistics_high_next;
+        if (commit_word == REG_STATUS_HEAD)
+          detail_hold <= detail_next;
+      end
 
       if (stats_valid && stats_pending) begin
         stats_pending <= 1'b0;
         read_valid <= 1'b1;
         read_data <= stats_value[31:0];
-        statistics_high <= stats_value[63:32];
+        statistics_high_next <= stats_value[63:32];
       end
 
       if (read_request) begin
+        timestamp_low_before <= read_word == REG_TIMESTAMP_LOW;
+        statistics_low_before <= stats_request;
+        head_before <= read_word == REG_STATUS_HEAD;
+
         if (stats_request) begin
           stats_pending <= 1'b1;
         end else begin
           read_valid <= 1'b1;
           read_data <= '0;
           if (in_statistics)
-            read_data <= statistics_high;
+            read_data <= (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
           case (read_word)
             REG_ID: read_data <= ID_VALUE;
             REG_VERSION: read_data <= VERSION_VALUE;
@@ -468,9 +504,10 @@ module host_port
             REG_CURRENT_SECOND: read_data <= 32'(second);
             REG_TIMESTAMP_LOW: begin
               read_data <= timestamp[31:0];
-              timestamp_high <= timestamp[63:32];
+              timestamp_high_next <= timestamp[63:32];
             end
-            REG_TIMESTAMP_HIGH: read_data <= timestamp_high;
+            REG_TIMESTAMP_HIGH:
+              read_data <= (read_burst && timestamp_low_before) ? timestamp_high_next : timestamp_high;
             REG_PHY_CONTROL: read_data <= {28'd0, phy_reset};
             REG_MDIO_STATUS: read_data <= {mdio_busy, 15'd0, mdio_read_data};
             REG_OP_KEY_LOW: read_data <= staged_key[31:0];
@@ -486,9 +523,10 @@ module host_port
                             status_empty ? 4'd0 : status_head.status,
                             status_empty ? 16'd0 : status_head.host_tag};
               head_fetched <= !status_empty;
-              detail_hold <= status_empty ? '0 : status_head.detail;
+              detail_next <= status_empty ? '0 : status_head.detail;
             end
-            REG_STATUS_DETAIL: read_data <= 32'(detail_hold);
+            REG_STATUS_DETAIL:
+              read_data <= 32'((read_burst && head_before) ? detail_next : detail_hold);
             REG_STATUS_LEVEL: read_data <= 32'(status_level);
             default: ;
           endcase

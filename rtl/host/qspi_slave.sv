@@ -18,6 +18,7 @@ module qspi_slave
 
   output logic        read_request,
   output logic [15:2] read_address,
+  output logic        read_burst,
   input  logic        read_valid,
   input  logic [31:0] read_data,
   output logic        read_commit,
@@ -100,6 +101,7 @@ module qspi_slave
       write_data <= '0;
       read_request <= 1'b0;
       read_address <= '0;
+      read_burst <= 1'b0;
       read_commit <= 1'b0;
       commit_address <= '0;
     end else begin
@@ -141,6 +143,7 @@ module qspi_slave
                   phase <= DUMMY;
                   read_request <= 1'b1;
                   read_address <= {address, io_sample[3:2]};
+                  read_burst <= 1'b0;
                   fetch_address <= {address, io_sample[3:2]} + 1'b1;
                 end else begin
                   phase <= IGNORE;
@@ -194,6 +197,7 @@ module qspi_slave
             out_count <= 4'd1;
             read_request <= 1'b1;
             read_address <= fetch_address;
+            read_burst <= 1'b1;
             fetch_address <= fetch_address + 1'b1;
           end else begin
             qspi_io_out <= shift_out[27:24];
