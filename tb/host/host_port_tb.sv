@@ -188,6 +188,20 @@ module host_port_tb;
     value = words[0];
   endtask
 
+  // Load a statistics counter, retrying if the scanner wrote it back meanwhile
+  task automatic load_counter(input int index, input logic [63:0] value);
+    logic [31:0] words [];
+    for (int tries = 0; tries < 5; tries++) begin
+      @(negedge core_clk);
+      dut.statistics.counters[index] = value;
+      repeat (300) @(posedge core_clk);
+      qspi_read(REG_STATISTICS + 16'(8 * index), 2, words, -1);
+      if ({words[1], words[0]} === value)
+        return;
+    end
+    expect_equal($sformatf("counter %0d loaded", index), {words[1], words[0]}, value);
+  endtask
+
   // Bridge model: take an operation after a delay and complete it later
   int operations_taken = 0;
   operation_t last_operation;
@@ -300,6 +314,16 @@ module host_port_tb;
     qspi_read(REG_STATUS_HEAD, 1, words, 4);
     read_register(REG_STATUS_LEVEL, value);
     expect_equal("STATUS_LEVEL after abort", value, 1);
+    qspi_read(REG_STATUS_HEAD, 1, words, 7);
+    read_register(REG_STATUS_DETAIL, value);
+    expect_equal("STATUS_DETAIL after a head read cut at 7 nibbles", value, 0);
+
+    $display("host_port_tb: unsampled fetch of STATUS_HEAD changes nothing");
+    read_register(REG_OP_DROPPED, value);
+    read_register(REG_STATUS_LEVEL, value);
+    expect_equal("STATUS_LEVEL after an unsampled head fetch", value, 1);
+    read_register(REG_STATUS_DETAIL, value);
+    expect_equal("STATUS_DETAIL after an unsampled head fetch", value, 0);
     qspi_read(REG_STATUS_HEAD, 2, words, -1);
     expect_equal("STATUS_HEAD", words[0], {1'b1, 11'd0, ST_INSERTED, 16'd7});
     expect_equal("STATUS_DETAIL", words[1], 32'h0000_0042);
@@ -307,6 +331,18 @@ module host_port_tb;
     expect_equal("STATUS_LEVEL after pop", value, 0);
     read_register(REG_OP_COMPLETED, value);
     expect_equal("OP_COMPLETED", value, 1);
+
+    $display("host_port_tb: unsampled fetch of TIMESTAMP_LOW changes nothing");
+    timestamp = 64'h7654_3210_0000_0001;
+    read_register(REG_CURRENT_SECOND, value);
+    read_register(REG_TIMESTAMP_HIGH, value);
+    expect_equal("TIMESTAMP_HIGH after an unsampled low fetch", value, 32'h0123_4567);
+    qspi_read(REG_TIMESTAMP_LOW, 1, words, 7);
+    read_register(REG_TIMESTAMP_HIGH, value);
+    expect_equal("TIMESTAMP_HIGH after a low read cut at 7 nibbles", value, 32'h0123_4567);
+    read_register(REG_TIMESTAMP_LOW, value);
+    read_register(REG_TIMESTAMP_HIGH, value);
+    expect_equal("TIMESTAMP_HIGH after a whole low read", value, 32'h7654_3210);
 
     $display("host_port_tb: local rejects in order");
     write_register(REG_OP_COMMAND, 32'h0005_0011);
@@ -364,6 +400,25 @@ module host_port_tb;
     expect_equal("RX_BYTES low", words[2], 1518 + 3 * 64);
     qspi_read(REG_STATISTICS + 16'd8 * STAT_COMPLETIONS, 1, words, -1);
     expect_equal("COMPLETIONS", words[0], 19);
+
+    $display("host_port_tb: statistics high half captures");
+    load_counter(STAT_RX_TRUNCATED, 64'h0000_0003_0000_0010);
+    load_counter(STAT_RX_OVERFLOWS, 64'h0000_0009_0000_0000);
+    read_register(REG_STATISTICS + 16'd8 * STAT_RX_TRUNCATED, value);
+    expect_equal("counter 5 low", value, 32'h0000_0010);
+    read_register(REG_STATISTICS + 16'd8 * STAT_RX_TRUNCATED + 16'd4, value);
+    expect_equal("counter 5 high", value, 32'h0000_0003);
+    read_register(REG_STATISTICS + 16'd8 * STAT_RX_TRUNCATED + 16'd4, value);
+    expect_equal("counter 5 high after an unsampled fetch of counter 6 low", value, 32'h0000_0003);
+    qspi_read(REG_STATISTICS + 16'd8 * STAT_RX_OVERFLOWS, 1, words, 7);
+    read_register(REG_STATISTICS + 16'd8 * STAT_RX_TRUNCATED + 16'd4, value);
+    expect_equal("counter 5 high after a counter 6 low read cut at 7 nibbles", value, 32'h0000_0003);
+    qspi_read(REG_STATISTICS + 16'd8 * STAT_RX_RUNTS + 16'd4, 4, words, -1);
+    expect_equal("burst: counter 5 low", words[1], 32'h0000_0010);
+    expect_equal("burst: counter 5 high", words[2], 32'h0000_0003);
+    expect_equal("burst: counter 6 low", words[3], 32'h0000_0000);
+    read_register(REG_STATISTICS + 16'd8 * STAT_RX_TRUNCATED + 16'd4, value);
+    expect_equal("high half after a burst ending at counter 6 low", value, 32'h0000_0009);
 
     $display("host_port_tb: enforcement gated by REBUILD_NEEDED");
     write_register(REG_CONTROL, 32'h0000_0004);
