@@ -289,6 +289,21 @@ module host_port_tb;
     expect_equal("TIMESTAMP_HIGH", words[1], 32'h0123_4567);
     read_register(REG_OP_SPACE, value);
     expect_equal("OP_SPACE", value, 16);
+    read_register(REG_WATCHDOG_PERIOD, value);
+    expect_equal("WATCHDOG_PERIOD after reset", value, 32'd1_000_000);
+    read_register(REG_WATCHDOG_KICK, value);
+    expect_equal("WATCHDOG_KICK within the reset period", value <= 32'd1_000_000 && value > 32'd990_000, 1);
+
+    $display("host_port_tb: PHY_CONTROL");
+    expect_equal("phy_reset after reset", phy_reset, 4'b0000);
+    write_register(REG_PHY_CONTROL, 32'hFFFF_FFF5);
+    expect_equal("phy_reset after a write", phy_reset, 4'b0101);
+    read_register(REG_PHY_CONTROL, value);
+    expect_equal("PHY_CONTROL readback", value, 32'h0000_0005);
+    write_register(REG_SCRATCH, 32'h0000_000A);
+    expect_equal("phy_reset after a SCRATCH write", phy_reset, 4'b0101);
+    write_register(REG_PHY_CONTROL, 32'h0000_0000);
+    expect_equal("phy_reset after a clearing write", phy_reset, 4'b0000);
 
     $display("host_port_tb: empty status FIFO");
     qspi_read(REG_STATUS_HEAD, 2, words, -1);
