@@ -19,6 +19,12 @@ module host_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
   logic [WIDTH-1:0] storage [DEPTH];
+
+  // Start the storage at zero, as the LUT RAM powers up from its INITVAL, so
+  // the head of an empty FIFO is never unknown in a four-state simulation
+  initial
+    for (int i = 0; i < DEPTH; i++)
+      storage[i] = '0;
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] read_pointer;
   logic do_push;
