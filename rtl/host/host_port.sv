@@ -146,18 +146,25 @@ module host_port
 
   // Issue operations one at a time, in order
   // An operation leaves only when the status FIFO has room for its completion,
-  // so a completion is never refused. Opcodes the host may not use and INSERT
-  // TTLs out of range are completed here without reaching the lookup side.
+  // so a completion is never refused. Opcodes the host may not use, INSERT
+  // TTLs out of range and a REBUILD while enforcing are completed here without
+  // reaching the lookup side.
   logic in_flight;
   logic can_issue;
+  logic offered;
+  logic rebuild_allowed;
   logic opcode_allowed;
   logic ttl_allowed;
   logic local_reject;
   logic [STATUS_CODE_W-1:0] reject_code;
   logic completion_take;
 
+  // Judge a REBUILD by bypass when it reaches the head, and keep a REBUILD
+  // already offered to the bridge, because an offer stays until it is taken.
+  assign rebuild_allowed = bypass || offered;
   assign opcode_allowed = command_head.opcode == OP_INSERT || command_head.opcode == OP_DELETE
-                       || command_head.opcode == OP_REBUILD || command_head.opcode == OP_CLEAR;
+                       || (command_head.opcode == OP_REBUILD && rebuild_allowed)
+                       || command_head.opcode == OP_CLEAR;
   assign ttl_allowed = command_head.opcode != OP_INSERT
                     || (command_head.ttl != '0 && command_head.ttl <= SECOND_W'(TTL_MAX));
   assign can_issue = !command_empty && !in_flight && !status_full;
@@ -178,6 +185,13 @@ module host_port
       status_in.status = reject_code;
       status_in.detail = '0;
     end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      offered <= 1'b0;
+    else
+      offered <= operation_valid && !operation_ready;
   end
 
   always_ff @(posedge core_clk or posedge core_rst) begin

@@ -453,6 +453,35 @@ module host_port_tb;
     read_register(REG_CONTROL, value);
     expect_equal("CONTROL readback", value, 32'h0000_1000);
 
+    $display("host_port_tb: REBUILD refused while enforcing");
+    bypass = 1'b0;
+    write_register(REG_OP_COMMAND, 32'h0003_0300);
+    repeat (50) @(posedge core_clk);
+    expect_equal("operations taken with a REBUILD while enforcing", operations_taken, 18);
+    qspi_read(REG_STATUS_HEAD, 2, words, -1);
+    expect_equal("REBUILT before enforcing", words[0], {1'b1, 11'd0, ST_REBUILT, 16'h0200});
+    qspi_read(REG_STATUS_HEAD, 2, words, -1);
+    expect_equal("REBUILD while enforcing", words[0], {1'b1, 11'd0, ST_BAD_OPCODE, 16'h0300});
+    expect_equal("REBUILD while enforcing, detail", words[1], 0);
+
+    $display("host_port_tb: REBUILD offered before enforcing stays offered");
+    bridge_enable = 1'b0;
+    bypass = 1'b1;
+    write_register(REG_OP_COMMAND, 32'h0003_0301);
+    repeat (20) @(posedge core_clk);
+    expect_equal("REBUILD offered in bypass", operation_valid, 1);
+    bypass = 1'b0;
+    repeat (20) @(posedge core_clk);
+    expect_equal("REBUILD still offered after bypass ends", operation_valid, 1);
+    bridge_enable = 1'b1;
+    wait (operations_taken == 19);
+    expect_equal("offered REBUILD taken", {last_operation.opcode, last_operation.host_tag},
+                 {OP_REBUILD, 16'h0301});
+    repeat (40) @(posedge core_clk);
+    read_register(REG_STATUS_LEVEL, value);
+    expect_equal("STATUS_LEVEL with the offered REBUILD completed", value, 1);
+    bypass = 1'b1;
+
     $display("host_port_tb: watchdog");
     write_register(REG_WATCHDOG_PERIOD, 32'd3);
     expect_equal("watchdog not lapsed", watchdog_lapsed, 0);
