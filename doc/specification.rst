@@ -201,9 +201,11 @@ in their low 19 bits spreads perfectly.
 Tables in SRAM
 --------------
 
-Each bank is a 4M x 36 pipelined synchronous SRAM without bus turnaround, with a read latency of
-two cycles, run at 150 MHz. Bank A holds filter partitions 0 and 1 and bank B partitions 2 and 3,
-so a key's four counters lie in four different words, two in each bank.
+Each bank is a 4M x 36 pipelined synchronous SRAM of the no-turnaround (ZBT) kind, with a read
+latency of two cycles, run at 150 MHz. The controller still leaves one idle bus cycle wherever a
+read follows a write or a write follows a read, because the two drivers would otherwise overlap on
+the bus (doc/timing_budget.rst, Bus turnaround). Bank A holds filter partitions 0 and 1 and bank B
+partitions 2 and 3, so a key's four counters lie in four different words, two in each bank.
 
 .. list-table:: Map of each bank (22-bit word address)
    :header-rows: 1
@@ -280,10 +282,13 @@ Here M is 2^20. The design is rated at 1.5M = 1,572,864 keys, which is above the
    * - SRAM used
      - filter 4M words x 36 + buckets 4M words x 36 = 288 Mbit, both banks full
 
-The load stays well below the threshold of about 90% for a cuckoo table with two choices and two
-entries per bucket. Insert success at this load, with the move limit of the reference model, is
-measured by the model study (make studies), which keeps its record in runs/. No record of it
-exists yet, so this document gives no measured figure for it.
+An insert that finds its four home slots taken searches breadth first for a chain of at most five
+moves (see Operations). In the model study of runs/model-studies.md, made with this search, the
+first insert that found no room came at 1,722,579 random IPv4 keys (82.1% load) and at 1,724,736
+random 65-bit keys (82.2%), 15% above the rated key count. None of the 1.5 million inserts of the
+four false-positive workloads failed, and the churn run below lost none either. The move limit and
+the search that replaced the random walk of the first model are explained in doc/model.rst
+(Exact placement and victim rule) and runs/model-cuckoo-search.md.
 
 With one counter per partition, the ideal false-positive rate of the filter, the share of clean
 keys that reach the exact table, is (1 - e^(-4n/m))^4 with m = 32M counters:
@@ -315,9 +320,38 @@ keys that reach the exact table, is (1 - e^(-4n/m))^4 with m = 32M counters:
 
 The design figure is 0.085%. A figure of 0.07% comes from mixing 1.5 x 10^6 keys with 2^25
 counters and understates the rated case. Expired entries count until aging reclaims them, and
-saturated counters and replayed operations add a little more. The model study (make studies,
-record in runs/) measures the real rate with these hashes, random and clustered keys, churn and
-replay over-counts, and has not been run yet. The requirement is no more than 1%.
+saturated counters and replayed operations add a little more. The requirement is no more than 1%.
+
+The model study measured the rate with these hashes at 1,500,000 keys (runs/model-studies.md):
+
+.. list-table:: Measured false-positive rate
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Workload
+     - Clean keys tested
+     - Rate
+   * - random IPv4
+     - 10,000,000
+     - 0.0699%
+   * - clustered IPv4 (/16 and /24 blocks)
+     - 12,655,776
+     - 0.0465%
+   * - IPv6 /64 prefixes in /48 sites
+     - 10,021,440
+     - 0.0433%
+   * - mix of the three
+     - 10,103,690
+     - 0.0722%
+   * - churn of 100,000 keys a second, 46,719 expired entries resident, 7,060 counts left by
+       replays
+     - 10,000,000
+     - 0.0724%
+   * - churn, worst quarter-second sample
+     - 50,000
+     - 0.1000%
+
+The worst sample is 10 times below the limit.
 
 Lookup
 ------
@@ -366,7 +400,7 @@ tagged with the source and a field of that source's own.
 
 Each scheduler holds 32 credits, one for each entry of its return FIFO, and places a read only
 with a credit in hand. The update engine may hold at most 4 reads outstanding per bank and the
-scanner at most 4, so lookups always have at least 24 credits, more than the 13 that a stream of
+scanner at most 4, so lookups always have at least 24 credits, more than the 15 that a stream of
 one read per cycle needs (see Buffers and queues).
 
 A lookup waits at most one cycle for a locked update or scan pair in each phase, so update and
@@ -434,8 +468,12 @@ Operations
 ~~~~~~~~~~
 
 An operation is {opcode, key, ttl, host_tag}, and its completion {host_tag, status, detail}. The
-codes are in rtl/shun_pkg.sv. A TTL outside 1 to 2^23 - 2 seconds completes with TTL_REJECTED and
-changes nothing. An unknown opcode, and AGE_DELETE from the host, complete with BAD_OPCODE.
+codes are in rtl/shun_pkg.sv, and the detail of each status is defined once, in the interface
+specification (doc/interface.rst, section Completions), as the count that the reference model
+returns. The host port completes three kinds of operation itself, in their turn and without passing
+them to the lookup side: an INSERT whose TTL lies outside 1 to 2^23 - 2 seconds (TTL_REJECTED), an
+unknown opcode or AGE_DELETE (BAD_OPCODE), and a REBUILD while enforcement is on (BAD_OPCODE, see
+below). None of them changes anything.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -450,19 +488,20 @@ changes nothing. An unknown opcode, and AGE_DELETE from the host, complete with 
      - fence and drain, status REFRESHED
    * - INSERT, key absent
      - #. Read both buckets.
-       #. Take a free slot, else retire an expired occupant, else walk and move entries up to
-          the move limit.
+       #. Take the first free home slot, else retire the first expired occupant, else search
+          breadth first for a chain of at most five moves and make them.
        #. Increment the four counters.
        #. Fence the bank that will not hold the entry.
        #. Write word 1, then word 0.
      - fence and drain, status INSERTED
    * - retire (inside INSERT)
-     - A conditional delete of the occupant's key:
+     - A conditional delete of the occupant's key, whose bucket has already been read:
 
-       #. Read the occupant's other bucket.
-       #. Invalidate every copy expired at that read.
-       #. Fence.
-       #. Decrement its counters if no valid copy is left.
+       #. Read the occupant's bucket in the other bank.
+       #. Invalidate the slot being taken, the other slot of its bucket if it holds an expired
+          copy of the occupant, and every expired copy in the other bucket.
+       #. Read the occupant's four filter words, which fences the invalidations in both banks.
+       #. Decrement its counters if no live copy was kept.
      - part of the insert
    * - move (inside INSERT)
      - Moves run from the far end of the chain back to the new key's slot. Each one:
@@ -474,39 +513,54 @@ changes nothing. An unknown opcode, and AGE_DELETE from the host, complete with 
    * - DELETE
      - #. Read both buckets.
        #. Invalidate every valid copy with good parity.
-       #. Fence.
+       #. Read the four filter words, which fences the invalidations.
        #. Decrement the four counters once if any copy was invalidated.
      - fence and drain, status DELETED, or ABSENT with no write
    * - AGE_DELETE (internal)
      - #. Read both buckets.
        #. Invalidate only the copies expired at that read.
-       #. Fence.
-       #. Decrement once if any copy was invalidated and no valid copy is left.
+       #. If no valid copy is left, read the four filter words and decrement once.
      - not reported
    * - REBUILD
      - #. Write every filter word empty.
        #. Read every bucket, increment the counters of every valid entry with good parity, live
           or expired, and replace every valid entry with bad parity by the empty entry.
-     - fence, status REBUILT, detail = entries replaced
+     - fence and drain, status REBUILT
    * - CLEAR
      - #. Write every filter word empty and every entry empty, word 0 first.
-     - fence, status CLEARED
+     - fence and drain, status CLEARED
+
+The exact program of SRAM accesses of each operation, the placement rule and the breadth-first
+search are the reference model's (doc/model.rst, sections Operation programs and Exact placement
+and victim rule), and the RTL follows them access for access. In short, the search starts from the
+four home slots and reads, for each slot in turn, the other bucket of the entry that occupies it.
+The first bucket with a free slot, or with an expired entry to retire, ends the search, and the
+moves then run back along the chain. A search to depth five reads at most 124 buckets. It replaces
+the random walk that the model first used, which could not hold 1.5 million keys even with 32
+moves (runs/model-cuckoo-search.md).
+
+The retire looks at the other slot of the same bucket as well as at the other bucket. A second
+copy of the occupant, which a move cut off by a reset can leave behind, may sit in either place. If
+the counters were decremented while such a copy stayed valid, aging would decrement them again
+when it reclaims the copy, and a counter shared with a live key could reach zero.
+
+REBUILD and CLEAR end with a drain as well as a fence, which earlier versions of this table left
+out. CLEAR deletes every key and REBUILD deletes every entry with bad parity, so their completions
+carry the promise of a delete: no lookup that decides afterwards may still have read the old
+table. The drain adds at most D, 28 L (see Update throughput).
 
 A free slot is one whose entry is invalid, or valid with bad parity. A slot with bad parity is
 invalidated (word 0 first) before it is filled, the event is counted as an entry parity error, and
-the counters of whatever key it held are left as they are. Moves never change counters. The move
-limit, the order in which slots are tried and the choice of the entry to move are the reference
-model's (doc/model.rst, section Exact placement and victim rule), and the RTL follows them
-exactly.
+the counters of whatever key it held are left as they are. Moves never change counters.
 
-An insert that finds no slot within the move limit completes with TABLE_FULL. It has then changed
-no counter and written no entry of its key. Entries that were moved stay present in their new
-slots, and expired occupants that were retired stay deleted.
+An insert that finds no slot within the move limit completes with TABLE_FULL and has changed
+nothing. The search only reads, and moves are made only once it has found the end of a chain.
 
 REBUILD counts expired entries too, because aging will decrement their counters when it reclaims
-them. REBUILD is accepted only while enforcement is disabled, because it sets every counter to
-zero before recounting, and a lookup during that time would pass blocked keys. The host port
-completes a REBUILD sent while enforcement is enabled with BAD_OPCODE and does not pass it on.
+them. REBUILD is accepted only while enforcement is off, because it sets every counter to zero
+before recounting, and a lookup during that time would pass blocked keys. The host port completes
+a REBUILD that reaches the head of its command FIFO while STATUS.BYPASS reads 0 with BAD_OPCODE and
+does not pass it on (doc/interface.rst, section Operations).
 
 A replayed operation can complete differently from its first run: a replayed INSERT of an absent
 key can report REFRESHED, a replayed DELETE can report ABSENT, and a replayed REBUILD reports only
@@ -579,8 +633,8 @@ segments in bypass.
      - LOCK low asserts the lookup and SRAM resets asynchronously, and those set the fault
      - under 0.1 us
    * - lookup_clk or sram_clk stopped
-     - a toggle divided by 16 in that domain shows no edge for 64 core_clk cycles
-     - under 0.6 us
+     - a toggle divided by 16 in that domain shows no edge for 512 core_clk cycles
+     - under 4.2 us
    * - host watchdog lapse
      - the watchdog register is not written within its programmed period
      - under 0.1 us
@@ -597,6 +651,14 @@ queue (see Latency). When it fires, the reset controller also pulses the lookup 
 stuck lookup engine cannot send late decisions, and the event is counted. A PLL unlock or a
 stopped clock holds the lookup and SRAM resets until the clocks run again with the PLL locked.
 
+Bypass is one state for both segments, and the host port shows it in one bit (STATUS.BYPASS) and
+drives both bypass outputs from it. The customer asks for both pairs to fail open together, and
+every fault above is shared by both segments anyway. The host sees the causes in FAULT bits 0 to
+4 (doc/interface.rst). A lookup-side and an SRAM-side reset share one bit, DOMAIN_RESET, because
+the SRAM reset always brings the lookup reset with it and the recovery is the same. A decision
+timeout shows as DOMAIN_RESET as well, through the lookup reset that it pulses, and in the
+DECISION_TIMEOUTS counter of its port.
+
 In bypass the hold queues release every frame without waiting for its decision and discard late
 decisions, and no lookup requests are sent. A frame that starts in bypass passes even if bypass
 ends before it leaves, because it never had a request. Frames whose decision was already drop
@@ -609,14 +671,18 @@ Leaving bypass
 ~~~~~~~~~~~~~~
 
 Bypass ends only when the host clears the fault and enables enforcement. The enable takes effect
-only when all of these hold, and each of them is shown in a status bit listed in the interface
-specification:
+only when all of these hold:
 
 * the power-up clear has completed,
 * no REBUILD or CLEAR is running,
 * no lookup-side or SRAM-side reset is asserted and the clocks are running with the PLL locked,
 * the lookup side's copy of the second is valid,
 * no REBUILD is required, and the tables are not stale.
+
+The host sees resets, stopped clocks and the PLL in FAULT bits 0 to 4, a required rebuild in
+REBUILD_NEEDED and a running REBUILD or CLEAR in STATUS.OPERATION_BUSY. The interface
+specification has no bit for the power-up clear, the second's copy or stale tables, so an enable
+ignored for one of these shows only as STATUS.BYPASS staying 1.
 
 Any lookup-side or SRAM-side reset sets "rebuild required", and a REBUILD that completes clears
 it. The rebuild clears every counter and counts them again from the exact table, so counts lost
@@ -628,10 +694,15 @@ Resets and power-up
 
 Each domain has its own reset, asserted asynchronously and released synchronously. Every crossing
 FIFO takes a reset of either side on both sides, with both pointers together, and accepts no
-transfer while either side is in reset. No port accepts a transfer while the logic behind it is
-in reset. A push bus input holds rdy low, a crossing FIFO holds its ready low, the operation and
-second handshakes hold their acknowledgment, and the register bridge answers an access to a
-register in reset without touching it (the result is in the interface specification).
+transfer while either side is in reset. Each side takes its own reset at once and the other
+side's through a two-flop synchronizer on its own clock. An asynchronous clear from the other
+domain would change this side's outputs between its clock edges, and the SRAM controller could
+then take a torn command when only the lookup side resets (doc/design_review.rst, row I1).
+
+No port accepts a transfer while the logic behind it is in reset. A push bus input holds rdy low,
+a crossing FIFO holds its ready low, the operation and second handshakes hold their
+acknowledgment, and the register bridge answers an access to a register in reset without touching
+it (the result is in the interface specification).
 
 Power-up
 ~~~~~~~~
@@ -689,7 +760,7 @@ Reset of each domain
        when the reset ends, so a late decision never matches a new frame. The partner's transmit
        MAC ends a frame from p that it was sending with TX_ER, and the partner's frames for p are
        discarded and counted while p is down. No fault is raised, the tables are untouched and the
-       other three ports lose nothing.
+       other three ports lose nothing. The statistics are kept (see below).
    * - lookup
      - core reset, SRAM reset, PLL unlock, stopped clock, decision timeout, host command
      - Sets the fault, so both segments go to bypass. In-flight lookups, scheduler credits, the
@@ -703,6 +774,13 @@ Reset of each domain
        Each controller takes the reset only at a command boundary: a write whose address is out
        is finished with its data, and then CE# stays high. The capture FIFOs are reset.
        Otherwise the effect is that of a lookup reset.
+
+Statistics are cleared by the core reset alone. A port reset, including one caused by a lost link,
+clears no host-visible counter, and events during the reset are counted, such as frames for the
+port discarded while it is down (TX_DISCARDED) and a frame from it cut short by the reset
+(RX_OVERFLOWS). An operator expects the counters of a port to run on across a link loss, and the
+counts of that loss are the ones wanted. A counter inside a stream that its port reset clears must
+be read by the statistics path so that no event is lost or counted twice.
 
 The controller's pin registers have no asynchronous reset, so a write whose address has been
 taken by the SRAM always gets its data cycle. If sram_clk stops between the address and the data
@@ -758,7 +836,15 @@ hits.
 
 The customer's budget of 210 million accesses a second for both banks assumes 70% efficiency at
 150 MHz. The binding limit here is the schedulers' 180 million a second, and the worst case above
-uses 128 million of it.
+uses 128 million of it. The update figure is the model's: in the busiest second of its churn run,
+at 193,490 inserts and aging deletes a second, updates and the scan placed 4.18M accesses in bank
+B, of which the scan's were 2.1M (runs/model-studies.md).
+
+The idle bus cycle at each change between reads and writes costs SRAM cycles, not scheduler slots.
+Lookups only read, so every change comes at the start or the end of a run of update writes. There
+are fewer such runs than the 2.1M update accesses per bank, so there are under 4.2M idle cycles a
+second, and with the 64.2M accesses of the worst case the SRAM is busy at most 68.4M of its 150M
+cycles.
 
 Round trip
 ~~~~~~~~~~
@@ -778,30 +864,30 @@ The round trip of a read, from the cycle it is placed to the cycle its data can 
    * - write pointer synchronized into sram_clk
      - 3 S
      - 20.0
-   * - controller reads the FIFO and drives the address
-     - 2 S
-     - 13.3
-   * - SRAM read latency
-     - 2 S
-     - 13.3
-   * - board flight and capture in capture_clk
+   * - idle bus cycle when the read follows a write
      - 1 S
      - 6.7
-   * - capture FIFO into sram_clk
-     - 3 S
-     - 20.0
-   * - return FIFO write and synchronization into lookup_clk
-     - 1 S + 3 L
-     - 40.0
+   * - controller, from taking the command to the return FIFO taking the word
+     - 12 S
+     - 80.0
+   * - return FIFO synchronization into lookup_clk
+     - 3 L
+     - 33.3
    * - pop and use
      - 1 L
      - 11.1
    * - total
-     - 5 L + 12 S
-     - 135.5
+     - 5 L + 16 S
+     - 162.2
 
-This is 12.2 cycles of lookup_clk. The budget R used below is 13 L (144 ns), which leaves 9 ns for
-the capture phase and board flight of doc/timing_budget.rst.
+The controller's 12 S is measured by the read_latency test of the controller's unit testbench, at
+both capture phases and both corners of the read budget (runs/latency-inputs.md). It covers the
+accept, hold and issue stages, which let a reset stop a torn command before it reaches the pins,
+the SRAM's two-cycle pipeline, the capture edge three cycles after the address, the second capture
+stage and the capture FIFO. The estimate that it replaces was 9 S.
+
+The total is 14.6 cycles of lookup_clk, and the budget R used below is 15 L (166.7 ns). Board
+flight and the capture phase are inside the measured 12 S, so the 4.4 ns left over is spare.
 
 Latency
 ~~~~~~~
@@ -820,57 +906,54 @@ lookup last in line, and with an update pair locking each scheduler in each phas
    * - last key byte on the wire (46 bytes with the preamble)
      - 368 ns
      - 368
-   * - rest of its 8-byte word
-     - 2 bytes
-     - 384
-   * - RGMII input and receive MAC
-     - 3 rx_clk
-     - 408
-   * - frame FIFO crossing
-     - 4 C
-     - 440
-   * - parse and hash
-     - 2 C
-     - 456
+   * - RGMII input, receive MAC, frame FIFO, framer, parser and key hashing, up to request_valid
+     - 132 ns
+     - 500
    * - request FIFO crossing
      - 1 C + 4 L
-     - 508
+     - 552
    * - wait for three other lookups' filter reads and one update pair
      - 7 L
-     - 586
+     - 630
    * - filter reads and round trip
      - 2 L + R
-     - 753
+     - 819
    * - wait for other lookups' bucket reads and one update pair
      - 7 L
-     - 831
+     - 897
    * - bucket reads, round trip and compare
      - 4 L + R + 1 L
-     - 1,031
+     - 1,119
    * - decision FIFO crossing
      - 1 L + 4 C
-     - 1,074
+     - 1,162
    * - release, hold queue read, transmit MAC and output register
      - 6 C
-     - 1,122
+     - 1,210
 
-The result is 1,122 ns against a target of 1.25 us and a limit of 2 us. Between the target and the
-limit, 0.75 us is kept for the report upgrade. The lookup itself, from the request leaving its
-FIFO to the decision, takes 47 L (522 ns) at most, and 33 L (367 ns) with no other lookup in the
-way. The 64-byte frame is complete in the hold queue at about 650 ns, long before its decision,
-and a longer frame is at least 64 bytes deep by then, so the release waits for nothing else.
-With cut-through, a frame queued behind a long one leaves with the same latency, because the
-transmitter sends the long frame at the rate it arrives.
+The 132 ns of the receive stream is the largest value measured over 400 frames of this shape, from
+the RXC edge that samples the last key byte to request_valid, with the receive clock drifting
+against core_clk (runs/latency-inputs.md). It replaces an estimate of 88 ns.
+
+The result is 1,210 ns against a target of 1.25 us and a limit of 2 us. The target is still met,
+but by 40 ns instead of the 128 ns that the estimates gave: the measured receive stream adds 44 ns
+and the measured SRAM controller 44 ns. Between the target and the limit, 0.75 us is kept for the
+report upgrade. The lookup itself, from the request leaving its FIFO to the decision, takes 51 L
+(567 ns) at most, and 37 L (411 ns) with no other lookup in the way. The 64-byte frame is complete
+in the hold queue at about 0.7 us, long before its decision, and a longer frame is at least 64
+bytes deep by then, so the release waits for nothing else. With cut-through, a frame queued behind
+a long one leaves with the same latency, because the transmitter sends the long frame at the rate
+it arrives.
 
 Update throughput
 ~~~~~~~~~~~~~~~~~
 
 An operation's time is set by its round trips. Let D be the part of a drain that outlasts the
-fence issued with it. A lookup decides at most 40 L after its first read (the last five lookup
-steps of the latency table), and the fence returns R + 1 = 14 L after the write, so D is at most
-26 L.
+fence issued with it. A lookup decides at most 44 L after its first read (2 L + R + 7 L + 4 L + R
++ 1 L in the latency table), and the fence returns R + 1 = 16 L after the write, so D is at most
+28 L. The formulas follow the programs of doc/model.rst, counting the busier bank.
 
-.. list-table:: Operation times (R = 13 L, D at most 26 L)
+.. list-table:: Operation times (R = 15 L, D at most 28 L)
    :header-rows: 1
    :widths: 20 50 30
 
@@ -878,34 +961,65 @@ steps of the latency table), and the fence returns R + 1 = 14 L after the write,
      - Formula
      - Worst case
    * - refresh
-     - (4 + R) + (2 + R) + D
-     - 58 L, 0.64 us
+     - (4 + R) bucket reads + (2 + R) rewrite and fence + D
+     - 64 L, 0.71 us
    * - insert, free slot
-     - (4 + R) read + (4 + R) counters + (1 + R) fence + (3 + R) entry and fence + D
-     - 90 L, 1.00 us
-   * - retire
-     - (4 + R) read + (2 + R) invalidate and fence + (4 + R) counters
-     - 49 L, 0.54 us
-   * - each move
-     - (4 + R) walk read + (3 + R) copy and fence + D + 1 erase
-     - 60 L, 0.67 us
+     - (4 + R) bucket reads + (2 + R) filter reads + (3 + R) counter writes and fence + (3 + R)
+       entry and fence + D
+     - 100 L, 1.11 us
+   * - retire, added to an insert
+     - (4 + R) other bucket + (4 + R) invalidations and filter reads + 2 counter writes
+     - 40 L, 0.44 us
+   * - each search step, added to an insert
+     - (4 + R) bucket read
+     - 19 L, 0.21 us
+   * - each move, added to an insert
+     - (3 + R) copy and fence + D + 1 erase
+     - 47 L, 0.52 us
    * - delete
-     - (4 + R) read + (2 + R) invalidate and fence + (4 + R) counters + (1 + R) fence + D
-     - 89 L, 0.99 us
+     - (4 + R) bucket reads + (3 + R) invalidation and filter reads + (3 + R) counter writes and
+       fences + D
+     - 83 L, 0.92 us
    * - aging delete
-     - (4 + R) read + (2 + R) invalidate and fence + (4 + R) counters
-     - 49 L, 0.54 us
+     - (4 + R) bucket reads + (3 + R) invalidation and filter reads + 2 counter writes
+     - 39 L, 0.43 us
 
-An insert with m moves and a retire takes at most 139 + 60m cycles. At 100,000 operations a
-second the engine has 900 cycles for each, so the host rate is met for any mean below 12 moves an
-insert. The mean and the tail of m at 75% load come from the model study (make studies, record in
-runs/), which has not been run yet. The worst single insert is bounded by the move limit of
-doc/model.rst. Aging at 100,000 expiries a second takes 49 x 100,000 = 4.9M cycles a second, 5.4%
-of the engine. An insert with one move and a retire makes about 42 SRAM accesses across both
-banks, so 100,000 a second is about 2.1M per bank.
+An insert with n search steps, m moves and a retire takes at most 140 + 19n + 47m cycles. The
+worst case, a search of all 124 buckets followed by five moves, is 2,731 L (30.3 us). At 100,000
+operations a second the engine has 900 cycles for each, so such inserts must stay rare, and the
+model study shows that they are (runs/model-studies.md):
+
+.. list-table:: Measured operation times (model study, churn of 100,000 new keys a second)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - inserts needing 0, 1, 2, 3, 4 moves
+     - 73.46%, 21.67%, 4.58%, 0.29%, 0.0018%, none needing 5
+   * - mean cycles: insert to a free slot, over an expired entry, with moves
+     - 153.3, 216.3, 329.5
+   * - mean cycles: delete, aging delete, refresh
+     - 126.0, 63.0, 95.3
+   * - inserts with moves: 99th percentile, slowest
+     - 756.0, 1,897.3 cycles (the slowest insert filling an empty table to 1.5 million keys took
+       2,020 cycles, 22 us)
+   * - mean over all inserts and aging deletes
+     - 135.0 cycles, so the engine sustains 666,765 operations a second against the 100,000
+       required
+   * - engine busy in the busiest second, at 193,490 operations a second
+     - 29.3%
+
+The model times its programs with a read round trip of 24 L, a drain of 63 L and one update access
+every 15/9 cycles in each bank, the share that lookups leave at their worst. Its round trip and
+drain are longer than the R and D derived here, so its cycle counts err on the slow side. Aging at
+100,000 expiries a second takes 39 x 100,000 = 3.9M cycles a second by the formula, 4.3% of the
+engine, and 6.3M (7%) at the model's 63.0 cycles.
 
 REBUILD writes 2M filter words per bank (23.3 ms), then reads 512K bucket pairs and counts up to
-1.5M entries at about 4 + R cycles each, 34M cycles in all. It takes about 0.4 s.
+1.5M entries at about 4 + R cycles each, about 0.45 s in all without lookups, which stop in
+bypass. The model, which charges every update access the worst-case lookup load, takes 694.5 ms
+for REBUILD at 1.5 million keys and 77.7 ms for CLEAR. At one access a cycle CLEAR takes 46.6 ms.
 
 Aging scan rate
 ~~~~~~~~~~~~~~~
@@ -914,7 +1028,8 @@ A pass reads 512K buckets of 4 words in each bank, 2.1M reads per bank per secon
 scheduler's slots. At one index every 128 cycles the pass takes 512K x 128 / 90 MHz = 0.75 s, so
 it ends before the next step of the second with 0.25 s to spare for pauses. An expired entry is
 queued within 0.75 s of its expiry, and at 100,000 expiries a second no more than about 100,000
-expired entries wait at any time. Inserts reuse expired slots at once, so churn never leaves the
+expired entries wait at any time. The churn run of the model study saw at most 86,401
+(runs/model-studies.md). Inserts reuse expired slots at once, so churn never leaves the
 table fuller than its live keys.
 
 Buffers and queues
@@ -962,7 +1077,7 @@ Every depth below holds at line rate with the far-end transmitters and the local
        ready first. In bypass, or while the FIFO is in reset, the frame passes locally.
    * - in-flight table
      - 16
-     - A lookup lasts at most 47 L, and in that time four ports of 30-byte frames start at most
+     - A lookup lasts at most 51 L, and in that time four ports of 30-byte frames start at most
        8 lookups. 16 entries leave room for flushed lookups whose reads are still returning.
    * - decision FIFO (per port)
      - 16
@@ -973,8 +1088,8 @@ Every depth below holds at line rate with the far-end transmitters and the local
        synchronization, about 4.
    * - SRAM return FIFO and credits (per bank)
      - 32
-     - A stream of one read per cycle needs R = 13 credits, the update engine and the scanner
-       hold at most 4 each, and 21 is rounded up. Credits make overflow impossible.
+     - A stream of one read per cycle needs R = 15 credits, the update engine and the scanner
+       hold at most 4 each, and 23 is rounded up. Credits make overflow impossible.
    * - capture FIFO (per bank)
      - 8
      - Same frequency on both sides and a pointer round trip of about 6 cycles.
