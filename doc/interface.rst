@@ -686,7 +686,7 @@ Keys are 65 bits:
    * - 3
      - REBUILD
      - clear the filter counters and count them again from the exact table; key and TTL ignored
-     - REBUILT
+     - REBUILT, BAD_OPCODE while enforcing
    * - 4
      - CLEAR
      - empty the filter and the exact table; key and TTL ignored
@@ -700,6 +700,14 @@ A key is present when a valid entry with its tag and good parity is in either of
 buckets, whether or not it has expired. The TTL of an INSERT must be 1 to 8,388,606 seconds
 (2^23 - 2). An INSERT outside that range and every opcode that is not allowed are completed by the
 host port itself, in their turn, without reaching the lookup side.
+
+REBUILD is refused while enforcement is on. When a REBUILD reaches the head of the command FIFO and
+STATUS.BYPASS reads 0, the host port completes it with BAD_OPCODE and detail 0, in its turn and
+without reaching the lookup side, and nothing changes. The rebuild sets every counter to zero before
+it counts them again, so a lookup made before the recount reaches its key would pass a key that is
+blocked. Write ENFORCE_OFF and wait for STATUS.BYPASS before you queue a REBUILD, and do not write
+ENFORCE_ON until its completion has arrived. CLEAR is accepted at any time, since it empties the
+table anyway.
 
 Completions
 ~~~~~~~~~~~
@@ -720,23 +728,22 @@ written to the status FIFO.
    * - 0
      - INSERTED
      - the key was absent and is now present
-     - 0
+     - entries moved to make room, 0 to 5
    * - 1
      - REFRESHED
      - the key was present and every copy now has the new expiry
-     - 0
+     - copies given the new expiry, 1 to 4
    * - 2
      - DELETED
      - the key was present and is now absent
-     - 0
+     - copies invalidated, 1 to 4
    * - 3
      - ABSENT
      - DELETE of a key that was not present; nothing changed
      - 0
    * - 4
      - TABLE_FULL
-     - no free slot after the relocation limit; the key is absent and every other key is unchanged
-       in presence and expiry
+     - no free slot within the move limit of five moves; nothing changed
      - 0
    * - 5
      - TTL_REJECTED
@@ -744,16 +751,23 @@ written to the status FIFO.
      - 0
    * - 6
      - BAD_OPCODE
-     - opcode not allowed; nothing changed
+     - opcode not allowed, or REBUILD while enforcement is on; nothing changed
      - 0
    * - 7
      - REBUILT
      - the filter counts every valid entry again
-     - entries removed because of a parity error
+     - entries replaced by the empty entry because of a parity error, saturating at 16,777,215
    * - 8
      - CLEARED
      - both tables are empty
      - 0
+
+The detail is a diagnostic count, and this table is its only definition. It is exactly the figure
+that the reference model returns for the same operation on the same table contents, so the
+testbench can compare it. Completions made by the host port itself always carry detail 0. An
+operation that was sent again after a lookup-side reset reports the detail of its last run only,
+which can differ from a run without the reset: an INSERT can then complete as REFRESHED with its
+copies, a DELETE as ABSENT with 0, and a REBUILD counts only the entries that its last run replaced.
 
 An operation is acknowledged when its completion enters the status FIFO. While enforcement is on,
 every frame with that source key that arrives after an INSERTED or REFRESHED completion is dropped
@@ -787,8 +801,9 @@ Statistics
 ----------
 
 The statistics are 67 counters of 64 bits kept in block RAM. They are cleared by the device reset
-and count up, wrapping at 2^64. Counter i is read at 0x1000 + 8i (low half) and 0x1004 + 8i (high
-half). A read of the low half also captures the high half of the same counter, and a later read of
+and count up, wrapping at 2^64. No other reset clears them: a port reset, a lost link included, and
+a lookup-side or SRAM-side reset leave every counter as it was, and events during a port reset are
+counted. Counter i is read at 0x1000 + 8i (low half) and 0x1004 + 8i (high half). A read of the low half also captures the high half of the same counter, and a later read of
 any high half returns that capture. Read the low half first, for example in one two-word burst, to
 get a consistent 64-bit value.
 
