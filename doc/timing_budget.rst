@@ -61,10 +61,9 @@ pin).
      - 0.5 ns
      - derived
 
-Note that ``rtl/io/ddr_in.sv`` instantiates IDDRX1F without a DELAYG. Without it the eye is missed
-by roughly the clock insertion delay, so this budget holds only once the delay cell is added to the
-receive path. The receive clock runs within 100 ppm of core_clk and is never used by the transmit
-side.
+``rtl/io/ddr_in.sv`` places the DELAYG in front of each IDDRX1F when its DELAY_MODE is
+SCLK_CENTERED, and ``rtl/port/rgmii_rx.sv`` sets that mode for all five receive inputs of a port.
+The receive clock runs within 100 ppm of core_clk and is never used by the transmit side.
 
 RGMII transmit
 --------------
@@ -104,17 +103,26 @@ ZBT SRAM at 150 MHz
 
 Each bank is a pipelined ZBT SRAM with a read latency of two cycles. The address, controls and
 write data of a write leave on one rising edge of the SRAM clock, and write data follows its
-address two cycles later. The budget rests on three choices in the SRAM controller:
+address two cycles later. The budget rests on these choices in the SRAM controller:
 
-- address, controls, write data and output enable leave through I/O registers (or ODDRX1F with
-  D0 = D1) on sram_clk, so they share one clock-to-pad path,
+- address and controls leave through ODDRX1F cells with D0 = D1 on sram_clk, and so does the write
+  data, so they share one clock-to-pad path,
 - the SRAM clock is forwarded inverted through an ODDRX1F on sram_clk (D0 = 0, D1 = 1), so its
   rising edge reaches the SRAM half a period after the address and sits in the middle of the
   address window,
-- read data is captured by registers on the bank's own capture clock, three sram_clk periods after
-  the rising edge that launched the read address, plus the capture phase.
+- the output enable of the DQ pins (dq_oe) is a fabric flop on sram_clk, because the I/O cell of a
+  DQ pin already holds the write-data ODDRX1F,
+- read data is captured by fabric flops beside the DQ pins on the bank's own capture clock, three
+  sram_clk periods after the rising edge that launched the read address, plus the capture phase.
+  An I/O cell takes one clock, and the DQ cells are on sram_clk for the write data, so an IDDRX1F
+  on the capture clock cannot share them (runs/pnr-top-sram-trial.md),
+- one idle bus cycle separates a write from a following read and a read from a following write.
 
-The SRAM figures are those of a 200 MHz speed grade at 1.8 V.
+The SRAM figures are those of a 200 MHz speed grade at 1.8 V. Where a device figure is said to
+come from the timing database, it is the speed-8 cell timing of the Trellis database that
+nextpnr-ecp5 uses, which gives the LVCMOS18 input buffer 1.15 to 1.24 ns, the output buffer 1.44 to
+1.73 ns from its data input and 1.75 to 2.03 ns from its enable, and the ODDRX1F 0.74 ns from clock
+to output.
 
 .. list-table::
    :header-rows: 1
@@ -137,25 +145,33 @@ The SRAM figures are those of a 200 MHz speed grade at 1.8 V.
    * - SRAM input hold tH
      - 0.4 ns min
      - assumed, part
+   * - SRAM clock-to-low-impedance tCLZ
+     - 1.0 ns min
+     - assumed, part
    * - SRAM clock-to-high-impedance tCHZ
      - 3.0 ns max
      - assumed, part
-   * - FPGA output delay, register to pad, LVCMOS18
+   * - FPGA output delay, ODDRX1F to pad, LVCMOS18
      - 2.2-3.4 ns
-     - assumed, device
+     - assumed, device (2.2-2.5 ns in the timing database)
    * - FPGA skew between outputs of one bank
      - 0.3 ns max
      - assumed, device
-   * - FPGA input delay, pad to capture register
-     - 0.8-1.6 ns
-     - assumed, device
-   * - Capture register setup and hold
+   * - Output enable at the pad, later than the ODDRX1F outputs, flop beside its pin
+     - 0.3-1.0 ns
+     - assumed, device (enable input 0.3 ns slower in the timing database, plus the flop and
+       its route)
+   * - FPGA input delay, pad to a capture flop in the fabric beside the pin
+     - 1.0-2.6 ns
+     - assumed, device (input buffer 1.24 ns max in the timing database, plus up to 1.4 ns of
+       routing)
+   * - Capture flop setup and hold
      - 0.2 ns and 0.3 ns
      - assumed, device
    * - sram_clk duty-cycle error (moves the forwarded edge)
      - +-0.33 ns (+-5 %)
      - assumed, device
-   * - Skew and jitter between capture_clk and sram_clk at the pins
+   * - Skew and jitter between capture_clk at the capture flops and sram_clk at the I/O cells
      - +-0.3 ns
      - assumed, device
    * - Flight time each way, bank A (right side)
@@ -172,7 +188,9 @@ Address, controls and write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The forwarded clock and the address leave by the same kind of path, so only the half period, the
-duty-cycle error and the skews count.
+duty-cycle error and the skews count. Write data leaves by the same path as well, but the first
+write after a read or an idle cycle is on the pins only once the output enable has reached them,
+so its setup also loses the enable's lag.
 
 .. list-table::
    :header-rows: 1
@@ -186,21 +204,33 @@ duty-cycle error and the skews count.
    * - Hold at the SRAM
      - T/2 - 0.33 - 0.3 - 0.1 - tH 0.4
      - 2.20 ns
+   * - Setup of the first write data after a read or an idle cycle
+     - T/2 - 0.33 - 0.3 - lag 1.0 - 0.1 - tS 1.4
+     - 0.20 ns
+
+The write data setup holds only while the enable reaches every DQ pin within 1.0 ns of the write
+data, and it fails once the lag passes 1.2 ns. The controller drives dq_oe from a single flop for
+all 36 DQ pins of a bank, which span two I/O banks, and a route of that length cannot be held
+within the figure. The enable must come from a flop per pin, or per lane of nine pins, placed
+beside its pins, or from the pin's own tristate register on sram_clk if the tools can pack it
+beside the ODDRX1F. The routed delay of each enable path must then be read from the routed design
+and compared with this figure, since no constraint in the LPF times it.
 
 Read capture
 ~~~~~~~~~~~~
 
-Times are taken from the rising edge of sram_clk at the I/O cells that launches the read address,
-so the insertion delay of the primary network, which sram_clk and the capture clocks share, drops
-out. The SRAM clock edge that registers the address reaches the SRAM at T/2 plus the output delay
-and the clock's flight. The data then leaves tCO after the next SRAM clock edge and stays until
-tDOH after the one after that. Its window at the capture register is
+Times are taken from the rising edge of sram_clk at the I/O cells that launches the read address.
+The insertion delay of the primary network, which sram_clk and the capture clocks share, drops out,
+and its difference between the I/O cells and the fabric flops is part of the clock skew term. The
+SRAM clock edge that registers the address reaches the SRAM at T/2 plus the output delay and the
+clock's flight. The data then leaves tCO after the next SRAM clock edge and stays until tDOH after
+the one after that. Its window at the capture flop is
 
-- opens no later than T/2 + 0.33 + 3.4 + flight + T + tCO 3.0 + flight + 1.6,
-- closes no earlier than T/2 - 0.33 + 2.2 + flight + 2T + tDOH 1.3 + flight + 0.8.
+- opens no later than T/2 + 0.33 + 3.4 + flight + T + tCO 3.0 + flight + 2.6,
+- closes no earlier than T/2 - 0.33 + 2.2 + flight + 2T + tDOH 1.3 + flight + 1.0.
 
-The capture edge is placed in the middle of what remains after the register's setup and hold and
-the clock uncertainty, rounded to the nearest PLL fine-phase step of 0.278 ns (15 degrees).
+The capture edge is placed in the middle of what remains after the flop's setup and hold and the
+clock uncertainty, rounded to the nearest PLL fine-phase step of 0.278 ns (15 degrees).
 
 .. list-table::
    :header-rows: 1
@@ -209,48 +239,90 @@ the clock uncertainty, rounded to the nearest PLL fine-phase step of 0.278 ns (1
      - Bank A (right)
      - Bank B (top)
    * - Data window opens
-     - 19.03 ns
-     - 19.53 ns
-   * - Data window closes
-     - 21.34 ns
-     - 21.84 ns
-   * - Window width
-     - 2.31 ns
-     - 2.31 ns
-   * - Earliest capture edge (opens + 0.2 + 0.3)
-     - 19.53 ns
      - 20.03 ns
+     - 20.53 ns
+   * - Data window closes
+     - 21.54 ns
+     - 22.04 ns
+   * - Window width
+     - 1.51 ns
+     - 1.51 ns
+   * - Earliest capture edge (opens + 0.2 + 0.3)
+     - 20.53 ns
+     - 21.03 ns
    * - Latest capture edge (closes - 0.3 - 0.3)
-     - 20.74 ns
-     - 21.24 ns
+     - 20.94 ns
+     - 21.44 ns
    * - Ideal capture edge
-     - 20.13 ns
-     - 20.63 ns
+     - 20.73 ns
+     - 21.23 ns
    * - Capture edge, 3T plus phase
-     - 20.00 ns (0 degrees)
-     - 20.56 ns (+30 degrees)
+     - 20.83 ns (step 3, +45 degrees)
+     - 21.11 ns (step 4, +60 degrees)
    * - Setup margin
-     - 0.47 ns
-     - 0.53 ns
+     - 0.30 ns
+     - 0.08 ns
    * - Hold margin
-     - 0.74 ns
-     - 0.68 ns
+     - 0.10 ns
+     - 0.33 ns
 
-The longer flight to the top side puts bank B 0.5 ns later, which is two phase steps. The settings
-are CLKOS2 FPHASE 0 for bank A and CLKOS3 FPHASE 2 for bank B (``doc/pins_and_clocks.rst``). The
-captured word crosses into sram_clk through a short FIFO, so the phase has no effect on the
-controller's own timing.
+The phases chosen for capture in I/O cells, step 0 for bank A and step 2 for bank B, no longer hold.
+The pad-to-flop delay through the fabric is up to 1.0 ns longer than through the I/O cell and
+spreads twice as wide, so the window is 0.8 ns narrower and opens 1.0 ns later. Step 0 now misses
+the setup of bank A by 0.53 ns and step 2 that of bank B by 0.47 ns. Steps 3 and 4 are what the
+assumed figures give, and their margins of 0.10 ns and 0.08 ns are too thin to rely on. These steps
+must be derived again from the routed pin-to-flop delays, which nextpnr reports as the paths from
+the pins to each capture clock, and from the data sheet figures. The capture flops must be placed
+beside their pins for the 2.6 ns to hold at all: with no placement rule, the placeholder of
+runs/pnr-top-placeholders.md routed these paths in 3.69 ns (bank A) and 4.26 ns (bank B).
+
+Bank A has another way out. With the input delay of an I/O cell (0.8 to 1.6 ns), its window
+contains the edge of sram_clk itself, with 0.47 ns of setup and 0.74 ns of hold, so its read data
+could be captured in the DQ cells on sram_clk, the clock that those cells already use. Bank B
+would still need its own capture clock, since step 0 misses its setup by 0.03 ns on the same
+figures.
+
+The captured word crosses into sram_clk through a short FIFO, so the phase has no effect on the
+controller's own timing. The controller's unit testbench runs each bank at both ends of this
+budget, and its input delay and capture phases must follow this table.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-A ZBT SRAM allows a write straight after a read. The read data of the earlier cycle is driven until
-tCHZ after an SRAM clock edge, and the FPGA starts to drive the write data of the later cycle half a
-period before the next edge, which is T/2 after the same edge at the SRAM. The gap between the two
-drivers is T/2 - 0.33 - tCHZ 3.0, or 0.0 ns at the worst. The two drivers may therefore overlap
-briefly at the extremes of duty cycle and tCHZ. The SRAM controller must either accept this, with
-its output enable launched on the clock edge as above, or insert one idle cycle between a read and
-a following write. The choice is recorded with the controller.
+Times here are at the SRAM pins, counted from the SRAM clock edge that takes the address of the
+earlier access, so the traces drop out.
+
+A read followed straight by a write: the read data is driven until tCHZ after the second SRAM edge
+after the read's address. The write data is due at the second edge after the write's address, and
+the FPGA starts to drive it half a period before that edge, less the duty-cycle error and the bank
+skew, at T/2 - 0.33 - 0.3 = 2.70 ns after the same second edge. The gap is 2.70 - tCHZ 3.0, an
+overlap of up to 0.30 ns. The lag of the output enable can only shorten it.
+
+A write followed straight by a read: the FPGA drives the write data until half a period after the
+SRAM edge that takes it, plus the duty-cycle error, the bank skew and the enable's lag, which is
+T/2 + 0.33 + 0.3 + 1.0 = 4.96 ns after that edge. The SRAM turns its drivers on tCLZ after the same
+edge, because the read's address came one edge later, so the two drivers overlap for up to
+4.96 - 1.0 = 3.96 ns. With the enable in the I/O cell the overlap would still be 2.96 ns.
+
+The controller therefore leaves one idle bus cycle at each change of direction (WRITE_READ_GAP and
+READ_WRITE_GAP of ``rtl/sram/sram_ctrl.sv``). The idle cycle moves the later driver one period on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Without the idle cycle
+     - With it
+   * - read, then write
+     - 0.30 ns overlap
+     - 6.37 ns gap
+   * - write, then read
+     - 3.96 ns overlap
+     - 2.71 ns gap
+
+The SRAM smoke test (make check-sram-smoke) models the bus at the SRAM and fails on any overlap,
+and one of its runs, with both gaps removed, must fail. Its model puts the output enable on the same
+path as the write data, so it does not cover the enable's lag.
 
 Quad SPI host port
 ------------------
