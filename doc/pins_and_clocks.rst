@@ -207,15 +207,15 @@ Clocks
      - primary
      - lookup engine, schedulers, exact confirm, aging, update engine
    * - capture_clk_a
-     - 150 MHz, 0 degrees
+     - 150 MHz, +45 degrees
      - EHXPLLL CLKOS2
      - primary
-     - read-data capture registers of bank A
+     - read-data capture flops of bank A, in the fabric beside its DQ pins
    * - capture_clk_b
-     - 150 MHz, +30 degrees
+     - 150 MHz, +60 degrees
      - EHXPLLL CLKOS3
      - primary
-     - read-data capture registers of bank B
+     - read-data capture flops of bank B, in the fabric beside its DQ pins
 
 The forwarding path uses core_clk and the receive clocks only, so it keeps running when the PLL
 unlocks. The oscillator is the one single point of failure of the design.
@@ -265,23 +265,31 @@ is taken as zero phase.
      - capture_clk_a
      - 3
      - 2
-     - 0
+     - 3
      - 150 MHz
-     - 0 degrees
+     - +45 degrees (0.833 ns)
    * - CLKOS3
      - capture_clk_b
      - 3
      - 2
-     - 2
+     - 4
      - 150 MHz
-     - +30 degrees (0.556 ns)
+     - +60 degrees (1.111 ns)
 
-The capture phases come from the read budget in ``doc/timing_budget.rst``, where the longer
-flight to the top side moves bank B two steps later than bank A. Bank A happens to round to zero,
-but it keeps its own output so that either phase can be moved alone. Both must be derived again
-from the board's measured flight times. In the pins check run, nextpnr placed the PLL at
-X125/Y4/EHXPLL_UR and derived 150.0 MHz for sram_clk and both capture clocks and 90.0 MHz for
-lookup_clk from these settings. The PLL's LOCK output goes to the fault monitor.
+The capture phases come from the read budget in ``doc/timing_budget.rst``. The read data is now
+captured by fabric flops beside the DQ pins, because the I/O cell of a DQ pin takes one clock and
+holds the write-data ODDRX1F on sram_clk. The longer input delay through the fabric moves both
+ideal edges about 0.6 ns later than with capture in the I/O cells, and the longer flight to the
+top side puts bank B 0.5 ns after bank A, which rounds to steps 3 and 4. The steps of the capture
+in I/O cells, 0 and 2, miss the setup of both banks on these figures. Both phases rest on assumed
+delays and leave only 0.10 ns (bank A, hold) and 0.08 ns (bank B, setup) on their tighter side, so
+they must be derived again from the routed pin-to-flop delays and the board's measured flight
+times. Each bank keeps its own output so that either phase can be moved alone.
+
+The pins check places its stub PLL with the phases written in ``scripts/check_pins.py``. In the
+pins check run, with FPHASE 0 and 2, nextpnr placed the PLL at X125/Y4/EHXPLL_UR and derived
+150.0 MHz for sram_clk and both capture clocks and 90.0 MHz for lookup_clk. The phase does not
+change these frequencies. The PLL's LOCK output goes to the fault monitor.
 
 Clock crossings
 ---------------
@@ -332,6 +340,16 @@ Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from 
      - SRAM read returns, per bank
      - asynchronous FIFO
      - 2
+   * - sram_clk
+     - capture_clk_a, capture_clk_b
+     - read marks and tags
+     - fixed-phase register crossing, at least half a period of setup
+     - 2
+   * - sram_clk
+     - capture_clk_a, capture_clk_b
+     - capture FIFO clear
+     - reset synchronizer
+     - 2
    * - capture_clk_a, capture_clk_b
      - sram_clk
      - captured read data
@@ -379,7 +397,10 @@ Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from 
      - 13
 
 A crossing FIFO takes a reset on either side as a reset of both sides and accepts no transfer until
-both have left it.
+both have left it. Each side takes its own reset at once and the other side's through a two-flop
+synchronizer on its own clock, so no output of a side changes between that side's clock edges.
+Before this rule a lookup reset alone cleared the SRAM side of the command FIFO asynchronously,
+and the controller could take a torn command (``doc/design_review.rst``, row I1).
 
 Resets
 ------
@@ -400,7 +421,7 @@ Each domain has its own reset, asserted asynchronously and released on its own c
    * - stream_rst[p]
      - core_clk
      - core_rst, CONTROL.STREAM_RESET[p], link of port p down
-     - port p's core-side stream, hold queue and transmitter; tables untouched
+     - port p's core-side stream, hold queue and transmitter; tables and statistics untouched
    * - rx_rst[p]
      - rx_clk[p]
      - the same sources as stream_rst[p]
