@@ -2,20 +2,27 @@ Design review
 =============
 
 This table holds every fault found in the design, one row each, with the case that shows it, the
-fix now in doc/specification.rst and the test or run that must cover it. A row stays open until
-that test or run exists and passes. Rows R1 to R8 come from the review of the architecture, S1 to
-S5 from the second review of the update ordering, and F1 onwards from working the specification
-itself.
+fix now in doc/specification.rst and the test or run that must cover it. A row is closed only when
+every test or run that it names exists and passes, and the row then names the run that closed it.
+The lines of those runs are kept in runs/review-checks.md. Rows R1 to R8 come from the review of
+the architecture, S1 to S5 from the second review of the update ordering, F1 to F11 from working
+the specification itself, I1 to I5 from building and testing the units, and I6 to I8 from working
+the budgets and the statistics path again after those fixes.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
 low when it needs an upset in the SRAM or an outage of months.
 
 The tests are named as follows. The Murphi models are murphi/messages.m and murphi/pipeline.m, run
-by make model. The C++ model has its unit tests (make check-model-unit) and its full-size studies
-(make studies, with records in runs/). The RTL tests are directed tests of the top-level
-testbench tb/top, except sram_reset_write_offsets, which runs in the SRAM controller's own
-testbench. A test marked "to be written" has no name in the test plan yet.
+by make model, and neither is in the repository yet. The C++ model has its unit tests (make
+check-model-unit) and its full-size studies (make studies, record in runs/model-studies.md). The
+unit testbenches are tb/unit/port_rx (check-unit-port-rx), tb/unit/port_tx (check-unit-port-tx),
+tb/unit/sram_ctrl (check-unit-sram-ctrl, which contains sram_reset_write_offsets and
+sram_clock_stop_write_offsets) and tb/unit/host (check-unit-host). The host port testbench
+tb/host runs as check-host-tb and the SRAM controller's smoke test as check-sram-smoke. A name
+that starts with tb/top is a directed test of the top-level testbench, which has only its smoke
+test in the repository so far, so every row that names another tb/top test is open. A test marked
+"to be written" has no name in the test plan yet.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -34,7 +41,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - Lengths zero in the metadata word, a trailer word with lengths and status, cut-through
        once the decision is in and 64 bytes are queued, TX_ER on a bad trailer.
-     - tb/top latency_behind_long
+     - * tb/top latency_behind_long
+       * check-unit-port-tx cut_through and tx_er_on_bad_trailer, the transmit side alone (pass)
      - open
    * - R2
      - Port 1's link drops with two lookups in flight. Its decision FIFO refuses them, the drain
@@ -43,7 +51,9 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - Crossing FIFOs reset as a whole, a reset port's lookups flushed and counted as decided,
        a 4-bit port epoch in every decision, TX_ER on the partner's open frame.
-     - tb/top link_drop_midtraffic
+     - * tb/top link_drop_midtraffic
+       * check-unit-port-rx port_reset_mid_frame and port_reset_core_first, check-unit-port-tx
+         stream_reset_mid_frame and stale_and_late_decisions, each stream alone (pass)
      - open
    * - R3
      - Key K expires, the scanner reads its bucket and queues a delete, the host refreshes K and
@@ -69,7 +79,7 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - medium
      - Reset only at a command boundary, odd parity, bad lanes saturated on update, REBUILD
        required after any lookup-side or SRAM-side reset.
-     - * sram_reset_write_offsets
+     - * sram_reset_write_offsets (passes in all four runs of check-unit-sram-ctrl)
        * tb/top domain_reset_each with the rebuild
      - open
    * - R6
@@ -79,7 +89,7 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - Expiry compared as a signed 24-bit difference, TTL above 2^23 - 2 s rejected with
        TTL_REJECTED.
      - * tb/top ttl_wrap and ttl_rejected
-       * make check-model-unit
+       * make check-model-unit (passes)
      - open
    * - R7
      - 1.5 million live keys and 100,000 new keys a second at a 15 s TTL. With a 10 s scan about
@@ -88,14 +98,15 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - The scan runs every second (a pass takes 0.75 s) and an insert reuses an expired slot at
        once, retiring its occupant.
      - make studies, churn study at full size (no insert failures allowed)
-     - open
+     - closed by a rerun of the studies at 934c3a1, whose record matched
+       runs/model-studies.md: 7,450,000 inserts, none failed
    * - R8
      - (1 - e^(-0.1875))^4 is 0.085%, not 0.07%, and churn counts more keys.
      - low
      - Figure corrected to 0.085% at 1.5 x 2^20 keys. The study counts expired entries awaiting
        reclamation and replay over-counts. The 1% limit holds with a margin of 7.6 x or more.
      - make studies, false-positive study with random and clustered keys
-     - open
+     - closed by the same rerun: 0.0724% at most, 0.1000% in the worst quarter-second sample
    * - S1
      - An insert's entry write is placed and drained and the insert is acknowledged, then an SRAM
        reset empties the command FIFO before the SRAM has taken the write. The key passes.
@@ -122,14 +133,14 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - On update, every lane with bad parity is set to 15 in both counters with good parity and
        counted. Lookups treat a bad lane as nonzero.
      - * tb/top parity_update_saturates
-       * make check-model-unit
+       * make check-model-unit (passes)
      - open
    * - S4
      - Byte parity for every word leaves no room in the entry, which has 71 bits of content in
        72, so the entry format cannot be built as stated.
      - medium
      - Byte parity only in filter words, one odd parity bit over the whole 72-bit entry.
-     - * make check-model-unit (every single-bit error in an entry stops a match)
+     - * make check-model-unit (its entry parity test passes)
        * tb/top entry_word_order
      - open
    * - S5
@@ -173,7 +184,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - low
      - Invalidation writes word 0 as {0, ~w[34], w[33:0]} and the empty entry is 36'h1 and 0, so
        invalid entries keep odd parity and an upset of the valid bit gives bad parity.
-     - * make check-model-unit (flip each bit of invalidated and empty entries)
+     - * make check-model-unit (flip each bit of invalidated and empty entries), to be written:
+         the model still writes word 0 as zero
        * tb/top entry_word_order
      - open
    * - F4
@@ -193,7 +205,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - high
      - A request is held and offered until taken, and the stream holds if the next frame's
        request is ready first. Only bypass or a FIFO in reset passes a frame locally.
-     - tb/top request_hold (to be written), with the lookup engine held
+     - * tb/top request_hold (to be written), with the lookup engine held
+       * check-unit-port-rx request_held, the stream alone (passes)
      - open
    * - F6
      - The PLL fails and the device stays in bypass for 100 days. After recovery the host runs
@@ -209,9 +222,10 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - The host sends REBUILD during traffic. Every counter is empty for about 23 ms before the
        recount, and frames of acknowledged keys pass.
      - medium
-     - The host port completes REBUILD with BAD_OPCODE, without passing it on, while enforcement
-       is enabled.
-     - tb/top rebuild_enforcing (to be written)
+     - The host port completes a REBUILD that reaches the head of its command FIFO while
+       STATUS.BYPASS reads 0 with BAD_OPCODE, without passing it on (doc/interface.rst,
+       Operations).
+     - tb/top rebuild_enforcing (to be written). The host port does not refuse REBUILD yet.
      - open
    * - F8
      - The PLL loses lock after the SRAM took a write address and before its data edge. When the
@@ -221,7 +235,8 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - The controller's pin registers have no asynchronous reset and finish the data cycle on
        the first edges after the clock returns. The clock plan gates sram_clk cleanly while the
        PLL is unlocked.
-     - sram_reset_write_offsets, with a clock stop at every offset
+     - sram_clock_stop_write_offsets, a clock stop at every offset (passes in all four runs of
+       check-unit-sram-ctrl). The clock plan does not gate sram_clk yet, and no test covers it.
      - open
    * - F9
      - The lookup engine stops deciding while its clocks run (a lost return credit). Each waiting
@@ -230,7 +245,9 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - medium
      - A decision timeout is a fault: both segments go to bypass, the lookup reset is pulsed and
        the event is counted.
-     - tb/top decision_timeout (to be written), with the lookup engine held
+     - * tb/top decision_timeout (to be written), with the lookup engine held
+       * check-unit-port-tx decision_timeout, the release alone (passes). The fault and the
+         lookup reset pulse are not in the RTL yet.
      - open
    * - F10
      - The host enables enforcement while a 2,048-byte frame that started in bypass is queued.
@@ -249,6 +266,101 @@ testbench. A test marked "to be written" has no name in the test plan yet.
      - * make check-model-unit
        * tb/top entry_word_order
      - open
+   * - I1
+     - The host sets CONTROL.LOOKUP_RESET while the SRAM controller takes a write from the command
+       FIFO. The lookup side's reset cleared the FIFO's sram_clk side asynchronously, so the
+       command that the controller was registering changed between two sram_clk edges, and a
+       write with the address of one command and the data of another could reach the pins.
+     - medium
+     - Each side of a crossing FIFO takes the other side's reset through a two-flop synchronizer on
+       its own clock, so none of its outputs changes between its clock edges (commit 9cc5c87).
+     - tb/top domain_reset_each with a lookup reset alone in mid-traffic
+     - open
+   * - I2
+     - A write is followed straight by a read. The SRAM turns its drivers on tCLZ after the edge
+       that takes the write data, while the FPGA drives that data for half a period after the
+       edge, so both drive DQ for about 2 ns at every such change.
+     - medium
+     - One idle bus cycle at each change from write to read and from read to write (commit
+       32045de). doc/timing_budget.rst, Bus turnaround, gives 2.71 ns and 6.37 ns between the
+       drivers.
+     - make check-sram-smoke, whose run without the idle cycles must fail on the overlap
+     - closed by check-sram-smoke at 934c3a1
+   * - I3
+     - The whole top with the real SRAM controller does not pack: each DQ pin's I/O cell would
+       hold an ODDRX1F on sram_clk for write data and an IDDRX1F on the capture clock for read
+       data, and the cell takes one clock (runs/pnr-top-sram-trial.md).
+     - high
+     - Read data is captured by fabric flops beside the DQ pins (commit b93b90a). The budget
+       consequences are rows I6 and I7.
+     - make check-pack
+     - closed by check-pack at 70df365
+   * - I4
+     - A port's receive reset ends while a frame is already in its preamble. The receive MAC
+       waited after reset for RX_DV to fall, so that frame was lost whole, on every link that
+       came up with traffic running.
+     - medium
+     - The MAC leaves reset hunting for a preamble, and a frame joined after its SFD still fails
+       the preamble test (commit 6eeaed6).
+     - check-unit-port-rx rx_reset_first_cycle, port_reset_mid_frame and port_reset_core_first
+     - closed by check-unit-port-rx at b769ac8
+   * - I5
+     - The host reads STAT_HIGH[i] alone, or CURRENT_SECOND before TIMESTAMP_HIGH. The host port
+       fetches the next word before the host samples it, and it captured the high half on that
+       fetch, so a word the host never sampled changed STAT_HIGH, TIMESTAMP_HIGH or
+       STATUS_DETAIL, against the rule that only sampled words have side effects.
+     - medium
+     - Side effects are committed when the word's eighth nibble is sampled (commit 5e87fd9).
+     - check-host-tb: unsampled fetch of STATUS_HEAD changes nothing, unsampled fetch of
+       TIMESTAMP_LOW changes nothing, statistics high half captures
+     - closed by check-host-tb at 70df365
+   * - I6
+     - With capture in fabric flops the input delay from pad to flop is taken as 1.0 to 2.6 ns,
+       against 0.8 to 1.6 ns into an I/O cell. Bank A's capture edge at step 0 then comes 0.53 ns
+       before the latest opening of its data window plus setup and clock skew, and bank B's at
+       step 2 0.47 ns before, so reads return wrong data at the slow corner.
+     - high
+     - Capture phases of steps 3 and 4 (doc/timing_budget.rst, Read capture), with 0.10 ns and
+       0.08 ns of margin on assumed figures. The capture flops must sit beside their pins and the
+       routed pin-to-flop delays must be checked against the budget.
+     - * check-unit-sram-ctrl at the new input delays and phases (to be written)
+       * a check of the routed pin-to-capture-flop delays (to be written)
+     - open
+   * - I7
+     - The first write after a read or an idle cycle is on the DQ pins only when dq_oe has
+       reached them. dq_oe is one fabric flop for all 36 pins of a bank, spread over two I/O
+       banks. Once its route lags the write data by more than 1.2 ns, the data misses the SRAM's
+       setup and the write stores a wrong word.
+     - high
+     - Drive the enable from a flop per pin or per lane beside the pins, or from the pin's
+       tristate register on sram_clk, and hold its lag within 1.0 ns, which leaves 0.20 ns of
+       setup (doc/timing_budget.rst, Address, controls and write data).
+     - a check of the routed dq_oe paths (to be written)
+     - open
+   * - I8
+     - Port 1's link drops while port 0 receives frames for it. The hold queue discards them and
+       counts them, but the statistics path takes no event from a port's counters while either
+       port of the pair is in reset, so TX_DISCARDED never grows. A frame from port 1 cut short
+       by the reset is counted in no RX_OVERFLOWS either.
+     - low
+     - Statistics are cleared by the core reset alone and count every event during a port reset
+       (doc/specification.rst, Reset of each domain).
+     - tb/top link_drop_midtraffic, checking TX_DISCARDED and RX_OVERFLOWS (to be written)
+     - open
+
+Planted faults
+--------------
+
+Two planted faults of tests/cases/planted_faults.tsv escaped the check that they were first listed
+under. F001 negates the write decode of PHY_CONTROL and F010 adds one to the reset value of
+WATCHDOG_PERIOD. At commit 934c3a1 check-host-tb passed with each of them planted, because the
+host port testbench read neither value after reset. check-unit-host failed with each of them (40
+and 17 failed checks, against none on the clean RTL), and since commit 70df365 check-host-tb fails
+on both as well. The planted-faults check itself fails at 70df365, with 3 of its 7 live rows
+passing, because check-unit-host fails on the clean RTL at the baseline and every row that lists
+it (F001, F002, F008 and F010) fails with it. Its testbench passes every check, but the check
+requires the tally to be the last line of the log, and Icarus prints the $finish line after it.
+The runs are in runs/review-checks.md.
 
 How this review was done
 ------------------------
@@ -257,5 +369,10 @@ The table was built by working each case through the specification step by step:
 and operations were followed cycle by cycle through the stated stages, FIFOs and resets, and every
 budget was computed again from its stated figures. A row records only a fault whose failing case
 can be shown with the design as it was written at the time, and its fix is the rule that now
-stands in the specification. No test named in the table had been run when it was written, so every
-row is open.
+stands in the specification. Rows I1 to I5 were found by the unit testbenches, the packer and the
+work on the crossing FIFOs, and rows I6 to I8 by computing the SRAM budget again for the fabric
+capture and by tracing the statistics path for the port reset rule. Rows I6 and I7 rest on assumed
+device figures, marked as such in doc/timing_budget.rst.
+
+A row was closed only after the check that it names had been run on the commit given in the row
+and had passed. Rows whose tests pass in part name the passing part and stay open.
