@@ -36,11 +36,11 @@ pnr: pnr-top
 
 pnr-top: $(if $(PNR_NO_SYNTH),,synth)
 	@mkdir -p $(PNR_DIR)
-	@status=0; $(FLOW_STAGE) --name pnr-s$(SEED) --inputs $(FLOW_JSON) $(FLOW_LPF) \
+	@status=0; $(FLOW_STAGE) --name pnr-s$(SEED) --inputs $(FLOW_JSON) $(FLOW_LPF) flow/capture_regions.py \
 		--outputs $(PNR_DIR)/shun_top.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
 		--console $(PNR_DIR)/nextpnr.console -- \
 		timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_JSON) --lpf $(FLOW_LPF) \
-		--placer static --seed $(SEED) --textcfg $(PNR_DIR)/shun_top.config \
+		--placer static --seed $(SEED) --pre-place flow/capture_regions.py --textcfg $(PNR_DIR)/shun_top.config \
 		--report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log \
 		|| status=$$?; \
 	$(FLOW_REPORT) pnr --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log \

@@ -6,9 +6,10 @@ module shun_top
   import port_tx_pkg::*;
   import host_pkg::*;
 #(
-  // Capture phases in steps of 15 degrees, from the SRAM read budget
-  parameter int CAPTURE_A_STEPS = 0,
-  parameter int CAPTURE_B_STEPS = 2,
+  // Capture phases in steps of 15 degrees, from the SRAM read budget for
+  // capture flops beside the pins
+  parameter int CAPTURE_A_STEPS = 3,
+  parameter int CAPTURE_B_STEPS = 4,
   parameter int POWER_UP_CYCLES = 1024,
   parameter int CYCLES_PER_SECOND = CORE_CYCLES_PER_SECOND
 ) (
