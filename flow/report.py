@@ -232,6 +232,29 @@ def pnr(args):
             problems.append("crossing %s -> %s takes %.2f ns, over its %.2f ns bound"
                             % (source_name, sink_name, delay, bound))
 
+    # Spread of the routes from the SRAM data pins to their capture flip-flops
+    detailed = report.get("detailed_net_timings")
+    if detailed:
+        spread = {}
+        for net in detailed:
+            driver = net.get("driver", "")
+            bank = "A" if driver.startswith("sram_a_pad[") else "B" if driver.startswith("sram_b_pad[") else None
+            if bank is None:
+                continue
+            for endpoint in net.get("endpoints", []):
+                delay = endpoint.get("delay")
+                values = delay if isinstance(delay, list) else [delay]
+                if not values or not all(isinstance(value, (int, float)) for value in values):
+                    raise ReportError("cannot parse the delay of %s -> %s" % (driver, endpoint.get("cell")))
+                spread.setdefault(bank, []).append(max(values))
+        print("SRAM data pins to their first flip-flop (routing only)")
+        if not spread:
+            raise ReportError("detailed timing has no net from an SRAM data pin")
+        for bank in sorted(spread):
+            delays = spread[bank]
+            print("  bank %s: %d routes, %.2f to %.2f ns, spread %.2f ns"
+                  % (bank, len(delays), min(delays), max(delays), max(delays) - min(delays)))
+
     used = report["utilization"]
     print("utilization")
     for bel in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", "TRELLIS_IO", "IOLOGIC",

@@ -40,8 +40,10 @@ pnr-top: $(if $(PNR_NO_SYNTH),,synth)
 		--outputs $(PNR_DIR)/shun_top.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
 		--console $(PNR_DIR)/nextpnr.console -- \
 		timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_JSON) --lpf $(FLOW_LPF) \
-		--placer static --seed $(SEED) --pre-place flow/capture_regions.py --textcfg $(PNR_DIR)/shun_top.config \
-		--report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log \
+		--placer static --seed $(SEED) --threads 1 --pre-place flow/capture_regions.py \
+		--textcfg $(PNR_DIR)/shun_top.config \
+		--report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
+		-l $(PNR_DIR)/nextpnr.log \
 		|| status=$$?; \
 	$(FLOW_REPORT) pnr --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log \
 		--expect $(FLOW_CLOCKS) > $(PNR_DIR)/summary.txt; \

@@ -114,6 +114,25 @@ The sram_clk rising-edge paths into the capture clocks are the controllers' `cle
 FIFO reset synchronizers, and the falling-edge ones are the read marks. Every pair is under its
 bound.
 
+## Pin-to-capture spread and repeatability
+
+With `--detailed-timing-report`, nextpnr writes the routed delay of every net, and
+`flow/report.py` now lists the routes from each SRAM data pin to its first flip-flop. On the netlist
+above (2a53339d072d, seed 1) they are:
+
+```
+SRAM data pins to their first flip-flop (routing only)
+  bank A: 24 routes, 0.64 to 1.07 ns, spread 0.43 ns
+  bank B: 24 routes, 0.86 to 1.14 ns, spread 0.29 ns
+```
+
+The first run with that option, with nextpnr's default thread count, gave other figures for the same
+netlist and seed (core_clk 106.87 MHz, sram_clk 175.38 MHz, bank A 0.60 to 1.07 ns). Three runs
+with `--threads 1`, two without the detailed report and one with it, all gave exactly the figures of
+the table above (core_clk 112.70, sram_clk 164.42). The flow now passes `--threads 1` and
+`--detailed-timing-report` on every run, so a seed's result can be reproduced, and each of those
+runs took 268 to 300 s in nextpnr.
+
 ## Next run
 
 - The host port's statistics path sets core_clk on every run (102.91 to 116.31 MHz so far).
