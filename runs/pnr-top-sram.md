@@ -131,7 +131,7 @@ netlist and seed (core_clk 106.87 MHz, sram_clk 175.38 MHz, bank A 0.60 to 1.07 
 with `--threads 1`, two without the detailed report and one with it, all gave exactly the figures of
 the table above (core_clk 112.70, sram_clk 164.42). The flow now passes `--threads 1` and
 `--detailed-timing-report` on every run, so a seed's result can be reproduced, and each of those
-runs took 268 to 300 s in nextpnr.
+runs that the flow timed took 268 to 300 s in nextpnr.
 
 ## Next run
 
