@@ -11,6 +11,7 @@ const
   REUSE_SLOT_ON_PORT_RESET: false;
   PORT_RESET_KEEPS_DRAIN: false;
   SCANNER_INVALIDATES: false;
+  NO_CROSS_BANK_FENCE: false;
 
   HOST_OPERATIONS: 2;
   EXPIRIES: 1;
@@ -83,7 +84,7 @@ type
 
   Phase: enum {
     E_IDLE, E_PLAN,
-    E_MOVE_WAIT, E_INCREMENT, E_REBUILD,
+    E_MOVE_WAIT, E_DECREMENT_WAIT, E_FILL_WAIT, E_REBUILD,
     E_FINISH
   };
   Engine: record
@@ -100,7 +101,7 @@ type
     lost: boolean;
     fill: Bank;
     occupant: Key;
-    moving: boolean;
+    after: Phase;
   end;
 
 var
@@ -182,6 +183,13 @@ begin
   return false;
 end;
 
+function writes_queued(): boolean;
+begin
+  return exists b: Bank do exists i: 0..DEPTH-1 do
+    i < fifo[b].count & fifo[b].queue[i].kind != FENCE
+  endexists endexists;
+end;
+
 function drained(): boolean;
 begin
   return !engine.lost & forall s: Slot do !engine.drain[s] endforall;
@@ -193,20 +201,21 @@ begin
 end;
 
 -- Counters against the keys that use them, in the view that every placed write is done.
--- Only a placement or a reset changes that view, so it is checked at each placement.
+-- Only a placement or a reset changes that view, so it is checked at each placement. A replay
+-- after a reset can leave a counter too high until the rebuild, never too low.
 procedure check_counters(exact: boolean);
 var f: Filter; used: boolean;
 begin
-  if !rebuild_needed then
-    for k: Key do
-      used := eventual_present(k);
-      for b: Bank do
-        f := eventual_filter(b);
-        if used & f[k] = 0 then error "counter below the keys that use it"; endif;
-        if exact & f[k] != (used ? 1 : 0) then error "counter differs from the keys that use it"; endif;
-      endfor;
+  for k: Key do
+    used := eventual_present(k);
+    for b: Bank do
+      f := eventual_filter(b);
+      if used & f[k] = 0 then error "counter below the keys that use it"; endif;
+      if exact & !rebuild_needed & f[k] != (used ? 1 : 0) then
+        error "counter differs from the keys that use it";
+      endif;
     endfor;
-  endif;
+  endfor;
 end;
 
 -- Placement into a command FIFO
@@ -313,7 +322,7 @@ begin
   undefine engine.filter;
   undefine engine.fill;
   undefine engine.occupant;
-  undefine engine.moving;
+  undefine engine.after;
   if !ACK_AT_PLACEMENT then
     place_fence(0);
     place_fence(1);
@@ -343,8 +352,7 @@ begin
       if up then
         engine.filter[b][k] := n + 1;
       elsif n = 0 then
-        -- only a replay before the rebuild can meet a zero counter, and it stays at zero
-        if !rebuild_needed then error "counter decremented below zero"; endif;
+        error "counter decremented below zero";
       else
         engine.filter[b][k] := n - 1;
       endif;
@@ -370,28 +378,35 @@ begin
   endif;
 end;
 
--- Invalidate the copies of k that the rule selects, and decrement once if no copy is left.
--- An insert defers the decrement of a retired occupant to its own filter write.
+-- Invalidate the copies of k that the rule selects. If no copy is left, the decrement waits
+-- for a fence of every bank that took an invalidation, then continues at the given phase.
 procedure remove_copies(k: Key; expired_only: boolean; after: Phase);
-var removed: boolean; left: boolean;
+var removed: array[Bank] of boolean; left: boolean;
 begin
-  removed := false;
   left := false;
   for b: Bank do
+    removed[b] := false;
     if copy_of(engine.entry[b], k) then
       if !expired_only | !engine.entry[b].live then
         place_word0(b, false, 0);
         engine.entry[b].valid := false;
         engine.entry[b].tag0 := 0;
-        removed := true;
+        removed[b] := true;
       else
         left := true;
       endif;
     endif;
   endfor;
-  if removed & !left then count(k, false); endif;
-  if after != E_INCREMENT then write_filter(); endif;
-  engine.phase := after;
+  if (removed[0] | removed[1]) & !left then
+    count(k, false);
+    if !NO_CROSS_BANK_FENCE then
+      for b: Bank do
+        if removed[b] then place_fence(b); endif;
+      endfor;
+    endif;
+  endif;
+  engine.after := after;
+  engine.phase := E_DECREMENT_WAIT;
 end;
 
 procedure kill_live();
@@ -486,7 +501,7 @@ begin
     must_pass[host.key] := true;
   case OP_REBUILD:
     rebuild_needed := false;
-    check_counters(true);
+    if engine.phase = E_IDLE then check_counters(true); endif;
   else
     error "completion of an operation the host did not send";
   endswitch;
@@ -702,7 +717,8 @@ end;
 
 -- Update engine
 
--- Read both buckets and both filter words, then choose the steps of the operation
+-- Read both buckets and both filter words, then choose the steps of the operation. The reads
+-- return only after every earlier write is complete, so the engine starts only then.
 procedure start(op: Op; k: Key);
 begin
   engine.op := op;
@@ -729,11 +745,8 @@ begin
       engine.status := ABSENT;
     endif;
     remove_copies(k, false, E_FINISH);
-    to_fence();
   case OP_AGE:
     remove_copies(k, !UNCONDITIONAL_AGE_DELETE, E_IDLE);
-    check_counters(true);
-    engine_idle();
   case OP_REBUILD:
     engine.status := REBUILT;
     engine.phase := E_REBUILD;
@@ -741,7 +754,7 @@ begin
 end;
 
 rule "engine starts the host operation"
-  engine.phase = E_IDLE & host.state = H_PENDING
+  engine.phase = E_IDLE & host.state = H_PENDING & !writes_queued()
 ==>
 begin
   engine.host := true;
@@ -750,7 +763,7 @@ begin
 end;
 
 rule "engine starts an aging delete"
-  engine.phase = E_IDLE & aging != 0
+  engine.phase = E_IDLE & aging != 0 & !writes_queued()
 ==>
 begin
   engine.host := false;
@@ -758,11 +771,18 @@ begin
   aging := 0;
 end;
 
-procedure increment_and_fill();
-var b: Bank;
+-- Count the new key, and fill its slot once the other bank's counter write is complete
+procedure increment();
 begin
   count(engine.key, true);
   write_filter();
+  if !NO_CROSS_BANK_FENCE then place_fence(1 - engine.fill); endif;
+  engine.phase := E_FILL_WAIT;
+end;
+
+procedure fill();
+var b: Bank;
+begin
   b := engine.fill;
   if WORD0_FIRST_ON_FILL then
     place_word0(b, true, engine.key);
@@ -797,9 +817,8 @@ ruleset b: Bank do
   ==>
   begin
     engine.fill := b;
-    engine.moving := false;
     engine.status := INSERTED;
-    increment_and_fill();
+    increment();
   end;
 
   rule "insert moves the occupant to the free slot"
@@ -807,7 +826,6 @@ ruleset b: Bank do
   ==>
   begin
     engine.fill := 1 - b;
-    engine.moving := true;
     engine.occupant := engine.entry[1 - b].tag0;
     engine.status := INSERTED;
     place_word1(b, engine.entry[1 - b].tag1, engine.entry[1 - b].live);
@@ -821,11 +839,9 @@ ruleset b: Bank do
   ==>
   begin
     engine.fill := b;
-    engine.moving := false;
     engine.occupant := engine.entry[b].tag0;
     engine.status := INSERTED;
-    remove_copies(engine.occupant, true, E_INCREMENT);
-    increment_and_fill();
+    remove_copies(engine.occupant, true, E_FILL_WAIT);
   end;
 end;
 
@@ -845,7 +861,32 @@ rule "move erases the original once the copy is done"
 ==>
 begin
   place_word0(engine.fill, false, 0);
-  increment_and_fill();
+  increment();
+end;
+
+-- Write the decrement once the invalidations are complete
+rule "engine decrements after the invalidations"
+  engine.phase = E_DECREMENT_WAIT & !engine.fence[0] & !engine.fence[1]
+==>
+begin
+  if engine.after = E_FILL_WAIT then
+    increment();
+  else
+    write_filter();
+    if engine.after = E_FINISH then
+      to_fence();
+    else
+      check_counters(true);
+      engine_idle();
+    endif;
+  endif;
+end;
+
+rule "insert fills the slot after its counters"
+  engine.phase = E_FILL_WAIT & !engine.fence[0] & !engine.fence[1]
+==>
+begin
+  fill();
 end;
 
 -- A torn entry has one parity bit, so rebuild can find its parity good and keep it

@@ -11,6 +11,7 @@ const
   REUSE_SLOT_ON_PORT_RESET: false;
   PORT_RESET_KEEPS_DRAIN: false;
   SCANNER_INVALIDATES: false;
+  NO_CROSS_BANK_FENCE: false;
 
   HOST_OPERATIONS: 1;
   EXPIRIES: 1;
@@ -90,7 +91,8 @@ type
     status: Status;
   end;
 
-  Phase: enum {E_IDLE, E_READ, E_PLAN, E_MOVE, E_MOVE_WAIT, E_WRITE, E_FINISH};
+  Phase: enum {E_IDLE, E_READ, E_PLAN, E_WAIT};
+  Next: enum {N_DECREMENT, N_INCREMENT, N_FILL, N_ERASE, N_COMPLETE, N_IDLE};
   Engine: record
     phase: Phase;
     op: Op;
@@ -106,6 +108,8 @@ type
     lost: boolean;
     fill: Bank;
     occupant: Key;
+    next: Next;
+    wait_drain: boolean;
     count: 0..PROGRAM;
     program: array[0..PROGRAM-1] of Step;
   end;
@@ -129,6 +133,7 @@ var
   port_resets_left: 0..PORT_RESETS;
   must_drop: array[Key] of boolean;
   must_pass: array[Key] of boolean;
+  write_placed: boolean;
 
 -- Entry and queue helpers
 
@@ -189,6 +194,12 @@ begin
   return lookup[s].state = L_PHASE1 | lookup[s].state = L_PHASE2;
 end;
 
+-- A lookup is issued once its first read is in a command FIFO
+function issued(s: Slot): boolean;
+begin
+  return busy(s) & !(lookup[s].state = L_PHASE1 & lookup[s].want[0] & lookup[s].want[1]);
+end;
+
 function drained(): boolean;
 begin
   return !engine.lost & forall s: Slot do !engine.drain[s] endforall;
@@ -227,21 +238,22 @@ begin
 end;
 
 -- Counters against the keys that use them, in the view that every placed write is done.
--- Only a placement or a reset changes that view, so it is checked at each placement. The
--- exact count is checked between operations, with the planned writes of an aging delete.
+-- Only a placement or a reset changes that view, so it is checked at each placement. A replay
+-- after a reset can leave a counter too high until the rebuild, never too low. The exact
+-- count is checked between operations.
 procedure check_counters(exact: boolean);
 var f: Filter; used: boolean;
 begin
-  if !rebuild_needed then
-    for k: Key do
-      if exact then used := planned_present(k); else used := eventual_present(k); endif;
-      for b: Bank do
-        if exact then f := planned_filter(b); else f := eventual_filter(b); endif;
-        if used & f[k] = 0 then error "counter below the keys that use it"; endif;
-        if exact & f[k] != (used ? 1 : 0) then error "counter differs from the keys that use it"; endif;
-      endfor;
+  for k: Key do
+    if exact then used := planned_present(k); else used := eventual_present(k); endif;
+    for b: Bank do
+      if exact then f := planned_filter(b); else f := eventual_filter(b); endif;
+      if used & f[k] = 0 then error "counter below the keys that use it"; endif;
+      if exact & !rebuild_needed & f[k] != (used ? 1 : 0) then
+        error "counter differs from the keys that use it";
+      endif;
     endfor;
-  endif;
+  endfor;
 end;
 
 procedure push(b: Bank; c: Command);
@@ -327,8 +339,7 @@ begin
       if up then
         engine.filter[b][k] := n + 1;
       elsif n = 0 then
-        -- only a replay before the rebuild can meet a zero counter, and it stays at zero
-        if !rebuild_needed then error "counter decremented below zero"; endif;
+        error "counter decremented below zero";
       else
         engine.filter[b][k] := n - 1;
       endif;
@@ -354,26 +365,46 @@ begin
   endif;
 end;
 
--- Invalidate the selected copies of k and decrement once if no copy is left
-procedure remove_copies(k: Key; expired_only: boolean; write_now: boolean);
-var removed: boolean; left: boolean;
+-- Wait for the programmed commands to be placed and the fences to return, then take the
+-- next step
+procedure wait(next: Next; drain: boolean);
 begin
-  removed := false;
+  engine.next := next;
+  engine.wait_drain := drain;
+  engine.phase := E_WAIT;
+end;
+
+-- Invalidate the selected copies of k. If no copy is left, the decrement waits for a fence of
+-- every bank that took an invalidation.
+procedure remove_copies(k: Key; expired_only: boolean; next: Next);
+var removed: array[Bank] of boolean; left: boolean;
+begin
   left := false;
   for b: Bank do
+    removed[b] := false;
     if copy_of(engine.entry[b], k) then
       if !expired_only | !engine.entry[b].live then
         program_word0(b, false, 0, false);
         engine.entry[b].valid := false;
         engine.entry[b].tag0 := 0;
-        removed := true;
+        removed[b] := true;
       else
         left := true;
       endif;
     endif;
   endfor;
-  if removed & !left then count(k, false); endif;
-  if write_now then program_filter(); endif;
+  if (removed[0] | removed[1]) & !left then
+    count(k, false);
+    if !NO_CROSS_BANK_FENCE then
+      for b: Bank do
+        if removed[b] then
+          program_simple(b, FENCE);
+          engine.fence[b] := true;
+        endif;
+      endfor;
+    endif;
+  endif;
+  wait(next, false);
 end;
 
 procedure engine_idle();
@@ -389,24 +420,28 @@ begin
   for k: Key do engine.mine[k] := false; endfor;
 end;
 
--- Keep only what the completion needs once the writes are programmed
-procedure to_write();
+-- Keep only what the completion needs once the last writes are programmed
+procedure complete_after_fences();
 begin
   undefine engine.entry;
   undefine engine.filter;
   undefine engine.back;
   undefine engine.fill;
   undefine engine.occupant;
-  engine.phase := E_WRITE;
+  program_fences();
+  wait(N_COMPLETE, !NO_DRAIN_AT_ACK);
 end;
 
-procedure increment_and_fill();
+-- Count the new key, and fill its slot once the other bank's counter write is complete
+procedure increment();
 begin
   count(engine.key, true);
   program_filter();
-  program_fill(engine.fill, engine.key, true);
-  program_fences();
-  to_write();
+  if !NO_CROSS_BANK_FENCE then
+    program_simple(1 - engine.fill, FENCE);
+    engine.fence[1 - engine.fill] := true;
+  endif;
+  wait(N_FILL, false);
 end;
 
 -- Lookup bookkeeping
@@ -595,7 +630,6 @@ begin
   scheduler[b] := FREE_RUN;
 end;
 
--- Every undecided lookup is recorded against the drain barrier when a write is placed
 procedure place_update(b: Bank);
 var c: Command;
 begin
@@ -603,11 +637,7 @@ begin
   for i := 0 to PROGRAM - 2 do engine.program[i] := engine.program[i + 1]; endfor;
   undefine engine.program[PROGRAM - 1];
   engine.count := engine.count - 1;
-  if c.kind != RD_ALL & c.kind != FENCE then
-    for s: Slot do
-      if busy(s) then engine.drain[s] := true; endif;
-    endfor;
-  endif;
+  if c.kind != RD_ALL & c.kind != FENCE then write_placed := true; endif;
   push(b, c);
   check_counters(false);
   if c.lock then scheduler[b] := HELD_BY_UPDATE; else scheduler[b] := FREE_RUN; endif;
@@ -686,6 +716,7 @@ begin
   sram_resets_left := SRAM_RESETS;
   port_resets_left := PORT_RESETS;
   for k: Key do must_drop[k] := false; must_pass[k] := true; endfor;
+  write_placed := false;
 
   -- place key 1 in bank A with its counters
   if table > 0 then
@@ -780,36 +811,51 @@ ruleset run: 0..2; arrival: boolean do
       endif;
     case E_READ:
       if engine.back[0] & engine.back[1] then engine.phase := E_PLAN; endif;
-    case E_MOVE:
-      if engine.count = 0 then engine.phase := E_MOVE_WAIT; endif;
-    case E_MOVE_WAIT:
-      if !engine.fence[1 - engine.fill] & (NO_DRAIN_ON_MOVE | drained()) then
-        program_word0(engine.fill, false, 0, false);
-        increment_and_fill();
-      endif;
-    case E_WRITE:
-      if engine.count = 0 then
-        if engine.op = OP_AGE then
+    case E_WAIT:
+      if engine.count = 0 & !engine.fence[0] & !engine.fence[1]
+         & (!engine.wait_drain | drained()) then
+        switch engine.next
+        case N_DECREMENT:
+          program_filter();
+          if engine.op = OP_AGE then
+            wait(N_IDLE, false);
+          else
+            complete_after_fences();
+          endif;
+        case N_INCREMENT:
+          increment();
+        case N_ERASE:
+          program_word0(engine.fill, false, 0, false);
+          increment();
+        case N_FILL:
+          program_fill(engine.fill, engine.key, true);
+          complete_after_fences();
+        case N_COMPLETE:
+          if !engine.host | host.state != H_RUNNING then error "completion without a host operation"; endif;
+          host.state := H_ACKING;
+          host.status := engine.status;
           check_counters(true);
           engine_idle();
-        else
-          engine.phase := E_FINISH;
-        endif;
-      endif;
-    case E_FINISH:
-      if !engine.fence[0] & !engine.fence[1] & (NO_DRAIN_AT_ACK | drained()) then
-        if !engine.host | host.state != H_RUNNING then error "completion without a host operation"; endif;
-        host.state := H_ACKING;
-        host.status := engine.status;
-        check_counters(true);
-        engine_idle();
+        case N_IDLE:
+          check_counters(true);
+          engine_idle();
+        endswitch;
       endif;
     else
     endswitch;
 
     -- place at most one command per bank
+    write_placed := false;
     schedule(0);
     schedule(1);
+
+    -- hold the drain for every lookup issued up to the cycle of a placed write
+    if write_placed then
+      for s: Slot do
+        if issued(s) then engine.drain[s] := true; endif;
+      endfor;
+    endif;
+    write_placed := false;
   end;
 end;
 
@@ -828,19 +874,17 @@ begin
     for b: Bank do
       if copy_of(engine.entry[b], k) then program_word1(b, k, true, false); endif;
     endfor;
-    program_fences();
+    complete_after_fences();
   case OP_DELETE:
     if copy_of(engine.entry[0], k) | copy_of(engine.entry[1], k) then
       engine.status := DELETED;
     else
       engine.status := ABSENT;
     endif;
-    remove_copies(k, false, true);
-    program_fences();
+    remove_copies(k, false, N_DECREMENT);
   case OP_AGE:
-    remove_copies(k, !UNCONDITIONAL_AGE_DELETE, true);
+    remove_copies(k, !UNCONDITIONAL_AGE_DELETE, N_DECREMENT);
   endswitch;
-  to_write();
 end;
 
 -- The insert takes the first free slot. With two keys a move is never forced, so a move of
@@ -868,7 +912,7 @@ ruleset b: Bank do
   begin
     engine.fill := b;
     engine.status := INSERTED;
-    increment_and_fill();
+    increment();
   end;
 
   rule "insert moves the occupant to the free slot"
@@ -884,7 +928,7 @@ ruleset b: Bank do
       program_simple(b, FENCE);
       engine.fence[b] := true;
     endif;
-    engine.phase := E_MOVE;
+    wait(N_ERASE, !NO_DRAIN_ON_MOVE);
   end;
 
   rule "insert retires an expired occupant"
@@ -894,8 +938,7 @@ ruleset b: Bank do
     engine.fill := b;
     engine.occupant := engine.entry[b].tag0;
     engine.status := INSERTED;
-    remove_copies(engine.occupant, true, false);
-    increment_and_fill();
+    remove_copies(engine.occupant, true, N_INCREMENT);
   end;
 end;
 
@@ -905,8 +948,7 @@ rule "insert finds the table full"
 ==>
 begin
   engine.status := TABLE_FULL;
-  program_fences();
-  to_write();
+  complete_after_fences();
 end;
 
 -- A torn entry has one parity bit, so rebuild can find its parity good and keep it
@@ -932,8 +974,7 @@ ruleset keep: boolean do
       program(b, c);
     endfor;
     engine.status := REBUILT;
-    program_fences();
-    to_write();
+    complete_after_fences();
   end;
 end;
 
@@ -972,7 +1013,7 @@ begin
     must_pass[host.key] := true;
   case OP_REBUILD:
     rebuild_needed := false;
-    check_counters(true);
+    if engine.phase = E_IDLE then check_counters(true); endif;
   else
     error "completion of an operation the host did not send";
   endswitch;
