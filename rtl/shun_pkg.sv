@@ -40,6 +40,7 @@ package shun_pkg;
   localparam int SRAM_DATA_W = 36;
   localparam logic [SRAM_ADDR_W-1:0] BUCKET_BASE = 22'h200000;
   localparam int COUNTER_MAX = 15;
+  localparam int MOVE_LIMIT = 5;
 
   // Time
   localparam int SECOND_W = 24;
@@ -193,6 +194,16 @@ package shun_pkg;
     entry.expiry = word1[24:1];
     entry.parity = word1[0];
     return entry;
+  endfunction
+
+  // Empty entry, odd parity with valid clear
+  localparam logic [SRAM_DATA_W-1:0] ENTRY_WORD0_EMPTY = 36'h1;
+  localparam logic [SRAM_DATA_W-1:0] ENTRY_WORD1_EMPTY = 36'h0;
+
+  // Clear valid and flip tag bit 34 together, so the entry's parity stays odd and a
+  // single flipped valid bit can never bring it back
+  function automatic logic [SRAM_DATA_W-1:0] entry_invalid_word0(input logic [SRAM_DATA_W-1:0] word0);
+    return {1'b0, ~word0[34], word0[33:0]};
   endfunction
 
   // Odd parity over all 72 bits of a valid entry

@@ -19,6 +19,8 @@ constexpr uint32_t kBucketBase = 0x200000;
 constexpr uint32_t kBucketCount = 1u << 19;
 constexpr uint64_t kWordMask = (1ULL << 36) - 1;
 constexpr uint64_t kFilterWordEmpty = 0x804020100ULL;
+constexpr uint64_t kEntryWord0Empty = 1;
+constexpr uint64_t kEntryWord1Empty = 0;
 constexpr uint32_t kSecondMask = (1u << 24) - 1;
 constexpr uint32_t kTtlMax = (1u << 23) - 2;
 constexpr uint32_t kDetailMask = (1u << 24) - 1;
@@ -107,6 +109,7 @@ struct Entry {
 };
 
 uint64_t entry_word0(const Entry& entry);
+uint64_t invalid_word0(uint64_t word0);
 uint64_t entry_word1(const Entry& entry);
 Entry entry_unpack(uint64_t word0, uint64_t word1);
 Entry entry_make(uint64_t tag, uint32_t expiry);

@@ -43,6 +43,12 @@ uint64_t entry_word0(const Entry& entry) {
   return (static_cast<uint64_t>(entry.valid) << 35) | (entry.tag >> 11);
 }
 
+// Clear valid and flip tag bit 34 so the entry's 72-bit parity stays odd and a
+// single flipped valid bit can never bring the entry back
+uint64_t invalid_word0(uint64_t word0) {
+  return (word0 & ((1ULL << 34) - 1)) | (~word0 & (1ULL << 34));
+}
+
 uint64_t entry_word1(const Entry& entry) {
   return ((entry.tag & 0x7FF) << 25) | (static_cast<uint64_t>(entry.expiry & kSecondMask) << 1) |
          static_cast<uint64_t>(entry.parity);
@@ -74,7 +80,8 @@ Model::Model() {
 void Model::reset() {
   for (auto& bank : banks_) {
     std::fill(bank.begin(), bank.begin() + kBucketBase, kFilterWordEmpty);
-    std::fill(bank.begin() + kBucketBase, bank.end(), 0);
+    for (uint32_t address = kBucketBase; address < kBankWords; ++address)
+      bank[address] = (address & 1) ? kEntryWord1Empty : kEntryWord0Empty;
   }
   trace_.clear();
   trace_truncated_ = false;
@@ -243,20 +250,20 @@ void Model::retire(const Slot& slot, const SlotView bucket[2], uint32_t now) {
 
   auto copy = [&](const SlotView& view) { return view.entry.valid && view.parity_ok && view.entry.tag == tag; };
   bool kept = false;
-  write(slot.bank, entry_address(slot.bucket, slot.slot, 0), 0);
+  write(slot.bank, entry_address(slot.bucket, slot.slot, 0), invalid_word0(bucket[slot.slot].word0));
   const SlotView& neighbour = bucket[slot.slot ^ 1];
   if (copy(neighbour)) {
     if (expiry_live(neighbour.entry.expiry, now))
       kept = true;
     else
-      write(slot.bank, entry_address(slot.bucket, slot.slot ^ 1, 0), 0);
+      write(slot.bank, entry_address(slot.bucket, slot.slot ^ 1, 0), invalid_word0(neighbour.word0));
   }
   for (int index = 0; index < 2; ++index) {
     if (!copy(other[index])) continue;
     if (expiry_live(other[index].entry.expiry, now))
       kept = true;
     else
-      write(other_bank, entry_address(other_bucket, index, 0), 0);
+      write(other_bank, entry_address(other_bucket, index, 0), invalid_word0(other[index].word0));
   }
   if (!kept) update_counters(occupant, -1);
 }
@@ -268,7 +275,7 @@ void Model::vacate(const Slot& slot, const SlotView& view) {
     ++stats_.entry_parity_errors;
     ++counters_.entry_parity_errors;
   }
-  write(slot.bank, entry_address(slot.bucket, slot.slot, 0), 0);
+  write(slot.bank, entry_address(slot.bucket, slot.slot, 0), invalid_word0(view.word0));
 }
 
 // Operations
@@ -419,7 +426,7 @@ Completion Model::insert(const Key& key, uint32_t ttl, uint32_t now) {
       wait();
       drain();
       hole = nodes[n].slot;
-      write(hole.bank, entry_address(hole.bucket, hole.slot, 0), 0);
+      write(hole.bank, entry_address(hole.bucket, hole.slot, 0), invalid_word0(occupant.word0));
       ++moves;
     }
     destination = hole;
@@ -456,7 +463,7 @@ Completion Model::remove(const Key& key, uint32_t now, bool expired_only) {
       ++kept;
       continue;
     }
-    write(i >> 1, entry_address(home[i >> 1], i & 1, 0), 0);
+    write(i >> 1, entry_address(home[i >> 1], i & 1, 0), invalid_word0(view[i].word0));
     ++removed;
   }
   if (removed == 0) return {kAbsent, 0};
@@ -489,8 +496,8 @@ Completion Model::rebuild() {
       if (view[i].parity_ok) {
         update_counters(key_from_entry(i >> 1, bucket, view[i].entry.tag), +1);
       } else {
-        write(i >> 1, entry_address(bucket, i & 1, 0), 0);
-        write(i >> 1, entry_address(bucket, i & 1, 1), 0);
+        write(i >> 1, entry_address(bucket, i & 1, 0), kEntryWord0Empty);
+        write(i >> 1, entry_address(bucket, i & 1, 1), kEntryWord1Empty);
         ++lost;
         ++stats_.entry_parity_errors;
         ++counters_.entry_parity_errors;
@@ -507,7 +514,7 @@ Completion Model::rebuild() {
 
 Completion Model::clear() {
   for (uint32_t address = 0; address < kBankWords; ++address) {
-    uint64_t value = address < kBucketBase ? kFilterWordEmpty : 0;
+    uint64_t value = address < kBucketBase ? kFilterWordEmpty : (address & 1) ? kEntryWord1Empty : kEntryWord0Empty;
     write(0, address, value);
     write(1, address, value);
   }

@@ -401,7 +401,7 @@ void test_refresh_and_delete_programs() {
   CHECK_EQ(completion.status, kDeleted);
   CHECK_EQ(completion.detail, 1u);
   CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.WRRrr.WWwwFf.D"));
-  CHECK_EQ(model.trace()[9].data, 0ULL);
+  CHECK_EQ(model.trace()[9].data >> 35, 0ULL);
   CHECK(!model.lookup(key, 7).drop);
   for (int index = 0; index < 4; ++index) CHECK_EQ(counter_value(model, key, index), 0);
 
@@ -442,7 +442,8 @@ void test_operation_statuses() {
   for (const Key& key : keys) CHECK(!model.filter_hit(key));
   for (uint32_t address = 0; address < kBankWords; address += 4093)
     for (int bank = 0; bank < 2; ++bank)
-      CHECK_EQ(model.word(bank, address), address < kBucketBase ? kFilterWordEmpty : 0ULL);
+      CHECK_EQ(model.word(bank, address),
+               address < kBucketBase ? kFilterWordEmpty : (address & 1) ? kEntryWord1Empty : kEntryWord0Empty);
   CHECK_EQ(model.last_stats().writes[0], static_cast<uint64_t>(kBankWords));
 
   completion = run(model, kOpRebuild, Key{}, 0, 71);
@@ -580,6 +581,23 @@ void test_entry_parity() {
   for (int index = 0; index < 4; ++index) CHECK_EQ(counter_value(model, key, index), 2);
 }
 
+// A deleted entry keeps odd 72-bit parity, so a flipped valid bit cannot revive it
+void test_invalid_entry_parity() {
+  Model& model = fresh_model();
+  Key key = ipv6_key(0x2A00145000000002ULL);
+  CHECK_EQ(run(model, kOpInsert, key, 100, 1).status, kInserted);
+  uint32_t bucket = bucket_index(0, key);
+  uint64_t word0_before = model.word(0, entry_address(bucket, 0, 0));
+  CHECK_EQ(run(model, kOpDelete, key, 0, 2).status, kDeleted);
+  uint64_t word0 = model.word(0, entry_address(bucket, 0, 0));
+  uint64_t word1 = model.word(0, entry_address(bucket, 0, 1));
+  CHECK_EQ(word0 >> 35, 0ULL);
+  CHECK_EQ(word0, invalid_word0(word0_before));
+  CHECK(entry_parity_ok(word0, word1));
+  CHECK(!entry_parity_ok(word0 | (1ULL << 35), word1));
+  CHECK(!model.lookup(key, 3).drop);
+}
+
 // Sum of all counters of both banks
 uint64_t counter_total(const Model& model) {
   uint64_t total = 0;
@@ -628,7 +646,7 @@ void test_retire() {
   CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.rrrr.WwRRrr.WWwwRRrr.WWwwf.WWF.D"));
   CHECK_EQ(model.last_stats().retired, 1u);
   CHECK(copies_of(model, retire_case.occupant).empty());
-  CHECK_EQ(model.word(1, entry_address(retire_case.copy_bucket, 0, 0)), 0ULL);
+  CHECK_EQ(model.word(1, entry_address(retire_case.copy_bucket, 0, 0)) >> 35, 0ULL);
   for (int index = 0; index < 4; ++index) CHECK_EQ(counter_value(model, retire_case.occupant, index), 0);
   CHECK(copies_of(model, retire_case.key) == std::vector<int>{0});
   CHECK_EQ(counter_total(model), 16ULL);
@@ -652,7 +670,7 @@ void test_retire() {
   CHECK_EQ(run(model, kOpInsert, key, 20, now).status, kInserted);
   CHECK_EQ(trace_text(model.trace()), std::string("RRRRrrrr.WRRrr.WWwwf.WWF.D"));
   CHECK_EQ(model.trace()[9].address, entry_address(home, 0, 0));
-  CHECK_EQ(model.trace()[9].data, 0ULL);
+  CHECK_EQ(model.trace()[9].data >> 35, 0ULL);
   CHECK_EQ(model.last_stats().entry_parity_errors, 1u);
 }
 
@@ -834,7 +852,7 @@ void test_cuckoo_chain() {
   const std::vector<Access>& trace = model.trace();
   uint32_t home = bucket_index(0, chain.key);
   CHECK_EQ(trace[19].address, entry_address(home, 0, 0));
-  CHECK_EQ(trace[19].data, 0ULL);
+  CHECK_EQ(trace[19].data >> 35, 0ULL);
   CHECK_EQ(trace[14].data, model.word(1, trace[14].address));
 }
 
@@ -1059,7 +1077,7 @@ void test_replay_after_crash() {
     std::vector<std::pair<uint32_t, uint64_t>> image[2];
     for (int bank = 0; bank < 2; ++bank)
       for (uint32_t address = 0; address < kBankWords; ++address) {
-        uint64_t empty = address < kBucketBase ? kFilterWordEmpty : 0;
+        uint64_t empty = address < kBucketBase ? kFilterWordEmpty : (address & 1) ? kEntryWord1Empty : kEntryWord0Empty;
         if (scratch.word(bank, address) != empty) image[bank].push_back({address, scratch.word(bank, address)});
       }
     scenario.build = [=](Model& model) {
@@ -1083,7 +1101,8 @@ void test_replay_after_crash() {
     std::vector<std::pair<uint32_t, uint64_t>> image[2];
     for (int bank = 0; bank < 2; ++bank)
       for (uint32_t address = kBucketBase; address < kBankWords; ++address)
-        if (scratch.word(bank, address)) image[bank].push_back({address, scratch.word(bank, address)});
+        if (scratch.word(bank, address) != ((address & 1) ? kEntryWord1Empty : kEntryWord0Empty))
+          image[bank].push_back({address, scratch.word(bank, address)});
     for (int bank = 0; bank < 2; ++bank)
       for (uint32_t address = 0; address < kBucketBase; ++address)
         if (scratch.word(bank, address) != kFilterWordEmpty) image[bank].push_back({address, scratch.word(bank, address)});
@@ -1277,6 +1296,7 @@ int main() {
       {"counter saturation", test_counter_saturation},
       {"filter parity on update", test_filter_parity_on_update},
       {"entry parity", test_entry_parity},
+      {"invalidated entry parity", test_invalid_entry_parity},
       {"retire of an expired occupant", test_retire},
       {"aging delete after refresh", test_age_race},
       {"aging pass", test_age_pass},
