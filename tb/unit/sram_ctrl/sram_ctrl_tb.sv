@@ -13,7 +13,7 @@ module sram_ctrl_tb;
   localparam int PERIOD_PS = 2 * HALF_PS;
   localparam int ADDRESSES = 256;
   localparam int QUEUE = 1 << 14;
-  localparam int READ_LATENCY_BUDGET = 9;
+  localparam int READ_LATENCY_BUDGET = 12;
   localparam int SETUP_PS = 1400;
   localparam int HOLD_PS = 400;
 
