@@ -160,8 +160,8 @@ module lookup_smoke_tb;
   endfunction
 
   // Decide a key from the image, written apart from the engine
-  function automatic bit reference_drop(input logic [KEY_W-1:0] key, input logic [SECOND_W-1:0] now,
-                                        output bit filter_pass);
+  function automatic bit reference_filter_pass(input logic [KEY_W-1:0] key);
+    bit filter_pass;
     filter_pass = 1'b1;
     for (int i = 0; i < FILTER_COUNT; i++) begin
       logic [22:0] hash;
@@ -175,8 +175,12 @@ module lookup_smoke_tb;
       if (^lane == 1'b1 && counter == 4'd0)
         filter_pass = 1'b0;
     end
-    if (!filter_pass)
-      return 1'b0;
+    return filter_pass;
+  endfunction
+
+  function automatic bit reference_drop(input logic [KEY_W-1:0] key, input logic [SECOND_W-1:0] now);
+    bit found;
+    found = 1'b0;
     for (int bank = 0; bank < BANK_COUNT; bank++)
       for (int slot = 0; slot < 2; slot++) begin
         logic [SRAM_DATA_W-1:0] word0;
@@ -187,9 +191,9 @@ module lookup_smoke_tb;
         difference = word1[24:1] - now;
         if (word0[35] && ^{word0, word1} == 1'b1 && {word0[34:0], word1[35:25]} == key[KEY_W-1:LOW_W] &&
             difference != 0 && !difference[SECOND_W-1])
-          return 1'b1;
+          found = 1'b1;
       end
-    return 1'b0;
+    return found && reference_filter_pass(key);
   endfunction
 
   // Scratch buckets for update traffic, away from every key
@@ -213,9 +217,12 @@ module lookup_smoke_tb;
         13: kinds[k] = LANE_PARITY_CLEAN;
         default: kinds[k] = CLEAN;
       endcase
-      for (int bank = 0; bank < BANK_COUNT; bank++)
-        if (bucket_of(key, bank)[BUCKET_W-1:8] == SCRATCH_BASE[BUCKET_W-1:8])
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        logic [BUCKET_W-1:0] bucket;
+        bucket = bucket_of(key, bank);
+        if (bucket[BUCKET_W-1:8] == SCRATCH_BASE[BUCKET_W-1:8])
           $fatal(1, "key %0d falls in the scratch buckets", k);
+      end
     end
 
     for (int k = 0; k < KEY_COUNT; k++) begin
@@ -261,7 +268,8 @@ module lookup_smoke_tb;
 
     for (int k = 0; k < KEY_COUNT; k++) begin
       bit pass;
-      reference_drop_of[k] = reference_drop(keys[k], NOW, pass);
+      pass = reference_filter_pass(keys[k]);
+      reference_drop_of[k] = reference_drop(keys[k], NOW);
       reference_phase2_of[k] = pass;
       if (reference_drop_of[k] != intended_drop[k] || pass != intended_phase2[k])
         $fatal(1, "key %0d (%s): reference gives drop %0d phase 2 %0d, intended %0d %0d", k,
@@ -472,19 +480,9 @@ module lookup_smoke_tb;
 
   function automatic lookup_request_t make_request(input logic [KEY_W-1:0] key, input logic [EPOCH_W-1:0] epoch_value,
                                                   input logic [SEQ_W-1:0] seq);
-    lookup_request_t request;
-    request.epoch = epoch_value;
-    request.seq = seq;
-    request.key = key;
-    for (int i = 0; i < FILTER_COUNT; i++) begin
-      logic [22:0] hash;
-      hash = shun_hash_pkg::filter_hash(i, key);
-      request.filter[i].word = hash[22:3];
-      request.filter[i].counter = hash[2:0];
-    end
-    for (int b = 0; b < BANK_COUNT; b++)
-      request.bucket[b] = bucket_of(key, b);
-    return request;
+    return {epoch_value, seq, key, shun_hash_pkg::filter_hash(3, key), shun_hash_pkg::filter_hash(2, key),
+            shun_hash_pkg::filter_hash(1, key), shun_hash_pkg::filter_hash(0, key), bucket_of(key, 1),
+            bucket_of(key, 0)};
   endfunction
 
   function automatic void plan(input int port, input int key, input longint due);
@@ -557,6 +555,8 @@ module lookup_smoke_tb;
   endtask
 
   // Lookups as the engine takes them
+  int drain_target [$];
+  longint drain_started [$];
   int created = 0;
   int issued = 0;
   int record_port [RECORD_COUNT];
@@ -575,7 +575,18 @@ module lookup_smoke_tb;
   longint latency_sum [2][2];
   int latency_count [2][2];
 
+  logic [BANK_COUNT-1:0] write_placed_before = '0;
+
   always @(posedge lookup_clk) begin
+    // Registered counters show the cycle before this edge
+    if (issue_count != 8'(issued) && !lookup_rst)
+      fail($sformatf("issue_count %0d, %0d lookups issued", issue_count, issued));
+
+    // Sample the drain target in the cycle after each write
+    write_placed_before <= update_write_placed;
+    if (|write_placed_before)
+      drain_target.push_back(int'(issue_count));
+
     // Take requests
     for (int p = 0; p < PORT_COUNT; p++)
       if (request_rd_valid[p] && request_rd_ready[p]) begin
@@ -598,17 +609,16 @@ module lookup_smoke_tb;
     // Issue on the first filter read placed in either bank
     for (int b = 0; b < BANK_COUNT; b++)
       if (lookup_valid[b] && lookup_ready[b]) begin
+        logic [5:0] id;
+        id = lookup_id[b];
         if (lookup_write[b])
           fail($sformatf("lookup write placed in bank %0d", b));
-        if (!lookup_id[b][5] && issued < created && lookup_id[b][4:1] == 4'(issued) &&
+        if (!id[5] && issued < created && id[4:1] == 4'(issued) &&
             !record_issued[issued % RECORD_COUNT]) begin
           record_issued[issued % RECORD_COUNT] = 1'b1;
           issued++;
         end
       end
-    if (issue_count != 8'(issued) && !lookup_rst)
-      fail($sformatf("issue_count %0d, %0d lookups issued", issue_count, issued));
-
     // Check each decision written
     for (int p = 0; p < PORT_COUNT; p++)
       if (decision_wr_valid[p] && decision_wr_ready[p]) begin
@@ -676,8 +686,6 @@ module lookup_smoke_tb;
   int update_slot [BANK_COUNT];
   int update_reads_seen = 0;
   int scan_reads_seen = 0;
-  int drain_target [$];
-  longint drain_started [$];
   int drains_ended = 0;
   int drain_longest = 0;
   bit traffic = 1'b0;
@@ -748,10 +756,12 @@ module lookup_smoke_tb;
 
       // Step the update program
       if (update_valid[b] && update_ready[b]) begin
+        logic [SRAM_ADDR_W-1:0] address;
+        address = update_address[b];
         if (update_write[b])
-          scratch[b][update_slot[b] * 2 + update_address[b][0]] = update_data[b];
+          scratch[b][update_slot[b] * 2 + address[0]] = update_data[b];
         else
-          update_expected[b][update_id[b]] = scratch[b][update_slot[b] * 2 + update_address[b][0]];
+          update_expected[b][update_id[b]] = scratch[b][update_slot[b] * 2 + address[0]];
         update_step[b]++;
         update_next_id[b]++;
       end
@@ -806,18 +816,6 @@ module lookup_smoke_tb;
     end
     if (drain_started.size() > 0 && lookup_cycle - drain_started[0] > 400)
       fail("a drain did not end within 400 cycles");
-  end
-
-  // Sample the drain target in the cycle after each write
-  logic [BANK_COUNT-1:0] write_placed_before = '0;
-
-  always @(posedge lookup_clk) begin
-    write_placed_before <= update_write_placed;
-    if (|write_placed_before) begin
-      drain_target.push_back(int'(issue_count));
-      if (issue_count != 8'(issued))
-        fail("drain target differs from the lookups issued");
-    end
   end
 
   // Run the test

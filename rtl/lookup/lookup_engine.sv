@@ -1,0 +1,548 @@
+// Lookup engine
+
+module lookup_engine
+  import shun_pkg::*;
+(
+  input  logic                                      lookup_clk,
+  input  logic                                      lookup_rst,
+
+  input  logic [PORT_COUNT-1:0]                     req_valid,
+  output logic [PORT_COUNT-1:0]                     req_ready,
+  input  lookup_request_t [PORT_COUNT-1:0]          req,
+
+  output logic [BANK_COUNT-1:0]                     bank_valid,
+  input  logic [BANK_COUNT-1:0]                     bank_ready,
+  output logic [BANK_COUNT-1:0]                     bank_write,
+  output logic [BANK_COUNT-1:0][SRAM_ADDR_W-1:0]    bank_address,
+  output logic [BANK_COUNT-1:0][SRAM_DATA_W-1:0]    bank_data,
+  output logic [BANK_COUNT-1:0][5:0]                bank_id,
+  output logic [BANK_COUNT-1:0]                     bank_lock,
+  input  logic [BANK_COUNT-1:0]                     bank_ret_valid,
+  input  logic [BANK_COUNT-1:0][5:0]                bank_ret_id,
+  input  logic [BANK_COUNT-1:0][SRAM_DATA_W-1:0]    bank_ret_data,
+
+  output logic [PORT_COUNT-1:0]                     dec_valid,
+  input  logic [PORT_COUNT-1:0]                     dec_ready,
+  output decision_t [PORT_COUNT-1:0]                dec,
+  input  logic [PORT_COUNT-1:0]                     dec_in_reset,
+
+  input  logic [PORT_COUNT-1:0]                     port_flush,
+
+  input  logic [SECOND_W-1:0]                       second,
+  input  logic                                      second_valid,
+
+  output logic [7:0]                                issue_count,
+  output logic [7:0]                                oldest_undecided,
+
+  output logic                                      hit_valid,
+  output hit_record_t                               hit,
+
+  output logic [31:0]                               stat_lookups,
+  output logic [31:0]                               stat_filter_hits,
+  output logic [31:0]                               stat_confirmed,
+  output logic [31:0]                               stat_filter_parity,
+  output logic [31:0]                               stat_entry_parity,
+  output logic [31:0]                               stat_flushed
+);
+
+  localparam int ENTRIES = 16;
+
+  typedef logic [3:0] index_t;
+
+  // In-flight table, one entry per issue number mod 16
+  logic [ENTRIES-1:0] active;
+  logic [ENTRIES-1:0][PORT_W-1:0] entry_port;
+  logic [ENTRIES-1:0] flushed;
+  logic [ENTRIES-1:0][2:0] filter_words;
+  logic [ENTRIES-1:0] filter_pass;
+  logic [ENTRIES-1:0][1:0] bucket_wait;
+  logic [ENTRIES-1:0][1:0] bucket_banks;
+  logic [ENTRIES-1:0][2:0] checks;
+  logic [ENTRIES-1:0] matched;
+  logic [ENTRIES-1:0] decision_pending;
+  logic [ENTRIES-1:0] drop;
+  logic [ENTRIES-1:0] decided;
+
+  // Counters of the issue sequence
+  // created runs ahead of issue_count by the lookups taken whose first read
+  // is not yet placed. Both banks place filter reads in creation order, so a
+  // lookup's number is known when it is taken.
+  logic [7:0] created;
+  logic [7:0] issued;
+  logic [7:0] oldest;
+
+  assign issue_count = issued;
+  assign oldest_undecided = oldest;
+
+  // Take one request, round robin over the ports
+  logic [PORT_W-1:0] last_port;
+  logic [PORT_W-1:0] take_port;
+  logic take_any;
+  logic room;
+  logic create;
+  index_t create_entry;
+
+  assign create_entry = created[3:0];
+  assign room = second_valid && !active[create_entry] && 8'(created - oldest) != 8'(ENTRIES);
+
+  always_comb begin
+    take_any = 1'b0;
+    take_port = '0;
+    for (int step = 1; step <= PORT_COUNT; step++) begin
+      logic [PORT_W-1:0] candidate;
+      candidate = last_port + PORT_W'(step);
+      if (!take_any && req_valid[candidate] && !port_flush[candidate]) begin
+        take_any = 1'b1;
+        take_port = candidate;
+      end
+    end
+  end
+
+  assign create = room && take_any;
+
+  always_comb
+    for (int p = 0; p < PORT_COUNT; p++)
+      req_ready[p] = create && take_port == PORT_W'(p);
+
+  lookup_request_t taken;
+
+  assign taken = req[take_port];
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      last_port <= '0;
+      created <= '0;
+    end else if (create) begin
+      last_port <= take_port;
+      created <= created + 8'd1;
+    end
+  end
+
+  // Keep what the decision and the hit record need
+  localparam int META_W = EPOCH_W + SEQ_W + KEY_W;
+
+  logic [META_W-1:0] meta_memory [ENTRIES];
+
+  always_ff @(posedge lookup_clk)
+    if (create)
+      meta_memory[create_entry] <= {taken.epoch, taken.seq, taken.key};
+
+  // Per bank: filter reads, bucket reads and their returns
+  logic [BANK_COUNT-1:0] issue_here;
+  logic [BANK_COUNT-1:0] bucket_start;
+  logic [BANK_COUNT-1:0] bucket_skip;
+  index_t [BANK_COUNT-1:0] bucket_entry;
+  logic bucket_push;
+  index_t bucket_push_entry;
+
+  logic [BANK_COUNT-1:0] filter_result_valid;
+  index_t [BANK_COUNT-1:0] filter_result_entry;
+  logic [BANK_COUNT-1:0] filter_result_nonzero;
+  logic [BANK_COUNT-1:0] filter_result_bad_lane;
+  logic [BANK_COUNT-1:0] entry_result_valid;
+  index_t [BANK_COUNT-1:0] entry_result_entry;
+  logic [BANK_COUNT-1:0] entry_result_match;
+  logic [BANK_COUNT-1:0] entry_result_bad_parity;
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
+    // Copies of the request for this bank
+    logic [2 * FILTER_WORD_W-1:0] word_memory [ENTRIES];
+    logic [2 * COUNTER_SEL_W-1:0] counter_memory [ENTRIES];
+    logic [BUCKET_W-1:0] bucket_memory [ENTRIES];
+    logic [TAG_W-1:0] tag_memory [ENTRIES];
+
+    always_ff @(posedge lookup_clk)
+      if (create) begin
+        word_memory[create_entry] <= {taken.filter[2 * b + 1].word, taken.filter[2 * b].word};
+        counter_memory[create_entry] <= {taken.filter[2 * b + 1].counter, taken.filter[2 * b].counter};
+        bucket_memory[create_entry] <= taken.bucket[b];
+        tag_memory[create_entry] <= key_tag(taken.key);
+      end
+
+    // Filter reads in creation order
+    logic [7:0] filter_next;
+    logic filter_second;
+    logic filter_ready;
+    logic [2 * FILTER_WORD_W-1:0] filter_words_read;
+
+    assign filter_ready = second_valid && filter_next != created;
+    assign filter_words_read = word_memory[filter_next[3:0]];
+
+    // Bucket jobs in the order their filter phases ended
+    logic [3:0] job_memory [ENTRIES];
+    logic [4:0] job_write;
+    logic [4:0] job_read;
+    logic job_ready;
+    index_t job_head;
+    logic in_burst;
+    logic [1:0] burst_word;
+    index_t burst_entry;
+    index_t bucket_read_entry;
+    logic [BUCKET_W-1:0] bucket_index;
+
+    assign job_ready = job_write != job_read;
+    assign job_head = job_memory[job_read[3:0]];
+    assign bucket_skip[b] = !in_burst && job_ready && flushed[job_head];
+    assign bucket_read_entry = in_burst ? burst_entry : job_head;
+    assign bucket_index = bucket_memory[bucket_read_entry];
+
+    always_ff @(posedge lookup_clk)
+      if (bucket_push)
+        job_memory[job_write[3:0]] <= bucket_push_entry;
+
+    // Choose this cycle's read: a bucket in progress, a new bucket, a filter word
+    logic use_bucket;
+
+    assign use_bucket = in_burst || (job_ready && !flushed[job_head]);
+    assign bank_valid[b] = use_bucket || filter_ready;
+    assign bank_write[b] = 1'b0;
+    assign bank_data[b] = '0;
+    assign bank_lock[b] = use_bucket && burst_word != 2'd3;
+    assign bank_address[b] = use_bucket ? entry_address(bucket_index, burst_word[1], burst_word[0])
+                                        : filter_address(32'(filter_second),
+                                                         filter_second ? filter_words_read[FILTER_WORD_W +: FILTER_WORD_W]
+                                                                       : filter_words_read[0 +: FILTER_WORD_W]);
+    assign bank_id[b] = use_bucket ? {1'b1, bucket_read_entry, burst_word[0]} : {1'b0, filter_next[3:0], filter_second};
+
+    assign issue_here[b] = bank_ready[b] && !use_bucket && !filter_second && filter_next == issued;
+    assign bucket_start[b] = bank_ready[b] && use_bucket && !in_burst;
+    assign bucket_entry[b] = job_head;
+
+    always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+      if (lookup_rst) begin
+        filter_next <= '0;
+        filter_second <= 1'b0;
+        job_write <= '0;
+        job_read <= '0;
+        in_burst <= 1'b0;
+        burst_word <= '0;
+        burst_entry <= '0;
+      end else begin
+        if (bank_ready[b] && !use_bucket) begin
+          filter_second <= !filter_second;
+          if (filter_second)
+            filter_next <= filter_next + 8'd1;
+        end
+
+        if (bucket_push)
+          job_write <= job_write + 5'd1;
+        if (bucket_start[b] || bucket_skip[b])
+          job_read <= job_read + 5'd1;
+
+        if (bank_ready[b] && use_bucket) begin
+          burst_word <= burst_word + 2'd1;
+          in_burst <= burst_word != 2'd3;
+          if (!in_burst)
+            burst_entry <= job_head;
+        end
+      end
+    end
+
+    // Filter word returns: is the key's counter nonzero or its lane bad
+    logic returned;
+    logic bucket_return;
+    index_t return_entry;
+    logic [COUNTER_SEL_W-1:0] counter_select;
+    logic [2 * COUNTER_SEL_W-1:0] counters_read;
+    logic [8:0] lane;
+    logic [3:0] counter;
+
+    assign returned = bank_ret_valid[b];
+    assign bucket_return = bank_ret_id[b][5];
+    assign return_entry = bank_ret_id[b][4:1];
+    assign counters_read = counter_memory[return_entry];
+    assign counter_select = bank_ret_id[b][0] ? counters_read[COUNTER_SEL_W +: COUNTER_SEL_W]
+                                              : counters_read[0 +: COUNTER_SEL_W];
+    assign lane = bank_ret_data[b][9 * counter_select[2:1] +: 9];
+    assign counter = counter_select[0] ? lane[7:4] : lane[3:0];
+
+    always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+      if (lookup_rst)
+        filter_result_valid[b] <= 1'b0;
+      else
+        filter_result_valid[b] <= returned && !bucket_return;
+    end
+
+    always_ff @(posedge lookup_clk)
+      if (returned) begin
+        filter_result_entry[b] <= return_entry;
+        filter_result_nonzero[b] <= counter != 4'd0 || !(^lane);
+        filter_result_bad_lane[b] <= !(^lane);
+      end
+
+    // Entry returns: word 0 then word 1 of each slot, back to back
+    exact_confirm confirm (
+      .lookup_clk,
+      .lookup_rst,
+      .word0_valid(returned && bucket_return && !bank_ret_id[b][0]),
+      .word0(bank_ret_data[b]),
+      .tag(tag_memory[return_entry]),
+      .word1_valid(returned && bucket_return && bank_ret_id[b][0]),
+      .word1(bank_ret_data[b]),
+      .now(second),
+      .result_valid(entry_result_valid[b]),
+      .match(entry_result_match[b]),
+      .parity_error(entry_result_bad_parity[b])
+    );
+
+    always_ff @(posedge lookup_clk)
+      if (returned && bucket_return && bank_ret_id[b][0])
+        entry_result_entry[b] <= return_entry;
+  end
+
+  // Step every table entry
+  // Each bank returns at most one word a cycle and in placement order, so the
+  // filter phases of two lookups never end in the same cycle, and neither do
+  // their bucket phases.
+  logic [ENTRIES-1:0] filter_done;
+  logic [ENTRIES-1:0] bucket_done;
+  logic [ENTRIES-1:0] flush_now;
+  logic [ENTRIES-1:0] release_now;
+  logic [ENTRIES-1:0] pass_next;
+  logic [ENTRIES-1:0] match_next;
+  logic [ENTRIES-1:0] push_vector;
+  logic [ENTRIES-1:0] select_vector;
+  logic select_any;
+  index_t select_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic [2:0] filter_count;
+      logic [2:0] check_count;
+      filter_count = filter_words[e];
+      check_count = checks[e];
+      pass_next[e] = filter_pass[e];
+      match_next[e] = matched[e];
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        if (filter_result_valid[b] && filter_result_entry[b] == index_t'(e)) begin
+          filter_count = filter_count + 3'd1;
+          if (!filter_result_nonzero[b])
+            pass_next[e] = 1'b0;
+        end
+        if (entry_result_valid[b] && entry_result_entry[b] == index_t'(e)) begin
+          check_count = check_count + 3'd1;
+          if (entry_result_match[b])
+            match_next[e] = 1'b1;
+        end
+      end
+      flush_now[e] = active[e] && port_flush[entry_port[e]];
+      filter_done[e] = filter_count != filter_words[e] && filter_count == 3'd4;
+      bucket_done[e] = check_count != checks[e] && check_count == 3'd4;
+      push_vector[e] = filter_done[e] && pass_next[e] && !flushed[e] && !flush_now[e];
+      release_now[e] = active[e] && decided[e] && filter_words[e] == 3'd4 && bucket_wait[e] == 2'b00 &&
+                       checks[e] == {bucket_banks[e], 1'b0};
+    end
+  end
+
+  always_comb begin
+    bucket_push = |push_vector;
+    bucket_push_entry = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (push_vector[e])
+        bucket_push_entry = index_t'(e);
+  end
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      active <= '0;
+      entry_port <= '0;
+      flushed <= '0;
+      filter_words <= '0;
+      filter_pass <= '0;
+      bucket_wait <= '0;
+      bucket_banks <= '0;
+      checks <= '0;
+      matched <= '0;
+      decision_pending <= '0;
+      drop <= '0;
+      decided <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (create && create_entry == index_t'(e)) begin
+          active[e] <= 1'b1;
+          entry_port[e] <= take_port;
+          flushed[e] <= 1'b0;
+          filter_words[e] <= '0;
+          filter_pass[e] <= 1'b1;
+          bucket_wait[e] <= '0;
+          bucket_banks[e] <= '0;
+          checks[e] <= '0;
+          matched[e] <= 1'b0;
+          decision_pending[e] <= 1'b0;
+          drop[e] <= 1'b0;
+          decided[e] <= 1'b0;
+        end else begin
+          logic [2:0] filter_count;
+          logic [2:0] check_count;
+          logic [1:0] banks;
+          logic [1:0] waiting;
+          filter_count = filter_words[e];
+          check_count = checks[e];
+          banks = bucket_banks[e];
+          for (int b = 0; b < BANK_COUNT; b++) begin
+            if (filter_result_valid[b] && filter_result_entry[b] == index_t'(e))
+              filter_count = filter_count + 3'd1;
+            if (entry_result_valid[b] && entry_result_entry[b] == index_t'(e))
+              check_count = check_count + 3'd1;
+            if (bucket_start[b] && bucket_entry[b] == index_t'(e))
+              banks = banks + 2'd1;
+          end
+          filter_words[e] <= filter_count;
+          checks[e] <= check_count;
+          bucket_banks[e] <= banks;
+          filter_pass[e] <= pass_next[e];
+          matched[e] <= match_next[e];
+
+          waiting = bucket_wait[e];
+          for (int b = 0; b < BANK_COUNT; b++)
+            if ((bucket_start[b] || bucket_skip[b]) && bucket_entry[b] == index_t'(e))
+              waiting[b] = 1'b0;
+          bucket_wait[e] <= push_vector[e] ? 2'b11 : waiting;
+
+          if (filter_done[e] && !pass_next[e] && !flushed[e] && !flush_now[e]) begin
+            decision_pending[e] <= 1'b1;
+            drop[e] <= 1'b0;
+          end
+          if (bucket_done[e] && !flushed[e] && !flush_now[e]) begin
+            decision_pending[e] <= 1'b1;
+            drop[e] <= match_next[e];
+          end
+
+          if (select_any && select_entry == index_t'(e)) begin
+            decision_pending[e] <= 1'b0;
+            decided[e] <= 1'b1;
+          end
+
+          if (flush_now[e]) begin
+            flushed[e] <= 1'b1;
+            decision_pending[e] <= 1'b0;
+            decided[e] <= 1'b1;
+          end
+
+          if (release_now[e])
+            active[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Number lookups as their first read is placed
+  // Creation order is placement order in both banks, so at most one bank can
+  // place the first read of lookup number issued in any cycle, or both banks
+  // place it together.
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      issued <= '0;
+      oldest <= '0;
+    end else begin
+      if (|issue_here)
+        issued <= issued + 8'd1;
+      if (oldest != issued && decided[oldest[3:0]])
+        oldest <= oldest + 8'd1;
+    end
+  end
+
+  // Pick one decision a cycle for a port whose output register is free
+  logic [PORT_COUNT-1:0] out_valid;
+  decision_t [PORT_COUNT-1:0] out_decision;
+
+  always_comb begin
+    select_any = 1'b0;
+    select_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      select_vector[e] = decision_pending[e] && !out_valid[entry_port[e]] && !port_flush[entry_port[e]];
+      if (select_vector[e] && !select_any) begin
+        select_any = 1'b1;
+        select_entry = index_t'(e);
+      end
+    end
+  end
+
+  logic [META_W-1:0] select_meta;
+  logic [PORT_W-1:0] select_port;
+
+  assign select_meta = meta_memory[select_entry];
+  assign select_port = entry_port[select_entry];
+
+  // Hold each port's decision until its FIFO takes it
+  // A FIFO in reset, or a port being flushed, discards the decision, which
+  // has already counted as decided.
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      out_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        if (out_valid[p] && (dec_ready[p] || dec_in_reset[p] || port_flush[p]))
+          out_valid[p] <= 1'b0;
+        if (select_any && select_port == PORT_W'(p))
+          out_valid[p] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge lookup_clk)
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (select_any && select_port == PORT_W'(p))
+        out_decision[p] <= {select_meta[KEY_W +: EPOCH_W + SEQ_W], drop[select_entry]};
+
+  always_comb
+    for (int p = 0; p < PORT_COUNT; p++)
+      dec_valid[p] = out_valid[p] && !dec_in_reset[p] && !port_flush[p];
+
+  assign dec = out_decision;
+
+  // Hit record of every confirmed drop
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst)
+      hit_valid <= 1'b0;
+    else
+      hit_valid <= select_any && drop[select_entry];
+  end
+
+  always_ff @(posedge lookup_clk)
+    if (select_any) begin
+      hit.port <= select_port;
+      hit.key <= select_meta[0 +: KEY_W];
+      hit.second <= second;
+    end
+
+  // Statistics
+  logic [4:0] flushed_count;
+
+  always_comb begin
+    flushed_count = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      flushed_count = flushed_count + 5'(flush_now[e] && !decided[e]);
+  end
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      stat_lookups <= '0;
+      stat_filter_hits <= '0;
+      stat_confirmed <= '0;
+      stat_filter_parity <= '0;
+      stat_entry_parity <= '0;
+      stat_flushed <= '0;
+    end else begin
+      stat_lookups <= stat_lookups + 32'(|issue_here);
+      stat_filter_hits <= stat_filter_hits + 32'(bucket_push);
+      stat_confirmed <= stat_confirmed + 32'(select_any && drop[select_entry]);
+      stat_filter_parity <= stat_filter_parity + 32'(filter_result_valid[0] && filter_result_bad_lane[0]) +
+                            32'(filter_result_valid[1] && filter_result_bad_lane[1]);
+      stat_entry_parity <= stat_entry_parity + 32'(entry_result_valid[0] && entry_result_bad_parity[0]) +
+                           32'(entry_result_valid[1] && entry_result_bad_parity[1]);
+      stat_flushed <= stat_flushed + 32'(flushed_count);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the ordering that the single push and issue rely on
+  always @(posedge lookup_clk) begin
+    if ($countones(filter_done) > 1)
+      $error("lookup_engine: two filter phases ended in one cycle");
+    if ($countones(bucket_done) > 1)
+      $error("lookup_engine: two bucket phases ended in one cycle");
+  end
+`endif
+
+endmodule
