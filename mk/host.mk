@@ -23,3 +23,24 @@ check-host-tb:
 	iverilog -g2012 -o $(BUILD)/host/host_port_tb.vvp rtl/shun_pkg.sv $(HOST_SRC) tb/host/host_port_tb.sv
 	timeout 300 vvp -n $(BUILD)/host/host_port_tb.vvp | tee $(BUILD)/host/host_port_tb.log
 	grep -q "^host_port_tb: PASS" $(BUILD)/host/host_port_tb.log
+
+# Place and route the host port alone
+# The target is a third above core_clk, so the port keeps its margin on a full die.
+HOST_FMAX_MHZ ?= 166
+HOST_OOC_BUILD = $(BUILD)/host/ooc-s$(SEED)
+
+.PHONY: pnr-host
+pnr: pnr-host
+pnr-host:
+	@mkdir -p $(HOST_OOC_BUILD)
+	timeout 900 yosys -q -l $(HOST_OOC_BUILD)/synth.log -p "read_slang -D SYNTHESIS rtl/shun_pkg.sv $(HOST_SRC) \
+		--top host_port; synth_ecp5 -nowidelut -top host_port -json $(HOST_OOC_BUILD)/host_port.json"
+	timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 125 --seed $(SEED) \
+		--threads 1 --json $(HOST_OOC_BUILD)/host_port.json --report $(HOST_OOC_BUILD)/report.json \
+		> $(HOST_OOC_BUILD)/nextpnr.log 2>&1 || { tail -20 $(HOST_OOC_BUILD)/nextpnr.log; exit 1; }
+	@grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:" $(HOST_OOC_BUILD)/nextpnr.log | tail -6
+	@grep "Max frequency for clock" $(HOST_OOC_BUILD)/nextpnr.log | tail -1 | awk -v limit=$(HOST_FMAX_MHZ) \
+		'{ for (i = 1; i <= NF; i++) if ($$i == "MHz") mhz = $$(i - 1) } \
+		 END { if (mhz == "") { print "pnr-host: no frequency in the report"; exit 1 } \
+		       if (mhz + 0 < limit) { print "pnr-host: " mhz " MHz is below " limit " MHz"; exit 1 } \
+		       print "pnr-host: " mhz " MHz against " limit " MHz" }'
