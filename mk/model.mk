@@ -2,20 +2,24 @@
 MODEL_SRC := murphi/messages.m murphi/pipeline.m
 MODEL_OUT := $(BUILD)/murphi
 MODEL_TIMEOUT ?= 300
-export MODEL_TIMEOUT
+MODEL_FAULT_TIMEOUT ?= 600
 
 .PHONY: model model-faults check-model-syntax
 
 # Check both models in full, each on one core within the time limit
 model:
-	@for m in $(MODEL_SRC); do murphi/check_model.sh $$m $(MODEL_OUT) || exit 1; done
+	@for m in $(MODEL_SRC); do \
+	  MODEL_TIMEOUT=$(MODEL_TIMEOUT) murphi/check_model.sh $$m $(MODEL_OUT) || exit 1; \
+	done
 
-# Run every fault switch and require the check listed for it to fire
+# Run every fault switch and require the check listed for it to fire. A fault caught by a
+# liveness property needs the whole state space, hence the longer limit.
 model-faults:
 	@failed=0; \
 	while read -r model switch message; do \
 	  case "$$model" in ''|\#*) continue ;; esac; \
-	  murphi/check_model.sh murphi/$$model.m $(MODEL_OUT) $$switch "$$message" || failed=1; \
+	  MODEL_TIMEOUT=$(MODEL_FAULT_TIMEOUT) murphi/check_model.sh murphi/$$model.m $(MODEL_OUT) \
+	    $$switch "$$message" < /dev/null || failed=1; \
 	done < murphi/faults.txt; \
 	exit $$failed
 

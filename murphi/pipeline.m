@@ -982,7 +982,7 @@ end;
 
 ruleset k: Key; op: Op do
   rule "host issues an operation"
-    host.state = H_IDLE & (op = OP_INSERT | op = OP_DELETE) & operations_left > 0 & !rebuild_needed
+    host.state = H_IDLE & (op = OP_INSERT | op = OP_DELETE) & operations_left > 0
   ==>
   begin
     operations_left := operations_left - 1;
