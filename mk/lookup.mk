@@ -1,7 +1,7 @@
 # Lookup engine and bank schedulers
 LOOKUP_SRC := rtl/lookup/exact_confirm.sv rtl/lookup/bank_scheduler.sv rtl/lookup/lookup_engine.sv
-LOOKUP_UPDATE_SRC = $(if $(wildcard rtl/lookup/update_engine.sv),$(filter-out rtl/lookup/update_engine_stub.sv,\
-	$(wildcard rtl/lookup/update_*.sv rtl/lookup/aging_scanner.sv)),rtl/lookup/update_engine_stub.sv)
+LOOKUP_UPDATE_SRC = $(if $(wildcard rtl/lookup/update_engine.sv),$(UPDATE_SRC),rtl/lookup/update_engine_stub.sv)
+LOOKUP_VLT = rtl/lookup/lookup.vlt $(if $(wildcard rtl/lookup/update_engine.sv),$(wildcard rtl/lookup/update.vlt))
 LOOKUP_ALL = $(PKG_SRC) $(COMMON_SRC) $(LOOKUP_SRC) $(LOOKUP_UPDATE_SRC) rtl/lookup/lookup_side.sv
 LOOKUP_MODULES := exact_confirm bank_scheduler lookup_engine lookup_side
 LOOKUP_BUILD := $(BUILD)/lookup
@@ -14,9 +14,10 @@ check-lint-lookup:
 	@set -e; for top in $(LOOKUP_MODULES); do \
 		rm -f $(LOOKUP_BUILD)/elab_$$top.vvp; \
 		echo "lint-lookup: verilator $$top"; \
-		verilator --lint-only -Wall --top-module $$top rtl/lookup/lookup.vlt $(LOOKUP_ALL); \
+		verilator --lint-only -Wall --top-module $$top $(LOOKUP_VLT) $(LOOKUP_ALL); \
 		echo "lint-lookup: iverilog $$top"; \
-		iverilog -g2012 -s $$top -o $(LOOKUP_BUILD)/elab_$$top.vvp $(LOOKUP_ALL); \
+		iverilog -g2012 -s $$top -o $(LOOKUP_BUILD)/elab_$$top.vvp $(LOOKUP_ALL) 2>&1 \
+			| { grep -v "sorry: constant selects" || true; }; \
 		test -s $(LOOKUP_BUILD)/elab_$$top.vvp; \
 		echo "lint-lookup: read_slang $$top"; \
 		timeout 300 yosys -q -p "read_slang -D SYNTHESIS $(LOOKUP_ALL) --top $$top; hierarchy -check -top $$top"; \

@@ -302,6 +302,7 @@ module lookup_engine
   logic [ENTRIES-1:0] match_next;
   logic [ENTRIES-1:0] push_vector;
   logic [ENTRIES-1:0] select_vector;
+  logic [ENTRIES-1:0] select_onehot;
   logic select_any;
   index_t select_entry;
 
@@ -408,7 +409,7 @@ module lookup_engine
             drop[e] <= match_next[e];
           end
 
-          if (select_any && select_entry == index_t'(e)) begin
+          if (select_onehot[e]) begin
             decision_pending[e] <= 1'b0;
             decided[e] <= 1'b1;
           end
@@ -446,23 +447,33 @@ module lookup_engine
   logic [PORT_COUNT-1:0] out_valid;
   decision_t [PORT_COUNT-1:0] out_decision;
 
-  always_comb begin
-    select_any = 1'b0;
-    select_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
+  // Isolate the lowest candidate with a carry chain rather than a ripple of
+  // sixteen priority stages, which was the slowest path of the engine.
+  logic [PORT_W-1:0] select_port;
+  logic select_drop;
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++)
       select_vector[e] = decision_pending[e] && !out_valid[entry_port[e]] && !port_flush[entry_port[e]];
-      if (select_vector[e] && !select_any) begin
-        select_any = 1'b1;
-        select_entry = index_t'(e);
+
+  assign select_onehot = select_vector & (~select_vector + ENTRIES'(1));
+  assign select_any = |select_vector;
+
+  always_comb begin
+    select_entry = '0;
+    select_port = '0;
+    select_drop = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (select_onehot[e]) begin
+        select_entry = select_entry | index_t'(e);
+        select_port = select_port | entry_port[e];
+        select_drop = select_drop | drop[e];
       end
-    end
   end
 
   logic [META_W-1:0] select_meta;
-  logic [PORT_W-1:0] select_port;
 
   assign select_meta = meta_memory[select_entry];
-  assign select_port = entry_port[select_entry];
 
   // Hold each port's decision until its FIFO takes it
   // A FIFO in reset, or a port being flushed, discards the decision, which
@@ -483,7 +494,7 @@ module lookup_engine
   always_ff @(posedge lookup_clk)
     for (int p = 0; p < PORT_COUNT; p++)
       if (select_any && select_port == PORT_W'(p))
-        out_decision[p] <= {select_meta[KEY_W +: EPOCH_W + SEQ_W], drop[select_entry]};
+        out_decision[p] <= {select_meta[KEY_W +: EPOCH_W + SEQ_W], select_drop};
 
   always_comb
     for (int p = 0; p < PORT_COUNT; p++)
@@ -496,7 +507,7 @@ module lookup_engine
     if (lookup_rst)
       hit_valid <= 1'b0;
     else
-      hit_valid <= select_any && drop[select_entry];
+      hit_valid <= select_any && select_drop;
   end
 
   always_ff @(posedge lookup_clk)
@@ -526,7 +537,7 @@ module lookup_engine
     end else begin
       stat_lookups <= stat_lookups + 32'(|issue_here);
       stat_filter_hits <= stat_filter_hits + 32'(bucket_push);
-      stat_confirmed <= stat_confirmed + 32'(select_any && drop[select_entry]);
+      stat_confirmed <= stat_confirmed + 32'(select_any && select_drop);
       stat_filter_parity <= stat_filter_parity + 32'(filter_result_valid[0] && filter_result_bad_lane[0]) +
                             32'(filter_result_valid[1] && filter_result_bad_lane[1]);
       stat_entry_parity <= stat_entry_parity + 32'(entry_result_valid[0] && entry_result_bad_parity[0]) +

@@ -696,6 +696,11 @@ module lookup_smoke_tb;
   bit last_locked [BANK_COUNT];
   int last_source [BANK_COUNT];
   int outstanding [BANK_COUNT][3];
+  longint placed_at [BANK_COUNT][64];
+  int placed_head [BANK_COUNT];
+  int placed_tail [BANK_COUNT];
+  int round_trip_min = 1 << 30;
+  int round_trip_max = 0;
 
   function automatic logic [SRAM_ADDR_W-1:0] scratch_address(input int slot, input int word);
     return entry_address(SCRATCH_BASE + BUCKET_W'(slot / 2), slot[0], word[0]);
@@ -729,8 +734,20 @@ module lookup_smoke_tb;
           fail($sformatf("bank %0d granted source %0d inside a lock of source %0d", b, source, last_source[b]));
         last_source[b] = source;
         last_locked[b] = source == 0 ? lookup_lock[b] : source == 1 ? update_lock[b] : scan_lock[b];
-        if (!command_wr[b].write)
+        if (!command_wr[b].write) begin
           outstanding[b][source]++;
+          placed_at[b][placed_tail[b] % 64] = lookup_cycle;
+          placed_tail[b]++;
+        end
+      end
+      if (lookup_ret_valid[b] || update_ret_valid[b] || scan_ret_valid[b]) begin
+        int trip;
+        trip = int'(lookup_cycle - placed_at[b][placed_head[b] % 64]);
+        placed_head[b]++;
+        if (trip < round_trip_min)
+          round_trip_min = trip;
+        if (trip > round_trip_max)
+          round_trip_max = trip;
       end
       if (lookup_ret_valid[b]) outstanding[b][0]--;
       if (update_ret_valid[b]) outstanding[b][1]--;
@@ -875,6 +892,8 @@ module lookup_smoke_tb;
       update_next_id[b] = '0;
       last_locked[b] = 1'b0;
       last_source[b] = -1;
+      placed_head[b] = 0;
+      placed_tail[b] = 0;
       for (int s = 0; s < 3; s++)
         outstanding[b][s] = 0;
       for (int i = 0; i < 64; i++)
@@ -943,6 +962,8 @@ module lookup_smoke_tb;
     repeat (200) @(posedge lookup_clk);
 
     // Report
+    $display("lookup-smoke: read round trip from placement to the scheduler's return output: %0d to %0d lookup cycles",
+             round_trip_min, round_trip_max);
     report_latency(1, "quiet");
     report_latency(0, "flood");
     $display("lookup-smoke: %0d lookups created, %0d issued, %0d decisions seen, %0d lost to the port reset",
