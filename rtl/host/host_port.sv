@@ -101,6 +101,7 @@ module host_port
   logic command_pop;
   logic command_empty;
   logic command_full;
+  logic command_idle;
   logic [COMMAND_DEPTH_LOG2:0] command_level;
 
   always_comb begin
@@ -119,7 +120,7 @@ module host_port
     .pop(command_pop),
     .head(command_head),
     .empty(command_empty),
-    .full(command_full),
+    .full(),
     .level(command_level)
   );
 
@@ -144,6 +145,44 @@ module host_port
     .level(status_level)
   );
 
+  // Take the head of the command FIFO into the issue register
+  // The register counts as one more command FIFO place, so the host still sees
+  // COMMAND_DEPTH places in all. The opcode and TTL are judged on the way in.
+  operation_t issue;
+  logic issue_valid;
+  logic issue_load;
+  logic issue_done;
+  logic issue_ttl_good;
+  logic issue_plain;
+  logic issue_rebuild;
+  logic [COMMAND_DEPTH_LOG2:0] command_total;
+
+  assign issue_load = !command_empty && !issue_valid;
+  assign command_pop = issue_load;
+  assign command_total = command_level + (COMMAND_DEPTH_LOG2 + 1)'(issue_valid);
+  assign command_full = command_total == (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH);
+  assign command_idle = command_empty && !issue_valid;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      issue <= '0;
+      issue_valid <= 1'b0;
+      issue_ttl_good <= 1'b0;
+      issue_plain <= 1'b0;
+      issue_rebuild <= 1'b0;
+    end else if (issue_load) begin
+      issue <= command_head;
+      issue_valid <= 1'b1;
+      issue_ttl_good <= command_head.opcode != OP_INSERT
+                     || (command_head.ttl != '0 && command_head.ttl <= SECOND_W'(TTL_MAX));
+      issue_plain <= command_head.opcode == OP_INSERT || command_head.opcode == OP_DELETE
+                  || command_head.opcode == OP_CLEAR;
+      issue_rebuild <= command_head.opcode == OP_REBUILD;
+    end else if (issue_done) begin
+      issue_valid <= 1'b0;
+    end
+  end
+
   // Issue operations one at a time, in order
   // An operation leaves only when the status FIFO has room for its completion,
   // so a completion is never refused. Opcodes the host may not use, INSERT
@@ -154,7 +193,6 @@ module host_port
   logic offered;
   logic rebuild_allowed;
   logic opcode_allowed;
-  logic ttl_allowed;
   logic local_reject;
   logic [STATUS_CODE_W-1:0] reject_code;
   logic completion_take;
@@ -162,18 +200,14 @@ module host_port
   // Judge a REBUILD by bypass when it reaches the head, and keep a REBUILD
   // already offered to the bridge, because an offer stays until it is taken.
   assign rebuild_allowed = bypass || offered;
-  assign opcode_allowed = command_head.opcode == OP_INSERT || command_head.opcode == OP_DELETE
-                       || (command_head.opcode == OP_REBUILD && rebuild_allowed)
-                       || command_head.opcode == OP_CLEAR;
-  assign ttl_allowed = command_head.opcode != OP_INSERT
-                    || (command_head.ttl != '0 && command_head.ttl <= SECOND_W'(TTL_MAX));
-  assign can_issue = !command_empty && !in_flight && !status_full;
-  assign local_reject = can_issue && !(opcode_allowed && ttl_allowed);
+  assign opcode_allowed = issue_plain || (issue_rebuild && rebuild_allowed);
+  assign can_issue = issue_valid && !in_flight && !status_full;
+  assign local_reject = can_issue && !(opcode_allowed && issue_ttl_good);
   assign reject_code = opcode_allowed ? ST_TTL_REJECTED : ST_BAD_OPCODE;
 
-  assign operation_valid = can_issue && opcode_allowed && ttl_allowed;
-  assign operation = command_head;
-  assign command_pop = local_reject || (operation_valid && operation_ready);
+  assign operation_valid = can_issue && opcode_allowed && issue_ttl_good;
+  assign operation = issue;
+  assign issue_done = local_reject || (operation_valid && operation_ready);
 
   assign completion_ready = in_flight && !status_full;
   assign completion_take = completion_valid && completion_ready;
@@ -181,7 +215,7 @@ module host_port
   always_comb begin
     status_in = completion;
     if (!completion_take) begin
-      status_in.host_tag = command_head.host_tag;
+      status_in.host_tag = issue.host_tag;
       status_in.status = reject_code;
       status_in.detail = '0;
     end
@@ -445,7 +479,7 @@ module host_port
   logic head_before;
   logic [3:0] irq_status;
 
-  assign irq_status = {!mdio_busy, command_empty && !in_flight, |fault_cause, !status_empty};
+  assign irq_status = {!mdio_busy, command_idle && !in_flight, |fault_cause, !status_empty};
 
   // Decode the committed word
   logic [15:0] commit_offset;
@@ -508,7 +542,7 @@ module host_port
             REG_VERSION: read_data <= VERSION_VALUE;
             REG_SCRATCH: read_data <= scratch;
             REG_CONTROL: read_data <= {18'd0, reset_sram, reset_lookup, reset_port, 8'd0};
-            REG_STATUS: read_data <= {18'd0, command_empty, in_flight, inband_link_up, link_up,
+            REG_STATUS: read_data <= {18'd0, command_idle, in_flight, inband_link_up, link_up,
                                       2'd0, bypass, fault_present};
             REG_FAULT: read_data <= {23'd0, rebuild_needed, 3'd0, fault_cause};
             REG_IRQ_ENABLE: read_data <= {28'd0, irq_enable};
@@ -528,7 +562,7 @@ module host_port
             REG_OP_KEY_HIGH: read_data <= staged_key[63:32];
             REG_OP_KEY_TTL: read_data <= {staged_key[64], 7'd0, staged_ttl};
             REG_OP_COMMAND: read_data <= {12'd0, staged_command};
-            REG_OP_SPACE: read_data <= 32'(COMMAND_DEPTH) - 32'(command_level);
+            REG_OP_SPACE: read_data <= 32'(COMMAND_DEPTH) - 32'(command_total);
             REG_OP_ISSUED: read_data <= issued_count;
             REG_OP_COMPLETED: read_data <= completed_count;
             REG_OP_DROPPED: read_data <= dropped_count;
