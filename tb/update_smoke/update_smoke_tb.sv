@@ -572,7 +572,7 @@ module update_smoke_tb;
       if (!model_has_empty_entry) model_empty_entries();
       if (!cleared) fail("power-up clear ended without cleared");
       compare_images("after the power-up clear");
-    end else if (opcode == OP_AGE_DELETE) begin
+    end else if (!host && opcode == OP_AGE_DELETE) begin
       status = shun_model_age_delete(model, 64'(key[64]), key[63:0], int'(now));
       check_trace(name);
       age_deletes++;
@@ -601,8 +601,7 @@ module update_smoke_tb;
       end else begin
         if (int'(last_done.status) != status)
           fail($sformatf("%s: status %0d, model %0d", name, last_done.status, status));
-        // The interface specification reports detail 0 except for REBUILT
-        if (int'(last_done.detail) != (status == int'(ST_REBUILT) ? detail : 0))
+        if (int'(last_done.detail) != detail)
           fail($sformatf("%s: detail %0d, model %0d", name, last_done.detail, detail));
         if (status == int'(ST_INSERTED) && moves_in_operation != detail)
           fail($sformatf("%s: %0d moves, model %0d", name, moves_in_operation, detail));
@@ -683,7 +682,7 @@ module update_smoke_tb;
   always @(posedge clk) begin
     if (dut.scanner.push_valid) begin
       key_t queued;
-      queued = key_in_bucket(int'(dut.scanner.push_bank), dut.scanner.push_bucket, dut.scanner.push_tag);
+      queued = key_in_bucket(int'(dut.scanner.push.bank), dut.scanner.push.bucket, dut.scanner.push.tag);
       if (expected_queue.size() == 0)
         fail($sformatf("scanner queued %017h, which it did not read as expired", queued));
       else if (expected_queue.pop_front() != queued)
@@ -727,7 +726,7 @@ module update_smoke_tb;
 
   // Wait until the engine is idle with nothing queued, so a backdoor write races nothing
   task automatic quiesce();
-    do @(negedge clk); while (busy || busy_last || dut.age_pending);
+    do @(negedge clk); while (busy || busy_last || dut.age_pop_valid);
   endtask
 
   // Fill the key's home buckets and, level by level, the other bucket of every
@@ -765,6 +764,7 @@ module update_smoke_tb;
 
   // Stimulus
   key_t keys [$];
+  int age_before;
   int seed_value;
   bit short_run;
 
@@ -910,7 +910,9 @@ module update_smoke_tb;
 
     // Aging: expired entries near the start of the pass, one of them with a live copy
     $display("[cycle %0d] update-smoke: aging", cycle);
+    do @(negedge clk); while (dut.scanner.pass_active);
     quiesce();
+    age_before = age_deletes;
     begin
       logic [TAG_W-1:0] tag;
       for (int i = 0; i < 6; i++)
@@ -928,7 +930,8 @@ module update_smoke_tb;
       do @(negedge clk); while (passes_done == passes_before);
     end
     quiesce();
-    if (age_deletes < 7) fail($sformatf("only %0d aging deletes ran", age_deletes));
+    if (age_deletes - age_before != 7)
+      fail($sformatf("%0d aging deletes ran for the 7 expired entries", age_deletes - age_before));
 
     if (!short_run) begin
       // Rebuild with one bad-parity entry
@@ -936,7 +939,8 @@ module update_smoke_tb;
       quiesce();
       backdoor_entry(0, BUCKET_W'(300_000), 1, random_tag(), far, 0);
       run(OP_REBUILD, '0, 24'd0, ST_REBUILT, "rebuild");
-      if (last_done.detail != 1) fail($sformatf("rebuild replaced %0d entries, expected 1", last_done.detail));
+      // The planted entry and the bad-parity entry of the aging step
+      if (last_done.detail != 2) fail($sformatf("rebuild replaced %0d entries, expected 2", last_done.detail));
       quiesce();
       compare_images("after the rebuild");
 
