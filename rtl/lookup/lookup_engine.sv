@@ -443,37 +443,54 @@ module lookup_engine
     end
   end
 
-  // Pick one decision a cycle for a port whose output register is free
+  // Pick one decision a cycle for a port with room
+  // The lowest candidate is isolated with a carry chain, and the choice is
+  // registered before the table is read, to keep both off one path. A port
+  // counts as busy while its output register or the staged choice holds a
+  // decision for it.
   logic [PORT_COUNT-1:0] out_valid;
   decision_t [PORT_COUNT-1:0] out_decision;
+  logic staged_valid;
+  index_t staged_entry;
+  logic [PORT_W-1:0] staged_port;
+  logic staged_drop;
+  logic [PORT_COUNT-1:0] port_open;
 
-  // Isolate the lowest candidate with a carry chain rather than a ripple of
-  // sixteen priority stages, which was the slowest path of the engine.
-  logic [PORT_W-1:0] select_port;
-  logic select_drop;
+  always_comb
+    for (int p = 0; p < PORT_COUNT; p++)
+      port_open[p] = !out_valid[p] && !(staged_valid && staged_port == PORT_W'(p)) && !port_flush[p];
 
   always_comb
     for (int e = 0; e < ENTRIES; e++)
-      select_vector[e] = decision_pending[e] && !out_valid[entry_port[e]] && !port_flush[entry_port[e]];
+      select_vector[e] = decision_pending[e] && port_open[entry_port[e]];
 
   assign select_onehot = select_vector & (~select_vector + ENTRIES'(1));
   assign select_any = |select_vector;
 
   always_comb begin
     select_entry = '0;
-    select_port = '0;
-    select_drop = 1'b0;
     for (int e = 0; e < ENTRIES; e++)
-      if (select_onehot[e]) begin
+      if (select_onehot[e])
         select_entry = select_entry | index_t'(e);
-        select_port = select_port | entry_port[e];
-        select_drop = select_drop | drop[e];
-      end
   end
 
-  logic [META_W-1:0] select_meta;
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst)
+      staged_valid <= 1'b0;
+    else
+      staged_valid <= select_any;
+  end
 
-  assign select_meta = meta_memory[select_entry];
+  always_ff @(posedge lookup_clk)
+    if (select_any) begin
+      staged_entry <= select_entry;
+      staged_port <= entry_port[select_entry];
+      staged_drop <= drop[select_entry];
+    end
+
+  logic [META_W-1:0] staged_meta;
+
+  assign staged_meta = meta_memory[staged_entry];
 
   // Hold each port's decision until its FIFO takes it
   // A FIFO in reset, or a port being flushed, discards the decision, which
@@ -485,7 +502,7 @@ module lookup_engine
       for (int p = 0; p < PORT_COUNT; p++) begin
         if (out_valid[p] && (dec_ready[p] || dec_in_reset[p] || port_flush[p]))
           out_valid[p] <= 1'b0;
-        if (select_any && select_port == PORT_W'(p))
+        if (staged_valid && staged_port == PORT_W'(p))
           out_valid[p] <= 1'b1;
       end
     end
@@ -493,8 +510,8 @@ module lookup_engine
 
   always_ff @(posedge lookup_clk)
     for (int p = 0; p < PORT_COUNT; p++)
-      if (select_any && select_port == PORT_W'(p))
-        out_decision[p] <= {select_meta[KEY_W +: EPOCH_W + SEQ_W], select_drop};
+      if (staged_valid && staged_port == PORT_W'(p))
+        out_decision[p] <= {staged_meta[KEY_W +: EPOCH_W + SEQ_W], staged_drop};
 
   always_comb
     for (int p = 0; p < PORT_COUNT; p++)
@@ -503,17 +520,21 @@ module lookup_engine
   assign dec = out_decision;
 
   // Hit record of every confirmed drop
+  logic confirmed;
+
+  assign confirmed = staged_valid && staged_drop && !port_flush[staged_port];
+
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
     if (lookup_rst)
       hit_valid <= 1'b0;
     else
-      hit_valid <= select_any && select_drop;
+      hit_valid <= confirmed;
   end
 
   always_ff @(posedge lookup_clk)
-    if (select_any) begin
-      hit.port <= select_port;
-      hit.key <= select_meta[0 +: KEY_W];
+    if (staged_valid) begin
+      hit.port <= staged_port;
+      hit.key <= staged_meta[0 +: KEY_W];
       hit.second <= second;
     end
 
@@ -537,7 +558,7 @@ module lookup_engine
     end else begin
       stat_lookups <= stat_lookups + 32'(|issue_here);
       stat_filter_hits <= stat_filter_hits + 32'(bucket_push);
-      stat_confirmed <= stat_confirmed + 32'(select_any && select_drop);
+      stat_confirmed <= stat_confirmed + 32'(confirmed);
       stat_filter_parity <= stat_filter_parity + 32'(filter_result_valid[0] && filter_result_bad_lane[0]) +
                             32'(filter_result_valid[1] && filter_result_bad_lane[1]);
       stat_entry_parity <= stat_entry_parity + 32'(entry_result_valid[0] && entry_result_bad_parity[0]) +
