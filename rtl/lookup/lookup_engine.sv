@@ -131,16 +131,17 @@ module lookup_engine
   logic [BANK_COUNT-1:0] issue_here;
   logic [BANK_COUNT-1:0] bucket_start;
   logic [BANK_COUNT-1:0] bucket_skip;
-  index_t [BANK_COUNT-1:0] bucket_entry;
+  logic [ENTRIES-1:0] bucket_onehot [BANK_COUNT];
   logic bucket_push;
   index_t bucket_push_entry;
+  logic [ENTRIES-1:0] push_vector;
 
   logic [BANK_COUNT-1:0] filter_result_valid;
-  index_t [BANK_COUNT-1:0] filter_result_entry;
+  logic [ENTRIES-1:0] filter_result_onehot [BANK_COUNT];
   logic [BANK_COUNT-1:0] filter_result_nonzero;
   logic [BANK_COUNT-1:0] filter_result_bad_lane;
   logic [BANK_COUNT-1:0] entry_result_valid;
-  index_t [BANK_COUNT-1:0] entry_result_entry;
+  logic [ENTRIES-1:0] entry_result_onehot [BANK_COUNT];
   logic [BANK_COUNT-1:0] entry_result_match;
   logic [BANK_COUNT-1:0] entry_result_bad_parity;
 
@@ -169,11 +170,12 @@ module lookup_engine
     assign filter_words_read = word_memory[filter_next[3:0]];
 
     // Bucket jobs in the order their filter phases ended
-    logic [3:0] job_memory [ENTRIES];
+    logic [ENTRIES + 3:0] job_memory [ENTRIES];
     logic [4:0] job_write;
     logic [4:0] job_read;
     logic job_ready;
     index_t job_head;
+    logic [ENTRIES-1:0] job_head_onehot;
     logic in_burst;
     logic [1:0] burst_word;
     index_t burst_entry;
@@ -181,19 +183,19 @@ module lookup_engine
     logic [BUCKET_W-1:0] bucket_index;
 
     assign job_ready = job_write != job_read;
-    assign job_head = job_memory[job_read[3:0]];
-    assign bucket_skip[b] = !in_burst && job_ready && flushed[job_head];
+    assign {job_head_onehot, job_head} = job_memory[job_read[3:0]];
+    assign bucket_skip[b] = !in_burst && job_ready && |(job_head_onehot & flushed);
     assign bucket_read_entry = in_burst ? burst_entry : job_head;
     assign bucket_index = bucket_memory[bucket_read_entry];
 
     always_ff @(posedge lookup_clk)
       if (bucket_push)
-        job_memory[job_write[3:0]] <= bucket_push_entry;
+        job_memory[job_write[3:0]] <= {push_vector, bucket_push_entry};
 
     // Choose this cycle's read: a bucket in progress, a new bucket, a filter word
     logic use_bucket;
 
-    assign use_bucket = in_burst || (job_ready && !flushed[job_head]);
+    assign use_bucket = in_burst || (job_ready && !(|(job_head_onehot & flushed)));
     assign bank_valid[b] = use_bucket || filter_ready;
     assign bank_write[b] = 1'b0;
     assign bank_data[b] = '0;
@@ -206,7 +208,7 @@ module lookup_engine
 
     assign issue_here[b] = bank_ready[b] && !use_bucket && !filter_second && filter_next == issued;
     assign bucket_start[b] = bank_ready[b] && use_bucket && !in_burst;
-    assign bucket_entry[b] = job_head;
+    assign bucket_onehot[b] = job_head_onehot;
 
     always_ff @(posedge lookup_clk or posedge lookup_rst) begin
       if (lookup_rst) begin
@@ -265,7 +267,7 @@ module lookup_engine
 
     always_ff @(posedge lookup_clk)
       if (returned) begin
-        filter_result_entry[b] <= return_entry;
+        filter_result_onehot[b] <= ENTRIES'(1) << return_entry;
         filter_result_nonzero[b] <= counter != 4'd0 || !(^lane);
         filter_result_bad_lane[b] <= !(^lane);
       end
@@ -287,7 +289,7 @@ module lookup_engine
 
     always_ff @(posedge lookup_clk)
       if (returned && bucket_return && bank_ret_id[b][0])
-        entry_result_entry[b] <= return_entry;
+        entry_result_onehot[b] <= ENTRIES'(1) << return_entry;
   end
 
   // Step every table entry
@@ -300,7 +302,6 @@ module lookup_engine
   logic [ENTRIES-1:0] release_now;
   logic [ENTRIES-1:0] pass_next;
   logic [ENTRIES-1:0] match_next;
-  logic [ENTRIES-1:0] push_vector;
   logic [ENTRIES-1:0] select_vector;
   logic [ENTRIES-1:0] select_onehot;
   logic select_any;
@@ -315,12 +316,12 @@ module lookup_engine
       pass_next[e] = filter_pass[e];
       match_next[e] = matched[e];
       for (int b = 0; b < BANK_COUNT; b++) begin
-        if (filter_result_valid[b] && filter_result_entry[b] == index_t'(e)) begin
+        if (filter_result_valid[b] && filter_result_onehot[b][e]) begin
           filter_count = filter_count + 3'd1;
           if (!filter_result_nonzero[b])
             pass_next[e] = 1'b0;
         end
-        if (entry_result_valid[b] && entry_result_entry[b] == index_t'(e)) begin
+        if (entry_result_valid[b] && entry_result_onehot[b][e]) begin
           check_count = check_count + 3'd1;
           if (entry_result_match[b])
             match_next[e] = 1'b1;
@@ -381,11 +382,11 @@ module lookup_engine
           check_count = checks[e];
           banks = bucket_banks[e];
           for (int b = 0; b < BANK_COUNT; b++) begin
-            if (filter_result_valid[b] && filter_result_entry[b] == index_t'(e))
+            if (filter_result_valid[b] && filter_result_onehot[b][e])
               filter_count = filter_count + 3'd1;
-            if (entry_result_valid[b] && entry_result_entry[b] == index_t'(e))
+            if (entry_result_valid[b] && entry_result_onehot[b][e])
               check_count = check_count + 3'd1;
-            if (bucket_start[b] && bucket_entry[b] == index_t'(e))
+            if (bucket_start[b] && bucket_onehot[b][e])
               banks = banks + 2'd1;
           end
           filter_words[e] <= filter_count;
@@ -396,7 +397,7 @@ module lookup_engine
 
           waiting = bucket_wait[e];
           for (int b = 0; b < BANK_COUNT; b++)
-            if ((bucket_start[b] || bucket_skip[b]) && bucket_entry[b] == index_t'(e))
+            if ((bucket_start[b] || bucket_skip[b]) && bucket_onehot[b][e])
               waiting[b] = 1'b0;
           bucket_wait[e] <= push_vector[e] ? 2'b11 : waiting;
 
@@ -444,8 +445,8 @@ module lookup_engine
   end
 
   // Pick one decision a cycle for a port with room
-  // The lowest candidate is isolated with a carry chain, and the choice is
-  // registered before the table is read, to keep both off one path. A port
+  // The choice is registered before the table is read, to keep the pick and
+  // the port registers on separate paths. A port
   // counts as busy while its output register or the staged choice holds a
   // decision for it.
   logic [PORT_COUNT-1:0] out_valid;
@@ -464,14 +465,40 @@ module lookup_engine
     for (int e = 0; e < ENTRIES; e++)
       select_vector[e] = decision_pending[e] && port_open[entry_port[e]];
 
-  assign select_onehot = select_vector & (~select_vector + ENTRIES'(1));
-  assign select_any = |select_vector;
+  // Isolate the lowest candidate in groups of four
+  logic [3:0] group_any;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++)
+      group_any[g] = |select_vector[4 * g +: 4];
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic earlier;
+      earlier = 1'b0;
+      for (int g = 0; g < 4; g++)
+        if (g < e / 4)
+          earlier = earlier | group_any[g];
+      for (int k = 0; k < ENTRIES; k++)
+        if (k >= 4 * (e / 4) && k < e)
+          earlier = earlier | select_vector[k];
+      select_onehot[e] = select_vector[e] && !earlier;
+    end
+  end
+
+  assign select_any = |group_any;
+
+  logic [PORT_W-1:0] select_port;
+  logic select_drop;
 
   always_comb begin
     select_entry = '0;
+    select_port = '0;
+    select_drop = 1'b0;
     for (int e = 0; e < ENTRIES; e++)
-      if (select_onehot[e])
+      if (select_onehot[e]) begin
         select_entry = select_entry | index_t'(e);
+        select_port = select_port | entry_port[e];
+        select_drop = select_drop | drop[e];
+      end
   end
 
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
@@ -484,8 +511,8 @@ module lookup_engine
   always_ff @(posedge lookup_clk)
     if (select_any) begin
       staged_entry <= select_entry;
-      staged_port <= entry_port[select_entry];
-      staged_drop <= drop[select_entry];
+      staged_port <= select_port;
+      staged_drop <= select_drop;
     end
 
   logic [META_W-1:0] staged_meta;
