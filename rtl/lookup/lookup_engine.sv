@@ -355,9 +355,6 @@ module lookup_engine
       bucket_banks <= '0;
       checks <= '0;
       matched <= '0;
-      decision_pending <= '0;
-      drop <= '0;
-      decided <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (create && create_entry == index_t'(e)) begin
@@ -370,9 +367,6 @@ module lookup_engine
           bucket_banks[e] <= '0;
           checks[e] <= '0;
           matched[e] <= 1'b0;
-          decision_pending[e] <= 1'b0;
-          drop[e] <= 1'b0;
-          decided[e] <= 1'b0;
         end else begin
           logic [2:0] filter_count;
           logic [2:0] check_count;
@@ -401,25 +395,8 @@ module lookup_engine
               waiting[b] = 1'b0;
           bucket_wait[e] <= push_vector[e] ? 2'b11 : waiting;
 
-          if (filter_done[e] && !pass_next[e] && !flushed[e] && !flush_now[e]) begin
-            decision_pending[e] <= 1'b1;
-            drop[e] <= 1'b0;
-          end
-          if (bucket_done[e] && !flushed[e] && !flush_now[e]) begin
-            decision_pending[e] <= 1'b1;
-            drop[e] <= match_next[e];
-          end
-
-          if (select_onehot[e]) begin
-            decision_pending[e] <= 1'b0;
-            decided[e] <= 1'b1;
-          end
-
-          if (flush_now[e]) begin
+          if (flush_now[e])
             flushed[e] <= 1'b1;
-            decision_pending[e] <= 1'b0;
-            decided[e] <= 1'b1;
-          end
 
           if (release_now[e])
             active[e] <= 1'b0;
@@ -427,6 +404,32 @@ module lookup_engine
       end
     end
   end
+
+  // Step the decision state of every entry
+  // A flushed entry counts as decided at once and never sends its decision.
+  logic [ENTRIES-1:0] create_vector;
+  logic [ENTRIES-1:0] decide_vector;
+
+  assign create_vector = create ? ENTRIES'(1) << create_entry : '0;
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++)
+      decide_vector[e] = ((filter_done[e] && !pass_next[e]) || bucket_done[e]) && !flushed[e] && !flush_now[e];
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      decision_pending <= '0;
+      decided <= '0;
+    end else begin
+      decision_pending <= ~create_vector & ~flush_now & ((decision_pending & ~select_onehot) | decide_vector);
+      decided <= ~create_vector & (decided | select_onehot | flush_now);
+    end
+  end
+
+  always_ff @(posedge lookup_clk)
+    for (int e = 0; e < ENTRIES; e++)
+      if (decide_vector[e])
+        drop[e] <= bucket_done[e] && match_next[e];
 
   // Number lookups as their first read is placed
   // Creation order is placement order in both banks, so at most one bank can
@@ -444,11 +447,10 @@ module lookup_engine
     end
   end
 
-  // Pick one decision a cycle for a port with room
-  // The choice is registered before the table is read, to keep the pick and
-  // the port registers on separate paths. A port
-  // counts as busy while its output register or the staged choice holds a
-  // decision for it.
+  // Pick a decision for a port with room, every other cycle
+  // The choice is registered before the table is read, and nothing is picked
+  // while a choice is staged, so the pick depends on registers alone. A
+  // decision picked for a port in flush is dropped at the output register.
   logic [PORT_COUNT-1:0] out_valid;
   decision_t [PORT_COUNT-1:0] out_decision;
   logic staged_valid;
@@ -459,7 +461,7 @@ module lookup_engine
 
   always_comb
     for (int p = 0; p < PORT_COUNT; p++)
-      port_open[p] = !out_valid[p] && !(staged_valid && staged_port == PORT_W'(p)) && !port_flush[p];
+      port_open[p] = !out_valid[p] && !staged_valid;
 
   always_comb
     for (int e = 0; e < ENTRIES; e++)
