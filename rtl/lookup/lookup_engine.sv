@@ -81,9 +81,14 @@ module lookup_engine
   logic room;
   logic create;
   index_t create_entry;
+  logic [ENTRIES-1:0] create_onehot;
+  logic [4:0] in_table;
+  logic advance;
 
+  // Keep the next entry as a one-hot and the table's fill as a count, so that
+  // the test for room is a few gates deep ahead of the wide fan-out of create.
   assign create_entry = created[3:0];
-  assign room = second_valid && !active[create_entry] && 8'(created - oldest) != 8'(ENTRIES);
+  assign room = second_valid && !(|(active & create_onehot)) && in_table != 5'(ENTRIES);
 
   always_comb begin
     take_any = 1'b0;
@@ -112,9 +117,15 @@ module lookup_engine
     if (lookup_rst) begin
       last_port <= '0;
       created <= '0;
-    end else if (create) begin
-      last_port <= take_port;
-      created <= created + 8'd1;
+      create_onehot <= ENTRIES'(1);
+      in_table <= '0;
+    end else begin
+      if (create) begin
+        last_port <= take_port;
+        created <= created + 8'd1;
+        create_onehot <= {create_onehot[ENTRIES-2:0], create_onehot[ENTRIES-1]};
+      end
+      in_table <= in_table + 5'(create) - 5'(advance);
     end
   end
 
@@ -410,7 +421,7 @@ module lookup_engine
   logic [ENTRIES-1:0] create_vector;
   logic [ENTRIES-1:0] decide_vector;
 
-  assign create_vector = create ? ENTRIES'(1) << create_entry : '0;
+  assign create_vector = create ? create_onehot : '0;
 
   always_comb
     for (int e = 0; e < ENTRIES; e++)
@@ -435,15 +446,27 @@ module lookup_engine
   // Creation order is placement order in both banks, so at most one bank can
   // place the first read of lookup number issued in any cycle, or both banks
   // place it together.
+  // The oldest undecided number moves over one decided lookup a cycle, and
+  // never past the issue counter; open counts the numbers between them.
+  logic [ENTRIES-1:0] oldest_onehot;
+  logic [4:0] open;
+
+  assign advance = open != '0 && |(decided & oldest_onehot);
+
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
     if (lookup_rst) begin
       issued <= '0;
       oldest <= '0;
+      oldest_onehot <= ENTRIES'(1);
+      open <= '0;
     end else begin
       if (|issue_here)
         issued <= issued + 8'd1;
-      if (oldest != issued && decided[oldest[3:0]])
+      if (advance) begin
         oldest <= oldest + 8'd1;
+        oldest_onehot <= {oldest_onehot[ENTRIES-2:0], oldest_onehot[ENTRIES-1]};
+      end
+      open <= open + 5'(|issue_here) - 5'(advance);
     end
   end
 
