@@ -24,7 +24,7 @@ check-lint-update:
 	done
 	@echo "lint-update: all modules clean"
 
-# Synthesize update_engine alone; the search table and the aging queue must not be flops
+# Synthesize update_engine alone; no multipliers, and the search table and the aging queue must not be flops
 CHECKS += synth-update
 .PHONY: check-synth-update
 check-synth-update:
@@ -33,13 +33,15 @@ check-synth-update:
 	timeout 900 yosys -q -l $(UPDATE_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(UPDATE_CELLS_BB) $(UPDATE_ALL) \
 		--top update_engine; synth_ecp5 -nowidelut -top update_engine -json $(UPDATE_BUILD)/update_engine.json; \
 		tee -q -o $(UPDATE_BUILD)/stat.txt stat"
-	@awk '$$2 == "cells" || $$2 ~ /^(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD)$$/ \
+	@awk '$$2 == "cells" || $$2 ~ /^(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD|MULT18X18D)$$/ \
 		{ print "synth-update: " $$2 " " $$1 }' $(UPDATE_BUILD)/stat.txt
+	@awk '$$2 == "MULT18X18D" { print "synth-update: " $$1 " multipliers, the design must use none"; exit 1 }' \
+		$(UPDATE_BUILD)/stat.txt
 	@grep -q 'mapping memory update_engine.nodes via \$$__\(DP16KD\|PDPW16KD\)_' $(UPDATE_BUILD)/synth.log \
 		|| { echo "synth-update: the search table did not map to block RAM"; exit 1; }
 	@grep -q 'mapping memory update_engine.scanner.queue via \$$__TRELLIS_DPR16X4_' $(UPDATE_BUILD)/synth.log \
 		|| { echo "synth-update: the aging queue did not map to LUT RAM"; exit 1; }
-	@echo "synth-update: search table in block RAM, aging queue in LUT RAM"
+	@echo "synth-update: no multipliers, search table in block RAM, aging queue in LUT RAM"
 
 # Run the engine against SRAM and scheduler stand-ins and compare with the C++ model, then
 # drop one write in a short run, which must fail

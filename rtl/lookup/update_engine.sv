@@ -92,6 +92,7 @@ module update_engine
     S_COUNT_READ,
     S_COUNT_SATURATE,
     S_COUNT_MODIFY,
+    S_COUNT_PUT,
     S_COUNT_WRITE,
     S_RETIRE,
     S_RETIRE_READ,
@@ -231,16 +232,32 @@ module update_engine
     return count;
   endfunction
 
-  function automatic logic [SRAM_DATA_W-1:0] modify(input logic [SRAM_DATA_W-1:0] word,
-                                                    input logic [COUNTER_SEL_W-1:0] counter, input logic up);
-    logic [SRAM_DATA_W-1:0] result;
+  // Counter c sits at bit 9 * (c / 2) + 4 * (c % 2); the offsets are written out
+  // as constants because a computed offset is synthesized with a multiplier
+  function automatic logic [3:0] counter_value(input logic [SRAM_DATA_W-1:0] word,
+                                               input logic [COUNTER_SEL_W-1:0] counter);
     logic [3:0] value;
+    value = '0;
+    for (int c = 0; c < 8; c++)
+      if (counter == 3'(c)) value = word[9 * (c / 2) + 4 * (c % 2) +: 4];
+    return value;
+  endfunction
+
+  function automatic logic [SRAM_DATA_W-1:0] counter_put(input logic [SRAM_DATA_W-1:0] word,
+                                                         input logic [COUNTER_SEL_W-1:0] counter,
+                                                         input logic [3:0] value);
+    logic [SRAM_DATA_W-1:0] result;
     result = word;
-    value = counter_get(word, counter);
-    if (up && value != 4'hF) value = value + 1'b1;
-    else if (!up && value != 4'hF && value != 4'h0) value = value - 1'b1;
-    result[9 * counter[2:1] + 4 * counter[0] +: 4] = value;
+    for (int c = 0; c < 8; c++)
+      if (counter == 3'(c)) result[9 * (c / 2) + 4 * (c % 2) +: 4] = value;
     return filter_parity_fill(result);
+  endfunction
+
+  function automatic logic [3:0] counter_step(input logic [3:0] value, input logic up);
+    if (value == 4'hF) return value;
+    if (up) return value + 1'b1;
+    if (value == 4'h0) return value;
+    return value - 1'b1;
   endfunction
 
   // Search table in block RAM
@@ -337,21 +354,55 @@ module update_engine
   logic [BANK_COUNT-1:0] issuer_busy;
   logic issue_fire;
 
+  // Issue slot between the sequencer and the issuers
+  // The slot is registered so that the sequencer's access multiplexer ends in
+  // flops; it takes a new group whenever it is empty or handing its group on.
+  logic queued_valid;
+  logic queued_bank;
+  access_kind_t queued_kind;
+  logic [SRAM_ADDR_W-1:0] queued_address;
+  logic [SRAM_DATA_W-1:0] queued_first;
+  logic [SRAM_DATA_W-1:0] queued_second;
+  logic [ID_W-1:0] queued_id;
+  logic queued_leaves;
   logic [BANK_COUNT-1:0] issue_load;
 
-  assign issue_fire = issue_valid && !issuer_busy[issue_bank];
-  assign issue_load = issue_fire ? BANK_COUNT'(1) << issue_bank : '0;
+  assign queued_leaves = queued_valid && !issuer_busy[queued_bank];
+  assign issue_fire = issue_valid && (!queued_valid || queued_leaves);
+  assign issue_load = queued_leaves ? BANK_COUNT'(1) << queued_bank : '0;
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      queued_valid <= 1'b0;
+      queued_bank <= 1'b0;
+      queued_kind <= ACCESS_READ;
+      queued_address <= '0;
+      queued_first <= '0;
+      queued_second <= '0;
+      queued_id <= '0;
+    end else if (issue_fire) begin
+      queued_valid <= 1'b1;
+      queued_bank <= issue_bank;
+      queued_kind <= issue_kind;
+      queued_address <= issue_address;
+      queued_first <= issue_first;
+      queued_second <= issue_second;
+      queued_id <= issue_id;
+    end else if (queued_leaves) begin
+      queued_valid <= 1'b0;
+    end
+  end
 
   for (genvar g = 0; g < BANK_COUNT; g++) begin : bank
     update_issue issuer (
       .clk(lookup_clk),
       .rst(lookup_rst),
       .load(issue_load[g]),
-      .kind(issue_kind),
-      .address(issue_address),
-      .first(issue_first),
-      .second(issue_second),
-      .id(issue_id),
+      .kind(queued_kind),
+      .address(queued_address),
+      .first(queued_first),
+      .second(queued_second),
+      .id(queued_id),
       .busy(issuer_busy[g]),
       .request_valid(update_valid[g]),
       .request_ready(update_ready[g]),
@@ -522,7 +573,7 @@ module update_engine
   logic [2:0] outstanding [BANK_COUNT];
   logic quiet;
 
-  assign quiet = issuer_busy == '0 && outstanding[0] == '0 && outstanding[1] == '0;
+  assign quiet = !queued_valid && issuer_busy == '0 && outstanding[0] == '0 && outstanding[1] == '0;
 
   // Drain of the newest placed write
   // The mark is the issue count of the cycle after the placement, so it
@@ -636,15 +687,19 @@ module update_engine
         if (return_to_filter[b] && {b[0], return_id[b][0]} == 2'(k)) filter_word[k] <= return_data[b];
   end
 
-  // Counter words, two stages
+  // Counter words: saturate bad lanes, step the key's counter, put it back with new parity
+  logic [3:0] count_value [FILTER_COUNT];
+
   always_ff @(posedge lookup_clk)
     for (int k = 0; k < FILTER_COUNT; k++)
       if (state == S_COUNT_SATURATE) begin
         count_word[k] <= saturate(filter_word[k]);
         count_bad_lanes[k] <= bad_lanes(filter_word[k]);
       end else if (state == S_COUNT_MODIFY) begin
-        count_word[k] <= modify(count_word[k], count_filter[k][COUNTER_SEL_W-1:0], count_up);
-        count_underflow[k] <= !count_up && counter_get(count_word[k], count_filter[k][COUNTER_SEL_W-1:0]) == 4'h0;
+        count_value[k] <= counter_step(counter_value(count_word[k], count_filter[k][COUNTER_SEL_W-1:0]), count_up);
+        count_underflow[k] <= !count_up && counter_value(count_word[k], count_filter[k][COUNTER_SEL_W-1:0]) == 4'h0;
+      end else if (state == S_COUNT_PUT) begin
+        count_word[k] <= counter_put(count_word[k], count_filter[k][COUNTER_SEL_W-1:0], count_value[k]);
       end
 
   // Search table writes
@@ -977,7 +1032,9 @@ module update_engine
 
         S_COUNT_SATURATE: state <= S_COUNT_MODIFY;
 
-        S_COUNT_MODIFY: begin
+        S_COUNT_MODIFY: state <= S_COUNT_PUT;
+
+        S_COUNT_PUT: begin
           step <= '0;
           state <= S_COUNT_WRITE;
         end

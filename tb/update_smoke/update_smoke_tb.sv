@@ -232,9 +232,9 @@ module update_smoke_tb;
       return_t entering;
       if (!rst && (update_valid[b] || scan_valid[b]) && !second_valid)
         accesses_before_second++;
-      if (held_by_update[b] && !update_valid[b])
+      if (!rst && held_by_update[b] && !update_valid[b])
         fail($sformatf("bank %0d: update lock held with no request behind it", b));
-      if (held_by_scan[b] && !scan_valid[b])
+      if (!rst && held_by_scan[b] && !scan_valid[b])
         fail($sformatf("bank %0d: scan lock held with no request behind it", b));
 
       entering = '0;
@@ -286,11 +286,30 @@ module update_smoke_tb;
       lookup_takes[b] <= $urandom_range(99) < LOOKUP_BUSY_PERCENT;
     end
 
+    // A lookup-side reset empties the return FIFOs and takes the credits back
+    if (rst)
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        for (int stage = 0; stage < ROUND_TRIP; stage++) pipe[b][stage] <= '0;
+        update_outstanding[b] = 0;
+        scan_outstanding[b] = 0;
+        read_order[b].delete();
+        held_by_update[b] <= 1'b0;
+        held_by_scan[b] <= 1'b0;
+      end
+
     // Drain target of the newest update write, taken the cycle after it is placed
+    // The target is dropped as soon as the oldest undecided lookup reaches it,
+    // because eight-bit issue numbers wrap during a long operation
     write_placed_last <= |update_write_placed;
     if (write_placed_last) begin
       drain_target <= issue_count;
       drain_armed <= 1'b1;
+    end else if (drain_armed && 8'(oldest_undecided - drain_target) < 8'd128) begin
+      drain_armed <= 1'b0;
+    end
+    if (rst) begin
+      write_placed_last <= 1'b0;
+      drain_armed <= 1'b0;
     end
   end
 
@@ -313,6 +332,10 @@ module update_smoke_tb;
     for (logic [7:0] n = oldest; n != count; n++)
       if (!decided[n] && decide_at[n] <= cycle) decided[n] = 1;
     while (oldest != count && decided[oldest]) oldest = oldest + 1'b1;
+    if (rst) begin
+      count = '0;
+      oldest = '0;
+    end
     issue_count <= count;
     oldest_undecided <= oldest;
   end
@@ -433,6 +456,82 @@ module update_smoke_tb;
 
   logic busy_last = 1'b0;
   int last_age_status = 0;
+  bit interrupted = 0;
+  bit replay_checking = 0;
+  int replays = 0;
+  longint unsigned operation_start = 0;
+
+  // Cycles from the start of an operation to its end, by kind
+  typedef struct {
+    int count;
+    longint unsigned shortest;
+    longint unsigned longest;
+    longint unsigned total;
+  } span_t;
+
+  span_t spans [string];
+
+  task automatic record_cycles(input longint unsigned length);
+    string kind;
+    logic [OPCODE_W-1:0] opcode;
+    opcode = dut.run_opcode;
+    if (!dut.run_host && opcode == OP_CLEAR) kind = "power-up clear";
+    else if (!dut.run_host) kind = dut.run_status == ST_DELETED ? "aging delete, deleted" : "aging delete, absent";
+    else if (dut.run_status == ST_INSERTED) kind = $sformatf("insert, %0d moves", moves_in_operation);
+    else if (dut.run_status == ST_REFRESHED) kind = "refresh";
+    else if (dut.run_status == ST_DELETED) kind = "delete";
+    else if (dut.run_status == ST_ABSENT) kind = "delete, absent";
+    else if (dut.run_status == ST_TABLE_FULL) kind = "insert, table full";
+    else if (dut.run_status == ST_REBUILT) kind = "rebuild";
+    else if (dut.run_status == ST_CLEARED) kind = "clear";
+    else kind = "refused";
+    if (!spans.exists(kind)) spans[kind] = '{0, length, length, 0};
+    spans[kind].count++;
+    if (length < spans[kind].shortest) spans[kind].shortest = length;
+    if (length > spans[kind].longest) spans[kind].longest = length;
+    spans[kind].total += length;
+  endtask
+
+  // After a replay the entries must be those of one uninterrupted run, and no
+  // counter may be below the model's; the model then takes the counters as they are.
+  task automatic check_replay(input string name, input logic [OPCODE_W-1:0] opcode, input key_t key,
+                              input logic [SECOND_W-1:0] ttl, input logic [SECOND_W-1:0] now);
+    int status;
+    int detail;
+    int entry_mismatches;
+    int low_counters;
+    status = shun_model_apply(model, int'(opcode), 64'(key[64]), key[63:0], int'(ttl), int'(now), detail);
+    if (!last_done_seen) fail($sformatf("replayed %s: no completion", name));
+    else if (!(int'(last_done.status) == status || (status == int'(ST_INSERTED) && last_done.status == ST_REFRESHED)
+               || (status == int'(ST_DELETED) && last_done.status == ST_ABSENT)))
+      fail($sformatf("replayed %s: status %0d, model %0d", name, last_done.status, status));
+    entry_mismatches = 0;
+    low_counters = 0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      for (int address = int'(BUCKET_BASE); address < BANK_WORDS; address++)
+        if (SRAM_DATA_W'(shun_model_read_word(model, bank, address)) !== sram_word(bank, SRAM_ADDR_W'(address))) begin
+          if (entry_mismatches < 4)
+            fail($sformatf("replayed %s: bank %0d entry word 0x%06h is %09h, model %09h", name, bank, address,
+                           sram_word(bank, SRAM_ADDR_W'(address)), shun_model_read_word(model, bank, address)));
+          entry_mismatches++;
+        end
+      for (int address = 0; address < int'(BUCKET_BASE); address++) begin
+        logic [SRAM_DATA_W-1:0] expected;
+        logic [SRAM_DATA_W-1:0] seen;
+        expected = SRAM_DATA_W'(shun_model_read_word(model, bank, address));
+        seen = sram_word(bank, SRAM_ADDR_W'(address));
+        if (seen === expected) continue;
+        for (int counter = 0; counter < 8; counter++)
+          if (counter_get(seen, 3'(counter)) < counter_get(expected, 3'(counter))) low_counters++;
+        if (filter_parity_errors(seen) != '0) low_counters++;
+        shun_model_write_word(model, bank, address, 64'(seen));
+      end
+    end
+    if (low_counters != 0) fail($sformatf("replayed %s: %0d counters below the model's", name, low_counters));
+    $display("[cycle %0d] update-smoke: replay of %s completed %0d, entries %s", cycle, name, last_done.status,
+             entry_mismatches == 0 ? "as the model's" : "differ");
+    replays++;
+  endtask
 
   initial for (int s = 0; s < 16; s++) status_counts[s] = 0;
 
@@ -567,7 +666,9 @@ module update_smoke_tb;
     filter_before = shun_model_filter_parity_errors(model);
     entry_before = shun_model_entry_parity_errors(model);
 
-    if (!host && opcode == OP_CLEAR) begin
+    if (replay_checking) begin
+      check_replay(name, opcode, key, ttl, now);
+    end else if (!host && opcode == OP_CLEAR) begin
       // Power-up clear
       if (!model_has_empty_entry) model_empty_entries();
       if (!cleared) fail("power-up clear ended without cleared");
@@ -611,7 +712,9 @@ module update_smoke_tb;
       total_moves += moves_in_operation;
     end
 
-    if (filter_parity_in_operation != shun_model_filter_parity_errors(model) - filter_before)
+    if (replay_checking) begin
+      replay_checking = 0;
+    end else if (filter_parity_in_operation != shun_model_filter_parity_errors(model) - filter_before)
       fail($sformatf("%s: %0d filter lanes saturated, model %0d", name, filter_parity_in_operation,
                      shun_model_filter_parity_errors(model) - filter_before));
     if (entry_lost_in_operation != shun_model_entry_parity_errors(model) - entry_before)
@@ -623,7 +726,14 @@ module update_smoke_tb;
   // Watch operations end and check each at once
   always @(posedge clk) begin
     if (stat_age_deleted) last_age_status = 1;
-    if (busy_last && !busy) begin
+    if (!busy_last && busy) operation_start = cycle;
+    if (busy_last && !busy && interrupted) begin
+      $display("[cycle %0d] update-smoke: operation cut off by a lookup-side reset after %0d cycles", cycle,
+               cycle - operation_start);
+      interrupted = 0;
+      replay_checking = 1;
+    end else if (busy_last && !busy) begin
+      record_cycles(cycle - operation_start);
       operation_ended();
       for (int b = 0; b < BANK_COUNT; b++) begin
         placed[b].delete();
@@ -680,6 +790,11 @@ module update_smoke_tb;
   endtask
 
   always @(posedge clk) begin
+    // A lookup-side reset discards the scan in progress and the aging queue
+    if (rst) begin
+      expected_queue.delete();
+      for (int b = 0; b < BANK_COUNT; b++) scan_words_seen[b] = 0;
+    end
     if (dut.scanner.push_valid) begin
       key_t queued;
       queued = key_in_bucket(int'(dut.scanner.push.bank), dut.scanner.push.bucket, dut.scanner.push.tag);
@@ -717,6 +832,39 @@ module update_smoke_tb;
     op_valid = 1'b0;
     op = '0;
     // Let the monitor check the operation before anything else changes
+    wait_idle();
+  endtask
+
+  // Run an operation and reset the lookup side `delay` cycles after it starts; the
+  // operation is offered again once the reset has ended, as the core side does
+  task automatic run_cut(input logic [OPCODE_W-1:0] opcode, input key_t key, input logic [SECOND_W-1:0] ttl,
+                         input int delay, input string what);
+    logic [HOST_TAG_W-1:0] tag;
+    tag = HOST_TAG_W'($urandom());
+    @(negedge clk);
+    op_valid = 1'b1;
+    op = '{opcode, key, ttl, tag};
+    do @(negedge clk); while (!busy);
+    repeat (delay) @(negedge clk);
+    if (done_valid || !busy) begin
+      fail($sformatf("%s: ended before the reset at %0d cycles", what, delay));
+    end else begin
+      interrupted = 1;
+      rst = 1'b1;
+      op_valid = 1'b0;
+      second_valid = 1'b0;
+      repeat (4) @(negedge clk);
+      rst = 1'b0;
+      repeat (20) @(negedge clk);
+      if (busy) fail($sformatf("%s: busy while the second is invalid", what));
+      op_valid = 1'b1;
+      repeat (3) @(negedge clk);
+      second_valid = 1'b1;
+    end
+    do @(negedge clk); while (!done_valid);
+    @(negedge clk);
+    op_valid = 1'b0;
+    op = '0;
     wait_idle();
   endtask
 
@@ -764,6 +912,7 @@ module update_smoke_tb;
 
   // Stimulus
   key_t keys [$];
+  int cut_delays [3] = '{12, 40, 75};
   int age_before;
   int seed_value;
   bit short_run;
@@ -901,6 +1050,17 @@ module update_smoke_tb;
       run(OP_DELETE, key, 24'd0, ST_DELETED, "delete over a saturated lane");
     end
 
+    // Lookup-side resets in the middle of an insert and of a delete
+    $display("[cycle %0d] update-smoke: replays after a lookup-side reset", cycle);
+    foreach (cut_delays[i]) begin
+      quiesce();
+      key = random_key();
+      run_cut(OP_INSERT, key, 24'd4000, cut_delays[i], $sformatf("insert cut at %0d", cut_delays[i]));
+      quiesce();
+      run_cut(OP_DELETE, keys[8 + i], 24'd0, cut_delays[i], $sformatf("delete cut at %0d", cut_delays[i]));
+    end
+    if (!cleared) fail("cleared lost in a lookup-side reset");
+
     // Full search, table full
     $display("[cycle %0d] update-smoke: table full", cycle);
     quiesce();
@@ -957,6 +1117,10 @@ module update_smoke_tb;
     $display("update-smoke: statuses INSERTED %0d REFRESHED %0d DELETED %0d ABSENT %0d TABLE_FULL %0d TTL_REJECTED %0d BAD_OPCODE %0d REBUILT %0d CLEARED %0d",
              status_counts[0], status_counts[1], status_counts[2], status_counts[3], status_counts[4],
              status_counts[5], status_counts[6], status_counts[7], status_counts[8]);
+    foreach (spans[kind])
+      $display("update-smoke: cycles of %s: %0d runs, shortest %0d, longest %0d, mean %0d", kind, spans[kind].count,
+               spans[kind].shortest, spans[kind].longest, spans[kind].total / spans[kind].count);
+    if (replays != 2 * $size(cut_delays)) fail($sformatf("%0d replays checked", replays));
     if (errors == 0) $display("update-smoke: PASS");
     else $display("update-smoke: FAIL with %0d errors", errors);
     shun_model_destroy(model);
