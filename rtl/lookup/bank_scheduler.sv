@@ -58,16 +58,14 @@ module bank_scheduler
   // Credits for reads in flight
   // A read takes a credit when it is placed and gives it back when its word
   // leaves the return FIFO, so the FIFO never holds more than CREDITS words.
+  // The credit flags are registered from the counts' next values, so that
+  // no compare sits between a request and its acceptance.
   logic [5:0] outstanding;
   logic [2:0] update_outstanding;
   logic [2:0] scan_outstanding;
   logic credit;
   logic update_credit;
   logic scan_credit;
-
-  assign credit = outstanding != 6'(CREDITS);
-  assign update_credit = credit && update_outstanding != 3'(SOURCE_CREDITS);
-  assign scan_credit = credit && scan_outstanding != 3'(SOURCE_CREDITS);
 
   // Grant one source
   typedef enum logic [1:0] {
@@ -161,15 +159,29 @@ module bank_scheduler
   assign update_returned = ret_valid && ret.tag[7:6] == SOURCE_UPDATE;
   assign scan_returned = ret_valid && ret.tag[7:6] == SOURCE_SCAN;
 
+  logic [5:0] outstanding_next;
+  logic [2:0] update_outstanding_next;
+  logic [2:0] scan_outstanding_next;
+
+  assign outstanding_next = outstanding + 6'(read_placed) - 6'(returned);
+  assign update_outstanding_next = update_outstanding + 3'(update_read_placed) - 3'(update_returned);
+  assign scan_outstanding_next = scan_outstanding + 3'(scan_read_placed) - 3'(scan_returned);
+
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
     if (lookup_rst) begin
       outstanding <= '0;
       update_outstanding <= '0;
       scan_outstanding <= '0;
+      credit <= 1'b1;
+      update_credit <= 1'b1;
+      scan_credit <= 1'b1;
     end else begin
-      outstanding <= outstanding + 6'(read_placed) - 6'(returned);
-      update_outstanding <= update_outstanding + 3'(update_read_placed) - 3'(update_returned);
-      scan_outstanding <= scan_outstanding + 3'(scan_read_placed) - 3'(scan_returned);
+      outstanding <= outstanding_next;
+      update_outstanding <= update_outstanding_next;
+      scan_outstanding <= scan_outstanding_next;
+      credit <= outstanding_next != 6'(CREDITS);
+      update_credit <= outstanding_next != 6'(CREDITS) && update_outstanding_next != 3'(SOURCE_CREDITS);
+      scan_credit <= outstanding_next != 6'(CREDITS) && scan_outstanding_next != 3'(SOURCE_CREDITS);
     end
   end
 

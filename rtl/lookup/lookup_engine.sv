@@ -181,27 +181,50 @@ module lookup_engine
     assign filter_words_read = word_memory[filter_next[3:0]];
 
     // Bucket jobs in the order their filter phases ended
+    // The oldest job waits in registers in front of the queue, so that the
+    // choice of read does not pass through the queue's memory.
     logic [ENTRIES + 3:0] job_memory [ENTRIES];
     logic [4:0] job_write;
     logic [4:0] job_read;
+    logic job_stored;
     logic job_ready;
     index_t job_head;
     logic [ENTRIES-1:0] job_head_onehot;
+    logic job_taken;
+    logic job_to_memory;
     logic in_burst;
     logic [1:0] burst_word;
     index_t burst_entry;
     index_t bucket_read_entry;
     logic [BUCKET_W-1:0] bucket_index;
 
-    assign job_ready = job_write != job_read;
-    assign {job_head_onehot, job_head} = job_memory[job_read[3:0]];
+    assign job_stored = job_write != job_read;
+    assign job_taken = bucket_start[b] || bucket_skip[b];
+    assign job_to_memory = bucket_push && (job_stored || (job_ready && !job_taken));
     assign bucket_skip[b] = !in_burst && job_ready && |(job_head_onehot & flushed);
     assign bucket_read_entry = in_burst ? burst_entry : job_head;
     assign bucket_index = bucket_memory[bucket_read_entry];
 
     always_ff @(posedge lookup_clk)
-      if (bucket_push)
+      if (job_to_memory)
         job_memory[job_write[3:0]] <= {push_vector, bucket_push_entry};
+
+    always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+      if (lookup_rst) begin
+        job_ready <= 1'b0;
+        job_head <= '0;
+        job_head_onehot <= '0;
+      end else if (!job_ready || job_taken) begin
+        if (job_stored) begin
+          job_ready <= 1'b1;
+          {job_head_onehot, job_head} <= job_memory[job_read[3:0]];
+        end else begin
+          job_ready <= bucket_push;
+          job_head <= bucket_push_entry;
+          job_head_onehot <= push_vector;
+        end
+      end
+    end
 
     // Choose this cycle's read: a bucket in progress, a new bucket, a filter word
     logic use_bucket;
@@ -237,9 +260,9 @@ module lookup_engine
             filter_next <= filter_next + 8'd1;
         end
 
-        if (bucket_push)
+        if (job_to_memory)
           job_write <= job_write + 5'd1;
-        if (bucket_start[b] || bucket_skip[b])
+        if ((!job_ready || job_taken) && job_stored)
           job_read <= job_read + 5'd1;
 
         if (bank_ready[b] && use_bucket) begin
@@ -599,6 +622,35 @@ module lookup_engine
       flushed_count = flushed_count + 5'(flush_now[e] && !decided[e]);
   end
 
+  // Register each cycle's events before adding them, to keep the counters'
+  // carry chains off the scheduler paths
+  logic count_issue;
+  logic count_filter_hit;
+  logic count_confirmed;
+  logic [1:0] count_bad_lanes;
+  logic [1:0] count_bad_entries;
+  logic [4:0] count_flushed;
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      count_issue <= 1'b0;
+      count_filter_hit <= 1'b0;
+      count_confirmed <= 1'b0;
+      count_bad_lanes <= '0;
+      count_bad_entries <= '0;
+      count_flushed <= '0;
+    end else begin
+      count_issue <= |issue_here;
+      count_filter_hit <= bucket_push;
+      count_confirmed <= confirmed;
+      count_bad_lanes <= 2'(filter_result_valid[0] && filter_result_bad_lane[0]) +
+                         2'(filter_result_valid[1] && filter_result_bad_lane[1]);
+      count_bad_entries <= 2'(entry_result_valid[0] && entry_result_bad_parity[0]) +
+                           2'(entry_result_valid[1] && entry_result_bad_parity[1]);
+      count_flushed <= flushed_count;
+    end
+  end
+
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
     if (lookup_rst) begin
       stat_lookups <= '0;
@@ -608,14 +660,12 @@ module lookup_engine
       stat_entry_parity <= '0;
       stat_flushed <= '0;
     end else begin
-      stat_lookups <= stat_lookups + 32'(|issue_here);
-      stat_filter_hits <= stat_filter_hits + 32'(bucket_push);
-      stat_confirmed <= stat_confirmed + 32'(confirmed);
-      stat_filter_parity <= stat_filter_parity + 32'(filter_result_valid[0] && filter_result_bad_lane[0]) +
-                            32'(filter_result_valid[1] && filter_result_bad_lane[1]);
-      stat_entry_parity <= stat_entry_parity + 32'(entry_result_valid[0] && entry_result_bad_parity[0]) +
-                           32'(entry_result_valid[1] && entry_result_bad_parity[1]);
-      stat_flushed <= stat_flushed + 32'(flushed_count);
+      stat_lookups <= stat_lookups + 32'(count_issue);
+      stat_filter_hits <= stat_filter_hits + 32'(count_filter_hit);
+      stat_confirmed <= stat_confirmed + 32'(count_confirmed);
+      stat_filter_parity <= stat_filter_parity + 32'(count_bad_lanes);
+      stat_entry_parity <= stat_entry_parity + 32'(count_bad_entries);
+      stat_flushed <= stat_flushed + 32'(count_flushed);
     end
   end
 
