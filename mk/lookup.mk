@@ -1,8 +1,7 @@
 # Lookup engine and bank schedulers
 LOOKUP_SRC := rtl/lookup/exact_confirm.sv rtl/lookup/bank_scheduler.sv rtl/lookup/lookup_engine.sv
-LOOKUP_UPDATE_SRC = $(if $(wildcard rtl/lookup/update_engine.sv),$(UPDATE_SRC),rtl/lookup/update_engine_stub.sv)
-LOOKUP_VLT = rtl/lookup/lookup.vlt $(if $(wildcard rtl/lookup/update_engine.sv),$(wildcard rtl/lookup/update.vlt))
-LOOKUP_ALL = $(PKG_SRC) $(COMMON_SRC) $(LOOKUP_SRC) $(LOOKUP_UPDATE_SRC) rtl/lookup/lookup_side.sv
+LOOKUP_VLT = rtl/lookup/lookup.vlt rtl/lookup/update.vlt
+LOOKUP_ALL = $(PKG_SRC) $(COMMON_SRC) $(LOOKUP_SRC) $(UPDATE_SRC) rtl/lookup/lookup_side.sv
 LOOKUP_MODULES := exact_confirm bank_scheduler lookup_engine lookup_side
 LOOKUP_BUILD := $(BUILD)/lookup
 
