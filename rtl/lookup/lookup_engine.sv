@@ -292,16 +292,21 @@ module lookup_engine
     assign lane = bank_ret_data[b][9 * counter_select[2:1] +: 9];
     assign counter = counter_select[0] ? lane[7:4] : lane[3:0];
 
+    // The one-hot vectors are zero in a cycle without a result
     always_ff @(posedge lookup_clk or posedge lookup_rst) begin
-      if (lookup_rst)
+      if (lookup_rst) begin
         filter_result_valid[b] <= 1'b0;
-      else
+        filter_result_onehot[b] <= '0;
+        entry_result_onehot[b] <= '0;
+      end else begin
         filter_result_valid[b] <= returned && !bucket_return;
+        filter_result_onehot[b] <= returned && !bucket_return ? ENTRIES'(1) << return_entry : '0;
+        entry_result_onehot[b] <= returned && bucket_return && bank_ret_id[b][0] ? ENTRIES'(1) << return_entry : '0;
+      end
     end
 
     always_ff @(posedge lookup_clk)
       if (returned) begin
-        filter_result_onehot[b] <= ENTRIES'(1) << return_entry;
         filter_result_nonzero[b] <= counter != 4'd0 || !(^lane);
         filter_result_bad_lane[b] <= !(^lane);
       end
@@ -320,10 +325,18 @@ module lookup_engine
       .match(entry_result_match[b]),
       .parity_error(entry_result_bad_parity[b])
     );
+  end
 
-    always_ff @(posedge lookup_clk)
-      if (returned && bucket_return && bank_ret_id[b][0])
-        entry_result_onehot[b] <= ENTRIES'(1) << return_entry;
+  // Flush the table from a registered copy of the port resets
+  // A port reset lasts far longer than a cycle, and requests and decisions of
+  // a port in flush are held back from the live signal.
+  logic [PORT_COUNT-1:0] flush_seen;
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst)
+      flush_seen <= '0;
+    else
+      flush_seen <= port_flush;
   end
 
   // Step every table entry
@@ -350,18 +363,18 @@ module lookup_engine
       pass_next[e] = filter_pass[e];
       match_next[e] = matched[e];
       for (int b = 0; b < BANK_COUNT; b++) begin
-        if (filter_result_valid[b] && filter_result_onehot[b][e]) begin
+        if (filter_result_onehot[b][e]) begin
           filter_count = filter_count + 3'd1;
           if (!filter_result_nonzero[b])
             pass_next[e] = 1'b0;
         end
-        if (entry_result_valid[b] && entry_result_onehot[b][e]) begin
+        if (entry_result_onehot[b][e]) begin
           check_count = check_count + 3'd1;
           if (entry_result_match[b])
             match_next[e] = 1'b1;
         end
       end
-      flush_now[e] = active[e] && port_flush[entry_port[e]];
+      flush_now[e] = active[e] && flush_seen[entry_port[e]];
       filter_done[e] = filter_count != filter_words[e] && filter_count == 3'd4;
       bucket_done[e] = check_count != checks[e] && check_count == 3'd4;
       push_vector[e] = filter_done[e] && pass_next[e] && !flushed[e] && !flush_now[e];
@@ -410,9 +423,9 @@ module lookup_engine
           check_count = checks[e];
           banks = bucket_banks[e];
           for (int b = 0; b < BANK_COUNT; b++) begin
-            if (filter_result_valid[b] && filter_result_onehot[b][e])
+            if (filter_result_onehot[b][e])
               filter_count = filter_count + 3'd1;
-            if (entry_result_valid[b] && entry_result_onehot[b][e])
+            if (entry_result_onehot[b][e])
               check_count = check_count + 3'd1;
             if (bucket_start[b] && bucket_onehot[b][e])
               banks = banks + 2'd1;
