@@ -122,7 +122,7 @@ var
   must_drop: array[Key] of boolean;
   must_pass: array[Key] of boolean;
 
--- Entry helpers
+-- Entry functions
 
 function copy_of(e: Entry; k: Key): boolean;
 begin

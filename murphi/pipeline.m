@@ -135,7 +135,7 @@ var
   must_pass: array[Key] of boolean;
   write_placed: boolean;
 
--- Entry and queue helpers
+-- Entry and queue functions
 
 function copy_of(e: Entry; k: Key): boolean;
 begin
