@@ -25,28 +25,38 @@ module host_fifo #(
   initial
     for (int i = 0; i < DEPTH; i++)
       storage[i] = '0;
-  logic [DEPTH_LOG2:0] write_pointer;
-  logic [DEPTH_LOG2:0] read_pointer;
+  logic [DEPTH_LOG2-1:0] write_pointer;
+  logic [DEPTH_LOG2-1:0] read_pointer;
   logic do_push;
   logic do_pop;
 
-  assign level = write_pointer - read_pointer;
-  assign empty = level == '0;
-  assign full = level == DEPTH[DEPTH_LOG2:0];
   assign do_push = push && !full;
   assign do_pop = pop && !empty;
-  assign head = storage[read_pointer[DEPTH_LOG2-1:0]];
+  assign head = storage[read_pointer];
 
   always_ff @(posedge clk)
-    if (do_push) storage[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+    if (do_push) storage[write_pointer] <= push_data;
 
+  // Keep the level and both flags in registers
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      level <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
     end else begin
       if (do_push) write_pointer <= write_pointer + 1'b1;
       if (do_pop) read_pointer <= read_pointer + 1'b1;
+      if (do_push && !do_pop) begin
+        level <= level + 1'b1;
+        empty <= 1'b0;
+        full <= level == (DEPTH_LOG2 + 1)'(DEPTH - 1);
+      end else if (do_pop && !do_push) begin
+        level <= level - 1'b1;
+        empty <= level == (DEPTH_LOG2 + 1)'(1);
+        full <= 1'b0;
+      end
     end
   end
 

@@ -49,9 +49,9 @@ module host_port
   logic write_valid;
   logic [15:2] write_address;
   logic [31:0] write_data;
-  logic read_request;
-  logic [15:2] read_address;
-  logic read_burst;
+  logic fetch_request;
+  logic [15:2] fetch_address;
+  logic fetch_burst;
   logic read_valid;
   logic [31:0] read_data;
   logic read_commit;
@@ -69,9 +69,9 @@ module host_port
     .write_valid(write_valid),
     .write_address(write_address),
     .write_data(write_data),
-    .read_request(read_request),
-    .read_address(read_address),
-    .read_burst(read_burst),
+    .read_request(fetch_request),
+    .read_address(fetch_address),
+    .read_burst(fetch_burst),
     .read_valid(read_valid),
     .read_data(read_data),
     .read_commit(read_commit),
@@ -80,13 +80,49 @@ module host_port
 
   assign qspi_io_oe = {4{io_oe}};
 
+  // Register each fetch with its decode a cycle ahead of the read mux
+  localparam int REGISTER_WORDS = int'(REG_STATUS_LEVEL) / 4 + 1;
+
+  function automatic int word_index(input logic [15:0] address);
+    return int'(address) / 4;
+  endfunction
+
+  logic read_request;
+  logic read_high_half;
+  logic read_burst;
+  logic in_statistics;
+  logic [STAT_INDEX_W-1:0] stats_index;
+  logic [REGISTER_WORDS-1:0] read_select;
+  logic [15:0] fetch_word;
+  logic [15:0] fetch_offset;
+
+  assign fetch_word = {fetch_address, 2'b00};
+  assign fetch_offset = fetch_word - REG_STATISTICS;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      read_request <= 1'b0;
+      read_high_half <= 1'b0;
+      read_burst <= 1'b0;
+      in_statistics <= 1'b0;
+      stats_index <= '0;
+      read_select <= '0;
+    end else begin
+      read_request <= fetch_request;
+      read_high_half <= fetch_address[2];
+      read_burst <= fetch_burst;
+      in_statistics <= fetch_word >= REG_STATISTICS && fetch_offset < 16'(8 * STAT_COUNT);
+      stats_index <= fetch_offset[STAT_INDEX_W+2:3];
+      for (int i = 0; i < REGISTER_WORDS; i++)
+        read_select[i] <= fetch_word == 16'(4 * i);
+    end
+  end
+
   // Decode word addresses
   logic [15:0] write_word;
-  logic [15:0] read_word;
   logic [15:0] commit_word;
 
   assign write_word = {write_address, 2'b00};
-  assign read_word = {read_address, 2'b00};
   assign commit_word = {commit_address, 2'b00};
 
   // Command FIFO
@@ -102,7 +138,6 @@ module host_port
   logic command_empty;
   logic command_full;
   logic command_idle;
-  logic [COMMAND_DEPTH_LOG2:0] command_level;
 
   always_comb begin
     command_in.opcode = write_data[19:16];
@@ -121,7 +156,7 @@ module host_port
     .head(command_head),
     .empty(command_empty),
     .full(),
-    .level(command_level)
+    .level()
   );
 
   // Status FIFO
@@ -155,13 +190,22 @@ module host_port
   logic issue_ttl_good;
   logic issue_plain;
   logic issue_rebuild;
-  logic [COMMAND_DEPTH_LOG2:0] command_total;
+  logic [COMMAND_DEPTH_LOG2:0] command_space;
 
   assign issue_load = !command_empty && !issue_valid;
   assign command_pop = issue_load;
-  assign command_total = command_level + (COMMAND_DEPTH_LOG2 + 1)'(issue_valid);
-  assign command_full = command_total == (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH);
-  assign command_idle = command_empty && !issue_valid;
+  assign command_full = command_space == '0;
+  assign command_idle = command_space == (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH);
+
+  // Count the free places, the issue register included
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      command_space <= (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH);
+    else if (command_push && !issue_done)
+      command_space <= command_space - 1'b1;
+    else if (issue_done && !command_push)
+      command_space <= command_space + 1'b1;
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -426,7 +470,6 @@ module host_port
   logic stats_request;
   logic stats_valid;
   logic [63:0] stats_value;
-  logic [STAT_INDEX_W-1:0] stats_index;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -451,14 +494,7 @@ module host_port
     .read_value(stats_value)
   );
 
-  logic in_statistics;
-  logic [15:0] statistics_offset;
-
-  assign statistics_offset = read_word - REG_STATISTICS;
-  assign in_statistics = read_word >= REG_STATISTICS
-                      && statistics_offset < 16'(8 * STAT_COUNT);
-  assign stats_index = statistics_offset[STAT_INDEX_W+2:3];
-  assign stats_request = read_request && in_statistics && !read_word[2];
+  assign stats_request = read_request && in_statistics && !read_high_half;
 
   // Register reads
   // A word is fetched before the host samples it, and the last fetch of a
@@ -480,6 +516,58 @@ module host_port
   logic [3:0] irq_status;
 
   assign irq_status = {!mdio_busy, command_idle && !in_flight, |fault_cause, !status_empty};
+
+  // Gather the register words
+  logic [REGISTER_WORDS-1:0][31:0] register_word;
+  logic [31:0] register_read;
+  logic [31:0] register_value;
+  logic register_ready;
+
+  always_comb begin
+    register_word = '0;
+    register_word[word_index(REG_ID)] = ID_VALUE;
+    register_word[word_index(REG_VERSION)] = VERSION_VALUE;
+    register_word[word_index(REG_SCRATCH)] = scratch;
+    register_word[word_index(REG_CONTROL)] = {18'd0, reset_sram, reset_lookup, reset_port, 8'd0};
+    register_word[word_index(REG_STATUS)] = {18'd0, command_idle, in_flight, inband_link_up, link_up,
+                                             2'd0, bypass, fault_present};
+    register_word[word_index(REG_FAULT)] = {23'd0, rebuild_needed, 3'd0, fault_cause};
+    register_word[word_index(REG_IRQ_ENABLE)] = {28'd0, irq_enable};
+    register_word[word_index(REG_IRQ_STATUS)] = {28'd0, irq_status};
+    register_word[word_index(REG_WATCHDOG_PERIOD)] = {8'd0, watchdog_period};
+    register_word[word_index(REG_WATCHDOG_KICK)] = {8'd0, watchdog_remaining};
+    register_word[word_index(REG_CURRENT_SECOND)] = 32'(second);
+    register_word[word_index(REG_TIMESTAMP_LOW)] = timestamp[31:0];
+    register_word[word_index(REG_TIMESTAMP_HIGH)] =
+      (read_burst && timestamp_low_before) ? timestamp_high_next : timestamp_high;
+    register_word[word_index(REG_PHY_CONTROL)] = {28'd0, phy_reset};
+    register_word[word_index(REG_MDIO_STATUS)] = {mdio_busy, 15'd0, mdio_read_data};
+    register_word[word_index(REG_OP_KEY_LOW)] = staged_key[31:0];
+    register_word[word_index(REG_OP_KEY_HIGH)] = staged_key[63:32];
+    register_word[word_index(REG_OP_KEY_TTL)] = {staged_key[64], 7'd0, staged_ttl};
+    register_word[word_index(REG_OP_COMMAND)] = {12'd0, staged_command};
+    register_word[word_index(REG_OP_SPACE)] = 32'(command_space);
+    register_word[word_index(REG_OP_ISSUED)] = issued_count;
+    register_word[word_index(REG_OP_COMPLETED)] = completed_count;
+    register_word[word_index(REG_OP_DROPPED)] = dropped_count;
+    register_word[word_index(REG_STATUS_HEAD)] = {!status_empty, 11'd0,
+                                                  status_empty ? 4'd0 : status_head.status,
+                                                  status_empty ? 16'd0 : status_head.host_tag};
+    register_word[word_index(REG_STATUS_DETAIL)] =
+      32'((read_burst && head_before) ? detail_next : detail_hold);
+    register_word[word_index(REG_STATUS_LEVEL)] = 32'(status_level);
+  end
+
+  // Select the fetched word, or the high half of a counter
+  // The register value is taken a cycle after the fetch and sent a cycle
+  // later, well inside the dummy and nibble time before the host samples it.
+  always_comb begin
+    register_read = '0;
+    for (int i = 0; i < REGISTER_WORDS; i++)
+      register_read |= read_select[i] ? register_word[i] : 32'd0;
+    if (in_statistics)
+      register_read |= (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
+  end
 
   // Decode the committed word
   logic [15:0] commit_offset;
@@ -505,6 +593,8 @@ module host_port
       timestamp_low_before <= 1'b0;
       statistics_low_before <= 1'b0;
       head_before <= 1'b0;
+      register_ready <= 1'b0;
+      register_value <= '0;
     end else begin
       read_valid <= 1'b0;
 
@@ -525,59 +615,25 @@ module host_port
         statistics_high_next <= stats_value[63:32];
       end
 
-      if (read_request) begin
-        timestamp_low_before <= read_word == REG_TIMESTAMP_LOW;
-        statistics_low_before <= stats_request;
-        head_before <= read_word == REG_STATUS_HEAD;
+      if (register_ready) begin
+        read_valid <= 1'b1;
+        read_data <= register_value;
+      end
 
-        if (stats_request) begin
+      register_ready <= read_request && !stats_request;
+      register_value <= register_read;
+
+      if (read_request) begin
+        timestamp_low_before <= read_select[word_index(REG_TIMESTAMP_LOW)];
+        statistics_low_before <= stats_request;
+        head_before <= read_select[word_index(REG_STATUS_HEAD)];
+        if (stats_request)
           stats_pending <= 1'b1;
-        end else begin
-          read_valid <= 1'b1;
-          read_data <= '0;
-          if (in_statistics)
-            read_data <= (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
-          case (read_word)
-            REG_ID: read_data <= ID_VALUE;
-            REG_VERSION: read_data <= VERSION_VALUE;
-            REG_SCRATCH: read_data <= scratch;
-            REG_CONTROL: read_data <= {18'd0, reset_sram, reset_lookup, reset_port, 8'd0};
-            REG_STATUS: read_data <= {18'd0, command_idle, in_flight, inband_link_up, link_up,
-                                      2'd0, bypass, fault_present};
-            REG_FAULT: read_data <= {23'd0, rebuild_needed, 3'd0, fault_cause};
-            REG_IRQ_ENABLE: read_data <= {28'd0, irq_enable};
-            REG_IRQ_STATUS: read_data <= {28'd0, irq_status};
-            REG_WATCHDOG_PERIOD: read_data <= {8'd0, watchdog_period};
-            REG_WATCHDOG_KICK: read_data <= {8'd0, watchdog_remaining};
-            REG_CURRENT_SECOND: read_data <= 32'(second);
-            REG_TIMESTAMP_LOW: begin
-              read_data <= timestamp[31:0];
-              timestamp_high_next <= timestamp[63:32];
-            end
-            REG_TIMESTAMP_HIGH:
-              read_data <= (read_burst && timestamp_low_before) ? timestamp_high_next : timestamp_high;
-            REG_PHY_CONTROL: read_data <= {28'd0, phy_reset};
-            REG_MDIO_STATUS: read_data <= {mdio_busy, 15'd0, mdio_read_data};
-            REG_OP_KEY_LOW: read_data <= staged_key[31:0];
-            REG_OP_KEY_HIGH: read_data <= staged_key[63:32];
-            REG_OP_KEY_TTL: read_data <= {staged_key[64], 7'd0, staged_ttl};
-            REG_OP_COMMAND: read_data <= {12'd0, staged_command};
-            REG_OP_SPACE: read_data <= 32'(COMMAND_DEPTH) - 32'(command_total);
-            REG_OP_ISSUED: read_data <= issued_count;
-            REG_OP_COMPLETED: read_data <= completed_count;
-            REG_OP_DROPPED: read_data <= dropped_count;
-            REG_STATUS_HEAD: begin
-              read_data <= {!status_empty, 11'd0,
-                            status_empty ? 4'd0 : status_head.status,
-                            status_empty ? 16'd0 : status_head.host_tag};
-              head_fetched <= !status_empty;
-              detail_next <= status_empty ? '0 : status_head.detail;
-            end
-            REG_STATUS_DETAIL:
-              read_data <= 32'((read_burst && head_before) ? detail_next : detail_hold);
-            REG_STATUS_LEVEL: read_data <= 32'(status_level);
-            default: ;
-          endcase
+        if (read_select[word_index(REG_TIMESTAMP_LOW)])
+          timestamp_high_next <= timestamp[63:32];
+        if (read_select[word_index(REG_STATUS_HEAD)]) begin
+          head_fetched <= !status_empty;
+          detail_next <= status_empty ? '0 : status_head.detail;
         end
       end
     end
