@@ -40,9 +40,17 @@ module sram_ctrl
   // Nothing in the issue path is cleared by sram_rst itself. The request is
   // seen through two flops (stop) and only gates the step onto the pins, so an
   // access that reached the pins always gets its data cycle.
+  // Each controller keeps its own pair, marked keep, because synthesis merged
+  // the two banks' identical synchronizers into one and pulled bank A's issue
+  // logic across the die. read_slang drops attributes on an instance, so the
+  // pair is written here instead of through sync_bits.
   logic stop;
+  (* async_reg = "true" *) logic [1:0] stop_stage;
 
-  sync_bits stop_sync (.clk(sram_clk), .rst(1'b0), .d(sram_rst), .q(stop));
+  (* keep *) always_ff @(posedge sram_clk)
+    stop_stage <= {stop_stage[0], sram_rst};
+
+  assign stop = stop_stage[1];
 
   // Sequence the reset
   typedef enum logic [1:0] {
