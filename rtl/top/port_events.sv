@@ -9,7 +9,6 @@ module port_events
   input  logic           core_clk,
   input  logic           core_rst,
   input  logic           rx_rst,
-  input  logic           tx_rst,
   input  port_rx_stats_t rx_stats,
   input  port_tx_stats_t tx_stats,
   input  logic           link_up,
@@ -19,8 +18,11 @@ module port_events
   // Take each increment from the low bits of its counter
   // A counter grows by less than the span of its low bits in one cycle (a frame
   // adds at most 2,048 bytes), so the difference of the low bits is the exact
-  // increment. Events are held back for a cycle after either reset, while the
-  // counters fall to zero.
+  // increment. Differences are taken in every cycle, during a port reset too.
+  // Only the core reset clears the statistics, and the transmit counters keep
+  // their values across it, so the first cycle after it only takes their
+  // values. The receive counters fall to zero while their port is in reset, so
+  // their differences are dropped in those cycles.
   localparam int COUNT_LOW = 4;
   localparam int BYTES_LOW = 12;
 
@@ -42,7 +44,7 @@ module port_events
 
   low_bits_t now;
   low_bits_t seen;
-  logic quiet;
+  logic primed;
   logic link_seen;
 
   always_comb begin
@@ -61,45 +63,46 @@ module port_events
     now.tx_late = tx_stats.late[COUNT_LOW-1:0];
   end
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      seen <= '0;
-      quiet <= 1'b1;
-      link_seen <= 1'b0;
-    end else begin
-      seen <= now;
-      quiet <= rx_rst || tx_rst;
-      link_seen <= link_up;
-    end
-  end
-
   // Turn each difference into a pulse
   function automatic logic changed(input logic [COUNT_LOW-1:0] current, input logic [COUNT_LOW-1:0] previous);
     return current != previous;
   endfunction
 
-  logic active;
-  logic [BYTES_LOW-1:0] rx_byte_step;
+  logic rx_active;
+  logic tx_active;
 
-  assign active = !quiet && !rx_rst && !tx_rst;
-  assign rx_byte_step = now.rx_bytes - seen.rx_bytes;
+  assign rx_active = primed && !rx_rst;
+  assign tx_active = primed;
 
-  always_comb begin
-    events.rx_frame = active && changed(now.rx_frames, seen.rx_frames);
-    events.rx_bytes = rx_byte_step;
-    events.rx_fcs_error = active && changed(now.rx_fcs_errors, seen.rx_fcs_errors);
-    events.rx_error = active && changed(now.rx_errors, seen.rx_errors);
-    events.rx_runt = active && changed(now.rx_runts, seen.rx_runts);
-    events.rx_truncated = active && changed(now.rx_truncated, seen.rx_truncated);
-    events.rx_overflow = active && changed(now.rx_overflows, seen.rx_overflows);
-    events.link_loss = link_seen && !link_up;
-    events.tx_frame = active && changed(now.tx_sent, seen.tx_sent);
-    events.tx_bytes = '0;
-    events.dropped = active && changed(now.tx_dropped, seen.tx_dropped);
-    events.bypass_released = active && changed(now.tx_bypassed, seen.tx_bypassed);
-    events.decision_timeout = active && changed(now.tx_timeouts, seen.tx_timeouts);
-    events.tx_discarded = active && changed(now.tx_discarded, seen.tx_discarded);
-    events.late_decision = active && changed(now.tx_late, seen.tx_late);
+  // Register the events
+  // The transmit MAC keeps no byte counter yet, so TX_BYTES stays at zero.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      seen <= '0;
+      primed <= 1'b0;
+      link_seen <= 1'b0;
+      events <= '0;
+    end else begin
+      seen <= now;
+      primed <= 1'b1;
+      link_seen <= link_up;
+
+      events.rx_frame <= rx_active && changed(now.rx_frames, seen.rx_frames);
+      events.rx_bytes <= rx_active ? now.rx_bytes - seen.rx_bytes : '0;
+      events.rx_fcs_error <= rx_active && changed(now.rx_fcs_errors, seen.rx_fcs_errors);
+      events.rx_error <= rx_active && changed(now.rx_errors, seen.rx_errors);
+      events.rx_runt <= rx_active && changed(now.rx_runts, seen.rx_runts);
+      events.rx_truncated <= rx_active && changed(now.rx_truncated, seen.rx_truncated);
+      events.rx_overflow <= rx_active && changed(now.rx_overflows, seen.rx_overflows);
+      events.link_loss <= link_seen && !link_up;
+      events.tx_frame <= tx_active && changed(now.tx_sent, seen.tx_sent);
+      events.tx_bytes <= '0;
+      events.dropped <= tx_active && changed(now.tx_dropped, seen.tx_dropped);
+      events.bypass_released <= tx_active && changed(now.tx_bypassed, seen.tx_bypassed);
+      events.decision_timeout <= tx_active && changed(now.tx_timeouts, seen.tx_timeouts);
+      events.tx_discarded <= tx_active && changed(now.tx_discarded, seen.tx_discarded);
+      events.late_decision <= tx_active && changed(now.tx_late, seen.tx_late);
+    end
   end
 
 endmodule

@@ -234,7 +234,6 @@ module shun_top
       .core_clk(core_clk),
       .core_rst(core_rst),
       .rx_rst(port_rst[p]),
-      .tx_rst(port_rst[p] || port_rst[PARTNER]),
       .rx_stats(rx_stats[p]),
       .tx_stats(tx_stats[p]),
       .link_up(link_up[p]),
