@@ -70,7 +70,7 @@ LOOKUP_FMAX_MHZ ?= 120
 pnr: pnr-lookup
 pnr-lookup:
 	@mkdir -p $(LOOKUP_BUILD)
-	timeout 1200 yosys -q -l $(LOOKUP_BUILD)/synth_ooc.log -p "read_slang --no-synthesis-define $(LOOKUP_ALL) \
+	timeout 1200 yosys -q -l $(LOOKUP_BUILD)/synth_ooc.log -p "read_slang -D SYNTHESIS $(LOOKUP_ALL) \
 		--top lookup_side; synth_ecp5 -nowidelut -top lookup_side -json $(LOOKUP_BUILD)/lookup_side_ooc.json"
 	timeout 3600 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(LOOKUP_FMAX_MHZ) \
 		--seed $(SEED) --json $(LOOKUP_BUILD)/lookup_side_ooc.json --report $(LOOKUP_BUILD)/ooc_report.json \

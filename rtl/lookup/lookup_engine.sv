@@ -349,17 +349,29 @@ module lookup_engine
   logic [ENTRIES-1:0] release_now;
   logic [ENTRIES-1:0] pass_next;
   logic [ENTRIES-1:0] match_next;
-  logic [ENTRIES-1:0] select_vector;
   logic [ENTRIES-1:0] select_onehot;
+  logic [ENTRIES-1:0] taken_onehot;
+  logic staged_valid;
+  logic [ENTRIES-1:0] staged_onehot;
+  logic staged_done;
   logic select_any;
   index_t select_entry;
+
+  logic [ENTRIES-1:0][2:0] filter_words_next;
+  logic [ENTRIES-1:0][2:0] checks_next;
+  logic [ENTRIES-1:0][1:0] banks_next;
+  logic [ENTRIES-1:0][1:0] wait_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic [2:0] filter_count;
       logic [2:0] check_count;
+      logic [1:0] banks;
+      logic [1:0] waiting;
       filter_count = filter_words[e];
       check_count = checks[e];
+      banks = bucket_banks[e];
+      waiting = bucket_wait[e];
       pass_next[e] = filter_pass[e];
       match_next[e] = matched[e];
       for (int b = 0; b < BANK_COUNT; b++) begin
@@ -373,13 +385,21 @@ module lookup_engine
           if (entry_result_match[b])
             match_next[e] = 1'b1;
         end
+        if (bucket_start[b] && bucket_onehot[b][e])
+          banks = banks + 2'd1;
+        if ((bucket_start[b] || bucket_skip[b]) && bucket_onehot[b][e])
+          waiting[b] = 1'b0;
       end
+      filter_words_next[e] = filter_count;
+      checks_next[e] = check_count;
+      banks_next[e] = banks;
       flush_now[e] = active[e] && flush_seen[entry_port[e]];
       filter_done[e] = filter_count != filter_words[e] && filter_count == 3'd4;
       bucket_done[e] = check_count != checks[e] && check_count == 3'd4;
       push_vector[e] = filter_done[e] && pass_next[e] && !flushed[e] && !flush_now[e];
-      release_now[e] = active[e] && decided[e] && filter_words[e] == 3'd4 && bucket_wait[e] == 2'b00 &&
-                       checks[e] == {bucket_banks[e], 1'b0};
+      wait_next[e] = push_vector[e] ? 2'b11 : waiting;
+      release_now[e] = active[e] && decided[e] && !staged_onehot[e] && filter_words[e] == 3'd4 &&
+                       bucket_wait[e] == 2'b00 && checks[e] == {bucket_banks[e], 1'b0};
     end
   end
 
@@ -415,32 +435,12 @@ module lookup_engine
           checks[e] <= '0;
           matched[e] <= 1'b0;
         end else begin
-          logic [2:0] filter_count;
-          logic [2:0] check_count;
-          logic [1:0] banks;
-          logic [1:0] waiting;
-          filter_count = filter_words[e];
-          check_count = checks[e];
-          banks = bucket_banks[e];
-          for (int b = 0; b < BANK_COUNT; b++) begin
-            if (filter_result_onehot[b][e])
-              filter_count = filter_count + 3'd1;
-            if (entry_result_onehot[b][e])
-              check_count = check_count + 3'd1;
-            if (bucket_start[b] && bucket_onehot[b][e])
-              banks = banks + 2'd1;
-          end
-          filter_words[e] <= filter_count;
-          checks[e] <= check_count;
-          bucket_banks[e] <= banks;
+          filter_words[e] <= filter_words_next[e];
+          checks[e] <= checks_next[e];
+          bucket_banks[e] <= banks_next[e];
+          bucket_wait[e] <= wait_next[e];
           filter_pass[e] <= pass_next[e];
           matched[e] <= match_next[e];
-
-          waiting = bucket_wait[e];
-          for (int b = 0; b < BANK_COUNT; b++)
-            if ((bucket_start[b] || bucket_skip[b]) && bucket_onehot[b][e])
-              waiting[b] = 1'b0;
-          bucket_wait[e] <= push_vector[e] ? 2'b11 : waiting;
 
           if (flush_now[e])
             flushed[e] <= 1'b1;
@@ -468,8 +468,8 @@ module lookup_engine
       decision_pending <= '0;
       decided <= '0;
     end else begin
-      decision_pending <= ~create_vector & ~flush_now & ((decision_pending & ~select_onehot) | decide_vector);
-      decided <= ~create_vector & (decided | select_onehot | flush_now);
+      decision_pending <= ~create_vector & ~flush_now & ((decision_pending & ~taken_onehot) | decide_vector);
+      decided <= ~create_vector & (decided | (staged_done ? staged_onehot : '0) | flush_now);
     end
   end
 
@@ -506,32 +506,20 @@ module lookup_engine
     end
   end
 
-  // Pick a decision for a port with room, every other cycle
-  // The choice is registered before the table is read, and nothing is picked
-  // while a choice is staged, so the pick depends on registers alone. A
-  // decision picked for a port in flush is dropped at the output register.
-  logic [PORT_COUNT-1:0] out_valid;
-  decision_t [PORT_COUNT-1:0] out_decision;
-  logic staged_valid;
+  // Pick a decision when none is staged
+  // The staged decision is offered straight to its port's FIFO. Its entry
+  // counts as decided, and may be freed, only once the FIFO has taken it or
+  // discarded it, so the table still holds its epoch and sequence number.
   index_t staged_entry;
   logic [PORT_W-1:0] staged_port;
   logic staged_drop;
-  logic [PORT_COUNT-1:0] port_open;
 
-  always_comb
-    for (int p = 0; p < PORT_COUNT; p++)
-      port_open[p] = !out_valid[p] && !staged_valid;
-
-  always_comb
-    for (int e = 0; e < ENTRIES; e++)
-      select_vector[e] = decision_pending[e] && port_open[entry_port[e]];
-
-  // Isolate the lowest candidate in groups of four
+  // Isolate the lowest pending entry in groups of four
   logic [3:0] group_any;
 
   always_comb begin
     for (int g = 0; g < 4; g++)
-      group_any[g] = |select_vector[4 * g +: 4];
+      group_any[g] = |decision_pending[4 * g +: 4];
     for (int e = 0; e < ENTRIES; e++) begin
       logic earlier;
       earlier = 1'b0;
@@ -540,12 +528,13 @@ module lookup_engine
           earlier = earlier | group_any[g];
       for (int k = 0; k < ENTRIES; k++)
         if (k >= 4 * (e / 4) && k < e)
-          earlier = earlier | select_vector[k];
-      select_onehot[e] = select_vector[e] && !earlier;
+          earlier = earlier | decision_pending[k];
+      select_onehot[e] = decision_pending[e] && !earlier;
     end
   end
 
-  assign select_any = |group_any;
+  assign select_any = |group_any && !staged_valid;
+  assign taken_onehot = select_any ? select_onehot : '0;
 
   logic [PORT_W-1:0] select_port;
   logic select_drop;
@@ -562,11 +551,20 @@ module lookup_engine
       end
   end
 
+  assign staged_done = staged_valid &&
+                       (dec_ready[staged_port] || dec_in_reset[staged_port] || port_flush[staged_port]);
+
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
-    if (lookup_rst)
+    if (lookup_rst) begin
       staged_valid <= 1'b0;
-    else
-      staged_valid <= select_any;
+      staged_onehot <= '0;
+    end else if (select_any) begin
+      staged_valid <= 1'b1;
+      staged_onehot <= select_onehot;
+    end else if (staged_done) begin
+      staged_valid <= 1'b0;
+      staged_onehot <= '0;
+    end
   end
 
   always_ff @(posedge lookup_clk)
@@ -580,37 +578,17 @@ module lookup_engine
 
   assign staged_meta = meta_memory[staged_entry];
 
-  // Hold each port's decision until its FIFO takes it
-  // A FIFO in reset, or a port being flushed, discards the decision, which
-  // has already counted as decided.
-  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
-    if (lookup_rst) begin
-      out_valid <= '0;
-    end else begin
-      for (int p = 0; p < PORT_COUNT; p++) begin
-        if (out_valid[p] && (dec_ready[p] || dec_in_reset[p] || port_flush[p]))
-          out_valid[p] <= 1'b0;
-        if (staged_valid && staged_port == PORT_W'(p))
-          out_valid[p] <= 1'b1;
-      end
-    end
+  // Offer the staged decision to its port
+  // A FIFO in reset, or a port being flushed, discards it.
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : offer
+    assign dec_valid[p] = staged_valid && staged_port == PORT_W'(p) && !dec_in_reset[p] && !port_flush[p];
+    assign dec[p] = {staged_meta[KEY_W +: EPOCH_W + SEQ_W], staged_drop};
   end
-
-  always_ff @(posedge lookup_clk)
-    for (int p = 0; p < PORT_COUNT; p++)
-      if (staged_valid && staged_port == PORT_W'(p))
-        out_decision[p] <= {staged_meta[KEY_W +: EPOCH_W + SEQ_W], staged_drop};
-
-  always_comb
-    for (int p = 0; p < PORT_COUNT; p++)
-      dec_valid[p] = out_valid[p] && !dec_in_reset[p] && !port_flush[p];
-
-  assign dec = out_decision;
 
   // Hit record of every confirmed drop
   logic confirmed;
 
-  assign confirmed = staged_valid && staged_drop && !port_flush[staged_port];
+  assign confirmed = staged_done && staged_drop && !dec_in_reset[staged_port] && !port_flush[staged_port];
 
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
     if (lookup_rst)
@@ -620,7 +598,7 @@ module lookup_engine
   end
 
   always_ff @(posedge lookup_clk)
-    if (staged_valid) begin
+    if (staged_done) begin
       hit.port <= staged_port;
       hit.key <= staged_meta[0 +: KEY_W];
       hit.second <= second;
