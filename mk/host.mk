@@ -44,3 +44,15 @@ pnr-host:
 		 END { if (mhz == "") { print "pnr-host: no frequency in the report"; exit 1 } \
 		       if (mhz + 0 < limit) { print "pnr-host: " mhz " MHz is below " limit " MHz"; exit 1 } \
 		       print "pnr-host: " mhz " MHz against " limit " MHz" }'
+
+# Run the statistics event block against counter steps, port resets and core resets
+PORT_EVENTS_SRC := rtl/shun_pkg.sv rtl/port/port_pkg.sv rtl/port/port_tx_pkg.sv rtl/host/host_pkg.sv \
+	rtl/top/port_events.sv tb/unit/port_events/port_events_tb.sv
+
+CHECKS += port-events
+.PHONY: check-port-events
+check-port-events:
+	@mkdir -p $(BUILD)/host
+	iverilog -g2012 -o $(BUILD)/host/port_events_tb.vvp -s port_events_tb $(PORT_EVENTS_SRC)
+	timeout 120 vvp -n $(BUILD)/host/port_events_tb.vvp | tee $(BUILD)/host/port_events_tb.log
+	grep -q "^port_events_tb: PASS" $(BUILD)/host/port_events_tb.log
