@@ -17,7 +17,7 @@ check-lint-update:
 		verilator --lint-only -Wall --top-module $$top rtl/lookup/update.vlt $(UPDATE_ALL); \
 		echo "lint-update: iverilog $$top"; \
 		iverilog -g2012 -Wall -s $$top -o $(UPDATE_BUILD)/elab_$$top.vvp $(UPDATE_ALL) 2>&1 \
-			| { grep -v "sorry: constant selects" || true; }; \
+			| { grep -v "sorry: constant selects\|qualities are ignored" || true; }; \
 		test -s $(UPDATE_BUILD)/elab_$$top.vvp; \
 		echo "lint-update: read_slang $$top"; \
 		timeout 300 yosys -q -p "read_slang -D SYNTHESIS $(UPDATE_ALL) --top $$top; hierarchy -check -top $$top"; \

@@ -8,3 +8,5 @@ lint_off -rule UNUSEDPARAM -file "*rtl/lookup/update_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lookup/update_pkg.sv" -match "*function variable*"
 // The power-up clear flag has only its configuration value, so that no reset can set it back
 lint_off -rule PROCASSINIT -file "*rtl/lookup/update_engine.sv" -match "*cleared_flag*"
+// The one-hot state has a flop per state, and only the states that issue accesses read theirs
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lookup/update_engine.sv" -match "*'state_hot'*"

@@ -99,14 +99,17 @@ module update_engine
     S_RETIRE_INVALIDATE,
     S_SEARCH_INIT,
     S_SEARCH_FETCH,
+    S_SEARCH_LOAD,
     S_SEARCH_NODE,
     S_SEARCH_READ,
     S_WALK,
+    S_WALK_LOAD,
     S_WALK_CHECK,
     S_SEARCH_CHOOSE,
     S_SEARCH_VACATE,
     S_APPEND,
     S_MOVE_FETCH,
+    S_MOVE_LOAD,
     S_MOVE_NODE,
     S_MOVE_COPY,
     S_MOVE_FENCE,
@@ -126,7 +129,11 @@ module update_engine
   localparam logic [BUCKET_W-1:0] LAST_BUCKET = '1;
   localparam logic [DETAIL_W-1:0] DETAIL_MAX = '1;
 
+  localparam int STATE_W = int'(S_COMPLETE) + 1;
+
+  // The state is kept twice: encoded for the sequencer, one-hot for the access multiplexer
   state_t state;
+  logic [STATE_W-1:0] state_hot;
   state_t wait_return;
   state_t hash_return;
   state_t count_return;
@@ -137,6 +144,7 @@ module update_engine
   logic [OPCODE_W-1:0] run_opcode;
   logic [KEY_W-1:0] run_key;
   logic [SECOND_W-1:0] run_ttl;
+  logic ttl_refused;
   logic [SECOND_W-1:0] run_now;
   logic [HOST_TAG_W-1:0] run_tag;
   logic run_host;
@@ -267,10 +275,14 @@ module update_engine
   node_t node_write_data;
   logic [NODE_INDEX_W-1:0] node_read_address;
   node_t node_read_data;
+  node_t node_data;
 
+  // The block RAM output is registered once more, because its clock-to-out
+  // leaves too little of the cycle for the search's decisions
   always_ff @(posedge lookup_clk) begin
     if (node_write) nodes[node_write_address] <= node_write_data;
     node_read_data <= nodes[node_read_address];
+    node_data <= node_read_data;
   end
 
   logic [NODE_INDEX_W-1:0] head;
@@ -356,7 +368,7 @@ module update_engine
 
   // Issue slot between the sequencer and the issuers
   // The slot is registered so that the sequencer's access multiplexer ends in
-  // flops; it takes a new group whenever it is empty or handing its group on.
+  // flops; it takes the next step whenever it is empty or handing its group on.
   logic queued_valid;
   logic queued_bank;
   access_kind_t queued_kind;
@@ -365,10 +377,14 @@ module update_engine
   logic [SRAM_DATA_W-1:0] queued_second;
   logic [ID_W-1:0] queued_id;
   logic queued_leaves;
+  logic issue_ready;
   logic [BANK_COUNT-1:0] issue_load;
 
+  // The sequencer steps on issue_ready alone, which depends on flops only; a
+  // step whose issue_valid is low issues nothing
   assign queued_leaves = queued_valid && !issuer_busy[queued_bank];
-  assign issue_fire = issue_valid && (!queued_valid || queued_leaves);
+  assign issue_ready = !queued_valid || queued_leaves;
+  assign issue_fire = issue_valid && issue_ready;
   assign issue_load = queued_leaves ? BANK_COUNT'(1) << queued_bank : '0;
 
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
@@ -380,16 +396,15 @@ module update_engine
       queued_first <= '0;
       queued_second <= '0;
       queued_id <= '0;
-    end else if (issue_fire) begin
-      queued_valid <= 1'b1;
+    end else if (issue_ready) begin
+      // Load on issue_ready so that the slot's enables do not wait for issue_valid
+      queued_valid <= issue_valid;
       queued_bank <= issue_bank;
       queued_kind <= issue_kind;
       queued_address <= issue_address;
       queued_first <= issue_first;
       queued_second <= issue_second;
       queued_id <= issue_id;
-    end else if (queued_leaves) begin
-      queued_valid <= 1'b0;
     end
   end
 
@@ -426,48 +441,48 @@ module update_engine
     issue_first = '0;
     issue_second = '0;
     issue_id = {TO_FENCE, 2'b00};
-    case (state)
-      S_HOME_READ, S_REBUILD_READ: begin
+    unique case (1'b1)
+      state_hot[S_HOME_READ], state_hot[S_REBUILD_READ]: begin
         issue_valid = 1'b1;
         issue_bank = step[0];
         issue_kind = ACCESS_BUCKET;
-        issue_address = entry_address(state == S_REBUILD_READ ? rebuild_bucket : home_bucket[step[0]], 1'b0, 1'b0);
+        issue_address = entry_address(state_hot[S_REBUILD_READ] ? rebuild_bucket : home_bucket[step[0]], 1'b0, 1'b0);
         issue_id = {TO_HOME, 2'b00};
       end
-      S_REFRESH: begin
+      state_hot[S_REFRESH]: begin
         issue_valid = home_copies[step[1:0]];
         issue_bank = step[1];
         issue_kind = ACCESS_WRITE;
         issue_address = entry_address(home_bucket[step[1]], step[0], 1'b1);
         issue_first = fresh_word1;
       end
-      S_REFRESH_FENCE: begin
+      state_hot[S_REFRESH_FENCE]: begin
         issue_valid = step[0] ? |home_copies[3:2] : |home_copies[1:0];
         issue_bank = step[0];
       end
-      S_REMOVE: begin
+      state_hot[S_REMOVE]: begin
         issue_valid = home_remove[step[1:0]];
         issue_bank = step[1];
         issue_kind = ACCESS_WRITE;
         issue_address = entry_address(home_bucket[step[1]], step[0], 1'b0);
         issue_first = entry_invalid_word0(word0[{1'b0, step[1:0]}]);
       end
-      S_REMOVE_COUNTED, S_FINAL_FENCE: begin
-        issue_valid = state == S_FINAL_FENCE || run_opcode != OP_AGE_DELETE;
+      state_hot[S_REMOVE_COUNTED], state_hot[S_FINAL_FENCE]: begin
+        issue_valid = state_hot[S_FINAL_FENCE] || run_opcode != OP_AGE_DELETE;
         issue_bank = step[0];
       end
-      S_VACATE: begin
-        issue_valid = slot_valid[{1'b0, first_free}];
-        issue_bank = first_free[1];
+      state_hot[S_VACATE]: begin
+        issue_valid = slot_valid[{1'b0, hole_bank, hole_slot}];
+        issue_bank = hole_bank;
         issue_kind = ACCESS_WRITE;
-        issue_address = entry_address(home_bucket[first_free[1]], first_free[0], 1'b0);
-        issue_first = entry_invalid_word0(word0[{1'b0, first_free}]);
+        issue_address = entry_address(hole_bucket, hole_slot, 1'b0);
+        issue_first = entry_invalid_word0(word0[{1'b0, hole_bank, hole_slot}]);
       end
-      S_INSERT_FENCE: begin
+      state_hot[S_INSERT_FENCE]: begin
         issue_valid = 1'b1;
         issue_bank = !hole_bank;
       end
-      S_INSERT_FILL: begin
+      state_hot[S_INSERT_FILL]: begin
         issue_valid = 1'b1;
         issue_bank = hole_bank;
         issue_kind = ACCESS_FILL;
@@ -475,31 +490,31 @@ module update_engine
         issue_first = fresh_word0;
         issue_second = fresh_word1;
       end
-      S_INSERT_LAST, S_MOVE_FENCE: begin
+      state_hot[S_INSERT_LAST], state_hot[S_MOVE_FENCE]: begin
         issue_valid = 1'b1;
         issue_bank = hole_bank;
       end
-      S_COUNT_READ: begin
+      state_hot[S_COUNT_READ]: begin
         issue_valid = 1'b1;
         issue_bank = partition[1];
         issue_address = filter_address(32'(partition), count_filter[partition][FILTER_HASH_W-1:COUNTER_SEL_W]);
         issue_id = {TO_FILTER, 1'b0, partition[0]};
       end
-      S_COUNT_WRITE: begin
+      state_hot[S_COUNT_WRITE]: begin
         issue_valid = 1'b1;
         issue_bank = partition[1];
         issue_kind = ACCESS_WRITE;
         issue_address = filter_address(32'(partition), count_filter[partition][FILTER_HASH_W-1:COUNTER_SEL_W]);
         issue_first = count_word[partition];
       end
-      S_RETIRE_READ: begin
+      state_hot[S_RETIRE_READ]: begin
         issue_valid = 1'b1;
         issue_bank = !retire_bank;
         issue_kind = ACCESS_BUCKET;
         issue_address = entry_address(hashed_bucket[!retire_bank], 1'b0, 1'b0);
         issue_id = {TO_OTHER, 2'b00};
       end
-      S_RETIRE_INVALIDATE: begin
+      state_hot[S_RETIRE_INVALIDATE]: begin
         issue_kind = ACCESS_WRITE;
         case (step[1:0])
           2'd0: begin
@@ -522,21 +537,21 @@ module update_engine
           end
         endcase
       end
-      S_SEARCH_READ: begin
+      state_hot[S_SEARCH_READ]: begin
         issue_valid = 1'b1;
         issue_bank = !node.bank;
         issue_kind = ACCESS_BUCKET;
         issue_address = entry_address(hashed_bucket[!node.bank], 1'b0, 1'b0);
         issue_id = {TO_CANDIDATE, 2'b00};
       end
-      S_SEARCH_VACATE: begin
+      state_hot[S_SEARCH_VACATE]: begin
         issue_valid = slot_valid[CANDIDATE + int'(hole_slot)];
         issue_bank = hole_bank;
         issue_kind = ACCESS_WRITE;
         issue_address = entry_address(hole_bucket, hole_slot, 1'b0);
         issue_first = entry_invalid_word0(word0[CANDIDATE + int'(hole_slot)]);
       end
-      S_MOVE_COPY: begin
+      state_hot[S_MOVE_COPY]: begin
         issue_valid = 1'b1;
         issue_bank = hole_bank;
         issue_kind = ACCESS_FILL;
@@ -544,20 +559,20 @@ module update_engine
         issue_first = node.word0;
         issue_second = node.word1;
       end
-      S_MOVE_ERASE: begin
+      state_hot[S_MOVE_ERASE]: begin
         issue_valid = 1'b1;
         issue_bank = node.bank;
         issue_kind = ACCESS_WRITE;
         issue_address = entry_address(node.bucket, node.slot, 1'b0);
         issue_first = entry_invalid_word0(node.word0);
       end
-      S_REBUILD_SWEEP, S_CLEAR_SWEEP: begin
+      state_hot[S_REBUILD_SWEEP], state_hot[S_CLEAR_SWEEP]: begin
         issue_valid = 1'b1;
         issue_bank = step[0];
-        if (state == S_REBUILD_SWEEP) issue_kind = ACCESS_SWEEP_FILTER;
+        if (state_hot[S_REBUILD_SWEEP]) issue_kind = ACCESS_SWEEP_FILTER;
         else issue_kind = ACCESS_SWEEP_ALL;
       end
-      S_REBUILD_ENTRY: begin
+      state_hot[S_REBUILD_ENTRY]: begin
         issue_valid = slot_valid[{1'b0, rebuild_entry}] && !slot_good[{1'b0, rebuild_entry}];
         issue_bank = rebuild_entry[1];
         issue_kind = ACCESS_EMPTY;
@@ -615,12 +630,27 @@ module update_engine
     .late_start(scan_late_start)
   );
 
+  // Next aging delete, held here so that the queue's pop depends on flops only
+  logic age_next_valid;
+  aging_entry_t age_next;
   logic start_host;
   logic start_age;
 
+  assign age_pop_ready = !age_next_valid;
   assign start_host = state == S_IDLE && second_valid && cleared_flag && op_valid;
-  assign start_age = state == S_IDLE && second_valid && cleared_flag && !op_valid && age_pop_valid;
-  assign age_pop_ready = start_age;
+  assign start_age = state == S_IDLE && second_valid && cleared_flag && !op_valid && age_next_valid;
+
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+    if (lookup_rst) begin
+      age_next_valid <= 1'b0;
+      age_next <= '0;
+    end else if (!age_next_valid) begin
+      age_next_valid <= age_pop_valid;
+      age_next <= age_entry;
+    end else if (start_age) begin
+      age_next_valid <= 1'b0;
+    end
+  end
 
   // Outputs
   assign busy = state != S_IDLE;
@@ -645,7 +675,7 @@ module update_engine
   assign stat_moved = state == S_MOVE_ERASE && issue_fire;
   assign stat_filter_parity = state == S_COUNT_WRITE && issue_fire ? count_bad_lanes[partition] : '0;
   assign stat_underflow = state == S_COUNT_WRITE && issue_fire && count_underflow[partition];
-  assign stat_entry_lost = issue_fire && ((state == S_VACATE && !slot_good[{1'b0, first_free}])
+  assign stat_entry_lost = issue_fire && ((state == S_VACATE && !slot_good[{1'b0, hole_bank, hole_slot}])
                                           || (state == S_SEARCH_VACATE && !slot_good[CANDIDATE + int'(hole_slot)])
                                           || state == S_REBUILD_ENTRY);
 
@@ -735,9 +765,11 @@ module update_engine
     endcase
 
   // Sequencer
-  always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+  always_ff @(posedge lookup_clk or posedge lookup_rst) begin : sequencer
+    state_t next_state;
     if (lookup_rst) begin
       state <= S_IDLE;
+      state_hot <= STATE_W'(1) << S_IDLE;
       wait_return <= S_IDLE;
       hash_return <= S_IDLE;
       count_return <= S_IDLE;
@@ -746,6 +778,7 @@ module update_engine
       run_opcode <= OP_NOP;
       run_key <= '0;
       run_ttl <= '0;
+      ttl_refused <= 1'b0;
       run_now <= '0;
       run_tag <= '0;
       run_host <= 1'b0;
@@ -788,6 +821,7 @@ module update_engine
       end
       for (int b = 0; b < BANK_COUNT; b++) home_bucket[b] <= '0;
     end else begin
+      next_state = state;
       case (state)
         S_IDLE: begin
           step <= '0;
@@ -797,25 +831,26 @@ module update_engine
             run_opcode <= OP_CLEAR;
             run_host <= 1'b0;
             rebuild_running <= 1'b1;
-            state <= S_CLEAR_SWEEP;
+            next_state = S_CLEAR_SWEEP;
           end else if (start_host) begin
             run_opcode <= op.opcode;
             run_key <= op.key;
             run_ttl <= op.ttl;
+            ttl_refused <= op.ttl == '0 || op.ttl > SECOND_W'(TTL_MAX);
             run_tag <= op.host_tag;
             run_host <= 1'b1;
-            state <= S_DISPATCH;
+            next_state = S_DISPATCH;
           end else if (start_age) begin
             run_opcode <= OP_AGE_DELETE;
             run_host <= 1'b0;
             run_ttl <= '0;
-            hash_tag <= age_entry.tag;
-            hash_low <= age_entry.bucket;
-            hash_bank <= age_entry.bank;
+            hash_tag <= age_next.tag;
+            hash_low <= age_next.bucket;
+            hash_bank <= age_next.bank;
             hash_from_entry <= 1'b1;
             hash_count <= '0;
             hash_return <= S_HOME_KEY;
-            state <= S_HASH;
+            next_state = S_HASH;
           end
         end
 
@@ -829,33 +864,33 @@ module update_engine
           run_detail <= '0;
           case (run_opcode)
             OP_INSERT:
-              if (run_ttl == '0 || run_ttl > SECOND_W'(TTL_MAX)) begin
+              if (ttl_refused) begin
                 run_status <= ST_TTL_REJECTED;
-                state <= S_COMPLETE;
+                next_state = S_COMPLETE;
               end else begin
-                state <= S_HASH;
+                next_state = S_HASH;
               end
-            OP_DELETE: state <= S_HASH;
+            OP_DELETE: next_state = S_HASH;
             OP_REBUILD:
               if (enforcing) begin
                 run_status <= ST_BAD_OPCODE;
-                state <= S_COMPLETE;
+                next_state = S_COMPLETE;
               end else begin
                 rebuild_running <= 1'b1;
                 rebuild_bucket <= '0;
                 rebuild_entry <= '0;
                 lost <= '0;
                 step <= '0;
-                state <= S_REBUILD_SWEEP;
+                next_state = S_REBUILD_SWEEP;
               end
             OP_CLEAR: begin
               rebuild_running <= 1'b1;
               step <= '0;
-              state <= S_CLEAR_SWEEP;
+              next_state = S_CLEAR_SWEEP;
             end
             default: begin
               run_status <= ST_BAD_OPCODE;
-              state <= S_COMPLETE;
+              next_state = S_COMPLETE;
             end
           endcase
         end
@@ -863,21 +898,21 @@ module update_engine
         // Wait for the hash pipeline
         S_HASH: begin
           hash_count <= hash_count + 1'b1;
-          if (hash_count == 2'd3) state <= hash_return;
+          if (hash_count == 2'd3) next_state = hash_return;
         end
 
         // Wait for every issued access to be placed and every read to return
         S_WAIT:
           if (quiet) begin
             step <= '0;
-            state <= wait_return;
+            next_state = wait_return;
           end
 
         // Wait as above and for the drain of the newest write
         S_SETTLE:
           if (quiet && drained) begin
             step <= '0;
-            state <= wait_return;
+            next_state = wait_return;
           end
 
         // Key known: keep its hashes and read both buckets
@@ -889,15 +924,15 @@ module update_engine
           fresh_word0 <= {1'b1, hashed_key[KEY_W-1:KEY_W-35]};
           fresh_word1 <= {hashed_key[LOW_W+10:LOW_W], expiry, ~^{1'b1, key_tag(hashed_key), expiry}};
           step <= '0;
-          state <= S_HOME_READ;
+          next_state = S_HOME_READ;
         end
 
         S_HOME_READ:
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[0]) begin
               wait_return <= S_HOME_CHOOSE;
-              state <= S_WAIT;
+              next_state = S_WAIT;
             end
           end
 
@@ -909,12 +944,12 @@ module update_engine
               run_status <= ST_REFRESHED;
               run_detail <= DETAIL_W'(home_copies[0]) + DETAIL_W'(home_copies[1]) + DETAIL_W'(home_copies[2])
                             + DETAIL_W'(home_copies[3]);
-              state <= S_REFRESH;
+              next_state = S_REFRESH;
             end else if (any_free) begin
               hole_bank <= first_free[1];
               hole_bucket <= home_bucket[first_free[1]];
               hole_slot <= first_free[0];
-              state <= S_VACATE;
+              next_state = S_VACATE;
             end else if (any_expired) begin
               hole_bank <= first_expired[1];
               hole_bucket <= home_bucket[first_expired[1]];
@@ -924,55 +959,55 @@ module update_engine
               retire_slot <= first_expired[0];
               retire_from_candidate <= 1'b0;
               retire_return <= S_INSERT_COUNT;
-              state <= S_RETIRE;
+              next_state = S_RETIRE;
             end else begin
               head <= '0;
               tail <= 7'd4;
-              state <= S_SEARCH_INIT;
+              next_state = S_SEARCH_INIT;
             end
           end else if (|home_remove) begin
             run_status <= ST_DELETED;
             run_detail <= DETAIL_W'(home_remove[0]) + DETAIL_W'(home_remove[1]) + DETAIL_W'(home_remove[2])
                           + DETAIL_W'(home_remove[3]);
-            state <= S_REMOVE;
+            next_state = S_REMOVE;
           end else begin
             run_status <= ST_ABSENT;
-            state <= S_COMPLETE;
+            next_state = S_COMPLETE;
           end
         end
 
         // Present key: new word 1 for every copy, then fence the banks written
         S_REFRESH:
-          if (issue_fire || !issue_valid) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[1:0] == 2'd3) begin
               step <= '0;
-              state <= S_REFRESH_FENCE;
+              next_state = S_REFRESH_FENCE;
             end
           end
 
         S_REFRESH_FENCE:
-          if (issue_fire || !issue_valid) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[0]) begin
               wait_return <= S_COMPLETE;
-              state <= S_SETTLE;
+              next_state = S_SETTLE;
             end
           end
 
         // Invalidate the copies, then uncount the key if none is kept
         S_REMOVE:
-          if (issue_fire || !issue_valid) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[1:0] == 2'd3) begin
               step <= '0;
               if (|home_kept) begin
-                state <= S_REMOVE_COUNTED;
+                next_state = S_REMOVE_COUNTED;
               end else begin
                 for (int i = 0; i < FILTER_COUNT; i++) count_filter[i] <= key_filter[i];
                 count_up <= 1'b0;
                 count_return <= S_REMOVE_COUNTED;
-                state <= S_COUNT_READ;
+                next_state = S_COUNT_READ;
               end
             end
           end
@@ -981,18 +1016,18 @@ module update_engine
         S_REMOVE_COUNTED:
           if (run_opcode == OP_AGE_DELETE) begin
             wait_return <= S_COMPLETE;
-            state <= S_WAIT;
-          end else if (issue_fire) begin
+            next_state = S_WAIT;
+          end else if (issue_ready) begin
             step <= step + 1'b1;
             if (step[0]) begin
               wait_return <= S_COMPLETE;
-              state <= S_SETTLE;
+              next_state = S_SETTLE;
             end
           end
 
         // Free home slot, invalidated first if it still holds a valid word 0
         S_VACATE:
-          if (issue_fire || !issue_valid) state <= S_INSERT_COUNT;
+          if (issue_ready) next_state = S_INSERT_COUNT;
 
         // Count the new key, fence the other bank, then fill its slot
         S_INSERT_COUNT: begin
@@ -1000,51 +1035,51 @@ module update_engine
           count_up <= 1'b1;
           count_return <= S_INSERT_FENCE;
           step <= '0;
-          state <= S_COUNT_READ;
+          next_state = S_COUNT_READ;
         end
 
         S_INSERT_FENCE:
-          if (issue_fire) begin
+          if (issue_ready) begin
             wait_return <= S_INSERT_FILL;
-            state <= S_WAIT;
+            next_state = S_WAIT;
           end
 
         S_INSERT_FILL:
-          if (issue_fire) state <= S_INSERT_LAST;
+          if (issue_ready) next_state = S_INSERT_LAST;
 
         S_INSERT_LAST:
-          if (issue_fire) begin
+          if (issue_ready) begin
             run_status <= ST_INSERTED;
             run_detail <= DETAIL_W'(moves);
             wait_return <= S_COMPLETE;
-            state <= S_SETTLE;
+            next_state = S_SETTLE;
           end
 
         // Read, modify and write a key's four counter words
         S_COUNT_READ:
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[1:0] == 2'd3) begin
               wait_return <= S_COUNT_SATURATE;
-              state <= S_WAIT;
+              next_state = S_WAIT;
             end
           end
 
-        S_COUNT_SATURATE: state <= S_COUNT_MODIFY;
+        S_COUNT_SATURATE: next_state = S_COUNT_MODIFY;
 
-        S_COUNT_MODIFY: state <= S_COUNT_PUT;
+        S_COUNT_MODIFY: next_state = S_COUNT_PUT;
 
         S_COUNT_PUT: begin
           step <= '0;
-          state <= S_COUNT_WRITE;
+          next_state = S_COUNT_WRITE;
         end
 
         S_COUNT_WRITE:
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[1:0] == 2'd3) begin
               step <= '0;
-              state <= count_return;
+              next_state = count_return;
             end
           end
 
@@ -1056,32 +1091,32 @@ module update_engine
           hash_from_entry <= 1'b1;
           hash_count <= '0;
           hash_return <= S_RETIRE_READ;
-          state <= S_HASH;
+          next_state = S_HASH;
         end
 
         S_RETIRE_READ: begin
           reference_tag <= hash_tag;
           retire_other_bucket <= hashed_bucket[!retire_bank];
           for (int i = 0; i < FILTER_COUNT; i++) count_filter[i] <= hashed_filter[i];
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= '0;
             wait_return <= S_RETIRE_INVALIDATE;
-            state <= S_WAIT;
+            next_state = S_WAIT;
           end
         end
 
         S_RETIRE_INVALIDATE: begin
-          if (issue_fire || !issue_valid) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[1:0] == 2'd3) begin
               step <= '0;
               if ((slot_copy[retire_neighbour] && slot_live[retire_neighbour])
                   || (slot_copy[OTHER] && slot_live[OTHER]) || (slot_copy[OTHER + 1] && slot_live[OTHER + 1])) begin
-                state <= retire_return;
+                next_state = retire_return;
               end else begin
                 count_up <= 1'b0;
                 count_return <= retire_return;
-                state <= S_COUNT_READ;
+                next_state = S_COUNT_READ;
               end
             end
           end
@@ -1090,30 +1125,32 @@ module update_engine
         // Breadth-first search from the four home slots
         S_SEARCH_INIT: begin
           step <= step + 1'b1;
-          if (step[1:0] == 2'd3) state <= S_SEARCH_FETCH;
+          if (step[1:0] == 2'd3) next_state = S_SEARCH_FETCH;
         end
 
         S_SEARCH_FETCH:
           if (head == tail) begin
             run_status <= ST_TABLE_FULL;
-            state <= S_COMPLETE;
+            next_state = S_COMPLETE;
           end else begin
-            state <= S_SEARCH_NODE;
+            next_state = S_SEARCH_LOAD;
           end
 
+        S_SEARCH_LOAD: next_state = S_SEARCH_NODE;
+
         S_SEARCH_NODE: begin
-          node <= node_read_data;
-          if (node_read_data.depth > 3'(MOVE_LIMIT)) begin
+          node <= node_data;
+          if (node_data.depth > 3'(MOVE_LIMIT)) begin
             run_status <= ST_TABLE_FULL;
-            state <= S_COMPLETE;
+            next_state = S_COMPLETE;
           end else begin
-            hash_tag <= word_tag(node_read_data.word0, node_read_data.word1);
-            hash_low <= node_read_data.bucket;
-            hash_bank <= node_read_data.bank;
+            hash_tag <= word_tag(node_data.word0, node_data.word1);
+            hash_low <= node_data.bucket;
+            hash_bank <= node_data.bank;
             hash_from_entry <= 1'b1;
             hash_count <= '0;
             hash_return <= S_SEARCH_READ;
-            state <= S_HASH;
+            next_state = S_HASH;
           end
         end
 
@@ -1123,21 +1160,23 @@ module update_engine
           reference_tag <= hash_tag;
           on_path <= '0;
           walk <= head;
-          if (issue_fire) state <= S_WALK;
+          if (issue_ready) next_state = S_WALK;
         end
 
         // Mark the slots of the node and its ancestors in the candidate bucket
-        S_WALK: state <= S_WALK_CHECK;
+        S_WALK: next_state = S_WALK_LOAD;
+
+        S_WALK_LOAD: next_state = S_WALK_CHECK;
 
         S_WALK_CHECK: begin
-          if (node_read_data.bank == candidate_bank && node_read_data.bucket == candidate_bucket)
-            on_path[node_read_data.slot] <= 1'b1;
-          walk <= node_read_data.parent;
-          if (node_read_data.parent == NO_PARENT) begin
+          if (node_data.bank == candidate_bank && node_data.bucket == candidate_bucket)
+            on_path[node_data.slot] <= 1'b1;
+          walk <= node_data.parent;
+          if (node_data.parent == NO_PARENT) begin
             wait_return <= S_SEARCH_CHOOSE;
-            state <= S_WAIT;
+            next_state = S_WAIT;
           end else begin
-            state <= S_WALK;
+            next_state = S_WALK;
           end
         end
 
@@ -1154,76 +1193,78 @@ module update_engine
               retire_slot <= found_slot;
               retire_from_candidate <= 1'b1;
               retire_return <= S_MOVE_FETCH;
-              state <= S_RETIRE;
+              next_state = S_RETIRE;
             end else begin
-              state <= S_SEARCH_VACATE;
+              next_state = S_SEARCH_VACATE;
             end
           end else if (node.depth < 3'(MOVE_LIMIT)) begin
-            state <= S_APPEND;
+            next_state = S_APPEND;
           end else begin
             head <= head + 1'b1;
-            state <= S_SEARCH_FETCH;
+            next_state = S_SEARCH_FETCH;
           end
         end
 
         S_SEARCH_VACATE:
-          if (issue_fire || !issue_valid) state <= S_MOVE_FETCH;
+          if (issue_ready) next_state = S_MOVE_FETCH;
 
         S_APPEND: begin
           step <= step + 1'b1;
           if (node_write) tail <= tail + 1'b1;
           if (step[0]) begin
             head <= head + 1'b1;
-            state <= S_SEARCH_FETCH;
+            next_state = S_SEARCH_FETCH;
           end
         end
 
         // Moves from the end of the chain back to the home slot
-        S_MOVE_FETCH: state <= S_MOVE_NODE;
+        S_MOVE_FETCH: next_state = S_MOVE_LOAD;
+
+        S_MOVE_LOAD: next_state = S_MOVE_NODE;
 
         S_MOVE_NODE: begin
-          node <= node_read_data;
-          state <= S_MOVE_COPY;
+          node <= node_data;
+          next_state = S_MOVE_COPY;
         end
 
         S_MOVE_COPY:
-          if (issue_fire) state <= S_MOVE_FENCE;
+          if (issue_ready) next_state = S_MOVE_FENCE;
 
         S_MOVE_FENCE:
-          if (issue_fire) begin
+          if (issue_ready) begin
             wait_return <= S_MOVE_ERASE;
-            state <= S_SETTLE;
+            next_state = S_SETTLE;
           end
 
         S_MOVE_ERASE:
-          if (issue_fire) begin
+          if (issue_ready) begin
             moves <= moves + 1'b1;
             hole_bank <= node.bank;
             hole_bucket <= node.bucket;
             hole_slot <= node.slot;
             chain_last <= node.parent;
-            if (node.parent == NO_PARENT) state <= S_INSERT_COUNT;
-            else state <= S_MOVE_FETCH;
+            if (node.parent == NO_PARENT) next_state = S_INSERT_COUNT;
+            else next_state = S_MOVE_FETCH;
           end
 
         // Rebuild: empty filter, then count every valid entry with good parity
         S_REBUILD_SWEEP, S_CLEAR_SWEEP:
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[0]) begin
               if (state == S_REBUILD_SWEEP) wait_return <= S_REBUILD_READ;
               else wait_return <= S_FINAL_FENCE;
-              state <= S_WAIT;
+              next_state = S_WAIT;
             end
           end
 
         S_REBUILD_READ:
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[0]) begin
               rebuild_entry <= '0;
               wait_return <= S_REBUILD_ENTRY;
-              state <= S_WAIT;
+              next_state = S_WAIT;
             end
           end
 
@@ -1235,10 +1276,10 @@ module update_engine
             hash_from_entry <= 1'b1;
             hash_count <= '0;
             hash_return <= S_REBUILD_COUNT;
-            state <= S_HASH;
-          end else if (issue_fire || !issue_valid) begin
+            next_state = S_HASH;
+          end else if (issue_ready) begin
             if (issue_valid && lost != DETAIL_MAX) lost <= lost + 1'b1;
-            state <= S_REBUILD_NEXT;
+            next_state = S_REBUILD_NEXT;
           end
 
         S_REBUILD_COUNT: begin
@@ -1246,43 +1287,45 @@ module update_engine
           count_up <= 1'b1;
           count_return <= S_REBUILD_NEXT;
           step <= '0;
-          state <= S_COUNT_READ;
+          next_state = S_COUNT_READ;
         end
 
         S_REBUILD_NEXT: begin
           step <= '0;
           rebuild_entry <= rebuild_entry + 1'b1;
           if (rebuild_entry != 2'd3) begin
-            state <= S_REBUILD_ENTRY;
+            next_state = S_REBUILD_ENTRY;
           end else if (rebuild_bucket == LAST_BUCKET) begin
             run_status <= ST_REBUILT;
             run_detail <= lost;
-            state <= S_FINAL_FENCE;
+            next_state = S_FINAL_FENCE;
           end else begin
             rebuild_bucket <= rebuild_bucket + 1'b1;
-            state <= S_REBUILD_READ;
+            next_state = S_REBUILD_READ;
           end
         end
 
         // Fence both banks and drain
         S_FINAL_FENCE: begin
           if (run_opcode == OP_CLEAR) run_status <= ST_CLEARED;
-          if (issue_fire) begin
+          if (issue_ready) begin
             step <= step + 1'b1;
             if (step[0]) begin
               wait_return <= S_COMPLETE;
-              state <= S_SETTLE;
+              next_state = S_SETTLE;
             end
           end
         end
 
         S_COMPLETE: begin
           rebuild_running <= 1'b0;
-          state <= S_IDLE;
+          next_state = S_IDLE;
         end
 
-        default: state <= S_IDLE;
+        default: next_state = S_IDLE;
       endcase
+      state <= next_state;
+      state_hot <= STATE_W'(1) << next_state;
     end
   end
 

@@ -874,7 +874,7 @@ module update_smoke_tb;
 
   // Wait until the engine is idle with nothing queued, so a backdoor write races nothing
   task automatic quiesce();
-    do @(negedge clk); while (busy || busy_last || dut.age_pop_valid);
+    do @(negedge clk); while (busy || busy_last || dut.age_pop_valid || dut.age_next_valid);
   endtask
 
   // Fill the key's home buckets and, level by level, the other bucket of every
