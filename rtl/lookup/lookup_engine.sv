@@ -63,6 +63,10 @@ module lookup_engine
   logic [ENTRIES-1:0] drop;
   logic [ENTRIES-1:0] decided;
 
+  // Next values that the bank sides register ahead
+  logic [7:0] created_next;
+  logic [ENTRIES-1:0] flushed_next;
+
   // Counters of the issue sequence
   // created runs ahead of issue_count by the lookups taken whose first read
   // is not yet placed. Both banks place filter reads in creation order, so a
@@ -175,9 +179,10 @@ module lookup_engine
     logic [7:0] filter_next;
     logic filter_second;
     logic filter_ready;
+    logic filter_waiting;
     logic [2 * FILTER_WORD_W-1:0] filter_words_read;
 
-    assign filter_ready = second_valid && filter_next != created;
+    assign filter_ready = second_valid && filter_waiting;
     assign filter_words_read = word_memory[filter_next[3:0]];
 
     // Bucket jobs in the order their filter phases ended
@@ -192,6 +197,9 @@ module lookup_engine
     logic [ENTRIES-1:0] job_head_onehot;
     logic job_taken;
     logic job_to_memory;
+    logic job_clear;
+    logic [ENTRIES + 3:0] job_stored_head;
+    logic [ENTRIES-1:0] job_stored_onehot;
     logic in_burst;
     logic [1:0] burst_word;
     index_t burst_entry;
@@ -201,7 +209,7 @@ module lookup_engine
     assign job_stored = job_write != job_read;
     assign job_taken = bucket_start[b] || bucket_skip[b];
     assign job_to_memory = bucket_push && (job_stored || (job_ready && !job_taken));
-    assign bucket_skip[b] = !in_burst && job_ready && |(job_head_onehot & flushed);
+    assign bucket_skip[b] = !in_burst && job_ready && !job_clear;
     assign bucket_read_entry = in_burst ? burst_entry : job_head;
     assign bucket_index = bucket_memory[bucket_read_entry];
 
@@ -217,7 +225,7 @@ module lookup_engine
       end else if (!job_ready || job_taken) begin
         if (job_stored) begin
           job_ready <= 1'b1;
-          {job_head_onehot, job_head} <= job_memory[job_read[3:0]];
+          {job_head_onehot, job_head} <= job_stored_head;
         end else begin
           job_ready <= bucket_push;
           job_head <= bucket_push_entry;
@@ -227,9 +235,38 @@ module lookup_engine
     end
 
     // Choose this cycle's read: a bucket in progress, a new bucket, a filter word
+    // Whether a filter read waits, and whether the oldest job is clear of a
+    // flush, are registered from next-cycle values, so that the request to
+    // the schedulers comes from flops and the update engine's grant path does
+    // not start deep inside this engine.
     logic use_bucket;
+    logic [7:0] filter_next_next;
+    logic job_ready_next;
+    logic [ENTRIES-1:0] job_head_onehot_next;
 
-    assign use_bucket = in_burst || (job_ready && !(|(job_head_onehot & flushed)));
+    assign use_bucket = in_burst || job_clear;
+    assign job_stored_head = job_memory[job_read[3:0]];
+    assign job_stored_onehot = job_stored_head[ENTRIES + 3:4];
+    assign filter_next_next = filter_next + 8'(bank_ready[b] && !use_bucket && filter_second);
+
+    always_comb begin
+      job_ready_next = job_ready;
+      job_head_onehot_next = job_head_onehot;
+      if (!job_ready || job_taken) begin
+        job_ready_next = job_stored || bucket_push;
+        job_head_onehot_next = job_stored ? job_stored_onehot : push_vector;
+      end
+    end
+
+    always_ff @(posedge lookup_clk or posedge lookup_rst) begin
+      if (lookup_rst) begin
+        filter_waiting <= 1'b0;
+        job_clear <= 1'b0;
+      end else begin
+        filter_waiting <= filter_next_next != created_next;
+        job_clear <= job_ready_next && !(|(job_head_onehot_next & flushed_next));
+      end
+    end
     assign bank_valid[b] = use_bucket || filter_ready;
     assign bank_write[b] = 1'b0;
     assign bank_data[b] = '0;
@@ -254,11 +291,9 @@ module lookup_engine
         burst_word <= '0;
         burst_entry <= '0;
       end else begin
-        if (bank_ready[b] && !use_bucket) begin
+        if (bank_ready[b] && !use_bucket)
           filter_second <= !filter_second;
-          if (filter_second)
-            filter_next <= filter_next + 8'd1;
-        end
+        filter_next <= filter_next_next;
 
         if (job_to_memory)
           job_write <= job_write + 5'd1;
@@ -458,6 +493,8 @@ module lookup_engine
   logic [ENTRIES-1:0] decide_vector;
 
   assign create_vector = create ? create_onehot : '0;
+  assign created_next = created + 8'(create);
+  assign flushed_next = (flushed | flush_now) & ~create_vector;
 
   always_comb
     for (int e = 0; e < ENTRIES; e++)
