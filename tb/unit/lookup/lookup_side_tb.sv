@@ -1,0 +1,375 @@
+// Lookup side unit testbench
+`timescale 1ps / 1ps
+
+module lookup_side_tb;
+  import shun_pkg::*;
+  import shun_model_dpi_pkg::*;
+
+  // Crossing depths of the specification (Buffers and queues)
+  localparam int REQUEST_DEPTH_LOG2 = 3;
+  localparam int DECISION_DEPTH_LOG2 = 4;
+  localparam int COMMAND_DEPTH_LOG2 = 4;
+  localparam int RETURN_DEPTH_LOG2 = 5;
+  localparam int OPERATION_DEPTH_LOG2 = 1;
+
+  // Capture phases of shun_top, in steps of 1/24 sram_clk period
+  localparam int CAPTURE_A_STEPS = 3;
+  localparam int CAPTURE_B_STEPS = 4;
+
+  localparam int BANK_WORDS = 1 << SRAM_ADDR_W;
+  localparam int BUCKET_COUNT = 1 << BUCKET_W;
+  localparam logic [SECOND_W-1:0] SECOND_MASK = '1;
+
+  // Lookup latency limit from the request leaving its FIFO to the decision (specification, Latency)
+  localparam int LOOKUP_LIMIT_CYCLES = 51;
+
+  // Clocks from the top's generator and PLL model
+  logic osc_clk = 1'b0;
+  logic core_clk;
+  logic sram_clk;
+  logic lookup_clk;
+  logic capture_clk_a;
+  logic capture_clk_b;
+  logic pll_lock;
+
+  always #4000 osc_clk = !osc_clk;
+
+  clock_gen #(
+    .CAPTURE_A_STEPS(CAPTURE_A_STEPS),
+    .CAPTURE_B_STEPS(CAPTURE_B_STEPS)
+  ) clocks (
+    .osc_clk,
+    .core_clk,
+    .sram_clk,
+    .lookup_clk,
+    .capture_clk_a,
+    .capture_clk_b,
+    .pll_lock
+  );
+
+  // Resets, assembled as the reset controller does
+  logic core_request = 1'b1;
+  logic sram_reset_request = 1'b0;
+  logic lookup_reset_request = 1'b0;
+  logic sram_reset_pulse = 1'b0;
+  logic [PORT_COUNT-1:0] port_reset_request = '0;
+  logic sram_request_core = 1'b1;
+  logic lookup_request_core = 1'b1;
+  logic [PORT_COUNT-1:0] port_request = '1;
+  logic core_rst;
+  logic sram_rst;
+  logic lookup_rst;
+  logic [PORT_COUNT-1:0] port_rst;
+
+  always @(posedge core_clk) begin
+    sram_request_core <= core_request || sram_reset_request;
+    lookup_request_core <= core_request || sram_reset_request || lookup_reset_request;
+    port_request <= {PORT_COUNT{core_request}} | port_reset_request;
+  end
+
+  reset_sync core_reset_sync (.clk(core_clk), .rst_async(core_request), .rst(core_rst));
+  reset_sync sram_reset_sync (.clk(sram_clk), .rst_async(sram_request_core || sram_reset_pulse || !pll_lock),
+                              .rst(sram_rst));
+  reset_sync lookup_reset_sync (.clk(lookup_clk),
+                                .rst_async(lookup_request_core || sram_reset_pulse || !pll_lock || sram_rst),
+                                .rst(lookup_rst));
+
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : port_reset
+    reset_sync stream_reset_sync (.clk(core_clk), .rst_async(port_request[p]), .rst(port_rst[p]));
+  end
+
+  // Second and control, lookup side copies
+  logic [SECOND_W-1:0] second_core;
+  logic [SECOND_W-1:0] second = '0;
+  logic second_valid = 1'b0;
+  logic enforcing = 1'b0;
+  int second_publish_delay = 0;
+  int second_republish_limit = 46;
+
+  // Request and decision crossings
+  logic [PORT_COUNT-1:0] request_wr_valid = '0;
+  logic [PORT_COUNT-1:0] request_wr_ready;
+  lookup_request_t [PORT_COUNT-1:0] request_wr = '0;
+  logic [PORT_COUNT-1:0] request_rd_valid;
+  logic [PORT_COUNT-1:0] request_rd_ready;
+  lookup_request_t [PORT_COUNT-1:0] request_rd;
+  logic [PORT_COUNT-1:0] request_rd_in_reset;
+  logic [PORT_COUNT-1:0] decision_wr_valid;
+  logic [PORT_COUNT-1:0] decision_wr_ready;
+  decision_t [PORT_COUNT-1:0] decision_wr;
+  logic [PORT_COUNT-1:0] decision_wr_in_reset;
+  logic [PORT_COUNT-1:0] decision_rd_valid;
+  logic [PORT_COUNT-1:0] decision_rd_ready = '1;
+  decision_t [PORT_COUNT-1:0] decision_rd;
+  logic [PORT_COUNT-1:0] port_flush;
+
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : crossing
+    async_fifo #(.WIDTH($bits(lookup_request_t)), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) request_fifo (
+      .wr_clk(core_clk),
+      .wr_rst_in(port_rst[p]),
+      .wr_valid(request_wr_valid[p]),
+      .wr_ready(request_wr_ready[p]),
+      .wr_data(request_wr[p]),
+      .wr_level(),
+      .rd_clk(lookup_clk),
+      .rd_rst_in(lookup_rst),
+      .rd_valid(request_rd_valid[p]),
+      .rd_ready(request_rd_ready[p]),
+      .rd_data(request_rd[p]),
+      .wr_in_reset(),
+      .rd_in_reset(request_rd_in_reset[p])
+    );
+
+    async_fifo #(.WIDTH($bits(decision_t)), .DEPTH_LOG2(DECISION_DEPTH_LOG2)) decision_fifo (
+      .wr_clk(lookup_clk),
+      .wr_rst_in(lookup_rst),
+      .wr_valid(decision_wr_valid[p]),
+      .wr_ready(decision_wr_ready[p]),
+      .wr_data(decision_wr[p]),
+      .wr_level(),
+      .rd_clk(core_clk),
+      .rd_rst_in(port_rst[p]),
+      .rd_valid(decision_rd_valid[p]),
+      .rd_ready(decision_rd_ready[p]),
+      .rd_data(decision_rd[p]),
+      .wr_in_reset(decision_wr_in_reset[p]),
+      .rd_in_reset()
+    );
+
+    assign port_flush[p] = request_rd_in_reset[p] || decision_wr_in_reset[p];
+  end
+
+  // Operation and completion crossings
+  logic operation_wr_valid;
+  logic operation_wr_ready;
+  operation_t operation_wr = '0;
+  logic operation_wr_in_reset;
+  logic operation_rd_valid;
+  logic operation_rd_ready;
+  operation_t operation_rd;
+  logic completion_wr_valid;
+  logic completion_wr_ready;
+  completion_t completion_wr;
+  logic completion_rd_valid;
+  completion_t completion_rd;
+
+  async_fifo #(.WIDTH($bits(operation_t)), .DEPTH_LOG2(OPERATION_DEPTH_LOG2)) operation_fifo (
+    .wr_clk(core_clk),
+    .wr_rst_in(core_rst),
+    .wr_valid(operation_wr_valid),
+    .wr_ready(operation_wr_ready),
+    .wr_data(operation_wr),
+    .wr_level(),
+    .rd_clk(lookup_clk),
+    .rd_rst_in(lookup_rst),
+    .rd_valid(operation_rd_valid),
+    .rd_ready(operation_rd_ready),
+    .rd_data(operation_rd),
+    .wr_in_reset(operation_wr_in_reset),
+    .rd_in_reset()
+  );
+
+  async_fifo #(.WIDTH($bits(completion_t)), .DEPTH_LOG2(OPERATION_DEPTH_LOG2)) completion_fifo (
+    .wr_clk(lookup_clk),
+    .wr_rst_in(lookup_rst),
+    .wr_valid(completion_wr_valid),
+    .wr_ready(completion_wr_ready),
+    .wr_data(completion_wr),
+    .wr_level(),
+    .rd_clk(core_clk),
+    .rd_rst_in(core_rst),
+    .rd_valid(completion_rd_valid),
+    .rd_ready(1'b1),
+    .rd_data(completion_rd),
+    .wr_in_reset(),
+    .rd_in_reset()
+  );
+
+  // Unit under test
+  logic [BANK_COUNT-1:0] command_wr_valid;
+  logic [BANK_COUNT-1:0] command_wr_ready;
+  sram_command_t [BANK_COUNT-1:0] command_wr;
+  logic [BANK_COUNT-1:0] return_rd_valid;
+  logic [BANK_COUNT-1:0] return_rd_ready;
+  sram_return_t [BANK_COUNT-1:0] return_rd;
+  logic hit_valid;
+  hit_record_t hit;
+  logic update_busy;
+  logic cleared;
+  logic rebuild_running;
+  logic scan_pass_done;
+  logic scan_late_start;
+  logic [31:0] stat_lookups;
+  logic [31:0] stat_filter_hits;
+  logic [31:0] stat_confirmed;
+  logic [31:0] stat_lookup_filter_parity;
+  logic [31:0] stat_entry_parity;
+  logic [31:0] stat_flushed;
+  logic stat_inserted;
+  logic stat_refreshed;
+  logic stat_deleted;
+  logic stat_absent;
+  logic stat_table_full;
+  logic stat_ttl_rejected;
+  logic stat_bad_opcode;
+  logic stat_age_deleted;
+  logic stat_moved;
+  logic [2:0] stat_update_filter_parity;
+  logic stat_entry_lost;
+  logic stat_underflow;
+
+  lookup_side dut (
+    .lookup_clk,
+    .lookup_rst,
+    .request_valid(request_rd_valid),
+    .request_ready(request_rd_ready),
+    .request(request_rd),
+    .decision_valid(decision_wr_valid),
+    .decision_ready(decision_wr_ready),
+    .decision(decision_wr),
+    .decision_in_reset(decision_wr_in_reset),
+    .port_flush,
+    .second,
+    .second_valid,
+    .enforcing,
+    .operation_valid(operation_rd_valid),
+    .operation_ready(operation_rd_ready),
+    .operation(operation_rd),
+    .completion_valid(completion_wr_valid),
+    .completion_ready(completion_wr_ready),
+    .completion(completion_wr),
+    .command_valid(command_wr_valid),
+    .command_ready(command_wr_ready),
+    .command(command_wr),
+    .return_valid(return_rd_valid),
+    .return_ready(return_rd_ready),
+    .return_data(return_rd),
+    .hit_valid,
+    .hit,
+    .update_busy,
+    .cleared,
+    .rebuild_running,
+    .scan_pass_done,
+    .scan_late_start,
+    .stat_lookups,
+    .stat_filter_hits,
+    .stat_confirmed,
+    .stat_lookup_filter_parity,
+    .stat_entry_parity,
+    .stat_flushed,
+    .stat_inserted,
+    .stat_refreshed,
+    .stat_deleted,
+    .stat_absent,
+    .stat_table_full,
+    .stat_ttl_rejected,
+    .stat_bad_opcode,
+    .stat_age_deleted,
+    .stat_moved,
+    .stat_update_filter_parity,
+    .stat_entry_lost,
+    .stat_underflow
+  );
+
+  // SRAM banks: command and return crossings, controller, pads and ZBT part
+  logic [BANK_COUNT-1:0] capture_clk;
+  assign capture_clk = {capture_clk_b, capture_clk_a};
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
+    logic command_rd_valid;
+    logic command_rd_ready;
+    sram_command_t command_rd;
+    logic return_wr_valid;
+    sram_return_t return_wr;
+    logic pin_clk;
+    logic [SRAM_ADDR_W-1:0] pin_address;
+    logic [SRAM_DATA_W-1:0] dq_out;
+    logic [SRAM_DATA_W-1:0] dq_in;
+    logic dq_oe;
+    logic pin_ce_n;
+    logic pin_we_n;
+    logic pin_adv_ld_n;
+    logic pin_oe_n;
+    logic pin_cke_n;
+    logic [3:0] pin_bw_n;
+    wire [SRAM_DATA_W-1:0] dq;
+
+    async_fifo #(.WIDTH($bits(sram_command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
+      .wr_clk(lookup_clk),
+      .wr_rst_in(lookup_rst),
+      .wr_valid(command_wr_valid[b]),
+      .wr_ready(command_wr_ready[b]),
+      .wr_data(command_wr[b]),
+      .wr_level(),
+      .rd_clk(sram_clk),
+      .rd_rst_in(sram_rst),
+      .rd_valid(command_rd_valid),
+      .rd_ready(command_rd_ready),
+      .rd_data(command_rd),
+      .wr_in_reset(),
+      .rd_in_reset()
+    );
+
+    async_fifo #(.WIDTH($bits(sram_return_t)), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) return_fifo (
+      .wr_clk(sram_clk),
+      .wr_rst_in(sram_rst),
+      .wr_valid(return_wr_valid),
+      .wr_ready(),
+      .wr_data(return_wr),
+      .wr_level(),
+      .rd_clk(lookup_clk),
+      .rd_rst_in(lookup_rst),
+      .rd_valid(return_rd_valid[b]),
+      .rd_ready(return_rd_ready[b]),
+      .rd_data(return_rd[b]),
+      .wr_in_reset(),
+      .rd_in_reset()
+    );
+
+    sram_ctrl #(.BANK(b)) controller (
+      .sram_clk,
+      .sram_rst,
+      .capture_clk(capture_clk[b]),
+      .cmd_valid(command_rd_valid),
+      .cmd_ready(command_rd_ready),
+      .cmd(command_rd),
+      .ret_valid(return_wr_valid),
+      .ret(return_wr),
+      .sram_clk_out(pin_clk),
+      .sram_address(pin_address),
+      .dq_out,
+      .dq_oe,
+      .dq_in,
+      .sram_ce_n(pin_ce_n),
+      .sram_we_n(pin_we_n),
+      .sram_adv_ld_n(pin_adv_ld_n),
+      .sram_oe_n(pin_oe_n),
+      .sram_cke_n(pin_cke_n),
+      .sram_bw_n(pin_bw_n)
+    );
+
+    for (genvar i = 0; i < SRAM_DATA_W; i++) begin : pad
+      BB dq_pad (.I(dq_out[i]), .T(!dq_oe), .O(dq_in[i]), .B(dq[i]));
+    end
+
+    zbt_sram sram (
+      .clk(pin_clk),
+      .cke_n(pin_cke_n),
+      .ce_n(pin_ce_n),
+      .we_n(pin_we_n),
+      .adv_ld_n(pin_adv_ld_n),
+      .oe_n(pin_oe_n),
+      .bw_n(pin_bw_n),
+      .address(pin_address),
+      .dq
+    );
+  end
+
+  // Reference model and bookkeeping
+  chandle model;
+
+  `include "lookup_side_core.svh"
+  `include "lookup_side_monitors.svh"
+  `include "lookup_side_tests.svh"
+
+endmodule

@@ -1,0 +1,550 @@
+// Tests of the lookup side
+
+  // The run starts 1,316 s before the second wraps, so stored expiries straddle the wrap
+  localparam logic [SECOND_W-1:0] START_SECOND = 24'd16_775_900;
+  localparam int FAR_BUCKET = 24'h40000;
+
+  localparam int BLOCKED_KEYS = 1500;
+  localparam int CLEAN_KEYS = 1200;
+  localparam int EXPIRED_KEYS = 300;
+  localparam int ENTRY_DAMAGED_KEYS = 60;
+  localparam int FILTER_DAMAGED_KEYS = 60;
+  localparam int FILTER_HIT_CLEAN_KEYS = 60;
+
+  // Tests
+  string selected = "";
+  int tests_passed = 0;
+  int tests_failed = 0;
+  string failed_names[$];
+  int test_errors_at_start = 0;
+  string test_name = "";
+
+  function automatic bit test_enabled(input string name);
+    return selected == "" || selected == name;
+  endfunction
+
+  task automatic begin_test(input string name);
+    test_name = name;
+    test_errors_at_start = errors;
+    note($sformatf("lookup-side: %s started", name));
+  endtask
+
+  task automatic end_test();
+    int found;
+    found = errors - test_errors_at_start;
+    if (found == 0) begin
+      tests_passed++;
+      $display("lookup-side: %s PASS", test_name);
+    end else begin
+      tests_failed++;
+      failed_names.push_back(test_name);
+      $display("lookup-side: %s FAIL (%0d errors)", test_name, found);
+    end
+  endtask
+
+  // Wait until every queued lookup has been decided and delivered
+  task automatic settle(input longint limit_cycles);
+    longint start;
+    start = lookup_cycle;
+    while (pending_total() != 0 && lookup_cycle - start < limit_cycles) @(posedge lookup_clk);
+    if (pending_total() != 0) begin
+      fail($sformatf("%0d lookups still waiting after %0d lookup cycles", pending_total(), limit_cycles));
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        foreach (in_flight[p][i])
+          if (i < 3) note($sformatf("  in flight: %s taken %0d", in_flight[p][i].describe(), in_flight[p][i].taken));
+        if (pending[p].size() > 0 || presented[p] != null)
+          note($sformatf("  port %0d: %0d queued, %0d presented", p, pending[p].size(), presented[p] != null));
+      end
+    end
+    repeat (20) @(posedge lookup_clk);
+    match_hits();
+  endtask
+
+  // Build the tables in the model and copy them into both ZBT parts
+  task automatic load_tables();
+    int status;
+    int loaded;
+    shun_model_set_move_limit(model, MOVE_LIMIT);
+    second_core = START_SECOND;
+
+    // Blocked keys with TTLs that carry their expiry past the wrap
+    loaded = 0;
+    while (loaded < BLOCKED_KEYS) begin
+      key_t key;
+      key = random_key();
+      status = shun_model_load_key(model, key_high(key), key_low(key), $urandom_range(8_000_000, 100_000),
+                                   int'(START_SECOND));
+      if (status != int'(ST_INSERTED)) continue;
+      void'(pool_add(key, KIND_BLOCKED));
+      loaded++;
+    end
+
+    // Expired keys, in buckets that the aging scan does not reach during the run
+    loaded = 0;
+    while (loaded < EXPIRED_KEYS) begin
+      key_t key;
+      key = random_key();
+      if (bucket_of(0, key) < FAR_BUCKET || bucket_of(1, key) < FAR_BUCKET) continue;
+      status = shun_model_load_key(model, key_high(key), key_low(key), $urandom_range(4000, 1),
+                                   int'(START_SECOND - 5000));
+      if (status != int'(ST_INSERTED)) continue;
+      void'(pool_add(key, KIND_EXPIRED));
+      loaded++;
+    end
+
+    // Clean keys
+    for (int i = 0; i < CLEAN_KEYS; i++) begin
+      key_t key;
+      key = random_key();
+      void'(pool_add(key, model_filter_hit(key) ? KIND_FILTER_HIT_CLEAN : KIND_CLEAN));
+    end
+
+    // Entries with bad parity: the key's only copy gets a flipped expiry bit
+    for (int i = 0; i < ENTRY_DAMAGED_KEYS; i++) begin
+      int index;
+      index = pool_pick(KIND_BLOCKED);
+      for (int b = 0; b < BANK_COUNT; b++)
+        for (int slot = 0; slot < 2; slot++) begin
+          int address;
+          logic [SRAM_DATA_W-1:0] word0;
+          logic [SRAM_DATA_W-1:0] word1;
+          address = int'(entry_address(BUCKET_W'(bucket_of(b, pool_key[index])), slot, 1'b0));
+          word0 = model_word(b, address);
+          word1 = model_word(b, address + 1);
+          if (word0[35] && {word0[34:0], word1[35:25]} == key_tag(pool_key[index]))
+            shun_model_write_word(model, b, address + 1, 64'(word1 ^ 36'h2));
+        end
+      pool_set_kind(index, KIND_ENTRY_DAMAGED);
+    end
+
+    // Filter lanes with bad parity under blocked keys, which still drop
+    for (int i = 0; i < FILTER_DAMAGED_KEYS; i++) begin
+      int index;
+      int filter;
+      logic [FILTER_HASH_W-1:0] hash;
+      int address;
+      index = pool_pick(KIND_BLOCKED);
+      filter = $urandom_range(FILTER_COUNT - 1);
+      hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(pool_key[index]), key_low(pool_key[index])));
+      address = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
+      shun_model_write_word(model, filter / 2, address,
+                            64'(model_word(filter / 2, address) ^ (36'h100 << (9 * hash[2:1]))));
+      pool_set_kind(index, KIND_FILTER_DAMAGED);
+    end
+
+    // Clean keys that reach the exact table through bad lanes over their zero counters
+    for (int i = 0; i < FILTER_HIT_CLEAN_KEYS; i++) begin
+      int index;
+      index = pool_pick(KIND_CLEAN);
+      for (int filter = 0; filter < FILTER_COUNT; filter++) begin
+        logic [FILTER_HASH_W-1:0] hash;
+        int address;
+        logic [SRAM_DATA_W-1:0] word;
+        hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(pool_key[index]), key_low(pool_key[index])));
+        address = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
+        word = model_word(filter / 2, address);
+        if (^word[9 * hash[2:1] +: 9] && counter_get(word, hash[2:0]) == 4'd0)
+          shun_model_write_word(model, filter / 2, address, 64'(word ^ (36'h100 << (9 * hash[2:1]))));
+      end
+      pool_set_kind(index, KIND_FILTER_HIT_CLEAN);
+    end
+
+    // Check the kinds against the model
+    foreach (pool_key[i]) begin
+      bit drop;
+      bit hit_expected;
+      drop = model_drop(pool_key[i]);
+      hit_expected = model_filter_hit(pool_key[i]);
+      case (pool_kind[i])
+        KIND_BLOCKED, KIND_FILTER_DAMAGED:
+          if (!drop) fail($sformatf("preload: blocked key %017h does not drop in the model", pool_key[i]));
+        KIND_FILTER_HIT_CLEAN:
+          if (drop || !hit_expected) fail($sformatf("preload: clean key %017h is no filter hit", pool_key[i]));
+        default:
+          if (drop) fail($sformatf("preload: key %017h of kind %0d drops in the model", pool_key[i], pool_kind[i]));
+      endcase
+    end
+
+    // Copy the image into both parts
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int address = 0; address < BANK_WORDS; address++)
+        sram_store(b, address, model_word(b, address));
+    note($sformatf("tables loaded by backdoor: %0d blocked, %0d expired, %0d clean, %0d clean filter hits, %0d entries and %0d filter lanes with bad parity",
+                   kind_members[KIND_BLOCKED].size(), kind_members[KIND_EXPIRED].size(),
+                   kind_members[KIND_CLEAN].size(), kind_members[KIND_FILTER_HIT_CLEAN].size(),
+                   kind_members[KIND_ENTRY_DAMAGED].size(), kind_members[KIND_FILTER_DAMAGED].size()));
+  endtask
+
+  // Load a key through the model and copy every word it wrote into both parts
+  function automatic int model_load(input key_t key, input int ttl, input logic [SECOND_W-1:0] now);
+    int status;
+    int length;
+    shun_model_set_trace(model, 1);
+    status = shun_model_load_key(model, key_high(key), key_low(key), ttl, int'(now));
+    length = shun_model_trace_length(model);
+    for (int i = 0; i < length; i++) begin
+      int kind;
+      int trace_bank_index;
+      int address;
+      longint unsigned data;
+      void'(shun_model_trace_step(model, i, kind, trace_bank_index, address, data));
+      if (kind == 1) sram_store(trace_bank_index, address, model_word(trace_bank_index, address));
+    end
+    shun_model_set_trace(model, 0);
+    return status;
+  endfunction
+
+  // Slot of a key's first valid copy with good parity: bank * 2^20 + bucket * 2 + slot, or -1
+  function automatic int find_entry(input key_t key);
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int slot = 0; slot < 2; slot++) begin
+        int address;
+        logic [SRAM_DATA_W-1:0] word0;
+        logic [SRAM_DATA_W-1:0] word1;
+        address = int'(entry_address(BUCKET_W'(bucket_of(b, key)), slot, 1'b0));
+        word0 = model_word(b, address);
+        word1 = model_word(b, address + 1);
+        if (word0[35] && ^{word0, word1} && {word0[34:0], word1[35:25]} == key_tag(key))
+          return (b << 20) | (bucket_of(b, key) << 1) | slot;
+      end
+    return -1;
+  endfunction
+
+  function automatic bit slot_free(input int bank_index, input int bucket, input int slot);
+    logic [SRAM_DATA_W-1:0] word0;
+    logic [SRAM_DATA_W-1:0] word1;
+    word0 = model_word(bank_index, int'(entry_address(BUCKET_W'(bucket), slot, 1'b0)));
+    word1 = model_word(bank_index, int'(entry_address(BUCKET_W'(bucket), slot, 1'b1)));
+    return !word0[35] || !(^{word0, word1});
+  endfunction
+
+  // Move a key's entry words to a free slot of its bucket in the given bank, in both images
+  function automatic bit relocate(input key_t key, input int bank_index, input int bucket);
+    int found;
+    int from_bank;
+    int from_address;
+    int to_address;
+    found = find_entry(key);
+    if (found < 0 || bucket_of(bank_index, key) != bucket) return 1'b0;
+    from_bank = found >> 20;
+    from_address = int'(entry_address(BUCKET_W'((found >> 1) & (BUCKET_COUNT - 1)), found & 1, 1'b0));
+    if (from_bank == bank_index && ((found >> 1) & (BUCKET_COUNT - 1)) == bucket) return 1'b1;
+    to_address = -1;
+    for (int slot = 1; slot >= 0; slot--)
+      if (slot_free(bank_index, bucket, slot)) to_address = int'(entry_address(BUCKET_W'(bucket), slot, 1'b0));
+    if (to_address < 0) return 1'b0;
+    backdoor_word(bank_index, to_address + 1, model_word(from_bank, from_address + 1));
+    backdoor_word(bank_index, to_address, model_word(from_bank, from_address));
+    backdoor_word(from_bank, from_address, ENTRY_WORD0_EMPTY);
+    backdoor_word(from_bank, from_address + 1, ENTRY_WORD1_EMPTY);
+    return 1'b1;
+  endfunction
+
+  // Insert a new key whose entry sits in the given bucket of the given bank
+  function automatic key_t place_key(input int bank_index, input int bucket, input int ttl,
+                                     input logic [SECOND_W-1:0] now, input int kind);
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      key_t key;
+      key = key_in_bucket(bank_index, bucket);
+      if (find_entry(key) >= 0) continue;
+      if (!slot_free(0, bucket_of(0, key), 0) && !slot_free(0, bucket_of(0, key), 1) &&
+          !slot_free(1, bucket_of(1, key), 0) && !slot_free(1, bucket_of(1, key), 1)) continue;
+      if (model_load(key, ttl, now) != int'(ST_INSERTED)) continue;
+      if (!relocate(key, bank_index, bucket)) begin
+        fail($sformatf("scenario: cannot move %017h into bank %0d bucket %05h", key, bank_index, bucket));
+        return key;
+      end
+      void'(pool_add(key, kind));
+      return key;
+    end
+    fail($sformatf("scenario: no key could be placed in bank %0d bucket %05h", bank_index, bucket));
+    return '0;
+  endfunction
+
+  // Fill a key's four home slots and, for full_levels levels, the other bucket of every entry
+  // met, so that an insert of the key needs full_levels + 1 moves, or finds no room when
+  // full_levels reaches the move limit
+  typedef struct {
+    int bank_index;
+    int bucket;
+    key_t key;
+  } node_t;
+
+  task automatic build_move_tree(input key_t key, input int full_levels);
+    node_t level[$];
+    node_t next[$];
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int slot = 0; slot < 2; slot++)
+        if (slot_free(b, bucket_of(b, key), slot))
+          level.push_back('{bank_index: b, bucket: bucket_of(b, key),
+                            key: place_key(b, bucket_of(b, key), 8_000_000, second_core, KIND_BLOCKED)});
+    for (int depth = 1; depth <= full_levels; depth++) begin
+      next.delete();
+      foreach (level[i]) begin
+        int other_bank;
+        int other_bucket;
+        other_bank = 1 - level[i].bank_index;
+        other_bucket = level[i].bucket ^ shun_model_bucket_hash(0, 64'(key_tag(level[i].key))) ^
+                       shun_model_bucket_hash(1, 64'(key_tag(level[i].key)));
+        for (int slot = 0; slot < 2; slot++)
+          if (slot_free(other_bank, other_bucket, slot))
+            next.push_back('{bank_index: other_bank, bucket: other_bucket,
+                             key: place_key(other_bank, other_bucket, 8_000_000, second_core, KIND_BLOCKED)});
+      end
+      level = next;
+    end
+  endtask
+
+  // A key whose four home slots are all free, in buckets the aging scan does not reach
+  function automatic key_t fresh_key();
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key_t key;
+      key = random_key();
+      if (bucket_of(0, key) < FAR_BUCKET || bucket_of(1, key) < FAR_BUCKET) continue;
+      if (slot_free(0, bucket_of(0, key), 0) && slot_free(0, bucket_of(0, key), 1) &&
+          slot_free(1, bucket_of(1, key), 0) && slot_free(1, bucket_of(1, key), 1))
+        return key;
+    end
+    fail("scenario: no fresh key found");
+    return '0;
+  endfunction
+
+  function automatic int pool_index_of(input key_t key);
+    for (int i = pool_key.size() - 1; i >= 0; i--)
+      if (pool_key[i] == key) return i;
+    return pool_add(key, KIND_TEST);
+  endfunction
+
+  // Lookups of every kind on all four ports at one lookup every 9 lookup cycles in all,
+  // 400 ns per port, which is the rate of 30-byte keyed frames (specification, Lookup rate)
+  function automatic int pick_mixed_key();
+    int roll;
+    int index;
+    roll = $urandom_range(99);
+    if (roll < 40) index = pool_pick(KIND_BLOCKED);
+    else if (roll < 62) index = pool_pick(KIND_CLEAN);
+    else if (roll < 74) index = pool_pick(KIND_EXPIRED);
+    else if (roll < 82) index = pool_pick(KIND_ENTRY_DAMAGED);
+    else if (roll < 90) index = pool_pick(KIND_FILTER_DAMAGED);
+    else index = pool_pick(KIND_FILTER_HIT_CLEAN);
+    return index;
+  endfunction
+
+  task automatic start_traffic(input int per_port, input int gap_core_cycles);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      request_gap[p] = gap_core_cycles;
+      request_wait[p] = p * gap_core_cycles / PORT_COUNT;
+      for (int i = 0; i < per_port; i++) queue_lookup(p, pick_mixed_key());
+    end
+  endtask
+
+  task automatic test_lookup_rate();
+    longint decided_before;
+    longint drops_before;
+    longint start_cycle;
+    begin_test("lookup_rate");
+    decided_before = decided_count;
+    drops_before = drop_count;
+    latency_check = 1'b1;
+    latency_max = 0;
+    start_cycle = lookup_cycle;
+    start_traffic(250, 50);
+    settle(40000);
+    latency_check = 1'b0;
+    note($sformatf("lookup_rate: %0d lookups decided in %0d lookup cycles, %0d dropped, longest %0d cycles from FIFO to decision",
+                   decided_count - decided_before, lookup_cycle - start_cycle, drop_count - drops_before,
+                   latency_max));
+    if (decided_count - decided_before != 1000) fail("lookup_rate: not every lookup was decided");
+    end_test();
+  endtask
+
+  // Operations under traffic
+  function automatic lookup_record queue_lookup_first(input int port_index, input int pool_index);
+    lookup_record record;
+    record = new(record_count, pool_index, pool_key[pool_index], port_index);
+    record_count++;
+    kind_lookups[pool_kind[pool_index]]++;
+    pending[port_index].push_front(record);
+    request_wait[port_index] = 0;
+    return record;
+  endfunction
+
+  task automatic traffic_during(input int per_port);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      request_gap[p] = 50;
+      for (int i = 0; i < per_port; i++) queue_lookup(p, pick_mixed_key());
+    end
+  endtask
+
+  int ordering_checked = 0;
+
+  // Run one operation while all ports look up, with lookups of its key before, during and
+  // in the first cycles after its completion
+  task automatic operation_under_traffic(input logic [OPCODE_W-1:0] opcode, input key_t key, input int ttl,
+                                         input longint limit_cycles);
+    int index;
+    bit done;
+    lookup_record after [2];
+    bit expect_drop;
+    index = pool_index_of(key);
+    traffic_during(10);
+    for (int p = 0; p < 3; p++) void'(queue_lookup_first(p, index));
+    send_operation(opcode, key, 24'(ttl));
+    wait_operation(limit_cycles, done);
+    if (!done) return;
+    after[0] = queue_lookup_first(3, index);
+    after[1] = queue_lookup_first(0, index);
+    note($sformatf("%s of %017h: %s detail %0d (model %s detail %0d), %0d lookup cycles", opcode_name(opcode), key,
+                   status_name(last_op.status), last_op.detail, status_name(last_op.expect_status),
+                   last_op.expect_detail, last_op.done_cycle - last_op.start_cycle));
+    settle(20000);
+    expect_drop = model_drop(key);
+    if ((last_op.status == int'(ST_INSERTED) || last_op.status == int'(ST_REFRESHED)) && !expect_drop)
+      fail($sformatf("model: %017h does not drop after %s", key, status_name(last_op.status)));
+    if ((last_op.status == int'(ST_DELETED) || last_op.status == int'(ST_ABSENT)) && expect_drop)
+      fail($sformatf("model: %017h still drops after %s", key, status_name(last_op.status)));
+    foreach (after[i]) begin
+      ordering_checked++;
+      if (!after[i].decided)
+        fail($sformatf("lookup after the completion was not decided: %s", after[i].describe()));
+      else if (after[i].drop != expect_drop)
+        fail($sformatf("lookup issued after the %s completion decided %s: %s", status_name(last_op.status),
+                       after[i].drop ? "drop" : "pass", after[i].describe()));
+    end
+  endtask
+
+  function automatic void expect_model(input int status, input int detail_low, input int detail_high,
+                                       input string what);
+    if (last_op == null) return;
+    if (last_op.expect_status != status || last_op.expect_detail < detail_low || last_op.expect_detail > detail_high)
+      fail($sformatf("scenario %s: the model gives %s detail %0d", what, status_name(last_op.expect_status),
+                     last_op.expect_detail));
+  endfunction
+
+
+  task automatic test_operations();
+    key_t first;
+    key_t one_move;
+    key_t three_moves;
+    key_t no_room;
+    key_t over_expired;
+    key_t over_bad_parity;
+    key_t two_copies;
+    key_t expired_occupant;
+    key_t damaged;
+    key_t aged;
+    int found;
+    int entry_lost_before;
+    int model_entry_errors;
+    longint start;
+    begin_test("operations");
+
+    // Scenarios, built through the model and copied by backdoor
+    first = fresh_key();
+    one_move = fresh_key();
+    build_move_tree(one_move, 0);
+    three_moves = fresh_key();
+    build_move_tree(three_moves, 2);
+    no_room = fresh_key();
+    build_move_tree(no_room, MOVE_LIMIT);
+    over_expired = fresh_key();
+    expired_occupant = place_key(0, bucket_of(0, over_expired), 100, second_core - 200, KIND_EXPIRED);
+    void'(place_key(0, bucket_of(0, over_expired), 8_000_000, second_core, KIND_BLOCKED));
+    void'(place_key(1, bucket_of(1, over_expired), 8_000_000, second_core, KIND_BLOCKED));
+    void'(place_key(1, bucket_of(1, over_expired), 8_000_000, second_core, KIND_BLOCKED));
+    over_bad_parity = fresh_key();
+    damaged = place_key(0, bucket_of(0, over_bad_parity), 8_000_000, second_core, KIND_ENTRY_DAMAGED);
+    found = find_entry(damaged);
+    backdoor_word(0, int'(entry_address(BUCKET_W'(bucket_of(0, damaged)), found & 1, 1'b1)),
+                  model_word(0, int'(entry_address(BUCKET_W'(bucket_of(0, damaged)), found & 1, 1'b1))) ^ 36'h4);
+    two_copies = fresh_key();
+    void'(model_load(two_copies, 5000, second_core));
+    found = find_entry(two_copies);
+    for (int word = 1; word >= 0; word--)
+      backdoor_word(1, int'(entry_address(BUCKET_W'(bucket_of(1, two_copies)), 1'b0, word[0])),
+                    model_word(found >> 20, int'(entry_address(BUCKET_W'((found >> 1) & (BUCKET_COUNT - 1)),
+                                                               found & 1, word[0]))));
+    void'(pool_add(two_copies, KIND_TEST));
+    note("operations: scenarios built (one move, three moves, no room, expired occupant, bad-parity slot, two copies)");
+
+    operation_under_traffic(OP_INSERT, first, 1000, 5000);
+    expect_model(int'(ST_INSERTED), 0, 0, "insert into a free slot");
+    operation_under_traffic(OP_INSERT, first, 2000, 5000);
+    expect_model(int'(ST_REFRESHED), 1, 1, "refresh");
+    operation_under_traffic(OP_INSERT, one_move, 3000, 5000);
+    expect_model(int'(ST_INSERTED), 1, MOVE_LIMIT, "insert with a move");
+    operation_under_traffic(OP_INSERT, three_moves, 3000, 10000);
+    expect_model(int'(ST_INSERTED), 2, MOVE_LIMIT, "insert with several moves");
+    operation_under_traffic(OP_INSERT, no_room, 3000, 20000);
+    expect_model(int'(ST_TABLE_FULL), 0, 0, "insert with no room");
+    operation_under_traffic(OP_INSERT, over_expired, 3000, 5000);
+    expect_model(int'(ST_INSERTED), 0, 0, "insert over an expired occupant");
+    if (model_drop(expired_occupant)) fail("the retired occupant drops in the model");
+
+    entry_lost_before = entry_lost_count;
+    model_entry_errors = shun_model_entry_parity_errors(model);
+    operation_under_traffic(OP_INSERT, over_bad_parity, 3000, 5000);
+    expect_model(int'(ST_INSERTED), 0, 0, "insert over a bad-parity entry");
+    if (entry_lost_count - entry_lost_before != shun_model_entry_parity_errors(model) - model_entry_errors)
+      fail($sformatf("%0d entry parity errors counted, the model counts %0d", entry_lost_count - entry_lost_before,
+                     shun_model_entry_parity_errors(model) - model_entry_errors));
+
+    operation_under_traffic(OP_INSERT, two_copies, 4000, 5000);
+    expect_model(int'(ST_REFRESHED), 2, 2, "refresh of two copies");
+    operation_under_traffic(OP_DELETE, two_copies, 0, 5000);
+    expect_model(int'(ST_DELETED), 2, 2, "delete of two copies");
+    operation_under_traffic(OP_DELETE, first, 0, 5000);
+    expect_model(int'(ST_DELETED), 1, 1, "delete");
+    operation_under_traffic(OP_DELETE, first, 0, 5000);
+    expect_model(int'(ST_ABSENT), 0, 0, "delete of an absent key");
+
+    // Aging delete: an expired key just ahead of the scan
+    aged = place_key(0, (scan_last_bucket + 24) % BUCKET_COUNT, 100, second_core - 300, KIND_EXPIRED);
+    note($sformatf("operations: expired key %017h placed in bucket %05h, the scan is at %05h", aged,
+                   bucket_of(0, aged), scan_last_bucket));
+    start = lookup_cycle;
+    found = age_deletes_run;
+    traffic_during(80);
+    while (age_deletes_run == found && lookup_cycle - start < 20000) @(posedge lookup_clk);
+    while (update_busy) @(posedge lookup_clk);
+
+    // An aging delete ends without a fence, so give its last writes time to reach the parts
+    repeat (64) @(posedge lookup_clk);
+    if (age_deletes_run == found) fail("no aging delete ran for the expired key");
+    else if (find_entry(aged) >= 0) fail("the model still holds the aged key");
+    void'(compare_image(1'b0, "after the aging delete"));
+    settle(20000);
+    end_test();
+  endtask
+
+  // Run
+  initial begin
+    int seed;
+    second_core = START_SECOND;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    void'($value$plusargs("test=%s", selected));
+    model = shun_model_create();
+    load_tables();
+
+    // Skip the power-up clear: the banks already hold the model's image
+    #1;
+    dut.updates.cleared_flag = 1'b1;
+    note("power-up clear skipped: the update engine's cleared flag was deposited and both banks were loaded by backdoor from the model");
+
+    wait (pll_lock);
+    repeat (20) @(posedge core_clk);
+    core_request = 1'b0;
+    wait (!lookup_rst && second_valid);
+    for (int p = 0; p < PORT_COUNT; p++) wait (!port_rst[p]);
+    repeat (20) @(posedge lookup_clk);
+
+    if (test_enabled("lookup_rate")) test_lookup_rate();
+    if (test_enabled("operations")) test_operations();
+
+    $display("lookup-side: %0d lookups decided, %0d dropped, %0d operations, %0d image compares, %0d errors",
+             decided_count, drop_count, operation_count, image_compares, errors);
+    foreach (failed_names[i]) $display("lookup-side: failed %s", failed_names[i]);
+    $display("%0d passed, %0d failed", tests_passed, tests_failed);
+    $finish;
+  end
