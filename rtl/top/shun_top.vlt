@@ -5,6 +5,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
 lint_off -rule PROCASSINIT -file "*rtl/top/reset_ctrl.sv"
 lint_off -rule PROCASSINIT -file "*rtl/top/fault_monitor.sv"
 lint_off -rule PROCASSINIT -file "*rtl/top/time_base.sv"
+lint_off -rule PROCASSINIT -file "*rtl/top/lookup_control.sv"
 // The hit record is kept at the top for the report upgrade and has no reader yet
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/shun_top.sv" -match "*'hit*"
 // Events are taken from the low bits of each counter, and some counters have no event
