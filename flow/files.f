@@ -3,6 +3,7 @@ rtl/generated/shun_hash_pkg.sv
 rtl/port/port_pkg.sv
 rtl/port/port_tx_pkg.sv
 rtl/host/host_pkg.sv
+rtl/lookup/update_pkg.sv
 rtl/common/sync_bits.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
@@ -21,7 +22,13 @@ rtl/port/hold_queue.sv
 rtl/port/port_tx.sv
 rtl/sram/sram_capture.sv
 rtl/sram/sram_ctrl.sv
-rtl/top/placeholders/lookup_side.sv
+rtl/lookup/exact_confirm.sv
+rtl/lookup/bank_scheduler.sv
+rtl/lookup/lookup_engine.sv
+rtl/lookup/update_issue.sv
+rtl/lookup/aging_scanner.sv
+rtl/lookup/update_engine.sv
+rtl/lookup/lookup_side.sv
 rtl/host/host_fifo.sv
 rtl/host/qspi_slave.sv
 rtl/host/host_stats.sv
@@ -31,5 +38,6 @@ rtl/top/reset_ctrl.sv
 rtl/top/fault_monitor.sv
 rtl/top/time_base.sv
 rtl/top/operation_bridge.sv
+rtl/top/lookup_control.sv
 rtl/top/port_events.sv
 rtl/top/shun_top.sv

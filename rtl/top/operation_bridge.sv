@@ -12,6 +12,7 @@ module operation_bridge
   output logic        host_completion_valid,
   input  logic        host_completion_ready,
   output completion_t host_completion,
+  output logic        held,
 
   output logic        send_valid,
   input  logic        send_ready,
@@ -44,12 +45,19 @@ module operation_bridge
       end else if (send_valid && send_ready) begin
         unsent <= 1'b0;
       end
-      if (return_valid && return_ready)
+      // Drop the resend with the completion
+      // The two crossings see the lookup reset through their own
+      // synchronizers, so a completion can still be taken in the cycle that
+      // marks the operation for sending again.
+      if (busy && return_valid && return_ready) begin
         busy <= 1'b0;
+        unsent <= 1'b0;
+      end
     end
   end
 
   assign host_ready = !busy;
+  assign held = busy;
   assign send_valid = unsent && !send_in_reset;
 
   // Pass the completion straight to the host

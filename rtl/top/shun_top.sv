@@ -124,6 +124,7 @@ module shun_top
   logic fault_clear;
   logic enforce_enable;
   logic enforce_disable;
+  logic enforce_allowed;
 
   fault_monitor faults (
     .core_clk(core_clk),
@@ -135,7 +136,7 @@ module shun_top
     .sram_rst(sram_rst),
     .watchdog_lapsed(watchdog_lapsed),
     .fault_clear(fault_clear),
-    .enforce_enable(enforce_enable),
+    .enforce_enable(enforce_enable && enforce_allowed),
     .enforce_disable(enforce_disable),
     .bypass(bypass),
     .fault_cause(fault_cause),
@@ -245,7 +246,6 @@ module shun_top
   logic [PORT_COUNT-1:0] request_rd_valid;
   logic [PORT_COUNT-1:0] request_rd_ready;
   lookup_request_t [PORT_COUNT-1:0] request_rd;
-  logic [PORT_COUNT-1:0] request_rd_in_reset;
   logic [PORT_COUNT-1:0] decision_wr_valid;
   logic [PORT_COUNT-1:0] decision_wr_ready;
   decision_t [PORT_COUNT-1:0] decision_wr;
@@ -266,7 +266,7 @@ module shun_top
       .rd_ready(request_rd_ready[p]),
       .rd_data(request_rd[p]),
       .wr_in_reset(),
-      .rd_in_reset(request_rd_in_reset[p])
+      .rd_in_reset()
     );
 
     async_fifo #(.WIDTH(DECISION_W), .DEPTH_LOG2(4)) decision_fifo (
@@ -284,10 +284,17 @@ module shun_top
       .wr_in_reset(decision_wr_in_reset[p]),
       .rd_in_reset()
     );
-
-    // Flush a port on the lookup side while either of its crossings is in reset
-    assign port_flush[p] = request_rd_in_reset[p] || decision_wr_in_reset[p];
   end
+
+  // Flush a port's lookups while its stream is in reset
+  // The decision FIFOs report their own reset to the engine, so a decision
+  // that races the flush is discarded there.
+  sync_bits #(.WIDTH(PORT_COUNT), .RESET_VALUE('1)) flush_sync (
+    .clk(lookup_clk),
+    .rst(lookup_rst),
+    .d(port_rst),
+    .q(port_flush)
+  );
 
   // Cross host operations and their completions
   logic host_operation_valid;
@@ -296,6 +303,7 @@ module shun_top
   logic host_completion_valid;
   logic host_completion_ready;
   completion_t host_completion;
+  logic operation_held;
 
   logic operation_wr_valid;
   logic operation_wr_ready;
@@ -314,6 +322,7 @@ module shun_top
     .host_completion_valid(host_completion_valid),
     .host_completion_ready(host_completion_ready),
     .host_completion(host_completion),
+    .held(operation_held),
     .send_valid(operation_wr_valid),
     .send_ready(operation_wr_ready),
     .send_operation(operation_wr),
@@ -369,8 +378,17 @@ module shun_top
   logic [BANK_COUNT-1:0] return_rd_valid;
   logic [BANK_COUNT-1:0] return_rd_ready;
   sram_return_t [BANK_COUNT-1:0] return_rd;
-  logic hit_valid;
-  hit_record_t hit;
+  logic lookup_enforcing;
+  logic tables_cleared;
+  logic table_rebuild_running;
+  logic scan_pass_done;
+
+  // Hit records for the report upgrade
+  // Nothing reads them yet. The keep holds the record and the logic behind it
+  // through synthesis, so the confirm path is placed and timed as the upgrade
+  // will find it.
+  (* keep *) logic hit_valid;
+  (* keep *) hit_record_t hit;
 
   lookup_side lookup (
     .lookup_clk(lookup_clk),
@@ -381,9 +399,11 @@ module shun_top
     .decision_valid(decision_wr_valid),
     .decision_ready(decision_wr_ready),
     .decision(decision_wr),
+    .decision_in_reset(decision_wr_in_reset),
     .port_flush(port_flush),
     .second(lookup_second),
     .second_valid(lookup_second_valid),
+    .enforcing(lookup_enforcing),
     .operation_valid(operation_rd_valid),
     .operation_ready(operation_rd_ready),
     .operation(operation_rd),
@@ -397,7 +417,53 @@ module shun_top
     .return_ready(return_rd_ready),
     .return_data(return_rd),
     .hit_valid(hit_valid),
-    .hit(hit)
+    .hit(hit),
+    // The host port has no status bit or counter for these yet
+    .update_busy(),
+    .cleared(tables_cleared),
+    .rebuild_running(table_rebuild_running),
+    .scan_pass_done(scan_pass_done),
+    .scan_late_start(),
+    .stat_lookups(),
+    .stat_filter_hits(),
+    .stat_confirmed(),
+    .stat_lookup_filter_parity(),
+    .stat_entry_parity(),
+    .stat_flushed(),
+    .stat_inserted(),
+    .stat_refreshed(),
+    .stat_deleted(),
+    .stat_absent(),
+    .stat_table_full(),
+    .stat_ttl_rejected(),
+    .stat_bad_opcode(),
+    .stat_age_deleted(),
+    .stat_moved(),
+    .stat_update_filter_parity(),
+    .stat_entry_lost(),
+    .stat_underflow()
+  );
+
+  // Gate the enforcement enable on the lookup side's state
+  lookup_control lookup_status (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .lookup_clk(lookup_clk),
+    .lookup_rst(lookup_rst),
+    .cleared(tables_cleared),
+    .rebuild_running(table_rebuild_running),
+    .second_valid(lookup_second_valid),
+    .scan_pass_done(scan_pass_done),
+    .enforcing(lookup_enforcing),
+    .second(second),
+    .bypass(bypass),
+    .fault_present(fault_present),
+    .operation_held(operation_held),
+    .operation_opcode(operation_wr.opcode),
+    .clear_completed(host_completion_valid && host_completion_ready
+                     && host_completion.status == ST_CLEARED),
+    .enforce_allowed(enforce_allowed),
+    .tables_stale()
   );
 
   // SRAM banks

@@ -13,9 +13,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/port_events.sv" -match "*_stats'*"
 // Port resets are also read as data: the hold queue samples its transmitter's reset through a
 // synchronizer, and the statistics events are muted during a port reset
 lint_off -rule SYNCASYNCNET -file "*rtl/common/reset_sync.sv" -match "*stream_reset_sync__rst*"
-// Placeholders stand in for units not yet written and ignore most of their inputs
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/placeholders/*.sv"
-lint_off -rule UNUSEDPARAM -file "*rtl/top/placeholders/*.sv"
 // Cell models carry every vendor parameter and use blocking timing code
 lint_off -file "*tb/models/ecp5/*.sv"
 lint_off -rule ZERODLY -file "*tb/models/ecp5/*.sv"
