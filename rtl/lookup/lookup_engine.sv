@@ -79,8 +79,11 @@ module lookup_engine
   assign oldest_undecided = oldest;
 
   // Take one request, round robin over the ports
-  logic [PORT_W-1:0] last_port;
+  // The port to serve is chosen a cycle ahead and held in a register, so the
+  // wide request mux in front of the table is driven from a flop. A request
+  // that appears at another port waits at most one cycle for the choice.
   logic [PORT_W-1:0] take_port;
+  logic [PORT_W-1:0] next_port;
   logic take_any;
   logic room;
   logic create;
@@ -93,21 +96,22 @@ module lookup_engine
   // the test for room is a few gates deep ahead of the wide fan-out of create.
   assign create_entry = created[3:0];
   assign room = second_valid && !(|(active & create_onehot)) && in_table != 5'(ENTRIES);
+  assign take_any = req_valid[take_port] && !port_flush[take_port];
+  assign create = room && take_any;
 
   always_comb begin
-    take_any = 1'b0;
-    take_port = '0;
+    logic found;
+    found = 1'b0;
+    next_port = take_port;
     for (int step = 1; step <= PORT_COUNT; step++) begin
       logic [PORT_W-1:0] candidate;
-      candidate = last_port + PORT_W'(step);
-      if (!take_any && req_valid[candidate] && !port_flush[candidate]) begin
-        take_any = 1'b1;
-        take_port = candidate;
+      candidate = take_port + PORT_W'(step);
+      if ((create || !take_any) && !found && req_valid[candidate] && !port_flush[candidate]) begin
+        found = 1'b1;
+        next_port = candidate;
       end
     end
   end
-
-  assign create = room && take_any;
 
   always_comb
     for (int p = 0; p < PORT_COUNT; p++)
@@ -119,13 +123,13 @@ module lookup_engine
 
   always_ff @(posedge lookup_clk or posedge lookup_rst) begin
     if (lookup_rst) begin
-      last_port <= '0;
+      take_port <= '0;
       created <= '0;
       create_onehot <= ENTRIES'(1);
       in_table <= '0;
     end else begin
+      take_port <= next_port;
       if (create) begin
-        last_port <= take_port;
         created <= created + 8'd1;
         create_onehot <= {create_onehot[ENTRIES-2:0], create_onehot[ENTRIES-1]};
       end
