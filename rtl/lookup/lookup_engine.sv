@@ -328,7 +328,7 @@ module lookup_engine
     assign counters_read = counter_memory[return_entry];
     assign counter_select = bank_ret_id[b][0] ? counters_read[COUNTER_SEL_W +: COUNTER_SEL_W]
                                               : counters_read[0 +: COUNTER_SEL_W];
-    assign lane = bank_ret_data[b][9 * counter_select[2:1] +: 9];
+    assign lane = filter_lane(bank_ret_data[b], counter_select[2:1]);
     assign counter = counter_select[0] ? lane[7:4] : lane[3:0];
 
     // The one-hot vectors are zero in a cycle without a result
