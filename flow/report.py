@@ -67,7 +67,17 @@ def synth(args):
     print("synthesis utilization")
     for label, value in rows:
         print("  %-44s %7d" % (label, value))
-    return 0
+
+    # The requirements allow no multipliers, and the flow maps without wide LUTs
+    status = 0
+    for banned, reason in (("MULT18X18D", "the requirements allow no multipliers"),
+                           ("ALU54B", "the requirements allow no multipliers"),
+                           ("PFUMX", "synth_ecp5 -nowidelut should leave no wide-LUT mux"),
+                           ("L6MUX21", "synth_ecp5 -nowidelut should leave no wide-LUT mux")):
+        if cells.get(banned, 0):
+            print("FAIL: %d %s cells: %s" % (cells[banned], banned, reason))
+            status = 1
+    return status
 
 
 # Log sections of a nextpnr run
