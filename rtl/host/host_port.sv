@@ -183,6 +183,8 @@ module host_port
   // Take the head of the command FIFO into the issue register
   // The register counts as one more command FIFO place, so the host still sees
   // COMMAND_DEPTH places in all. The opcode and TTL are judged on the way in.
+  // An empty register takes the head in every cycle, so its wide enable is the
+  // valid flag alone.
   operation_t issue;
   logic issue_valid;
   logic issue_load;
@@ -214,9 +216,9 @@ module host_port
       issue_ttl_good <= 1'b0;
       issue_plain <= 1'b0;
       issue_rebuild <= 1'b0;
-    end else if (issue_load) begin
+    end else if (!issue_valid) begin
       issue <= command_head;
-      issue_valid <= 1'b1;
+      issue_valid <= !command_empty;
       issue_ttl_good <= command_head.opcode != OP_INSERT
                      || (command_head.ttl != '0 && command_head.ttl <= SECOND_W'(TTL_MAX));
       issue_plain <= command_head.opcode == OP_INSERT || command_head.opcode == OP_DELETE
