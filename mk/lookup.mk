@@ -37,7 +37,9 @@ check-synth-lookup:
 	@awk '$$2 == "LUT4" { luts = $$1 } $$2 == "TRELLIS_FF" { flops = $$1 } \
 		END { if (luts + 0 == 0 || flops + 0 == 0) { print "synth-lookup: no LUT4 or TRELLIS_FF in the report"; \
 		exit 1 } }' $(LOOKUP_BUILD)/stat.txt
-	@echo "synth-lookup: lookup_side synthesized"
+	@awk '$$2 ~ /^(MULT18X18D|ALU54B|PFUMX|L6MUX21)$$/ { print "synth-lookup: " $$1 " " $$2 " cells, none allowed"; \
+		bad = 1 } END { exit bad }' $(LOOKUP_BUILD)/stat.txt
+	@echo "synth-lookup: lookup_side synthesized, no multiplier or wide-LUT mux"
 
 # Run four ports of lookups through both schedulers, the real crossing FIFOs and
 # two SRAM stand-ins, then a planted tag error that must fail
