@@ -507,7 +507,7 @@ module shun_top
       .rd_in_reset()
     );
 
-    async_fifo #(.WIDTH(RETURN_W), .DEPTH_LOG2(4)) return_fifo (
+    async_fifo #(.WIDTH(RETURN_W), .DEPTH_LOG2(5)) return_fifo (
       .wr_clk(sram_clk),
       .wr_rst_in(sram_rst),
       .wr_valid(return_wr_valid[b]),
