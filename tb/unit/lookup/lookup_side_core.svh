@@ -209,6 +209,7 @@
   longint delivered_count = 0;
   longint drop_count = 0;
   longint stale_decisions = 0;
+  longint requests_lost_in_reset = 0;
   int latency_max = 0;
   longint latency_sum = 0;
   int kind_lookups [KIND_COUNT];
@@ -243,8 +244,16 @@
   endfunction
 
   // Bookkeeping of a request entering its FIFO
+  // A request written while the read side is in reset is dropped with the FIFO's contents,
+  // since the write side sees that reset only through its synchronizer
   function automatic void request_written(input lookup_record record);
     record.written_at = $time;
+    if (lookup_rst || request_rd_in_reset[record.port]) begin
+      record.flushed = 1'b1;
+      flushed_records.push_back(record);
+      requests_lost_in_reset++;
+      return;
+    end
     record.floor = 2 * completions_core;
     record.allow(table_state, model_drop(record.key));
     if (op_active) record.allow(table_state - 2, pool_pre_drop[record.pool]);
@@ -320,13 +329,12 @@
           flushed_records.delete(i);
           break;
         end
-      if (record != null && value.epoch != port_epoch[port_index]) begin
-        stale_decisions++;
+      if (record == null) begin
+        fail($sformatf("port %0d delivered a decision (epoch %0d seq %0d drop %0d) for no lookup of this epoch",
+                       port_index, value.epoch, value.seq, value.drop));
         return;
       end
-      fail($sformatf("port %0d delivered a decision (epoch %0d seq %0d drop %0d) for no lookup of this epoch",
-                     port_index, value.epoch, value.seq, value.drop));
-      return;
+      if (value.epoch != port_epoch[port_index]) stale_decisions++;
     end
     if (value.drop !== record.drop)
       fail($sformatf("port %0d delivered drop %0d, the lookup side decided %0d: %s", port_index, value.drop,
@@ -361,6 +369,10 @@
     longint done_at;
     longint start_cycle;
     longint done_cycle;
+    longint first_access_cycle;
+    longint first_write_cycle;
+    longint first_fill_cycle;
+    longint first_pin_write_time;
 
     function new(input int id_value, input logic [OPCODE_W-1:0] opcode_value, input key_t key_value,
                  input logic [SECOND_W-1:0] ttl_value);
@@ -374,6 +386,10 @@
       completed_core = 1'b0;
       disturbed = 1'b0;
       starts = 0;
+      first_access_cycle = -1;
+      first_write_cycle = -1;
+      first_fill_cycle = -1;
+      first_pin_write_time = -1;
     endfunction
   endclass
 

@@ -1,5 +1,13 @@
 // Lookup-domain monitors, pin checks and image compares
 
+  // Reads placed and not yet returned, per bank
+  typedef struct {
+    logic [SRAM_TAG_W-1:0] tag;
+    logic [SRAM_ADDR_W-1:0] address;
+  } read_placed_t;
+
+  read_placed_t reads_out [BANK_COUNT][$];
+
   // Writes of the last operation's first run, from the model's program
   int trace_bank[$];
   int trace_address[$];
@@ -233,6 +241,7 @@
     if (age_active) relaxed_compare_next = 1'b1;
     age_active = 1'b0;
     expected_age.delete();
+    for (int b = 0; b < BANK_COUNT; b++) reads_out[b].delete();
     scan_count[0] = 0;
     scan_count[1] = 0;
     hits_waiting.delete();
@@ -240,10 +249,6 @@
   endfunction
 
   // Command stream, read returns and the order of placed writes
-  typedef struct {
-    logic [SRAM_TAG_W-1:0] tag;
-    logic [SRAM_ADDR_W-1:0] address;
-  } read_placed_t;
 
   typedef struct {
     int bank_index;
@@ -254,7 +259,6 @@
     longint cycle;
   } placement_t;
 
-  read_placed_t reads_out [BANK_COUNT][$];
   placement_t placements[$];
   bit log_placements = 1'b0;
   longint writes_placed = 0;
@@ -265,6 +269,12 @@
   int filter_parity_count = 0;
 
   function automatic void command_placed(input int bank_index, input sram_command_t command);
+    if (held_op != null && held_op.applied && command.tag[7:6] == SOURCE_UPDATE) begin
+      if (held_op.first_access_cycle < 0) held_op.first_access_cycle = lookup_cycle;
+      if (command.write && held_op.first_write_cycle < 0) held_op.first_write_cycle = lookup_cycle;
+      if (command.write && command.address[SRAM_ADDR_W-1] && command.address[0] && held_op.first_fill_cycle < 0)
+        held_op.first_fill_cycle = lookup_cycle;
+    end
     if (command.write) begin
       if (command.tag[7:6] != SOURCE_UPDATE)
         fail($sformatf("bank %0d placed a write to %06h from source %0d, only the update engine writes",
@@ -421,6 +431,64 @@
     return mismatches;
   endfunction
 
+  // Words that the last traced operation wrote: each must hold its old value or a value the
+  // operation wrote, and every valid entry among them must have good parity and a known tag
+  function automatic int check_torn(input string what);
+    int torn;
+    torn = 0;
+    foreach (trace_address[i]) begin
+      logic [SRAM_DATA_W-1:0] actual;
+      bit known;
+      actual = sram_word(trace_bank[i], trace_address[i]);
+      known = actual == trace_before[i];
+      foreach (trace_address[j])
+        if (trace_bank[j] == trace_bank[i] && trace_address[j] == trace_address[i] && trace_data[j] == actual)
+          known = 1'b1;
+      if (!known) begin
+        torn++;
+        fail($sformatf("%s: bank %0d word %06h is %09h, neither its old value %09h nor one the operation wrote",
+                       what, trace_bank[i], trace_address[i], actual, trace_before[i]));
+      end
+      if (trace_address[i] >= int'(BUCKET_BASE)) begin
+        logic [SRAM_DATA_W-1:0] word0;
+        logic [SRAM_DATA_W-1:0] word1;
+        int slot_address;
+        slot_address = trace_address[i] & ~1;
+        word0 = sram_word(trace_bank[i], slot_address);
+        word1 = sram_word(trace_bank[i], slot_address + 1);
+        if (word0[35] && (!(^{word0, word1}) || !known_tag.exists(64'({word0[34:0], word1[35:25]})))) begin
+          torn++;
+          fail($sformatf("%s: bank %0d slot %06h holds a torn entry %09h %09h", what, trace_bank[i], slot_address,
+                         word0, word1));
+        end
+      end
+    end
+    return torn;
+  endfunction
+
+  // Compare the words of the last traced operation; filter words may be above the model after
+  // a replay and are then taken into the model
+  function automatic int compare_traced(input string what);
+    int mismatches;
+    mismatches = 0;
+    foreach (trace_address[i]) begin
+      logic [SRAM_DATA_W-1:0] actual;
+      logic [SRAM_DATA_W-1:0] expected;
+      actual = sram_word(trace_bank[i], trace_address[i]);
+      expected = model_word(trace_bank[i], trace_address[i]);
+      if (actual === expected) continue;
+      if (trace_address[i] < int'(BUCKET_BASE) && counters_at_least(actual, expected)) begin
+        shun_model_write_word(model, trace_bank[i], trace_address[i], 64'(actual));
+        words_resynced++;
+        continue;
+      end
+      mismatches++;
+      fail($sformatf("%s: bank %0d word %06h is %09h, the model has %09h", what, trace_bank[i], trace_address[i],
+                     actual, expected));
+    end
+    return mismatches;
+  endfunction
+
   // Lookup-domain completion of the held operation
   function automatic void operation_completed();
     host_operation op;
@@ -449,6 +517,8 @@
   int pin_invalidations [BANK_COUNT];
   int pin_order_errors = 0;
 
+  longint pin_write_count = 0;
+
   function automatic void pin_order_fail(input string message);
     pin_order_errors++;
     fail(message);
@@ -460,6 +530,7 @@
                                           input logic [SRAM_ADDR_W-1:0] previous_address,
                                           input logic [SRAM_DATA_W-1:0] previous_data);
     pin_writes[bank_index]++;
+    pin_write_count++;
     if (!address[SRAM_ADDR_W-1]) return;
     if (!address[0]) begin
       if (data[35]) begin
@@ -512,6 +583,9 @@
         last_written_address = write_address[1];
         last_written_data = bank[b].dq;
       end
+      if (access && bank[b].pin_we_n === 1'b0 && held_op != null && held_op.applied &&
+          held_op.first_pin_write_time < 0)
+        held_op.first_pin_write_time = $time;
       write_valid = {write_valid[0], access && bank[b].pin_we_n === 1'b0};
       write_address = {write_address[0], bank[b].pin_address};
       write_before = {write_before[0], sram_word(b, int'(bank[b].pin_address))};

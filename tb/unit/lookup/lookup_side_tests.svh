@@ -270,7 +270,7 @@
     key_t key;
   } node_t;
 
-  task automatic build_move_tree(input key_t key, input int full_levels);
+  function automatic void build_move_tree(input key_t key, input int full_levels);
     node_t level[$];
     node_t next[$];
     for (int b = 0; b < BANK_COUNT; b++)
@@ -293,7 +293,7 @@
       end
       level = next;
     end
-  endtask
+  endfunction
 
   // A key whose four home slots are all free, in buckets the aging scan does not reach
   function automatic key_t fresh_key();
@@ -517,6 +517,301 @@
     end_test();
   endtask
 
+  // Step the second one at a time up to a value, modulo 2^24
+  task automatic step_second_to(input logic [SECOND_W-1:0] target);
+    while (second_core != target) set_second(second_core + 1'b1);
+  endtask
+
+  // Look up keys on every port now and compare each decision with the model's
+  task automatic check_keys_now(input key_t keys[$], input string what);
+    lookup_record records[$];
+    bit expected[$];
+    foreach (keys[i]) begin
+      records.push_back(queue_lookup_first(i % PORT_COUNT, pool_index_of(keys[i])));
+      expected.push_back(model_drop(keys[i]));
+    end
+    settle(5000);
+    foreach (records[i])
+      if (!records[i].decided || records[i].drop != expected[i])
+        fail($sformatf("%s: %017h decided %0d, expected %0d at second %0d", what, keys[i], records[i].drop,
+                       expected[i], second_core));
+  endtask
+
+  // Inserts that straddle the wrap of the 24-bit second (specification, TTL and expiry)
+  task automatic test_ttl_wrap();
+    key_t keys[$];
+    int ttls[$];
+    logic [SECOND_W-1:0] expiries[$];
+    begin_test("ttl_wrap");
+    step_second_to(24'd16_776_000);
+    ttls = '{3600, 1215, 1216, 1217, TTL_MAX, 1};
+    foreach (ttls[i]) begin
+      keys.push_back(fresh_key());
+      expiries.push_back(second_core + SECOND_W'(ttls[i]));
+      operation_under_traffic(OP_INSERT, keys[i], ttls[i], 5000);
+      expect_model(int'(ST_INSERTED), 0, 0, $sformatf("insert with TTL %0d", ttls[i]));
+    end
+    if (expiries[0] != 24'd2384) fail($sformatf("TTL 3600 at 16,776,000 gives expiry %0d", expiries[0]));
+    if (!model_drop(keys[0])) fail("model: the TTL 3600 key does not drop at 16,776,000");
+
+    // Step across the wrap, checking at every expiry
+    check_keys_now(keys, "after the inserts");
+    step_second_to(24'd16_777_214);
+    check_keys_now(keys, "at 16,777,214");
+    for (int i = 0; i < 4; i++) begin
+      set_second(second_core + 1'b1);
+      check_keys_now(keys, $sformatf("at second %0d", second_core));
+    end
+    step_second_to(24'd2383);
+    check_keys_now(keys, "at 2,383");
+    if (!model_drop(keys[0])) fail("model: the TTL 3600 key does not drop at 2,383");
+    set_second(24'd2384);
+    check_keys_now(keys, "at 2,384");
+    if (model_drop(keys[0])) fail("model: the TTL 3600 key still drops at 2,384");
+    end_test();
+  endtask
+
+  // TTLs outside 1 to 2^23 - 2 and opcodes that are not allowed change nothing
+  task automatic test_ttl_rejected();
+    key_t key;
+    int ttls[$];
+    begin_test("ttl_rejected");
+    key = fresh_key();
+    ttls = '{0, TTL_MAX + 1, 24'hFFFFFF};
+    foreach (ttls[i]) begin
+      operation_under_traffic(OP_INSERT, key, ttls[i], 5000);
+      expect_model(int'(ST_TTL_REJECTED), 0, 0, $sformatf("TTL %0d", ttls[i]));
+    end
+    operation_under_traffic(OP_INSERT, key, TTL_MAX, 5000);
+    expect_model(int'(ST_INSERTED), 0, 0, "the longest TTL");
+    operation_under_traffic(OP_DELETE, key, 0, 5000);
+    end_test();
+
+    begin_test("bad_opcode");
+    foreach (ttls[i]) ttls[i] = 0;
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode >= 1 && opcode <= 4) continue;
+      operation_under_traffic(4'(opcode), key, 100, 5000);
+      expect_model(int'(ST_BAD_OPCODE), 0, 0, $sformatf("opcode %0d", opcode));
+    end
+    enforcing = 1'b1;
+    operation_under_traffic(OP_REBUILD, key, 0, 5000);
+    if (last_op.status != int'(ST_BAD_OPCODE)) fail("REBUILD while enforcing was not refused");
+    enforcing = 1'b0;
+    end_test();
+  endtask
+
+  // A filter lane with bad parity is written back saturated, both counters 15, and counted
+  task automatic test_parity_update_saturates();
+    key_t key;
+    int filter_errors_model;
+    int filter_errors_counted;
+    int lanes[2];
+    int addresses[2];
+    int banks[2];
+    begin_test("parity_update_saturates");
+    key = fresh_key();
+    for (int i = 0; i < 2; i++) begin
+      int filter;
+      logic [FILTER_HASH_W-1:0] hash;
+      filter = 2 * i;
+      hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(key), key_low(key)));
+      banks[i] = filter / 2;
+      addresses[i] = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
+      // The key's own lane in partition 0, another lane of the word in partition 2
+      lanes[i] = i == 0 ? int'(hash[2:1]) : (int'(hash[2:1]) + 1) % 4;
+      backdoor_word(banks[i], addresses[i], model_word(banks[i], addresses[i]) ^ (36'h100 << (9 * lanes[i])));
+    end
+    filter_errors_model = shun_model_filter_parity_errors(model);
+    filter_errors_counted = filter_parity_count;
+    operation_under_traffic(OP_INSERT, key, 5000, 5000);
+    expect_model(int'(ST_INSERTED), 0, 0, "insert over two bad lanes");
+    if (shun_model_filter_parity_errors(model) - filter_errors_model != 2)
+      fail($sformatf("the model counted %0d bad lanes, expected 2", shun_model_filter_parity_errors(model) -
+                                                                      filter_errors_model));
+    if (filter_parity_count - filter_errors_counted != 2)
+      fail($sformatf("the update engine counted %0d bad lanes, expected 2", filter_parity_count -
+                                                                            filter_errors_counted));
+    for (int i = 0; i < 2; i++) begin
+      logic [SRAM_DATA_W-1:0] word;
+      word = sram_word(banks[i], addresses[i]);
+      if (word[9 * lanes[i] +: 9] != 9'h1FF)
+        fail($sformatf("bank %0d word %06h lane %0d is %03h after the update, not saturated (1ff)", banks[i],
+                       addresses[i], lanes[i], word[9 * lanes[i] +: 9]));
+    end
+
+    // A delete leaves the saturated counters at 15
+    operation_under_traffic(OP_DELETE, key, 0, 5000);
+    for (int i = 0; i < 2; i++)
+      if (sram_word(banks[i], addresses[i]) >> (9 * lanes[i]) & 36'h1FF != 36'h1FF)
+        fail($sformatf("bank %0d word %06h lane %0d changed after the delete", banks[i], addresses[i], lanes[i]));
+    end_test();
+  endtask
+
+  // Resets: the SRAM side (which brings the lookup side with it) or the lookup side alone
+  localparam int RESET_SRAM = 0;
+  localparam int RESET_LOOKUP = 1;
+
+  // Anchors of a reset offset
+  localparam int AT_FIRST_ACCESS = 0;
+  localparam int AT_FIRST_WRITE = 1;
+  localparam int AT_FIRST_FILL = 2;
+
+  int resets_applied = 0;
+
+  task automatic pulse_reset(input int kind, input int hold_cycles);
+    resets_applied++;
+    if (kind == RESET_SRAM) begin
+      sram_reset_pulse = 1'b1;
+      repeat (hold_cycles) @(posedge core_clk);
+      sram_reset_pulse = 1'b0;
+    end else begin
+      lookup_reset_request = 1'b1;
+      repeat (hold_cycles) @(posedge core_clk);
+      lookup_reset_request = 1'b0;
+    end
+  endtask
+
+  function automatic longint anchor_cycle(input host_operation op, input int anchor);
+    case (anchor)
+      AT_FIRST_ACCESS: return op.first_access_cycle;
+      AT_FIRST_WRITE: return op.first_write_cycle;
+      default: return op.first_fill_cycle;
+    endcase
+  endfunction
+
+  // Run one operation and reset at an offset from an anchor in its first run, in lookup_clk
+  // cycles or, with sram_offset, in sram_clk cycles. Lookups wait on every port across the
+  // reset so that each crossing is used in the first cycle it can be. Returns 0 once the
+  // offset falls after the operation's completion.
+  task automatic reset_during(input int kind, input logic [OPCODE_W-1:0] opcode, input key_t key, input int ttl,
+                              input int anchor, input int offset, input bit sram_offset, input string what,
+                              output bit in_window);
+    host_operation op;
+    longint start;
+    bit done;
+    lookup_record after;
+    int index;
+    in_window = 1'b0;
+    index = pool_index_of(key);
+    record_traces = 1'b1;
+    compare_on_completion = 1'b0;
+    second_republish_limit = 0;
+    traffic_during(3);
+    send_operation(opcode, key, 24'(ttl));
+    op = held_op;
+    start = lookup_cycle;
+    while (!op.completed_core && anchor_cycle(op, anchor) < 0 && lookup_cycle - start < 20000)
+      @(posedge lookup_clk);
+    if (anchor_cycle(op, anchor) >= 0 && !op.completed_core) begin
+      if (sram_offset) repeat (offset) @(posedge sram_clk);
+      else repeat (offset) @(posedge lookup_clk);
+      #($urandom_range(6000));
+    end
+    if (!op.completed_core && anchor_cycle(op, anchor) >= 0) begin
+      in_window = 1'b1;
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        request_gap[p] = 0;
+        repeat (2) queue_lookup(p, pick_mixed_key());
+      end
+      pulse_reset(kind, 4 + $urandom_range(8));
+      while (!lookup_rst) @(posedge lookup_clk);
+      while (lookup_rst) @(posedge lookup_clk);
+      void'(check_torn($sformatf("%s, reset at %0d", what, offset)));
+    end
+    wait_operation(20000, done);
+    if (done) void'(compare_traced($sformatf("%s, reset at %0d", what, offset)));
+    after = queue_lookup_first(offset % PORT_COUNT, index);
+    settle(20000);
+    if (done && opcode == OP_INSERT && op.expect_status == int'(ST_INSERTED) && (!after.decided || !after.drop))
+      fail($sformatf("%s, reset at %0d: %017h passes after its insert completed", what, offset, key));
+    if (done && opcode == OP_DELETE && (!after.decided || after.drop))
+      fail($sformatf("%s, reset at %0d: %017h drops after its delete completed", what, offset, key));
+    record_traces = 1'b0;
+    compare_on_completion = 1'b1;
+    second_republish_limit = 46;
+  endtask
+
+  // Sweep a reset over every offset of an operation until the offset passes its completion
+  typedef enum int {
+    SCENARIO_INSERT,
+    SCENARIO_DELETE,
+    SCENARIO_RETIRE,
+    SCENARIO_MOVE
+  } scenario_t;
+
+  key_t moved_key;
+
+  function automatic key_t build_scenario(input scenario_t scenario, output logic [OPCODE_W-1:0] opcode);
+    key_t key;
+    key = fresh_key();
+    opcode = OP_INSERT;
+    case (scenario)
+      SCENARIO_DELETE: begin
+        void'(model_load(key, 6000, second_core));
+        void'(pool_add(key, KIND_TEST));
+        opcode = OP_DELETE;
+      end
+      SCENARIO_RETIRE: begin
+        void'(place_key(0, bucket_of(0, key), 100, second_core - 200, KIND_EXPIRED));
+        void'(place_key(0, bucket_of(0, key), 8_000_000, second_core, KIND_BLOCKED));
+        void'(place_key(1, bucket_of(1, key), 8_000_000, second_core, KIND_BLOCKED));
+        void'(place_key(1, bucket_of(1, key), 8_000_000, second_core, KIND_BLOCKED));
+      end
+      SCENARIO_MOVE: begin
+        build_move_tree(key, 0);
+        moved_key = pool_key[pool_key.size() - 4];
+      end
+      default: ;
+    endcase
+    return key;
+  endfunction
+
+  task automatic reset_sweep(input string what, input int kind, input scenario_t scenario, input int anchor,
+                             input bit sram_offset, input int first_offset, input int step, input int limit);
+    bit in_window;
+    int runs;
+    int outcomes [9];
+    string outcome_text;
+    runs = 0;
+    foreach (outcomes[i]) outcomes[i] = 0;
+    for (int offset = first_offset; offset < limit; offset += step) begin
+      key_t key;
+      logic [OPCODE_W-1:0] opcode;
+      key = build_scenario(scenario, opcode);
+      reset_during(kind, opcode, key, 4000, anchor, offset, sram_offset, what, in_window);
+      if (!in_window) break;
+      runs++;
+      if (last_op != null && last_op.status >= 0 && last_op.status < 9) outcomes[last_op.status]++;
+    end
+    outcome_text = "";
+    foreach (outcomes[i])
+      if (outcomes[i] > 0) outcome_text = {outcome_text, $sformatf(", %0d %s", outcomes[i], status_name(i))};
+    note($sformatf("%s: %0d resets up to the completion%s", what, runs, outcome_text));
+    if (runs == 0) fail($sformatf("%s: no reset fell inside the operation", what));
+  endtask
+
+  // reset_before_completion: an SRAM-side reset at every cycle from an insert's first placed
+  // access to its completion; the completion never comes before the fences, and the key drops
+  task automatic test_reset_before_completion();
+    begin_test("reset_before_completion");
+    reset_sweep("reset_before_completion", RESET_SRAM, SCENARIO_INSERT, AT_FIRST_ACCESS, 1'b0, 0, 1, 400);
+    void'(compare_image(1'b1, "after reset_before_completion"));
+    end_test();
+  endtask
+
+  // reset_between_bank_writes: an SRAM-side reset at every cycle from the first write of an
+  // insert, a delete and an insert that retires an expired occupant to its completion; counters
+  // never fall below the keys that use them and none is decremented at zero
+  task automatic test_reset_between_bank_writes();
+    begin_test("reset_between_bank_writes");
+    reset_sweep("insert", RESET_SRAM, SCENARIO_INSERT, AT_FIRST_WRITE, 1'b0, 0, 1, 400);
+    reset_sweep("delete", RESET_SRAM, SCENARIO_DELETE, AT_FIRST_WRITE, 1'b0, 0, 1, 400);
+    reset_sweep("retire", RESET_SRAM, SCENARIO_RETIRE, AT_FIRST_WRITE, 1'b0, 0, 1, 400);
+    void'(compare_image(1'b1, "after reset_between_bank_writes"));
+    end_test();
+  endtask
+
   // Run
   initial begin
     int seed;
@@ -541,6 +836,11 @@
 
     if (test_enabled("lookup_rate")) test_lookup_rate();
     if (test_enabled("operations")) test_operations();
+    if (test_enabled("ttl_rejected")) test_ttl_rejected();
+    if (test_enabled("parity_update_saturates")) test_parity_update_saturates();
+    if (test_enabled("ttl_wrap")) test_ttl_wrap();
+    if (test_enabled("reset_before_completion")) test_reset_before_completion();
+    if (test_enabled("reset_between_bank_writes")) test_reset_between_bank_writes();
 
     $display("lookup-side: %0d lookups decided, %0d dropped, %0d operations, %0d image compares, %0d errors",
              decided_count, drop_count, operation_count, image_compares, errors);
