@@ -65,3 +65,46 @@ top-test-%: $(TOP_TB_BUILD)/sim/Vtop_tb
 # The real power-up clear takes about 47 ms of simulated time per bank pass
 TOP_TB_ARGS_power_up_clear := +real_clear +timeout_us=200000
 TOP_TB_LIMIT_power_up_clear := 36000
+
+# Four-state run in Icarus: no control output may be unknown after reset
+.PHONY: top-xcheck
+top-xcheck:
+	@mkdir -p $(TOP_TB_BUILD)
+	rm -f $(TOP_TB_BUILD)/xcheck.vvp
+	iverilog -g2012 -o $(TOP_TB_BUILD)/xcheck.vvp -s top_pins_xcheck_tb $(TOP_TB_DESIGN) $(TOP_TB_MODELS) \
+		tb/top/top_pins_xcheck_tb.sv 2>&1 | { grep -v "sorry: constant selects" || true; }
+	@test -s $(TOP_TB_BUILD)/xcheck.vvp
+	timeout 1800 vvp -n $(TOP_TB_BUILD)/xcheck.vvp | tee $(TOP_TB_BUILD)/xcheck.log
+	@grep -q "^PASS top-xcheck" $(TOP_TB_BUILD)/xcheck.log
+
+# Line coverage of the RTL over the smoke and directed tests, outside CI
+# The real power-up clear is left out, because it runs for hours.
+TOP_TB_COVERAGE := $(TOP_TB_BUILD)/coverage
+TOP_TB_COVERAGE_TESTS := $(filter-out power_up_clear,$(TOP_TB_TESTS))
+
+$(TOP_TB_COVERAGE)/sim/Vtop_tb: $(TOP_TB_DEPENDS)
+	@mkdir -p $(TOP_TB_COVERAGE)
+	@echo "top-coverage: building the testbench with line coverage"
+	rm -rf $(TOP_TB_COVERAGE)/sim
+	$(TOP_TB_VERILATOR) --coverage-line --Mdir $(TOP_TB_COVERAGE)/sim > $(TOP_TB_COVERAGE)/build.log 2>&1 \
+		|| { tail -40 $(TOP_TB_COVERAGE)/build.log; exit 1; }
+
+.PHONY: top-coverage
+top-coverage: $(TOP_TB_COVERAGE)/sim/Vtop_tb
+	rm -f $(TOP_TB_COVERAGE)/*.dat $(TOP_TB_COVERAGE)/coverage.info
+	@cd $(TOP_TB_COVERAGE) && for test in $(TOP_TB_COVERAGE_TESTS); do \
+		timeout 3600 ./sim/Vtop_tb +test=$$test +seed=$(TOP_TB_SEED) +verilator+coverage+file+$$test.dat \
+			> $$test.log 2>&1; \
+		result=$$(grep -E "^(PASS|FAIL) " $$test.log | tail -1); \
+		echo "top-coverage: $$test: $${result:-no verdict}"; \
+		test -s $$test.dat || { echo "top-coverage: $$test wrote no coverage data"; exit 1; }; \
+	done
+	verilator_coverage --write-info $(TOP_TB_COVERAGE)/coverage.info $(TOP_TB_COVERAGE)/*.dat
+	@awk -F'[:,]' '/^SF:/ { file = $$2; sub(/.*\/rtl\//, "rtl/", file) } \
+		/^DA:/ && file ~ /^rtl\// { lines[file]++; total++; if ($$3 > 0) { hit[file]++; covered++ } } \
+		END { if (total == 0) { print "top-coverage: no RTL lines in the coverage data"; exit 1 } \
+		      for (f in lines) printf "top-coverage: %-40s %5d of %5d lines, %5.1f%%\n", f, hit[f], lines[f], \
+		                              100 * hit[f] / lines[f] | "sort"; \
+		      close("sort"); \
+		      printf "top-coverage: RTL total %d of %d lines, %.1f%% (release bar 90%%)\n", covered, total, \
+		             100 * covered / total }' $(TOP_TB_COVERAGE)/coverage.info

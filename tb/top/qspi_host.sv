@@ -114,6 +114,16 @@ module qspi_host #(
     cs_n = 1'b0;
   endtask
 
+  // Clock a whole write frame while CS# is held low from before
+  task automatic clock_write_selected(input logic [15:0] address, input logic [31:0] data);
+    clock_nibble(COMMAND_WRITE[7:4], 1'b1);
+    clock_nibble(COMMAND_WRITE[3:0], 1'b1);
+    for (int i = 3; i >= 0; i--)
+      clock_nibble(address[4 * i +: 4], 1'b1);
+    for (int i = 7; i >= 0; i--)
+      clock_nibble(data[4 * i +: 4], 1'b1);
+  endtask
+
   task automatic release_select;
     drive = 1'b0;
     cs_n = 1'b1;

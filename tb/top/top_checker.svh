@@ -1,5 +1,12 @@
 // Scoreboard of the top-level testbench
 
+  // Note of the units that stand in as placeholders, for failure messages
+  function automatic string missing_units;
+    if (!LOOKUP_BUILT)
+      return " (the update engine is not built)";
+    return "";
+  endfunction
+
   // Model verdict for a key at a second
   function automatic bit model_drop(input key_t key, input int second);
     int filter_hit;
@@ -46,28 +53,48 @@
   function automatic void add_loss_window(input int ports, input longint unsigned start, input longint unsigned stop);
     loss_window_t window;
     window.ports = ports;
+    window.kind = WINDOW_LOSSY;
     window.start = start > LOSS_BEFORE ? start - LOSS_BEFORE : 0;
     window.stop = stop + LOSS_AFTER;
     loss_windows.push_back(window);
   endfunction
 
-  function automatic bit in_loss_window(Frame frame);
+  // Mark frames as allowed to wait longer than the latency limit for their decision, and maybe to pass
+  function automatic void add_slow_window(input int ports, input longint unsigned start, input longint unsigned stop,
+                                          input bit may_pass);
+    loss_window_t window;
+    window.ports = ports;
+    window.kind = may_pass ? WINDOW_OPEN : WINDOW_SLOW;
+    window.start = start > LATENCY_LIMIT ? start - LATENCY_LIMIT : 0;
+    window.stop = stop;
+    loss_windows.push_back(window);
+  endfunction
+
+  function automatic bit window_hit(Frame frame, input int kind);
     longint unsigned last_in;
     last_in = frame.t_in + longint'(frame.bytes.size() + 8) * 8 * NS;
     foreach (loss_windows[i])
-      if (loss_windows[i].ports[frame.port] && last_in >= loss_windows[i].start && frame.t_in <= loss_windows[i].stop)
+      if ((loss_windows[i].kind == kind || (kind == WINDOW_SLOW && loss_windows[i].kind == WINDOW_OPEN))
+          && loss_windows[i].ports[frame.port] && last_in >= loss_windows[i].start && frame.t_in <= loss_windows[i].stop)
         return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic string frame_text(Frame frame);
-    string text;
-    text = $sformatf("port %0d frame %0d (%0d bytes", frame.port, frame.id, frame.bytes.size());
-    if (frame.has_key)
-      text = {text, ", ", key_text(frame.key)};
-    if (frame.note != "")
-      text = {text, ", ", frame.note};
-    return {text, ")"};
+  function automatic bit in_loss_window(Frame frame);
+    return !frame.strict && window_hit(frame, WINDOW_LOSSY);
+  endfunction
+
+  // End of the time in which a frame's lookup decides
+  function automatic longint unsigned decision_end(Frame frame);
+    longint unsigned stop;
+    if (frame.state == FRAME_FORWARDED)
+      return frame.t_out;
+    stop = frame.t_in + LATENCY_LIMIT;
+    foreach (loss_windows[i])
+      if (loss_windows[i].kind != WINDOW_LOSSY && loss_windows[i].ports[frame.port] && frame.t_in >= loss_windows[i].start
+          && frame.t_in <= loss_windows[i].stop && loss_windows[i].stop + LATENCY_LIMIT > stop)
+        stop = loss_windows[i].stop + LATENCY_LIMIT;
+    return stop;
   endfunction
 
   // Match a frame seen leaving port out_port with the partner's input frames
@@ -159,9 +186,9 @@
 
     out_port = frame.port ^ 1;
     lost_allowed = in_loss_window(frame);
-    window_end = frame.state == FRAME_FORWARDED ? frame.t_out : frame.t_in + LATENCY_LIMIT;
+    window_end = decision_end(frame);
 
-    pass_allowed = !frame.has_key || bypass_any(frame.t_in, window_end);
+    pass_allowed = !frame.has_key || bypass_any(frame.t_in, window_end) || window_hit(frame, WINDOW_OPEN);
     drop_allowed = 1'b0;
     for (int i = 0; i < frame.sample_time.size(); i++)
       if (frame.sample_time[i] <= window_end) begin
@@ -185,7 +212,9 @@
         if (latency_file != 0)
           $fdisplay(latency_file, "%0d,%0d,%0d,%0d,%0d,%0d,%0d", frame.port, out_port, frame.id, frame.bytes.size(),
                     frame.t_in / NS, frame.t_out / NS, latency / NS);
-        if (!lost_allowed) begin
+        if (frame.note != "")
+          note($sformatf("%s forwarded with a latency of %0d ns", frame_text(frame), latency / NS));
+        if (!lost_allowed && !window_hit(frame, WINDOW_SLOW)) begin
           latency_sum += latency;
           latency_count++;
           if (latency > latency_worst) begin
@@ -201,7 +230,7 @@
             fail($sformatf("%s took %0d ns from port %0d to port %0d, above the 2 us limit", frame_text(frame),
                            latency / NS, frame.port, out_port));
         end
-        if (verbose)
+        if (verbose && frame.note == "")
           note($sformatf("%s forwarded, latency %0d ns", frame_text(frame), latency / NS));
       end
       FRAME_CUT: begin
@@ -242,7 +271,7 @@
 
     foreach (resolved[i]) begin
       frame = resolved[i];
-      window_end = frame.state == FRAME_FORWARDED ? frame.t_out : frame.t_in + LATENCY_LIMIT;
+      window_end = decision_end(frame);
       if (!at_end && (now_ps() < window_end + US || (operation_busy && operation_now.taken <= window_end)
                       || (frame.has_key && frame.sample_time.size() == 0))) begin
         keep.push_back(frame);
@@ -311,7 +340,7 @@
       fail($sformatf("tag %0d: %s %s completed %s, the model says %s%s", operation_now.tag,
                      opcode_name(operation_now.opcode), key_text(operation_now.key), status_name(status),
                      status_name(model_status),
-                     LOOKUP_BUILT ? "" : " (the update engine is not built)"));
+                     missing_units()));
     else if (verbose)
       note($sformatf("tag %0d: %s %s completed %s", operation_now.tag, opcode_name(operation_now.opcode),
                      key_text(operation_now.key), status_name(status)));
@@ -415,4 +444,167 @@
       end
     end
     return 1'b0;
+  endfunction
+
+  // SRAM commands in the order each bank takes them, write data filled in at its data edge
+  typedef struct {
+    longint unsigned at;
+    int bank;
+    bit write;
+    int address;
+    logic [35:0] data;
+    logic [35:0] old;
+    bit has_previous;
+    bit previous_write;
+    int previous_address;
+  } pin_command_t;
+
+  pin_command_t sram_log[$];
+  bit pipe_valid[2][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+  bit pipe_write[2][2];
+  bit sram_logging = 1'b0;
+  int pipe_index[2][2];
+  pin_command_t pipe_command[2][2];
+  bit previous_valid[2] = '{default: 1'b0};
+  bit previous_write[2];
+  int previous_address[2];
+  int rule_errors = 0;
+  int watch_bank = -1;
+  int watch_address = -1;
+  longint unsigned watch_seen = 0;
+  int sram_writes = 0;
+
+  function automatic bit entry_address_of(input int address);
+    return address >= BUCKET_BASE;
+  endfunction
+
+  function automatic void rule_fail(input string message);
+    rule_errors++;
+    fail(message);
+  endfunction
+
+  // Check a command at its address edge
+  function automatic void sram_address_phase(ref pin_command_t command);
+    string bank_name;
+    bank_name = command.bank == 0 ? "A" : "B";
+    if (previous_valid[command.bank] && !previous_write[command.bank]
+        && entry_address_of(previous_address[command.bank]) && previous_address[command.bank][0] == 1'b0
+        && (command.write || command.address != previous_address[command.bank] + 1))
+      rule_fail($sformatf("bank %s: read of entry word 0 at %06h is not followed by its word 1", bank_name,
+                          previous_address[command.bank]));
+    if (!command.write && entry_address_of(command.address) && command.address[0]
+        && (!previous_valid[command.bank] || previous_write[command.bank]
+            || previous_address[command.bank] != command.address - 1))
+      rule_fail($sformatf("bank %s: read of entry word 1 at %06h does not follow its word 0", bank_name,
+                          command.address));
+    command.has_previous = previous_valid[command.bank];
+    command.previous_write = previous_write[command.bank];
+    command.previous_address = previous_address[command.bank];
+    previous_valid[command.bank] = 1'b1;
+    previous_write[command.bank] = command.write;
+    previous_address[command.bank] = command.address;
+    if (command.bank == watch_bank && command.address == watch_address && !command.write && watch_seen == 0)
+      watch_seen = command.at;
+  endfunction
+
+  // Check a write at its data edge, before the SRAM stores it
+  function automatic void sram_data_phase(ref pin_command_t command);
+    logic [35:0] word1;
+    string bank_name;
+    bank_name = command.bank == 0 ? "A" : "B";
+    sram_writes++;
+    if (!entry_address_of(command.address))
+      return;
+    if (command.address[0] == 1'b0 && command.data[35]) begin
+      if (!command.has_previous || !command.previous_write || command.previous_address != command.address + 1)
+        rule_fail($sformatf("bank %s: entry word 0 at %06h made valid without its word 1 written just before",
+                            bank_name, command.address));
+    end else if (command.address[0] == 1'b0) begin
+      if (command.data !== 36'h1 && (!command.old[35] || command.data !== {1'b0, ~command.old[34], command.old[33:0]}))
+        rule_fail($sformatf("bank %s: invalidation at %06h writes %09h over %09h", bank_name, command.address,
+                            command.data, command.old));
+    end else begin
+      word1 = sram_read(command.bank, command.address - 1);
+      if (word1[35] && command.data[35:25] !== command.old[35:25])
+        rule_fail($sformatf("bank %s: word 1 at %06h of a valid entry overwritten with another tag", bank_name,
+                            command.address));
+    end
+  endfunction
+
+  // One edge of a bank's clock
+  function automatic void sram_edge(input int bank, input logic cke_n, input logic ce_n, input logic adv_ld_n,
+                                    input logic we_n, input logic [21:0] address, input logic [35:0] dq);
+    pin_command_t command;
+    if (cke_n !== 1'b0)
+      return;
+    if (pipe_valid[bank][1] && pipe_write[bank][1]) begin
+      command = pipe_command[bank][1];
+      command.data = dq;
+      command.old = sram_read(bank, command.address);
+      sram_data_phase(command);
+      if (sram_logging && pipe_index[bank][1] >= 0 && pipe_index[bank][1] < sram_log.size())
+        sram_log[pipe_index[bank][1]] = command;
+    end
+    pipe_valid[bank][1] = pipe_valid[bank][0];
+    pipe_write[bank][1] = pipe_write[bank][0];
+    pipe_command[bank][1] = pipe_command[bank][0];
+    pipe_index[bank][1] = pipe_index[bank][0];
+    pipe_valid[bank][0] = ce_n === 1'b0 && adv_ld_n === 1'b0;
+    pipe_write[bank][0] = we_n === 1'b0;
+    pipe_index[bank][0] = -1;
+    if (pipe_valid[bank][0]) begin
+      command.at = now_ps();
+      command.bank = bank;
+      command.write = we_n === 1'b0;
+      command.address = int'(address);
+      command.data = 'x;
+      command.old = 'x;
+      sram_address_phase(command);
+      pipe_command[bank][0] = command;
+      if (sram_logging) begin
+        pipe_index[bank][0] = sram_log.size();
+        sram_log.push_back(command);
+      end
+    end
+  endfunction
+
+  // Entry writes at the pins against the rules and the model's program
+  function automatic void compare_traced_writes(input int opcode, input key_t key);
+    int kind;
+    int bank;
+    int address;
+    longint unsigned data;
+    int model_writes[2][$];
+    longint unsigned model_data[2][$];
+    int design_writes[2][$];
+    logic [35:0] design_data[2][$];
+    int mismatches;
+    for (int i = 0; i < shun_model_trace_length(model); i++)
+      if (shun_model_trace_step(model, i, kind, bank, address, data) != 0 && kind == 1) begin
+        model_writes[bank].push_back(address);
+        model_data[bank].push_back(data);
+      end
+    foreach (sram_log[i])
+      if (sram_log[i].write) begin
+        design_writes[sram_log[i].bank].push_back(sram_log[i].address);
+        design_data[sram_log[i].bank].push_back(sram_log[i].data);
+      end
+    mismatches = 0;
+    for (int b = 0; b < 2; b++) begin
+      if (design_writes[b].size() != model_writes[b].size()) begin
+        mismatches++;
+        fail($sformatf("%s %s: bank %s took %0d writes, the model's program has %0d", opcode_name(opcode),
+                       key_text(key), b == 0 ? "A" : "B", design_writes[b].size(), model_writes[b].size()));
+      end
+      for (int i = 0; i < design_writes[b].size() && i < model_writes[b].size(); i++)
+        if (design_writes[b][i] != model_writes[b][i] || design_data[b][i] !== 36'(model_data[b][i])) begin
+          mismatches++;
+          fail($sformatf("%s %s: write %0d of bank %s is %06h = %09h, the model writes %06h = %09h",
+                         opcode_name(opcode), key_text(key), i, b == 0 ? "A" : "B", design_writes[b][i],
+                         design_data[b][i], model_writes[b][i], model_data[b][i]));
+        end
+    end
+    if (mismatches == 0)
+      note($sformatf("%s %s: %0d writes in bank A and %0d in bank B, in the model's order", opcode_name(opcode),
+                     key_text(key), design_writes[0].size(), design_writes[1].size()));
   endfunction

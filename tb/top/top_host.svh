@@ -22,7 +22,7 @@
   function automatic void skip_power_up_clear;
     if (real_clear)
       return;
-    if (deposit("update_engine", "cleared", 1))
+    if (deposit("update_engine", "cleared_flag", 1) || deposit("update_engine", "cleared", 1))
       note("power-up clear skipped: the update engine's cleared flag was deposited and both banks were loaded by backdoor from the model");
     else
       fail("cannot skip the power-up clear: no update_engine scope with a public 'cleared' flag (the update engine is not built)");
@@ -33,6 +33,7 @@
     if (!deposit("time_base", "second_count", second))
       fail("cannot deposit the second counter: time_base.second_count is not public");
     void'(deposit("time_base", "prescale", 0));
+    second_deposited = 1'b1;
     second_before = second_now;
     second_now = second;
     second_step_time = now_ps();
@@ -49,12 +50,45 @@
   endtask
 
   // Register access
+  // Every QSPI frame is run by one process, so that the nibble loops of the
+  // host model are compiled once rather than at every call.
+  HostAccess host_accesses[$];
+
+  task automatic host_access(HostAccess access);
+    host_accesses.push_back(access);
+    while (!access.done)
+      @(posedge osc_clk);
+  endtask
+
+  task automatic write_words(input logic [15:0] address, input logic [31:0] words[$]);
+    HostAccess access;
+    access = new;
+    access.write = 1'b1;
+    access.address = address;
+    access.words = words;
+    host_access(access);
+  endtask
+
+  task automatic read_words(input logic [15:0] address, input int count, output logic [31:0] words[$]);
+    HostAccess access;
+    access = new;
+    access.write = 1'b0;
+    access.address = address;
+    access.count = count;
+    host_access(access);
+    words = access.words;
+  endtask
+
   task automatic write_register(input logic [15:0] address, input logic [31:0] value);
-    host.write_register(address, value);
+    logic [31:0] words[$];
+    words.push_back(value);
+    write_words(address, words);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
-    host.read_register(address, value);
+    logic [31:0] words[$];
+    read_words(address, 1, words);
+    value = words[0];
   endtask
 
   // Queue an operation with one burst from OP_KEY_LOW
@@ -66,7 +100,7 @@
     words.push_back(key.low[63:32]);
     words.push_back({key.high[0], 7'b0, 24'(ttl)});
     words.push_back({12'b0, 4'(opcode), 16'(tag)});
-    host.write_words(REG_OP_KEY_LOW, words);
+    write_words(REG_OP_KEY_LOW, words);
     host_expected.push_back(tag);
     if (opcode != OP_INSERT && opcode != OP_DELETE && opcode != OP_REBUILD && opcode != OP_CLEAR)
       local_status[tag] = ST_BAD_OPCODE;
@@ -77,7 +111,7 @@
   // Pop one completion from STATUS_HEAD and check it against the bridge
   task automatic pop_completion(output bit valid, output int tag, output int status, output int detail);
     logic [31:0] words[$];
-    host.read_words(REG_STATUS_HEAD, 2, words);
+    read_words(REG_STATUS_HEAD, 2, words);
     valid = words[0][31];
     tag = int'(words[0][15:0]);
     status = int'(words[0][19:16]);
@@ -123,17 +157,36 @@
     end
     status = -1;
     fail($sformatf("tag %0d had no completion within %0d us%s", tag, limit_us,
-                   LOOKUP_BUILT ? "" : " (the update engine is not built)"));
+                   missing_units()));
   endtask
 
-  // Run one operation to its completion
+  // Run one operation to its completion, through the operation process
+  longint unsigned operation_limit_us = 200;
+  OperationRequest operation_requests[$];
+  bit trace_next_operation = 1'b0;
+
   task automatic run_operation(input int opcode, input key_t key, input int ttl, input int want, output int status);
+    OperationRequest request;
+    request = new;
+    request.opcode = opcode;
+    request.key = key;
+    request.ttl = ttl;
+    request.want = want;
+    request.trace = trace_next_operation;
+    trace_next_operation = 1'b0;
+    operation_requests.push_back(request);
+    while (!request.done)
+      @(posedge osc_clk);
+    status = request.status;
+  endtask
+
+  task automatic run_operation_now(input int opcode, input key_t key, input int ttl, input int want, output int status);
     int tag;
     queue_operation(opcode, key, ttl, tag);
-    wait_completion(tag, 200, status);
+    wait_completion(tag, operation_limit_us, status);
     if (want >= 0 && status != want)
       fail($sformatf("%s %s ttl %0d completed %s, expected %s%s", opcode_name(opcode), key_text(key), ttl,
-                     status_name(status), status_name(want), LOOKUP_BUILT ? "" : " (the update engine is not built)"));
+                     status_name(status), status_name(want), missing_units()));
   endtask
 
   // Wait until every queued operation has its completion
@@ -151,7 +204,7 @@
     end
     if (host_expected.size() != 0)
       fail($sformatf("%0d operations had no completion within %0d us%s", host_expected.size(), limit_us,
-                     LOOKUP_BUILT ? "" : " (the update engine is not built)"));
+                     missing_units()));
   endtask
 
   // Clear faults and wait for FAULT bits 0 to 4 to read 0
@@ -214,6 +267,16 @@
   // Read a statistics counter
   task automatic read_statistic(input int index, output longint unsigned value);
     logic [31:0] words[$];
-    host.read_words(16'(REG_STAT_BASE + 8 * index), 2, words);
+    read_words(16'(REG_STAT_BASE + 8 * index), 2, words);
     value = {words[1], words[0]};
+  endtask
+
+  // Compare the tables with the model, through the settling process
+  task automatic check_tables(input bit counters_may_be_high, input string when);
+    table_high = counters_may_be_high;
+    table_when = when;
+    table_done = 1'b0;
+    table_request = 1'b1;
+    while (!table_done)
+      #(100 * NS);
   endtask

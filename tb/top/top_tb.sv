@@ -126,7 +126,7 @@ module top_tb;
 
   // Failures and notes
   int errors = 0;
-  int error_limit = 40;
+  int error_limit = 60;
 
   function automatic void fail(input string message);
     errors++;
@@ -171,8 +171,14 @@ module top_tb;
   bit bypass_value[$];
 
   // Windows in which frames of some source ports may be lost or cut
+  // Kinds of window: frames may be lost, may be slow, or may be slow and pass
+  localparam int WINDOW_LOSSY = 0;
+  localparam int WINDOW_SLOW = 1;
+  localparam int WINDOW_OPEN = 2;
+
   typedef struct {
     int ports;
+    int kind;
     longint unsigned start;
     longint unsigned stop;
   } loss_window_t;
@@ -204,6 +210,7 @@ module top_tb;
   // Second history for the expiry allowance
   int second_now = 0;
   int second_before = 0;
+  bit second_deposited = 1'b0;
   longint unsigned second_step_time = 0;
 
 `include "top_checker.svh"
@@ -284,6 +291,14 @@ module top_tb;
     end
   end
 
+  // Watch the commands at both banks' pins as the SRAM model takes them
+
+  always @(posedge sram_a_clk)
+    sram_edge(0, sram_a_cke_n, sram_a_ce_n, sram_a_adv_ld_n, sram_a_we_n, sram_a_address, sram_a_dq);
+
+  always @(posedge sram_b_clk)
+    sram_edge(1, sram_b_cke_n, sram_b_ce_n, sram_b_adv_ld_n, sram_b_we_n, sram_b_address, sram_b_dq);
+
   // Watch the operation handshakes, the second and bypass every core cycle
   always @(posedge osc_clk) begin
     if (dut.host_operation_valid && dut.host_operation_ready)
@@ -292,8 +307,16 @@ module top_tb;
       operation_acked(dut.host_completion);
     if (operation_busy && dut.lookup_rst)
       operation_now.replayed = 1'b1;
-    if (int'(dut.second) != second_now)
+    if (operation_busy && dut.core_rst) begin
+      note($sformatf("tag %0d lost with the core reset", operation_now.tag));
+      operation_busy = 1'b0;
+    end
+    if (int'(dut.second) != second_now) begin
+      if (int'(dut.second) != ((second_now + 1) & SECOND_MASK) && !second_deposited)
+        fail($sformatf("the second counter moved from %0d to %0d", second_now, dut.second));
+      second_deposited = 1'b0;
       second_stepped(int'(dut.second));
+    end
     if (bypass_value.size() == 0 || bypass_a !== bypass_value[$]) begin
       bypass_time.push_back(now_ps());
       bypass_value.push_back(bypass_a === 1'b1);
@@ -302,10 +325,63 @@ module top_tb;
       fail($sformatf("bypass_a is %b and bypass_b is %b", bypass_a, bypass_b));
   end
 
-  // Settle frames whose window has closed
+  // Run the host's QSPI frames one at a time
+  initial begin : host_server
+    HostAccess access;
+    forever begin
+      @(posedge osc_clk);
+      while (host_accesses.size() != 0) begin
+        access = host_accesses.pop_front();
+        if (access.write)
+          host.write_words(access.address, access.words);
+        else
+          host.read_words(access.address, access.count, access.words);
+        access.done = 1'b1;
+      end
+    end
+  end
+
+  // Run operations one at a time
+  initial begin : operation_server
+    OperationRequest request;
+    forever begin
+      @(posedge osc_clk);
+      while (operation_requests.size() != 0) begin
+        request = operation_requests.pop_front();
+        if (request.trace) begin
+          sram_log = {};
+          sram_logging = 1'b1;
+        end
+        run_operation_now(request.opcode, request.key, request.ttl, request.want, request.status);
+        if (request.trace) begin
+          sram_logging = 1'b0;
+          compare_traced_writes(request.opcode, request.key);
+        end
+        request.done = 1'b1;
+      end
+    end
+  end
+
+  // Settle frames whose window has closed, and every frame when asked
+  bit sweep_all = 1'b0;
+  bit sweep_done = 1'b0;
+  bit table_request = 1'b0;
+  bit table_high;
+  string table_when;
+  bit table_done;
+
   always begin
     #(US);
-    finalize_frames(1'b0);
+    finalize_frames(sweep_all);
+    if (sweep_all) begin
+      sweep_all = 1'b0;
+      sweep_done = 1'b1;
+    end
+    if (table_request) begin
+      void'(compare_tables(table_high, table_when));
+      table_request = 1'b0;
+      table_done = 1'b1;
+    end
   end
 
   // Stop a run that hangs
@@ -326,6 +402,7 @@ module top_tb;
     void'($value$plusargs("operations=%d", operation_count));
     void'($value$plusargs("second=%d", initial_second));
     void'($value$plusargs("osc_ppb=%d", osc_ppb));
+    void'($value$plusargs("error_limit=%d", error_limit));
     real_clear = $test$plusargs("real_clear");
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));

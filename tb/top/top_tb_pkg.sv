@@ -2,6 +2,7 @@
 `timescale 1ps / 1ps
 
 package top_tb_pkg;
+  import shun_model_dpi_pkg::*;
 
   // Registers of the host port
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -72,6 +73,7 @@ package top_tb_pkg;
   localparam int MIN_FRAME_BYTES = 64;
 
   function automatic string status_name(input int status);
+    /* verilator no_inline_task */
     case (status)
       ST_INSERTED: return "INSERTED";
       ST_REFRESHED: return "REFRESHED";
@@ -87,6 +89,7 @@ package top_tb_pkg;
   endfunction
 
   function automatic string opcode_name(input int opcode);
+    /* verilator no_inline_task */
     case (opcode)
       OP_INSERT: return "INSERT";
       OP_DELETE: return "DELETE";
@@ -118,6 +121,7 @@ package top_tb_pkg;
   endfunction
 
   function automatic string key_text(input key_t key);
+    /* verilator no_inline_task */
     if (key.high[0])
       return $sformatf("ipv6 %04h:%04h:%04h:%04h::/64", key.low[63:48], key.low[47:32], key.low[31:16],
                        key.low[15:0]);
@@ -140,6 +144,26 @@ package top_tb_pkg;
       result = result[0] ? (result >> 1) ^ 32'hEDB88320 : result >> 1;
     return result;
   endfunction
+
+  // One QSPI frame for the host model to run
+  class HostAccess;
+    bit write;
+    logic [15:0] address;
+    logic [31:0] words[$];
+    int count;
+    bit done;
+  endclass
+
+  // One operation for the operation process to run to its completion
+  class OperationRequest;
+    int opcode;
+    key_t key;
+    int ttl;
+    int want;
+    bit trace;
+    int status;
+    bit done;
+  endclass
 
   // Frame kinds of the traffic mix
   typedef enum int {
@@ -181,8 +205,7 @@ package top_tb_pkg;
     bit sample_drop[$];
     longint unsigned sample_time[$];
     bit must_pass_bypass;
-    bit may_be_lost;
-    bit may_be_cut;
+    bit strict;
     string note;
 
     // Outcome
@@ -199,6 +222,7 @@ package top_tb_pkg;
   // Build the bytes of a frame, FCS included
   function automatic void frame_build(Frame frame, input int length, input key_t key, input int tpid_mix,
                                       input logic [15:0] other_type);
+    /* verilator no_inline_task */
     logic [7:0] header[$];
     logic [31:0] crc;
     logic [15:0] tpids[3];
@@ -277,6 +301,99 @@ package top_tb_pkg;
     frame.out_length = length > MAX_FRAME_BYTES ? MAX_FRAME_BYTES : length;
     frame.bad_trailer = frame.fcs_error || frame.error_length > 0 || length < MIN_FRAME_BYTES
                         || length > MAX_FRAME_BYTES;
+  endfunction
+
+  function automatic string frame_text(Frame frame);
+    /* verilator no_inline_task */
+    string text;
+    text = $sformatf("port %0d frame %0d (%0d bytes", frame.port, frame.id, frame.bytes.size());
+    if (frame.has_key)
+      text = {text, ", ", key_text(frame.key)};
+    if (frame.note != "")
+      text = {text, ", ", frame.note};
+    return {text, ")"};
+  endfunction
+
+  // Read the key by position as the specification describes
+  function automatic bit expected_key(Frame frame, output key_t key, output int key_end);
+    /* verilator no_inline_task */
+    int offset;
+    int tags;
+    logic [15:0] ethertype;
+    key = '{0, 0};
+    key_end = -1;
+    offset = 12;
+    tags = 0;
+    forever begin
+      if (frame.bytes.size() < offset + 2)
+        return 1'b0;
+      ethertype = {frame.bytes[offset], frame.bytes[offset + 1]};
+      if (!(ethertype inside {16'h8100, 16'h88A8, 16'h9100}))
+        break;
+      tags++;
+      if (tags == 3)
+        return 1'b0;
+      offset += 4;
+    end
+    offset += 2;
+    if (ethertype == 16'h0800) begin
+      key_end = offset + 15;
+      if (frame.bytes.size() <= key_end)
+        return 1'b0;
+      for (int i = 12; i < 16; i++)
+        key.low = {key.low[55:0], frame.bytes[offset + i]};
+      return 1'b1;
+    end
+    if (ethertype == 16'h86DD) begin
+      key_end = offset + 15;
+      if (frame.bytes.size() <= key_end)
+        return 1'b0;
+      key.high = 1;
+      for (int i = 8; i < 16; i++)
+        key.low = {key.low[55:0], frame.bytes[offset + i]};
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Build a frame and learn its key from the model's parser
+  function automatic Frame frame_make(input chandle model, input int port, input int id, input frame_kind_t kind,
+                                      input int tags, input int length, input key_t key, input bit fcs_error,
+                                      input int error_at, input int tpid_mix);
+    /* verilator no_inline_task */
+    Frame frame;
+    longint unsigned key_high;
+    longint unsigned key_low;
+    int has_key;
+    key_t position_key;
+    int key_end;
+    bit position_has;
+
+    frame = new;
+    frame.port = port;
+    frame.id = id;
+    frame.kind = kind;
+    frame.tags = tags;
+    frame.fcs_error = fcs_error;
+    if (error_at >= 0) begin
+      frame.error_start = error_at;
+      frame.error_length = 1;
+    end
+    frame_build(frame, length, key, tpid_mix, 16'h88B5);
+
+    shun_model_frame_begin(model);
+    foreach (frame.bytes[i])
+      shun_model_frame_byte(model, int'(frame.bytes[i]));
+    has_key = shun_model_frame_end(model, key_high, key_low);
+    frame.has_key = has_key != 0;
+    frame.key = '{key_high, key_low};
+
+    position_has = expected_key(frame, position_key, key_end);
+    if (position_has != frame.has_key || (position_has && position_key != frame.key))
+      $fatal(1, "the model's parser reads %s from %s, the specification reads %s", frame.has_key ?
+             key_text(frame.key) : "no key", frame_text(frame), position_has ? key_text(position_key) : "no key");
+    frame.key_end = frame.has_key ? key_end : 0;
+    return frame;
   endfunction
 
 endpackage

@@ -31,7 +31,6 @@
     int status;
     require_lookup();
     require_sram_controller();
-    start_run(100_000, 1'b1);
 
     note($sformatf("traffic: %0d frames a port with %0d operations", frames_per_port, operation_count));
     fork
@@ -62,12 +61,905 @@
 
     drain_traffic();
     drain_completions(100);
-    void'(compare_tables(1'b0, "after the smoke run"));
+    check_tables(1'b0, "after the smoke run");
+  endtask
+
+  // Traffic on every port until stopped
+  bit traffic_stop = 1'b0;
+  int traffic_running = 0;
+
+  task automatic run_traffic_until_stop(input int port);
+    traffic_running++;
+    while (!traffic_stop) begin
+      if (send_queue[port].size() >= 2 || traffic_paused[port])
+        #(100 * NS);
+      else
+        send_queue[port].push_back(random_frame(port));
+    end
+    traffic_running--;
+  endtask
+
+  task automatic start_traffic;
+    traffic_stop = 1'b0;
+    fork
+      run_traffic_until_stop(0);
+      run_traffic_until_stop(1);
+      run_traffic_until_stop(2);
+      run_traffic_until_stop(3);
+    join_none
+    #(NS);
+  endtask
+
+  task automatic stop_traffic;
+    traffic_stop = 1'b1;
+    wait (traffic_running == 0);
+    traffic_stop = 1'b0;
+  endtask
+
+  // A frame that carries a given key
+  function automatic Frame key_frame(input int port, input key_t key, input int length, input int tags);
+    return make_frame(port, key.high[0] ? KIND_IPV6 : KIND_IPV4, tags, length, key, 1'b0, -1);
+  endfunction
+
+  // Send a few frames of each key on every port
+  task automatic frames_of(input key_t keys[$], input int each);
+    for (int round = 0; round < each; round++)
+      foreach (keys[k])
+        send_frame(key_frame((k + round) % 4, keys[k], 64 + 8 * k, k % 3));
+  endtask
+
+  // Bucket index of a key in a bank, and entry addresses
+  function automatic int bucket_of(input key_t key, input int bank);
+    return shun_model_bucket_index(bank, key.high, key.low);
+  endfunction
+
+  function automatic int entry_address(input int bucket, input int slot, input int word);
+    return BUCKET_BASE | (bucket << 2) | (slot << 1) | word;
+  endfunction
+
+  // An IPv4 key whose bucket in bank A is the given one
+  function automatic key_t key_in_bucket_a(input int bucket);
+    key_t key;
+    logic [12:0] tag;
+    do begin
+      tag = 13'($urandom);
+      key = ipv4_key({tag, 19'(bucket ^ shun_model_bucket_hash(0, 64'(tag)))});
+    end while (model_drop(key, second_now) || key inside {operation_keys});
+    return key;
+  endfunction
+
+  // An IPv4 key whose bucket in bank B is the given one, and the bank A bucket it then has
+  function automatic key_t key_in_bucket_b(input int bucket, output int bucket_a);
+    key_t key;
+    logic [12:0] tag;
+    do begin
+      tag = 13'($urandom);
+      key = ipv4_key({tag, 19'(bucket ^ shun_model_bucket_hash(1, 64'(tag)))});
+    end while (model_drop(key, second_now) || key inside {operation_keys});
+    bucket_a = bucket_of(key, 0);
+    return key;
+  endfunction
+
+  // Expiry of the design's valid copy of a key, or -1
+  function automatic int design_expiry(input key_t key);
+    longint unsigned tag;
+    int bucket;
+    logic [35:0] word0;
+    logic [35:0] word1;
+    tag = key_tag(key);
+    for (int bank = 0; bank < 2; bank++) begin
+      bucket = bucket_of(key, bank);
+      for (int slot = 0; slot < 2; slot++) begin
+        word0 = sram_read(bank, entry_address(bucket, slot, 0));
+        word1 = sram_read(bank, entry_address(bucket, slot, 1));
+        if (word0[35] && ^{word0, word1} && {word0[34:0], word1[35:25]} == tag[45:0])
+          return int'(word1[24:1]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_expiry(input key_t key, input int expiry);
+    int stored;
+    stored = design_expiry(key);
+    if (stored != expiry)
+      fail($sformatf("%s is stored with expiry %0d, expected %0d", key_text(key), stored, expiry));
+    else
+      note($sformatf("%s is stored with expiry %0d", key_text(key), stored));
+  endfunction
+
+  // Bypass must be entered within 100 ns of a lookup-side reset
+  task automatic expect_bypass_after(input longint unsigned reset_at, input string what);
+    longint unsigned deadline;
+    deadline = reset_at + 2 * US;
+    while (bypass_a !== 1'b1 && now_ps() < deadline)
+      @(posedge osc_clk);
+    if (bypass_a !== 1'b1)
+      fail($sformatf("%s: no bypass within 2 us", what));
+    else if (now_ps() - reset_at > 100 * NS + 16 * NS)
+      fail($sformatf("%s: bypass %0d ns after the reset, above 0.1 us", what, (now_ps() - reset_at) / NS));
+    else
+      note($sformatf("%s: bypass %0d ns after the reset", what, (now_ps() - reset_at) / NS));
+  endtask
+
+  // Host soft resets
+  task automatic control_resets(input logic [31:0] value);
+    write_register(REG_CONTROL, value);
+  endtask
+
+  // A 64-byte frame behind 1,518-byte and 2,048-byte frames on every port
+  task automatic long_then_short(input int port, input int rounds);
+    Frame frame;
+    int lengths[2];
+    lengths[0] = 1518;
+    lengths[1] = 2048;
+    for (int round = 0; round < rounds; round++)
+      foreach (lengths[i]) begin
+        frame = key_frame(port, round == 1 ? blocked_keys[port] : clean_key(1'b0), lengths[i], i);
+        frame.note = "long";
+        send_frame(frame);
+        frame = key_frame(port, clean_key(round % 2 == 1), 64, 2);
+        frame.note = $sformatf("64 bytes behind %0d", lengths[i]);
+        send_frame(frame);
+      end
+  endtask
+
+  task automatic test_latency_behind_long;
+    require_lookup();
+    require_sram_controller();
+    note("each port: 1,518 and 2,048-byte frames, each followed by a 64-byte frame with two tags, with operations running");
+    fork
+      long_then_short(0, 3);
+      long_then_short(1, 3);
+      long_then_short(2, 3);
+      long_then_short(3, 3);
+      run_operations(8);
+    join
+    drain_traffic();
+    drain_completions(100);
+    if (latency_count_64 == 0)
+      fail("no 64-byte frame was forwarded");
+    else if (latency_worst_64 <= LATENCY_TARGET)
+      note($sformatf("64-byte frames behind long frames: worst %0d ns, within the 1.25 us target and the 2 us limit",
+                     latency_worst_64 / NS));
+    else
+      note($sformatf("64-byte frames behind long frames: worst %0d ns, above the 1.25 us target", latency_worst_64 / NS));
+  endtask
+
+  // A lost link on port 1 with lookups in flight while operations continue
+  task automatic test_link_drop_midtraffic;
+    longint unsigned down_at;
+    longint unsigned up_at;
+    longint unsigned value;
+    int acknowledged;
+    bit operations_done;
+    logic [3:0] epoch_before;
+    Frame frame;
+    require_lookup();
+    require_sram_controller();
+    operations_done = 1'b0;
+    operations_stop = 1'b0;
+    start_traffic();
+    fork
+      begin
+        run_operations(1_000_000);
+        operations_done = 1'b1;
+      end
+    join_none
+    #(15 * US);
+
+    // Fill port 1 with blocked keys so that its lookups are in flight at the drop
+    traffic_paused[1] = 1'b1;
+    wait (send_queue[1].size() == 0);
+    for (int i = 0; i < 6; i++)
+      send_frame(key_frame(1, blocked_keys[i], 64, i % 3));
+    wait (send_queue[1].size() == 0);
+    #(400 * NS);
+    epoch_before = dut.epoch[1];
+    acknowledged = completions_at_bridge;
+    down_at = now_ps();
+    note("port 1 link down");
+    phy_link[1] = 1'b0;
+    port[1].phy.link = 1'b0;
+    port[1].phy.paused = 1'b1;
+    #(40 * US);
+    acknowledged = completions_at_bridge - acknowledged;
+    if (acknowledged == 0)
+      fail("no operation was acknowledged while port 1's link was down");
+    else
+      note($sformatf("%0d operations acknowledged while the link was down", acknowledged));
+
+    phy_link[1] = 1'b1;
+    port[1].phy.link = 1'b1;
+    wait (dut.port_rst[1] === 1'b0);
+    up_at = now_ps();
+    add_loss_window(4'b0011, down_at, up_at);
+    note("port 1 link up");
+    if (dut.epoch[1] == epoch_before)
+      fail("port 1's epoch did not change across its reset");
+
+    // Clean keys first after the return, so that a stale drop shows
+    port[1].phy.paused = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      frame = key_frame(1, i < 4 ? clean_key(i % 2 == 1) : blocked_keys[i + 2], 64, i % 3);
+      frame.strict = 1'b1;
+      frame.note = "after the link returned";
+      send_frame(frame);
+    end
+    wait (send_queue[1].size() == 0);
+    traffic_paused[1] = 1'b0;
+    #(30 * US);
+    operations_stop = 1'b1;
+    stop_traffic();
+    wait (operations_done);
+    operations_stop = 1'b0;
+    drain_traffic();
+    drain_completions(100);
+    read_statistic(16 + 7, value);
+    if (value == 0)
+      fail("LINK_LOSSES of port 1 reads 0");
+    if (frames_lost[2] != 0 || frames_lost[3] != 0)
+      fail("ports 2 and 3 lost frames during port 1's outage");
+  endtask
+
+  // Inserts that straddle the wrap of the 24-bit second counter
+  task automatic test_ttl_wrap;
+    key_t wrap_key;
+    key_t zero_key;
+    key_t two_key;
+    int status;
+    require_lookup();
+    require_sram_controller();
+    note($sformatf("second deposited as %0d", initial_second));
+
+    wrap_key = clean_key(1'b0);
+    run_operation(OP_INSERT, wrap_key, 3600, ST_INSERTED, status);
+    expect_expiry(wrap_key, (initial_second + 3600) & SECOND_MASK);
+
+    set_second(SECOND_MASK - 1);
+    #(2 * US);
+    zero_key = clean_key(1'b0);
+    two_key = clean_key(1'b1);
+    run_operation(OP_INSERT, zero_key, 2, ST_INSERTED, status);
+    run_operation(OP_INSERT, two_key, 4, ST_INSERTED, status);
+    expect_expiry(zero_key, 0);
+    expect_expiry(two_key, 2);
+
+    operation_keys = {wrap_key, zero_key, two_key};
+    operation_share = 45;
+    long_frames = 1'b0;
+    start_traffic();
+    for (int step = 0; step < 4; step++) begin
+      #(12 * US);
+      step_second();
+      note($sformatf("second %0d", int'(dut.second)));
+    end
+    #(12 * US);
+    stop_traffic();
+    drain_traffic();
+    check_tables(1'b0, "after the wrap");
+  endtask
+
+  // TTLs outside 1 to 2^23 - 2 are refused and change nothing
+  task automatic test_ttl_rejected;
+    key_t present;
+    key_t absent;
+    int status;
+    int detail;
+    int writes;
+    int ttls[4];
+    require_lookup();
+    require_sram_controller();
+    present = blocked_keys[0];
+    absent = clean_key(1'b0);
+    ttls[0] = 0;
+    ttls[1] = TTL_MAX + 1;
+    ttls[2] = SECOND_MASK;
+    ttls[3] = 1 << 23;
+
+    writes = sram_writes;
+    foreach (ttls[i]) begin
+      run_operation(OP_INSERT, absent, ttls[i], ST_TTL_REJECTED, status);
+      run_operation(OP_INSERT, present, ttls[i], ST_TTL_REJECTED, status);
+      if (shun_model_apply(model, OP_INSERT, absent.high, absent.low, ttls[i], second_now, detail) != ST_TTL_REJECTED)
+        fail($sformatf("the model accepts a TTL of %0d", ttls[i]));
+    end
+    if (sram_writes != writes)
+      fail($sformatf("rejected INSERTs wrote %0d SRAM words", sram_writes - writes));
+    frames_of({present, absent}, 3);
+    drain_traffic();
+
+    run_operation(OP_INSERT, absent, TTL_MAX, ST_INSERTED, status);
+    expect_expiry(absent, (second_now + TTL_MAX) & SECOND_MASK);
+    run_operation(OP_INSERT, present, 1, ST_REFRESHED, status);
+    frames_of({present, absent}, 3);
+    drain_traffic();
+    check_tables(1'b0, "after the rejected and accepted TTLs");
+  endtask
+
+  // A conditional aging delete racing a refresh of the same key
+  int race_tags[$];
+
+  task automatic queue_held(input key_t key);
+    int tag;
+    queue_operation(OP_INSERT, key, 3600, tag);
+    race_tags.push_back(tag);
+  endtask
+
+  task automatic test_age_delete_vs_refresh;
+    key_t keys[$];
+    int buckets[$];
+    int scan_index;
+    int status;
+    int refreshed;
+    int inserted;
+    longint unsigned deadline;
+    require_lookup();
+    require_sram_controller();
+    blocked_share = 0;
+    long_frames = 1'b0;
+    start_traffic();
+
+    // Find the scanner: with only clean traffic every bucket read is its own
+    watch_bank = 0;
+    watch_address = -1;
+    sram_log = {};
+    sram_logging = 1'b1;
+    #(6 * US);
+    sram_logging = 1'b0;
+    scan_index = -1;
+    foreach (sram_log[i])
+      if (!sram_log[i].write && sram_log[i].bank == 0 && sram_log[i].address >= BUCKET_BASE)
+        scan_index = (sram_log[i].address >> 2) & 20'h7FFFF;
+    if (scan_index < 0) begin
+      note("no bucket reads seen, stepping the second to start a pass");
+      step_second();
+      scan_index = 0;
+    end
+    note($sformatf("the scanner is near bucket %0d", scan_index));
+
+    // Keys in buckets ahead of it, each with a TTL of 1 s
+    for (int i = 0; i < 6; i++) begin
+      buckets.push_back((scan_index + 90 + 10 * i) & 20'h7FFFF);
+      keys.push_back(key_in_bucket_a(buckets[i]));
+      run_operation(OP_INSERT, keys[i], 1, ST_INSERTED, status);
+    end
+    step_second();
+    #(2 * US);
+    note($sformatf("second %0d: the six keys have expired", int'(dut.second)));
+
+    // Release each refresh a little later after the scan of its bucket
+    foreach (keys[i]) begin
+      host.hold_last = 1'b1;
+      fork
+        queue_held(keys[i]);
+      join_none
+      wait (host.holding);
+      watch_address = entry_address(buckets[i], 0, 0);
+      watch_seen = 0;
+      deadline = now_ps() + 400 * US;
+      while (watch_seen == 0 && now_ps() < deadline)
+        #(20 * NS);
+      if (watch_seen == 0) begin
+        fail($sformatf("the scanner did not read bucket %0d within 400 us; the test expects the aging scan to move up one bucket index every 128 lookup_clk cycles",
+                       buckets[i]));
+        host.hold_last = 1'b0;
+        break;
+      end
+      #(longint'(150 * i) * NS);
+      host.hold_last = 1'b0;
+      wait (!host.holding);
+      note($sformatf("refresh of %s released %0d ns after the scan of bucket %0d", key_text(keys[i]),
+                     (now_ps() - watch_seen) / NS, buckets[i]));
+      #(500 * NS);
+    end
+    watch_address = -1;
+    drain_completions(100);
+    #(10 * US);
+
+    // Each key must be present and live after its refresh
+    refreshed = 0;
+    inserted = 0;
+    foreach (keys[i]) begin
+      if (design_expiry(keys[i]) != ((int'(dut.second) + 3600) & SECOND_MASK)
+          && design_expiry(keys[i]) != ((int'(dut.second) + 3599) & SECOND_MASK))
+        fail($sformatf("%s is not present with its refreshed expiry after the race (expiry %0d)", key_text(keys[i]),
+                       design_expiry(keys[i])));
+    end
+    operation_keys = keys;
+    operation_share = 60;
+    #(20 * US);
+    stop_traffic();
+    drain_traffic();
+    check_tables(1'b0, "after the races");
+  endtask
+
+  // Each domain reset alone in mid-traffic
+  task automatic force_rx_reset(input int port, input bit value);
+    case (port)
+      0: if (value) force dut.rx_rst[0] = 1'b1; else release dut.rx_rst[0];
+      1: if (value) force dut.rx_rst[1] = 1'b1; else release dut.rx_rst[1];
+      2: if (value) force dut.rx_rst[2] = 1'b1; else release dut.rx_rst[2];
+      default: if (value) force dut.rx_rst[3] = 1'b1; else release dut.rx_rst[3];
+    endcase
+  endtask
+
+  task automatic pause_phy(input int index, input bit value);
+    case (index)
+      0: port[0].phy.paused = value;
+      1: port[1].phy.paused = value;
+      2: port[2].phy.paused = value;
+      default: port[3].phy.paused = value;
+    endcase
+  endtask
+
+  // Send a frame that starts in the first receive cycle after a reset ends
+  task automatic first_cycle_frame(input int port, output Frame frame);
+    frame = key_frame(port, blocked_keys[port], 96, 1);
+    frame.strict = 1'b1;
+    frame.note = "first after reset";
+    traffic_paused[port] = 1'b1;
+    wait (send_queue[port].size() == 0 && input_watch[port].size() == 0);
+    pause_phy(port, 1'b1);
+    send_queue[port].push_back(frame);
+  endtask
+
+  task automatic reset_rx_alone(input int port);
+    Frame frame;
+    logic [3:0] epoch_before;
+    longint unsigned start;
+    first_cycle_frame(port, frame);
+    #(600 * NS);
+    epoch_before = dut.epoch[port];
+    start = now_ps();
+    force_rx_reset(port, 1'b1);
+    #(400 * NS);
+    force_rx_reset(port, 1'b0);
+    add_loss_window(1 << port, start, now_ps());
+    @(posedge rgmii_rxc[port]);
+    pause_phy(port, 1'b0);
+    traffic_paused[port] = 1'b0;
+    #(5 * US);
+    if (bypass_any(start, now_ps()))
+      fail($sformatf("rx_clk[%0d] reset alone entered bypass", port));
+    if (dut.epoch[port] != epoch_before)
+      fail($sformatf("rx_clk[%0d] reset alone changed the epoch", port));
+    note($sformatf("rx_clk[%0d] reset alone done", port));
+  endtask
+
+  task automatic reset_lookup_side(input string what, input int control_bit);
+    longint unsigned start;
+    int tag;
+    key_t key;
+    longint unsigned reset_end;
+    longint unsigned taken;
+    key = clean_key(1'b1);
+    operation_keys.push_back(key);
+    queue_operation(OP_INSERT, key, 3600, tag);
+    wait (operation_busy);
+    start = now_ps();
+    if (control_bit >= 0) begin
+      control_resets(32'h1 << control_bit);
+      start = now_ps();
+      wait (dut.lookup_rst === 1'b1);
+      expect_bypass_after(now_ps(), what);
+      #(US);
+      control_resets(0);
+    end else begin
+      force dut.pll_lock = 1'b0;
+      #(8 * NS);
+      release dut.pll_lock;
+      expect_bypass_after(start, what);
+    end
+    wait (dut.lookup_rst === 1'b0);
+    reset_end = now_ps();
+    taken = 0;
+    while (taken == 0 && now_ps() < reset_end + 10 * US) begin
+      @(posedge dut.lookup_clk);
+      if (dut.operation_rd_valid && dut.operation_rd_ready)
+        taken = now_ps();
+    end
+    if (taken == 0)
+      fail($sformatf("%s: the held operation was not sent again within 10 us of the reset", what));
+    else
+      note($sformatf("%s: the held operation was taken again %0d ns after the reset ended", what,
+                     (taken - reset_end) / NS));
+    wait_completion(tag, 100, tag);
+    clear_faults(0);
+    enable_enforcement();
+    #(5 * US);
+  endtask
+
+  string reset_names[3];
+
+  task automatic test_domain_reset_each;
+    longint unsigned start;
+    longint unsigned before_second;
+    logic [31:0] value;
+    logic [3:0] epochs[4];
+    Frame frame;
+    require_lookup();
+    require_sram_controller();
+    start_traffic();
+    fork
+      run_operations(6);
+    join
+    #(5 * US);
+
+    // Each receive clock domain alone
+    for (int p = 0; p < 4; p++)
+      reset_rx_alone(p);
+
+    // A port's stream from a host command
+    first_cycle_frame(2, frame);
+    epochs[2] = dut.epoch[2];
+    start = now_ps();
+    control_resets(32'h1 << (8 + 2));
+    #(2 * US);
+    control_resets(0);
+    wait (dut.port_rst[2] === 1'b0);
+    add_loss_window(4'b1100, start, now_ps());
+    @(posedge rgmii_rxc[2]);
+    pause_phy(2, 1'b0);
+    traffic_paused[2] = 1'b0;
+    #(5 * US);
+    if (dut.epoch[2] != 4'(epochs[2] + 1))
+      fail($sformatf("the epoch of port 2 went from %0d to %0d across its reset", epochs[2], dut.epoch[2]));
+    note("stream reset of port 2 done");
+
+    // Lookup, lock and SRAM
+    reset_names[0] = "lookup reset";
+    reset_names[1] = "one-cycle LOCK drop";
+    reset_names[2] = "SRAM reset";
+    for (int kind = 0; kind < 3; kind++)
+      reset_lookup_side(reset_names[kind], kind == 0 ? CONTROL_LOOKUP_RESET : kind == 1 ? -1 : CONTROL_SRAM_RESET);
+
+    // Core: a QSPI frame already under way when the reset ends is ignored
+    stop_traffic();
+    drain_completions(100);
+    drain_traffic();
+    check_tables(1'b1, "before the core reset");
+    for (int p = 0; p < 4; p++)
+      epochs[p] = dut.epoch[p];
+    before_second = dut.second;
+    start_traffic();
+    #(5 * US);
+    host.hold_select();
+    start = now_ps();
+    host_reset_n = 1'b0;
+    #(2 * US);
+    host_reset_n = 1'b1;
+    wait (dut.core_rst === 1'b0);
+    host.clock_write_selected(REG_SCRATCH, 32'hA5A5_0001);
+    host.release_select();
+    add_loss_window(4'b1111, start, now_ps() + 2 * US);
+    read_register(REG_SCRATCH, value);
+    if (value != 0)
+      fail($sformatf("a write clocked while CS# was low across the core reset took effect (SCRATCH %08h)", value));
+    write_register(REG_SCRATCH, 32'h1234_ABCD);
+    read_register(REG_SCRATCH, value);
+    if (value != 32'h1234_ABCD)
+      fail($sformatf("the first write after the core reset was lost (SCRATCH %08h)", value));
+    for (int p = 0; p < 4; p++)
+      if (dut.epoch[p] != epochs[p])
+        fail($sformatf("the core reset changed the epoch of port %0d", p));
+    if (dut.second < before_second)
+      fail("the core reset moved the second counter back");
+    if (!bypass_any(start, now_ps()))
+      fail("the core reset did not enter bypass");
+    read_register(REG_FAULT, value);
+    note($sformatf("FAULT reads %08h after the core reset", value));
+    clear_faults(0);
+    enable_enforcement();
+    #(20 * US);
+    stop_traffic();
+    drain_traffic();
+    check_tables(1'b1, "after every reset");
+  endtask
+
+  // A filter lane with bad parity is saturated when another counter in its word changes
+  task automatic test_parity_update_saturates;
+    key_t blocked;
+    key_t neighbour;
+    int hash_blocked;
+    int hash_neighbour;
+    int word_address;
+    int lane;
+    int bit_index;
+    int status;
+    int errors_before;
+    logic [35:0] word;
+    logic [35:0] wanted;
+    require_lookup();
+    require_sram_controller();
+
+    // Two clean keys sharing their partition 0 word in different lanes
+    neighbour = clean_key(1'b0);
+    hash_neighbour = shun_model_filter_hash(0, neighbour.high, neighbour.low);
+    for (int tries = 0; tries < 64_000_000; tries++) begin
+      blocked = ipv4_key($urandom);
+      hash_blocked = shun_model_filter_hash(0, blocked.high, blocked.low);
+      if (hash_blocked >> 3 == hash_neighbour >> 3 && (hash_blocked & 6) != (hash_neighbour & 6)
+          && !model_drop(blocked, second_now))
+        break;
+    end
+    if (hash_blocked >> 3 != hash_neighbour >> 3) begin
+      fail("no key found that shares a filter word");
+      return;
+    end
+    word_address = hash_blocked >> 3;
+    lane = (hash_blocked & 7) / 2;
+    note($sformatf("%s and %s share filter word %05h of partition 0, lanes %0d and %0d", key_text(blocked),
+                   key_text(neighbour), word_address, lane, (hash_neighbour & 7) / 2));
+
+    run_operation(OP_INSERT, blocked, 7200, ST_INSERTED, status);
+    frames_of({blocked}, 2);
+    drain_traffic();
+
+    // Flip one bit of the blocked key's counter in both the design and the model
+    bit_index = 9 * lane + 4 * (hash_blocked & 1);
+    word = sram_read(0, word_address);
+    word[bit_index] = ~word[bit_index];
+    sram_write(0, word_address, word);
+    shun_model_write_word(model, 0, word_address, 64'(word));
+    note($sformatf("filter word now %09h, lane %0d has bad parity", word, lane));
+    frames_of({blocked}, 2);
+    drain_traffic();
+
+    errors_before = shun_model_filter_parity_errors(model);
+    run_operation(OP_INSERT, neighbour, 7200, ST_INSERTED, status);
+    word = sram_read(0, word_address);
+    wanted = 36'(shun_model_read_word(model, 0, word_address));
+    if (word[9 * lane +: 9] !== 9'h1FF)
+      fail($sformatf("lane %0d of word %09h was not saturated to 15 and 15 with good parity", lane, word));
+    if (word !== wanted)
+      fail($sformatf("filter word %09h differs from the model's %09h", word, wanted));
+    if (shun_model_filter_parity_errors(model) != errors_before + 1)
+      fail("the model did not count the parity error");
+    note($sformatf("filter word after the neighbour's insert: %09h", word));
+    frames_of({blocked, neighbour}, 3);
+    drain_traffic();
+
+    run_operation(OP_DELETE, blocked, 0, ST_DELETED, status);
+    word = sram_read(0, word_address);
+    if (word[9 * lane +: 9] !== 9'h1FF)
+      fail($sformatf("the saturated lane changed on delete (%09h)", word));
+    frames_of({blocked, neighbour}, 2);
+    drain_traffic();
+    check_tables(1'b0, "after the saturation");
+  endtask
+
+  // Run an operation with its SRAM writes compared with the model's program
+  task automatic run_traced(input int opcode, input key_t key, input int ttl, input int want);
+    int status;
+    trace_next_operation = 1'b1;
+    run_operation(opcode, key, ttl, want, status);
+  endtask
+
+  // Fill bank B's bucket for a key: each filler's bank A bucket is filled first
+  task automatic fill_bucket_b(input int bucket, input int ttl);
+    key_t filler;
+    key_t blocker;
+    int bucket_a;
+    int status;
+    for (int slot = 0; slot < 2; slot++) begin
+      filler = key_in_bucket_b(bucket, bucket_a);
+      for (int i = 0; i < 2; i++) begin
+        blocker = key_in_bucket_a(bucket_a);
+        operation_keys.push_back(blocker);
+        run_operation(OP_INSERT, blocker, 7200, ST_INSERTED, status);
+      end
+      operation_keys.push_back(filler);
+      run_operation(OP_INSERT, filler, ttl, ST_INSERTED, status);
+    end
+  endtask
+
+  task automatic test_entry_word_order;
+    key_t key;
+    key_t filler;
+    int status;
+    require_lookup();
+    require_sram_controller();
+    blocked_share = 10;
+    long_frames = 1'b0;
+    start_traffic();
+
+    // Free slot, refresh and delete
+    key = clean_key(1'b0);
+    operation_keys.push_back(key);
+    run_traced(OP_INSERT, key, 3600, ST_INSERTED);
+    run_traced(OP_INSERT, key, 7200, ST_REFRESHED);
+    run_traced(OP_DELETE, key, 0, ST_DELETED);
+
+    // Every home slot taken, so the insert moves an entry
+    key = clean_key(1'b0);
+    fill_bucket_b(bucket_of(key, 1), 7200);
+    for (int i = 0; i < 2; i++) begin
+      filler = key_in_bucket_a(bucket_of(key, 0));
+      operation_keys.push_back(filler);
+      run_operation(OP_INSERT, filler, 7200, ST_INSERTED, status);
+    end
+    operation_keys.push_back(key);
+    run_traced(OP_INSERT, key, 3600, ST_INSERTED);
+    run_traced(OP_DELETE, key, 0, ST_DELETED);
+
+    // Every home slot taken and the bank A occupants expired, so the insert retires one
+    key = clean_key(1'b0);
+    fill_bucket_b(bucket_of(key, 1), 7200);
+    for (int i = 0; i < 2; i++) begin
+      filler = key_in_bucket_a(bucket_of(key, 0));
+      operation_keys.push_back(filler);
+      run_operation(OP_INSERT, filler, 1, ST_INSERTED, status);
+    end
+    step_second();
+    step_second();
+    #(2 * US);
+    operation_keys.push_back(key);
+    run_traced(OP_INSERT, key, 3600, ST_INSERTED);
+
+    stop_traffic();
+    drain_traffic();
+    if (rule_errors == 0)
+      note("every entry access at the pins kept the word order of the specification");
+    check_tables(1'b0, "after the traced operations");
+  endtask
+
+  // REBUILD is refused while enforcement is on
+  task automatic test_rebuild_enforcing;
+    int status;
+    int writes;
+    require_lookup();
+    require_sram_controller();
+    start_traffic();
+    #(10 * US);
+    writes = sram_writes;
+    run_operation(OP_REBUILD, '{0, 0}, 0, ST_BAD_OPCODE, status);
+    if (status == ST_REBUILT || sram_writes != writes)
+      fail("REBUILD ran while enforcement was on");
+    #(10 * US);
+    stop_traffic();
+    drain_traffic();
+    check_tables(1'b0, "after the refused REBUILD");
+  endtask
+
+  // Hold the lookup engine's requests for a while
+  task automatic hold_requests(input bit value);
+    if (value) begin
+      force dut.request_rd_valid = 4'b0000;
+      force dut.request_rd_ready = 4'b0000;
+    end else begin
+      release dut.request_rd_valid;
+      release dut.request_rd_ready;
+    end
+  endtask
+
+  // A stalled lookup engine ends in bypass through the decision timeout
+  task automatic test_decision_timeout;
+    longint unsigned start;
+    longint unsigned entered;
+    longint unsigned value;
+    longint unsigned timeouts;
+    bit lookup_reset_seen;
+    logic [31:0] fault;
+    require_lookup();
+    require_sram_controller();
+    start_traffic();
+    #(10 * US);
+    start = now_ps();
+    note("lookup requests held");
+    hold_requests(1'b1);
+    lookup_reset_seen = 1'b0;
+    while (bypass_a !== 1'b1 && now_ps() < start + 80 * US) begin
+      @(posedge osc_clk);
+      lookup_reset_seen |= dut.lookup_rst === 1'b1;
+    end
+    entered = now_ps();
+    hold_requests(1'b0);
+    add_slow_window(4'b1111, start, entered, 1'b1);
+    if (bypass_a !== 1'b1)
+      fail("no bypass within 80 us of holding the lookup engine");
+    else if (entered - start < 32 * US || entered - start > 36 * US)
+      fail($sformatf("bypass came %0d ns after the hold, expected the 4,096-cycle (32.8 us) timeout", (entered - start) / NS));
+    else
+      note($sformatf("bypass %0d ns after the hold", (entered - start) / NS));
+    #(2 * US);
+    lookup_reset_seen |= dut.lookup_rst === 1'b1;
+    if (!lookup_reset_seen)
+      fail("the decision timeout did not pulse the lookup reset");
+    timeouts = 0;
+    for (int p = 0; p < 4; p++) begin
+      read_statistic(16 * p + STAT_DECISION_TIMEOUTS, value);
+      timeouts += value;
+    end
+    if (timeouts == 0)
+      fail("DECISION_TIMEOUTS reads 0 on every port");
+    read_register(REG_FAULT, fault);
+    note($sformatf("FAULT reads %08h", fault));
+    clear_faults(0);
+    enable_enforcement();
+    #(10 * US);
+    stop_traffic();
+    drain_traffic();
+  endtask
+
+  // Requests held below the timeout are still decided, none passed locally
+  task automatic test_request_hold;
+    longint unsigned start;
+    require_lookup();
+    require_sram_controller();
+    blocked_share = 60;
+    long_frames = 1'b0;
+    start_traffic();
+    #(10 * US);
+    start = now_ps();
+    note("lookup requests held for 10 us");
+    hold_requests(1'b1);
+    #(10 * US);
+    hold_requests(1'b0);
+    add_slow_window(4'b1111, start, now_ps() + 2 * US, 1'b0);
+    if (bypass_any(start, now_ps()))
+      fail("the hold entered bypass");
+    #(20 * US);
+    stop_traffic();
+    drain_traffic();
+  endtask
+
+  // The real power-up clear followed by CLEAR, with junk in both banks first
+  task automatic test_power_up_clear;
+    int status;
+    int mismatches;
+    logic [35:0] word;
+    logic [35:0] wanted;
+    require_lookup();
+    require_sram_controller();
+    real_clear = 1'b1;
+    for (int bank = 0; bank < 2; bank++)
+      for (int address = 0; address < BANK_WORDS; address++)
+        sram_write(bank, address, 36'({$urandom, $urandom}));
+    note("both banks filled with random words; the power-up clear runs for real");
+    operation_limit_us = 200_000;
+    bring_up(1'b0);
+    mismatches = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int address = 0; address < BANK_WORDS; address++) begin
+        word = sram_read(bank, address);
+        wanted = address < BUCKET_BASE ? 36'(FILTER_WORD_EMPTY) : address[0] ? 36'h0 : 36'h1;
+        if (word !== wanted) begin
+          mismatches++;
+          if (mismatches <= 10)
+            fail($sformatf("bank %0d address %06h holds %09h after CLEAR, expected %09h", bank, address, word, wanted));
+        end
+      end
+    if (mismatches == 0)
+      note("both banks hold the empty image after CLEAR");
+    enable_enforcement();
+    for (int i = 0; i < 4; i++)
+      send_frame(key_frame(i, clean_key(1'b0), 80, 0));
+    drain_traffic();
   endtask
 
   task automatic run_test;
     case (test_name)
+      "ttl_wrap": if (!$test$plusargs("second=")) initial_second = 16_776_000;
+      "age_delete_vs_refresh": if (!$test$plusargs("second=")) initial_second = 5000;
+      default: ;
+    endcase
+    if (test_name != "power_up_clear")
+      start_run(100_000, 1'b1);
+    case (test_name)
       "smoke": test_smoke();
+      "latency_behind_long": test_latency_behind_long();
+      "link_drop_midtraffic": test_link_drop_midtraffic();
+      "ttl_wrap": test_ttl_wrap();
+      "ttl_rejected": test_ttl_rejected();
+      "age_delete_vs_refresh": test_age_delete_vs_refresh();
+      "domain_reset_each": test_domain_reset_each();
+      "parity_update_saturates": test_parity_update_saturates();
+      "entry_word_order": test_entry_word_order();
+      "rebuild_enforcing": test_rebuild_enforcing();
+      "decision_timeout": test_decision_timeout();
+      "request_hold": test_request_hold();
+      "power_up_clear": test_power_up_clear();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -84,7 +976,7 @@
     if (finished)
       return;
     finished = 1'b1;
-    finalize_frames(1'b1);
+    final_sweep();
     pin_check(0, port[0].phy.timing_errors, port[0].phy.carrier_errors);
     pin_check(1, port[1].phy.timing_errors, port[1].phy.carrier_errors);
     pin_check(2, port[2].phy.timing_errors, port[2].phy.carrier_errors);

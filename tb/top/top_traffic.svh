@@ -37,82 +37,12 @@
                    initial_second));
   endtask
 
-  // Read the key by position as the specification describes
-  function automatic bit expected_key(Frame frame, output key_t key, output int key_end);
-    int offset;
-    int tags;
-    logic [15:0] ethertype;
-    key = '{0, 0};
-    key_end = -1;
-    offset = 12;
-    tags = 0;
-    forever begin
-      if (frame.bytes.size() < offset + 2)
-        return 1'b0;
-      ethertype = {frame.bytes[offset], frame.bytes[offset + 1]};
-      if (!(ethertype inside {16'h8100, 16'h88A8, 16'h9100}))
-        break;
-      tags++;
-      if (tags == 3)
-        return 1'b0;
-      offset += 4;
-    end
-    offset += 2;
-    if (ethertype == 16'h0800) begin
-      key_end = offset + 15;
-      if (frame.bytes.size() <= key_end)
-        return 1'b0;
-      for (int i = 12; i < 16; i++)
-        key.low = {key.low[55:0], frame.bytes[offset + i]};
-      return 1'b1;
-    end
-    if (ethertype == 16'h86DD) begin
-      key_end = offset + 15;
-      if (frame.bytes.size() <= key_end)
-        return 1'b0;
-      key.high = 1;
-      for (int i = 8; i < 16; i++)
-        key.low = {key.low[55:0], frame.bytes[offset + i]};
-      return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   // Build a frame and learn its key from the model's parser
   function automatic Frame make_frame(input int port, input frame_kind_t kind, input int tags, input int length,
                                       input key_t key, input bit fcs_error, input int error_at);
     Frame frame;
-    longint unsigned key_high;
-    longint unsigned key_low;
-    int has_key;
-    key_t position_key;
-    int key_end;
-    bit position_has;
-
-    frame = new;
-    frame.port = port;
-    frame.id = next_id[port]++;
-    frame.kind = kind;
-    frame.tags = tags;
-    frame.fcs_error = fcs_error;
-    if (error_at >= 0) begin
-      frame.error_start = error_at;
-      frame.error_length = 1;
-    end
-    frame_build(frame, length, key, $urandom_range(0, 2), 16'h88B5);
-
-    shun_model_frame_begin(model);
-    foreach (frame.bytes[i])
-      shun_model_frame_byte(model, int'(frame.bytes[i]));
-    has_key = shun_model_frame_end(model, key_high, key_low);
-    frame.has_key = has_key != 0;
-    frame.key = '{key_high, key_low};
-
-    position_has = expected_key(frame, position_key, key_end);
-    if (position_has != frame.has_key || (position_has && position_key != frame.key))
-      $fatal(1, "the model's parser reads %s from %s, the specification reads %s", frame.has_key ?
-             key_text(frame.key) : "no key", frame_text(frame), position_has ? key_text(position_key) : "no key");
-    frame.key_end = frame.has_key ? key_end : 0;
+    frame = frame_make(model, port, next_id[port], kind, tags, length, key, fcs_error, error_at, $urandom_range(0, 2));
+    next_id[port]++;
     return frame;
   endfunction
 
@@ -175,12 +105,14 @@
   endtask
 
   // Insert, refresh and delete keys one at a time while traffic runs
+  bit operations_stop = 1'b0;
+
   task automatic run_operations(input int count);
     int pick;
     int index;
     int status;
     key_t key;
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < count && !operations_stop; i++) begin
       pick = $urandom_range(0, 99);
       if (operation_keys.size() < 4 || pick < 40) begin
         key = clean_key($urandom_range(0, 2) == 0);
@@ -201,6 +133,14 @@
     end
   endtask
 
+  // Judge every frame still waiting
+  task automatic final_sweep;
+    sweep_done = 1'b0;
+    sweep_all = 1'b1;
+    while (!sweep_done)
+      #(100 * NS);
+  endtask
+
   // Wait until every queued frame has been sent and has had time to leave
   task automatic drain_traffic;
     bit busy;
@@ -211,5 +151,5 @@
         busy |= send_queue[p].size() != 0 || input_watch[p].size() != 0;
     end while (busy);
     #(25 * US);
-    finalize_frames(1'b1);
+    final_sweep();
   endtask
