@@ -77,6 +77,8 @@
   bit age_active = 1'b0;
   int age_deletes_run = 0;
   int age_deletes_expected = 0;
+  int age_deleted_count = 0;
+  longint age_start_cycle = 0;
 
   function automatic void age_start();
     key_t key;
@@ -89,6 +91,7 @@
     status = shun_model_age_delete(model, key_high(key), key_low(key), int'(second_now));
     age_active = 1'b1;
     age_deletes_run++;
+    age_start_cycle = lookup_cycle;
     note($sformatf("aging delete of %017h started, model %s", key, status_name(status)));
     table_changed(1'b0);
   endfunction
@@ -262,6 +265,8 @@
   placement_t placements[$];
   bit log_placements = 1'b0;
   longint writes_placed = 0;
+  longint scan_reads_placed = 0;
+  int last_scan_read_bucket [BANK_COUNT];
   longint last_update_write_cycle = 0;
   longint stale_returns = 0;
   int underflows = 0;
@@ -274,6 +279,10 @@
       if (command.write && held_op.first_write_cycle < 0) held_op.first_write_cycle = lookup_cycle;
       if (command.write && command.address[SRAM_ADDR_W-1] && command.address[0] && held_op.first_fill_cycle < 0)
         held_op.first_fill_cycle = lookup_cycle;
+    end
+    if (!command.write && command.tag[7:6] == SOURCE_SCAN) begin
+      scan_reads_placed++;
+      last_scan_read_bucket[bank_index] = int'(command.address[BUCKET_W+1:2]);
     end
     if (command.write) begin
       if (command.tag[7:6] != SOURCE_UPDATE)
@@ -328,6 +337,15 @@
               record = in_flight[p][i];
               break;
             end
+          // A request written just before its port's reset can still be taken before the read
+          // side sees that reset
+          if (record == null)
+            foreach (flushed_records[i])
+              if (flushed_records[i].port == p && !flushed_records[i].taken &&
+                  flushed_records[i].epoch == request_rd[p].epoch && flushed_records[i].seq == request_rd[p].seq) begin
+                record = flushed_records[i];
+                break;
+              end
           if (record == null) begin
             fail($sformatf("port %0d request taken (seq %0d) with no request written", p, request_rd[p].seq));
           end else begin
@@ -361,6 +379,7 @@
         else age_start();
       end
       if (!update_busy && busy_before) age_active = 1'b0;
+      if (stat_age_deleted) age_deleted_count++;
       busy_before = update_busy;
       operation_valid_before = operation_rd_valid;
 

@@ -727,6 +727,14 @@
       fail($sformatf("%s, reset at %0d: %017h passes after its insert completed", what, offset, key));
     if (done && opcode == OP_DELETE && (!after.decided || after.drop))
       fail($sformatf("%s, reset at %0d: %017h drops after its delete completed", what, offset, key));
+    if (done && check_moved) begin
+      lookup_record moved;
+      moved = queue_lookup_first((offset + 1) % PORT_COUNT, pool_index_of(moved_key));
+      settle(20000);
+      if (!moved.decided || !moved.drop)
+        fail($sformatf("%s, reset at %0d: the moved key %017h passes after the insert completed", what, offset,
+                       moved_key));
+    end
     record_traces = 1'b0;
     compare_on_completion = 1'b1;
     second_republish_limit = 46;
@@ -741,6 +749,7 @@
   } scenario_t;
 
   key_t moved_key;
+  bit check_moved = 1'b0;
 
   function automatic key_t build_scenario(input scenario_t scenario, output logic [OPCODE_W-1:0] opcode);
     key_t key;
@@ -812,6 +821,323 @@
     end_test();
   endtask
 
+  // entry_word_order: fills write word 1 then word 0, invalidations word 0 first, as the parts
+  // see them at their pins; an SRAM-side reset at every sram_clk cycle of the fill of an insert
+  // and of a move leaves no valid word 0 with a foreign word 1
+  task automatic test_entry_word_order();
+    int fills;
+    int invalidations;
+    begin_test("entry_word_order");
+    fills = pin_fills[0] + pin_fills[1];
+    invalidations = pin_invalidations[0] + pin_invalidations[1];
+    reset_sweep("insert fill", RESET_SRAM, SCENARIO_INSERT, AT_FIRST_FILL, 1'b1, 0, 1, 40);
+    check_moved = 1'b1;
+    reset_sweep("move fill", RESET_SRAM, SCENARIO_MOVE, AT_FIRST_FILL, 1'b1, 0, 1, 40);
+    check_moved = 1'b0;
+    fills = pin_fills[0] + pin_fills[1] - fills;
+    invalidations = pin_invalidations[0] + pin_invalidations[1] - invalidations;
+    note($sformatf("entry_word_order: %0d fills and %0d invalidations seen at the pins, %0d out of order in the whole run",
+                   fills, invalidations, pin_order_errors));
+    if (fills == 0 || invalidations == 0) fail("entry_word_order: no fill or no invalidation reached the pins");
+    end_test();
+  endtask
+
+  // reset_during_move: an SRAM-side reset at every lookup_clk cycle from the copy of a move to
+  // the insert's completion; the moved key never passes
+  task automatic test_reset_during_move();
+    begin_test("reset_during_move");
+    check_moved = 1'b1;
+    reset_sweep("reset_during_move", RESET_SRAM, SCENARIO_MOVE, AT_FIRST_FILL, 1'b0, 0, 1, 400);
+    check_moved = 1'b0;
+    void'(compare_image(1'b1, "after reset_during_move"));
+    end_test();
+  endtask
+
+  // An SRAM-side reset at every sram_clk cycle of an insert's first write burst, the counter
+  // writes of both banks: no word of either bank is torn
+  task automatic test_sram_reset_write_burst();
+    begin_test("sram_reset_write_burst");
+    reset_sweep("counter burst", RESET_SRAM, SCENARIO_INSERT, AT_FIRST_WRITE, 1'b1, 0, 1, 30);
+    reset_sweep("delete burst", RESET_SRAM, SCENARIO_DELETE, AT_FIRST_WRITE, 1'b1, 0, 1, 30);
+    void'(compare_image(1'b1, "after sram_reset_write_burst"));
+    end_test();
+  endtask
+
+  // A lookup-side reset alone in mid-operation, then the replayed operation
+  task automatic test_lookup_reset_mid_operation();
+    begin_test("lookup_reset_mid_operation");
+    reset_sweep("insert", RESET_LOOKUP, SCENARIO_INSERT, AT_FIRST_ACCESS, 1'b0, 0, 5, 400);
+    reset_sweep("delete", RESET_LOOKUP, SCENARIO_DELETE, AT_FIRST_ACCESS, 1'b0, 2, 5, 400);
+    check_moved = 1'b1;
+    reset_sweep("insert with a move", RESET_LOOKUP, SCENARIO_MOVE, AT_FIRST_ACCESS, 1'b0, 3, 9, 400);
+    check_moved = 1'b0;
+    void'(compare_image(1'b1, "after lookup_reset_mid_operation"));
+    end_test();
+  endtask
+
+  // Reset one port's stream as a lost link does: its frames are lost, its lookups flushed, and
+  // its epoch steps and its sequence restarts when the reset ends
+  task automatic reset_port(input int port_index, input int hold_cycles);
+    port_dropping[port_index] = 1'b1;
+    port_reset_request[port_index] = 1'b1;
+    while (!port_rst[port_index]) @(posedge core_clk);
+    presented[port_index] = null;
+    pending[port_index].delete();
+    foreach (in_flight[port_index][i]) begin
+      in_flight[port_index][i].flushed = 1'b1;
+      flushed_records.push_back(in_flight[port_index][i]);
+    end
+    in_flight[port_index].delete();
+    foreach (delivering[port_index][i]) flushed_records.push_back(delivering[port_index][i]);
+    delivering[port_index].delete();
+    repeat (hold_cycles) @(posedge core_clk);
+    port_reset_request[port_index] = 1'b0;
+    while (port_rst[port_index]) @(posedge core_clk);
+    port_epoch[port_index] = port_epoch[port_index] + 1'b1;
+    port_seq[port_index] = '0;
+    port_dropping[port_index] = 1'b0;
+  endtask
+
+  // Fill a port's decision FIFO while its core side reads nothing, then hold one more lookup
+  // of a key undecided in the engine
+  task automatic hold_port_with(input int port_index, input int pool_index, output lookup_record held);
+    longint start;
+    decision_hold[port_index] = 1'b1;
+    request_gap[port_index] = 0;
+    for (int i = 0; i < 16; i++) queue_lookup(port_index, pool_pick(KIND_CLEAN));
+    start = lookup_cycle;
+    while ((decision_wr_ready[port_index] || in_flight[port_index].size() != 0) && lookup_cycle - start < 5000)
+      @(posedge lookup_clk);
+    if (decision_wr_ready[port_index]) fail($sformatf("port %0d decision FIFO did not fill", port_index));
+    queue_lookup(port_index, pool_index);
+    start = lookup_cycle;
+    held = null;
+    while (held == null && lookup_cycle - start < 5000) begin
+      @(posedge lookup_clk);
+      if (in_flight[port_index].size() > 0)
+        if (in_flight[port_index][0].taken) held = in_flight[port_index][0];
+    end
+    repeat (60) @(posedge lookup_clk);
+    if (held == null) fail($sformatf("port %0d: the held lookup was not taken", port_index));
+    else if (held.decided) fail($sformatf("port %0d: the held lookup was not kept undecided", port_index));
+  endtask
+
+  // lookup_straddles_ack: a lookup of K that read the filter before K's insert holds its
+  // decision; the insert's completion waits for it
+  task automatic test_lookup_straddles_ack();
+    key_t key;
+    lookup_record held;
+    bit done;
+    begin_test("lookup_straddles_ack");
+    key = fresh_key();
+    hold_port_with(2, pool_index_of(key), held);
+    send_operation(OP_INSERT, key, 5000);
+    repeat (1500) @(posedge lookup_clk);
+    if (held_op == null || held_op.completed_lookup)
+      fail("lookup_straddles_ack: the insert completed while a lookup issued before its writes was undecided");
+    else if (held_op.first_write_cycle < 0)
+      fail("lookup_straddles_ack: the insert placed no write while the lookup was held");
+    decision_hold[2] = 1'b0;
+    wait_operation(5000, done);
+    settle(10000);
+    if (held == null || !done) begin
+      fail("lookup_straddles_ack: no held lookup or no completion");
+    end else begin
+      if (!held.decided) fail("lookup_straddles_ack: the held lookup was never decided");
+      else if (held.drop) fail("lookup_straddles_ack: the held lookup saw the key although it read the filter first");
+      note($sformatf("lookup_straddles_ack: insert completed %0d cycles after its first write, the held lookup decided pass",
+                     last_op.done_cycle - last_op.first_write_cycle));
+    end
+    end_test();
+  endtask
+
+  // lookup_straddles_move: a lookup of K issued before the move of K holds its decision; the
+  // erase of K's old slot is not placed until that lookup has decided
+  task automatic test_lookup_straddles_move();
+    key_t key;
+    int found;
+    int erase_address;
+    int erase_bank;
+    lookup_record held;
+    bit done;
+    bit erased_early;
+    bit copied;
+    begin_test("lookup_straddles_move");
+    key = fresh_key();
+    build_move_tree(key, 0);
+    moved_key = pool_key[pool_key.size() - 4];
+    found = find_entry(moved_key);
+    erase_bank = found >> 20;
+    erase_address = int'(entry_address(BUCKET_W'((found >> 1) & (BUCKET_COUNT - 1)), found & 1, 1'b0));
+    hold_port_with(3, pool_index_of(moved_key), held);
+    placements.delete();
+    log_placements = 1'b1;
+    send_operation(OP_INSERT, key, 5000);
+    repeat (1500) @(posedge lookup_clk);
+    erased_early = 1'b0;
+    copied = 1'b0;
+    foreach (placements[i]) begin
+      if (placements[i].write && placements[i].bank_index != erase_bank) copied = 1'b1;
+      if (placements[i].write && placements[i].bank_index == erase_bank && placements[i].address == erase_address)
+        erased_early = 1'b1;
+    end
+    if (!copied) fail("lookup_straddles_move: the copy of the moved key was not placed");
+    if (erased_early) fail("lookup_straddles_move: the old slot was erased while a lookup issued before the copy was undecided");
+    decision_hold[3] = 1'b0;
+    wait_operation(5000, done);
+    log_placements = 1'b0;
+    settle(10000);
+    if (held == null) fail("lookup_straddles_move: no held lookup");
+    else if (!held.decided || !held.drop)
+      fail($sformatf("lookup_straddles_move: the held lookup of the moved key decided %0d", held.drop));
+    if (done && last_op.status != int'(ST_INSERTED)) fail("lookup_straddles_move: the insert did not complete as INSERTED");
+    end_test();
+  endtask
+
+  // link_drop_drain: a port is reset while an operation waits for the drain of that port's
+  // lookups; the completion arrives
+  task automatic test_link_drop_drain();
+    key_t key;
+    lookup_record held;
+    bit done;
+    longint reset_cycle;
+    begin_test("link_drop_drain");
+    key = fresh_key();
+    hold_port_with(1, pool_pick(KIND_BLOCKED), held);
+    traffic_during(10);
+    send_operation(OP_INSERT, key, 5000);
+    repeat (800) @(posedge lookup_clk);
+    if (held_op == null || held_op.completed_lookup)
+      fail("link_drop_drain: the insert completed while lookups issued before its writes were undecided");
+    reset_cycle = lookup_cycle;
+    reset_port(1, 40);
+    decision_hold[1] = 1'b0;
+    wait_operation(3000, done);
+    if (done)
+      note($sformatf("link_drop_drain: completion %0d lookup cycles after the port reset began",
+                     last_op.done_cycle - reset_cycle));
+    for (int p = 0; p < PORT_COUNT; p++) repeat (4) queue_lookup(p, pick_mixed_key());
+    void'(queue_lookup_first(1, pool_index_of(key)));
+    settle(10000);
+    end_test();
+  endtask
+
+  // Port flush with lookups in flight: no decision of the new epoch for a flushed lookup, the
+  // other ports lose nothing, and operations complete
+  task automatic test_port_flush();
+    key_t key;
+    bit done;
+    longint stale_before;
+    begin_test("port_flush");
+    stale_before = stale_decisions;
+    for (int round = 0; round < 4; round++) begin
+      key = fresh_key();
+      traffic_during(30);
+      repeat (200 + 37 * round) @(posedge lookup_clk);
+      send_operation(OP_INSERT, key, 5000);
+      repeat (20 + 11 * round) @(posedge lookup_clk);
+      reset_port(round % PORT_COUNT, 8 + 20 * round);
+      wait_operation(5000, done);
+      settle(20000);
+    end
+    note($sformatf("port_flush: %0d decisions of an old epoch reached the core side after the reset and were discarded",
+                   stale_decisions - stale_before));
+    end_test();
+  endtask
+
+  // link_drop_stale_return: a port is reset while its lookups' reads wait behind update writes;
+  // no other lookup takes their data
+  task automatic test_link_drop_stale_return();
+    key_t key;
+    bit done;
+    begin_test("link_drop_stale_return");
+    for (int offset = 0; offset < 40; offset += 4) begin
+      key = fresh_key();
+      build_move_tree(key, 0);
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        request_gap[p] = 8;
+        for (int i = 0; i < 12; i++)
+          queue_lookup(p, p == 0 ? pool_pick(KIND_BLOCKED) : p == 1 ? pool_pick(KIND_FILTER_HIT_CLEAN)
+                                                                    : pick_mixed_key());
+      end
+      send_operation(OP_INSERT, key, 5000);
+      while (held_op != null && held_op.first_write_cycle < 0) @(posedge lookup_clk);
+      repeat (offset) @(posedge lookup_clk);
+      reset_port(0, 6);
+      wait_operation(5000, done);
+      settle(20000);
+    end
+    end_test();
+  endtask
+
+  // age_delete_vs_refresh: the scan queues K's aging delete, a refresh of K is acknowledged
+  // first, and the conditional delete then keeps K
+  task automatic test_age_delete_vs_refresh();
+    key_t key;
+    int target;
+    int runs_before;
+    int deleted_before;
+    longint start;
+    bit done;
+    lookup_record after;
+    begin_test("age_delete_vs_refresh");
+    target = (last_scan_read_bucket[0] + 12) % BUCKET_COUNT;
+    key = place_key(0, target, 100, second_core - 300, KIND_EXPIRED);
+    runs_before = age_deletes_run;
+    deleted_before = age_deleted_count;
+    start = lookup_cycle;
+    while (last_scan_read_bucket[0] != target && lookup_cycle - start < 10000) @(posedge lookup_clk);
+    if (last_scan_read_bucket[0] != target) fail("age_delete_vs_refresh: the scan did not reach the key's bucket");
+    send_operation(OP_INSERT, key, 5000);
+    wait_operation(5000, done);
+    if (done && last_op.status != int'(ST_REFRESHED))
+      fail($sformatf("age_delete_vs_refresh: the refresh completed as %s", status_name(last_op.status)));
+    start = lookup_cycle;
+    while (age_deletes_run == runs_before && lookup_cycle - start < 2000) @(posedge lookup_clk);
+    while (update_busy) @(posedge lookup_clk);
+    repeat (64) @(posedge lookup_clk);
+    if (age_deletes_run == runs_before)
+      fail("age_delete_vs_refresh: no aging delete followed the refresh, the race was not reproduced");
+    else if (done && age_start_cycle < last_op.done_cycle)
+      fail("age_delete_vs_refresh: the aging delete ran before the refresh completed, the race was not reproduced");
+    if (age_deleted_count != deleted_before) fail("age_delete_vs_refresh: the aging delete removed the refreshed key");
+    void'(compare_image(1'b0, "after the aging delete of a refreshed key"));
+    after = queue_lookup_first(2, pool_index_of(key));
+    settle(5000);
+    if (!after.decided || !after.drop) fail("age_delete_vs_refresh: the refreshed key passes");
+    end_test();
+  endtask
+
+  // scanner_never_writes: while the scan finds expired entries, every write placed comes from
+  // the update engine (checked for every placed write in the whole run)
+  task automatic test_scanner_never_writes();
+    int runs_before;
+    longint scan_reads_before;
+    longint writes_before;
+    longint start;
+    key_t keys[$];
+    begin_test("scanner_never_writes");
+    runs_before = age_deletes_run;
+    scan_reads_before = scan_reads_placed;
+    writes_before = writes_placed;
+    for (int i = 0; i < 3; i++)
+      keys.push_back(place_key(i % 2, (last_scan_read_bucket[0] + 10 + 4 * i) % BUCKET_COUNT, 50,
+                               second_core - 500, KIND_EXPIRED));
+    traffic_during(60);
+    start = lookup_cycle;
+    while (age_deletes_run - runs_before < 3 && lookup_cycle - start < 20000) @(posedge lookup_clk);
+    while (update_busy) @(posedge lookup_clk);
+    repeat (64) @(posedge lookup_clk);
+    if (age_deletes_run - runs_before < 3)
+      fail($sformatf("scanner_never_writes: %0d of 3 expired entries aged", age_deletes_run - runs_before));
+    foreach (keys[i]) if (find_entry(keys[i]) >= 0) fail("scanner_never_writes: the model kept an aged key");
+    void'(compare_image(1'b0, "after the aging deletes"));
+    note($sformatf("scanner_never_writes: %0d scan reads and %0d writes placed, every write from the update engine",
+                   scan_reads_placed - scan_reads_before, writes_placed - writes_before));
+    settle(10000);
+    end_test();
+  endtask
+
   // Run
   initial begin
     int seed;
@@ -841,6 +1167,17 @@
     if (test_enabled("ttl_wrap")) test_ttl_wrap();
     if (test_enabled("reset_before_completion")) test_reset_before_completion();
     if (test_enabled("reset_between_bank_writes")) test_reset_between_bank_writes();
+    if (test_enabled("reset_during_move")) test_reset_during_move();
+    if (test_enabled("entry_word_order")) test_entry_word_order();
+    if (test_enabled("sram_reset_write_burst")) test_sram_reset_write_burst();
+    if (test_enabled("lookup_reset_mid_operation")) test_lookup_reset_mid_operation();
+    if (test_enabled("age_delete_vs_refresh")) test_age_delete_vs_refresh();
+    if (test_enabled("scanner_never_writes")) test_scanner_never_writes();
+    if (test_enabled("port_flush")) test_port_flush();
+    if (test_enabled("link_drop_drain")) test_link_drop_drain();
+    if (test_enabled("link_drop_stale_return")) test_link_drop_stale_return();
+    if (test_enabled("lookup_straddles_ack")) test_lookup_straddles_ack();
+    if (test_enabled("lookup_straddles_move")) test_lookup_straddles_move();
 
     $display("lookup-side: %0d lookups decided, %0d dropped, %0d operations, %0d image compares, %0d errors",
              decided_count, drop_count, operation_count, image_compares, errors);
