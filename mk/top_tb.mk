@@ -108,3 +108,44 @@ top-coverage: $(TOP_TB_COVERAGE)/sim/Vtop_tb
 		      close("sort"); \
 		      printf "top-coverage: RTL total %d of %d lines, %.1f%% (release bar 90%%)\n", covered, total, \
 		             100 * covered / total }' $(TOP_TB_COVERAGE)/coverage.info
+
+# Smoke test on the synthesized netlist, outside CI
+# The netlist is made by the flow's synthesis script with a keep attribute on
+# the two flags that the testbench forces, so that their nets keep their names.
+# Yosys ships no models of IDDRX1F, ODDRX1F and DELAYG, so stand-ins from
+# tb/top are used for them, and the PLL model of tb/models/ecp5.
+TOP_TB_NETLIST := $(TOP_TB_BUILD)/netlist
+TOP_TB_YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5
+
+$(TOP_TB_NETLIST)/shun_top_netlist.v: flow/synth.ys flow/ecp5_cells.sv flow/files.f $(TOP_TB_DESIGN)
+	@mkdir -p $(TOP_TB_NETLIST)
+	sed '/^synth_ecp5/i setattr -set keep 1 */w:*.rebuild_needed */w:*.cleared_flag' flow/synth.ys \
+		> $(TOP_TB_NETLIST)/synth_netlist.ys
+	timeout 3600 yosys -q -l $(TOP_TB_NETLIST)/synth.log \
+		-p "script $(TOP_TB_NETLIST)/synth_netlist.ys; write_verilog -noattr $@.partial"
+	mv $@.partial $@
+
+$(TOP_TB_NETLIST)/sim/Vtop_tb: $(TOP_TB_NETLIST)/shun_top_netlist.v tb/top/netlist_probes.py \
+		tb/top/ecp5_io_standin.sv $(TOP_TB_BENCH) $(TOP_TB_INCLUDES) $(TOP_TB_CXX) tb/top/top_tb.vlt \
+		$(TOP_TB_MODEL_CXX) $(TOP_TB_MODEL_HEADERS)
+	$(PYTHON) tb/top/netlist_probes.py --netlist $< --out $(TOP_TB_NETLIST)/netlist_probes.svh
+	@echo "top-netlist-smoke: building the netlist testbench with Verilator"
+	rm -rf $(TOP_TB_NETLIST)/sim
+	verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-TIMESCALEMOD --top-module top_tb -Itb/top -I$(TOP_TB_NETLIST) -I$(TOP_TB_YOSYS_CELLS) \
+		+define+TOP_TB_NETLIST $(TOP_TB_DEFINES) \
+		-CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath model/dpi)" \
+		-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+		tb/top/top_tb.vlt $< $(TOP_TB_YOSYS_CELLS)/cells_sim.v tb/top/ecp5_io_standin.sv \
+		tb/models/ecp5/EHXPLLL.sv tb/models/rgmii_phy.sv tb/models/zbt_sram.sv $(TOP_TB_BENCH) \
+		$(abspath $(TOP_TB_CXX)) $(addprefix $(CURDIR)/,$(TOP_TB_MODEL_CXX)) --Mdir $(TOP_TB_NETLIST)/sim \
+		> $(TOP_TB_NETLIST)/build.log 2>&1 || { tail -40 $(TOP_TB_NETLIST)/build.log; exit 1; }
+
+.PHONY: top-netlist-smoke
+top-netlist-smoke: $(TOP_TB_NETLIST)/sim/Vtop_tb
+	@echo "top-netlist-smoke: running smoke on the netlist"
+	@cd $(TOP_TB_NETLIST) && timeout 14400 ./sim/Vtop_tb +test=smoke +seed=$(TOP_TB_SEED) +frames=40 +operations=8 \
+		+keys=500 +timeout_us=2000 > smoke.log 2>&1; status=$$?; \
+		grep -E "^\[|^(PASS|FAIL) |%Error" smoke.log | grep -v "forwarded with" | tail -40; \
+		if [ $$status -eq 124 ]; then echo "top-netlist-smoke: timed out"; exit 1; fi; \
+		grep -q "^PASS smoke$$" smoke.log

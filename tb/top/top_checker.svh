@@ -50,24 +50,24 @@
   endfunction
 
   // Mark frames of some source ports as possibly lost or cut around a reset
-  function automatic void add_loss_window(input int ports, input longint unsigned start, input longint unsigned stop);
+  // A window is opened when the reset starts, so that no frame is judged
+  // before it exists, and closed when the reset has ended.
+  function automatic int open_loss_window(input int ports, input longint unsigned start, input int kind);
     loss_window_t window;
     window.ports = ports;
-    window.kind = WINDOW_LOSSY;
-    window.start = start > LOSS_BEFORE ? start - LOSS_BEFORE : 0;
-    window.stop = stop + LOSS_AFTER;
+    window.kind = kind;
+    if (kind == WINDOW_LOSSY || kind == WINDOW_LOSSY_SILENT)
+      window.start = start > LOSS_BEFORE ? start - LOSS_BEFORE : 0;
+    else
+      window.start = start > LATENCY_LIMIT ? start - LATENCY_LIMIT : 0;
+    window.stop = 64'hFFFF_FFFF_FFFF;
     loss_windows.push_back(window);
+    return loss_windows.size() - 1;
   endfunction
 
-  // Mark frames as allowed to wait longer than the latency limit for their decision, and maybe to pass
-  function automatic void add_slow_window(input int ports, input longint unsigned start, input longint unsigned stop,
-                                          input bit may_pass);
-    loss_window_t window;
-    window.ports = ports;
-    window.kind = may_pass ? WINDOW_OPEN : WINDOW_SLOW;
-    window.start = start > LATENCY_LIMIT ? start - LATENCY_LIMIT : 0;
-    window.stop = stop;
-    loss_windows.push_back(window);
+  function automatic void close_loss_window(input int index, input longint unsigned stop);
+    loss_windows[index].stop = loss_windows[index].kind inside {WINDOW_LOSSY, WINDOW_LOSSY_SILENT}
+                               ? stop + LOSS_AFTER : stop;
   endfunction
 
   function automatic bit window_hit(Frame frame, input int kind);
@@ -80,8 +80,16 @@
     return 1'b0;
   endfunction
 
+  function automatic bit window_open(Frame frame);
+    foreach (loss_windows[i])
+      if (loss_windows[i].stop == 64'hFFFF_FFFF_FFFF && loss_windows[i].ports[frame.port]
+          && frame.t_in + longint'(frame.bytes.size() + 8) * 8 * NS >= loss_windows[i].start)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit in_loss_window(Frame frame);
-    return !frame.strict && window_hit(frame, WINDOW_LOSSY);
+    return !frame.strict && (window_hit(frame, WINDOW_LOSSY) || window_hit(frame, WINDOW_LOSSY_SILENT));
   endfunction
 
   // End of the time in which a frame's lookup decides
@@ -109,9 +117,9 @@
     source = out_port ^ 1;
     outputs_total[out_port]++;
     if (preamble != 7)
-      fail($sformatf("port %0d sent a preamble of %0d bytes", out_port, preamble));
+      fail_frame($sformatf("port %0d sent a preamble of %0d bytes", out_port, preamble));
     if (gap < 8 && outputs_total[out_port] > 1)
-      fail($sformatf("port %0d sent an inter-frame gap of %0d bytes", out_port, gap));
+      fail_frame($sformatf("port %0d sent an inter-frame gap of %0d bytes", out_port, gap));
 
     // Identify the frame by the number in its source MAC address
     id = -1;
@@ -132,7 +140,7 @@
         resolved.push_back(frame);
         return;
       end
-      fail($sformatf("port %0d sent a %0d-byte frame that matches no frame received on port %0d", out_port,
+      fail_frame($sformatf("port %0d sent a %0d-byte frame that matches no frame received on port %0d", out_port,
                      bytes.size(), source));
       return;
     end
@@ -159,17 +167,21 @@
         if (tx_error === 1'b1)
           frame.state = FRAME_CUT;
         else
-          fail($sformatf("%s left port %0d without TX_ER although its trailer is bad", frame_text(frame), out_port));
+          fail_frame($sformatf("%s left port %0d without TX_ER although its trailer is bad", frame_text(frame), out_port));
       end
     end else if (tx_error === 1'b1 && (first_difference < 0 || first_difference >= bytes.size() - 8)) begin
       frame.state = FRAME_CUT;
+    end else if (first_difference < 0 && bytes.size() < frame.out_length) begin
+      frame.state = FRAME_CUT;
+      frame.cut_silent = 1'b1;
+      frame.output_index = bytes.size();
     end else begin
       frame.state = FRAME_CUT;
       if (first_difference < 0)
-        fail($sformatf("%s left port %0d with %0d bytes instead of %0d", frame_text(frame), out_port, bytes.size(),
+        fail_frame($sformatf("%s left port %0d with %0d bytes instead of %0d", frame_text(frame), out_port, bytes.size(),
                        frame.out_length));
       else
-        fail($sformatf("%s left port %0d with byte %0d = %02h instead of %02h", frame_text(frame), out_port,
+        fail_frame($sformatf("%s left port %0d with byte %0d = %02h instead of %02h", frame_text(frame), out_port,
                        first_difference, bytes[first_difference], frame.bytes[first_difference]));
     end
     resolved.push_back(frame);
@@ -206,7 +218,7 @@
       FRAME_FORWARDED: begin
         frames_forwarded[frame.port]++;
         if (!pass_allowed && !lost_allowed)
-          fail($sformatf("%s passed to port %0d, but the model confirms its key for the whole window", frame_text(frame),
+          fail_frame($sformatf("%s passed to port %0d, but the model confirms its key for the whole window", frame_text(frame),
                          out_port));
         latency = frame.t_out - frame.t_in;
         if (latency_file != 0)
@@ -227,7 +239,7 @@
               latency_worst_64 = latency;
           end
           if (latency > LATENCY_LIMIT)
-            fail($sformatf("%s took %0d ns from port %0d to port %0d, above the 2 us limit", frame_text(frame),
+            fail_frame($sformatf("%s took %0d ns from port %0d to port %0d, above the 2 us limit", frame_text(frame),
                            latency / NS, frame.port, out_port));
         end
         if (verbose && frame.note == "")
@@ -235,18 +247,21 @@
       end
       FRAME_CUT: begin
         frames_lost[frame.port]++;
-        if (!lost_allowed)
-          fail($sformatf("%s was cut short with TX_ER on port %0d outside any reset", frame_text(frame), out_port));
+        if (frame.cut_silent && !(window_hit(frame, WINDOW_LOSSY_SILENT) && !frame.strict))
+          fail_frame($sformatf("%s left port %0d cut short to %0d bytes without TX_ER", frame_text(frame), out_port,
+                               frame.output_index));
+        else if (!lost_allowed)
+          fail_frame($sformatf("%s was cut short with TX_ER on port %0d outside any reset", frame_text(frame), out_port));
       end
       default: begin
         if (!frame.started) begin
-          fail($sformatf("%s was never sent by its PHY", frame_text(frame)));
+          fail_frame($sformatf("%s was never sent by its PHY", frame_text(frame)));
         end else if (lost_allowed && !(drop_allowed && frame.has_key)) begin
           frames_lost[frame.port]++;
         end else begin
           frames_dropped[frame.port]++;
           if (!drop_allowed)
-            fail($sformatf("%s was not forwarded to port %0d, but the model does not confirm its key",
+            fail_frame($sformatf("%s was not forwarded to port %0d, but the model does not confirm its key",
                            frame_text(frame), out_port));
           else if (verbose)
             note($sformatf("%s dropped", frame_text(frame)));
@@ -273,6 +288,7 @@
       frame = resolved[i];
       window_end = decision_end(frame);
       if (!at_end && (now_ps() < window_end + US || (operation_busy && operation_now.taken <= window_end)
+                      || window_open(frame)
                       || (frame.has_key && frame.sample_time.size() == 0))) begin
         keep.push_back(frame);
       end else begin
@@ -325,7 +341,11 @@
                      operation_now.tag));
 
     // Let the model reclaim what aging may already have removed
+`ifdef TOP_TB_NETLIST
+    second = second_now;
+`else
     second = dut.lookup_second_valid ? int'(dut.lookup_second) : second_now;
+`endif
     if ((operation_now.opcode == OP_INSERT && status == ST_INSERTED)
         || (operation_now.opcode == OP_DELETE && status == ST_ABSENT))
       void'(shun_model_age_delete(model, operation_now.key.high, operation_now.key.low, second));
@@ -347,6 +367,10 @@
 
     operation_now.acked = now_ps();
     operation_now.status = status;
+    if (acks_by_tag.exists(operation_now.tag))
+      acks_by_tag[operation_now.tag]++;
+    else
+      acks_by_tag[operation_now.tag] = 1;
     completion_status[operation_now.tag] = status;
 
     // Frames whose window reaches back to the take may see the new state

@@ -22,7 +22,12 @@
   function automatic void skip_power_up_clear;
     if (real_clear)
       return;
+`ifdef TOP_TB_NETLIST
+    netlist_force_cleared();
+    if (1'b1)
+`else
     if (deposit("update_engine", "cleared_flag", 1) || deposit("update_engine", "cleared", 1))
+`endif
       note("power-up clear skipped: the update engine's cleared flag was deposited and both banks were loaded by backdoor from the model");
     else
       fail("cannot skip the power-up clear: no update_engine scope with a public 'cleared' flag (the update engine is not built)");
@@ -41,12 +46,16 @@
 
   // Step the second within a few cycles
   task automatic step_second;
+`ifdef TOP_TB_NETLIST
+    fail("the second counter cannot be stepped in the netlist");
+`else
     int previous;
     previous = int'(dut.second);
     if (!deposit("time_base", "prescale", shun_pkg::CORE_CYCLES_PER_SECOND - 8))
       fail("cannot deposit the second prescaler: time_base.prescale is not public");
     while (int'(dut.second) == previous)
       @(posedge osc_clk);
+`endif
   endtask
 
   // Register access
@@ -106,6 +115,18 @@
       local_status[tag] = ST_BAD_OPCODE;
     else if (opcode == OP_INSERT && (ttl < 1 || ttl > TTL_MAX))
       local_status[tag] = ST_TTL_REJECTED;
+    else if (opcode == OP_REBUILD && bypass_a === 1'b0)
+      local_status[tag] = ST_BAD_OPCODE;
+`ifdef TOP_TB_NETLIST
+    if (!local_status.exists(tag)) begin
+      operation_t operation;
+      operation.opcode = 4'(opcode);
+      operation.key = {key.high[0], key.low};
+      operation.ttl = 24'(ttl);
+      operation.host_tag = 16'(tag);
+      operation_taken(operation);
+    end
+`endif
   endtask
 
   // Pop one completion from STATUS_HEAD and check it against the bridge
@@ -125,6 +146,16 @@
     if (tag != host_expected[0])
       fail($sformatf("STATUS_HEAD returned tag %0d, the oldest queued operation has tag %0d", tag, host_expected[0]));
     void'(host_expected.pop_front());
+    final_status[tag] = status;
+`ifdef TOP_TB_NETLIST
+    if (!local_status.exists(tag)) begin
+      completion_t completion;
+      completion.host_tag = 16'(tag);
+      completion.status = 4'(status);
+      completion.detail = 24'(detail);
+      operation_acked(completion);
+    end
+`endif
     if (local_status.exists(tag)) begin
       if (status != local_status[tag])
         fail($sformatf("tag %0d completed %s, expected %s from the host port", tag, status_name(status),
@@ -224,6 +255,14 @@
   task automatic enable_enforcement;
     logic [31:0] value;
     read_register(REG_FAULT, value);
+`ifdef TOP_TB_NETLIST
+    if (value[FAULT_REBUILD_NEEDED]) begin
+      netlist_force_rebuild_needed(1'b1);
+      note("REBUILD skipped: REBUILD_NEEDED was forced to 0 for the ENFORCE_ON write because the banks hold the model's image");
+    end
+    write_register(REG_CONTROL, 32'h1 << CONTROL_ENFORCE_ON);
+    netlist_force_rebuild_needed(1'b0);
+`else
     if (value[FAULT_REBUILD_NEEDED]) begin
       if (deposit("host_port", "rebuild_needed", 0))
         note("REBUILD skipped: REBUILD_NEEDED was deposited as 0 because the banks hold the model's image");
@@ -231,6 +270,7 @@
         fail("cannot deposit host_port.rebuild_needed");
     end
     write_register(REG_CONTROL, 32'h1 << CONTROL_ENFORCE_ON);
+`endif
     for (int attempt = 0; attempt < 10; attempt++) begin
       read_register(REG_STATUS, value);
       if (!value[STATUS_BYPASS])
@@ -243,9 +283,13 @@
   // Bring the device up as the interface specification describes
   task automatic bring_up(input bit enforce);
     logic [31:0] value;
+`ifdef TOP_TB_NETLIST
+    #(12 * US);
+`else
     #(100 * NS);
     wait (dut.core_rst === 1'b0 && dut.pll_lock === 1'b1);
     #(2 * US);
+`endif
     read_register(REG_ID, value);
     if (value != ID_VALUE)
       fail($sformatf("ID reads %08h", value));

@@ -128,12 +128,21 @@ module top_tb;
   int errors = 0;
   int error_limit = 60;
 
+  // Frame errors can come by the thousand, so only the first of them are printed
+  int frame_errors = 0;
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= error_limit)
+    $display("[%0t ns] ERROR %s", $time / NS, message);
+  endfunction
+
+  function automatic void fail_frame(input string message);
+    errors++;
+    frame_errors++;
+    if (frame_errors <= error_limit)
       $display("[%0t ns] ERROR %s", $time / NS, message);
-    else if (errors == error_limit + 1)
-      $display("[%0t ns] ERROR further errors are counted but not printed", $time / NS);
+    else if (frame_errors == error_limit + 1)
+      $display("[%0t ns] ERROR further frame errors are counted but not printed", $time / NS);
   endfunction
 
   function automatic void note(input string message);
@@ -171,10 +180,12 @@ module top_tb;
   bit bypass_value[$];
 
   // Windows in which frames of some source ports may be lost or cut
-  // Kinds of window: frames may be lost, may be slow, or may be slow and pass
+  // Kinds of window: frames may be lost, may be slow, may be slow and pass, or
+  // may be lost or cut without TX_ER because their own transmitter is reset
   localparam int WINDOW_LOSSY = 0;
   localparam int WINDOW_SLOW = 1;
   localparam int WINDOW_OPEN = 2;
+  localparam int WINDOW_LOSSY_SILENT = 3;
 
   typedef struct {
     int ports;
@@ -204,6 +215,8 @@ module top_tb;
   int host_expected[$];
   int local_status[int];
   int completions_at_bridge = 0;
+  int acks_by_tag[int];
+  int final_status[int];
   int next_tag = 1;
   longint unsigned last_take = 0;
 
@@ -213,6 +226,9 @@ module top_tb;
   bit second_deposited = 1'b0;
   longint unsigned second_step_time = 0;
 
+`ifdef TOP_TB_NETLIST
+`include "netlist_probes.svh"
+`endif
 `include "top_checker.svh"
 `include "top_host.svh"
 `include "top_traffic.svh"
@@ -300,7 +316,10 @@ module top_tb;
     sram_edge(1, sram_b_cke_n, sram_b_ce_n, sram_b_adv_ld_n, sram_b_we_n, sram_b_address, sram_b_dq);
 
   // Watch the operation handshakes, the second and bypass every core cycle
+  // The netlist keeps only the pins, so there the operations are followed from
+  // the host's side and the second stays where it started.
   always @(posedge osc_clk) begin
+`ifndef TOP_TB_NETLIST
     if (dut.host_operation_valid && dut.host_operation_ready)
       operation_taken(dut.host_operation);
     if (dut.host_completion_valid && dut.host_completion_ready)
@@ -317,6 +336,7 @@ module top_tb;
       second_deposited = 1'b0;
       second_stepped(int'(dut.second));
     end
+`endif
     if (bypass_value.size() == 0 || bypass_a !== bypass_value[$]) begin
       bypass_time.push_back(now_ps());
       bypass_value.push_back(bypass_a === 1'b1);

@@ -210,6 +210,7 @@ package top_tb_pkg;
 
     // Outcome
     int state;
+    bit cut_silent;
     int output_index;
   endclass
 

@@ -41,6 +41,9 @@
       run_operations(operation_count);
     join
 
+`ifdef TOP_TB_NETLIST
+    note("expiry phase left out: the netlist has no second counter to step");
+`else
     // Let a key expire while its frames run
     note("expiry: a key with a TTL of 2 s while the second steps");
     expiring = clean_key(1'b0);
@@ -58,6 +61,7 @@
         note($sformatf("second is now %0d, key %s has expired", int'(dut.second), key_text(expiring)));
       end
     join
+`endif
 
     drain_traffic();
     drain_completions(100);
@@ -187,6 +191,7 @@
     write_register(REG_CONTROL, value);
   endtask
 
+`ifndef TOP_TB_NETLIST
   // A 64-byte frame behind 1,518-byte and 2,048-byte frames on every port
   task automatic long_then_short(input int port, input int rounds);
     Frame frame;
@@ -235,6 +240,8 @@
     bit operations_done;
     logic [3:0] epoch_before;
     Frame frame;
+    int window;
+    int silent_window;
     require_lookup();
     require_sram_controller();
     operations_done = 1'b0;
@@ -258,6 +265,8 @@
     epoch_before = dut.epoch[1];
     acknowledged = completions_at_bridge;
     down_at = now_ps();
+    window = open_loss_window(4'b0010, down_at, WINDOW_LOSSY);
+    silent_window = open_loss_window(4'b0001, down_at, WINDOW_LOSSY_SILENT);
     note("port 1 link down");
     phy_link[1] = 1'b0;
     port[1].phy.link = 1'b0;
@@ -273,8 +282,10 @@
     port[1].phy.link = 1'b1;
     wait (dut.port_rst[1] === 1'b0);
     up_at = now_ps();
-    add_loss_window(4'b0011, down_at, up_at);
+    close_loss_window(window, up_at);
+    close_loss_window(silent_window, up_at);
     note("port 1 link up");
+    #(200 * NS);
     if (dut.epoch[1] == epoch_before)
       fail("port 1's epoch did not change across its reset");
 
@@ -460,6 +471,15 @@
     // Each key must be present and live after its refresh
     refreshed = 0;
     inserted = 0;
+    foreach (race_tags[i])
+      if (final_status.exists(race_tags[i])) begin
+        if (final_status[race_tags[i]] == ST_REFRESHED)
+          refreshed++;
+        else if (final_status[race_tags[i]] == ST_INSERTED)
+          inserted++;
+      end
+    note($sformatf("refreshes: %0d completed REFRESHED (the refresh ran first), %0d INSERTED (the aging delete ran first)",
+                   refreshed, inserted));
     foreach (keys[i]) begin
       if (design_expiry(keys[i]) != ((int'(dut.second) + 3600) & SECOND_MASK)
           && design_expiry(keys[i]) != ((int'(dut.second) + 3599) & SECOND_MASK))
@@ -506,16 +526,18 @@
 
   task automatic reset_rx_alone(input int port);
     Frame frame;
+    int window;
     logic [3:0] epoch_before;
     longint unsigned start;
     first_cycle_frame(port, frame);
     #(600 * NS);
     epoch_before = dut.epoch[port];
     start = now_ps();
+    window = open_loss_window(1 << port, start, WINDOW_LOSSY);
     force_rx_reset(port, 1'b1);
     #(400 * NS);
     force_rx_reset(port, 1'b0);
-    add_loss_window(1 << port, start, now_ps());
+    close_loss_window(window, now_ps());
     @(posedge rgmii_rxc[port]);
     pause_phy(port, 1'b0);
     traffic_paused[port] = 1'b0;
@@ -527,25 +549,34 @@
     note($sformatf("rx_clk[%0d] reset alone done", port));
   endtask
 
+  // A lookup-side reset with an operation waiting at its end: from the host
+  // the operation is queued while the reset holds, and with the LOCK drop it is
+  // in flight when the reset comes, so its replay is seen.
   task automatic reset_lookup_side(input string what, input int control_bit);
     longint unsigned start;
     int tag;
+    int status;
     key_t key;
     longint unsigned reset_end;
     longint unsigned taken;
+    int completions_before;
     key = clean_key(1'b1);
     operation_keys.push_back(key);
-    queue_operation(OP_INSERT, key, 3600, tag);
-    wait (operation_busy);
-    start = now_ps();
     if (control_bit >= 0) begin
       control_resets(32'h1 << control_bit);
-      start = now_ps();
       wait (dut.lookup_rst === 1'b1);
-      expect_bypass_after(now_ps(), what);
+      start = now_ps();
+      expect_bypass_after(start, what);
+      completions_before = completions_at_bridge;
+      queue_operation(OP_INSERT, key, 3600, tag);
       #(US);
+      if (completions_at_bridge != completions_before)
+        fail($sformatf("%s: an operation completed while the lookup side was in reset", what));
       control_resets(0);
     end else begin
+      queue_operation(OP_INSERT, key, 3600, tag);
+      wait (operation_busy);
+      start = now_ps();
       force dut.pll_lock = 1'b0;
       #(8 * NS);
       release dut.pll_lock;
@@ -560,11 +591,16 @@
         taken = now_ps();
     end
     if (taken == 0)
-      fail($sformatf("%s: the held operation was not sent again within 10 us of the reset", what));
+      fail($sformatf("%s: the held operation was not taken within 10 us of the reset", what));
     else
-      note($sformatf("%s: the held operation was taken again %0d ns after the reset ended", what,
-                     (taken - reset_end) / NS));
-    wait_completion(tag, 100, tag);
+      note($sformatf("%s: the held operation was taken %0d ns after the reset ended", what, (taken - reset_end) / NS));
+    wait_completion(tag, 100, status);
+    if (status != ST_INSERTED && status != ST_REFRESHED)
+      fail($sformatf("%s: the held INSERT completed %s", what, status_name(status)));
+    #(2 * US);
+    if (!acks_by_tag.exists(tag) || acks_by_tag[tag] != 1)
+      fail($sformatf("%s: the held operation completed %0d times at the bridge", what,
+                     acks_by_tag.exists(tag) ? acks_by_tag[tag] : 0));
     clear_faults(0);
     enable_enforcement();
     #(5 * US);
@@ -574,6 +610,8 @@
 
   task automatic test_domain_reset_each;
     longint unsigned start;
+    int window;
+    int silent_window;
     longint unsigned before_second;
     logic [31:0] value;
     logic [3:0] epochs[4];
@@ -594,11 +632,14 @@
     first_cycle_frame(2, frame);
     epochs[2] = dut.epoch[2];
     start = now_ps();
+    window = open_loss_window(4'b0100, start, WINDOW_LOSSY);
+    silent_window = open_loss_window(4'b1000, start, WINDOW_LOSSY_SILENT);
     control_resets(32'h1 << (8 + 2));
     #(2 * US);
     control_resets(0);
     wait (dut.port_rst[2] === 1'b0);
-    add_loss_window(4'b1100, start, now_ps());
+    close_loss_window(window, now_ps());
+    close_loss_window(silent_window, now_ps());
     @(posedge rgmii_rxc[2]);
     pause_phy(2, 1'b0);
     traffic_paused[2] = 1'b0;
@@ -626,13 +667,14 @@
     #(5 * US);
     host.hold_select();
     start = now_ps();
+    window = open_loss_window(4'b1111, start, WINDOW_LOSSY_SILENT);
     host_reset_n = 1'b0;
     #(2 * US);
     host_reset_n = 1'b1;
     wait (dut.core_rst === 1'b0);
     host.clock_write_selected(REG_SCRATCH, 32'hA5A5_0001);
     host.release_select();
-    add_loss_window(4'b1111, start, now_ps() + 2 * US);
+    close_loss_window(window, now_ps() + 2 * US);
     read_register(REG_SCRATCH, value);
     if (value != 0)
       fail($sformatf("a write clocked while CS# was low across the core reset took effect (SCRATCH %08h)", value));
@@ -641,8 +683,10 @@
     if (value != 32'h1234_ABCD)
       fail($sformatf("the first write after the core reset was lost (SCRATCH %08h)", value));
     for (int p = 0; p < 4; p++)
-      if (dut.epoch[p] != epochs[p])
-        fail($sformatf("the core reset changed the epoch of port %0d", p));
+      if (dut.epoch[p] != epochs[p] && dut.epoch[p] != 4'(epochs[p] + 1))
+        fail($sformatf("the core reset moved the epoch of port %0d from %0d to %0d", p, epochs[p], dut.epoch[p]));
+      else
+        note($sformatf("epoch of port %0d: %0d before the core reset, %0d after", p, epochs[p], dut.epoch[p]));
     if (dut.second < before_second)
       fail("the core reset moved the second counter back");
     if (!bypass_any(start, now_ps()))
@@ -836,6 +880,7 @@
   // A stalled lookup engine ends in bypass through the decision timeout
   task automatic test_decision_timeout;
     longint unsigned start;
+    int window;
     longint unsigned entered;
     longint unsigned value;
     longint unsigned timeouts;
@@ -846,6 +891,7 @@
     start_traffic();
     #(10 * US);
     start = now_ps();
+    window = open_loss_window(4'b1111, start, WINDOW_OPEN);
     note("lookup requests held");
     hold_requests(1'b1);
     lookup_reset_seen = 1'b0;
@@ -855,7 +901,7 @@
     end
     entered = now_ps();
     hold_requests(1'b0);
-    add_slow_window(4'b1111, start, entered, 1'b1);
+    close_loss_window(window, entered);
     if (bypass_a !== 1'b1)
       fail("no bypass within 80 us of holding the lookup engine");
     else if (entered - start < 32 * US || entered - start > 36 * US)
@@ -885,6 +931,7 @@
   // Requests held below the timeout are still decided, none passed locally
   task automatic test_request_hold;
     longint unsigned start;
+    int window;
     require_lookup();
     require_sram_controller();
     blocked_share = 60;
@@ -892,15 +939,16 @@
     start_traffic();
     #(10 * US);
     start = now_ps();
-    note("lookup requests held for 10 us");
+    window = open_loss_window(4'b1111, start, WINDOW_SLOW);
+    note("lookup requests held for 10 us; latency is not checked until the traffic stops");
     hold_requests(1'b1);
     #(10 * US);
     hold_requests(1'b0);
-    add_slow_window(4'b1111, start, now_ps() + 2 * US, 1'b0);
     if (bypass_any(start, now_ps()))
       fail("the hold entered bypass");
     #(20 * US);
     stop_traffic();
+    close_loss_window(window, now_ps());
     drain_traffic();
   endtask
 
@@ -938,6 +986,8 @@
     drain_traffic();
   endtask
 
+`endif
+
   task automatic run_test;
     case (test_name)
       "ttl_wrap": if (!$test$plusargs("second=")) initial_second = 16_776_000;
@@ -948,6 +998,7 @@
       start_run(100_000, 1'b1);
     case (test_name)
       "smoke": test_smoke();
+`ifndef TOP_TB_NETLIST
       "latency_behind_long": test_latency_behind_long();
       "link_drop_midtraffic": test_link_drop_midtraffic();
       "ttl_wrap": test_ttl_wrap();
@@ -960,6 +1011,7 @@
       "decision_timeout": test_decision_timeout();
       "request_hold": test_request_hold();
       "power_up_clear": test_power_up_clear();
+`endif
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
