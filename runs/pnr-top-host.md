@@ -133,8 +133,19 @@ and a frame cut short by a port reset is not counted in RX_OVERFLOWS while the c
 at zero. Both need the receive counters to survive port resets as the transmit ones do, which the
 specification now asks for.
 
+## Run with the real lookup side
+
+Once the lookup side replaced its placeholder in the top (commit 5bab49e), `make pnr-top SEED=1`
+was started once more on the netlist of commit 73ca74f, which also has 1af97f7. The netlist is
+twice the size (30,056 LUT4 sites and 16,358 flip-flops in synthesis, 31,450 TRELLIS_COMB, 49
+DP16KD), and `flow/capture_regions.py` now boxes all 36 capture flip-flops of each bank. nextpnr
+finished analytic placement and then printed `Strict legalising 29703 cells...` and nothing else
+for 24 minutes. The run was stopped after 28 minutes in all, so it gave no timing figures.
+
 ## Next run
 
+- nextpnr has to get past strict legalisation on the netlist with the real lookup side before any
+  of the figures above can be repeated on it.
 - The hold queue's release path in `rtl/port/hold_queue.sv` sets core_clk on both seeds (8.32 and
   8.02 ns), with the request FIFO write enable and the key hashing pop close behind.
 - The return FIFO write enable is the worst sram_clk path on seed 1 (0.25 ns of slack).
