@@ -162,11 +162,12 @@ module zbt_sram #(
   // Drive the bus back to the FPGA
   // OE# acts at once, without the register, as on the device.
   logic              part_drive;
-  logic              bus_drive = 1'b0;
+  logic              bus_drive;
   logic [DATA_W-1:0] bus_data;
 
   assign part_drive = part_enable && part_oe_n === 1'b0;
 
+  initial bus_drive = 1'b0;
   always @(part_drive) bus_drive <= #(FROM_PART_PS) part_drive;
   always @(part_data) bus_data <= #(FROM_PART_PS) part_data;
 
