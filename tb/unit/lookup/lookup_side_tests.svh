@@ -355,6 +355,19 @@
                    decided_count - decided_before, lookup_cycle - start_cycle, drop_count - drops_before,
                    latency_max));
     if (decided_count - decided_before != 1000) fail("lookup_rate: not every lookup was decided");
+
+    // All four ports deliver in the same cycle, every 400 ns
+    decided_before = decided_count;
+    latency_check = 1'b1;
+    latency_max = 0;
+    start_cycle = lookup_cycle;
+    start_traffic(150, 50);
+    for (int p = 0; p < PORT_COUNT; p++) request_wait[p] = 0;
+    settle(40000);
+    latency_check = 1'b0;
+    note($sformatf("lookup_rate: four ports in the same cycle, %0d lookups in %0d lookup cycles, longest %0d cycles",
+                   decided_count - decided_before, lookup_cycle - start_cycle, latency_max));
+    if (decided_count - decided_before != 600) fail("lookup_rate: not every aligned lookup was decided");
     end_test();
   endtask
 
@@ -1138,6 +1151,149 @@
     end_test();
   endtask
 
+  // Keep lookups running on every port until the held operation completes
+  task automatic traffic_until_done(input int gap_core_cycles);
+    for (int p = 0; p < PORT_COUNT; p++) request_gap[p] = gap_core_cycles;
+    while (held_op != null) begin
+      for (int p = 0; p < PORT_COUNT; p++)
+        if (pending[p].size() < 4) queue_lookup(p, pick_mixed_key());
+      repeat (200) @(posedge lookup_clk);
+    end
+  endtask
+
+  // Full REBUILD and CLEAR at full geometry with lookups running, compared word for word with
+  // the model at their completions. Each takes millions of lookup_clk cycles.
+  task automatic test_rebuild();
+    key_t key;
+    begin_test("rebuild");
+    enforcing = 1'b0;
+    send_operation(OP_REBUILD, '0, 0);
+    fork
+      traffic_until_done(400);
+    join_none
+    while (held_op != null) @(posedge core_clk);
+    settle(20000);
+    note($sformatf("rebuild: %s detail %0d (model %s detail %0d), %0d lookup cycles", status_name(last_op.status),
+                   last_op.detail, status_name(last_op.expect_status), last_op.expect_detail,
+                   last_op.done_cycle - last_op.start_cycle));
+    key = pool_key[pool_pick(KIND_BLOCKED)];
+    operation_under_traffic(OP_INSERT, key, 7000, 5000);
+    end_test();
+  endtask
+
+  task automatic test_clear();
+    begin_test("clear");
+    send_operation(OP_CLEAR, '0, 0);
+    fork
+      traffic_until_done(400);
+    join_none
+    while (held_op != null) @(posedge core_clk);
+    settle(20000);
+    note($sformatf("clear: %s, %0d lookup cycles", status_name(last_op.status), last_op.done_cycle - last_op.start_cycle));
+    for (int i = 0; i < 40; i++) queue_lookup(i % PORT_COUNT, pool_pick(KIND_BLOCKED));
+    settle(20000);
+    end_test();
+  endtask
+
+  // Core reset: every domain is reset, the held operation is lost with its completion, and
+  // every port's stream restarts
+  task automatic core_reset(input int hold_cycles);
+    for (int p = 0; p < PORT_COUNT; p++) port_dropping[p] = 1'b1;
+    core_request = 1'b1;
+    while (!core_rst) @(posedge core_clk);
+    held_op = null;
+    op_unsent <= 1'b0;
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      presented[p] = null;
+      pending[p].delete();
+      foreach (in_flight[p][i]) begin
+        in_flight[p][i].flushed = 1'b1;
+        flushed_records.push_back(in_flight[p][i]);
+      end
+      in_flight[p].delete();
+      foreach (delivering[p][i]) flushed_records.push_back(delivering[p][i]);
+      delivering[p].delete();
+    end
+    op_active = 1'b0;
+    op_rebuild_active = 1'b0;
+    repeat (hold_cycles) @(posedge core_clk);
+    core_request = 1'b0;
+    while (core_rst || lookup_rst || sram_rst) @(posedge core_clk);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      while (port_rst[p]) @(posedge core_clk);
+      port_epoch[p] = port_epoch[p] + 1'b1;
+      port_seq[p] = '0;
+      port_dropping[p] = 1'b0;
+    end
+  endtask
+
+  // REBUILD or CLEAR cut short by a core reset in mid-sweep with lookups running: every word
+  // of both banks keeps its old value or holds the one the sweep writes there, and the model
+  // then takes the parts' image
+  logic [SRAM_DATA_W-1:0] snapshot [BANK_COUNT][BANK_WORDS];
+
+  task automatic sweep_interrupted(input logic [OPCODE_W-1:0] opcode, input int run_cycles);
+    int swept;
+    int torn;
+    int resynced;
+    longint start;
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int address = 0; address < BANK_WORDS; address++) snapshot[b][address] = sram_word(b, address);
+    enforcing = 1'b0;
+    compare_on_completion = 1'b0;
+    send_operation(opcode, '0, 0);
+    fork
+      traffic_until_done(100);
+    join_none
+    start = lookup_cycle;
+    while (held_op != null && lookup_cycle - start < run_cycles) @(posedge lookup_clk);
+    if (held_op == null) fail($sformatf("%s completed within %0d cycles", opcode_name(opcode), run_cycles));
+    core_reset(20);
+    swept = 0;
+    torn = 0;
+    resynced = 0;
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int address = 0; address < BANK_WORDS; address++) begin
+        logic [SRAM_DATA_W-1:0] actual;
+        logic [SRAM_DATA_W-1:0] swept_value;
+        actual = sram_word(b, address);
+        if (address < int'(BUCKET_BASE)) swept_value = FILTER_WORD_EMPTY;
+        else if (opcode == OP_CLEAR) swept_value = address[0] ? ENTRY_WORD1_EMPTY : ENTRY_WORD0_EMPTY;
+        else swept_value = snapshot[b][address];
+        if (actual != snapshot[b][address]) begin
+          swept++;
+          if (actual != swept_value) begin
+            torn++;
+            if (torn <= 8)
+              fail($sformatf("%s cut short: bank %0d word %06h is %09h, was %09h, the sweep writes %09h",
+                             opcode_name(opcode), b, address, actual, snapshot[b][address], swept_value));
+          end
+        end
+        if (actual !== model_word(b, address)) begin
+          shun_model_write_word(model, b, address, 64'(actual));
+          resynced++;
+        end
+      end
+    note($sformatf("%s cut short after %0d lookup cycles: %0d words changed, %0d torn, model resynchronized on %0d words",
+                   opcode_name(opcode), run_cycles, swept, torn, resynced));
+    if (swept == 0) fail($sformatf("%s wrote nothing before the core reset", opcode_name(opcode)));
+    compare_on_completion = 1'b1;
+    for (int i = 0; i < 40; i++) queue_lookup(i % PORT_COUNT, pick_mixed_key());
+    settle(20000);
+  endtask
+
+  task automatic test_rebuild_interrupted();
+    begin_test("rebuild_interrupted");
+    sweep_interrupted(OP_REBUILD, 20000);
+    end_test();
+  endtask
+
+  task automatic test_clear_interrupted();
+    begin_test("clear_interrupted");
+    sweep_interrupted(OP_CLEAR, 20000);
+    end_test();
+  endtask
+
   // Run
   initial begin
     int seed;
@@ -1178,6 +1334,12 @@
     if (test_enabled("link_drop_stale_return")) test_link_drop_stale_return();
     if (test_enabled("lookup_straddles_ack")) test_lookup_straddles_ack();
     if (test_enabled("lookup_straddles_move")) test_lookup_straddles_move();
+    if (test_enabled("rebuild_interrupted")) test_rebuild_interrupted();
+    if (test_enabled("clear_interrupted")) test_clear_interrupted();
+
+    // Full-length REBUILD and CLEAR run only when asked for by name
+    if (selected == "rebuild" || selected == "full") test_rebuild();
+    if (selected == "clear" || selected == "full") test_clear();
 
     $display("lookup-side: %0d lookups decided, %0d dropped, %0d operations, %0d image compares, %0d errors",
              decided_count, drop_count, operation_count, image_compares, errors);
