@@ -123,15 +123,28 @@ module hold_queue
   logic [SEQ_W-1:0] newest_seq;
   logic [3:0] frame_words;
   logic frame_ready;
-  logic [COUNT_W-1:0] frames_ready;
-  logic [COUNT_W-1:0] heads_passed;
+  logic [COUNT_W-1:0] ready_gap;
   logic head_ready;
+  logic head_pass;
+  logic ready_if_pass;
+  logic ready_if_hold;
   logic release_frame;
   logic ready_write;
 
   assign ready_write = write_en && in_ctrl != CTRL_METADATA && !frame_ready
                        && (frame_words == 4'(RELEASE_WORDS - 1) || in_ctrl == CTRL_TRAILER);
-  assign head_ready = frames_ready != heads_passed;
+  // Keep head_ready in a flop so that the release decision needs no compare. The gap
+  // counts frames ready less heads passed, and goes below zero for a cycle or two when
+  // the head is dropped or discarded before it is ready.
+  always_comb begin
+    if (ready_write) begin
+      ready_if_pass = ready_gap != '0;
+      ready_if_hold = ready_gap != '1;
+    end else begin
+      ready_if_pass = ready_gap != COUNT_W'(1);
+      ready_if_hold = ready_gap != '0;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge stream_rst) begin
     if (stream_rst) begin
@@ -142,7 +155,8 @@ module hold_queue
       outstanding <= '0;
       frame_words <= '0;
       frame_ready <= 1'b0;
-      frames_ready <= '0;
+      ready_gap <= '0;
+      head_ready <= 1'b0;
       in_rdy <= 1'b0;
       level <= '0;
     end else begin
@@ -163,7 +177,12 @@ module hold_queue
         if (frame_words != 4'(RELEASE_WORDS)) frame_words <= frame_words + 1'b1;
         if (ready_write) frame_ready <= 1'b1;
       end
-      if (ready_write) frames_ready <= frames_ready + 1'b1;
+      case ({ready_write, head_pass})
+        2'b10: ready_gap <= ready_gap + 1'b1;
+        2'b01: ready_gap <= ready_gap - 1'b1;
+        default: ready_gap <= ready_gap;
+      endcase
+      head_ready <= head_pass ? ready_if_pass : ready_if_hold;
 
       // Leave room for two words after this cycle's write, and keep at most SLOTS - 2
       // frames outstanding. A word holds its place until the release logic has taken it,
@@ -217,6 +236,8 @@ module hold_queue
   logic local_window;
   logic [SEQ_W-1:0] local_pending_seq;
   logic remote_pending;
+  logic remote_pending_next;
+  logic remote_live;
   logic remote_counted;
   logic remote_checked;
   logic remote_window;
@@ -248,6 +269,8 @@ module hold_queue
   assign remote_late = remote_checked && !(remote_window && remote_epoch_ok && !bypass_now)
                        && !remote_used;
   assign decision_ready = alive && !remote_pending;
+  assign remote_pending_next = decision_valid && decision_ready
+                               || remote_pending && !(remote_write || remote_late || remote_used);
 
   // Share the write port: allocation, then local, then lookup decisions
   always_comb begin
@@ -310,6 +333,7 @@ module hold_queue
       local_pending_seq <= '0;
       local_distance <= '0;
       remote_pending <= 1'b0;
+      remote_live <= 1'b0;
       remote_counted <= 1'b0;
       remote_checked <= 1'b0;
       remote_window <= 1'b0;
@@ -354,6 +378,9 @@ module hold_queue
       remote_distance <= newest_next - remote.seq;
       remote_window <= SEQ_W'(outstanding) > remote_distance;
       remote_epoch_ok <= remote.epoch == epoch;
+
+      // Keep the pending lookup decision with bypass already applied
+      remote_live <= remote_pending_next && !bypass;
     end
   end
 
@@ -454,9 +481,17 @@ module hold_queue
 
   read_state_t state;
   read_state_t state_next;
+  logic waiting;
+  logic remote_head_drop;
+  logic remote_head_pass;
+  logic scoreboard_drop;
+  logic scoreboard_go;
+  logic drop_any;
+  logic go_any;
   logic [SEQ_W-1:0] head_seq;
   logic [STAMP_W-1:0] head_stamp;
   logic head_bypass;
+  logic bypassed;
   logic first_word;
   logic next_frame;
   logic read_ok;
@@ -472,7 +507,6 @@ module hold_queue
   logic head_settled;
   logic pass_decided;
   logic drop_decided;
-  logic bypassed;
   logic release_send;
   logic malformed;
   logic out_ok;
@@ -485,18 +519,27 @@ module hold_queue
   assign head_slot = head_seq[SLOT_LOG2-1:0];
   assign decided = decided_ok && decision_bits[1];
   assign expired = decided_ok && !decision_bits[1] && timed_out;
-  assign remote_head = remote_pending && !remote_used && remote_match && !bypass_now;
-  assign local_head = local_pending && local_counted && head_settled && local_match && !local_used;
+  assign remote_head = remote_live && !remote_used && remote_match;
   assign drop_decided = decided && decision_bits[0] || remote_head && remote.drop;
   assign pass_decided = decided && !decision_bits[0] || remote_head && !remote.drop || local_head;
-  assign bypassed = bypass_now || head_bypass;
   assign release_send = head_ready && (pass_decided || bypassed || expired);
-  assign release_frame = state == WAIT && (tx_down || drop_decided || release_send);
+
+  // Release in three LUT levels from flops. local_counted is only ever set while
+  // local_pending is, so the local term leaves it out.
+  assign local_head = local_counted && head_settled && local_match && !local_used;
+  assign remote_head_drop = remote_head && remote.drop;
+  assign remote_head_pass = remote_head && !remote.drop;
+  assign scoreboard_drop = decided_ok && decision_bits[1] && decision_bits[0];
+  assign scoreboard_go = decided_ok && (decision_bits[1] ? !decision_bits[0] : timed_out);
+  assign drop_any = tx_down || scoreboard_drop || remote_head_drop;
+  assign go_any = scoreboard_go || local_head || bypassed || remote_head_pass;
+  assign release_frame = waiting && (drop_any || head_ready && go_any);
 
   // A decision that releases the head frame directly is used up there. It is retired a
   // cycle later, which is still before its own check can count it late.
   assign malformed = state == FIND_META && word_valid && word_metadata && next_valid && !next.seq_header;
   assign next_frame = word_metadata && !first_word;
+  assign head_pass = release_frame || malformed;
 
   always_comb begin
     case (state)
@@ -563,8 +606,9 @@ module hold_queue
       head_seq <= '0;
       head_stamp <= '0;
       head_bypass <= 1'b0;
+      bypassed <= 1'b0;
+      waiting <= 1'b0;
       first_word <= 1'b0;
-      heads_passed <= '0;
       local_used <= 1'b0;
       remote_used <= 1'b0;
       local_match <= 1'b0;
@@ -576,18 +620,19 @@ module hold_queue
       timed_out <= 1'b0;
     end else begin
       state <= state_next;
+      waiting <= state_next == WAIT;
       if (state == FIND_META) begin
         head_seq <= next.word[SEQ_W-1:0];
         head_stamp <= word[47:32];
         head_bypass <= word[0];
       end
-      if (release_frame || malformed) heads_passed <= heads_passed + 1'b1;
+      bypassed <= bypass || (state == FIND_META ? word[0] : head_bypass);
       local_used <= release_frame && local_head && !local_write && !local_stale;
 
       // Match a local decision against the head a cycle after either was loaded, and a
       // lookup decision against the values that both registers take at this edge
       local_match <= local_pending_seq == head_seq;
-      head_settled <= state == WAIT;
+      head_settled <= waiting;
       remote_match <= (decision_valid && decision_ready ? decision.seq : remote.seq)
                       == (state == FIND_META ? next.word[SEQ_W-1:0] : head_seq)
                       && (decision_valid && decision_ready ? decision.epoch : remote.epoch) == epoch;
@@ -595,8 +640,8 @@ module hold_queue
       if (release_frame) first_word <= 1'b1;
       else if (take) first_word <= 1'b0;
 
-      read_ok <= state == WAIT && !(scoreboard_write_q && scoreboard_index_q == head_slot);
-      decided_ok <= read_ok && state == WAIT;
+      read_ok <= waiting && !(scoreboard_write_q && scoreboard_index_q == head_slot);
+      decided_ok <= read_ok && waiting;
       decision_bits <= scoreboard_q;
       timed_out <= now - head_stamp >= STAMP_W'(TIMEOUT_CYCLES);
     end
