@@ -84,3 +84,104 @@ planted-faults: F007 caught by pins (0 s)
 ```
 
 F002 and F008 failed in the same way as F001 and F010.
+
+## Runs at af8ff42 and ecd43b5
+
+Each check was run with `make check-NAME` (or `make model`, `make model-faults`) in a clean export
+of the named commit, with Icarus Verilog 13.0, Verilator 5.046, Yosys 0.69 and rumur v2025.02.02.
+ecd43b5 differs from af8ff42 only in the lookup side's unit testbench. check-planted-faults ran in a
+clone at ecd43b5, because it lists the repository's files with git.
+
+| Commit | Check | Result | Rows |
+|---|---|---|---|
+| af8ff42 | check-model-unit | 23 unit tests and 30 DPI checks passed, none failed | F2 closed; R6, S3, S4, F3, F6, F11 in part |
+| af8ff42 | check-model-hash-rtl | 18402 passed, 0 failed | none |
+| af8ff42 | check-unit-port-rx | 17 passed, 0 failed | R2, F5 in part; I4 again |
+| af8ff42 | check-unit-port-tx | 19 passed, 0 failed | R1, R2, R4, F9, F10 in part |
+| af8ff42 | check-unit-sram-ctrl | each of the four runs 8 passed, 0 failed, read_latency 12 against 12 | R5, F8 in part |
+| af8ff42 | check-unit-host | 5211 passed, 0 failed, and the check passes | none |
+| af8ff42 | check-host-tb | host_port_tb: PASS | F7 in part; I5 again |
+| af8ff42 | check-port-events | 112 checks, 0 failures | I8 in part |
+| af8ff42 | check-lookup-control | PASS, and the planted bridge fault fails as it must | F6 in part |
+| af8ff42 | check-top-units | 0 errors in Icarus and in Verilator | R4, S5 in part |
+| af8ff42 | check-top-xcheck | every control output 0 or 1 after reset and after the host reset | none |
+| af8ff42 | check-lookup-smoke | PASS, and the planted tag error fails as it must | R2, F4, I16 in part |
+| af8ff42 | check-update-smoke | PASS, and the dropped write fails as it must | F3, F11, I16 in part |
+| af8ff42 | check-synth-lookup | 8,919 LUT4, no multiplier or wide-LUT mux | I9 closed |
+| af8ff42 | check-synth-update | 6,420 LUT4, no multiplier | I9 closed |
+| af8ff42 | check-synth | 30,348 LUT sites, no multiplier or wide-LUT mux | I9 |
+| af8ff42 | make model | both models pass | F2 closed; R3, S1, S2, F1 in part |
+| af8ff42 | make model-faults | all 18 switches caught, exit 0 | R2, R3, S1, S2, F1 in part |
+| af8ff42 | check-top-smoke | FAIL smoke: 18 errors | every row that names a tb/top test |
+| ecd43b5 | check-unit-lookup | 8 passed, 0 failed | R6, S1, S3, F1, F4, F7, I16 in part |
+
+The two model runs and the last two fault runs:
+
+```
+model: messages: 2038240 states, 10772769 rules fired in 82s. (82 s wall)
+model: messages: pass
+model: pipeline: 1645204 states, 7295538 rules fired in 143s. (143 s wall)
+model: pipeline: pass
+model: pipeline-PORT_RESET_KEEPS_DRAIN: caught (liveness property "every operation completes" violated), 24 steps in the trace
+model: pipeline-NO_CROSS_BANK_FENCE: caught (counter below the keys that use it), 11 steps in the trace
+```
+
+make model-faults runs only the switches of murphi/faults.txt, so NO_DRAIN_AT_ACK and
+NO_DRAIN_ON_MOVE were run in the message model, which caught both, and not in the cycle model,
+which misses both (runs/murphi-ordering.md).
+
+unit-lookup, whose tests ttl_wrap, ttl_rejected, bad_opcode, parity_update_saturates,
+reset_before_completion and reset_between_bank_writes carry the names of top-level tests:
+
+```
+lookup-side: lookup_rate PASS
+lookup-side: operations PASS
+lookup-side: ttl_rejected PASS
+lookup-side: bad_opcode PASS
+lookup-side: parity_update_saturates PASS
+lookup-side: ttl_wrap PASS
+lookup-side: reset_before_completion PASS
+lookup-side: reset_between_bank_writes PASS
+8 passed, 0 failed
+```
+
+### Top-level smoke test
+
+check-top-smoke fails at af8ff42, and tb/top at ecd43b5 is the same. The design comes out of reset,
+but bypass never ends and no operation completes:
+
+```
+[0 ns] smoke: power-up clear skipped: the update engine's cleared flag was deposited and both banks were loaded by backdoor from the model
+[45187 ns] ERROR bypass did not end after ENFORCE_ON (STATUS 00002ff2)
+[248407 ns] ERROR tag 1 had no completion within 200 us
+[3000000 ns] smoke: operations: 0 completions at the bridge
+FAIL smoke: 18 errors
+```
+
+The testbench deposits 1 into `cleared` of the update engine, which is an output assigned from the
+flop `cleared_flag`, so the deposit most likely does not hold. The engine then runs its power-up
+clear of about 47 ms, starts no host operation until it ends, and the enforcement gate stays shut,
+which is what the log shows. This was read from the sources and not tried. All 480 frames were
+forwarded in bypass, so the run says nothing about lookups or latency.
+
+### Operations that write nothing
+
+The specification lets a DELETE that finds no copy (ABSENT) and an INSERT that finds no slot
+(TABLE_FULL) complete without a fence or a drain, as the update engine and the C++ model do, while
+both Murphi models fence both banks and drain at every completion. Copies of the two models, kept in
+the build folder and not committed, were changed to complete these two outcomes with no fence and
+no drain, and run with murphi/check_model.sh at the limit of 300 s. Each copy also got two switches
+that raise an error when such a completion is reached, to show that both outcomes occur:
+
+```
+model: messages: 2012422 states, 10640095 rules fired in 149s. (149 s wall)
+model: messages: pass
+model: messages-REACH_ABSENT: caught (unfenced ABSENT completion reached), 4 steps in the trace
+model: messages-REACH_TABLE_FULL: caught (unfenced TABLE_FULL completion reached), 22 steps in the trace
+model: pipeline: 1632470 states, 7237038 rules fired in 127s. (127 s wall)
+model: pipeline: pass
+model: pipeline-REACH_ABSENT: caught (unfenced ABSENT completion reached), 6 steps in the trace
+model: pipeline-REACH_TABLE_FULL: caught (unfenced TABLE_FULL completion reached), 12 steps in the trace
+```
+
+The committed models are unchanged and still fence.
