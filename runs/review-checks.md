@@ -114,6 +114,7 @@ clone at ecd43b5, because it lists the repository's files with git.
 | af8ff42 | make model-faults | all 18 switches caught, exit 0 | R2, R3, S1, S2, F1 in part |
 | af8ff42 | check-top-smoke | FAIL smoke: 18 errors | every row that names a tb/top test |
 | ecd43b5 | check-unit-lookup | 8 passed, 0 failed | R6, S1, S3, F1, F4, F7, I16 in part |
+| ecd43b5 | check-planted-faults | 6 passed, 1 failed | planted faults |
 
 The two model runs and the last two fault runs:
 
@@ -185,3 +186,26 @@ model: pipeline-REACH_TABLE_FULL: caught (unfenced TABLE_FULL completion reached
 ```
 
 The committed models are unchanged and still fence.
+
+### Planted faults at ecd43b5
+
+The baseline passes every check now that check-unit-host takes its tally from anywhere in the log,
+but the check as a whole fails:
+
+```
+planted-faults: baseline host-tb              pass (12 s)
+planted-faults: baseline unit-host            pass (173 s)
+planted-faults: F001 caught by host-tb (16 s)
+planted-faults: F002 caught by host-tb (13 s)
+planted-faults: F005 caught by port-rx-smoke (2 s)
+planted-faults: F006 caught by pins (0 s)
+planted-faults: F007 caught by pins (0 s)
+planted-faults: F008 caught by unit-host (314 s)
+planted-faults: F010 rtl/host/host_pkg.sv constant-plus FAIL, not run because the 240 s budget is spent
+6 passed, 1 failed
+```
+
+With F008 planted, host-tb wrote nothing to its log and was stopped at the 300 s limit of one
+check, which the script does not count as a catch. unit-host then failed after about 13 s. F008
+alone used up the 240 s budget, so F010 was not started. The baseline took 173 s for unit-host on a
+loaded machine, which leaves little of the budget in any case.
