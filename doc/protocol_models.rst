@@ -1,14 +1,15 @@
 Protocol models
 ===============
 
-Two Murphi models check the ordering of lookups and updates on the lookup side (doc/specification.rst,
-sections Lookup and Updates) before its RTL is written. murphi/messages.m is the message model: the
-host, the update engine, each bank's command FIFO and SRAM, the lookup engine and the ports exchange
-messages, and any message that a state does not expect is an error. murphi/pipeline.m is the cycle
-model: one rule is one lookup_clk cycle of the two bank schedulers, the in-order command FIFOs, the
-in-flight lookup table and the drain barrier, with the SRAM side of each bank free to stall. Both
-are checked with rumur, and both pass. The figures below come from the runs in
-runs/murphi-ordering.md.
+Two Murphi models check the ordering of lookups and updates on the lookup side
+(doc/specification.rst, sections Lookup and Updates) before its RTL is written. murphi/messages.m is
+the message model: the host, the update engine, each bank's command FIFO and SRAM, the lookup engine
+and the ports exchange messages, and any message that a state does not expect is an error.
+murphi/pipeline.m is the cycle model: one rule is one lookup_clk cycle of the two bank schedulers,
+the in-order command FIFOs, the in-flight lookup table and the drain barrier, with the SRAM side of
+each bank free to stall. Both are checked with rumur, and both pass. The figures below come from the
+runs in runs/murphi-ordering.md. make model and make model-faults gave the same results again at
+commit af8ff42 (runs/review-checks.md).
 
 Both models follow the design rules of the specification: acknowledgment only after a fence in
 each bank and the drain, fill with word 1 first, a fence between dependent writes in different
@@ -189,9 +190,9 @@ Both models leave out:
   final counts per filter word, since no lookup runs during a REBUILD.
 
 The message model also leaves out the schedulers, lookup priority and the locks, which the cycle
-model has, and lets a lookup decide before the writes ahead of its reads are complete. The cycle model also leaves out a cycle in which neither bank's SRAM side makes progress,
-a second host operation in one run, and any delay between a lookup's last read data and its
-decision.
+model has, and lets a lookup decide before the writes ahead of its reads are complete. The cycle
+model also leaves out a cycle in which neither bank's SRAM side makes progress, a second host
+operation in one run, and any delay between a lookup's last read data and its decision.
 
 A run of the message model with three host operations was made once, on an earlier version, and
 found no error in 657 s, beyond the five-minute limit, so make model keeps two.
@@ -199,7 +200,8 @@ found no error in 657 s, beyond the five-minute limit, so make model keeps two.
 Rules fixed by the models
 -------------------------
 
-Writing the models needed these rules. Each is in the specification or must be.
+Writing the models needed these rules. Each is now in the specification, except rule 4, which the
+specification settles the other way.
 
 #. A lookup-side reset alone resets the command FIFOs on both sides, so it drops placed writes just
    as an SRAM-side reset does, and the acknowledgment after a fence covers both.
@@ -209,8 +211,15 @@ Writing the models needed these rules. Each is in the specification or must be.
 #. A decrement is made only when the operation has invalidated a copy and no valid copy of the key
    is left, for DELETE, AGE_DELETE and the retire of an expired occupant alike, and a retire
    invalidates every expired copy of the occupant in both of its buckets.
-#. An operation that writes nothing (DELETE of an absent key, TABLE_FULL) still ends with a fence
-   in each bank and the drain. The models fence both banks at every completion.
+#. The models end every host operation with a fence in each bank and the drain, including one that
+   writes nothing (DELETE of an absent key, TABLE_FULL). The specification (Operations that write
+   nothing) lets those two outcomes complete once their reads are back, and the update engine and
+   the C++ model do so. In the models those fences cover no write, because the engine starts an
+   operation only when no write is queued, and the drain waits for no lookup, because only the
+   operation's own writes mark lookups against it. The fences only delay the completion, so a
+   lookup that decides after the reads and before the fences return is not checked against an
+   ABSENT completion. Copies of both models that complete these outcomes without fence and drain
+   pass too, and reach both outcomes (runs/review-checks.md), but the committed models still fence.
 #. An aging delete has no fence and no drain at its end and is not replayed. A lookup-side reset
    discards the aging queue, and the scanner finds the entry again.
 #. The update engine starts an operation's writes only after its reads have returned, so it never
@@ -234,9 +243,11 @@ Fault switches and counterexamples
 ----------------------------------
 
 Each model has a constant for each ordering fault of the plan, with the row of
-doc/design_review.rst that found it where there is one. With the constant set to true the model makes that fault, and make
-model-faults requires the check given in murphi/faults.txt to report it. Each counterexample
-becomes a directed test of the top-level testbench.
+doc/design_review.rst that found it where there is one. With the constant set to true the model
+makes that fault, and make model-faults requires the check given in murphi/faults.txt to report it.
+Each counterexample becomes a directed test. Two of them are tests of the lookup side's unit
+testbench (check-unit-lookup), which pass at commit ecd43b5. The others are to be tests of the
+top-level testbench, which at commit ecd43b5 has only its smoke test.
 
 .. list-table:: Fault switches
    :header-rows: 1
@@ -251,7 +262,7 @@ becomes a directed test of the top-level testbench.
      - S1
      - acknowledged insert
      - acknowledged insert
-     - tb/top reset_before_completion
+     - check-unit-lookup reset_before_completion
    * - NO_DRAIN_AT_ACK
      - none
      - acknowledged insert
@@ -296,7 +307,7 @@ becomes a directed test of the top-level testbench.
      - F1
      - counters never below
      - counters never below
-     - tb/top reset_between_bank_writes
+     - check-unit-lookup reset_between_bank_writes
 
 The scenarios, each as its counterexample ran:
 
