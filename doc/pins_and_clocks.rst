@@ -220,6 +220,11 @@ Clocks
 The forwarding path uses core_clk and the receive clocks only, so it keeps running when the PLL
 unlocks. The oscillator is the one single point of failure of the design.
 
+The PLL outputs drive their networks directly, with no gate. The specification asks for sram_clk
+and the SRAM clock output to be gated cleanly while the PLL is unlocked, so that the SRAM never sees
+a runt pulse (Reset of each domain), and that gate is not built yet (doc/design_review.rst, row
+F8).
+
 PLL settings
 ~~~~~~~~~~~~
 
@@ -322,13 +327,13 @@ Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from 
      - 4
    * - core_clk
      - lookup_clk
-     - host operation, held until its completion returns
-     - request level and two-flop synchronizer, data held stable
+     - host operation, held in core_clk by the operation bridge until its completion returns
+     - asynchronous FIFO, two entries
      - 1
    * - lookup_clk
      - core_clk
      - completion
-     - toggle and two-flop synchronizer, data held stable
+     - asynchronous FIFO, two entries
      - 1
    * - lookup_clk
      - sram_clk
@@ -357,17 +362,37 @@ Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from 
      - 2
    * - core_clk
      - lookup_clk
-     - current second with its valid flag
-     - handshake
+     - current second, copied into a held register every 64 cycles
+     - toggle and two-flop synchronizer, data held stable
      - 1
    * - core_clk
      - lookup_clk
-     - port resets (port_flush[3:0]) and epochs
+     - port resets (port_flush[3:0]), as levels
+     - two-flop synchronizer
+     - 4
+   * - core_clk
+     - lookup_clk
+     - enforcing (bypass low), for the update engine's REBUILD refusal
+     - two-flop synchronizer
+     - 1
+   * - lookup_clk
+     - core_clk
+     - tables cleared, REBUILD or CLEAR running, second valid
+     - two-flop synchronizer
+     - 1
+   * - lookup_clk
+     - core_clk
+     - aging pass done
+     - toggle and two-flop synchronizer
+     - 1
+   * - rx_clk[p]
+     - core_clk
+     - in-band link status
      - two-flop synchronizer
      - 4
    * - rx_clk[p]
      - core_clk
-     - in-band link status
+     - frames dropped whole by the receive MAC, 4-bit gray count
      - two-flop synchronizer
      - 4
    * - lookup_clk, sram_clk
@@ -375,11 +400,11 @@ Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from 
      - clock toggles for the fault monitor
      - two-flop synchronizer
      - 2
-   * - PLL LOCK, reset-seen flags
+   * - PLL LOCK, reset-seen flag
      - core_clk
      - fault inputs
      - two-flop synchronizer
-     - 3
+     - 2
    * - pins
      - core_clk
      - QSPI SCLK, CS# and IO[3:0]
@@ -394,7 +419,10 @@ Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from 
      - every domain
      - resets
      - reset synchronizer (asynchronous assert, synchronous release)
-     - 13
+     - 14
+
+The count of reset synchronizers is the 12 of the reset controller and the two that clear the
+capture FIFOs. Each crossing FIFO has its own pair as well, which the FIFO rows include.
 
 A crossing FIFO takes a reset on either side as a reset of both sides and accepts no transfer until
 both have left it. Each side takes its own reset at once and the other side's through a two-flop
@@ -429,7 +457,8 @@ Each domain has its own reset, asserted asynchronously and released on its own c
    * - lookup_rst
      - lookup_clk
      - core_rst, CONTROL.LOOKUP_RESET, sram_rst, PLL unlock
-     - lookup engine, schedulers, update engine; in-flight lookups discarded, SRAM contents kept
+     - lookup engine, schedulers, update engine; in-flight lookups discarded, SRAM contents kept,
+       the update engine's "tables cleared" flag kept
    * - sram_rst
      - sram_clk and both capture clocks
      - core_rst, CONTROL.SRAM_RESET, PLL unlock
@@ -437,6 +466,12 @@ Each domain has its own reset, asserted asynchronously and released on its own c
 
 An SRAM-side reset always resets the lookup side as well, because reads in flight never return. A
 lost link resets only its own port, and the tables survive.
+
+The specification (Reset of each domain) names three more sources that the reset controller does
+not have yet: a stopped lookup_clk or sram_clk should hold the lookup and SRAM resets, a decision
+timeout should pulse the lookup reset, and rx_clk[p] stopped for 64 core_clk cycles should reset
+port p. A stopped clock does raise its fault and bypass, and a decision timeout is counted, but
+neither asserts a reset (doc/design_review.rst, row F9).
 
 Fault monitor and bypass
 ------------------------
