@@ -274,7 +274,12 @@ assumed figures give, and their margins of 0.10 ns and 0.08 ns are too thin to r
 must be derived again from the routed pin-to-flop delays, which nextpnr reports as the paths from
 the pins to each capture clock, and from the data sheet figures. The capture flops must be placed
 beside their pins for the 2.6 ns to hold at all: with no placement rule, the placeholder of
-runs/pnr-top-placeholders.md routed these paths in 3.69 ns (bank A) and 4.26 ns (bank B).
+runs/pnr-top-placeholders.md routed these paths in 3.69 ns (bank A) and 4.26 ns (bank B). With
+each capture flop boxed beside its pin by ``flow/capture_regions.py``, seed 1 routed them in 0.64 to
+1.07 ns and 0.86 to 1.14 ns (runs/pnr-top-sram.md). On seed 2 of a later netlist one route of bank
+A took 1.55 ns (runs/pnr-top-host.md), above the 1.4 ns of routing that the 2.6 ns allows. The
+boxes therefore do not hold the budget on every seed, and nothing in the flow fails on such a route
+yet (doc/design_review.rst, row I14).
 
 Bank A has another way out. With the input delay of an I/O cell (0.8 to 1.6 ns), its window
 contains the edge of sram_clk itself, with 0.47 ns of setup and 0.74 ns of hold, so its read data
@@ -283,8 +288,10 @@ would still need its own capture clock, since step 0 misses its setup by 0.03 ns
 figures.
 
 The captured word crosses into sram_clk through a short FIFO, so the phase has no effect on the
-controller's own timing. The controller's unit testbench runs each bank at both ends of this
-budget, and its input delay and capture phases must follow this table.
+controller's own timing. The controller's unit testbench must run each bank at both ends of this
+budget, with the input delays and capture phases of this table. At commit af8ff42 it still uses the
+input delay of an I/O cell (0.8 to 1.6 ns) and the old phases of 0 and 556 ps, so it does not yet
+check steps 3 and 4 (doc/design_review.rst, row I6).
 
 Bus turnaround
 ~~~~~~~~~~~~~~
