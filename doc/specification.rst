@@ -386,6 +386,14 @@ that it has outstanding has returned, so that no return is credited to a newer l
 lookup never starts its second phase. A decision for a port whose decision FIFO is in reset is
 discarded and counts as decided.
 
+The port resets reach the lookup side through a two-flop synchronizer, so the engine may flush a
+port's lookups after that port has already left reset. A decision that such a lookup sends first
+is dropped by the hold queue, because the port's epoch has stepped. The epoch must therefore not
+wrap before the flush has arrived, so a port must not be reset 16 times within the four or so
+lookup_clk cycles (44 ns) that its reset takes to reach the engine. That cannot happen, because
+the reset synchronizer holds every port reset for more than two core_clk cycles, so 16 resets take
+at least 256 ns.
+
 The engine takes no request until its copy of the current second is valid (see Second counter).
 
 Bank schedulers
@@ -425,13 +433,16 @@ Fence
    A read placed in a bank after the writes to be fenced. Because the SRAM executes commands in
    order, its return shows that every earlier write to that bank is complete. A reset of the
    command FIFO can drop a write that is placed but not complete, and a fence is the only proof
-   that it was not dropped.
+   that it was not dropped. A lookup-side reset alone resets both sides of every command FIFO, so
+   it drops such writes just as an SRAM-side reset does.
 
 Drain
    Let T be the issue counter in the cycle after a write is placed. The drain of that write has
    ended when every lookup with an issue number below T has decided or been flushed, which is when
-   the oldest undecided issue number reaches T. A lookup numbered T or later placed its first read
-   after the write, so all its reads in that bank come after the write in the command FIFO.
+   the oldest undecided issue number reaches T. The drain therefore covers every lookup issued up
+   to the end of the cycle in which the write is placed. A lookup numbered T or later placed its
+   first read after the write, so all its reads in that bank come after the write in the command
+   FIFO.
 
 Design rules
 ~~~~~~~~~~~~
@@ -444,7 +455,9 @@ The update engine follows these rules. Each comes from a failing case in doc/des
 #. A slot is filled by writing word 1 and then word 0 with the valid bit. A slot is invalidated by
    writing word 0 first. A slot that holds a valid entry is always invalidated before its word 1
    is overwritten. The two words of an entry are placed back to back, for reads and writes, so no
-   lookup sees one old and one new word.
+   lookup sees one old and one new word. This order, not the parity, keeps torn entries out of the
+   table: one parity bit over 72 bits is good for half of all torn entries, and REBUILD keeps a
+   valid entry whose parity is good.
 #. A write in one bank that depends on an earlier write of the same operation in the other bank
    is placed only after a fence of the other bank. This covers counter increments before the
    entry that they count, an invalidation before the decrements that uncount it, and a copy before
@@ -463,6 +476,31 @@ With these rules an operation is idempotent, and an operation cut off at any poi
 tables with every key present or absent as before and with counters that can only be too high. A
 replay after a lookup-side reset therefore can only over-count, which raises the false-positive
 rate a little and never hides a key.
+
+Operations that write nothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A DELETE that finds no copy (ABSENT) and an INSERT whose search finds no slot (TABLE_FULL) place
+no write. They complete as soon as their last read has returned, with no fence and no drain, and
+this is what the update engine and the reference model do. The reason is that nothing unfenced or
+undrained can be left behind:
+
+* Such an operation has no write of its own for a reset to drop or for a lookup to straddle.
+* Its first reads are the two bucket reads, one in each bank, placed after every earlier write of
+  the engine. Their return shows that every earlier write is complete, including those of an
+  aging delete, which ends without a fence of its own.
+* A lookup could break the promise of an ABSENT completion only by having read a live copy of the
+  key that an earlier write then took away. The invalidations of DELETE and the empty entries of
+  CLEAR are drained before those operations complete, so every lookup that read before them has
+  decided by then. A move erases a copy only after the new copy has been fenced and drained, so
+  the key stays visible. REBUILD replaces only entries with bad parity, and an aging delete or a
+  retire removes only expired copies, and no lookup matches any of these.
+* After a lookup-side reset every lookup in flight is discarded, so a replay that reports ABSENT
+  because its first run had already removed the key has no lookup to wait for.
+
+A TABLE_FULL completion promises nothing about lookups, since its key was not inserted. The
+protocol models still end these two outcomes with a fence in each bank and the drain
+(doc/protocol_models.rst, Rules fixed by the models).
 
 Operations
 ~~~~~~~~~~
@@ -515,7 +553,8 @@ below). None of them changes anything.
        #. Invalidate every valid copy with good parity.
        #. Read the four filter words, which fences the invalidations.
        #. Decrement the four counters once if any copy was invalidated.
-     - fence and drain, status DELETED, or ABSENT with no write
+     - fence and drain, status DELETED; with no copy, status ABSENT once the bucket reads are
+       back
    * - AGE_DELETE (internal)
      - #. Read both buckets.
        #. Invalidate only the copies expired at that read.
@@ -547,14 +586,16 @@ when it reclaims the copy, and a counter shared with a live key could reach zero
 REBUILD and CLEAR end with a drain as well as a fence, which earlier versions of this table left
 out. CLEAR deletes every key and REBUILD deletes every entry with bad parity, so their completions
 carry the promise of a delete: no lookup that decides afterwards may still have read the old
-table. The drain adds at most D, 28 L (see Update throughput).
+table. The drain adds D, at most 28 L by the formula and about 36 L as measured (see Update
+throughput).
 
 A free slot is one whose entry is invalid, or valid with bad parity. A slot with bad parity is
 invalidated (word 0 first) before it is filled, the event is counted as an entry parity error, and
 the counters of whatever key it held are left as they are. Moves never change counters.
 
-An insert that finds no slot within the move limit completes with TABLE_FULL and has changed
-nothing. The search only reads, and moves are made only once it has found the end of a chain.
+An insert that finds no slot within the move limit completes with TABLE_FULL once its last search
+read is back, and has changed nothing. The search only reads, and moves are made only once it has
+found the end of a chain.
 
 REBUILD counts expired entries too, because aging will decrement their counters when it reclaims
 them. REBUILD is accepted only while enforcement is off, because it sets every counter to zero
@@ -700,19 +741,33 @@ domain would change this side's outputs between its clock edges, and the SRAM co
 then take a torn command when only the lookup side resets (doc/design_review.rst, row I1).
 
 No port accepts a transfer while the logic behind it is in reset. A push bus input holds rdy low,
-a crossing FIFO holds its ready low, the operation and second handshakes hold their
-acknowledgment, and the register bridge answers an access to a register in reset without touching
-it (the result is in the interface specification).
+a crossing FIFO holds its ready low (the two-entry FIFOs that carry operations and completions
+included), the lookup side ignores the second's toggle while it is in reset, and the register
+bridge answers an access to a register in reset without touching it (the result is in the
+interface specification).
 
 Power-up
 ~~~~~~~~
 
 Power-up here means configuration of the device, whether or not the SRAMs lost power. The second
-counter and its divider, the port epochs and the "tables cleared" flag start from their
-configuration values, all zero, and no reset clears them later. The core side then sends CLEAR as
-its first operation and holds it like any other until its completion arrives, so a lookup reset
-during the clear repeats it. The clear writes 4M words per bank at one word per lookup_clk cycle
-and takes 46.6 ms. Enforcement stays disabled until the host enables it.
+counter and its divider, the port epochs and the "tables cleared" flag of the update engine start
+from their configuration values, all zero, and no reset clears them later.
+
+The update engine clears both banks by itself. As soon as its copy of the second is valid and the
+flag is still 0, it runs the program of CLEAR, fences and drains, and only then sets the flag. The
+clear has no completion, and the host port sends nothing for it. Until the flag is set the engine
+starts no host operation and no aging delete, the aging scanner stays idle and enforcement cannot
+be enabled (see Leaving bypass). Operations that the host queues meanwhile wait in the operation
+bridge. A lookup-side reset during the clear leaves the flag at 0, so the engine starts the clear
+again from the first address once the reset has ended and the second is valid again. A later core
+reset or lookup-side reset leaves a set flag alone, so the tables are never cleared again without
+a host CLEAR.
+
+The clear writes 4M words per bank, both banks together, at one word per lookup_clk cycle when no
+lookups compete, and takes 46.6 ms. No lookup runs at power-up, because bypass sends no requests.
+The power-up clear does not clear FAULT.REBUILD_NEEDED, since that bit waits for a REBUILT or
+CLEARED completion, so the host still queues CLEAR or REBUILD in its bring-up (doc/interface.rst,
+Bring-up) before it enables enforcement.
 
 The second counter is cleared only here, together with both banks, because every stored expiry is
 a value of that counter. If the counter were reset alone, a live entry could look expired or an
@@ -721,11 +776,14 @@ expired one live for up to 2^23 s.
 Second counter
 ~~~~~~~~~~~~~~
 
-The core domain counts core_clk cycles to 125,000,000 and then steps the 24-bit second. It sends
-the second to the lookup domain through a held handshake at each step, and again as soon as that
-handshake leaves reset. After a lookup-side reset, the lookup side's copy is invalid until the
-first value arrives. No lookup, no aging step and no operation that reads the second runs until
-then.
+The core domain counts core_clk cycles to 125,000,000 and then steps the 24-bit second. Every 64
+core_clk cycles (512 ns) it copies the second into a held register and toggles a flag, and the
+lookup side takes the held value at each edge of the flag that reaches it through a two-flop
+synchronizer. The lookup side's copy therefore trails the core's second by at most about 0.55 us,
+which is far inside the one second of margin kept below the TTL limit. The toggle, its synchronizer
+and its edge detector have no reset, so the first edge after a lookup-side reset is a real one.
+After a lookup-side reset the copy is invalid until the next value arrives, at most about 0.55 us
+later. No lookup, no aging step and no operation that reads the second runs until then.
 
 Reset of each domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -881,10 +939,12 @@ The round trip of a read, from the cycle it is placed to the cycle its data can 
      - 162.2
 
 The controller's 12 S is measured by the read_latency test of the controller's unit testbench, at
-both capture phases and both corners of the read budget (runs/latency-inputs.md). It covers the
-accept, hold and issue stages, which let a reset stop a torn command before it reaches the pins,
-the SRAM's two-cycle pipeline, the capture edge three cycles after the address, the second capture
-stage and the capture FIFO. The estimate that it replaces was 9 S.
+both corners of the read budget (runs/latency-inputs.md), and the test passes against this figure
+at commit af8ff42 (runs/review-checks.md). It covers the accept, hold and issue stages, which let a
+reset stop a torn command before it reaches the pins, the SRAM's two-cycle pipeline, the capture
+edge three cycles after the address, the second capture stage and the capture FIFO. The estimate
+that it replaces was 9 S. The test still runs at the input delays and capture phases of capture in
+the I/O cells, not at steps 3 and 4 with the fabric's input delay (doc/design_review.rst, row I6).
 
 The total is 14.6 cycles of lookup_clk, and the budget R used below is 15 L (166.7 ns). Board
 flight and the capture phase are inside the measured 12 S, so the 4.4 ns left over is spare.
@@ -935,15 +995,50 @@ The 132 ns of the receive stream is the largest value measured over 400 frames o
 the RXC edge that samples the last key byte to request_valid, with the receive clock drifting
 against core_clk (runs/latency-inputs.md). It replaces an estimate of 88 ns.
 
-The result is 1,210 ns against a target of 1.25 us and a limit of 2 us. The target is still met,
-but by 40 ns instead of the 128 ns that the estimates gave: the measured receive stream adds 44 ns
-and the measured SRAM controller 44 ns. Between the target and the limit, 0.75 us is kept for the
-report upgrade. The lookup itself, from the request leaving its FIFO to the decision, takes 51 L
-(567 ns) at most, and 37 L (411 ns) with no other lookup in the way. The 64-byte frame is complete
-in the hold queue at about 0.7 us, long before its decision, and a longer frame is at least 64
-bytes deep by then, so the release waits for nothing else. With cut-through, a frame queued behind
-a long one leaves with the same latency, because the transmitter sends the long frame at the rate
-it arrives.
+The result is 1,210 ns against a target of 1.25 us and a limit of 2 us. The target is still met, but
+by 40 ns instead of the 128 ns that the estimates gave: the measured receive stream adds 44 ns and
+the measured SRAM controller 44 ns. Between the target and the limit, 0.75 us is kept for the report
+upgrade. By these steps the lookup itself, from the request leaving its FIFO to the decision, takes
+51 L (567 ns) at most, and 37 L (411 ns) with no other lookup in the way. The 64-byte frame is
+complete in the hold queue at about 0.7 us, long before its decision, and a longer frame is at least
+64 bytes deep by then, so the release waits for nothing else. With cut-through, a frame queued
+behind a long one leaves with the same latency, because the transmitter sends the long frame at the
+rate it arrives.
+
+The lookup takes longer than these steps. The lookup side's smoke test measured it from the request
+leaving its FIFO to the decision (runs/lookup-budgets.md). Its SRAM stand-in gives a round trip of
+13 L, and at that round trip the steps give 15 L for a lookup that ends after its filter phase,
+33 L for one that reads its buckets and 47 L with four ports and update traffic competing. The test
+measured 17 to 20 L, 34 L and 50 L, so the engine takes up to three cycles more than the table.
+Carried to R = 15 L, the worst lookup is about 54 L (600 ns) instead of 51 L, and a 64-byte frame
+leaves about 33 ns later, at about 1,243 ns:
+
+.. list-table:: Lookup, steps against measurement (lookup_clk cycles)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Lookup
+     - Steps at R = 15
+     - Measured at R = 13
+     - Carried to R = 15
+   * - filter phase only, nothing competing
+     - 17
+     - 17 to 20
+     - 19 to 22
+   * - both phases, nothing competing
+     - 37
+     - 34
+     - 38
+   * - both phases, four ports and update traffic
+     - 51
+     - 50
+     - 54
+
+The customer's limit of 2 us is still met, by about 0.76 us, and so is the 1.25 us target, but by
+only about 7 ns. The 672 ns that a report frame of the upgrade can add still fits within the limit
+(1,243 + 672 = 1,915 ns). The flood of the smoke test is not arranged to hit the worst case, so
+50 L is the worst seen, not a bound. With the real SRAM controllers and one lookup every 9 cycles
+across the four ports, but no host operations, the lookup side's unit testbench saw at most 45 L.
 
 Update throughput
 ~~~~~~~~~~~~~~~~~
@@ -951,43 +1046,77 @@ Update throughput
 An operation's time is set by its round trips. Let D be the part of a drain that outlasts the
 fence issued with it. A lookup decides at most 44 L after its first read (2 L + R + 7 L + 4 L + R
 + 1 L in the latency table), and the fence returns R + 1 = 16 L after the write, so D is at most
-28 L. The formulas follow the programs of doc/model.rst, counting the busier bank.
+28 L. The formulas follow the programs of doc/model.rst, counting the busier bank. The last column
+is the update engine in the update smoke test, with a round trip of 15 L and lookups taking 40% of
+each bank's cycles at random, over three seeds (runs/lookup-budgets.md).
 
 .. list-table:: Operation times (R = 15 L, D at most 28 L)
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 18 44 18 20
 
    * - Step
      - Formula
      - Worst case
+     - Measured
    * - refresh
      - (4 + R) bucket reads + (2 + R) rewrite and fence + D
      - 64 L, 0.71 us
+     - 57 to 92 L
    * - insert, free slot
      - (4 + R) bucket reads + (2 + R) filter reads + (3 + R) counter writes and fence + (3 + R)
        entry and fence + D
      - 100 L, 1.11 us
+     - 107 to 196 L
    * - retire, added to an insert
      - (4 + R) other bucket + (4 + R) invalidations and filter reads + 2 counter writes
      - 40 L, 0.44 us
+     - not timed alone
    * - each search step, added to an insert
      - (4 + R) bucket read
      - 19 L, 0.21 us
+     - about 32 L
    * - each move, added to an insert
      - (3 + R) copy and fence + D + 1 erase
      - 47 L, 0.52 us
+     - not timed alone
    * - delete
      - (4 + R) bucket reads + (3 + R) invalidation and filter reads + (3 + R) counter writes and
        fences + D
      - 83 L, 0.92 us
+     - 86 to 126 L
+   * - delete that finds no copy
+     - (4 + R) bucket reads
+     - 19 L, 0.21 us
+     - 31 to 34 L
    * - aging delete
      - (4 + R) bucket reads + (3 + R) invalidation and filter reads + 2 counter writes
      - 39 L, 0.43 us
+     - 36 to 76 L
 
-An insert with n search steps, m moves and a retire takes at most 140 + 19n + 47m cycles. The
-worst case, a search of all 124 buckets followed by five moves, is 2,731 L (30.3 us). At 100,000
-operations a second the engine has 900 cycles for each, so such inserts must stay rare, and the
-model study shows that they are (runs/model-studies.md):
+Every measured time but the shortest refreshes and aging deletes is above its formula, because the
+formulas count only accesses and round trips. The engine also spends cycles of its own, four to
+hash each key or tag, a few to step its sequencer and three to saturate, change and put back each
+counter word. The search step misses most. Besides its bucket read it hashes the node's tag, reads
+the node from the search table and walks the node's ancestors. A TABLE_FULL insert, which reads
+both home buckets and all 124 buckets of the search, took 3,994 to 4,005 L, so a step costs about
+(4,000 - 32) / 124 = 32 L instead of 19 L. With the real SRAM controllers and light lookup traffic
+the same insert took 3,574 L in the lookup side's unit testbench, about 28.6 L a step. The drain
+misses as well. The smoke test of the lookup side saw drains of up to 48 L from the cycle after the
+write at a round trip of 13 L, where the 44 L above would be 40 L. At R = 15 L a drain can then
+last about 52 L, so D is about 36 L rather than 28 L.
+
+An insert with n search steps, m moves and a retire takes at most 140 + 19n + 47m cycles by the
+formulas. The worst case, a search of all 124 buckets followed by five moves, is 2,731 L (30.3 us)
+by the formulas and about 140 + 124 x 32 + 5 x 47 = 4,343 L (48.3 us) with the measured search
+step. At 100,000 operations a second the engine has 900 cycles for each, so such inserts must stay
+rare. The requirement is a rate, so it is met on the mean time of an operation, which the measured
+times put far below 900 cycles. With the shares of moves that the model's churn run found (73.46%,
+21.67%, 4.58% and 0.29% of inserts with none, one, two and three moves) and the measured means of
+130.7, 263, 385.7 and 713.3 L for those inserts, an insert takes 172.8 L on average and an aging
+delete 65.3 L. At 100,000 inserts and 100,000 aging deletes a second the engine is busy 17.3M +
+6.5M = 23.8M of its 90M cycles (26%), and 100,000 operations a second are met with a margin of
+about 3.8 times. The means of the moves come from one or two inserts each. The model study gives
+the shares of slow inserts (runs/model-studies.md):
 
 .. list-table:: Measured operation times (model study, churn of 100,000 new keys a second)
    :header-rows: 1
@@ -1012,14 +1141,18 @@ model study shows that they are (runs/model-studies.md):
 
 The model times its programs with a read round trip of 24 L, a drain of 63 L and one update access
 every 15/9 cycles in each bank, the share that lookups leave at their worst. Its round trip and
-drain are longer than the R and D derived here, so its cycle counts err on the slow side. Aging at
-100,000 expiries a second takes 39 x 100,000 = 3.9M cycles a second by the formula, 4.3% of the
-engine, and 6.3M (7%) at the model's 63.0 cycles.
+drain are longer than the R and D derived here, which makes up for the engine's own cycles that it
+leaves out: its mean insert to a free slot (153.3 L) lies above the measured 130 to 132 L, and its
+search step of about 30 L (four reads placed 15/9 cycles apart and a 24 L round trip) is close to
+the measured 32 L. Aging at 100,000 expiries a second takes 39 x 100,000 = 3.9M cycles a second by
+the formula, 4.3% of the engine, and 6.5M (7%) at the measured mean of 65.3 L.
 
 REBUILD writes 2M filter words per bank (23.3 ms), then reads 512K bucket pairs and counts up to
 1.5M entries at about 4 + R cycles each, about 0.45 s in all without lookups, which stop in
 bypass. The model, which charges every update access the worst-case lookup load, takes 694.5 ms
 for REBUILD at 1.5 million keys and 77.7 ms for CLEAR. At one access a cycle CLEAR takes 46.6 ms.
+The update smoke test timed the power-up clear at 69.9 ms, 1.50 cycles a word, with its stand-in's
+lookups taking 40% of the cycles. CLEAR has not been timed without lookups.
 
 Aging scan rate
 ~~~~~~~~~~~~~~~
@@ -1070,15 +1203,17 @@ Every depth below holds at line rate with the far-end transmitters and the local
      - 4 bits
      - Steps at each port reset, which lasts far longer than any decision is in flight.
    * - request FIFO (per port)
-     - 8
-     - A port sends a request at most every 400 ns and the engine takes one within 8 cycles. A
+     - 16
+     - A port sends a request at most every 400 ns and the engine takes one within 8 cycles, so
+       two entries would do. The FIFO is 16 deep because its LUT RAM holds 16 words anyway. A
        request is never dropped outside bypass. If the FIFO is full, key hashing holds the
        request and offers it each cycle, and holds the stream if the next frame's request is
        ready first. In bypass, or while the FIFO is in reset, the frame passes locally.
    * - in-flight table
      - 16
-     - A lookup lasts at most 51 L, and in that time four ports of 30-byte frames start at most
-       8 lookups. 16 entries leave room for flushed lookups whose reads are still returning.
+     - A lookup lasts about 54 L at most (see Latency), and in that time four ports of 30-byte
+       frames start at most 8 lookups. 16 entries leave room for flushed lookups whose reads are
+       still returning.
    * - decision FIFO (per port)
      - 16
      - A port has at most 16 lookups in flight, so the engine never waits for room.
@@ -1100,6 +1235,36 @@ Every depth below holds at line rate with the far-end transmitters and the local
      - 8 bits
      - The oldest undecided number is never more than 16 behind the counter.
 
+Logic
+~~~~~
+
+The requirements estimate the bank schedulers and hazard tracker at 8,000 LUTs, exact confirm and
+TTL aging at 6,000 and the update engine at 5,000. These are estimates, not limits. Synthesized
+alone, with no multiplier and no wide-LUT mux allowed (runs/lookup-budgets.md):
+
+.. list-table:: Logic of the lookup side
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Estimate (LUTs)
+     - LUT4
+     - Flip-flops
+   * - update engine with the aging scanner (the estimate counts aging under exact confirm)
+     - 5,000
+     - 6,420
+     - 3,574
+   * - lookup_side: both schedulers, the lookup engine with exact confirm, the update engine
+     - 19,000
+     - 8,919
+     - 4,605
+
+The update engine is 28% above its estimate. Most of it is the H3 hashes of one key, about 1,300
+LUT4, and the registered flags of the eight slots that it compares (runs/update-ooc.md). The
+lookup side as a whole takes less than half of its estimate, 10,421 LUT sites when each CCU2C
+counts two and each LUT RAM six. The whole design synthesizes to 30,348 LUT sites, 16,374
+flip-flops and 49 DP16KD, against the estimates of 48,000 LUTs and 116 block RAMs.
+
 Room for the report upgrade
 ---------------------------
 
@@ -1115,6 +1280,6 @@ keeps these provisions:
   front of one of them without changing the hold queue.
 * 0.75 us of the latency limit is kept free. A minimum report frame of 84 bytes delays a frame
   behind it by 672 ns, within that margin.
-* The timestamp counter runs in core_clk from the first release. It is 48 bits wide, counts
-  core_clk cycles and is reset with the core domain, and the sequence header of every frame
+* The timestamp counter runs in core_clk from the first release. It is 64 bits wide, counts
+  core_clk cycles from configuration and has no reset, and the sequence header of every frame
   carries its bits 31:0.
