@@ -6,23 +6,29 @@ fix now in doc/specification.rst and the test or run that must cover it. A row i
 every test or run that it names exists and passes, and the row then names the run that closed it.
 The lines of those runs are kept in runs/review-checks.md. Rows R1 to R8 come from the review of
 the architecture, S1 to S5 from the second review of the update ordering, F1 to F11 from working
-the specification itself, I1 to I5 from building and testing the units, and I6 to I8 from working
-the budgets and the statistics path again after those fixes.
+the specification itself, I1 to I5 from building and testing the units, I6 to I8 from working
+the budgets and the statistics path again after those fixes, and I9 to I16 from building the
+lookup side, placing the whole top and measuring both against the budgets.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
-low when it needs an upset in the SRAM or an outage of months.
+low when it needs an upset in the SRAM or an outage of months. A timing row is high when a path
+misses its clock and medium when the clock is met but not the margin that the flow aims for.
 
 The tests are named as follows. The Murphi models are murphi/messages.m and murphi/pipeline.m, run
-by make model, and neither is in the repository yet. The C++ model has its unit tests (make
-check-model-unit) and its full-size studies (make studies, record in runs/model-studies.md). The
-unit testbenches are tb/unit/port_rx (check-unit-port-rx), tb/unit/port_tx (check-unit-port-tx),
-tb/unit/sram_ctrl (check-unit-sram-ctrl, which contains sram_reset_write_offsets and
-sram_clock_stop_write_offsets) and tb/unit/host (check-unit-host). The host port testbench
-tb/host runs as check-host-tb and the SRAM controller's smoke test as check-sram-smoke. A name
-that starts with tb/top is a directed test of the top-level testbench, which has only its smoke
-test in the repository so far, so every row that names another tb/top test is open. A test marked
-"to be written" has no name in the test plan yet.
+by make model, with their fault switches run by make model-faults. The C++ model has its unit
+tests (make check-model-unit) and its full-size studies (make studies, record in
+runs/model-studies.md). The unit testbenches are tb/unit/port_rx (check-unit-port-rx),
+tb/unit/port_tx (check-unit-port-tx), tb/unit/sram_ctrl (check-unit-sram-ctrl, which contains
+sram_reset_write_offsets and sram_clock_stop_write_offsets), tb/unit/host (check-unit-host) and
+tb/unit/lookup (check-unit-lookup, the lookup side with both real SRAM controllers). The host port
+testbench tb/host runs as check-host-tb, and the smoke tests of the SRAM controller, the lookup
+side and the update engine as check-sram-smoke, check-lookup-smoke and check-update-smoke. The
+reset, fault and time units of the top run as check-top-units, the enforcement gate and the
+operation bridge as check-lookup-control and the statistics events as check-port-events. A name
+that starts with tb/top is a directed test of the top-level testbench. At commit ecd43b5 that
+testbench has only its smoke test, which fails (see Top-level testbench below), so every row that
+names a tb/top test is open. A test marked "to be written" has no name in the test plan yet.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -42,8 +48,9 @@ test in the repository so far, so every row that names another tb/top test is op
      - Lengths zero in the metadata word, a trailer word with lengths and status, cut-through
        once the decision is in and 64 bytes are queued, TX_ER on a bad trailer.
      - * tb/top latency_behind_long
-       * check-unit-port-tx cut_through and tx_er_on_bad_trailer, the transmit side alone (pass)
-     - open
+       * check-unit-port-tx cut_through and tx_er_on_bad_trailer, the transmit side alone (pass
+         at af8ff42)
+     - open, tb/top test missing
    * - R2
      - Port 1's link drops with two lookups in flight. Its decision FIFO refuses them, the drain
        barrier waits for the whole outage and no operation is acknowledged on either segment.
@@ -53,25 +60,30 @@ test in the repository so far, so every row that names another tb/top test is op
        a 4-bit port epoch in every decision, TX_ER on the partner's open frame.
      - * tb/top link_drop_midtraffic
        * check-unit-port-rx port_reset_mid_frame and port_reset_core_first, check-unit-port-tx
-         stream_reset_mid_frame and stale_and_late_decisions, each stream alone (pass)
-     - open
+         stream_reset_mid_frame and stale_and_late_decisions, each stream alone (pass at af8ff42)
+       * check-lookup-smoke, flush of port 1 during a flood (pass at af8ff42)
+       * make model-faults, REUSE_SLOT_ON_PORT_RESET and PORT_RESET_KEEPS_DRAIN caught in both
+         models (af8ff42)
+     - open, tb/top test missing
    * - R3
      - Key K expires, the scanner reads its bucket and queues a delete, the host refreshes K and
        is acknowledged, and the queued delete then removes K, so K passes.
      - high
      - The scanner queues conditional deletes that read both buckets again and remove only
        copies expired at that read.
-     - * murphi/messages.m
+     - * murphi/messages.m (make model passes, UNCONDITIONAL_AGE_DELETE caught, af8ff42)
        * tb/top age_delete_vs_refresh
-     - open
+     - open, tb/top test missing
    * - R4
      - A host-commanded lookup reset, or a LOCK drop shorter than the synchronizer, discards
        in-flight lookups without bypass, and the orphaned frames reach the decision timeout.
      - medium
      - Every lookup-side or SRAM-side reset sets the fault asynchronously, and bypass releases
        undecided frames.
-     - tb/top domain_reset_each, with a one-cycle LOCK drop
-     - open
+     - * tb/top domain_reset_each, with a one-cycle LOCK drop
+       * check-top-units, a 2 ns lookup reset and a LOCK drop each give bypass within 4 core
+         cycles, and check-unit-port-tx bypass (pass at af8ff42)
+     - open, tb/top test missing
    * - R5
      - The SRAM controller is reset after a write address is out and before its data. The SRAM
        stores an undriven bus, an all-zero filter word would pass even parity and clear seven
@@ -79,9 +91,9 @@ test in the repository so far, so every row that names another tb/top test is op
      - medium
      - Reset only at a command boundary, odd parity, bad lanes saturated on update, REBUILD
        required after any lookup-side or SRAM-side reset.
-     - * sram_reset_write_offsets (passes in all four runs of check-unit-sram-ctrl)
+     - * sram_reset_write_offsets (passes in all four runs of check-unit-sram-ctrl at af8ff42)
        * tb/top domain_reset_each with the rebuild
-     - open
+     - open, tb/top test missing
    * - R6
      - At second 16,776,000 an insert with a TTL of 3,600 s stores expiry 2,384, which a plain
        compare takes as expired, so the acknowledged key passes.
@@ -89,8 +101,9 @@ test in the repository so far, so every row that names another tb/top test is op
      - Expiry compared as a signed 24-bit difference, TTL above 2^23 - 2 s rejected with
        TTL_REJECTED.
      - * tb/top ttl_wrap and ttl_rejected
-       * make check-model-unit (passes)
-     - open
+       * check-unit-lookup ttl_wrap and ttl_rejected, the lookup side alone (pass at ecd43b5)
+       * make check-model-unit (passes at af8ff42)
+     - open, tb/top tests missing
    * - R7
      - 1.5 million live keys and 100,000 new keys a second at a 15 s TTL. With a 10 s scan about
        500,000 dead entries stay, occupancy passes the cuckoo threshold and inserts fail.
@@ -113,9 +126,11 @@ test in the repository so far, so every row that names another tb/top test is op
      - high
      - Acknowledge only after a fence in each written bank has returned and the last write has
        drained. The core side holds the operation and replays it after a lookup-side reset.
-     - * murphi/pipeline.m
+     - * murphi/pipeline.m (make model passes, ACK_AT_PLACEMENT caught, af8ff42)
+       * check-unit-lookup reset_before_completion, an SRAM-side reset at 106 points of inserts
+         (pass at ecd43b5)
        * tb/top domain_reset_each
-     - open
+     - open, tb/top test missing
    * - S2
      - K is deleted by clearing the valid bit. Key J with the same upper tag bits is then written
        into the slot, word 0 first, and a reset drops word 1. The slot holds K's whole entry with
@@ -124,8 +139,8 @@ test in the repository so far, so every row that names another tb/top test is op
      - Fill word 1 first and word 0 with the valid bit last, invalidate word 0 first, and place
        the two words of an entry back to back for reads and writes.
      - * tb/top entry_word_order
-       * murphi/pipeline.m
-     - open
+       * murphi/pipeline.m (make model passes, WORD0_FIRST_ON_FILL caught, af8ff42)
+     - open, tb/top test missing
    * - S3
      - A filter lane has a flipped bit. An update of another counter in the word recomputes
        every lane's parity, so a count upset to zero now looks good, and a blocked key passes.
@@ -133,16 +148,17 @@ test in the repository so far, so every row that names another tb/top test is op
      - On update, every lane with bad parity is set to 15 in both counters with good parity and
        counted. Lookups treat a bad lane as nonzero.
      - * tb/top parity_update_saturates
-       * make check-model-unit (passes)
-     - open
+       * check-unit-lookup parity_update_saturates, the lookup side alone (pass at ecd43b5)
+       * make check-model-unit (passes at af8ff42)
+     - open, tb/top test missing
    * - S4
      - Byte parity for every word leaves no room in the entry, which has 71 bits of content in
        72, so the entry format cannot be built as stated.
      - medium
      - Byte parity only in filter words, one odd parity bit over the whole 72-bit entry.
-     - * make check-model-unit (its entry parity test passes)
+     - * make check-model-unit (its entry parity test passes at af8ff42)
        * tb/top entry_word_order
-     - open
+     - open, tb/top test missing
    * - S5
      - A reset clears the second counter at second 5,000,000 and keeps the tables. An entry due
        to expire at 5,003,600 now lives for 58 days, and an entry with an expiry above 2^23 looks
@@ -152,7 +168,9 @@ test in the repository so far, so every row that names another tb/top test is op
        side's copy is invalid after a lookup reset and reloaded before any lookup or aging step.
      - * tb/top domain_reset_each (second unchanged by every reset)
        * tb/top ttl_wrap
-     - open
+       * check-top-units, the second kept through the host reset pin, the lookup copy invalid
+         after a lookup reset and current again within 200 core cycles (pass at af8ff42)
+     - open, tb/top tests missing
    * - F1
      - DELETE of K, with K's copy in bank A and two of its counters in bank B. Bank B's
        decrements complete while the invalidation still waits in bank A's command FIFO, and a
@@ -163,9 +181,12 @@ test in the repository so far, so every row that names another tb/top test is op
      - A write that depends on a write of the same operation in the other bank waits for a
        fence of that bank: increments before the entry, invalidation before decrements, copy
        before erase.
-     - * murphi/pipeline.m, with a reset that drops each command FIFO's contents
+     - * murphi/pipeline.m, with a reset that drops each command FIFO's contents (make model
+         passes, NO_CROSS_BANK_FENCE caught in both models, af8ff42)
+       * check-unit-lookup reset_between_bank_writes, SRAM-side resets through inserts, deletes
+         and retires (pass at ecd43b5)
        * tb/top domain_reset_each
-     - open
+     - open, tb/top test missing
    * - F2
      - A lookup reset between a move's copy and its erase leaves key V in both banks, counted
        once. After V expires, an insert retires V's copy in bank A and decrements, then aging
@@ -174,20 +195,24 @@ test in the repository so far, so every row that names another tb/top test is op
      - high
      - A retire is a conditional delete of the occupant's key, reading its other bucket. Counters
        are decremented only when a copy was invalidated and no valid copy is left.
-     - * make check-model-unit, interrupted move then retire and aging
+     - * make check-model-unit: retire of an expired occupant with a second copy, where both
+         copies go and the key is uncounted once, and replay after a cut at every step of a move
        * murphi/messages.m
-     - open
+     - closed by check-model-unit and make model at af8ff42
    * - F3
      - A delete writes word 0 as zero, and word 1 keeps a live expiry. If word 1 has even parity,
        one upset of the valid bit makes a valid entry with good parity for an IPv4 source that
        was never inserted, which drops whenever its filter counters are nonzero.
      - low
      - Invalidation writes word 0 as {0, ~w[34], w[33:0]} and the empty entry is 36'h1 and 0, so
-       invalid entries keep odd parity and an upset of the valid bit gives bad parity.
-     - * make check-model-unit (flip each bit of invalidated and empty entries), to be written:
-         the model still writes word 0 as zero
+       invalid entries keep odd parity and an upset of the valid bit gives bad parity. The model
+       and the update engine write both (commit de423d3), and check-update-smoke compares the
+       engine's whole image with the model's (pass at af8ff42).
+     - * make check-model-unit (flip each bit of invalidated and empty entries). Its invalidated
+         entry parity test flips the valid bit of a deleted entry and passes at af8ff42. The
+         empty entry is not flipped, and no other bit is.
        * tb/top entry_word_order
-     - open
+     - open, flip test in part, tb/top test missing
    * - F4
      - Four ports each receive back-to-back 30-byte frames with shunned IPv4 sources, one lookup
        every 100 ns (9 cycles) with every filter hit, not one per 168 ns slot. The load is 71% of
@@ -196,8 +221,12 @@ test in the repository so far, so every row that names another tb/top test is op
      - medium
      - The lookup side is sized for 9 cycles a lookup (71% of scheduler slots), with 32 credits
        per bank and at most 4 each for updates and aging.
-     - tb/top runt_flood (to be written)
-     - open
+     - * tb/top runt_flood (to be written)
+       * check-lookup-smoke, four ports at one lookup per 9 cycles with update and scan traffic,
+         request FIFO level at most 1 (pass at af8ff42)
+       * check-unit-lookup lookup_rate, 1,000 lookups in 9,050 cycles through the real SRAM
+         controllers (pass at ecd43b5)
+     - open, tb/top test missing
    * - F5
      - Key hashing offers a request for one cycle and passes the frame locally if the request
        FIFO is full. A short stall of the lookup engine lets a frame of an acknowledged key pass,
@@ -205,9 +234,9 @@ test in the repository so far, so every row that names another tb/top test is op
      - high
      - A request is held and offered until taken, and the stream holds if the next frame's
        request is ready first. Only bypass or a FIFO in reset passes a frame locally.
-     - * tb/top request_hold (to be written), with the lookup engine held
-       * check-unit-port-rx request_held, the stream alone (passes)
-     - open
+     - * tb/top request_hold, with the lookup engine held
+       * check-unit-port-rx request_held, the stream alone (passes at af8ff42)
+     - open, tb/top test missing
    * - F6
      - The PLL fails and the device stays in bypass for 100 days. After recovery the host runs
        REBUILD and enables enforcement. Entries that had expired are 2^23 s past expiry, their
@@ -216,17 +245,22 @@ test in the repository so far, so every row that names another tb/top test is op
      - The core counts seconds since the last complete aging pass. At 2^22 s the tables are
        stale, and enforcement cannot be enabled until CLEAR has completed.
      - * tb/top aging_stale (to be written), with the second counter forced forward
+       * check-lookup-control, stale tables at a shortened limit: stale after four seconds
+         without a pass, still stale after a later pass and a core reset, fresh after a CLEAR
+         (pass at af8ff42)
        * make check-model-unit
-     - open
+     - open, tb/top test missing
    * - F7
      - The host sends REBUILD during traffic. Every counter is empty for about 23 ms before the
        recount, and frames of acknowledged keys pass.
      - medium
      - The host port completes a REBUILD that reaches the head of its command FIFO while
        STATUS.BYPASS reads 0 with BAD_OPCODE, without passing it on (doc/interface.rst,
-       Operations).
-     - tb/top rebuild_enforcing (to be written). The host port does not refuse REBUILD yet.
-     - open
+       Operations). The update engine refuses one too while its enforcing flag is set.
+     - * tb/top rebuild_enforcing
+       * check-host-tb, REBUILD refused while enforcing (pass at af8ff42)
+       * check-unit-lookup bad_opcode, REBUILD refused by the update engine (pass at ecd43b5)
+     - open, tb/top test missing
    * - F8
      - The PLL loses lock after the SRAM took a write address and before its data edge. When the
        clock returns the controller is in reset and drives nothing, and the SRAM stores a
@@ -236,8 +270,9 @@ test in the repository so far, so every row that names another tb/top test is op
        the first edges after the clock returns. The clock plan gates sram_clk cleanly while the
        PLL is unlocked.
      - sram_clock_stop_write_offsets, a clock stop at every offset (passes in all four runs of
-       check-unit-sram-ctrl). The clock plan does not gate sram_clk yet, and no test covers it.
-     - open
+       check-unit-sram-ctrl at af8ff42). rtl/top/clock_gen.sv does not gate sram_clk yet, and no
+       test covers the gate.
+     - open, gate not built
    * - F9
      - The lookup engine stops deciding while its clocks run (a lost return credit). Each waiting
        frame times out after 32.8 us and is released, frames of acknowledged keys included, with
@@ -245,17 +280,19 @@ test in the repository so far, so every row that names another tb/top test is op
      - medium
      - A decision timeout is a fault: both segments go to bypass, the lookup reset is pulsed and
        the event is counted.
-     - * tb/top decision_timeout (to be written), with the lookup engine held
-       * check-unit-port-tx decision_timeout, the release alone (passes). The fault and the
-         lookup reset pulse are not in the RTL yet.
-     - open
+     - * tb/top decision_timeout, with the lookup engine held
+       * check-unit-port-tx decision_timeout, the release alone (passes at af8ff42). At
+         af8ff42 the timeout is counted in DECISION_TIMEOUTS, but it raises no fault and pulses
+         no lookup reset, since neither the reset controller nor the fault monitor takes it.
+     - open, fault not built
    * - F10
      - The host enables enforcement while a 2,048-byte frame that started in bypass is queued.
        It never had a request, so the hold queue would wait for its decision until the timeout.
      - low
      - Bypass is sampled once per frame at its start, and a frame that started in bypass passes.
-     - tb/top domain_reset_each, enabling enforcement again in mid-traffic
-     - open
+     - * tb/top domain_reset_each, enabling enforcement again in mid-traffic
+       * check-unit-port-tx bypass (passes at af8ff42)
+     - open, tb/top test missing
    * - F11
      - An insert takes a slot whose valid entry has bad parity and writes word 1 first. A reset
        drops word 0, and the old valid word 0 with the new word 1 has good parity half the time,
@@ -263,9 +300,11 @@ test in the repository so far, so every row that names another tb/top test is op
      - low
      - A slot that holds a valid entry, good parity or bad, is invalidated before its word 1 is
        overwritten.
-     - * make check-model-unit
+     - * make check-model-unit (passes at af8ff42)
+       * check-update-smoke, bad parity at home, the engine's program against the model (passes
+         at af8ff42)
        * tb/top entry_word_order
-     - open
+     - open, tb/top test missing
    * - I1
      - The host sets CONTROL.LOOKUP_RESET while the SRAM controller takes a write from the command
        FIFO. The lookup side's reset cleared the FIFO's sram_clk side asynchronously, so the
@@ -274,8 +313,9 @@ test in the repository so far, so every row that names another tb/top test is op
      - medium
      - Each side of a crossing FIFO takes the other side's reset through a two-flop synchronizer on
        its own clock, so none of its outputs changes between its clock edges (commit 9cc5c87).
-     - tb/top domain_reset_each with a lookup reset alone in mid-traffic
-     - open
+     - tb/top domain_reset_each with a lookup reset alone in mid-traffic. The reset sweeps of
+       check-unit-lookup reset the SRAM side, not the lookup side alone.
+     - open, tb/top test missing
    * - I2
      - A write is followed straight by a read. The SRAM turns its drivers on tCLZ after the edge
        that takes the write data, while the FPGA drives that data for half a period after the
@@ -303,7 +343,7 @@ test in the repository so far, so every row that names another tb/top test is op
      - The MAC leaves reset hunting for a preamble, and a frame joined after its SFD still fails
        the preamble test (commit 6eeaed6).
      - check-unit-port-rx rx_reset_first_cycle, port_reset_mid_frame and port_reset_core_first
-     - closed by check-unit-port-rx at b769ac8
+     - closed by check-unit-port-rx at b769ac8, passing again at af8ff42
    * - I5
      - The host reads STAT_HIGH[i] alone, or CURRENT_SECOND before TIMESTAMP_HIGH. The host port
        fetches the next word before the host samples it, and it captured the high half on that
@@ -313,7 +353,7 @@ test in the repository so far, so every row that names another tb/top test is op
      - Side effects are committed when the word's eighth nibble is sampled (commit 5e87fd9).
      - check-host-tb: unsampled fetch of STATUS_HEAD changes nothing, unsampled fetch of
        TIMESTAMP_LOW changes nothing, statistics high half captures
-     - closed by check-host-tb at 70df365
+     - closed by check-host-tb at 70df365, passing again at af8ff42
    * - I6
      - With capture in fabric flops the input delay from pad to flop is taken as 1.0 to 2.6 ns,
        against 0.8 to 1.6 ns into an I/O cell. Bank A's capture edge at step 0 then comes 0.53 ns
@@ -323,9 +363,11 @@ test in the repository so far, so every row that names another tb/top test is op
      - Capture phases of steps 3 and 4 (doc/timing_budget.rst, Read capture), with 0.10 ns and
        0.08 ns of margin on assumed figures. The capture flops must sit beside their pins and the
        routed pin-to-flop delays must be checked against the budget.
-     - * check-unit-sram-ctrl at the new input delays and phases (to be written)
-       * a check of the routed pin-to-capture-flop delays (to be written)
-     - open
+     - * check-unit-sram-ctrl at the new input delays and phases (to be written). At af8ff42 its
+         four runs still use 0.8 to 1.6 ns and the phases of 0 and 556 ps.
+       * a check of the routed pin-to-capture-flop delays (to be written). flow/report.py lists
+         them with no limit, and row I14 shows one over the budget.
+     - open, tests not written
    * - I7
      - The first write after a read or an idle cycle is on the DQ pins only when dq_oe has
        reached them. dq_oe is one fabric flop for all 36 pins of a bank, spread over two I/O
@@ -335,8 +377,9 @@ test in the repository so far, so every row that names another tb/top test is op
      - Drive the enable from a flop per pin or per lane beside the pins, or from the pin's
        tristate register on sram_clk, and hold its lag within 1.0 ns, which leaves 0.20 ns of
        setup (doc/timing_budget.rst, Address, controls and write data).
-     - a check of the routed dq_oe paths (to be written)
-     - open
+     - a check of the routed dq_oe paths (to be written). At af8ff42 rtl/sram/sram_ctrl.sv still
+       drives dq_oe from one flop per bank.
+     - open, fix not built
    * - I8
      - Port 1's link drops while port 0 receives frames for it. The hold queue discards them and
        counts them, but the statistics path takes no event from a port's counters while either
@@ -344,9 +387,125 @@ test in the repository so far, so every row that names another tb/top test is op
        by the reset is counted in no RX_OVERFLOWS either.
      - low
      - Statistics are cleared by the core reset alone and count every event during a port reset
-       (doc/specification.rst, Reset of each domain).
-     - tb/top link_drop_midtraffic, checking TX_DISCARDED and RX_OVERFLOWS (to be written)
-     - open
+       (doc/specification.rst, Reset of each domain). Transmit events now run on through a port
+       reset (commit 967d205). The receive counters are still cleared by their port reset, so a
+       frame cut short by it is still lost to RX_OVERFLOWS, and they must survive the reset as the
+       transmit counters do (runs/pnr-top-host.md).
+     - * tb/top link_drop_midtraffic, checking TX_DISCARDED and RX_OVERFLOWS
+       * check-port-events, event sums through port resets, a lost link and core resets (pass at
+         af8ff42)
+     - open, receive side not fixed
+   * - I9
+     - The update engine's first version selects a counter with a variable offset,
+       word[9 * counter[2:1] + 4 * counter[0] +: 4], as shun_pkg::counter_get does. Synthesis
+       builds four MULT18X18D for it, which the requirements exclude, and the path through them
+       held the engine to 61.42 MHz against the 90 MHz of lookup_clk (runs/update-ooc.md).
+     - high
+     - Counter offsets written as constants and every counter and lane selected by a case
+       (commits 4ed3448 and d77cb2a). Synthesis fails on any multiplier or wide-LUT mux (commits
+       2a3fcc7 and 4fa9135).
+     - check-synth-update, which reported the four multipliers on the first version, and
+       check-synth-lookup
+     - closed by check-synth-update and check-synth-lookup at af8ff42, no MULT18X18D
+   * - I10
+     - Each bank scheduler holds 32 read credits, one per entry of its return FIFO, but shun_top
+       built each return FIFO 16 deep, and the SRAM controller writes a returned word with no
+       ready. With more than 16 words waiting, as the credits allow at the full lookup rate, a
+       word is written into a full FIFO and lost, and the lookup or update waiting for it never
+       completes.
+     - medium
+     - Return FIFOs 32 deep (commit af8ff42).
+     - tb/top runt_flood (to be written). lookup-smoke and unit-lookup build their own 32-deep
+       return FIFOs, so neither checks the one in shun_top.
+     - open, tb/top test missing
+   * - I11
+     - lookup_side, placed and routed alone, reaches 96.67 MHz against the aim of 120 MHz, a third
+       above lookup_clk, on a path inside the update engine from issue_bank to issue_kind with
+       8.15 ns of routing (runs/lookup-ooc.md, commit fa54c24). The requirements expect closure to
+       be hardest in this domain.
+     - medium
+     - The update engine alone reaches 120.41 to 125.83 MHz on seeds 1 to 3 at commit 784e13b
+       (runs/update-ooc.md). The whole lookup_side has not been placed again with that version.
+     - make pnr-lookup on seed 1 and one other seed
+     - open, fails at fa54c24
+   * - I12
+     - core_clk misses 125 MHz in every whole-top run so far: first in the host port's statistics
+       path (102.91 to 116.31 MHz, runs/pnr-top-placeholders.md, runs/pnr-top-sram-trial.md and
+       runs/pnr-top-sram.md), and with the host port pipelined in port 1's hold queue release
+       path (120.13 and 124.69 MHz on seeds 1 and 2 at 967d205, runs/pnr-top-host.md).
+     - high
+     - Host port: statistics pipelined, register reads decoded a cycle ahead and operations
+       issued from a register (commits 3931569, 79b1541, a6cd0de and 1af97f7), 172.68 MHz alone
+       (runs/host-ooc.md). Hold queue: none yet.
+     - make pnr-top on the committed seed and at least one of three others
+     - open, hold queue not fixed
+   * - I13
+     - Synthesis merged the two SRAM controllers' identical stop synchronizers into one flop placed
+       for bank B, so bank A's issue logic sat in the middle of the die and its CE# path took
+       6.08 ns of the 6.67 ns period (runs/pnr-top-sram.md).
+     - medium
+     - Each controller has its own stop synchronizer, kept from merging (commit b213492).
+     - make pnr-top, sram_clk and bank A's CE# arrival
+     - closed by the runs of runs/pnr-top-host.md at 967d205: sram_clk 155.71 and 164.58 MHz on
+       seeds 1 and 2, bank A's CE# data at 4.92 and 5.51 ns. Those runs fail on core_clk (I12).
+   * - I14
+     - On seed 2 of the whole top at 967d205, a bank A capture flop sits 1.55 ns of routing from
+       its DQ pin, above the 1.4 ns that the read budget allows after the input buffer
+       (runs/pnr-top-host.md). The box of flow/capture_regions.py, four tiles by five, does not
+       bound the route, and with the assumed figures reads fail at the slow corner.
+     - high
+     - None yet. The boxes must be tightened, or the capture phase derived from the routed
+       delays (row I6), and the flow must fail on a route over the budget.
+     - a check of the routed pin-to-capture-flop delays against the budget (to be written)
+     - open, fix not built
+   * - I15
+     - TX_BYTES never counts, because the transmit path keeps no byte counter, so a host reading
+       it sees 0 whatever is sent (runs/pnr-top-host.md).
+     - low
+     - None yet. The transmit MAC needs a byte counter beside its frame count, passed out with its
+       statistics as on the receive side.
+     - a statistics test of the top-level testbench (to be written). check-port-events does not
+       cover TX_BYTES.
+     - open, fix not built
+   * - I16
+     - The lookup and the update engine take longer than the budgets' steps
+       (runs/lookup-budgets.md). The worst lookup seen, 50 L at a round trip of 13 L, is 3 L above
+       the steps, about 54 L at R = 15 L instead of 51 L, which moves a 64-byte frame to about
+       1,243 ns. A search step takes about 32 L instead of 19 L, and the worst insert about
+       4,343 L instead of 2,731 L.
+     - low
+     - The specification carries the measured figures (Latency, Update throughput) and shows the
+       2 us limit met by about 0.76 us and 100,000 operations a second met with the engine about
+       26% busy. The 1.25 us target is met by only about 7 ns.
+     - * check-lookup-smoke and check-update-smoke at af8ff42, check-unit-lookup at ecd43b5,
+         which measured them
+       * the worst case of the latency table through the real controllers, tb/top runt_flood (to
+         be written)
+     - open, worst case not measured
+
+Protocol models
+---------------
+
+make model passes on both models at af8ff42, and make model-faults catches every switch of
+murphi/faults.txt (runs/review-checks.md, and runs/murphi-ordering.md for the runs that shaped the
+models). NO_DRAIN_AT_ACK and NO_DRAIN_ON_MOVE are caught only by the message model. In the cycle
+model a lookup decides in the cycle in which its last read data returns and places both bank reads
+of a phase in the same cycle, so it never needs the drain. The RTL has a compare stage and lookups
+held behind a busy scheduler, so the drains stay, and a row that rested on the cycle model alone
+would not show their loss. Both models also fence and drain at the ABSENT and TABLE_FULL
+completions, which the update engine does not (doc/specification.rst, Operations that write
+nothing). Copies of both models without those fences pass as well and reach both outcomes.
+
+Top-level testbench
+-------------------
+
+At commit ecd43b5 the top-level testbench has only its smoke test, and check-top-smoke fails at
+af8ff42: bypass never ends after ENFORCE_ON and no operation completes within 200 us. The most
+likely cause is in the testbench, which deposits the update engine's cleared flag on an output
+that is driven from a flop, so the engine runs its 47 ms power-up clear and starts no operation
+meanwhile (runs/review-checks.md). Every row that names a tb/top test stays open until that test
+exists and passes. The lookup side's unit testbench has tests with six of those names, which pass
+and are listed as partial cover.
 
 Planted faults
 --------------
@@ -356,11 +515,17 @@ under. F001 negates the write decode of PHY_CONTROL and F010 adds one to the res
 WATCHDOG_PERIOD. At commit 934c3a1 check-host-tb passed with each of them planted, because the
 host port testbench read neither value after reset. check-unit-host failed with each of them (40
 and 17 failed checks, against none on the clean RTL), and since commit 70df365 check-host-tb fails
-on both as well. The planted-faults check itself fails at 70df365, with 3 of its 7 live rows
-passing, because check-unit-host fails on the clean RTL at the baseline and every row that lists
-it (F001, F002, F008 and F010) fails with it. Its testbench passes every check, but the check
-requires the tally to be the last line of the log, and Icarus prints the $finish line after it.
-The runs are in runs/review-checks.md.
+on both as well. At 70df365 the planted-faults check failed because check-unit-host failed on the
+clean RTL, since it required its tally to be the last line of the log. The check now finds the
+tally anywhere in the log (commit 219d72d), and it passes on the clean RTL.
+
+At commit ecd43b5 the planted-faults check still fails, with 6 of its 7 live rows caught. F001 and
+F002 are caught by check-host-tb, F005 by check-port-rx-smoke, and F006 and F007 by check-pins.
+With F008 planted, which sets the low bits of the register fetch address, check-host-tb hangs until
+the 300 s limit of one check, which is not counted as a catch, and check-unit-host then fails it
+after 14 s. That uses up the 240 s budget, so F010 is not run and counts as failed. The host port
+testbench needs its own time limit well below 300 s, or the budget must allow the hang. The runs
+are in runs/review-checks.md.
 
 How this review was done
 ------------------------
@@ -371,8 +536,10 @@ budget was computed again from its stated figures. A row records only a fault wh
 can be shown with the design as it was written at the time, and its fix is the rule that now
 stands in the specification. Rows I1 to I5 were found by the unit testbenches, the packer and the
 work on the crossing FIFOs, and rows I6 to I8 by computing the SRAM budget again for the fabric
-capture and by tracing the statistics path for the port reset rule. Rows I6 and I7 rest on assumed
-device figures, marked as such in doc/timing_budget.rst.
+capture and by tracing the statistics path for the port reset rule. Rows I9 to I16 were found by
+synthesizing and placing the lookup side and the whole top, by comparing shun_top with the
+specification, and by measuring the lookup side against the budgets. Rows I6, I7 and I14 rest on
+assumed device figures, marked as such in doc/timing_budget.rst.
 
 A row was closed only after the check that it names had been run on the commit given in the row
 and had passed. Rows whose tests pass in part name the passing part and stay open.
