@@ -58,14 +58,14 @@
   logic [SECOND_W-1:0] second_now;
 
   function automatic bit model_drop(input key_t key);
-    int hit;
-    return shun_model_lookup(model, key_high(key), key_low(key), int'(second_now), hit) != 0;
+    int filter_hit;
+    return shun_model_lookup(model, key_high(key), key_low(key), int'(second_now), filter_hit) != 0;
   endfunction
 
   function automatic bit model_filter_hit(input key_t key);
-    int hit;
-    void'(shun_model_lookup(model, key_high(key), key_low(key), int'(second_now), hit));
-    return hit != 0;
+    int filter_hit;
+    void'(shun_model_lookup(model, key_high(key), key_low(key), int'(second_now), filter_hit));
+    return filter_hit != 0;
   endfunction
 
   // SRAM image of both banks
@@ -98,7 +98,7 @@
   localparam int KIND_FILTER_DAMAGED = 4;
   localparam int KIND_FILTER_HIT_CLEAN = 5;
   localparam int KIND_TEST = 6;
-  localparam int KIND_RETIRED = 7;
+
   // A power of two: Verilator loses push_back on a bounds-checked element of an array of queues
   localparam int KIND_COUNT = 8;
 
@@ -107,25 +107,6 @@
   bit pool_pre_drop[$];
   int kind_members[KIND_COUNT][$];
   bit known_tag[longint unsigned];
-
-  function automatic int pool_add(input key_t key, input int kind);
-    pool_key.push_back(key);
-    pool_kind.push_back(kind);
-    pool_pre_drop.push_back(1'b0);
-    kind_members[kind].push_back(pool_key.size() - 1);
-    known_tag[64'(key_tag(key))] = 1'b1;
-    return pool_key.size() - 1;
-  endfunction
-
-  function automatic void pool_set_kind(input int index, input int kind);
-    foreach (kind_members[pool_kind[index]][i])
-      if (kind_members[pool_kind[index]][i] == index) begin
-        kind_members[pool_kind[index]].delete(i);
-        break;
-      end
-    pool_kind[index] = kind;
-    kind_members[kind].push_back(index);
-  endfunction
 
   function automatic int pool_pick(input int kind);
     if (kind_members[kind].size() == 0) return -1;
@@ -155,6 +136,9 @@
       pool = pool_value;
       key = key_value;
       port = port_value;
+      epoch = '0;
+      seq = '0;
+      floor = 0;
       taken = 1'b0;
       decided = 1'b0;
       flushed = 1'b0;
@@ -226,75 +210,13 @@
     for (int k = 0; k < KIND_COUNT; k++) kind_lookups[k] = 0;
   end
 
-  // Queue a lookup of a pool key on a port
-  task automatic queue_lookup(input int port_index, input int pool_index);
-    lookup_record record;
-    record = new(record_count, pool_index, pool_key[pool_index], port_index);
-    record_count++;
-    kind_lookups[pool_kind[pool_index]]++;
-    pending[port_index].push_back(record);
-  endtask
-
-  function automatic int pending_total();
-    int total;
-    total = 0;
-    for (int p = 0; p < PORT_COUNT; p++)
-      total += pending[p].size() + (presented[p] != null) + in_flight[p].size() + delivering[p].size();
-    return total;
-  endfunction
-
-  // Bookkeeping of a request entering its FIFO
-  // A request written while the read side is in reset is dropped with the FIFO's contents,
-  // since the write side sees that reset only through its synchronizer
-  function automatic void request_written(input lookup_record record);
-    record.written_at = $time;
-    if (lookup_rst || request_rd_in_reset[record.port]) begin
-      record.flushed = 1'b1;
-      flushed_records.push_back(record);
-      requests_lost_in_reset++;
-      return;
-    end
-    record.floor = 2 * completions_core;
-    record.allow(table_state, model_drop(record.key));
-    if (op_active) record.allow(table_state - 2, pool_pre_drop[record.pool]);
-    if (op_rebuild_active) record.allow(table_state - 1, 1'b0);
-    in_flight[record.port].push_back(record);
-    written_count++;
-  endfunction
-
-  // Every lookup still undecided may also see the table as it is now
-  function automatic void table_changed(input bit rebuild);
-    for (int p = 0; p < PORT_COUNT; p++)
-      foreach (in_flight[p][i]) begin
-        in_flight[p][i].allow(table_state, model_drop(in_flight[p][i].key));
-        if (rebuild) in_flight[p][i].allow(table_state - 1, 1'b0);
-      end
-  endfunction
-
-  // Request as key hashing sends it
-  function automatic lookup_request_t request_of(input lookup_record record);
-    lookup_request_t request;
-    request.epoch = record.epoch;
-    request.seq = record.seq;
-    request.key = record.key;
-    for (int i = 0; i < FILTER_COUNT; i++) begin
-      logic [FILTER_HASH_W-1:0] hash;
-      hash = FILTER_HASH_W'(shun_model_filter_hash(i, key_high(record.key), key_low(record.key)));
-      request.filter[i].word = hash[FILTER_HASH_W-1:COUNTER_SEL_W];
-      request.filter[i].counter = hash[COUNTER_SEL_W-1:0];
-    end
-    for (int b = 0; b < BANK_COUNT; b++)
-      request.bucket[b] = BUCKET_W'(bucket_of(b, record.key));
-    return request;
-  endfunction
-
   lookup_request_t presented_request [PORT_COUNT];
 
   // Request FIFO write sides
   always @(posedge core_clk) begin
     for (int p = 0; p < PORT_COUNT; p++) begin
       if (request_wr_valid[p] && request_wr_ready[p] && presented[p] != null) begin
-        request_written(presented[p]);
+        bench::request_written(presented[p]);
         presented[p] = null;
         request_wait[p] = request_gap[p];
       end
@@ -304,48 +226,17 @@
         presented[p].epoch = port_epoch[p];
         presented[p].seq = port_seq[p];
         port_seq[p] = port_seq[p] + 1'b1;
-        presented_request[p] = request_of(presented[p]);
+        presented_request[p] = bench::request_of(presented[p]);
       end
       request_wr_valid[p] <= presented[p] != null;
       request_wr[p] <= presented_request[p];
     end
   end
 
-  // Decision FIFO read sides
-  function automatic void decision_delivered(input int port_index, input decision_t value);
-    lookup_record record;
-    record = null;
-    foreach (delivering[port_index][i])
-      if (delivering[port_index][i].epoch == value.epoch && delivering[port_index][i].seq == value.seq) begin
-        record = delivering[port_index][i];
-        delivering[port_index].delete(i);
-        break;
-      end
-    if (record == null) begin
-      foreach (flushed_records[i])
-        if (flushed_records[i].port == port_index && flushed_records[i].epoch == value.epoch &&
-            flushed_records[i].seq == value.seq && flushed_records[i].decided) begin
-          record = flushed_records[i];
-          flushed_records.delete(i);
-          break;
-        end
-      if (record == null) begin
-        fail($sformatf("port %0d delivered a decision (epoch %0d seq %0d drop %0d) for no lookup of this epoch",
-                       port_index, value.epoch, value.seq, value.drop));
-        return;
-      end
-      if (value.epoch != port_epoch[port_index]) stale_decisions++;
-    end
-    if (value.drop !== record.drop)
-      fail($sformatf("port %0d delivered drop %0d, the lookup side decided %0d: %s", port_index, value.drop,
-                     record.drop, record.describe()));
-    delivered_count++;
-  endfunction
-
   always @(posedge core_clk) begin
     for (int p = 0; p < PORT_COUNT; p++)
       if (decision_rd_valid[p] && decision_rd_ready[p])
-        decision_delivered(p, decision_rd[p]);
+        bench::decision_delivered(p, decision_rd[p]);
     decision_rd_ready <= ~decision_hold;
   end
 
@@ -405,81 +296,8 @@
 
   assign operation_wr_valid = op_unsent && !operation_wr_in_reset && !op_resend_hold;
 
-  function automatic string opcode_name(input logic [OPCODE_W-1:0] opcode);
-    case (opcode)
-      OP_INSERT: return "INSERT";
-      OP_DELETE: return "DELETE";
-      OP_REBUILD: return "REBUILD";
-      OP_CLEAR: return "CLEAR";
-      OP_AGE_DELETE: return "AGE_DELETE";
-      default: return $sformatf("opcode %0d", opcode);
-    endcase
-  endfunction
-
-  function automatic string status_name(input int status);
-    case (status)
-      0: return "INSERTED";
-      1: return "REFRESHED";
-      2: return "DELETED";
-      3: return "ABSENT";
-      4: return "TABLE_FULL";
-      5: return "TTL_REJECTED";
-      6: return "BAD_OPCODE";
-      7: return "REBUILT";
-      8: return "CLEARED";
-      default: return $sformatf("status %0d", status);
-    endcase
-  endfunction
-
-  // Outcomes a replayed operation may report (specification, Operations)
-  function automatic bit replay_outcome_ok(input host_operation op);
-    case (op.opcode)
-      OP_INSERT:
-        return (op.status == ST_INSERTED && op.detail <= MOVE_LIMIT) ||
-               (op.status == ST_REFRESHED && op.detail >= 1 && op.detail <= 4) ||
-               (op.status == op.expect_status && op.detail == op.expect_detail);
-      OP_DELETE:
-        return (op.status == ST_DELETED && op.detail >= 1 && op.detail <= 4) ||
-               (op.status == ST_ABSENT && op.detail == 0);
-      OP_REBUILD: return op.status == ST_REBUILT;
-      default: return op.status == op.expect_status && op.detail == op.expect_detail;
-    endcase
-  endfunction
-
-  function automatic void completion_arrived(input completion_t value);
-    host_operation op;
-    op = held_op;
-    if (op == null) begin
-      fail($sformatf("completion (tag %0d, %s, detail %0d) with no operation held", value.host_tag,
-                     status_name(int'(value.status)), value.detail));
-      return;
-    end
-    if (value.host_tag != op.tag)
-      fail($sformatf("completion tag %0d for operation tag %0d", value.host_tag, op.tag));
-    op.status = int'(value.status);
-    op.detail = int'(value.detail);
-    op.completed_core = 1'b1;
-    op.done_at = $time;
-    if (!op.applied) begin
-      fail($sformatf("%s completed (%s) before the lookup side started it", opcode_name(op.opcode),
-                     status_name(op.status)));
-    end else if (!op.disturbed) begin
-      if (op.status != op.expect_status || op.detail != op.expect_detail)
-        fail($sformatf("%s of %017h completed %s detail %0d, the model gives %s detail %0d", opcode_name(op.opcode),
-                       op.key, status_name(op.status), op.detail, status_name(op.expect_status),
-                       op.expect_detail));
-    end else if (!replay_outcome_ok(op)) begin
-      fail($sformatf("replayed %s of %017h completed %s detail %0d, first run by the model %s detail %0d",
-                     opcode_name(op.opcode), op.key, status_name(op.status), op.detail,
-                     status_name(op.expect_status), op.expect_detail));
-    end
-    completions_core++;
-    last_op = op;
-    held_op = null;
-  endfunction
-
   always @(posedge core_clk) begin
-    if (completion_rd_valid) completion_arrived(completion_rd);
+    if (completion_rd_valid) bench::completion_arrived(completion_rd);
     if (operation_wr_valid && operation_wr_ready) op_unsent <= 1'b0;
     else if (held_op != null && operation_wr_in_reset) op_unsent <= 1'b1;
   end
@@ -493,27 +311,6 @@
     held_op.sent_at = $time;
     operation_wr <= '{opcode: opcode, key: key, ttl: ttl, host_tag: HOST_TAG_W'(held_op.id)};
     op_unsent <= 1'b1;
-  endtask
-
-  // Wait for the held operation's completion at the core side
-  task automatic wait_operation(input longint limit_cycles, output bit done);
-    longint start;
-    start = lookup_cycle;
-    done = 1'b0;
-    while (held_op != null && lookup_cycle - start < limit_cycles) @(posedge core_clk);
-    if (held_op != null) begin
-      fail($sformatf("%s of %017h not completed within %0d lookup cycles", opcode_name(held_op.opcode),
-                     held_op.key, limit_cycles));
-      return;
-    end
-    done = 1'b1;
-  endtask
-
-  task automatic run_operation(input logic [OPCODE_W-1:0] opcode, input key_t key, input logic [SECOND_W-1:0] ttl,
-                               input longint limit_cycles);
-    bit done;
-    send_operation(opcode, key, ttl);
-    wait_operation(limit_cycles, done);
   endtask
 
   // Lookup side second: invalid after a lookup reset until the next value arrives
@@ -534,12 +331,3 @@
   end
 
   assign second_now = second_core;
-
-  // Step the second; every lookup in flight may be decided at either value
-  task automatic set_second(input logic [SECOND_W-1:0] value);
-    @(posedge lookup_clk);
-    second_core = value;
-    table_changed(1'b0);
-    @(posedge lookup_clk);
-    table_changed(1'b0);
-  endtask

@@ -18,7 +18,6 @@ module lookup_side_tb;
 
   localparam int BANK_WORDS = 1 << SRAM_ADDR_W;
   localparam int BUCKET_COUNT = 1 << BUCKET_W;
-  localparam logic [SECOND_W-1:0] SECOND_MASK = '1;
 
   // Lookup latency limit from the request leaving its FIFO to the decision (specification, Latency)
   localparam int LOOKUP_LIMIT_CYCLES = 51;
@@ -368,8 +367,11 @@ module lookup_side_tb;
   // Reference model and bookkeeping
   chandle model;
 
+  typedef class bench;
+
   `include "lookup_side_core.svh"
   `include "lookup_side_monitors.svh"
   `include "lookup_side_tests.svh"
+  `include "lookup_side_functions.svh"
 
 endmodule

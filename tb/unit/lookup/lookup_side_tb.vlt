@@ -1,0 +1,26 @@
+`verilator_config
+
+// Testbench waivers
+// The testbench is behavioural: monitors keep their bookkeeping in blocking assignments on
+// clock edges, drivers step with delays and zero delays from initial blocks, variables start
+// from declared values, and most statistics and level outputs of the unit are left unread.
+// The crossing FIFOs leave their level and reset outputs open as shun_top does, and the
+// reference records are classes inside included files. File patterns avoid a slash before a
+// star, which would open a comment.
+lint_off -rule BLKSEQ -file "*lookup_side_*"
+lint_off -rule PROCASSINIT -file "*lookup_side_*"
+lint_off -rule INITIALDLY -file "*lookup_side_*"
+lint_off -rule ZERODLY -file "*lookup_side_*"
+lint_off -rule UNUSEDSIGNAL -file "*lookup_side_*"
+lint_off -rule PINCONNECTEMPTY -file "*lookup_side_*"
+lint_off -rule DECLFILENAME -file "*lookup_side_*"
+lint_off -rule SYNCASYNCNET -file "*lookup_side_*"
+
+// The PLL model keeps the whole parameter and port list of the device cell, and the clock
+// generator leaves the PLL's unused outputs open
+lint_off -rule UNUSEDPARAM -file "*tb/models/ecp5/EHXPLLL.sv"
+lint_off -rule UNUSEDSIGNAL -file "*tb/models/ecp5/EHXPLLL.sv"
+lint_off -rule ZERODLY -file "*tb/models/ecp5/EHXPLLL.sv"
+lint_off -rule BLKSEQ -file "*tb/models/ecp5/EHXPLLL.sv"
+lint_off -rule PROCASSINIT -file "*tb/models/ecp5/EHXPLLL.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/clock_gen.sv"
