@@ -209,3 +209,74 @@ With F008 planted, host-tb wrote nothing to its log and was stopped at the 300 s
 check, which the script does not count as a catch. unit-host then failed after about 13 s. F008
 alone used up the 240 s budget, so F010 was not started. The baseline took 173 s for unit-host on a
 loaded machine, which leaves little of the budget in any case.
+
+## Runs at aecaedd
+
+Once the top-level testbench had its directed tests, they were run in a clone at aecaedd with
+`make top-test-NAME`, one at a time on one build, each with a limit of 1,800 s. check-unit-port-tx,
+check-unit-sram-ctrl and check-unit-lookup ran there too, since the hold queue, the SRAM model and
+the lookup side's testbench had changed. The other checks of the earlier table read no source that
+changed between af8ff42 and aecaedd.
+
+| Check | Result | Rows |
+|---|---|---|
+| top-test-smoke | PASS | none |
+| top-test-latency_behind_long | PASS, 64-byte frames behind long frames at 848 ns at worst | R1 closed |
+| top-test-link_drop_midtraffic | PASS | R2 closed; I8 in part |
+| top-test-ttl_wrap | PASS | R6 closed; S5 in part |
+| top-test-ttl_rejected | PASS | R6 closed |
+| top-test-age_delete_vs_refresh | PASS | R3 closed |
+| top-test-domain_reset_each | FAIL, 1 error | R4, R5, S1, S5, F1, F10, I1 stay open; I17 |
+| top-test-parity_update_saturates | PASS | S3 closed |
+| top-test-entry_word_order | PASS | S2, S4, F11 closed; F3 in part |
+| top-test-rebuild_enforcing | PASS | F7 closed |
+| top-test-decision_timeout | FAIL, 113 errors | F9 stays open |
+| top-test-request_hold | PASS | F5 closed |
+| top-test-power_up_clear | not finished, see below | none |
+| check-unit-port-tx | 19 passed, 0 failed | R1, R2 |
+| check-unit-sram-ctrl | each of the four runs 8 passed, 0 failed | R5, F8 in part |
+| check-unit-lookup | 20 passed, 1 failed (clear_interrupted) | partial cover of several rows |
+
+domain_reset_each passes every reset but the last. The host holds CS# low across a core reset and
+clocks a write of SCRATCH once the reset has ended, and the write takes effect:
+
+```
+[154077 ns] domain_reset_each: one-cycle LOCK drop: bypass 23 ns after the reset
+[155275 ns] domain_reset_each: one-cycle LOCK drop: the held operation was taken 1166 ns after the reset ended
+[237921 ns] ERROR a write clocked while CS# was low across the core reset took effect (SCRATCH a5a50001)
+```
+
+The test skips each REBUILD after a reset by depositing REBUILD_NEEDED as 0, because the banks
+already hold the model's image, so it does not run the rebuild that row R5 asks for.
+
+decision_timeout holds the lookup requests until the 4,096-cycle timeout. The frames are released
+by the timeout, but no bypass follows, so every later frame waits for its own timeout:
+
+```
+[142000 ns] ERROR port 3 frame 86 (176 bytes, ipv4 186.160.247.35) took 21493 ns from port 3 to port 2, above the 2 us limit
+[171051 ns] decision_timeout: latency: 93 frames, mean 14497 ns, worst 24803 ns (port 0 frame 76 (113 bytes, ipv4 61.163.37.246))
+FAIL decision_timeout: 113 errors
+```
+
+power_up_clear simulates the real power-up clear and a CLEAR of both banks, about 100 ms of the
+whole top. The other tests simulated 0.1 to 0.3 ms each in about 5 s, so it would need about an
+hour. It had written nothing to its log after five minutes and was stopped, so it has no result.
+
+check-unit-lookup at aecaedd, with the tests added since ecd43b5:
+
+```
+lookup_rate: four ports in the same cycle, 600 lookups in 5436 lookup cycles, longest 45 cycles
+reset_during_move: 96 resets up to the completion, 80 INSERTED, 16 REFRESHED
+entry_word_order: 148 fills and 75 invalidations seen at the pins, 0 out of order in the whole run
+lookup-side: lookup_reset_mid_operation PASS
+scanner_never_writes: 152 scan reads and 15 writes placed, every write from the update engine
+link_drop_drain: completion 41 lookup cycles after the port reset began
+lookup_straddles_ack: insert completed 1451 cycles after its first write, the held lookup decided pass
+CLEAR cut short after 20000 lookup cycles: 0 words changed, 0 torn, model resynchronized on 22247 words
+ERROR CLEAR wrote nothing before the core reset
+20 passed, 1 failed
+```
+
+clear_interrupted cuts a CLEAR short with a core reset and expects it to have written some words
+first. It found none changed, so either the CLEAR had not started writing by then or every word it
+wrote already held the empty value. This was not looked into further.
