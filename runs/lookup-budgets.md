@@ -45,6 +45,29 @@ lookup_rate: 1000 lookups decided in 9050 lookup cycles, 501 dropped, longest 45
 lookup-side: lookup_rate PASS
 ```
 
+At aecaedd the same test also sends 150 lookups a port with all four ports requesting in the same
+cycle, and again saw no lookup above 45 cycles:
+
+```
+lookup_rate: four ports in the same cycle, 600 lookups in 5436 lookup cycles, longest 45 cycles
+```
+
+## Frame latency in the top-level testbench
+
+At aecaedd the top-level testbench measures every forwarded frame from the first preamble bit in to
+the first preamble bit out, with the real lookup side, SRAM controllers and ZBT models and host
+operations running (runs/review-checks.md, runs at aecaedd). Over the ten tests that pass, the
+worst frame took 1,028 ns (a 68-byte frame in ttl_wrap), and the worst 64-byte frame 848 ns, behind
+2,048-byte frames in latency_behind_long:
+
+```
+[139013 ns] ttl_wrap: latency: 107 frames, mean 843 ns, worst 1028 ns (port 1 frame 34 (68 bytes, ipv4 43.2.208.144))
+[138051 ns] latency_behind_long: latency of 64-byte frames: 24 frames, worst 848 ns
+```
+
+These tests do not line up four ports and an update pair in front of one lookup, so they show
+typical latencies, not the worst case of the latency table.
+
 ## Operation times
 
 Each figure is the lookup_clk cycles from an operation's start to its completion. update-smoke
