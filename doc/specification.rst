@@ -1038,7 +1038,10 @@ The customer's limit of 2 us is still met, by about 0.76 us, and so is the 1.25 
 only about 7 ns. The 672 ns that a report frame of the upgrade can add still fits within the limit
 (1,243 + 672 = 1,915 ns). The flood of the smoke test is not arranged to hit the worst case, so
 50 L is the worst seen, not a bound. With the real SRAM controllers and one lookup every 9 cycles
-across the four ports, but no host operations, the lookup side's unit testbench saw at most 45 L.
+across the four ports, staggered or all in the same cycle, but no host operations, the lookup
+side's unit testbench saw at most 45 L. The top-level testbench, with the whole design and host
+operations running, measured frames at up to 1,028 ns and 64-byte frames at up to 848 ns, but its
+tests do not arrange the worst case either.
 
 Update throughput
 ~~~~~~~~~~~~~~~~~
