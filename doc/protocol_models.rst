@@ -245,9 +245,10 @@ Fault switches and counterexamples
 Each model has a constant for each ordering fault of the plan, with the row of
 doc/design_review.rst that found it where there is one. With the constant set to true the model
 makes that fault, and make model-faults requires the check given in murphi/faults.txt to report it.
-Each counterexample becomes a directed test. Two of them are tests of the lookup side's unit
-testbench (check-unit-lookup), which pass at commit ecd43b5. The others are to be tests of the
-top-level testbench, which at commit ecd43b5 has only its smoke test.
+Each counterexample becomes a directed test. At commit aecaedd every one of them is a test of the
+lookup side's unit testbench (check-unit-lookup), and two are also tests of the top-level testbench.
+Each of these tests passes at aecaedd, although check-unit-lookup as a whole fails there on another
+test, clear_interrupted (runs/review-checks.md).
 
 .. list-table:: Fault switches
    :header-rows: 1
@@ -267,42 +268,42 @@ top-level testbench, which at commit ecd43b5 has only its smoke test.
      - none
      - acknowledged insert
      - not caught
-     - tb/top lookup_straddles_ack
+     - check-unit-lookup lookup_straddles_ack
    * - MOVE_WITHOUT_FENCE
      - F1
      - acknowledged insert
      - acknowledged insert
-     - tb/top reset_during_move
+     - check-unit-lookup reset_during_move
    * - NO_DRAIN_ON_MOVE
      - none
      - acknowledged insert
      - not caught
-     - tb/top lookup_straddles_move
+     - check-unit-lookup lookup_straddles_move
    * - UNCONDITIONAL_AGE_DELETE
      - R3
      - acknowledged insert
      - acknowledged insert
-     - tb/top age_delete_vs_refresh
+     - tb/top and check-unit-lookup age_delete_vs_refresh
    * - WORD0_FIRST_ON_FILL
      - S2
      - torn entry
      - torn entry
-     - tb/top entry_word_order
+     - tb/top and check-unit-lookup entry_word_order
    * - REUSE_SLOT_ON_PORT_RESET
      - R2
      - order
      - order
-     - tb/top link_drop_stale_return
+     - check-unit-lookup link_drop_stale_return
    * - PORT_RESET_KEEPS_DRAIN
      - R2
      - liveness
      - liveness
-     - tb/top link_drop_drain
+     - check-unit-lookup link_drop_drain
    * - SCANNER_INVALIDATES
      - none
      - ownership
      - ownership
-     - tb/top scanner_never_writes
+     - check-unit-lookup scanner_never_writes
    * - NO_CROSS_BANK_FENCE
      - F1
      - counters never below
