@@ -7,8 +7,9 @@ every test or run that it names exists and passes, and the row then names the ru
 The lines of those runs are kept in runs/review-checks.md. Rows R1 to R8 come from the review of
 the architecture, S1 to S5 from the second review of the update ordering, F1 to F11 from working
 the specification itself, I1 to I5 from building and testing the units, I6 to I8 from working
-the budgets and the statistics path again after those fixes, and I9 to I16 from building the
-lookup side, placing the whole top and measuring both against the budgets.
+the budgets and the statistics path again after those fixes, and I9 to I17 from building the
+lookup side, placing the whole top, measuring both against the budgets and running the top-level
+tests.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
@@ -26,9 +27,9 @@ testbench tb/host runs as check-host-tb, and the smoke tests of the SRAM control
 side and the update engine as check-sram-smoke, check-lookup-smoke and check-update-smoke. The
 reset, fault and time units of the top run as check-top-units, the enforcement gate and the
 operation bridge as check-lookup-control and the statistics events as check-port-events. A name
-that starts with tb/top is a directed test of the top-level testbench. At commit ecd43b5 that
-testbench has only its smoke test, which fails (see Top-level testbench below), so every row that
-names a tb/top test is open. A test marked "to be written" has no name in the test plan yet.
+that starts with tb/top is a directed test of the top-level testbench, run with make
+top-test-NAME (see Top-level testbench below). A test marked "to be written" has no name in the
+test plan yet.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -47,10 +48,9 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - high
      - Lengths zero in the metadata word, a trailer word with lengths and status, cut-through
        once the decision is in and 64 bytes are queued, TX_ER on a bad trailer.
-     - * tb/top latency_behind_long
-       * check-unit-port-tx cut_through and tx_er_on_bad_trailer, the transmit side alone (pass
-         at af8ff42)
-     - open, tb/top test missing
+     - * tb/top latency_behind_long, 64-byte frames behind 2,048-byte frames at 848 ns at worst
+       * check-unit-port-tx cut_through and tx_er_on_bad_trailer, the transmit side alone
+     - closed by both at aecaedd
    * - R2
      - Port 1's link drops with two lookups in flight. Its decision FIFO refuses them, the drain
        barrier waits for the whole outage and no operation is acknowledged on either segment.
@@ -64,7 +64,8 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        * check-lookup-smoke, flush of port 1 during a flood (pass at af8ff42)
        * make model-faults, REUSE_SLOT_ON_PORT_RESET and PORT_RESET_KEEPS_DRAIN caught in both
          models (af8ff42)
-     - open, tb/top test missing
+     - closed by tb/top link_drop_midtraffic and check-unit-port-tx at aecaedd, with the other
+       checks at af8ff42, whose sources are unchanged
    * - R3
      - Key K expires, the scanner reads its bucket and queues a delete, the host refreshes K and
        is acknowledged, and the queued delete then removes K, so K passes.
@@ -73,17 +74,18 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        copies expired at that read.
      - * murphi/messages.m (make model passes, UNCONDITIONAL_AGE_DELETE caught, af8ff42)
        * tb/top age_delete_vs_refresh
-     - open, tb/top test missing
+     - closed by make model at af8ff42 and tb/top age_delete_vs_refresh at aecaedd
    * - R4
      - A host-commanded lookup reset, or a LOCK drop shorter than the synchronizer, discards
        in-flight lookups without bypass, and the orphaned frames reach the decision timeout.
      - medium
      - Every lookup-side or SRAM-side reset sets the fault asynchronously, and bypass releases
        undecided frames.
-     - * tb/top domain_reset_each, with a one-cycle LOCK drop
+     - * tb/top domain_reset_each, with a one-cycle LOCK drop. At aecaedd its LOCK drop gives
+         bypass 23 ns after the reset, but the test fails on the core reset (row I17).
        * check-top-units, a 2 ns lookup reset and a LOCK drop each give bypass within 4 core
          cycles, and check-unit-port-tx bypass (pass at af8ff42)
-     - open, tb/top test missing
+     - open, tb/top test fails
    * - R5
      - The SRAM controller is reset after a write address is out and before its data. The SRAM
        stores an undriven bus, an all-zero filter word would pass even parity and clear seven
@@ -91,9 +93,10 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - medium
      - Reset only at a command boundary, odd parity, bad lanes saturated on update, REBUILD
        required after any lookup-side or SRAM-side reset.
-     - * sram_reset_write_offsets (passes in all four runs of check-unit-sram-ctrl at af8ff42)
-       * tb/top domain_reset_each with the rebuild
-     - open, tb/top test missing
+     - * sram_reset_write_offsets (passes in all four runs of check-unit-sram-ctrl at aecaedd)
+       * tb/top domain_reset_each with the rebuild. At aecaedd the test fails (row I17), and it
+         skips each REBUILD by depositing REBUILD_NEEDED as 0.
+     - open, tb/top test fails and runs no rebuild
    * - R6
      - At second 16,776,000 an insert with a TTL of 3,600 s stores expiry 2,384, which a plain
        compare takes as expired, so the acknowledged key passes.
@@ -103,7 +106,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - * tb/top ttl_wrap and ttl_rejected
        * check-unit-lookup ttl_wrap and ttl_rejected, the lookup side alone (pass at ecd43b5)
        * make check-model-unit (passes at af8ff42)
-     - open, tb/top tests missing
+     - closed by tb/top ttl_wrap and ttl_rejected at aecaedd and check-model-unit at af8ff42
    * - R7
      - 1.5 million live keys and 100,000 new keys a second at a 15 s TTL. With a 10 s scan about
        500,000 dead entries stay, occupancy passes the cuckoo threshold and inserts fail.
@@ -128,9 +131,9 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        drained. The core side holds the operation and replays it after a lookup-side reset.
      - * murphi/pipeline.m (make model passes, ACK_AT_PLACEMENT caught, af8ff42)
        * check-unit-lookup reset_before_completion, an SRAM-side reset at 106 points of inserts
-         (pass at ecd43b5)
-       * tb/top domain_reset_each
-     - open, tb/top test missing
+         (pass at ecd43b5 and aecaedd)
+       * tb/top domain_reset_each, which fails at aecaedd (row I17)
+     - open, tb/top test fails
    * - S2
      - K is deleted by clearing the valid bit. Key J with the same upper tag bits is then written
        into the slot, word 0 first, and a reset drops word 1. The slot holds K's whole entry with
@@ -140,7 +143,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        the two words of an entry back to back for reads and writes.
      - * tb/top entry_word_order
        * murphi/pipeline.m (make model passes, WORD0_FIRST_ON_FILL caught, af8ff42)
-     - open, tb/top test missing
+     - closed by tb/top entry_word_order at aecaedd and make model at af8ff42
    * - S3
      - A filter lane has a flipped bit. An update of another counter in the word recomputes
        every lane's parity, so a count upset to zero now looks good, and a blocked key passes.
@@ -150,7 +153,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - * tb/top parity_update_saturates
        * check-unit-lookup parity_update_saturates, the lookup side alone (pass at ecd43b5)
        * make check-model-unit (passes at af8ff42)
-     - open, tb/top test missing
+     - closed by tb/top parity_update_saturates at aecaedd and check-model-unit at af8ff42
    * - S4
      - Byte parity for every word leaves no room in the entry, which has 71 bits of content in
        72, so the entry format cannot be built as stated.
@@ -158,7 +161,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - Byte parity only in filter words, one odd parity bit over the whole 72-bit entry.
      - * make check-model-unit (its entry parity test passes at af8ff42)
        * tb/top entry_word_order
-     - open, tb/top test missing
+     - closed by check-model-unit at af8ff42 and tb/top entry_word_order at aecaedd
    * - S5
      - A reset clears the second counter at second 5,000,000 and keeps the tables. An entry due
        to expire at 5,003,600 now lives for 58 days, and an entry with an expiry above 2^23 looks
@@ -170,7 +173,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        * tb/top ttl_wrap
        * check-top-units, the second kept through the host reset pin, the lookup copy invalid
          after a lookup reset and current again within 200 core cycles (pass at af8ff42)
-     - open, tb/top tests missing
+     - open, tb/top domain_reset_each fails (row I17), tb/top ttl_wrap passes at aecaedd
    * - F1
      - DELETE of K, with K's copy in bank A and two of its counters in bank B. Bank B's
        decrements complete while the invalidation still waits in bank A's command FIFO, and a
@@ -184,9 +187,9 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - * murphi/pipeline.m, with a reset that drops each command FIFO's contents (make model
          passes, NO_CROSS_BANK_FENCE caught in both models, af8ff42)
        * check-unit-lookup reset_between_bank_writes, SRAM-side resets through inserts, deletes
-         and retires (pass at ecd43b5)
-       * tb/top domain_reset_each
-     - open, tb/top test missing
+         and retires (pass at ecd43b5 and aecaedd)
+       * tb/top domain_reset_each, which fails at aecaedd (row I17)
+     - open, tb/top test fails
    * - F2
      - A lookup reset between a move's copy and its erase leaves key V in both banks, counted
        once. After V expires, an insert retires V's copy in bank A and decrements, then aging
@@ -211,8 +214,9 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - * make check-model-unit (flip each bit of invalidated and empty entries). Its invalidated
          entry parity test flips the valid bit of a deleted entry and passes at af8ff42. The
          empty entry is not flipped, and no other bit is.
-       * tb/top entry_word_order
-     - open, flip test in part, tb/top test missing
+       * tb/top entry_word_order, which checks every invalidation at the SRAM pins (passes at
+         aecaedd)
+     - open, flip test in part
    * - F4
      - Four ports each receive back-to-back 30-byte frames with shunned IPv4 sources, one lookup
        every 100 ns (9 cycles) with every filter hit, not one per 168 ns slot. The load is 71% of
@@ -226,7 +230,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
          request FIFO level at most 1 (pass at af8ff42)
        * check-unit-lookup lookup_rate, 1,000 lookups in 9,050 cycles through the real SRAM
          controllers (pass at ecd43b5)
-     - open, tb/top test missing
+     - open, tb/top test not written
    * - F5
      - Key hashing offers a request for one cycle and passes the frame locally if the request
        FIFO is full. A short stall of the lookup engine lets a frame of an acknowledged key pass,
@@ -236,7 +240,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        request is ready first. Only bypass or a FIFO in reset passes a frame locally.
      - * tb/top request_hold, with the lookup engine held
        * check-unit-port-rx request_held, the stream alone (passes at af8ff42)
-     - open, tb/top test missing
+     - closed by tb/top request_hold at aecaedd and check-unit-port-rx at af8ff42
    * - F6
      - The PLL fails and the device stays in bypass for 100 days. After recovery the host runs
        REBUILD and enables enforcement. Entries that had expired are 2^23 s past expiry, their
@@ -249,7 +253,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
          without a pass, still stale after a later pass and a core reset, fresh after a CLEAR
          (pass at af8ff42)
        * make check-model-unit
-     - open, tb/top test missing
+     - open, tb/top test not written
    * - F7
      - The host sends REBUILD during traffic. Every counter is empty for about 23 ms before the
        recount, and frames of acknowledged keys pass.
@@ -260,7 +264,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - * tb/top rebuild_enforcing
        * check-host-tb, REBUILD refused while enforcing (pass at af8ff42)
        * check-unit-lookup bad_opcode, REBUILD refused by the update engine (pass at ecd43b5)
-     - open, tb/top test missing
+     - closed by tb/top rebuild_enforcing at aecaedd and check-host-tb at af8ff42
    * - F8
      - The PLL loses lock after the SRAM took a write address and before its data edge. When the
        clock returns the controller is in reset and drives nothing, and the SRAM stores a
@@ -280,19 +284,21 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - medium
      - A decision timeout is a fault: both segments go to bypass, the lookup reset is pulsed and
        the event is counted.
-     - * tb/top decision_timeout, with the lookup engine held
-       * check-unit-port-tx decision_timeout, the release alone (passes at af8ff42). At
-         af8ff42 the timeout is counted in DECISION_TIMEOUTS, but it raises no fault and pulses
-         no lookup reset, since neither the reset controller nor the fault monitor takes it.
+     - * tb/top decision_timeout, with the lookup engine held. It fails at aecaedd: frames are
+         released by the timeout, but no bypass follows, so each waits up to 24.8 us.
+       * check-unit-port-tx decision_timeout, the release alone (passes at aecaedd). The timeout
+         is counted in DECISION_TIMEOUTS, but it raises no fault and pulses no lookup reset, since
+         neither the reset controller nor the fault monitor takes it.
      - open, fault not built
    * - F10
      - The host enables enforcement while a 2,048-byte frame that started in bypass is queued.
        It never had a request, so the hold queue would wait for its decision until the timeout.
      - low
      - Bypass is sampled once per frame at its start, and a frame that started in bypass passes.
-     - * tb/top domain_reset_each, enabling enforcement again in mid-traffic
-       * check-unit-port-tx bypass (passes at af8ff42)
-     - open, tb/top test missing
+     - * tb/top domain_reset_each, enabling enforcement again in mid-traffic, which fails at
+         aecaedd (row I17)
+       * check-unit-port-tx bypass (passes at aecaedd)
+     - open, tb/top test fails
    * - F11
      - An insert takes a slot whose valid entry has bad parity and writes word 1 first. A reset
        drops word 0, and the old valid word 0 with the new word 1 has good parity half the time,
@@ -304,7 +310,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        * check-update-smoke, bad parity at home, the engine's program against the model (passes
          at af8ff42)
        * tb/top entry_word_order
-     - open, tb/top test missing
+     - closed by check-model-unit at af8ff42 and tb/top entry_word_order at aecaedd
    * - I1
      - The host sets CONTROL.LOOKUP_RESET while the SRAM controller takes a write from the command
        FIFO. The lookup side's reset cleared the FIFO's sram_clk side asynchronously, so the
@@ -313,9 +319,10 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - medium
      - Each side of a crossing FIFO takes the other side's reset through a two-flop synchronizer on
        its own clock, so none of its outputs changes between its clock edges (commit 9cc5c87).
-     - tb/top domain_reset_each with a lookup reset alone in mid-traffic. The reset sweeps of
-       check-unit-lookup reset the SRAM side, not the lookup side alone.
-     - open, tb/top test missing
+     - * tb/top domain_reset_each with a lookup reset alone in mid-traffic. Its lookup reset
+         passes at aecaedd, but the test fails on the core reset (row I17).
+       * check-unit-lookup lookup_reset_mid_operation (passes at aecaedd)
+     - open, tb/top test fails
    * - I2
      - A write is followed straight by a read. The SRAM turns its drivers on tCLZ after the edge
        that takes the write data, while the FPGA drives that data for half a period after the
@@ -391,7 +398,8 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        reset (commit 967d205). The receive counters are still cleared by their port reset, so a
        frame cut short by it is still lost to RX_OVERFLOWS, and they must survive the reset as the
        transmit counters do (runs/pnr-top-host.md).
-     - * tb/top link_drop_midtraffic, checking TX_DISCARDED and RX_OVERFLOWS
+     - * tb/top link_drop_midtraffic, checking TX_DISCARDED and RX_OVERFLOWS. At aecaedd it
+         passes but reads only LINK_LOSSES.
        * check-port-events, event sums through port resets, a lost link and core resets (pass at
          af8ff42)
      - open, receive side not fixed
@@ -404,9 +412,9 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - Counter offsets written as constants and every counter and lane selected by a case
        (commits 4ed3448 and d77cb2a). Synthesis fails on any multiplier or wide-LUT mux (commits
        2a3fcc7 and 4fa9135).
-     - check-synth-update, which reported the four multipliers on the first version, and
-       check-synth-lookup
-     - closed by check-synth-update and check-synth-lookup at af8ff42, no MULT18X18D
+     - check-synth-update, which reported the four multipliers on the first version,
+       check-synth-lookup and check-synth
+     - closed by all three at af8ff42, no MULT18X18D
    * - I10
      - Each bank scheduler holds 32 read credits, one per entry of its return FIFO, but shun_top
        built each return FIFO 16 deep, and the SRAM controller writes a returned word with no
@@ -417,7 +425,7 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
      - Return FIFOs 32 deep (commit af8ff42).
      - tb/top runt_flood (to be written). lookup-smoke and unit-lookup build their own 32-deep
        return FIFOs, so neither checks the one in shun_top.
-     - open, tb/top test missing
+     - open, tb/top test not written
    * - I11
      - lookup_side, placed and routed alone, reaches 96.67 MHz against the aim of 120 MHz, a third
        above lookup_clk, on a path inside the update engine from issue_bank to issue_kind with
@@ -482,6 +490,17 @@ names a tb/top test is open. A test marked "to be written" has no name in the te
        * the worst case of the latency table through the real controllers, tb/top runt_flood (to
          be written)
      - open, worst case not measured
+   * - I17
+     - The host drives CS# low, a core reset comes and goes, and the host then clocks a write of
+       SCRATCH in the same frame. The write takes effect, against the rule that after a reset the
+       port takes no frame until it has seen CS# high (doc/interface.rst). The CS# synchronizer of
+       rtl/host/qspi_slave.sv resets to high, so the port arms itself in the first cycle after the
+       reset without having seen the pin high.
+     - medium
+     - None yet. The port must arm only on CS# high sampled from the pin after the reset ends.
+     - tb/top domain_reset_each, the core reset with an access in the first cycle after it (fails
+       at aecaedd)
+     - open, fix not built
 
 Protocol models
 ---------------
@@ -492,20 +511,22 @@ models). NO_DRAIN_AT_ACK and NO_DRAIN_ON_MOVE are caught only by the message mod
 model a lookup decides in the cycle in which its last read data returns and places both bank reads
 of a phase in the same cycle, so it never needs the drain. The RTL has a compare stage and lookups
 held behind a busy scheduler, so the drains stay, and a row that rested on the cycle model alone
-would not show their loss. Both models also fence and drain at the ABSENT and TABLE_FULL
+would not show their loss. check-unit-lookup tests both drains directly, holding a lookup's read
+back (lookup_straddles_ack and lookup_straddles_move, which pass at aecaedd). Both models also
+fence and drain at the ABSENT and TABLE_FULL
 completions, which the update engine does not (doc/specification.rst, Operations that write
 nothing). Copies of both models without those fences pass as well and reach both outcomes.
 
 Top-level testbench
 -------------------
 
-At commit ecd43b5 the top-level testbench has only its smoke test, and check-top-smoke fails at
-af8ff42: bypass never ends after ENFORCE_ON and no operation completes within 200 us. The most
-likely cause is in the testbench, which deposits the update engine's cleared flag on an output
-that is driven from a flop, so the engine runs its 47 ms power-up clear and starts no operation
-meanwhile (runs/review-checks.md). Every row that names a tb/top test stays open until that test
-exists and passes. The lookup side's unit testbench has tests with six of those names, which pass
-and are listed as partial cover.
+At af8ff42 the top-level testbench had only its smoke test, which failed because the testbench
+deposited the update engine's cleared flag on an output driven from a flop (runs/review-checks.md).
+At aecaedd the deposit is fixed and the directed tests exist. Ten pass, domain_reset_each and
+decision_timeout fail (rows I17 and F9), and power_up_clear, which simulates about 100 ms of the
+whole top, gave no result within the time allowed. The runs are in runs/review-checks.md. Tests that
+skip the power-up clear and the REBUILD by deposit, as most of them do, say nothing about those two
+sweeps.
 
 Planted faults
 --------------
@@ -530,16 +551,16 @@ are in runs/review-checks.md.
 How this review was done
 ------------------------
 
-The table was built by working each case through the specification step by step: frames, lookups
-and operations were followed cycle by cycle through the stated stages, FIFOs and resets, and every
-budget was computed again from its stated figures. A row records only a fault whose failing case
-can be shown with the design as it was written at the time, and its fix is the rule that now
-stands in the specification. Rows I1 to I5 were found by the unit testbenches, the packer and the
-work on the crossing FIFOs, and rows I6 to I8 by computing the SRAM budget again for the fabric
-capture and by tracing the statistics path for the port reset rule. Rows I9 to I16 were found by
-synthesizing and placing the lookup side and the whole top, by comparing shun_top with the
-specification, and by measuring the lookup side against the budgets. Rows I6, I7 and I14 rest on
-assumed device figures, marked as such in doc/timing_budget.rst.
+The table was built by working each case through the specification step by step: frames, lookups and
+operations were followed cycle by cycle through the stated stages, FIFOs and resets, and every
+budget was computed again from its stated figures. A row records only a fault whose failing case can
+be shown with the design as it was written at the time, and its fix is the rule that now stands in
+the specification. Rows I1 to I5 were found by the unit testbenches, the packer and the work on the
+crossing FIFOs, and rows I6 to I8 by computing the SRAM budget again for the fabric capture and by
+tracing the statistics path for the port reset rule. Rows I9 to I17 were found by synthesizing and
+placing the lookup side and the whole top, by comparing shun_top with the specification, by
+measuring the lookup side against the budgets and by the top-level tests. Rows I6, I7 and I14 rest
+on assumed device figures, marked as such in doc/timing_budget.rst.
 
 A row was closed only after the check that it names had been run on the commit given in the row
 and had passed. Rows whose tests pass in part name the passing part and stay open.
