@@ -42,8 +42,9 @@ check-unit-lookup: unit-lookup-build
 	@echo "unit-lookup: running every test"
 	@{ timeout $(UNIT_LOOKUP_TIME_LIMIT) $(UNIT_LOOKUP_BINARY) +seed=1 $(UNIT_LOOKUP_ARGS); echo "exit status $$?"; } \
 		> $(UNIT_LOOKUP_BUILD)/run.log 2>&1
-	@grep -E "^(lookup-side|\[.*(ERROR|resets up|lookup_rate|cut short|power-up)|[0-9]+ passed|exit status)" \
-		$(UNIT_LOOKUP_BUILD)/run.log | head -150
+	@grep -E "^\[.*(power-up|resets up|lookup_rate|cut short)" $(UNIT_LOOKUP_BUILD)/run.log || true
+	@grep -m 40 "ERROR" $(UNIT_LOOKUP_BUILD)/run.log || true
+	@grep -E "^(lookup-side|[0-9]+ passed|exit status)" $(UNIT_LOOKUP_BUILD)/run.log
 	@grep -q "^exit status 0$$" $(UNIT_LOOKUP_BUILD)/run.log
 	@grep -Eq "^[1-9][0-9]* passed, 0 failed$$" $(UNIT_LOOKUP_BUILD)/run.log
 

@@ -130,6 +130,7 @@
     bit decided;
     bit drop;
     bit flushed;
+    bit flush_seen;
 
     function new(input int id_value, input int pool_value, input key_t key_value, input int port_value);
       id = id_value;
@@ -142,6 +143,7 @@
       taken = 1'b0;
       decided = 1'b0;
       flushed = 1'b0;
+      flush_seen = 1'b0;
     endfunction
 
     function void allow(input int index, input bit value);
@@ -195,6 +197,7 @@
   longint stale_decisions = 0;
   longint requests_lost_in_reset = 0;
   int latency_max = 0;
+  int latency_max_run = 0;
   longint latency_sum = 0;
   int kind_lookups [KIND_COUNT];
 

@@ -299,6 +299,10 @@
         end
         if (record.epoch == port_epoch[port_index] && !port_dropping[port_index])
           fail($sformatf("decision of a lookup discarded by a lookup-side reset: %s", record.describe()));
+        if (record.flush_seen) begin
+          flushed_decisions++;
+          fail($sformatf("decision of a lookup whose port the lookup side had flushed: %s", record.describe()));
+        end
       end else begin
         delivering[port_index].push_back(record);
       end
@@ -320,6 +324,7 @@
         latency = int'(lookup_cycle - record.taken_cycle);
         latency_sum += longint'(latency);
         if (latency > latency_max) latency_max = latency;
+        if (latency_check && latency > latency_max_run) latency_max_run = latency;
         if (latency_check && latency > LOOKUP_LIMIT_CYCLES) begin
           latency_over++;
           if (latency_over <= 5)
@@ -327,6 +332,13 @@
                            LOOKUP_LIMIT_CYCLES, record.describe()));
         end
       end
+    endfunction
+
+    // The lookup side sees a port's flush: its lookups undecided now must never decide
+    static function void port_flush_seen(input int port_index);
+      foreach (in_flight[port_index][i]) if (!in_flight[port_index][i].decided) in_flight[port_index][i].flush_seen = 1'b1;
+      foreach (flushed_records[i])
+        if (flushed_records[i].port == port_index && !flushed_records[i].decided) flushed_records[i].flush_seen = 1'b1;
     endfunction
 
     // Lookup-side reset: every lookup in flight is discarded
@@ -987,6 +999,25 @@
       note($sformatf("lookup_rate: four ports in the same cycle, %0d lookups in %0d lookup cycles, longest %0d cycles",
                      decided_count - decided_before, lookup_cycle - start_cycle, latency_max));
       if (decided_count - decided_before != 600) fail("lookup_rate: not every aligned lookup was decided");
+
+      // The worst rate again, with inserts and deletes running back to back
+      decided_before = decided_count;
+      latency_check = 1'b1;
+      latency_max = 0;
+      start_cycle = lookup_cycle;
+      start_traffic(150, 50);
+      for (int i = 0; i < 6; i++) begin
+        key_t key;
+        key = fresh_key();
+        void'(pool_index_of(key));
+        run_operation(OP_INSERT, key, 3000, 5000);
+        run_operation(OP_DELETE, key, 0, 5000);
+      end
+      settle(40000);
+      latency_check = 1'b0;
+      note($sformatf("lookup_rate: with inserts and deletes, %0d lookups in %0d lookup cycles, longest %0d cycles",
+                     decided_count - decided_before, lookup_cycle - start_cycle, latency_max));
+      if (decided_count - decided_before != 600) fail("lookup_rate: not every lookup under updates was decided");
       end_test();
     endtask
 
@@ -1306,6 +1337,7 @@
           request_gap[p] = 0;
           repeat (2) queue_lookup(p, pick_mixed_key());
         end
+        measure_first_access = 1'b1;
         pulse_reset(kind, 4 + $urandom_range(8));
         while (!lookup_rst) @(posedge lookup_clk);
         while (lookup_rst) @(posedge lookup_clk);

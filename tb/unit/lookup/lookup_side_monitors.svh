@@ -40,6 +40,16 @@
   hit_event_t drops_waiting[$];
   longint last_flush_cycle [PORT_COUNT];
   longint hit_count = 0;
+  bit flush_before [PORT_COUNT];
+  int flushed_decisions = 0;
+
+  // Reset releases and the first accesses after them
+  longint release_cycle = -1;
+  longint first_take_delay_max = 0;
+  longint first_command_delay_max = 0;
+  bit take_pending = 1'b0;
+  bit measure_first_access = 1'b0;
+  bit command_pending = 1'b0;
 
   // Lookup decisions as the decision FIFO takes them
   bit latency_check = 1'b0;
@@ -80,7 +90,22 @@
       busy_before = 1'b0;
       operation_valid_before = 1'b0;
     end else begin
+      if (lookup_rst_before && measure_first_access) begin
+        release_cycle = lookup_cycle;
+        take_pending = 1'b1;
+        command_pending = 1'b1;
+        measure_first_access = 1'b0;
+      end
       lookup_rst_before = 1'b0;
+      if (take_pending && request_rd_ready != '0) begin
+        take_pending = 1'b0;
+        if (lookup_cycle - release_cycle > first_take_delay_max) first_take_delay_max = lookup_cycle - release_cycle;
+      end
+      if (command_pending && command_wr_valid != '0 && (command_wr_ready & command_wr_valid) != '0) begin
+        command_pending = 1'b0;
+        if (lookup_cycle - release_cycle > first_command_delay_max)
+          first_command_delay_max = lookup_cycle - release_cycle;
+      end
 
       // Requests taken from the FIFOs, in order
       for (int p = 0; p < PORT_COUNT; p++)
@@ -121,7 +146,11 @@
         hits_waiting.push_back('{port: int'(hit.port), key: hit.key, cycle: lookup_cycle});
       end
       for (int p = 0; p < PORT_COUNT; p++) begin
-        if (port_flush[p]) last_flush_cycle[p] = lookup_cycle;
+        if (port_flush[p]) begin
+          if (!flush_before[p]) bench::port_flush_seen(p);
+          last_flush_cycle[p] = lookup_cycle;
+        end
+        flush_before[p] = port_flush[p];
         if (decision_wr_valid[p] && decision_wr_ready[p]) bench::lookup_decided(p, decision_wr[p]);
       end
       bench::match_hits();

@@ -155,6 +155,14 @@
 
     $display("lookup-side: %0d lookups decided, %0d dropped, %0d operations, %0d image compares, %0d errors",
              decided_count, drop_count, operation_count, image_compares, errors);
+    $display("lookup-side: longest lookup %0d cycles from its FIFO to its decision (limit %0d under load)",
+             latency_max_run, LOOKUP_LIMIT_CYCLES);
+    $display("lookup-side: %0d resets; after each release in the reset sweeps the first request was taken within %0d and the first command placed within %0d lookup cycles",
+             resets_applied, first_take_delay_max, first_command_delay_max);
+    $display("lookup-side: %0d requests accepted while the lookup side was entering reset and dropped with the FIFO, %0d stale decisions discarded by epoch",
+             requests_lost_in_reset, stale_decisions);
+    $display("lookup-side: %0d aging deletes run, %0d expired entries seen by the scan, %0d fills and %0d invalidations at the pins",
+             age_deletes_run, age_deletes_expected, pin_fills[0] + pin_fills[1], pin_invalidations[0] + pin_invalidations[1]);
     foreach (failed_names[i]) $display("lookup-side: failed %s", failed_names[i]);
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     $finish;
