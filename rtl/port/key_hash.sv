@@ -96,14 +96,24 @@ module key_hash
   logic push;
   logic pop;
   logic drain_local;
+  logic pending_any;
+  logic any_if_pop;
+  logic [PENDING_LOG2:0] count_if_keep;
+  logic hold_if_pop;
+  logic hold_if_keep;
 
+  // Keep the queue's non-empty and hold flags in flops, so that request_valid, the pop
+  // and stream_hold each take at most one LUT in front of the FIFOs they drive
   assign pending_count = pending_write - pending_read;
   assign push = offer_valid && offer_present;
-  assign request_valid = pending_count != '0 && !bypass;
+  assign any_if_pop = push || pending_count != (PENDING_LOG2 + 1)'(1);
+  assign request_valid = pending_any && !bypass;
   assign request = pending[pending_read[PENDING_LOG2-1:0]];
-  assign drain_local = pending_count != '0 && bypass && !(offer_valid && !offer_present);
+  assign drain_local = pending_any && bypass && !(offer_valid && !offer_present);
   assign pop = (request_valid && request_ready) || drain_local;
-  assign stream_hold = pending_count >= (PENDING_LOG2 + 1)'(PENDING / 2);
+  assign count_if_keep = pending_count + (PENDING_LOG2 + 1)'(push);
+  assign hold_if_pop = count_if_keep > (PENDING_LOG2 + 1)'(PENDING / 2);
+  assign hold_if_keep = count_if_keep >= (PENDING_LOG2 + 1)'(PENDING / 2);
 
   always_ff @(posedge core_clk)
     if (push) pending[pending_write[PENDING_LOG2-1:0]] <= offer;
@@ -112,9 +122,13 @@ module key_hash
     if (core_rst) begin
       pending_write <= '0;
       pending_read <= '0;
+      pending_any <= 1'b0;
+      stream_hold <= 1'b0;
     end else begin
       if (push) pending_write <= pending_write + 1'b1;
       if (pop) pending_read <= pending_read + 1'b1;
+      pending_any <= pop ? any_if_pop : push || pending_any;
+      stream_hold <= pop ? hold_if_pop : hold_if_keep;
     end
   end
 
