@@ -61,6 +61,50 @@ Utilization for seed 1 is 2,241 TRELLIS_COMB, 1,445 TRELLIS_FF and 2 DP16KD. The
 between the clocks end on the first flop of a two-flop synchronizer (0.97 ns and 1.34 ns) and are
 not timed against either clock.
 
+## Key hashing flags for the whole-design run
+
+In the whole top (`pnr-top-host.md`) the request FIFO write enable of port 1 (8.05 ns) and the
+key hashing pop (7.78 ns) came close behind the hold queue. Both start in key_hash, where
+`request_valid` was the 3-bit difference of the pending queue's pointers compared with zero, and
+the pop and `stream_hold` were built on the same difference. Commit 4b9bb2d keeps a non-empty
+flag and `stream_hold` in flops. Each is loaded from compares made in parallel with the pop, so
+only a 2-to-1 choice follows the request FIFO's ready, and the outputs are cycle for cycle as
+before. Counted in the synthesized port_rx netlist from flops, `request_valid` went from 3 LUT
+levels to 1 and the pop from 4 to 3 (1 after `request_ready`), and `stream_hold` is now a flop.
+
+| Run | rx_clk (MHz) | core_clk (MHz) |
+|---|---|---|
+| commit 40b252a, seed 1 | 200.96 | 168.24 |
+| commit 4b9bb2d, seed 1 | 221.88 | 173.55 |
+| commit 40b252a, seed 2 | 208.68 | 170.42 |
+| commit 4b9bb2d, seed 2 | 194.33 | 172.62 |
+
+Seed 1 was run with `make pnr-port-rx SEED=1`, and seed 2 with the same nextpnr command on the
+same netlists. key_hash runs only on core_clk, so the rx_clk changes come from placement. The
+worst core_clk path at commit 40b252a on seed 1 was the filter hash into the request register
+(5.94 ns). With the change it is the frame FIFO's block RAM output into its fabric register:
+
+```
+Info:   clk-to-q  4.26  4.26 Source fifo.storage.0.0.DOB16
+Info:      setup  0.00  5.76 Source fifo.rd_data_TRELLIS_FF_Q_34.M
+Info: 4.26 ns logic, 1.50 ns routing
+```
+
+A first version that kept only the non-empty flag gave 160.05 MHz on seed 1 (the same block RAM
+path with 1.99 ns of routing) and 151.77 MHz on seed 2, where the path ran from the pending
+pointers through `stream_hold` and the framer's ready into the frame FIFO's read enable
+(6.59 ns). Registering `stream_hold` as well removed that path. The figures show that the
+frame FIFO's block RAM route alone can pull core_clk below 166 MHz on some placements.
+
+The lint, synthesis, smoke and unit checks of port_rx pass with the change (17 unit tests
+passed). The old and new key_hash were also run side by side in Icarus on 300,000 cycles of
+random reports, ready and bypass with resets for each of three seeds, comparing every output in
+every cycle, and no difference was seen. That bench is not in the repository. The two differ
+only when more than seven requests are pushed without a pop, because the flag then no longer
+matches the wrapped pointer difference. The queue has already overwritten requests by then, and
+`stream_hold` stops the framer well before it (the bench saw at most 4 pending). A copy with the
+hold compare off by one differed at once.
+
 ## Not covered
 
 - The IDDRX1F input registers and the RGMII input timing, which depend on the pads and are

@@ -89,6 +89,51 @@ cycles.
 The third row fixed decisions counted late after a direct release, and its timing was repaired
 in the fourth.
 
+## Release decision for the whole-design run
+
+In the whole top (`pnr-top-host.md`) the hold queue's release decision set core_clk on both
+seeds, 8.32 ns on seed 1 with 6.13 ns of it routing. Out of context it never shows as the worst
+path, so the change below is measured in LUT levels of the synthesized port_tx netlist, counted
+from flops and block RAM outputs to the `release_frame` net (a carry cell counts as a level).
+At commit 40b252a the decision took 6 levels. It went through the 10-bit compare of frames ready
+against heads passed, the 2-bit state compare, and bypass, pending and used flags that were
+combined again on every use.
+
+Commit aecaedd keeps these in flops, each loaded from the values that the other registers take at
+the same edge, so the outputs are cycle for cycle as before:
+
+- `head_ready`, from a counter of frames ready less heads passed (it goes below zero for a cycle
+  or two when a head is dropped before it is ready) and two compares made in parallel with the
+  release, so that only a 2-to-1 choice follows `release_frame`
+- `waiting` beside the state register, for state WAIT
+- `bypassed`, the OR of the bypass input and the head frame's bypass flag
+- `remote_live`, a pending lookup decision with bypass applied
+
+The local term also leaves out `local_pending`, which is always set while `local_counted` is.
+The decision now takes 4 levels. No cycle of latency was added.
+
+| Run, seed 1 | Max frequency (MHz) | Critical path | Levels to `release_frame` |
+|---|---|---|---|
+| 40b252a | 175.96 | MAC state to the enable of a statistics counter (5.68 ns) | 6 |
+| aecaedd | 172.65 | frame memory DOB to capture register (5.79 ns) | 4 |
+
+Both were run with `make pnr-port-tx SEED=1`. With the change, seed 2 gave 170.94 MHz (171.79 MHz at commit 268a4ba).
+The worst path after the change is the block RAM floor described above:
+
+    clk-to-q  4.26  4.26 Source queue.memory.0.4.DOB3
+    setup     0.00  5.79 Source queue.capture_TRELLIS_FF_Q_22.M
+
+The lint, synthesis, smoke and unit checks of port_tx pass with the change (19 unit tests
+passed). The old and new hold queue were also run side by side in Icarus on 300,000 cycles of
+random frames, decisions, local passes, bypass, epoch steps and resets for each of four seeds,
+with every output and statistics counter compared in every cycle, and no difference was seen.
+That bench is not in the repository. A copy that left malformed frames out of the head count
+differed from the old one after about 19,000 cycles, so the bench does reach the new counter.
+
+The whole top has not been placed with this change, so its effect on the 8.32 ns path is not
+known yet. The counters behind `release_frame` (outstanding frames, the ready counter, state,
+the used flags and the statistics counters) still follow it.
+
 ## Open points
 
 The margin above 166 MHz rests on the routing from the DP16KD outputs to the capture register.
