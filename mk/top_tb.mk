@@ -17,7 +17,8 @@ TOP_TB_DEFINES := $(if $(filter rtl/top/placeholders/lookup_side.sv,$(TOP_TB_DES
 # Tests run by top-tests, each selected by +test
 TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_rejected age_delete_vs_refresh \
 	domain_reset_each parity_update_saturates entry_word_order rebuild_enforcing decision_timeout request_hold \
-	power_up_clear
+	reset_before_completion lookup_straddles_ack reset_during_move lookup_straddles_move link_drop_stale_return \
+	link_drop_drain scanner_never_writes reset_between_bank_writes power_up_clear
 
 TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \
@@ -112,8 +113,10 @@ top-coverage: $(TOP_TB_COVERAGE)/sim/Vtop_tb
 # Smoke test on the synthesized netlist, outside CI
 # The netlist is made by the flow's synthesis script with a keep attribute on
 # the two flags that the testbench forces, so that their nets keep their names.
-# Yosys ships no models of IDDRX1F, ODDRX1F and DELAYG, so stand-ins from
-# tb/top are used for them, and the PLL model of tb/models/ecp5.
+# Yosys ships no models of IDDRX1F, ODDRX1F and DELAYG, and Verilator rejects its
+# TRELLIS_IO, so stand-ins from tb/top are read first and take their place
+# (the later definitions are dropped, hence -Wno-MODDUP). The PLL is the model of
+# tb/models/ecp5.
 TOP_TB_NETLIST := $(TOP_TB_BUILD)/netlist
 TOP_TB_YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5
 
@@ -136,7 +139,7 @@ $(TOP_TB_NETLIST)/sim/Vtop_tb: $(TOP_TB_NETLIST)/shun_top_netlist.v tb/top/netli
 		+define+TOP_TB_NETLIST $(TOP_TB_DEFINES) \
 		-CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath model/dpi)" \
 		-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-		tb/top/top_tb.vlt $< $(TOP_TB_YOSYS_CELLS)/cells_sim.v tb/top/ecp5_io_standin.sv \
+		-Wno-MODDUP tb/top/top_tb.vlt rtl/shun_pkg.sv $< tb/top/ecp5_io_standin.sv $(TOP_TB_YOSYS_CELLS)/cells_sim.v \
 		tb/models/ecp5/EHXPLLL.sv tb/models/rgmii_phy.sv tb/models/zbt_sram.sv $(TOP_TB_BENCH) \
 		$(abspath $(TOP_TB_CXX)) $(addprefix $(CURDIR)/,$(TOP_TB_MODEL_CXX)) --Mdir $(TOP_TB_NETLIST)/sim \
 		> $(TOP_TB_NETLIST)/build.log 2>&1 || { tail -40 $(TOP_TB_NETLIST)/build.log; exit 1; }

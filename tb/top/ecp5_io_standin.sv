@@ -51,3 +51,27 @@ module DELAYG #(
 );
   assign Z = A;
 endmodule
+
+// Bidirectional pad, in place of the Yosys model: its test of T against z
+// makes T a tristate port, which the Verilator build rejects
+module TRELLIS_IO #(
+  parameter DIR = "INPUT"
+) (
+  inout  wire B,
+  input  wire I,
+  input  wire T,
+  output wire O
+);
+  generate
+    if (DIR == "INPUT") begin : input_pad
+      assign B = 1'bz;
+      assign O = B;
+    end else if (DIR == "OUTPUT") begin : output_pad
+      assign B = T ? 1'bz : I;
+      assign O = 1'b0;
+    end else begin : both
+      assign B = T ? 1'bz : I;
+      assign O = B;
+    end
+  endgenerate
+endmodule

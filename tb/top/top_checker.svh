@@ -489,7 +489,10 @@
   bit sram_logging = 1'b0;
   int pipe_index[2][2];
   pin_command_t pipe_command[2][2];
+  // The pairing of an entry's words is not required across a reset of the lookup or SRAM side
   bit previous_valid[2] = '{default: 1'b0};
+  longint unsigned last_side_reset = 0;
+  longint unsigned previous_time[2];
   bit previous_write[2];
   int previous_address[2];
   int rule_errors = 0;
@@ -511,12 +514,16 @@
   function automatic void sram_address_phase(ref pin_command_t command);
     string bank_name;
     bank_name = command.bank == 0 ? "A" : "B";
+    if (last_side_reset != 0 && (command.at < last_side_reset + 200 * NS
+                                 || previous_time[command.bank] <= last_side_reset))
+      previous_valid[command.bank] = 1'b0;
     if (previous_valid[command.bank] && !previous_write[command.bank]
         && entry_address_of(previous_address[command.bank]) && previous_address[command.bank][0] == 1'b0
         && (command.write || command.address != previous_address[command.bank] + 1))
       rule_fail($sformatf("bank %s: read of entry word 0 at %06h is not followed by its word 1", bank_name,
                           previous_address[command.bank]));
     if (!command.write && entry_address_of(command.address) && command.address[0]
+        && !(last_side_reset != 0 && command.at < last_side_reset + 200 * NS)
         && (!previous_valid[command.bank] || previous_write[command.bank]
             || previous_address[command.bank] != command.address - 1))
       rule_fail($sformatf("bank %s: read of entry word 1 at %06h does not follow its word 0", bank_name,
@@ -527,6 +534,7 @@
     previous_valid[command.bank] = 1'b1;
     previous_write[command.bank] = command.write;
     previous_address[command.bank] = command.address;
+    previous_time[command.bank] = command.at;
     if (command.bank == watch_bank && command.address == watch_address && !command.write && watch_seen == 0)
       watch_seen = command.at;
   endfunction

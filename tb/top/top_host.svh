@@ -19,7 +19,7 @@
   endfunction
 
   // Skip the power-up clear: the banks are loaded by backdoor instead
-  function automatic void skip_power_up_clear;
+  task automatic skip_power_up_clear;
     if (real_clear)
       return;
 `ifdef TOP_TB_NETLIST
@@ -31,7 +31,7 @@
       note("power-up clear skipped: the update engine's cleared flag was deposited and both banks were loaded by backdoor from the model");
     else
       fail("cannot skip the power-up clear: no update_engine scope with a public 'cleared' flag (the update engine is not built)");
-  endfunction
+  endtask
 
   // Set the second counter, keeping the step of the second well away
   function automatic void set_second(input int second);

@@ -330,6 +330,8 @@ module top_tb;
       note($sformatf("tag %0d lost with the core reset", operation_now.tag));
       operation_busy = 1'b0;
     end
+    if (dut.sram_rst || dut.lookup_rst)
+      last_side_reset = now_ps();
     if (int'(dut.second) != second_now) begin
       if (int'(dut.second) != ((second_now + 1) & SECOND_MASK) && !second_deposited)
         fail($sformatf("the second counter moved from %0d to %0d", second_now, dut.second));
@@ -344,6 +346,20 @@ module top_tb;
     if (bypass_a !== bypass_b)
       fail($sformatf("bypass_a is %b and bypass_b is %b", bypass_a, bypass_b));
   end
+
+`ifndef TOP_TB_NETLIST
+  // Only the update engine may place a write
+  int foreign_writes = 0;
+
+  always @(posedge dut.lookup_clk)
+    for (int b = 0; b < 2; b++)
+      if (dut.command_wr_valid[b] && dut.command_wr_ready[b] && dut.command_wr[b].write
+          && dut.command_wr[b].tag[7:6] != shun_pkg::SOURCE_UPDATE) begin
+        foreign_writes++;
+        fail($sformatf("bank %0d: a write with source %0d was placed; only the update engine writes", b,
+                       dut.command_wr[b].tag[7:6]));
+      end
+`endif
 
   // Run the host's QSPI frames one at a time
   initial begin : host_server

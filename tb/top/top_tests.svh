@@ -988,6 +988,333 @@
 
 `endif
 
+`ifndef TOP_TB_NETLIST
+  // Counterexamples of doc/protocol_models.rst, each as a top-level test
+
+  // Hold a port's decisions in the lookup engine: its decision FIFO shows no room
+  task automatic hold_decisions(input int port, input bit value);
+    case (port)
+      0: if (value) force dut.decision_wr_ready[0] = 1'b0; else release dut.decision_wr_ready[0];
+      1: if (value) force dut.decision_wr_ready[1] = 1'b0; else release dut.decision_wr_ready[1];
+      2: if (value) force dut.decision_wr_ready[2] = 1'b0; else release dut.decision_wr_ready[2];
+      default: if (value) force dut.decision_wr_ready[3] = 1'b0; else release dut.decision_wr_ready[3];
+    endcase
+  endtask
+
+  // An SRAM reset that lands in a chosen cycle: the host port's SRAM_RESET level is set
+  // directly, and stays until the next CONTROL write clears it
+  task automatic sram_reset_now;
+    force dut.reset_sram = 1'b1;
+    @(posedge osc_clk);
+    release dut.reset_sram;
+  endtask
+
+  // End an SRAM reset, let the held operation finish, and enforce again
+  task automatic recover_from_reset(input int tag, output int status);
+    #(US);
+    control_resets(0);
+    wait (dut.lookup_rst === 1'b0);
+    wait_completion(tag, 200, status);
+    clear_faults(0);
+    enable_enforcement();
+  endtask
+
+  // Writes of the operation in flight reach the SRAM before its completion, and each
+  // written bank is read after its last write before the completion
+  function automatic void check_fenced(input longint unsigned acked);
+    longint unsigned last_write[2];
+    bit fenced[2];
+    last_write[0] = 0;
+    last_write[1] = 0;
+    fenced[0] = 1'b1;
+    fenced[1] = 1'b1;
+    foreach (sram_log[i])
+      if (sram_log[i].at <= acked) begin
+        if (sram_log[i].write) begin
+          last_write[sram_log[i].bank] = sram_log[i].at;
+          fenced[sram_log[i].bank] = 1'b0;
+        end else if (last_write[sram_log[i].bank] != 0) begin
+          fenced[sram_log[i].bank] = 1'b1;
+        end
+      end
+    for (int b = 0; b < 2; b++)
+      if (!fenced[b])
+        fail($sformatf("bank %s: the completion came before any read followed the operation's last write",
+                       b == 0 ? "A" : "B"));
+  endfunction
+
+  // reset_before_completion: SRAM reset at each offset of an insert
+  task automatic test_reset_before_completion;
+    key_t key;
+    int tag;
+    int status;
+    longint unsigned taken;
+    operation_keys = {};
+    long_frames = 1'b0;
+    start_traffic();
+    for (int offset = 0; offset <= 1200; offset += 100) begin
+      key = clean_key(offset % 200 == 0);
+      operation_keys.push_back(key);
+      queue_operation(OP_INSERT, key, 3600, tag);
+      wait (operation_busy && operation_now.tag == tag);
+      taken = now_ps();
+      #(longint'(offset) * NS);
+      if (acks_by_tag.exists(tag)) begin
+        note($sformatf("offset %0d ns: the insert completed before the reset", offset));
+        wait_completion(tag, 100, status);
+        continue;
+      end
+      sram_reset_now();
+      note($sformatf("offset %0d ns: SRAM reset during the insert of %s", offset, key_text(key)));
+      recover_from_reset(tag, status);
+      if (status != ST_INSERTED && status != ST_REFRESHED)
+        fail($sformatf("offset %0d ns: the replayed insert completed %s", offset, status_name(status)));
+      frames_of({key}, 1);
+      #(5 * US);
+    end
+    stop_traffic();
+    drain_traffic();
+    check_tables(1'b1, "after the reset sweep");
+  endtask
+
+  // lookup_straddles_ack: a lookup that read the filter before an insert decides after its writes
+  task automatic test_lookup_straddles_ack;
+    key_t key;
+    Frame frame;
+    int tag;
+    int status;
+    long_frames = 1'b0;
+    key = clean_key(1'b0);
+    operation_keys = {key};
+    hold_decisions(0, 1'b1);
+    frame = key_frame(0, key, 64, 0);
+    frame.note = "lookup held across the insert";
+    send_frame(frame);
+    #(2 * US);
+    queue_operation(OP_INSERT, key, 3600, tag);
+    #(8 * US);
+    if (acks_by_tag.exists(tag))
+      fail("the insert completed while a lookup issued before its writes had not decided");
+    else
+      note("the insert waits for the held lookup");
+    hold_decisions(0, 1'b0);
+    wait_completion(tag, 100, status);
+    if (status != ST_INSERTED)
+      fail($sformatf("the insert completed %s", status_name(status)));
+    frames_of({key}, 2);
+    drain_traffic();
+  endtask
+
+  // Keys arranged so that inserting the returned key moves `moved` from bank A to bank B
+  task automatic arrange_move(output key_t moved, output key_t mover);
+    key_t other;
+    int status;
+    moved = clean_key(1'b0);
+    operation_keys.push_back(moved);
+    run_operation(OP_INSERT, moved, 7200, ST_INSERTED, status);
+    other = key_in_bucket_a(bucket_of(moved, 0));
+    operation_keys.push_back(other);
+    run_operation(OP_INSERT, other, 7200, ST_INSERTED, status);
+    mover = key_in_bucket_a(bucket_of(moved, 0));
+    fill_bucket_b(bucket_of(mover, 1), 7200);
+    operation_keys.push_back(mover);
+    note($sformatf("%s sits in bank A bucket %0d; inserting %s moves it", key_text(moved), bucket_of(moved, 0),
+                   key_text(mover)));
+  endtask
+
+  // reset_during_move: SRAM resets at offsets across a move
+  task automatic test_reset_during_move;
+    key_t moved;
+    key_t mover;
+    int tag;
+    int status;
+    long_frames = 1'b0;
+    for (int offset = 0; offset <= 1400; offset += 200) begin
+      arrange_move(moved, mover);
+      queue_operation(OP_INSERT, mover, 7200, tag);
+      wait (operation_busy && operation_now.tag == tag);
+      #(longint'(offset) * NS);
+      if (acks_by_tag.exists(tag)) begin
+        note($sformatf("offset %0d ns: the move completed before the reset", offset));
+        wait_completion(tag, 100, status);
+      end else begin
+        sram_reset_now();
+        note($sformatf("offset %0d ns: SRAM reset during the move of %s", offset, key_text(moved)));
+        recover_from_reset(tag, status);
+      end
+      if (!design_has_key(moved))
+        fail($sformatf("offset %0d ns: %s is gone after a reset during its move", offset, key_text(moved)));
+      frames_of({moved, mover}, 1);
+      drain_traffic();
+    end
+    check_tables(1'b1, "after the resets during moves");
+  endtask
+
+  // lookup_straddles_move: lookups of the moved key all through its move
+  task automatic test_lookup_straddles_move;
+    key_t moved;
+    key_t mover;
+    Frame frame;
+    int tag;
+    int status;
+    long_frames = 1'b0;
+    arrange_move(moved, mover);
+    queue_operation(OP_INSERT, mover, 7200, tag);
+    while (!acks_by_tag.exists(tag)) begin
+      for (int p = 0; p < 4; p++)
+        if (send_queue[p].size() == 0) begin
+          frame = key_frame(p, moved, 64, 2);
+          frame.note = "lookup of the key being moved";
+          send_queue[p].push_back(frame);
+        end
+      #(100 * NS);
+    end
+    wait_completion(tag, 100, status);
+    if (status != ST_INSERTED)
+      fail($sformatf("the moving insert completed %s", status_name(status)));
+    frames_of({moved, mover}, 2);
+    drain_traffic();
+    check_tables(1'b0, "after the move");
+  endtask
+
+  // link_drop_stale_return: port 0 resets with its lookups in flight behind an insert's writes,
+  // and port 2's lookups take the entries that port 0's flushed lookups leave
+  task automatic test_link_drop_stale_return;
+    Frame frame;
+    key_t key;
+    int tag;
+    int status;
+    int window;
+    long_frames = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      key = clean_key(round % 2 == 1);
+      operation_keys = {key};
+      for (int i = 0; i < 3; i++)
+        send_frame(key_frame(0, blocked_keys[i + 3 * round], 64, i % 3));
+      queue_operation(OP_INSERT, key, 3600, tag);
+      wait (operation_busy && operation_now.tag == tag);
+      #(longint'(100 * round) * NS);
+      window = open_loss_window(4'b0011, now_ps(), WINDOW_LOSSY);
+      phy_link[0] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        frame = key_frame(2, i % 2 == 0 ? clean_key(i == 2) : blocked_keys[100 + i + 4 * round], 64, i % 3);
+        frame.strict = 1'b1;
+        frame.note = "port 2 lookup after port 0's reset";
+        send_frame(frame);
+      end
+      #(3 * US);
+      phy_link[0] = 1'b1;
+      wait (dut.port_rst[0] === 1'b0);
+      close_loss_window(window, now_ps());
+      wait_completion(tag, 100, status);
+      drain_traffic();
+    end
+    note($sformatf("port 0 reset six times with its lookups in flight"));
+  endtask
+
+  // link_drop_drain: a port reset while an operation waits for its lookups to drain
+  task automatic test_link_drop_drain;
+    key_t key;
+    int tag;
+    int status;
+    int window;
+    longint unsigned down_at;
+    long_frames = 1'b0;
+    key = clean_key(1'b0);
+    operation_keys = {key};
+    hold_decisions(0, 1'b1);
+    for (int i = 0; i < 3; i++)
+      send_frame(key_frame(0, blocked_keys[i], 64, 0));
+    wait (send_queue[0].size() == 0);
+    #(2 * US);
+    queue_operation(OP_INSERT, key, 3600, tag);
+    #(5 * US);
+    if (acks_by_tag.exists(tag))
+      fail("the insert completed while lookups issued before it had not decided");
+    down_at = now_ps();
+    window = open_loss_window(4'b0011, down_at, WINDOW_LOSSY);
+    phy_link[0] = 1'b0;
+    note("port 0 link down while the insert waits for its lookups");
+    while (!acks_by_tag.exists(tag) && now_ps() < down_at + 20 * US)
+      #(100 * NS);
+    if (!acks_by_tag.exists(tag))
+      fail("the insert did not complete within 20 us of the port reset");
+    else
+      note($sformatf("the insert completed %0d ns after the port reset", (now_ps() - down_at) / NS));
+    hold_decisions(0, 1'b0);
+    phy_link[0] = 1'b1;
+    wait (dut.port_rst[0] === 1'b0);
+    close_loss_window(window, now_ps());
+    wait_completion(tag, 100, status);
+    frames_of({key}, 2);
+    drain_traffic();
+  endtask
+
+  // scanner_never_writes: the scanner passes expired entries and only the update engine writes
+  task automatic test_scanner_never_writes;
+    key_t keys[$];
+    int status;
+    long_frames = 1'b0;
+    blocked_share = 0;
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(key_in_bucket_a(12 + 3 * i));
+      run_operation(OP_INSERT, keys[i], 1, ST_INSERTED, status);
+    end
+    step_second();
+    step_second();
+    start_traffic();
+    #(100 * US);
+    stop_traffic();
+    drain_traffic();
+    if (foreign_writes == 0)
+      note("every write placed in either bank came from the update engine");
+    check_tables(1'b0, "after the aging scan");
+  endtask
+
+  // reset_between_bank_writes: SRAM resets at fine offsets through inserts, deletes and retires
+  task automatic test_reset_between_bank_writes;
+    key_t key;
+    key_t expired;
+    int tag;
+    int status;
+    int opcode;
+    long_frames = 1'b0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 1300; offset += kind == 2 ? 260 : 65) begin
+        opcode = kind == 1 ? OP_DELETE : OP_INSERT;
+        key = clean_key(1'b0);
+        operation_keys = {key};
+        if (kind == 1) begin
+          run_operation(OP_INSERT, key, 7200, ST_INSERTED, status);
+        end else if (kind == 2) begin
+          // An insert over expired occupants retires one of them
+          fill_bucket_b(bucket_of(key, 1), 7200);
+          for (int k = 0; k < 2; k++) begin
+            expired = key_in_bucket_a(bucket_of(key, 0));
+            run_operation(OP_INSERT, expired, 1, ST_INSERTED, status);
+          end
+          step_second();
+          step_second();
+          #(2 * US);
+        end
+        queue_operation(opcode, key, 3600, tag);
+        wait (operation_busy && operation_now.tag == tag);
+        #(longint'(offset) * NS);
+        if (acks_by_tag.exists(tag)) begin
+          wait_completion(tag, 100, status);
+          continue;
+        end
+        sram_reset_now();
+        if (verbose)
+          note($sformatf("SRAM reset %0d ns into %s %s", offset, opcode_name(opcode), key_text(key)));
+        recover_from_reset(tag, status);
+        frames_of({key}, 1);
+      end
+    drain_traffic();
+    check_tables(1'b1, "after the resets between bank writes");
+  endtask
+`endif
+
   task automatic run_test;
     case (test_name)
       "ttl_wrap": if (!$test$plusargs("second=")) initial_second = 16_776_000;
@@ -1011,6 +1338,14 @@
       "decision_timeout": test_decision_timeout();
       "request_hold": test_request_hold();
       "power_up_clear": test_power_up_clear();
+      "reset_before_completion": test_reset_before_completion();
+      "lookup_straddles_ack": test_lookup_straddles_ack();
+      "reset_during_move": test_reset_during_move();
+      "lookup_straddles_move": test_lookup_straddles_move();
+      "link_drop_stale_return": test_link_drop_stale_return();
+      "link_drop_drain": test_link_drop_drain();
+      "scanner_never_writes": test_scanner_never_writes();
+      "reset_between_bank_writes": test_reset_between_bank_writes();
 `endif
       default: fail($sformatf("no test named %s", test_name));
     endcase
