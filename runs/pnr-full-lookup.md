@@ -138,7 +138,9 @@ Info:      setup  0.00  11.40 Source lookup.engine.bank[0].job_memory.0.4_DO_...
 Info: 2.66 ns logic, 8.73 ns routing
 ```
 
-The sram_clk path is the return FIFO of bank B writing its LUT RAM, 16 tiles from its pointer logic:
+The sram_clk path is the return FIFO of bank B writing its LUT RAM, 16 tiles from its pointer logic.
+The return FIFOs of this netlist are 16 deep. Commit af8ff42, which came after it, makes them 32
+deep to match the schedulers' 32 read credits, so their level compare grows by one bit.
 
 ```
 Info:    routing  0.97  6.77 Net bank[1].return_fifo.wr_fire (75,25) -> (75,11)
