@@ -236,6 +236,7 @@
     end
   end
 
+  // Decision FIFO read sides
   always @(posedge core_clk) begin
     for (int p = 0; p < PORT_COUNT; p++)
       if (decision_rd_valid[p] && decision_rd_ready[p])

@@ -1,9 +1,12 @@
-// Testbench functions
+// Testbench class
 
   // Static methods are emitted once, where module-level functions would be inlined at every
   // call site and swell the generated C++ tenfold
   class bench;
 
+    // Pool and scenarios
+
+    // Add a key to the pool of keys the testbench looks up
     static function int pool_add(input key_t key, input int kind);
       pool_key.push_back(key);
       pool_kind.push_back(kind);
@@ -21,6 +24,314 @@
         end
       pool_kind[index] = kind;
       kind_members[kind].push_back(index);
+    endfunction
+
+    static function int pool_index_of(input key_t key);
+      for (int i = pool_key.size() - 1; i >= 0; i--)
+        if (pool_key[i] == key) return i;
+      return pool_add(key, KIND_TEST);
+    endfunction
+
+    // A pool key, drawn by kind
+    static function int pick_mixed_key();
+      int roll;
+      int index;
+      roll = $urandom_range(99);
+      if (roll < 40) index = pool_pick(KIND_BLOCKED);
+      else if (roll < 62) index = pool_pick(KIND_CLEAN);
+      else if (roll < 74) index = pool_pick(KIND_EXPIRED);
+      else if (roll < 82) index = pool_pick(KIND_ENTRY_DAMAGED);
+      else if (roll < 90) index = pool_pick(KIND_FILTER_DAMAGED);
+      else index = pool_pick(KIND_FILTER_HIT_CLEAN);
+      return index;
+    endfunction
+
+    // Load a key through the model and copy every word it wrote into both parts
+    static function int model_load(input key_t key, input int ttl, input logic [SECOND_W-1:0] now);
+      int status;
+      int length;
+      shun_model_set_trace(model, 1);
+      status = shun_model_load_key(model, key_high(key), key_low(key), ttl, int'(now));
+      length = shun_model_trace_length(model);
+      for (int i = 0; i < length; i++) begin
+        int kind;
+        int trace_bank_index;
+        int address;
+        longint unsigned data;
+        void'(shun_model_trace_step(model, i, kind, trace_bank_index, address, data));
+        if (kind == 1) sram_store(trace_bank_index, address, model_word(trace_bank_index, address));
+      end
+      shun_model_set_trace(model, 0);
+      return status;
+    endfunction
+
+    // Slot of a key's first valid copy with good parity: bank * 2^20 + bucket * 2 + slot, or -1
+    static function int find_entry(input key_t key);
+      for (int b = 0; b < BANK_COUNT; b++)
+        for (int slot = 0; slot < 2; slot++) begin
+          int address;
+          logic [SRAM_DATA_W-1:0] word0;
+          logic [SRAM_DATA_W-1:0] word1;
+          address = int'(entry_address(BUCKET_W'(bucket_of(b, key)), 1'(slot), 1'b0));
+          word0 = model_word(b, address);
+          word1 = model_word(b, address + 1);
+          if (word0[35] && ^{word0, word1} && {word0[34:0], word1[35:25]} == key_tag(key))
+            return (b << 20) | (bucket_of(b, key) << 1) | slot;
+        end
+      return -1;
+    endfunction
+
+    static function bit slot_free(input int bank_index, input int bucket, input int slot);
+      logic [SRAM_DATA_W-1:0] word0;
+      logic [SRAM_DATA_W-1:0] word1;
+      word0 = model_word(bank_index, int'(entry_address(BUCKET_W'(bucket), 1'(slot), 1'b0)));
+      word1 = model_word(bank_index, int'(entry_address(BUCKET_W'(bucket), 1'(slot), 1'b1)));
+      return !word0[35] || !(^{word0, word1});
+    endfunction
+
+    // Move a key's entry words to a free slot of its bucket in the given bank, in both images
+    static function bit relocate(input key_t key, input int bank_index, input int bucket);
+      int found;
+      int from_bank;
+      int from_address;
+      int to_address;
+      found = find_entry(key);
+      if (found < 0 || bucket_of(bank_index, key) != bucket) return 1'b0;
+      from_bank = found >> 20;
+      from_address = int'(entry_address(BUCKET_W'((found >> 1) & (BUCKET_COUNT - 1)), 1'(found & 1), 1'b0));
+      if (from_bank == bank_index && ((found >> 1) & (BUCKET_COUNT - 1)) == bucket) return 1'b1;
+      to_address = -1;
+      for (int slot = 1; slot >= 0; slot--)
+        if (slot_free(bank_index, bucket, slot)) to_address = int'(entry_address(BUCKET_W'(bucket), 1'(slot), 1'b0));
+      if (to_address < 0) return 1'b0;
+      backdoor_word(bank_index, to_address + 1, model_word(from_bank, from_address + 1));
+      backdoor_word(bank_index, to_address, model_word(from_bank, from_address));
+      backdoor_word(from_bank, from_address, ENTRY_WORD0_EMPTY);
+      backdoor_word(from_bank, from_address + 1, ENTRY_WORD1_EMPTY);
+      return 1'b1;
+    endfunction
+
+    // Insert a new key whose entry sits in the given bucket of the given bank
+    static function key_t place_key(input int bank_index, input int bucket, input int ttl,
+                                       input logic [SECOND_W-1:0] now, input int kind);
+      for (int attempt = 0; attempt < 50; attempt++) begin
+        key_t key;
+        key = key_in_bucket(bank_index, bucket);
+        if (find_entry(key) >= 0) continue;
+        if (!slot_free(0, bucket_of(0, key), 0) && !slot_free(0, bucket_of(0, key), 1) &&
+            !slot_free(1, bucket_of(1, key), 0) && !slot_free(1, bucket_of(1, key), 1)) continue;
+        if (model_load(key, ttl, now) != int'(ST_INSERTED)) continue;
+        if (!relocate(key, bank_index, bucket)) begin
+          fail($sformatf("scenario: cannot move %017h into bank %0d bucket %05h", key, bank_index, bucket));
+          return key;
+        end
+        void'(pool_add(key, kind));
+        return key;
+      end
+      fail($sformatf("scenario: no key could be placed in bank %0d bucket %05h", bank_index, bucket));
+      return '0;
+    endfunction
+
+    // Fill a key's four home slots and, for full_levels levels, the other bucket of every entry
+    // met, so that an insert of the key needs full_levels + 1 moves, or finds no room when
+    // full_levels reaches the move limit
+    static function void build_move_tree(input key_t key, input int full_levels);
+      node_t level[$];
+      node_t next[$];
+      for (int b = 0; b < BANK_COUNT; b++)
+        for (int slot = 0; slot < 2; slot++)
+          if (slot_free(b, bucket_of(b, key), slot))
+            level.push_back('{bank_index: b, bucket: bucket_of(b, key),
+                              key: place_key(b, bucket_of(b, key), 8_000_000, second_core, KIND_BLOCKED)});
+      for (int depth = 1; depth <= full_levels; depth++) begin
+        next.delete();
+        foreach (level[i]) begin
+          int other_bank;
+          int other_bucket;
+          other_bank = 1 - level[i].bank_index;
+          other_bucket = level[i].bucket ^ shun_model_bucket_hash(0, 64'(key_tag(level[i].key))) ^
+                         shun_model_bucket_hash(1, 64'(key_tag(level[i].key)));
+          for (int slot = 0; slot < 2; slot++)
+            if (slot_free(other_bank, other_bucket, slot))
+              next.push_back('{bank_index: other_bank, bucket: other_bucket,
+                               key: place_key(other_bank, other_bucket, 8_000_000, second_core, KIND_BLOCKED)});
+        end
+        level = next;
+      end
+    endfunction
+
+    // A key whose four home slots are all free, in buckets the aging scan does not reach
+    static function key_t fresh_key();
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        key_t key;
+        key = random_key();
+        if (bucket_of(0, key) < FAR_BUCKET || bucket_of(1, key) < FAR_BUCKET) continue;
+        if (slot_free(0, bucket_of(0, key), 0) && slot_free(0, bucket_of(0, key), 1) &&
+            slot_free(1, bucket_of(1, key), 0) && slot_free(1, bucket_of(1, key), 1))
+          return key;
+      end
+      fail("scenario: no fresh key found");
+      return '0;
+    endfunction
+
+    // Build the tables around a fresh key for one scenario of the reset sweeps
+    static function key_t build_scenario(input scenario_t scenario, output logic [OPCODE_W-1:0] opcode);
+      key_t key;
+      key = fresh_key();
+      opcode = OP_INSERT;
+      case (scenario)
+        SCENARIO_DELETE: begin
+          void'(model_load(key, 6000, second_core));
+          void'(pool_add(key, KIND_TEST));
+          opcode = OP_DELETE;
+        end
+        SCENARIO_RETIRE: begin
+          void'(place_key(0, bucket_of(0, key), 100, second_core - 200, KIND_EXPIRED));
+          void'(place_key(0, bucket_of(0, key), 8_000_000, second_core, KIND_BLOCKED));
+          void'(place_key(1, bucket_of(1, key), 8_000_000, second_core, KIND_BLOCKED));
+          void'(place_key(1, bucket_of(1, key), 8_000_000, second_core, KIND_BLOCKED));
+        end
+        SCENARIO_MOVE: begin
+          build_move_tree(key, 0);
+          moved_key = pool_key[pool_key.size() - 4];
+        end
+        default: ;
+      endcase
+      return key;
+    endfunction
+
+    // Build the tables in the model and copy them into both ZBT parts
+    static task load_tables();
+      int status;
+      int loaded;
+      shun_model_set_move_limit(model, MOVE_LIMIT);
+      second_core = START_SECOND;
+
+      // Blocked keys with TTLs that carry their expiry past the wrap
+      loaded = 0;
+      while (loaded < BLOCKED_KEYS) begin
+        key_t key;
+        key = random_key();
+        status = shun_model_load_key(model, key_high(key), key_low(key), $urandom_range(8_000_000, 100_000),
+                                     int'(START_SECOND));
+        if (status != int'(ST_INSERTED)) continue;
+        void'(pool_add(key, KIND_BLOCKED));
+        loaded++;
+      end
+
+      // Expired keys, in buckets that the aging scan does not reach during the run
+      loaded = 0;
+      while (loaded < EXPIRED_KEYS) begin
+        key_t key;
+        key = random_key();
+        if (bucket_of(0, key) < FAR_BUCKET || bucket_of(1, key) < FAR_BUCKET) continue;
+        status = shun_model_load_key(model, key_high(key), key_low(key), $urandom_range(4000, 1),
+                                     int'(START_SECOND) - 5000);
+        if (status != int'(ST_INSERTED)) continue;
+        void'(pool_add(key, KIND_EXPIRED));
+        loaded++;
+      end
+
+      // Clean keys
+      for (int i = 0; i < CLEAN_KEYS; i++) begin
+        key_t key;
+        key = random_key();
+        void'(pool_add(key, model_filter_hit(key) ? KIND_FILTER_HIT_CLEAN : KIND_CLEAN));
+      end
+
+      // Entries with bad parity: the key's only copy gets a flipped expiry bit
+      for (int i = 0; i < ENTRY_DAMAGED_KEYS; i++) begin
+        int index;
+        index = pool_pick(KIND_BLOCKED);
+        for (int b = 0; b < BANK_COUNT; b++)
+          for (int slot = 0; slot < 2; slot++) begin
+            int address;
+            logic [SRAM_DATA_W-1:0] word0;
+            logic [SRAM_DATA_W-1:0] word1;
+            address = int'(entry_address(BUCKET_W'(bucket_of(b, pool_key[index])), 1'(slot), 1'b0));
+            word0 = model_word(b, address);
+            word1 = model_word(b, address + 1);
+            if (word0[35] && {word0[34:0], word1[35:25]} == key_tag(pool_key[index]))
+              shun_model_write_word(model, b, address + 1, 64'(word1 ^ 36'h2));
+          end
+        pool_set_kind(index, KIND_ENTRY_DAMAGED);
+      end
+
+      // Filter lanes with bad parity under blocked keys, which still drop
+      for (int i = 0; i < FILTER_DAMAGED_KEYS; i++) begin
+        int index;
+        int filter;
+        logic [FILTER_HASH_W-1:0] hash;
+        int address;
+        index = pool_pick(KIND_BLOCKED);
+        filter = $urandom_range(FILTER_COUNT - 1);
+        hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(pool_key[index]), key_low(pool_key[index])));
+        address = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
+        shun_model_write_word(model, filter / 2, address,
+                              64'(model_word(filter / 2, address) ^ lane_parity_bit(int'(hash[2:1]))));
+        pool_set_kind(index, KIND_FILTER_DAMAGED);
+      end
+
+      // Clean keys that reach the exact table through bad lanes over their zero counters
+      for (int i = 0; i < FILTER_HIT_CLEAN_KEYS; i++) begin
+        int index;
+        index = pool_pick(KIND_CLEAN);
+        for (int filter = 0; filter < FILTER_COUNT; filter++) begin
+          logic [FILTER_HASH_W-1:0] hash;
+          int address;
+          logic [SRAM_DATA_W-1:0] word;
+          hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(pool_key[index]), key_low(pool_key[index])));
+          address = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
+          word = model_word(filter / 2, address);
+          if (^word[9 * hash[2:1] +: 9] && counter_get(word, hash[2:0]) == 4'd0)
+            shun_model_write_word(model, filter / 2, address, 64'(word ^ lane_parity_bit(int'(hash[2:1]))));
+        end
+        pool_set_kind(index, KIND_FILTER_HIT_CLEAN);
+      end
+
+      // Check the kinds against the model
+      foreach (pool_key[i]) begin
+        bit drop;
+        bit hit_expected;
+        drop = model_drop(pool_key[i]);
+        hit_expected = model_filter_hit(pool_key[i]);
+        case (pool_kind[i])
+          KIND_BLOCKED, KIND_FILTER_DAMAGED:
+            if (!drop) fail($sformatf("preload: blocked key %017h does not drop in the model", pool_key[i]));
+          KIND_FILTER_HIT_CLEAN:
+            if (drop || !hit_expected) fail($sformatf("preload: clean key %017h is no filter hit", pool_key[i]));
+          default:
+            if (drop) fail($sformatf("preload: key %017h of kind %0d drops in the model", pool_key[i], pool_kind[i]));
+        endcase
+      end
+
+      // Copy the image into both parts
+      for (int b = 0; b < BANK_COUNT; b++)
+        for (int address = 0; address < BANK_WORDS; address++)
+          sram_store(b, address, model_word(b, address));
+      note($sformatf("tables loaded by backdoor: %0d blocked, %0d expired, %0d clean, %0d clean filter hits, %0d entries and %0d filter lanes with bad parity",
+                     kind_members[KIND_BLOCKED].size(), kind_members[KIND_EXPIRED].size(),
+                     kind_members[KIND_CLEAN].size(), kind_members[KIND_FILTER_HIT_CLEAN].size(),
+                     kind_members[KIND_ENTRY_DAMAGED].size(), kind_members[KIND_FILTER_DAMAGED].size()));
+    endtask
+
+    // Reference bookkeeping
+
+    // Request as key hashing sends it
+    static function lookup_request_t request_of(input lookup_record record);
+      lookup_request_t request;
+      request.epoch = record.epoch;
+      request.seq = record.seq;
+      request.key = record.key;
+      for (int i = 0; i < FILTER_COUNT; i++) begin
+        logic [FILTER_HASH_W-1:0] hash;
+        hash = FILTER_HASH_W'(shun_model_filter_hash(i, key_high(record.key), key_low(record.key)));
+        request.filter[i].word = hash[FILTER_HASH_W-1:COUNTER_SEL_W];
+        request.filter[i].counter = hash[COUNTER_SEL_W-1:0];
+      end
+      for (int b = 0; b < BANK_COUNT; b++)
+        request.bucket[b] = BUCKET_W'(bucket_of(b, record.key));
+      return request;
     endfunction
 
     // Bookkeeping of a request entering its FIFO
@@ -51,24 +362,7 @@
         end
     endfunction
 
-    // Request as key hashing sends it
-    static function lookup_request_t request_of(input lookup_record record);
-      lookup_request_t request;
-      request.epoch = record.epoch;
-      request.seq = record.seq;
-      request.key = record.key;
-      for (int i = 0; i < FILTER_COUNT; i++) begin
-        logic [FILTER_HASH_W-1:0] hash;
-        hash = FILTER_HASH_W'(shun_model_filter_hash(i, key_high(record.key), key_low(record.key)));
-        request.filter[i].word = hash[FILTER_HASH_W-1:COUNTER_SEL_W];
-        request.filter[i].counter = hash[COUNTER_SEL_W-1:0];
-      end
-      for (int b = 0; b < BANK_COUNT; b++)
-        request.bucket[b] = BUCKET_W'(bucket_of(b, record.key));
-      return request;
-    endfunction
-
-    // Decision FIFO read sides
+    // A decision read at the core side must be the one its lookup was decided with
     static function void decision_delivered(input int port_index, input decision_t value);
       lookup_record record;
       record = null;
@@ -168,6 +462,7 @@
       end
     endfunction
 
+    // Operation start in the lookup domain: the model runs it once, at its first start
     static function void host_start();
       host_operation op;
       int detail;
@@ -403,6 +698,32 @@
       if (read.tag[7:6] == SOURCE_SCAN) scan_word(bank_index, read.address, value.data);
     endfunction
 
+    // Lookup-domain completion of the held operation
+    static function void operation_completed();
+      host_operation op;
+      op = held_op;
+      if (op == null) begin
+        fail("the lookup side completed an operation that the core side does not hold");
+        return;
+      end
+      if (!op.applied) fail($sformatf("%s completed without a start", opcode_name(op.opcode)));
+      if (!op.completed_lookup) begin
+        completions_lookup++;
+        op.completed_lookup = 1'b1;
+        op.done_cycle = lookup_cycle;
+        op_active = 1'b0;
+        op_rebuild_active = 1'b0;
+      end
+      if (compare_on_completion)
+        void'(compare_image(op.disturbed || relaxed_compare_next,
+                            $sformatf("after %s of %017h", opcode_name(op.opcode), op.key)));
+      relaxed_compare_next = 1'b0;
+    endfunction
+
+    // Checks
+
+    // Compare both banks with the model. A relaxed compare accepts filter words whose counters
+    // are all at least the model's, as a replay leaves them, and copies them into the model.
     static function int compare_image(input bit relaxed, input string context_text);
       int mismatches;
       int resynced;
@@ -494,28 +815,7 @@
       return mismatches;
     endfunction
 
-    // Lookup-domain completion of the held operation
-    static function void operation_completed();
-      host_operation op;
-      op = held_op;
-      if (op == null) begin
-        fail("the lookup side completed an operation that the core side does not hold");
-        return;
-      end
-      if (!op.applied) fail($sformatf("%s completed without a start", opcode_name(op.opcode)));
-      if (!op.completed_lookup) begin
-        completions_lookup++;
-        op.completed_lookup = 1'b1;
-        op.done_cycle = lookup_cycle;
-        op_active = 1'b0;
-        op_rebuild_active = 1'b0;
-      end
-      if (compare_on_completion)
-        void'(compare_image(op.disturbed || relaxed_compare_next,
-                            $sformatf("after %s of %017h", opcode_name(op.opcode), op.key)));
-      relaxed_compare_next = 1'b0;
-    endfunction
-
+    // Rules for entry writes as the ZBT parts see them at their pins
     static function void check_pin_write(input int bank_index, input logic [SRAM_ADDR_W-1:0] address,
                                             input logic [SRAM_DATA_W-1:0] data, input logic [SRAM_DATA_W-1:0] old_word,
                                             input logic [SRAM_DATA_W-1:0] partner, input bit previous_write,
@@ -546,163 +846,7 @@
       end
     endfunction
 
-    // Load a key through the model and copy every word it wrote into both parts
-    static function int model_load(input key_t key, input int ttl, input logic [SECOND_W-1:0] now);
-      int status;
-      int length;
-      shun_model_set_trace(model, 1);
-      status = shun_model_load_key(model, key_high(key), key_low(key), ttl, int'(now));
-      length = shun_model_trace_length(model);
-      for (int i = 0; i < length; i++) begin
-        int kind;
-        int trace_bank_index;
-        int address;
-        longint unsigned data;
-        void'(shun_model_trace_step(model, i, kind, trace_bank_index, address, data));
-        if (kind == 1) sram_store(trace_bank_index, address, model_word(trace_bank_index, address));
-      end
-      shun_model_set_trace(model, 0);
-      return status;
-    endfunction
-
-    // Slot of a key's first valid copy with good parity: bank * 2^20 + bucket * 2 + slot, or -1
-    static function int find_entry(input key_t key);
-      for (int b = 0; b < BANK_COUNT; b++)
-        for (int slot = 0; slot < 2; slot++) begin
-          int address;
-          logic [SRAM_DATA_W-1:0] word0;
-          logic [SRAM_DATA_W-1:0] word1;
-          address = int'(entry_address(BUCKET_W'(bucket_of(b, key)), 1'(slot), 1'b0));
-          word0 = model_word(b, address);
-          word1 = model_word(b, address + 1);
-          if (word0[35] && ^{word0, word1} && {word0[34:0], word1[35:25]} == key_tag(key))
-            return (b << 20) | (bucket_of(b, key) << 1) | slot;
-        end
-      return -1;
-    endfunction
-
-    static function bit slot_free(input int bank_index, input int bucket, input int slot);
-      logic [SRAM_DATA_W-1:0] word0;
-      logic [SRAM_DATA_W-1:0] word1;
-      word0 = model_word(bank_index, int'(entry_address(BUCKET_W'(bucket), 1'(slot), 1'b0)));
-      word1 = model_word(bank_index, int'(entry_address(BUCKET_W'(bucket), 1'(slot), 1'b1)));
-      return !word0[35] || !(^{word0, word1});
-    endfunction
-
-    // Move a key's entry words to a free slot of its bucket in the given bank, in both images
-    static function bit relocate(input key_t key, input int bank_index, input int bucket);
-      int found;
-      int from_bank;
-      int from_address;
-      int to_address;
-      found = find_entry(key);
-      if (found < 0 || bucket_of(bank_index, key) != bucket) return 1'b0;
-      from_bank = found >> 20;
-      from_address = int'(entry_address(BUCKET_W'((found >> 1) & (BUCKET_COUNT - 1)), 1'(found & 1), 1'b0));
-      if (from_bank == bank_index && ((found >> 1) & (BUCKET_COUNT - 1)) == bucket) return 1'b1;
-      to_address = -1;
-      for (int slot = 1; slot >= 0; slot--)
-        if (slot_free(bank_index, bucket, slot)) to_address = int'(entry_address(BUCKET_W'(bucket), 1'(slot), 1'b0));
-      if (to_address < 0) return 1'b0;
-      backdoor_word(bank_index, to_address + 1, model_word(from_bank, from_address + 1));
-      backdoor_word(bank_index, to_address, model_word(from_bank, from_address));
-      backdoor_word(from_bank, from_address, ENTRY_WORD0_EMPTY);
-      backdoor_word(from_bank, from_address + 1, ENTRY_WORD1_EMPTY);
-      return 1'b1;
-    endfunction
-
-    // Insert a new key whose entry sits in the given bucket of the given bank
-    static function key_t place_key(input int bank_index, input int bucket, input int ttl,
-                                       input logic [SECOND_W-1:0] now, input int kind);
-      for (int attempt = 0; attempt < 50; attempt++) begin
-        key_t key;
-        key = key_in_bucket(bank_index, bucket);
-        if (find_entry(key) >= 0) continue;
-        if (!slot_free(0, bucket_of(0, key), 0) && !slot_free(0, bucket_of(0, key), 1) &&
-            !slot_free(1, bucket_of(1, key), 0) && !slot_free(1, bucket_of(1, key), 1)) continue;
-        if (model_load(key, ttl, now) != int'(ST_INSERTED)) continue;
-        if (!relocate(key, bank_index, bucket)) begin
-          fail($sformatf("scenario: cannot move %017h into bank %0d bucket %05h", key, bank_index, bucket));
-          return key;
-        end
-        void'(pool_add(key, kind));
-        return key;
-      end
-      fail($sformatf("scenario: no key could be placed in bank %0d bucket %05h", bank_index, bucket));
-      return '0;
-    endfunction
-
-    static function void build_move_tree(input key_t key, input int full_levels);
-      node_t level[$];
-      node_t next[$];
-      for (int b = 0; b < BANK_COUNT; b++)
-        for (int slot = 0; slot < 2; slot++)
-          if (slot_free(b, bucket_of(b, key), slot))
-            level.push_back('{bank_index: b, bucket: bucket_of(b, key),
-                              key: place_key(b, bucket_of(b, key), 8_000_000, second_core, KIND_BLOCKED)});
-      for (int depth = 1; depth <= full_levels; depth++) begin
-        next.delete();
-        foreach (level[i]) begin
-          int other_bank;
-          int other_bucket;
-          other_bank = 1 - level[i].bank_index;
-          other_bucket = level[i].bucket ^ shun_model_bucket_hash(0, 64'(key_tag(level[i].key))) ^
-                         shun_model_bucket_hash(1, 64'(key_tag(level[i].key)));
-          for (int slot = 0; slot < 2; slot++)
-            if (slot_free(other_bank, other_bucket, slot))
-              next.push_back('{bank_index: other_bank, bucket: other_bucket,
-                               key: place_key(other_bank, other_bucket, 8_000_000, second_core, KIND_BLOCKED)});
-        end
-        level = next;
-      end
-    endfunction
-
-    // A key whose four home slots are all free, in buckets the aging scan does not reach
-    static function key_t fresh_key();
-      for (int attempt = 0; attempt < 1000; attempt++) begin
-        key_t key;
-        key = random_key();
-        if (bucket_of(0, key) < FAR_BUCKET || bucket_of(1, key) < FAR_BUCKET) continue;
-        if (slot_free(0, bucket_of(0, key), 0) && slot_free(0, bucket_of(0, key), 1) &&
-            slot_free(1, bucket_of(1, key), 0) && slot_free(1, bucket_of(1, key), 1))
-          return key;
-      end
-      fail("scenario: no fresh key found");
-      return '0;
-    endfunction
-
-    static function int pool_index_of(input key_t key);
-      for (int i = pool_key.size() - 1; i >= 0; i--)
-        if (pool_key[i] == key) return i;
-      return pool_add(key, KIND_TEST);
-    endfunction
-
-    // Lookups of every kind on all four ports at one lookup every 9 lookup cycles in all,
-    // 400 ns per port, which is the rate of 30-byte keyed frames (specification, Lookup rate)
-    static function int pick_mixed_key();
-      int roll;
-      int index;
-      roll = $urandom_range(99);
-      if (roll < 40) index = pool_pick(KIND_BLOCKED);
-      else if (roll < 62) index = pool_pick(KIND_CLEAN);
-      else if (roll < 74) index = pool_pick(KIND_EXPIRED);
-      else if (roll < 82) index = pool_pick(KIND_ENTRY_DAMAGED);
-      else if (roll < 90) index = pool_pick(KIND_FILTER_DAMAGED);
-      else index = pool_pick(KIND_FILTER_HIT_CLEAN);
-      return index;
-    endfunction
-
-    // Operations under traffic
-    static function lookup_record queue_lookup_first(input int port_index, input int pool_index);
-      lookup_record record;
-      record = new(record_count, pool_index, pool_key[pool_index], port_index);
-      record_count++;
-      kind_lookups[pool_kind[pool_index]]++;
-      pending[port_index].push_front(record);
-      request_wait[port_index] = 0;
-      return record;
-    endfunction
-
+    // The model must have seen the scenario as it was built
     static function void expect_model(input int status, input int detail_low, input int detail_high,
                                          input string what);
       if (last_op == null) return;
@@ -711,47 +855,7 @@
                        last_op.expect_detail));
     endfunction
 
-    static function key_t build_scenario(input scenario_t scenario, output logic [OPCODE_W-1:0] opcode);
-      key_t key;
-      key = fresh_key();
-      opcode = OP_INSERT;
-      case (scenario)
-        SCENARIO_DELETE: begin
-          void'(model_load(key, 6000, second_core));
-          void'(pool_add(key, KIND_TEST));
-          opcode = OP_DELETE;
-        end
-        SCENARIO_RETIRE: begin
-          void'(place_key(0, bucket_of(0, key), 100, second_core - 200, KIND_EXPIRED));
-          void'(place_key(0, bucket_of(0, key), 8_000_000, second_core, KIND_BLOCKED));
-          void'(place_key(1, bucket_of(1, key), 8_000_000, second_core, KIND_BLOCKED));
-          void'(place_key(1, bucket_of(1, key), 8_000_000, second_core, KIND_BLOCKED));
-        end
-        SCENARIO_MOVE: begin
-          build_move_tree(key, 0);
-          moved_key = pool_key[pool_key.size() - 4];
-        end
-        default: ;
-      endcase
-      return key;
-    endfunction
-
-    // Queue a lookup of a pool key on a port
-    static task queue_lookup(input int port_index, input int pool_index);
-      lookup_record record;
-      record = new(record_count, pool_index, pool_key[pool_index], port_index);
-      record_count++;
-      kind_lookups[pool_kind[pool_index]]++;
-      pending[port_index].push_back(record);
-    endtask
-
-    static function int pending_total();
-      int total;
-      total = 0;
-      for (int p = 0; p < PORT_COUNT; p++)
-        total += pending[p].size() + (presented[p] != null) + in_flight[p].size() + delivering[p].size();
-      return total;
-    endfunction
+    // Test steps
 
     static function string opcode_name(input logic [OPCODE_W-1:0] opcode);
       case (opcode)
@@ -777,6 +881,34 @@
         8: return "CLEARED";
         default: return $sformatf("status %0d", status);
       endcase
+    endfunction
+
+    // Queue a lookup of a pool key on a port
+    static task queue_lookup(input int port_index, input int pool_index);
+      lookup_record record;
+      record = new(record_count, pool_index, pool_key[pool_index], port_index);
+      record_count++;
+      kind_lookups[pool_kind[pool_index]]++;
+      pending[port_index].push_back(record);
+    endtask
+
+    // Queue a lookup at the head of a port's queue, written in the next cycles
+    static function lookup_record queue_lookup_first(input int port_index, input int pool_index);
+      lookup_record record;
+      record = new(record_count, pool_index, pool_key[pool_index], port_index);
+      record_count++;
+      kind_lookups[pool_kind[pool_index]]++;
+      pending[port_index].push_front(record);
+      request_wait[port_index] = 0;
+      return record;
+    endfunction
+
+    static function int pending_total();
+      int total;
+      total = 0;
+      for (int p = 0; p < PORT_COUNT; p++)
+        total += pending[p].size() + (presented[p] != null) + in_flight[p].size() + delivering[p].size();
+      return total;
     endfunction
 
     // Wait for the held operation's completion at the core side
@@ -807,6 +939,11 @@
       table_changed(1'b0);
       @(posedge lookup_clk);
       table_changed(1'b0);
+    endtask
+
+    // Step the second one at a time up to a value, modulo 2^24
+    static task step_second_to(input logic [SECOND_W-1:0] target);
+      while (second_core != target) set_second(second_core + 1'b1);
     endtask
 
     static task begin_test(input string name);
@@ -846,121 +983,7 @@
       match_hits();
     endtask
 
-    // Build the tables in the model and copy them into both ZBT parts
-    static task load_tables();
-      int status;
-      int loaded;
-      shun_model_set_move_limit(model, MOVE_LIMIT);
-      second_core = START_SECOND;
-
-      // Blocked keys with TTLs that carry their expiry past the wrap
-      loaded = 0;
-      while (loaded < BLOCKED_KEYS) begin
-        key_t key;
-        key = random_key();
-        status = shun_model_load_key(model, key_high(key), key_low(key), $urandom_range(8_000_000, 100_000),
-                                     int'(START_SECOND));
-        if (status != int'(ST_INSERTED)) continue;
-        void'(pool_add(key, KIND_BLOCKED));
-        loaded++;
-      end
-
-      // Expired keys, in buckets that the aging scan does not reach during the run
-      loaded = 0;
-      while (loaded < EXPIRED_KEYS) begin
-        key_t key;
-        key = random_key();
-        if (bucket_of(0, key) < FAR_BUCKET || bucket_of(1, key) < FAR_BUCKET) continue;
-        status = shun_model_load_key(model, key_high(key), key_low(key), $urandom_range(4000, 1),
-                                     int'(START_SECOND) - 5000);
-        if (status != int'(ST_INSERTED)) continue;
-        void'(pool_add(key, KIND_EXPIRED));
-        loaded++;
-      end
-
-      // Clean keys
-      for (int i = 0; i < CLEAN_KEYS; i++) begin
-        key_t key;
-        key = random_key();
-        void'(pool_add(key, model_filter_hit(key) ? KIND_FILTER_HIT_CLEAN : KIND_CLEAN));
-      end
-
-      // Entries with bad parity: the key's only copy gets a flipped expiry bit
-      for (int i = 0; i < ENTRY_DAMAGED_KEYS; i++) begin
-        int index;
-        index = pool_pick(KIND_BLOCKED);
-        for (int b = 0; b < BANK_COUNT; b++)
-          for (int slot = 0; slot < 2; slot++) begin
-            int address;
-            logic [SRAM_DATA_W-1:0] word0;
-            logic [SRAM_DATA_W-1:0] word1;
-            address = int'(entry_address(BUCKET_W'(bucket_of(b, pool_key[index])), 1'(slot), 1'b0));
-            word0 = model_word(b, address);
-            word1 = model_word(b, address + 1);
-            if (word0[35] && {word0[34:0], word1[35:25]} == key_tag(pool_key[index]))
-              shun_model_write_word(model, b, address + 1, 64'(word1 ^ 36'h2));
-          end
-        pool_set_kind(index, KIND_ENTRY_DAMAGED);
-      end
-
-      // Filter lanes with bad parity under blocked keys, which still drop
-      for (int i = 0; i < FILTER_DAMAGED_KEYS; i++) begin
-        int index;
-        int filter;
-        logic [FILTER_HASH_W-1:0] hash;
-        int address;
-        index = pool_pick(KIND_BLOCKED);
-        filter = $urandom_range(FILTER_COUNT - 1);
-        hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(pool_key[index]), key_low(pool_key[index])));
-        address = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
-        shun_model_write_word(model, filter / 2, address,
-                              64'(model_word(filter / 2, address) ^ lane_parity_bit(int'(hash[2:1]))));
-        pool_set_kind(index, KIND_FILTER_DAMAGED);
-      end
-
-      // Clean keys that reach the exact table through bad lanes over their zero counters
-      for (int i = 0; i < FILTER_HIT_CLEAN_KEYS; i++) begin
-        int index;
-        index = pool_pick(KIND_CLEAN);
-        for (int filter = 0; filter < FILTER_COUNT; filter++) begin
-          logic [FILTER_HASH_W-1:0] hash;
-          int address;
-          logic [SRAM_DATA_W-1:0] word;
-          hash = FILTER_HASH_W'(shun_model_filter_hash(filter, key_high(pool_key[index]), key_low(pool_key[index])));
-          address = int'(filter_address(filter, hash[FILTER_HASH_W-1:COUNTER_SEL_W]));
-          word = model_word(filter / 2, address);
-          if (^word[9 * hash[2:1] +: 9] && counter_get(word, hash[2:0]) == 4'd0)
-            shun_model_write_word(model, filter / 2, address, 64'(word ^ lane_parity_bit(int'(hash[2:1]))));
-        end
-        pool_set_kind(index, KIND_FILTER_HIT_CLEAN);
-      end
-
-      // Check the kinds against the model
-      foreach (pool_key[i]) begin
-        bit drop;
-        bit hit_expected;
-        drop = model_drop(pool_key[i]);
-        hit_expected = model_filter_hit(pool_key[i]);
-        case (pool_kind[i])
-          KIND_BLOCKED, KIND_FILTER_DAMAGED:
-            if (!drop) fail($sformatf("preload: blocked key %017h does not drop in the model", pool_key[i]));
-          KIND_FILTER_HIT_CLEAN:
-            if (drop || !hit_expected) fail($sformatf("preload: clean key %017h is no filter hit", pool_key[i]));
-          default:
-            if (drop) fail($sformatf("preload: key %017h of kind %0d drops in the model", pool_key[i], pool_kind[i]));
-        endcase
-      end
-
-      // Copy the image into both parts
-      for (int b = 0; b < BANK_COUNT; b++)
-        for (int address = 0; address < BANK_WORDS; address++)
-          sram_store(b, address, model_word(b, address));
-      note($sformatf("tables loaded by backdoor: %0d blocked, %0d expired, %0d clean, %0d clean filter hits, %0d entries and %0d filter lanes with bad parity",
-                     kind_members[KIND_BLOCKED].size(), kind_members[KIND_EXPIRED].size(),
-                     kind_members[KIND_CLEAN].size(), kind_members[KIND_FILTER_HIT_CLEAN].size(),
-                     kind_members[KIND_ENTRY_DAMAGED].size(), kind_members[KIND_FILTER_DAMAGED].size()));
-    endtask
-
+    // Mixed lookups on every port, one per port every gap_core_cycles
     static task start_traffic(input int per_port, input int gap_core_cycles);
       for (int p = 0; p < PORT_COUNT; p++) begin
         request_gap[p] = gap_core_cycles;
@@ -969,6 +992,285 @@
       end
     endtask
 
+    // Background lookups while an operation runs
+    static task traffic_during(input int per_port);
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        request_gap[p] = 50;
+        for (int i = 0; i < per_port; i++) queue_lookup(p, pick_mixed_key());
+      end
+    endtask
+
+    // Keep lookups running on every port until the held operation completes
+    static task traffic_until_done(input int gap_core_cycles);
+      for (int p = 0; p < PORT_COUNT; p++) request_gap[p] = gap_core_cycles;
+      while (held_op != null) begin
+        for (int p = 0; p < PORT_COUNT; p++)
+          if (pending[p].size() < 4) queue_lookup(p, pick_mixed_key());
+        repeat (200) @(posedge lookup_clk);
+      end
+    endtask
+
+    // Run one operation while all ports look up, with lookups of its key before, during and
+    // in the first cycles after its completion
+    static task operation_under_traffic(input logic [OPCODE_W-1:0] opcode, input key_t key, input int ttl,
+                                           input longint limit_cycles);
+      int index;
+      bit done;
+      lookup_record after [2];
+      bit expect_drop;
+      index = pool_index_of(key);
+      traffic_during(10);
+      for (int p = 0; p < 3; p++) void'(queue_lookup_first(p, index));
+      send_operation(opcode, key, 24'(ttl));
+      wait_operation(limit_cycles, done);
+      if (!done) return;
+      after[0] = queue_lookup_first(3, index);
+      after[1] = queue_lookup_first(0, index);
+      note($sformatf("%s of %017h: %s detail %0d (model %s detail %0d), %0d lookup cycles", opcode_name(opcode), key,
+                     status_name(last_op.status), last_op.detail, status_name(last_op.expect_status),
+                     last_op.expect_detail, last_op.done_cycle - last_op.start_cycle));
+      settle(20000);
+      expect_drop = model_drop(key);
+      if ((last_op.status == int'(ST_INSERTED) || last_op.status == int'(ST_REFRESHED)) && !expect_drop)
+        fail($sformatf("model: %017h does not drop after %s", key, status_name(last_op.status)));
+      if ((last_op.status == int'(ST_DELETED) || last_op.status == int'(ST_ABSENT)) && expect_drop)
+        fail($sformatf("model: %017h still drops after %s", key, status_name(last_op.status)));
+      foreach (after[i]) begin
+        ordering_checked++;
+        if (!after[i].decided)
+          fail($sformatf("lookup after the completion was not decided: %s", after[i].describe()));
+        else if (after[i].drop != expect_drop)
+          fail($sformatf("lookup issued after the %s completion decided %s: %s", status_name(last_op.status),
+                         after[i].drop ? "drop" : "pass", after[i].describe()));
+      end
+    endtask
+
+    // Look up keys on every port now and compare each decision with the model's
+    static task check_keys_now(input key_t keys[$], input string what);
+      lookup_record records[$];
+      bit expected[$];
+      foreach (keys[i]) begin
+        records.push_back(queue_lookup_first(i % PORT_COUNT, pool_index_of(keys[i])));
+        expected.push_back(model_drop(keys[i]));
+      end
+      settle(5000);
+      foreach (records[i])
+        if (!records[i].decided || records[i].drop != expected[i])
+          fail($sformatf("%s: %017h decided %0d, expected %0d at second %0d", what, keys[i], records[i].drop,
+                         expected[i], second_core));
+    endtask
+
+    static task pulse_reset(input int kind, input int hold_cycles);
+      resets_applied++;
+      if (kind == RESET_SRAM) begin
+        sram_reset_pulse = 1'b1;
+        repeat (hold_cycles) @(posedge core_clk);
+        sram_reset_pulse = 1'b0;
+      end else begin
+        lookup_reset_request = 1'b1;
+        repeat (hold_cycles) @(posedge core_clk);
+        lookup_reset_request = 1'b0;
+      end
+    endtask
+
+    // Run one operation and reset at an offset from an anchor in its first run, in lookup_clk
+    // cycles or, with sram_offset, in sram_clk cycles. Lookups wait on every port across the
+    // reset so that each crossing is used in the first cycle it can be. Returns 0 once the
+    // offset falls after the operation's completion.
+    static task reset_during(input int kind, input logic [OPCODE_W-1:0] opcode, input key_t key, input int ttl,
+                                input int anchor, input int offset, input bit sram_offset, input string what,
+                                output bit in_window);
+      host_operation op;
+      longint start;
+      bit done;
+      lookup_record after;
+      int index;
+      in_window = 1'b0;
+      index = pool_index_of(key);
+      record_traces = 1'b1;
+      compare_on_completion = 1'b0;
+      second_republish_limit = 0;
+      traffic_during(3);
+      send_operation(opcode, key, 24'(ttl));
+      op = held_op;
+      start = lookup_cycle;
+      while (!op.completed_core && anchor_cycle(op, anchor) < 0 && lookup_cycle - start < 20000)
+        @(posedge lookup_clk);
+      if (anchor_cycle(op, anchor) >= 0 && !op.completed_core) begin
+        if (sram_offset) repeat (offset) @(posedge sram_clk);
+        else repeat (offset) @(posedge lookup_clk);
+        #($urandom_range(6000));
+      end
+      if (!op.completed_core && anchor_cycle(op, anchor) >= 0) begin
+        in_window = 1'b1;
+        for (int p = 0; p < PORT_COUNT; p++) begin
+          request_gap[p] = 0;
+          repeat (2) queue_lookup(p, pick_mixed_key());
+        end
+        measure_first_access = 1'b1;
+        pulse_reset(kind, 4 + $urandom_range(8));
+        while (!lookup_rst) @(posedge lookup_clk);
+        while (lookup_rst) @(posedge lookup_clk);
+        for (int p = 0; p < PORT_COUNT; p++) void'(queue_lookup_first(p, pick_mixed_key()));
+        void'(check_torn($sformatf("%s, reset at %0d", what, offset)));
+      end
+      wait_operation(20000, done);
+      if (done) void'(compare_traced($sformatf("%s, reset at %0d", what, offset)));
+      after = queue_lookup_first(offset % PORT_COUNT, index);
+      settle(20000);
+      if (done && opcode == OP_INSERT && op.expect_status == int'(ST_INSERTED) && (!after.decided || !after.drop))
+        fail($sformatf("%s, reset at %0d: %017h passes after its insert completed", what, offset, key));
+      if (done && opcode == OP_DELETE && (!after.decided || after.drop))
+        fail($sformatf("%s, reset at %0d: %017h drops after its delete completed", what, offset, key));
+      if (done && check_moved) begin
+        lookup_record moved;
+        moved = queue_lookup_first((offset + 1) % PORT_COUNT, pool_index_of(moved_key));
+        settle(20000);
+        if (!moved.decided || !moved.drop)
+          fail($sformatf("%s, reset at %0d: the moved key %017h passes after the insert completed", what, offset,
+                         moved_key));
+      end
+      record_traces = 1'b0;
+      compare_on_completion = 1'b1;
+      second_republish_limit = 46;
+    endtask
+
+    // Sweep a reset over every offset of an operation until the offset passes its completion
+    static task reset_sweep(input string what, input int kind, input scenario_t scenario, input int anchor,
+                               input bit sram_offset, input int first_offset, input int step, input int limit);
+      bit in_window;
+      int runs;
+      int outcomes [9];
+      string outcome_text;
+      // Loops that wait use no break: Verilator 5.046 skips the rest of such a loop's body
+      runs = 0;
+      in_window = 1'b1;
+      foreach (outcomes[i]) outcomes[i] = 0;
+      for (int offset = first_offset; offset < limit && in_window; offset += step) begin
+        key_t key;
+        logic [OPCODE_W-1:0] opcode;
+        key = build_scenario(scenario, opcode);
+        reset_during(kind, opcode, key, 4000, anchor, offset, sram_offset, what, in_window);
+        if (in_window) begin
+          runs = runs + 1;
+          if (last_op != null && last_op.status >= 0 && last_op.status < 9)
+            outcomes[last_op.status] = outcomes[last_op.status] + 1;
+        end
+      end
+      outcome_text = "";
+      foreach (outcomes[i])
+        if (outcomes[i] > 0) outcome_text = {outcome_text, $sformatf(", %0d %s", outcomes[i], status_name(i))};
+      note($sformatf("%s: %0d resets up to the completion%s", what, runs, outcome_text));
+      if (runs == 0) fail($sformatf("%s: no reset fell inside the operation", what));
+    endtask
+
+    // Reset one port's stream as a lost link does: its frames are lost, its lookups flushed, and
+    // its epoch steps and its sequence restarts when the reset ends
+    static task reset_port(input int port_index, input int hold_cycles);
+      port_dropping[port_index] = 1'b1;
+      port_reset_request[port_index] = 1'b1;
+      while (!port_rst[port_index]) @(posedge core_clk);
+      presented[port_index] = null;
+      pending[port_index].delete();
+      foreach (in_flight[port_index][i]) begin
+        in_flight[port_index][i].flushed = 1'b1;
+        flushed_records.push_back(in_flight[port_index][i]);
+      end
+      in_flight[port_index].delete();
+      foreach (delivering[port_index][i]) flushed_records.push_back(delivering[port_index][i]);
+      delivering[port_index].delete();
+      repeat (hold_cycles) @(posedge core_clk);
+      port_reset_request[port_index] = 1'b0;
+      while (port_rst[port_index]) @(posedge core_clk);
+      port_epoch[port_index] = port_epoch[port_index] + 1'b1;
+      port_seq[port_index] = '0;
+      port_dropping[port_index] = 1'b0;
+    endtask
+
+    // Fill a port's decision FIFO while its core side reads nothing, then hold one more lookup
+    // of a key undecided in the engine
+    static task hold_port_with(input int port_index, input int pool_index, output lookup_record held);
+      longint start;
+      decision_hold[port_index] = 1'b1;
+      request_gap[port_index] = 0;
+      for (int i = 0; i < 16; i++) queue_lookup(port_index, pool_pick(KIND_CLEAN));
+      start = lookup_cycle;
+      while ((decision_wr_ready[port_index] || in_flight[port_index].size() != 0) && lookup_cycle - start < 5000)
+        @(posedge lookup_clk);
+      if (decision_wr_ready[port_index]) fail($sformatf("port %0d decision FIFO did not fill", port_index));
+      queue_lookup(port_index, pool_index);
+      start = lookup_cycle;
+      held = null;
+      while (held == null && lookup_cycle - start < 5000) begin
+        @(posedge lookup_clk);
+        if (in_flight[port_index].size() > 0)
+          if (in_flight[port_index][0].taken) held = in_flight[port_index][0];
+      end
+      repeat (60) @(posedge lookup_clk);
+      if (held == null) fail($sformatf("port %0d: the held lookup was not taken", port_index));
+      else if (held.decided) fail($sformatf("port %0d: the held lookup was not kept undecided", port_index));
+    endtask
+
+    // REBUILD or CLEAR cut short by a core reset in mid-sweep with lookups running: every word
+    // of both banks keeps its old value or holds the one the sweep writes there, and the model
+    // then takes the parts' image
+    static task sweep_interrupted(input logic [OPCODE_W-1:0] opcode, input int run_cycles);
+      longint writes_at_pins;
+      int swept;
+      int torn;
+      int resynced;
+      longint start;
+      for (int b = 0; b < BANK_COUNT; b++)
+        for (int address = 0; address < BANK_WORDS; address++) snapshot[b][address] = sram_word(b, address);
+      enforcing = 1'b0;
+      compare_on_completion = 1'b0;
+      send_operation(opcode, '0, 0);
+      fork
+        traffic_until_done(100);
+      join_none
+      writes_at_pins = pin_write_count;
+      start = lookup_cycle;
+      while (held_op != null && lookup_cycle - start < longint'(run_cycles)) @(posedge lookup_clk);
+      if (held_op == null) fail($sformatf("%s completed within %0d cycles", opcode_name(opcode), run_cycles));
+      writes_at_pins = pin_write_count - writes_at_pins;
+      core_reset(20);
+      swept = 0;
+      torn = 0;
+      resynced = 0;
+      for (int b = 0; b < BANK_COUNT; b++)
+        for (int address = 0; address < BANK_WORDS; address++) begin
+          logic [SRAM_DATA_W-1:0] actual;
+          logic [SRAM_DATA_W-1:0] swept_value;
+          actual = sram_word(b, address);
+          if (address < int'(BUCKET_BASE)) swept_value = FILTER_WORD_EMPTY;
+          else if (opcode == OP_CLEAR) swept_value = address[0] ? ENTRY_WORD1_EMPTY : ENTRY_WORD0_EMPTY;
+          else swept_value = snapshot[b][address];
+          if (actual != snapshot[b][address]) begin
+            swept++;
+            if (actual != swept_value) begin
+              torn++;
+              if (torn <= 8)
+                fail($sformatf("%s cut short: bank %0d word %06h is %09h, was %09h, the sweep writes %09h",
+                               opcode_name(opcode), b, address, actual, snapshot[b][address], swept_value));
+            end
+          end
+          if (actual !== model_word(b, address)) begin
+            shun_model_write_word(model, b, address, 64'(actual));
+            resynced++;
+          end
+        end
+      note($sformatf("%s cut short after %0d lookup cycles: %0d writes at the pins, %0d words changed, %0d torn, model resynchronized on %0d words",
+                     opcode_name(opcode), run_cycles, writes_at_pins, swept, torn, resynced));
+      if (writes_at_pins == 0) fail($sformatf("%s wrote nothing before the core reset", opcode_name(opcode)));
+      compare_on_completion = 1'b1;
+      for (int i = 0; i < 40; i++) queue_lookup(i % PORT_COUNT, pick_mixed_key());
+      settle(20000);
+    endtask
+
+    // Tests
+
+    // Lookups of every kind on all four ports at one lookup every 9 lookup cycles in all,
+    // 400 ns per port, which is the rate of 30-byte keyed frames (specification, Lookup rate)
     static task test_lookup_rate();
       longint decided_before;
       longint drops_before;
@@ -1021,48 +1323,7 @@
       end_test();
     endtask
 
-    static task traffic_during(input int per_port);
-      for (int p = 0; p < PORT_COUNT; p++) begin
-        request_gap[p] = 50;
-        for (int i = 0; i < per_port; i++) queue_lookup(p, pick_mixed_key());
-      end
-    endtask
-
-    // Run one operation while all ports look up, with lookups of its key before, during and
-    // in the first cycles after its completion
-    static task operation_under_traffic(input logic [OPCODE_W-1:0] opcode, input key_t key, input int ttl,
-                                           input longint limit_cycles);
-      int index;
-      bit done;
-      lookup_record after [2];
-      bit expect_drop;
-      index = pool_index_of(key);
-      traffic_during(10);
-      for (int p = 0; p < 3; p++) void'(queue_lookup_first(p, index));
-      send_operation(opcode, key, 24'(ttl));
-      wait_operation(limit_cycles, done);
-      if (!done) return;
-      after[0] = queue_lookup_first(3, index);
-      after[1] = queue_lookup_first(0, index);
-      note($sformatf("%s of %017h: %s detail %0d (model %s detail %0d), %0d lookup cycles", opcode_name(opcode), key,
-                     status_name(last_op.status), last_op.detail, status_name(last_op.expect_status),
-                     last_op.expect_detail, last_op.done_cycle - last_op.start_cycle));
-      settle(20000);
-      expect_drop = model_drop(key);
-      if ((last_op.status == int'(ST_INSERTED) || last_op.status == int'(ST_REFRESHED)) && !expect_drop)
-        fail($sformatf("model: %017h does not drop after %s", key, status_name(last_op.status)));
-      if ((last_op.status == int'(ST_DELETED) || last_op.status == int'(ST_ABSENT)) && expect_drop)
-        fail($sformatf("model: %017h still drops after %s", key, status_name(last_op.status)));
-      foreach (after[i]) begin
-        ordering_checked++;
-        if (!after[i].decided)
-          fail($sformatf("lookup after the completion was not decided: %s", after[i].describe()));
-        else if (after[i].drop != expect_drop)
-          fail($sformatf("lookup issued after the %s completion decided %s: %s", status_name(last_op.status),
-                         after[i].drop ? "drop" : "pass", after[i].describe()));
-      end
-    endtask
-
+    // Operations with lookups running, each compared with the model at its completion
     static task test_operations();
       key_t first;
       key_t one_move;
@@ -1156,26 +1417,6 @@
       void'(compare_image(1'b0, "after the aging delete"));
       settle(20000);
       end_test();
-    endtask
-
-    // Step the second one at a time up to a value, modulo 2^24
-    static task step_second_to(input logic [SECOND_W-1:0] target);
-      while (second_core != target) set_second(second_core + 1'b1);
-    endtask
-
-    // Look up keys on every port now and compare each decision with the model's
-    static task check_keys_now(input key_t keys[$], input string what);
-      lookup_record records[$];
-      bit expected[$];
-      foreach (keys[i]) begin
-        records.push_back(queue_lookup_first(i % PORT_COUNT, pool_index_of(keys[i])));
-        expected.push_back(model_drop(keys[i]));
-      end
-      settle(5000);
-      foreach (records[i])
-        if (!records[i].decided || records[i].drop != expected[i])
-          fail($sformatf("%s: %017h decided %0d, expected %0d at second %0d", what, keys[i], records[i].drop,
-                         expected[i], second_core));
     endtask
 
     // Inserts that straddle the wrap of the 24-bit second (specification, TTL and expiry)
@@ -1290,108 +1531,6 @@
       end_test();
     endtask
 
-    static task pulse_reset(input int kind, input int hold_cycles);
-      resets_applied++;
-      if (kind == RESET_SRAM) begin
-        sram_reset_pulse = 1'b1;
-        repeat (hold_cycles) @(posedge core_clk);
-        sram_reset_pulse = 1'b0;
-      end else begin
-        lookup_reset_request = 1'b1;
-        repeat (hold_cycles) @(posedge core_clk);
-        lookup_reset_request = 1'b0;
-      end
-    endtask
-
-    // Run one operation and reset at an offset from an anchor in its first run, in lookup_clk
-    // cycles or, with sram_offset, in sram_clk cycles. Lookups wait on every port across the
-    // reset so that each crossing is used in the first cycle it can be. Returns 0 once the
-    // offset falls after the operation's completion.
-    static task reset_during(input int kind, input logic [OPCODE_W-1:0] opcode, input key_t key, input int ttl,
-                                input int anchor, input int offset, input bit sram_offset, input string what,
-                                output bit in_window);
-      host_operation op;
-      longint start;
-      bit done;
-      lookup_record after;
-      int index;
-      in_window = 1'b0;
-      index = pool_index_of(key);
-      record_traces = 1'b1;
-      compare_on_completion = 1'b0;
-      second_republish_limit = 0;
-      traffic_during(3);
-      send_operation(opcode, key, 24'(ttl));
-      op = held_op;
-      start = lookup_cycle;
-      while (!op.completed_core && anchor_cycle(op, anchor) < 0 && lookup_cycle - start < 20000)
-        @(posedge lookup_clk);
-      if (anchor_cycle(op, anchor) >= 0 && !op.completed_core) begin
-        if (sram_offset) repeat (offset) @(posedge sram_clk);
-        else repeat (offset) @(posedge lookup_clk);
-        #($urandom_range(6000));
-      end
-      if (!op.completed_core && anchor_cycle(op, anchor) >= 0) begin
-        in_window = 1'b1;
-        for (int p = 0; p < PORT_COUNT; p++) begin
-          request_gap[p] = 0;
-          repeat (2) queue_lookup(p, pick_mixed_key());
-        end
-        measure_first_access = 1'b1;
-        pulse_reset(kind, 4 + $urandom_range(8));
-        while (!lookup_rst) @(posedge lookup_clk);
-        while (lookup_rst) @(posedge lookup_clk);
-        void'(check_torn($sformatf("%s, reset at %0d", what, offset)));
-      end
-      wait_operation(20000, done);
-      if (done) void'(compare_traced($sformatf("%s, reset at %0d", what, offset)));
-      after = queue_lookup_first(offset % PORT_COUNT, index);
-      settle(20000);
-      if (done && opcode == OP_INSERT && op.expect_status == int'(ST_INSERTED) && (!after.decided || !after.drop))
-        fail($sformatf("%s, reset at %0d: %017h passes after its insert completed", what, offset, key));
-      if (done && opcode == OP_DELETE && (!after.decided || after.drop))
-        fail($sformatf("%s, reset at %0d: %017h drops after its delete completed", what, offset, key));
-      if (done && check_moved) begin
-        lookup_record moved;
-        moved = queue_lookup_first((offset + 1) % PORT_COUNT, pool_index_of(moved_key));
-        settle(20000);
-        if (!moved.decided || !moved.drop)
-          fail($sformatf("%s, reset at %0d: the moved key %017h passes after the insert completed", what, offset,
-                         moved_key));
-      end
-      record_traces = 1'b0;
-      compare_on_completion = 1'b1;
-      second_republish_limit = 46;
-    endtask
-
-    static task reset_sweep(input string what, input int kind, input scenario_t scenario, input int anchor,
-                               input bit sram_offset, input int first_offset, input int step, input int limit);
-      bit in_window;
-      int runs;
-      int outcomes [9];
-      string outcome_text;
-      // Loops that wait use no break: Verilator 5.046 skips the rest of such a loop's body
-      runs = 0;
-      in_window = 1'b1;
-      foreach (outcomes[i]) outcomes[i] = 0;
-      for (int offset = first_offset; offset < limit && in_window; offset += step) begin
-        key_t key;
-        logic [OPCODE_W-1:0] opcode;
-        key = build_scenario(scenario, opcode);
-        reset_during(kind, opcode, key, 4000, anchor, offset, sram_offset, what, in_window);
-        if (in_window) begin
-          runs = runs + 1;
-          if (last_op != null && last_op.status >= 0 && last_op.status < 9)
-            outcomes[last_op.status] = outcomes[last_op.status] + 1;
-        end
-      end
-      outcome_text = "";
-      foreach (outcomes[i])
-        if (outcomes[i] > 0) outcome_text = {outcome_text, $sformatf(", %0d %s", outcomes[i], status_name(i))};
-      note($sformatf("%s: %0d resets up to the completion%s", what, runs, outcome_text));
-      if (runs == 0) fail($sformatf("%s: no reset fell inside the operation", what));
-    endtask
-
     // reset_before_completion: an SRAM-side reset at every cycle from an insert's first placed
     // access to its completion; the completion never comes before the fences, and the key drops
     static task test_reset_before_completion();
@@ -1465,53 +1604,6 @@
       check_moved = 1'b0;
       void'(compare_image(1'b1, "after lookup_reset_mid_operation"));
       end_test();
-    endtask
-
-    // Reset one port's stream as a lost link does: its frames are lost, its lookups flushed, and
-    // its epoch steps and its sequence restarts when the reset ends
-    static task reset_port(input int port_index, input int hold_cycles);
-      port_dropping[port_index] = 1'b1;
-      port_reset_request[port_index] = 1'b1;
-      while (!port_rst[port_index]) @(posedge core_clk);
-      presented[port_index] = null;
-      pending[port_index].delete();
-      foreach (in_flight[port_index][i]) begin
-        in_flight[port_index][i].flushed = 1'b1;
-        flushed_records.push_back(in_flight[port_index][i]);
-      end
-      in_flight[port_index].delete();
-      foreach (delivering[port_index][i]) flushed_records.push_back(delivering[port_index][i]);
-      delivering[port_index].delete();
-      repeat (hold_cycles) @(posedge core_clk);
-      port_reset_request[port_index] = 1'b0;
-      while (port_rst[port_index]) @(posedge core_clk);
-      port_epoch[port_index] = port_epoch[port_index] + 1'b1;
-      port_seq[port_index] = '0;
-      port_dropping[port_index] = 1'b0;
-    endtask
-
-    // Fill a port's decision FIFO while its core side reads nothing, then hold one more lookup
-    // of a key undecided in the engine
-    static task hold_port_with(input int port_index, input int pool_index, output lookup_record held);
-      longint start;
-      decision_hold[port_index] = 1'b1;
-      request_gap[port_index] = 0;
-      for (int i = 0; i < 16; i++) queue_lookup(port_index, pool_pick(KIND_CLEAN));
-      start = lookup_cycle;
-      while ((decision_wr_ready[port_index] || in_flight[port_index].size() != 0) && lookup_cycle - start < 5000)
-        @(posedge lookup_clk);
-      if (decision_wr_ready[port_index]) fail($sformatf("port %0d decision FIFO did not fill", port_index));
-      queue_lookup(port_index, pool_index);
-      start = lookup_cycle;
-      held = null;
-      while (held == null && lookup_cycle - start < 5000) begin
-        @(posedge lookup_clk);
-        if (in_flight[port_index].size() > 0)
-          if (in_flight[port_index][0].taken) held = in_flight[port_index][0];
-      end
-      repeat (60) @(posedge lookup_clk);
-      if (held == null) fail($sformatf("port %0d: the held lookup was not taken", port_index));
-      else if (held.decided) fail($sformatf("port %0d: the held lookup was not kept undecided", port_index));
     endtask
 
     // lookup_straddles_ack: a lookup of K that read the filter before K's insert holds its
@@ -1730,16 +1822,6 @@
       end_test();
     endtask
 
-    // Keep lookups running on every port until the held operation completes
-    static task traffic_until_done(input int gap_core_cycles);
-      for (int p = 0; p < PORT_COUNT; p++) request_gap[p] = gap_core_cycles;
-      while (held_op != null) begin
-        for (int p = 0; p < PORT_COUNT; p++)
-          if (pending[p].size() < 4) queue_lookup(p, pick_mixed_key());
-        repeat (200) @(posedge lookup_clk);
-      end
-    endtask
-
     // Full REBUILD and CLEAR at full geometry with lookups running, compared word for word with
     // the model at their completions. Each takes millions of lookup_clk cycles.
     static task test_rebuild();
@@ -1772,59 +1854,6 @@
       for (int i = 0; i < 40; i++) queue_lookup(i % PORT_COUNT, pool_pick(KIND_BLOCKED));
       settle(20000);
       end_test();
-    endtask
-
-    static task sweep_interrupted(input logic [OPCODE_W-1:0] opcode, input int run_cycles);
-      longint writes_at_pins;
-      int swept;
-      int torn;
-      int resynced;
-      longint start;
-      for (int b = 0; b < BANK_COUNT; b++)
-        for (int address = 0; address < BANK_WORDS; address++) snapshot[b][address] = sram_word(b, address);
-      enforcing = 1'b0;
-      compare_on_completion = 1'b0;
-      send_operation(opcode, '0, 0);
-      fork
-        traffic_until_done(100);
-      join_none
-      writes_at_pins = pin_write_count;
-      start = lookup_cycle;
-      while (held_op != null && lookup_cycle - start < longint'(run_cycles)) @(posedge lookup_clk);
-      if (held_op == null) fail($sformatf("%s completed within %0d cycles", opcode_name(opcode), run_cycles));
-      writes_at_pins = pin_write_count - writes_at_pins;
-      core_reset(20);
-      swept = 0;
-      torn = 0;
-      resynced = 0;
-      for (int b = 0; b < BANK_COUNT; b++)
-        for (int address = 0; address < BANK_WORDS; address++) begin
-          logic [SRAM_DATA_W-1:0] actual;
-          logic [SRAM_DATA_W-1:0] swept_value;
-          actual = sram_word(b, address);
-          if (address < int'(BUCKET_BASE)) swept_value = FILTER_WORD_EMPTY;
-          else if (opcode == OP_CLEAR) swept_value = address[0] ? ENTRY_WORD1_EMPTY : ENTRY_WORD0_EMPTY;
-          else swept_value = snapshot[b][address];
-          if (actual != snapshot[b][address]) begin
-            swept++;
-            if (actual != swept_value) begin
-              torn++;
-              if (torn <= 8)
-                fail($sformatf("%s cut short: bank %0d word %06h is %09h, was %09h, the sweep writes %09h",
-                               opcode_name(opcode), b, address, actual, snapshot[b][address], swept_value));
-            end
-          end
-          if (actual !== model_word(b, address)) begin
-            shun_model_write_word(model, b, address, 64'(actual));
-            resynced++;
-          end
-        end
-      note($sformatf("%s cut short after %0d lookup cycles: %0d writes at the pins, %0d words changed, %0d torn, model resynchronized on %0d words",
-                     opcode_name(opcode), run_cycles, writes_at_pins, swept, torn, resynced));
-      if (writes_at_pins == 0) fail($sformatf("%s wrote nothing before the core reset", opcode_name(opcode)));
-      compare_on_completion = 1'b1;
-      for (int i = 0; i < 40; i++) queue_lookup(i % PORT_COUNT, pick_mixed_key());
-      settle(20000);
     endtask
 
     static task test_rebuild_interrupted();

@@ -14,7 +14,7 @@
   logic [SRAM_DATA_W-1:0] trace_data[$];
   logic [SRAM_DATA_W-1:0] trace_before[$];
 
-  // Operation start in the lookup domain: the model runs it once, at its first start
+  // Keep the model's program of each operation, for the reset sweeps
   bit record_traces = 1'b0;
 
   // Aging deletes the testbench expects, from the scan reads it has seen
@@ -187,9 +187,7 @@
     scan_count[1] = 0;
   end
 
-  // Compare both banks with the model. A relaxed compare accepts filter words whose
-  // counters are all at least the model's, as a replay leaves them, and copies them
-  // into the model.
+  // A replay can leave counters above the model's, never below, and every lane with good parity
   function automatic bit counters_at_least(input logic [SRAM_DATA_W-1:0] actual,
                                            input logic [SRAM_DATA_W-1:0] expected);
     for (int lane = 0; lane < 4; lane++) begin

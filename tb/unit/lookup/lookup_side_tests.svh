@@ -27,9 +27,7 @@
     return SRAM_DATA_W'(1) << (9 * lane + 8);
   endfunction
 
-  // Fill a key's four home slots and, for full_levels levels, the other bucket of every entry
-  // met, so that an insert of the key needs full_levels + 1 moves, or finds no room when
-  // full_levels reaches the move limit
+  // Node of a move tree
   typedef struct {
     int bank_index;
     int bucket;
@@ -60,14 +58,13 @@
     endcase
   endfunction
 
-  // Sweep a reset over every offset of an operation until the offset passes its completion
+  // Scenarios of the reset sweeps
   typedef enum int {
     SCENARIO_INSERT,
     SCENARIO_DELETE,
     SCENARIO_RETIRE,
     SCENARIO_MOVE
   } scenario_t;
-
 
   // Core reset: every domain is reset, the held operation is lost with its completion, and
   // every port's stream restarts
@@ -101,9 +98,7 @@
     end
   endtask
 
-  // REBUILD or CLEAR cut short by a core reset in mid-sweep with lookups running: every word
-  // of both banks keeps its old value or holds the one the sweep writes there, and the model
-  // then takes the parts' image
+  // Both banks before a sweep is cut short
   logic [SRAM_DATA_W-1:0] snapshot [BANK_COUNT][BANK_WORDS];
 
   // Run
