@@ -458,6 +458,7 @@
           trace_address.push_back(address);
           trace_data.push_back(SRAM_DATA_W'(data));
           trace_before.push_back(sram_word(trace_bank_index, address));
+          traced_address[(trace_bank_index << SRAM_ADDR_W) | address] = 1'b1;
         end
       end
     endfunction
@@ -722,8 +723,8 @@
 
     // Checks
 
-    // Compare both banks with the model. A relaxed compare accepts filter words whose counters
-    // are all at least the model's, as a replay leaves them, and copies them into the model.
+    // Compare both banks with the model. A relaxed compare accepts filter words that a replayed
+    // operation wrote with counters all at least the model's, and copies them into the model.
     static function int compare_image(input bit relaxed, input string context_text);
       int mismatches;
       int resynced;
@@ -737,7 +738,8 @@
           actual = sram_word(b, address);
           expected = model_word(b, address);
           if (actual === expected) continue;
-          if (relaxed && address < int'(BUCKET_BASE) && counters_at_least(actual, expected)) begin
+          if (relaxed && address < int'(BUCKET_BASE) && traced_address.exists((b << SRAM_ADDR_W) | address) &&
+              counters_at_least(actual, expected)) begin
             shun_model_write_word(model, b, address, 64'(actual));
             resynced++;
             continue;

@@ -13,6 +13,7 @@
   int trace_address[$];
   logic [SRAM_DATA_W-1:0] trace_data[$];
   logic [SRAM_DATA_W-1:0] trace_before[$];
+  bit traced_address[int];
 
   // Keep the model's program of each operation, for the reset sweeps
   bit record_traces = 1'b0;
