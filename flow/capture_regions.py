@@ -62,3 +62,52 @@ for prefix in PADS:
     if count[prefix] == 0:
         raise RuntimeError("capture_regions: no flip-flop is fed by a %s pin" % prefix.rstrip("["))
     print("capture_regions: %d capture flip-flops boxed beside their %s pins" % (count[prefix], prefix.rstrip("[")))
+
+# Pin each capture flip-flop to the free site nearest its pin
+# With the whole design on the die, the static placer's strict legaliser can search
+# without end for a site inside a box that other slices have filled, so each
+# capture flip-flop is given its site before placement starts.
+ff_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        loc = ctx.getBelLocation(bel)
+        ff_sites.setdefault((loc.x, loc.y), []).append((loc.z, str(bel)))
+for sites in ff_sites.values():
+    sites.sort()
+
+taken = set()
+pinned = 0
+worst = 0
+for key, cell in cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    driver = None
+    for port in ("M", "DI"):
+        if port in cell.ports and cell.ports[port].net is not None:
+            candidate = cell.ports[port].net.driver.cell
+            if candidate is not None and candidate.name in pins:
+                driver = candidate.name
+    if driver is None:
+        continue
+    x, y = pins[driver]
+    if y == 0:
+        box = (x - SPAN, 1, x + SPAN, DEPTH)
+    else:
+        box = (x - DEPTH, y - SPAN, x - 1, y + SPAN)
+    tiles = sorted((abs(tx - x) + abs(ty - y), tx, ty) for (tx, ty) in ff_sites
+                   if box[0] <= tx <= box[2] and box[1] <= ty <= box[3])
+    chosen = None
+    for distance, tx, ty in tiles:
+        for z, name in ff_sites[(tx, ty)]:
+            if name not in taken:
+                chosen = name
+                break
+        if chosen:
+            worst = max(worst, distance)
+            break
+    if chosen is None:
+        raise RuntimeError("capture_regions: no free site in the box of %s" % key)
+    taken.add(chosen)
+    cell.setAttr("BEL", chosen)
+    pinned += 1
+print("capture_regions: %d capture flip-flops pinned, at most %d tiles from their pins" % (pinned, worst))
