@@ -13,7 +13,7 @@ over quad SPI while traffic runs.
 | doc/specification.rst | frame path, formats, tables, operations, resets, derived sizes and margins |
 | doc/interface.rst | every port and register, the quad-SPI protocol, operations and their collisions |
 | doc/pins_and_clocks.rst | pin and bank plan, clock and reset plan |
-| doc/timing_budget.rst | external interface timing budgets |
+| doc/timing_budget.rst | external interface timing budgets, with assumed figures marked |
 | doc/protocol_models.rst | the Murphi models of the lookup and update protocol |
 | doc/model.rst | the bit-exact C++ model, its algorithms and studies |
 | doc/design_review.rst | review table of faults, fixes and the tests that cover them |
@@ -27,25 +27,89 @@ The test command is:
 make test
 ```
 
-It runs every CI check and ends with a line `N passed, N failed`. CI calls it through `.ci/run`.
-Other targets, run outside CI:
+It runs every CI check (lint, unit and top-level testbenches, the C++ model's unit tests, the planted
+faults, synthesis of the whole design and packing for the device) and ends with a line
+`N passed, N failed`. CI calls it through `.ci/run`, which installs what it needs. Other targets, run
+outside CI:
 
 | Target | What it does |
 |---|---|
-| make model | runs both Murphi models with rumur (apt package) |
+| make model | runs both Murphi models with rumur (Debian package), each within 300 s |
+| make model-faults | runs every fault switch of the models and requires each to be caught |
 | make studies | runs the full-size model studies and writes runs/model-studies.md |
+| make top-tests | runs every named top-level test |
+| make top-coverage | line coverage of the RTL under the top-level tests |
 | make synth | synthesizes the whole design |
 | make pnr SEED=n | places and routes the whole design on the real device and package |
 | make pnr-seeds | places and routes seeds 1 to 4 side by side |
-| make bit | packs the bitstream |
+| make bit | packs the bitstream (stops while timing fails) |
 
 Build output goes to `build/`. On a development machine, make `build` a link to a cache folder so that
-results survive between checkouts.
+results survive between checkouts. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-This section is filled in from the runs recorded in runs/.
+The figures below come from commit fa54c24 for the whole-design place and route
+(runs/pnr-full-lookup.md), and from the runs named in each row. Later commits change the hold queue,
+key hashing and the return FIFO depth, and have not been placed and routed as a whole.
+
+| Item | State | Figure and run |
+|---|---|---|
+| Specification, interface, pin and clock plan, timing budgets, review table | written | doc/ |
+| Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins |
+| Murphi models, each under five minutes | met | 2,038,240 states in 86 s and 1,645,204 states in 141 s, every fault switch caught (runs/murphi-ordering.md) |
+| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md) |
+| Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
+| Update throughput, at least 100,000 a second | met on the model, estimated for the RTL | 666,765 a second on the model; about 26% busy at 100,000 a second from measured RTL cycles (doc/specification.rst, Update throughput) |
+| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met on measured parts, target met by about 7 ns | about 1,243 ns derived from measured stages (doc/specification.rst, Latency); the worst 64-byte frame seen in latency_behind_long is 848 ns (runs/lookup-budgets.md) |
+| Full RTL at full size, every unit real | built | 30,045 LUT4 sites, 16,358 flip-flops, 49 DP16KD, no multiplier (runs/pnr-full-lookup.md) |
+| core_clk 125 MHz | missed | 103.30 to 117.84 MHz on seeds 1 to 4 |
+| lookup_clk 90 MHz | missed | 79.80 to 87.74 MHz on seeds 1 to 4 |
+| sram_clk 150 MHz | missed | 132.45 to 146.69 MHz on seeds 1 to 4 |
+| rx_clk 125 MHz, capture clocks 150 MHz | met | rx_clk 149.16 MHz at worst, capture 223.66 MHz at worst |
+| Hold | not checked | nextpnr-ecp5 0.11.1 prints no hold figure |
+| CI (make test) | 36 checks | all pass but planted-faults at 6add78c, whose budget was raised afterwards (see below) |
 
 ## Known issues
 
-Every missed target, failing test and unbuilt part is listed here with its reason.
+Each entry gives the reason. The review table (doc/design_review.rst) keeps every fault with its
+state, and rows stay open until their test passes.
+
+1. **Timing is not closed.** core_clk, lookup_clk and sram_clk miss on all four seeds
+   (runs/pnr-full-lookup.md). Eleven of the twelve worst paths start at a ready or valid flag of
+   `rtl/common/async_fifo.sv`, computed from the synchronized pointer in the cycle it is used and
+   taken straight into the user's state across the die. The next run should register those flags,
+   register the lookup engine's FIFO flags, and place the crossing FIFOs near their users.
+   lookup_side alone reaches 96.67 MHz against the 120 MHz aim of a third above its clock (review row I11).
+2. **The committed flow hung in strict legalisation** on the whole design at fa54c24. The capture
+   flip-flops are now pinned to their sites before placement, as the recorded trial did, but the
+   committed flow has not yet finished a whole-design run of its own.
+3. **Reset and fault handling is incomplete.** A decision timeout does not raise a fault or pulse the
+   lookup reset (F9), a stopped lookup_clk or sram_clk does not hold their resets, a stopped rx_clk does
+   not reset its port, and sram_clk is not gated while the PLL is unlocked (F8). The top-level test
+   `domain_reset_each` fails on a QSPI write held across a core reset (I17), so rows R4, R5, S1, S5, F1,
+   F10 and I1 stay open, and `decision_timeout` fails.
+4. **External I/O timing is not checked by a tool.** nextpnr-ecp5 constrains only clock frequencies, so
+   the RGMII, SRAM and QSPI budgets rest on the figures of doc/timing_budget.rst, many of them assumed.
+   The SRAM capture phases (steps 3 and 4) keep only 0.08 to 0.10 ns of margin on those figures (I6),
+   and a bank A capture route reached 1.43 ns against the 1.4 ns budget on seed 4 (I14). The SRAM
+   output enable is one fabric flop per bank (I7). DRIVE is not applied on the 1.8 V and 2.5 V banks.
+5. **Statistics are incomplete.** Receive counters are cleared by a port reset (I8), the transmit MAC has
+   no byte counter (I15), and no lookup-side statistic reaches the host port's counters.
+6. **Measured stages exceed some derived figures.** The worst lookup takes about 54 lookup cycles against
+   51, an update search step about 32 cycles against 19, and the update engine uses 6,420 LUT4 against
+   the 5,000 estimate (I16). The customer's latency limit and operation rate still hold on that
+   arithmetic.
+7. **Release items not run.** Line coverage of 90%, the smoke test on the synthesized netlist, the
+   Icarus four-state run of the whole design, long Verilator runs at full rate, and a packed bitstream
+   (the flow stops while timing fails) are make targets that were not run to completion for this
+   commit. The `power_up_clear` top-level test needs about an hour and was not finished.
+8. **Model limits.** The Murphi models leave out CLEAR, the core reset, parity, the TTL wrap, credits
+   and move chains longer than one (doc/protocol_models.rst). The cycle model does not catch the two
+   drain switches, which the message model does catch.
+9. **Planted faults.** The table has no flow-settings row, because synthesis plus packing take about
+   two minutes per copy. F008 is caught by the host unit test only after its baseline run, so the
+   check was given a 600 s budget after the last full CI trial ended with F010 not run.
+10. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys chosen
+   against them could crowd a bucket pair. The inter-frame gap may shrink to 8 bytes, below the 12-byte
+   transmit minimum of IEEE 802.3, to absorb 200 ppm.
