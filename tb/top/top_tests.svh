@@ -65,7 +65,23 @@
 
     drain_traffic();
     drain_completions(100);
+    check_statistics();
     check_tables(1'b0, "after the smoke run");
+  endtask
+
+  // Frames received and sent per port, from the statistics counters
+  task automatic check_statistics;
+    longint unsigned received;
+    longint unsigned sent;
+    for (int p = 0; p < 4; p++) begin
+      read_statistic(16 * p + STAT_RX_FRAMES, received);
+      read_statistic(16 * p + STAT_TX_FRAMES, sent);
+      note($sformatf("port %0d: RX_FRAMES %0d, TX_FRAMES %0d", p, received, sent));
+      if (received != frames_sent[p])
+        fail($sformatf("RX_FRAMES of port %0d reads %0d, %0d frames were sent to it", p, received, frames_sent[p]));
+      if (sent != outputs_total[p])
+        fail($sformatf("TX_FRAMES of port %0d reads %0d, %0d frames left it", p, sent, outputs_total[p]));
+    end
   endtask
 
   // Traffic on every port until stopped
