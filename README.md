@@ -49,9 +49,9 @@ results survive between checkouts. Stages are redone when the content of their i
 
 ## Status
 
-The figures below come from commit fa54c24 for the whole-design place and route
-(runs/pnr-full-lookup.md), and from the runs named in each row. Later commits change the hold queue,
-key hashing and the return FIFO depth, and have not been placed and routed as a whole.
+The place-and-route figures below come from the committed flow at commit c50ccb2
+(runs/pnr-full-committed.md, seeds 1 to 4); the earlier trial at fa54c24 is runs/pnr-full-lookup.md.
+Other figures name their own runs.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -62,13 +62,13 @@ key hashing and the return FIFO depth, and have not been placed and routed as a 
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
 | Update throughput, at least 100,000 a second | met on the model, estimated for the RTL | 666,765 a second on the model; about 26% busy at 100,000 a second from measured RTL cycles (doc/specification.rst, Update throughput) |
 | Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met on measured parts, target met by about 7 ns | about 1,243 ns derived from measured stages (doc/specification.rst, Latency); the worst 64-byte frame seen in latency_behind_long is 848 ns (runs/lookup-budgets.md) |
-| Full RTL at full size, every unit real | built | 30,045 LUT4 sites, 16,358 flip-flops, 49 DP16KD, no multiplier (runs/pnr-full-lookup.md) |
-| core_clk 125 MHz | missed | 103.30 to 117.84 MHz on seeds 1 to 4 |
-| lookup_clk 90 MHz | missed | 79.80 to 87.74 MHz on seeds 1 to 4 |
-| sram_clk 150 MHz | missed | 132.45 to 146.69 MHz on seeds 1 to 4 |
-| rx_clk 125 MHz, capture clocks 150 MHz | met | rx_clk 149.16 MHz at worst, capture 223.66 MHz at worst |
+| Full RTL at full size, every unit real | built | 31,762 LUT4 sites placed, 16,358 flip-flops, 49 DP16KD, no multiplier (runs/pnr-full-committed.md) |
+| core_clk 125 MHz | missed | 99.38 to 106.12 MHz on seeds 1 to 4 |
+| lookup_clk 90 MHz | missed | 80.67 to 85.72 MHz on seeds 1 to 4 |
+| sram_clk 150 MHz | missed | 119.15 to 126.57 MHz on seeds 1 to 4 |
+| rx_clk 125 MHz, capture clocks 150 MHz | met | rx_clk 147.30 MHz at worst, capture 252.40 MHz at worst |
 | Hold | not checked | nextpnr-ecp5 0.11.1 prints no hold figure |
-| CI (make test) | 36 checks | all pass but planted-faults at 6add78c, whose budget was raised afterwards (see below) |
+| CI (make test) | 36 checks | a clean clone of 5402e5f through .ci/run, see runs/ci-trial.md |
 
 ## Known issues
 
@@ -76,14 +76,14 @@ Each entry gives the reason. The review table (doc/design_review.rst) keeps ever
 state, and rows stay open until their test passes.
 
 1. **Timing is not closed.** core_clk, lookup_clk and sram_clk miss on all four seeds
-   (runs/pnr-full-lookup.md). Eleven of the twelve worst paths start at a ready or valid flag of
+   (runs/pnr-full-committed.md, runs/pnr-full-lookup.md). Eleven of the twelve worst paths start at a ready or valid flag of
    `rtl/common/async_fifo.sv`, computed from the synchronized pointer in the cycle it is used and
    taken straight into the user's state across the die. The next run should register those flags,
    register the lookup engine's FIFO flags, and place the crossing FIFOs near their users.
    lookup_side alone reaches 96.67 MHz against the 120 MHz aim of a third above its clock (review row I11).
 2. **The committed flow hung in strict legalisation** on the whole design at fa54c24. The capture
-   flip-flops are now pinned to their sites before placement, as the recorded trial did, but the
-   committed flow has not yet finished a whole-design run of its own.
+   flip-flops are now pinned to their sites before placement, and the committed flow finishes all four
+   seeds in about 20 minutes (runs/pnr-full-committed.md).
 3. **Reset and fault handling is incomplete.** A decision timeout does not raise a fault or pulse the
    lookup reset (F9), a stopped lookup_clk or sram_clk does not hold their resets, a stopped rx_clk does
    not reset its port, and sram_clk is not gated while the PLL is unlocked (F8). The top-level test
