@@ -110,6 +110,11 @@ state, and rows stay open until their test passes.
 9. **Planted faults.** The table has no flow-settings row, because synthesis plus packing take about
    two minutes per copy. F008 is caught by the host unit test only after its baseline run, so the
    check was given a 600 s budget after the last full CI trial ended with F010 not run.
-10. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys chosen
+10. **Requests accepted into a lookup side in reset.** Each request FIFO keeps accepting for 2 to 3
+   core cycles after the lookup side enters reset, and those requests are lost (812 in the lookup-side
+   unit test). Bypass is already forced, so no frame waits on them, but it breaks the rule that no
+   port accepts a transfer while the logic behind it is in reset. The REBUILD and CLEAR sweeps at full
+   length pass only outside CI (make unit-lookup-full, about 29 minutes).
+11. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys chosen
    against them could crowd a bucket pair. The inter-frame gap may shrink to 8 bytes, below the 12-byte
    transmit minimum of IEEE 802.3, to absorb 200 ppm.
