@@ -113,10 +113,10 @@ top-coverage: $(TOP_TB_COVERAGE)/sim/Vtop_tb
 # Smoke test on the synthesized netlist, outside CI
 # The netlist is made by the flow's synthesis script with a keep attribute on
 # the two flags that the testbench forces, so that their nets keep their names.
-# Yosys ships no models of IDDRX1F, ODDRX1F and DELAYG, and Verilator rejects its
-# TRELLIS_IO, so stand-ins from tb/top are read first and take their place
-# (the later definitions are dropped, hence -Wno-MODDUP). The PLL is the model of
-# tb/models/ecp5.
+# Yosys ships no models of IDDRX1F, ODDRX1F and DELAYG, its DP16KD has no
+# behaviour, and Verilator rejects its TRELLIS_IO, so stand-ins from tb/top are
+# read first and take their place (the later definitions are dropped, hence
+# -Wno-MODDUP). The PLL is the model of tb/models/ecp5.
 TOP_TB_NETLIST := $(TOP_TB_BUILD)/netlist
 TOP_TB_YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5
 
@@ -129,7 +129,7 @@ $(TOP_TB_NETLIST)/shun_top_netlist.v: flow/synth.ys flow/ecp5_cells.sv flow/file
 	mv $@.partial $@
 
 $(TOP_TB_NETLIST)/sim/Vtop_tb: $(TOP_TB_NETLIST)/shun_top_netlist.v tb/top/netlist_probes.py \
-		tb/top/ecp5_io_standin.sv $(TOP_TB_BENCH) $(TOP_TB_INCLUDES) $(TOP_TB_CXX) tb/top/top_tb.vlt \
+		tb/top/ecp5_standin.sv $(TOP_TB_BENCH) $(TOP_TB_INCLUDES) $(TOP_TB_CXX) tb/top/top_tb.vlt \
 		$(TOP_TB_MODEL_CXX) $(TOP_TB_MODEL_HEADERS)
 	$(PYTHON) tb/top/netlist_probes.py --netlist $< --out $(TOP_TB_NETLIST)/netlist_probes.svh
 	@echo "top-netlist-smoke: building the netlist testbench with Verilator"
@@ -139,7 +139,7 @@ $(TOP_TB_NETLIST)/sim/Vtop_tb: $(TOP_TB_NETLIST)/shun_top_netlist.v tb/top/netli
 		+define+TOP_TB_NETLIST $(TOP_TB_DEFINES) \
 		-CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath model/dpi)" \
 		-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-		-Wno-MODDUP tb/top/top_tb.vlt rtl/shun_pkg.sv $< tb/top/ecp5_io_standin.sv $(TOP_TB_YOSYS_CELLS)/cells_sim.v \
+		-Wno-MODDUP tb/top/top_tb.vlt rtl/shun_pkg.sv $< tb/top/ecp5_standin.sv $(TOP_TB_YOSYS_CELLS)/cells_sim.v \
 		tb/models/ecp5/EHXPLLL.sv tb/models/rgmii_phy.sv tb/models/zbt_sram.sv $(TOP_TB_BENCH) \
 		$(abspath $(TOP_TB_CXX)) $(addprefix $(CURDIR)/,$(TOP_TB_MODEL_CXX)) --Mdir $(TOP_TB_NETLIST)/sim \
 		> $(TOP_TB_NETLIST)/build.log 2>&1 || { tail -40 $(TOP_TB_NETLIST)/build.log; exit 1; }
