@@ -87,7 +87,7 @@ state, and rows stay open until their test passes.
 3. **Reset and fault handling is incomplete.** A decision timeout does not raise a fault or pulse the
    lookup reset (F9), a stopped lookup_clk or sram_clk does not hold their resets, a stopped rx_clk does
    not reset its port, and sram_clk is not gated while the PLL is unlocked (F8). The top-level test
-   `domain_reset_each` fails on a QSPI write held across a core reset (I17), so rows R4, R5, S1, S5, F1,
+   `domain_reset_each` fails on a QSPI frame held across a device reset (I17), so rows R4, R5, S1, S5, F1,
    F10 and I1 stay open, and `decision_timeout` fails.
 4. **External I/O timing is not checked by a tool.** nextpnr-ecp5 constrains only clock frequencies, so
    the RGMII, SRAM and QSPI budgets rest on the figures of doc/timing_budget.rst, many of them assumed.
@@ -100,10 +100,10 @@ state, and rows stay open until their test passes.
    51, an update search step about 32 cycles against 19, and the update engine uses 6,420 LUT4 against
    the 5,000 estimate (I16). The customer's latency limit and operation rate still hold on that
    arithmetic.
-7. **Release items not run.** Line coverage of 90%, the smoke test on the synthesized netlist, the
-   Icarus four-state run of the whole design, long Verilator runs at full rate, and a packed bitstream
-   (the flow stops while timing fails) are make targets that were not run to completion for this
-   commit. The `power_up_clear` top-level test needs about an hour and was not finished.
+7. **Release items.** Line coverage is 91.9% and the netlist smoke test passes, with stand-in models for
+   cells that Yosys does not model usably (runs/top-tests.md). Long Verilator runs at full rate and a
+   packed bitstream (the flow stops while timing fails) were not run for this commit. Of the named
+   top-level tests, domain_reset_each and decision_timeout fail (item 3).
 8. **Model limits.** The Murphi models leave out CLEAR, the core reset, parity, the TTL wrap, credits
    and move chains longer than one (doc/protocol_models.rst). The cycle model does not catch the two
    drain switches, which the message model does catch.
