@@ -154,22 +154,6 @@ package shun_pkg;
     return key[KEY_W-1:LOW_W];
   endfunction
 
-  // Counter nibble 2k in bits 9k+3:9k, nibble 2k+1 in bits 9k+7:9k+4, odd parity in bit 9k+8
-  function automatic logic [3:0] counter_get(input logic [SRAM_DATA_W-1:0] word,
-                                             input logic [COUNTER_SEL_W-1:0] counter);
-    // Select by case so synthesis infers no multiplier for the lane offset
-    case (counter)
-      3'd0: return word[3:0];
-      3'd1: return word[7:4];
-      3'd2: return word[12:9];
-      3'd3: return word[16:13];
-      3'd4: return word[21:18];
-      3'd5: return word[25:22];
-      3'd6: return word[30:27];
-      default: return word[34:31];
-    endcase
-  endfunction
-
   // Nine-bit lane of a filter word, selected without a multiplier
   function automatic logic [8:0] filter_lane(input logic [SRAM_DATA_W-1:0] word, input logic [1:0] lane);
     case (lane)
@@ -178,6 +162,14 @@ package shun_pkg;
       2'd2: return word[26:18];
       default: return word[35:27];
     endcase
+  endfunction
+
+  // Counter nibble 2k in bits 9k+3:9k, nibble 2k+1 in bits 9k+7:9k+4, odd parity in bit 9k+8
+  function automatic logic [3:0] counter_get(input logic [SRAM_DATA_W-1:0] word,
+                                             input logic [COUNTER_SEL_W-1:0] counter);
+    logic [8:0] lane;
+    lane = filter_lane(word, counter[2:1]);
+    return counter[0] ? lane[7:4] : lane[3:0];
   endfunction
 
   function automatic logic [SRAM_DATA_W-1:0] filter_parity_fill(input logic [SRAM_DATA_W-1:0] word);
