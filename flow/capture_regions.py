@@ -37,6 +37,7 @@ max_x = max(x for x, _ in pins.values())
 
 # Box each flip-flop that a data pin feeds directly
 count = {prefix: 0 for prefix in PADS}
+boxed = []
 for key, cell in cells:
     if cell.type != "TRELLIS_FF":
         continue
@@ -56,6 +57,7 @@ for key, cell in cells:
         region = "capture_" + key
         ctx.createRectangularRegion(region, *box)
         ctx.constrainCellToRegion(key, region)
+        boxed.append((cell, key, (x, y), box))
         count[driver.name[:len(PADS[0])]] += 1
 
 for prefix in PADS:
@@ -76,24 +78,8 @@ for sites in ff_sites.values():
     sites.sort()
 
 taken = set()
-pinned = 0
 worst = 0
-for key, cell in cells:
-    if cell.type != "TRELLIS_FF":
-        continue
-    driver = None
-    for port in ("M", "DI"):
-        if port in cell.ports and cell.ports[port].net is not None:
-            candidate = cell.ports[port].net.driver.cell
-            if candidate is not None and candidate.name in pins:
-                driver = candidate.name
-    if driver is None:
-        continue
-    x, y = pins[driver]
-    if y == 0:
-        box = (x - SPAN, 1, x + SPAN, DEPTH)
-    else:
-        box = (x - DEPTH, y - SPAN, x - 1, y + SPAN)
+for cell, key, (x, y), box in boxed:
     tiles = sorted((abs(tx - x) + abs(ty - y), tx, ty) for (tx, ty) in ff_sites
                    if box[0] <= tx <= box[2] and box[1] <= ty <= box[3])
     chosen = None
@@ -109,5 +95,4 @@ for key, cell in cells:
         raise RuntimeError("capture_regions: no free site in the box of %s" % key)
     taken.add(chosen)
     cell.setAttr("BEL", chosen)
-    pinned += 1
-print("capture_regions: %d capture flip-flops pinned, at most %d tiles from their pins" % (pinned, worst))
+print("capture_regions: %d capture flip-flops pinned, at most %d tiles from their pins" % (len(boxed), worst))
