@@ -752,17 +752,29 @@ module lookup_engine
   // A staged decision that its port's flush discards is counted here, because
   // its entry is marked decided before the registered flush reaches it. Either
   // way an entry is counted only while undecided, so never twice.
+  // The flushed entries are registered before they are counted, and counted in
+  // groups of four, because a chain of sixteen adders behind the flush logic set
+  // lookup_clk in the whole design.
   logic staged_discard;
   logic [ENTRIES-1:0] flush_counted;
+  logic [ENTRIES-1:0] flush_event;
+  logic [ENTRIES/4-1:0][2:0] flushed_group;
   logic [4:0] flushed_count;
 
   assign staged_discard = staged_done && (dec_in_reset[staged_port] || port_flush[staged_port]);
   assign flush_counted = ~decided & (flush_now | (staged_discard ? staged_onehot : '0));
 
+  always_ff @(posedge lookup_clk or posedge lookup_rst)
+    if (lookup_rst) flush_event <= '0;
+    else flush_event <= flush_counted;
+
   always_comb begin
     flushed_count = '0;
-    for (int e = 0; e < ENTRIES; e++)
-      flushed_count = flushed_count + 5'(flush_counted[e]);
+    for (int g = 0; g < ENTRIES / 4; g++) begin
+      flushed_group[g] = 3'(flush_event[4 * g]) + 3'(flush_event[4 * g + 1]) +
+                         3'(flush_event[4 * g + 2]) + 3'(flush_event[4 * g + 3]);
+      flushed_count = flushed_count + 5'(flushed_group[g]);
+    end
   end
 
   // Register each cycle's events before adding them, to keep the counters'
