@@ -171,13 +171,39 @@ module host_port
                     || write_data[19:16] == OP_CLEAR;
     command_in.rebuild = write_data[19:16] == OP_REBUILD;
   end
-  assign command_push = (write_valid && write_word == REG_OP_COMMAND) && !command_full;
+  // Register the command write, then the command on its way into the FIFO
+  // The register decode, the free-place count and the LUT RAM write enable then
+  // sit on three sides of two flops. command_space already counts a command in
+  // the second register, so the FIFO never sees more than it has room for. A
+  // QSPI write takes well over a microsecond, so no other register write can
+  // fall between the two.
+  logic command_write;
+  command_t command_next;
+  logic command_stored;
+  command_t command_store;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      command_write <= 1'b0;
+      command_stored <= 1'b0;
+    end else begin
+      command_write <= write_valid && write_word == REG_OP_COMMAND;
+      command_stored <= command_push;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    command_next <= command_in;
+    command_store <= command_next;
+  end
+
+  assign command_push = command_write && !command_full;
 
   host_fifo #(.WIDTH($bits(command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
     .clk(core_clk),
     .rst(core_rst),
-    .push(command_push),
-    .push_data(command_in),
+    .push(command_stored),
+    .push_data(command_store),
     .pop(command_pop),
     .head(command_head),
     .empty(command_empty),
@@ -419,8 +445,9 @@ module host_port
         staged_key[64] <= write_data[31];
         staged_ttl <= write_data[23:0];
       end
-      if ((write_valid && write_word == REG_OP_COMMAND)) begin
+      if ((write_valid && write_word == REG_OP_COMMAND))
         staged_command <= write_data[19:0];
+      if (command_write) begin
         if (command_full)
           dropped_count <= dropped_count + 1'b1;
         else
