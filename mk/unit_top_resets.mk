@@ -12,7 +12,7 @@ check-unit-top-resets:
 	$(call unit_icarus,$(UNIT_TOP_RESETS_BUILD)/good,top_resets_tb,$(UNIT_TOP_RESETS_SRC),)
 	@echo "unit-top-resets: a reset controller with no lookup-side hold must fail"
 	@mkdir -p $(UNIT_TOP_RESETS_BUILD)/fault
-	sed 's/request_hold <= core_cause || hold_next\[LOOKUP\] || hold_next\[SRAM\];/request_hold <= core_cause;/' \
+	sed 's/request_hold <= core_cause || hold_next\[LOOKUP\] || hold_next\[SRAM\] || !pll_lock_core;/request_hold <= core_cause;/' \
 		rtl/top/reset_ctrl.sv > $(UNIT_TOP_RESETS_BUILD)/fault/reset_ctrl.sv
 	@! cmp -s rtl/top/reset_ctrl.sv $(UNIT_TOP_RESETS_BUILD)/fault/reset_ctrl.sv \
 		|| { echo "unit-top-resets: the planted fault changed nothing"; exit 1; }

@@ -118,9 +118,18 @@ module reset_ctrl
   logic [TARGETS-1:0] hold_next;
   logic [TARGETS-1:0] reset_next;
 
-  assign cause[PORT_COUNT-1:0] = reset_port | ~link_up | rx_stopped;
-  assign cause[LOOKUP] = reset_lookup || lookup_stopped || decision_timeout || !pll_lock_core;
-  assign cause[SRAM] = reset_sram || sram_stopped || !pll_lock_core;
+  // Register the causes, which arrive from across the die
+  // A lost lock also raises request_hold directly below, so the writers into
+  // the lookup side stop as early as they did without this register.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      cause <= '0;
+    end else begin
+      cause[PORT_COUNT-1:0] <= reset_port | ~link_up | rx_stopped;
+      cause[LOOKUP] <= reset_lookup || lookup_stopped || decision_timeout || !pll_lock_core;
+      cause[SRAM] <= reset_sram || sram_stopped || !pll_lock_core;
+    end
+  end
 
   typedef enum logic [1:0] {IDLE, HOLD, RESET} phase_t;
 
@@ -176,7 +185,7 @@ module reset_ctrl
       request_hold <= 1'b1;
       port_hold <= '1;
     end else begin
-      request_hold <= core_cause || hold_next[LOOKUP] || hold_next[SRAM];
+      request_hold <= core_cause || hold_next[LOOKUP] || hold_next[SRAM] || !pll_lock_core;
       port_hold <= {PORT_COUNT{core_cause}} | hold_next[PORT_COUNT-1:0];
     end
   end
