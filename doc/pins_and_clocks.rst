@@ -145,31 +145,41 @@ outputs, with four balls spare.
 Floorplan
 ~~~~~~~~~
 
-``flow/floorplan.py`` runs before placement, after the SRAM capture flip-flops are pinned, and
-keeps six groups of logic cells inside boxes. Tiles are counted from X0 at the left edge and Y0 at
-the top edge.
+No region constraint is applied. Only the pins and the cells that the LPF names are fixed, and the
+placer puts every unit beside its pins or its partner, as the table shows for the routed design of
+seed 1 at be6509f (``runs/pnr-floorplan-ab.md``). Tiles are counted from X0 at the left edge and Y0
+at the top edge, and each figure is the median of the unit's placed cells.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Cells
-     - Box
-   * - request_0 to request_3
-     - key hashing of port k and the request FIFO that it writes
-     - X28 to X62, in rows Y50 to Y61, Y62 to Y73, Y38 to Y49 and Y26 to Y37 for ports 0 to 3
-   * - ports_01
-     - the rest of ports 0 and 1, with their decision FIFOs and counters
-     - X2 to X62, Y50 to Y93
-   * - ports_23
-     - the rest of ports 2 and 3, with their decision FIFOs and counters
-     - X2 to X62, Y10 to Y49
+   * - Unit
+     - Pins or partner
+     - Median tile
+   * - port receive and transmit streams
+     - RGMII pins at X0, Y14 to Y77
+     - X22 to X55
+   * - key hashing and the request FIFO it writes
+     - the lookup engine at X85
+     - X48 to X70, with each FIFO within 13 columns of its key hashing
+   * - lookup engine
+     - both bank schedulers
+     - X85, Y38
+   * - SRAM controller and return FIFO of bank A
+     - right edge, X126
+     - X121 to X123
+   * - SRAM controller and return FIFO of bank B
+     - top edge, Y0
+     - Y7 to Y9
+   * - update engine
+     - bank B and the PLL in the upper right
+     - X108, Y21
 
-A cell belongs to a box by the start of its name. Cells that must be placed together (a carry
-chain, a LUT RAM, a flip-flop fed at DI with its LUT) take the innermost box of their named
-members, and the step stops if a box needs more than 60 % of any type of site inside it. The SRAM
-controllers, the lookup side and the host port are placed freely. The controllers settle beside
-their pins, and a box for the host port showed no gain on the one seed tried (``runs/floorplan.md``).
+Boxes for the request FIFOs and the port pairs were used while the crossing FIFOs decoded their
+flags in the cycle of use, and they gained 8 to 10 MHz of core_clk then (``runs/floorplan.md``).
+With the flags registered they no longer help: at be6509f one seed of four met every clock with the
+boxes and two without them, and the boxes had twice kept nextpnr's strict legaliser searching for
+over 30 minutes (``runs/pnr-hold-queue.md``). They were removed.
 
 Drive settings
 ~~~~~~~~~~~~~~

@@ -12,7 +12,6 @@ FLOW_REPORT := $(PYTHON) flow/report.py
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 8
 PNR_TIMEOUT ?= 90m
 PNR_SEEDS ?= 1 2 3 4
-FLOW_FLOORPLAN ?= flow/floorplan.py
 
 # Clock targets that the routed design must show
 FLOW_CLOCKS := osc_clk=125 rgmii_rxc[0]=125 rgmii_rxc[1]=125 rgmii_rxc[2]=125 rgmii_rxc[3]=125 \
@@ -39,11 +38,11 @@ pnr: pnr-top
 pnr-top: $(if $(PNR_NO_SYNTH),,synth)
 	@mkdir -p $(PNR_DIR)
 	@status=0; ROUTE_DELAYS=$(PNR_DIR)/route_delays.json $(FLOW_STAGE) --name pnr-s$(SEED) \
-		--inputs $(FLOW_JSON) $(FLOW_LPF) flow/route_delays.py $(FLOW_FLOORPLAN) \
+		--inputs $(FLOW_JSON) $(FLOW_LPF) flow/route_delays.py \
 		--outputs $(PNR_DIR)/shun_top.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
 		$(PNR_DIR)/route_delays.json --console $(PNR_DIR)/nextpnr.console -- \
 		timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_JSON) --lpf $(FLOW_LPF) \
-		--placer static --seed $(SEED) --threads 1 $(addprefix --pre-place ,$(FLOW_FLOORPLAN)) \
+		--placer static --seed $(SEED) --threads 1 \
 		--post-route flow/route_delays.py \
 		--textcfg $(PNR_DIR)/shun_top.config \
 		--report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
