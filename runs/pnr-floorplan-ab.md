@@ -1,0 +1,45 @@
+# Whole design at be6509f, with and without the floorplan regions
+
+Commit be6509f merges the hold queue whose release decision comes from flip-flops
+(runs/pnr-hold-queue.md) into the tree of the CI trial. `make pnr-seeds PNR_TIMEOUT=35m` ran on it
+twice side by side, once as committed and once with `FLOW_FLOORPLAN=` (no `--pre-place` step, LPF
+unchanged), each from its own synthesis of the same sources: 22,829 LUT4, 2,073 CCU2C, 887
+TRELLIS_DPR16X4, 18,766 TRELLIS_FF and 51 DP16KD, 34,011 TRELLIS_COMB after packing. Every run
+finished in 12 to 15 minutes, none stalled in legalisation, none reported a hold violation, and
+flow/check_sram_io.py passed on all eight.
+
+| Seed | Floorplan | core_clk (125) | lookup_clk (90) | sram_clk (150) | worst rx_clk (125) |
+|---|---|---|---|---|---|
+| 1 | regions | **124.83** | **88.16** | 158.73 | 153.33 |
+| 2 | regions | 130.12 | 91.02 | 163.05 | 156.99 |
+| 3 | regions | **121.33** | 93.54 | **144.03** | 152.56 |
+| 4 | regions | **121.52** | 93.46 | 150.51 | 148.37 |
+| 1 | none | 126.92 | 104.69 | 150.08 | 159.87 |
+| 2 | none | **122.38** | **83.89** | **149.21** | 162.02 |
+| 3 | none | 129.05 | 97.02 | 153.40 | 170.74 |
+| 4 | none | **120.48** | **89.28** | 150.65 | 149.41 |
+
+Without the regions, seeds 1 and 3 meet every clock, which would satisfy the release rule on this
+netlist, but four of the eight runs end within 1% of a target, so the result would not survive the
+next change. The regions no longer buy anything: they were drawn when the request FIFOs' flags were
+decoded in the cycle of use (runs/floorplan.md), and those flags are now registered.
+
+## Where the failing paths end
+
+Endpoints above 90% of the period, grouped by unit (runs/endpoints.py's grouping), over the runs
+without regions:
+
+| Clock | Unit | Worst arrival | Cause read from the path |
+|---|---|---|---|
+| lookup_clk | lookup.engine | 11.92 ns | `flushed_count`: sixteen chained adders behind the flush logic, 12 to 13 LUT levels, added with the statistics fix of 8d7226d |
+| lookup_clk | bank[0] command FIFO | 10.31 ns | the bank scheduler's credit into the command write enable, 7 levels |
+| sram_clk | bank[0] and bank[1] return FIFOs | 6.70 ns | the crossing FIFO's write-side ready: gray decode, subtract, compare and the user's write |
+| core_clk | host command FIFO | 8.30 ns | register write decode into the LUT RAM write enable and the FIFO level, with 4.3 ns on two nets |
+| core_clk | transmit MAC | 8.16 ns | `take` and `pop` decoded from the transmit state in the cycle of use |
+| core_clk | request FIFOs | 7.88 ns | the crossing FIFO's write-side ready, as for the return FIFOs |
+| core_clk | resets | 7.75 ns | the PLL lock synchronizer through the lookup sequence to `request_hold`, 6.2 ns of routing |
+| core_clk | lookup counters' increment FIFO | 7.68 ns | not yet read |
+
+The lookup_clk loss between a7763ed (102.74 to 113.20 MHz) and 8d7226d (90.33 and 93.85 MHz) comes
+from the first row: the flushed count's adder chain is the worst lookup_clk path on seven of the
+eight runs. Each row is taken up in the runs that follow.
