@@ -43,3 +43,43 @@ without regions:
 The lookup_clk loss between a7763ed (102.74 to 113.20 MHz) and 8d7226d (90.33 and 93.85 MHz) comes
 from the first row: the flushed count's adder chain is the worst lookup_clk path on seven of the
 eight runs. Each row is taken up in the runs that follow.
+
+## Where the placer put each unit without the regions
+
+Seed 1 without regions, from the routed JSON: the number of placed cells whose name starts with
+the unit's prefix, and the median and 10 to 90% range of their tiles (X from the left edge, Y from
+the top edge).
+
+| Unit | Cells | X median (10 to 90%) | Y median (10 to 90%) |
+|---|---|---|---|
+| port[0].receive.hash | 1654 | 59 (49 to 67) | 51 (44 to 55) |
+| port[1].receive.hash | 1637 | 70 (58 to 76) | 60 (54 to 63) |
+| port[2].receive.hash | 1629 | 48 (41 to 56) | 37 (32 to 42) |
+| port[3].receive.hash | 1649 | 65 (57 to 73) | 25 (20 to 29) |
+| crossing[0].request_fifo | 657 | 67 (42 to 73) | 47 (36 to 50) |
+| crossing[1].request_fifo | 636 | 70 (50 to 77) | 48 (45 to 51) |
+| crossing[2].request_fifo | 663 | 61 (42 to 69) | 41 (32 to 44) |
+| crossing[3].request_fifo | 657 | 65 (44 to 73) | 33 (31 to 35) |
+| port[0].receive | 1862 | 38 (30 to 49) | 64 (57 to 72) |
+| port[1].receive | 1881 | 55 (40 to 63) | 66 (61 to 71) |
+| port[2].receive | 1892 | 24 (15 to 35) | 41 (32 to 47) |
+| port[3].receive | 1857 | 39 (31 to 55) | 25 (21 to 30) |
+| port[0].transmit | 1900 | 49 (34 to 59) | 78 (73 to 81) |
+| port[1].transmit | 1911 | 27 (16 to 44) | 72 (64 to 75) |
+| port[2].transmit | 1899 | 37 (26 to 47) | 19 (15 to 23) |
+| port[3].transmit | 1906 | 22 (12 to 32) | 26 (21 to 43) |
+| crossing[0].decision_fifo | 215 | 43 (41 to 47) | 59 (40 to 66) |
+| lookup.engine | 3987 | 85 (69 to 94) | 38 (27 to 49) |
+| lookup.update | 9440 | 108 (91 to 121) | 21 (8 to 40) |
+| lookup.bank[0] | 79 | 111 (90 to 120) | 49 (48 to 56) |
+| lookup.bank[1] | 176 | 88 (79 to 108) | 48 (17 to 53) |
+| bank[0].controller | 546 | 121 (117 to 124) | 45 (26 to 62) |
+| bank[1].controller | 546 | 74 (39 to 93) | 7 (2 to 13) |
+| bank[0].return_fifo | 368 | 123 (119 to 124) | 38 (27 to 43) |
+| bank[1].return_fifo | 345 | 79 (76 to 83) | 9 (7 to 13) |
+| host | 6234 | 83 (8 to 103) | 55 (48 to 66) |
+| resets | 443 | 84 (36 to 116) | 55 (44 to 62) |
+| lookup_counts | 859 | 111 (106 to 117) | 67 (63 to 72) |
+
+The RGMII pins lie at X0 between Y14 and Y77, bank A's SRAM pins on the right edge (X126) and
+bank B's on the top edge (Y0). Every unit sits beside its pins or its partner without a box.
