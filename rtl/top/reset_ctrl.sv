@@ -120,10 +120,12 @@ module reset_ctrl
 
   // Register the causes, which arrive from across the die
   // A lost lock also raises request_hold directly below, so the writers into
-  // the lookup side stop as early as they did without this register.
+  // the lookup side stop as early as they did without this register. Every
+  // cause starts present, so that each sequence leaves the reset that the core
+  // reset gives it only once and steps no epoch twice.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      cause <= '0;
+      cause <= '1;
     end else begin
       cause[PORT_COUNT-1:0] <= reset_port | ~link_up | rx_stopped;
       cause[LOOKUP] <= reset_lookup || lookup_stopped || decision_timeout || !pll_lock_core;
