@@ -866,7 +866,7 @@ The lookup side's own counts are cleared by the lookup reset, so they cannot be 
 Its events are summed in lookup_clk, one sum per counter, and the sums are sent to core_clk
 one counter at a time, in turn, through an eight-entry crossing FIFO (``rtl/top/lookup_stats.sv``).
 The host port keeps counters 67 to 85 in a block RAM of their own and adds each sum to its 64-bit
-counter in a read-modify-write visit (``rtl/host/lookup_counters.sv``). It never subtracts, so a
+counter in a read-modify-write visit (``rtl/host/counter_memory.sv``). It never subtracts, so a
 lookup-side reset only loses the sums not yet added. The core-side scanner keeps counters 0 to 66
 alone, because it visits one counter per cycle and 82 counters would not fit in its 80 cycles.
 

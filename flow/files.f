@@ -32,7 +32,7 @@ rtl/lookup/lookup_side.sv
 rtl/host/host_fifo.sv
 rtl/host/qspi_slave.sv
 rtl/host/host_stats.sv
-rtl/host/lookup_counters.sv
+rtl/host/counter_memory.sv
 rtl/host/host_port.sv
 rtl/top/clock_gen.sv
 rtl/top/reset_ctrl.sv

@@ -1,6 +1,6 @@
 # Host port
 HOST_SRC := rtl/host/host_pkg.sv rtl/host/host_fifo.sv rtl/host/qspi_slave.sv rtl/host/host_stats.sv \
-	rtl/host/lookup_counters.sv rtl/host/host_port.sv
+	rtl/host/counter_memory.sv rtl/host/host_port.sv
 
 # Lint the host port with every tool that reads it
 CHECKS += lint-host

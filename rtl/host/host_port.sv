@@ -520,25 +520,52 @@ module host_port
   assign core_stats_request = stats_request && !in_lookup_statistics;
   assign lookup_stats_request = stats_request && in_lookup_statistics;
 
-  host_stats statistics (
+  logic scan_ready;
+  logic [STAT_INDEX_W-1:0] scan_index;
+  logic [15:0] scan_amount;
+
+  host_stats events (
     .core_clk(core_clk),
     .core_rst(core_rst),
     .port_events(port_events),
     .bypass_entry(bypass && !bypass_before),
     .watchdog_lapse(watchdog_lapsed && !lapsed_before),
     .completion(status_push),
+    .visit_ready(scan_ready),
+    .visit_index(scan_index),
+    .visit_amount(scan_amount)
+  );
+
+  counter_memory #(
+    .INDEX_W(STAT_INDEX_W),
+    .AMOUNT_W(16),
+    .COUNT(STAT_CORE_COUNT)
+  ) statistics (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .visit_valid(1'b1),
+    .visit_ready(scan_ready),
+    .visit_index(scan_index),
+    .visit_amount(scan_amount),
     .read_request(core_stats_request),
     .read_index(stats_index),
     .read_valid(core_stats_valid),
     .read_value(core_stats_value)
   );
 
-  lookup_counters lookup_statistics (
+  // Sums of one counter can arrive back to back from the crossing FIFO
+  counter_memory #(
+    .INDEX_W(LOOKUP_INDEX_W),
+    .AMOUNT_W(LOOKUP_AMOUNT_W),
+    .COUNT(STAT_LOOKUP_COUNT),
+    .HOLD_IN_FLIGHT(1'b1)
+  ) lookup_statistics (
     .core_clk(core_clk),
     .core_rst(core_rst),
-    .increment_valid(lookup_increment_valid),
-    .increment_ready(lookup_increment_ready),
-    .increment(lookup_increment),
+    .visit_valid(lookup_increment_valid),
+    .visit_ready(lookup_increment_ready),
+    .visit_index(lookup_increment.index),
+    .visit_amount(lookup_increment.amount),
     .read_request(lookup_stats_request),
     .read_index(lookup_stats_index),
     .read_valid(lookup_stats_valid),

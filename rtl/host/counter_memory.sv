@@ -1,32 +1,36 @@
-// Lookup-side statistics counters in block RAM
+// Statistics counters in block RAM
 
-module lookup_counters
-  import host_pkg::*;
-(
-  input  logic                      core_clk,
-  input  logic                      core_rst,
+module counter_memory #(
+  parameter int INDEX_W = 7,
+  parameter int AMOUNT_W = 16,
+  parameter int COUNT = 1 << INDEX_W,
+  parameter bit HOLD_IN_FLIGHT = 1'b0
+) (
+  input  logic                core_clk,
+  input  logic                core_rst,
 
-  input  logic                      increment_valid,
-  output logic                      increment_ready,
-  input  lookup_increment_t         increment,
+  input  logic                visit_valid,
+  output logic                visit_ready,
+  input  logic [INDEX_W-1:0]  visit_index,
+  input  logic [AMOUNT_W-1:0] visit_amount,
 
-  input  logic                      read_request,
-  input  logic [LOOKUP_INDEX_W-1:0] read_index,
-  output logic                      read_valid,
-  output logic [63:0]               read_value
+  input  logic                read_request,
+  input  logic [INDEX_W-1:0]  read_index,
+  output logic                read_valid,
+  output logic [63:0]         read_value
 );
 
-  localparam int LAST = STAT_LOOKUP_COUNT - 1;
+  localparam int LAST = COUNT - 1;
 
   // Visits
-  // Each increment and each host read is a visit through four stages, as in
-  // host_stats: stage 1 addresses the block RAM, stage 2 holds its output,
-  // stage 3 the fetched counter in fabric and stage 4 the low half of the sum
-  // with its carry. An increment writes its counter back at the end of stage 4.
+  // Each visit and each host read runs through four stages: stage 1 addresses
+  // the block RAM, stage 2 holds its output, stage 3 the fetched counter in
+  // fabric and stage 4 the low half of the sum with its carry. A visit writes
+  // its counter back at the end of stage 4.
   logic clearing;
-  logic [LOOKUP_INDEX_W-1:0] clear_index;
+  logic [INDEX_W-1:0] clear_index;
   logic host_waiting;
-  logic [LOOKUP_INDEX_W-1:0] host_index;
+  logic [INDEX_W-1:0] host_index;
   logic host_conflict;
   logic host_slot;
   logic in_flight;
@@ -34,40 +38,48 @@ module lookup_counters
 
   logic stage1_valid;
   logic stage1_host;
-  logic [LOOKUP_INDEX_W-1:0] stage1_index;
-  logic [LOOKUP_AMOUNT_W-1:0] stage1_add;
+  logic [INDEX_W-1:0] stage1_index;
+  logic [AMOUNT_W-1:0] stage1_add;
   logic stage2_valid;
   logic stage2_host;
-  logic [LOOKUP_INDEX_W-1:0] stage2_index;
-  logic [LOOKUP_AMOUNT_W-1:0] stage2_add;
+  logic [INDEX_W-1:0] stage2_index;
+  logic [AMOUNT_W-1:0] stage2_add;
   logic stage3_valid;
   logic stage3_host;
-  logic [LOOKUP_INDEX_W-1:0] stage3_index;
-  logic [LOOKUP_AMOUNT_W-1:0] stage3_add;
+  logic [INDEX_W-1:0] stage3_index;
+  logic [AMOUNT_W-1:0] stage3_add;
   logic [63:0] stage3_counter;
   logic stage4_valid;
-  logic [LOOKUP_INDEX_W-1:0] stage4_index;
+  logic [INDEX_W-1:0] stage4_index;
   logic [31:0] stage4_low;
   logic stage4_carry;
   logic [31:0] stage4_high;
 
-  // Hold an increment back while an earlier increment of its counter is in
-  // stages 1 to 3, since it would read the counter before that one's write.
-  assign in_flight = (stage1_valid && stage1_index == increment.index)
-                  || (stage2_valid && stage2_index == increment.index)
-                  || (stage3_valid && stage3_index == increment.index);
+  // Hold a visit back while an earlier visit of its counter is in stages 1 to
+  // 3, since it would read the counter before that one's write. A source that
+  // never repeats a counter within four visits leaves the check out.
+  if (HOLD_IN_FLIGHT) begin : repeats
+    assign in_flight = (stage1_valid && stage1_index == visit_index)
+                    || (stage2_valid && stage2_index == visit_index)
+                    || (stage3_valid && stage3_index == visit_index);
+  end else begin : no_repeats
+    assign in_flight = 1'b0;
+  end
 
-  // Hold a host read back for a cycle when it would read the counter that an
-  // increment writes on the same edge, as host_stats does.
+  // Hold a host read back for a cycle when it would read the counter that a
+  // visit writes on the same edge, because the block RAM gives no defined data
+  // for a read and a write of one address at once. A read while a visit is in
+  // flight otherwise returns the value before that visit, which the read
+  // latency allows.
   assign host_slot = !clearing && host_waiting && !host_conflict;
-  assign increment_ready = !clearing && !host_slot && !in_flight;
-  assign take = increment_valid && increment_ready;
+  assign visit_ready = !clearing && !host_slot && !in_flight;
+  assign take = visit_valid && visit_ready;
 
   // Counter memory
-  (* ram_style = "block", no_rw_check *) logic [63:0] counters [1 << LOOKUP_INDEX_W];
+  (* ram_style = "block", no_rw_check *) logic [63:0] counters [1 << INDEX_W];
   logic [63:0] counter_q;
   logic memory_write;
-  logic [LOOKUP_INDEX_W-1:0] memory_write_index;
+  logic [INDEX_W-1:0] memory_write_index;
   logic [63:0] memory_write_value;
 
   assign memory_write = clearing || stage4_valid;
@@ -83,7 +95,7 @@ module lookup_counters
   assign read_valid = stage3_host;
   assign read_value = stage3_counter;
 
-  // Clear every counter after reset, then take increments and host reads
+  // Clear every counter after reset, then take visits and host reads
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       clearing <= 1'b1;
@@ -112,7 +124,7 @@ module lookup_counters
     end else begin
       if (clearing) begin
         clear_index <= clear_index + 1'b1;
-        if (clear_index == LOOKUP_INDEX_W'(LAST))
+        if (clear_index == INDEX_W'(LAST))
           clearing <= 1'b0;
       end
 
@@ -128,8 +140,8 @@ module lookup_counters
       // Address the block RAM
       stage1_valid <= take;
       stage1_host <= host_slot;
-      stage1_index <= host_slot ? host_index : increment.index;
-      stage1_add <= increment.amount;
+      stage1_index <= host_slot ? host_index : visit_index;
+      stage1_add <= visit_amount;
 
       // Hold the block RAM output
       stage2_valid <= stage1_valid;
