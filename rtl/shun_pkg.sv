@@ -118,6 +118,31 @@ package shun_pkg;
     logic [DETAIL_W-1:0] detail;
   } completion_t;
 
+  // Lookup-side statistics, carried to the host port's counters
+  // The running counts are cleared by the lookup reset, and the other fields
+  // give the events of each lookup_clk cycle.
+  typedef struct packed {
+    logic [31:0] lookups;
+    logic [31:0] filter_hits;
+    logic [31:0] confirmed;
+    logic [31:0] lookup_filter_parity;
+    logic [31:0] entry_parity;
+    logic [31:0] flushed;
+    logic inserted;
+    logic refreshed;
+    logic deleted;
+    logic absent;
+    logic table_full;
+    logic ttl_rejected;
+    logic bad_opcode;
+    logic age_deleted;
+    logic moved;
+    logic [2:0] update_filter_parity;
+    logic entry_lost;
+    logic underflow;
+    logic scan_late_start;
+  } lookup_statistics_t;
+
   // SRAM command and read return, one pair of FIFOs per bank
   typedef struct packed {
     logic write;

@@ -40,26 +40,8 @@ module lookup_side
   output logic                                   cleared,
   output logic                                   rebuild_running,
   output logic                                   scan_pass_done,
-  output logic                                   scan_late_start,
 
-  output logic [31:0]                            stat_lookups,
-  output logic [31:0]                            stat_filter_hits,
-  output logic [31:0]                            stat_confirmed,
-  output logic [31:0]                            stat_lookup_filter_parity,
-  output logic [31:0]                            stat_entry_parity,
-  output logic [31:0]                            stat_flushed,
-  output logic                                   stat_inserted,
-  output logic                                   stat_refreshed,
-  output logic                                   stat_deleted,
-  output logic                                   stat_absent,
-  output logic                                   stat_table_full,
-  output logic                                   stat_ttl_rejected,
-  output logic                                   stat_bad_opcode,
-  output logic                                   stat_age_deleted,
-  output logic                                   stat_moved,
-  output logic [2:0]                             stat_update_filter_parity,
-  output logic                                   stat_entry_lost,
-  output logic                                   stat_underflow
+  output lookup_statistics_t                     statistics
 );
 
   // Scheduler ports
@@ -128,12 +110,12 @@ module lookup_side
     .oldest_undecided,
     .hit_valid,
     .hit,
-    .stat_lookups,
-    .stat_filter_hits,
-    .stat_confirmed,
-    .stat_filter_parity(stat_lookup_filter_parity),
-    .stat_entry_parity,
-    .stat_flushed
+    .stat_lookups(statistics.lookups),
+    .stat_filter_hits(statistics.filter_hits),
+    .stat_confirmed(statistics.confirmed),
+    .stat_filter_parity(statistics.lookup_filter_parity),
+    .stat_entry_parity(statistics.entry_parity),
+    .stat_flushed(statistics.flushed)
   );
 
   // Operations and aging
@@ -178,20 +160,20 @@ module lookup_side
     .busy(update_busy),
     .cleared,
     .rebuild_running,
-    .stat_inserted,
-    .stat_refreshed,
-    .stat_deleted,
-    .stat_absent,
-    .stat_table_full,
-    .stat_ttl_rejected,
-    .stat_bad_opcode,
-    .stat_age_deleted,
-    .stat_moved,
-    .stat_filter_parity(stat_update_filter_parity),
-    .stat_entry_lost,
-    .stat_underflow,
+    .stat_inserted(statistics.inserted),
+    .stat_refreshed(statistics.refreshed),
+    .stat_deleted(statistics.deleted),
+    .stat_absent(statistics.absent),
+    .stat_table_full(statistics.table_full),
+    .stat_ttl_rejected(statistics.ttl_rejected),
+    .stat_bad_opcode(statistics.bad_opcode),
+    .stat_age_deleted(statistics.age_deleted),
+    .stat_moved(statistics.moved),
+    .stat_filter_parity(statistics.update_filter_parity),
+    .stat_entry_lost(statistics.entry_lost),
+    .stat_underflow(statistics.underflow),
     .scan_pass_done,
-    .scan_late_start
+    .scan_late_start(statistics.scan_late_start)
   );
 
   assign completion_valid = done_valid;

@@ -34,25 +34,7 @@ module lookup_side_ooc
   output logic                                    cleared,
   output logic                                    rebuild_running,
   output logic                                    scan_pass_done,
-  output logic                                    scan_late_start,
-  output logic [31:0]                             stat_lookups,
-  output logic [31:0]                             stat_filter_hits,
-  output logic [31:0]                             stat_confirmed,
-  output logic [31:0]                             stat_lookup_filter_parity,
-  output logic [31:0]                             stat_entry_parity,
-  output logic [31:0]                             stat_flushed,
-  output logic                                    stat_inserted,
-  output logic                                    stat_refreshed,
-  output logic                                    stat_deleted,
-  output logic                                    stat_absent,
-  output logic                                    stat_table_full,
-  output logic                                    stat_ttl_rejected,
-  output logic                                    stat_bad_opcode,
-  output logic                                    stat_age_deleted,
-  output logic                                    stat_moved,
-  output logic [2:0]                              stat_update_filter_parity,
-  output logic                                    stat_entry_lost,
-  output logic                                    stat_underflow
+  output lookup_statistics_t                      statistics
 );
 
   // Register every input and output
@@ -88,25 +70,7 @@ module lookup_side_ooc
   logic cleared_held;
   logic rebuild_running_held;
   logic scan_pass_done_held;
-  logic scan_late_start_held;
-  logic [31:0] stat_lookups_held;
-  logic [31:0] stat_filter_hits_held;
-  logic [31:0] stat_confirmed_held;
-  logic [31:0] stat_lookup_filter_parity_held;
-  logic [31:0] stat_entry_parity_held;
-  logic [31:0] stat_flushed_held;
-  logic stat_inserted_held;
-  logic stat_refreshed_held;
-  logic stat_deleted_held;
-  logic stat_absent_held;
-  logic stat_table_full_held;
-  logic stat_ttl_rejected_held;
-  logic stat_bad_opcode_held;
-  logic stat_age_deleted_held;
-  logic stat_moved_held;
-  logic [2:0] stat_update_filter_parity_held;
-  logic stat_entry_lost_held;
-  logic stat_underflow_held;
+  lookup_statistics_t statistics_held;
 
   always_ff @(posedge lookup_clk) begin
     request_valid_held <= request_valid;
@@ -138,25 +102,7 @@ module lookup_side_ooc
     cleared <= cleared_held;
     rebuild_running <= rebuild_running_held;
     scan_pass_done <= scan_pass_done_held;
-    scan_late_start <= scan_late_start_held;
-    stat_lookups <= stat_lookups_held;
-    stat_filter_hits <= stat_filter_hits_held;
-    stat_confirmed <= stat_confirmed_held;
-    stat_lookup_filter_parity <= stat_lookup_filter_parity_held;
-    stat_entry_parity <= stat_entry_parity_held;
-    stat_flushed <= stat_flushed_held;
-    stat_inserted <= stat_inserted_held;
-    stat_refreshed <= stat_refreshed_held;
-    stat_deleted <= stat_deleted_held;
-    stat_absent <= stat_absent_held;
-    stat_table_full <= stat_table_full_held;
-    stat_ttl_rejected <= stat_ttl_rejected_held;
-    stat_bad_opcode <= stat_bad_opcode_held;
-    stat_age_deleted <= stat_age_deleted_held;
-    stat_moved <= stat_moved_held;
-    stat_update_filter_parity <= stat_update_filter_parity_held;
-    stat_entry_lost <= stat_entry_lost_held;
-    stat_underflow <= stat_underflow_held;
+    statistics <= statistics_held;
   end
 
   lookup_side inner (
@@ -191,25 +137,7 @@ module lookup_side_ooc
     .cleared(cleared_held),
     .rebuild_running(rebuild_running_held),
     .scan_pass_done(scan_pass_done_held),
-    .scan_late_start(scan_late_start_held),
-    .stat_lookups(stat_lookups_held),
-    .stat_filter_hits(stat_filter_hits_held),
-    .stat_confirmed(stat_confirmed_held),
-    .stat_lookup_filter_parity(stat_lookup_filter_parity_held),
-    .stat_entry_parity(stat_entry_parity_held),
-    .stat_flushed(stat_flushed_held),
-    .stat_inserted(stat_inserted_held),
-    .stat_refreshed(stat_refreshed_held),
-    .stat_deleted(stat_deleted_held),
-    .stat_absent(stat_absent_held),
-    .stat_table_full(stat_table_full_held),
-    .stat_ttl_rejected(stat_ttl_rejected_held),
-    .stat_bad_opcode(stat_bad_opcode_held),
-    .stat_age_deleted(stat_age_deleted_held),
-    .stat_moved(stat_moved_held),
-    .stat_update_filter_parity(stat_update_filter_parity_held),
-    .stat_entry_lost(stat_entry_lost_held),
-    .stat_underflow(stat_underflow_held)
+    .statistics(statistics_held)
   );
 
 endmodule

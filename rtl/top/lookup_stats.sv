@@ -1,6 +1,7 @@
 // Lookup-side statistics to core_clk
 
 module lookup_stats
+  import shun_pkg::lookup_statistics_t;
   import host_pkg::*;
 (
   input  logic              lookup_clk,
@@ -9,26 +10,8 @@ module lookup_stats
   // Running counts are cleared by the lookup reset. Only their low bits are
   // read, since each steps by less than 256 in a cycle.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]       stat_lookups,
-  input  logic [31:0]       stat_filter_hits,
-  input  logic [31:0]       stat_confirmed,
-  input  logic [31:0]       stat_lookup_filter_parity,
-  input  logic [31:0]       stat_entry_parity,
-  input  logic [31:0]       stat_flushed,
+  input  lookup_statistics_t statistics,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic              stat_inserted,
-  input  logic              stat_refreshed,
-  input  logic              stat_deleted,
-  input  logic              stat_absent,
-  input  logic              stat_table_full,
-  input  logic              stat_ttl_rejected,
-  input  logic              stat_bad_opcode,
-  input  logic              stat_age_deleted,
-  input  logic              stat_moved,
-  input  logic [2:0]        stat_update_filter_parity,
-  input  logic              stat_entry_lost,
-  input  logic              stat_underflow,
-  input  logic              scan_late_start,
 
   input  logic              core_clk,
   input  logic              core_rst,
@@ -46,12 +29,12 @@ module lookup_stats
   logic [RUNNING-1:0][LOW_W-1:0] running_seen;
   logic [RUNNING-1:0][LOW_W-1:0] running_step;
 
-  assign running_now[STAT_LOOKUPS] = stat_lookups[LOW_W-1:0];
-  assign running_now[STAT_FILTER_HITS] = stat_filter_hits[LOW_W-1:0];
-  assign running_now[STAT_CONFIRMED] = stat_confirmed[LOW_W-1:0];
-  assign running_now[STAT_LOOKUP_FILTER_PARITY] = stat_lookup_filter_parity[LOW_W-1:0];
-  assign running_now[STAT_LOOKUP_ENTRY_PARITY] = stat_entry_parity[LOW_W-1:0];
-  assign running_now[STAT_FLUSHED] = stat_flushed[LOW_W-1:0];
+  assign running_now[STAT_LOOKUPS] = statistics.lookups[LOW_W-1:0];
+  assign running_now[STAT_FILTER_HITS] = statistics.filter_hits[LOW_W-1:0];
+  assign running_now[STAT_CONFIRMED] = statistics.confirmed[LOW_W-1:0];
+  assign running_now[STAT_LOOKUP_FILTER_PARITY] = statistics.lookup_filter_parity[LOW_W-1:0];
+  assign running_now[STAT_LOOKUP_ENTRY_PARITY] = statistics.entry_parity[LOW_W-1:0];
+  assign running_now[STAT_FLUSHED] = statistics.flushed[LOW_W-1:0];
 
   for (genvar k = 0; k < RUNNING; k++) begin : step
     assign running_step[k] = running_now[k] - running_seen[k];
@@ -70,19 +53,19 @@ module lookup_stats
       running_seen <= running_now;
       for (int k = 0; k < RUNNING; k++)
         arrived[k] <= LOOKUP_AMOUNT_W'(running_step[k]);
-      arrived[STAT_INSERTED] <= LOOKUP_AMOUNT_W'(stat_inserted);
-      arrived[STAT_REFRESHED] <= LOOKUP_AMOUNT_W'(stat_refreshed);
-      arrived[STAT_DELETED] <= LOOKUP_AMOUNT_W'(stat_deleted);
-      arrived[STAT_ABSENT] <= LOOKUP_AMOUNT_W'(stat_absent);
-      arrived[STAT_TABLE_FULL] <= LOOKUP_AMOUNT_W'(stat_table_full);
-      arrived[STAT_TTL_REJECTED] <= LOOKUP_AMOUNT_W'(stat_ttl_rejected);
-      arrived[STAT_BAD_OPCODE] <= LOOKUP_AMOUNT_W'(stat_bad_opcode);
-      arrived[STAT_AGE_DELETED] <= LOOKUP_AMOUNT_W'(stat_age_deleted);
-      arrived[STAT_MOVES] <= LOOKUP_AMOUNT_W'(stat_moved);
-      arrived[STAT_UPDATE_FILTER_PARITY] <= LOOKUP_AMOUNT_W'(stat_update_filter_parity);
-      arrived[STAT_ENTRIES_LOST] <= LOOKUP_AMOUNT_W'(stat_entry_lost);
-      arrived[STAT_UNDERFLOWS] <= LOOKUP_AMOUNT_W'(stat_underflow);
-      arrived[STAT_SCAN_LATE_STARTS] <= LOOKUP_AMOUNT_W'(scan_late_start);
+      arrived[STAT_INSERTED] <= LOOKUP_AMOUNT_W'(statistics.inserted);
+      arrived[STAT_REFRESHED] <= LOOKUP_AMOUNT_W'(statistics.refreshed);
+      arrived[STAT_DELETED] <= LOOKUP_AMOUNT_W'(statistics.deleted);
+      arrived[STAT_ABSENT] <= LOOKUP_AMOUNT_W'(statistics.absent);
+      arrived[STAT_TABLE_FULL] <= LOOKUP_AMOUNT_W'(statistics.table_full);
+      arrived[STAT_TTL_REJECTED] <= LOOKUP_AMOUNT_W'(statistics.ttl_rejected);
+      arrived[STAT_BAD_OPCODE] <= LOOKUP_AMOUNT_W'(statistics.bad_opcode);
+      arrived[STAT_AGE_DELETED] <= LOOKUP_AMOUNT_W'(statistics.age_deleted);
+      arrived[STAT_MOVES] <= LOOKUP_AMOUNT_W'(statistics.moved);
+      arrived[STAT_UPDATE_FILTER_PARITY] <= LOOKUP_AMOUNT_W'(statistics.update_filter_parity);
+      arrived[STAT_ENTRIES_LOST] <= LOOKUP_AMOUNT_W'(statistics.entry_lost);
+      arrived[STAT_UNDERFLOWS] <= LOOKUP_AMOUNT_W'(statistics.underflow);
+      arrived[STAT_SCAN_LATE_STARTS] <= LOOKUP_AMOUNT_W'(statistics.scan_late_start);
     end
   end
 

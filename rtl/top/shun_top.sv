@@ -409,25 +409,7 @@ module shun_top
   (* keep *) hit_record_t hit;
 
   // Lookup-side statistics
-  logic [31:0] stat_lookups;
-  logic [31:0] stat_filter_hits;
-  logic [31:0] stat_confirmed;
-  logic [31:0] stat_lookup_filter_parity;
-  logic [31:0] stat_entry_parity;
-  logic [31:0] stat_flushed;
-  logic stat_inserted;
-  logic stat_refreshed;
-  logic stat_deleted;
-  logic stat_absent;
-  logic stat_table_full;
-  logic stat_ttl_rejected;
-  logic stat_bad_opcode;
-  logic stat_age_deleted;
-  logic stat_moved;
-  logic [2:0] stat_update_filter_parity;
-  logic stat_entry_lost;
-  logic stat_underflow;
-  logic scan_late_start;
+  lookup_statistics_t lookup_statistics;
 
   lookup_side lookup (
     .lookup_clk(lookup_clk),
@@ -462,25 +444,7 @@ module shun_top
     .cleared(tables_cleared),
     .rebuild_running(table_rebuild_running),
     .scan_pass_done(scan_pass_done),
-    .scan_late_start(scan_late_start),
-    .stat_lookups(stat_lookups),
-    .stat_filter_hits(stat_filter_hits),
-    .stat_confirmed(stat_confirmed),
-    .stat_lookup_filter_parity(stat_lookup_filter_parity),
-    .stat_entry_parity(stat_entry_parity),
-    .stat_flushed(stat_flushed),
-    .stat_inserted(stat_inserted),
-    .stat_refreshed(stat_refreshed),
-    .stat_deleted(stat_deleted),
-    .stat_absent(stat_absent),
-    .stat_table_full(stat_table_full),
-    .stat_ttl_rejected(stat_ttl_rejected),
-    .stat_bad_opcode(stat_bad_opcode),
-    .stat_age_deleted(stat_age_deleted),
-    .stat_moved(stat_moved),
-    .stat_update_filter_parity(stat_update_filter_parity),
-    .stat_entry_lost(stat_entry_lost),
-    .stat_underflow(stat_underflow)
+    .statistics(lookup_statistics)
   );
 
   // Carry the lookup side's statistics to the host port's counters
@@ -491,25 +455,7 @@ module shun_top
   lookup_stats lookup_counts (
     .lookup_clk(lookup_clk),
     .lookup_rst(lookup_rst),
-    .stat_lookups(stat_lookups),
-    .stat_filter_hits(stat_filter_hits),
-    .stat_confirmed(stat_confirmed),
-    .stat_lookup_filter_parity(stat_lookup_filter_parity),
-    .stat_entry_parity(stat_entry_parity),
-    .stat_flushed(stat_flushed),
-    .stat_inserted(stat_inserted),
-    .stat_refreshed(stat_refreshed),
-    .stat_deleted(stat_deleted),
-    .stat_absent(stat_absent),
-    .stat_table_full(stat_table_full),
-    .stat_ttl_rejected(stat_ttl_rejected),
-    .stat_bad_opcode(stat_bad_opcode),
-    .stat_age_deleted(stat_age_deleted),
-    .stat_moved(stat_moved),
-    .stat_update_filter_parity(stat_update_filter_parity),
-    .stat_entry_lost(stat_entry_lost),
-    .stat_underflow(stat_underflow),
-    .scan_late_start(scan_late_start),
+    .statistics(lookup_statistics),
     .core_clk(core_clk),
     .core_rst(core_rst),
     .increment_valid(lookup_increment_valid),

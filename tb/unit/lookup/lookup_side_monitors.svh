@@ -164,7 +164,7 @@
         else bench::age_start();
       end
       if (!update_busy && busy_before) age_active = 1'b0;
-      if (stat_age_deleted) age_deleted_count++;
+      if (statistics.age_deleted) age_deleted_count++;
       busy_before = update_busy;
       operation_valid_before = operation_rd_valid;
 
@@ -173,9 +173,9 @@
         if (return_rd_valid[b] && return_rd_ready[b]) bench::word_returned(b, return_rd[b]);
       end
 
-      if (stat_entry_lost) entry_lost_count++;
-      if (stat_update_filter_parity != 0) filter_parity_count += int'(stat_update_filter_parity);
-      if (stat_underflow) begin
+      if (statistics.entry_lost) entry_lost_count++;
+      if (statistics.update_filter_parity != 0) filter_parity_count += int'(statistics.update_filter_parity);
+      if (statistics.underflow) begin
         underflows++;
         fail("the update engine decremented a counter at zero");
       end

@@ -201,25 +201,7 @@ module lookup_side_tb;
   logic cleared;
   logic rebuild_running;
   logic scan_pass_done;
-  logic scan_late_start;
-  logic [31:0] stat_lookups;
-  logic [31:0] stat_filter_hits;
-  logic [31:0] stat_confirmed;
-  logic [31:0] stat_lookup_filter_parity;
-  logic [31:0] stat_entry_parity;
-  logic [31:0] stat_flushed;
-  logic stat_inserted;
-  logic stat_refreshed;
-  logic stat_deleted;
-  logic stat_absent;
-  logic stat_table_full;
-  logic stat_ttl_rejected;
-  logic stat_bad_opcode;
-  logic stat_age_deleted;
-  logic stat_moved;
-  logic [2:0] stat_update_filter_parity;
-  logic stat_entry_lost;
-  logic stat_underflow;
+  lookup_statistics_t statistics;
 
   lookup_side dut (
     .lookup_clk,
@@ -253,25 +235,7 @@ module lookup_side_tb;
     .cleared,
     .rebuild_running,
     .scan_pass_done,
-    .scan_late_start,
-    .stat_lookups,
-    .stat_filter_hits,
-    .stat_confirmed,
-    .stat_lookup_filter_parity,
-    .stat_entry_parity,
-    .stat_flushed,
-    .stat_inserted,
-    .stat_refreshed,
-    .stat_deleted,
-    .stat_absent,
-    .stat_table_full,
-    .stat_ttl_rejected,
-    .stat_bad_opcode,
-    .stat_age_deleted,
-    .stat_moved,
-    .stat_update_filter_parity,
-    .stat_entry_lost,
-    .stat_underflow
+    .statistics
   );
 
   // SRAM banks: command and return crossings, controller, pads and ZBT part

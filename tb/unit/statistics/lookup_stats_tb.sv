@@ -2,6 +2,7 @@
 `timescale 1ps / 1ps
 
 module lookup_stats_tb;
+  import shun_pkg::lookup_statistics_t;
   import host_pkg::*;
 
   localparam int COUNTERS = STAT_LOOKUP_COUNT;
@@ -38,29 +39,32 @@ module lookup_stats_tb;
   logic increment_valid;
   logic increment_ready = 1'b1;
   lookup_increment_t increment;
+  lookup_statistics_t statistics;
+
+  assign statistics.lookups = running[STAT_LOOKUPS];
+  assign statistics.filter_hits = running[STAT_FILTER_HITS];
+  assign statistics.confirmed = running[STAT_CONFIRMED];
+  assign statistics.lookup_filter_parity = running[STAT_LOOKUP_FILTER_PARITY];
+  assign statistics.entry_parity = running[STAT_LOOKUP_ENTRY_PARITY];
+  assign statistics.flushed = running[STAT_FLUSHED];
+  assign statistics.inserted = pulse[STAT_INSERTED];
+  assign statistics.refreshed = pulse[STAT_REFRESHED];
+  assign statistics.deleted = pulse[STAT_DELETED];
+  assign statistics.absent = pulse[STAT_ABSENT];
+  assign statistics.table_full = pulse[STAT_TABLE_FULL];
+  assign statistics.ttl_rejected = pulse[STAT_TTL_REJECTED];
+  assign statistics.bad_opcode = pulse[STAT_BAD_OPCODE];
+  assign statistics.age_deleted = pulse[STAT_AGE_DELETED];
+  assign statistics.moved = pulse[STAT_MOVES];
+  assign statistics.update_filter_parity = update_filter_parity;
+  assign statistics.entry_lost = pulse[STAT_ENTRIES_LOST];
+  assign statistics.underflow = pulse[STAT_UNDERFLOWS];
+  assign statistics.scan_late_start = pulse[STAT_SCAN_LATE_STARTS];
 
   lookup_stats dut (
     .lookup_clk(lookup_clk),
     .lookup_rst(lookup_rst),
-    .stat_lookups(running[STAT_LOOKUPS]),
-    .stat_filter_hits(running[STAT_FILTER_HITS]),
-    .stat_confirmed(running[STAT_CONFIRMED]),
-    .stat_lookup_filter_parity(running[STAT_LOOKUP_FILTER_PARITY]),
-    .stat_entry_parity(running[STAT_LOOKUP_ENTRY_PARITY]),
-    .stat_flushed(running[STAT_FLUSHED]),
-    .stat_inserted(pulse[STAT_INSERTED]),
-    .stat_refreshed(pulse[STAT_REFRESHED]),
-    .stat_deleted(pulse[STAT_DELETED]),
-    .stat_absent(pulse[STAT_ABSENT]),
-    .stat_table_full(pulse[STAT_TABLE_FULL]),
-    .stat_ttl_rejected(pulse[STAT_TTL_REJECTED]),
-    .stat_bad_opcode(pulse[STAT_BAD_OPCODE]),
-    .stat_age_deleted(pulse[STAT_AGE_DELETED]),
-    .stat_moved(pulse[STAT_MOVES]),
-    .stat_update_filter_parity(update_filter_parity),
-    .stat_entry_lost(pulse[STAT_ENTRIES_LOST]),
-    .stat_underflow(pulse[STAT_UNDERFLOWS]),
-    .scan_late_start(pulse[STAT_SCAN_LATE_STARTS]),
+    .statistics(statistics),
     .core_clk(core_clk),
     .core_rst(core_rst),
     .increment_valid(increment_valid),
