@@ -42,4 +42,5 @@ rtl/top/operation_bridge.sv
 rtl/top/lookup_control.sv
 rtl/top/port_events.sv
 rtl/top/lookup_stats.sv
+rtl/top/lookup_crossings.sv
 rtl/top/shun_top.sv

@@ -8,18 +8,18 @@ REGIONS = [
     # of the port area nearest the lookup engine. Left to the placer, the FIFO's
     # LUT RAM lay 20 to 35 columns from the key hashing, and the route between
     # them set core_clk on every seed (runs/floorplan.md).
-    ("request_0", ("port[0].receive.hash.", "crossing[0].request_fifo."), (28, 50, 62, 61)),
-    ("request_1", ("port[1].receive.hash.", "crossing[1].request_fifo."), (28, 62, 62, 73)),
-    ("request_2", ("port[2].receive.hash.", "crossing[2].request_fifo."), (28, 38, 62, 49)),
-    ("request_3", ("port[3].receive.hash.", "crossing[3].request_fifo."), (28, 26, 62, 37)),
+    ("request_0", ("port[0].receive.hash.", "crossings.crossing[0].request_fifo."), (28, 50, 62, 61)),
+    ("request_1", ("port[1].receive.hash.", "crossings.crossing[1].request_fifo."), (28, 62, 62, 73)),
+    ("request_2", ("port[2].receive.hash.", "crossings.crossing[2].request_fifo."), (28, 38, 62, 49)),
+    ("request_3", ("port[3].receive.hash.", "crossings.crossing[3].request_fifo."), (28, 26, 62, 37)),
 
     # Ports 0 and 1 forward to each other, so the rest of both streams, their
     # decision FIFOs and their counters share the lower left, beside their
     # RGMII pins.
-    ("ports_01", ("port[0].", "port[1].", "crossing[0].", "crossing[1]."), (2, 50, 62, 93)),
+    ("ports_01", ("port[0].", "port[1].", "crossings.crossing[0].", "crossings.crossing[1]."), (2, 50, 62, 93)),
 
     # Ports 2 and 3 take the upper left, below the capture flip-flops of bank B.
-    ("ports_23", ("port[2].", "port[3].", "crossing[2].", "crossing[3]."), (2, 10, 62, 49)),
+    ("ports_23", ("port[2].", "port[3].", "crossings.crossing[2].", "crossings.crossing[3]."), (2, 10, 62, 49)),
 ]
 
 # Leave the cells that the LPF and the packer place

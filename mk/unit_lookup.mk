@@ -7,12 +7,13 @@ UNIT_LOOKUP_RTL := rtl/shun_pkg.sv rtl/generated/shun_hash_pkg.sv rtl/common/syn
 	rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/io/ddr_in.sv rtl/io/ddr_out.sv rtl/sram/sram_capture.sv \
 	rtl/sram/sram_ctrl.sv rtl/lookup/exact_confirm.sv rtl/lookup/bank_scheduler.sv rtl/lookup/lookup_engine.sv \
 	rtl/lookup/update_pkg.sv rtl/lookup/update_issue.sv rtl/lookup/aging_scanner.sv rtl/lookup/update_engine.sv \
-	rtl/lookup/lookup_side.sv rtl/top/clock_gen.sv
+	rtl/lookup/lookup_side.sv rtl/top/clock_gen.sv rtl/top/lookup_crossings.sv
 UNIT_LOOKUP_TB := tb/models/ecp5/EHXPLLL.sv tb/models/ecp5/DCCA.sv tb/models/ecp5/BB.sv tb/models/zbt_sram.sv \
 	model/dpi/shun_model_dpi_pkg.sv $(UNIT_LOOKUP_DIR)/lookup_side_tb.sv
 UNIT_LOOKUP_INCLUDES := $(addprefix $(UNIT_LOOKUP_DIR)/,lookup_side_core.svh lookup_side_monitors.svh \
 	lookup_side_tests.svh lookup_side_functions.svh)
-UNIT_LOOKUP_VLT := rtl/lookup/lookup.vlt rtl/lookup/update.vlt rtl/sram/sram.vlt $(UNIT_LOOKUP_DIR)/lookup_side_tb.vlt
+UNIT_LOOKUP_VLT := rtl/lookup/lookup.vlt rtl/lookup/update.vlt rtl/sram/sram.vlt rtl/top/shun_top.vlt \
+	$(UNIT_LOOKUP_DIR)/lookup_side_tb.vlt
 UNIT_LOOKUP_MODEL := model/src/hash.cc model/src/parser.cc model/src/model.cc model/dpi/shun_model_dpi.cc
 UNIT_LOOKUP_FILES := $(UNIT_LOOKUP_RTL) $(UNIT_LOOKUP_TB) $(UNIT_LOOKUP_INCLUDES) $(UNIT_LOOKUP_VLT) \
 	$(UNIT_LOOKUP_MODEL) model/include/shun_model.h model/include/hash_matrices.h model/dpi/shun_model_dpi.h

@@ -55,13 +55,6 @@ module shun_top
   output logic        bypass_b
 );
 
-  localparam int REQUEST_W = $bits(lookup_request_t);
-  localparam int DECISION_W = $bits(decision_t);
-  localparam int COMMAND_W = $bits(sram_command_t);
-  localparam int RETURN_W = $bits(sram_return_t);
-  localparam int OPERATION_W = $bits(operation_t);
-  localparam int COMPLETION_W = $bits(completion_t);
-
   // Clocks
   logic core_clk;
   logic sram_clk;
@@ -255,7 +248,7 @@ module shun_top
     assign decision_timeout[p] = events[p].decision_timeout;
   end
 
-  // Cross requests to lookup_clk and decisions back
+  // Lookup-side ends of the request and decision crossings
   logic [PORT_COUNT-1:0] request_rd_valid;
   logic [PORT_COUNT-1:0] request_rd_ready;
   lookup_request_t [PORT_COUNT-1:0] request_rd;
@@ -265,54 +258,7 @@ module shun_top
   logic [PORT_COUNT-1:0] decision_wr_in_reset;
   logic [PORT_COUNT-1:0] port_flush;
 
-  for (genvar p = 0; p < PORT_COUNT; p++) begin : crossing
-    async_fifo #(.WIDTH(REQUEST_W), .DEPTH_LOG2(4)) request_fifo (
-      .wr_clk(core_clk),
-      .wr_rst_in(port_rst[p]),
-      .wr_hold(request_hold),
-      .wr_valid(request_wr_valid[p]),
-      .wr_ready(request_wr_ready[p]),
-      .wr_data(request_wr[p]),
-      .wr_level(),
-      .rd_clk(lookup_clk),
-      .rd_rst_in(lookup_rst),
-      .rd_valid(request_rd_valid[p]),
-      .rd_ready(request_rd_ready[p]),
-      .rd_data(request_rd[p]),
-      .wr_in_reset(),
-      .rd_in_reset()
-    );
-
-    async_fifo #(.WIDTH(DECISION_W), .DEPTH_LOG2(4)) decision_fifo (
-      .wr_clk(lookup_clk),
-      .wr_rst_in(lookup_rst),
-      .wr_hold(port_flush[p]),
-      .wr_valid(decision_wr_valid[p]),
-      .wr_ready(decision_wr_ready[p]),
-      .wr_data(decision_wr[p]),
-      .wr_level(),
-      .rd_clk(core_clk),
-      .rd_rst_in(port_rst[p]),
-      .rd_valid(decision_rd_valid[p]),
-      .rd_ready(decision_rd_ready[p]),
-      .rd_data(decision_rd[p]),
-      .wr_in_reset(decision_wr_in_reset[p]),
-      .rd_in_reset()
-    );
-  end
-
-  // Flush a port's lookups from its hold until its stream leaves reset
-  // The flush also holds the port's decision FIFO, and the engine offers no
-  // decision to a port in flush, so none is written once the stream is in
-  // reset.
-  sync_bits #(.WIDTH(PORT_COUNT), .RESET_VALUE('1)) flush_sync (
-    .clk(lookup_clk),
-    .rst(lookup_rst),
-    .d(port_hold),
-    .q(port_flush)
-  );
-
-  // Cross host operations and their completions
+  // Host operations and their completions
   logic host_operation_valid;
   logic host_operation_ready;
   operation_t host_operation;
@@ -355,47 +301,71 @@ module shun_top
   logic completion_wr_ready;
   completion_t completion_wr;
 
-  async_fifo #(.WIDTH(OPERATION_W), .DEPTH_LOG2(1)) operation_fifo (
-    .wr_clk(core_clk),
-    .wr_rst_in(core_rst),
-    .wr_hold(request_hold),
-    .wr_valid(operation_wr_valid),
-    .wr_ready(operation_wr_ready),
-    .wr_data(operation_wr),
-    .wr_level(),
-    .rd_clk(lookup_clk),
-    .rd_rst_in(lookup_rst),
-    .rd_valid(operation_rd_valid),
-    .rd_ready(operation_rd_ready),
-    .rd_data(operation_rd),
-    .wr_in_reset(operation_wr_in_reset),
-    .rd_in_reset()
-  );
-
-  async_fifo #(.WIDTH(COMPLETION_W), .DEPTH_LOG2(1)) completion_fifo (
-    .wr_clk(lookup_clk),
-    .wr_rst_in(lookup_rst),
-    .wr_hold(1'b0),
-    .wr_valid(completion_wr_valid),
-    .wr_ready(completion_wr_ready),
-    .wr_data(completion_wr),
-    .wr_level(),
-    .rd_clk(core_clk),
-    .rd_rst_in(core_rst),
-    .rd_valid(completion_rd_valid),
-    .rd_ready(completion_rd_ready),
-    .rd_data(completion_rd),
-    .wr_in_reset(),
-    .rd_in_reset()
-  );
-
-  // Lookup side
+  // SRAM commands and read returns
   logic [BANK_COUNT-1:0] command_wr_valid;
   logic [BANK_COUNT-1:0] command_wr_ready;
   sram_command_t [BANK_COUNT-1:0] command_wr;
+  logic [BANK_COUNT-1:0] command_rd_valid;
+  logic [BANK_COUNT-1:0] command_rd_ready;
+  sram_command_t [BANK_COUNT-1:0] command_rd;
+  logic [BANK_COUNT-1:0] return_wr_valid;
+  sram_return_t [BANK_COUNT-1:0] return_wr;
   logic [BANK_COUNT-1:0] return_rd_valid;
   logic [BANK_COUNT-1:0] return_rd_ready;
   sram_return_t [BANK_COUNT-1:0] return_rd;
+
+  // Cross to and from lookup_clk
+  lookup_crossings crossings (
+    .core_clk(core_clk),
+    .lookup_clk(lookup_clk),
+    .sram_clk(sram_clk),
+    .core_rst(core_rst),
+    .port_rst(port_rst),
+    .lookup_rst(lookup_rst),
+    .sram_rst(sram_rst),
+    .request_hold(request_hold),
+    .port_hold(port_hold),
+    .port_flush(port_flush),
+    .request_wr_valid(request_wr_valid),
+    .request_wr_ready(request_wr_ready),
+    .request_wr(request_wr),
+    .request_rd_valid(request_rd_valid),
+    .request_rd_ready(request_rd_ready),
+    .request_rd(request_rd),
+    .decision_wr_valid(decision_wr_valid),
+    .decision_wr_ready(decision_wr_ready),
+    .decision_wr(decision_wr),
+    .decision_wr_in_reset(decision_wr_in_reset),
+    .decision_rd_valid(decision_rd_valid),
+    .decision_rd_ready(decision_rd_ready),
+    .decision_rd(decision_rd),
+    .operation_wr_valid(operation_wr_valid),
+    .operation_wr_ready(operation_wr_ready),
+    .operation_wr(operation_wr),
+    .operation_wr_in_reset(operation_wr_in_reset),
+    .operation_rd_valid(operation_rd_valid),
+    .operation_rd_ready(operation_rd_ready),
+    .operation_rd(operation_rd),
+    .completion_wr_valid(completion_wr_valid),
+    .completion_wr_ready(completion_wr_ready),
+    .completion_wr(completion_wr),
+    .completion_rd_valid(completion_rd_valid),
+    .completion_rd_ready(completion_rd_ready),
+    .completion_rd(completion_rd),
+    .command_wr_valid(command_wr_valid),
+    .command_wr_ready(command_wr_ready),
+    .command_wr(command_wr),
+    .command_rd_valid(command_rd_valid),
+    .command_rd_ready(command_rd_ready),
+    .command_rd(command_rd),
+    .return_wr_valid(return_wr_valid),
+    .return_wr(return_wr),
+    .return_rd_valid(return_rd_valid),
+    .return_rd_ready(return_rd_ready),
+    .return_rd(return_rd)
+  );
+
+  // Lookup side
   logic lookup_enforcing;
   logic tables_cleared;
   logic table_rebuild_running;
@@ -486,11 +456,6 @@ module shun_top
   );
 
   // SRAM banks
-  logic [BANK_COUNT-1:0] command_rd_valid;
-  logic [BANK_COUNT-1:0] command_rd_ready;
-  sram_command_t [BANK_COUNT-1:0] command_rd;
-  logic [BANK_COUNT-1:0] return_wr_valid;
-  sram_return_t [BANK_COUNT-1:0] return_wr;
   logic [BANK_COUNT-1:0] forward_clk;
   logic [BANK_COUNT-1:0] sram_clk_pin;
   logic [BANK_COUNT-1:0][SRAM_ADDR_W-1:0] sram_address;
@@ -507,46 +472,6 @@ module shun_top
   assign forward_clk = {forward_clk_b, forward_clk_a};
 
   for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
-    // Commands to sram_clk, read data back to lookup_clk
-    // The scheduler never has more reads out than the return FIFO holds, so
-    // the controller writes returns without a ready. The return FIFO's write
-    // side takes the lookup reset directly, so returns are dropped as soon as
-    // the lookup side enters reset. The controller never looks at the ready,
-    // so nothing in sram_clk can be torn by that asynchronous reset.
-    async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(4)) command_fifo (
-      .wr_clk(lookup_clk),
-      .wr_rst_in(lookup_rst),
-      .wr_hold(1'b0),
-      .wr_valid(command_wr_valid[b]),
-      .wr_ready(command_wr_ready[b]),
-      .wr_data(command_wr[b]),
-      .wr_level(),
-      .rd_clk(sram_clk),
-      .rd_rst_in(sram_rst),
-      .rd_valid(command_rd_valid[b]),
-      .rd_ready(command_rd_ready[b]),
-      .rd_data(command_rd[b]),
-      .wr_in_reset(),
-      .rd_in_reset()
-    );
-
-    async_fifo #(.WIDTH(RETURN_W), .DEPTH_LOG2(5)) return_fifo (
-      .wr_clk(sram_clk),
-      .wr_rst_in(sram_rst || lookup_rst),
-      .wr_hold(1'b0),
-      .wr_valid(return_wr_valid[b]),
-      .wr_ready(),
-      .wr_data(return_wr[b]),
-      .wr_level(),
-      .rd_clk(lookup_clk),
-      .rd_rst_in(lookup_rst),
-      .rd_valid(return_rd_valid[b]),
-      .rd_ready(return_rd_ready[b]),
-      .rd_data(return_rd[b]),
-      .wr_in_reset(),
-      .rd_in_reset()
-    );
-
     sram_ctrl #(.BANK(b)) controller (
       .sram_clk(sram_clk),
       .sram_rst(sram_rst),

@@ -695,7 +695,7 @@
 
     always @(posedge dut.sram_clk)
       transfer_into_reset($sformatf("return FIFO of bank %s", b == 0 ? "A" : "B"), "lookup_rst",
-                          dut.return_wr_valid[b] && dut.bank[b].return_fifo.wr_ready, dut.lookup_rst);
+                          dut.return_wr_valid[b] && dut.crossings.bank[b].return_fifo.wr_ready, dut.lookup_rst);
   end
 
   always @(posedge dut.core_clk)

@@ -42,10 +42,10 @@
   task automatic hold_decision_fifo(input int p, input bit value);
 `ifndef TOP_TB_NETLIST
     case (p)
-      0: if (value) force dut.crossing[0].decision_fifo.wr_ready = 1'b0; else release dut.crossing[0].decision_fifo.wr_ready;
-      1: if (value) force dut.crossing[1].decision_fifo.wr_ready = 1'b0; else release dut.crossing[1].decision_fifo.wr_ready;
-      2: if (value) force dut.crossing[2].decision_fifo.wr_ready = 1'b0; else release dut.crossing[2].decision_fifo.wr_ready;
-      default: if (value) force dut.crossing[3].decision_fifo.wr_ready = 1'b0; else release dut.crossing[3].decision_fifo.wr_ready;
+      0: if (value) force dut.crossings.crossing[0].decision_fifo.wr_ready = 1'b0; else release dut.crossings.crossing[0].decision_fifo.wr_ready;
+      1: if (value) force dut.crossings.crossing[1].decision_fifo.wr_ready = 1'b0; else release dut.crossings.crossing[1].decision_fifo.wr_ready;
+      2: if (value) force dut.crossings.crossing[2].decision_fifo.wr_ready = 1'b0; else release dut.crossings.crossing[2].decision_fifo.wr_ready;
+      default: if (value) force dut.crossings.crossing[3].decision_fifo.wr_ready = 1'b0; else release dut.crossings.crossing[3].decision_fifo.wr_ready;
     endcase
 `endif
   endtask

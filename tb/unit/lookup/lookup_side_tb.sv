@@ -5,12 +5,8 @@ module lookup_side_tb;
   import shun_pkg::*;
   import shun_model_dpi_pkg::*;
 
-  // Crossing depths of the specification (Buffers and queues)
-  localparam int REQUEST_DEPTH_LOG2 = 3;
+  // Decision FIFO depth of the specification (Buffers and queues)
   localparam int DECISION_DEPTH_LOG2 = 4;
-  localparam int COMMAND_DEPTH_LOG2 = 4;
-  localparam int RETURN_DEPTH_LOG2 = 5;
-  localparam int OPERATION_DEPTH_LOG2 = 1;
 
   // Forwarding phases of shun_top, in steps of 1/24 sram_clk period
   localparam int FORWARD_A_STEPS = 12;
@@ -46,12 +42,22 @@ module lookup_side_tb;
     .pll_lock
   );
 
-  // Resets, assembled as the reset controller does
+  // Holds and resets, sequenced as the reset controller does
+  // A hold rises at once and its reset follows after the controller's wait,
+  // one core cycle for the lookup side and four for a port, and both end at
+  // the same edge. The SRAM reset pulse acts at once, as a lost PLL lock does,
+  // and raises the request hold only after crossing into core_clk.
+  localparam int PORT_WAIT_CYCLES = 4;
+
   logic core_request = 1'b1;
   logic sram_reset_request = 1'b0;
   logic lookup_reset_request = 1'b0;
   logic sram_reset_pulse = 1'b0;
   logic [PORT_COUNT-1:0] port_reset_request = '0;
+  logic [1:0] sram_pulse_core = '0;
+  logic request_hold = 1'b1;
+  logic [PORT_COUNT-1:0] port_hold = '1;
+  int port_waited [PORT_COUNT];
   logic sram_request_core = 1'b1;
   logic lookup_request_core = 1'b1;
   logic [PORT_COUNT-1:0] port_request = '1;
@@ -61,9 +67,15 @@ module lookup_side_tb;
   logic [PORT_COUNT-1:0] port_rst;
 
   always @(posedge core_clk) begin
-    sram_request_core <= core_request || sram_reset_request;
-    lookup_request_core <= core_request || sram_reset_request || lookup_reset_request;
-    port_request <= {PORT_COUNT{core_request}} | port_reset_request;
+    sram_pulse_core <= {sram_pulse_core[0], sram_reset_pulse};
+    request_hold <= core_request || sram_reset_request || lookup_reset_request || sram_pulse_core[1];
+    port_hold <= {PORT_COUNT{core_request}} | port_reset_request;
+    sram_request_core <= (core_request || sram_reset_request) && request_hold;
+    lookup_request_core <= (core_request || sram_reset_request || lookup_reset_request) && request_hold;
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      port_waited[p] <= !port_reset_request[p] ? 0 : port_waited[p] + (port_waited[p] < PORT_WAIT_CYCLES);
+      port_request[p] <= port_hold[p] && (core_request || port_reset_request[p] && port_waited[p] == PORT_WAIT_CYCLES);
+    end
   end
 
   reset_sync core_reset_sync (.clk(core_clk), .rst_async(core_request), .rst(core_rst));
@@ -85,7 +97,7 @@ module lookup_side_tb;
   int second_publish_delay = 0;
   int second_republish_limit = 46;
 
-  // Request and decision crossings
+  // Crossings of shun_top
   logic [PORT_COUNT-1:0] request_wr_valid = '0;
   logic [PORT_COUNT-1:0] request_wr_ready;
   lookup_request_t [PORT_COUNT-1:0] request_wr = '0;
@@ -101,46 +113,6 @@ module lookup_side_tb;
   logic [PORT_COUNT-1:0] decision_rd_ready = '1;
   decision_t [PORT_COUNT-1:0] decision_rd;
   logic [PORT_COUNT-1:0] port_flush;
-
-  for (genvar p = 0; p < PORT_COUNT; p++) begin : crossing
-    async_fifo #(.WIDTH($bits(lookup_request_t)), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) request_fifo (
-      .wr_clk(core_clk),
-      .wr_rst_in(port_rst[p]),
-      .wr_hold(1'b0),
-      .wr_valid(request_wr_valid[p]),
-      .wr_ready(request_wr_ready[p]),
-      .wr_data(request_wr[p]),
-      .wr_level(),
-      .rd_clk(lookup_clk),
-      .rd_rst_in(lookup_rst),
-      .rd_valid(request_rd_valid[p]),
-      .rd_ready(request_rd_ready[p]),
-      .rd_data(request_rd[p]),
-      .wr_in_reset(),
-      .rd_in_reset(request_rd_in_reset[p])
-    );
-
-    async_fifo #(.WIDTH($bits(decision_t)), .DEPTH_LOG2(DECISION_DEPTH_LOG2)) decision_fifo (
-      .wr_clk(lookup_clk),
-      .wr_rst_in(lookup_rst),
-      .wr_hold(1'b0),
-      .wr_valid(decision_wr_valid[p]),
-      .wr_ready(decision_wr_ready[p]),
-      .wr_data(decision_wr[p]),
-      .wr_level(),
-      .rd_clk(core_clk),
-      .rd_rst_in(port_rst[p]),
-      .rd_valid(decision_rd_valid[p]),
-      .rd_ready(decision_rd_ready[p]),
-      .rd_data(decision_rd[p]),
-      .wr_in_reset(decision_wr_in_reset[p]),
-      .rd_in_reset()
-    );
-
-    assign port_flush[p] = request_rd_in_reset[p] || decision_wr_in_reset[p];
-  end
-
-  // Operation and completion crossings
   logic operation_wr_valid;
   logic operation_wr_ready;
   operation_t operation_wr = '0;
@@ -153,48 +125,75 @@ module lookup_side_tb;
   completion_t completion_wr;
   logic completion_rd_valid;
   completion_t completion_rd;
-
-  async_fifo #(.WIDTH($bits(operation_t)), .DEPTH_LOG2(OPERATION_DEPTH_LOG2)) operation_fifo (
-    .wr_clk(core_clk),
-    .wr_rst_in(core_rst),
-    .wr_hold(1'b0),
-    .wr_valid(operation_wr_valid),
-    .wr_ready(operation_wr_ready),
-    .wr_data(operation_wr),
-    .wr_level(),
-    .rd_clk(lookup_clk),
-    .rd_rst_in(lookup_rst),
-    .rd_valid(operation_rd_valid),
-    .rd_ready(operation_rd_ready),
-    .rd_data(operation_rd),
-    .wr_in_reset(operation_wr_in_reset),
-    .rd_in_reset()
-  );
-
-  async_fifo #(.WIDTH($bits(completion_t)), .DEPTH_LOG2(OPERATION_DEPTH_LOG2)) completion_fifo (
-    .wr_clk(lookup_clk),
-    .wr_rst_in(lookup_rst),
-    .wr_hold(1'b0),
-    .wr_valid(completion_wr_valid),
-    .wr_ready(completion_wr_ready),
-    .wr_data(completion_wr),
-    .wr_level(),
-    .rd_clk(core_clk),
-    .rd_rst_in(core_rst),
-    .rd_valid(completion_rd_valid),
-    .rd_ready(1'b1),
-    .rd_data(completion_rd),
-    .wr_in_reset(),
-    .rd_in_reset()
-  );
-
-  // Unit under test
   logic [BANK_COUNT-1:0] command_wr_valid;
   logic [BANK_COUNT-1:0] command_wr_ready;
   sram_command_t [BANK_COUNT-1:0] command_wr;
+  logic [BANK_COUNT-1:0] command_rd_valid;
+  logic [BANK_COUNT-1:0] command_rd_ready;
+  sram_command_t [BANK_COUNT-1:0] command_rd;
+  logic [BANK_COUNT-1:0] return_wr_valid;
+  sram_return_t [BANK_COUNT-1:0] return_wr;
   logic [BANK_COUNT-1:0] return_rd_valid;
   logic [BANK_COUNT-1:0] return_rd_ready;
   sram_return_t [BANK_COUNT-1:0] return_rd;
+
+  lookup_crossings crossings (
+    .core_clk,
+    .lookup_clk,
+    .sram_clk,
+    .core_rst,
+    .port_rst,
+    .lookup_rst,
+    .sram_rst,
+    .request_hold,
+    .port_hold,
+    .port_flush,
+    .request_wr_valid,
+    .request_wr_ready,
+    .request_wr,
+    .request_rd_valid,
+    .request_rd_ready,
+    .request_rd,
+    .decision_wr_valid,
+    .decision_wr_ready,
+    .decision_wr,
+    .decision_wr_in_reset,
+    .decision_rd_valid,
+    .decision_rd_ready,
+    .decision_rd,
+    .operation_wr_valid,
+    .operation_wr_ready,
+    .operation_wr,
+    .operation_wr_in_reset,
+    .operation_rd_valid,
+    .operation_rd_ready,
+    .operation_rd,
+    .completion_wr_valid,
+    .completion_wr_ready,
+    .completion_wr,
+    .completion_rd_valid,
+    .completion_rd_ready(1'b1),
+    .completion_rd,
+    .command_wr_valid,
+    .command_wr_ready,
+    .command_wr,
+    .command_rd_valid,
+    .command_rd_ready,
+    .command_rd,
+    .return_wr_valid,
+    .return_wr,
+    .return_rd_valid,
+    .return_rd_ready,
+    .return_rd
+  );
+
+  // Watch each request FIFO's read side for reset, since a request written
+  // then is lost with the FIFO
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : request_reset
+    assign request_rd_in_reset[p] = crossings.crossing[p].request_fifo.rd_in_reset;
+  end
+
+  // Unit under test
   logic hit_valid;
   hit_record_t hit;
   logic update_busy;
@@ -238,16 +237,11 @@ module lookup_side_tb;
     .statistics
   );
 
-  // SRAM banks: command and return crossings, controller, pads and ZBT part
+  // SRAM banks: controller, pads and ZBT part
   logic [BANK_COUNT-1:0] forward_clk;
   assign forward_clk = {forward_clk_b, forward_clk_a};
 
   for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
-    logic command_rd_valid;
-    logic command_rd_ready;
-    sram_command_t command_rd;
-    logic return_wr_valid;
-    sram_return_t return_wr;
     logic pin_clk;
     logic [SRAM_ADDR_W-1:0] pin_address;
     logic [SRAM_DATA_W-1:0] dq_out;
@@ -261,49 +255,15 @@ module lookup_side_tb;
     logic [3:0] pin_bw_n;
     wire [SRAM_DATA_W-1:0] dq;
 
-    async_fifo #(.WIDTH($bits(sram_command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
-      .wr_clk(lookup_clk),
-      .wr_rst_in(lookup_rst),
-      .wr_hold(1'b0),
-      .wr_valid(command_wr_valid[b]),
-      .wr_ready(command_wr_ready[b]),
-      .wr_data(command_wr[b]),
-      .wr_level(),
-      .rd_clk(sram_clk),
-      .rd_rst_in(sram_rst),
-      .rd_valid(command_rd_valid),
-      .rd_ready(command_rd_ready),
-      .rd_data(command_rd),
-      .wr_in_reset(),
-      .rd_in_reset()
-    );
-
-    async_fifo #(.WIDTH($bits(sram_return_t)), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) return_fifo (
-      .wr_clk(sram_clk),
-      .wr_rst_in(sram_rst),
-      .wr_hold(1'b0),
-      .wr_valid(return_wr_valid),
-      .wr_ready(),
-      .wr_data(return_wr),
-      .wr_level(),
-      .rd_clk(lookup_clk),
-      .rd_rst_in(lookup_rst),
-      .rd_valid(return_rd_valid[b]),
-      .rd_ready(return_rd_ready[b]),
-      .rd_data(return_rd[b]),
-      .wr_in_reset(),
-      .rd_in_reset()
-    );
-
     sram_ctrl #(.BANK(b)) controller (
       .sram_clk,
       .sram_rst,
       .forward_clk(forward_clk[b]),
-      .cmd_valid(command_rd_valid),
-      .cmd_ready(command_rd_ready),
-      .cmd(command_rd),
-      .ret_valid(return_wr_valid),
-      .ret(return_wr),
+      .cmd_valid(command_rd_valid[b]),
+      .cmd_ready(command_rd_ready[b]),
+      .cmd(command_rd[b]),
+      .ret_valid(return_wr_valid[b]),
+      .ret(return_wr[b]),
       .sram_clk_out(pin_clk),
       .sram_address(pin_address),
       .dq_out,

@@ -4,9 +4,8 @@
 // The testbench is behavioural: monitors keep their bookkeeping in blocking assignments on
 // clock edges, drivers step with delays and zero delays from initial blocks, variables start
 // from declared values, and most statistics and level outputs of the unit are left unread.
-// The crossing FIFOs leave their level and reset outputs open as shun_top does, and the
-// reference records are classes inside included files. File patterns avoid a slash before a
-// star, which would open a comment.
+// The reference records are classes inside included files. File patterns avoid a slash
+// before a star, which would open a comment.
 lint_off -rule BLKSEQ -file "*lookup_side_*"
 lint_off -rule PROCASSINIT -file "*lookup_side_*"
 lint_off -rule INITIALDLY -file "*lookup_side_*"
