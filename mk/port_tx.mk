@@ -67,7 +67,7 @@ pnr-port-tx:
 	timeout 900 yosys -q -l $(PORT_TX_OOC)/synth.log -p "read_slang --no-synthesis-define -D FABRIC_DDR $(PORT_TX_ALL) \
 		--top port_tx; synth_ecp5 -nowidelut -top port_tx -json $(PORT_TX_OOC)/port_tx.json"
 	timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 125 --seed $(SEED) \
-		--json $(PORT_TX_OOC)/port_tx.json --report $(PORT_TX_OOC)/report.json \
+		--json $(PORT_TX_OOC)/port_tx.json --report $(PORT_TX_OOC)/report.json --detailed-timing-report \
 		> $(PORT_TX_OOC)/nextpnr.log 2>&1 || { tail -20 $(PORT_TX_OOC)/nextpnr.log; exit 1; }
 	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:" $(PORT_TX_OOC)/nextpnr.log | tail -4
 	@$(FLOW_REPORT) ooc --log $(PORT_TX_OOC)/nextpnr.log --min-mhz $(PORT_TX_FMAX_MHZ)
