@@ -71,3 +71,26 @@ pnr-port-tx:
 		> $(PORT_TX_OOC)/nextpnr.log 2>&1 || { tail -20 $(PORT_TX_OOC)/nextpnr.log; exit 1; }
 	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:" $(PORT_TX_OOC)/nextpnr.log | tail -4
 	@$(FLOW_REPORT) ooc --log $(PORT_TX_OOC)/nextpnr.log --min-mhz $(PORT_TX_FMAX_MHZ)
+
+# Run the transmit MAC against the MAC of be6509f on random traffic, one run per seed.
+# Every output is compared in every cycle, and a run that does not reach each case fails.
+MAC_TX_EQUIVALENCE_SRC := rtl/shun_pkg.sv rtl/port/port_tx_pkg.sv rtl/port/mac_tx.sv \
+	tb/unit/port_tx/mac_tx_reference.sv tb/unit/port_tx/mac_tx_equivalence_tb.sv
+MAC_TX_EQUIVALENCE_SEEDS ?= 1 2 3 4
+MAC_TX_EQUIVALENCE_CYCLES ?= 200000
+
+CHECKS += mac-tx-equivalence
+.PHONY: check-mac-tx-equivalence
+check-mac-tx-equivalence:
+	@for file in $(MAC_TX_EQUIVALENCE_SRC); do test -f $$file || { echo "missing source $$file"; exit 1; }; done
+	@mkdir -p $(PORT_TX_BUILD)
+	rm -f $(PORT_TX_BUILD)/equivalence.vvp $(PORT_TX_BUILD)/equivalence-s*.log
+	iverilog -g2012 -Wno-timescale -s mac_tx_equivalence_tb -o $(PORT_TX_BUILD)/equivalence.vvp \
+		$(MAC_TX_EQUIVALENCE_SRC) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	@test -s $(PORT_TX_BUILD)/equivalence.vvp || { echo "mac_tx_equivalence_tb did not build"; exit 1; }
+	@status=0; for seed in $(MAC_TX_EQUIVALENCE_SEEDS); do \
+		log=$(PORT_TX_BUILD)/equivalence-s$$seed.log; \
+		{ timeout 900 vvp -n $(PORT_TX_BUILD)/equivalence.vvp +seed=$$seed +cycles=$(MAC_TX_EQUIVALENCE_CYCLES); \
+			echo "exit status $$?"; } 2>&1 | grep -v "finish called" | tee $$log; \
+		grep -q "^exit status 0$$" $$log && grep -q "^PASS mac_tx_equivalence seed $$seed$$" $$log || status=1; \
+	done; exit $$status
