@@ -326,6 +326,7 @@ module port_tx_smoke_tb;
     core_rst <= 1'b0;
     check_count("discarded", stats.discarded, 1);
     if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
+    if (dut.mac.check_errors != 0) fail($sformatf("%0d transmit MAC flag check errors", dut.mac.check_errors));
 
     $display("port_tx_smoke: seq 2 after the transmitter reset, 72 bytes, local pass");
     expect_frame(2, 72, -1);
@@ -359,6 +360,7 @@ module port_tx_smoke_tb;
     check_count("bypassed", stats.bypassed, 1);
     check_count("discarded", stats.discarded, 1);
     if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
+    if (dut.mac.check_errors != 0) fail($sformatf("%0d transmit MAC flag check errors", dut.mac.check_errors));
 
     if (errors == 0) $display("PASS port_tx_smoke");
     else $display("FAIL port_tx_smoke: %0d errors", errors);

@@ -81,12 +81,20 @@ module mac_tx_equivalence_tb;
     return {random32(), random32()};
   endfunction
 
-  // Words waiting for the source, each with the cycles to leave before it
+  // Words waiting for the source, each with the cycles to leave before it. In the last
+  // pace a word waits instead, for up to 40 cycles, until the reference has an empty
+  // buffer, a staged word still open and at most word_lead bytes left in its shifter.
+  // Five keeps the shifter full, and one word of each frame comes late, with three (it
+  // closes the staged word in the word-end slot) or fewer.
   logic [71:0] word_queue [WORDS];
   int word_spacing [WORDS];
+  int word_lead [WORDS];
   int word_head = 0;
   int word_tail = 0;
   int pace = 0;
+  int late_word = 0;
+  int late_lead = 0;
+  int words_put = 0;
 
   function automatic void put(input logic [7:0] ctrl, input logic [63:0] data);
     int spacing;
@@ -94,10 +102,13 @@ module mac_tx_equivalence_tb;
       0: spacing = 1;
       1: spacing = random_range(6, 8);
       2: spacing = random_range(1, 10);
-      default: spacing = random_range(0, 59) == 0 ? random_range(20, 300) : 1;
+      3: spacing = random_range(0, 59) == 0 ? random_range(20, 300) : 1;
+      default: spacing = 1;
     endcase
     word_queue[word_tail % WORDS] = {ctrl, data};
     word_spacing[word_tail % WORDS] = spacing;
+    word_lead[word_tail % WORDS] = pace != 4 ? -1 : words_put == late_word ? late_lead : 5;
+    words_put++;
     word_tail++;
   endfunction
 
@@ -121,14 +132,18 @@ module mac_tx_equivalence_tb;
     return random_range(0, 4) == 0 ? STATUS_W'(random32() >> 20) : '0;
   endfunction
 
-  // Frame lengths: mostly short, some long and some beyond the 2,048-byte limit
+  // Frame lengths: mostly short, some long and some beyond the 2,048-byte limit. A
+  // quarter end in a last word of one byte.
   function automatic int random_length;
     int draw;
+    int length;
     draw = random_range(0, 99);
-    if (draw < 65) return random_range(1, 72);
-    if (draw < 92) return random_range(73, 400);
-    if (draw < 97) return random_range(401, 1600);
-    return random_range(2030, 2300);
+    if (draw < 65) length = random_range(1, 72);
+    else if (draw < 92) length = random_range(73, 400);
+    else if (draw < 97) length = random_range(401, 1600);
+    else length = random_range(2030, 2300);
+    if (random_range(0, 3) == 0) length = (length - 1) / 8 * 8 + 1;
+    return length;
   endfunction
 
   // Queue one frame, whole or damaged in one of the ways the MAC must handle
@@ -139,7 +154,10 @@ module mac_tx_equivalence_tb;
     int length;
     int words;
     int stop;
-    if (random_range(0, 7) == 0) pace = random_range(0, 3);
+    if (random_range(0, 7) == 0) begin
+      pace = random_range(0, 6);
+      if (pace > 4) pace = 4;
+    end
 
     // Stray words between frames
     if (random_range(0, 24) == 0)
@@ -158,6 +176,9 @@ module mac_tx_equivalence_tb;
     length = random_length();
     words = (length + 7) / 8;
     ending = random_range(0, 99);
+    words_put = 0;
+    late_word = random_range(0, 1) == 0 ? words + 2 : random_range(2, words + 1);
+    late_lead = random_range(0, 4) < 3 ? 3 : random_range(0, 2);
 
     if (ending < 66) begin
       // Whole frame with its trailer
@@ -214,7 +235,10 @@ module mac_tx_equivalence_tb;
     if (word_head == word_tail) make_frame();
     if (rogue_cycles > 0) rogue_cycles--;
     else if (random_range(0, 39999) == 0) rogue_cycles = 8;
-    if ((in_rdy === 1'b1 || rogue_cycles > 0) && since_write >= word_spacing[word_head % WORDS]) begin
+    if ((in_rdy === 1'b1 || rogue_cycles > 0) && since_write >= word_spacing[word_head % WORDS]
+        && (word_lead[word_head % WORDS] < 0 || since_write > 40 || reference.state != REF_DATA
+            || !in_wr && reference.fill == '0 && reference.staged_valid && !reference.staged_closed
+               && reference.bytes_left <= 4'(word_lead[word_head % WORDS]))) begin
       in_wr <= 1'b1;
       {in_ctrl, in_data} <= word_queue[word_head % WORDS];
       word_head++;
@@ -278,6 +302,8 @@ module mac_tx_equivalence_tb;
   longint short_gap_starts = 0;
   longint words_refused = 0;
   longint trailers_closing = 0;
+  longint boundary_closes = 0;
+  longint underrun_loads = 0;
   longint cycles_rdy_low = 0;
 
   always @(posedge core_clk) begin
@@ -291,6 +317,9 @@ module mac_tx_equivalence_tb;
         short_gap_starts++;
       if (in_wr && !reference.push) words_refused++;
       if (reference.close && reference.head.trailer) trailers_closing++;
+      if (reference.state == REF_DATA && reference.word_end && reference.close) boundary_closes++;
+      if (reference.state == REF_DATA && reference.bytes_left == 4'd0 && reference.take && reference.ready_word)
+        underrun_loads++;
       if (!reference_in_rdy) cycles_rdy_low++;
     end
   end
@@ -332,6 +361,8 @@ module mac_tx_equivalence_tb;
     report("mac_tx_equivalence:");
     $display("mac_tx_equivalence: %0d words refused by the full buffer (%0d written against rdy), %0d trailers taken on closing, rdy low in %0d cycles",
              words_refused, rogue_words, trailers_closing, cycles_rdy_low);
+    $display("mac_tx_equivalence: %0d words closed in a word-end slot, %0d words loaded in an underrun slot",
+             boundary_closes, underrun_loads);
     require("frame sent", frames_sent);
     require("errored frame", frames_errored);
     require("cut end", cut_ends);
@@ -341,6 +372,12 @@ module mac_tx_equivalence_tb;
     require("core reset", resets);
     require("trailer taken on closing", trailers_closing);
     require("cycle with rdy low", cycles_rdy_low);
+    require("word closed in a word-end slot", boundary_closes);
+    require("word loaded in an underrun slot", underrun_loads);
+    if (dut.check_errors != 0) begin
+      $display("  FAIL %0d flag check errors in the MAC", dut.check_errors);
+      mismatches++;
+    end
     if (mismatches == 0) $display("PASS mac_tx_equivalence seed %0d", seed);
     else $display("FAIL mac_tx_equivalence seed %0d: %0d mismatches", seed, mismatches);
     $finish;

@@ -1011,9 +1011,13 @@ module port_tx_tb;
     expect_stat("timeouts", stats.timeouts, stats_before.timeouts, 0);
     test_end();
 
-    // The hold queue checks its registered flags against their counts in every cycle
+    // The hold queue and the MAC check their registered flags in every cycle
     if (dut.queue.check_errors != 0) begin
       $display("  FAIL hold queue flag checks: %0d errors", dut.queue.check_errors);
+      tests_failed++;
+    end
+    if (dut.mac.check_errors != 0) begin
+      $display("  FAIL transmit MAC flag checks: %0d errors", dut.mac.check_errors);
       tests_failed++;
     end
 
