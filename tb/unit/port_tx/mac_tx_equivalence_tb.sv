@@ -84,8 +84,9 @@ module mac_tx_equivalence_tb;
   // Words waiting for the source, each with the cycles to leave before it. In the last
   // pace a word waits instead, for up to 40 cycles, until the reference has an empty
   // buffer, a staged word still open and at most word_lead bytes left in its shifter.
-  // Five keeps the shifter full, and one word of each frame comes late, with three (it
-  // closes the staged word in the word-end slot) or fewer.
+  // Five keeps the shifter full and is not waited for outside DATA. One word of each
+  // frame comes late, with three (it closes the staged word in the word-end slot) or
+  // fewer, and waits in the preamble too.
   logic [71:0] word_queue [WORDS];
   int word_spacing [WORDS];
   int word_lead [WORDS];
@@ -236,9 +237,10 @@ module mac_tx_equivalence_tb;
     if (rogue_cycles > 0) rogue_cycles--;
     else if (random_range(0, 39999) == 0) rogue_cycles = 8;
     if ((in_rdy === 1'b1 || rogue_cycles > 0) && since_write >= word_spacing[word_head % WORDS]
-        && (word_lead[word_head % WORDS] < 0 || since_write > 40 || reference.state != REF_DATA
-            || !in_wr && reference.fill == '0 && reference.staged_valid && !reference.staged_closed
-               && reference.bytes_left <= 4'(word_lead[word_head % WORDS]))) begin
+        && (word_lead[word_head % WORDS] < 0 || since_write > 40
+            || word_lead[word_head % WORDS] == 5 && reference.state != REF_DATA
+            || reference.state == REF_DATA && !in_wr && reference.fill == '0 && reference.staged_valid
+               && !reference.staged_closed && reference.bytes_left <= 4'(word_lead[word_head % WORDS]))) begin
       in_wr <= 1'b1;
       {in_ctrl, in_data} <= word_queue[word_head % WORDS];
       word_head++;
