@@ -510,7 +510,9 @@ be written" has no name in the test plan yet.
        runs/pnr-top-sram.md), and with the host port pipelined in port 1's hold queue release
        path (120.13 and 124.69 MHz on seeds 1 and 2 at 967d205, runs/pnr-top-host.md). At
        76a1f12 seeds 2 and 4 meet it and seeds 1 and 3 miss at 120.83 and 121.08 MHz, eight LUTs
-       from the hold queue's prefetch pointers through take to a 72-bit or counter enable.
+       from the hold queue's prefetch pointers through take to a 72-bit or counter enable. At
+       be6509f seeds 1, 3 and 4 miss at 124.83, 121.33 and 121.52 MHz, ten LUTs in port 1's
+       transmit MAC from its state through pop to the buffer pointers.
      - high
      - Host port: statistics pipelined, register reads decoded a cycle ahead and operations
        issued from a register (commits 3931569, 79b1541, a6cd0de and 1af97f7), 172.68 MHz alone
@@ -519,10 +521,17 @@ be written" has no name in the test plan yet.
        handshake over flops. The ready gap, the outstanding count and the statistics follow a
        release a cycle late, and no cycle is added to the frame path (commits 6540fa6, 9d1c624
        and c4ac589). Its worst core_clk input on seeds 1 and 3 fell from 8.28 and 8.26 ns to
-       6.89 and 6.61 ns (runs/pnr-hold-queue.md).
-     - make pnr-top on the committed seed and at least one of three others
-     - open, core_clk misses at 122.34 and 121.91 MHz on seeds 1 and 3 at c4ac589, now in the
-       transmit MAC (8.17 and 8.20 ns)
+       6.89 and 6.61 ns (runs/pnr-hold-queue.md). Transmit MAC: the head flags, the fill, the
+       state and sixteen decision terms in flops, so that the staging and shifter loads, take and
+       the statistics enables are one LUT over flops and pop two, with keep attributes bounding
+       each cone. Its outputs are unchanged cycle for cycle and no cycle is added (commit
+       ef31417). Its worst core_clk input on seeds 1 to 4 fell from 8.01, 7.32, 8.24 and 8.23 ns
+       to 5.38, 5.30, 5.43 and 5.37 ns (runs/mac-tx-timing.md).
+     - * make pnr-top on the committed seed and at least one of three others
+       * check-mac-tx-equivalence, which compares the MAC with that of be6509f in every cycle
+     - closed by make pnr-seeds at 13c3d31: every clock met on the committed seed 1 and on seed 2
+       (core_clk 134.05 and 132.96 MHz). Seed 3 misses lookup_clk at 89.66 MHz, and seed 4
+       misses core_clk at 121.58 MHz in the host port's command FIFO.
    * - I13
      - Synthesis merged the two SRAM controllers' identical stop synchronizers into one flop placed
        for bank B, so bank A's issue logic sat in the middle of the die and its CE# path took

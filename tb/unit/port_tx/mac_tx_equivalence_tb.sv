@@ -118,7 +118,7 @@ module mac_tx_equivalence_tb;
     logic [7:0] value;
     do value = random32() >> 24;
     while (value == CTRL_METADATA || value == CTRL_SEQUENCE || value == CTRL_TRAILER || value == CTRL_DATA
-           || $countones(value) == 1);
+           || (value & (value - 8'd1)) == 8'd0);
     return value;
   endfunction
 
