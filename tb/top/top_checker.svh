@@ -702,6 +702,25 @@
     transfer_into_reset("operation FIFO", "lookup_rst", dut.operation_wr_valid && dut.operation_wr_ready,
                         dut.lookup_rst);
 
+  // Return words written into a full return FIFO
+  // The SRAM controller writes a returned word with no ready, so a word that
+  // finds its FIFO full outside a reset is lost. The FIFO holds as many words as
+  // the bank scheduler has read credits, so this must never fire.
+  int return_words_lost[2] = '{default: 0};
+
+  for (genvar b = 0; b < 2; b++) begin : lost_return
+    always @(posedge dut.sram_clk)
+      if (dut.return_wr_valid[b] === 1'b1 && dut.crossings.bank[b].return_fifo.wr_ready !== 1'b1
+          && dut.crossings.bank[b].return_fifo.wr_in_reset !== 1'b1 && dut.lookup_rst !== 1'b1
+          && dut.sram_rst !== 1'b1) begin
+        return_words_lost[b]++;
+        if (return_words_lost[b] <= 3)
+          fail($sformatf("return FIFO of bank %s was written while full, and the word is lost", b == 0 ? "A" : "B"));
+        else
+          errors++;
+      end
+  end
+
   always @(posedge dut.lookup_clk)
     transfer_into_reset("completion FIFO", "core_rst", dut.completion_wr_valid && dut.completion_wr_ready,
                         dut.core_rst);
