@@ -98,21 +98,29 @@ module async_fifo #(
   logic [WIDTH-1:0] storage [DEPTH];
 
   // Write side
-  // wr_ready is registered from the read pointer that reached this side, so
-  // space freed by a read shows a few cycles late, never early. wr_hold is
-  // registered as well, so a hold sampled at one edge stops writes from the
-  // next.
+  // wr_ready is registered from two room flags that compare flip-flops only,
+  // in gray code, so wr_valid and wr_hold pass a single LUT before it. The
+  // FIFO is full when the write pointer equals the synchronized read pointer
+  // with its two top bits inverted, and wr_pointer_gray_ahead shows the same
+  // for the pointer after this cycle's write. Space freed by a read shows a
+  // few cycles late, never early, and a hold sampled at one edge stops writes
+  // from the next. The flags are kept as nets so that synthesis does not fold
+  // wr_valid into the compares.
+  localparam logic [DEPTH_LOG2:0] FULL_GRAY = to_gray(FULL);
+
   logic [DEPTH_LOG2:0] rd_pointer_gray_at_wr;
+  logic [DEPTH_LOG2:0] wr_pointer_gray_ahead;
   logic [DEPTH_LOG2:0] wr_filled;
   logic wr_fire;
-  logic wr_room;
+  (* keep *) logic wr_room;
+  (* keep *) logic wr_room_after;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (
     .clk(wr_clk), .rst(wr_rst), .d(rd_pointer_gray), .q(rd_pointer_gray_at_wr));
 
   assign wr_fire = wr_valid && wr_ready;
-  assign wr_filled = wr_pointer - from_gray(rd_pointer_gray_at_wr);
-  assign wr_room = wr_fire ? wr_filled < FULL - 1'b1 : wr_filled != FULL;
+  assign wr_room = rd_alive_at_wr && wr_pointer_gray != (rd_pointer_gray_at_wr ^ FULL_GRAY);
+  assign wr_room_after = !wr_ready || wr_pointer_gray_ahead != (rd_pointer_gray_at_wr ^ FULL_GRAY);
 
   always_ff @(posedge wr_clk)
     if (wr_fire) storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
@@ -121,17 +129,26 @@ module async_fifo #(
     if (wr_rst) begin
       wr_pointer <= '0;
       wr_pointer_gray <= '0;
+      wr_pointer_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
       wr_ready <= 1'b0;
-      wr_level <= '0;
     end else begin
       if (wr_fire) begin
         wr_pointer <= wr_pointer + 1'b1;
-        wr_pointer_gray <= to_gray(wr_pointer + 1'b1);
+        wr_pointer_gray <= wr_pointer_gray_ahead;
+        wr_pointer_gray_ahead <= to_gray(wr_pointer + (DEPTH_LOG2 + 1)'(2));
       end
-      wr_ready <= rd_alive_at_wr && !wr_hold && wr_room;
-      wr_level <= wr_filled + {{DEPTH_LOG2{1'b0}}, wr_fire};
+      wr_ready <= !wr_hold && wr_room && (!wr_valid || wr_room_after);
     end
   end
+
+  // Report the level from the decoded read pointer
+  // Nothing in the design reads wr_level, so its decode and subtract stay off
+  // the ready path.
+  assign wr_filled = wr_pointer - from_gray(rd_pointer_gray_at_wr);
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_level <= '0;
+    else wr_level <= wr_filled + {{DEPTH_LOG2{1'b0}}, wr_fire};
 
   // Read side
   // The word at the head is moved into an output register ahead of the

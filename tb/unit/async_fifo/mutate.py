@@ -7,16 +7,24 @@ import sys
 # Each fault replaces one line of rtl/common/async_fifo.sv exactly
 FAULTS = {
     "ready_ignores_write": (
-        "assign wr_room = wr_fire ? wr_filled < FULL - 1'b1 : wr_filled != FULL;",
-        "assign wr_room = wr_filled != FULL;",
+        "wr_ready <= !wr_hold && wr_room && (!wr_valid || wr_room_after);",
+        "wr_ready <= !wr_hold && wr_room;",
     ),
     "hold_ignored": (
-        "wr_ready <= rd_alive_at_wr && !wr_hold && wr_room;",
-        "wr_ready <= rd_alive_at_wr && wr_room;",
+        "wr_ready <= !wr_hold && wr_room && (!wr_valid || wr_room_after);",
+        "wr_ready <= wr_room && (!wr_valid || wr_room_after);",
     ),
     "write_open_in_far_reset": (
-        "wr_ready <= rd_alive_at_wr && !wr_hold && wr_room;",
-        "wr_ready <= !wr_hold && wr_room;",
+        "assign wr_room = rd_alive_at_wr && wr_pointer_gray != (rd_pointer_gray_at_wr ^ FULL_GRAY);",
+        "assign wr_room = wr_pointer_gray != (rd_pointer_gray_at_wr ^ FULL_GRAY);",
+    ),
+    "far_reset_late": (
+        "reset_sync rd_reset_sync (.clk(rd_clk), .rst_async(rd_rst_in | wr_rst_at_rd), .rst(rd_rst));",
+        "logic wr_rst_at_rd_late;\n"
+        "  always_ff @(posedge rd_clk or posedge rd_rst_local)\n"
+        "    if (rd_rst_local) wr_rst_at_rd_late <= 1'b1;\n"
+        "    else wr_rst_at_rd_late <= wr_rst_at_rd;\n"
+        "  reset_sync rd_reset_sync (.clk(rd_clk), .rst_async(rd_rst_in | wr_rst_at_rd_late), .rst(rd_rst));",
     ),
 }
 
