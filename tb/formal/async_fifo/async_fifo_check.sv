@@ -2,7 +2,8 @@
 
 module async_fifo_check #(
   parameter int DEPTH_LOG2 = 2,
-  parameter int MAX_LEVEL_STEPS = 2
+  parameter int MAX_LEVEL_STEPS = 2,
+  parameter int LATE_EDGES = 0
 ) (
   input logic step,
   input logic wr_clk_in,
@@ -15,7 +16,7 @@ module async_fifo_check #(
   input logic pick
 );
 
-  localparam int WIDTH = DEPTH_LOG2 + 4;
+  localparam int WIDTH = DEPTH_LOG2 + 6;
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
   (* gclk *) logic global_clock;
@@ -120,7 +121,9 @@ module async_fifo_check #(
   );
 
   // Check the handshakes against resets and the hold
-  // A hold sampled at one write edge keeps wr_ready low from that edge on.
+  // A hold sampled at one write edge keeps wr_ready low from that edge on. A
+  // reset reaches the far side within two of its edges, or three when the
+  // synchronizers may capture late (LATE_EDGES 1).
   logic hold_sampled = 1'b0;
 
   always @(posedge global_clock)
@@ -135,9 +138,9 @@ module async_fifo_check #(
       assert (wr_in_reset);
     if (rd_rst_in)
       assert (rd_in_reset);
-    if (rd_rst_in && rd_rst_wr_edges >= 2'd2)
+    if (rd_rst_in && rd_rst_wr_edges >= 2'(2 + LATE_EDGES))
       assert (wr_in_reset);
-    if (wr_rst_in && wr_rst_rd_edges >= 2'd2)
+    if (wr_rst_in && wr_rst_rd_edges >= 2'(2 + LATE_EDGES))
       assert (rd_in_reset);
     assert (wr_level <= (DEPTH_LOG2 + 1)'(DEPTH));
   end
@@ -146,12 +149,12 @@ module async_fifo_check #(
   // Until a reset input is asserted after the word was taken, every word read
   // before it must be older, it must be read once, the next word read must be
   // newer, and the reader may not see an empty FIFO at more than three of its
-  // edges while the word waits.
+  // edges while the word waits, or four with late capture.
   logic tracking = 1'b0;
   logic tracked_read = 1'b0;
   logic reset_since = 1'b0;
   logic [WIDTH-1:0] tracked = '0;
-  logic [1:0] empty_edges = '0;
+  logic [2:0] empty_edges = '0;
   logic [WIDTH-1:0] distance;
   logic newer;
 
@@ -170,8 +173,8 @@ module async_fifo_check #(
     end else begin
       if (wr_rst_in || rd_rst_in)
         reset_since <= 1'b1;
-      if (rd_rise && !rd_valid && !rd_in_reset && !tracked_read && empty_edges != 2'd3)
-        empty_edges <= empty_edges + 2'd1;
+      if (rd_rise && !rd_valid && !rd_in_reset && !tracked_read && empty_edges != 3'(3 + LATE_EDGES))
+        empty_edges <= empty_edges + 3'd1;
       if (rd_fire) begin
         if (tracked_read) begin
           assert (newer);
@@ -188,8 +191,46 @@ module async_fifo_check #(
 
   always @* begin
     if (tracking && !tracked_read && !reset_since && rd_rise && !rd_valid && !rd_in_reset)
-      assert (empty_edges != 2'd3);
+      assert (empty_edges != 3'(3 + LATE_EDGES));
   end
+
+  // Present only words written and not yet taken
+  // Every word accepted before the write side was last in reset is older than
+  // write_floor. Once rd_in_reset has risen after that, no such word may be
+  // presented, while before it a word accepted just ahead of a reset may still
+  // arrive. A word presented at a read edge must lie between the oldest word
+  // that may still be presented and the newest word accepted, so a word taken
+  // before, one from before a reset that the read side has seen, and one never
+  // written all fail.
+  logic [WIDTH-1:0] write_floor = '0;
+  logic [WIDTH-1:0] read_floor = '0;
+  logic read_in_reset_before = 1'b1;
+  logic read_saw_reset = 1'b0;
+
+  always @(posedge global_clock) begin
+    read_in_reset_before <= rd_in_reset;
+    if (wr_in_reset)
+      write_floor <= wr_count;
+    if (rd_in_reset && (!read_in_reset_before || read_saw_reset)) begin
+      read_saw_reset <= 1'b1;
+      read_floor <= wr_in_reset ? wr_count : write_floor;
+    end else begin
+      if (!rd_in_reset)
+        read_saw_reset <= 1'b0;
+      if (rd_fire)
+        read_floor <= rd_data + 1'b1;
+    end
+  end
+
+  always @* begin
+    if (rd_rise && rd_valid)
+      assert (rd_data - read_floor < wr_count - read_floor);
+  end
+
+  // Show that the output register can load while no word is in flight, as it
+  // does when a write-side reset changes the pointer that the read side sees
+  // before the reset itself arrives
+  always @* cover (rd_rise && fifo.rd_load && read_floor == wr_count && !rd_in_reset);
 
   // Show that every word of the storage and the output register can be
   // used, and that a word taken after a reset in mid-run arrives
