@@ -134,12 +134,10 @@ module lookup_stats
   end
 
   // Cross to core_clk
-  // A reset on either side empties the FIFO, losing the sums in it.
-  logic arriving_valid;
-  logic arriving_ready;
-  lookup_increment_t arriving;
-  logic arriving_in_reset;
-
+  // A reset on either side empties the FIFO, losing the sums in it. A
+  // write-side reset can make the read side load an old entry, but the read
+  // side's own reset, which reaches it no later, clears that entry at the same
+  // edge, so no sum is offered twice (make formal-async-fifo, late_bmc tasks).
   async_fifo #(.WIDTH($bits(lookup_increment_t)), .DEPTH_LOG2(3)) increment_fifo (
     .wr_clk(lookup_clk),
     .wr_rst_in(lookup_rst),
@@ -150,45 +148,11 @@ module lookup_stats
     .wr_level(),
     .rd_clk(core_clk),
     .rd_rst_in(core_rst),
-    .rd_valid(arriving_valid),
-    .rd_ready(arriving_ready),
-    .rd_data(arriving),
+    .rd_valid(increment_valid),
+    .rd_ready(increment_ready),
+    .rd_data(increment),
     .wr_in_reset(),
-    .rd_in_reset(arriving_in_reset)
+    .rd_in_reset()
   );
-
-  // Pass each sum on through two registers, and drop both while the read side is in reset
-  // When the write side resets, its pointer and its alive flag reach core_clk
-  // through separate synchronizers that can resolve a cycle apart, and the read
-  // side can then see an old entry as new for one cycle before it enters
-  // reset. An entry read in that cycle is still in the first register when the
-  // reset shows, so it is never counted twice.
-  logic held_valid;
-  lookup_increment_t held;
-  logic move;
-
-  assign move = !increment_valid || increment_ready;
-  assign arriving_ready = !held_valid || move;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      held_valid <= 1'b0;
-      held <= '0;
-      increment_valid <= 1'b0;
-      increment <= '0;
-    end else if (arriving_in_reset) begin
-      held_valid <= 1'b0;
-      increment_valid <= 1'b0;
-    end else begin
-      if (arriving_ready) begin
-        held_valid <= arriving_valid;
-        held <= arriving;
-      end
-      if (move) begin
-        increment_valid <= held_valid;
-        increment <= held;
-      end
-    end
-  end
 
 endmodule
