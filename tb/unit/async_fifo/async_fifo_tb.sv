@@ -10,6 +10,13 @@ module async_fifo_tb;
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int WIDTH = 32;
 
+  // A synchronizer that captures late adds one edge to every crossing
+`ifdef LATE_CAPTURE
+  localparam int LATE_EDGES = 1;
+`else
+  localparam int LATE_EDGES = 0;
+`endif
+
   // Clocks with periods set by each test
   logic wr_clk = 1'b0;
   logic rd_clk = 1'b0;
@@ -109,6 +116,7 @@ module async_fifo_tb;
   end
 
   always @(posedge rd_clk) begin
+    check_presented();
     if (rd_valid && rd_ready) begin
       delivered <= delivered + 1;
       record_read(rd_data);
@@ -159,9 +167,40 @@ module async_fifo_tb;
     foreach (in_flight[i])
       in_flight[i].reset_after = 1'b1;
 
+  // Present only words in flight
+  // Once the read side is seen in reset, a word accepted before a reset input
+  // rose can no longer arrive, so it leaves the model.
+  int presented_stale = 0;
+  int loads_in_far_reset = 0;
+
+  // Count the loads of the output register after a write-side reset began
+  always @(posedge rd_clk)
+    if (dut.rd_load && dut.wr_rst)
+      loads_in_far_reset++;
+
+  function automatic void check_presented();
+    bit found;
+    if (rd_in_reset)
+      for (int i = in_flight.size() - 1; i >= 0; i--)
+        if (in_flight[i].reset_after)
+          in_flight.delete(i);
+    if (!rd_valid)
+      return;
+    found = 1'b0;
+    foreach (in_flight[i])
+      if (in_flight[i].value == rd_data)
+        found = 1'b1;
+    if (!found) begin
+      presented_stale++;
+      fail($sformatf("presented %0d, which is not in flight (taken before, from before a reset or never written)",
+                     rd_data));
+    end
+  endfunction
+
   // Check the flags at every edge
   // A hold sampled at one write edge keeps wr_ready low from that edge on, and
-  // a read-side reset input stops writes within two write edges.
+  // a read-side reset input stops writes within two write edges, or three
+  // when a synchronizer captures late.
   logic hold_sampled = 1'b0;
   int rd_reset_wr_edges = 0;
   int wr_reset_rd_edges = 0;
@@ -173,8 +212,8 @@ module async_fifo_tb;
       fail("wr_ready high in reset");
     if (wr_rst_in && !wr_in_reset)
       fail("wr_in_reset low while the write reset is asserted");
-    if (rd_reset_wr_edges >= 2 && (wr_ready || !wr_in_reset))
-      fail("write side still open two edges into a read-side reset");
+    if (rd_reset_wr_edges >= 2 + LATE_EDGES && (wr_ready || !wr_in_reset))
+      fail("write side still open after a read-side reset reached it");
     hold_sampled <= wr_hold;
     rd_reset_wr_edges <= rd_rst_in ? rd_reset_wr_edges + 1 : 0;
   end
@@ -184,8 +223,8 @@ module async_fifo_tb;
       fail("rd_valid high in reset");
     if (rd_rst_in && !rd_in_reset)
       fail("rd_in_reset low while the read reset is asserted");
-    if (wr_reset_rd_edges >= 2 && (rd_valid || !rd_in_reset))
-      fail("read side still open two edges into a write-side reset");
+    if (wr_reset_rd_edges >= 2 + LATE_EDGES && (rd_valid || !rd_in_reset))
+      fail("read side still open after a write-side reset reached it");
     wr_reset_rd_edges <= wr_rst_in ? wr_reset_rd_edges + 1 : 0;
   end
 
@@ -202,10 +241,13 @@ module async_fifo_tb;
   endfunction
 
   // Hold a reset input for the given number of cycles of the slower clock
+  // The write side can take a word until a read-side reset reaches it, so the
+  // input is held a cycle longer when a synchronizer may capture late, and a
+  // word taken while it is high may be lost.
   task automatic pulse_reset(input bit write_side, input bit read_side, input int cycles);
     if (write_side) wr_rst_in = 1'b1;
     if (read_side) rd_rst_in = 1'b1;
-    #(cycles * slower_period() + 0.3);
+    #((cycles + LATE_EDGES) * slower_period() + 0.3);
     if (write_side) wr_rst_in = 1'b0;
     if (read_side) rd_rst_in = 1'b0;
   endtask
@@ -291,8 +333,8 @@ module async_fifo_tb;
     end
     write_budget = -1;
     $display("  latency: a word is presented at most %0d read edges after the write edge that took it", worst);
-    if (worst > 3)
-      fail($sformatf("a word took %0d read edges, at most 3 expected", worst));
+    if (worst > 3 + LATE_EDGES)
+      fail($sformatf("a word took %0d read edges, at most %0d expected", worst, 3 + LATE_EDGES));
     drain();
     test_end("latency");
   endtask
@@ -358,6 +400,46 @@ module async_fifo_tb;
     test_end(name);
   endtask
 
+`ifdef LATE_CAPTURE
+  // Reset the write side while the read side's view of its alive bit and its
+  // reset both resolve a read edge late, so that a pointer bit can arrive a
+  // cycle before them. The reader stays ready throughout.
+  task automatic test_stale_word();
+    int resets;
+    int stale_start;
+    int loads_start;
+    int delivered_start;
+    test_begin("stale_word_after_write_reset");
+    resets = 0;
+    stale_start = presented_stale;
+    loads_start = loads_in_far_reset;
+    delivered_start = delivered;
+    for (int i = 0; i < 60; i++) begin
+      case (i % 3)
+        0: set_clocks(8.0, 11.1, 0.0);
+        1: set_clocks(11.1, 8.0, 0.0);
+        default: set_clocks(random_real(6.0, 12.0), random_real(6.0, 12.0), 0.5);
+      endcase
+      read_rate = 100;
+      write_rate = 100;
+      write_budget = 1 + int'(random_below(2 * DEPTH + 2));
+      #(random_real(6.0 + DEPTH, 12.0 + 2 * DEPTH) * slower_period());
+      write_budget = -1;
+      write_rate = i % 2 == 0 ? 0 : 60;
+      sync_late::instance_names = '{"wr_alive_sync", "wr_reset_seen"};
+      #(random_real(0.0, 2.0) * slower_period());
+      pulse_reset(1'b1, 1'b0, 2 + int'(random_below(4)));
+      resets++;
+      wait_open();
+      sync_late::instance_names.delete();
+    end
+    drain();
+    $display("  stale_word_after_write_reset: %0d write-side resets with the alive bit and the reset a read edge late, %0d words read, %0d loads after a reset began, %0d stale words presented",
+             resets, delivered - delivered_start, loads_in_far_reset - loads_start, presented_stale - stale_start);
+    test_end("stale_word_after_write_reset");
+  endtask
+`endif
+
   task automatic test_random();
     int resets;
     int start_count;
@@ -380,13 +462,13 @@ module async_fifo_tb;
         drain();
     end
     drain();
-    $display("  random_ratios: %0d phases, clock ratios up to 4:1 both ways, %0d resets, %0d words read",
-             PHASES, resets, delivered - start_count);
+    $display("  random_ratios: %0d phases, clock ratios up to 4:1 both ways, %0d resets, %0d words read%s",
+             PHASES, resets, delivered - start_count, LATE_EDGES != 0 ? ", 30% of changed bits captured late" : "");
     test_end("random_ratios");
   endtask
 
   initial begin
-    $display("async-fifo: depth %0d, seed %0d", DEPTH, SEED);
+    $display("async-fifo: depth %0d, seed %0d%s", DEPTH, SEED, LATE_EDGES != 0 ? ", synchronizers that capture late" : "");
     void'($urandom(random_state));
     pulse_reset(1'b1, 1'b1, 4);
     wait_open();
@@ -397,6 +479,10 @@ module async_fifo_tb;
     test_hold();
     test_reset_alone(1'b1);
     test_reset_alone(1'b0);
+`ifdef LATE_CAPTURE
+    test_stale_word();
+    sync_late::percent = 30;
+`endif
     test_random();
 
     $display("%0d passed, %0d failed", passed, failed);
