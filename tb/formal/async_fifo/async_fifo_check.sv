@@ -229,8 +229,10 @@ module async_fifo_check #(
 
   // Show that the output register can load while no word is in flight, as it
   // does when a write-side reset changes the pointer that the read side sees
-  // before the reset itself arrives
-  always @* cover (rd_rise && fifo.rd_load && read_floor == wr_count && !rd_in_reset);
+  // before the reset itself arrives. Plain synchronizers never reach it.
+  if (LATE_EDGES != 0) begin : stale_load
+    always @* cover (rd_rise && fifo.rd_load && read_floor == wr_count && !rd_in_reset);
+  end
 
   // Show that every word of the storage and the output register can be
   // used, and that a word taken after a reset in mid-run arrives
