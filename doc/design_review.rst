@@ -627,26 +627,39 @@ be written" has no name in the test plan yet.
      - The crossing FIFOs decode ready and valid from the synchronized gray pointer in the cycle in
        which they are used, and the flags go straight into their users' state across the die. In
        the whole design eleven of the twelve worst paths start at such a flag, and core_clk,
-       lookup_clk and sram_clk miss on every seed (runs/pnr-full-committed.md).
+       lookup_clk and sram_clk miss on every seed (runs/pnr-full-committed.md). At be6509f the
+       registered wr_ready is itself fed by the decode, subtract and compare of the synchronized
+       read pointer, 11 to 12 cells. It ends the worst sram_clk path on seeds 1 to 4 (6.13 to
+       6.94 ns against 6.67 ns) and comes within 0.44 ns of the worst core_clk input
+       (runs/fifo-write-side.md).
      - high
      - Every flag and the read data come from flip-flops (commit 0834c42): wr_ready is
        registered from the room left after the cycle's write, an output register sits ahead of the
        reader, and the in-reset flags and wr_hold are registered. Each crossing costs one cycle of
        the reading clock, so R is 16 L instead of 15 L and a 64-byte frame takes about 1,274 ns
        (row I16). With capture in the DQ cells (row I6) the controller has no capture FIFO, and
-       its read latency stays 12 S.
+       its read latency stays 12 S. From commit 31bd6ed wr_ready is registered from two gray-code
+       compares of flip-flops, the room now and the room after the cycle's write, which add no
+       cycle to any crossing.
      - * check-unit-async-fifo and formal-async-fifo, which pass at 0834c42 and each catch three
-         planted faults
+         planted faults. check-unit-async-fifo at 0219047 and formal-async-fifo at 965a631 pass
+         again, also with synchronizers that capture late, and each catches four
+         (runs/fifo-write-side.md)
        * make pnr-seeds on the whole design at a7763ed (runs/pnr-full-registered.md).
          lookup_clk (102.74 to 113.20 MHz) and sram_clk (157.31 to 177.30 MHz) pass on all four
          seeds, as do hold and the routed SRAM check, and no crossing-FIFO flag is among the worst
          paths of any clock. core_clk passes on seeds 2 and 4 (127.18 and 128.24 MHz) and misses
          on seeds 1 and 3 (120.83 and 121.08 MHz) in the hold queue (row I12).
+       * the whole design on seeds 1 to 4 at ce7fa11 (runs/fifo-write-side.md). sram_clk passes
+         at 179.08 to 194.55 MHz, and the latest ready flop input is 4.63 ns in sram_clk,
+         5.31 ns in core_clk and 7.65 ns in lookup_clk. Seed 4 meets every clock. core_clk
+         misses on seed 2 (118.20 MHz) in the reset controller, and lookup_clk on seeds 1 to 3
+         (85.24 to 88.66 MHz) in the lookup engine, neither at a FIFO.
        * check-unit-sram-ctrl read_latency, 12 S after the merge with capture in the DQ cells.
          It failed with 13 S at d891503, while the capture FIFO stood (runs/fifo-flags.md), and
          no run since the merge is recorded.
-     - open, core_clk misses on seeds 1 and 3 (row I12) and read_latency has no recorded run
-       after the merge
+     - open, at ce7fa11 lookup_clk misses on seeds 1 to 3 and core_clk on seed 2, outside the
+       FIFOs, and read_latency has no recorded run after the merge
 
 Protocol models
 ---------------
