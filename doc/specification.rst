@@ -877,14 +877,14 @@ alone, because it visits one counter per cycle and 82 counters would not fit in 
      - Worst case
    * - registers in lookup_clk and the wait for the counter's turn among 19
      - 21 L = 233 ns
-   * - FIFO pointer synchronizer, read and the two registers after the FIFO
-     - 5 C = 40 ns
+   * - FIFO pointer synchronizer and read
+     - 3 C = 24 ns
    * - a host read served first, or an earlier sum of the same counter still being written
      - 3 C = 24 ns
    * - block RAM visit and write
      - 5 C = 40 ns
    * - total, against 2 us in the interface specification
-     - about 0.34 us
+     - about 0.32 us
 
 The unit tests hold the crossing to 500 ns (check-lookup-stats, which also refuses increments at
 random) and the host port to 40 core cycles (check-unit-host), 0.82 us in all.
@@ -895,8 +895,8 @@ which holds 19 of the largest steps with room for over 100 cycles of a FIFO held
 reset.
 The host port takes a sum in every cycle except one per host read and while an earlier sum of the
 same counter is in its first three stages, so the FIFO stays short. A lookup-side reset loses at
-most the sums of the last 21 lookup cycles, the FIFO's eight entries and the two registers after
-it, all younger than the delay above.
+most the sums of the last 21 lookup cycles and the FIFO's eight entries and output register, all
+younger than the delay above.
 
 The controller's pin registers have no asynchronous reset, so a write whose address has been
 taken by the SRAM always gets its data cycle. If sram_clk stops between the address and the data
