@@ -210,6 +210,9 @@ At 0219047 and ce7fa11, whose RTL is the same, and the formal harness as above:
 | check-top-smoke | PASS, 306 frames, worst latency 1,038 ns, 0 lost or cut, both banks equal to the model |
 | check-top-reset-smoke | PASS, 271 frames, worst latency 849 ns, 0 lost or cut |
 | check-unit-top-resets | 94 passed, 0 failed, no crossing took a word while its reader was in reset, and its planted fault is caught |
+| check-unit-lookup | 21 passed, 0 failed, longest lookup 48 cycles from its FIFO to its decision (limit 53) |
+| check-lookup-smoke | PASS, request FIFO level at most 1 of 8, and its planted tag error fails |
+| check-top-xcheck, check-lint-top | 0 errors, clean |
 | pnr-seeds, seeds 1 to 3, and pnr-top on seed 4 | above |
 
 ## Not checked
@@ -219,5 +222,5 @@ At 0219047 and ce7fa11, whose RTL is the same, and the formal harness as above:
   reasoning, not a run.
 - The bounded checks cover 80 steps: power-up, a few words, and a reset with its recovery. No
   unbounded proof was run on the new tasks.
-- No top-level test other than the two smoke tests ran on ce7fa11.
+- No named top-level test other than the two smoke tests ran on ce7fa11.
 - The lookup_clk regression on seeds 1 to 3 was not explained.
