@@ -99,13 +99,14 @@ module async_fifo #(
 
   // Write side
   // wr_ready is registered from two room flags that compare flip-flops only,
-  // in gray code, so wr_valid and wr_hold pass a single LUT before it. The
-  // FIFO is full when the write pointer equals the synchronized read pointer
-  // with its two top bits inverted, and wr_pointer_gray_ahead shows the same
-  // for the pointer after this cycle's write. Space freed by a read shows a
-  // few cycles late, never early, and a hold sampled at one edge stops writes
-  // from the next. The flags are kept as nets so that synthesis does not fold
-  // wr_valid into the compares.
+  // in gray code, so the writer's wr_valid and wr_hold pass one or two LUTs
+  // before it. The FIFO is full when the write pointer equals the synchronized
+  // read pointer with its two top bits inverted, and wr_pointer_gray_ahead
+  // shows the same for the pointer after this cycle's write. An equal compare
+  // is enough because wr_ready keeps the level between 0 and FULL. Space freed
+  // by a read shows a few cycles late, never early, and a hold sampled at one
+  // edge stops writes from the next. The flags are kept as nets so that
+  // synthesis does not fold wr_valid into the compares.
   localparam logic [DEPTH_LOG2:0] FULL_GRAY = to_gray(FULL);
 
   logic [DEPTH_LOG2:0] rd_pointer_gray_at_wr;
