@@ -51,3 +51,14 @@ with 8.56 ns of its path in routing. Both lookup_clk paths are the ones named in
 
 The netlist smoke test and line coverage were not run on 396fda8. Hold comes only from nextpnr's
 own count. External I/O timing still rests on the assumed figures of doc/timing_budget.rst.
+
+## A delay target for synthesis, tried
+
+runs/mac-tx-timing.md found that abc9 maps the flattened design against the delay of its deepest
+path, in the 90 MHz lookup domain, and lets shallower core_clk cones grow to that depth. On the
+tree of 10c67d1, `abc9 -maxlut 4 -W 300 -D 2500` and `-D 3500` in place of the mapping step of
+`synth_ecp5` both printed "Cannot meet the target required times" and gave the netlist of the
+plain flow (22,258 LUTs from ABC, 10 levels at most, the same LUT depth of every flip-flop input in
+runs/lut_depth.py), so a target below the deepest path does nothing. Reading the design with its
+hierarchy kept (`synth_ecp5 -noflatten`, then `flatten`) gave the same netlist too, because
+read_slang hands Yosys one flattened module. The flow was left as it is.
