@@ -59,6 +59,6 @@ path, in the 90 MHz lookup domain, and lets shallower core_clk cones grow to tha
 tree of 10c67d1, `abc9 -maxlut 4 -W 300 -D 2500` and `-D 3500` in place of the mapping step of
 `synth_ecp5` both printed "Cannot meet the target required times" and gave the netlist of the
 plain flow (22,258 LUTs from ABC, 10 levels at most, the same LUT depth of every flip-flop input in
-runs/lut_depth.py), so a target below the deepest path does nothing. Reading the design with its
-hierarchy kept (`synth_ecp5 -noflatten`, then `flatten`) gave the same netlist too, because
-read_slang hands Yosys one flattened module. The flow was left as it is.
+runs/lut_depth.py), so a target below the deepest path does nothing. `synth_ecp5 -noflatten`
+followed by `flatten` gave the same cell counts and depths as well, and its log shows a single ABC
+run, so the design still reached abc9 as one module. The flow was left as it is.
