@@ -186,7 +186,10 @@ be written" has no name in the test plan yet.
        * check-top-units, the second kept through the host reset pin, the lookup copy invalid
          after a lookup reset and current again within 200 core cycles (pass at af8ff42 and
          40e434b)
-     - open, tb/top domain_reset_each runs only at second 0, where it cannot show the fault
+       * tb/top domain_reset_each at second 5,000,000, where a deposit of the second counter
+         excuses only the jump to its own value (testbench of 10a9aba): passes on the design of
+         396fda8
+     - closed by domain_reset_each at second 5,000,000 on the design of 396fda8
    * - F1
      - DELETE of K, with K's copy in bank A and two of its counters in bank B. Bank B's
        decrements complete while the invalidation still waits in bank A's command FIFO, and a
@@ -480,12 +483,18 @@ be written" has no name in the test plan yet.
        completes.
      - medium
      - Return FIFOs 32 deep (commit af8ff42).
-     - tb/top runt_flood, which requires the reads placed, the reads at the SRAM pins and the
-       words into and out of each return FIFO of shun_top to agree. At 64572f4 it passes with no
-       return word lost, but at most 5 words waited and at most 14 reads were outstanding
-       (runs/runt-flood.md). lookup-smoke and unit-lookup build their own 32-deep return FIFOs,
-       so neither checks the one in shun_top.
-     - open, no run has held more than 16 words in a return FIFO
+     - * tb/top runt_flood, which requires the reads placed, the reads at the SRAM pins and the
+         words into and out of each return FIFO of shun_top to agree. At 64572f4 it passes with
+         no return word lost, but at most 5 words waited and at most 14 reads were outstanding
+         (runs/runt-flood.md), and the same at 396fda8. lookup-smoke and unit-lookup build their
+         own 32-deep return FIFOs, so neither checks the one in shun_top.
+       * every tb/top test fails when a return FIFO is written while full outside a reset
+         (top_checker.svh, commit c26a216). With the return FIFO planted at two words the smoke
+         test fails at 9.9 us. The named tests pass with the check at 396fda8.
+     - closed by the return FIFO depth, equal to the 32 read credits, and the full-FIFO check in
+       every top-level test. No run has held more than 16 words: the lookup side takes a word in
+       every lookup_clk cycle, so words gather only while the controller drains a backlog of
+       commands at the sram_clk rate, about 0.4 of a word for each read of the burst.
    * - I11
      - lookup_side, placed and routed alone, reaches 96.67 MHz against the aim of 120 MHz, a third
        above lookup_clk, on a path inside the update engine from issue_bank to issue_kind with
@@ -502,8 +511,11 @@ be written" has no name in the test plan yet.
      - * make pnr-lookup on seed 1 and one other seed
        * make pnr-seeds, lookup_clk in the whole design at a7763ed: 108.72, 113.20, 102.74 and
          105.45 MHz on seeds 1 to 4 against 90 MHz (runs/pnr-full-registered.md)
-     - open, pnr-lookup meets 120 MHz only on seed 1 at d891503, whose lookup_side is unchanged
-       at 64572f4
+       * make pnr-lookup at 396fda8: 121.05, 121.21, 122.10 and 118.30 MHz on seeds 1 to 4
+         (runs/lookup-ooc.md), and lookup_clk in the whole design at 96.20 to 105.05 MHz on seeds
+         1 to 4 (runs/pnr-integrated.md)
+     - closed by make pnr-lookup at 396fda8 on seed 1 and seeds 2 and 3. Seed 4 misses the aim
+       by 0.12 ns on the update engine's step register.
    * - I12
      - core_clk misses 125 MHz in every whole-top run so far: first in the host port's statistics
        path (102.91 to 116.31 MHz, runs/pnr-top-placeholders.md, runs/pnr-top-sram-trial.md and
@@ -664,11 +676,13 @@ be written" has no name in the test plan yet.
          5.31 ns in core_clk and 7.65 ns in lookup_clk. Seed 4 meets every clock. core_clk
          misses on seed 2 (118.20 MHz) in the reset controller, and lookup_clk on seeds 1 to 3
          (85.24 to 88.66 MHz) in the lookup engine, neither at a FIFO.
-       * check-unit-sram-ctrl read_latency, 12 S after the merge with capture in the DQ cells.
-         It failed with 13 S at d891503, while the capture FIFO stood (runs/fifo-flags.md), and
-         no run since the merge is recorded.
-     - open, at ce7fa11 lookup_clk misses on seeds 1 to 3 and core_clk on seed 2, outside the
-       FIFOs, and read_latency has no recorded run after the merge
+       * make pnr-seeds at 396fda8, with the lookup engine's flushed count registered
+         (runs/pnr-integrated.md): every clock met on seeds 1 to 4, core_clk 136.11 to 142.01
+         MHz, lookup_clk 96.20 to 105.05 MHz, sram_clk 173.37 to 197.47 MHz, and no crossing
+         FIFO flag among the worst paths of seed 1
+       * check-unit-sram-ctrl read_latency: 12 S against a budget of 12 S at 396fda8. It failed
+         with 13 S at d891503, while the capture FIFO stood (runs/fifo-flags.md).
+     - closed by make pnr-seeds and check-unit-sram-ctrl at 396fda8
 
 Protocol models
 ---------------

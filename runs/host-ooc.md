@@ -95,3 +95,9 @@ were planted and each was caught by `check-host-tb`.
 
 The out-of-context run has no pins and no neighbours, so the figures above are an upper bound for
 the port in the whole design. Seed 4 was not run.
+
+## With the shared counter memory
+
+`make pnr-host SEED=1` at 6d131d1, where host_stats and the lookup-side counters share one counter
+memory module, gave 173.88 MHz, against 172.71 MHz on the same seed at be6509f. Seeds 2 to 4 were
+not run on that commit.

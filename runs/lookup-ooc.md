@@ -6,6 +6,25 @@ engine) was synthesized with `synth_ecp5 -nowidelut` and placed and routed with
 nextpnr-ecp5 0.11.1). lookup_clk runs at 90 MHz, and the target of 120 MHz keeps a third in hand
 for the full device.
 
+## At 396fda8
+
+`make pnr-lookup SEED=N` on 396fda8, each seed in its own build folder (`BUILD=build/lkN`) and side
+by side, with the lookup engine's flushed count registered before it is counted (decde34) and the
+crossings of the top moved into lookup_crossings (6d131d1, outside lookup_side):
+
+| Seed | d891503 | 396fda8 |
+|---|---|---|
+| 1 | 122.52 | 121.05 |
+| 2 | 118.33 | 121.21 |
+| 3 | 111.98 | 122.10 |
+| 4 | 105.76 | **118.30** |
+
+lookup_clk in MHz. The aim of 120 MHz is met on seeds 1, 2 and 3, and seed 4 misses it by 0.12 ns
+on the update engine's step register, a path of 1.65 ns of logic and 6.80 ns of routing:
+
+    setup  0.00  8.45 Source inner.updates.step_..._TRELLIS_FF_Q_1.CE
+    1.65 ns logic, 6.80 ns routing
+
 ## Between port registers, commits 8fdd5c1 and d891503
 
 From 8fdd5c1, `make pnr-lookup SEED=N` places lookup_side_ooc, which puts a register on every input
