@@ -128,13 +128,10 @@ $(TOP_TB_COVERAGE)/sim/Vtop_tb: $(TOP_TB_DEPENDS)
 .PHONY: top-coverage
 top-coverage: $(TOP_TB_COVERAGE)/sim/Vtop_tb
 	rm -f $(TOP_TB_COVERAGE)/*.dat $(TOP_TB_COVERAGE)/coverage.info
-	@cd $(TOP_TB_COVERAGE) && for test in $(TOP_TB_COVERAGE_TESTS); do \
-		timeout 3600 ./sim/Vtop_tb +test=$$test +seed=$(TOP_TB_SEED) +verilator+coverage+file+$$test.dat \
-			> $$test.log 2>&1; \
-		result=$$(grep -E "^(PASS|FAIL) " $$test.log | tail -1); \
-		echo "top-coverage: $$test: $${result:-no verdict}"; \
-		test -s $$test.dat || { echo "top-coverage: $$test wrote no coverage data"; exit 1; }; \
-	done
+	@failed=""; for test in $(TOP_TB_COVERAGE_TESTS); do \
+		$(MAKE) --no-print-directory top-coverage-test-$$test || failed="$$failed $$test"; \
+	done; \
+	echo "$$failed" > $(TOP_TB_COVERAGE)/failed.txt
 	verilator_coverage --write-info $(TOP_TB_COVERAGE)/coverage.info $(TOP_TB_COVERAGE)/*.dat
 	@awk -F'[:,]' '/^SF:/ { file = $$2; sub(/.*\/rtl\//, "rtl/", file) } \
 		/^DA:/ && file ~ /^rtl\// { lines[file]++; total++; if ($$3 > 0) { hit[file]++; covered++ } } \
@@ -144,6 +141,19 @@ top-coverage: $(TOP_TB_COVERAGE)/sim/Vtop_tb
 		      close("sort"); \
 		      printf "top-coverage: RTL total %d of %d lines, %.1f%% (release bar 90%%)\n", covered, total, \
 		             100 * covered / total }' $(TOP_TB_COVERAGE)/coverage.info
+	@failed=$$(cat $(TOP_TB_COVERAGE)/failed.txt); \
+	if [ -n "$$failed" ]; then echo "top-coverage: failed:$$failed"; exit 1; fi; \
+	echo "top-coverage: every test passed"
+
+# Run one test with coverage, with the plusargs and time limit of its top-test target
+top-coverage-test-%: $(TOP_TB_COVERAGE)/sim/Vtop_tb
+	@cd $(TOP_TB_COVERAGE) && timeout $(or $(TOP_TB_LIMIT_$*),3600) ./sim/Vtop_tb +test=$* +seed=$(TOP_TB_SEED) \
+		$(TOP_TB_ARGS_$*) +verilator+coverage+file+$*.dat > $*.log 2>&1; status=$$?; \
+		result=$$(grep -E "^(PASS|FAIL) " $*.log | tail -1); \
+		echo "top-coverage: $*: $${result:-no verdict}"; \
+		if [ $$status -eq 124 ]; then echo "top-coverage: $* timed out"; fi; \
+		test -s $*.dat || { echo "top-coverage: $* wrote no coverage data"; exit 1; }; \
+		grep -q "^PASS $*$$" $*.log
 
 # Smoke test on the synthesized netlist, outside CI
 # The netlist is made by the flow's synthesis script with a keep attribute on
