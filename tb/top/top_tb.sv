@@ -338,6 +338,9 @@ module top_tb;
     end
     if (dut.sram_rst || dut.lookup_rst)
       last_side_reset = now_ps();
+    // End the excuse of a deposit once the counter shows it, so that a later jump still fails
+    if (second_deposited && int'(dut.second) == second_now)
+      second_deposited = 1'b0;
     if (int'(dut.second) != second_now) begin
       if (int'(dut.second) != ((second_now + 1) & SECOND_MASK) && !second_deposited)
         fail($sformatf("the second counter moved from %0d to %0d", second_now, dut.second));

@@ -1532,6 +1532,8 @@
     case (test_name)
       "ttl_wrap": if (!$test$plusargs("second=")) initial_second = 16_776_000;
       "age_delete_vs_refresh": if (!$test$plusargs("second=")) initial_second = 5000;
+      // Reset away from second 0, where a cleared second counter reads the same as a kept one
+      "domain_reset_each": if (!$test$plusargs("second=")) initial_second = 5_000_000;
       "entry_bit_flips": if (!$test$plusargs("second=")) initial_second = 16_000_000;
       "runt_flood": if (!$test$plusargs("second=")) initial_second = 1000;
       default: ;
