@@ -323,6 +323,7 @@
     operation_now.replayed = 1'b0;
     operation_busy = 1'b1;
     last_take = now_ps();
+    -> operation_moved;
     if (verbose)
       note($sformatf("tag %0d: %s %s taken", operation_now.tag, opcode_name(operation_now.opcode),
                      key_text(operation_now.key)));

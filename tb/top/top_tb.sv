@@ -156,6 +156,11 @@ module top_tb;
   // Frame bookkeeping shared with the per-port processes
   Frame send_queue[4][$];
   Frame input_watch[4][$];
+  // Waits on these queues or on the operation in flight wake on these events
+  // rather than on their expressions, which Verilator would evaluate in every
+  // pass of its scheduler.
+  event queues_moved;
+  event operation_moved;
   Frame expected[4][$];
   Frame open_frames[$];
   Frame resolved[$];
@@ -261,6 +266,7 @@ module top_tb;
         @(posedge rgmii_rxc[p]);
         if (send_queue[p].size() != 0 && phy.frames_queued - phy.frames_sent < 2) begin
           frame = send_queue[p].pop_front();
+          -> queues_moved;
           foreach (frame.bytes[i])
             phy.queue_byte(frame.bytes[i]);
           frame.phy_index = phy.frames_queued;
@@ -293,6 +299,7 @@ module top_tb;
           if (frame.has_key)
             take_key_sample(frame);
           void'(input_watch[p].pop_front());
+          -> queues_moved;
         end
       end
     end

@@ -286,10 +286,12 @@
 
     // Fill port 1 with blocked keys so that its lookups are in flight at the drop
     traffic_paused[1] = 1'b1;
-    wait (send_queue[1].size() == 0);
+    while (send_queue[1].size() != 0)
+      @(queues_moved);
     for (int i = 0; i < 6; i++)
       send_frame(key_frame(1, blocked_keys[i], 64, i % 3));
-    wait (send_queue[1].size() == 0);
+    while (send_queue[1].size() != 0)
+      @(queues_moved);
     #(400 * NS);
     epoch_before = dut.epoch[1];
     acknowledged = completions_at_bridge;
@@ -326,7 +328,8 @@
       frame.note = "after the link returned";
       send_frame(frame);
     end
-    wait (send_queue[1].size() == 0);
+    while (send_queue[1].size() != 0)
+      @(queues_moved);
     traffic_paused[1] = 1'b0;
     #(30 * US);
     operations_stop = 1'b1;
@@ -567,7 +570,8 @@
     for (int p = 0; p < 4; p++)
       traffic_paused[p] = 1'b1;
     for (int p = 0; p < 4; p++) begin
-      wait (send_queue[p].size() == 0 && input_watch[p].size() == 0);
+      while (!(send_queue[p].size() == 0 && input_watch[p].size() == 0))
+        @(queues_moved);
       pause_phy(p, 1'b1);
       frame = key_frame(p, blocked_keys[p], 96, 1);
       frame.strict = strict_first;
@@ -1116,8 +1120,9 @@
     // shortened gap, 4 bytes a frame. Each frame behind the stall is held to the
     // timeout plus the 2 us limit instead, and every queue is empty that long
     // after its last frame has arrived.
-    wait (send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
-          && send_queue[3].size() == 0);
+    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+             && send_queue[3].size() == 0))
+      @(queues_moved);
     port[0].phy.wait_sent();
     port[1].phy.wait_sent();
     port[2].phy.wait_sent();
@@ -1269,7 +1274,8 @@
       key = clean_key(offset % 200 == 0);
       operation_keys.push_back(key);
       queue_operation(OP_INSERT, key, 3600, tag);
-      wait (operation_busy && operation_now.tag == tag);
+      while (!(operation_busy && operation_now.tag == tag))
+        @(operation_moved);
       taken = now_ps();
       #(longint'(offset) * NS);
       if (acks_by_tag.exists(tag)) begin
@@ -1345,7 +1351,8 @@
     for (int offset = 0; offset <= 1400; offset += 200) begin
       arrange_move(moved, mover);
       queue_operation(OP_INSERT, mover, 7200, tag);
-      wait (operation_busy && operation_now.tag == tag);
+      while (!(operation_busy && operation_now.tag == tag))
+        @(operation_moved);
       #(longint'(offset) * NS);
       if (acks_by_tag.exists(tag)) begin
         note($sformatf("offset %0d ns: the move completed before the reset", offset));
@@ -1405,7 +1412,8 @@
       for (int i = 0; i < 3; i++)
         send_frame(key_frame(0, blocked_keys[i + 3 * round], 64, i % 3));
       queue_operation(OP_INSERT, key, 3600, tag);
-      wait (operation_busy && operation_now.tag == tag);
+      while (!(operation_busy && operation_now.tag == tag))
+        @(operation_moved);
       #(longint'(100 * round) * NS);
       window = open_loss_window(4'b0011, now_ps(), WINDOW_LOSSY);
       phy_link[0] = 1'b0;
@@ -1438,7 +1446,8 @@
     hold_decisions(0, 1'b1);
     for (int i = 0; i < 3; i++)
       send_frame(key_frame(0, blocked_keys[i], 64, 0));
-    wait (send_queue[0].size() == 0);
+    while (send_queue[0].size() != 0)
+      @(queues_moved);
     #(2 * US);
     queue_operation(OP_INSERT, key, 3600, tag);
     #(5 * US);
@@ -1511,7 +1520,8 @@
           #(2 * US);
         end
         queue_operation(opcode, key, 3600, tag);
-        wait (operation_busy && operation_now.tag == tag);
+        while (!(operation_busy && operation_now.tag == tag))
+          @(operation_moved);
         #(longint'(offset) * NS);
         if (acks_by_tag.exists(tag)) begin
           wait_completion(tag, 100, status);
@@ -1588,181 +1598,181 @@
   // model, and one coroutine holding every test took the compiler 14 minutes.
 `ifndef TOP_TB_NETLIST
   initial begin : latency_behind_long_process
-    wait (separate_test == 10);
+    while (separate_test != 10) @(separate_test);
     test_latency_behind_long();
     separate_done = 1'b1;
   end
 
   initial begin : link_drop_midtraffic_process
-    wait (separate_test == 11);
+    while (separate_test != 11) @(separate_test);
     test_link_drop_midtraffic();
     separate_done = 1'b1;
   end
 
   initial begin : ttl_wrap_process
-    wait (separate_test == 12);
+    while (separate_test != 12) @(separate_test);
     test_ttl_wrap();
     separate_done = 1'b1;
   end
 
   initial begin : ttl_rejected_process
-    wait (separate_test == 13);
+    while (separate_test != 13) @(separate_test);
     test_ttl_rejected();
     separate_done = 1'b1;
   end
 
   initial begin : age_delete_vs_refresh_process
-    wait (separate_test == 14);
+    while (separate_test != 14) @(separate_test);
     test_age_delete_vs_refresh();
     separate_done = 1'b1;
   end
 
   initial begin : domain_reset_each_process
-    wait (separate_test == 15);
+    while (separate_test != 15) @(separate_test);
     test_domain_reset_each();
     separate_done = 1'b1;
   end
 
   initial begin : parity_update_saturates_process
-    wait (separate_test == 16);
+    while (separate_test != 16) @(separate_test);
     test_parity_update_saturates();
     separate_done = 1'b1;
   end
 
   initial begin : entry_word_order_process
-    wait (separate_test == 17);
+    while (separate_test != 17) @(separate_test);
     test_entry_word_order();
     separate_done = 1'b1;
   end
 
   initial begin : rebuild_enforcing_process
-    wait (separate_test == 18);
+    while (separate_test != 18) @(separate_test);
     test_rebuild_enforcing();
     separate_done = 1'b1;
   end
 
   initial begin : decision_timeout_process
-    wait (separate_test == 19);
+    while (separate_test != 19) @(separate_test);
     test_decision_timeout();
     separate_done = 1'b1;
   end
 
   initial begin : fail_open_pll_long_process
-    wait (separate_test == 20);
+    while (separate_test != 20) @(separate_test);
     test_fail_open("pll_long");
     separate_done = 1'b1;
   end
 
   initial begin : fail_open_pll_short_process
-    wait (separate_test == 21);
+    while (separate_test != 21) @(separate_test);
     test_fail_open("pll_short");
     separate_done = 1'b1;
   end
 
   initial begin : fail_open_lookup_clock_process
-    wait (separate_test == 22);
+    while (separate_test != 22) @(separate_test);
     test_fail_open("lookup_clock");
     separate_done = 1'b1;
   end
 
   initial begin : fail_open_sram_clock_process
-    wait (separate_test == 23);
+    while (separate_test != 23) @(separate_test);
     test_fail_open("sram_clock");
     separate_done = 1'b1;
   end
 
   initial begin : fail_open_watchdog_process
-    wait (separate_test == 24);
+    while (separate_test != 24) @(separate_test);
     test_fail_open("watchdog");
     separate_done = 1'b1;
   end
 
   initial begin : rx_clock_stop_process
-    wait (separate_test == 25);
+    while (separate_test != 25) @(separate_test);
     test_rx_clock_stop();
     separate_done = 1'b1;
   end
 
   initial begin : reset_smoke_process
-    wait (separate_test == 26);
+    while (separate_test != 26) @(separate_test);
     test_reset_smoke();
     separate_done = 1'b1;
   end
 
   initial begin : rebuild_full_process
-    wait (separate_test == 27);
+    while (separate_test != 27) @(separate_test);
     test_rebuild_full();
     separate_done = 1'b1;
   end
 
   initial begin : reset_during_move_locked_process
-    wait (separate_test == 28);
+    while (separate_test != 28) @(separate_test);
     test_reset_during_move();
     separate_done = 1'b1;
   end
 
   initial begin : reset_between_bank_writes_locked_process
-    wait (separate_test == 29);
+    while (separate_test != 29) @(separate_test);
     test_reset_between_bank_writes();
     separate_done = 1'b1;
   end
 
   initial begin : request_hold_process
-    wait (separate_test == 30);
+    while (separate_test != 30) @(separate_test);
     test_request_hold();
     separate_done = 1'b1;
   end
 
   initial begin : power_up_clear_process
-    wait (separate_test == 31);
+    while (separate_test != 31) @(separate_test);
     test_power_up_clear();
     separate_done = 1'b1;
   end
 
   initial begin : reset_before_completion_process
-    wait (separate_test == 32);
+    while (separate_test != 32) @(separate_test);
     test_reset_before_completion();
     separate_done = 1'b1;
   end
 
   initial begin : lookup_straddles_ack_process
-    wait (separate_test == 33);
+    while (separate_test != 33) @(separate_test);
     test_lookup_straddles_ack();
     separate_done = 1'b1;
   end
 
   initial begin : reset_during_move_process
-    wait (separate_test == 34);
+    while (separate_test != 34) @(separate_test);
     test_reset_during_move();
     separate_done = 1'b1;
   end
 
   initial begin : lookup_straddles_move_process
-    wait (separate_test == 35);
+    while (separate_test != 35) @(separate_test);
     test_lookup_straddles_move();
     separate_done = 1'b1;
   end
 
   initial begin : link_drop_stale_return_process
-    wait (separate_test == 36);
+    while (separate_test != 36) @(separate_test);
     test_link_drop_stale_return();
     separate_done = 1'b1;
   end
 
   initial begin : link_drop_drain_process
-    wait (separate_test == 37);
+    while (separate_test != 37) @(separate_test);
     test_link_drop_drain();
     separate_done = 1'b1;
   end
 
   initial begin : scanner_never_writes_process
-    wait (separate_test == 38);
+    while (separate_test != 38) @(separate_test);
     test_scanner_never_writes();
     separate_done = 1'b1;
   end
 
   initial begin : reset_between_bank_writes_process
-    wait (separate_test == 39);
+    while (separate_test != 39) @(separate_test);
     test_reset_between_bank_writes();
     separate_done = 1'b1;
   end

@@ -519,7 +519,8 @@
 
   task automatic wait_phy_idle(input int index);
     traffic_paused[index] = 1'b1;
-    wait (send_queue[index].size() == 0 && input_watch[index].size() == 0);
+    while (!(send_queue[index].size() == 0 && input_watch[index].size() == 0))
+      @(queues_moved);
     pause_phy(index, 1'b1);
     case (index)
       0: wait (port[0].phy.frames_sent == port[0].phy.frames_queued && !port[0].phy.sending);
@@ -588,7 +589,8 @@
 
     // Stop the clock in the middle of a long frame
     traffic_paused[STOPPED_PORT] = 1'b1;
-    wait (send_queue[STOPPED_PORT].size() == 0);
+    while (send_queue[STOPPED_PORT].size() != 0)
+      @(queues_moved);
     frame = key_frame(STOPPED_PORT, clean_key(1'b0), 1200, 0);
     frame.note = "cut by the stopped rx_clk";
     send_frame(frame);
@@ -804,7 +806,8 @@
     key = clean_key(1'b0);
     operation_keys = {key};
     queue_operation(OP_INSERT, key, 7200, tag);
-    wait (operation_busy && operation_now.tag == tag);
+    while (!(operation_busy && operation_now.tag == tag))
+      @(operation_moved);
     #(300 * NS);
     note("LOCK dropped for 20 us during an insert");
     drop_lock(1'b1);
@@ -825,7 +828,8 @@
 
     // The REBUILD, for real
     queue_operation(OP_REBUILD, '{0, 0}, 0, tag);
-    wait (operation_busy && operation_now.tag == tag);
+    while (!(operation_busy && operation_now.tag == tag))
+      @(operation_moved);
     taken = now_ps();
     note("REBUILD taken by the lookup side");
     read_register(REG_STATUS, value);

@@ -424,13 +424,13 @@
   endtask
 
   initial begin : runt_flood_process
-    wait (separate_test == 4);
+    while (separate_test != 4) @(separate_test);
     test_runt_flood();
     separate_done = 1'b1;
   end
 
   initial begin : aging_stale_process
-    wait (separate_test == 5);
+    while (separate_test != 5) @(separate_test);
     test_aging_stale();
     separate_done = 1'b1;
   end

@@ -28,6 +28,9 @@
   // Each of the tests of these files runs in a process of its own, started
   // from run_test, so that Verilator compiles it as a function of its own
   // rather than into one very large function with every other test.
+  // The processes wait on a change of separate_test, never on an expression,
+  // because Verilator evaluates the expression of every wait statement in every
+  // pass of its scheduler, waiting or not, and that slowed every test down.
   int separate_test = 0;
   bit separate_done = 1'b0;
 
@@ -580,8 +583,9 @@
         stat_firm[16 * (p ^ 1) + 11]++;
         stat_firm[16 * (p ^ 1) + 14]++;
       end
-    wait (send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
-          && send_queue[3].size() == 0);
+    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+             && send_queue[3].size() == 0))
+      @(queues_moved);
     #(3 * US);
     set_enforcement(1'b0);
     #(2 * US);
@@ -652,7 +656,8 @@
       if (frame.has_key)
         stat_firm[16 * 1 + 14]++;
     end
-    wait (send_queue[0].size() == 0);
+    while (send_queue[0].size() != 0)
+      @(queues_moved);
     #(20 * US);
     phy_link[1] = 1'b1;
     set_phy_link(1, 1'b1);
@@ -678,9 +683,10 @@
     // A lookup-side reset: lookups more than 2 us before it must be counted, later ones may be lost
     note("lookup-side reset with four lookups in its last 2 us");
     error_traffic_all(6);
-    wait (send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
-          && send_queue[3].size() == 0 && input_watch[0].size() == 0 && input_watch[1].size() == 0
-          && input_watch[2].size() == 0 && input_watch[3].size() == 0);
+    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+             && send_queue[3].size() == 0 && input_watch[0].size() == 0 && input_watch[1].size() == 0
+             && input_watch[2].size() == 0 && input_watch[3].size() == 0))
+      @(queues_moved);
     #(20 * US);
     held = {};
     stats_lookups_loose = 1'b1;
@@ -793,6 +799,7 @@
   endclass
 
   RegisterCheck register_checks[$];
+  event register_checked;
 
   initial begin : register_checker
     RegisterCheck check;
@@ -806,6 +813,7 @@
           fail($sformatf("%s %s reads %08h, expected %08h (bits %08h)", check.name, check.when, value, check.wanted,
                          check.mask));
         check.done = 1'b1;
+        -> register_checked;
       end
     end
   end
@@ -820,7 +828,8 @@
     check.mask = mask;
     check.when = when;
     register_checks.push_back(check);
-    wait (check.done);
+    while (!check.done)
+      @(register_checked);
   endtask
 
   // Set a statistics counter in its block RAM
@@ -1601,19 +1610,19 @@
   endtask
 
   initial begin : statistics_process
-    wait (separate_test == 1);
+    while (separate_test != 1) @(separate_test);
     test_statistics();
     separate_done = 1'b1;
   end
 
   initial begin : registers_process
-    wait (separate_test == 2);
+    while (separate_test != 2) @(separate_test);
     test_registers();
     separate_done = 1'b1;
   end
 
   initial begin : entry_bit_flips_process
-    wait (separate_test == 3);
+    while (separate_test != 3) @(separate_test);
     test_entry_bit_flips();
     separate_done = 1'b1;
   end
