@@ -942,12 +942,14 @@ the reset arrives is reset with it and keeps no record of the word.
      - while the cause lasts
 
 A reset lasts while any of its causes is present, and at least its minimum length, so a cause that
-comes during the reset only extends it. A host command raises the hold in the cycle after the
-CONTROL write takes effect, a decision timeout in the cycle after its statistics event, a lost
-link once the link pin has passed its two-flop synchronizer, and the host reset pin in the cycle
-after it falls. A stopped rx_clk[p] is seen once its beat, which changes on every second edge, has
-not changed for 64 core_clk cycles, and port p's stream enters reset at most 74 core_clk cycles
-after the clock's last edge.
+comes during the reset only extends it. The reset controller registers every cause before it
+acts on it, so a host command raises the hold two cycles after the CONTROL write takes effect, a
+decision timeout two cycles after its statistics event, and a lost link one cycle after the link
+pin has passed its two-flop synchronizer. The host reset pin raises the holds in the cycle after it
+falls, and a lost lock raises request_hold in the cycle after it has passed its synchronizer. A
+stopped rx_clk[p] is seen once its beat, which changes on every second edge, has not changed for 64
+core_clk cycles, and port p's stream enters reset at most 75 core_clk cycles after the clock's last
+edge.
 
 The minimum length of a lookup reset covers the SRAM controllers, which are not reset with it. A
 controller stops taking commands within 3 sram_clk cycles of the lookup reset, and returns every

@@ -225,7 +225,7 @@ module top_units_tb;
     // A lost link resets only its own port
     $display("port 2 link lost");
     @(negedge core_clk) phy_link[2] = 1'b0;
-    core_cycles(8);
+    core_cycles(9);
     check(port_rst == 4'b0100 && rx_rst == 4'b0100, "a lost link resets only port 2");
     check(!lookup_rst && !sram_rst && !bypass, "the lookup side and enforcement are untouched");
     phy_link[2] = 1'b1;
