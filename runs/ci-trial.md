@@ -35,3 +35,37 @@ check planted-faults               ... pass (850 s)
 The planted-fault check is the long pole, because F011 is caught only by the top-level smoke test
 and its copy builds the top-level testbench from nothing. The commits after 8d7226d change documents
 only.
+
+## Clean clones of 7899d0d and 5095098
+
+A fresh clone of 7899d0d, the tree of runs/pnr-integrated.md with the faster top-level testbench
+waits merged, ran through `.ci/run` the same way, with two long top-level simulations and a
+rebuild_full run sharing the machine. It took 10 min 35 s and failed one check:
+
+```
+run_checks: 43 checks, 6 at a time
+    | FAIL at 12604000 ns: a lost link resets only port 2
+check planted-faults               ... pass (635 s)
+failed checks: top-units
+42 passed, 1 failed
+```
+
+The reset controller registers its causes since 9755e61, so a lost link reaches its port's reset
+one core cycle later, and the top units test allowed exactly the old 8 cycles. Commit 5095098 allows
+9 and states the new hold times in doc/specification.rst (Sequence of a reset).
+
+A fresh clone of 5095098 then ran through `.ci/run` with CI=true, an empty HOME and a bare
+environment, with the same simulations sharing the machine, and passed in 9 min 56 s:
+
+```
+run_checks: 43 checks, 6 at a time
+check unit-async-fifo              ... pass (207 s)
+check top-smoke                    ... pass (230 s)
+check unit-host                    ... pass (250 s)
+check synth                        ... pass (300 s)
+check planted-faults               ... pass (596 s)
+43 passed, 0 failed
+```
+
+The planted-fault check is still the long pole. The faster testbench waits of 10a9aba took top-smoke
+from 332 s to 230 s.
