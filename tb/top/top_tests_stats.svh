@@ -1069,6 +1069,8 @@
 
     // TIMESTAMP capture: the high half is taken by a read of the low half that the host sampled whole
     note("TIMESTAMP capture across a carry into the high half");
+    // Deposit between core_clk edges, where the counter's own update cannot overwrite it
+    @(negedge dut.core_clk);
     dut.time_counters.cycle_count = 64'h0000_0002_FFFF_F000;
     read_register(REG_TIMESTAMP_LOW, value);
     if (value < 32'hFFFF_F000)
@@ -1128,6 +1130,7 @@
     write_register(REG_CONTROL, 32'h1);
     #(2 * US);
     expect_register(REG_STATUS, "STATUS", 32'h2, 32'h2, "after ENFORCE_ON with only REBUILD_NEEDED set");
+    @(negedge dut.core_clk);
     if (!deposit("host_port", "rebuild_needed", 0))
       fail("cannot deposit host_port.rebuild_needed");
     write_register(REG_CONTROL, 32'h3);
