@@ -291,7 +291,8 @@ be written" has no name in the test plan yet.
          without a pass, still stale after a later pass and a core reset, fresh after a CLEAR
          (pass at af8ff42)
        * make check-model-unit
-     - open, tb/top aging_stale not run on the merged design
+       * tb/top aging_stale passes at be6509f, in 80.4 ms simulated (runs/top-long-runs.md)
+     - closed by tb/top aging_stale at be6509f
    * - F7
      - The host sends REBUILD during traffic. Every counter is empty for about 23 ms before the
        recount, and frames of acknowledged keys pass.

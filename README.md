@@ -52,11 +52,9 @@ results survive between checkouts. Stages are redone when the content of their i
 
 ## Status
 
-The place-and-route figures come from `make pnr-seeds` at commit a7763ed (runs/pnr-full-registered.md,
-seeds 1 to 4). The final tree, 8d7226d, misses core_clk on seeds 2 and 4 and sram_clk on seed 4
-(runs/pnr-full-final.md), and its seeds 1 and 3 had not finished when this was written. The
-top-level test figures come from the merged tree of commit 64572f4 (runs/top-tests-merged.md). Other
-figures name their own runs.
+The place-and-route figures come from `make pnr-seeds` at commit 396fda8
+(runs/pnr-integrated.md, seeds 1 to 4). The top-level test figures come from the same commit
+(runs/top-tests-integrated.md) unless a row names another run.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -65,74 +63,77 @@ figures name their own runs.
 | Murphi models, each under five minutes | met | 2,038,240 states in 86 s and 1,645,204 states in 141 s, every fault switch caught (runs/murphi-ordering.md) |
 | False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md) |
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
-| Update throughput, at least 100,000 a second | met | 102,150 operations a second through the QSPI pins during the runt flood, with aging running (runs/runt-flood.md); 666,765 a second on the model |
-| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured, missed by about 24 ns on the derived worst case | worst 64-byte probe 1,176 ns, mean 1,045 ns in runt_flood at 64572f4 (runs/runt-flood.md); about 1,274 ns derived from measured stages (doc/specification.rst, Latency) |
-| Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk and watchdog | bypass within 29 ns to 4.1 us and a table key forwarded on every port within 8.5 us (runs/top-tests-merged.md) |
-| Full RTL at full size, every unit real | built | 33,881 LUT4 sites placed, 18,794 flip-flops, 51 DP16KD, no multiplier (runs/pnr-full-registered.md) |
-| core_clk 125 MHz | missed | a7763ed: 127.18 and 128.24 MHz on seeds 2 and 4, 120.83 and 121.08 MHz on 1 and 3; 8d7226d: 123.23 and 115.69 MHz on seeds 2 and 4 |
-| lookup_clk 90 MHz | met | 102.74 to 113.20 MHz on seeds 1 to 4 at a7763ed; 90.33 and 93.85 MHz on seeds 2 and 4 at 8d7226d |
-| sram_clk 150 MHz | met at a7763ed, missed on seed 4 at 8d7226d | 157.31 to 177.30 MHz on seeds 1 to 4 at a7763ed; 152.28 and 147.02 MHz on seeds 2 and 4 at 8d7226d |
-| rx_clk 125 MHz | met | 164.18 MHz at worst |
+| Update throughput, at least 100,000 a second | met | 102,150 operations a second through the QSPI pins during runt_flood, with aging running; 666,765 a second on the model |
+| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured, missed by about 24 ns on the derived worst case | worst 64-byte probe 1,182 ns, mean 1,044 ns in runt_flood; about 1,274 ns derived from measured stages (doc/specification.rst, Latency) |
+| Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded on every port within 9.5 us |
+| Full RTL at full size, every unit real | built | 33,699 of 83,640 TRELLIS_COMB placed, 19,091 flip-flops, 51 DP16KD, no multiplier (runs/pnr-integrated.md) |
+| core_clk 125 MHz | met | 136.80, 136.11, 140.98 and 142.01 MHz on seeds 1 to 4 |
+| lookup_clk 90 MHz | met | 103.58, 101.93, 105.05 and 96.20 MHz on seeds 1 to 4 |
+| sram_clk 150 MHz | met | 178.67, 197.47, 173.37 and 176.71 MHz on seeds 1 to 4 |
+| rx_clk 125 MHz | met | 148.96 MHz at worst of the four on seeds 1 to 4 |
 | Hold | met | no violation on seeds 1 to 4; flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
 | SRAM pins in their I/O cells, routed SRAM bounds | met | flow/check_sram_io.py on seeds 1 to 4 |
-| Bitstream | packed | `make bit SEED=2` at a7763ed (runs/pnr-full-registered.md), not committed |
-| Named top-level tests | 33 of 33 run pass, after fixes | at 64572f4 30 of 33 passed (runs/top-tests-merged.md); decision_timeout and rx_clock_stop pass after test fixes at 1c636f5 (runs/top-fault-tests.md), statistics after RTL fixes at 4f0c5ca (runs/top-tests-stats.md) |
-| CI (make test) | passes | 42 passed, 0 failed in 14 min 11 s on a clean clone of 8d7226d (runs/ci-trial.md) |
+| Bitstream | packed | `make bit SEED=1` at 396fda8 (runs/pnr-integrated.md), not committed |
+| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 4 | lookup_side 121.05, 121.21, 122.10 and 118.30 MHz against 120 on seeds 1 to 4 at 396fda8; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
+| Named top-level tests | 33 of 35 run pass at 396fda8; power_up_clear and aging_stale had not finished | runs/top-tests-integrated.md |
+| Full-size REBUILD, power-up clear, aging | power-up clear and aging pass at be6509f; the full REBUILD has no finished run on this design | runs/top-long-runs.md, runs/top-rebuild-full.md |
+| Line coverage 90%, netlist smoke test, four-state run | coverage met at be6509f; four-state run passes in CI; netlist smoke not run on this design | 3,025 of 3,224 RTL lines, 93.8%, at be6509f (runs/top-long-runs.md) |
+| CI (make test) | passes | 43 passed, 0 failed in 15 min 3 s on a clean clone of 08ced96, with long simulations sharing the machine (runs/ci-trial.md) |
 
 ## Known issues
 
 Each entry gives the reason. The review table (doc/design_review.rst) keeps every fault with its
 state, and rows stay open until their test passes.
 
-1. **Timing is not closed.** At a7763ed seeds 2 and 4 met every clock and hold and seeds 1 and 3
-   missed core_clk at 120.83 and 121.08 MHz (runs/pnr-full-registered.md). At the final tree,
-   8d7226d, seeds 2 and 4 miss core_clk at 123.23 and 115.69 MHz and seed 4 misses sram_clk at
-   147.02 MHz (runs/pnr-full-final.md). The worst core_clk paths are in the transmit ports' hold queue
-   and transmit MAC, eight LUT levels with over 6 ns of routing (review row I12), so the closure was
-   within 2 to 3 MHz of the target and did not survive small changes elsewhere. The release rule
-   (the committed seed and one other) is not met.
-2. **lookup_side alone meets its 120 MHz aim on one seed of four** (122.52, 118.33, 111.98 and
-   105.76 MHz, runs/lookup-ooc.md, row I11). In the whole design lookup_clk passes on every seed with
-   12 to 23 MHz to spare. The worst path is the update engine's issue handshake.
-3. **Decision timeout and statistics at the top level.** The decision timeout raises the fault,
-   forces bypass and pulses the lookup reset: bypass came 32.7 us after the lookup engine was held,
-   and frames queued behind the stall are held to the timeout plus 2 us (runs/top-fault-tests.md).
-   The statistics test compares all 86 counters with its own counts in ten phases and passes after
-   a cut frame was counted in RX_FRAMES and a flushed waiting decision in FLUSHED
-   (runs/top-tests-stats.md). The transmit MAC ends a frame that its own port reset cuts without
-   TX_ER, a loose reading of the specification's rule for cut frames.
-4. **Long runs not made on the merged design.** rebuild_full (the real REBUILD over both full banks,
-   make top-rebuild-full), power_up_clear and aging_stale each take over half an hour and were not
-   run at 64572f4. On the earlier design of b321479 aging_stale passed (runs/top-tests-stats.md), and
-   rebuild_full ran for 3 h 15 min, completed the REBUILD with both banks equal to the model and
-   failed only on the SRAM clock runts of the then ungated clock (runs/top-rebuild-full.md). Rows
-   R5, S5 and F6 stay open. Line coverage (91.9%) and the netlist smoke test were last run before
-   this round (runs/top-tests.md).
-5. **External I/O timing rests on assumed figures.** nextpnr-ecp5 constrains only clock frequencies, so
-   the RGMII, SRAM and QSPI budgets rest on doc/timing_budget.rst. The SRAM registers all sit in their
-   pins' I/O cells and flow/check_sram_io.py checks that after routing, but the smallest SRAM margins,
-   0.60 ns for bank A and 0.36 ns for bank B, rest on assumed part, board and device figures. DRIVE is
-   not applied on the 1.8 V and 2.5 V banks.
-6. **A PLL unlock gives no notice** (row I18). Every reset that the core domain requests is sequenced
-   as hold, wait and reset, so no crossing takes a word while its reader is in reset, but in the two
-   core cycles after LOCK falls a core-side FIFO can still take a word (12 in check-unit-top-resets).
-   Bypass is already forced then.
-7. **Latency target at the derived worst case.** The output registers of the crossing FIFOs add a
-   lookup_clk and an sram_clk cycle to each read, so the derived worst 64-byte frame is about
-   1,274 ns, 24 ns over the 1.25 us target and 0.73 us inside the 2 us limit (row I16). The worst
-   measured frame, 1,176 ns, meets the target; the worst case of the table was not arranged in a run.
-   The update engine uses 6,420 LUT4 against the 5,000 estimate.
-8. **Statistics limits.** Frames inside the receive FIFO when a port reset begins are counted nowhere,
-   a frame dropped whole by a full FIFO in the last few cycles before a port reset can be lost from
-   RX_OVERFLOWS, and lookup-side events of the last 2 us before a lookup-side reset can be lost.
-9. **Model limits.** The Murphi models leave out CLEAR, the core reset, parity, the TTL wrap, credits
-   and move chains longer than one (doc/protocol_models.rst). The cycle model does not catch the two
-   drain switches, which the message model does catch. The crossing FIFO's unbounded proof covers its
-   handshake and reset properties but not word order and loss, which the bounded checks and the
-   random-ratio testbench cover (runs/fifo-flags.md).
-10. **Planted faults.** F011, in the operation bridge's replay across a lookup-side reset, is caught
+1. **Long runs.** rebuild_full (the real REBUILD over both full banks, make top-rebuild-full) takes
+   over three hours. It ran on be6509f and had not finished after 4 h 44 min when this was
+   written, and an earlier run on the design of b321479 completed the REBUILD with both banks equal
+   to the model and failed only on the SRAM clock runts of the then ungated clock
+   (runs/top-rebuild-full.md). Row R5 stays open until a run on this design finishes.
+   power_up_clear and aging_stale pass at be6509f (runs/top-long-runs.md), and their runs at
+   396fda8 had not finished. The netlist smoke test was not run on this design, and line
+   coverage (93.8%) comes from be6509f.
+2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
+   pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
+   stall are held to the timeout plus 2 us (runs/top-fault-tests.md). The transmit MAC ends a
+   frame that its own port reset cuts without TX_ER, a loose reading of the specification's rule
+   for cut frames.
+3. **External I/O timing rests on assumed figures.** nextpnr-ecp5 constrains only clock
+   frequencies, so the RGMII, SRAM and QSPI budgets rest on doc/timing_budget.rst. The SRAM
+   registers all sit in their pins' I/O cells and flow/check_sram_io.py checks that after routing,
+   but the smallest SRAM margins, 0.60 ns for bank A and 0.36 ns for bank B, rest on assumed part,
+   board and device figures. DRIVE is not applied on the 1.8 V and 2.5 V banks.
+4. **A PLL unlock gives no notice** (row I18). Every reset that the core domain requests is
+   sequenced as hold, wait and reset, so no crossing takes a word while its reader is in reset, but
+   in the two core cycles after LOCK falls a core-side FIFO can still take a word (11 in
+   check-unit-top-resets). Bypass is already forced then.
+5. **Latency target at the derived worst case** (row I16). The output registers of the crossing
+   FIFOs add a lookup_clk and an sram_clk cycle to each read, so the derived worst 64-byte frame is
+   about 1,274 ns, 24 ns over the 1.25 us target and 0.73 us inside the 2 us limit. The worst
+   measured frame, 1,182 ns in runt_flood at 396fda8, meets the target. The worst case of the table
+   was not arranged in a run. The update engine uses 6,420 LUT4 against the 5,000 estimate.
+6. **Statistics limits.** Frames inside the receive FIFO when a port reset begins are counted
+   nowhere, a frame dropped whole by a full FIFO in the last few cycles before a port reset can be
+   lost from RX_OVERFLOWS, and lookup-side events of the last 2 us before a lookup-side reset can be
+   lost.
+7. **Model limits.** The Murphi models leave out CLEAR, the core reset, parity, the TTL wrap,
+   credits and move chains longer than one (doc/protocol_models.rst). The cycle model does not
+   catch the two drain switches, which the message model does catch. The crossing FIFO's proofs are
+   bounded where they cover word order, loss and the stale word after a far-side reset (80 steps,
+   runs/fifo-write-side.md). The FIFO's clear of an old entry after a write-side reset relies on the
+   reset synchronizer, the register clear and the reader's logic settling within one read cycle, a
+   path that nextpnr does not time end to end.
+8. **Planted faults.** F011, in the operation bridge's replay across a lookup-side reset, is caught
    only by the top-level smoke test, whose build in a copy takes about five minutes, so the
-   planted-fault check is the longest check of CI (doc/design_review.rst, Planted faults).
-11. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys chosen
-   against them could crowd a bucket pair. The inter-frame gap may shrink to 8 bytes, below the 12-byte
-   transmit minimum of IEEE 802.3, to absorb 200 ppm.
+   planted-fault check is the longest check of CI (doc/design_review.rst, Planted faults). The
+   lookup-side unit testbench passes with two faults planted in the lookup crossings (no port flush
+   on a port reset, and a 16-word return FIFO), so only the top-level tests guard those.
+9. **Synthesis maps against one required time.** Yosys maps the flattened design with abc9, whose
+   area recovery lets every cone grow to the depth of the deepest path of the device, which lies in
+   the 90 MHz lookup domain (runs/mac-tx-timing.md). A delay target below that depth is ignored
+   (`abc9 -D`, tried at 2,500 and 3,500 ps on 10c67d1, gave the same netlist). The transmit MAC and
+   the crossing FIFOs keep their decision terms with keep attributes, and other core_clk units are
+   short because their decisions come from flip-flops.
+10. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys
+   chosen against them could crowd a bucket pair. The inter-frame gap may shrink to 8 bytes, below
+   the 12-byte transmit minimum of IEEE 802.3, to absorb 200 ppm.

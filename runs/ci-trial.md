@@ -69,3 +69,19 @@ check planted-faults               ... pass (596 s)
 
 The planted-fault check is still the long pole. The faster testbench waits of 10a9aba took top-smoke
 from 332 s to 230 s.
+
+The registers test fix of d86b8ab changes the top-level testbench that CI builds, so a fresh clone
+of 08ced96 ran through `.ci/run` again in the same way, with the long simulations still sharing the
+machine, and passed in 15 min 3 s:
+
+```
+run_checks: 43 checks, 6 at a time
+check unit-async-fifo              ... pass (230 s)
+check top-smoke                    ... pass (257 s)
+check unit-host                    ... pass (298 s)
+check synth                        ... pass (329 s)
+check planted-faults               ... pass (902 s)
+43 passed, 0 failed
+```
+
+The commits after 08ced96 change documents only.
