@@ -714,7 +714,9 @@ At 40e434b reset_between_bank_writes failed on its word-pair check, which forgot
 before a reset's last cycle (runs/resets.md). At 64572f4 it passes again, and 30 of the 33 tests
 run there pass; decision_timeout, rx_clock_stop and statistics fail (runs/top-tests-merged.md). At
 1c636f5 decision_timeout and rx_clock_stop pass, after fixes to the tests alone
-(runs/top-fault-tests.md).
+(runs/top-fault-tests.md). At 396fda8 the 33 named tests other than rebuild_full, power_up_clear and
+aging_stale pass (runs/top-tests-integrated.md), and power_up_clear and aging_stale pass at be6509f
+(runs/top-long-runs.md).
 
 Planted faults
 --------------
