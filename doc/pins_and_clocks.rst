@@ -564,8 +564,9 @@ The reset controller (rtl/top/reset_ctrl.sv) runs the hold, wait and reset seque
 specification (Reset of each domain) in core_clk, once for each port, once for the lookup side and
 once for the SRAM side. Each reset request is a core_clk flop that asserts the reset synchronizer of
 its domain, and a port's request asserts both its rx_clk and its stream synchronizer. A PLL unlock
-also asserts the lookup and SRAM synchronizers directly, and sram_rst keeps the lookup side in reset
-until sram_clk has released it, so the lookup side never leaves reset before the SRAM side.
+is caught in core_clk by a flop that LOCK sets asynchronously and is then one more cause of the
+lookup and SRAM sequences. sram_rst keeps the lookup side in reset until sram_clk has released it,
+so the lookup side never leaves reset before the SRAM side.
 
 The waits follow from the path that each hold takes to its writers:
 

@@ -671,7 +671,8 @@ segments in bypass.
      - How it is seen
      - Time to bypass
    * - PLL unlock
-     - LOCK low asserts the lookup and SRAM resets asynchronously, and those set the fault
+     - LOCK low, caught asynchronously in core_clk however short, sets the fault and starts the
+       lookup and SRAM resets
      - under 0.1 us
    * - lookup_clk or sram_clk stopped
      - a toggle divided by 16 in that domain shows no edge for 512 core_clk cycles, and the reset
@@ -946,7 +947,8 @@ comes during the reset only extends it. The reset controller registers every cau
 acts on it, so a host command raises the hold two cycles after the CONTROL write takes effect, a
 decision timeout two cycles after its statistics event, and a lost link one cycle after the link
 pin has passed its two-flop synchronizer. The host reset pin raises the holds in the cycle after it
-falls, and a lost lock raises request_hold in the cycle after it has passed its synchronizer. A
+falls, and a lost lock raises request_hold in the cycle after it has passed its synchronizer, a
+cycle ahead of its sequence. A
 stopped rx_clk[p] is seen once its beat, which changes on every second edge, has not changed for 64
 core_clk cycles, and port p's stream enters reset at most 75 core_clk cycles after the clock's last
 edge.
@@ -958,19 +960,23 @@ FIFO takes the lookup reset directly, so those words are dropped, and none of th
 lookup side after the reset. The controller writes returns without a ready, so nothing in sram_clk
 depends on that asynchronous reset.
 
-Two causes give no notice. A PLL unlock asserts the lookup and SRAM resets at the moment LOCK
-falls, because their clocks can no longer be trusted, and the writers in those two domains are
-reset with them. The core-side writers into the lookup side (the four request FIFOs and the
-operation FIFO) learn of it only through each FIFO's own synchronizer, so each can still take a
-word in the first 2 core_clk cycles after LOCK falls. Those requests are lost with the lookup side.
-Their frames are released by the bypass that the same reset raises, and the operation bridge sends
-a lost operation again. The hold follows as soon as the lock's synchronizer in core_clk shows the
-unlock, and both resets then last until the PLL has locked again, for at least their minimum
-length. A clock that stops gives no notice either, but nothing is written in its domain while it
-is stopped. The reset controller holds the writers in the other domains before it resets the
-stopped domain, as for any other cause, and the stopped domain's own writers are in reset before
-their clock returns, because the reset is asserted asynchronously and released only on edges of
-that clock.
+A PLL unlock gives no notice. LOCK sets a flop in core_clk asynchronously, so a drop shorter than a
+core_clk cycle is still seen, and the flop passes a two-flop synchronizer. The lost lock then
+raises request_hold and starts the lookup and SRAM sequences like any other cause, and both
+resets are asserted together 2 core_clk cycles after the hold, at most 5 core_clk cycles (40 ns)
+after LOCK falls. sram_clk is gated at once (doc/pins_and_clocks.rst), so the SRAM side stops where
+it is and takes nothing until its reset. The lookup side runs on for those cycles on a clock from
+the unlocked PLL. Its divider still gives whole periods, and the lookup side meets 96.20 MHz or more
+on every routed seed (runs/pnr-integrated.md), 6.9% above its clock, so a small drift of the VCO in
+those cycles is absorbed. Whatever the lookup side does then is discarded by its reset and by the
+REBUILD that the reset requires. Both resets then last until the PLL has locked again, for at
+least their minimum length.
+
+A clock that stops gives no notice either, but nothing is written in its domain while it is
+stopped. The reset controller holds the writers in the other domains before it resets the stopped
+domain, as for any other cause, and the stopped domain's own writers are in reset before their
+clock returns, because the reset is asserted asynchronously and released only on edges of that
+clock.
 
 Budgets
 -------

@@ -40,15 +40,20 @@ module fault_monitor #(
   always_ff @(posedge sram_clk) sram_beat <= sram_beat + 1'b1;
 
   // Bring the beats, lock and reset flag into core_clk
+  // A lost lock is caught asynchronously and stretched to two edges, so a drop
+  // shorter than a core_clk cycle still sets PLL_UNLOCK.
   logic lookup_beat_core;
   logic sram_beat_core;
+  logic lock_lost;
   logic pll_lock_core;
   logic reset_flag_core;
+
+  reset_sync #(.STAGES(2)) lock_catch (.clk(core_clk), .rst_async(!pll_lock), .rst(lock_lost));
 
   sync_bits #(.WIDTH(3)) status_sync (
     .clk(core_clk),
     .rst(core_rst),
-    .d({lookup_beat[4], sram_beat[4], pll_lock}),
+    .d({lookup_beat[4], sram_beat[4], !lock_lost}),
     .q({lookup_beat_core, sram_beat_core, pll_lock_core})
   );
 

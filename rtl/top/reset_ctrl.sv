@@ -93,11 +93,14 @@ module reset_ctrl
   end
 
   // See the PLL lock in core_clk
-  // The lock also resets both PLL domains asynchronously below. This copy
-  // only holds the writers and stretches the reset.
+  // A lost lock is caught asynchronously and stretched to two edges, so that a
+  // drop shorter than a core_clk cycle still passes the synchronizer. It then
+  // resets both PLL domains through the sequences below, like any other cause.
+  logic lock_lost;
   logic pll_lock_core;
 
-  sync_bits #(.RESET_VALUE(1'b1)) lock_sync (.clk(core_clk), .rst(core_rst), .d(pll_lock), .q(pll_lock_core));
+  reset_sync #(.STAGES(2)) lock_catch (.clk(core_clk), .rst_async(!pll_lock), .rst(lock_lost));
+  sync_bits #(.RESET_VALUE(1'b1)) lock_sync (.clk(core_clk), .rst(core_rst), .d(!lock_lost), .q(pll_lock_core));
 
   // Sequence every requested reset as hold, wait, reset
   // A sequence raises its hold at once, enters its reset after its wait, and
@@ -119,10 +122,9 @@ module reset_ctrl
   logic [TARGETS-1:0] reset_next;
 
   // Register the causes, which arrive from across the die
-  // A lost lock also raises request_hold directly below, so the writers into
-  // the lookup side stop as early as they did without this register. Every
-  // cause starts present, so that each sequence leaves the reset that the core
-  // reset gives it only once and steps no epoch twice.
+  // A lost lock also raises request_hold directly below, a cycle ahead of its
+  // sequence. Every cause starts present, so that each sequence leaves the
+  // reset that the core reset gives it only once and steps no epoch twice.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       cause <= '1;
@@ -210,8 +212,7 @@ module reset_ctrl
   end
 
   // Synchronize each reset into its domain
-  // A lost lock asserts the lookup and SRAM resets at once, however short it
-  // is. An SRAM reset also holds the lookup side, because its outstanding reads
+  // An SRAM reset also holds the lookup side, because its outstanding reads
   // never return.
   reset_sync core_reset_sync (.clk(core_clk), .rst_async(core_request), .rst(core_rst));
 
@@ -220,8 +221,8 @@ module reset_ctrl
     reset_sync stream_reset_sync (.clk(core_clk), .rst_async(port_request[p]), .rst(port_rst[p]));
   end
 
-  reset_sync sram_reset_sync (.clk(sram_clk), .rst_async(sram_request || !pll_lock), .rst(sram_rst));
+  reset_sync sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_rst));
   reset_sync lookup_reset_sync (
-    .clk(lookup_clk), .rst_async(lookup_request || !pll_lock || sram_rst), .rst(lookup_rst));
+    .clk(lookup_clk), .rst_async(lookup_request || sram_rst), .rst(lookup_rst));
 
 endmodule
