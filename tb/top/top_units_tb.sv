@@ -34,12 +34,13 @@ module top_units_tb;
   logic lookup_rst;
   logic sram_rst;
   logic [PORT_COUNT-1:0] link_up;
+  logic request_hold;
   logic lookup_pulse = 1'b0;
 
   reset_ctrl #(.POWER_UP_CYCLES(64)) resets (
     .core_clk, .rx_clk, .lookup_clk, .sram_clk, .host_reset_n, .pll_lock, .phy_link,
     .reset_port, .reset_lookup, .reset_sram, .core_rst, .rx_rst, .port_rst, .lookup_rst, .sram_rst,
-    .link_up);
+    .link_up, .request_hold, .port_hold());
 
   // Fault monitor, with a direct pulse on its lookup reset input for the short-reset case
   logic watchdog_lapsed = 1'b0;
@@ -110,7 +111,49 @@ module top_units_tb;
     end
   endtask
 
+  // Record when the hold, the PLL-side resets and bypass last changed
+  realtime request_hold_rose = 0;
+  realtime lookup_rst_rose = 0;
+  realtime sram_rst_rose = 0;
+  realtime lookup_rst_fell = 0;
+  realtime sram_rst_fell = 0;
+  realtime bypass_rose = 0;
+
+  always @(posedge request_hold) request_hold_rose = $realtime;
+  always @(posedge lookup_rst) lookup_rst_rose = $realtime;
+  always @(posedge sram_rst) sram_rst_rose = $realtime;
+  always @(negedge lookup_rst) lookup_rst_fell = $realtime;
+  always @(negedge sram_rst) sram_rst_fell = $realtime;
+  always @(posedge bypass) bypass_rose = $realtime;
+
+  // Check the sequence that a lost lock starts
+  // Every rise must come after the drop, so a time left from an earlier reset
+  // fails. Bypass comes through the catch flop, the two-flop
+  // synchronizer of the fault monitor and its bypass register, so it is up by
+  // the third core_clk edge after the drop (24 ns).
+  task automatic check_lock_sequence(input string what, input realtime fell);
+    int reset_cycles;
+    reset_cycles = 0;
+    while (!(lookup_rst && sram_rst) && reset_cycles < 10) begin
+      @(posedge core_clk);
+      reset_cycles++;
+    end
+    core_cycles(4);
+    check(request_hold_rose >= fell && lookup_rst_rose - request_hold_rose == 16.0,
+          $sformatf("%s: request_hold rises %0.1f ns and lookup_rst %0.1f ns after LOCK fell, 2 core cycles apart",
+                    what, request_hold_rose - fell, lookup_rst_rose - fell));
+    check(lookup_rst_rose >= fell && sram_rst_rose == lookup_rst_rose,
+          $sformatf("%s: lookup_rst and sram_rst rise together, %0.1f and %0.1f ns after LOCK fell", what,
+                    lookup_rst_rose - fell, sram_rst_rose - fell));
+    check(lookup_rst_rose >= fell && lookup_rst_rose - fell <= 40.0,
+          $sformatf("%s: the resets rise %0.1f ns after LOCK fell, at most 5 core cycles", what,
+                    lookup_rst_rose - fell));
+    check(bypass && bypass_rose >= fell && bypass_rose - fell <= 24.0,
+          $sformatf("%s: bypass rises %0.1f ns after LOCK fell, at most 3 core cycles", what, bypass_rose - fell));
+  endtask
+
   int taken;
+  realtime lock_fell;
   logic [SECOND_W-1:0] second_seen;
 
   initial begin
@@ -165,13 +208,11 @@ module top_units_tb;
     clear_and_enable();
     check(!bypass, "sram_clk back, clear and enable leave bypass");
 
-    // PLL unlock resets both PLL domains and sets both causes
+    // PLL unlock runs the lookup and SRAM sequences
     $display("PLL unlock");
     @(negedge core_clk) pll_lock = 1'b0;
-    #1;
-    check(sram_rst && lookup_rst, "lock low asserts sram_rst and lookup_rst at once");
-    cycles_to_bypass(10, taken);
-    check(bypass && taken <= 5, $sformatf("lock low gives bypass in %0d core cycles", taken));
+    lock_fell = $realtime;
+    check_lock_sequence("lock low", lock_fell);
     core_cycles(10);
     check(fault_cause[0] && fault_cause[4], "PLL_UNLOCK and DOMAIN_RESET are set");
     check(port_rst == '0 && rx_rst == '0, "the port streams stay out of reset");
@@ -180,6 +221,23 @@ module top_units_tb;
     core_cycles(4);
     clear_and_enable();
     check(!bypass && fault_cause == '0, "lock back, clear and enable leave bypass");
+
+    // LOCK drop shorter than a core cycle
+    $display("2 ns LOCK drop");
+    @(negedge core_clk);
+    #1.3 pll_lock = 1'b0;
+    lock_fell = $realtime;
+    #2 pll_lock = 1'b1;
+    check_lock_sequence("a 2 ns LOCK drop", lock_fell);
+    wait (!lookup_rst && !sram_rst);
+    #1;
+    check(lookup_rst_fell - lookup_rst_rose >= 256.0 && sram_rst_fell - sram_rst_rose >= 256.0,
+          $sformatf("lookup_rst lasts %0.1f ns and sram_rst %0.1f ns, each at least 32 core cycles",
+                    lookup_rst_fell - lookup_rst_rose, sram_rst_fell - sram_rst_rose));
+    check(fault_cause[0] && fault_cause[4], "PLL_UNLOCK and DOMAIN_RESET are set by the 2 ns drop");
+    core_cycles(4);
+    clear_and_enable();
+    check(!bypass && fault_cause == '0, "clear and enable leave bypass after the 2 ns drop");
 
     // Watchdog
     $display("watchdog");
