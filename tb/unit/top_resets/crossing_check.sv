@@ -15,7 +15,6 @@ module crossing_check #(
   input  logic offer_allowed,
   input  logic rd_clk,
   input  logic rd_rst_in,
-  input  logic no_notice,
   input  logic stop_traffic
 );
 
@@ -64,7 +63,6 @@ module crossing_check #(
   int writes = 0;
   int reads = 0;
   int violations = 0;
-  int excused = 0;
   int lost = 0;
   int phantoms = 0;
   int resets_ended = 0;
@@ -81,7 +79,6 @@ module crossing_check #(
   int first_delay = 0;
   logic [31:0] written[$];
   realtime written_at[$];
-  bit written_excused[$];
   realtime last_reset_at = 0;
 
   assign wr_valid = offered && offer_allowed;
@@ -100,11 +97,7 @@ module crossing_check #(
         writes++;
         written.push_back(next_word);
         written_at.push_back($realtime);
-        written_excused.push_back(rd_rst_in && no_notice);
-        if (rd_rst_in && no_notice) begin
-          excused++;
-          $display("note %0t: %s took word %0d in the window of a reset without notice", $time, label, next_word);
-        end else if (rd_rst_in) begin
+        if (rd_rst_in) begin
           violations++;
           if (violations <= 5)
             $display("FAIL at %0t: %s took word %0d while its reader was in reset", $time, label, next_word);
@@ -127,7 +120,7 @@ module crossing_check #(
     if (rd_valid && rd_ready) begin
       reads++;
       while (written.size() > 0 && written[0] != rd_data) begin
-        if (last_reset_at < written_at[0] && !written_excused[0]) begin
+        if (last_reset_at < written_at[0]) begin
           lost++;
           if (lost <= 5)
             $display("FAIL at %0t: %s lost word %0d written at %0t with no reset since", $time, label,
@@ -135,7 +128,6 @@ module crossing_check #(
         end
         void'(written.pop_front());
         void'(written_at.pop_front());
-        void'(written_excused.pop_front());
       end
       if (written.size() == 0) begin
         phantoms++;
@@ -145,7 +137,6 @@ module crossing_check #(
       end else begin
         void'(written.pop_front());
         void'(written_at.pop_front());
-        void'(written_excused.pop_front());
       end
     end
     rd_ready <= ($urandom % 10) < 8;

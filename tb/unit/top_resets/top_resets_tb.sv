@@ -95,41 +95,40 @@ module top_resets_tb;
   // engine does, and the return writer ignores the ready, as the SRAM
   // controller does. The frame FIFO is stood in for by async_fifo with the
   // frame FIFO's resets.
-  bit no_notice = 1'b0;
   bit stop_traffic = 1'b0;
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : port
     crossing_check #(.NAME("request"), .INDEX(p)) request (
       .wr_clk(core_clk), .wr_rst_in(port_rst[p]), .hold(request_hold), .register_hold(hold_needs_register),
       .offer_allowed(1'b1),
-      .rd_clk(lookup_clk), .rd_rst_in(lookup_rst), .no_notice, .stop_traffic);
+      .rd_clk(lookup_clk), .rd_rst_in(lookup_rst), .stop_traffic);
 
     crossing_check #(.NAME("decision"), .INDEX(p)) decision (
       .wr_clk(lookup_clk), .wr_rst_in(lookup_rst), .hold(port_flush[p]), .register_hold(hold_needs_register),
       .offer_allowed(!port_flush[p]),
-      .rd_clk(core_clk), .rd_rst_in(port_rst[p]), .no_notice, .stop_traffic);
+      .rd_clk(core_clk), .rd_rst_in(port_rst[p]), .stop_traffic);
 
     crossing_check #(.NAME("frame"), .INDEX(p)) frame (
       .wr_clk(rx_clk[p]), .wr_rst_in(rx_rst[p]), .hold(1'b0), .register_hold(1'b0), .offer_allowed(1'b1),
-      .rd_clk(core_clk), .rd_rst_in(port_rst[p]), .no_notice, .stop_traffic);
+      .rd_clk(core_clk), .rd_rst_in(port_rst[p]), .stop_traffic);
   end
 
   crossing_check #(.NAME("operation"), .DEPTH_LOG2(1)) operation (
     .wr_clk(core_clk), .wr_rst_in(core_rst), .hold(request_hold), .register_hold(hold_needs_register),
     .offer_allowed(1'b1),
-    .rd_clk(lookup_clk), .rd_rst_in(lookup_rst), .no_notice, .stop_traffic);
+    .rd_clk(lookup_clk), .rd_rst_in(lookup_rst), .stop_traffic);
 
   crossing_check #(.NAME("completion"), .DEPTH_LOG2(1)) completion (
     .wr_clk(lookup_clk), .wr_rst_in(lookup_rst), .hold(1'b0), .register_hold(1'b0), .offer_allowed(1'b1),
-    .rd_clk(core_clk), .rd_rst_in(core_rst), .no_notice, .stop_traffic);
+    .rd_clk(core_clk), .rd_rst_in(core_rst), .stop_traffic);
 
   crossing_check #(.NAME("command")) command (
     .wr_clk(lookup_clk), .wr_rst_in(lookup_rst), .hold(1'b0), .register_hold(1'b0), .offer_allowed(1'b1),
-    .rd_clk(sram_clk), .rd_rst_in(sram_rst), .no_notice, .stop_traffic);
+    .rd_clk(sram_clk), .rd_rst_in(sram_rst), .stop_traffic);
 
   crossing_check #(.NAME("return"), .DEPTH_LOG2(5), .WRITER_USES_READY(1'b0)) read_return (
     .wr_clk(sram_clk), .wr_rst_in(sram_rst || lookup_rst), .hold(1'b0), .register_hold(1'b0), .offer_allowed(1'b1),
-    .rd_clk(lookup_clk), .rd_rst_in(lookup_rst), .no_notice, .stop_traffic);
+    .rd_clk(lookup_clk), .rd_rst_in(lookup_rst), .stop_traffic);
 
   // Read round trip through a stand-in SRAM controller
   // The lookup side numbers its reads, and the controller returns each one
@@ -224,6 +223,8 @@ module top_resets_tb;
   realtime lookup_rst_rose = 0;
   realtime sram_rst_rose = 0;
   realtime core_rst_rose = 0;
+  realtime sram_rst_fell = 0;
+  realtime bypass_rose = 0;
   realtime port_hold_rose [PORT_COUNT];
   realtime rx_rst_rose [PORT_COUNT];
   realtime port_rst_rose [PORT_COUNT];
@@ -235,6 +236,8 @@ module top_resets_tb;
   always @(posedge lookup_rst) begin lookup_rst_rose = $realtime; lookup_resets++; end
   always @(posedge sram_rst) begin sram_rst_rose = $realtime; sram_resets++; end
   always @(posedge core_rst) core_rst_rose = $realtime;
+  always @(negedge sram_rst) sram_rst_fell = $realtime;
+  always @(posedge bypass) bypass_rose = $realtime;
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : watch
     initial port_resets[p] = 0;
@@ -291,17 +294,6 @@ module top_resets_tb;
     core_cycles(2);
   endtask
 
-  // Open the window of a reset without notice for three core cycles
-  task automatic open_no_notice();
-    no_notice = 1'b1;
-    fork
-      begin
-        core_cycles(3);
-        no_notice = 1'b0;
-      end
-    join_none
-  endtask
-
   int lookup_before;
   int sram_before;
   int ports_before [PORT_COUNT];
@@ -333,6 +325,27 @@ module top_resets_tb;
     check(port_rst == 4'(1 << port) && rx_rst == 4'(1 << port), $sformatf("%s: only port %0d is in reset", what, port));
     check(lookup_resets == lookup_before && sram_resets == sram_before && !bypass,
           $sformatf("%s: the lookup and SRAM sides and enforcement are untouched", what));
+  endtask
+
+  // Check the sequence that a lost lock starts
+  // Every rise must come after the drop, so a time left from an earlier reset
+  // fails. Bypass comes through the catch flop, the fault monitor's two-flop
+  // synchronizer and its bypass register, so it is up by the third core_clk
+  // edge after the drop (24 ns), ahead of the resets.
+  task automatic lock_sequence(input string what, input realtime fell);
+    wait_lookup_rst(1'b1, 10, taken);
+    core_cycles(4);
+    check(request_hold_rose >= fell && lookup_rst_rose - request_hold_rose == 16.0,
+          $sformatf("%s: request_hold rises %0.1f ns and lookup_rst %0.1f ns after LOCK fell, 2 core cycles apart",
+                    what, request_hold_rose - fell, lookup_rst_rose - fell));
+    check(lookup_rst_rose >= fell && sram_rst_rose == lookup_rst_rose,
+          $sformatf("%s: lookup_rst and sram_rst rise together, %0.1f and %0.1f ns after LOCK fell", what,
+                    lookup_rst_rose - fell, sram_rst_rose - fell));
+    check(lookup_rst_rose >= fell && lookup_rst_rose - fell <= 40.0,
+          $sformatf("%s: the resets rise %0.1f ns after LOCK fell, at most 5 core cycles", what,
+                    lookup_rst_rose - fell));
+    check(bypass && bypass_rose >= fell && bypass_rose - fell <= 24.0,
+          $sformatf("%s: bypass rises %0.1f ns after LOCK fell, at most 3 core cycles", what, bypass_rose - fell));
   endtask
 
   initial begin
@@ -511,9 +524,8 @@ module top_resets_tb;
     note_counts();
     @(negedge core_clk);
     #1 pll_lock = 1'b0;
-    open_no_notice();
-    #0.5;
-    check(lookup_rst && sram_rst, "lock low asserts lookup_rst and sram_rst at once");
+    start = $realtime;
+    lock_sequence("lock low", start);
     #1us;
     check(lookup_rst && sram_rst && port_rst == '0 && lookup_resets == lookup_before + 1
           && sram_resets == sram_before + 1,
@@ -531,12 +543,16 @@ module top_resets_tb;
     note_counts();
     @(negedge core_clk);
     #1.3 pll_lock = 1'b0;
-    open_no_notice();
+    start = $realtime;
     #2 pll_lock = 1'b1;
-    core_cycles(6);
-    check(lookup_resets == lookup_before + 1 && sram_resets == sram_before + 1 && bypass && fault_cause[4],
-          "a 2 ns LOCK drop resets both PLL domains and gives bypass within 6 core cycles");
+    lock_sequence("a 2 ns LOCK drop", start);
+    check(lookup_resets == lookup_before + 1 && sram_resets == sram_before + 1 && fault_cause[0] && fault_cause[4],
+          "a 2 ns LOCK drop resets both PLL domains once and sets PLL_UNLOCK and DOMAIN_RESET");
     wait (!lookup_rst && !sram_rst);
+    #0.1;
+    check(sram_rst_fell - sram_rst_rose >= 256.0 && $realtime - lookup_rst_rose >= 256.0,
+          $sformatf("sram_rst lasts %0d core cycles and lookup_rst %0d, each at least 32",
+                    cycles(sram_rst_rose, sram_rst_fell), cycles(lookup_rst_rose, $realtime)));
     core_cycles(20);
     clear_and_enable();
     check(!bypass && fault_cause == '0, "clear and enable leave bypass after the LOCK drop");
@@ -603,13 +619,9 @@ module top_resets_tb;
                     label, path.writes, path.reads, path.violations, path.lost, path.phantoms)); \
     check(path.resets_ended >= 2 && path.writes > 100 && path.reads > 100, \
           $sformatf("%s: %0d resets ended, the first word after them taken within %0d writer cycles", label, \
-                    path.resets_ended, path.first_accept_worst)); \
-    excused_total += path.excused;
-
-  int excused_total;
+                    path.resets_ended, path.first_accept_worst));
 
   task automatic report_crossings();
-    excused_total = 0;
     `CROSSING_REPORT(port[0].request, "request[0]")
     `CROSSING_REPORT(port[1].request, "request[1]")
     `CROSSING_REPORT(port[2].request, "request[2]")
@@ -626,8 +638,6 @@ module top_resets_tb;
     `CROSSING_REPORT(completion, "completion")
     `CROSSING_REPORT(command, "command")
     `CROSSING_REPORT(read_return, "return")
-    $display("note %0d words were taken in the first cycles after a LOCK drop, before the FIFO saw the reset",
-             excused_total);
     check(round_trips > 100 && stale_returns == 0,
           $sformatf("read round trip: %0d returns, %0d of them placed before a lookup reset that they followed",
                     round_trips, stale_returns));
