@@ -713,6 +713,7 @@
       #(8 * NS);
       drop_lock(1'b0);
       expect_bypass_after(start, what);
+      check_lock_sequence(what, start);
     end
     wait (side_reset_end != 0);
     while (side_operation_taken == 0 && now_ps() < side_reset_end + 10 * US)

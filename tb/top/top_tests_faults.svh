@@ -132,6 +132,40 @@
       port_reset_seen[p] |= dut.port_rst[p] === 1'b1;
   end
 
+  // Rises and falls of request_hold and the PLL-side resets
+  longint unsigned request_hold_rose = 0;
+  longint unsigned lookup_reset_rose = 0;
+  longint unsigned sram_reset_rose = 0;
+  longint unsigned lookup_reset_fell = 0;
+  longint unsigned sram_reset_fell = 0;
+
+  always @(posedge dut.request_hold) request_hold_rose = now_ps();
+  always @(posedge dut.lookup_rst) lookup_reset_rose = now_ps();
+  always @(posedge dut.sram_rst) sram_reset_rose = now_ps();
+  always @(negedge dut.lookup_rst) lookup_reset_fell = now_ps();
+  always @(negedge dut.sram_rst) sram_reset_fell = now_ps();
+
+  // Check the sequence that a LOCK drop starts
+  // request_hold must rise first, and lookup_rst and sram_rst together at most
+  // 5 core cycles after LOCK falls. A rise from before the drop fails.
+  localparam longint unsigned LOCK_RESET_LIMIT = 40 * NS;
+
+  task automatic check_lock_sequence(input string cause, input longint unsigned fault_at);
+    wait_until(fault_at + LOCK_RESET_LIMIT + NS);
+    if (lookup_reset_rose < fault_at || sram_reset_rose < fault_at
+        || lookup_reset_rose > fault_at + LOCK_RESET_LIMIT || sram_reset_rose > fault_at + LOCK_RESET_LIMIT)
+      fail($sformatf("%s: lookup_rst and sram_rst did not both rise within %0d ns of the drop", cause,
+                     LOCK_RESET_LIMIT / NS));
+    else if (lookup_reset_rose != sram_reset_rose)
+      fail($sformatf("%s: lookup_rst rose %0d ps and sram_rst %0d ps after the drop, not together", cause,
+                     lookup_reset_rose - fault_at, sram_reset_rose - fault_at));
+    else if (request_hold_rose < fault_at || request_hold_rose >= lookup_reset_rose)
+      fail($sformatf("%s: request_hold did not rise after the drop and before the resets", cause));
+    else
+      note($sformatf("%s: request_hold rose %0d ns after the drop, lookup_rst and sram_rst together %0d ns after it",
+                     cause, (request_hold_rose - fault_at) / NS, (lookup_reset_rose - fault_at) / NS));
+  endtask
+
   // Last edge of each receive clock at the pins
   longint unsigned rx_last_edge[4] = '{default: 0};
 
@@ -331,9 +365,10 @@
   endtask
 
   // PLL unlock, long or for one core cycle
-  // LOCK low must hold both resets at every core edge, and the SRAM clocks must be
-  // gated without a runt. The outputs stay steady for UNLOCK_CLEAN_NS, so a gate
-  // on LOCK has that long to close.
+  // LOCK low must start the sequence of both resets, and both must then be
+  // held at every core edge until LOCK returns. The SRAM clocks must be gated
+  // without a runt. The outputs stay steady for UNLOCK_CLEAN_NS, so a gate on
+  // LOCK has that long to close.
   task automatic fail_open_lock_drop(input string cause, input longint unsigned length);
     longint unsigned fault_at;
     longint unsigned gate_from;
@@ -346,12 +381,13 @@
     gate_from = fault_at + longint'(dut.clocks.pll.UNLOCK_CLEAN_NS * 1000.0);
     note($sformatf("%s: LOCK low for %0d ns", cause, length / NS));
     drop_lock(1'b1);
-    hold_lookup_reset = 1'b1;
-    hold_sram_reset = 1'b1;
     fork
       measure_fail_open(cause, fault_at, 100 * NS);
     join_none
     if (length > 2 * US) begin
+      check_lock_sequence(cause, fault_at);
+      hold_lookup_reset = 1'b1;
+      hold_sram_reset = 1'b1;
       wait_until(gate_from);
       pin_edges = sram_pin_edges;
       clock_edges = sram_clock_edges;
@@ -366,20 +402,28 @@
       else
         note($sformatf("%s: sram_clk and the SRAM clock pins gated from %0d ns after the drop until it ended", cause,
                        (gate_from - fault_at) / NS));
+      drop_lock(1'b0);
+      restored_at = now_ps();
     end else begin
       #(length);
+      drop_lock(1'b0);
+      restored_at = now_ps();
+      check_lock_sequence(cause, fault_at);
     end
-    drop_lock(1'b0);
     hold_lookup_reset = 1'b0;
     hold_sram_reset = 1'b0;
-    restored_at = now_ps();
     if (lookup_reset_gaps != 0 || sram_reset_gaps != 0)
-      fail($sformatf("%s: with LOCK low, lookup_rst was low in %0d core cycles and sram_rst in %0d", cause,
-                     lookup_reset_gaps, sram_reset_gaps));
-    else
-      note($sformatf("%s: lookup_rst and sram_rst asserted at every core edge while LOCK was low", cause));
+      fail($sformatf("%s: from %0d ns after the drop until LOCK returned, lookup_rst was low in %0d core cycles and sram_rst in %0d",
+                     cause, LOCK_RESET_LIMIT / NS, lookup_reset_gaps, sram_reset_gaps));
+    else if (length > 2 * US)
+      note($sformatf("%s: lookup_rst and sram_rst asserted at every core edge from %0d ns after the drop until LOCK returned",
+                     cause, LOCK_RESET_LIMIT / NS));
     wait (dut.lookup_rst === 1'b0 && dut.sram_rst === 1'b0);
     note($sformatf("%s: both resets ended %0d ns after LOCK returned", cause, (now_ps() - restored_at) / NS));
+    #(NS);
+    if (lookup_reset_fell < lookup_reset_rose + 256 * NS || sram_reset_fell < sram_reset_rose + 256 * NS)
+      fail($sformatf("%s: lookup_rst lasted %0d ns and sram_rst %0d ns, under the 32 core cycles of their minimum",
+                     cause, (lookup_reset_fell - lookup_reset_rose) / NS, (sram_reset_fell - sram_reset_rose) / NS));
     wait (fail_open_done);
   endtask
 
