@@ -87,3 +87,77 @@ reports the word 0 write as made valid without its word 1.
 Not checked: the routed delay of port_hold to its lookup_clk synchronizer (under 5 ns by
 doc/pins_and_clocks.rst), the gate of sram_clk while the PLL is unlocked (not built), the netlist
 smoke test, place and route, and top-test-power_up_clear.
+
+## PLL unlock through the reset sequence
+
+At 49dd277 a PLL unlock no longer asserts the lookup and SRAM resets at the moment LOCK falls. A flop
+that LOCK sets asynchronously catches the drop in core_clk, and the lost lock then raises request_hold
+and runs the lookup and SRAM sequences like any other cause. The tests were rewritten from the
+specification (Sequence of a reset) in 50b8b23, 1ac3490 and 2409a6f. check-top-units and
+check-unit-top-resets now require request_hold to rise 2 core cycles before lookup_rst and sram_rst,
+both resets to rise together at most 5 core cycles (40 ns) after LOCK falls, bypass within 3 core
+cycles, PLL_UNLOCK and DOMAIN_RESET, and a 2 ns drop to hold both resets for their 32-cycle minimum.
+The 3-cycle bypass bound follows from the path of PLL_UNLOCK, which is the catch flop, the fault
+monitor's two-flop synchronizer and its bypass register. The crossing checks of check-unit-top-resets
+no longer excuse words taken in the first core cycles after a LOCK drop. The top-level LOCK drop tests
+check the same order and the 40 ns limit, and hold both resets from 40 ns after the drop until LOCK
+returns.
+
+The old behaviour was put back in a scratch copy only, with the reset controller of 4791900 (the
+`|| !pll_lock` terms on both reset synchronizers and a plain synchronizer on LOCK) and the testbench
+of 2409a6f. Every run used RTL 49dd277 otherwise, Icarus 13.0, Verilator 5.046 and seed 1.
+
+| Run | Reset controller of 4791900 | RTL of 49dd277 |
+|---|---|---|
+| check-top-units | FAIL in Icarus, 3 errors: the resets rise with LOCK and request_hold 20 ns later, on both drops, and after the 2 ns drop lookup_rst lasts 44.6 ns and sram_rst 21.7 ns | PASS in Icarus and Verilator |
+| check-unit-top-resets | FAIL, 94 passed, 8 failed: 13 words taken with the lookup side in reset, the hold after the resets on both drops, and resets of 2 and 5 core cycles after the 2 ns drop | PASS, 102 passed, 0 failed, about 4 s, and the planted fault is caught |
+| top-test-fail_open_pll_long | FAIL, 1 error: request_hold did not rise before the resets | PASS, bypass_ns=29 |
+| top-test-fail_open_pll_short | FAIL, 1 error, as above | PASS, bypass_ns=29 |
+| top-test-domain_reset_each | FAIL, 1 error, as above on the one-cycle drop | PASS, bypass 29 ns after the drop |
+| top-test-reset_smoke | PASS | PASS, bypass 31 ns after the lookup reset |
+| check-top-smoke | PASS | PASS, worst latency 1,011 ns |
+
+The 13 words were taken by request[0] (4), request[1] (4), request[2] (2), request[3] (2) and the
+operation FIFO (1), 8 of them after the long unlock and 5 after the 2 ns drop. With the fault
+monitor of 4791900 as well, the 2 ns drop also leaves PLL_UNLOCK clear, and the two checks fail 4
+and 9 times. Before the tests were rewritten, 49dd277 failed the checks that asked for the resets at
+once (1 error in check-top-units, 2 in check-unit-top-resets), and fail_open_pll_long and
+fail_open_pll_short failed on lookup_rst and sram_rst low in 5 and 1 core cycles after the drop.
+With `+plant=reset_released`, fail_open_pll_long still fails on 3 core cycles of lookup_rst low.
+
+Lines from check-unit-top-resets at 2409a6f:
+
+```
+ok   lock low: request_hold rises 19.0 ns and lookup_rst 35.0 ns after LOCK fell, 2 core cycles apart
+ok   lock low: bypass rises 19.0 ns after LOCK fell, at most 3 core cycles
+ok   a 2 ns LOCK drop: lookup_rst and sram_rst rise together, 34.7 and 34.7 ns after LOCK fell
+ok   sram_rst lasts 33 core cycles and lookup_rst 37, each at least 32
+ok   request[0]: 1082 writes, 1012 reads, 0 taken while the reader was in reset, 0 lost, 0 out of order
+ok   operation: 470 writes, 458 reads, 0 taken while the reader was in reset, 0 lost, 0 out of order
+102 passed, 0 failed
+```
+
+The same check with the reset controller of 4791900:
+
+```
+FAIL at 25004.0 ns: operation took word 352 while its reader was in reset
+FAIL at 25028.0 ns: lock low: request_hold rises 19.0 ns and lookup_rst 0.0 ns after LOCK fell, 2 core cycles apart
+FAIL at 26374.0 ns: sram_rst lasts 2 core cycles and lookup_rst 5, each at least 32
+FAIL at 31052.0 ns: request[0]: 1081 writes, 1010 reads, 4 taken while the reader was in reset, 4 lost, 0 out of order
+94 passed, 8 failed
+```
+
+From fail_open_pll_long at 2409a6f:
+
+```
+[40909 ns] fail_open_pll_long: pll_long: request_hold rose 21 ns after the drop, lookup_rst and sram_rst together 37 ns after it
+[47868 ns] fail_open_pll_long: fail_open cause=pll_long bypass_ns=29 first_frame_ns port0=685 port1=5365 port2=925 port3=2565
+[70868 ns] fail_open_pll_long: pll_long: lookup_rst and sram_rst asserted at every core edge from 40 ns after the drop until LOCK returned
+PASS fail_open_pll_long
+```
+
+Not run or not checked: the other tests of make top-tests, the netlist smoke test, and other seeds.
+No top-level test places its LOCK drop against a request, so the top-level checker of transfers
+into a domain in reset saw none of the old controller's words, and only check-unit-top-resets shows
+them. The PLL model keeps its outputs steady for 60 ns after a drop, so the lookup side is not
+simulated on a drifting clock in the cycles before its reset.
