@@ -109,8 +109,8 @@ of 2409a6f. Every run used RTL 49dd277 otherwise, Icarus 13.0, Verilator 5.046 a
 
 | Run | Reset controller of 4791900 | RTL of 49dd277 |
 |---|---|---|
-| check-top-units | FAIL in Icarus, 3 errors: the resets rise with LOCK and request_hold 20 ns later, on both drops, and after the 2 ns drop lookup_rst lasts 44.6 ns and sram_rst 21.7 ns | PASS in Icarus and Verilator |
-| check-unit-top-resets | FAIL, 94 passed, 8 failed: 13 words taken with the lookup side in reset, the hold after the resets on both drops, and resets of 2 and 5 core cycles after the 2 ns drop | PASS, 102 passed, 0 failed, about 4 s, and the planted fault is caught |
+| check-top-units | FAIL in Icarus, 3 errors: on the long drop the resets rise with LOCK and request_hold 20 ns later, the 2 ns drop raises no hold at all, and after it lookup_rst lasts 44.6 ns and sram_rst 21.7 ns | PASS in Icarus and Verilator |
+| check-unit-top-resets | FAIL, 94 passed, 8 failed: 13 words taken with the lookup side in reset, the hold after the resets on the long drop and none on the 2 ns drop, and resets of 2 and 5 core cycles after the 2 ns drop | PASS, 102 passed, 0 failed, about 4 s, and the planted fault is caught |
 | top-test-fail_open_pll_long | FAIL, 1 error: request_hold did not rise before the resets | PASS, bypass_ns=29 |
 | top-test-fail_open_pll_short | FAIL, 1 error, as above | PASS, bypass_ns=29 |
 | top-test-domain_reset_each | FAIL, 1 error, as above on the one-cycle drop | PASS, bypass 29 ns after the drop |
