@@ -45,8 +45,8 @@ module lookup_side_tb;
   // Holds and resets, sequenced as the reset controller does
   // A hold rises at once and its reset follows after the controller's wait,
   // one core cycle for the lookup side and four for a port, and both end at
-  // the same edge. The SRAM reset pulse acts at once, as a lost PLL lock does,
-  // and raises the request hold only after crossing into core_clk.
+  // the same edge. The SRAM reset pulse acts at once, with no notice, and
+  // raises the request hold only after crossing into core_clk.
   localparam int PORT_WAIT_CYCLES = 4;
 
   logic core_request = 1'b1;
