@@ -629,22 +629,28 @@ be written" has no name in the test plan yet.
        (doc/specification.rst, Sequence of a reset, commit 40e434b). request_hold stops the request
        and operation FIFOs a core cycle before a lookup reset, port_hold[p] stops the lookup side's
        decisions for port p four cycles before its reset, and each return FIFO takes the lookup
-       reset on its write side. A PLL unlock gives no notice, so each core-side FIFO can still take
-       a word in the 2 core cycles after LOCK falls.
+       reset on its write side. A PLL unlock, which asserted the lookup and SRAM resets at once
+       and let each core-side FIFO take a word in the next 2 core cycles, now runs the same
+       sequence: a flop set asynchronously by LOCK catches the drop in core_clk, however short,
+       and both resets follow request_hold within 5 core cycles of LOCK falling (commit 49dd277).
      - * check-unit-top-resets: no crossing of the top level takes a word while its reader is in
-         reset, through 2 to 10 resets of each, and a planted controller without the lookup-side
-         hold fails (pass at a25f0b6, runs/resets.md). Words taken after a LOCK drop are counted
-         apart, 12 in that run.
+         reset, through 2 to 10 resets of each and a long and a 2 ns LOCK drop, with no excuse
+         for either drop, and a planted controller without the lookup-side hold fails (102
+         passed at 2409a6f on 49dd277). The reset controller of 4791900 fails 8 checks, with 13
+         words taken in reset after the two drops (runs/resets.md).
+       * check-top-units: request_hold 2 core cycles ahead of both resets, which rise together
+         within 5 core cycles of LOCK falling, and a 2 ns drop that sets PLL_UNLOCK (passes at
+         2409a6f; the controller of 4791900 fails 3 checks)
        * tb/top reset_smoke (check-top-reset-smoke), a lookup reset set two core cycles before
-         port 0 offers a request, and tb/top domain_reset_each, both under the testbench's
-         checker of transfers into a domain in reset (pass at 64572f4). The checker fails with
-         +plant=transfer_in_reset (runs/top-fault-tests.md).
-       * tb/top fail_open_pll_long and fail_open_pll_short pass under the same checker at
-         64572f4, but neither places its LOCK drop against a request, so the 2 core cycles after
-         LOCK falls are not exercised.
+         port 0 offers a request, and tb/top domain_reset_each, fail_open_pll_long and
+         fail_open_pll_short under the testbench's checker of transfers into a domain in reset,
+         which fails with +plant=transfer_in_reset (runs/top-fault-tests.md). The three LOCK
+         tests check the sequence and fail on the controller of 4791900. None of them places its
+         LOCK drop against a request, so only check-unit-top-resets shows words taken after a drop.
        * the lookup-side unit test builds its own crossings without the reset controller and
          still counts the lost requests
-     - open, the PLL unlock window remains
+     - closed by check-unit-top-resets and check-top-units at 2409a6f and the top-level tests of
+       TOPTESTS
    * - I19
      - The crossing FIFOs decode ready and valid from the synchronized gray pointer in the cycle in
        which they are used, and the flags go straight into their users' state across the die. In

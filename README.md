@@ -103,10 +103,13 @@ state, and rows stay open until their test passes.
    registers all sit in their pins' I/O cells and flow/check_sram_io.py checks that after routing,
    but the smallest SRAM margins, 0.60 ns for bank A and 0.36 ns for bank B, rest on assumed part,
    board and device figures. DRIVE is not applied on the 1.8 V and 2.5 V banks.
-4. **A PLL unlock gives no notice** (row I18). Every reset that the core domain requests is
-   sequenced as hold, wait and reset, so no crossing takes a word while its reader is in reset, but
-   in the two core cycles after LOCK falls a core-side FIFO can still take a word (11 in
-   check-unit-top-resets). Bypass is already forced then.
+4. **The lookup side runs on briefly after a PLL unlock.** A lost lock now runs the hold, wait and
+   reset sequence like every other cause, so no crossing takes a word while its reader is in reset
+   (row I18, check-unit-top-resets). The lookup side therefore runs for up to 5 core cycles (40 ns)
+   on the clock of the unlocked PLL before its reset. It meets 96.20 MHz or more against 90 on every
+   routed seed, and what it does then is discarded by its reset and the REBUILD that follows, but
+   the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the lookup side on
+   a drifting clock.
 5. **Latency target at the derived worst case** (row I16). The output registers of the crossing
    FIFOs add a lookup_clk and an sram_clk cycle to each read, so the derived worst 64-byte frame is
    about 1,274 ns, 24 ns over the 1.25 us target and 0.73 us inside the 2 us limit. The worst
