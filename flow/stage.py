@@ -12,6 +12,9 @@ import time
 
 
 def content_hash(command, inputs):
+    # Leave a time limit out, so that a longer limit does not redo a finished stage
+    if command[:1] == ["timeout"]:
+        command = command[2:]
     digest = hashlib.sha256()
     digest.update(("command\0" + "\0".join(command) + "\0").encode())
     for path in inputs:
