@@ -1,0 +1,49 @@
+# Whole design at 49dd277: the PLL unlock sequence, every clock met on seeds 1 to 4
+
+Commit 49dd277 changes the reset controller and the fault monitor only. A lost PLL lock is caught in
+core_clk by a flop that LOCK sets asynchronously, and it then runs the hold, wait and reset sequence
+of the lookup and SRAM sides instead of asserting both resets at the moment LOCK falls (review row
+I18). The whole design was placed and routed again to show that every clock still meets.
+
+`make pnr-seeds PNR_TIMEOUT=40m` ran on 49dd277 (nextpnr-ecp5 0.11.1, `--placer static --threads 1`,
+no region constraint, no allow-fail or allow-unconstrained option), side by side with the long
+top-level runs and two testbench builds on the same machine. Synthesis took 235 s (stamp
+e2e8cbdd1e36: 22,721 LUT4, 2,017 CCU2C, 887 TRELLIS_DPR16X4, 19,165 TRELLIS_FF, 51 DP16KD), and the
+seeds 988 to 1,630 s. After packing, every seed uses 33,703 TRELLIS_COMB and 19,093 TRELLIS_FF of
+83,640.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 1 at 396fda8 |
+|---|---|---|---|---|---|---|
+| core_clk (osc_clk) | 125.00 | 129.33 | 135.01 | 136.18 | 142.21 | 136.80 |
+| lookup_clk | 90.00 | 105.40 | 102.69 | 107.24 | 103.58 | 103.58 |
+| sram_clk | 150.01 | 186.67 | 164.66 | 202.76 | 168.07 | 178.67 |
+| rx_clk, worst of four | 125.00 | 153.28 | 174.58 | 148.19 | 155.35 | 168.27 |
+
+Every seed meets every clock, and none reports a hold violation. Every cross-domain pair stays under
+its bound, and flow/check_sram_io.py passes on all four: every SRAM register in its pin's I/O cell,
+the DQ routes to the first fabric flip-flop at 0.91 to 1.91 ns in bank A and 1.17 to 2.05 ns in bank
+B on seed 1, and the sram_clk gate enable at 1.32 ns on seed 1 against its bound of 2.43 ns.
+
+The release rule (seed 1 and at least one other) is met. core_clk on seed 1 lost 7.5 MHz against
+396fda8, in logic that the change does not touch: the worst path runs from port 2's frame FIFO
+output into port 3's hold queue sequence compare (7.73 ns, 5.53 ns of it routing), and the other
+three seeds reach 135.01 to 142.21 MHz. The margins left are 3.5% on core_clk, 14% on lookup_clk
+and 9.8% on sram_clk.
+
+`make bit SEED=1` packed the bitstream from seed 1 (stamp de69d8973a9e). It is not committed. That
+call also routed seed 1 again, for the same figures, because its default PNR_TIMEOUT differed from
+the seeds' 40 minutes and the flow stage hashed the timeout with the command. The stage now leaves a
+leading timeout out of its hash.
+
+## Worst paths of seed 1
+
+| Clock | Arrival | From, to | Logic steps | Routing |
+|---|---|---|---|---|
+| core_clk | 7.73 ns | port 2's frame FIFO output control into port 3's hold queue head sequence | 15 (6 LUTs and a carry chain) | 5.53 ns |
+| lookup_clk | 9.49 ns | port 1's flush flop into its request FIFO's read pointer | 6 | 8.01 ns |
+| sram_clk | 5.36 ns | bank A's SRAM reset flop into bank B's return FIFO LUT RAM | 2 | 4.34 ns |
+
+## Not checked here
+
+The placement picture (pnr-integrated-s1.png) is from 396fda8 and was not drawn again. The external
+interfaces rest on doc/timing_budget.rst as before.
