@@ -106,8 +106,8 @@ state, and rows stay open until their test passes.
 4. **The lookup side runs on briefly after a PLL unlock.** A lost lock now runs the hold, wait and
    reset sequence like every other cause, so no crossing takes a word while its reader is in reset
    (row I18, check-unit-top-resets). The lookup side therefore runs for up to 5 core cycles (40 ns)
-   on the clock of the unlocked PLL before its reset. It meets 96.20 MHz or more against 90 on every
-   routed seed, and what it does then is discarded by its reset and the REBUILD that follows, but
+   on the clock of the unlocked PLL before its reset. It meets 102.69 MHz or more against 90 on every
+   routed seed at 49dd277, and what it does then is discarded by its reset and the REBUILD that follows, but
    the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the lookup side on
    a drifting clock.
 5. **Latency target at the derived worst case** (row I16). The output registers of the crossing
