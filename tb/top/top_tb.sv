@@ -241,6 +241,7 @@ module top_tb;
 `include "top_tests.svh"
 `include "top_tests_stats.svh"
 `include "top_tests_rates.svh"
+`include "top_tests_latency.svh"
 
   // Per-port PHY, sender and monitors
   for (genvar p = 0; p < 4; p++) begin : port

@@ -1588,6 +1588,7 @@
       "entry_bit_flips": run_separate(3);
       "runt_flood": run_separate(4);
       "aging_stale": run_separate(5);
+      "latency_worst": run_separate(6);
 `endif
       default: fail($sformatf("no test named %s", test_name));
     endcase
