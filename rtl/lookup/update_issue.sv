@@ -80,10 +80,11 @@ module update_issue
       // Step through the group
       case (kind_held)
         ACCESS_BUCKET: begin
+          // Lock each entry's two words together, and let lookups in between the entries
           step <= step + 1'b1;
           request_address <= address_next;
           request_id <= {request_id[ID_W-1:2], step + 1'b1};
-          request_lock <= step != 2'd2;
+          request_lock <= step == 2'd1;
           if (step == 2'd3) request_valid <= 1'b0;
         end
         ACCESS_FILL: begin
