@@ -587,18 +587,23 @@ be written" has no name in the test plan yet.
        4,343 L instead of 2,731 L.
      - low
      - The specification carries the measured figures (Latency, Update throughput) and shows the
-       2 us limit met and 100,000 operations a second met with the engine about 26% busy. With the
-       output registers of the crossing FIFOs (row I19) the worst lookup seen is 51 L at a round
-       trip of 14 L, about 55 L at R = 16 L, and a 64-byte frame takes about 1,274 ns, which meets
-       the limit by about 0.73 us and misses the 1.25 us target by about 24 ns.
+       2 us limit met and 100,000 operations a second met with the engine about 26% busy. The
+       update engine and the scanner locked all four words of a bucket read, against the
+       schedulers' rule of one pair, and now lock each entry's pair (commit 958eb62). The sum of
+       the steps, each at its worst, is about 1,274 ns, which meets the limit by about 0.73 us and
+       misses the 1.25 us target by about 24 ns (README, known issues).
      - * check-lookup-smoke and check-update-smoke at af8ff42, check-unit-lookup at ecd43b5,
-         which measured them, and check-lookup-smoke and check-unit-lookup at d891503
-         (runs/fifo-flags.md)
+         which measured them, and check-lookup-smoke, check-update-smoke and check-unit-lookup at
+         958eb62
        * tb/top runt_flood, through the real controllers: worst 64-byte probe 1,176 ns, mean
-         1,045 ns, none above 1.25 us at 64572f4 (runs/runt-flood.md). Its update traffic is not
-         arranged to hold the schedulers in front of a probe, so this is a measurement and not
-         the worst case of the latency table (about 1,274 ns).
-     - open, the worst case of the latency table is arranged in no run
+         1,045 ns, none above 1.25 us at 64572f4 (runs/runt-flood.md)
+       * tb/top latency_worst, the case of the latency table arranged through the pins, 2,560
+         bursts with the probe last behind three lookups and update traffic swept in phase: worst
+         probe 1,197 ns with 3 L holds at 1455bbf on 49dd277, and 1,161 ns with 1 L holds at
+         958eb62, about 1,239 ns carried to R = 16 L. The update engine cannot hold both phases of
+         one probe, so that part of the case is reached only with a scan pair in the other phase
+         (runs/latency-worst.md).
+     - closed by latency_worst at 958eb62; the target's miss on the sum of the steps is listed
    * - I17
      - The host drives CS# low, a core reset comes and goes, and the host then clocks a write of
        SCRATCH in the same frame. The write takes effect, against the rule that after a reset the

@@ -1170,15 +1170,47 @@ about 55 L (611 ns) instead of 53 L, and a 64-byte frame leaves about 22 ns late
      - 51
      - 55
 
-The customer's limit of 2 us is still met, by about 0.73 us, but the 1.25 us target is missed by
-about 24 ns. The 672 ns that a report frame of the upgrade can add still fits within the limit
-(1,274 + 672 = 1,946 ns). The flood of the smoke test is not arranged to hit the worst case, so 51 L
-is the worst seen, not a bound. With the real SRAM controllers and one lookup every 9 cycles across
-the four ports, staggered or all in the same cycle, but no host operations, the lookup side's unit
-testbench saw at most 50 L, 45 L before the output registers (runs/fifo-flags.md). The top-level
-testbench, with the whole design and host operations running, measured 64-byte frames at up to
-888 ns in latency_behind_long, 848 ns before the output registers, and frames at up to 1,020 ns in
-its smoke test, but its tests do not arrange the worst case either.
+The flood of the lookup side's smoke test is not arranged to hit the worst case, so its 51 L is the
+worst seen there, not a bound. The top-level test latency_worst arranges the case of this section
+through the pins as far as the design allows (runs/latency-worst.md). It sends 2,560 bursts of four
+such frames that meet at the lookup engine with the probe last in line, swept in phase against
+update traffic sent through the QSPI pins, and records how long each probe's lookup was held in each
+phase.
+
+.. list-table:: latency_worst, 64-byte probes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1455bbf on the RTL of 49dd277
+     - 958eb62
+   * - worst probe
+     - 1,197 ns
+     - 1,161 ns
+   * - mean probe
+     - 1,127 ns
+     - 1,124 ns
+   * - worst probe's lookup, arrival to decision
+     - 53 L
+     - 49 L
+   * - longest hold of a probe's phase by an update or scan group
+     - 3 L
+     - 1 L
+
+Before 958eb62 the update engine and the aging scanner locked all four words of a bucket read,
+against the rule of Bank schedulers, so a lookup could wait 3 L in a phase. They now lock each
+entry's pair. The update engine never held both phases of one probe, because its groups start 25 L
+or more apart while a probe's two phases start 16 to 20 L apart, but a scan pair in one phase and an
+update pair in the other did occur. The round trip in the run is 12 to 13 L, because lookup_clk and
+sram_clk leave one PLL at a fixed phase, where this budget takes every synchronizer at its slowest
+(16 L). Carried to R = 16 L, which adds 3 L in each phase, and with a pair in the other phase as
+well, the worst probe of 958eb62 would take about 1,161 + 7 x 11.1 = 1,239 ns.
+
+The 1.25 us target is met in the run, by 89 ns, and by about 11 ns when the run is carried to the
+budget's round trip. The sum of the steps above, each at its worst at once and with the engine's
+measured overrun, is about 1,274 ns and misses the target by about 24 ns. The customer's limit of
+2 us is met by about 0.73 us even on that sum, and the 672 ns that a report frame of the upgrade can
+add still fits within it (1,274 + 672 = 1,946 ns).
 
 Update throughput
 ~~~~~~~~~~~~~~~~~

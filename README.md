@@ -64,7 +64,7 @@ The place-and-route figures come from `make pnr-seeds` at commit 49dd277
 | False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md) |
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
 | Update throughput, at least 100,000 a second | met | 102,150 operations a second through the QSPI pins during runt_flood, with aging running; 666,765 a second on the model |
-| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured, missed by about 24 ns on the derived worst case | worst 64-byte probe 1,182 ns, mean 1,044 ns in runt_flood; about 1,274 ns derived from measured stages (doc/specification.rst, Latency) |
+| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured and at the budget's round trip, missed by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,124 ns in latency_worst at 958eb62, about 1,239 ns carried to the budget's round trip (runs/latency-worst.md); about 1,274 ns as the sum of the worst steps (doc/specification.rst, Latency) |
 | Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded on every port within 9.5 us |
 | Full RTL at full size, every unit real | built | 33,703 of 83,640 TRELLIS_COMB placed, 19,093 flip-flops, 51 DP16KD, no multiplier (runs/pnr-unlock-sequence.md) |
 | core_clk 125 MHz | met | 129.33, 135.01, 136.18 and 142.21 MHz on seeds 1 to 4 |
@@ -110,11 +110,13 @@ state, and rows stay open until their test passes.
    routed seed at 49dd277, and what it does then is discarded by its reset and the REBUILD that follows, but
    the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the lookup side on
    a drifting clock.
-5. **Latency target at the derived worst case** (row I16). The output registers of the crossing
-   FIFOs add a lookup_clk and an sram_clk cycle to each read, so the derived worst 64-byte frame is
-   about 1,274 ns, 24 ns over the 1.25 us target and 0.73 us inside the 2 us limit. The worst
-   measured frame, 1,182 ns in runt_flood at 396fda8, meets the target. The worst case of the table
-   was not arranged in a run. The update engine uses 6,420 LUT4 against the 5,000 estimate.
+5. **Latency target on the sum of the worst steps.** The top-level test latency_worst arranges the
+   specification's worst case as far as the design allows, and its worst 64-byte probe took 1,161 ns
+   at 958eb62, about 1,239 ns when carried to the budget's 16 L round trip. The sum of every step at
+   its worst at once, with the lookup engine's measured overrun of 2 L, is about 1,274 ns, 24 ns over
+   the 1.25 us target and 0.73 us inside the 2 us limit. The run cannot hold both phases of one probe
+   with the update engine alone, whose access groups start at least 25 L apart (runs/latency-worst.md).
+   The update engine uses 6,420 LUT4 against the 5,000 estimate.
 6. **Statistics limits.** Frames inside the receive FIFO when a port reset begins are counted
    nowhere, a frame dropped whole by a full FIFO in the last few cycles before a port reset can be
    lost from RX_OVERFLOWS, and lookup-side events of the last 2 us before a lookup-side reset can be

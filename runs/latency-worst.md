@@ -1,5 +1,11 @@
 # Worst-case latency at the top level
 
+The first run below, at 1455bbf, found that the update engine and the aging scanner locked all four
+words of a bucket read, so a lookup could be held 3 L in a phase, where the specification's
+schedulers allow one pair. Commit 958eb62 locks each entry's pair instead, and the second run, at
+958eb62, is the one that the specification and the README quote (see "After the pair lock" at the
+end).
+
 The top-level test `latency_worst` (review row I16) ran at commit 1455bbf, on the design of 49dd277,
 with seed 1: `make top-test-latency_worst TOP_TB_JOBS=6`, with `+worst_log=worst_probes.csv` added
 to the test's plusargs to keep one line per probe in the build folder. It passed. The run covered
@@ -137,3 +143,32 @@ set, at 1455bbf:
 - The round trip in simulation has no pad or board delay, so the latencies here are below those at
   the budget's round trip (see above).
 - The test was not run on the netlist, and it was not part of a coverage run.
+
+## After the pair lock
+
+`make top-test-latency_worst` ran again at 958eb62, with the same testbench and seed, side by side
+with the other named tests (all 34 passed). 6.90 ms of simulated time.
+
+```
+result contention in_line=1790 update_filter=118 update_bucket=92 update_both=0 scan_filter=32 scan_bucket=23 update_or_scan_both=1 most_update_filter=1 most_update_bucket=1
+result worst probe port 2 frame 747 (64 bytes, ipv4 49.60.209.161) in burst 746 (offset 265000 ps, stagger 0 ps): 1161 ns, place 4 in line, behind all three in both phases
+result worst probe lookup side: 49 L from arrival to decision, 46 L from taken, against 53 L by the steps and about 55 L carried from measurement
+result worst probe bucket phase: bank A, first read after 7 L, last after 10 L; ahead of it 12 reads of 3 other lookups, 1 L held by the update engine (1 by bucket reads), 0 L by the scanner, 0 L stalled
+1.25 us target met: worst probe 1161 ns
+```
+
+| Figure | 1455bbf on 49dd277 | 958eb62 |
+|---|---|---|
+| Probe latency, worst and mean | 1,197 and 1,127 ns | 1,161 and 1,124 ns |
+| Worst probe's lookup, arrival to decision | 53 L | 49 L |
+| Most cycles held by an update group in one phase | 3 L | 1 L |
+| In line and held by an update group, filter and bucket phase | 211 and 135 | 118 and 92 |
+| Held by the update engine or scanner in both phases | 7 | 1 |
+| Probes in line behind all three others | 1,797 | 1,790 |
+| Update traffic | 61,715 a second, 90.2% busy | 61,643 a second, 90.3% busy |
+| Read round trip | 12 to 13 L | 12 to 13 L |
+
+Carried to the 16 L round trip of the budget (3 L more in each phase) and with a 1 L hold in the
+other phase as well, the worst probe would take about 1,161 + 7 x 11.1 = 1,239 ns, inside the
+1.25 us target by about 11 ns. That figure is arithmetic, not measured. The arranged case in full,
+an update pair in both phases of one probe, was again not reached, for the reason given above.
