@@ -52,8 +52,8 @@ results survive between checkouts. Stages are redone when the content of their i
 
 ## Status
 
-The place-and-route figures come from `make pnr-seeds` at commit 49dd277
-(runs/pnr-unlock-sequence.md, seeds 1 to 4), whose RTL is that of the final commit. The top-level test figures come from the same commit
+The place-and-route figures come from `make pnr-seeds` at commit 958eb62
+(runs/pnr-unlock-sequence.md, seeds 1 to 4), whose RTL is that of this commit. The top-level test figures come from the same commit
 (runs/top-tests-integrated.md) unless a row names another run.
 
 | Item | State | Figure and run |
@@ -66,15 +66,15 @@ The place-and-route figures come from `make pnr-seeds` at commit 49dd277
 | Update throughput, at least 100,000 a second | met | 102,150 operations a second through the QSPI pins during runt_flood, with aging running; 666,765 a second on the model |
 | Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured and at the budget's round trip, missed by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,124 ns in latency_worst at 958eb62, about 1,239 ns carried to the budget's round trip (runs/latency-worst.md); about 1,274 ns as the sum of the worst steps (doc/specification.rst, Latency) |
 | Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded on every port within 9.5 us |
-| Full RTL at full size, every unit real | built | 33,703 of 83,640 TRELLIS_COMB placed, 19,093 flip-flops, 51 DP16KD, no multiplier (runs/pnr-unlock-sequence.md) |
-| core_clk 125 MHz | met | 129.33, 135.01, 136.18 and 142.21 MHz on seeds 1 to 4 |
-| lookup_clk 90 MHz | met | 105.40, 102.69, 107.24 and 103.58 MHz on seeds 1 to 4 |
-| sram_clk 150 MHz | met | 186.67, 164.66, 202.76 and 168.07 MHz on seeds 1 to 4 |
-| rx_clk 125 MHz | met | 148.19 MHz at worst of the four on seeds 1 to 4 |
+| Full RTL at full size, every unit real | built | 33,692 of 83,640 TRELLIS_COMB placed, 19,093 flip-flops, 51 DP16KD, no multiplier (runs/pnr-unlock-sequence.md) |
+| core_clk 125 MHz | met | 135.65, 137.74, 140.08 and 146.58 MHz on seeds 1 to 4 |
+| lookup_clk 90 MHz | met | 98.50, 96.66, 111.01 and 105.03 MHz on seeds 1 to 4 |
+| sram_clk 150 MHz | met | 172.35, 190.08, 173.67 and 206.40 MHz on seeds 1 to 4 |
+| rx_clk 125 MHz | met | 155.74 MHz at worst of the four on seeds 1 to 4 |
 | Hold | met | no violation on seeds 1 to 4; flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
 | SRAM pins in their I/O cells, routed SRAM bounds | met | flow/check_sram_io.py on seeds 1 to 4 |
-| Bitstream | packed | `make bit SEED=1` at 49dd277 (runs/pnr-unlock-sequence.md), not committed |
-| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 4 | lookup_side 121.05, 121.21, 122.10 and 118.30 MHz against 120 on seeds 1 to 4 at 396fda8; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
+| Bitstream | packed | `make bit SEED=1 PNR_TIMEOUT=40m` at 958eb62 (runs/pnr-unlock-sequence.md), not committed |
+| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 on seeds 1 to 4 at 958eb62; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
 | Named top-level tests | 33 of 35 run pass at 396fda8; power_up_clear and aging_stale had not finished | runs/top-tests-integrated.md |
 | Full-size REBUILD, power-up clear, aging | power-up clear and aging pass at be6509f; the full REBUILD has no finished run on this design | runs/top-long-runs.md, runs/top-rebuild-full.md |
 | Line coverage 90%, netlist smoke test, four-state run | coverage met at be6509f; four-state run passes in CI; netlist smoke not run on this design | 3,025 of 3,224 RTL lines, 93.8%, at be6509f (runs/top-long-runs.md) |
@@ -106,8 +106,8 @@ state, and rows stay open until their test passes.
 4. **The lookup side runs on briefly after a PLL unlock.** A lost lock now runs the hold, wait and
    reset sequence like every other cause, so no crossing takes a word while its reader is in reset
    (row I18, check-unit-top-resets). The lookup side therefore runs for up to 5 core cycles (40 ns)
-   on the clock of the unlocked PLL before its reset. It meets 102.69 MHz or more against 90 on every
-   routed seed at 49dd277, and what it does then is discarded by its reset and the REBUILD that follows, but
+   on the clock of the unlocked PLL before its reset. It meets 96.66 MHz or more against 90 on every
+   routed seed at 958eb62, and what it does then is discarded by its reset and the REBUILD that follows, but
    the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the lookup side on
    a drifting clock.
 5. **Latency target on the sum of the worst steps.** The top-level test latency_worst arranges the

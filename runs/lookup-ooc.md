@@ -188,3 +188,18 @@ The critical path of k-full is inside the update engine, from `updates.issue_ban
 The bare runs used seed 1 only, and left the paths from and to the ports untimed. None of these runs
 places lookup_side with the rest of the design, where it shares the die and the routing with the
 ports and the SRAM controllers. Hold time is not reported by nextpnr-ecp5 0.11.1.
+
+## At 958eb62
+
+`make pnr-lookup SEED=N BUILD=build/lkN` on 958eb62, whose bucket reads lock the scheduler for each
+entry's pair instead of the whole bucket, side by side with the whole design's seeds:
+
+| Seed | 396fda8 | 958eb62 |
+|---|---|---|
+| 1 | 121.05 | 123.08 |
+| 2 | 121.21 | 130.48 |
+| 3 | 122.10 | **116.58** |
+| 4 | **118.30** | 124.58 |
+
+Seed 3 misses 120 MHz by 2.9%. The whole design meets lookup_clk on all four seeds of the same
+commit (runs/pnr-unlock-sequence.md).

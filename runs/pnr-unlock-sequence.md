@@ -1,4 +1,4 @@
-# Whole design at 49dd277: the PLL unlock sequence, every clock met on seeds 1 to 4
+# Whole design at 49dd277 and 958eb62: every clock met on seeds 1 to 4
 
 Commit 49dd277 changes the reset controller and the fault monitor only. A lost PLL lock is caught in
 core_clk by a flop that LOCK sets asynchronously, and it then runs the hold, wait and reset sequence
@@ -47,3 +47,33 @@ leading timeout out of its hash.
 
 The placement picture (pnr-integrated-s1.png) is from 396fda8 and was not drawn again. The external
 interfaces rest on doc/timing_budget.rst as before.
+
+## At 958eb62: bucket reads locked in entry pairs
+
+Commit 958eb62 changes one line of rtl/lookup/update_issue.sv, so that a bucket read of the update
+engine or the aging scanner locks the bank scheduler for each entry's two words instead of all four
+(runs/latency-worst.md). `make pnr-seeds PNR_TIMEOUT=40m` ran again on it, side by side with the
+long top-level runs and four out-of-context runs of lookup_side. Synthesis took 251 s (stamp
+163e923bedae: 22,710 LUT4, 2,017 CCU2C, 887 TRELLIS_DPR16X4, 19,165 TRELLIS_FF, 51 DP16KD) and the
+seeds 970 to 1,156 s. After packing, every seed uses 33,692 TRELLIS_COMB and 19,093 TRELLIS_FF.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (osc_clk) | 125.00 | 135.65 | 137.74 | 140.08 | 146.58 |
+| lookup_clk | 90.00 | 98.50 | 96.66 | 111.01 | 105.03 |
+| sram_clk | 150.01 | 172.35 | 190.08 | 173.67 | 206.40 |
+| rx_clk, worst of four | 125.00 | 161.58 | 155.74 | 162.92 | 167.08 |
+| forward_clk, worse of two | 150.01 | 557.41 | 561.48 | 561.48 | 561.48 |
+
+Every seed meets every clock with no hold violation, and flow/check_sram_io.py passes on all four
+(seed 1: DQ routes 1.00 to 1.75 ns in bank A and 1.19 to 2.22 ns in bank B, the gate enable 1.20 ns
+against 2.43 ns). The margins left are 8.5% on core_clk, 7.4% on lookup_clk and 15% on sram_clk.
+On seed 1 the worst lookup_clk path runs from the lookup engine's staged port into its flushed count
+(10.15 ns, 8.86 ns of it routing, 5 LUTs), the worst core_clk path is port 2's hold queue reset
+synchronizer (7.37 ns), and the worst sram_clk path is bank A's reset flop into bank B's return
+FIFO (5.80 ns).
+
+`make pnr-lookup SEED=N` (lookup_side out of context at 120 MHz) on 958eb62 gave 123.08, 130.48,
+116.58 and 124.58 MHz on seeds 1 to 4, against 121.05, 121.21, 122.10 and 118.30 at 396fda8
+(runs/lookup-ooc.md). Seed 3 misses the out-of-context target by 2.9%, and the whole design meets
+lookup_clk on every seed.
