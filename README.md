@@ -73,7 +73,7 @@ The place-and-route figures come from `make pnr-seeds` at commit 958eb62
 | rx_clk 125 MHz | met | 155.74 MHz at worst of the four on seeds 1 to 4 |
 | Hold | met | no violation on seeds 1 to 4; flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
 | SRAM pins in their I/O cells, routed SRAM bounds | met | flow/check_sram_io.py on seeds 1 to 4 |
-| Bitstream | packed | `make bit SEED=1 PNR_TIMEOUT=40m` at 958eb62 (runs/pnr-unlock-sequence.md), not committed |
+| Bitstream | packed | `make bit SEED=1` at 958eb62 (runs/pnr-unlock-sequence.md), not committed |
 | Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 on seeds 1 to 4 at 958eb62; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
 | Named top-level tests | 33 of 35 run pass at 396fda8; power_up_clear and aging_stale had not finished | runs/top-tests-integrated.md |
 | Full-size REBUILD, power-up clear, aging | power-up clear and aging pass at be6509f; the full REBUILD has no finished run on this design | runs/top-long-runs.md, runs/top-rebuild-full.md |

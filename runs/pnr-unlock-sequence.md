@@ -73,6 +73,9 @@ On seed 1 the worst lookup_clk path runs from the lookup engine's staged port in
 synchronizer (7.37 ns), and the worst sram_clk path is bank A's reset flop into bank B's return
 FIFO (5.80 ns).
 
+`make bit SEED=1` then kept the routed seed 1 (stage stamp 2aa5a006fd0b) and packed its bitstream
+in 3 s (stamp 571cc95a4c97), which is not committed.
+
 `make pnr-lookup SEED=N` (lookup_side out of context at 120 MHz) on 958eb62 gave 123.08, 130.48,
 116.58 and 124.58 MHz on seeds 1 to 4, against 121.05, 121.21, 122.10 and 118.30 at 396fda8
 (runs/lookup-ooc.md). Seed 3 misses the out-of-context target by 2.9%, and the whole design meets
