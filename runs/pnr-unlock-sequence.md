@@ -45,8 +45,7 @@ leading timeout out of its hash.
 
 ## Not checked here
 
-The placement picture (pnr-integrated-s1.png) is from 396fda8 and was not drawn again. The external
-interfaces rest on doc/timing_budget.rst as before.
+The external interfaces rest on doc/timing_budget.rst as before.
 
 ## At 958eb62: bucket reads locked in entry pairs
 
@@ -80,3 +79,8 @@ in 3 s (stamp 571cc95a4c97), which is not committed.
 116.58 and 124.58 MHz on seeds 1 to 4, against 121.05, 121.21, 122.10 and 118.30 at 396fda8
 (runs/lookup-ooc.md). Seed 3 misses the out-of-context target by 2.9%, and the whole design meets
 lookup_clk on every seed.
+
+The placement of seed 1 at 958eb62 is in pnr-unlock-sequence-s1.png (runs/placement.py): core_clk
+logic in blue on the left beside the RGMII pins, the lookup side in orange toward bank A's pins on
+the right edge and bank B's on the top edge, sram_clk registers in purple along both, and the PLL in
+the upper right.
