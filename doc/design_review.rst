@@ -654,8 +654,8 @@ be written" has no name in the test plan yet.
          LOCK drop against a request, so only check-unit-top-resets shows words taken after a drop.
        * the lookup-side unit test builds its own crossings without the reset controller and
          still counts the lost requests
-     - closed by check-unit-top-resets and check-top-units at 2409a6f and the top-level tests of
-       TOPTESTS
+     - closed by check-unit-top-resets and check-top-units at 2409a6f and the top-level tests at
+       958eb62 (runs/top-tests-release.md)
    * - I19
      - The crossing FIFOs decode ready and valid from the synchronized gray pointer in the cycle in
        which they are used, and the flags go straight into their users' state across the die. In
