@@ -78,7 +78,7 @@ The place-and-route figures come from `make pnr-seeds` at commit 958eb62
 | Named top-level tests | 33 of 35 run pass at 396fda8; power_up_clear and aging_stale had not finished | runs/top-tests-integrated.md |
 | Full-size REBUILD, power-up clear, aging | power-up clear and aging pass at be6509f; the full REBUILD has no finished run on this design | runs/top-long-runs.md, runs/top-rebuild-full.md |
 | Line coverage 90%, netlist smoke test, four-state run | coverage met at be6509f; four-state run passes in CI; netlist smoke not run on this design | 3,025 of 3,224 RTL lines, 93.8%, at be6509f (runs/top-long-runs.md) |
-| CI (make test) | passes | 43 passed, 0 failed in 15 min 3 s on a clean clone of 08ced96, with long simulations sharing the machine (runs/ci-trial.md) |
+| CI (make test) | passes | 43 passed, 0 failed in 11 min 43 s on a clean clone of d9b9632 with an empty HOME, with long simulations sharing the machine (runs/ci-trial.md) |
 
 ## Known issues
 

@@ -85,3 +85,21 @@ check planted-faults               ... pass (902 s)
 ```
 
 The commits after 08ced96 change documents only.
+
+## Clean clone of d9b9632
+
+A fresh clone of d9b9632, which has the PLL unlock sequence (49dd277), the bucket reads locked in
+pairs (958eb62) and the new latency test, ran through `.ci/run` with CI=true, an empty HOME and a
+bare environment. The machine had no rumur, so the script installed it from Debian's packages. Four
+long top-level simulations, the coverage build and the netlist build shared the machine. It passed
+in 11 min 43 s:
+
+```
+run_checks: 43 checks, 6 at a time
+check unit-lookup                  ... pass (170 s)
+check unit-host                    ... pass (225 s)
+check top-smoke                    ... pass (285 s)
+check synth                        ... pass (331 s)
+check planted-faults               ... pass (695 s)
+43 passed, 0 failed
+```
