@@ -77,7 +77,7 @@ The place-and-route figures come from `make pnr-seeds` at commit 958eb62
 | Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 on seeds 1 to 4 at 958eb62; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
 | Named top-level tests | 33 of 35 run pass at 396fda8; power_up_clear and aging_stale had not finished | runs/top-tests-integrated.md |
 | Full-size REBUILD, power-up clear, aging | power-up clear and aging pass at be6509f; the full REBUILD has no finished run on this design | runs/top-long-runs.md, runs/top-rebuild-full.md |
-| Line coverage 90%, netlist smoke test, four-state run | coverage met at be6509f; four-state run passes in CI; netlist smoke not run on this design | 3,025 of 3,224 RTL lines, 93.8%, at be6509f (runs/top-long-runs.md) |
+| Line coverage 90%, netlist smoke test, four-state run | met | 3,033 of 3,184 RTL lines, 95.3%, and the netlist smoke test passing at 958eb62 (runs/top-tests-release.md); four-state run passes in CI |
 | CI (make test) | passes | 43 passed, 0 failed in 11 min 43 s on a clean clone of d9b9632 with an empty HOME, with long simulations sharing the machine (runs/ci-trial.md) |
 
 ## Known issues

@@ -49,3 +49,24 @@ return words written into a full return FIFO.
 
 The fail-open figures run from the fault to bypass at the pins and to the first frame forwarded
 unfiltered on each port. Each is far inside the 1 ms limit.
+
+## Coverage and the netlist
+
+`make top-coverage TOP_TB_JOBS=8` on 958eb62 ran the 32 named tests other than the three long ones
+and the two runs with locked PLL phases, each with its own plusargs and time limit, and every one
+passed. Line coverage of the RTL is 3,033 of 3,184 lines, 95.3%, against the release bar of 90%, in
+22 min of wall time. Files below 90%:
+
+| File | Lines | Coverage |
+|---|---|---|
+| rtl/lookup/update_issue.sv | 42 of 61 | 68.9% |
+| rtl/top/lookup_control.sv | 19 of 24 | 79.2% |
+| rtl/lookup/update_engine.sv | 636 of 738 | 86.2% |
+| rtl/top/lookup_stats.sv | 33 of 38 | 86.8% |
+
+On 49dd277, before latency_worst joined the list, the same target gave 3,011 of 3,184 lines (94.6%).
+
+`make top-netlist-smoke` on 958eb62 synthesized the design with the flow's script, built the netlist
+with Verilator and ran the smoke test on it (40 frames a port, 8 operations), which passed in 29 min
+of wall time: 160 frames, none lost or cut, worst 870 ns, both banks equal to the model's image.
+It passed on 49dd277 as well.
