@@ -695,6 +695,22 @@ be written" has no name in the test plan yet.
        * check-unit-sram-ctrl read_latency: 12 S against a budget of 12 S at 396fda8. It failed
          with 13 S at d891503, while the capture FIFO stood (runs/fifo-flags.md).
      - closed by make pnr-seeds and check-unit-sram-ctrl at 396fda8
+   * - I20
+     - Four lookups meet at the lookup engine with an update bucket read in front of the last one.
+       The update issuer locks the bank scheduler for all four words of the bucket, so the last
+       lookup waits 3 L in that phase, where the schedulers' rule (doc/specification.rst, Bank
+       schedulers) allows one pair and the latency table one cycle. latency_worst saw a probe held
+       3 L in a phase and a worst 64-byte probe of 1,197 ns. The aging scanner's bucket reads do
+       the same.
+     - low
+     - The issuer locks each entry's two words together and lets lookups in between the entries
+       (commit 958eb62). No writer other than the update engine exists, so a lookup placed
+       between the two entries of an update read changes no data that the read returns.
+     - * tb/top latency_worst: most hold of a probe's phase 1 L, worst probe 1,161 ns at 958eb62,
+         against 3 L and 1,197 ns at 1455bbf on 49dd277 (runs/latency-worst.md)
+       * check-update-smoke, check-lookup-smoke and check-unit-lookup at 958eb62, and the named
+         top-level tests at 958eb62 (runs/top-tests-release.md)
+     - closed by latency_worst and the named top-level tests at 958eb62
 
 Protocol models
 ---------------
@@ -770,7 +786,8 @@ crossing FIFOs, and rows I6 to I8 by computing the SRAM budget again for the fab
 tracing the statistics path for the port reset rule. Rows I9 to I17 were found by synthesizing and
 placing the lookup side and the whole top, by comparing shun_top with the specification, by
 measuring the lookup side against the budgets and by the top-level tests, and rows I18 and I19 by
-the reset sequencing and the registered crossing FIFOs. Rows I6, I7 and I14 rest
+the reset sequencing and the registered crossing FIFOs. Row I20 was found by the top-level test that
+arranges the worst latency case. Rows I6, I7 and I14 rest
 on assumed device figures, marked as such in doc/timing_budget.rst.
 
 A row was closed only after the check that it names had been run on the commit given in the row
