@@ -43,7 +43,7 @@ return words written into a full return FIFO.
 | entry_bit_flips | pass | 5,097 us | 197 64-byte frames, worst 1,120 ns |
 | runt_flood | pass | 4,071 us | 64-byte probes worst 1,157 ns, mean 1,044 ns; 102,150 operations a second through the pins; most 5 words waiting in a return FIFO; request FIFO level at most 1 |
 | latency_worst | pass | 6,897 us | worst probe 1,161 ns, mean 1,124 ns (runs/latency-worst.md) |
-| power_up_clear | LONGPUC | | |
+| power_up_clear | pass | 93.2 ms | 81 min 11 s of wall time; the real power-up clear over both banks filled with random words, then CLEAR; both banks hold the empty image; a frame forwarded on every port, worst 817 ns |
 | aging_stale | pass | 80.4 ms | 68 min 49 s of wall time; ENFORCE_ON taken at 4,194,303 s without a complete aging pass and ignored at 4,194,304 s and after a device reset; CLEAR over both banks, then enforcement again; both banks equal the model's image |
 | rebuild_full | LONGREB | | |
 
