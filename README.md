@@ -139,7 +139,6 @@ state, and rows stay open until their test passes.
 10. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys
    chosen against them could crowd a bucket pair. The inter-frame gap may shrink to 8 bytes, below
    the 12-byte transmit minimum of IEEE 802.3, to absorb 200 ppm.
-
 11. **lookup_side alone misses 120 MHz on one seed.** Out of context, lookup_side reaches 123.08,
    130.48, 116.58 and 124.58 MHz on seeds 1 to 4 at 958eb62, against the 120 MHz that keeps a third
    in hand over lookup_clk (runs/lookup-ooc.md). On seed 3 the worst path runs from bank A's
