@@ -65,7 +65,7 @@ figures come from the same commit (runs/top-tests-release.md) unless a row names
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
 | Update throughput, at least 100,000 a second | met | 102,150 operations a second through the QSPI pins during runt_flood, with aging running; 666,765 a second on the model |
 | Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured and at the budget's round trip, missed by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,124 ns in latency_worst at 958eb62, about 1,239 ns carried to the budget's round trip (runs/latency-worst.md); about 1,274 ns as the sum of the worst steps (doc/specification.rst, Latency) |
-| Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded on every port within 9.5 us |
+| Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.5 us of the fault, and within 52.9 us of a decision timeout (runs/top-tests-release.md) |
 | Full RTL at full size, every unit real | built | 33,692 of 83,640 TRELLIS_COMB placed, 19,093 flip-flops, 51 DP16KD, no multiplier (runs/pnr-unlock-sequence.md) |
 | core_clk 125 MHz | met | 135.65, 137.74, 140.08 and 146.58 MHz on seeds 1 to 4 |
 | lookup_clk 90 MHz | met | 98.50, 96.66, 111.01 and 105.03 MHz on seeds 1 to 4 |
@@ -104,9 +104,9 @@ state, and rows stay open until their test passes.
    reset sequence like every other cause, so no crossing takes a word while its reader is in reset
    (row I18, check-unit-top-resets). The lookup side therefore runs for up to 5 core cycles (40 ns)
    on the clock of the unlocked PLL before its reset. It meets 96.66 MHz or more against 90 on every
-   routed seed at 958eb62, and what it does then is discarded by its reset and the REBUILD that follows, but
-   the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the lookup side on
-   a drifting clock.
+   routed seed at 958eb62, and what it does then is discarded by its reset and the REBUILD that
+   follows, but the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the
+   lookup side on a drifting clock.
 5. **Latency target on the sum of the worst steps.** The top-level test latency_worst arranges the
    specification's worst case as far as the design allows, and its worst 64-byte probe took 1,161 ns
    at 958eb62, about 1,239 ns when carried to the budget's 16 L round trip. The sum of every step at
