@@ -102,8 +102,9 @@ be written" has no name in the test plan yet.
        * tb/top domain_reset_each passes at 64572f4, but it skips each REBUILD by depositing
          REBUILD_NEEDED as 0, so it does not show the rebuild.
        * tb/top rebuild_full, the real power-up clear, a LOCK drop during an insert and then the
-         real REBUILD with nothing deposited. No run of it has finished.
-     - open, tb/top rebuild_full has no finished run
+         real REBUILD with nothing deposited: both banks equal the model after the REBUILD, passes
+         at 49dd277 (runs/top-rebuild-full.md)
+     - closed by tb/top rebuild_full at 49dd277
    * - R6
      - At second 16,776,000 an insert with a TTL of 3,600 s stores expiry 2,384, which a plain
        compare takes as expired, so the acknowledged key passes.

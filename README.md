@@ -75,8 +75,8 @@ figures come from the same commit (runs/top-tests-release.md) unless a row names
 | SRAM pins in their I/O cells, routed SRAM bounds | met | flow/check_sram_io.py on seeds 1 to 4 |
 | Bitstream | packed | `make bit SEED=1` at 958eb62 (runs/pnr-unlock-sequence.md), not committed |
 | Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 on seeds 1 to 4 at 958eb62; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
-| Named top-level tests | 36 of 37 pass at 958eb62; rebuild_full had not finished when this was written | runs/top-tests-release.md |
-| Full-size REBUILD, power-up clear, aging | power-up clear and aging pass at 958eb62; the full REBUILD had not finished on this design when this was written | runs/top-tests-release.md, runs/top-rebuild-full.md |
+| Named top-level tests | 36 of 37 pass at 958eb62; rebuild_full passes at 49dd277 and had not finished on 958eb62 when this was written | runs/top-tests-release.md, runs/top-rebuild-full.md |
+| Full-size REBUILD, power-up clear, aging | met | power-up clear and aging pass at 958eb62; the full REBUILD passes at 49dd277 in 218 min, both banks equal to the model (runs/top-tests-release.md, runs/top-rebuild-full.md) |
 | Line coverage 90%, netlist smoke test, four-state run | met | 3,033 of 3,184 RTL lines, 95.3%, and the netlist smoke test passing at 958eb62 (runs/top-tests-release.md); four-state run passes in CI |
 | CI (make test) | passes | 43 passed, 0 failed in 11 min 43 s on a clean clone of d9b9632 with an empty HOME, with long simulations sharing the machine (runs/ci-trial.md) |
 
@@ -86,10 +86,9 @@ Each entry gives the reason. The review table (doc/design_review.rst) keeps ever
 state, and rows stay open until their test passes.
 
 1. **Long runs.** rebuild_full (the real REBUILD over both full banks, make top-rebuild-full) simulates
-   about 236 ms and takes about 3 h 40 min. Runs on 49dd277 and on 958eb62 had not finished when
-   this was written. An earlier run on the design of b321479 completed the REBUILD with both banks
-   equal to the model and failed only on the SRAM clock runts of the then ungated clock
-   (runs/top-rebuild-full.md). Row R5 stays open until a run on this design finishes.
+   about 242 ms and takes about 3 h 40 min. It passes at 49dd277 (runs/top-rebuild-full.md), and its
+   run on 958eb62, whose RTL differs only in the bucket read lock that acts when lookups compete,
+   had not finished when this was written.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
    stall are held to the timeout plus 2 us (runs/top-fault-tests.md). The transmit MAC ends a

@@ -7,6 +7,38 @@ backdoor and every filter counter is left at 0, so only the REBUILD can make tho
 then dropped for 20 us during an insert, and the host follows the bring-up of doc/interface.rst:
 FAULT_CLEAR, REBUILD, ENFORCE_ON.
 
+## Pass at 49dd277
+
+`make top-rebuild-full` ran on the RTL and testbench of 49dd277, whose PLL unlock runs the hold
+sequence, side by side with other long runs. It passed in 218 min of wall time for 241.6 ms of
+simulated time (18.5 us a second), with nothing deposited into the cleared flag or REBUILD_NEEDED.
+
+| Step | Simulated time | Result |
+|---|---|---|
+| power-up, FAULT | 13 us | 0x0000_0111 |
+| power-up clear, seen as the completion of a DELETE queued behind it | 46,600 us | completed |
+| entries of 2,000 keys written into the bucket area by backdoor, every filter counter 0 | 46,617 us | |
+| LOCK low for 20 us during an insert | 46,634 us | FAULT 0x0000_0100 after FAULT_CLEAR |
+| REBUILD, from the lookup side taking it to its completion | 193,436 us | completed |
+| ENFORCE_ON with no deposit | 240,156 us | enforcing |
+| both banks against the model | 241,552 us | equal |
+| traffic over the whole run | | 4,874 frames in, 2,670 forwarded, 2,204 dropped, none lost or cut; worst 928 ns |
+
+```
+[46701094 ns] rebuild_full: REBUILD taken by the lookup side
+[240149244 ns] rebuild_full: REBUILD completed after 193436 us of simulated time
+[240155756 ns] rebuild_full: enforcing after the REBUILD, with no deposit
+[241552000 ns] rebuild_full: tables after the REBUILD: both banks equal the model's image
+PASS rebuild_full
+```
+
+The testbench of 49dd277 differs from that of 958eb62 in the checks of the top-level LOCK drop
+tests and in latency_worst, neither of which rebuild_full uses. The RTL of 958eb62 differs in the
+bucket read lock of rtl/lookup/update_issue.sv, which acts only when a lookup competes for a
+scheduler, so not during the REBUILD, which runs in bypass. A run on 958eb62 started 86 min later.
+
+## Earlier runs
+
 The run used the testbench of commit 5622312 on the RTL of b321479, under Verilator 5.046 with seed 1,
 on a shared machine. It took 11,681 s (3 h 15 min) of wall time for 236 ms of simulated time, 20.3 us
 a second.
