@@ -569,7 +569,7 @@ in bypass and ENFORCE_ON is ignored.
      - Cleared by FAULT_CLEAR when
    * - 0
      - PLL_UNLOCK
-     - PLL LOCK is low
+     - PLL LOCK falls, however briefly
      - LOCK is high
    * - 1
      - LOOKUP_CLOCK_LOST
