@@ -78,7 +78,7 @@ figures come from the same commit (runs/top-tests-release.md) unless a row names
 | Named top-level tests | 36 of 37 pass at 958eb62; rebuild_full passes at 49dd277 and had not finished on 958eb62 when this was written | runs/top-tests-release.md, runs/top-rebuild-full.md |
 | Full-size REBUILD, power-up clear, aging | met | power-up clear and aging pass at 958eb62; the full REBUILD passes at 49dd277 in 218 min, both banks equal to the model (runs/top-tests-release.md, runs/top-rebuild-full.md) |
 | Line coverage 90%, netlist smoke test, four-state run | met | 3,033 of 3,184 RTL lines, 95.3%, and the netlist smoke test passing at 958eb62 (runs/top-tests-release.md); four-state run passes in CI |
-| CI (make test) | passes | 43 passed, 0 failed in 11 min 43 s on a clean clone of d9b9632 with an empty HOME, with long simulations sharing the machine (runs/ci-trial.md) |
+| CI (make test) | passes | 43 passed, 0 failed in 14 min 1 s on a clean clone of 89cb17f with an empty HOME, and in 11 min 43 s on d9b9632, with long simulations sharing the machine (runs/ci-trial.md) |
 
 ## Known issues
 

@@ -103,3 +103,18 @@ check synth                        ... pass (331 s)
 check planted-faults               ... pass (695 s)
 43 passed, 0 failed
 ```
+
+## Clean clone of 89cb17f
+
+A fresh clone of 89cb17f, which changes only documents and run records after d9b9632, ran through
+`.ci/run` in the same way while the last long simulation shared the machine (rumur was already
+installed by then). It passed in 14 min 1 s:
+
+```
+run_checks: 43 checks, 6 at a time
+check unit-host                    ... pass (219 s)
+check top-smoke                    ... pass (267 s)
+check synth                        ... pass (336 s)
+check planted-faults               ... pass (840 s)
+43 passed, 0 failed
+```
