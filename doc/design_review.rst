@@ -103,8 +103,8 @@ be written" has no name in the test plan yet.
          REBUILD_NEEDED as 0, so it does not show the rebuild.
        * tb/top rebuild_full, the real power-up clear, a LOCK drop during an insert and then the
          real REBUILD with nothing deposited: both banks equal the model after the REBUILD, passes
-         at 49dd277 (runs/top-rebuild-full.md)
-     - closed by tb/top rebuild_full at 49dd277
+         at 49dd277 and 958eb62 (runs/top-rebuild-full.md)
+     - closed by tb/top rebuild_full at 49dd277 and 958eb62
    * - R6
      - At second 16,776,000 an insert with a TTL of 3,600 s stores expiry 2,384, which a plain
        compare takes as expired, so the acknowledged key passes.

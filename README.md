@@ -75,8 +75,8 @@ figures come from the same commit (runs/top-tests-release.md) unless a row names
 | SRAM pins in their I/O cells, routed SRAM bounds | met | flow/check_sram_io.py on seeds 1 to 4 |
 | Bitstream | packed | `make bit SEED=1` at 958eb62 (runs/pnr-unlock-sequence.md), not committed |
 | Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 on seeds 1 to 4 at 958eb62; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
-| Named top-level tests | 36 of 37 pass at 958eb62; rebuild_full passes at 49dd277 and had not finished on 958eb62 when this was written | runs/top-tests-release.md, runs/top-rebuild-full.md |
-| Full-size REBUILD, power-up clear, aging | met | power-up clear and aging pass at 958eb62; the full REBUILD passes at 49dd277 in 218 min, both banks equal to the model (runs/top-tests-release.md, runs/top-rebuild-full.md) |
+| Named top-level tests | met | all 37 pass at 958eb62, rebuild_full included (runs/top-tests-release.md, runs/top-rebuild-full.md) |
+| Full-size REBUILD, power-up clear, aging | met | power-up clear, aging and the full REBUILD pass at 958eb62; the REBUILD took 209 min of wall time, both banks equal to the model (runs/top-tests-release.md, runs/top-rebuild-full.md) |
 | Line coverage 90%, netlist smoke test, four-state run | met | 3,033 of 3,184 RTL lines, 95.3%, and the netlist smoke test passing at 958eb62 (runs/top-tests-release.md); four-state run passes in CI |
 | CI (make test) | passes | 43 passed, 0 failed in 14 min 1 s on a clean clone of 89cb17f with an empty HOME, and in 11 min 43 s on d9b9632, with long simulations sharing the machine (runs/ci-trial.md) |
 
@@ -85,10 +85,10 @@ figures come from the same commit (runs/top-tests-release.md) unless a row names
 Each entry gives the reason. The review table (doc/design_review.rst) keeps every fault with its
 state, and rows stay open until their test passes.
 
-1. **Long runs.** rebuild_full (the real REBUILD over both full banks, make top-rebuild-full) simulates
-   about 242 ms and takes about 3 h 40 min. It passes at 49dd277 (runs/top-rebuild-full.md), and its
-   run on 958eb62, whose RTL differs only in the bucket read lock that acts when lookups compete,
-   had not finished when this was written.
+1. **Long runs are outside CI.** rebuild_full (the real REBUILD over both full banks, make
+   top-rebuild-full) simulates about 242 ms in about 3.5 h, and power_up_clear and aging_stale take
+   over an hour each. All three pass at 958eb62 (runs/top-tests-release.md), but CI runs none of
+   them, nor latency_worst, coverage or the netlist smoke test.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
    stall are held to the timeout plus 2 us (runs/top-fault-tests.md). The transmit MAC ends a

@@ -35,7 +35,22 @@ PASS rebuild_full
 The testbench of 49dd277 differs from that of 958eb62 in the checks of the top-level LOCK drop
 tests and in latency_worst, neither of which rebuild_full uses. The RTL of 958eb62 differs in the
 bucket read lock of rtl/lookup/update_issue.sv, which acts only when a lookup competes for a
-scheduler, so not during the REBUILD, which runs in bypass. A run on 958eb62 started 86 min later.
+scheduler, so not during the REBUILD, which runs in bypass.
+
+## Pass at 958eb62
+
+The same target ran on 958eb62, started 86 min later, and passed in 209 min of wall time for
+242.4 ms of simulated time. The REBUILD took 193,035 us from the lookup side taking it, both banks
+equalled the model's image afterwards, and 9,150 frames came in over the run (4,974 forwarded,
+4,176 dropped, none lost or cut, worst 920 ns).
+
+```
+[46701094 ns] rebuild_full: REBUILD taken by the lookup side
+[239739239 ns] rebuild_full: REBUILD completed after 193035 us of simulated time
+[239745750 ns] rebuild_full: enforcing after the REBUILD, with no deposit
+[242385000 ns] rebuild_full: tables after the REBUILD: both banks equal the model's image
+PASS rebuild_full
+```
 
 ## Earlier runs
 

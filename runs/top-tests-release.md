@@ -2,7 +2,7 @@
 
 The top-level testbench was built from 958eb62 with Verilator 5.046 (`make
 build/top_tb/sim/Vtop_tb TOP_TB_JOBS=10`), and every named test of mk/top_tb.mk was run with seed 1,
-each in its own process. The 34 shorter tests ran with `make -k -j4 top-test-NAME ...` in 13 min of
+each in its own process. All 37 pass. The 34 shorter tests ran with `make -k -j4 top-test-NAME ...` in 13 min of
 wall time, side by side with the three long runs and the place-and-route seeds of the same commit.
 Every test runs under the testbench's checker of transfers into a domain in reset and its check of
 return words written into a full return FIFO.
@@ -45,7 +45,7 @@ return words written into a full return FIFO.
 | latency_worst | pass | 6,897 us | worst probe 1,161 ns, mean 1,124 ns (runs/latency-worst.md) |
 | power_up_clear | pass | 93.2 ms | 81 min 11 s of wall time; the real power-up clear over both banks filled with random words, then CLEAR; both banks hold the empty image; a frame forwarded on every port, worst 817 ns |
 | aging_stale | pass | 80.4 ms | 68 min 49 s of wall time; ENFORCE_ON taken at 4,194,303 s without a complete aging pass and ignored at 4,194,304 s and after a device reset; CLEAR over both banks, then enforcement again; both banks equal the model's image |
-| rebuild_full | not finished | about 242 ms | started on 958eb62 at the same time as the other long runs; the run on 49dd277 passed in 218 min (runs/top-rebuild-full.md) |
+| rebuild_full | pass | 242.4 ms | 209 min of wall time; the real power-up clear, a LOCK drop during an insert and the real REBUILD (193,035 us) with nothing deposited; both banks equal the model's image (runs/top-rebuild-full.md) |
 
 The fail-open figures run from the fault to bypass at the pins and to the first frame forwarded
 unfiltered on each port. Each is far inside the 1 ms limit.
