@@ -293,14 +293,10 @@
 
   // A live entry for a key in the model's image, counted in the filter
   task automatic worst_place(input key_t key, input int bank, input int bucket, input int slot, input int expiry);
-    longint unsigned tag;
-    logic [35:0] word0;
-    logic [35:0] word1;
-    tag = key_tag(key);
-    word0 = {1'b1, tag[45:11]};
-    word1 = {tag[10:0], 24'(expiry), ^{tag[45:0], 24'(expiry)}};
-    shun_model_write_word(model, bank, entry_address(bucket, slot, 0), 64'(word0));
-    shun_model_write_word(model, bank, entry_address(bucket, slot, 1), 64'(word1));
+    shun_pkg::entry_t entry;
+    entry = shun_pkg::entry_make(shun_pkg::TAG_W'(key_tag(key)), shun_pkg::SECOND_W'(expiry));
+    shun_model_write_word(model, bank, entry_address(bucket, slot, 0), 64'(shun_pkg::entry_word0(entry)));
+    shun_model_write_word(model, bank, entry_address(bucket, slot, 1), 64'(shun_pkg::entry_word1(entry)));
     bump_counters(key);
     operation_keys.push_back(key);
   endtask
@@ -625,7 +621,7 @@
     groups_before = int'(worst_update_read_groups[0] + worst_update_read_groups[1]);
     start = now_ps();
     run_operation(OP_INSERT, root, 3600, ST_TABLE_FULL, status);
-    note($sformatf("insert of %s alone: %s in %0d ns with %0d bucket reads, each locking its scheduler for four words",
+    note($sformatf("insert of %s alone: %s in %0d ns with %0d bucket reads, each locking its scheduler for one entry pair at a time",
                    key_text(root), status_name(status), (now_ps() - start) / NS,
                    int'(worst_update_read_groups[0] + worst_update_read_groups[1]) - groups_before));
 
