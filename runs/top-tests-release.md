@@ -70,3 +70,11 @@ On 49dd277, before latency_worst joined the list, the same target gave 3,011 of 
 with Verilator and ran the smoke test on it (40 frames a port, 8 operations), which passed in 29 min
 of wall time: 160 frames, none lost or cut, worst 870 ns, both banks equal to the model's image.
 It passed on 49dd277 as well.
+
+## Earlier runs of the same session of work
+
+- At 4791900 (the RTL of 396fda8), the 33 shorter named tests of that tree passed with
+  `make -k -j6`, in about 8 min. A rebuild_full started there was stopped without a verdict once the
+  PLL unlock change made that RTL obsolete.
+- At 49dd277, power_up_clear passed in 84 min 34 s and aging_stale in 74 min 19 s, with the same
+  figures as at 958eb62, and rebuild_full passed in 218 min (runs/top-rebuild-full.md).
