@@ -165,7 +165,7 @@ The harnesses of 5ef10ac and 965a631 differ only in the old-entry cover, which b
 read. At 5ef10ac cover_depth2 failed after 626 s because that cover was unreached in 90 steps with
 plain synchronizers, so 965a631 asks for it only in the late tasks. The plain bmc tasks take about
 six times as long as at 0834c42 (88 s and 112 s), from the wider words and the new assertion. With
-`--keep-going`, far_reset_late fails the stale-word assertion at step 75 and the tracked word's
+yosys-smtbmc's `--keep-going`, given by hand, far_reset_late fails the stale-word assertion at step 75 and the tracked word's
 order check at step 77, after the reset-bound assertion at step 53.
 
 The unit test has the same models in a second build (`tb/unit/async_fifo/sync_bits_late.sv`, with

@@ -1,8 +1,8 @@
 # Floorplan of shun_top
 
-`flow/floorplan.py` runs in `make pnr` after the capture-region step and confines six groups of
-cells to boxes. This record gives the placement it was derived from, the trials behind each box,
-and what was left unconstrained. Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554,
+`flow/floorplan.py` ran in `make pnr` after the capture-region step and confined six groups of
+cells to boxes, until 06b5dc9 removed it (see Closed, at the end). This record gives the placement
+the boxes were derived from, the trials behind each box, and what was left unconstrained. Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554,
 speed grade 8, with the options of `make pnr-top`, on the netlist of c50ccb2 (stamp bac50bde1583)
 unless a row says otherwise. Tile X runs from 0 at the left edge to 126 at the right, and Y from 0
 at the top to 95 at the bottom.
@@ -104,3 +104,33 @@ output delay of the QSPI budget in doc/timing_budget.rst, which no tool checks.
 The SRAM controllers already sit beside their pins, and their worst paths are inside the return
 FIFOs (runs/pnr-cost.md). The lookup engine and update engine were not boxed, because their worst
 paths are the crossing FIFO flags decoded in the cycle they are used, which a box cannot shorten.
+
+## Closed: the boxes removed by 06b5dc9
+
+Commit 06b5dc9 removed `flow/floorplan.py`, its `--pre-place` step and the `FLOW_FLOORPLAN`
+variable of mk/flow.mk. Nothing replaced them. The flow now fixes only the pins and the cells that
+the LPF names (the PLL at EHXPLL_UR), and every SRAM register sits in its pin's I/O cell, which
+flow/check_sram_io.py checks after routing. The placer finds the arrangement of the table above by
+itself (doc/pins_and_clocks.rst, Floorplan).
+
+The boxes were drawn for one cause. Their gain came from shortening the route from a request
+FIFO's write-side flag, decoded from its synchronized gray pointer in the cycle of use, to the key
+hashing that used it. Commit 0834c42 then presented every flag of the crossing FIFO from a
+flip-flop (runs/fifo-flags.md), and the cause went away. At be6509f the boxes no longer gained, and
+they had a cost:
+
+| be6509f, seeds 1 to 4 (runs/pnr-floorplan-ab.md) | Seeds meeting every clock | core_clk (MHz) | lookup_clk (MHz) |
+|---|---|---|---|
+| with the boxes | 1 (seed 2) | 121.33 to 130.12 | 88.16 to 93.54 |
+| without the boxes | 2 (seeds 1 and 3) | 120.48 to 129.05 | 83.89 to 104.69 |
+
+Twice the boxes kept nextpnr's strict legaliser searching for over 30 minutes
+(runs/pnr-hold-queue.md). One of those netlists, 6540fa6, left legalisation at once and met every
+clock on seed 1 without them. The failing paths that remained were mended in RTL instead: the lookup
+engine's flushed count (decde34), the host port's command register (77a9f67) and the reset
+controller's registered causes (9755e61, 7710b2c), as runs/pnr-closure.md records. With no region at
+all, 958eb62 meets every clock on seeds 1 to 4 with no hold violation (runs/pnr-unlock-sequence.md).
+
+The placement table and the trials above describe the netlists of c50ccb2 and 2d0c877 only. The
+host box and the partner groups were never run on a later netlist, and no run since 06b5dc9 has
+tried a box.

@@ -110,8 +110,8 @@ routing) and the 8-bit adder of created_next to the filter-wait flag.
 Every figure in this section is from seed 1 only.
 
 Two kinds of run were made. Runs a to g and k-alone place lookup_side with a stand-in for the
-update engine that places nothing (the file rtl/lookup/update_engine_stub.sv of commit cd7bb4a, kept
-out of the tree after the update engine landed), so they time the schedulers and the lookup engine
+update engine that places nothing (the file rtl/lookup/update_engine_stub.sv of commit cd7bb4a, removed
+by 5a99ccf once the update engine landed), so they time the schedulers and the lookup engine
 alone. Runs i, j and k-full are `make pnr-lookup`, with the update engine as it stood in the
 working tree at the time of each run, including changes to rtl/lookup/update_engine.sv that had
 not been committed.

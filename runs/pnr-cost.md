@@ -12,7 +12,7 @@ with the one change named, in the build folder, and none of them is in the repos
 
 The trial ran the capture-region script of fa54c24 and then a second script, outside the
 repository, that pinned each capture flip-flop to the free site nearest its pin. Commit c50ccb2 put
-the same search into `flow/capture_regions.py`. Both walk the cells in the same order and print
+the same search into `flow/capture_regions.py` (removed by 80c3ca6). Both walk the cells in the same order and print
 `72 capture flip-flops pinned, at most 2 tiles from their pins`.
 
 Run A took the trial's netlist (stamp 7867388130df) through the pre-placement step of c50ccb2 on

@@ -2,7 +2,7 @@
 
 Commit be6509f merges the hold queue whose release decision comes from flip-flops
 (runs/pnr-hold-queue.md) into the tree of the CI trial. `make pnr-seeds PNR_TIMEOUT=35m` ran on it
-twice side by side, once as committed and once with `FLOW_FLOORPLAN=` (no `--pre-place` step, LPF
+twice side by side, once as committed and once with `FLOW_FLOORPLAN=` (a variable of mk/flow.mk that 06b5dc9 removed with the regions; no `--pre-place` step, LPF
 unchanged), each from its own synthesis of the same sources: 22,829 LUT4, 2,073 CCU2C, 887
 TRELLIS_DPR16X4, 18,766 TRELLIS_FF and 51 DP16KD, 34,011 TRELLIS_COMB after packing. Every run
 finished in 12 to 15 minutes, none stalled in legalisation, none reported a hold violation, and

@@ -1,7 +1,7 @@
 # Whole design with the floorplan and the hold check, seeds 1 to 4
 
 `make pnr-seeds` was run at commit 7a8088a, the first commit whose flow has both the hold check of
-`flow/report.py` and the floorplan step of `flow/floorplan.py`. Synthesis took 206 s (netlist
+`flow/report.py` and the floorplan step of `flow/floorplan.py` (removed by 06b5dc9). Synthesis took 206 s (netlist
 stamp 697c195cb4a3). Its RTL is that of 2d0c877, which differs from the committed run of
 runs/pnr-full-committed.md (c50ccb2) by the host port's command verdict (runs/core-units-ooc.md),
 the write hold input of the crossing FIFOs (tied low) and the counter select of the filter words.

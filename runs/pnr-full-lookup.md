@@ -58,7 +58,7 @@ both SRAM banks. This was not proved further.
 
 ## The trial: capture flip-flops pinned before placement
 
-The trial runs the committed `flow/capture_regions.py` and then gives every one of its 72 capture
+The trial runs the committed `flow/capture_regions.py` (removed by 80c3ca6) and then gives every one of its 72 capture
 flip-flops a BEL attribute: the free flip-flop site in its own box that is nearest its pin. These
 cells are then fixed from the start, so the legaliser never has to find room for them late. All
 other options are those of `make pnr-top` (`--placer static --threads 1 --detailed-timing-report`,

@@ -2,7 +2,7 @@
 
 This run places and routes the whole design at commit a7763ed, the first tree that holds the crossing
 FIFOs with registered flags (runs/fifo-flags.md), capture in the SRAM DQ cells with the routed SRAM
-check (runs/sram-io.md), the hold check and the floorplan of flow/floorplan.py
+check (runs/sram-io.md), the hold check and the floorplan of flow/floorplan.py (removed by 06b5dc9)
 (runs/floorplan.md), the hold, wait and reset sequence (runs/resets.md) and the lookup-side
 statistics (runs/statistics.md). It was run with `make pnr-seeds PNR_TIMEOUT=45m` (nextpnr-ecp5
 0.11.1, `--placer static --threads 1`, no allow-fail or allow-unconstrained option). Synthesis took

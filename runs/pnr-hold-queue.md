@@ -105,7 +105,7 @@ synthesizes to 32,256 LUT4 in all, 18,750 TRELLIS_FF and 51 DP16KD at c4ac589.
 In the first run port 2's key hashing had synthesized to 1,264 LUT sites and 385 flip-flops against
 about 1,100 and 318 for the other ports, so its request box of the floorplan was fuller than in any
 run that placed. The cause of the two stalls in strict legalisation was not found, but they come with the regions
-of flow/floorplan.py: the netlist of 6540fa6, run by hand through nextpnr on seed 1 with the LPF and
+of flow/floorplan.py (removed by 06b5dc9): the netlist of 6540fa6, run by hand through nextpnr on seed 1 with the LPF and
 without the `--pre-place` step, left strict legalisation at once and met every clock (that run had
 no `--post-route` step, so the SRAM I/O check was not made). nextpnr's strict legaliser has no
 iteration limit for a cell that belongs to a carry chain or LUT RAM cluster, so a cluster that

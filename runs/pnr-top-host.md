@@ -3,7 +3,7 @@
 This run places and routes the top after the host port was reworked for timing (`host-ooc.md`),
 each SRAM controller was given its own stop synchronizer, and the statistics event block was made
 to count through port resets. The netlist is that of commit 967d205 (synthesis stage hash
-ec2b4fbb255c). The lookup side is still the placeholder of `rtl/top/placeholders`, so lookup_clk
+ec2b4fbb255c). The lookup side is still the placeholder of `rtl/top/placeholders` (removed by 5bab49e), so lookup_clk
 says nothing yet.
 
 It was run with `make check-synth check-pack` and then `make pnr-top SEED=1 PNR_NO_SYNTH=1` with
@@ -138,7 +138,7 @@ specification now asks for.
 Once the lookup side replaced its placeholder in the top (commit 5bab49e), `make pnr-top SEED=1`
 was started once more on the netlist of commit 73ca74f, which also has 1af97f7. The netlist is
 twice the size (30,056 LUT4 sites and 16,358 flip-flops in synthesis, 31,450 TRELLIS_COMB, 49
-DP16KD), and `flow/capture_regions.py` now boxes all 36 capture flip-flops of each bank. nextpnr
+DP16KD), and `flow/capture_regions.py` (removed by 80c3ca6) now boxes all 36 capture flip-flops of each bank. nextpnr
 finished analytic placement and then printed `Strict legalising 29703 cells...` and nothing else
 for 24 minutes. The run was stopped after 28 minutes in all, so it gave no timing figures.
 
@@ -151,7 +151,7 @@ for 24 minutes. The run was stopped after 28 minutes in all, so it gave no timin
 - The return FIFO write enable is the worst sram_clk path on seed 1 (0.25 ns of slack).
 - Seed 2 puts a bank A capture flip-flop 1.55 ns from its pin, above the read budget's 1.4 ns.
 - The netlist should include commit 1af97f7 and, once wired, the real lookup side.
-- Seeds 3 and 4 were not run, and `make check-top-tb` was not run on this netlist.
+- Seeds 3 and 4 were not run, and `make check-top-smoke` was not run on this netlist.
 
 ![Placement by clock domain](pnr-top-host-s1.png)
 

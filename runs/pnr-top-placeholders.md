@@ -8,7 +8,7 @@ and `flow/report.py` wrote the summary below.
 The receive and transmit streams (`rtl/port`), the host port (`rtl/host`) and the top-level units
 (`rtl/top`) were the real ones, at commit 2f05579 with uncommitted edits to `rtl/port/hold_queue.sv`,
 `rtl/port/mac_tx.sv` and `rtl/port/port_tx.vlt` in the working tree. The SRAM controller and the
-whole lookup side were the placeholders of `rtl/top/placeholders`, so the lookup_clk, sram_clk and
+whole lookup side were the placeholders of `rtl/top/placeholders` (removed by 5b0b822 and 5bab49e), so the lookup_clk, sram_clk and
 capture-clock figures below say nothing about the real units. The lookup placeholder passes every
 frame and reads one filter word per request, and the SRAM placeholder captures DQ in two capture-clock
 registers and returns it three sram_clk cycles later.

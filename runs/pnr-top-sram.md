@@ -2,7 +2,7 @@
 
 Once the SRAM controller captured its read data in fabric flip-flops (commit b93b90a), the whole top
 packed again, and `make pnr-top SEED=1` placed and routed it with every port on its pin. The lookup
-side is still the placeholder of `rtl/top/placeholders`, so lookup_clk says nothing yet, and only
+side is still the placeholder of `rtl/top/placeholders` (removed by 5bab49e), so lookup_clk says nothing yet, and only
 the 24 read-data bits that the placeholder uses survive synthesis in each bank.
 
 ## Capture flip-flops drift from their pins
@@ -18,7 +18,7 @@ Info:     source  0.00  0.00 Source sram_b_pad[19].dq.O
 Info:    routing  3.97  3.97 Net dq_in[55] (18,0) -> (71,30)
 ```
 
-The LPF of nextpnr-ecp5 has no placement regions, so `flow/capture_regions.py` now runs before
+The LPF of nextpnr-ecp5 has no placement regions, so `flow/capture_regions.py` (removed by 80c3ca6) now runs before
 placement (`--pre-place`). It finds every flip-flop fed straight from an SRAM data pin and confines
 it to a box four tiles deep and five wide beside that pin. The script fails the run if it finds no
 data pins or no such flip-flops, so a renamed or restructured capture path cannot slip through

@@ -8,7 +8,7 @@ only configuration values like the transmit ones, a frame cut off the bus by a p
 an overflow, the MAC counts the bytes it sends, and the lookup side's events are summed in lookup_clk
 and sent as per-counter sums through a crossing FIFO (rtl/top/lookup_stats.sv) to counters 67 to 85,
 which live in a block RAM of their own with a read-modify-write visit per sum
-(rtl/host/lookup_counters.sv).
+(rtl/host/lookup_counters.sv, merged into rtl/host/counter_memory.sv by 10801a7).
 
 ## First attempt
 
