@@ -237,6 +237,56 @@ device is in reset and while PHY_CONTROL bit p is set. ``bypass_a`` and ``bypass
 while the segment forwards every frame without lookups. Both segments enter and leave bypass
 together. ``host_reset_n`` low resets the whole device.
 
+Frames
+------
+
+Every frame received on port p is sent out of port p XOR 1, byte for byte and FCS included, unless
+it is dropped. The transmit MAC sends its own preamble (seven 0x55 bytes and the SFD 0xD5) and an
+inter-frame gap of 12 bytes, which it shortens to no less than 8 bytes while the hold queue of the
+port holds more than 2 KB (256 words). Frames from one port leave in the order in which they were
+received, and frames of one segment never reach the other. The derivations behind the figures
+below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and bypass, Latency).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What is seen at the pins
+   * - Key of a frame
+     - The ethertype is read at frame bytes 12 and 13. Up to two tags of 0x8100, 0x88A8 or 0x9100,
+       in any order, are stepped over four bytes each, and a third tag leaves the frame without a
+       key. After the tags, 0x0800 gives the IPv4 key from IP header bytes 12 to 15 and 0x86DD the
+       IPv6 key from IP header bytes 8 to 15 (Operations gives the key format). No IP field is
+       checked. A frame that ends before the last byte of its source field, or has any other
+       ethertype, has no key.
+   * - Drop
+     - A frame is dropped, and not sent at all, only while enforcement is on and when its key
+       matches a live entry of the table as its lookup decides. Every other frame is sent. A frame
+       without a key is always sent.
+   * - Length
+     - Frames of up to 2,048 bytes (without the preamble, with the FCS) are carried whole. A longer
+       frame is sent as its first 2,048 bytes, ending with TX_ER, and the rest is discarded.
+   * - Receive errors
+     - A frame with a bad FCS, with RX_ER, shorter than 64 bytes or truncated is still sent, and
+       TX_ER is asserted during its last data word so that the next hop discards it.
+   * - Added latency
+     - At most 2 us for a 64-byte frame, from the first preamble bit in to the first preamble bit
+       out, whatever the update load.
+   * - Decision timeout
+     - A frame that has waited 4,096 core cycles (32.8 us) in its hold queue for its decision is
+       sent, and the lookup side is reset, which puts both segments in bypass (FAULT.DOMAIN_RESET).
+   * - Partner link down
+     - A frame for port p that reaches the head of its queue while port p is in reset, a lost link
+       included, is discarded.
+   * - Source port reset
+     - A frame from port p that the partner is sending when a reset of port p begins is ended at
+       once with TX_ER.
+   * - Bypass
+     - A frame that arrives in bypass is sent without a lookup, even if bypass ends before it
+       leaves. A frame that reaches the head of its queue while bypass lasts is sent without
+       waiting for its decision, unless its decision is already in and is a drop.
+
 Host port
 ---------
 
@@ -705,13 +755,21 @@ Keys are 65 bits:
      - BAD_OPCODE
 
 A key is present when a valid entry with its tag and good parity is in either of its two candidate
-buckets, whether or not it has expired. The TTL of an INSERT must be 1 to 8,388,606 seconds
+buckets, whether or not it has expired. An entry is live while (expiry - now), taken as a signed
+24-bit number, is greater than zero, where now is the lookup side's copy of the second. That copy
+trails CURRENT_SECOND by at most 0.55 us (``doc/specification.rst``, Second counter), and the
+INSERT takes its expiry from the same copy. An INSERT with TTL t that runs during second s
+therefore keeps its key live through second s + t - 1, which is between t - 1 and t seconds. The TTL of an INSERT must be 1 to 8,388,606 seconds
 (2^23 - 2). An INSERT outside that range and every opcode that is not allowed are completed by the
 host port itself, in their turn, without reaching the lookup side.
 
-REBUILD is refused while enforcement is on. When a REBUILD reaches the head of the command FIFO and
-STATUS.BYPASS reads 0, the host port completes it with BAD_OPCODE and detail 0, in its turn and
-without reaching the lookup side, and nothing changes. The rebuild sets every counter to zero before
+REBUILD is refused while enforcement is on. The host port judges a REBUILD when it would hand it
+to the lookup side, that is when it is at the head of the command FIFO, no operation is busy and
+the status FIFO has room. If STATUS.BYPASS reads 0 at that moment, the host port completes it with
+BAD_OPCODE and detail 0, in its turn and without reaching the lookup side, and nothing changes.
+ENFORCE_ON is ignored while a REBUILD or CLEAR is handed over and until it completes. The lookup
+side judges a REBUILD once more when it starts, and completes it with BAD_OPCODE (detail 0, counted
+in BAD_OPCODE) if it sees enforcement on at that moment. The rebuild sets every counter to zero before
 it counts them again, so a lookup made before the recount reaches its key would pass a key that is
 blocked. Write ENFORCE_OFF and wait for STATUS.BYPASS before you queue a REBUILD, and do not write
 ENFORCE_ON until its completion has arrived. CLEAR is accepted at any time, since it empties the
@@ -780,8 +838,8 @@ copies, a DELETE as ABSENT with 0, and a REBUILD counts only the entries that it
 An operation is acknowledged when its completion enters the status FIFO. While enforcement is on,
 every frame with that source key that arrives after an INSERTED or REFRESHED completion is dropped
 until the entry expires or is deleted. No frame with that key that arrives after a DELETED
-completion, or after the expiry second has passed, is dropped. Frames whose lookups were issued while the operation ran may
-see the table before or after it. No operation changes whether any other key is dropped.
+completion, or after the lookup side's copy of the second has reached the expiry, is dropped.
+Frames whose lookups were issued while the operation ran may see the table before or after it. No operation changes whether any other key is dropped.
 
 The command FIFO holds 16 operations and the status FIFO 16 completions. The host port hands one
 operation at a time to the lookup side, and only while the status FIFO has room for its completion.
@@ -1046,6 +1104,52 @@ Ordering where requests meet
        cause that comes while the reset is being released starts a new hold.
    * - MDIO_COMMAND written while BUSY
      - Ignored; the running frame continues.
+   * - MDIO_STATUS read while BUSY
+     - During a read frame bits 15:0 shift in the data bits as they arrive, so they hold a mix of
+       the old and the new value until BUSY reads 0. During a write frame they keep the data of
+       the last read frame.
+   * - A DELETE or an INSERT of a key whose entry has expired, and aging
+     - The order is free. Until aging has reclaimed the entry the key is present, so a DELETE
+       completes as DELETED and an INSERT as REFRESHED. Once aging has removed it, they complete as
+       ABSENT and INSERTED. Aging reaches an expired entry within about a second of its expiry, so a
+       test that needs one outcome acts before the expiry or waits until AGE_DELETED has counted
+       the entry.
+   * - An INSERT and a step of the second
+     - The expiry is the lookup side's copy of the second plus the TTL, taken when the update
+       engine runs the insert. The copy trails CURRENT_SECOND by at most 0.55 us, so an insert
+       that runs just after a step can take the second before it.
+   * - A lookup and the expiry of its key
+     - The lookup compares with its own copy of the second, 0.55 us behind CURRENT_SECOND at most.
+       A frame whose lookup decides within that time after the step to the expiry second can still
+       be dropped.
+   * - A CONTROL write during an operation
+     - ENFORCE_OFF, FAULT_CLEAR, STREAM_RESET and the PHY and watchdog registers do not touch the
+       operation. ENFORCE_ON is ignored while a REBUILD or CLEAR is handed over or running.
+       LOOKUP_RESET and SRAM_RESET act as the lookup-side reset above.
+   * - A device reset during an operation
+     - The command and status FIFOs, the staging registers and the operation counters are cleared,
+       so the operation in progress and every queued one are lost without a completion. An
+       operation cut off in the lookup side leaves each key either present or absent, never a torn
+       entry, with filter counters that can only be too high. Queue again every operation that has no
+       completion, and REBUILD or CLEAR before you enable enforcement (REBUILD_NEEDED is set).
+   * - A command FIFO write as a place frees
+     - The write is judged full or not in one core cycle within the four of the write, so with
+       OP_SPACE at 0 and an operation being handed over at the same time either outcome is
+       possible. OP_ISSUED and OP_DROPPED show which one happened.
+   * - Two frames in one port's hold queue
+     - They leave in the order received. Decisions may arrive in any order, and a frame waits for
+       its own decision, so a frame still waiting holds every frame behind it, at most until its
+       decision timeout.
+   * - A decision and a reset of its port
+     - The reset steps the port's epoch, and a decision of the old epoch that arrives afterwards is
+       discarded and counted in LATE_DECISIONS. It never releases a frame received after the reset.
+   * - A frame at the RGMII pins as a port reset ends
+     - A frame whose SFD arrives after the receive side and its frame FIFO have left reset is
+       received normally, even if its preamble began during the reset. A frame already past its SFD is discarded and
+       counted nowhere.
+   * - A STATUS_HEAD read and its STATUS_DETAIL in one burst
+     - A two-word burst from 0x0060 returns the head and the detail of that same entry, and pops
+       the entry once the first word has been sampled.
 
 Host port module
 ----------------
