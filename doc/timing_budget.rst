@@ -19,7 +19,8 @@ column:
 
 When a marked figure is replaced by a real one, the margins and the forwarding phases of the SRAM
 clocks must be computed again. The SRAM arithmetic is short enough to redo by hand from the tables
-below.
+below. What each assumed figure stands for, and where a board team confirms it, is listed at the end
+(Figures to confirm).
 
 RGMII receive
 -------------
@@ -65,7 +66,9 @@ pin).
 
 ``rtl/io/ddr_in.sv`` places the DELAYG in front of each IDDRX1F when its DELAY_MODE is
 SCLK_CENTERED, and ``rtl/port/rgmii_rx.sv`` sets that mode for all five receive inputs of a port.
-The receive clock runs within 100 ppm of core_clk and is never used by the transmit side.
+The receive clock comes from the far end's transmitter, so it can differ from core_clk by the
+tolerances of both oscillators, 200 ppm when each end is at the 100 ppm that IEEE 802.3 allows. It
+is never used by the transmit side.
 
 RGMII transmit
 --------------
@@ -374,11 +377,13 @@ paths themselves are fixed wires inside the I/O cell, so no placement changes th
 Quad SPI host port
 ------------------
 
-The host port has no clock of its own. SCLK, CS# and IO[3:0] each pass through a three-flop
-synchronizer in core_clk (8 ns). An SCLK edge is recognized when the second and third flops differ,
-so an edge at the pin is acted on at most three core cycles after it, and never sooner than two.
-Input data is sampled from the same flop stage as SCLK, and output data is loaded into its register
-on the core cycle that recognizes a falling edge.
+The host port has no clock of its own. SCLK passes three flops in core_clk (8 ns), and CS# and
+IO[3:0] pass two. An SCLK edge is recognized when the second and third flops differ, so an edge at
+the pin is acted on at most three core cycles after it, and never sooner than two. Input data is
+taken from the second flop, the same stage as the SCLK edge, and output data is loaded into its
+register on the core cycle that recognizes a falling edge. That register and the output enable sit
+in the host port's fabric logic, not in the pin's I/O cell, so the output delay below includes a
+fabric route that no tool bounds.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +397,7 @@ on the core cycle that recognizes a falling edge.
    * - Pin edge to output register, worst case (3 cycles)
      - 24.0 ns
      - derived
-   * - Output register to pad, LVCMOS33, slow slew
+   * - Output register to pad, fabric route and LVCMOS33 buffer with slow slew
      - 6.0 ns max
      - assumed, device
    * - Trace delay
@@ -441,3 +446,98 @@ cycles to be seen at all.
 
 A host whose SCLK duty cycle is not exactly 50 % must run slower, so that the shorter half still
 lasts 40 ns. The protocol itself is in ``doc/interface.rst``.
+
+Figures to confirm
+------------------
+
+Every figure marked as assumed above is listed here once, with what it stands for. A board team
+replaces each one with the figure of its own parts and layout, at the worst corner of its
+temperature and supply range, and then recomputes the margins and the SRAM phases. A figure taken
+from the Trellis timing database is checked by ``flow/check_sram_io.py`` on every routed run, but
+the database gives no board load, so it still needs the device data sheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Figure
+     - Assumed
+     - Stands for, and what to confirm
+   * - RGMII data valid before and after RXC
+     - 1.2 ns
+     - the PHY's receive output setup and hold with its internal receive delay on, from the PHY
+       data sheet at the delay setting the board uses
+   * - RGMII receive setup and hold at the FPGA pins
+     - 0.6 ns each
+     - the device data sheet's input setup and hold for a generic x1 DDR input, clock centered and
+       entering on a PCLK pin, LVCMOS25, speed grade 8
+   * - RXC to RXD and TXC to TXD trace skew
+     - 0.1 ns
+     - the board's extracted skew within each port's group
+   * - TXC to data skew allowed at the PHY
+     - 0.5 ns
+     - the PHY's transmit input skew window with its internal transmit delay on
+   * - Skew between DDR outputs of one bank (RGMII)
+     - 0.2 ns
+     - the device data sheet's output skew at LVCMOS25. DRIVE is not programmed on 2.5 V banks, so
+       confirm it at the default drive
+   * - TXC duty cycle
+     - 45 to 55 %
+     - the oscillator's duty cycle, which TXC copies, against the PHY's TXC requirement
+   * - Oscillator accuracy
+     - 50 ppm
+     - the oscillator over temperature and ageing. IEEE 802.3 allows 100 ppm, the hold queue
+       absorbs 200 ppm between the two ends, and TTLs carry the same error
+   * - SRAM tCO, tDOH, tS, tH, tCLZ, tCHZ
+     - 3.0, 1.3, 1.4, 0.4, 1.0 and 3.0 ns
+     - the chosen SRAM at 1.8 V, a 200 MHz speed grade run at 150 MHz, from its data sheet
+   * - FPGA output delay to the SRAM pins
+     - 2.1 to 3.4 ns
+     - ODDRX1F and LVCMOS18 output buffer into the board's load. The database gives 2.18 to
+       2.48 ns without a load. DRIVE is not programmed on 1.8 V banks, so confirm at the default
+       drive
+   * - FPGA skew between outputs of one bank (SRAM)
+     - 0.3 ns
+     - the device data sheet's output skew at LVCMOS18
+   * - Lag of the DQ output enable behind the data
+     - 0.2 to 0.5 ns
+     - tristate register and buffer against the data path, 0.31 to 0.33 ns in the database
+   * - FPGA input delay to the DQ cell
+     - 0.8 to 1.6 ns
+     - LVCMOS18 input buffer with no delay taps, 1.15 to 1.24 ns in the database
+   * - IDDRX1F setup and hold
+     - 0.305 and 0.197 ns
+     - the database figures, to be compared with the device data sheet
+   * - Forwarding clock to sram_clk skew and jitter at one bank's I/O cells
+     - 0.4 ns
+     - PLL output jitter and the primary network skew between two PLL outputs, from the device data
+       sheet. The sram_clk gate's bound uses the same 0.4 ns (``doc/pins_and_clocks.rst``, Clock
+       gate)
+   * - DCCA enable setup
+     - 0.5 ns
+     - the enable setup of the clock buffer before the rising edge, which neither the data sheet
+       figures held here nor nextpnr give
+   * - Flight time each way, bank A and bank B
+     - 0.35 and 0.60 ns
+     - the board's extracted delay of the SRAM clock, address and DQ traces, taken equal each way.
+       Unequal figures change the read window and must be entered separately
+   * - SRAM clock to address trace skew
+     - 0.1 ns
+     - the board's extracted skew within each SRAM's address and control group
+   * - QSPI output register to pad
+     - 6.0 ns
+     - the fabric route from the host port's output register to the pin and the LVCMOS33 buffer
+       with slow slew into the board's load. The route depends on placement, so confirm it on the
+       routed design as well
+   * - QSPI trace delay, host setup and host output delay
+     - 0.5, 3.0 and 5.0 ns
+     - the board's trace and the host processor's QSPI input setup and output delay from its data
+       sheet
+   * - QSPI skew between SCLK and IO at the synchronizer
+     - 1.0 ns
+     - the board's skew between SCLK and IO[3:0] and the device's input path skew, which placement
+       also changes
+
+The design also assumes that the PLL's outputs stay clean for two periods after LOCK falls
+(``doc/pins_and_clocks.rst``, Clock gate). No data sheet figure held here states it, and no run
+checks it.
