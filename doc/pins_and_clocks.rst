@@ -147,7 +147,7 @@ Floorplan
 
 No region constraint is applied. Only the pins and the cells that the LPF names are fixed, and the
 placer puts every unit beside its pins or its partner, as the table shows for the routed design of
-seed 1 at be6509f (``runs/pnr-floorplan-ab.md``). Tiles are counted from X0 at the left edge and Y0
+seed 1 at 958eb62 (``runs/handoff-trial.md``). Tiles are counted from X0 at the left edge and Y0
 at the top edge, and each figure is the median of the unit's placed cells.
 
 .. list-table::
@@ -158,28 +158,34 @@ at the top edge, and each figure is the median of the unit's placed cells.
      - Median tile
    * - port receive and transmit streams
      - RGMII pins at X0, Y14 to Y77
-     - X22 to X55
+     - X23 to X50
    * - key hashing and the request FIFO it writes
-     - the lookup engine at X85
-     - X48 to X70, with each FIFO within 13 columns of its key hashing
+     - the lookup engine at X100
+     - X51 to X72, with each FIFO within 16 columns of its key hashing
    * - lookup engine
      - both bank schedulers
-     - X85, Y38
+     - X100, Y50
    * - SRAM controller and return FIFO of bank A
      - right edge, X126
-     - X121 to X123
+     - X122
    * - SRAM controller and return FIFO of bank B
      - top edge, Y0
-     - Y7 to Y9
+     - Y6 to Y9
    * - update engine
      - bank B and the PLL in the upper right
-     - X108, Y21
+     - X107, Y24
+   * - host port
+     - QSPI pins on the bottom edge at X107 to X116, Y95
+     - X81, Y55, with its cells spread over X11 to X94, so not beside its pins
+
+The host port's distance from its pins adds to the QSPI output delay, which no tool bounds
+(``doc/timing_budget.rst``, Quad SPI host port).
 
 Boxes for the request FIFOs and the port pairs were used while the crossing FIFOs decoded their
 flags in the cycle of use, and they gained 8 to 10 MHz of core_clk then (``runs/floorplan.md``).
 With the flags registered they no longer help: at be6509f one seed of four met every clock with the
 boxes and two without them, and the boxes had twice kept nextpnr's strict legaliser searching for
-over 30 minutes (``runs/pnr-hold-queue.md``). They were removed.
+over 30 minutes (``runs/pnr-hold-queue.md``). Commit 06b5dc9 removed them.
 
 Drive settings
 ~~~~~~~~~~~~~~
@@ -379,142 +385,227 @@ clock gate.
 Clock crossings
 ---------------
 
-Every crossing is a gray-pointer FIFO, a handshake or a synchronizer built from the primitives in
-``rtl/common``, except the SRAM clock pulses, which cross between two outputs of the PLL at a fixed
-phase.
+Every crossing is a gray-pointer FIFO, a toggle or a level through a synchronizer, except the SRAM
+clock pulses, which cross between two outputs of the PLL at a fixed phase. The FIFOs and most
+synchronizers are the primitives of ``rtl/common`` (async_fifo, sync_bits, reset_sync). The frame
+FIFO (``rtl/port/frame_fifo.sv``) is a block RAM copy of async_fifo, and the pin synchronizers of
+the host port and the reset flops of the SRAM controllers are written out in their units.
+
+nextpnr reports the worst path of each pair of clocks, and ``flow/report.py`` fails any pair
+between two clocks whose worst path exceeds one period of the faster clock, or half of it between
+opposite edges (8.00 ns between core_clk and lookup_clk or an rx_clk, 6.67 ns where sram_clk is
+one of them). That bound keeps the bits of a gray pointer, a multi-bit count or a held word
+within one sampling period of each other, and it is the bound of every row that names
+flow/report.py below. Paths from input pins and to output pins are listed as ``<async>`` and
+are not bounded by it. An asynchronous assertion of a reset or a flag is a level that lasts at
+least until its synchronizer has taken it, so it needs no bound. In the last column a name with
+hyphens is a make target (``make check-lookup-control``), and a name with underscores is a
+top-level test (``make top-test-domain_reset_each``, ``tb/top/README.rst``).
 
 .. list-table::
    :header-rows: 1
+   :widths: 11 11 24 16 5 33
 
    * - From
      - To
      - Signals
      - Kind
      - Count
+     - Bound and where it is checked
    * - rx_clk[p]
      - core_clk
      - frames with trailer
-     - asynchronous FIFO, block RAM
+     - asynchronous FIFO, block RAM (frame_fifo)
      - 4
+     - flow/report.py; check-unit-port-rx, and its resets in check-unit-top-resets with
+       async_fifo standing in
    * - core_clk
      - lookup_clk
      - lookup requests
      - asynchronous FIFO
      - 4
+     - flow/report.py; make formal-async-fifo and check-unit-async-fifo for the FIFO,
+       check-unit-top-resets for its holds and resets
    * - lookup_clk
      - core_clk
      - decisions
      - asynchronous FIFO
      - 4
+     - as for the requests
    * - core_clk
      - lookup_clk
      - host operation, held in core_clk by the operation bridge until its completion returns
      - asynchronous FIFO, two entries
      - 1
+     - as for the requests
    * - lookup_clk
      - core_clk
      - completion
      - asynchronous FIFO, two entries
      - 1
+     - as for the requests
    * - lookup_clk
      - sram_clk
      - SRAM commands, per bank
      - asynchronous FIFO
      - 2
+     - as for the requests
    * - sram_clk
      - lookup_clk
      - SRAM read returns, per bank
      - asynchronous FIFO
      - 2
+     - as for the requests
+   * - lookup_clk
+     - sram_clk
+     - lookup_rst into the write side of each return FIFO, beside sram_rst
+     - reset synchronizer of that FIFO side
+     - 2
+     - none needed; check-unit-top-resets (return FIFO under each reset)
    * - sram_clk
      - forward_clk_a, forward_clk_b
      - SRAM clock pulses (beat), per bank
-     - fixed-phase register crossing, bounded after routing (doc/timing_budget.rst, SRAM clock
-       pulses)
+     - fixed-phase register crossing
      - 2
+     - 2.93 ns for bank A and 2.66 ns for bank B (doc/timing_budget.rst, SRAM clock pulses),
+       flow/check_sram_io.py after routing; flow/report.py as well
    * - PLL LOCK
      - sram_clk_free
      - enable of the sram_clk gate
      - reset synchronizer, then a falling-edge register
      - 1
+     - the enable within 2.43 ns of the falling edge (Clock gate), flow/check_sram_io.py;
+       check-sram-clock-gate
    * - core_clk
      - lookup_clk
      - current second, copied into a held register every 64 cycles
      - toggle and two-flop synchronizer, data held stable
      - 1
+     - the held word is stable for 64 core cycles and is taken two lookup_clk edges after the
+       toggle, so flow/report.py's 8 ns keeps it settled; check-top-units
    * - core_clk
      - lookup_clk
      - port holds (port_hold[3:0], taken as port_flush[3:0]), as levels
      - two-flop synchronizer
      - 4
+     - the route to the synchronizer under 5 ns (Resets). flow/report.py bounds it at 8 ns only,
+       so the 5 ns is not checked by the flow (0.85 to 1.12 ns on seed 1 at 958eb62,
+       runs/handoff-trial.md); check-unit-top-resets
    * - core_clk
      - lookup_clk
      - enforcing (bypass low), for the update engine's REBUILD refusal
      - two-flop synchronizer
      - 1
+     - flow/report.py; check-lookup-control
+   * - sram_clk
+     - lookup_clk
+     - sram_rst, which holds the lookup reset until the SRAM side has left reset
+     - input of the lookup reset synchronizer
+     - 1
+     - none needed; check-unit-top-resets
    * - lookup_clk
      - core_clk
      - tables cleared, REBUILD or CLEAR running, second valid
-     - two-flop synchronizer
+     - two-flop synchronizer, three independent levels
      - 1
+     - flow/report.py; check-lookup-control
    * - lookup_clk
      - core_clk
      - aging pass done
      - toggle and two-flop synchronizer
      - 1
+     - flow/report.py; check-lookup-control
    * - lookup_clk
      - core_clk
      - lookup-side statistics, one counter's sum per entry, each held two cycles on the read side
      - asynchronous FIFO, eight entries
      - 1
+     - flow/report.py; check-lookup-stats, statistics
    * - rx_clk[p]
      - core_clk
      - in-band link status
      - two-flop synchronizer
      - 4
+     - flow/report.py; check-unit-port-rx
    * - rx_clk[p]
      - core_clk
      - frames dropped whole by the receive MAC, 4-bit gray count
      - two-flop synchronizer
      - 4
+     - flow/report.py; check-port-events
    * - lookup_clk, sram_clk
      - core_clk
-     - clock toggles for the fault monitor
+     - clock beats for the fault monitor
      - two-flop synchronizer
      - 2
-   * - PLL LOCK, reset-seen flag
+     - flow/report.py; fail_open_lookup_clock, fail_open_sram_clock
+   * - lookup_clk, sram_clk
      - core_clk
-     - fault inputs
-     - two-flop synchronizer
-     - 2
+     - lookup_rst and sram_rst, which set the fault monitor's reset flag
+     - asynchronous set, then a two-flop synchronizer
+     - 1
+     - none needed, the flag stays set until FAULT_CLEAR; domain_reset_each
+   * - PLL LOCK
+     - core_clk
+     - fault input PLL_UNLOCK
+     - asynchronous catch (reset_sync of two stages), then a two-flop synchronizer
+     - 1
+     - none needed; fail_open_pll_long, fail_open_pll_short
    * - PLL LOCK
      - core_clk
      - the reset controller's copy, which holds the writers and stretches the resets
-     - two-flop synchronizer
+     - asynchronous catch, then a two-flop synchronizer
      - 1
+     - none needed; check-unit-top-resets, fail_open_pll_short
    * - rx_clk[p]
      - core_clk
      - receive clock beats for the reset controller
      - two-flop synchronizer
      - 4
+     - flow/report.py; rx_clock_stop
    * - pins
      - core_clk
-     - QSPI SCLK, CS# and IO[3:0]
-     - three-flop synchronizer
-     - 6
+     - QSPI SCLK
+     - three flops, the third for the edge
+     - 1
+     - the QSPI budget (doc/timing_budget.rst); check-unit-host
+   * - pins
+     - core_clk
+     - QSPI CS# and IO[3:0]
+     - two-flop synchronizer
+     - 5
+     - the QSPI budget; check-unit-host
+   * - pins
+     - core_clk
+     - MDIO input
+     - two-flop synchronizer, sampled at the rising MDC edge, 32 core cycles after MDC fell
+     - 1
+     - none needed at 1.95 MHz; check-unit-host
    * - pins
      - core_clk
      - PHY link inputs
      - two-flop synchronizer
      - 4
+     - none needed; link_drop_midtraffic
    * - reset sources
      - every domain
      - resets
      - reset synchronizer (asynchronous assert, synchronous release)
      - 12
+     - none needed; check-unit-top-resets, domain_reset_each
 
-The count of reset synchronizers is the 12 of the reset controller. Each crossing FIFO has its own
-pair as well, which the FIFO rows include, and the clock gate has its own, which its row includes.
+The count of reset synchronizers is the 12 of the reset controller (the host reset pin, the core
+reset, four rx_clk and four stream resets, the SRAM reset and the lookup reset). Each crossing FIFO
+has its own pair as well, which the FIFO rows include, and the clock gate and the two lock catches
+have their own, which their rows include.
+
+Two more samplers cross a reset but not a clock. The hold queue of each port samples its own port
+reset and its partner's through sync_bits in core_clk, and each SRAM controller passes sram_rst
+through two flops of sram_clk before it stops its issue path. Both take a reset that is asserted
+asynchronously in their own clock, so neither has a routed bound.
+
+On seed 1 at 958eb62 the worst path of each pair stayed well inside these bounds, the largest being
+lookup_clk into sram_clk at 3.48 ns against 6.67 ns (runs/handoff-trial.md).
 
 A crossing FIFO takes a reset on either side as a reset of both sides and accepts no transfer until
 both have left it. Each side takes its own reset at once and the other side's through a two-flop
