@@ -50,6 +50,31 @@ outside CI:
 Build output goes to `build/`. On a development machine, make `build` a link to a cache folder so that
 results survive between checkouts. Stages are redone when the content of their inputs changes.
 
+## Hand-off
+
+A team that takes the image over needs these documents:
+
+| Document | Contents |
+|---|---|
+| doc/pins_and_clocks.rst, Pin and bank plan | every interface's banks, voltages and balls, checked by `make check-pins` |
+| doc/pins_and_clocks.rst, Clocks, Clock crossings and Resets | the clock and reset plan, and every crossing with its bound |
+| doc/pins_and_clocks.rst, Floorplan, and runs/floorplan.md | where the placer puts each unit, and why no region is drawn |
+| doc/interface.rst | every port and register, and the outcome wherever requests meet |
+| doc/timing_budget.rst | the external interface budgets and the assumed figures a board team confirms |
+
+These commands rebuild and check the image from a fresh clone:
+
+| Command | What it does |
+|---|---|
+| `make release` | runs every full-size run and writes build/release/summary.md |
+| `make bit SEED=1` | rebuilds the bitstream into build/flow/pnr-s1/shun_top.bit, in 22 min 31 s from an empty build folder (runs/handoff-trial.md) |
+| `make test` | runs CI |
+
+`make check-NAME` runs one CI check alone, with the name that `make test` prints, and
+`make top-test-NAME` runs one top-level test (tb/top/README.rst). `make pnr-top SEED=n` routes the
+whole design alone, while `make pnr` adds the out-of-context runs of five units. The other
+full-length runs are named in mk/*.mk beside the checks they extend.
+
 ## Status
 
 The place-and-route figures come from `make pnr-seeds` at commit 958eb62
