@@ -528,7 +528,8 @@ the database gives no board load, so it still needs the device data sheet.
      - 6.0 ns
      - the fabric route from the host port's output register to the pin and the LVCMOS33 buffer
        with slow slew into the board's load. The route depends on placement, so confirm it on the
-       routed design as well
+       routed design as well. On seed 1 at 958eb62 the routes alone take 2.84 to 3.20 ns
+       (``runs/handoff-trial.md``)
    * - QSPI trace delay, host setup and host output delay
      - 0.5, 3.0 and 5.0 ns
      - the board's trace and the host processor's QSPI input setup and output delay from its data
