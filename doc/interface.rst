@@ -235,7 +235,14 @@ The RGMII pins carry 1000 Mb/s RGMII with the PHY's internal delay enabled on bo
 (stream, hold queue and transmitter) until it returns high. ``phy_reset_n[p]`` is low while the
 device is in reset and while PHY_CONTROL bit p is set. ``bypass_a`` and ``bypass_b`` are high
 while the segment forwards every frame without lookups. Both segments enter and leave bypass
-together. ``host_reset_n`` low resets the whole device.
+together. A port whose receive clock has not toggled for 64 core cycles (512 ns) is held in reset
+in the same way until the clock returns.
+
+``host_reset_n`` low resets the whole device. The reset is asserted as soon as the pin falls,
+however briefly, and the core domain leaves it about 8 core cycles after the pin rises. After
+configuration the device holds itself in reset for about 1,030 core cycles (8.2 us) with the pin
+high. The other domains then leave reset by their own sequences (``doc/pins_and_clocks.rst``,
+Resets), and the host port takes a frame from the first core cycle after its reset ends.
 
 Frames
 ------
@@ -608,7 +615,9 @@ FAULT
 ^^^^^
 
 The fault bits are latched by the fault monitor. While any of bits 0 to 4 is set both segments are
-in bypass and ENFORCE_ON is ignored.
+in bypass and ENFORCE_ON is ignored. Bypass follows each cause within the times of
+``doc/specification.rst`` (Faults and bypass): under 4.2 us for a stopped clock, 32.9 us for a
+decision timeout and under 0.1 us for every other cause.
 
 .. list-table::
    :header-rows: 1
