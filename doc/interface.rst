@@ -850,6 +850,15 @@ until the entry expires or is deleted. No frame with that key that arrives after
 completion, or after the lookup side's copy of the second has reached the expiry, is dropped.
 Frames whose lookups were issued while the operation ran may see the table before or after it. No operation changes whether any other key is dropped.
 
+The device is rated at 1,572,864 keys and completes at least 100,000 operations a second while
+every port runs at line rate and aging runs (``doc/specification.rst``, Sizes and Update
+throughput). In the lookup side a DELETE that finds nothing takes about 0.35 us, a refresh, delete
+or insert to a free slot 0.6 to 2.2 us, an insert with moves up to about 22 us, and a TABLE_FULL
+insert that searched every candidate about 45 us. A REBUILD of a full table takes about 0.45 s
+and a CLEAR at least 46.6 ms. In the model study no INSERT of random keys found the table full
+below 82.1% load (1,722,579 keys), but keys chosen against the published hash matrices can fill a
+bucket pair sooner.
+
 The command FIFO holds 16 operations and the status FIFO 16 completions. The host port hands one
 operation at a time to the lookup side, and only while the status FIFO has room for its completion.
 With a full status FIFO the queue stops and nothing is lost. Operations are processed while the
