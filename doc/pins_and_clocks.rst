@@ -400,199 +400,228 @@ flow/report.py below. Paths from input pins and to output pins are listed as ``<
 are not bounded by it. An asynchronous assertion of a reset or a flag is a level that lasts at
 least until its synchronizer has taken it, so it needs no bound. In the last column a name with
 hyphens is a make target (``make check-lookup-control``), and a name with underscores is a
-top-level test (``make top-test-domain_reset_each``, ``tb/top/README.rst``).
+top-level test (``make top-test-domain_reset_each``, ``tb/top/README.rst``). "None needed" marks
+a level that lasts until it has been taken.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 11 24 16 5 33
+   :widths: 10 10 22 15 5 20 18
 
    * - From
      - To
      - Signals
      - Kind
      - Count
-     - Bound and where it is checked
+     - Routed bound
+     - Tests
    * - rx_clk[p]
      - core_clk
      - frames with trailer
      - asynchronous FIFO, block RAM (frame_fifo)
      - 4
-     - flow/report.py; check-unit-port-rx, and its resets in check-unit-top-resets with
-       async_fifo standing in
+     - flow/report.py
+     - check-unit-port-rx, and its resets in check-unit-top-resets with async_fifo standing in
    * - core_clk
      - lookup_clk
      - lookup requests
      - asynchronous FIFO
      - 4
-     - flow/report.py; make formal-async-fifo and check-unit-async-fifo for the FIFO,
-       check-unit-top-resets for its holds and resets
+     - flow/report.py
+     - make formal-async-fifo and check-unit-async-fifo for the FIFO, check-unit-top-resets for its
+       holds and resets
    * - lookup_clk
      - core_clk
      - decisions
      - asynchronous FIFO
      - 4
+     - flow/report.py
      - as for the requests
    * - core_clk
      - lookup_clk
      - host operation, held in core_clk by the operation bridge until its completion returns
      - asynchronous FIFO, two entries
      - 1
+     - flow/report.py
      - as for the requests
    * - lookup_clk
      - core_clk
      - completion
      - asynchronous FIFO, two entries
      - 1
+     - flow/report.py
      - as for the requests
    * - lookup_clk
      - sram_clk
      - SRAM commands, per bank
      - asynchronous FIFO
      - 2
+     - flow/report.py
      - as for the requests
    * - sram_clk
      - lookup_clk
      - SRAM read returns, per bank
      - asynchronous FIFO
      - 2
+     - flow/report.py
      - as for the requests
    * - lookup_clk
      - sram_clk
      - lookup_rst into the write side of each return FIFO, beside sram_rst
      - reset synchronizer of that FIFO side
      - 2
-     - none needed; check-unit-top-resets (return FIFO under each reset)
+     - none needed
+     - check-unit-top-resets (return FIFO under each reset)
    * - sram_clk
      - forward_clk_a, forward_clk_b
      - SRAM clock pulses (beat), per bank
      - fixed-phase register crossing
      - 2
      - 2.93 ns for bank A and 2.66 ns for bank B (doc/timing_budget.rst, SRAM clock pulses),
-       flow/check_sram_io.py after routing; flow/report.py as well
+       flow/check_sram_io.py after routing, inside flow/report.py's 6.67 ns
+     - check-sram-clock-gate
    * - PLL LOCK
      - sram_clk_free
      - enable of the sram_clk gate
      - reset synchronizer, then a falling-edge register
      - 1
-     - the enable within 2.43 ns of the falling edge (Clock gate), flow/check_sram_io.py;
-       check-sram-clock-gate
+     - the enable within 2.43 ns of the falling edge (Clock gate), flow/check_sram_io.py
+     - check-sram-clock-gate
    * - core_clk
      - lookup_clk
      - current second, copied into a held register every 64 cycles
      - toggle and two-flop synchronizer, data held stable
      - 1
      - the held word is stable for 64 core cycles and is taken two lookup_clk edges after the
-       toggle, so flow/report.py's 8 ns keeps it settled; check-top-units
+       toggle, so flow/report.py's 8 ns keeps it settled
+     - check-top-units
    * - core_clk
      - lookup_clk
      - port holds (port_hold[3:0], taken as port_flush[3:0]), as levels
      - two-flop synchronizer
      - 4
-     - the route to the synchronizer under 5 ns (Resets). flow/report.py bounds it at 8 ns only,
-       so the 5 ns is not checked by the flow (0.85 to 1.12 ns on seed 1 at 958eb62,
-       runs/handoff-trial.md); check-unit-top-resets
+     - the route to the synchronizer under 5 ns (Resets). flow/report.py bounds it at 8 ns only, so
+       the 5 ns is not checked by the flow (0.85 to 1.12 ns on seed 1 at 958eb62,
+       runs/handoff-trial.md)
+     - check-unit-top-resets
    * - core_clk
      - lookup_clk
      - enforcing (bypass low), for the update engine's REBUILD refusal
      - two-flop synchronizer
      - 1
-     - flow/report.py; check-lookup-control
+     - flow/report.py
+     - check-lookup-control
    * - sram_clk
      - lookup_clk
      - sram_rst, which holds the lookup reset until the SRAM side has left reset
      - input of the lookup reset synchronizer
      - 1
-     - none needed; check-unit-top-resets
+     - none needed
+     - check-unit-top-resets
    * - lookup_clk
      - core_clk
      - tables cleared, REBUILD or CLEAR running, second valid
      - two-flop synchronizer, three independent levels
      - 1
-     - flow/report.py; check-lookup-control
+     - flow/report.py
+     - check-lookup-control
    * - lookup_clk
      - core_clk
      - aging pass done
      - toggle and two-flop synchronizer
      - 1
-     - flow/report.py; check-lookup-control
+     - flow/report.py
+     - check-lookup-control
    * - lookup_clk
      - core_clk
      - lookup-side statistics, one counter's sum per entry, each held two cycles on the read side
      - asynchronous FIFO, eight entries
      - 1
-     - flow/report.py; check-lookup-stats, statistics
+     - flow/report.py
+     - check-lookup-stats, statistics
    * - rx_clk[p]
      - core_clk
      - in-band link status
      - two-flop synchronizer
      - 4
-     - flow/report.py; check-unit-port-rx
+     - flow/report.py
+     - check-unit-port-rx
    * - rx_clk[p]
      - core_clk
      - frames dropped whole by the receive MAC, 4-bit gray count
      - two-flop synchronizer
      - 4
-     - flow/report.py; check-port-events
+     - flow/report.py
+     - check-port-events
    * - lookup_clk, sram_clk
      - core_clk
      - clock beats for the fault monitor
      - two-flop synchronizer
      - 2
-     - flow/report.py; fail_open_lookup_clock, fail_open_sram_clock
+     - flow/report.py
+     - fail_open_lookup_clock, fail_open_sram_clock
    * - lookup_clk, sram_clk
      - core_clk
      - lookup_rst and sram_rst, which set the fault monitor's reset flag
      - asynchronous set, then a two-flop synchronizer
      - 1
-     - none needed, the flag stays set until FAULT_CLEAR; domain_reset_each
+     - none needed, the flag stays set until FAULT_CLEAR
+     - domain_reset_each
    * - PLL LOCK
      - core_clk
      - fault input PLL_UNLOCK
      - asynchronous catch (reset_sync of two stages), then a two-flop synchronizer
      - 1
-     - none needed; fail_open_pll_long, fail_open_pll_short
+     - none needed
+     - fail_open_pll_long, fail_open_pll_short
    * - PLL LOCK
      - core_clk
      - the reset controller's copy, which holds the writers and stretches the resets
      - asynchronous catch, then a two-flop synchronizer
      - 1
-     - none needed; check-unit-top-resets, fail_open_pll_short
+     - none needed
+     - check-unit-top-resets, fail_open_pll_short
    * - rx_clk[p]
      - core_clk
      - receive clock beats for the reset controller
      - two-flop synchronizer
      - 4
-     - flow/report.py; rx_clock_stop
+     - flow/report.py
+     - rx_clock_stop
    * - pins
      - core_clk
      - QSPI SCLK
      - three flops, the third for the edge
      - 1
-     - the QSPI budget (doc/timing_budget.rst); check-unit-host
+     - the QSPI budget (doc/timing_budget.rst)
+     - check-unit-host
    * - pins
      - core_clk
      - QSPI CS# and IO[3:0]
      - two-flop synchronizer
      - 5
-     - the QSPI budget; check-unit-host
+     - the QSPI budget
+     - check-unit-host
    * - pins
      - core_clk
      - MDIO input
      - two-flop synchronizer, sampled at the rising MDC edge, 32 core cycles after MDC fell
      - 1
-     - none needed at 1.95 MHz; check-unit-host
+     - none needed at 1.95 MHz
+     - check-unit-host
    * - pins
      - core_clk
      - PHY link inputs
      - two-flop synchronizer
      - 4
-     - none needed; link_drop_midtraffic
+     - none needed
+     - link_drop_midtraffic
    * - reset sources
      - every domain
      - resets
      - reset synchronizer (asynchronous assert, synchronous release)
      - 12
-     - none needed; check-unit-top-resets, domain_reset_each
+     - none needed
+     - check-unit-top-resets, domain_reset_each
 
 The count of reset synchronizers is the 12 of the reset controller (the host reset pin, the core
 reset, four rx_clk and four stream resets, the SRAM reset and the lookup reset). Each crossing FIFO
