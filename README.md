@@ -73,7 +73,9 @@ These commands rebuild and check the image from a fresh clone:
 `make check-NAME` runs one CI check alone, with the name that `make test` prints, and
 `make top-test-NAME` runs one top-level test (tb/top/README.rst). `make pnr-top SEED=n` routes the
 whole design alone, while `make pnr` adds the out-of-context runs of five units. The other
-full-length runs are named in mk/*.mk beside the checks they extend.
+full-length runs are named in mk/*.mk beside the checks they extend. The recorded figures come
+from Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046 and Icarus Verilog 13.0
+(runs/handoff-trial.md), and other versions place and route differently.
 
 ## Status
 
