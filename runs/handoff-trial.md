@@ -9,9 +9,9 @@ cores of a machine shared with other runs.
 ## Bitstream
 
 The rebuild took 1,351 s of wall time (22 min 31 s) and exited with status 0: synthesis 283 s,
-place and route of seed 1 in 1,054 s, packing 5 s. Every stage stamp equals the one recorded for
-958eb62 (synthesis 163e923bedae, seed 1 2aa5a006fd0b, bitstream 571cc95a4c97), and so does every
-figure:
+place and route of seed 1 in 1,054 s, packing 5 s. Every stage stamp, the hash of a stage's
+command and inputs, equals the one recorded for 958eb62 (synthesis 163e923bedae, seed 1
+2aa5a006fd0b, bitstream 571cc95a4c97), and every figure equals the recorded one:
 
 ```
   lookup_clk                  98.50      90.00  PASS
