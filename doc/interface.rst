@@ -287,8 +287,9 @@ below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and b
      - A frame for port p that reaches the head of its queue while port p is in reset, a lost link
        included, is discarded.
    * - Source port reset
-     - A frame from port p that the partner is sending when a reset of port p begins is ended at
-       once with TX_ER.
+     - A frame from port p that the partner is sending when a reset of port p begins is ended
+       with TX_ER, and the frames from port p still waiting in the partner's hold queue are
+       discarded with the queue.
    * - Bypass
      - A frame that arrives in bypass is sent without a lookup, even if bypass ends before it
        leaves. A frame that reaches the head of its queue while bypass lasts is sent without
