@@ -22,6 +22,14 @@ module port_tx_tb;
   localparam int FATE_DROP = 1;
   localparam int FATE_CUT = 2;
   localparam int FATE_GONE = 3;
+  localparam int FATE_OPTIONAL = 4;
+
+  // Where a reset of the transmitter itself cut a frame
+  localparam int PHASE_PREAMBLE = 0;
+  localparam int PHASE_EARLY = 1;
+  localparam int PHASE_LATE = 2;
+  localparam int PHASE_FCS = 3;
+  localparam int PHASE_WHOLE = 4;
 
   // Clock and resets
   logic core_clk = 1'b0;
@@ -72,12 +80,16 @@ module port_tx_tb;
   logic unused_rx_ctl;
   logic [3:0] unused_rxd;
 
+  // TX_CTL as the PHY sees it, with the planted fault below
+  logic plant_drive = 1'b0;
+  wire phy_tx_ctl = rgmii_tx_ctl | plant_drive;
+
   rgmii_phy phy (
     .rxc(unused_rxc),
     .rx_ctl(unused_rx_ctl),
     .rxd(unused_rxd),
     .txc(rgmii_txc),
-    .tx_ctl(rgmii_tx_ctl),
+    .tx_ctl(phy_tx_ctl),
     .txd(rgmii_txd)
   );
 
@@ -104,6 +116,11 @@ module port_tx_tb;
     if (test_errors <= 40) $display("  FAIL %s: %s (cycle %0d)", test_name, message, cycle);
   endtask
 
+  // A planted fault, +plant=idle_error, drives TX_EN for one cycle at each
+  // reset in the gap, which own_reset_in_gap must catch
+  string plant = "";
+  initial void'($value$plusargs("plant=%s", plant));
+
   logic [31:0] random_state = 32'h0BAD_5EED;
 
   function automatic logic [31:0] random32;
@@ -127,7 +144,7 @@ module port_tx_tb;
   logic [SEQ_W-1:0] frame_seq [FRAMES];
   int frame_fate [FRAMES];
   logic frame_in_bypass [FRAMES];
-  logic frame_error_optional [FRAMES];
+  logic frame_own_cut [FRAMES];
   logic frame_unmarked [FRAMES];
   longint frame_header_cycle [FRAMES];
   longint frame_ready_cycle [FRAMES];
@@ -177,7 +194,7 @@ module port_tx_tb;
     frame_seq[slot] = next_seq;
     frame_fate[slot] = fate;
     frame_in_bypass[slot] = 1'b0;
-    frame_error_optional[slot] = 1'b0;
+    frame_own_cut[slot] = 1'b0;
     frame_unmarked[slot] = unmarked_last;
     frame_header_cycle[slot] = -1;
     frame_ready_cycle[slot] = -1;
@@ -356,14 +373,16 @@ module port_tx_tb;
   always @(posedge core_clk)
     if (tx_stream_rst && (in_rdy === 1'b1 || decision_ready === 1'b1)) rdy_in_reset++;
 
-  // Transmit pins quiet while the transmitter is in reset, from its second
-  // cycle, looked at between clock edges
+  // Transmit pins quiet while the transmitter is in reset, looked at between
+  // clock edges. A frame that the reset cuts may end with its error byte in the
+  // reset's second cycle, after the MAC's output register and the pad register,
+  // so the pins are checked from the third.
   int transmit_in_reset = 0;
   int reset_cycles = 0;
   always @(posedge core_clk) reset_cycles <= core_rst ? reset_cycles + 1 : 0;
   always @(core_clk) begin
     #(CORE_HALF_PS / 2);
-    if (core_rst && reset_cycles >= 2 && rgmii_tx_ctl !== 1'b0) transmit_in_reset++;
+    if (core_rst && reset_cycles >= 3 && rgmii_tx_ctl !== 1'b0) transmit_in_reset++;
   end
 
   // Check decoded frames against the frames that must leave, in order
@@ -410,6 +429,91 @@ module port_tx_tb;
     return total;
   endfunction
 
+  // Frames cut by the transmitter's own reset
+  int last_own_cut = -1;
+  int own_cut_phases [5];
+  int whole_frames = 0;
+  int whole_bytes = 0;
+
+  initial for (int phase = 0; phase < 5; phase++) own_cut_phases[phase] = 0;
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      PHASE_PREAMBLE: return "preamble";
+      PHASE_EARLY: return "early data";
+      PHASE_LATE: return "late data";
+      PHASE_FCS: return "FCS";
+      default: return "whole";
+    endcase
+  endfunction
+
+  // Offset at which a decoded frame repeats the last cut frame, or -1
+  function automatic int restart_offset(input int decoded);
+    int length;
+    int compare;
+    logic same;
+    if (last_own_cut < 0)
+      return -1;
+    length = frame_length[last_own_cut % FRAMES];
+    compare = phy.frame_length(decoded) < 16 ? phy.frame_length(decoded) : 16;
+    if (compare < 4)
+      return -1;
+    for (int offset = 1; offset + compare <= length; offset++) begin
+      same = 1'b1;
+      for (int i = 0; i < compare && same; i++)
+        same = phy.frame_byte(decoded, i) === frame_ring[(frame_start[last_own_cut % FRAMES] + offset + i) % RING];
+      if (same)
+        return offset;
+    end
+    return -1;
+  endfunction
+
+  // A frame cut by its own port's reset must end with TX_ER in its last byte.
+  // It may still leave whole if the reset came after its last byte.
+  task automatic check_own_cut(input int f, input int length);
+    int slot;
+    int delivered;
+    int phase;
+    logic last_error;
+    slot = f % FRAMES;
+    delivered = length;
+    for (int i = 0; i < length; i++)
+      if (phy.frame_byte_error(phy_checked, i) !== 1'b0) begin
+        delivered = i;
+        break;
+      end
+    last_error = length > 0 && phy.frame_byte_error(phy_checked, length - 1) === 1'b1;
+
+    // Classify the cut by the good bytes that came before it
+    if (delivered == frame_length[slot] && !last_error)
+      phase = PHASE_WHOLE;
+    else if (delivered == 0 && phy.frame_preamble(phy_checked) < 7)
+      phase = PHASE_PREAMBLE;
+    else if (delivered < 64)
+      phase = PHASE_EARLY;
+    else if (delivered < frame_length[slot] - 4)
+      phase = PHASE_LATE;
+    else
+      phase = PHASE_FCS;
+    own_cut_phases[phase]++;
+    last_own_cut = f;
+
+    if (phase == PHASE_WHOLE) begin
+      $display("  frame %0d of %0d bytes left whole ahead of the reset", f, frame_length[slot]);
+      whole_frames++;
+      whole_bytes += length;
+    end else if (!last_error) begin
+      fail($sformatf("frame %0d cut by its own port's reset in its %s, after %0d of %0d bytes and %0d preamble bytes, ended without TX_ER",
+                     f, phase_name(phase), delivered, frame_length[slot], phy.frame_preamble(phy_checked)));
+    end else begin
+      $display("  frame %0d cut in its %s after %0d of %0d bytes, ended with TX_ER (%0d error bytes)", f,
+               phase_name(phase), delivered, frame_length[slot], length - delivered);
+      for (int i = delivered; i < length; i++)
+        if (phy.frame_byte_error(phy_checked, i) !== 1'b1)
+          fail($sformatf("frame %0d byte %0d without TX_ER after an error byte", f, i));
+    end
+  endtask
+
   task automatic check_output;
     int f;
     int slot;
@@ -426,15 +530,24 @@ module port_tx_tb;
     int low;
     int high;
     logic extra_error_byte;
+    logic previous_cut;
     previous_frame = -1;
+    previous_cut = 1'b0;
     while (phy_checked < phy.frames_seen) begin
-      // Find the next frame that must appear
-      while (expect_next < frames_made && (frame_fate[expect_next % FRAMES] == FATE_DROP
-                                           || frame_fate[expect_next % FRAMES] == FATE_GONE))
-        expect_next++;
+      // Find the next frame that must appear; an optional frame is passed over
+      // when the frame on the pins carries another number
       length = phy.frame_length(phy_checked);
+      while (expect_next < frames_made
+             && (frame_fate[expect_next % FRAMES] == FATE_DROP || frame_fate[expect_next % FRAMES] == FATE_GONE
+                 || frame_fate[expect_next % FRAMES] == FATE_OPTIONAL && length >= 12
+                    && {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)} != expect_next[15:0]))
+        expect_next++;
       if (expect_next >= frames_made) begin
-        fail($sformatf("frame of %0d bytes sent that was not expected", length));
+        if (restart_offset(phy_checked) > 0)
+          fail($sformatf("frame of %0d bytes sent after the reset is frame %0d again from byte %0d", length,
+                         last_own_cut, restart_offset(phy_checked)));
+        else
+          fail($sformatf("frame of %0d bytes sent that was not expected", length));
         phy_checked++;
         continue;
       end
@@ -442,15 +555,19 @@ module port_tx_tb;
       slot = f % FRAMES;
       if (length >= 12 && frame_length[slot] >= 12
           && {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)} != f[15:0]) begin
-        fail($sformatf("frame %0d expected, frame %0d sent", f,
-                       {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)}));
+        if (restart_offset(phy_checked) > 0)
+          fail($sformatf("frame %0d expected, frame %0d sent again from byte %0d after the reset", f, last_own_cut,
+                         restart_offset(phy_checked)));
+        else
+          fail($sformatf("frame %0d expected, frame %0d sent", f,
+                         {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)}));
         phy_checked++;
         continue;
       end
       frames_checked++;
 
       // Preamble and bytes; a byte sent with TX_ER carries no data
-      if (phy.frame_preamble(phy_checked) != 7)
+      if (phy.frame_preamble(phy_checked) != 7 && !(frame_own_cut[slot] && length <= 1))
         fail($sformatf("frame %0d preamble of %0d bytes", f, phy.frame_preamble(phy_checked)));
       extra_error_byte = length == frame_length[slot] + 1 && phy.frame_byte_error(phy_checked, length - 1) === 1'b1;
       if (frame_fate[slot] == FATE_CUT) begin
@@ -481,12 +598,11 @@ module port_tx_tb;
           if (i >= length - 8) error_at_end = 1'b1;
         end
       end
-      if (frame_fate[slot] == FATE_CUT) begin
+      if (frame_own_cut[slot]) begin
+        check_own_cut(f, length);
+      end else if (frame_fate[slot] == FATE_CUT) begin
         if (length >= frame_length[slot] && !extra_error_byte) fail($sformatf("frame %0d was not cut", f));
-        if (frame_error_optional[slot])
-          $display("  note: frame %0d cut by the transmitter's own reset after %0d bytes, %s TX_ER", f,
-                   length, error_at_end ? "with" : "without");
-        else if (!error_at_end) fail($sformatf("frame %0d cut short at %0d bytes without TX_ER", f, length));
+        if (!error_at_end) fail($sformatf("frame %0d cut short at %0d bytes without TX_ER", f, length));
       end else if (frame_status[slot] != '0) begin
         if (!error_in_last) fail($sformatf("frame %0d with status %b sent without TX_ER", f, frame_status[slot]));
         if (error_before_last) fail($sformatf("frame %0d has TX_ER before its last word", f));
@@ -514,8 +630,9 @@ module port_tx_tb;
       low = level_low(f, gap_start);
       high = level_high(f, start_cycle);
       if (gap < 8) fail($sformatf("gap of %0d bytes before frame %0d", gap, f));
+      if (previous_cut && gap < 12) fail($sformatf("gap of %0d bytes after a cut frame before frame %0d", gap, f));
       // A dropped frame ahead may hold the queue while it is discarded
-      if (previous_frame >= 0 && previous_frame == f - 1) begin
+      if (previous_frame >= 0 && previous_frame == f - 1 && !previous_cut) begin
         if (check_shortening && low > WATERMARK_WORDS + 8 && release_cycle + 16 < gap_start) begin
           if (gap > 11) fail($sformatf("gap of %0d bytes before frame %0d with at least %0d words queued", gap,
                                        f, low));
@@ -528,6 +645,11 @@ module port_tx_tb;
           gaps_normal++;
         end
       end
+      if (frame_fate[slot] != FATE_CUT) begin
+        whole_frames++;
+        whole_bytes += length;
+      end
+      previous_cut = frame_own_cut[slot];
       previous_frame = f;
       expect_next++;
       phy_checked++;
@@ -651,9 +773,140 @@ module port_tx_tb;
     next_seq = '0;
   endtask
 
+  // Wait until frame f has put a number of bytes after its SFD on the pins, or
+  // has started when the number is 0. The line must be quiet before it starts.
+  task automatic wait_for_byte(input int f, input int count);
+    int waited;
+    waited = 0;
+    while (!(phy.transmitting() && phy.bytes_in_frame >= count) && waited < 50_000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 50_000) fail($sformatf("frame %0d never reached byte %0d", f, count));
+    if (phy.bytes_in_frame >= 12 && {phy.frame_byte(phy.frames_seen, 10), phy.frame_byte(phy.frames_seen, 11)} != f[15:0])
+      fail($sformatf("frame %0d awaited, another frame on the pins", f));
+  endtask
+
+  // Assert the transmitter's reset at a random point of a cycle, alone or with
+  // the source stream's as a core reset does, and release it after an edge
+  task automatic own_reset(input int hold_cycles, input logic with_stream);
+    #(random_range(1, 2 * CORE_HALF_PS - 2));
+    core_rst = 1'b1;
+    if (with_stream) begin
+      // The source is reset too, so it writes nothing from this edge on
+      tx_stream_rst = 1'b1;
+      in_wr = 1'b0;
+      writing_word = -1;
+      word_head = word_tail;
+      decision_head = decision_tail;
+      local_head = local_tail;
+    end
+    repeat (hold_cycles) @(posedge core_clk);
+    #1 core_rst = 1'b0;
+    if (with_stream) begin
+      tx_stream_rst = 1'b0;
+      epoch = epoch + 1'b1;
+      next_seq = '0;
+    end
+  endtask
+
+  // Cut a frame at a byte on the pins, with two frames queued behind it and
+  // one sent after the reset. Behind a reset of the transmitter alone the
+  // queued frames may be discarded or leave whole; a core reset empties the queue.
+  task automatic cut_frame_at(input int length, input int at_byte, input int hold_cycles, input logic with_stream);
+    int cut;
+    int behind;
+    wait_quiet(30);
+    cut = make_frame(length, '0, FATE_CUT, 1, 1'b0);
+    frame_own_cut[cut % FRAMES] = 1'b1;
+    push_decision(cut, 1'b0, 2);
+    for (int n = 0; n < 2; n++) begin
+      behind = make_frame(random_range(60, 200), '0, with_stream ? FATE_GONE : FATE_OPTIONAL, 1, 1'b0);
+      push_decision(behind, 1'b0, 2);
+    end
+    wait_for_byte(cut, at_byte);
+    own_reset(hold_cycles, with_stream);
+    behind = make_frame(random_range(60, 300), '0, FATE_SEND, 1, 1'b0);
+    push_decision(behind, 1'b0, 5);
+    wait_quiet(60);
+    check_output();
+  endtask
+
+  // Sweep the cut over the preamble, early and late data and the FCS, and
+  // require a cut in each of them
+  task automatic sweep_cuts(input logic with_stream);
+    int length;
+    int phases_before [5];
+    int targets [$];
+    for (int phase = 0; phase < 5; phase++) phases_before[phase] = own_cut_phases[phase];
+    for (int round = 0; round < 2; round++) begin
+      length = random_range(300, 1518);
+      targets.delete();
+      targets.push_back(0);
+      targets.push_back(0);
+      targets.push_back(2);
+      targets.push_back(10);
+      targets.push_back(30);
+      targets.push_back(50);
+      targets.push_back(length / 2);
+      targets.push_back(length - 40);
+      for (int back = 12; back >= 1; back--) targets.push_back(length - back);
+      foreach (targets[i])
+        cut_frame_at(length, targets[i], i % 2 == 0 ? 3 : 40, with_stream);
+    end
+    $display("  cuts: %0d in the preamble, %0d in early data, %0d in late data, %0d in the FCS, %0d frames whole",
+             own_cut_phases[PHASE_PREAMBLE] - phases_before[PHASE_PREAMBLE],
+             own_cut_phases[PHASE_EARLY] - phases_before[PHASE_EARLY],
+             own_cut_phases[PHASE_LATE] - phases_before[PHASE_LATE],
+             own_cut_phases[PHASE_FCS] - phases_before[PHASE_FCS],
+             own_cut_phases[PHASE_WHOLE] - phases_before[PHASE_WHOLE]);
+    for (int phase = PHASE_PREAMBLE; phase <= PHASE_FCS; phase++)
+      if (own_cut_phases[phase] == phases_before[phase])
+        fail($sformatf("no cut fell in the %s", phase_name(phase)));
+  endtask
+
+  // Reset the transmitter while the line is idle, a number of byte times after
+  // the last frame ended on the pins; no byte of any kind may appear
+  logic gap_watch = 1'b0;
+  int gap_busy = 0;
+  always @(posedge core_clk) if (gap_watch && phy.transmitting()) gap_busy++;
+
+  task automatic reset_in_gap(input int after_bytes, input int hold_cycles, input logic with_stream);
+    int seen_before;
+    int errors_before;
+    int last;
+    seen_before = phy.frames_seen;
+    last = make_frame(random_range(60, 300), '0, FATE_SEND, 1, 1'b0);
+    push_decision(last, 1'b0, 2);
+    while (phy.frames_seen == seen_before) @(posedge core_clk);
+    repeat (after_bytes) @(posedge core_clk);
+    seen_before = phy.frames_seen;
+    errors_before = phy.carrier_errors;
+    gap_busy = 0;
+    gap_watch = 1'b1;
+    if (plant == "idle_error") begin
+      plant_drive = 1'b1;
+      @(posedge core_clk);
+      plant_drive = 1'b0;
+    end
+    own_reset(hold_cycles, with_stream);
+    repeat (24) @(posedge core_clk);
+    gap_watch = 1'b0;
+    if (gap_busy != 0 || phy.frames_seen != seen_before)
+      fail($sformatf("a reset %0d byte times into the gap put TX_EN on the idle line for %0d byte times", after_bytes,
+                     gap_busy));
+    if (phy.carrier_errors != errors_before)
+      fail($sformatf("a reset %0d byte times into the gap put TX_ER on the idle line %0d times", after_bytes,
+                     phy.carrier_errors - errors_before));
+  endtask
+
   int f;
   int g;
   int order [16];
+  logic [STAT_W-1:0] counts_sent;
+  logic [STAT_W-1:0] counts_bytes;
+  int counts_frames;
+  int counts_frame_bytes;
   int level_words;
   longint rdy_fall_cycle;
   logic [STAT_W-1:0] timeouts_before;
@@ -953,7 +1206,7 @@ module port_tx_tb;
     // Transmitter reset in mid-frame; the next frame leaves whole
     test_begin("transmitter_reset_mid_frame");
     f = make_frame(1500, '0, FATE_CUT, 1, 1'b0);
-    frame_error_optional[f % FRAMES] = 1'b1;
+    frame_own_cut[f % FRAMES] = 1'b1;
     push_decision(f, 1'b0, 5);
     wait_for(f, 400);
     @(posedge core_clk);
@@ -994,6 +1247,37 @@ module port_tx_tb;
     source_enable = 1'b1;
     wait_quiet(300);
     expect_stat("late", stats.late, stats_before.late, 1);
+    test_end();
+
+    // The transmitter's own reset cuts a frame in each phase: TX_ER at the end,
+    // nothing sent again from the middle
+    counts_sent = stats.sent;
+    counts_bytes = stats.bytes;
+    counts_frames = whole_frames;
+    counts_frame_bytes = whole_bytes;
+    test_begin("own_reset_cuts_frame");
+    sweep_cuts(1'b0);
+    test_end();
+
+    // A core reset resets the source stream and the transmitter together
+    test_begin("core_reset_cuts_frame");
+    sweep_cuts(1'b1);
+    test_end();
+
+    // Frames cut by their own port's reset count in neither TX_FRAMES nor TX_BYTES
+    test_begin("own_reset_cut_counts");
+    expect_stat("sent", stats.sent, counts_sent, whole_frames - counts_frames);
+    expect_stat("bytes", stats.bytes, counts_bytes, whole_bytes - counts_frame_bytes);
+    test_end();
+
+    // Resets that fall in the inter-frame gap or on a long idle line
+    test_begin("own_reset_in_gap");
+    for (int n = 0; n < 16; n++)
+      reset_in_gap(n, n % 2 == 0 ? 3 : 40, n % 4 == 3);
+    wait_quiet(1000);
+    own_reset(3, 1'b0);
+    f = make_frame(64, '0, FATE_SEND, 1, 1'b0);
+    push_decision(f, 1'b0, 2);
     test_end();
 
     // Random traffic: sizes, pacing, decisions, statuses and drops
