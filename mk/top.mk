@@ -27,10 +27,10 @@ CHECKS += top-units
 check-top-units:
 	@mkdir -p $(BUILD)/top
 	@echo "top-units: icarus"
-	iverilog -g2012 -o $(BUILD)/top/units.vvp -s top_units_tb $(TOP_UNITS_SRC)
+	iverilog -g2012 -Itb/common -o $(BUILD)/top/units.vvp -s top_units_tb $(TOP_UNITS_SRC)
 	vvp -n $(BUILD)/top/units.vvp
 	@echo "top-units: verilator"
-	verilator --binary --timing -Wno-fatal --top-module top_units_tb -Mdir $(BUILD)/top/units_obj \
+	verilator --binary --timing -Wno-fatal -Itb/common --top-module top_units_tb -Mdir $(BUILD)/top/units_obj \
 		-o units $(TOP_UNITS_SRC) > $(BUILD)/top/units_build.log
 	$(BUILD)/top/units_obj/units
 

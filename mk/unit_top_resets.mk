@@ -9,7 +9,7 @@ UNIT_TOP_RESETS_SRC := rtl/shun_pkg.sv rtl/host/host_pkg.sv rtl/common/sync_bits
 CHECKS += unit-top-resets
 .PHONY: check-unit-top-resets
 check-unit-top-resets:
-	$(call unit_icarus,$(UNIT_TOP_RESETS_BUILD)/good,top_resets_tb,$(UNIT_TOP_RESETS_SRC),)
+	$(call unit_icarus,$(UNIT_TOP_RESETS_BUILD)/good,top_resets_tb,$(UNIT_TOP_RESETS_SRC),-Itb/common)
 	@echo "unit-top-resets: a reset controller with no lookup-side hold must fail"
 	@mkdir -p $(UNIT_TOP_RESETS_BUILD)/fault
 	sed 's/request_hold <= core_cause || hold_next\[LOOKUP\] || hold_next\[SRAM\] || !pll_lock_core;/request_hold <= core_cause;/' \
@@ -17,7 +17,7 @@ check-unit-top-resets:
 	@! cmp -s rtl/top/reset_ctrl.sv $(UNIT_TOP_RESETS_BUILD)/fault/reset_ctrl.sv \
 		|| { echo "unit-top-resets: the planted fault changed nothing"; exit 1; }
 	rm -f $(UNIT_TOP_RESETS_BUILD)/fault/run.log
-	$(UNIT_IVERILOG) -s top_resets_tb -o $(UNIT_TOP_RESETS_BUILD)/fault/top_resets_tb.vvp \
+	$(UNIT_IVERILOG) -Itb/common -s top_resets_tb -o $(UNIT_TOP_RESETS_BUILD)/fault/top_resets_tb.vvp \
 		$(subst rtl/top/reset_ctrl.sv,$(UNIT_TOP_RESETS_BUILD)/fault/reset_ctrl.sv,$(UNIT_TOP_RESETS_SRC)) 2>&1 \
 		| { grep -v "sorry: constant selects" || true; }
 	{ timeout $(UNIT_TIME_LIMIT) vvp -n $(UNIT_TOP_RESETS_BUILD)/fault/top_resets_tb.vvp; echo "exit status $$?"; } \

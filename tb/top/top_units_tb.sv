@@ -126,31 +126,7 @@ module top_units_tb;
   always @(negedge sram_rst) sram_rst_fell = $realtime;
   always @(posedge bypass) bypass_rose = $realtime;
 
-  // Check the sequence that a lost lock starts
-  // Every rise must come after the drop, so a time left from an earlier reset
-  // fails. Bypass comes through the catch flop, the two-flop
-  // synchronizer of the fault monitor and its bypass register, so it is up by
-  // the third core_clk edge after the drop (24 ns).
-  task automatic check_lock_sequence(input string what, input realtime fell);
-    int reset_cycles;
-    reset_cycles = 0;
-    while (!(lookup_rst && sram_rst) && reset_cycles < 10) begin
-      @(posedge core_clk);
-      reset_cycles++;
-    end
-    core_cycles(4);
-    check(request_hold_rose >= fell && lookup_rst_rose - request_hold_rose == 16.0,
-          $sformatf("%s: request_hold rises %0.1f ns and lookup_rst %0.1f ns after LOCK fell, 2 core cycles apart",
-                    what, request_hold_rose - fell, lookup_rst_rose - fell));
-    check(lookup_rst_rose >= fell && sram_rst_rose == lookup_rst_rose,
-          $sformatf("%s: lookup_rst and sram_rst rise together, %0.1f and %0.1f ns after LOCK fell", what,
-                    lookup_rst_rose - fell, sram_rst_rose - fell));
-    check(lookup_rst_rose >= fell && lookup_rst_rose - fell <= 40.0,
-          $sformatf("%s: the resets rise %0.1f ns after LOCK fell, at most 5 core cycles", what,
-                    lookup_rst_rose - fell));
-    check(bypass && bypass_rose >= fell && bypass_rose - fell <= 24.0,
-          $sformatf("%s: bypass rises %0.1f ns after LOCK fell, at most 3 core cycles", what, bypass_rose - fell));
-  endtask
+  `include "lock_sequence_check.svh"
 
   int taken;
   realtime lock_fell;

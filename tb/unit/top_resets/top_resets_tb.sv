@@ -327,26 +327,7 @@ module top_resets_tb;
           $sformatf("%s: the lookup and SRAM sides and enforcement are untouched", what));
   endtask
 
-  // Check the sequence that a lost lock starts
-  // Every rise must come after the drop, so a time left from an earlier reset
-  // fails. Bypass comes through the catch flop, the fault monitor's two-flop
-  // synchronizer and its bypass register, so it is up by the third core_clk
-  // edge after the drop (24 ns), ahead of the resets.
-  task automatic lock_sequence(input string what, input realtime fell);
-    wait_lookup_rst(1'b1, 10, taken);
-    core_cycles(4);
-    check(request_hold_rose >= fell && lookup_rst_rose - request_hold_rose == 16.0,
-          $sformatf("%s: request_hold rises %0.1f ns and lookup_rst %0.1f ns after LOCK fell, 2 core cycles apart",
-                    what, request_hold_rose - fell, lookup_rst_rose - fell));
-    check(lookup_rst_rose >= fell && sram_rst_rose == lookup_rst_rose,
-          $sformatf("%s: lookup_rst and sram_rst rise together, %0.1f and %0.1f ns after LOCK fell", what,
-                    lookup_rst_rose - fell, sram_rst_rose - fell));
-    check(lookup_rst_rose >= fell && lookup_rst_rose - fell <= 40.0,
-          $sformatf("%s: the resets rise %0.1f ns after LOCK fell, at most 5 core cycles", what,
-                    lookup_rst_rose - fell));
-    check(bypass && bypass_rose >= fell && bypass_rose - fell <= 24.0,
-          $sformatf("%s: bypass rises %0.1f ns after LOCK fell, at most 3 core cycles", what, bypass_rose - fell));
-  endtask
+  `include "lock_sequence_check.svh"
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -525,7 +506,7 @@ module top_resets_tb;
     @(negedge core_clk);
     #1 pll_lock = 1'b0;
     start = $realtime;
-    lock_sequence("lock low", start);
+    check_lock_sequence("lock low", start);
     #1us;
     check(lookup_rst && sram_rst && port_rst == '0 && lookup_resets == lookup_before + 1
           && sram_resets == sram_before + 1,
@@ -545,7 +526,7 @@ module top_resets_tb;
     #1.3 pll_lock = 1'b0;
     start = $realtime;
     #2 pll_lock = 1'b1;
-    lock_sequence("a 2 ns LOCK drop", start);
+    check_lock_sequence("a 2 ns LOCK drop", start);
     check(lookup_resets == lookup_before + 1 && sram_resets == sram_before + 1 && fault_cause[0] && fault_cause[4],
           "a 2 ns LOCK drop resets both PLL domains once and sets PLL_UNLOCK and DOMAIN_RESET");
     wait (!lookup_rst && !sram_rst);
