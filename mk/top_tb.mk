@@ -201,3 +201,18 @@ top-netlist-smoke: $(TOP_TB_NETLIST)/sim/Vtop_tb
 		grep -E "^\[|^(PASS|FAIL) |%Error" smoke.log | grep -v "forwarded with" | tail -40; \
 		if [ $$status -eq 124 ]; then echo "top-netlist-smoke: timed out"; exit 1; fi; \
 		grep -q "^PASS smoke$$" smoke.log
+
+# fail_open_pll_long and fail_open_pll_short again with the PLL outputs drifting while LOCK is low.
+# Each runs its test under the test's own name with +pll_drift and keeps a log of its own. The names
+# are added after the coverage list, which leaves them out because they need their plusarg.
+TOP_TB_DRIFT_TESTS := fail_open_pll_long_drift fail_open_pll_short_drift
+TOP_TB_TESTS += $(TOP_TB_DRIFT_TESTS)
+
+$(addprefix top-test-,$(TOP_TB_DRIFT_TESTS)): top-test-%_drift: $(TOP_TB_BUILD)/sim/Vtop_tb
+	@echo "top-tb: running $* with +pll_drift"
+	@cd $(TOP_TB_BUILD) && timeout 3600 ./sim/Vtop_tb +test=$* +seed=$(TOP_TB_SEED) +pll_drift \
+		+latency_log=latency_$*_drift.csv > $*_drift.log 2>&1; status=$$?; \
+		grep -E "^\[|^(PASS|FAIL) |ERROR|%Error|Assertion" $*_drift.log | tail -60; \
+		if [ $$status -eq 124 ]; then echo "top-tb: $*_drift timed out"; exit 1; fi; \
+		grep -q "^PASS $*$$" $*_drift.log
+

@@ -108,6 +108,22 @@
   always @(posedge dut.sram_clk) sram_clock_edges++;
   always @(posedge sram_a_clk or posedge sram_b_clk) sram_pin_edges++;
 
+  // Edges counted from the moment a gate on LOCK must have closed
+  longint unsigned gate_from = 0;
+  int gate_pin_edges = 0;
+  int gate_clock_edges = 0;
+
+  task automatic count_gated_edges;
+    wait_until(gate_from);
+    gate_pin_edges = sram_pin_edges;
+    gate_clock_edges = sram_clock_edges;
+  endtask
+
+  // Pulses of the drifting PLL outputs (+pll_drift), and those of lookup_clk
+  // before lookup_rst rose
+  int unsigned lookup_drift_at_reset = 0;
+  always @(posedge dut.lookup_rst) lookup_drift_at_reset = dut.clocks.pll.drift_pulses[1];
+
   // Resets that must be held, or must not come, counted in core cycles
   bit hold_lookup_reset = 1'b0;
   bit hold_sram_reset = 1'b0;
@@ -364,41 +380,76 @@
     note("planted a release of lookup_rst for four core cycles");
   endtask
 
+  // Print what the drifting outputs did during a drop. A drop longer than two
+  // periods of every output must have set each of them drifting.
+  int unsigned drift_pulses_before[4];
+  int unsigned drift_runts_before[4];
+
+  task automatic mark_drift;
+    for (int index = 0; index < 4; index++) begin
+      drift_pulses_before[index] = dut.clocks.pll.drift_pulses[index];
+      drift_runts_before[index] = dut.clocks.pll.drift_runts[index];
+    end
+    lookup_drift_at_reset = drift_pulses_before[1];
+  endtask
+
+  task automatic report_drift(input string cause, input longint unsigned length, input longint unsigned fault_at);
+    string line;
+    string names[4] = '{"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"};
+    int unsigned pulses;
+    if (!dut.clocks.pll.drift)
+      return;
+    line = $sformatf("%s: PLL outputs drift from %0d ps (sram_clk) and %0d ps (lookup_clk) after the drop:", cause,
+                     longint'(dut.clocks.pll.clkop_steady * 1000.0), longint'(dut.clocks.pll.clkos_steady * 1000.0));
+    for (int index = 0; index < 4; index++) begin
+      pulses = dut.clocks.pll.drift_pulses[index] - drift_pulses_before[index];
+      line = {line, $sformatf(" %s %0d pulses (%0d runts)", names[index], pulses,
+                              dut.clocks.pll.drift_runts[index] - drift_runts_before[index])};
+      if (length > 2 * US && pulses == 0)
+        fail($sformatf("%s: %s never drifted during a drop of %0d ns", cause, names[index], length / NS));
+    end
+    note(line);
+    note($sformatf("%s: lookup_clk gave %0d drifting pulses before lookup_rst rose %0d ns after the drop", cause,
+                   lookup_drift_at_reset - drift_pulses_before[1], (lookup_reset_rose - fault_at) / NS));
+  endtask
+
   // PLL unlock, long or for one core cycle
   // LOCK low must start the sequence of both resets, and both must then be
   // held at every core edge until LOCK returns. The SRAM clocks must be gated
-  // without a runt. The outputs stay steady for UNLOCK_CLEAN_NS, so a gate on
-  // LOCK has that long to close.
+  // without a runt. The outputs stay steady for UNLOCK_CLEAN_NS, or for two of
+  // sram_clk's periods with +pll_drift, so a gate on LOCK has that long to close.
   task automatic fail_open_lock_drop(input string cause, input longint unsigned length);
     longint unsigned fault_at;
-    longint unsigned gate_from;
     longint unsigned restored_at;
-    int pin_edges;
-    int clock_edges;
     @(posedge osc_clk);
     #(2 * NS);
     fault_at = now_ps();
-    gate_from = fault_at + longint'(dut.clocks.pll.UNLOCK_CLEAN_NS * 1000.0);
-    note($sformatf("%s: LOCK low for %0d ns", cause, length / NS));
+    mark_drift();
+    if (dut.clocks.pll.drift)
+      note($sformatf("%s: LOCK low for %0d ns, PLL outputs drifting two periods after the drop", cause, length / NS));
+    else
+      note($sformatf("%s: LOCK low for %0d ns", cause, length / NS));
     drop_lock(1'b1);
+    #1;
+    gate_from = fault_at + longint'(dut.clocks.pll.clkop_steady * 1000.0);
     fork
       measure_fail_open(cause, fault_at, 100 * NS);
+      count_gated_edges();
     join_none
     if (length > 2 * US) begin
       check_lock_sequence(cause, fault_at);
       hold_lookup_reset = 1'b1;
       hold_sram_reset = 1'b1;
       wait_until(gate_from);
-      pin_edges = sram_pin_edges;
-      clock_edges = sram_clock_edges;
       #(US);
       plant_reset_release();
       expect_fault_bits({cause, " during the drop"}, 32'h1 << FAULT_BIT_PLL | 32'h1 << FAULT_BIT_DOMAIN_RESET, 0);
       clear_while_present(cause, FAULT_BIT_PLL);
       wait_until(fault_at + length);
-      if (sram_pin_edges != pin_edges || sram_clock_edges != clock_edges)
+      if (sram_pin_edges != gate_pin_edges || sram_clock_edges != gate_clock_edges)
         fail($sformatf("%s: sram_clk rose %0d times and the SRAM clock pins %0d times while LOCK was low, after the %0d ns a gate may take",
-                       cause, sram_clock_edges - clock_edges, sram_pin_edges - pin_edges, (gate_from - fault_at) / NS));
+                       cause, sram_clock_edges - gate_clock_edges, sram_pin_edges - gate_pin_edges,
+                       (gate_from - fault_at) / NS));
       else
         note($sformatf("%s: sram_clk and the SRAM clock pins gated from %0d ns after the drop until it ended", cause,
                        (gate_from - fault_at) / NS));
@@ -418,6 +469,7 @@
     else if (length > 2 * US)
       note($sformatf("%s: lookup_rst and sram_rst asserted at every core edge from %0d ns after the drop until LOCK returned",
                      cause, LOCK_RESET_LIMIT / NS));
+    report_drift(cause, length, fault_at);
     wait (dut.lookup_rst === 1'b0 && dut.sram_rst === 1'b0);
     note($sformatf("%s: both resets ended %0d ns after LOCK returned", cause, (now_ps() - restored_at) / NS));
     #(NS);
@@ -486,6 +538,18 @@
     wait (fail_open_done);
   endtask
 
+  // Words of both banks that differ from the model's image, which
+  // check_tables allows only for filter counters above the model's
+  function automatic int words_off_model();
+    int count;
+    count = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int address = 0; address < BANK_WORDS; address++)
+        if (sram_read(bank, address) !== 36'(shun_model_read_word(model, bank, address)))
+          count++;
+    return count;
+  endfunction
+
   // Fail open on one cause, then leave bypass again
   task automatic test_fail_open(input string cause);
     require_lookup();
@@ -514,6 +578,7 @@
     expect_enforcing($sformatf("after %s", cause));
     #(15 * US);
     stop_fault_traffic($sformatf("after %s", cause));
+    note($sformatf("tables after %s: %0d words differ from the model's image word for word", cause, words_off_model()));
   endtask
 
   // Host watchdog lapse: a short period, not restarted

@@ -86,8 +86,10 @@ module EHXPLLL #(
   // UNLOCK_CLEAN_NS, every output runs on with uneven pulses, all shorter than
   // half a period, until the drop ends, and the outputs then take a new common
   // phase at the next CLKI edge. Only a clock gated on LOCK within that time
-  // reaches its loads without a runt. The model does not use CLKFB, so a
-  // stopped CLKOP leaves LOCK high although it closes the feedback loop.
+  // reaches its loads without a runt. The plusarg +pll_drift changes how long
+  // the outputs stay steady and how they run after that (see below). The model
+  // does not use CLKFB, so a stopped CLKOP leaves LOCK high although it closes
+  // the feedback loop.
   logic stop_clkop = 1'b0;
   logic stop_clkos = 1'b0;
   logic lock_dropped = 1'b0;
@@ -100,20 +102,38 @@ module EHXPLLL #(
   int unsigned relock_requests = 0;
   int unsigned relocks_done = 0;
 
+  // With +pll_drift every output instead stays on its grid for two of its own
+  // periods after LOCK falls, and then runs on random half periods of 1.5 to
+  // 6 ns, one in six of them a runt of 0.15 to 0.65 ns, until LOCK returns.
+  // drift_pulses and drift_runts count the pulses of each output so.
+  bit drift = 1'b0;
+  bit drifted = 1'b0;
+  realtime clkop_steady = 0.0;
+  realtime clkos_steady = 0.0;
+  int unsigned drift_pulses [4];
+  int unsigned drift_runts [4];
+
+  initial begin
+    drift = $test$plusargs("pll_drift");
+    for (int index = 0; index < 4; index++) begin
+      drift_pulses[index] = 0;
+      drift_runts[index] = 0;
+    end
+  end
+
   always @(lock_dropped) begin
     if (lock_dropped) begin
       drop_start = $realtime;
       drop_timed = 1'b1;
+      drifted = 1'b0;
+      clkop_steady = steady_time(CLKOP_DIV);
+      clkos_steady = steady_time(CLKOS_DIV);
     end else begin
-      if (drop_timed && $realtime - drop_start >= UNLOCK_CLEAN_NS)
+      if (drop_timed && (drift ? drifted : $realtime - drop_start >= UNLOCK_CLEAN_NS))
         relock_requests = relock_requests + 1;
       drop_timed = 1'b0;
     end
   end
-
-  function automatic bit unsteady();
-    return lock_dropped && drop_timed && $realtime - drop_start >= UNLOCK_CLEAN_NS;
-  endfunction
 
   // Measure the input period on every rising edge
   realtime input_period = 0.0;
@@ -197,7 +217,32 @@ module EHXPLLL #(
     return 2.0 * $rtoi(vco_period() * div * 500.0 + 0.5) / 1000.0;
   endfunction
 
-  `define EHXPLLL_OUTPUT(clock, enable, div, cphase, fphase, stop) \
+  // Time for which an output stays on its grid after LOCK falls
+  function automatic realtime steady_time(input int div);
+    if (drift)
+      return 2.0 * output_period(div);
+    return UNLOCK_CLEAN_NS;
+  endfunction
+
+  function automatic bit unsteady(input int div);
+    return lock_dropped && drop_timed && $realtime - drop_start >= steady_time(div);
+  endfunction
+
+  // One random half period of a drifting output, in ns
+  function automatic realtime drift_half(input logic [31:0] value);
+    if (value % 6 == 0)
+      return 0.15 + (value / 6 % 500) / 1000.0;
+    return 1.5 + (value / 6 % 4500) / 1000.0;
+  endfunction
+
+  function automatic logic [31:0] drift_step(input logic [31:0] value);
+    logic [31:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 17);
+    return next ^ (next << 5);
+  endfunction
+
+  `define EHXPLLL_OUTPUT(clock, index, enable, div, cphase, fphase, stop) \
     initial begin : run_``clock \
       int unsigned epoch; \
       realtime rise_at; \
@@ -205,8 +250,10 @@ module EHXPLLL #(
       realtime high; \
       realtime low; \
       logic [15:0] wander; \
+      logic [31:0] scatter; \
       clock = 1'b0; \
       wander = 16'hACE1; \
+      scatter = 32'h9E37_79B9 + index; \
       forever begin \
         wait (locked); \
         epoch = lock_epoch; \
@@ -219,10 +266,20 @@ module EHXPLLL #(
             if (locked && epoch == lock_epoch) begin \
               if (stop) begin \
                 wait (!stop || !locked || epoch != lock_epoch); \
-              end else if (unsteady()) begin \
-                wander = {wander[14:0], wander[15] ^ wander[13] ^ wander[12] ^ wander[10]}; \
-                high = period / 2.0 * (0.2 + 0.05 * wander[3:0]); \
-                low = period / 2.0 * (0.2 + 0.05 * wander[7:4]); \
+              end else if (unsteady(div)) begin \
+                if (drift) begin \
+                  scatter = drift_step(scatter); \
+                  high = drift_half(scatter); \
+                  scatter = drift_step(scatter); \
+                  low = drift_half(scatter); \
+                  drifted = 1'b1; \
+                  drift_pulses[index]++; \
+                  if (high < 1.0 || low < 1.0) drift_runts[index]++; \
+                end else begin \
+                  wander = {wander[14:0], wander[15] ^ wander[13] ^ wander[12] ^ wander[10]}; \
+                  high = period / 2.0 * (0.2 + 0.05 * wander[3:0]); \
+                  low = period / 2.0 * (0.2 + 0.05 * wander[7:4]); \
+                end \
                 clock = 1'b1; \
                 #(high); \
                 clock = 1'b0; \
@@ -245,10 +302,10 @@ module EHXPLLL #(
 
   logic never_stopped = 1'b0;
 
-  `EHXPLLL_OUTPUT(CLKOP, CLKOP_ENABLE, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, stop_clkop)
-  `EHXPLLL_OUTPUT(CLKOS, CLKOS_ENABLE, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, stop_clkos)
-  `EHXPLLL_OUTPUT(CLKOS2, CLKOS2_ENABLE, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, never_stopped)
-  `EHXPLLL_OUTPUT(CLKOS3, CLKOS3_ENABLE, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, never_stopped)
+  `EHXPLLL_OUTPUT(CLKOP, 0, CLKOP_ENABLE, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, stop_clkop)
+  `EHXPLLL_OUTPUT(CLKOS, 1, CLKOS_ENABLE, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, stop_clkos)
+  `EHXPLLL_OUTPUT(CLKOS2, 2, CLKOS2_ENABLE, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, never_stopped)
+  `EHXPLLL_OUTPUT(CLKOS3, 3, CLKOS3_ENABLE, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, never_stopped)
   `undef EHXPLLL_OUTPUT
 
   assign CLKINTFB = CLKOP;
