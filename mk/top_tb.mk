@@ -216,3 +216,15 @@ $(addprefix top-test-,$(TOP_TB_DRIFT_TESTS)): top-test-%_drift: $(TOP_TB_BUILD)/
 		if [ $$status -eq 124 ]; then echo "top-tb: $*_drift timed out"; exit 1; fi; \
 		grep -q "^PASS $*$$" $*_drift.log
 
+# Three tests with port resets in mid-traffic, again with +strict_cut: every frame that a port's own reset
+# cuts at its transmit pins must end with TX_ER. They fail on a transmit MAC that ends such frames silently.
+TOP_TB_STRICT_CUT_TESTS := domain_reset_each_strict_cut link_drop_midtraffic_strict_cut rx_clock_stop_strict_cut
+TOP_TB_TESTS += $(TOP_TB_STRICT_CUT_TESTS)
+
+$(addprefix top-test-,$(TOP_TB_STRICT_CUT_TESTS)): top-test-%_strict_cut: $(TOP_TB_BUILD)/sim/Vtop_tb
+	@echo "top-tb: running $* with +strict_cut"
+	@cd $(TOP_TB_BUILD) && timeout 3600 ./sim/Vtop_tb +test=$* +seed=$(TOP_TB_SEED) +strict_cut \
+		+latency_log=latency_$*_strict_cut.csv > $*_strict_cut.log 2>&1; status=$$?; \
+		grep -E "^\[|^(PASS|FAIL) |^strict_cut|ERROR|%Error|Assertion" $*_strict_cut.log | tail -60; \
+		if [ $$status -eq 124 ]; then echo "top-tb: $*_strict_cut timed out"; exit 1; fi; \
+		grep -q "^PASS $*$$" $*_strict_cut.log

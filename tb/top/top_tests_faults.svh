@@ -182,6 +182,75 @@
                      cause, (request_hold_rose - fault_at) / NS, (lookup_reset_rose - fault_at) / NS));
   endtask
 
+  // Frames cut at the transmit pins by their own port's reset (+strict_cut)
+  // A frame on the pins of port p when port_rst[p] rises, or starting within
+  // the output pipeline's 6 core cycles after it, must either end with TX_ER
+  // or be whole with a good FCS. No other frame and no TX_ER may appear on
+  // those pins until the reset ends.
+  localparam longint unsigned CUT_PIPELINE = 48 * NS;
+
+  bit strict_cut = 1'b0;
+  int strict_cut_frames = 0;
+  int strict_whole_frames = 0;
+  int strict_idle_resets = 0;
+
+  initial strict_cut = $test$plusargs("strict_cut");
+
+  for (genvar p = 0; p < 4; p++) begin : cut_watch
+    task automatic watch_reset;
+      longint unsigned rose;
+      longint unsigned fell;
+      int first;
+      int errors_at_rise;
+      int length;
+      int cut;
+      rose = now_ps();
+      first = port[p].phy.frames_seen;
+      errors_at_rise = port[p].phy.carrier_errors;
+      wait (dut.port_rst[p] === 1'b0);
+      fell = now_ps();
+      #(100 * NS);
+      cut = 0;
+      for (int frame = first; frame < port[p].phy.frames_seen; frame++) begin
+        if (port[p].phy.frame_time(frame) >= fell)
+          break;
+        length = port[p].phy.frame_length(frame);
+        if (port[p].phy.frame_time(frame) >= rose + CUT_PIPELINE) begin
+          fail($sformatf("a frame of %0d bytes started on port %0d %0d ns into its reset", length, p,
+                         (port[p].phy.frame_time(frame) - rose) / NS));
+        end else if (length > 0 && port[p].phy.frame_byte_error(frame, length - 1) === 1'b1) begin
+          strict_cut_frames++;
+          cut++;
+          note($sformatf("port %0d: the frame on the pins at its reset was cut after %0d bytes and ended with TX_ER", p,
+                         length));
+        end else if (port[p].phy.frame_fcs_ok(frame)) begin
+          strict_whole_frames++;
+          cut++;
+          note($sformatf("port %0d: the frame on the pins at its reset left whole (%0d bytes)", p, length));
+        end else begin
+          cut++;
+          fail($sformatf("port %0d: a frame cut by its own port's reset after %0d bytes and %0d preamble bytes ended without TX_ER",
+                         p, length, port[p].phy.frame_preamble(frame)));
+        end
+      end
+      if (cut == 0)
+        strict_idle_resets++;
+      if (port[p].phy.carrier_errors != errors_at_rise)
+        fail($sformatf("port %0d: TX_ER on the idle line %0d times during its reset", p,
+                       port[p].phy.carrier_errors - errors_at_rise));
+    endtask
+
+    // Name both edges, as for the receive clocks below
+    always @(posedge dut.port_rst[p] or negedge dut.port_rst[p])
+      if (strict_cut && dut.port_rst[p] === 1'b1)
+        watch_reset();
+  end
+
+  final
+    if (strict_cut)
+      $display("strict_cut: %0d frames cut with TX_ER, %0d left whole, %0d resets of an idle line",
+               strict_cut_frames, strict_whole_frames, strict_idle_resets);
+
   // Last edge of each receive clock at the pins
   longint unsigned rx_last_edge[4] = '{default: 0};
 
