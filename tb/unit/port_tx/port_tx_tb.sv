@@ -447,6 +447,15 @@ module port_tx_tb;
     endcase
   endfunction
 
+  // The number in bytes 10 and 11 of a decoded frame, or -1 when the frame is
+  // shorter or a reset's error byte stands in either place
+  function automatic int decoded_number(input int decoded);
+    if (phy.frame_length(decoded) < 12 || phy.frame_byte_error(decoded, 10) !== 1'b0
+        || phy.frame_byte_error(decoded, 11) !== 1'b0)
+      return -1;
+    return {phy.frame_byte(decoded, 10), phy.frame_byte(decoded, 11)};
+  endfunction
+
   // Offset at which a decoded frame repeats the last cut frame, or -1
   function automatic int restart_offset(input int decoded);
     int length;
@@ -531,16 +540,18 @@ module port_tx_tb;
     int high;
     logic extra_error_byte;
     logic previous_cut;
+    int number;
     previous_frame = -1;
     previous_cut = 1'b0;
     while (phy_checked < phy.frames_seen) begin
       // Find the next frame that must appear; an optional frame is passed over
       // when the frame on the pins carries another number
       length = phy.frame_length(phy_checked);
+      number = decoded_number(phy_checked);
       while (expect_next < frames_made
              && (frame_fate[expect_next % FRAMES] == FATE_DROP || frame_fate[expect_next % FRAMES] == FATE_GONE
-                 || frame_fate[expect_next % FRAMES] == FATE_OPTIONAL && length >= 12
-                    && {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)} != expect_next[15:0]))
+                 || frame_fate[expect_next % FRAMES] == FATE_OPTIONAL && number >= 0
+                    && number != int'(expect_next[15:0])))
         expect_next++;
       if (expect_next >= frames_made) begin
         if (restart_offset(phy_checked) > 0)
@@ -553,14 +564,12 @@ module port_tx_tb;
       end
       f = expect_next;
       slot = f % FRAMES;
-      if (length >= 12 && frame_length[slot] >= 12
-          && {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)} != f[15:0]) begin
+      if (number >= 0 && frame_length[slot] >= 12 && number != int'(f[15:0])) begin
         if (restart_offset(phy_checked) > 0)
           fail($sformatf("frame %0d expected, frame %0d sent again from byte %0d after the reset", f, last_own_cut,
                          restart_offset(phy_checked)));
         else
-          fail($sformatf("frame %0d expected, frame %0d sent", f,
-                         {phy.frame_byte(phy_checked, 10), phy.frame_byte(phy_checked, 11)}));
+          fail($sformatf("frame %0d expected, frame %0d sent", f, number));
         phy_checked++;
         continue;
       end
