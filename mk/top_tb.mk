@@ -216,6 +216,15 @@ $(addprefix top-test-,$(TOP_TB_DRIFT_TESTS)): top-test-%_drift: $(TOP_TB_BUILD)/
 		if [ $$status -eq 124 ]; then echo "top-tb: $*_drift timed out"; exit 1; fi; \
 		grep -q "^PASS $*$$" $*_drift.log
 
+# Both take about 10 s once the testbench is built, so CI runs them after the smoke test
+CHECKS += top-pll-drift
+CHECK_AFTER += top-pll-drift=top-smoke
+.PHONY: check-top-pll-drift
+check-top-pll-drift: $(TOP_TB_BUILD)/sim/Vtop_tb
+	@status=0; for test in $(TOP_TB_DRIFT_TESTS); do \
+		$(MAKE) --no-print-directory top-test-$$test || status=1; \
+	done; exit $$status
+
 # Three tests with port resets in mid-traffic, again with +strict_cut: every frame that a port's own reset
 # cuts at its transmit pins must end with TX_ER. They fail on a transmit MAC that ends such frames silently.
 TOP_TB_STRICT_CUT_TESTS := domain_reset_each_strict_cut link_drop_midtraffic_strict_cut rx_clock_stop_strict_cut

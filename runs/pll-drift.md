@@ -18,7 +18,10 @@ word, beside check_tables, which allows filter counters above the model's after 
 
 The runs used the top-level testbench built with Verilator 5.046 at 4906db7 on the RTL of b59536b,
 seed 1, each in about 10 s of wall time. The drift mode itself was committed in 8270eb4, and 4906db7
-adds only the +strict_cut watcher, which these runs leave off.
+adds only the +strict_cut watcher, which these runs leave off. A fresh build at ee0c84b, whose
+testbench sources are those of 4906db7, gave the same lines. Because both drift tests take about 15 s
+together, CI now runs them as check-top-pll-drift after check-top-smoke, which passed once by itself
+(15 s) and has not yet run inside a full `make test`.
 
 ## Results
 
@@ -61,6 +64,33 @@ The planted faults of the fail-open tests were run once each on fail_open_pll_lo
 | +plant=fail_open_limit | fail, 4 errors: "the first frame of a key in the table left port 0 677 ns after the fault, above 100 ns", and ports 1 to 3 |
 | +plant=reset_released | fail, 1 error: "lookup_rst was low in 3 core cycles and sram_rst in 0" |
 | +plant=rebuild_cleared | fail, 2 errors: REBUILD_NEEDED reads 0 after FAULT_CLEAR, ENFORCE_ON left bypass before a REBUILD |
+
+## Shared LOCK sequence check
+
+The check of the sequence that a lost lock starts (request_hold, then lookup_rst and sram_rst together
+within 40 ns, bypass within 24 ns) was written out twice, in tb/top/top_units_tb.sv and
+tb/unit/top_resets/top_resets_tb.sv. It now lives once in tb/common/lock_sequence_check.svh, included
+by both (989ba44). Both benches give the same results as before:
+
+| Run | Result |
+|---|---|
+| check-top-units | 0 errors in Icarus and in Verilator; "lock low: request_hold rises 20.0 ns and lookup_rst 36.0 ns after LOCK fell, 2 core cycles apart" |
+| check-unit-top-resets | 102 passed, 0 failed, and its planted fault caught |
+
+The reset controller of check-unit-top-resets' planted fault (no hold before a lookup-side reset) was
+also run once under top_units_tb in Icarus, by hand. Each bench then fails exactly its two LOCK
+sequence checks, and top_units_tb nothing else:
+
+```
+FAIL at 9660000 ns: lock low: request_hold rises -9580.0 ns and lookup_rst 36.0 ns after LOCK fell, 2 core cycles apart
+FAIL at 10092000 ns: a 2 ns LOCK drop: request_hold rises -10013.3 ns and lookup_rst 34.7 ns after LOCK fell, 2 core cycles apart
+2 errors
+```
+
+The top-level testbench keeps a check of its own (check_lock_sequence in tb/top/top_tests_faults.svh).
+It times the rises in picoseconds with the top bench's own fail and note, and it requires only that
+request_hold come first, not the two core cycles between the hold and the resets, so it was left as
+it is.
 
 ## Limits of these runs
 
