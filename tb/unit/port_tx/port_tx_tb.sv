@@ -544,7 +544,7 @@ module port_tx_tb;
     previous_frame = -1;
     previous_cut = 1'b0;
     while (phy_checked < phy.frames_seen) begin
-      // Find the next frame that must appear; an optional frame is passed over
+      // Find the next frame that must appear, passing over an optional frame
       // when the frame on the pins carries another number
       length = phy.frame_length(phy_checked);
       number = decoded_number(phy_checked);
@@ -821,7 +821,7 @@ module port_tx_tb;
 
   // Cut a frame at a byte on the pins, with two frames queued behind it and
   // one sent after the reset. Behind a reset of the transmitter alone the
-  // queued frames may be discarded or leave whole; a core reset empties the queue.
+  // queued frames may be discarded or leave whole, and a core reset empties the queue.
   task automatic cut_frame_at(input int length, input int at_byte, input int hold_cycles, input logic with_stream);
     int cut;
     int behind;
@@ -875,7 +875,7 @@ module port_tx_tb;
   endtask
 
   // Reset the transmitter while the line is idle, a number of byte times after
-  // the last frame ended on the pins; no byte of any kind may appear
+  // the last frame ended on the pins, when no byte of any kind may appear
   logic gap_watch = 1'b0;
   int gap_busy = 0;
   always @(posedge core_clk) if (gap_watch && phy.transmitting()) gap_busy++;
@@ -1258,8 +1258,7 @@ module port_tx_tb;
     expect_stat("late", stats.late, stats_before.late, 1);
     test_end();
 
-    // The transmitter's own reset cuts a frame in each phase: TX_ER at the end,
-    // nothing sent again from the middle
+    // Cut a frame in each phase with the transmitter's own reset
     counts_sent = stats.sent;
     counts_bytes = stats.bytes;
     counts_frames = whole_frames;
