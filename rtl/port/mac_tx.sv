@@ -19,6 +19,7 @@ module mac_tx
   output logic [7:0]         tx_data,
   output logic               tx_en,
   output logic               tx_er,
+  output logic               tx_cut,
 
   output mac_tx_stats_t      stats
 );
@@ -427,6 +428,21 @@ module mac_tx
       end_bad <= shift_load ? bad_load : bad_stay;
     end
   end
+
+  // Mark a slot that continues a frame already on the line
+  // A reset clears tx_en and tx_er at once and so loses the slot that they hold. tx_cut
+  // puts an error slot in its place when that slot continued a frame, so the frame still
+  // ends with TX_ER. frame_open has no reset, so it keeps that slot's flag until the next
+  // edge, which reads the cleared state and ends the error slot. A reset in the first
+  // preamble slot or in the gap sends nothing.
+  logic frame_open;
+
+  initial frame_open = 1'b0;
+
+  always_ff @(posedge core_clk)
+    frame_open <= state_preamble || state_data || state_cut;
+
+  assign tx_cut = core_rst && frame_open;
 
   // Load the staging data and the shifter without a reset; each is read only after a load
   always_ff @(posedge core_clk) begin

@@ -68,6 +68,7 @@ module port_tx
   logic [7:0] tx_data;
   logic tx_en;
   logic tx_er;
+  logic tx_cut;
   mac_tx_stats_t mac_stats;
 
   mac_tx mac (
@@ -81,14 +82,16 @@ module port_tx
     .tx_data(tx_data),
     .tx_en(tx_en),
     .tx_er(tx_er),
+    .tx_cut(tx_cut),
     .stats(mac_stats)
   );
 
+  // Send the error slot of a cut frame as TX_EN and TX_ER together
   rgmii_tx pads (
     .core_clk(core_clk),
     .tx_data(tx_data),
-    .tx_en(tx_en),
-    .tx_er(tx_er),
+    .tx_en(tx_en || tx_cut),
+    .tx_er(tx_er || tx_cut),
     .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_txc(rgmii_txc)
