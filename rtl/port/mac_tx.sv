@@ -19,7 +19,9 @@ module mac_tx
   output logic [7:0]         tx_data,
   output logic               tx_en,
   output logic               tx_er,
-  output logic               tx_cut,
+  output logic [7:0]         cut_data,
+  output logic               cut_en,
+  output logic               cut_er,
 
   output mac_tx_stats_t      stats
 );
@@ -429,20 +431,35 @@ module mac_tx
     end
   end
 
-  // Mark a slot that continues a frame already on the line
-  // A reset clears tx_en and tx_er at once and so loses the slot that they hold. tx_cut
-  // puts an error slot in its place when that slot continued a frame, so the frame still
-  // ends with TX_ER. frame_open has no reset, so it keeps that slot's flag until the next
-  // edge, which reads the cleared state and ends the error slot. A reset in the first
-  // preamble slot or in the gap sends nothing.
-  logic frame_open;
+  // Replace the slot lost to a reset
+  // A reset clears tx_data, tx_en and tx_er at once, and with them the slot that they
+  // hold. The flops below have no reset and keep what that slot was, so the pads can
+  // still send it: unchanged when it ended its frame, which the counters have already
+  // taken, and as an error slot when the frame went on after it. The next edge loads
+  // them from the cleared state, so nothing more is sent in the reset. A slot that
+  // started a frame, or any slot in the gap, is not replaced.
+  logic cut_any;
+  logic cut_error;
+  logic cut_last;
+  logic [7:0] last_data;
 
-  initial frame_open = 1'b0;
+  initial begin
+    cut_any = 1'b0;
+    cut_error = 1'b0;
+    cut_last = 1'b0;
+    last_data = '0;
+  end
 
-  always_ff @(posedge core_clk)
-    frame_open <= state_preamble || state_data || state_cut;
+  always_ff @(posedge core_clk) begin
+    cut_any <= state_preamble || state_data || state_cut;
+    cut_error <= (state_preamble || state_data || state_cut) && !(frame_end && !slot_er);
+    cut_last <= (state_preamble || state_data || state_cut) && frame_end;
+    last_data <= slot_data;
+  end
 
-  assign tx_cut = core_rst && frame_open;
+  assign cut_en = core_rst && cut_any;
+  assign cut_er = core_rst && cut_error;
+  assign cut_data = {8{core_rst && cut_last}} & last_data;
 
   // Load the staging data and the shifter without a reset; each is read only after a load
   always_ff @(posedge core_clk) begin
