@@ -29,6 +29,7 @@ module reset_ctrl
   output logic [PORT_COUNT-1:0] port_rst,
   output logic                  lookup_rst,
   output logic                  sram_rst,
+  output logic [BANK_COUNT-1:0] sram_bank_rst,
   output logic [PORT_COUNT-1:0] link_up,
   output logic                  request_hold,
   output logic [PORT_COUNT-1:0] port_hold
@@ -221,8 +222,33 @@ module reset_ctrl
     reset_sync stream_reset_sync (.clk(core_clk), .rst_async(port_request[p]), .rst(port_rst[p]));
   end
 
-  reset_sync sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_rst));
   reset_sync lookup_reset_sync (
     .clk(lookup_clk), .rst_async(lookup_request || sram_rst), .rst(lookup_rst));
+
+  // Give each SRAM bank its own last stage
+  // The SRAM reset synchronizer ends in one flop per bank, so that each bank's
+  // controller and crossing FIFOs take their reset from a flop placed beside
+  // them instead of across the die. Both flops are set by the request and
+  // clocked from the same second stage, so they assert together and release
+  // at the same edge, three edges after the request falls as before. keep
+  // stops synthesis from merging the two.
+  logic sram_stage;
+
+  reset_sync #(.STAGES(2)) sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_stage));
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : sram_bank
+    logic bank_rst;
+
+    (* keep *) always_ff @(posedge sram_clk or posedge sram_request) begin
+      if (sram_request)
+        bank_rst <= 1'b1;
+      else
+        bank_rst <= sram_stage;
+    end
+
+    assign sram_bank_rst[b] = bank_rst;
+  end
+
+  assign sram_rst = |sram_bank_rst;
 
 endmodule

@@ -85,6 +85,7 @@ module shun_top
   logic [PORT_COUNT-1:0] port_rst;
   logic lookup_rst;
   logic sram_rst;
+  logic [BANK_COUNT-1:0] sram_bank_rst;
   logic [PORT_COUNT-1:0] link_up;
   logic [PORT_COUNT-1:0] reset_port;
   logic reset_lookup;
@@ -114,6 +115,7 @@ module shun_top
     .port_rst(port_rst),
     .lookup_rst(lookup_rst),
     .sram_rst(sram_rst),
+    .sram_bank_rst(sram_bank_rst),
     .link_up(link_up),
     .request_hold(request_hold),
     .port_hold(port_hold)
@@ -322,7 +324,8 @@ module shun_top
     .core_rst(core_rst),
     .port_rst(port_rst),
     .lookup_rst(lookup_rst),
-    .sram_rst(sram_rst),
+    .sram_rst(1'b0),
+    .sram_bank_rst(sram_bank_rst),
     .request_hold(request_hold),
     .port_hold(port_hold),
     .port_flush(port_flush),
@@ -474,7 +477,7 @@ module shun_top
   for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
     sram_ctrl #(.BANK(b)) controller (
       .sram_clk(sram_clk),
-      .sram_rst(sram_rst),
+      .sram_rst(sram_bank_rst[b]),
       .forward_clk(forward_clk[b]),
       .cmd_valid(command_rd_valid[b]),
       .cmd_ready(command_rd_ready[b]),
