@@ -225,30 +225,35 @@ module reset_ctrl
   reset_sync lookup_reset_sync (
     .clk(lookup_clk), .rst_async(lookup_request || sram_rst), .rst(lookup_rst));
 
-  // Give each SRAM bank its own last stage
-  // The SRAM reset synchronizer ends in one flop per bank, so that each bank's
-  // controller and crossing FIFOs take their reset from a flop placed beside
-  // them instead of across the die. Both flops are set by the request and
-  // clocked from the same second stage, so they assert together and release
-  // at the same edge, three edges after the request falls as before. keep
-  // stops synthesis from merging the two.
+  // End the SRAM reset synchronizer in one flop per user
+  // sram_rst, for the lookup reset and the fault monitor, and one flop per bank
+  // are each set by the second stage and cleared at the edge after it falls,
+  // so all three assert together and release at the same edge, three edges
+  // after the request as before. A bank's flop has no input but that stage and
+  // no load outside its bank, so the placer can move it to the bank's pins.
+  // keep stops synthesis from merging the three.
   logic sram_stage;
 
   reset_sync #(.STAGES(2)) sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_stage));
 
+  (* keep *) always_ff @(posedge sram_clk or posedge sram_stage) begin
+    if (sram_stage)
+      sram_rst <= 1'b1;
+    else
+      sram_rst <= 1'b0;
+  end
+
   for (genvar b = 0; b < BANK_COUNT; b++) begin : sram_bank
     logic bank_rst;
 
-    (* keep *) always_ff @(posedge sram_clk or posedge sram_request) begin
-      if (sram_request)
+    (* keep *) always_ff @(posedge sram_clk or posedge sram_stage) begin
+      if (sram_stage)
         bank_rst <= 1'b1;
       else
-        bank_rst <= sram_stage;
+        bank_rst <= 1'b0;
     end
 
     assign sram_bank_rst[b] = bank_rst;
   end
-
-  assign sram_rst = |sram_bank_rst;
 
 endmodule
