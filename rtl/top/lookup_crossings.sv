@@ -157,7 +157,7 @@ module lookup_crossings
   // so nothing in sram_clk can be torn by that asynchronous reset.
   // A bank's FIFOs take its own SRAM reset or the reset shared by both banks.
   // The top level ties the shared one low, so that each bank's reset comes
-  // from a flop beside it.
+  // from its own flop.
   for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
     logic bank_rst;
 

@@ -230,7 +230,7 @@ module reset_ctrl
   // are each set by the second stage and cleared at the edge after it falls,
   // so all three assert together and release at the same edge, three edges
   // after the request as before. A bank's flop has no input but that stage and
-  // no load outside its bank, so the placer can move it to the bank's pins.
+  // no load outside its bank, so the placer can move it toward the bank.
   // keep stops synthesis from merging the three.
   logic sram_stage;
 
