@@ -101,6 +101,11 @@ A and 1.17 to 1.78 ns in bank B, sram_clk reaches the forwarding clocks in 1.92 
 2.93 and 2.66 ns, and the gate enable takes 1.23 ns against 2.43 ns. The gate enable takes 1.11 to
 1.31 ns on the other seeds.
 
+`ecppack --compress`, the command of `make bit`, packed the bitstream from seed 1's routed
+configuration in 3 s (933,335 bytes). It is not committed. It was run by hand, because `make bit
+SEED=1` at ba01ece, whose RTL differs from ff5e141 only in comments, began a new synthesis, as the
+synthesis stage hashes its source files whole.
+
 ## Worst sram_clk paths
 
 The paths were read with runs/worst_path.py from each seed's report.json and routed.json. The
@@ -153,8 +158,7 @@ bit of a vector.
 ## Not checked
 
 The other top-level tests, the long runs, coverage and the netlist smoke test were not run at
-ff5e141. The bitstream was not packed from these seeds, and the planted-fault check was not run.
-No check stops synthesis from merging the three reset flops if keep is lost. This run confirmed
-them in the netlist by hand. The worst sram_clk paths of seeds 2 to 4 at 958eb62 were not kept, so
-only their frequencies are compared. The external interfaces rest on doc/timing_budget.rst as
-before.
+ff5e141. The planted-fault check was not run. No check stops synthesis from merging the three reset
+flops if keep is lost. This run confirmed them in the netlist by hand. The worst sram_clk paths of
+seeds 2 to 4 at 958eb62 were not kept, so only their frequencies are compared. The external
+interfaces rest on doc/timing_budget.rst as before.
