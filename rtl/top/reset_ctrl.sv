@@ -29,6 +29,7 @@ module reset_ctrl
   output logic [PORT_COUNT-1:0] port_rst,
   output logic                  lookup_rst,
   output logic                  sram_rst,
+  output logic [BANK_COUNT-1:0] sram_bank_rst,
   output logic [PORT_COUNT-1:0] link_up,
   output logic                  request_hold,
   output logic [PORT_COUNT-1:0] port_hold
@@ -221,8 +222,38 @@ module reset_ctrl
     reset_sync stream_reset_sync (.clk(core_clk), .rst_async(port_request[p]), .rst(port_rst[p]));
   end
 
-  reset_sync sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_rst));
   reset_sync lookup_reset_sync (
     .clk(lookup_clk), .rst_async(lookup_request || sram_rst), .rst(lookup_rst));
+
+  // End the SRAM reset synchronizer in one flop per user
+  // sram_rst, for the lookup reset and the fault monitor, and one flop per bank
+  // are each set by the second stage and cleared at the edge after it falls,
+  // so all three assert together and release at the same edge, three edges
+  // after the request as before. A bank's flop has no input but that stage and
+  // no load outside its bank, so the placer can move it toward the bank.
+  // keep stops synthesis from merging the three.
+  logic sram_stage;
+
+  reset_sync #(.STAGES(2)) sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_stage));
+
+  (* keep *) always_ff @(posedge sram_clk or posedge sram_stage) begin
+    if (sram_stage)
+      sram_rst <= 1'b1;
+    else
+      sram_rst <= 1'b0;
+  end
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : sram_bank
+    logic bank_rst;
+
+    (* keep *) always_ff @(posedge sram_clk or posedge sram_stage) begin
+      if (sram_stage)
+        bank_rst <= 1'b1;
+      else
+        bank_rst <= 1'b0;
+    end
+
+    assign sram_bank_rst[b] = bank_rst;
+  end
 
 endmodule
