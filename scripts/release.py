@@ -145,7 +145,8 @@ def seconds(limit):
 def build_jobs(build, items, cores):
     jobs = []
     tb = build + "/top_tb"
-    verilator = min(4, cores)
+    # A Verilator build takes at most four cores and half of those given
+    verilator = max(1, min(4, cores // 2))
     timeout = items.get("pnr-timeout", "90m")
 
     # Testbench first, then the long tests on it, longest first
