@@ -29,8 +29,8 @@ TEST_MINUTES = {
     "line_rate_mix": 40,
     "fail_open_pll_long_drift": 15,
     "fail_open_pll_short_drift": 15,
-    "runt_flood": 12,
-    "latency_worst": 12,
+    "runt_flood": 8,
+    "latency_worst": 10,
     "entry_bit_flips": 8,
     "statistics": 6,
     "registers": 6,
@@ -155,7 +155,7 @@ def build_jobs(build, items, cores):
     for test, limit in items["test"]:
         minutes = TEST_MINUTES.get(test, TEST_DEFAULT_MINUTES)
         # The testbench is taken as built, so that no test starts a build of its own
-        jobs.append(Job("top-test-" + test, "test", ["-o", tb + "/sim/Vtop_tb", "top-test-" + test], minutes, 1, 2,
+        jobs.append(Job("top-test-" + test, "test", ["-o", tb + "/sim/Vtop_tb", "top-test-" + test], minutes, 1, 1,
                         needs=["top-tb-build"], timeout=max(limit + 600, 3 * minutes * 60),
                         artifacts=[tb + "/" + test + ".log"], extra={"test": test}))
 
@@ -167,14 +167,14 @@ def build_jobs(build, items, cores):
     jobs.append(Job("bit", "bit", ["bit", "SEED=1", "PNR_TIMEOUT=" + timeout], 2, 1, 4, needs=["pnr-seed-1"]))
 
     # Units out of context; nextpnr picks its own thread count where the make file gives none
-    ooc = [("pnr-host", 1, build + "/host/ooc-s1/nextpnr.log"),
-           ("pnr-lookup", 2, build + "/lookup/ooc.log"),
-           ("pnr-port-rx", 2, build + "/port_rx/ooc.log"),
-           ("pnr-port-tx", 2, build + "/port-tx/ooc-s1/nextpnr.log"),
-           ("pnr-sram", 2, build + "/sram/ooc.log"),
-           ("pnr-update", 2, build + "/update/ooc.log")]
-    for target, cores, log in ooc:
-        jobs.append(Job(target, "ooc", [target, "SEED=1"], 25, cores, 3, artifacts=[log],
+    ooc = [("pnr-host", 1, build + "/host/ooc-s1/nextpnr.log", 5),
+           ("pnr-lookup", 2, build + "/lookup/ooc.log", 25),
+           ("pnr-port-rx", 2, build + "/port_rx/ooc.log", 25),
+           ("pnr-port-tx", 2, build + "/port-tx/ooc-s1/nextpnr.log", 25),
+           ("pnr-sram", 2, build + "/sram/ooc.log", 25),
+           ("pnr-update", 2, build + "/update/ooc.log", 25)]
+    for target, cores, log, minutes in ooc:
+        jobs.append(Job(target, "ooc", [target, "SEED=1"], minutes, cores, 3, artifacts=[log],
                         extra={"bar": items["bar"][target]}))
 
     # Coverage, the netlist and the four-state run
@@ -183,11 +183,11 @@ def build_jobs(build, items, cores):
     jobs.append(Job("top-netlist-smoke", "netlist", ["top-netlist-smoke", "TOP_TB_JOBS=%d" % verilator], 45,
                     verilator, 8,
                     artifacts=[tb + "/netlist/smoke.log"], extra={"test": "smoke"}))
-    jobs.append(Job("top-xcheck", "xcheck", ["top-xcheck"], 10, 1, 2))
+    jobs.append(Job("top-xcheck", "xcheck", ["top-xcheck"], 2, 1, 2))
 
     # Models and proofs
     jobs.append(Job("model", "model", ["model"], 5, 1, 4))
-    jobs.append(Job("model-faults", "model-faults", ["model-faults"], 45, 1, 4, extra={"faults": model_faults()}))
+    jobs.append(Job("model-faults", "model-faults", ["model-faults"], 25, 1, 4, extra={"faults": model_faults()}))
     jobs.append(Job("studies", "studies", ["release-studies"], 5, 1, 4,
                     artifacts=[build + "/release/model-studies.md"]))
     jobs.append(Job("formal-async-fifo", "formal", ["formal-async-fifo"], 75, 1, 4,
@@ -222,6 +222,7 @@ def plan(jobs, cores, memory):
     now = 0.0
     rows = []
     peak = 0
+    held_peak = 0
     while pending or running:
         for job in list(pending):
             if any(need not in done for need in job.needs):
@@ -233,23 +234,26 @@ def plan(jobs, cores, memory):
                 running.append((job, now + job.minutes))
                 rows.append((job, now, now + job.minutes))
         peak = max(peak, sum(item.cores for item, _ in running))
+        held = max(held_peak, sum(item.memory for item, _ in running)) if running else held_peak
+        held_peak = held
         if not running:
             raise SummaryError("jobs wait on jobs that never run: " + ", ".join(job.name for job in pending))
         running.sort(key=lambda pair: pair[1])
         job, end = running.pop(0)
         now = end
         done[job.name] = end
-    return rows, now, peak
+    return rows, now, peak, held_peak
 
 
 def dry_run(jobs, cores, memory):
-    rows, total, peak = plan(jobs, cores, memory)
+    rows, total, peak, held = plan(jobs, cores, memory)
     print("release: %d jobs on %d cores and %d GiB, in the order they start" % (len(jobs), cores, memory))
     print("  %-42s %5s %5s %8s %8s %8s  %s" % ("job", "cores", "GiB", "expected", "start", "time-out", "command"))
     for job, start, _ in rows:
         print("  %-42s %5d %5d %6.0f m %6.0f m %6.0f m  make %s" % (job.name, job.cores, job.memory, job.minutes,
                                                               start, job.timeout / 60, " ".join(job.make)))
-    print("release: expected wall time %.0f min (%.1f h), at most %d cores busy" % (total, total / 60, peak))
+    print("release: expected wall time %.0f min (%.1f h), at most %d cores and %d GiB taken at once"
+          % (total, total / 60, peak, held))
 
 
 def git_state():
@@ -321,8 +325,8 @@ def run(args):
             process = subprocess.Popen(["make", "--no-print-directory", "BUILD=" + args.build] + job.make,
                                        stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
             running[process.pid] = (job, process, log, begin)
-            print("release: start %s (%d cores, expected %.0f min, time-out %.0f min)"
-                  % (job.name, job.cores, job.minutes, job.timeout / 60), flush=True)
+            print("release: start %s (%d core%s, expected %.0f min, time-out %.0f min)"
+                  % (job.name, job.cores, "" if job.cores == 1 else "s", job.minutes, job.timeout / 60), flush=True)
         time.sleep(2)
 
         for pid, (job, process, log, begin) in list(running.items()):
@@ -403,7 +407,7 @@ class Item:
     def figure(self, label, value, bar, ok):
         self.rows.append((label, value, bar, ok))
         if not ok:
-            self.problems.append("%s: %s against %s" % (label, value, bar))
+            self.problems.append("%s: %s: %s against %s" % (self.name, label, value, bar))
 
     def fail(self, problem):
         self.problems.append(problem)
@@ -1058,6 +1062,12 @@ def minutes(status):
     return "%.1f min" % (status["wall"] / 60)
 
 
+def offset(status, start):
+    if not status or "start" not in status:
+        return "-"
+    return "+%.0f min" % ((status["start"] - start) / 60)
+
+
 def summary_main(folder):
     try:
         manifest, items, problems = summarize(folder)
@@ -1075,17 +1085,18 @@ def summary_main(folder):
         stamp(manifest["start"]),
         ", ended %s, %.1f h of wall time" % (stamp(manifest["end"]), (manifest["end"] - manifest["start"]) / 3600)
         if "end" in manifest else ""))
-    lines += ["", "| Item | Result | Figure | Value | Bar | Wall | Exit |", "|---|---|---|---|---|---|---|"]
+    lines += ["", "| Item | Result | Figure | Value | Bar | Start | Wall | Exit |", "|---|---|---|---|---|---|---|---|"]
     for item, job, status in items:
         verdict = "pass" if not item.problems else "FAIL"
         exit_text = "-" if not status or status.get("not_run") else \
             "time-out" if status.get("timed_out") else str(status.get("exit"))
         rows = item.rows or [("", "", "", True)]
         for index, (label, value, bar, ok) in enumerate(rows):
-            lines.append("| %s | %s | %s | %s | %s | %s | %s |" % (
-                item.name if index == 0 else "", verdict if index == 0 else "", label, value,
-                bar if ok else bar + " (missed)", minutes(status) if index == 0 else "",
-                exit_text if index == 0 else ""))
+            first = index == 0
+            lines.append("| %s | %s | %s | %s | %s | %s | %s | %s |" % (
+                item.name if first else "", verdict if first else "", label, value, bar if ok else bar + " (missed)",
+                offset(status, manifest["start"]) if first else "", minutes(status) if first else "",
+                exit_text if first else ""))
     if manifest["scope"] == "partial":
         lines += ["", "Only the jobs listed ran, so this is not a release."]
     if problems:
@@ -1117,9 +1128,9 @@ def apply_break(folder, action, path, argument):
         text = "".join(lines[:int(argument)])
     elif action == "replace":
         old, _, new = argument.partition(" => ")
-        if old not in text:
-            raise SummaryError("%s holds no %r" % (path, old))
-        text = text.replace(old, new)
+        text, count = re.subn(old, new.replace("\\n", "\n"), text, flags=re.MULTILINE)
+        if not count:
+            raise SummaryError("%s has nothing matching %r" % (path, old))
     elif action == "delete":
         lines = text.splitlines(True)
         kept = [line for line in lines if not re.search(argument, line)]
@@ -1152,7 +1163,9 @@ def check_cases(args):
     os.makedirs(args.work)
 
     print("release-summary: good set", flush=True)
-    code, out, err = run_summary(good)
+    copy = os.path.join(args.work, "good")
+    shutil.copytree(good, copy)
+    code, out, err = run_summary(copy)
     last = out.strip().splitlines()[-1] if out.strip() else ""
     if code != 0 or err or not last.startswith("release: PASS"):
         print("release-summary: FAIL, the good set gives exit %d, last line %r" % (code, last))
