@@ -1102,7 +1102,8 @@ def summary_main(folder):
     if problems:
         lines += ["", "## Problems", ""] + ["- " + problem for problem in problems]
     if problems:
-        verdict = "release: FAIL, %d problems in %d items" % (len(problems), len(items))
+        verdict = "release: FAIL, %d problem%s in %d items" % (len(problems), "" if len(problems) == 1 else "s",
+                                                              len(items))
     elif manifest["scope"] == "partial":
         verdict = "release: PASS for the %d items run, not a full release" % len(items)
     else:
