@@ -1,0 +1,98 @@
+# Release target and its summary check
+
+`make release` runs every full-size run of a release as its own job, side by side within the cores and
+memory it is given, and ends with one summary in build/release/summary.md. The scheduler is
+scripts/release.py. It reads the list of top-level tests, their time limits and the out-of-context bars
+from the make files at run time (`make release-items`), so a test added to TOP_TB_TESTS joins the
+release without an edit. Each job gets its own log, status file (exit, start, end, wall time and
+whether it timed out) and a copy of the files its figures come from, under build/release/. A file
+left by an earlier run is never copied. The summary records the commit and fails when `git status`
+lists any file at the start, because a release needs a clean checkout.
+
+## Dry run of the full release
+
+`make release-dry-run` at 0abb318 lists 57 jobs on 15 cores and 44 GiB: the testbench build, 37
+top-level tests, synthesis, seeds 1 to 4, the bitstream, six units out of context, coverage, the
+netlist smoke test, the four-state run, both Murphi runs, the studies and the FIFO proofs. It plans
+them with the expected times of the earlier runs and ends:
+
+```
+  top-tb-build            4     8     20 m      0 m     50 m  make build/top_tb/sim/Vtop_tb TOP_TB_JOBS=4
+  formal-async-fifo       1     4     75 m      0 m    150 m  make formal-async-fifo
+  ...
+  top-test-rebuild_full   1     1    209 m     20 m    627 m  make -o build/top_tb/sim/Vtop_tb top-test-rebuild_full
+release: expected wall time 229 min (3.8 h), at most 15 cores and 36 GiB taken at once
+```
+
+The testbench is built once, and every test job runs `make -o build/top_tb/sim/Vtop_tb top-test-NAME`,
+so no test can start a second build in build/top_tb. rebuild_full is the first job to start once the
+build ends, because jobs are ordered by the longest expected chain behind them. The bitstream job
+runs only after pnr-seed-1 has passed and must show `pnr-s1: inputs unchanged`, or the summary fails
+it as routed again. The studies run into build/release/model-studies.md through `make
+release-studies`, so a release never rewrites runs/model-studies.md. The summary compares the new
+record with the committed one, and it fails if any file of the checkout changed during the run.
+
+## Short items through the scheduler
+
+`make release RELEASE_CORES=2 RELEASE_ONLY="top-tb-build synth pnr-seed-1 bit pnr-host model studies
+top-xcheck top-test-link_drop_drain formal-async-fifo"` ran on 135198e (the design of 958eb62) with
+other work on the machine, in 60.7 min of wall time, and ended
+`release: PASS for the 10 items run, not a full release`.
+
+| Job | Wall | Figures in the summary |
+|---|---|---|
+| synth | 4.4 min | 32,066 LUT4 in total, 19,165 flip-flops, 51 DP16KD (stamp 163e923bedae) |
+| pnr-seed-1 | 20.1 min | core_clk 135.65, lookup_clk 98.50, sram_clk 172.35 MHz, rx_clk 161.58 MHz at worst, no hold violation, 18 of 18 crossings within their bound, SRAM I/O met (stamp 2aa5a006fd0b) |
+| bit | 0.1 min | seed 1 kept, packed (stamp 571cc95a4c97) |
+| pnr-host | 1.4 min | core_clk 180.86 MHz against 166 |
+| top-xcheck | 0.1 min | none of 41 control outputs unknown |
+| model | 4.4 min | 2,038,240 states in 84 s and 1,645,204 states in 139 s, each under 300 s |
+| studies | 1.9 min | false positives 0.0433% to 0.0722%, worst churn sample 0.1000%, 666,765 updates a second, same figures as runs/model-studies.md |
+| formal-async-fifo | 60.7 min | seven tasks pass (42 to 998 s), four planted faults caught |
+| top-test-link_drop_drain | 0.1 min | PASS |
+
+The figures of seed 1, the studies and the models equal those of the earlier records of 958eb62. The
+testbench was already built, so top-tb-build took no time. On the same checkout, outside the
+scheduler, latency_worst passed in about 6.4 min (worst probe 1,161 ns), runt_flood in about 3.6 min
+(102,150 operations a second), fail_open_watchdog in seconds (bypass 8 ns, every port within
+1,623 ns) and `make model-faults` in 18 min (18 of 18 switches caught). Their logs joined the good
+set below.
+
+## The summary's own check
+
+`make check-release-summary` (in `make test` through `CHECKS += release-summary`) runs the summary on
+tests/cases/release/good, which must pass, and on 64 broken copies, each of which must end with
+`release: FAIL` and name its reason, with nothing on stderr. The broken copies cover a removed report,
+log, manifest and status, truncated logs, FAIL and ERROR lines, missing and reordered result lines,
+unparsed figures, every bar of the line-rate figure lines, a clock under its bar and one with an eased
+constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar, a
+second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
+a non-zero exit, a stale file, a dirty tree and a run cut short. It takes 9 s:
+
+```
+release-summary: good set passes: release: PASS for the 16 items run, not a full release
+release-summary: clock-under-bar fails as it must (lookup_clk: 89.50 MHz against 90 MHz)
+release-summary: bit-routed-again fails as it must (routed seed 1: routed again)
+release-summary: 64 broken copies, 0 failures
+```
+
+The check was seen to fail twice, each time on a copy of the checkout at 9fb5b33 made with `git
+archive`:
+
+| Copy | Result of `make check-release-summary` |
+|---|---|
+| as committed | 64 broken copies, 0 failures, exit 0 |
+| `raise RuntimeError` planted at the start of the synthesis parser | good set gives exit 1 with a traceback, 64 broken copies, 64 failures, exit 2 |
+| LATENCY_LIMIT_NS raised from 2000 to 2500 | latency-over-limit and latency-64-over-limit pass, 2 failures, exit 2 |
+
+## Not run or not checked
+
+The full `make release` was not run, so the dry run's 229 min is a plan from earlier wall times, not a
+measurement. Seeds 2 to 4, five of the six units out of context, coverage and the netlist smoke test
+did not run through the scheduler, and their good-set logs are absent (tests/cases/release/README.md).
+The line-rate logs of the good set are written from the fixed interface of their figure lines, since
+those tests were not yet in the tree. The summary requires every line of that interface in every
+phase, with hold_queue, request_fifo and gap for each of the four ports and sram for both banks.
+The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. nextpnr runs
+without `--threads 1` in five of the six out-of-context targets, so those jobs hold two cores each, and the
+memory shares are estimates except that of a top-level test, whose process held about 0.2 GiB.
