@@ -10,6 +10,7 @@ import signal
 import subprocess
 import sys
 import time
+import traceback
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import report as flow_report  # noqa: E402
@@ -234,8 +235,7 @@ def plan(jobs, cores, memory):
                 running.append((job, now + job.minutes))
                 rows.append((job, now, now + job.minutes))
         peak = max(peak, sum(item.cores for item, _ in running))
-        held = max(held_peak, sum(item.memory for item, _ in running)) if running else held_peak
-        held_peak = held
+        held_peak = max(held_peak, sum(item.memory for item, _ in running))
         if not running:
             raise SummaryError("jobs wait on jobs that never run: " + ", ".join(job.name for job in pending))
         running.sort(key=lambda pair: pair[1])
@@ -300,10 +300,41 @@ def run(args):
     print("release: %s at %s%s, %d jobs on %d cores" % (scope, head[:12], "" if not dirty else " (tree not clean)",
                                                       len(jobs), args.cores), flush=True)
 
-    # Start jobs in order whenever their cores, memory and needs allow
     pending = order(jobs)
     running = {}
     results = {}
+    signal.signal(signal.SIGTERM, interrupted)
+    try:
+        schedule(folder, pending, running, results, args)
+    except KeyboardInterrupt:
+        # Stop the jobs still running, each by its own process group
+        for pid in running:
+            stop(pid, signal.SIGTERM)
+        print("release: stopped, %d running jobs ended without a verdict" % len(running))
+        return 1
+
+    head_end, dirty_end = git_state()
+    manifest["end"] = time.time()
+    manifest["commit_at_end"] = head_end
+    manifest["dirty_at_end"] = dirty_end
+    with open(os.path.join(folder, "manifest.json"), "w") as handle:
+        json.dump(manifest, handle, indent=1)
+    return summary_checked(folder)
+
+
+def interrupted(signum, frame):
+    raise KeyboardInterrupt
+
+
+def stop(group, number):
+    try:
+        os.killpg(group, number)
+    except ProcessLookupError:
+        pass
+
+
+# Start jobs in order whenever their cores, memory and needs allow, and collect them as they end
+def schedule(folder, pending, running, results, args):
     while pending or running:
         for job in list(pending):
             failed = [need for need in job.needs if need in results and results[need]["exit"] != 0]
@@ -335,11 +366,11 @@ def run(args):
             if process.poll() is None:
                 if now - begin <= job.timeout:
                     continue
-                os.killpg(pid, signal.SIGTERM)
+                stop(pid, signal.SIGTERM)
                 try:
                     process.wait(60)
                 except subprocess.TimeoutExpired:
-                    os.killpg(pid, signal.SIGKILL)
+                    stop(pid, signal.SIGKILL)
                     process.wait()
                 timed_out = True
             log.close()
@@ -354,14 +385,6 @@ def run(args):
             print("release: end %s, %s (exit %s) after %.1f min; %d running, %d waiting"
                   % (job.name, verdict, process.returncode, (end - begin) / 60, len(running), len(pending)),
                   flush=True)
-
-    head_end, dirty_end = git_state()
-    manifest["end"] = time.time()
-    manifest["commit_at_end"] = head_end
-    manifest["dirty_at_end"] = dirty_end
-    with open(os.path.join(folder, "manifest.json"), "w") as handle:
-        json.dump(manifest, handle, indent=1)
-    return summary_main(folder)
 
 
 # Copy the files a job wrote into the release folder, but never one left by an earlier run
@@ -703,7 +726,7 @@ def parse_line_rate(item, test, results):
             rate, offered = values["per_second"], values["offered_per_second"]
             bar = "0.999 of %s offered" % "{:,.0f}".format(offered)
             if phase == "min":
-                bar += " (specification 5.95 million)"
+                bar += " (specification %s)" % "{:,}".format(LOOKUP_RATE)
             item.figure("%s lookups a second" % phase, "{:,.0f}".format(rate), bar, rate >= 0.999 * offered)
         for values in each("frames"):
             item.figure("%s frames lost, cut" % phase, "%d, %d" % (values["lost"], values["cut"]), "0, 0",
@@ -1116,6 +1139,17 @@ def summary_main(folder):
     return 1 if problems else 0
 
 
+# A fault in the summary itself fails the release too, with its own exit code, which
+# the check of the cases treats as a failure of the check
+def summary_checked(folder):
+    try:
+        return summary_main(folder)
+    except Exception:
+        traceback.print_exc(file=sys.stdout)
+        print("release: FAIL, the summary crashed")
+        return 3
+
+
 # Broken copies of the good set, each of which the summary must fail
 def apply_break(folder, action, path, argument):
     target = os.path.join(folder, path)
@@ -1234,7 +1268,7 @@ def main():
             print("release: %s" % error)
             return 1
     if args.mode == "summary":
-        return summary_main(args.dir)
+        return summary_checked(args.dir)
     return check_cases(args)
 
 
