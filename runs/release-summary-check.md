@@ -76,14 +76,15 @@ release-summary: bit-routed-again fails as it must (routed seed 1: routed again)
 release-summary: 64 broken copies, 0 failures
 ```
 
-The check was seen to fail twice, each time on a copy of the checkout at 9fb5b33 made with `git
-archive`:
+A crash of the summary prints its traceback and ends with `release: FAIL, the summary crashed` and
+exit 3, which the check counts as a failure even where a broken copy was expected to fail. The check
+was seen to fail twice, each time on a copy of the checkout at 11529da made with `git archive`:
 
 | Copy | Result of `make check-release-summary` |
 |---|---|
 | as committed | 64 broken copies, 0 failures, exit 0 |
-| `raise RuntimeError` planted at the start of the synthesis parser | good set gives exit 1 with a traceback, 64 broken copies, 64 failures, exit 2 |
-| LATENCY_LIMIT_NS raised from 2000 to 2500 | latency-over-limit and latency-64-over-limit pass, 2 failures, exit 2 |
+| `raise RuntimeError` planted at the start of the synthesis parser | the good set and 63 broken copies end with exit 3 (only removed-manifest stops before the parser), 64 failures, make exits 2 |
+| LATENCY_LIMIT_NS raised from 2000 to 2500 | latency-over-limit and latency-64-over-limit pass, 2 failures, make exits 2 |
 
 ## Not run or not checked
 
