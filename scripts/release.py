@@ -485,7 +485,7 @@ def parse_pnr(item, job, folder):
     check_stage_lines(item, lines, "pnr-s" + seed)
     clocks = {}
     for line in section(lines, "clock figures after routing", item.name):
-        match = re.fullmatch(r"  (\S+)\s+(%s)\s+(%s)\s+(PASS|FAIL)" % (NUMBER, NUMBER), line)
+        match = re.fullmatch(r"  (\S+(?: -> \S+)?)\s+(%s)\s+(%s)\s+(PASS|FAIL)" % (NUMBER, NUMBER), line)
         if match:
             clocks[match.group(1)] = (float(match.group(2)), float(match.group(3)), match.group(4))
         elif re.fullmatch(r"  clock\s+achieved\s+target\s+result", line):
