@@ -21,7 +21,7 @@ class SummaryError(Exception):
 
 
 # Expected wall minutes of the top-level tests that run longer than a few minutes
-# The figures come from the run records; the line-rate and drift tests are allowances.
+# The figures come from the run records, and those of the line-rate and drift tests are allowances.
 TEST_MINUTES = {
     "rebuild_full": 209,
     "power_up_clear": 81,
@@ -167,7 +167,8 @@ def build_jobs(build, items, cores):
                         needs=["synth"], timeout=seconds(timeout) + 600, extra={"seed": seed}))
     jobs.append(Job("bit", "bit", ["bit", "SEED=1", "PNR_TIMEOUT=" + timeout], 2, 1, 4, needs=["pnr-seed-1"]))
 
-    # Units out of context; nextpnr picks its own thread count where the make file gives none
+    # Units out of context
+    # nextpnr picks its own thread count where the make file gives none, so those jobs hold two cores.
     ooc = [("pnr-host", 1, build + "/host/ooc-s1/nextpnr.log", 5),
            ("pnr-lookup", 2, build + "/lookup/ooc.log", 25),
            ("pnr-port-rx", 2, build + "/port_rx/ooc.log", 25),
