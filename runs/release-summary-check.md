@@ -14,13 +14,14 @@ lists any file at the start, because a release needs a clean checkout.
 `make release-dry-run` at 0abb318 lists 57 jobs on 15 cores and 44 GiB: the testbench build, 37
 top-level tests, synthesis, seeds 1 to 4, the bitstream, six units out of context, coverage, the
 netlist smoke test, the four-state run, both Murphi runs, the studies and the FIFO proofs. It plans
-them with the expected times of the earlier runs and ends:
+them with the expected times of the earlier runs (columns: cores, GiB, expected time, planned start,
+time-out) and ends:
 
 ```
-  top-tb-build            4     8     20 m      0 m     50 m  make build/top_tb/sim/Vtop_tb TOP_TB_JOBS=4
-  formal-async-fifo       1     4     75 m      0 m    150 m  make formal-async-fifo
+  top-tb-build                                   4     8     20 m      0 m     50 m  make build/top_tb/sim/Vtop_tb TOP_TB_JOBS=4
+  formal-async-fifo                              1     4     75 m      0 m    150 m  make formal-async-fifo
   ...
-  top-test-rebuild_full   1     1    209 m     20 m    627 m  make -o build/top_tb/sim/Vtop_tb top-test-rebuild_full
+  top-test-rebuild_full                          1     1    209 m     20 m    627 m  make -o build/top_tb/sim/Vtop_tb top-test-rebuild_full
 release: expected wall time 229 min (3.8 h), at most 15 cores and 36 GiB taken at once
 ```
 
@@ -35,7 +36,7 @@ record with the committed one, and it fails if any file of the checkout changed 
 ## Short items through the scheduler
 
 `make release RELEASE_CORES=2 RELEASE_ONLY="top-tb-build synth pnr-seed-1 bit pnr-host model studies
-top-xcheck top-test-link_drop_drain formal-async-fifo"` ran on 135198e (the design of 958eb62) with
+top-xcheck top-test-link_drop_drain formal-async-fifo"` ran on 135198e, whose RTL is that of 958eb62, with
 other work on the machine, in 60.7 min of wall time, and ended
 `release: PASS for the 10 items run, not a full release`.
 
