@@ -15,7 +15,7 @@ lists any file at the start, because a release needs a clean checkout.
 top-level tests, synthesis, seeds 1 to 4, the bitstream, six units out of context, coverage, the
 netlist smoke test, the four-state run, both Murphi runs, the studies and the FIFO proofs. It plans
 them with the expected times of the earlier runs (columns: cores, GiB, expected time, planned start,
-time-out) and ends:
+time-out) and prints, in part:
 
 ```
   top-tb-build                                   4     8     20 m      0 m     50 m  make build/top_tb/sim/Vtop_tb TOP_TB_JOBS=4
