@@ -170,11 +170,11 @@ def build_jobs(build, items, cores):
     # Units out of context
     # nextpnr picks its own thread count where the make file gives none, so those jobs hold two cores.
     ooc = [("pnr-host", 1, build + "/host/ooc-s1/nextpnr.log", 5),
-           ("pnr-lookup", 2, build + "/lookup/ooc.log", 25),
-           ("pnr-port-rx", 2, build + "/port_rx/ooc.log", 25),
-           ("pnr-port-tx", 2, build + "/port-tx/ooc-s1/nextpnr.log", 25),
-           ("pnr-sram", 2, build + "/sram/ooc.log", 25),
-           ("pnr-update", 2, build + "/update/ooc.log", 25)]
+           ("pnr-lookup", 2, build + "/lookup/ooc.log", 10),
+           ("pnr-port-rx", 2, build + "/port_rx/ooc.log", 3),
+           ("pnr-port-tx", 2, build + "/port-tx/ooc-s1/nextpnr.log", 3),
+           ("pnr-sram", 2, build + "/sram/ooc.log", 3),
+           ("pnr-update", 2, build + "/update/ooc.log", 5)]
     for target, cores, log, minutes in ooc:
         jobs.append(Job(target, "ooc", [target, "SEED=1"], minutes, cores, 3, artifacts=[log],
                         extra={"bar": items["bar"][target]}))
@@ -551,7 +551,8 @@ def parse_ooc(item, job, folder):
     clocks = {name: value for name, value in figures.items() if " -> " not in name}
     wanted = OOC_CLOCKS.get(item.name, 1)
     if len(clocks) < wanted:
-        item.fail("%s: %d clocks after routing, expected %d" % (item.name, len(clocks), wanted))
+        item.fail("%s: %d clock%s after routing, expected %d" % (item.name, len(clocks),
+                                                                 "" if len(clocks) == 1 else "s", wanted))
     for name in sorted(clocks):
         item.figure(name, mhz(clocks[name][0]), "%.0f MHz" % bar, clocks[name][0] >= bar)
     for line in lines:

@@ -59,22 +59,39 @@ scheduler, latency_worst passed in about 6.4 min (worst probe 1,161 ns), runt_fl
 1,623 ns) and `make model-faults` in 18 min (18 of 18 switches caught). Their logs joined the good
 set below.
 
+## Units out of context through the scheduler
+
+`make release RELEASE_CORES=2 RELEASE_ONLY="pnr-sram pnr-port-tx pnr-lookup pnr-port-rx pnr-update"`
+ran on 7503a78 in 7.9 min and ended `release: PASS for the 5 items run, not a full release`. Seed 1
+gives the figures of the earlier records of these units.
+
+| Job | Wall | Figures in the summary, against the bar of its make file |
+|---|---|---|
+| pnr-lookup | 4.8 min | lookup_clk 123.08 MHz against 120 |
+| pnr-port-rx | 0.7 min | core_clk 177.65 and rx_clk 205.17 MHz against 166 |
+| pnr-port-tx | 0.3 min | rgmii_txc 175.38 MHz against 166 |
+| pnr-sram | 0.1 min | sram_clk 403.88 and forward_clk 931.10 MHz against 200 |
+| pnr-update | 2.0 min | lookup_clk 128.06 MHz against 120 |
+
+nextpnr ran pnr-lookup with 15 threads, since its make target gives no `--threads`. It used about two
+cores for the first half minute and one core after that, so each of these jobs holds two cores.
+
 ## The summary's own check
 
 `make check-release-summary` (in `make test` through `CHECKS += release-summary`) runs the summary on
-tests/cases/release/good, which must pass, and on 64 broken copies, each of which must end with
+tests/cases/release/good (21 items), which must pass, and on 67 broken copies, each of which must end with
 `release: FAIL` and name its reason, with nothing on stderr. The broken copies cover a removed report,
 log, manifest and status, truncated logs, FAIL and ERROR lines, missing and reordered result lines,
 unparsed figures, every bar of the line-rate figure lines, a clock under its bar and one with an eased
-constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar, a
-second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
+constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar or
+with a clock missing, a second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
 a non-zero exit, a stale file, a dirty tree and a run cut short. It takes 9 s:
 
 ```
-release-summary: good set passes: release: PASS for the 16 items run, not a full release
+release-summary: good set passes: release: PASS for the 21 items run, not a full release
 release-summary: clock-under-bar fails as it must (lookup_clk: 89.50 MHz against 90 MHz)
 release-summary: bit-routed-again fails as it must (routed seed 1: routed again)
-release-summary: 64 broken copies, 0 failures
+release-summary: 67 broken copies, 0 failures
 ```
 
 A crash of the summary prints its traceback and ends with `release: FAIL, the summary crashed` and
@@ -90,11 +107,13 @@ was seen to fail twice, each time on a copy of the checkout at 11529da made with
 ## Not run or not checked
 
 The full `make release` was not run, so the dry run's 229 min is a plan from earlier wall times, not a
-measurement. Seeds 2 to 4, five of the six units out of context, coverage and the netlist smoke test
-did not run through the scheduler, and their good-set logs are absent (tests/cases/release/README.md).
+measurement. Seeds 2 to 4, coverage and the netlist smoke test did not run through the scheduler,
+and their good-set logs are absent (tests/cases/release/README.md). The table of the planted crash
+was made with the good set of 16 items and 64 broken copies, before the units out of context joined it.
 The line-rate logs of the good set are written from the fixed interface of their figure lines, since
 those tests were not yet in the tree. The summary requires every line of that interface in every
 phase, with hold_queue, request_fifo and gap for each of the four ports and sram for both banks.
-The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. nextpnr runs
-without `--threads 1` in five of the six out-of-context targets, so those jobs hold two cores each, and the
-memory shares are estimates except that of a top-level test, whose process held about 0.2 GiB.
+The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. The memory
+shares are estimates except that of a top-level test, whose process held about 0.2 GiB. The summary
+applies to pnr-lookup, pnr-sram and pnr-update only their make files' frequency bars, and it does not
+count their hold violations, as those targets do not.
