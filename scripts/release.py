@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Release runs and summary
 import argparse
+import contextlib
 import datetime
+import io
 import json
 import os
 import re
@@ -546,6 +548,8 @@ def parse_ooc(item, job, folder):
     try:
         final = flow_report.routed_section(log)
         figures, _ = flow_report.routed_figures(final)
+        with contextlib.redirect_stdout(io.StringIO()):
+            hold = flow_report.routed_hold(final)
     except flow_report.ReportError as error:
         raise SummaryError("%s: %s" % (item.name, error))
     clocks = {name: value for name, value in figures.items() if " -> " not in name}
@@ -555,6 +559,7 @@ def parse_ooc(item, job, folder):
                                                                  "" if len(clocks) == 1 else "s", wanted))
     for name in sorted(clocks):
         item.figure(name, mhz(clocks[name][0]), "%.0f MHz" % bar, clocks[name][0] >= bar)
+    item.figure("hold", hold[0] if hold else "no violation", "no violation", not hold)
     for line in lines:
         if line.startswith("FAIL") or re.search(r" MHz is below ", line):
             item.fail("%s: %s" % (item.name, line))

@@ -79,19 +79,19 @@ cores for the first half minute and one core after that, so each of these jobs h
 ## The summary's own check
 
 `make check-release-summary` (in `make test` through `CHECKS += release-summary`) runs the summary on
-tests/cases/release/good (21 items), which must pass, and on 67 broken copies, each of which must end with
+tests/cases/release/good (21 items), which must pass, and on 68 broken copies, each of which must end with
 `release: FAIL` and name its reason, with nothing on stderr. The broken copies cover a removed report,
 log, manifest and status, truncated logs, FAIL and ERROR lines, missing and reordered result lines,
 unparsed figures, every bar of the line-rate figure lines, a clock under its bar and one with an eased
-constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar or
-with a clock missing, a second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
+constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar, with a
+clock missing or with a hold violation, a second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
 a non-zero exit, a stale file, a dirty tree and a run cut short. It takes 9 s:
 
 ```
 release-summary: good set passes: release: PASS for the 21 items run, not a full release
 release-summary: clock-under-bar fails as it must (lookup_clk: 89.50 MHz against 90 MHz)
 release-summary: bit-routed-again fails as it must (routed seed 1: routed again)
-release-summary: 67 broken copies, 0 failures
+release-summary: 68 broken copies, 0 failures
 ```
 
 A crash of the summary prints its traceback and ends with `release: FAIL, the summary crashed` and
@@ -115,5 +115,5 @@ those tests were not yet in the tree. The summary requires every line of that in
 phase, with hold_queue, request_fifo and gap for each of the four ports and sram for both banks.
 The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. The memory
 shares are estimates except that of a top-level test, whose process held about 0.2 GiB. The summary
-applies to pnr-lookup, pnr-sram and pnr-update only their make files' frequency bars, and it does not
-count their hold violations, as those targets do not.
+fails a unit out of context on any hold violation in its nextpnr log, read with flow/report.py, which
+is stricter than the make targets of pnr-lookup, pnr-sram and pnr-update. Every unit showed none.
