@@ -582,6 +582,9 @@ LINE_RATE_KEYS = {
 LINE_RATE_PHASES = {"line_rate_min": ["min"], "line_rate_mix": ["long", "mix"]}
 PER_PORT = ("hold_queue", "request_fifo", "gap")
 
+# The flood's aging line, which the line-rate tests print too
+AGING_LINE = r"aging removed=[0-9]+ of [0-9]+ scanner_bucket=-?[0-9]+"
+
 RUNT_FLOOD_KEYS = {
     "bank": ["bank", "reads_placed", "reads_at_pins", "words_in", "words_out", "most_waiting", "most_outstanding"],
     "port": ["port", "requests", "request_fifo_max"],
@@ -707,6 +710,8 @@ def parse_line_rate(item, test, results):
     seen = {}
     for text in results:
         group, _, rest = text.partition(" ")
+        if group == "aging" and re.fullmatch(AGING_LINE, text):
+            continue
         if group not in LINE_RATE_KEYS:
             raise SummaryError("%s: result line with no known form: %s" % (item.name, text))
         values = key_values(rest, LINE_RATE_KEYS[group], "%s: result %s" % (item.name, group))
@@ -769,7 +774,7 @@ def parse_runt_flood(item, results):
     seen = {}
     for text in results:
         if text.startswith("aging "):
-            if not re.fullmatch(r"aging removed=[0-9]+ of [0-9]+ scanner_bucket=-?[0-9]+", text):
+            if not re.fullmatch(AGING_LINE, text):
                 raise SummaryError("%s: cannot parse result %s" % (item.name, text))
             seen.setdefault("aging", []).append(text)
             continue
@@ -1158,10 +1163,13 @@ def summary_checked(folder):
 
 
 # Broken copies of the good set, each of which the summary must fail
-def apply_break(folder, action, path, argument):
+def apply_break(cases, folder, action, path, argument):
     target = os.path.join(folder, path)
     if action == "remove":
         os.remove(target)
+        return
+    if action == "copy":
+        shutil.copy(os.path.join(cases, argument), target)
         return
     with open(target) as handle:
         text = handle.read()
@@ -1234,7 +1242,7 @@ def check_cases(args):
         folder = os.path.join(args.work, name)
         shutil.copytree(good, folder)
         try:
-            apply_break(folder, action, path, argument)
+            apply_break(args.cases, folder, action, path, argument)
         except (SummaryError, OSError, ValueError) as error:
             print("release-summary: FAIL, case %s cannot be made: %s" % (name, error))
             failures += 1

@@ -76,22 +76,34 @@ gives the figures of the earlier records of these units.
 nextpnr ran pnr-lookup with 15 threads, since its make target gives no `--threads`. It used about two
 cores for the first half minute and one core after that, so each of these jobs holds two cores.
 
+## Line-rate logs
+
+A run of line_rate_min and line_rate_mix at 7a7b103, the commit that added them, had left its make
+output in the build folder of that work on this machine. The summary reads both. line_rate_min passes
+every bar of its figure lines (5,952,925 lookups a second against 0.999 of the 5,952,941 offered,
+worst 64-byte frame 1,003 ns, 102,062 operations a second, 0.0737% of clean keys reaching the exact
+table, 21.8 million SRAM accesses a second in each bank, every hold queue and request FIFO within its
+capacity). line_rate_mix fails on its own FAIL line and on the gap bar of the mix phase, where no
+port shrank its gap. Both tests also print the flood's `result aging` line, which is not part of the
+fixed interface, and the summary accepts it in its own form. The first log joined the good set and
+the second serves as a broken input.
+
 ## The summary's own check
 
 `make check-release-summary` (in `make test` through `CHECKS += release-summary`) runs the summary on
-tests/cases/release/good (21 items), which must pass, and on 68 broken copies, each of which must end with
+tests/cases/release/good (21 items), which must pass, and on 70 broken copies, each of which must end with
 `release: FAIL` and name its reason, with nothing on stderr. The broken copies cover a removed report,
 log, manifest and status, truncated logs, FAIL and ERROR lines, missing and reordered result lines,
 unparsed figures, every bar of the line-rate figure lines, a clock under its bar and one with an eased
 constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar, with a
 clock missing or with a hold violation, a second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
-a non-zero exit, a stale file, a dirty tree and a run cut short. It takes 9 s:
+a non-zero exit, a stale file, a dirty tree, a run cut short and the real line_rate_mix log above. It takes 9 s:
 
 ```
 release-summary: good set passes: release: PASS for the 21 items run, not a full release
 release-summary: clock-under-bar fails as it must (lookup_clk: 89.50 MHz against 90 MHz)
 release-summary: bit-routed-again fails as it must (routed seed 1: routed again)
-release-summary: 68 broken copies, 0 failures
+release-summary: 70 broken copies, 0 failures
 ```
 
 A crash of the summary prints its traceback and ends with `release: FAIL, the summary crashed` and
@@ -110,9 +122,10 @@ The full `make release` was not run, so the dry run's 229 min is a plan from ear
 measurement. Seeds 2 to 4, coverage and the netlist smoke test did not run through the scheduler,
 and their good-set logs are absent (tests/cases/release/README.md). The table of the planted crash
 was made with the good set of 16 items and 64 broken copies, before the units out of context joined it.
-The line-rate logs of the good set are written from the fixed interface of their figure lines, since
-those tests were not yet in the tree. The summary requires every line of that interface in every
-phase, with hold_queue, request_fifo and gap for each of the four ports and sram for both banks.
+The good set's line_rate_mix log is written from the fixed interface of the figure lines, because the
+only real one failed. The summary requires every line of that interface in every phase, with
+hold_queue, request_fifo and gap for each of the four ports and sram for both banks, as the run at
+7a7b103 prints them.
 The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. The memory
 shares are estimates except that of a top-level test, whose process held about 0.2 GiB. The summary
 fails a unit out of context on any hold violation in its nextpnr log, read with flow/report.py, which
