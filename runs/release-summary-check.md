@@ -91,13 +91,14 @@ the second serves as a broken input.
 ## The summary's own check
 
 `make check-release-summary` (in `make test` through `CHECKS += release-summary`) runs the summary on
-tests/cases/release/good (21 items), which must pass, and on 70 broken copies, each of which must end with
-`release: FAIL` and name its reason, with nothing on stderr. The broken copies cover a removed report,
-log, manifest and status, truncated logs, FAIL and ERROR lines, missing and reordered result lines,
-unparsed figures, every bar of the line-rate figure lines, a clock under its bar and one with an eased
-constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar, with a
-clock missing or with a hold violation, a second routing of seed 1, a slow Murphi model, a missed fault switch and a missed FIFO fault, a time-out,
-a non-zero exit, a stale file, a dirty tree, a run cut short and the real line_rate_mix log above. It takes 9 s:
+tests/cases/release/good (21 items), which must pass, and on 70 broken copies, each of which must end
+with `release: FAIL` and name its reason, with nothing on stderr. The broken copies cover a removed
+report, log, manifest and status, truncated logs, FAIL and ERROR lines, missing and reordered result
+lines, unparsed figures, every bar of the line-rate figure lines, a clock under its bar and one with an
+eased constraint, a hold violation, a crossing over its bound, a unit under its out-of-context bar, with
+a clock missing or with a hold violation, a second routing of seed 1, a slow Murphi model, a missed
+fault switch and a missed FIFO fault, a time-out, a non-zero exit, a stale file, a dirty tree, a run cut
+short and the real line_rate_mix log above. It takes 9 s:
 
 ```
 release-summary: good set passes: release: PASS for the 21 items run, not a full release
@@ -119,14 +120,13 @@ was seen to fail twice, each time on a copy of the checkout at 11529da made with
 ## Not run or not checked
 
 The full `make release` was not run, so the dry run's 229 min is a plan from earlier wall times, not a
-measurement. Seeds 2 to 4, coverage and the netlist smoke test did not run through the scheduler,
-and their good-set logs are absent (tests/cases/release/README.md). The table of the planted crash
-was made with the good set of 16 items and 64 broken copies, before the units out of context joined it.
-The good set's line_rate_mix log is written from the fixed interface of the figure lines, because the
-only real one failed. The summary requires every line of that interface in every phase, with
-hold_queue, request_fifo and gap for each of the four ports and sram for both banks, as the run at
-7a7b103 prints them.
-The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. The memory
-shares are estimates except that of a top-level test, whose process held about 0.2 GiB. The summary
-fails a unit out of context on any hold violation in its nextpnr log, read with flow/report.py, which
-is stricter than the make targets of pnr-lookup, pnr-sram and pnr-update. Every unit showed none.
+measurement. Seeds 2 to 4, coverage and the netlist smoke test did not run through the scheduler, and
+their good-set logs are absent (tests/cases/release/README.md). The table of the planted crash was made
+with the good set of 16 items and 64 broken copies, before the units out of context joined it. The good
+set's line_rate_mix log is written from the fixed interface of the figure lines, because the only real
+one failed. The summary requires every line of that interface in every phase, with hold_queue,
+request_fifo and gap for each of the four ports and sram for both banks, as the run at 7a7b103 prints
+them. The expected times of line_rate_min, line_rate_mix and the two drift tests are allowances. The
+memory shares are estimates except that of a top-level test, whose process held about 0.2 GiB. The
+summary fails a unit out of context on any hold violation in its nextpnr log, read with flow/report.py,
+which is stricter than the make targets of pnr-lookup, pnr-sram and pnr-update. Every unit showed none.
