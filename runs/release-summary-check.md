@@ -11,7 +11,7 @@ lists any file at the start, because a release needs a clean checkout.
 
 ## Dry run of the full release
 
-`make release-dry-run` at 0abb318 lists 57 jobs on 15 cores and 44 GiB: the testbench build, 37
+`make release-dry-run` at 9d1efad lists 57 jobs on 15 cores and 44 GiB: the testbench build, 37
 top-level tests, synthesis, seeds 1 to 4, the bitstream, six units out of context, coverage, the
 netlist smoke test, the four-state run, both Murphi runs, the studies and the FIFO proofs. It plans
 them with the expected times of the earlier runs (columns: cores, GiB, expected time, planned start,
