@@ -28,7 +28,7 @@ make test
 ```
 
 It runs every CI check (lint, unit and top-level testbenches, the C++ model's unit tests, the planted
-faults, synthesis of the whole design and packing for the device) and ends with a line
+faults, synthesis of the whole design, packing for the device and the release summary's own check) and ends with a line
 `N passed, N failed`. The checks run six at a time (`CHECK_JOBS`), and a check that shares a build
 with another waits for it (`CHECK_AFTER`). CI calls it through `.ci/run`, which installs what it needs. Other targets, run
 outside CI:
@@ -43,9 +43,16 @@ outside CI:
 | make formal-async-fifo | bounded formal checks of the crossing FIFO with sby |
 | make top-coverage | line coverage of the RTL under the top-level tests |
 | make synth | synthesizes the whole design |
-| make pnr SEED=n | places and routes the whole design on the real device and package |
+| make pnr SEED=n | places and routes the whole design on the real device and package, and runs the units out of context (`make pnr-top SEED=n` routes the whole design alone) |
 | make pnr-seeds | places and routes seeds 1 to 4 side by side |
 | make bit | packs the bitstream (stops while timing fails) |
+| make release | runs every full-size run of a release side by side (15 cores, about 4 h) and writes build/release/summary.md; fails on any miss |
+| make release-dry-run | lists the release's jobs with cores, memory, expected time, planned start and time-out |
+| make release-summary | summarizes the logs in build/release again |
+
+A release needs a clean checkout. It runs the studies into build/release/model-studies.md and leaves
+runs/model-studies.md alone. RELEASE_CORES and RELEASE_MEMORY_GIB (15 and 44) bound what it takes, and
+RELEASE_ONLY runs named jobs alone, which the summary marks as not a release.
 
 Build output goes to `build/`. On a development machine, make `build` a link to a cache folder so that
 results survive between checkouts. Stages are redone when the content of their inputs changes.
