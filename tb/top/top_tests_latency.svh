@@ -187,11 +187,7 @@
       if (placed && !dut.command_wr[b].write)
         worst_reads[b].push_back(worst_cycle);
       if (dut.return_rd_valid[b] && dut.return_rd_ready[b] && worst_reads[b].size() != 0) begin
-        index = int'(worst_cycle - worst_reads[b].pop_front());
-        if (worst_round_trip.exists(index))
-          worst_round_trip[index]++;
-        else
-          worst_round_trip[index] = 1;
+        histogram_add(worst_round_trip, int'(worst_cycle - worst_reads[b].pop_front()));
       end
 
       if (!dut.lookup.lookup_valid[b]) begin
@@ -216,10 +212,7 @@
         if (!dut.lookup.update_write[b])
           worst_update_read_groups[b]++;
         index = worst_last_group == 0 || worst_cycle - worst_last_group > 64 ? 65 : int'(worst_cycle - worst_last_group);
-        if (worst_group_gaps.exists(index))
-          worst_group_gaps[index]++;
-        else
-          worst_group_gaps[index] = 1;
+        histogram_add(worst_group_gaps, index);
         worst_last_group = worst_cycle;
       end
     end
@@ -429,9 +422,7 @@
 
   // Statistics over a set of probe latencies
   typedef struct {
-    int count;
-    longint unsigned worst;
-    longint unsigned sum;
+    latency_tally_t latency;
     int in_line;
     int update_filter;
     int update_bucket;
@@ -440,10 +431,7 @@
 
   function automatic void worst_add(ref worst_tally_t tally, input longint unsigned latency, input bit in_line,
                                     input bit update_filter, input bit update_bucket);
-    tally.count++;
-    tally.sum += latency;
-    if (latency > tally.worst)
-      tally.worst = latency;
+    latency_add(tally.latency, latency);
     tally.in_line += int'(in_line);
     tally.update_filter += int'(in_line && update_filter);
     tally.update_bucket += int'(in_line && update_bucket);
@@ -451,10 +439,10 @@
   endfunction
 
   function automatic string worst_tally_text(input worst_tally_t tally);
-    if (tally.count == 0)
+    if (tally.latency.count == 0)
       return "probes=0";
     return $sformatf("probes=%0d worst_ns=%0d mean_ns=%0d in_line=%0d update_filter=%0d update_bucket=%0d update_both=%0d",
-                     tally.count, tally.worst / NS, tally.sum / longint'(tally.count) / NS, tally.in_line,
+                     tally.latency.count, tally.latency.worst / NS, latency_mean(tally.latency) / NS, tally.in_line,
                      tally.update_filter, tally.update_bucket, tally.update_both);
   endfunction
 
@@ -566,11 +554,6 @@
     int update_filter_max;
     int update_bucket_max;
     int forwarded;
-    bit filter_hit;
-    bit drop;
-    int bad_lanes;
-    int bad_entries;
-    string histogram;
     string log_path;
     int log_file;
     require_lookup();
@@ -586,12 +569,7 @@
     long_frames = 1'b0;
 
     // Keys that hit the filter and pass
-    for (int i = 0; i < 64; i++) begin
-      key = clean_key(1'b0);
-      operation_keys.push_back(key);
-      bump_counters(key);
-      passing.push_back(key);
-    end
+    make_filter_hits(64, passing);
 
     // Full buckets for the update traffic
     expiry = (second_now + 200_000) & SECOND_MASK;
@@ -602,12 +580,7 @@
       movers.push_back(key);
     end
     load_tables();
-    foreach (passing[i]) begin
-      lookup_events(passing[i], second_now, filter_hit, drop, bad_lanes, bad_entries);
-      if (!filter_hit || drop)
-        fail($sformatf("%s should hit the filter and pass (hit %0d, drop %0d)", key_text(passing[i]), filter_hit,
-                       drop));
-    end
+    expect_filter_hits(passing, 1'b0);
     note($sformatf("%0d passing keys; %s has %0d full buckets in its search, %0d movers have full home buckets",
                    passing.size(), key_text(root), buckets, movers.size()));
 
@@ -716,15 +689,10 @@
     note($sformatf("result update groups bank A %0d (%0d bucket reads), bank B %0d (%0d bucket reads)",
                    worst_update_groups[0], worst_update_read_groups[0], worst_update_groups[1],
                    worst_update_read_groups[1]));
-    histogram = "";
-    foreach (worst_group_gaps[cycles])
-      histogram = {histogram, cycles > 64 ? $sformatf(" over 64:%0d", worst_group_gaps[cycles])
-                                          : $sformatf(" %0d:%0d", cycles, worst_group_gaps[cycles])};
-    note($sformatf("result update group spacing, start to start in either bank (L:groups)%s", histogram));
-    histogram = "";
-    foreach (worst_round_trip[cycles])
-      histogram = {histogram, $sformatf(" %0d:%0d", cycles, worst_round_trip[cycles])};
-    note($sformatf("result read round trip, placement to the word at the scheduler (L:reads)%s", histogram));
+    note($sformatf("result update group spacing, start to start in either bank (L:groups)%s",
+                   histogram_text(worst_group_gaps, 64)));
+    note($sformatf("result read round trip, placement to the word at the scheduler (L:reads)%s",
+                   histogram_text(worst_round_trip)));
 
     // Latency and waits of every probe
     log_file = 0;
@@ -793,10 +761,7 @@
       worst_add(all_probes, latency, in_line, update_filter, update_bucket);
       worst_add(by_offset[burst.offset_ps / 25000], latency, in_line, update_filter, update_bucket);
       worst_add(by_stagger[(k / positions) % 4], latency, in_line, update_filter, update_bucket);
-      if (lookup_histogram.exists(int'(record.decided - record.arrival)))
-        lookup_histogram[int'(record.decided - record.arrival)]++;
-      else
-        lookup_histogram[int'(record.decided - record.arrival)] = 1;
+      histogram_add(lookup_histogram, int'(record.decided - record.arrival));
       if (latency > worst) begin
         worst = latency;
         worst_burst = burst;
@@ -826,10 +791,7 @@
       note($sformatf("result stagger %0d ns %s", staggers[i] / 1000, worst_tally_text(by_stagger[i])));
     for (int i = 0; i < 4; i++)
       note($sformatf("result place %0d in line, every frame: %s", i + 1, worst_tally_text(by_order[i])));
-    histogram = "";
-    foreach (lookup_histogram[cycles])
-      histogram = {histogram, $sformatf(" %0d:%0d", cycles, lookup_histogram[cycles])};
-    note($sformatf("result probe lookup cycles, arrival to decision (L:probes)%s", histogram));
+    note($sformatf("result probe lookup cycles, arrival to decision (L:probes)%s", histogram_text(lookup_histogram)));
     note($sformatf("result probes %s", worst_tally_text(all_probes)));
     note($sformatf("result contention in_line=%0d update_filter=%0d update_bucket=%0d update_both=%0d scan_filter=%0d scan_bucket=%0d update_or_scan_both=%0d most_update_filter=%0d most_update_bucket=%0d",
                    all_probes.in_line, all_probes.update_filter, all_probes.update_bucket, all_probes.update_both,

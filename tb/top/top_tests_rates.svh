@@ -52,6 +52,146 @@
     if (sram_b_cke_n === 1'b0 && sram_b_ce_n === 1'b0 && sram_b_adv_ld_n === 1'b0 && sram_b_we_n === 1'b1)
       reads_at_pins[1]++;
 
+  // Every command at each bank's pins, reads and writes alike
+  longint unsigned accesses_at_pins[2] = '{default: 0};
+
+  always @(posedge sram_a_clk)
+    if (sram_a_cke_n === 1'b0 && sram_a_ce_n === 1'b0 && sram_a_adv_ld_n === 1'b0)
+      accesses_at_pins[0]++;
+
+  always @(posedge sram_b_clk)
+    if (sram_b_cke_n === 1'b0 && sram_b_ce_n === 1'b0 && sram_b_adv_ld_n === 1'b0)
+      accesses_at_pins[1]++;
+
+  // Keys that hit the filter and pass, counted into both banks and the model
+  task automatic make_filter_hits(input int count, output key_t keys[$]);
+    key_t key;
+    keys = {};
+    for (int i = 0; i < count; i++) begin
+      key = clean_key(1'b0);
+      operation_keys.push_back(key);
+      bump_counters(key);
+      keys.push_back(key);
+    end
+  endtask
+
+  // Require every key to hit the filter, and to drop or pass as wanted
+  function automatic void expect_filter_hits(input key_t keys[$], input bit drop_wanted);
+    bit filter_hit;
+    bit drop;
+    int bad_lanes;
+    int bad_entries;
+    foreach (keys[i]) begin
+      lookup_events(keys[i], second_now, filter_hit, drop, bad_lanes, bad_entries);
+      if (!filter_hit || drop != drop_wanted)
+        fail($sformatf("%s should %s (hit %0d, drop %0d)", key_text(keys[i]),
+                       drop_wanted ? "be confirmed" : "hit the filter and pass", filter_hit, drop));
+    end
+  endfunction
+
+  // Latency figures of a set of frames
+  typedef struct {
+    int count;
+    longint unsigned worst;
+    longint unsigned sum;
+    int above_target;
+  } latency_tally_t;
+
+  function automatic void latency_add(ref latency_tally_t tally, input longint unsigned latency);
+    tally.count++;
+    tally.sum += latency;
+    if (latency > tally.worst)
+      tally.worst = latency;
+    if (latency > LATENCY_TARGET)
+      tally.above_target++;
+  endfunction
+
+  function automatic longint unsigned latency_mean(input latency_tally_t tally);
+    return tally.count == 0 ? 0 : tally.sum / longint'(tally.count);
+  endfunction
+
+  // Histograms keyed by a count of cycles or bytes
+  function automatic void histogram_add(ref int histogram[int], input int value);
+    if (histogram.exists(value))
+      histogram[value]++;
+    else
+      histogram[value] = 1;
+  endfunction
+
+  // Print each bin as value:count, and bins above a ceiling as "over ceiling:count"
+  function automatic string histogram_text(ref int histogram[int], input int ceiling = 0);
+    string text;
+    text = "";
+    foreach (histogram[value])
+      text = {text, ceiling > 0 && value > ceiling ? $sformatf(" over %0d:%0d", ceiling, histogram[value])
+                                                   : $sformatf(" %0d:%0d", value, histogram[value])};
+    return text;
+  endfunction
+
+  // Expired entries just ahead of the aging scanner, placed in the model only
+  // A key whose bank A bucket is full lands in bank B, far from the scanner,
+  // so it is taken out again and the next bucket is tried. The caller copies
+  // the model's image into the banks afterwards.
+  task automatic plant_expired(input int count, output key_t expired[$], output int scan_index);
+    key_t key;
+    int bucket;
+    expired = {};
+    find_scanner(scan_index);
+    if (scan_index < 0)
+      scan_index = 0;
+    for (int i = 0; i < count; i++)
+      for (int step = 0; step < 40; step++) begin
+        bucket = (scan_index + 50 + 40 * i + step) & 20'h7FFFF;
+        key = key_in_bucket_a(bucket);
+        operation_keys.push_back(key);
+        if (shun_model_load_key(model, key.high, key.low, 1, second_now - 10) != ST_INSERTED)
+          break;
+        if (model_bucket(key) == bucket) begin
+          expired.push_back(key);
+          break;
+        end
+        void'(shun_model_age_delete(model, key.high, key.low, second_now));
+      end
+  endtask
+
+  // Bucket that holds a key's entry in the model's image, in either bank, or -1
+  // The scanner reads the same bucket of both banks together, and in full
+  // tables an entry often lies in its bank B bucket.
+  function automatic int model_bucket(input key_t key);
+    longint unsigned tag;
+    int bucket;
+    logic [35:0] word0;
+    logic [35:0] word1;
+    tag = key_tag(key);
+    for (int bank = 0; bank < 2; bank++) begin
+      bucket = bucket_of(key, bank);
+      for (int slot = 0; slot < 2; slot++) begin
+        word0 = 36'(shun_model_read_word(model, bank, entry_address(bucket, slot, 0)));
+        word1 = 36'(shun_model_read_word(model, bank, entry_address(bucket, slot, 1)));
+        if (word0[35] && ^{word0, word1} && {word0[34:0], word1[35:25]} == tag[45:0])
+          return bucket;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Expired entries behind the scanner must be gone, those ahead may remain
+  task automatic check_aging(input key_t expired[$]);
+    int scan_index;
+    int removed;
+    find_scanner(scan_index);
+    removed = 0;
+    foreach (expired[i])
+      if (!design_has_key(expired[i])) begin
+        void'(shun_model_age_delete(model, expired[i].high, expired[i].low, second_now));
+        removed++;
+      end else if (scan_index >= 0 && model_bucket(expired[i]) < scan_index) begin
+        fail($sformatf("%s in bucket %0d expired long ago and the scanner is at %0d, but it is still present",
+                       key_text(expired[i]), model_bucket(expired[i]), scan_index));
+      end
+    note($sformatf("result aging removed=%0d of %0d scanner_bucket=%0d", removed, expired.size(), scan_index));
+  endtask
+
   // A 30-byte IPv4 frame whose source field is its FCS
   // The parser takes bytes 26 to 29 by position, and in a 30-byte frame those
   // are the FCS. Bytes 22 to 25 (TTL, protocol and checksum of the IP header)
@@ -182,24 +322,14 @@
     key_t blocked[$];
     key_t passing[$];
     key_t expired[$];
-    key_t key;
     int scan_index;
     int flood_us;
     longint unsigned start;
     longint unsigned stop;
-    longint unsigned worst;
-    longint unsigned sum;
-    longint unsigned latency;
     logic [31:0] completed_before;
     logic [31:0] completed_after;
-    int forwarded;
-    int slower;
-    int removed;
+    latency_tally_t probes;
     real rate;
-    bit filter_hit;
-    bit drop;
-    int bad_lanes;
-    int bad_entries;
     bit settled;
     require_lookup();
     require_sram_controller();
@@ -210,33 +340,12 @@
     foreach (blocked_keys[i])
       if (!blocked_keys[i].high[0] && blocked.size() < 64)
         blocked.push_back(blocked_keys[i]);
-    for (int i = 0; i < 64; i++) begin
-      key = clean_key(1'b0);
-      operation_keys.push_back(key);
-      bump_counters(key);
-      passing.push_back(key);
-    end
-    foreach (passing[i]) begin
-      lookup_events(passing[i], second_now, filter_hit, drop, bad_lanes, bad_entries);
-      if (!filter_hit || drop)
-        fail($sformatf("%s should hit the filter and pass (hit %0d, drop %0d)", key_text(passing[i]), filter_hit, drop));
-    end
-    foreach (blocked[i]) begin
-      lookup_events(blocked[i], second_now, filter_hit, drop, bad_lanes, bad_entries);
-      if (!filter_hit || !drop)
-        fail($sformatf("%s should be confirmed (hit %0d, drop %0d)", key_text(blocked[i]), filter_hit, drop));
-    end
+    make_filter_hits(64, passing);
+    expect_filter_hits(passing, 1'b0);
+    expect_filter_hits(blocked, 1'b1);
 
     // Expired entries ahead of the aging scanner, loaded by backdoor
-    find_scanner(scan_index);
-    if (scan_index < 0)
-      scan_index = 0;
-    for (int i = 0; i < 60; i++) begin
-      key = key_in_bucket_a((scan_index + 50 + 40 * i) & 20'h7FFFF);
-      operation_keys.push_back(key);
-      if (shun_model_load_key(model, key.high, key.low, 1, second_now - 10) == ST_INSERTED)
-        expired.push_back(key);
-    end
+    plant_expired(60, expired, scan_index);
     load_tables();
     note($sformatf("%0d blocked and %0d passing keys, every one a filter hit; %0d expired entries ahead of the aging scanner at bucket %0d",
                    blocked.size(), passing.size(), expired.size(), scan_index));
@@ -287,32 +396,23 @@
       note($sformatf("result port=%0d requests=%0d request_fifo_max=%0d", p, request_in[p], request_level_max[p]));
 
     // Latency of the 64-byte probes, first bit in to first bit out
-    worst = 0;
-    sum = 0;
-    forwarded = 0;
-    slower = 0;
+    probes = '{default: 0};
     foreach (flood_probes[i]) begin
       if (flood_probes[i].state != FRAME_FORWARDED) begin
         fail($sformatf("%s was not forwarded", frame_text(flood_probes[i])));
         continue;
       end
-      latency = flood_probes[i].t_out - flood_probes[i].t_in;
-      forwarded++;
-      sum += latency;
-      if (latency > worst)
-        worst = latency;
-      if (latency > LATENCY_TARGET)
-        slower++;
+      latency_add(probes, flood_probes[i].t_out - flood_probes[i].t_in);
     end
-    if (forwarded == 0) begin
+    if (probes.count == 0) begin
       fail("no probe was forwarded");
     end else begin
-      note($sformatf("result latency_64 frames=%0d worst_ns=%0d mean_ns=%0d above_target=%0d", forwarded, worst / NS,
-                     sum / longint'(forwarded) / NS, slower));
-      if (worst > LATENCY_LIMIT || skewed("latency"))
-        fail($sformatf("a 64-byte probe took %0d ns, above the 2 us limit", worst / NS));
-      note($sformatf("64-byte probes: worst %0d ns, %s the 1.25 us target", worst / NS,
-                     worst <= LATENCY_TARGET ? "within" : "above"));
+      note($sformatf("result latency_64 frames=%0d worst_ns=%0d mean_ns=%0d above_target=%0d", probes.count,
+                     probes.worst / NS, latency_mean(probes) / NS, probes.above_target));
+      if (probes.worst > LATENCY_LIMIT || skewed("latency"))
+        fail($sformatf("a 64-byte probe took %0d ns, above the 2 us limit", probes.worst / NS));
+      note($sformatf("64-byte probes: worst %0d ns, %s the 1.25 us target", probes.worst / NS,
+                     probes.worst <= LATENCY_TARGET ? "within" : "above"));
     end
 
     // Operation rate reached through the pins
@@ -325,17 +425,7 @@
                    real'(request_in[0] + request_in[1] + request_in[2] + request_in[3]) / real'((stop - start) / US)));
 
     // Aging: expired entries behind the scanner are gone, those ahead are still there
-    find_scanner(scan_index);
-    removed = 0;
-    foreach (expired[i])
-      if (!design_has_key(expired[i])) begin
-        void'(shun_model_age_delete(model, expired[i].high, expired[i].low, second_now));
-        removed++;
-      end else if (scan_index >= 0 && bucket_of(expired[i], 0) < scan_index) begin
-        fail($sformatf("%s in bucket %0d expired long ago and the scanner is at %0d, but it is still present",
-                       key_text(expired[i]), bucket_of(expired[i], 0), scan_index));
-      end
-    note($sformatf("result aging removed=%0d of %0d scanner_bucket=%0d", removed, expired.size(), scan_index));
+    check_aging(expired);
     check_tables(1'b0, "after the flood");
   endtask
 
