@@ -5,7 +5,8 @@ TOP_TB_MODELS := tb/models/ecp5/BB.sv tb/models/ecp5/DCCA.sv tb/models/ecp5/EHXP
 	tb/models/zbt_sram.sv tb/models/mdio_phy.sv
 TOP_TB_BENCH := model/dpi/shun_model_dpi_pkg.sv tb/top/top_tb_pkg.sv tb/top/qspi_host.sv tb/top/top_tb.sv
 TOP_TB_INCLUDES := tb/top/top_checker.svh tb/top/top_host.svh tb/top/top_traffic.svh tb/top/top_tests.svh \
-	tb/top/top_tests_faults.svh tb/top/top_tests_stats.svh tb/top/top_tests_rates.svh tb/top/top_tests_latency.svh
+	tb/top/top_tests_faults.svh tb/top/top_tests_stats.svh tb/top/top_tests_rates.svh tb/top/top_tests_latency.svh \
+	tb/top/top_tests_line_rate.svh
 TOP_TB_CXX := tb/top/top_tb_dpi.cc
 TOP_TB_MODEL_CXX := model/src/hash.cc model/src/parser.cc model/src/model.cc model/dpi/shun_model_dpi.cc
 TOP_TB_MODEL_HEADERS := model/include/shun_model.h model/include/hash_matrices.h model/dpi/shun_model_dpi.h
@@ -23,7 +24,8 @@ TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_reje
 	link_drop_drain scanner_never_writes reset_between_bank_writes power_up_clear \
 	fail_open_pll_long fail_open_pll_short fail_open_lookup_clock fail_open_sram_clock fail_open_watchdog \
 	rx_clock_stop reset_smoke rebuild_full reset_during_move_locked reset_between_bank_writes_locked \
-	statistics registers entry_bit_flips runt_flood aging_stale latency_worst
+	statistics registers entry_bit_flips runt_flood aging_stale latency_worst \
+	line_rate_min line_rate_mix
 
 TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \
@@ -105,6 +107,13 @@ TOP_TB_LIMIT_aging_stale := 14400
 TOP_TB_ARGS_latency_worst := +timeout_us=12000
 TOP_TB_LIMIT_latency_worst := 1800
 
+# Line rate with 1.5 million keys: 10 ms of 64-byte frames, and 10 ms each of
+# 1,518-byte frames and the 64, 594 and 1,518-byte mix
+TOP_TB_ARGS_line_rate_min := +keys=1500000 +timeout_us=25000
+TOP_TB_LIMIT_line_rate_min := 14400
+TOP_TB_ARGS_line_rate_mix := +keys=1500000 +timeout_us=45000
+TOP_TB_LIMIT_line_rate_mix := 21600
+
 # Four-state run in Icarus: no control output may be unknown after reset
 .PHONY: top-xcheck
 top-xcheck:
@@ -117,10 +126,10 @@ top-xcheck:
 	@grep -q "^PASS top-xcheck" $(TOP_TB_BUILD)/xcheck.log
 
 # Line coverage of the RTL over the smoke and directed tests, outside CI
-# The real power-up clear, the full REBUILD and aging_stale are left out, because they run for
-# hours, and so are the runs with locked PLL phases, which need their plusarg.
+# The real power-up clear, the full REBUILD, aging_stale and the line-rate tests are left out,
+# because they run for hours, and so are the runs with locked PLL phases, which need their plusarg.
 TOP_TB_COVERAGE := $(TOP_TB_BUILD)/coverage
-TOP_TB_COVERAGE_TESTS := $(filter-out power_up_clear rebuild_full aging_stale %_locked,$(TOP_TB_TESTS))
+TOP_TB_COVERAGE_TESTS := $(filter-out power_up_clear rebuild_full aging_stale %_locked line_rate_%,$(TOP_TB_TESTS))
 
 $(TOP_TB_COVERAGE)/sim/Vtop_tb: $(TOP_TB_DEPENDS)
 	@mkdir -p $(TOP_TB_COVERAGE)

@@ -242,6 +242,7 @@ module top_tb;
 `include "top_tests_stats.svh"
 `include "top_tests_rates.svh"
 `include "top_tests_latency.svh"
+`include "top_tests_line_rate.svh"
 
   // Per-port PHY, sender and monitors
   for (genvar p = 0; p < 4; p++) begin : port

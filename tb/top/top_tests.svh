@@ -1547,6 +1547,7 @@
       "domain_reset_each": if (!$test$plusargs("second=")) initial_second = 5_000_000;
       "entry_bit_flips": if (!$test$plusargs("second=")) initial_second = 16_000_000;
       "runt_flood": if (!$test$plusargs("second=")) initial_second = 1000;
+      "line_rate_min", "line_rate_mix": if (!$test$plusargs("second=")) initial_second = 1000;
       default: ;
     endcase
     if (test_name != "power_up_clear" && test_name != "rebuild_full")
@@ -1590,6 +1591,8 @@
       "runt_flood": run_separate(4);
       "aging_stale": run_separate(5);
       "latency_worst": run_separate(6);
+      "line_rate_min": run_separate(50);
+      "line_rate_mix": run_separate(51);
 `endif
       default: fail($sformatf("no test named %s", test_name));
     endcase
