@@ -3,7 +3,6 @@
 `ifndef TOP_TB_NETLIST
   localparam int LINE_KEYS = 1_500_000;
   localparam int LINE_PHASE_US = 10_000;
-  localparam int LINE_BLOCKED_SHARE = 25;
   localparam int HOLD_QUEUE_WORDS = 2048;
   localparam int REQUEST_FIFO_WORDS = 17;
   localparam real SPEC_LOOKUPS_PER_SECOND = 5.95e6;
@@ -123,7 +122,7 @@
   int line_running = 0;
   Frame line_frames[$];
 
-  task automatic line_port(input int port, input int lengths[$]);
+  task automatic line_port(input int port, input int lengths[$], input int blocked_share);
     Frame frame;
     key_t key;
     int round[$];
@@ -137,7 +136,7 @@
         round = lengths;
         round.shuffle();
       end
-      if ($urandom_range(0, 99) < LINE_BLOCKED_SHARE)
+      if ($urandom_range(0, 99) < blocked_share)
         key = blocked_keys[$urandom_range(0, blocked_keys.size() - 1)];
       else
         key = clean_key($urandom_range(0, 2) == 0);
@@ -153,10 +152,15 @@
   // The models' offsets lengthen the period, so a fast clock takes the lower
   // figure, set against the oscillator's own offset and without wander.
   task automatic line_clocks;
+    int ppm;
     int fast_ppb;
     int slow_ppb;
-    fast_ppb = int'(((1.0 + real'(osc_ppb) * 1.0e-9) / (1.0 + 1.0e-4) - 1.0) * 1.0e9);
-    slow_ppb = int'(((1.0 + real'(osc_ppb) * 1.0e-9) / (1.0 - 1.0e-4) - 1.0) * 1.0e9);
+    if (!$value$plusargs("line_ppm=%d", ppm))
+      ppm = 100;
+    if (ppm != 100)
+      fail($sformatf("far ends %0d ppm apart from the oscillator instead of the 100 ppm that the figures need", ppm));
+    fast_ppb = int'(((1.0 + real'(osc_ppb) * 1.0e-9) / (1.0 + real'(ppm) * 1.0e-6) - 1.0) * 1.0e9);
+    slow_ppb = int'(((1.0 + real'(osc_ppb) * 1.0e-9) / (1.0 - real'(ppm) * 1.0e-6) - 1.0) * 1.0e9);
     port[0].phy.swing_ppb = 0;
     port[1].phy.swing_ppb = 0;
     port[2].phy.swing_ppb = 0;
@@ -191,7 +195,8 @@
   endtask
 
   // One phase of line-rate traffic with operations through the pins, and its figures
-  task automatic line_phase(input string phase, input int lengths[$], input int phase_us, input bit rate_bars);
+  task automatic line_phase(input string phase, input int lengths[$], input int blocked_share, input int phase_us,
+                            input bit rate_bars);
     Frame frame;
     longint unsigned start;
     longint unsigned stop;
@@ -245,16 +250,16 @@
     // Run the traffic and the operations
     note($sformatf("phase %s: %0d us of back-to-back frames of %s bytes on four ports, %0d%% blocked keys, an operation every 9.8 us",
                    phase, phase_us, lengths.size() == 1 ? $sformatf("%0d", lengths[0]) : "64, 594 and 1,518 (7:4:1)",
-                   LINE_BLOCKED_SHARE));
+                   blocked_share));
     wall_start = wall_seconds();
     line_watching = 1'b1;
     start = now_ps();
     line_stop = 1'b0;
     fork
-      line_port(0, lengths);
-      line_port(1, lengths);
-      line_port(2, lengths);
-      line_port(3, lengths);
+      line_port(0, lengths, blocked_share);
+      line_port(1, lengths, blocked_share);
+      line_port(2, lengths, blocked_share);
+      line_port(3, lengths, blocked_share);
     join_none
     flood_operations(start + longint'(phase_us) * US);
     line_stop = 1'b1;
@@ -387,7 +392,8 @@
       if (real'(accesses[b]) / (real'(stop - start) / 1.0e12) > SRAM_ACCESS_BUDGET || accesses[b] == 0
           || skewed("line_sram"))
         fail($sformatf("phase %s: bank %s took %0d accesses at its pins", phase, b == 0 ? "A" : "B", accesses[b]));
-    if (real'(accesses[0] + accesses[1]) / (real'(stop - start) / 1.0e12) > SRAM_ACCESS_BUDGET)
+    if (real'(accesses[0] + accesses[1]) / (real'(stop - start) / 1.0e12) > SRAM_ACCESS_BUDGET
+        || skewed("line_sram"))
       fail($sformatf("phase %s: both banks together took %0d accesses, above 210 million a second", phase,
                      accesses[0] + accesses[1]));
     for (int p = 0; p < 4; p++) begin
@@ -418,12 +424,14 @@
     require_sram_controller();
     line_setup(expired);
     lengths.push_back(64);
-    line_phase("min", lengths, line_phase_us(), 1'b1);
+    line_phase("min", lengths, 25, line_phase_us(), 1'b1);
     check_aging(expired);
     check_tables(1'b0, "after the line-rate run");
   endtask
 
   // line_rate_mix: 1,518-byte frames, then 64, 594 and 1,518 bytes in the ratio 7:4:1
+  // Every key is clean, so that each transmitter runs at its partner's receive
+  // rate. A dropped frame would leave its gap idle and hide the backlog.
   task automatic test_line_rate_mix;
     key_t expired[$];
     int lengths[$];
@@ -431,14 +439,14 @@
     require_sram_controller();
     line_setup(expired);
     lengths.push_back(1518);
-    line_phase("long", lengths, line_phase_us(), 1'b0);
+    line_phase("long", lengths, 0, line_phase_us(), 1'b0);
     lengths = {};
     for (int i = 0; i < 7; i++)
       lengths.push_back(64);
     for (int i = 0; i < 4; i++)
       lengths.push_back(594);
     lengths.push_back(1518);
-    line_phase("mix", lengths, line_phase_us(), 1'b0);
+    line_phase("mix", lengths, 0, line_phase_us(), 1'b0);
     check_aging(expired);
     check_tables(1'b0, "after the line-rate run");
   endtask
