@@ -270,6 +270,14 @@
     read_register(REG_OP_COMPLETED, completed_after);
     note($sformatf("phase %s: traffic stopped after %0d frames, draining", phase, line_frames.size()));
     drain_completions(200);
+
+    // Empty the hold queues before the final sweep
+    // drain_traffic allows 25 us after the last key, and a backlog at the gap
+    // watermark with a long frame behind it takes longer than that to leave.
+    for (int i = 0; i < 500 && (hold_level(0) + hold_level(1) + hold_level(2) + hold_level(3) != 0
+                                || send_queue[0].size() + send_queue[1].size() + send_queue[2].size()
+                                   + send_queue[3].size() != 0); i++)
+      #(US);
     drain_traffic();
     line_watching = 1'b0;
     seconds = wall_seconds() - wall_start;
