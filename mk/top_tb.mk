@@ -107,12 +107,12 @@ TOP_TB_LIMIT_aging_stale := 14400
 TOP_TB_ARGS_latency_worst := +timeout_us=12000
 TOP_TB_LIMIT_latency_worst := 1800
 
-# Line rate with 1.5 million keys: 10 ms of 64-byte frames, and 10 ms each of
-# 1,518-byte frames and the 64, 594 and 1,518-byte mix
+# Line rate with 1.5 million keys: 10 ms of 64-byte frames (about 10 min), and
+# 10 ms each of 1,518-byte frames and the 64, 594 and 1,518-byte mix (about 18 min)
 TOP_TB_ARGS_line_rate_min := +keys=1500000 +timeout_us=25000
-TOP_TB_LIMIT_line_rate_min := 14400
+TOP_TB_LIMIT_line_rate_min := 3600
 TOP_TB_ARGS_line_rate_mix := +keys=1500000 +timeout_us=45000
-TOP_TB_LIMIT_line_rate_mix := 21600
+TOP_TB_LIMIT_line_rate_mix := 7200
 
 # Four-state run in Icarus: no control output may be unknown after reset
 .PHONY: top-xcheck
