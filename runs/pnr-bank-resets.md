@@ -155,10 +155,16 @@ samples its bank's reset through its stop pair while the bank's FIFOs take the s
 asynchronously, as with the shared flop, and Verilator reports it now that each controller takes one
 bit of a vector.
 
+`make top-netlist-smoke TOP_TB_JOBS=2` at 0148425, whose RTL differs from ff5e141 only in comments,
+synthesized the design with the flow's script and ran the smoke test on the netlist (40 frames a
+port, 8 operations). It passed in 32 min of wall time, with 160 frames, none lost or cut, worst
+870 ns, and both banks equal to the model's image. The netlist holds both bank flops and the two
+shared stages by name.
+
 ## Not checked
 
-The other top-level tests, the long runs, coverage and the netlist smoke test were not run at
-ff5e141. The planted-fault check was not run. No check stops synthesis from merging the three reset
-flops if keep is lost. This run confirmed them in the netlist by hand. The worst sram_clk paths of
-seeds 2 to 4 at 958eb62 were not kept, so only their frequencies are compared. The external
-interfaces rest on doc/timing_budget.rst as before.
+The other top-level tests, the long runs and coverage were not run at ff5e141. The planted-fault
+check was not run. No check stops synthesis from merging the three reset flops if keep is lost. This
+run confirmed them in the netlist by hand. The worst sram_clk paths of seeds 2 to 4 at 958eb62 were
+not kept, so only their frequencies are compared. The external interfaces rest on
+doc/timing_budget.rst as before.
