@@ -95,8 +95,14 @@ TRELLIS_FF, against 22,710 and 19,165 at 958eb62, whose RTL is that of b59536b.
   pads. The slot is right only if the reset settles before the next edge, which the asynchronous
   clear of every other flop of the MAC also assumes. Out of context core_rst is a primary input, so
   the path is not timed there at all.
-- The whole design was not placed and routed on this change, so core_clk and the path from port_rst
-  to the pads are not yet timed in place.
+- The whole design did not route. `make pnr-top SEED=1 PNR_TIMEOUT=60m` at 2f9f0a7 placed the
+  design, but after 2,128 s of routing 17,643 arcs were still left at iteration 204,000, and the
+  run stopped at its 60-minute limit with no report (`pnr-s1: command failed with exit 124 after
+  3600 s`). The seeds of 958eb62 took 970 to 1,156 s in all (runs/pnr-unlock-sequence.md). The
+  machine was running four other routings at the same time, which slows the run but does not change
+  the router's iterations. Whether the change or the seed causes the stall was not found, so core_clk
+  and the path from port_rst to the pads are not timed in place. The estimates after placement were
+  108.19 MHz for osc_clk (core_clk), 63.80 MHz for lookup_clk and 142.15 MHz for sram_clk.
 - The netlist smoke test, coverage and the other named top-level tests were not run.
 - The top-level checker fails any frame whose preamble is not seven bytes, so a frame cut in its
   preamble at the top level would be reported as a bad preamble rather than as a cut. The unit
