@@ -113,6 +113,16 @@ last data word before it has read the trailer, and when any status bit is set it
 during that word so that the next hop discards the frame. A frame cut short by a reset also ends
 with TX_ER.
 
+When a reset of port p or a core reset cuts a frame that the transmit MAC of p is sending, the slot
+already loaded into the MAC's output register is still sent at the first edge inside the reset. A
+preamble byte after the first, the SFD, or a data or FCS byte that is not the frame's last goes out
+as an error slot, with TX_EN and TX_ER asserted and data 0. The frame's last byte, or the MAC's own
+error slot that ends an errored or over-long frame, is sent unchanged, so that frame leaves whole.
+A first preamble byte or a gap slot leaves the line idle. The line stays idle until the reset ends.
+The MAC then counts its inter-frame gap from zero, and the next frame starts at its own beginning,
+because the MAC's buffer and the hold queue's output register are cleared with the reset. A frame
+that ends with the substituted error slot is not counted as sent (doc/interface.rst, Statistics).
+
 Hold queue and transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -833,7 +843,8 @@ Reset of each domain
      - core reset, host command, link loss on port p (the PHY's link pin), rx_clk[p] stopped
        for 64 core_clk cycles
      - Resets rx_clk[p], the stream of port p (framer, parser, hashing, request and decision
-       FIFOs), the hold queue of frames from p and the transmit MAC of p. The lookup engine
+       FIFOs), the hold queue of frames from p and the transmit MAC of p, which ends a frame that
+       it was sending as Frame length and errors gives. The lookup engine
        flushes port p's lookups, which count as decided for the drain. The epoch of p steps by one
        when the reset ends, so a late decision never matches a new frame. The partner's transmit
        MAC ends a frame from p that it was sending with TX_ER, and the partner's frames for p are
@@ -850,9 +861,11 @@ Reset of each domain
    * - sram
      - core reset, PLL unlock, sram_clk stopped, host command
      - Always asserts the lookup reset too, because reads outstanding at the reset never return.
-       Each controller takes the reset only at a command boundary: a write whose address is out
-       is finished with its data, and then CE# stays high. The read words in capture are dropped.
-       Otherwise the effect is that of a lookup reset.
+       Each bank takes its own copy of the reset, and both copies and the one that holds the
+       lookup reset assert together and release at the same sram_clk edge
+       (doc/pins_and_clocks.rst, Resets). Each controller takes the reset only at a command
+       boundary: a write whose address is out is finished with its data, and then CE# stays high.
+       The read words in capture are dropped. Otherwise the effect is that of a lookup reset.
 
 Statistics are cleared by the core reset alone. A port reset, including one caused by a lost link,
 clears no host-visible counter, and events during the reset are counted, such as frames for the
@@ -966,11 +979,20 @@ raises request_hold and starts the lookup and SRAM sequences like any other caus
 resets are asserted together 2 core_clk cycles after the hold, at most 5 core_clk cycles (40 ns)
 after LOCK falls. sram_clk is gated at once (doc/pins_and_clocks.rst), so the SRAM side stops where
 it is and takes nothing until its reset. The lookup side runs on for those cycles on a clock from
-the unlocked PLL. Its divider still gives whole periods, and the lookup side meets 96.66 MHz or
-more on every routed seed (runs/pnr-unlock-sequence.md), 7.4% above its clock, so a small drift of
-the VCO in those cycles is absorbed. Whatever the lookup side does then is discarded by its reset and by the
-REBUILD that the reset requires. Both resets then last until the PLL has locked again, for at
-least their minimum length.
+the unlocked PLL. Its divider still gives whole periods, and the lookup side met 97.78 MHz or
+more on each of seeds 1 to 4 at ff5e141 (runs/pnr-bank-resets.md), 8.6% above its clock, so a
+small drift of the VCO in those cycles is absorbed. Whatever the lookup side does then is discarded
+by its reset and by the REBUILD that the reset requires. Both resets then last until the PLL has
+locked again, for at least their minimum length.
+
+The top-level tests fail_open_pll_long_drift and fail_open_pll_short_drift run the lookup side on a
+drifting clock. Their stand-in PLL keeps each output on its grid for two of its periods after LOCK
+falls and then gives random half periods of 1.5 to 6 ns with runts among them. In the long drop
+the lookup side took 3 drifting pulses before its reset, bypass followed 29 ns after the drop and
+both banks equalled the model's image afterwards (runs/pll-drift.md, testbench of 4906db7 on the
+RTL of b59536b). The one-cycle drop of the short test ends before any output drifts. Verilator has
+no setup or hold model, so these runs show no register torn by a runt, and the REBUILD after the
+drop is skipped by deposit.
 
 A clock that stops gives no notice either, but nothing is written in its domain while it is
 stopped. The reset controller holds the writers in the other domains before it resets the stopped
@@ -993,6 +1015,46 @@ second. At 90 MHz that is 15.1 cycles of lookup_clk per frame, taken as 15. A fr
 the shortest with a key, takes 8 + 30 + 12 = 50 bytes, or 400 ns per port and 100 ns across four
 ports. Such runts are invalid Ethernet frames, but a faulty or hostile source can send them at
 line rate, so the lookup side is sized for one lookup every 9 cycles, 10 million a second.
+
+The top-level test line_rate_min sends back-to-back 64-byte frames on all four ports for 10 ms,
+with 1.5 million keys in the tables and a quarter of the frames blocked. On the design of 958eb62,
+with the testbench of a71e9ed (runs/line-rate.md), it gave these figures:
+
+.. list-table:: Lookup rate at the top level (line_rate_min)
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Result
+     - Bar
+   * - lookups a second
+     - 5,952,925, one for each of 59,562 frames
+     - 5,952,941 offered
+   * - frames lost or cut, verdicts against the model
+     - 0, 0 and 0 mismatches
+     - 0
+   * - 64-byte latency
+     - worst 1,003 ns, mean 775 ns
+     - 2 us
+   * - operations through the pins
+     - 102,062 a second
+     - 100,000 a second
+   * - clean keys that reached the exact table
+     - 33 of 44,756 (0.0737%), the model the same
+     - 1%
+   * - accesses at the SRAM pins
+     - 21.7 million a second in bank A, 21.8 million in bank B
+     - 210 million a second for both
+   * - deepest hold queue, deepest request FIFO
+     - 17 words, 1 word
+     - 2,048 words, 17 words
+
+The far ends ran 100 ppm from the oscillator, not the 200 ppm for which the buffers are sized, and
+the tables were loaded by backdoor. The depths are those that the run reached, with no stall of
+the lookup side or a transmitter. The run with long and mixed frames, line_rate_mix, lost no frame
+and matched every verdict but missed its bar on gap shortening (runs/line-rate.md). The 30-byte
+rate is run by runt_flood, which made 9.60 lookups a microsecond, one every 9.4 lookup_clk
+cycles, on the design of b321479 (runs/runt-flood.md).
 
 SRAM access budget
 ~~~~~~~~~~~~~~~~~~
