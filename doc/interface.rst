@@ -290,10 +290,36 @@ below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and b
      - A frame from port p that the partner is sending when a reset of port p begins is ended
        with TX_ER, and the frames from port p still waiting in the partner's hold queue are
        discarded with the queue.
+   * - Own port reset
+     - A frame that port p is sending when a reset of port p or a core reset begins ends with
+       TX_ER, unless its last byte was already on its way to the pins (below).
    * - Bypass
      - A frame that arrives in bypass is sent without a lookup, even if bypass ends before it
        leaves. A frame that reaches the head of its queue while bypass lasts is sent without
        waiting for its decision, unless its decision is already in and is a drop.
+
+Take a reset of port p or a core reset that rises between the core_clk edge that loads slot n
+into the transmit MAC's output register and the next edge. Transfer n on port p's transmit pins is
+the one that the pads take at the first edge inside the reset, and the transfers before it are
+unchanged.
+
+.. list-table:: Transfer n when a reset cuts the transmitter
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Slot n was
+     - Transfer n on the pins
+   * - a preamble byte after the first, the SFD, or a data or FCS byte that is not the frame's
+       last
+     - TX_EN and TX_ER together: TX_CTL high on the rising edge and low on the falling edge,
+       TXD 0. The frame ends there.
+   * - the frame's last byte, or the error slot that ends an errored or over-long frame
+     - sent unchanged, so the frame leaves whole
+   * - the first preamble byte of a frame, or a gap slot
+     - idle
+
+Every transfer after n is idle until the reset ends. The inter-frame gap then counts from zero,
+and the next frame starts with its own preamble. No frame continues from the middle of the cut one.
 
 Host port
 ---------
@@ -921,8 +947,11 @@ The following rules settle the cases that the table below leaves open:
 * A frame longer than 2,048 bytes adds exactly 2,048 to RX_BYTES and counts in RX_TRUNCATED. Its FCS
   is discarded unchecked, so it never counts in RX_FCS_ERRORS. It counts in RX_ERRORS only when
   RX_ER was seen in its first 2,048 bytes.
-* A frame ended with TX_ER counts in TX_FRAMES, and every byte sent after its SFD, the error bytes
-  included, counts in TX_BYTES. A frame cut off by a reset of port p itself counts in neither.
+* A frame that the transmit MAC ends with TX_ER for its receive status or its length counts in
+  TX_FRAMES, and every byte sent after its SFD, the error bytes included, counts in TX_BYTES.
+* A frame that a reset of port p cuts with an error slot (Frames) counts in neither
+  TX_FRAMES nor TX_BYTES. A frame whose last byte was already loaded when the reset rose leaves
+  whole and counts as usual.
 * BYPASS_RELEASED counts the frames that were waiting for a lookup's decision when bypass started.
   A frame that arrives in bypass passes with a local decision and is not counted.
 * A frame for port p that reaches the head of its queue while port p is down is discarded at once
