@@ -290,12 +290,15 @@ is held, whatever its forwarding clock does, and the SRAM sees exactly the edges
 registers were given. A write whose address the SRAM has taken finishes its data cycle on the first
 edges after the clock returns, as the specification requires.
 
-The gate closes within one period of LOCK falling, and the sram_rst that the reset controller
-asserts at the same moment keeps read words captured across the pause from being returned. The
-gate holds back whatever the PLL outputs do after that first period, and whatever they do in the
-four periods after LOCK returns. It cannot hide a runt that the PLL makes in the period before the
-gate closes, so the design assumes that the PLL's outputs stay clean for two periods after LOCK
-falls. Their dividers run from the VCO, which keeps running while the loop is out of lock.
+The gate closes within one period of LOCK falling, and the bank's own reset flop (sram_bank_rst[b]),
+which the reset controller asserts at the same moment, keeps read words captured across the pause
+from being returned. The gate holds back whatever the PLL outputs do after that first period, and
+whatever they do in the four periods after LOCK returns. It cannot hide a runt that the PLL makes in
+the period before the gate closes, so the design assumes that the PLL's outputs stay clean for two
+periods after LOCK falls. Their dividers run from the VCO, which keeps running while the loop is out
+of lock. The top-level test fail_open_pll_long_drift gives the whole design such a PLL, with runts
+from two periods after LOCK falls, and no runt reached sram_clk or the SRAM clock pins
+(runs/pll-drift.md).
 
 The enable leaves its register on the falling edge and must settle at the buffer before the next
 rising edge. nextpnr does not time the DCCA's enable, so ``flow/route_delays.py`` records the routed
@@ -466,7 +469,7 @@ a level that lasts until it has been taken.
      - as for the requests
    * - lookup_clk
      - sram_clk
-     - lookup_rst into the write side of each return FIFO, beside sram_rst
+     - lookup_rst into the write side of each return FIFO, beside the bank's sram_bank_rst[b]
      - reset synchronizer of that FIFO side
      - 2
      - none needed
@@ -572,14 +575,16 @@ a level that lasts until it has been taken.
      - asynchronous catch (reset_sync of two stages), then a two-flop synchronizer
      - 1
      - none needed
-     - fail_open_pll_long, fail_open_pll_short
+     - fail_open_pll_long, fail_open_pll_short, and both again with a drifting PLL
+       (fail_open_pll_long_drift, fail_open_pll_short_drift)
    * - PLL LOCK
      - core_clk
      - the reset controller's copy, which holds the writers and stretches the resets
      - asynchronous catch, then a two-flop synchronizer
      - 1
      - none needed
-     - check-unit-top-resets, fail_open_pll_short
+     - check-unit-top-resets, fail_open_pll_short, fail_open_pll_short_drift,
+       fail_open_pll_long_drift
    * - rx_clk[p]
      - core_clk
      - receive clock beats for the reset controller
@@ -624,14 +629,16 @@ a level that lasts until it has been taken.
      - check-unit-top-resets, domain_reset_each
 
 The count of reset synchronizers is the 12 of the reset controller (the host reset pin, the core
-reset, four rx_clk and four stream resets, the SRAM reset and the lookup reset). Each crossing FIFO
-has its own pair as well, which the FIFO rows include, and the clock gate and the two lock catches
-have their own, which their rows include.
+reset, four rx_clk and four stream resets, the SRAM reset and the lookup reset). The SRAM
+synchronizer has two shared stages and ends in three flops, one for each bank and one for the
+lookup side (Resets), which count as one synchronizer because they release at the same edge. Each
+crossing FIFO has its own pair as well, which the FIFO rows include, and the clock gate and the two
+lock catches have their own, which their rows include.
 
 Two more samplers cross a reset but not a clock. The hold queue of each port samples its own port
-reset and its partner's through sync_bits in core_clk, and each SRAM controller passes sram_rst
-through two flops of sram_clk before it stops its issue path. Both take a reset that is asserted
-asynchronously in their own clock, so neither has a routed bound.
+reset and its partner's through sync_bits in core_clk, and each SRAM controller passes its bank's
+sram_bank_rst[b] through two flops of sram_clk before it stops its issue path. Both take a reset
+that is asserted asynchronously in their own clock, so neither has a routed bound.
 
 On seed 1 at 958eb62 the worst path of each pair stayed well inside these bounds, the largest being
 lookup_clk into sram_clk at 3.48 ns against 6.67 ns (runs/handoff-trial.md).
@@ -672,10 +679,15 @@ Each domain has its own reset, asserted asynchronously and released on its own c
        decision timeout
      - lookup engine, schedulers, update engine, the write side of both return FIFOs; in-flight
        lookups discarded, SRAM contents kept, the update engine's "tables cleared" flag kept
-   * - sram_rst
+   * - sram_bank_rst[b]
      - sram_clk
      - core_rst, CONTROL.SRAM_RESET, PLL unlock, sram_clk stopped
-     - both SRAM controllers, taken only at a command boundary
+     - the SRAM controller of bank b, taken only at a command boundary, and the sram_clk side of
+       bank b's command and return FIFOs
+   * - sram_rst
+     - sram_clk
+     - the same sources, at the same edges as sram_bank_rst[b]
+     - the input of the lookup reset synchronizer and the fault monitor's reset flag
 
 An SRAM-side reset always resets the lookup side as well, because reads in flight never return. A
 lost link resets only its own port, and the tables survive.
@@ -685,8 +697,28 @@ specification (Reset of each domain) in core_clk, once for each port, once for t
 once for the SRAM side. Each reset request is a core_clk flop that asserts the reset synchronizer of
 its domain, and a port's request asserts both its rx_clk and its stream synchronizer. A PLL unlock
 is caught in core_clk by a flop that LOCK sets asynchronously and is then one more cause of the
-lookup and SRAM sequences. sram_rst keeps the lookup side in reset until sram_clk has released it,
-so the lookup side never leaves reset before the SRAM side.
+lookup and SRAM sequences.
+
+The SRAM reset synchronizer has two stages shared by both banks and ends in three flops:
+sram_bank_rst[0] for bank A, sram_bank_rst[1] for bank B and sram_rst for the lookup reset and the
+fault monitor. Each is set asynchronously by the second stage and cleared at the next sram_clk edge
+after that stage falls. All three therefore assert together, even with sram_clk stopped, and
+release at the same edge, three sram_clk edges after the request ends. A bank's flop drives nothing
+outside its own bank, so the placer can move it toward that bank's pins on the right or top edge,
+and keep attributes stop synthesis from merging the three. sram_rst keeps the lookup side in reset
+until sram_clk has released it, so the lookup side never leaves reset before either bank. One
+synchronizer per bank was not used, because two synchronizers resolve their first stages
+separately and could release the banks one sram_clk cycle apart (runs/pnr-bank-resets.md).
+
+A reset of port p also reaches port p's RGMII transmit pads as data. While stream_rst[p]
+(port_rst[p] in shun_top) is asserted, the transmitter ORs the slot that its MAC had loaded into
+the pads' inputs through one LUT, so that a frame cut by the reset ends with TX_ER
+(doc/interface.rst, Frames). In the whole
+design this is a timed core_clk path from the flop of the port's reset synchronizer, but that flop
+asserts asynchronously, and nextpnr times neither the assertion nor its sum with the path to the
+pads. The substituted slot is right only if the synchronized reset settles before the next
+core_clk edge, which the asynchronous clear of the MAC's other flops already assumes. The path has
+not been timed in place, because the whole design at 2f9f0a7 did not route (runs/tx-reset-cut.md).
 
 The waits follow from the path that each hold takes to its writers:
 
