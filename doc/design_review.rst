@@ -59,15 +59,21 @@ be written" has no name in the test plan yet.
        Holding the decisions instead lets an old verdict release a new frame after the restart.
      - high
      - Crossing FIFOs reset as a whole, a reset port's lookups flushed and counted as decided,
-       a 4-bit port epoch in every decision, TX_ER on the partner's open frame.
+       a 4-bit port epoch in every decision, TX_ER on the partner's open frame. The port's own
+       transmitter ends a frame that the reset cuts with TX_ER as well (commits bf0ad78 and
+       2f9f0a7).
      - * tb/top link_drop_midtraffic
        * check-unit-port-rx port_reset_mid_frame and port_reset_core_first, check-unit-port-tx
          stream_reset_mid_frame and stale_and_late_decisions, each stream alone (pass at af8ff42)
        * check-lookup-smoke, flush of port 1 during a flood (pass at af8ff42)
        * make model-faults, REUSE_SLOT_ON_PORT_RESET and PORT_RESET_KEEPS_DRAIN caught in both
          models (af8ff42)
+       * tb/top link_drop_midtraffic_strict_cut and check-unit-port-tx own_reset_cuts_frame and
+         core_reset_cuts_frame, the own transmitter's cut (fail at b59536b, pass at 2f9f0a7 with
+         the checks of ee0c84b, runs/tx-reset-cut.md)
      - closed by tb/top link_drop_midtraffic and check-unit-port-tx at aecaedd, with the other
-       checks at af8ff42, whose sources are unchanged
+       checks at af8ff42, whose sources are unchanged. The own transmitter's cut is covered by
+       the strict_cut runs at 2f9f0a7
    * - R3
      - Key K expires, the scanner reads its bucket and queues a delete, the host refreshes K and
        is acknowledged, and the queued delete then removes K, so K passes.
@@ -212,6 +218,9 @@ be written" has no name in the test plan yet.
        * tb/top fail_open_pll_long, LOCK low for 30 us with operations running, sram_clk and both
          SRAM clock pins gated from 60 ns after the drop, and both banks equal to the model's
          image afterwards (passes at 64572f4)
+       * tb/top fail_open_pll_long_drift, the same with the PLL outputs drifting from two of
+         their periods after the drop, both banks equal to the model's image word for word
+         (pass with the testbench of 4906db7 on the RTL of b59536b, runs/pll-drift.md)
      - closed by make model at af8ff42, check-unit-lookup at d891503 and tb/top domain_reset_each,
        reset_between_bank_writes, reset_between_bank_writes_locked and fail_open_pll_long at
        64572f4
@@ -325,6 +334,10 @@ be written" has no name in the test plan yet.
          (runs/sram-io.md)
        * check-unit-top-resets, sram_clk stopped for 4 us and a PLL unlock of 1 us, each holding
          both resets until the clock or the lock returns (pass at a25f0b6, runs/resets.md)
+       * tb/top fail_open_pll_long_drift, the whole top with the PLL outputs drifting and making
+         runts from 13 ns after a 30 us drop: sram_clk and the SRAM clock pins low from 13 ns
+         until the drop ends, no runt on them (pass with the testbench of 4906db7 on the RTL of
+         b59536b, runs/pll-drift.md)
      - closed by check-sram-clock-gate, check-unit-sram-ctrl at 73b062b and check-unit-top-resets
        at a25f0b6. The gate assumes that the PLL's outputs stay clean for two periods after LOCK
        falls (doc/pins_and_clocks.rst, Clock gate). The top-level test of the gate is listed
@@ -579,7 +592,12 @@ be written" has no name in the test plan yet.
        * check-port-events: mac_tx_bytes_tb compares the MAC's frame and byte counts with its
          output through cut, errored and over-long frames and resets of the MAC, and
          port_events_tb the TX_BYTES events
-     - closed by top-test-statistics and check-port-events at 4f0c5ca (runs/top-tests-stats.md)
+       * check-unit-port-tx own_reset_cut_counts, TX_FRAMES and TX_BYTES over the 80 frames of
+         both sweeps of cuts by the transmitter's own reset, counting only those that left
+         whole (fails at b59536b and bf0ad78, passes at 2f9f0a7 with the checks of ee0c84b,
+         runs/tx-reset-cut.md)
+     - closed by top-test-statistics and check-port-events at 4f0c5ca (runs/top-tests-stats.md),
+       and for frames cut by the own reset by own_reset_cut_counts at 2f9f0a7
    * - I16
      - The lookup and the update engine take longer than the budgets' steps
        (runs/lookup-budgets.md). The worst lookup seen, 50 L at a round trip of 13 L, is 3 L above
@@ -653,6 +671,12 @@ be written" has no name in the test plan yet.
          which fails with +plant=transfer_in_reset (runs/top-fault-tests.md). The three LOCK
          tests check the sequence and fail on the controller of 4791900. None of them places its
          LOCK drop against a request, so only check-unit-top-resets shows words taken after a drop.
+       * tb/top fail_open_pll_long_drift and fail_open_pll_short_drift, the two LOCK tests with
+         the PLL outputs drifting from two of their periods after the drop. In the long drop the
+         lookup side took 3 drifting pulses before lookup_rst rose 37 ns after the drop, bypass
+         came 29 ns after it and both banks equalled the model's image. The one-cycle drop ends
+         before any output drifts (pass with the testbench of 4906db7 on the RTL of b59536b,
+         runs/pll-drift.md)
        * the lookup-side unit test builds its own crossings without the reset controller and
          still counts the lost requests
      - closed by check-unit-top-resets and check-top-units at 2409a6f and the top-level tests at
