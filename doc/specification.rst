@@ -979,8 +979,8 @@ raises request_hold and starts the lookup and SRAM sequences like any other caus
 resets are asserted together 2 core_clk cycles after the hold, at most 5 core_clk cycles (40 ns)
 after LOCK falls. sram_clk is gated at once (doc/pins_and_clocks.rst), so the SRAM side stops where
 it is and takes nothing until its reset. The lookup side runs on for those cycles on a clock from
-the unlocked PLL. Its divider still gives whole periods, and the lookup side met 97.78 MHz or
-more on each of seeds 1 to 4 at ff5e141 (runs/pnr-bank-resets.md), 8.6% above its clock, so a
+the unlocked PLL. Its divider still gives whole periods, and the lookup side met 99.27 MHz or
+more on each of seeds 1 to 4 at 5cb5e4f (runs/pnr-integrated-cut-and-bank-resets.md), 10% above its clock, so a
 small drift of the VCO in those cycles is absorbed. Whatever the lookup side does then is discarded
 by its reset and by the REBUILD that the reset requires. Both resets then last until the PLL has
 locked again, for at least their minimum length.
