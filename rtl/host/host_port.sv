@@ -136,6 +136,86 @@ module host_port
   assign write_word = {write_address, 2'b00};
   assign commit_word = {commit_address, 2'b00};
 
+  // Decode the write address a cycle ahead of write_valid
+  // The slave holds a word's address from its first nibble, seven SCLK
+  // periods before the word is complete, so each write strobe is one AND of
+  // two flops and no address compare sits in front of the register enables.
+  logic select_scratch;
+  logic select_control;
+  logic select_irq_enable;
+  logic select_watchdog_period;
+  logic select_watchdog_kick;
+  logic select_phy_control;
+  logic select_mdio_command;
+  logic select_key_low;
+  logic select_key_high;
+  logic select_key_ttl;
+  logic select_command;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      select_scratch <= 1'b0;
+      select_control <= 1'b0;
+      select_irq_enable <= 1'b0;
+      select_watchdog_period <= 1'b0;
+      select_watchdog_kick <= 1'b0;
+      select_phy_control <= 1'b0;
+      select_mdio_command <= 1'b0;
+      select_key_low <= 1'b0;
+      select_key_high <= 1'b0;
+      select_key_ttl <= 1'b0;
+      select_command <= 1'b0;
+    end else begin
+      select_scratch <= write_word == REG_SCRATCH;
+      select_control <= write_word == REG_CONTROL;
+      select_irq_enable <= write_word == REG_IRQ_ENABLE;
+      select_watchdog_period <= write_word == REG_WATCHDOG_PERIOD;
+      select_watchdog_kick <= write_word == REG_WATCHDOG_KICK;
+      select_phy_control <= write_word == REG_PHY_CONTROL;
+      select_mdio_command <= write_word == REG_MDIO_COMMAND;
+      select_key_low <= write_word == REG_OP_KEY_LOW;
+      select_key_high <= write_word == REG_OP_KEY_HIGH;
+      select_key_ttl <= write_word == REG_OP_KEY_TTL;
+      select_command <= write_word == REG_OP_COMMAND;
+    end
+  end
+
+  logic write_scratch;
+  logic write_control;
+  logic write_irq_enable;
+  logic write_watchdog_period;
+  logic write_watchdog_kick;
+  logic write_phy_control;
+  logic write_mdio_command;
+  logic write_key_low;
+  logic write_key_high;
+  logic write_key_ttl;
+  logic write_command;
+
+  assign write_scratch = write_valid && select_scratch;
+  assign write_control = write_valid && select_control;
+  assign write_irq_enable = write_valid && select_irq_enable;
+  assign write_watchdog_period = write_valid && select_watchdog_period;
+  assign write_watchdog_kick = write_valid && select_watchdog_kick;
+  assign write_phy_control = write_valid && select_phy_control;
+  assign write_mdio_command = write_valid && select_mdio_command;
+  assign write_key_low = write_valid && select_key_low;
+  assign write_key_high = write_valid && select_key_high;
+  assign write_key_ttl = write_valid && select_key_ttl;
+  assign write_command = write_valid && select_command;
+
+`ifndef SYNTHESIS
+  // Check that the decode saw the address of the word being written
+  logic [15:2] decoded_address;
+
+  always_ff @(posedge core_clk)
+    decoded_address <= write_address;
+
+  always @(posedge core_clk)
+    if (write_valid && decoded_address != write_address)
+      $error("host_port: write address changed in the cycle before write_valid");
+`endif
+
   // Command FIFO
   localparam int COMMAND_DEPTH = 1 << COMMAND_DEPTH_LOG2;
 
@@ -187,7 +267,7 @@ module host_port
       command_write <= 1'b0;
       command_stored <= 1'b0;
     end else begin
-      command_write <= write_valid && write_word == REG_OP_COMMAND;
+      command_write <= write_command;
       command_stored <= command_push;
     end
   end
@@ -338,7 +418,7 @@ module host_port
   logic [6:0] microsecond_count;
   logic watchdog_reload;
 
-  assign watchdog_reload = (write_valid && write_word == REG_WATCHDOG_KICK) || (write_valid && write_word == REG_WATCHDOG_PERIOD);
+  assign watchdog_reload = write_watchdog_kick || write_watchdog_period;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -346,10 +426,10 @@ module host_port
       watchdog_remaining <= WATCHDOG_PERIOD_RESET;
       microsecond_count <= '0;
     end else begin
-      if ((write_valid && write_word == REG_WATCHDOG_PERIOD))
+      if (write_watchdog_period)
         watchdog_period <= write_data[23:0];
       if (watchdog_reload) begin
-        watchdog_remaining <= (write_valid && write_word == REG_WATCHDOG_PERIOD) ? write_data[23:0] : watchdog_period;
+        watchdog_remaining <= write_watchdog_period ? write_data[23:0] : watchdog_period;
         microsecond_count <= '0;
       end else if (microsecond_count == 7'(CORE_CYCLES_PER_US - 1)) begin
         microsecond_count <= '0;
@@ -406,13 +486,13 @@ module host_port
       fault_clear <= 1'b0;
       enforce_enable <= 1'b0;
       enforce_disable <= 1'b0;
-      if ((write_valid && write_word == REG_SCRATCH))
+      if (write_scratch)
         scratch <= write_data;
-      if ((write_valid && write_word == REG_IRQ_ENABLE))
+      if (write_irq_enable)
         irq_enable <= write_data[3:0];
-      if ((write_valid && write_word == REG_PHY_CONTROL))
+      if (write_phy_control)
         phy_reset <= write_data[3:0];
-      if ((write_valid && write_word == REG_CONTROL)) begin
+      if (write_control) begin
         enforce_enable <= write_data[0] && !write_data[1] && !rebuild_needed;
         enforce_disable <= write_data[1];
         fault_clear <= write_data[2];
@@ -437,15 +517,15 @@ module host_port
       completed_count <= '0;
       dropped_count <= '0;
     end else begin
-      if ((write_valid && write_word == REG_OP_KEY_LOW))
+      if (write_key_low)
         staged_key[31:0] <= write_data;
-      if ((write_valid && write_word == REG_OP_KEY_HIGH))
+      if (write_key_high)
         staged_key[63:32] <= write_data;
-      if ((write_valid && write_word == REG_OP_KEY_TTL)) begin
+      if (write_key_ttl) begin
         staged_key[64] <= write_data[31];
         staged_ttl <= write_data[23:0];
       end
-      if ((write_valid && write_word == REG_OP_COMMAND))
+      if (write_command)
         staged_command <= write_data[19:0];
       if (command_write) begin
         if (command_full)
@@ -486,7 +566,7 @@ module host_port
       if (!mdio_busy) begin
         mdc <= 1'b0;
         mdio_oe <= 1'b0;
-        if ((write_valid && write_word == REG_MDIO_COMMAND)) begin
+        if (write_mdio_command) begin
           mdio_busy <= 1'b1;
           mdio_phase <= '0;
           mdio_bit <= '0;
@@ -625,8 +705,12 @@ module host_port
   assign irq_status = {!mdio_busy, command_idle && !in_flight, |fault_cause, !status_empty};
 
   // Gather the register words
+  localparam int READ_GROUPS = 4;
+  localparam int GROUP_WORDS = (REGISTER_WORDS + READ_GROUPS - 1) / READ_GROUPS;
+
   logic [REGISTER_WORDS-1:0][31:0] register_word;
-  logic [31:0] register_read;
+  logic [READ_GROUPS-1:0][31:0] register_read;
+  logic [READ_GROUPS-1:0][31:0] register_part;
   logic [31:0] register_value;
   logic register_ready;
 
@@ -666,14 +750,23 @@ module host_port
   end
 
   // Select the fetched word, or the high half of a counter
-  // The register value is taken a cycle after the fetch and sent a cycle
-  // later, well inside the dummy and nibble time before the host samples it.
+  // Each group of words is selected into a register of its own a cycle after
+  // the fetch, and the groups are ORed as the word is loaded into read_data a
+  // cycle later. The read takes the same two cycles as with one wide mux.
   always_comb begin
     register_read = '0;
     for (int i = 0; i < REGISTER_WORDS; i++)
-      register_read |= read_select[i] ? register_word[i] : 32'd0;
+      register_read[i / GROUP_WORDS] |= read_select[i] ? register_word[i] : 32'd0;
     if (in_statistics)
-      register_read |= (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
+      register_read[READ_GROUPS - 1] |=
+        (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
+  end
+
+  // Merge the groups
+  always_comb begin
+    register_value = '0;
+    for (int g = 0; g < READ_GROUPS; g++)
+      register_value |= register_part[g];
   end
 
   // Decode the committed word
@@ -701,7 +794,7 @@ module host_port
       statistics_low_before <= 1'b0;
       head_before <= 1'b0;
       register_ready <= 1'b0;
-      register_value <= '0;
+      register_part <= '0;
     end else begin
       read_valid <= 1'b0;
 
@@ -728,7 +821,7 @@ module host_port
       end
 
       register_ready <= read_request && !stats_request;
-      register_value <= register_read;
+      register_part <= register_read;
 
       if (read_request) begin
         timestamp_low_before <= read_select[word_index(REG_TIMESTAMP_LOW)];

@@ -147,13 +147,15 @@ module qspi_slave
               end
             end
 
+            // Present a word's address from its first nibble on, so the
+            // host port can decode it ahead of write_valid
             WRITE: begin
               shift_in <= {shift_in[23:0], io_sample};
               nibble_count <= nibble_count + 1'b1;
+              write_address <= word_address;
               if (nibble_count == 4'd7) begin
                 nibble_count <= '0;
                 write_valid <= 1'b1;
-                write_address <= word_address;
                 write_data <= {shift_in, io_sample};
                 word_address <= word_address + 1'b1;
               end
