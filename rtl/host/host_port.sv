@@ -129,17 +129,46 @@ module host_port
     end
   end
 
-  // Decode word addresses
-  logic [15:0] write_word;
+  // Decode word addresses two cycles ahead of their strobes
+  // The slave holds the address of a write word from its first nibble and
+  // that of a read word from its first rising edge, seven SCLK periods before
+  // write_valid or read_commit, so every strobe is one AND of two flops. The
+  // first stage splits the address into a page flag and a word index, which
+  // keeps the compares of both stages to two LUT levels.
   logic [15:0] commit_word;
+  logic [15:0] commit_offset;
 
-  assign write_word = {write_address, 2'b00};
   assign commit_word = {commit_address, 2'b00};
+  assign commit_offset = commit_word - REG_STATISTICS;
 
-  // Decode the write address a cycle ahead of write_valid
-  // The slave holds a word's address from its first nibble, seven SCLK
-  // periods before the word is complete, so each write strobe is one AND of
-  // two flops and no address compare sits in front of the register enables.
+  function automatic logic page_hit(input logic page_zero, input logic [6:2] index,
+                                    input logic [15:0] register);
+    return page_zero && register[15:7] == '0 && {index, 2'b00} == register[6:0];
+  endfunction
+
+  logic write_page_zero;
+  logic [6:2] write_index;
+  logic commit_page_zero;
+  logic [6:2] commit_index;
+  logic commit_statistics_next;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      write_page_zero <= 1'b0;
+      write_index <= '0;
+      commit_page_zero <= 1'b0;
+      commit_index <= '0;
+      commit_statistics_next <= 1'b0;
+    end else begin
+      write_page_zero <= write_address[15:7] == '0;
+      write_index <= write_address[6:2];
+      commit_page_zero <= commit_word[15:7] == '0;
+      commit_index <= commit_word[6:2];
+      commit_statistics_next <= commit_word >= REG_STATISTICS && commit_offset < 16'(8 * STAT_COUNT)
+                             && !commit_word[2];
+    end
+  end
+
   logic select_scratch;
   logic select_control;
   logic select_irq_enable;
@@ -151,6 +180,9 @@ module host_port
   logic select_key_high;
   logic select_key_ttl;
   logic select_command;
+  logic commit_timestamp_low;
+  logic commit_statistics_low;
+  logic commit_status_head;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -165,18 +197,24 @@ module host_port
       select_key_high <= 1'b0;
       select_key_ttl <= 1'b0;
       select_command <= 1'b0;
+      commit_timestamp_low <= 1'b0;
+      commit_statistics_low <= 1'b0;
+      commit_status_head <= 1'b0;
     end else begin
-      select_scratch <= write_word == REG_SCRATCH;
-      select_control <= write_word == REG_CONTROL;
-      select_irq_enable <= write_word == REG_IRQ_ENABLE;
-      select_watchdog_period <= write_word == REG_WATCHDOG_PERIOD;
-      select_watchdog_kick <= write_word == REG_WATCHDOG_KICK;
-      select_phy_control <= write_word == REG_PHY_CONTROL;
-      select_mdio_command <= write_word == REG_MDIO_COMMAND;
-      select_key_low <= write_word == REG_OP_KEY_LOW;
-      select_key_high <= write_word == REG_OP_KEY_HIGH;
-      select_key_ttl <= write_word == REG_OP_KEY_TTL;
-      select_command <= write_word == REG_OP_COMMAND;
+      select_scratch <= page_hit(write_page_zero, write_index, REG_SCRATCH);
+      select_control <= page_hit(write_page_zero, write_index, REG_CONTROL);
+      select_irq_enable <= page_hit(write_page_zero, write_index, REG_IRQ_ENABLE);
+      select_watchdog_period <= page_hit(write_page_zero, write_index, REG_WATCHDOG_PERIOD);
+      select_watchdog_kick <= page_hit(write_page_zero, write_index, REG_WATCHDOG_KICK);
+      select_phy_control <= page_hit(write_page_zero, write_index, REG_PHY_CONTROL);
+      select_mdio_command <= page_hit(write_page_zero, write_index, REG_MDIO_COMMAND);
+      select_key_low <= page_hit(write_page_zero, write_index, REG_OP_KEY_LOW);
+      select_key_high <= page_hit(write_page_zero, write_index, REG_OP_KEY_HIGH);
+      select_key_ttl <= page_hit(write_page_zero, write_index, REG_OP_KEY_TTL);
+      select_command <= page_hit(write_page_zero, write_index, REG_OP_COMMAND);
+      commit_timestamp_low <= page_hit(commit_page_zero, commit_index, REG_TIMESTAMP_LOW);
+      commit_statistics_low <= commit_statistics_next;
+      commit_status_head <= page_hit(commit_page_zero, commit_index, REG_STATUS_HEAD);
     end
   end
 
@@ -205,15 +243,21 @@ module host_port
   assign write_command = write_valid && select_command;
 
 `ifndef SYNTHESIS
-  // Check that the decode saw the address of the word being written
-  logic [15:2] decoded_address;
+  // Check that both stages saw the address of the word being written or committed
+  logic [1:0][15:2] write_address_before;
+  logic [1:0][15:2] commit_address_before;
 
-  always_ff @(posedge core_clk)
-    decoded_address <= write_address;
+  always_ff @(posedge core_clk) begin
+    write_address_before <= {write_address_before[0], write_address};
+    commit_address_before <= {commit_address_before[0], commit_address};
+  end
 
-  always @(posedge core_clk)
-    if (write_valid && decoded_address != write_address)
-      $error("host_port: write address changed in the cycle before write_valid");
+  always @(posedge core_clk) begin
+    if (write_valid && write_address_before != {2{write_address}})
+      $error("host_port: write address changed in the two cycles before write_valid");
+    if (read_commit && commit_address_before != {2{commit_address}})
+      $error("host_port: commit address changed in the two cycles before read_commit");
+  end
 `endif
 
   // Command FIFO
@@ -769,14 +813,8 @@ module host_port
       register_value |= register_part[g];
   end
 
-  // Decode the committed word
-  logic [15:0] commit_offset;
-  logic commit_statistics_low;
-
-  assign commit_offset = commit_word - REG_STATISTICS;
-  assign commit_statistics_low = commit_word >= REG_STATISTICS && commit_offset < 16'(8 * STAT_COUNT)
-                              && !commit_word[2];
-  assign status_pop = read_commit && commit_word == REG_STATUS_HEAD && head_fetched;
+  // Pop the status head once the host has sampled it
+  assign status_pop = read_commit && commit_status_head && head_fetched;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -800,11 +838,11 @@ module host_port
 
       // Commit the captures of a sampled word
       if (read_commit) begin
-        if (commit_word == REG_TIMESTAMP_LOW)
+        if (commit_timestamp_low)
           timestamp_high <= timestamp_high_next;
         if (commit_statistics_low)
           statistics_high <= statistics_high_next;
-        if (commit_word == REG_STATUS_HEAD)
+        if (commit_status_head)
           detail_hold <= detail_next;
       end
 

@@ -174,10 +174,10 @@ module qspi_slave
             // Commit a word once the host has sampled its last nibble
             READ: begin
               rise_count <= rise_count + 1'b1;
+              commit_address <= word_address;
               if (rise_count == 4'd7) begin
                 rise_count <= '0;
                 read_commit <= 1'b1;
-                commit_address <= word_address;
                 word_address <= word_address + 1'b1;
               end
             end
