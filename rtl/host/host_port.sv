@@ -133,8 +133,8 @@ module host_port
   // The slave holds the address of a write word from its first nibble and
   // that of a read word from its first rising edge, seven SCLK periods before
   // write_valid or read_commit, so every strobe is one AND of two flops. The
-  // first stage splits the address into a page flag and a word index, which
-  // keeps the compares of both stages to two LUT levels.
+  // first stage splits the address into a page flag and a word index, so the
+  // second compares six bits.
   logic [15:0] commit_word;
   logic [15:0] commit_offset;
 

@@ -171,7 +171,8 @@ module qspi_slave
               end
             end
 
-            // Commit a word once the host has sampled its last nibble
+            // Present a word's address from its first rising edge, and commit
+            // the word once the host has sampled its last nibble
             READ: begin
               rise_count <= rise_count + 1'b1;
               commit_address <= word_address;
