@@ -129,12 +129,136 @@ module host_port
     end
   end
 
-  // Decode word addresses
-  logic [15:0] write_word;
+  // Decode word addresses two cycles ahead of their strobes
+  // The slave holds the address of a write word from its first nibble and
+  // that of a read word from its first rising edge, seven SCLK periods before
+  // write_valid or read_commit, so every strobe is one AND of two flops. The
+  // first stage splits the address into a page flag and a word index, so the
+  // second compares six bits.
   logic [15:0] commit_word;
+  logic [15:0] commit_offset;
 
-  assign write_word = {write_address, 2'b00};
   assign commit_word = {commit_address, 2'b00};
+  assign commit_offset = commit_word - REG_STATISTICS;
+
+  function automatic logic page_hit(input logic page_zero, input logic [6:2] index,
+                                    input logic [15:0] register);
+    return page_zero && register[15:7] == '0 && {index, 2'b00} == register[6:0];
+  endfunction
+
+  logic write_page_zero;
+  logic [6:2] write_index;
+  logic commit_page_zero;
+  logic [6:2] commit_index;
+  logic commit_statistics_next;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      write_page_zero <= 1'b0;
+      write_index <= '0;
+      commit_page_zero <= 1'b0;
+      commit_index <= '0;
+      commit_statistics_next <= 1'b0;
+    end else begin
+      write_page_zero <= write_address[15:7] == '0;
+      write_index <= write_address[6:2];
+      commit_page_zero <= commit_word[15:7] == '0;
+      commit_index <= commit_word[6:2];
+      commit_statistics_next <= commit_word >= REG_STATISTICS && commit_offset < 16'(8 * STAT_COUNT)
+                             && !commit_word[2];
+    end
+  end
+
+  logic select_scratch;
+  logic select_control;
+  logic select_irq_enable;
+  logic select_watchdog_period;
+  logic select_watchdog_kick;
+  logic select_phy_control;
+  logic select_mdio_command;
+  logic select_key_low;
+  logic select_key_high;
+  logic select_key_ttl;
+  logic select_command;
+  logic commit_timestamp_low;
+  logic commit_statistics_low;
+  logic commit_status_head;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      select_scratch <= 1'b0;
+      select_control <= 1'b0;
+      select_irq_enable <= 1'b0;
+      select_watchdog_period <= 1'b0;
+      select_watchdog_kick <= 1'b0;
+      select_phy_control <= 1'b0;
+      select_mdio_command <= 1'b0;
+      select_key_low <= 1'b0;
+      select_key_high <= 1'b0;
+      select_key_ttl <= 1'b0;
+      select_command <= 1'b0;
+      commit_timestamp_low <= 1'b0;
+      commit_statistics_low <= 1'b0;
+      commit_status_head <= 1'b0;
+    end else begin
+      select_scratch <= page_hit(write_page_zero, write_index, REG_SCRATCH);
+      select_control <= page_hit(write_page_zero, write_index, REG_CONTROL);
+      select_irq_enable <= page_hit(write_page_zero, write_index, REG_IRQ_ENABLE);
+      select_watchdog_period <= page_hit(write_page_zero, write_index, REG_WATCHDOG_PERIOD);
+      select_watchdog_kick <= page_hit(write_page_zero, write_index, REG_WATCHDOG_KICK);
+      select_phy_control <= page_hit(write_page_zero, write_index, REG_PHY_CONTROL);
+      select_mdio_command <= page_hit(write_page_zero, write_index, REG_MDIO_COMMAND);
+      select_key_low <= page_hit(write_page_zero, write_index, REG_OP_KEY_LOW);
+      select_key_high <= page_hit(write_page_zero, write_index, REG_OP_KEY_HIGH);
+      select_key_ttl <= page_hit(write_page_zero, write_index, REG_OP_KEY_TTL);
+      select_command <= page_hit(write_page_zero, write_index, REG_OP_COMMAND);
+      commit_timestamp_low <= page_hit(commit_page_zero, commit_index, REG_TIMESTAMP_LOW);
+      commit_statistics_low <= commit_statistics_next;
+      commit_status_head <= page_hit(commit_page_zero, commit_index, REG_STATUS_HEAD);
+    end
+  end
+
+  logic write_scratch;
+  logic write_control;
+  logic write_irq_enable;
+  logic write_watchdog_period;
+  logic write_watchdog_kick;
+  logic write_phy_control;
+  logic write_mdio_command;
+  logic write_key_low;
+  logic write_key_high;
+  logic write_key_ttl;
+  logic write_command;
+
+  assign write_scratch = write_valid && select_scratch;
+  assign write_control = write_valid && select_control;
+  assign write_irq_enable = write_valid && select_irq_enable;
+  assign write_watchdog_period = write_valid && select_watchdog_period;
+  assign write_watchdog_kick = write_valid && select_watchdog_kick;
+  assign write_phy_control = write_valid && select_phy_control;
+  assign write_mdio_command = write_valid && select_mdio_command;
+  assign write_key_low = write_valid && select_key_low;
+  assign write_key_high = write_valid && select_key_high;
+  assign write_key_ttl = write_valid && select_key_ttl;
+  assign write_command = write_valid && select_command;
+
+`ifndef SYNTHESIS
+  // Check that both stages saw the address of the word being written or committed
+  logic [1:0][15:2] write_address_before;
+  logic [1:0][15:2] commit_address_before;
+
+  always_ff @(posedge core_clk) begin
+    write_address_before <= {write_address_before[0], write_address};
+    commit_address_before <= {commit_address_before[0], commit_address};
+  end
+
+  always @(posedge core_clk) begin
+    if (write_valid && write_address_before != {2{write_address}})
+      $error("host_port: write address changed in the two cycles before write_valid");
+    if (read_commit && commit_address_before != {2{commit_address}})
+      $error("host_port: commit address changed in the two cycles before read_commit");
+  end
+`endif
 
   // Command FIFO
   localparam int COMMAND_DEPTH = 1 << COMMAND_DEPTH_LOG2;
@@ -187,7 +311,7 @@ module host_port
       command_write <= 1'b0;
       command_stored <= 1'b0;
     end else begin
-      command_write <= write_valid && write_word == REG_OP_COMMAND;
+      command_write <= write_command;
       command_stored <= command_push;
     end
   end
@@ -338,7 +462,7 @@ module host_port
   logic [6:0] microsecond_count;
   logic watchdog_reload;
 
-  assign watchdog_reload = (write_valid && write_word == REG_WATCHDOG_KICK) || (write_valid && write_word == REG_WATCHDOG_PERIOD);
+  assign watchdog_reload = write_watchdog_kick || write_watchdog_period;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -346,10 +470,10 @@ module host_port
       watchdog_remaining <= WATCHDOG_PERIOD_RESET;
       microsecond_count <= '0;
     end else begin
-      if ((write_valid && write_word == REG_WATCHDOG_PERIOD))
+      if (write_watchdog_period)
         watchdog_period <= write_data[23:0];
       if (watchdog_reload) begin
-        watchdog_remaining <= (write_valid && write_word == REG_WATCHDOG_PERIOD) ? write_data[23:0] : watchdog_period;
+        watchdog_remaining <= write_watchdog_period ? write_data[23:0] : watchdog_period;
         microsecond_count <= '0;
       end else if (microsecond_count == 7'(CORE_CYCLES_PER_US - 1)) begin
         microsecond_count <= '0;
@@ -406,13 +530,13 @@ module host_port
       fault_clear <= 1'b0;
       enforce_enable <= 1'b0;
       enforce_disable <= 1'b0;
-      if ((write_valid && write_word == REG_SCRATCH))
+      if (write_scratch)
         scratch <= write_data;
-      if ((write_valid && write_word == REG_IRQ_ENABLE))
+      if (write_irq_enable)
         irq_enable <= write_data[3:0];
-      if ((write_valid && write_word == REG_PHY_CONTROL))
+      if (write_phy_control)
         phy_reset <= write_data[3:0];
-      if ((write_valid && write_word == REG_CONTROL)) begin
+      if (write_control) begin
         enforce_enable <= write_data[0] && !write_data[1] && !rebuild_needed;
         enforce_disable <= write_data[1];
         fault_clear <= write_data[2];
@@ -437,15 +561,15 @@ module host_port
       completed_count <= '0;
       dropped_count <= '0;
     end else begin
-      if ((write_valid && write_word == REG_OP_KEY_LOW))
+      if (write_key_low)
         staged_key[31:0] <= write_data;
-      if ((write_valid && write_word == REG_OP_KEY_HIGH))
+      if (write_key_high)
         staged_key[63:32] <= write_data;
-      if ((write_valid && write_word == REG_OP_KEY_TTL)) begin
+      if (write_key_ttl) begin
         staged_key[64] <= write_data[31];
         staged_ttl <= write_data[23:0];
       end
-      if ((write_valid && write_word == REG_OP_COMMAND))
+      if (write_command)
         staged_command <= write_data[19:0];
       if (command_write) begin
         if (command_full)
@@ -486,7 +610,7 @@ module host_port
       if (!mdio_busy) begin
         mdc <= 1'b0;
         mdio_oe <= 1'b0;
-        if ((write_valid && write_word == REG_MDIO_COMMAND)) begin
+        if (write_mdio_command) begin
           mdio_busy <= 1'b1;
           mdio_phase <= '0;
           mdio_bit <= '0;
@@ -625,8 +749,12 @@ module host_port
   assign irq_status = {!mdio_busy, command_idle && !in_flight, |fault_cause, !status_empty};
 
   // Gather the register words
+  localparam int READ_GROUPS = 4;
+  localparam int GROUP_WORDS = (REGISTER_WORDS + READ_GROUPS - 1) / READ_GROUPS;
+
   logic [REGISTER_WORDS-1:0][31:0] register_word;
-  logic [31:0] register_read;
+  logic [READ_GROUPS-1:0][31:0] register_read;
+  logic [READ_GROUPS-1:0][31:0] register_part;
   logic [31:0] register_value;
   logic register_ready;
 
@@ -666,24 +794,27 @@ module host_port
   end
 
   // Select the fetched word, or the high half of a counter
-  // The register value is taken a cycle after the fetch and sent a cycle
-  // later, well inside the dummy and nibble time before the host samples it.
+  // Each group of words is selected into a register of its own a cycle after
+  // the fetch, and the groups are ORed as the word is loaded into read_data a
+  // cycle later. The read takes the same two cycles as with one wide mux.
   always_comb begin
     register_read = '0;
     for (int i = 0; i < REGISTER_WORDS; i++)
-      register_read |= read_select[i] ? register_word[i] : 32'd0;
+      register_read[i / GROUP_WORDS] |= read_select[i] ? register_word[i] : 32'd0;
     if (in_statistics)
-      register_read |= (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
+      register_read[READ_GROUPS - 1] |=
+        (read_burst && statistics_low_before) ? statistics_high_next : statistics_high;
   end
 
-  // Decode the committed word
-  logic [15:0] commit_offset;
-  logic commit_statistics_low;
+  // Merge the groups
+  always_comb begin
+    register_value = '0;
+    for (int g = 0; g < READ_GROUPS; g++)
+      register_value |= register_part[g];
+  end
 
-  assign commit_offset = commit_word - REG_STATISTICS;
-  assign commit_statistics_low = commit_word >= REG_STATISTICS && commit_offset < 16'(8 * STAT_COUNT)
-                              && !commit_word[2];
-  assign status_pop = read_commit && commit_word == REG_STATUS_HEAD && head_fetched;
+  // Pop the status head once the host has sampled it
+  assign status_pop = read_commit && commit_status_head && head_fetched;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -701,17 +832,17 @@ module host_port
       statistics_low_before <= 1'b0;
       head_before <= 1'b0;
       register_ready <= 1'b0;
-      register_value <= '0;
+      register_part <= '0;
     end else begin
       read_valid <= 1'b0;
 
       // Commit the captures of a sampled word
       if (read_commit) begin
-        if (commit_word == REG_TIMESTAMP_LOW)
+        if (commit_timestamp_low)
           timestamp_high <= timestamp_high_next;
         if (commit_statistics_low)
           statistics_high <= statistics_high_next;
-        if (commit_word == REG_STATUS_HEAD)
+        if (commit_status_head)
           detail_hold <= detail_next;
       end
 
@@ -728,7 +859,7 @@ module host_port
       end
 
       register_ready <= read_request && !stats_request;
-      register_value <= register_read;
+      register_part <= register_read;
 
       if (read_request) begin
         timestamp_low_before <= read_select[word_index(REG_TIMESTAMP_LOW)];
