@@ -25,7 +25,7 @@ release-summary:
 # Print what the scheduler reads from the make files, one item a line
 release-items:
 	@echo "commit $$(git rev-parse HEAD)"
-	@$(foreach test,$(TOP_TB_TESTS),echo "test $(test) $(or $(TOP_TB_LIMIT_$(test)),3600)";)
+	@$(foreach test,$(TOP_TB_TESTS),echo "test $(test) $(or $(TOP_TB_LIMIT_$(test)),3600) $(or $(TOP_TB_RUNS_AS_$(test)),$(test))";)
 	@$(foreach test,$(TOP_TB_COVERAGE_TESTS),echo "coverage-test $(test)";)
 	@$(foreach task,$(ASYNC_FIFO_TASKS),echo "formal-task $(task)";)
 	@$(foreach fault,$(ASYNC_FIFO_FAULTS) $(ASYNC_FIFO_LATE_FAULTS),echo "formal-fault $(fault)";)

@@ -216,6 +216,7 @@ top-netlist-smoke: $(TOP_TB_NETLIST)/sim/Vtop_tb
 # are added after the coverage list, which leaves them out because they need their plusarg.
 TOP_TB_DRIFT_TESTS := fail_open_pll_long_drift fail_open_pll_short_drift
 TOP_TB_TESTS += $(TOP_TB_DRIFT_TESTS)
+$(foreach test,$(TOP_TB_DRIFT_TESTS),$(eval TOP_TB_RUNS_AS_$(test) := $(test:_drift=)))
 
 $(addprefix top-test-,$(TOP_TB_DRIFT_TESTS)): top-test-%_drift: $(TOP_TB_BUILD)/sim/Vtop_tb
 	@echo "top-tb: running $* with +pll_drift"
@@ -238,6 +239,7 @@ check-top-pll-drift: $(TOP_TB_BUILD)/sim/Vtop_tb
 # cuts at its transmit pins must end with TX_ER. They fail on a transmit MAC that ends such frames silently.
 TOP_TB_STRICT_CUT_TESTS := domain_reset_each_strict_cut link_drop_midtraffic_strict_cut rx_clock_stop_strict_cut
 TOP_TB_TESTS += $(TOP_TB_STRICT_CUT_TESTS)
+$(foreach test,$(TOP_TB_STRICT_CUT_TESTS),$(eval TOP_TB_RUNS_AS_$(test) := $(test:_strict_cut=)))
 
 $(addprefix top-test-,$(TOP_TB_STRICT_CUT_TESTS)): top-test-%_strict_cut: $(TOP_TB_BUILD)/sim/Vtop_tb
 	@echo "top-tb: running $* with +strict_cut"

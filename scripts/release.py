@@ -107,8 +107,8 @@ def make_items(build):
         if not fields:
             continue
         key = fields[0]
-        if key == "test" and len(fields) == 3:
-            items["test"].append((fields[1], int(fields[2])))
+        if key == "test" and len(fields) == 4:
+            items["test"].append((fields[1], int(fields[2]), fields[3]))
         elif key in ("coverage-test", "formal-task", "formal-fault") and len(fields) == 2:
             items[key].append(fields[1])
         elif key == "bar" and len(fields) == 3:
@@ -155,12 +155,12 @@ def build_jobs(build, items, cores):
     # Testbench first, then the long tests on it, longest first
     jobs.append(Job("top-tb-build", "build", [tb + "/sim/Vtop_tb", "TOP_TB_JOBS=%d" % verilator], 20,
                     verilator, 8))
-    for test, limit in items["test"]:
+    for test, limit, runs_as in items["test"]:
         minutes = TEST_MINUTES.get(test, TEST_DEFAULT_MINUTES)
         # The testbench is taken as built, so that no test starts a build of its own
         jobs.append(Job("top-test-" + test, "test", ["-o", tb + "/sim/Vtop_tb", "top-test-" + test], minutes, 1, 1,
                         needs=["top-tb-build"], timeout=max(limit + 600, 3 * minutes * 60),
-                        artifacts=[tb + "/" + test + ".log"], extra={"test": test}))
+                        artifacts=[tb + "/" + test + ".log"], extra={"test": test, "runs_as": runs_as}))
 
     # Synthesis, the seeds, and the bitstream from the routed seed 1
     jobs.append(Job("synth", "synth", ["synth"], 6, 1, 4))
@@ -297,7 +297,7 @@ def run(args):
     head, dirty = git_state()
     manifest = {"commit": head, "dirty_at_start": dirty, "scope": scope, "cores": args.cores,
                 "memory": args.memory, "start": time.time(), "jobs": [job.record() for job in jobs],
-                "tests": [test for test, _ in items["test"]]}
+                "tests": [test for test, _, _ in items["test"]]}
     with open(os.path.join(folder, "manifest.json"), "w") as handle:
         json.dump(manifest, handle, indent=1)
     print("release: %s at %s%s, %d jobs on %d cores" % (scope, head[:12], "" if not dirty else " (tree not clean)",
@@ -816,7 +816,8 @@ def parse_test(item, job, folder):
             item.fail("%s: %s" % (item.name, line))
     test = job["extra"]["test"]
     log = read_lines(os.path.join(folder, job["name"] + ".files", test + ".log"), item.name)
-    parse_test_log(item, test, log)
+    # A variant such as fail_open_pll_long_drift runs its base test, which prints under its own name
+    parse_test_log(item, job["extra"].get("runs_as", test), log)
 
 
 def parse_netlist(item, job, folder):
