@@ -130,3 +130,27 @@ them. The expected times of line_rate_min, line_rate_mix and the two drift tests
 memory shares are estimates except that of a top-level test, whose process held about 0.2 GiB. The
 summary fails a unit out of context on any hold violation in its nextpnr log, read with flow/report.py,
 which is stricter than the make targets of pnr-lookup, pnr-sram and pnr-update. Every unit showed none.
+
+## Partial run through the scheduler at a5629f3
+
+`make release RELEASE_CORES=8 RELEASE_ONLY="top-tb-build top-xcheck top-test-..."` ran on a fresh clone
+of a5629f3 with an empty build folder: the testbench build, the four-state run and the 41 named
+top-level tests other than rebuild_full, power_up_clear, aging_stale and the two line-rate runs. The
+41 jobs took 10.2 min of wall time on 8 cores, and every one of them ended with exit 0 and its PASS
+line. The summary still failed five of them:
+
+```
+- top-test-fail_open_pll_long_drift: PASS fail_open_pll_long
+- top-test-fail_open_pll_long_drift: frame tallies for ports [], expected 0 to 3
+...
+release: FAIL, 10 problems in 41 items
+```
+
+The drifting-PLL and strict-cut tests run their base test with a plusarg, so the testbench prints its
+notes and its PASS line under the base name, and the summary looked for the variant's name. `make
+release-items` now prints the name that each test runs as (TOP_TB_RUNS_AS_ in mk/top_tb.mk), and the
+summary reads the log under it. On a copy of that run's folder with the names added to its manifest,
+the same logs give `release: PASS for the 41 items run, not a full release`, with the drifting-PLL runs
+at 417 and 337 frames in and none lost, and the strict-cut runs at 888, 282 and 370. The broken-copy
+check passes again (70 broken copies, 0 failures). No broken copy of a variant test was added to the
+cases.
