@@ -4,7 +4,7 @@ module mac_tx
   import shun_pkg::*;
   import port_tx_pkg::*;
 #(
-  parameter int GAP_WATERMARK = QUEUE_WORDS / 8
+  parameter int GAP_WATERMARK = GAP_WATERMARK_WORDS
 ) (
   input  logic               core_clk,
   input  logic               core_rst,

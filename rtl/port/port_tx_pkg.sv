@@ -6,6 +6,10 @@ package port_tx_pkg;
   localparam int LEVEL_W = $clog2(QUEUE_WORDS) + 1;
   localparam int STAT_W = 32;
 
+  // Gap shortening level, in words. A backlog held at 20 words still lets a 64-byte
+  // frame out within the 2 us latency limit; the old 2 KB level added 16 us.
+  localparam int GAP_WATERMARK_WORDS = 20;
+
   // Counters kept by the hold queue
   typedef struct packed {
     logic [STAT_W-1:0] dropped;

@@ -5,7 +5,7 @@ module mac_tx_equivalence_tb;
   import shun_pkg::*;
   import port_tx_pkg::*;
 
-  localparam int WATERMARK = QUEUE_WORDS / 8;
+  localparam int WATERMARK = GAP_WATERMARK_WORDS;
   localparam int WORDS = 1 << 12;
   localparam int REPORT_CYCLES = 50000;
 
@@ -49,7 +49,8 @@ module mac_tx_equivalence_tb;
     .stats(stats)
   );
 
-  mac_tx_reference reference (
+  // Give the reference the same watermark, since only the level of the comparison changed
+  mac_tx_reference #(.GAP_WATERMARK(WATERMARK)) reference (
     .core_clk(core_clk),
     .core_rst(core_rst),
     .in_data(in_data),
