@@ -257,7 +257,9 @@ module port_tx_smoke_tb;
     remote(18, epoch, 1'b0);
     remote(17, epoch, 1'b1);
 
-    // Seq 19 passes locally but its trailer reports an FCS error: TX_ER on its last word
+    // Seq 19 passes locally but its trailer reports an FCS error: TX_ER on its last word.
+    // It is sent once seq 18 has started, so that the queue stays below the gap watermark.
+    repeat (150) @(posedge core_clk);
     $display("port_tx_smoke: seq 19, 70 bytes, local pass, FCS error in the trailer");
     expect_frame(19, 70, 64);
     send_frame(19, 70, 5'b00001);
@@ -335,13 +337,14 @@ module port_tx_smoke_tb;
     repeat (300) @(posedge core_clk);
 
     // Seqs 3 to 9 fill the queue past the watermark before they are released: the
-    // gaps shrink to 8 bytes while the queue is above it and return to 12 below it
-    $display("port_tx_smoke: seqs 3 to 9, 800 bytes each, released together");
+    // gaps shrink to 8 bytes while the queue is above it and return to 12 below it,
+    // before seq 9, whose 11 words alone stay below the watermark
+    $display("port_tx_smoke: seqs 3 to 8, 800 bytes each, and seq 9, 64 bytes, released together");
     gaps.delete();
     min_gap = 8;
     for (int seq = 3; seq <= 9; seq++) begin
-      expect_frame(seq, 800, -1);
-      send_frame(seq, 800, '0);
+      expect_frame(seq, seq == 9 ? 64 : 800, -1);
+      send_frame(seq, seq == 9 ? 64 : 800, '0);
     end
     for (int seq = 3; seq <= 9; seq++) local_pass(seq);
     repeat (6500) @(posedge core_clk);

@@ -12,7 +12,7 @@ module port_tx_tb;
   localparam int RING = 1 << 20;
   localparam int WORDS = 1 << 16;
   localparam int QUEUE_CAPACITY_WORDS = HOLD_QUEUE_BYTES / 8;
-  localparam int WATERMARK_WORDS = 2048 / 8;
+  localparam int WATERMARK_WORDS = GAP_WATERMARK_WORDS;
   localparam int TIMEOUT_CYCLES = 4096;
   localparam int RELEASE_CYCLES = 6;
   localparam int TX_DELAY = 2000;
@@ -407,8 +407,9 @@ module port_tx_tb;
   int gaps_short = 0;
   int gaps_normal = 0;
 
-  // Bounds on the queue level in words: frames behind f wholly written by
-  // cycle c, and every frame from f - 1 on whose header was in by cycle c
+  // Bounds on the queue level in words: frames behind f wholly written by cycle c, and
+  // every frame from f on whose header was in by cycle c. Frame f - 1 has left the queue
+  // for the MAC's buffer before its last byte reaches the pins and the gap begins.
   function automatic int level_low(input int f, input longint c);
     int total;
     total = 0;
@@ -422,7 +423,7 @@ module port_tx_tb;
   function automatic int level_high(input int f, input longint c);
     int total;
     total = 0;
-    for (int g = (f > 0 ? f - 1 : 0); g < frames_made; g++)
+    for (int g = f; g < frames_made; g++)
       if (frame_fate[g % FRAMES] != FATE_GONE && frame_header_cycle[g % FRAMES] >= 0
           && frame_header_cycle[g % FRAMES] <= c)
         total += frame_words[g % FRAMES];
@@ -633,7 +634,7 @@ module port_tx_tb;
         fail($sformatf("frame %0d started %0d cycles after its release, budget %0d", f,
                        start_cycle - release_cycle, RELEASE_CYCLES));
 
-      // Inter-frame gap, shortened only while more than 2 KB are queued
+      // Inter-frame gap, shortened only while more than the watermark is queued
       gap = phy.frame_gap(phy_checked);
       gap_start = start_cycle - gap;
       low = level_low(f, gap_start);
@@ -642,11 +643,11 @@ module port_tx_tb;
       if (previous_cut && gap < 12) fail($sformatf("gap of %0d bytes after a cut frame before frame %0d", gap, f));
       // A dropped frame ahead may hold the queue while it is discarded
       if (previous_frame >= 0 && previous_frame == f - 1 && !previous_cut) begin
-        if (check_shortening && low > WATERMARK_WORDS + 8 && release_cycle + 16 < gap_start) begin
+        if (check_shortening && low > WATERMARK_WORDS + 2 && release_cycle + 16 < gap_start) begin
           if (gap > 11) fail($sformatf("gap of %0d bytes before frame %0d with at least %0d words queued", gap,
                                        f, low));
           gaps_short++;
-        end else if (high < WATERMARK_WORDS - 8) begin
+        end else if (high < WATERMARK_WORDS - 2) begin
           if (gap < 12) fail($sformatf("gap of %0d bytes before frame %0d with at most %0d words queued", gap,
                                        f, high));
           if (release_cycle + 16 < gap_start && gap != 12)
@@ -939,15 +940,19 @@ module port_tx_tb;
     expect_stat("sent", stats.sent, stats_before.sent, 20);
     test_end();
 
-    // Frames queued ahead and decided early leave 12 bytes apart
+    // Frames queued ahead and decided early leave 12 bytes apart below the watermark.
+    // Each pair is queued at once, and its second frame is short enough to stay below it.
     test_begin("back_to_back_gap");
-    source_enable = 1'b0;
-    for (int n = 0; n < 12; n++) begin
-      f = make_frame(n % 3 == 0 ? 64 : random_range(64, 120), '0, FATE_SEND, 1, 1'b0);
-      push_decision(f, 1'b0, 1);
-    end
-    source_enable = 1'b1;
     gaps_normal = 0;
+    for (int n = 0; n < 12; n++) begin
+      source_enable = 1'b0;
+      f = make_frame(random_range(64, 120), '0, FATE_SEND, 1, 1'b0);
+      push_decision(f, 1'b0, 1);
+      f = make_frame(n % 3 == 0 ? 64 : random_range(64, 100), '0, FATE_SEND, 1, 1'b0);
+      push_decision(f, 1'b0, 1);
+      source_enable = 1'b1;
+      wait_quiet(30);
+    end
     wait_quiet(300);
     check_output();
     if (gaps_normal < 11) fail($sformatf("only %0d gaps checked", gaps_normal));
@@ -1083,7 +1088,7 @@ module port_tx_tb;
     end
     test_end();
 
-    // Above 2 KB queued the gap shortens, never below 8 bytes; below it is 12
+    // Above the watermark the gap shortens, never below 8 bytes; below it is 12
     test_begin("gap_watermark");
     source_enable = 1'b0;
     for (int n = 0; n < 40; n++) begin
@@ -1094,6 +1099,13 @@ module port_tx_tb;
     gaps_normal = 0;
     check_shortening = 1'b1;
     source_enable = 1'b1;
+    wait_quiet(300);
+
+    // Send short frames at half the line rate, which keep the queue below the watermark
+    for (int n = 0; n < 8; n++) begin
+      f = make_frame(64, '0, FATE_SEND, 16, 1'b0);
+      push_decision(f, 1'b0, 1);
+    end
     wait_quiet(300);
     check_output();
     expect_stat("timeouts", stats.timeouts, stats_before.timeouts, 0);
