@@ -250,7 +250,7 @@ Frames
 Every frame received on port p is sent out of port p XOR 1, byte for byte and FCS included, unless
 it is dropped. The transmit MAC sends its own preamble (seven 0x55 bytes and the SFD 0xD5) and an
 inter-frame gap of 12 bytes, which it shortens to no less than 8 bytes while the hold queue of the
-port holds more than 2 KB (256 words). Frames from one port leave in the order in which they were
+port holds more than 20 words (160 bytes). Frames from one port leave in the order in which they were
 received, and frames of one segment never reach the other. The derivations behind the figures
 below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and bypass, Latency).
 

@@ -125,9 +125,13 @@ decision whose epoch is not the port's current epoch, or whose sequence number i
 queued frame still waiting, is discarded and counted as late.
 
 The transmit MAC regenerates the preamble and sends with a 12-byte inter-frame gap. While its
-hold queue holds more than 2 KB it shortens the gap, never below 8 bytes, so that a local
-oscillator up to 200 ppm slower than the far-end transmitter cannot fill the queue. Frames for a
-port whose link is down are discarded as they reach the head of the hold queue, and counted.
+hold queue holds more than 20 words (160 bytes, GAP_WATERMARK_WORDS in rtl/port/port_tx_pkg.sv)
+it shortens the gap, never below 8 bytes, so that a far-end transmitter up to 200 ppm faster than
+the local oscillator can neither fill the queue nor delay a frame past the 2 us latency limit. The
+watermark is derived under Latency (Backlog from clock offsets), which also gives how often a gap
+shortens. The 8-byte gap is below the 12-byte minimum of IEEE 802.3, a departure listed among the
+known issues of the README. Frames for a port whose link is down are discarded as they reach the
+head of the hold queue, and counted.
 
 Parser and key
 --------------
@@ -1210,7 +1214,79 @@ The 1.25 us target is met in the run, by 89 ns, and by about 11 ns when the run 
 budget's round trip. The sum of the steps above, each at its worst at once and with the engine's
 measured overrun, is about 1,274 ns and misses the target by about 24 ns. The customer's limit of
 2 us is met by about 0.73 us even on that sum, and the 672 ns that a report frame of the upgrade can
-add still fits within it (1,274 + 672 = 1,946 ns).
+add still fits within it (1,274 + 672 = 1,946 ns). Behind a backlog held at the gap watermark it
+does not fit, as the next section shows.
+
+Backlog from clock offsets
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The steps above assume that the transmitter is free when a frame is released. When the far end of
+a port runs faster than the local oscillator, frames reach the partner's transmitter faster than it
+can send them with 12-byte gaps, and the difference stays in the hold queue as a backlog that every
+later frame waits behind. At 200 ppm the backlog grows by 25,000 bytes a second, which delays each
+frame by another 200 ns every millisecond. Only the gap shortening takes it away, so its watermark
+sets the latency that such a backlog can reach. The 2 KB watermark of earlier releases let a
+64-byte frame take 16,483 ns in a run with the far ends 2,000 ppm fast, and at 200 ppm it would
+have passed the 2 us limit after about 5 ms of line rate (runs/line-rate.md).
+
+Each word queued ahead of a frame delays it by at most 64 ns. A data word carries at most 8 bytes
+for the wire, and the three framing words of a frame (metadata, sequence header and trailer) carry
+none but outweigh its 20 bytes of preamble and gap. The watermark follows from these figures:
+
+.. list-table:: Hold queue level at line rate
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Case
+     - Level
+     - Source
+   * - 64-byte frames, no backlog, worst frame 1,003 ns
+     - 17 words
+     - line_rate_min at 958eb62 (runs/line-rate.md)
+   * - 1,518-byte frames and the 7:4:1 mix, far ends slow
+     - 12 to 15 words
+     - line_rate_mix at 958eb62, ports 2 and 3
+   * - worst probe of latency_worst, 1,161 ns
+     - about 20 words
+     - 17 + (1,161 - 1,003) / 61 ns
+   * - the sum of the worst steps, 1,274 ns
+     - about 21 words
+     - 17 + (1,274 - 1,003) / 61 ns
+   * - a 64-byte frame at the 1.25 us target
+     - about 21 words
+     - 17 + (1,250 - 1,003) / 61 ns
+
+The 61 ns is the arrival time of one word at line rate with 64-byte frames (11 words in 672 ns).
+The 750 ns between the target and the limit is worth 11 words of backlog at 64 ns each, so a
+64-byte frame stays within 2 us while at most 21 + 11 = 32 words lie ahead of it. Two terms use up
+part of that. The transmit MAC holds up to 6 words outside the hold queue (its 4-word buffer, the
+staging word and the shifter), which fill once it sends without a pause, and the level swings by up
+to 6 words above the watermark within a frame (257 to 262 words against 256 in the run at
+2,000 ppm). The watermark is therefore at most 32 - 6 - 6 = 20 words. It must also lie at or above
+the level of the worst probe, about 20 words, so that gaps keep 12 bytes without an offset. Both
+give 20 words, and a 64-byte frame behind the held backlog takes at most
+1,003 + (20 + 6 + 6 - 17) x 64 = 1,963 ns, 37 ns inside the limit. The same sum at the old
+watermark gives 17,067 ns, against the 16,483 ns measured. In line_rate_mix at 100 ppm the backlog on the fast ports stopped growing once it reached
+the watermark. The latency of port 0 held at 1,649 ns with 1,518-byte frames and at 1,604 ns in the
+mix, the deepest level was 21 and 22 words, and the worst 64-byte frame took 1,606 ns. With the
+far ends 200 ppm and 2,000 ppm fast the latency held at the same level, the worst 64-byte frame
+took 1,608 and 1,637 ns, and the level went at most 3 words above the watermark
+(runs/gap-watermark.md).
+
+Between the target and the limit the backlog leaves no room. Frames behind a held backlog miss the
+1.25 us target, and a report frame of the upgrade sent ahead of them would add its 672 ns on top of
+the 1,963 ns. The upgrade must therefore count its report frames in the level that the transmit MAC
+compares, or send them only while that level is below the watermark.
+
+A gap shortens only while the level is above 20 words. No gap shortened on a port without a
+backlog, in line_rate_min (where a quarter of the frames are dropped) and on the ports of
+line_rate_mix whose far ends are slow. A decision near the sum of the worst steps can raise the
+level to about 21 words, and the gap behind the frame that it releases can then shorten by up to
+4 bytes. With a fast far end, the gaps together shorten by the bytes that the offset adds,
+25,000 a second at 200 ppm. With the backlog held at the watermark, each frame is released only
+just before its gap would end, so a gap shortens by a byte or so at a time. In line_rate_mix every
+shortened gap was 11 bytes, and 17 to 36 gaps shortened on each fast port in each 10 ms phase once
+the backlog had reached the watermark.
 
 Update throughput
 ~~~~~~~~~~~~~~~~~
@@ -1359,10 +1435,12 @@ flip-flops, and holds one word more than its depth in its output register.
        words of minimum frames, 390 of the shortest runts), which covers the decision timeout.
    * - hold queue (block RAM)
      - 16 KB, 2,048 x 72
-     - Normal backlog is one decision latency, 1.2 us or 150 bytes. The gap shortening starts at
-       2 KB and holds the backlog to that plus one 2,048-byte frame, because an 8-byte gap gains
-       at least 4 / 2,068 = 1,934 ppm against 200 ppm. A stall up to the decision timeout adds
-       32.8 us of traffic, 6.2 KB as runts with their framing words. The sum is about 10.4 KB.
+     - The normal level at line rate is one decision latency, at most 17 words. The gap
+       shortening starts above 20 words (160 bytes) and holds the backlog to that plus one
+       2,048-byte frame, because an 8-byte gap gains at least 4 / 2,068 = 1,934 ppm against
+       200 ppm. A stall up to the decision timeout adds 32.8 us of traffic, 6.2 KB as runts with
+       their framing words, which the shortened gaps then drain back to the watermark. The sum is
+       about 8.4 KB.
    * - decision scoreboard
      - 512 frames
      - The shortest frame takes 4 words of the hold queue (metadata, sequence header, one data
