@@ -712,6 +712,24 @@ be written" has no name in the test plan yet.
        * check-update-smoke, check-lookup-smoke and check-unit-lookup at 958eb62, and the named
          top-level tests at 958eb62 (runs/top-tests-release.md)
      - closed by latency_worst and the named top-level tests at 958eb62
+   * - I21
+     - line_rate_mix at a71e9ed, on the RTL of 958eb62, sends every frame on at line rate with the
+       far ends of ports 0 and 1 100 ppm fast. Their backlog grows by 12,500 bytes a second, and
+       the transmit MAC shortened the gap only above 2 KB, so no gap shortened and the latency of
+       port 0 rose by 100 ns every millisecond, from 751 to 1,673 ns in the long phase and from
+       767 to 1,777 ns in the mix, whose worst 64-byte frame took 1,888 ns. At 200 ppm the 2 us
+       limit is passed after about 5 ms, and with the far ends 2,000 ppm fast the queues held 257
+       to 262 words and a 64-byte frame took 16,483 ns.
+     - high
+     - The gap shortens above 20 words (commit 899aa34), derived from the 2 us limit, the 1.25 us
+       target and the measured levels in doc/specification.rst (Latency, Backlog from clock
+       offsets). A 64-byte frame behind the held backlog takes at most about 1,963 ns.
+     - * tb/top line_rate_mix at 899aa34: latency of port 0 held at 1,649 ns (long) and 1,604 ns
+         (mix), worst 64-byte frame 1,606 ns, deepest level 21 and 22 words, 17 to 36 gaps
+         shortened on ports 0 and 1 and none on ports 2 and 3 (runs/gap-watermark.md)
+       * check-unit-port-tx gap_watermark, which fails on the 2 KB watermark, and
+         check-mac-tx-equivalence with the reference at the same watermark
+     - closed by line_rate_mix and check-unit-port-tx at 899aa34
 
 Protocol models
 ---------------
@@ -788,7 +806,7 @@ tracing the statistics path for the port reset rule. Rows I9 to I17 were found b
 placing the lookup side and the whole top, by comparing shun_top with the specification, by
 measuring the lookup side against the budgets and by the top-level tests, and rows I18 and I19 by
 the reset sequencing and the registered crossing FIFOs. Row I20 was found by the top-level test that
-arranges the worst latency case. Rows I6, I7 and I14 rest
+arranges the worst latency case, and row I21 by the line-rate test with clock offsets. Rows I6, I7 and I14 rest
 on assumed device figures, marked as such in doc/timing_budget.rst.
 
 A row was closed only after the check that it names had been run on the commit given in the row
