@@ -117,7 +117,7 @@ FAIL line_rate_mix: 1 errors
 | Figure | 200 ppm, 899aa34 | 2,000 ppm, 958eb62 (a71e9ed) | 2,000 ppm, 899aa34 |
 |---|---|---|---|
 | Worst 64-byte frame, mix phase | 1,608 ns | 16,483 ns | 1,637 ns |
-| Port 0 latency once held, long and mix | 1,641 to 1,649 ns, 1,593 to 1,609 ns | about 16.5 us | 1,638 to 1,646 ns, 1,590 to 1,646 ns |
+| Port 0 latency once held, long and mix | 1,641 to 1,649 ns, 1,593 to 1,609 ns | not recorded | 1,638 to 1,646 ns, 1,590 to 1,646 ns |
 | Held from, long and mix phase | 4.5 ms and 4 ms into the phase | | within the first ms |
 | Hold queue deepest, ports 0 and 1 | 21 and 21, 22 and 22 words | 257 and 257, 261 and 262 words | 22 and 22, 23 and 23 words |
 | Gaps shortened, ports 0 and 1, long | 144 and 141, smallest 11 bytes | 332 and 331, smallest 8 bytes | 945 and 944, smallest 8 bytes |
@@ -140,10 +140,12 @@ the watermark, against the 6 words above 256 of the earlier run.
 | equivalence | `make check-mac-tx-equivalence` | seeds 1 to 4 pass, 200,000 cycles each, 672 to 842 short-gap starts a seed, 0 mismatches |
 | synthesis | `make check-synth-port-tx` | 670 LUT4, 228 CCU2C, 947 TRELLIS_FF, 9 DP16KD, hold queue in block RAM |
 | out of context | `make pnr-port-tx SEED=1` to 4 | 175.65, 180.44, 180.21 and 180.51 MHz against 166, no hold violation |
-| line_rate_min | `make top-test-line_rate_min` | pass, every result line as at a71e9ed, no gap shortened, deepest 17 words |
+| line_rate_min | `make top-test-line_rate_min` | pass, every result line but the wall time as at a71e9ed, no gap shortened, deepest 17 words |
 | latency_worst | `make top-test-latency_worst` | pass, worst probe 1,161 ns, mean 1,124 ns, as at 958eb62 |
 | smoke | `make top-test-smoke` | pass |
 | pins | `make check-pins` | pass, after the interface document's gap sentence changed |
+| lint of the top | `make check-lint-top` | clean |
+| synthesis of the whole design | `make check-synth` | pass in 211 s, 22,744 LUT4, 2,037 CCU2C, 19,249 TRELLIS_FF, 51 DP16KD |
 
 At 1d5defc the same synthesis gives 662 LUT4 and 223 CCU2C, because the compare with 20 takes a
 short carry chain where the compare with 256 took none, and port_tx out of context reaches 180.57,
@@ -172,8 +174,8 @@ routing) and does not pass through the level compare.
   MAC can hold. Neither is proved, and the margin on the limit is 37 ns.
 - latency_worst reports neither the hold queue level nor the gaps, so whether a gap shortened
   there was not read. Its probes and their latency are unchanged.
-- The other named top-level tests, the whole design's synthesis and place and route, CI and the
-  planted faults were not run on this change. The README's known issue 10 and its latency row were
+- The other named top-level tests, place and route of the whole design, CI and the planted faults
+  were not run on this change. The README's known issue 10 and its latency row were
   not changed.
 - A report frame of the upgrade sent ahead of a held backlog would add 672 ns to about 1.6 us. The
   specification states the rule for the upgrade, and nothing tests it.
