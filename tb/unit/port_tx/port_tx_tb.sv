@@ -12,7 +12,8 @@ module port_tx_tb;
   localparam int RING = 1 << 20;
   localparam int WORDS = 1 << 16;
   localparam int QUEUE_CAPACITY_WORDS = HOLD_QUEUE_BYTES / 8;
-  localparam int WATERMARK_WORDS = GAP_WATERMARK_WORDS;
+  localparam int WATERMARK_WORDS = 20;
+  localparam int LEVEL_HISTORY = 1 << 20;
   localparam int TIMEOUT_CYCLES = 4096;
   localparam int RELEASE_CYCLES = 6;
   localparam int TX_DELAY = 2000;
@@ -407,6 +408,18 @@ module port_tx_tb;
   int gaps_short = 0;
   int gaps_normal = 0;
 
+  // Level of the hold queue in each cycle, as the MAC sees it
+  int level_seen [LEVEL_HISTORY];
+  int level_checks = 0;
+  always @(posedge core_clk) level_seen[cycle % LEVEL_HISTORY] <= int'(dut.queue_level);
+
+  function automatic bit level_found(input longint first, input longint last, input bit above);
+    for (longint c = first; c <= last; c++)
+      if (c >= 0 && cycle - c < LEVEL_HISTORY && (level_seen[c % LEVEL_HISTORY] > WATERMARK_WORDS) == above)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Bounds on the queue level in words: frames behind f wholly written by cycle c, and
   // every frame from f on whose header was in by cycle c. Frame f - 1 has left the queue
   // for the MAC's buffer before its last byte reaches the pins and the gap begins.
@@ -654,6 +667,15 @@ module port_tx_tb;
             fail($sformatf("gap of %0d bytes before frame %0d, released long before", gap, f));
           gaps_normal++;
         end
+
+        // Compare a short gap, or a full gap after an early release, with the level seen in the gap
+        if (gap < 12 && !level_found(gap_start - 4, start_cycle, 1'b1))
+          fail($sformatf("gap of %0d bytes before frame %0d, but the level never passed %0d words in it", gap, f,
+                         WATERMARK_WORDS));
+        if (gap == 12 && release_cycle + 16 < gap_start && !level_found(gap_start + 4, start_cycle, 1'b0))
+          fail($sformatf("gap of 12 bytes before frame %0d, but the level stayed above %0d words in it", f,
+                         WATERMARK_WORDS));
+        if (gap < 12 || release_cycle + 16 < gap_start) level_checks++;
       end
       if (frame_fate[slot] != FATE_CUT) begin
         whole_frames++;
@@ -1097,6 +1119,7 @@ module port_tx_tb;
     end
     gaps_short = 0;
     gaps_normal = 0;
+    level_checks = 0;
     check_shortening = 1'b1;
     source_enable = 1'b1;
     wait_quiet(300);
@@ -1109,7 +1132,8 @@ module port_tx_tb;
     wait_quiet(300);
     check_output();
     expect_stat("timeouts", stats.timeouts, stats_before.timeouts, 0);
-    $display("  gap_watermark: %0d gaps above the watermark, %0d below", gaps_short, gaps_normal);
+    $display("  gap_watermark: %0d gaps above the watermark, %0d below, %0d against the level seen", gaps_short,
+             gaps_normal, level_checks);
     if (gaps_short < 10 || gaps_normal < 5) fail("the queue did not pass both ways through the watermark");
     test_end();
 

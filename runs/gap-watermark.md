@@ -32,6 +32,12 @@ byte reaches the pins), narrows the bracket around the watermark from 8 words to
 frames that stay below 20 words in back_to_back_gap and gap_watermark. The smoke test sends the
 last of its queued frames as 64 bytes and its FCS-error frame after the one before it has started.
 
+That bracket alone let a MAC with its watermark at 16 or 24 words pass the unit bench, because few
+gaps fall between 18 and 22 queued words. The bench now also records the level of the hold queue in
+every cycle and compares each gap with it: a gap shorter than 12 bytes needs a level above 20 words
+within the gap, and a 12-byte gap after an early release needs a level of 20 or less. The
+specification's 20 words is written in the bench itself, not taken from the package.
+
 ## Results
 
 line_rate_mix ran with `make top-test-line_rate_mix` on the RTL of 899aa34, seed 1, with the
@@ -135,7 +141,7 @@ the watermark, against the 6 words above 256 of the earlier run.
 | Check | Command | Result |
 |---|---|---|
 | lint | `make check-lint-port-tx` | clean in Verilator, Icarus and read_slang |
-| unit bench | `make check-unit-port-tx` | 23 passed, 0 failed, gap_watermark with 38 gaps above the watermark and 8 below |
+| unit bench | `make check-unit-port-tx` | 23 passed, 0 failed, gap_watermark with 38 gaps above the watermark, 8 below and 39 compared with the level |
 | smoke test | `make check-port-tx-smoke` | PASS, gaps of 8 bytes while seqs 3 to 8 are queued and 12 before seq 9 |
 | equivalence | `make check-mac-tx-equivalence` | seeds 1 to 4 pass, 200,000 cycles each, 672 to 842 short-gap starts a seed, 0 mismatches |
 | synthesis | `make check-synth-port-tx` | 670 LUT4, 228 CCU2C, 947 TRELLIS_FF, 9 DP16KD, hold queue in block RAM |
@@ -155,9 +161,11 @@ routing) and does not pass through the level compare.
 
 ## Checks seen to fail
 
-- check-unit-port-tx with the MAC's watermark at 2 KB again (the MAC copied with its old default)
-  fails gap_watermark with 7 errors, such as `gap of 12 bytes before frame 234 with at least 225
-  words queued`, 22 passed and 1 failed.
+- check-unit-port-tx was run with copies of the MAC whose default watermark was changed. At 2 KB
+  it fails 11 of 23 tests, such as `gap of 12 bytes before frame 234 with at least 225 words
+  queued`. At 16, 19 and 24 words it fails own_reset_cuts_frame with 8, 2 and 3 errors, such as
+  `gap of 8 bytes before frame 354, but the level never passed 20 words in it` and `gap of 12 bytes
+  before frame 334, but the level stayed above 20 words in it`. At 21 words it passes.
 - check-mac-tx-equivalence with the reference left at its own 2 KB watermark fails from cycle
   12,032 of seed 1 (`tx_en 1/0 tx_data 55/00`, the MAC starting a frame after an 8-byte gap where
   the reference waits).
@@ -167,9 +175,9 @@ routing) and does not pass through the level compare.
 
 ## Not checked
 
-- The unit bench resolves the watermark only to a bracket. A MAC with its watermark at 16 or 24
-  words passes it, because few gaps fall between 18 and 22 queued words. line_rate_mix, where the
-  level settles at the watermark, is the test that shows the held latency.
+- The unit bench does not tell a watermark of 21 words from 20, and it catches 16, 19 and 24 only
+  in own_reset_cuts_frame, whose random traffic happens to pass through those levels. line_rate_mix,
+  where the level settles at the watermark, is the test that shows the held latency.
 - The 1,963 ns bound rests on a swing of 6 words measured at 2,000 ppm and on the 6 words that the
   MAC can hold. Neither is proved, and the margin on the limit is 37 ns.
 - latency_worst reports neither the hold queue level nor the gaps, so whether a gap shortened
