@@ -727,9 +727,10 @@ be written" has no name in the test plan yet.
      - * tb/top line_rate_mix at 899aa34: latency of port 0 held at 1,649 ns (long) and 1,604 ns
          (mix), worst 64-byte frame 1,606 ns, deepest level 21 and 22 words, 17 to 36 gaps
          shortened on ports 0 and 1 and none on ports 2 and 3 (runs/gap-watermark.md)
-       * check-unit-port-tx gap_watermark, which fails on the 2 KB watermark, and
-         check-mac-tx-equivalence with the reference at the same watermark
-     - closed by line_rate_mix and check-unit-port-tx at 899aa34
+       * check-unit-port-tx, which compares every gap with the level seen in it and fails with
+         the watermark at 16, 19 or 24 words or at 2 KB, and check-mac-tx-equivalence with the
+         reference at the same watermark
+     - closed by line_rate_mix at 899aa34 and check-unit-port-tx at 2e9ebdc
 
 Protocol models
 ---------------
