@@ -12,7 +12,8 @@ module port_tx_tb;
   localparam int RING = 1 << 20;
   localparam int WORDS = 1 << 16;
   localparam int QUEUE_CAPACITY_WORDS = HOLD_QUEUE_BYTES / 8;
-  localparam int WATERMARK_WORDS = 2048 / 8;
+  localparam int WATERMARK_WORDS = 20;
+  localparam int LEVEL_HISTORY = 1 << 20;
   localparam int TIMEOUT_CYCLES = 4096;
   localparam int RELEASE_CYCLES = 6;
   localparam int TX_DELAY = 2000;
@@ -407,8 +408,21 @@ module port_tx_tb;
   int gaps_short = 0;
   int gaps_normal = 0;
 
-  // Bounds on the queue level in words: frames behind f wholly written by
-  // cycle c, and every frame from f - 1 on whose header was in by cycle c
+  // Level of the hold queue in each cycle, as the MAC sees it
+  int level_seen [LEVEL_HISTORY];
+  int level_checks = 0;
+  always @(posedge core_clk) level_seen[cycle % LEVEL_HISTORY] <= int'(dut.queue_level);
+
+  function automatic bit level_found(input longint first, input longint last, input bit above);
+    for (longint c = first; c <= last; c++)
+      if (c >= 0 && cycle - c < LEVEL_HISTORY && (level_seen[c % LEVEL_HISTORY] > WATERMARK_WORDS) == above)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Bounds on the queue level in words: frames behind f wholly written by cycle c, and
+  // every frame from f on whose header was in by cycle c. Frame f - 1 has left the queue
+  // for the MAC's buffer before its last byte reaches the pins and the gap begins.
   function automatic int level_low(input int f, input longint c);
     int total;
     total = 0;
@@ -422,7 +436,7 @@ module port_tx_tb;
   function automatic int level_high(input int f, input longint c);
     int total;
     total = 0;
-    for (int g = (f > 0 ? f - 1 : 0); g < frames_made; g++)
+    for (int g = f; g < frames_made; g++)
       if (frame_fate[g % FRAMES] != FATE_GONE && frame_header_cycle[g % FRAMES] >= 0
           && frame_header_cycle[g % FRAMES] <= c)
         total += frame_words[g % FRAMES];
@@ -633,7 +647,7 @@ module port_tx_tb;
         fail($sformatf("frame %0d started %0d cycles after its release, budget %0d", f,
                        start_cycle - release_cycle, RELEASE_CYCLES));
 
-      // Inter-frame gap, shortened only while more than 2 KB are queued
+      // Inter-frame gap, shortened only while more than the watermark is queued
       gap = phy.frame_gap(phy_checked);
       gap_start = start_cycle - gap;
       low = level_low(f, gap_start);
@@ -642,17 +656,26 @@ module port_tx_tb;
       if (previous_cut && gap < 12) fail($sformatf("gap of %0d bytes after a cut frame before frame %0d", gap, f));
       // A dropped frame ahead may hold the queue while it is discarded
       if (previous_frame >= 0 && previous_frame == f - 1 && !previous_cut) begin
-        if (check_shortening && low > WATERMARK_WORDS + 8 && release_cycle + 16 < gap_start) begin
+        if (check_shortening && low > WATERMARK_WORDS + 2 && release_cycle + 16 < gap_start) begin
           if (gap > 11) fail($sformatf("gap of %0d bytes before frame %0d with at least %0d words queued", gap,
                                        f, low));
           gaps_short++;
-        end else if (high < WATERMARK_WORDS - 8) begin
+        end else if (high < WATERMARK_WORDS - 2) begin
           if (gap < 12) fail($sformatf("gap of %0d bytes before frame %0d with at most %0d words queued", gap,
                                        f, high));
           if (release_cycle + 16 < gap_start && gap != 12)
             fail($sformatf("gap of %0d bytes before frame %0d, released long before", gap, f));
           gaps_normal++;
         end
+
+        // Compare a short gap, or a full gap after an early release, with the level seen in the gap
+        if (gap < 12 && !level_found(gap_start - 4, start_cycle, 1'b1))
+          fail($sformatf("gap of %0d bytes before frame %0d, but the level never passed %0d words in it", gap, f,
+                         WATERMARK_WORDS));
+        if (gap == 12 && release_cycle + 16 < gap_start && !level_found(gap_start + 4, start_cycle, 1'b0))
+          fail($sformatf("gap of 12 bytes before frame %0d, but the level stayed above %0d words in it", f,
+                         WATERMARK_WORDS));
+        if (gap < 12 || release_cycle + 16 < gap_start) level_checks++;
       end
       if (frame_fate[slot] != FATE_CUT) begin
         whole_frames++;
@@ -939,15 +962,19 @@ module port_tx_tb;
     expect_stat("sent", stats.sent, stats_before.sent, 20);
     test_end();
 
-    // Frames queued ahead and decided early leave 12 bytes apart
+    // Frames queued ahead and decided early leave 12 bytes apart below the watermark.
+    // Each pair is queued at once, and its second frame is short enough to stay below it.
     test_begin("back_to_back_gap");
-    source_enable = 1'b0;
-    for (int n = 0; n < 12; n++) begin
-      f = make_frame(n % 3 == 0 ? 64 : random_range(64, 120), '0, FATE_SEND, 1, 1'b0);
-      push_decision(f, 1'b0, 1);
-    end
-    source_enable = 1'b1;
     gaps_normal = 0;
+    for (int n = 0; n < 12; n++) begin
+      source_enable = 1'b0;
+      f = make_frame(random_range(64, 120), '0, FATE_SEND, 1, 1'b0);
+      push_decision(f, 1'b0, 1);
+      f = make_frame(n % 3 == 0 ? 64 : random_range(64, 100), '0, FATE_SEND, 1, 1'b0);
+      push_decision(f, 1'b0, 1);
+      source_enable = 1'b1;
+      wait_quiet(30);
+    end
     wait_quiet(300);
     check_output();
     if (gaps_normal < 11) fail($sformatf("only %0d gaps checked", gaps_normal));
@@ -1083,7 +1110,7 @@ module port_tx_tb;
     end
     test_end();
 
-    // Above 2 KB queued the gap shortens, never below 8 bytes; below it is 12
+    // Above the watermark the gap shortens, never below 8 bytes; below it is 12
     test_begin("gap_watermark");
     source_enable = 1'b0;
     for (int n = 0; n < 40; n++) begin
@@ -1092,12 +1119,21 @@ module port_tx_tb;
     end
     gaps_short = 0;
     gaps_normal = 0;
+    level_checks = 0;
     check_shortening = 1'b1;
     source_enable = 1'b1;
     wait_quiet(300);
+
+    // Send short frames at half the line rate, which keep the queue below the watermark
+    for (int n = 0; n < 8; n++) begin
+      f = make_frame(64, '0, FATE_SEND, 16, 1'b0);
+      push_decision(f, 1'b0, 1);
+    end
+    wait_quiet(300);
     check_output();
     expect_stat("timeouts", stats.timeouts, stats_before.timeouts, 0);
-    $display("  gap_watermark: %0d gaps above the watermark, %0d below", gaps_short, gaps_normal);
+    $display("  gap_watermark: %0d gaps above the watermark, %0d below, %0d against the level seen", gaps_short,
+             gaps_normal, level_checks);
     if (gaps_short < 10 || gaps_normal < 5) fail("the queue did not pass both ways through the watermark");
     test_end();
 
