@@ -74,6 +74,7 @@ bit: pnr-top
 CHECKS += synth
 .PHONY: check-synth check-pack
 check-synth: synth
+	@$(PYTHON) flow/check_reset_copies.py $(FLOW_JSON)
 
 # Check that the synthesized design packs with every pin and PLL clock in place
 CHECKS += pack

@@ -168,3 +168,13 @@ check was not run. No check stops synthesis from merging the three reset flops i
 run confirmed them in the netlist by hand. The worst sram_clk paths of seeds 2 to 4 at 958eb62 were
 not kept, so only their frequencies are compared. The external interfaces rest on
 doc/timing_budget.rst as before.
+
+## Check of the reset copies, added later
+
+check-synth now runs flow/check_reset_copies.py on the synthesized netlist. It finds the flops that
+the synchronizer's second stage (resets.sram_stage) sets and requires three of them with three
+different outputs, two of them the named bank flops. On the netlist of the current RTL it lists
+faults.domain_reset_LUT4_Z_C_TRELLIS_FF_Q and both resets.sram_bank[b].bank_rst_TRELLIS_FF_Q and
+passes. On a copy of the netlist with bank 1's flop deleted, as opt_merge would leave it without
+keep, it prints "bank 1 has no reset flop of its own" and "2 flops with 2 outputs set by the second
+stage, expected 3 and 3" and exits 1. A missing netlist ends it with a traceback and exit 1.
