@@ -86,67 +86,87 @@ from Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046 and Icarus Verilog 13.0
 
 ## Status
 
-The place-and-route figures come from `make pnr-seeds` at commit 958eb62
-(runs/pnr-unlock-sequence.md, seeds 1 to 4), whose RTL is that of this commit. The top-level test
-figures come from the same commit (runs/top-tests-release.md) unless a row names another run.
+Release 1.0 is not made yet: `make release` has not run in full on a fresh clone (known issue 1).
+Each row names the run and the commit that its figures come from. The RTL of this commit is that of
+da704ef. The place-and-route figures come from `make pnr-seeds` at 5cb5e4f
+(runs/pnr-integrated-cut-and-bank-resets.md), whose RTL lacks only the host port's registered decode
+(runs/host-read-path.md) and the 20-word gap watermark (runs/gap-watermark.md). The partial release
+run at da704ef ran the testbench build, the four-state run and 43 named top-level tests on a fresh
+clone (runs/release-summary-check.md).
 
 | Item | State | Figure and run |
 |---|---|---|
-| Specification, interface, pin and clock plan, timing budgets, review table | written | doc/ |
+| Specification, interface, pin and clock plan, timing budgets, review table | written | doc/, and the hand-off above (runs/handoff-trial.md) |
 | Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins |
 | Murphi models, each under five minutes | met | 2,038,240 states in 86 s and 1,645,204 states in 141 s, every fault switch caught (runs/murphi-ordering.md) |
-| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md) |
+| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md); 0.0737% of clean keys reached the exact table at the top level in line_rate_min, equal to the model's figure for the same keys |
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
-| Update throughput, at least 100,000 a second | met | 102,150 operations a second through the QSPI pins during runt_flood, with aging running; 666,765 a second on the model |
-| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met where measured and at the budget's round trip, missed by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,124 ns in latency_worst at 958eb62, about 1,239 ns carried to the budget's round trip (runs/latency-worst.md); about 1,274 ns as the sum of the worst steps (doc/specification.rst, Latency) |
-| Fail open within 1 ms | met for PLL unlock (long and one cycle), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.5 us of the fault, and within 52.9 us of a decision timeout (runs/top-tests-release.md) |
-| Full RTL at full size, every unit real | built | 33,692 of 83,640 TRELLIS_COMB placed, 19,093 flip-flops, 51 DP16KD, no multiplier (runs/pnr-unlock-sequence.md) |
-| core_clk 125 MHz | met | 135.65, 137.74, 140.08 and 146.58 MHz on seeds 1 to 4 |
-| lookup_clk 90 MHz | met | 98.50, 96.66, 111.01 and 105.03 MHz on seeds 1 to 4 |
-| sram_clk 150 MHz | met | 172.35, 190.08, 173.67 and 206.40 MHz on seeds 1 to 4 |
-| rx_clk 125 MHz | met | 155.74 MHz at worst of the four on seeds 1 to 4 |
-| Hold | met | no violation on seeds 1 to 4; flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
-| SRAM pins in their I/O cells, routed SRAM bounds | met | flow/check_sram_io.py on seeds 1 to 4 |
-| Bitstream | packed | `make bit SEED=1` at 958eb62 (runs/pnr-unlock-sequence.md), not committed |
-| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 on seeds 1 to 4 at 958eb62; port_tx 175.38 to 180.47 MHz against 166 at 13c3d31; host port 173.88 MHz against 166 on seed 1 at 6d131d1 (runs/lookup-ooc.md, runs/mac-tx-timing.md, runs/host-ooc.md) |
-| Named top-level tests | met | all 37 pass at 958eb62, rebuild_full included (runs/top-tests-release.md, runs/top-rebuild-full.md) |
-| Full-size REBUILD, power-up clear, aging | met | power-up clear, aging and the full REBUILD pass at 958eb62; the REBUILD took 209 min of wall time, both banks equal to the model (runs/top-tests-release.md, runs/top-rebuild-full.md) |
-| Line coverage 90%, netlist smoke test, four-state run | met | 3,033 of 3,184 RTL lines, 95.3%, and the netlist smoke test passing at 958eb62 (runs/top-tests-release.md); four-state run passes in CI |
-| CI (make test) | passes | 43 passed, 0 failed in 14 min 1 s on a clean clone of 89cb17f with an empty HOME, and in 11 min 43 s on d9b9632, with long simulations sharing the machine (runs/ci-trial.md) |
+| Lookup rate, four ports of 64-byte frames at line rate | met | 5,952,925 lookups a second against 5,952,941 offered for 10 ms with 1.5 million keys loaded by backdoor, far ends 100 ppm fast and slow, no frame lost or cut, every verdict equal to the model's, hold queues at most 17 words, request FIFOs at most 1, SRAM accesses 21.7 and 21.8 million a second against 210 million (line_rate_min at da704ef, partial release run; runs/line-rate.md) |
+| Long and mixed frames at line rate | met | 1,518-byte frames, then the 64, 594 and 1,518-byte mix of 7:4:1, each for 10 ms on four ports at line rate with the same offsets: no frame lost or cut, every verdict equal to the model's, hold queues at most 22 words, 17 to 36 gaps shortened a phase on each port with a fast far end (smallest 11 bytes), worst 64-byte frame in the mix 1,606 ns, SRAM at most 6.5 million accesses a second a bank (line_rate_mix at da704ef, partial release run; runs/line-rate.md) |
+| Update throughput, at least 100,000 a second | met | 102,062 operations a second through the QSPI pins during line_rate_min, with aging running; 666,765 a second on the model |
+| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met without a clock offset, missed behind a backlog from a fast far end and by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,076 ns in latency_worst, and worst 1,003 ns, mean 775 ns in line_rate_min, both at da704ef (partial release run); about 1.6 us behind a backlog held at the gap watermark, bound 1,963 ns (known issue 5) |
+| Fail open within 1 ms | met for PLL unlock (long and one cycle, steady and drifting PLL), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.5 us of the fault, and within 52.9 us of a decision timeout (da704ef, partial release run; runs/top-tests-release.md, runs/pll-drift.md) |
+| Full RTL at full size, every unit real | built | 33,765 of 83,640 TRELLIS_COMB placed, 19,177 flip-flops, 51 DP16KD, no multiplier (5cb5e4f) |
+| core_clk 125 MHz | met | 135.72, 149.57, 145.16 and 147.32 MHz on seeds 1 to 4 (5cb5e4f) |
+| lookup_clk 90 MHz | met | 100.45, 102.02, 101.69 and 99.27 MHz on seeds 1 to 4 (5cb5e4f) |
+| sram_clk 150 MHz | met | 215.33, 213.49, 210.66 and 213.04 MHz on seeds 1 to 4 (5cb5e4f) |
+| rx_clk 125 MHz | met | 148.17 MHz at worst of the four on seeds 1 to 4 (5cb5e4f) |
+| Hold | met | no violation on seeds 1 to 4 (5cb5e4f); flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
+| Clock crossings bounded in the routed delays, SRAM pins in their I/O cells | met | every cross-domain pair under its bound and flow/check_sram_io.py passing on seeds 1 to 4 (5cb5e4f) |
+| Bitstream | packed | from seed 1 at ff5e141 (runs/pnr-bank-resets.md) and by `make bit SEED=1` from a fresh clone at b59536b (runs/handoff-trial.md), not committed |
+| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 at 958eb62 (runs/lookup-ooc.md); port_tx 175.65 to 180.51 MHz against 166 at 899aa34 (runs/gap-watermark.md); host port 172.50 to 176.52 MHz against 166 at 721da4e (runs/host-read-path.md) |
+| Named top-level tests | met | the 43 named tests other than the three long runs pass at da704ef (partial release run); rebuild_full, power_up_clear and aging_stale last passed at 958eb62 (runs/top-tests-release.md, runs/top-rebuild-full.md) |
+| Line coverage 90%, netlist smoke test, four-state run | met at earlier commits | 3,033 of 3,184 RTL lines, 95.3% at 958eb62 (runs/top-tests-release.md); netlist smoke test passing at ff5e141 (runs/pnr-bank-resets.md); four-state run passing at da704ef |
+| CI (make test) | passes | 45 passed, 0 failed in 12 min 15 s on a clean clone of da704ef with an empty HOME (runs/ci-trial.md) |
 
 ## Known issues
 
 Each entry gives the reason. The review table (doc/design_review.rst) keeps every fault with its
 state, and rows stay open until their test passes.
 
-1. **Long runs are outside CI.** rebuild_full (the real REBUILD over both full banks, make
-   top-rebuild-full) simulates about 242 ms in about 3.5 h, and power_up_clear and aging_stale take
-   over an hour each. All three pass at 958eb62 (runs/top-tests-release.md), but CI runs none of
-   them, nor latency_worst, coverage or the netlist smoke test.
+1. **No release run yet.** `make release` runs every full-size item side by side and ends with one
+   summary (runs/release-summary-check.md), but it has not run in full on a fresh clone of this
+   commit, so the figures below come from the separate runs that each row names. Its partial runs
+   at a5629f3 and da704ef ran the testbench build, the four-state run and the named top-level tests
+   other than the three long runs. rebuild_full (about 3.5 h), power_up_clear and aging_stale (over an
+   hour each) last passed at 958eb62, whose RTL lacks the cut-frame fix, the per-bank SRAM reset, the
+   host port's registered decode and the 20-word gap watermark. CI runs none of the long runs, nor
+   latency_worst, the line-rate runs, coverage or the netlist smoke test.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
-   stall are held to the timeout plus 2 us (runs/top-fault-tests.md). The transmit MAC ends a
-   frame that its own port reset cuts without TX_ER, a loose reading of the specification's rule
-   for cut frames.
+   stall are held to the timeout plus 2 us (runs/top-fault-tests.md). A frame cut by its own port's
+   reset or a core reset now ends with TX_ER (runs/tx-reset-cut.md), but the reset reaches the
+   transmit pads as data through one LUT, and nextpnr does not time the asynchronous assertion of
+   the reset synchronizer, so the substituted slot relies on the reset settling within one core
+   cycle, as the MAC's other asynchronously cleared flops do. Only the three `_strict_cut` top-level
+   tests and the port_tx unit bench check the rule, because the top-level checker without
+   +strict_cut still accepts a silent cut.
 3. **External I/O timing rests on assumed figures.** nextpnr-ecp5 constrains only clock
    frequencies, so the RGMII, SRAM and QSPI budgets rest on doc/timing_budget.rst. The SRAM
    registers all sit in their pins' I/O cells and flow/check_sram_io.py checks that after routing,
    but the smallest SRAM margins, 0.60 ns for bank A and 0.36 ns for bank B, rest on assumed part,
-   board and device figures. DRIVE is not applied on the 1.8 V and 2.5 V banks.
-4. **The lookup side runs on briefly after a PLL unlock.** A lost lock now runs the hold, wait and
-   reset sequence like every other cause, so no crossing takes a word while its reader is in reset
-   (row I18, check-unit-top-resets). The lookup side therefore runs for up to 5 core cycles (40 ns)
-   on the clock of the unlocked PLL before its reset. It meets 96.66 MHz or more against 90 on every
-   routed seed at 958eb62, and what it does then is discarded by its reset and the REBUILD that
-   follows, but the PLL model keeps its outputs steady for 60 ns after a drop, so no run shows the
-   lookup side on a drifting clock.
-5. **Latency target on the sum of the worst steps.** The top-level test latency_worst arranges the
-   specification's worst case as far as the design allows, and its worst 64-byte probe took 1,161 ns
-   at 958eb62, about 1,239 ns when carried to the budget's 16 L round trip. The sum of every step at
-   its worst at once, with the lookup engine's measured overrun of 2 L, is about 1,274 ns, 24 ns over
-   the 1.25 us target and 0.73 us inside the 2 us limit. The run cannot hold both phases of one probe
-   with the update engine alone, whose access groups start at least 25 L apart (runs/latency-worst.md).
-   The update engine uses 6,420 LUT4 against the 5,000 estimate.
+   board and device figures. DRIVE is not applied on the 1.8 V and 2.5 V banks. The QSPI output
+   register sits in the fabric, so its route is bounded by no tool (2.84 to 3.20 ns on seed 1,
+   doc/timing_budget.rst).
+4. **The lookup side runs on briefly after a PLL unlock.** A lost lock runs the hold, wait and
+   reset sequence like every other cause, so the lookup side runs for up to 5 core cycles (40 ns) on
+   the clock of the unlocked PLL before its reset. The stand-in PLL now drifts after LOCK falls
+   (+pll_drift), and fail_open_pll_long_drift shows 3 drifting lookup_clk pulses before the reset,
+   bypass after 29 ns and both banks equal to the model's image after the REBUILD
+   (runs/pll-drift.md). Verilator has no setup or hold model, so a runt cannot show a torn register
+   there, and the one-cycle drop of fail_open_pll_short_drift (8 ns) ends before any output drifts.
+   The lookup side meets 99.27 MHz or more against 90 on every seed at 5cb5e4f.
+5. **Latency target.** The 2 us limit is met in every run. latency_worst gives a worst 64-byte probe
+   of 1,161 ns (runs/latency-worst.md), about 1,239 ns carried to the budget's 16 L round trip, and
+   the sum of every step at its worst is about 1,274 ns, 24 ns over the 1.25 us target. Behind a
+   backlog from a far end faster than the oscillator, the gap watermark holds a 64-byte frame at
+   about 1.6 us (1,606 ns worst in line_rate_mix at 100 ppm, runs/gap-watermark.md), which misses
+   the target, and the derived bound is 1,963 ns, 37 ns inside the limit. That bound rests on the
+   transmit MAC holding at most 6 words outside the hold queue and the level swinging at most 6
+   words above the watermark (3 measured), neither of which is proved. A report frame of the
+   upgrade sent ahead of such a backlog would pass the limit unless it counts in the level that the
+   MAC compares (doc/specification.rst, Backlog from clock offsets). The update engine uses 6,420
+   LUT4 against the 5,000 estimate.
 6. **Statistics limits.** Frames inside the receive FIFO when a port reset begins are counted
    nowhere, a frame dropped whole by a full FIFO in the last few cycles before a port reset can be
    lost from RX_OVERFLOWS, and lookup-side events of the last 2 us before a lookup-side reset can be
@@ -157,7 +177,8 @@ state, and rows stay open until their test passes.
    bounded where they cover word order, loss and the stale word after a far-side reset (80 steps,
    runs/fifo-write-side.md). The FIFO's clear of an old entry after a write-side reset relies on the
    reset synchronizer, the register clear and the reader's logic settling within one read cycle, a
-   path that nextpnr does not time end to end.
+   path that nextpnr does not time end to end. The port hold route of the reset sequence must stay
+   under 5 ns, and flow/report.py bounds it only at 8 ns (0.85 to 1.12 ns on seed 1 at 958eb62).
 8. **Planted faults.** F011, in the operation bridge's replay across a lookup-side reset, is caught
    only by the top-level smoke test, whose build in a copy takes about five minutes, so the
    planted-fault check is the longest check of CI (doc/design_review.rst, Planted faults). The
@@ -171,9 +192,22 @@ state, and rows stay open until their test passes.
    short because their decisions come from flip-flops.
 10. **Design choices with a known cost.** The H3 matrices come from a published seed, so keys
    chosen against them could crowd a bucket pair. The inter-frame gap may shrink to 8 bytes, below
-   the 12-byte transmit minimum of IEEE 802.3, to absorb 200 ppm.
+   the 12-byte transmit minimum of IEEE 802.3, to absorb a fast far end. It shortens only while the
+   hold queue holds more than 20 words, so only on a port with a backlog (11 bytes at 100 ppm, 10 at
+   200 ppm and 8 at 2,000 ppm in runs/gap-watermark.md).
 11. **lookup_side alone misses 120 MHz on one seed.** Out of context, lookup_side reaches 123.08,
    130.48, 116.58 and 124.58 MHz on seeds 1 to 4 at 958eb62, against the 120 MHz that keeps a third
    in hand over lookup_clk (runs/lookup-ooc.md). On seed 3 the worst path runs from bank A's
    scheduler grant into the command register, 8.58 ns with 7.10 ns of routing and 6 LUTs. The whole
-   design meets lookup_clk on every seed, at 96.66 MHz or more.
+   design meets lookup_clk on every seed, at 99.27 MHz or more at 5cb5e4f.
+12. **ENFORCE_ON in the cycle after a REBUILD is handed over.** Found by reading the RTL and not
+   simulated: enforce_allowed (rtl/top/lookup_control.sv) is registered from the previous cycle's
+   operation_held, so an ENFORCE_ON write that lands in the core cycle after the host port hands a
+   REBUILD to the bridge can turn enforcement on for a cycle or two before the held REBUILD drops it
+   again. The lookup side may then refuse the REBUILD (BAD_OPCODE) or run it in bypass. It needs
+   REBUILD_NEEDED clear, for example a routine REBUILD run in bypass. No test makes this collision.
+13. **Placement of the SRAM reset flops.** Each bank's reset flop stops partway between the shared
+   synchronizer stages and its bank, 20 to 45 tiles from its loads, so on some seeds its first route
+   (2.0 to 2.4 ns) is still the worst sram_clk path, inside its own bank (runs/pnr-bank-resets.md).
+   A region constraint, or dropping the reset gate on ret_valid and cmd_ready in sram_ctrl, would
+   remove that hop. Neither was tried. sram_clk keeps 40% in hand at 5cb5e4f.

@@ -118,3 +118,19 @@ check synth                        ... pass (336 s)
 check planted-faults               ... pass (840 s)
 43 passed, 0 failed
 ```
+
+## Clean clone of da704ef
+
+A fresh clone of da704ef, with the cut-frame fix, the per-bank SRAM reset, the host port's registered
+decode, the 20-word gap watermark and the new checks (check-top-pll-drift, check-release-summary),
+ran through `.ci/run` with an empty HOME, while a partial release run took 8 cores of the same
+machine. It passed in 12 min 15 s (735 s):
+
+```
+run_checks: 45 checks, 6 at a time
+check unit-host                    ... pass (190 s)
+check top-smoke                    ... pass (216 s)
+check synth                        ... pass (313 s)
+check planted-faults               ... pass (734 s)
+45 passed, 0 failed
+```

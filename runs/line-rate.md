@@ -248,3 +248,27 @@ and the latency check failed on every frame behind the 2 KB backlog in both runs
 - The share of clean keys that reached the exact table was measured on the keys of the frames, a
   sample of 44,756 in line_rate_min, which resolves the model's figure to about 0.013%.
 - The plant runs of a71e9ed were not repeated. That commit changes only the wait before the sweep.
+
+## Both tests at da704ef
+
+The partial release run at da704ef (runs/release-summary-check.md) ran both tests as they are, on the
+RTL with the cut-frame fix, the per-bank SRAM reset, the host port's registered decode and the 20-word
+gap watermark (runs/gap-watermark.md), from a fresh clone, each on one core beside other tests. The
+tables were loaded with 1.5 million keys from the model's image by backdoor, as before. Both pass.
+
+| Figure | line_rate_min | line_rate_mix, 1,518 bytes | line_rate_mix, 7:4:1 | Bar |
+|---|---|---|---|---|
+| Lookups a second, reached and offered | 5,952,925 of 5,952,941 | 325,378 of 325,378 | 1,308,688 of 1,308,690 | 5.95 million in the min phase |
+| Frames sent, lost or cut | 59,562, 0 | 3,268, 0 | 13,114, 0 | none lost |
+| Verdicts unlike the model's | 0 | 0 | 0 | none |
+| 64-byte latency, worst and mean | 1,003 and 775 ns | no 64-byte frames | 1,606 and 1,064 ns | 2 us |
+| Deepest hold queue, ports 0 to 3 (words) | 17, 16, 17, 16 | 21, 21, 12, 14 | 22, 22, 15, 14 | 2,048 |
+| Deepest request FIFO | 1 | 1 | 1 | 17 |
+| Gaps shortened, ports 0 and 1 | 0 and 0 | 19 and 17, smallest 11 bytes | 24 and 36, smallest 11 bytes | some in the mix |
+| Operations a second | 102,062 | | | 100,000 |
+| Clean keys at the exact table, design and model | 0.0737% and 0.0737% | 0.0612% and 0.0612% | 0.0763% and 0.0763% | 1% |
+| SRAM accesses a second, bank A and bank B | 21.7 and 21.8 million | 4.5 and 4.6 million | 6.5 and 6.5 million | 210 million |
+| Wall time | 9.7 min (575 s of simulation) | 16.9 min for both phases (540 and 466 s) | | |
+
+line_rate_min gives the same figures as at 958eb62, because no gap shortens in it. The two ports
+whose far ends are slow shortened no gap in either test.
