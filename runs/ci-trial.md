@@ -134,3 +134,9 @@ check synth                        ... pass (313 s)
 check planted-faults               ... pass (734 s)
 45 passed, 0 failed
 ```
+
+## Clean clone of 668c44c
+
+A fresh clone of 668c44c, which adds to da704ef the check of the SRAM reset copies in check-synth and
+documents, ran through `.ci/run` with an empty HOME while a partial release run took the whole machine.
+It passed in 10 min 44 s (644 s), with 45 checks.
