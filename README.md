@@ -88,17 +88,17 @@ from Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046 and Icarus Verilog 13.0
 
 Release 1.0 is not made yet: `make release` has not run in full on a fresh clone (known issue 1).
 Each row names the run and the commit that its figures come from. The RTL of this commit is that of
-da704ef. The place-and-route figures come from `make pnr-seeds` at 5cb5e4f
-(runs/pnr-integrated-cut-and-bank-resets.md), whose RTL lacks only the host port's registered decode
-(runs/host-read-path.md) and the 20-word gap watermark (runs/gap-watermark.md). The partial release
-run at da704ef ran the testbench build, the four-state run and 43 named top-level tests on a fresh
-clone (runs/release-summary-check.md).
+da704ef. Two partial runs of `make release` on fresh clones with empty build folders give most figures:
+at 668c44c every full-size item except rebuild_full and the short tests (runs/release-partial-668c44c.md),
+and at da704ef the testbench build, the four-state run and the 43 named top-level tests other than the
+three long runs (runs/release-summary-check.md, runs/line-rate.md). The RTL of the two commits is the
+same.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, interface, pin and clock plan, timing budgets, review table | written | doc/, and the hand-off above (runs/handoff-trial.md) |
 | Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins |
-| Murphi models, each under five minutes | met | 2,038,240 states in 86 s and 1,645,204 states in 141 s, every fault switch caught (runs/murphi-ordering.md) |
+| Murphi models, each under five minutes | met | 2,038,240 states in 83 s and 1,645,204 states in 137 s, 18 of 18 fault switches caught at 668c44c |
 | False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md); 0.0737% of clean keys reached the exact table at the top level in line_rate_min, equal to the model's figure for the same keys |
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
 | Lookup rate, four ports of 64-byte frames at line rate | met | 5,952,925 lookups a second against 5,952,941 offered for 10 ms with 1.5 million keys loaded by backdoor, far ends 100 ppm fast and slow, no frame lost or cut, every verdict equal to the model's, hold queues at most 17 words, request FIFOs at most 1, SRAM accesses 21.7 and 21.8 million a second against 210 million (line_rate_min at da704ef, partial release run; runs/line-rate.md) |
@@ -106,18 +106,19 @@ clone (runs/release-summary-check.md).
 | Update throughput, at least 100,000 a second | met | 102,062 operations a second through the QSPI pins during line_rate_min, with aging running; 666,765 a second on the model |
 | Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met without a clock offset, missed behind a backlog from a fast far end and by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,076 ns in latency_worst, and worst 1,003 ns, mean 775 ns in line_rate_min, both at da704ef (partial release run); about 1.6 us behind a backlog held at the gap watermark, bound 1,963 ns (known issue 5) |
 | Fail open within 1 ms | met for PLL unlock (long and one cycle, steady and drifting PLL), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.5 us of the fault, and within 52.9 us of a decision timeout (da704ef, partial release run; runs/top-tests-release.md, runs/pll-drift.md) |
-| Full RTL at full size, every unit real | built | 33,765 of 83,640 TRELLIS_COMB placed, 19,177 flip-flops, 51 DP16KD, no multiplier (5cb5e4f) |
-| core_clk 125 MHz | met | 135.72, 149.57, 145.16 and 147.32 MHz on seeds 1 to 4 (5cb5e4f) |
-| lookup_clk 90 MHz | met | 100.45, 102.02, 101.69 and 99.27 MHz on seeds 1 to 4 (5cb5e4f) |
-| sram_clk 150 MHz | met | 215.33, 213.49, 210.66 and 213.04 MHz on seeds 1 to 4 (5cb5e4f) |
-| rx_clk 125 MHz | met | 148.17 MHz at worst of the four on seeds 1 to 4 (5cb5e4f) |
-| Hold | met | no violation on seeds 1 to 4 (5cb5e4f); flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
-| Clock crossings bounded in the routed delays, SRAM pins in their I/O cells | met | every cross-domain pair under its bound and flow/check_sram_io.py passing on seeds 1 to 4 (5cb5e4f) |
-| Bitstream | packed | from seed 1 at ff5e141 (runs/pnr-bank-resets.md) and by `make bit SEED=1` from a fresh clone at b59536b (runs/handoff-trial.md), not committed |
-| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | lookup_side 123.08, 130.48, 116.58 and 124.58 MHz against 120 at 958eb62 (runs/lookup-ooc.md); port_tx 175.65 to 180.51 MHz against 166 at 899aa34 (runs/gap-watermark.md); host port 172.50 to 176.52 MHz against 166 at 721da4e (runs/host-read-path.md) |
-| Named top-level tests | met | the 43 named tests other than the three long runs pass at da704ef (partial release run); rebuild_full, power_up_clear and aging_stale last passed at 958eb62 (runs/top-tests-release.md, runs/top-rebuild-full.md) |
-| Line coverage 90%, netlist smoke test, four-state run | met at earlier commits | 3,033 of 3,184 RTL lines, 95.3% at 958eb62 (runs/top-tests-release.md); netlist smoke test passing at ff5e141 (runs/pnr-bank-resets.md); four-state run passing at da704ef |
-| CI (make test) | passes | 45 passed, 0 failed in 12 min 15 s on a clean clone of da704ef with an empty HOME (runs/ci-trial.md) |
+| Full RTL at full size, every unit real | built | 33,809 of 83,640 TRELLIS_COMB placed, 19,300 flip-flops, 51 DP16KD, no multiplier (668c44c, seed 1) |
+| core_clk 125 MHz | met | 148.54, 142.23, 133.01 and 143.99 MHz on seeds 1 to 4 (668c44c) |
+| lookup_clk 90 MHz | met | 109.34, 96.07, 102.19 and 106.48 MHz on seeds 1 to 4 (668c44c) |
+| sram_clk 150 MHz | met | 197.32, 212.99, 190.19 and 187.27 MHz on seeds 1 to 4 (668c44c) |
+| rx_clk 125 MHz | met | 144.91 MHz at worst of the four on seeds 1 to 4 (668c44c) |
+| Hold | met | no violation on seeds 1 to 4 (668c44c); flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
+| Clock crossings bounded in the routed delays, SRAM pins in their I/O cells | met | every cross-domain pair under its bound and flow/check_sram_io.py passing on seeds 1 to 4 (668c44c) |
+| Bitstream | packed | `make bit SEED=1` from the routed seed 1 at 668c44c, not committed |
+| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | seed 1 at 668c44c: host port 176.52, port_rx 177.65 and port_tx 175.65 MHz against 166, lookup_side 123.08 and the update engine 128.06 MHz against 120, sram_ctrl 403.88 MHz against 200; lookup_side 130.48, 116.58 and 124.58 MHz on seeds 2 to 4 at 958eb62 (runs/lookup-ooc.md) |
+| Named top-level tests | met except one not run on this RTL | the 43 named tests other than the three long runs pass at da704ef; aging_stale passes at 668c44c in 64.9 min, power_up_clear passes at 668c44c in 73.7 min; rebuild_full last passed at 958eb62 (runs/top-rebuild-full.md) |
+| Line coverage 90%, netlist smoke test, four-state run | met | 3,109 of 3,260 RTL lines, 95.4%, the netlist smoke test (160 frames, none lost) and the four-state run passing at 668c44c |
+| Crossing FIFO proofs | met | seven bounded proofs and covers pass and four planted faults are caught, in 50.1 min at 668c44c |
+| CI (make test) | passes | 45 passed, 0 failed in 10 min 44 s on a clean clone of 668c44c with an empty HOME (runs/ci-trial.md) |
 
 ## Known issues
 
@@ -126,12 +127,11 @@ state, and rows stay open until their test passes.
 
 1. **No release run yet.** `make release` runs every full-size item side by side and ends with one
    summary (runs/release-summary-check.md), but it has not run in full on a fresh clone of this
-   commit, so the figures below come from the separate runs that each row names. Its partial runs
-   at a5629f3 and da704ef ran the testbench build, the four-state run and the named top-level tests
-   other than the three long runs. rebuild_full (about 3.5 h), power_up_clear and aging_stale (over an
-   hour each) last passed at 958eb62, whose RTL lacks the cut-frame fix, the per-bank SRAM reset, the
-   host port's registered decode and the 20-word gap watermark. CI runs none of the long runs, nor
-   latency_worst, the line-rate runs, coverage or the netlist smoke test.
+   commit, so the figures below come from the partial runs that each row names. Every item of the
+   release has passed on this RTL in those runs except rebuild_full (about 3.5 h), which last passed
+   at 958eb62, whose RTL lacks the cut-frame fix, the per-bank SRAM reset, the host port's
+   registered decode and the 20-word gap watermark. CI runs none of the long runs, nor latency_worst,
+   the line-rate runs, coverage or the netlist smoke test.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
    stall are held to the timeout plus 2 us (runs/top-fault-tests.md). A frame cut by its own port's
@@ -155,7 +155,7 @@ state, and rows stay open until their test passes.
    bypass after 29 ns and both banks equal to the model's image after the REBUILD
    (runs/pll-drift.md). Verilator has no setup or hold model, so a runt cannot show a torn register
    there, and the one-cycle drop of fail_open_pll_short_drift (8 ns) ends before any output drifts.
-   The lookup side meets 99.27 MHz or more against 90 on every seed at 5cb5e4f.
+   The lookup side meets 96.07 MHz or more against 90 on every seed at 668c44c.
 5. **Latency target.** The 2 us limit is met in every run. latency_worst gives a worst 64-byte probe
    of 1,161 ns (runs/latency-worst.md), about 1,239 ns carried to the budget's 16 L round trip, and
    the sum of every step at its worst is about 1,274 ns, 24 ns over the 1.25 us target. Behind a
@@ -199,7 +199,7 @@ state, and rows stay open until their test passes.
    130.48, 116.58 and 124.58 MHz on seeds 1 to 4 at 958eb62, against the 120 MHz that keeps a third
    in hand over lookup_clk (runs/lookup-ooc.md). On seed 3 the worst path runs from bank A's
    scheduler grant into the command register, 8.58 ns with 7.10 ns of routing and 6 LUTs. The whole
-   design meets lookup_clk on every seed, at 99.27 MHz or more at 5cb5e4f.
+   design meets lookup_clk on every seed, at 96.07 MHz or more at 668c44c.
 12. **ENFORCE_ON in the cycle after a REBUILD is handed over.** Found by reading the RTL and not
    simulated: enforce_allowed (rtl/top/lookup_control.sv) is registered from the previous cycle's
    operation_held, so an ENFORCE_ON write that lands in the core cycle after the host port hands a
@@ -210,4 +210,4 @@ state, and rows stay open until their test passes.
    synchronizer stages and its bank, 20 to 45 tiles from its loads, so on some seeds its first route
    (2.0 to 2.4 ns) is still the worst sram_clk path, inside its own bank (runs/pnr-bank-resets.md).
    A region constraint, or dropping the reset gate on ret_valid and cmd_ready in sram_ctrl, would
-   remove that hop. Neither was tried. sram_clk keeps 40% in hand at 5cb5e4f.
+   remove that hop. Neither was tried. sram_clk keeps 25% in hand at 668c44c.
