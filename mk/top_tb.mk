@@ -44,13 +44,15 @@ $(TOP_TB_BUILD)/sim/Vtop_tb: $(TOP_TB_DEPENDS)
 		|| { tail -40 $(TOP_TB_BUILD)/build.log; exit 1; }
 
 # Run one test and require its PASS line
+# A variant runs the test named in TOP_TB_RUNS_AS_ with its own plusargs, keeps
+# a log under its own name, and passes on the PASS line of the test it runs.
 define top_tb_run
 	@echo "top-tb: running $(1)"
-	@cd $(TOP_TB_BUILD) && timeout $(3) ./sim/Vtop_tb +test=$(1) +seed=$(TOP_TB_SEED) \
+	@cd $(TOP_TB_BUILD) && timeout $(3) ./sim/Vtop_tb +test=$(or $(TOP_TB_RUNS_AS_$(1)),$(1)) +seed=$(TOP_TB_SEED) \
 		+latency_log=latency_$(1).csv $(2) > $(1).log 2>&1; status=$$?; \
-		grep -E "^\[|^(PASS|FAIL) |ERROR|%Error|Assertion" $(1).log | tail -60; \
+		grep -E "^\[|^(PASS|FAIL) |^strict_cut|ERROR|%Error|Assertion" $(1).log | tail -60; \
 		if [ $$status -eq 124 ]; then echo "top-tb: $(1) timed out"; exit 1; fi; \
-		grep -q "^PASS $(1)$$" $(1).log
+		grep -q "^PASS $(or $(TOP_TB_RUNS_AS_$(1)),$(1))$$" $(1).log
 endef
 
 # Short traffic on all four ports with a few operations
@@ -217,14 +219,7 @@ top-netlist-smoke: $(TOP_TB_NETLIST)/sim/Vtop_tb
 TOP_TB_DRIFT_TESTS := fail_open_pll_long_drift fail_open_pll_short_drift
 TOP_TB_TESTS += $(TOP_TB_DRIFT_TESTS)
 $(foreach test,$(TOP_TB_DRIFT_TESTS),$(eval TOP_TB_RUNS_AS_$(test) := $(test:_drift=)))
-
-$(addprefix top-test-,$(TOP_TB_DRIFT_TESTS)): top-test-%_drift: $(TOP_TB_BUILD)/sim/Vtop_tb
-	@echo "top-tb: running $* with +pll_drift"
-	@cd $(TOP_TB_BUILD) && timeout 3600 ./sim/Vtop_tb +test=$* +seed=$(TOP_TB_SEED) +pll_drift \
-		+latency_log=latency_$*_drift.csv > $*_drift.log 2>&1; status=$$?; \
-		grep -E "^\[|^(PASS|FAIL) |ERROR|%Error|Assertion" $*_drift.log | tail -60; \
-		if [ $$status -eq 124 ]; then echo "top-tb: $*_drift timed out"; exit 1; fi; \
-		grep -q "^PASS $*$$" $*_drift.log
+$(foreach test,$(TOP_TB_DRIFT_TESTS),$(eval TOP_TB_ARGS_$(test) := +pll_drift))
 
 # Both take about 10 s once the testbench is built, so CI runs them after the smoke test
 CHECKS += top-pll-drift
@@ -240,11 +235,4 @@ check-top-pll-drift: $(TOP_TB_BUILD)/sim/Vtop_tb
 TOP_TB_STRICT_CUT_TESTS := domain_reset_each_strict_cut link_drop_midtraffic_strict_cut rx_clock_stop_strict_cut
 TOP_TB_TESTS += $(TOP_TB_STRICT_CUT_TESTS)
 $(foreach test,$(TOP_TB_STRICT_CUT_TESTS),$(eval TOP_TB_RUNS_AS_$(test) := $(test:_strict_cut=)))
-
-$(addprefix top-test-,$(TOP_TB_STRICT_CUT_TESTS)): top-test-%_strict_cut: $(TOP_TB_BUILD)/sim/Vtop_tb
-	@echo "top-tb: running $* with +strict_cut"
-	@cd $(TOP_TB_BUILD) && timeout 3600 ./sim/Vtop_tb +test=$* +seed=$(TOP_TB_SEED) +strict_cut \
-		+latency_log=latency_$*_strict_cut.csv > $*_strict_cut.log 2>&1; status=$$?; \
-		grep -E "^\[|^(PASS|FAIL) |^strict_cut|ERROR|%Error|Assertion" $*_strict_cut.log | tail -60; \
-		if [ $$status -eq 124 ]; then echo "top-tb: $*_strict_cut timed out"; exit 1; fi; \
-		grep -q "^PASS $*$$" $*_strict_cut.log
+$(foreach test,$(TOP_TB_STRICT_CUT_TESTS),$(eval TOP_TB_ARGS_$(test) := +strict_cut))
