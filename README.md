@@ -97,13 +97,13 @@ same.
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, interface, pin and clock plan, timing budgets, review table | written | doc/, and the hand-off above (runs/handoff-trial.md) |
-| Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins |
+| Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins in the CI trial of 668c44c |
 | Murphi models, each under five minutes | met | 2,038,240 states in 83 s and 1,645,204 states in 137 s, 18 of 18 fault switches caught at 668c44c |
-| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md); 0.0737% of clean keys reached the exact table at the top level in line_rate_min, equal to the model's figure for the same keys |
+| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md); 0.0737% of clean keys reached the exact table at the top level in line_rate_min, equal to the model's figure for the same keys (line_rate_min at da704ef, runs/line-rate.md) |
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
 | Lookup rate, four ports of 64-byte frames at line rate | met | 5,952,925 lookups a second against 5,952,941 offered for 10 ms with 1.5 million keys loaded by backdoor, far ends 100 ppm fast and slow, no frame lost or cut, every verdict equal to the model's, hold queues at most 17 words, request FIFOs at most 1, SRAM accesses 21.7 and 21.8 million a second against 210 million (line_rate_min at da704ef, partial release run; runs/line-rate.md) |
 | Long and mixed frames at line rate | met | 1,518-byte frames, then the 64, 594 and 1,518-byte mix of 7:4:1, each for 10 ms on four ports at line rate with the same offsets: no frame lost or cut, every verdict equal to the model's, hold queues at most 22 words, 17 to 36 gaps shortened a phase on each port with a fast far end (smallest 11 bytes), worst 64-byte frame in the mix 1,606 ns, SRAM at most 6.5 million accesses a second a bank (line_rate_mix at da704ef, partial release run; runs/line-rate.md) |
-| Update throughput, at least 100,000 a second | met | 102,062 operations a second through the QSPI pins during line_rate_min, with aging running; 666,765 a second on the model |
+| Update throughput, at least 100,000 a second | met | 102,062 operations a second through the QSPI pins during line_rate_min, with aging running (da704ef, runs/line-rate.md); 666,765 a second on the model (studies at 668c44c, runs/release-partial-668c44c.md) |
 | Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met without a clock offset, missed behind a backlog from a fast far end and by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,076 ns in latency_worst, and worst 1,003 ns, mean 775 ns in line_rate_min, both at da704ef (partial release run); about 1.6 us behind a backlog held at the gap watermark, bound 1,963 ns (known issue 5) |
 | Fail open within 1 ms | met for PLL unlock (long and one cycle, steady and drifting PLL), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.5 us of the fault, and within 52.9 us of a decision timeout (da704ef, partial release run; runs/top-tests-release.md, runs/pll-drift.md) |
 | Full RTL at full size, every unit real | built | 33,809 of 83,640 TRELLIS_COMB placed, 19,300 flip-flops, 51 DP16KD, no multiplier (668c44c, seed 1) |
