@@ -118,7 +118,7 @@ same.
 | Named top-level tests | met except one not run on this RTL | the 43 named tests other than the three long runs pass at da704ef; aging_stale passes at 668c44c in 64.9 min, power_up_clear passes at 668c44c in 73.7 min; rebuild_full last passed at 958eb62 (runs/top-rebuild-full.md) |
 | Line coverage 90%, netlist smoke test, four-state run | met | 3,109 of 3,260 RTL lines, 95.4%, the netlist smoke test (160 frames, none lost) and the four-state run passing at 668c44c |
 | Crossing FIFO proofs | met | seven bounded proofs and covers pass and four planted faults are caught, in 50.1 min at 668c44c |
-| CI (make test) | passes | 45 passed, 0 failed in 10 min 44 s on a clean clone of 668c44c with an empty HOME (runs/ci-trial.md) |
+| CI (make test) | passes | 45 passed, 0 failed in 9 min 18 s on a clean clone of 28c04ea with an empty HOME (runs/ci-trial.md) |
 
 ## Known issues
 

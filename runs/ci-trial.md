@@ -140,3 +140,9 @@ check planted-faults               ... pass (734 s)
 A fresh clone of 668c44c, which adds to da704ef the check of the SRAM reset copies in check-synth and
 documents, ran through `.ci/run` with an empty HOME while a partial release run took the whole machine.
 It passed in 10 min 44 s (644 s), with 45 checks.
+
+## Clean clone of 28c04ea
+
+A fresh clone of 28c04ea, whose only change to a check since 668c44c is that the drifting-PLL and strict-cut
+variants now run through the one run rule of mk/top_tb.mk, ran through `.ci/run` with an empty HOME on
+an otherwise idle machine. It passed in 9 min 18 s (558 s), with 45 checks.
