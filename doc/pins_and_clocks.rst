@@ -699,16 +699,17 @@ its domain, and a port's request asserts both its rx_clk and its stream synchron
 is caught in core_clk by a flop that LOCK sets asynchronously and is then one more cause of the
 lookup and SRAM sequences.
 
-The SRAM reset synchronizer has two stages shared by both banks and ends in three flops:
-sram_bank_rst[0] for bank A, sram_bank_rst[1] for bank B and sram_rst for the lookup reset and the
-fault monitor. Each is set asynchronously by the second stage and cleared at the next sram_clk edge
-after that stage falls. All three therefore assert together, even with sram_clk stopped, and
-release at the same edge, three sram_clk edges after the request ends. A bank's flop drives nothing
-outside its own bank, so the placer can move it toward that bank's pins on the right or top edge,
-and keep attributes stop synthesis from merging the three. sram_rst keeps the lookup side in reset
-until sram_clk has released it, so the lookup side never leaves reset before either bank. One
-synchronizer per bank was not used, because two synchronizers resolve their first stages
-separately and could release the banks one sram_clk cycle apart (runs/pnr-bank-resets.md).
+The SRAM reset synchronizer has two stages shared by both banks and ends in three flops, the bits
+of the kept vector sram_copy: sram_bank_rst[0] for bank A, sram_bank_rst[1] for bank B and sram_rst
+for the lookup reset and the fault monitor. Each is set asynchronously by the second stage and
+cleared at the next sram_clk edge after that stage falls. All three therefore assert together, even
+with sram_clk stopped, and release at the same edge, three sram_clk edges after the request ends. A
+bank's flop drives nothing outside its own bank, so the placer can move it toward that bank's pins
+on the right or top edge, and keep attributes stop synthesis from merging the three. sram_rst keeps
+the lookup side in reset until sram_clk has released it, so the lookup side never leaves reset
+before either bank. One synchronizer per bank was not used, because two synchronizers resolve their
+first stages separately and could release the banks one sram_clk cycle apart (runs/pnr-bank-
+resets.md).
 
 A reset of port p also reaches port p's RGMII transmit pads as data. While stream_rst[p]
 (port_rst[p] in shun_top) is asserted, the transmitter ORs the slot that its MAC had loaded into

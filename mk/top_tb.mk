@@ -62,7 +62,10 @@ check-top-smoke: $(TOP_TB_BUILD)/sim/Vtop_tb
 	$(call top_tb_run,smoke,,900)
 
 # An rx_clk reset alone and a lookup reset in mid-traffic
+# It waits for top-smoke, whose testbench build it shares, so that two builds
+# never write the same folder at once.
 CHECKS += top-reset-smoke
+CHECK_AFTER += top-reset-smoke=top-smoke
 .PHONY: check-top-reset-smoke
 check-top-reset-smoke: $(TOP_TB_BUILD)/sim/Vtop_tb
 	$(call top_tb_run,reset_smoke,,600)

@@ -169,78 +169,53 @@ module host_port
     end
   end
 
-  logic select_scratch;
-  logic select_control;
-  logic select_irq_enable;
-  logic select_watchdog_period;
-  logic select_watchdog_kick;
-  logic select_phy_control;
-  logic select_mdio_command;
-  logic select_key_low;
-  logic select_key_high;
-  logic select_key_ttl;
-  logic select_command;
+  // The registers that take writes, one select flop each
+  typedef enum int {
+    WR_SCRATCH, WR_CONTROL, WR_IRQ_ENABLE, WR_WATCHDOG_PERIOD, WR_WATCHDOG_KICK, WR_PHY_CONTROL,
+    WR_MDIO_COMMAND, WR_KEY_LOW, WR_KEY_HIGH, WR_KEY_TTL, WR_COMMAND, WRITABLE
+  } writable_t;
+
+  function automatic logic [15:0] writable_address(input int writable);
+    case (writable)
+      WR_SCRATCH: return REG_SCRATCH;
+      WR_CONTROL: return REG_CONTROL;
+      WR_IRQ_ENABLE: return REG_IRQ_ENABLE;
+      WR_WATCHDOG_PERIOD: return REG_WATCHDOG_PERIOD;
+      WR_WATCHDOG_KICK: return REG_WATCHDOG_KICK;
+      WR_PHY_CONTROL: return REG_PHY_CONTROL;
+      WR_MDIO_COMMAND: return REG_MDIO_COMMAND;
+      WR_KEY_LOW: return REG_OP_KEY_LOW;
+      WR_KEY_HIGH: return REG_OP_KEY_HIGH;
+      WR_KEY_TTL: return REG_OP_KEY_TTL;
+      WR_COMMAND: return REG_OP_COMMAND;
+      default: return '1;
+    endcase
+  endfunction
+
+  logic [WRITABLE-1:0] write_select;
   logic commit_timestamp_low;
   logic commit_statistics_low;
   logic commit_status_head;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      select_scratch <= 1'b0;
-      select_control <= 1'b0;
-      select_irq_enable <= 1'b0;
-      select_watchdog_period <= 1'b0;
-      select_watchdog_kick <= 1'b0;
-      select_phy_control <= 1'b0;
-      select_mdio_command <= 1'b0;
-      select_key_low <= 1'b0;
-      select_key_high <= 1'b0;
-      select_key_ttl <= 1'b0;
-      select_command <= 1'b0;
+      write_select <= '0;
       commit_timestamp_low <= 1'b0;
       commit_statistics_low <= 1'b0;
       commit_status_head <= 1'b0;
     end else begin
-      select_scratch <= page_hit(write_page_zero, write_index, REG_SCRATCH);
-      select_control <= page_hit(write_page_zero, write_index, REG_CONTROL);
-      select_irq_enable <= page_hit(write_page_zero, write_index, REG_IRQ_ENABLE);
-      select_watchdog_period <= page_hit(write_page_zero, write_index, REG_WATCHDOG_PERIOD);
-      select_watchdog_kick <= page_hit(write_page_zero, write_index, REG_WATCHDOG_KICK);
-      select_phy_control <= page_hit(write_page_zero, write_index, REG_PHY_CONTROL);
-      select_mdio_command <= page_hit(write_page_zero, write_index, REG_MDIO_COMMAND);
-      select_key_low <= page_hit(write_page_zero, write_index, REG_OP_KEY_LOW);
-      select_key_high <= page_hit(write_page_zero, write_index, REG_OP_KEY_HIGH);
-      select_key_ttl <= page_hit(write_page_zero, write_index, REG_OP_KEY_TTL);
-      select_command <= page_hit(write_page_zero, write_index, REG_OP_COMMAND);
+      for (int r = 0; r < WRITABLE; r++)
+        write_select[r] <= page_hit(write_page_zero, write_index, writable_address(r));
       commit_timestamp_low <= page_hit(commit_page_zero, commit_index, REG_TIMESTAMP_LOW);
       commit_statistics_low <= commit_statistics_next;
       commit_status_head <= page_hit(commit_page_zero, commit_index, REG_STATUS_HEAD);
     end
   end
 
-  logic write_scratch;
-  logic write_control;
-  logic write_irq_enable;
-  logic write_watchdog_period;
-  logic write_watchdog_kick;
-  logic write_phy_control;
-  logic write_mdio_command;
-  logic write_key_low;
-  logic write_key_high;
-  logic write_key_ttl;
-  logic write_command;
+  // A write strobe is the AND of write_valid and one select flop
+  logic [WRITABLE-1:0] write_strobe;
 
-  assign write_scratch = write_valid && select_scratch;
-  assign write_control = write_valid && select_control;
-  assign write_irq_enable = write_valid && select_irq_enable;
-  assign write_watchdog_period = write_valid && select_watchdog_period;
-  assign write_watchdog_kick = write_valid && select_watchdog_kick;
-  assign write_phy_control = write_valid && select_phy_control;
-  assign write_mdio_command = write_valid && select_mdio_command;
-  assign write_key_low = write_valid && select_key_low;
-  assign write_key_high = write_valid && select_key_high;
-  assign write_key_ttl = write_valid && select_key_ttl;
-  assign write_command = write_valid && select_command;
+  assign write_strobe = write_valid ? write_select : '0;
 
 `ifndef SYNTHESIS
   // Check that both stages saw the address of the word being written or committed
@@ -311,7 +286,7 @@ module host_port
       command_write <= 1'b0;
       command_stored <= 1'b0;
     end else begin
-      command_write <= write_command;
+      command_write <= write_strobe[WR_COMMAND];
       command_stored <= command_push;
     end
   end
@@ -462,7 +437,7 @@ module host_port
   logic [6:0] microsecond_count;
   logic watchdog_reload;
 
-  assign watchdog_reload = write_watchdog_kick || write_watchdog_period;
+  assign watchdog_reload = write_strobe[WR_WATCHDOG_KICK] || write_strobe[WR_WATCHDOG_PERIOD];
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -470,10 +445,10 @@ module host_port
       watchdog_remaining <= WATCHDOG_PERIOD_RESET;
       microsecond_count <= '0;
     end else begin
-      if (write_watchdog_period)
+      if (write_strobe[WR_WATCHDOG_PERIOD])
         watchdog_period <= write_data[23:0];
       if (watchdog_reload) begin
-        watchdog_remaining <= write_watchdog_period ? write_data[23:0] : watchdog_period;
+        watchdog_remaining <= write_strobe[WR_WATCHDOG_PERIOD] ? write_data[23:0] : watchdog_period;
         microsecond_count <= '0;
       end else if (microsecond_count == 7'(CORE_CYCLES_PER_US - 1)) begin
         microsecond_count <= '0;
@@ -530,13 +505,13 @@ module host_port
       fault_clear <= 1'b0;
       enforce_enable <= 1'b0;
       enforce_disable <= 1'b0;
-      if (write_scratch)
+      if (write_strobe[WR_SCRATCH])
         scratch <= write_data;
-      if (write_irq_enable)
+      if (write_strobe[WR_IRQ_ENABLE])
         irq_enable <= write_data[3:0];
-      if (write_phy_control)
+      if (write_strobe[WR_PHY_CONTROL])
         phy_reset <= write_data[3:0];
-      if (write_control) begin
+      if (write_strobe[WR_CONTROL]) begin
         enforce_enable <= write_data[0] && !write_data[1] && !rebuild_needed;
         enforce_disable <= write_data[1];
         fault_clear <= write_data[2];
@@ -561,15 +536,15 @@ module host_port
       completed_count <= '0;
       dropped_count <= '0;
     end else begin
-      if (write_key_low)
+      if (write_strobe[WR_KEY_LOW])
         staged_key[31:0] <= write_data;
-      if (write_key_high)
+      if (write_strobe[WR_KEY_HIGH])
         staged_key[63:32] <= write_data;
-      if (write_key_ttl) begin
+      if (write_strobe[WR_KEY_TTL]) begin
         staged_key[64] <= write_data[31];
         staged_ttl <= write_data[23:0];
       end
-      if (write_command)
+      if (write_strobe[WR_COMMAND])
         staged_command <= write_data[19:0];
       if (command_write) begin
         if (command_full)
@@ -610,7 +585,7 @@ module host_port
       if (!mdio_busy) begin
         mdc <= 1'b0;
         mdio_oe <= 1'b0;
-        if (write_mdio_command) begin
+        if (write_strobe[WR_MDIO_COMMAND]) begin
           mdio_busy <= 1'b1;
           mdio_phase <= '0;
           mdio_bit <= '0;

@@ -9,8 +9,7 @@ module lookup_crossings
   input  logic                             core_rst,
   input  logic [PORT_COUNT-1:0]            port_rst,
   input  logic                             lookup_rst,
-  input  logic                             sram_rst,
-  input  logic [BANK_COUNT-1:0]            sram_bank_rst = '0,
+  input  logic [BANK_COUNT-1:0]            sram_bank_rst,
   input  logic                             request_hold,
   input  logic [PORT_COUNT-1:0]            port_hold,
   output logic [PORT_COUNT-1:0]            port_flush,
@@ -155,14 +154,8 @@ module lookup_crossings
   // side takes the lookup reset directly, so returns are dropped as soon as
   // the lookup side enters reset. The controller never looks at the ready,
   // so nothing in sram_clk can be torn by that asynchronous reset.
-  // A bank's FIFOs take its own SRAM reset or the reset shared by both banks.
-  // The top level ties the shared one low, so that each bank's reset comes
-  // from its own flop.
+  // A bank's FIFOs take its own SRAM reset.
   for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
-    logic bank_rst;
-
-    assign bank_rst = sram_rst || sram_bank_rst[b];
-
     async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(4)) command_fifo (
       .wr_clk(lookup_clk),
       .wr_rst_in(lookup_rst),
@@ -172,7 +165,7 @@ module lookup_crossings
       .wr_data(command_wr[b]),
       .wr_level(),
       .rd_clk(sram_clk),
-      .rd_rst_in(bank_rst),
+      .rd_rst_in(sram_bank_rst[b]),
       .rd_valid(command_rd_valid[b]),
       .rd_ready(command_rd_ready[b]),
       .rd_data(command_rd[b]),
@@ -182,7 +175,7 @@ module lookup_crossings
 
     async_fifo #(.WIDTH(RETURN_W), .DEPTH_LOG2(5)) return_fifo (
       .wr_clk(sram_clk),
-      .wr_rst_in(bank_rst || lookup_rst),
+      .wr_rst_in(sram_bank_rst[b] || lookup_rst),
       .wr_hold(1'b0),
       .wr_valid(return_wr_valid[b]),
       .wr_ready(),

@@ -226,34 +226,25 @@ module reset_ctrl
     .clk(lookup_clk), .rst_async(lookup_request || sram_rst), .rst(lookup_rst));
 
   // End the SRAM reset synchronizer in one flop per user
-  // sram_rst, for the lookup reset and the fault monitor, and one flop per bank
-  // are each set by the second stage and cleared at the edge after it falls,
-  // so all three assert together and release at the same edge, three edges
-  // after the request as before. A bank's flop has no input but that stage and
-  // no load outside its bank, so the placer can move it toward the bank.
-  // keep stops synthesis from merging the three.
+  // One flop per bank, and one more for sram_rst, the lookup reset and the
+  // fault monitor, are each set by the second stage and cleared at the edge
+  // after it falls, so all of them assert together and release at the same
+  // edge, three edges after the request as before. A bank's flop has no input
+  // but that stage and no load outside its bank, so the placer can move it
+  // toward the bank. keep stops synthesis from merging them.
   logic sram_stage;
+  (* keep *) logic [BANK_COUNT:0] sram_copy;
 
   reset_sync #(.STAGES(2)) sram_reset_sync (.clk(sram_clk), .rst_async(sram_request), .rst(sram_stage));
 
   (* keep *) always_ff @(posedge sram_clk or posedge sram_stage) begin
     if (sram_stage)
-      sram_rst <= 1'b1;
+      sram_copy <= '1;
     else
-      sram_rst <= 1'b0;
+      sram_copy <= '0;
   end
 
-  for (genvar b = 0; b < BANK_COUNT; b++) begin : sram_bank
-    logic bank_rst;
-
-    (* keep *) always_ff @(posedge sram_clk or posedge sram_stage) begin
-      if (sram_stage)
-        bank_rst <= 1'b1;
-      else
-        bank_rst <= 1'b0;
-    end
-
-    assign sram_bank_rst[b] = bank_rst;
-  end
+  assign sram_bank_rst = sram_copy[BANK_COUNT-1:0];
+  assign sram_rst = sram_copy[BANK_COUNT];
 
 endmodule

@@ -324,7 +324,6 @@ module shun_top
     .core_rst(core_rst),
     .port_rst(port_rst),
     .lookup_rst(lookup_rst),
-    .sram_rst(1'b0),
     .sram_bank_rst(sram_bank_rst),
     .request_hold(request_hold),
     .port_hold(port_hold),

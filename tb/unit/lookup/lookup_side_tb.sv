@@ -144,7 +144,7 @@ module lookup_side_tb;
     .core_rst,
     .port_rst,
     .lookup_rst,
-    .sram_rst,
+    .sram_bank_rst({BANK_COUNT{sram_rst}}),
     .request_hold,
     .port_hold,
     .port_flush,
