@@ -1,0 +1,316 @@
+// Enforcement enable at a table operation hand-over
+
+`timescale 1ns / 1ps
+
+module enforce_window_tb;
+  import shun_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic lookup_clk = 1'b0;
+  logic sram_clk = 1'b0;
+  logic core_rst = 1'b1;
+  logic lookup_rst = 1'b1;
+  logic sram_rst = 1'b1;
+
+  always #4 core_clk = !core_clk;
+  always #5.556 lookup_clk = !lookup_clk;
+  always #3.333 sram_clk = !sram_clk;
+
+  // Host port side
+  logic fault_clear = 1'b0;
+  logic enforce_enable = 1'b0;
+  logic enforce_disable = 1'b0;
+  logic host_valid = 1'b0;
+  logic host_ready;
+  operation_t host_operation = '0;
+  logic host_completion_valid;
+  logic host_completion_ready = 1'b1;
+  completion_t host_completion;
+
+  // Lookup side
+  logic rebuild_running = 1'b0;
+  logic enforcing;
+  logic send_valid;
+  operation_t send_operation;
+  logic return_valid = 1'b0;
+  logic return_ready;
+  completion_t return_completion = '0;
+
+  // Enable path, connected as in shun_top
+  logic bypass;
+  logic [4:0] fault_cause;
+  logic fault_present;
+  logic held;
+  logic enforce_allowed;
+
+  fault_monitor faults (
+    .core_clk, .core_rst, .lookup_clk, .sram_clk, .pll_lock(1'b1), .lookup_rst, .sram_rst,
+    .watchdog_lapsed(1'b0), .fault_clear, .enforce_enable(enforce_enable && enforce_allowed),
+    .enforce_disable, .bypass, .fault_cause, .fault_present, .lookup_stopped(), .sram_stopped());
+
+  operation_bridge operations (
+    .core_clk, .core_rst, .host_valid, .host_ready, .host_operation, .host_completion_valid,
+    .host_completion_ready, .host_completion, .held, .send_valid, .send_ready(1'b1),
+    .send_operation, .send_in_reset(1'b0), .return_valid, .return_ready, .return_completion);
+
+  lookup_control lookup_status (
+    .core_clk, .core_rst, .lookup_clk, .lookup_rst, .cleared(1'b1), .rebuild_running,
+    .second_valid(1'b1), .scan_pass_done(1'b0), .enforcing, .second('0), .bypass, .fault_present,
+    .operation_held(held), .operation_opcode(send_operation.opcode),
+    .clear_completed(host_completion_valid && host_completion_ready
+                     && host_completion.status == ST_CLEARED),
+    .enforce_allowed, .tables_stale());
+
+  // Lookup side stand-in
+  // It judges a REBUILD by its own enforcing flag when it starts, as the
+  // update engine does, and raises rebuild_running while a REBUILD or CLEAR
+  // runs. The crossing FIFOs are modelled as a fixed delay each way.
+  localparam int CROSSING_CYCLES = 4;
+  localparam int RUN_CYCLES = 60;
+
+  logic [STATUS_CODE_W-1:0] lookup_result;
+  logic lookup_saw_enforcing;
+
+  task automatic run_operation(input operation_t operation);
+    completion_t completion;
+
+    repeat (CROSSING_CYCLES) @(posedge lookup_clk);
+    lookup_saw_enforcing = enforcing;
+    completion = '0;
+    completion.host_tag = operation.host_tag;
+    if (operation.opcode == OP_INSERT) begin
+      completion.status = ST_INSERTED;
+    end else if (operation.opcode == OP_REBUILD && enforcing) begin
+      completion.status = ST_BAD_OPCODE;
+    end else begin
+      completion.status = operation.opcode == OP_CLEAR ? ST_CLEARED : ST_REBUILT;
+      rebuild_running <= 1'b1;
+      repeat (RUN_CYCLES) @(posedge lookup_clk);
+      rebuild_running <= 1'b0;
+    end
+    lookup_result = completion.status;
+
+    repeat (CROSSING_CYCLES) @(posedge core_clk);
+    return_completion <= completion;
+    return_valid <= 1'b1;
+    do @(posedge core_clk); while (!return_ready);
+    return_valid <= 1'b0;
+  endtask
+
+  always @(posedge core_clk)
+    if (send_valid) run_operation(send_operation);
+
+  // Checking
+  int errors = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      errors++;
+      $display("FAIL %s", message);
+    end else begin
+      $display("ok   %s", message);
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic string opcode_name(input logic [OPCODE_W-1:0] opcode);
+    case (opcode)
+      OP_REBUILD: return "REBUILD";
+      OP_CLEAR: return "CLEAR";
+      OP_INSERT: return "INSERT";
+      default: return "?";
+    endcase
+  endfunction
+
+  function automatic string status_name(input logic [STATUS_CODE_W-1:0] status);
+    case (status)
+      ST_REBUILT: return "REBUILT";
+      ST_CLEARED: return "CLEARED";
+      ST_INSERTED: return "INSERTED";
+      ST_BAD_OPCODE: return "BAD_OPCODE";
+      default: return "?";
+    endcase
+  endfunction
+
+  // One case: an operation offered in cycle 0 and an enable pulse in cycle offset
+  // Cycle 0 is the one in which the bridge takes the operation, so held is
+  // first high in cycle 1. The host port offers a REBUILD only while bypass
+  // reads 1, and otherwise completes it itself.
+  localparam int FIRST_OFFSET = -4;
+  localparam int LAST_OFFSET = 5;
+  localparam int LEAD_CYCLES = 6;
+  localparam int HOLD_LIMIT = 1000;
+
+  logic [HOST_TAG_W-1:0] tag = '0;
+
+  task automatic run_case(input logic [OPCODE_W-1:0] opcode, input int offset, output bit failed);
+    bit handed_over;
+    bit refused_at_head;
+    bit must_ignore;
+    int open_cycles;
+    int first_open;
+    int completion_cycle;
+    int cycle;
+    string name;
+    string outcome;
+
+    name = $sformatf("%s offset %0d", opcode_name(opcode), offset);
+    failed = 1'b1;
+
+    // Start from bypass with the gate open
+    @(negedge core_clk);
+    enforce_disable = 1'b1;
+    @(negedge core_clk);
+    enforce_disable = 1'b0;
+    core_cycles(8);
+    if (!bypass || held || !enforce_allowed || fault_present) begin
+      errors++;
+      $display("FAIL %s: not in bypass with the gate open at the start", name);
+      return;
+    end
+
+    // Offer the operation and pulse the enable
+    handed_over = 1'b0;
+    refused_at_head = 1'b0;
+    open_cycles = 0;
+    first_open = 0;
+    completion_cycle = 0;
+    lookup_result = 'x;
+    lookup_saw_enforcing = 1'b0;
+    tag++;
+    cycle = -LEAD_CYCLES;
+    while (cycle <= LAST_OFFSET + 1 || held) begin
+      @(negedge core_clk);
+      if (!bypass) begin
+        if (open_cycles == 0) first_open = cycle;
+        open_cycles++;
+      end
+      enforce_enable = cycle == offset;
+      host_valid = 1'b0;
+      if (cycle == 0) begin
+        if (opcode == OP_REBUILD && !bypass) begin
+          refused_at_head = 1'b1;
+        end else begin
+          host_operation = '0;
+          host_operation.opcode = opcode;
+          host_operation.host_tag = tag;
+          host_valid = 1'b1;
+          handed_over = host_ready;
+        end
+      end
+      if (handed_over && !held && completion_cycle == 0 && cycle > 0) completion_cycle = cycle;
+      cycle++;
+      if (cycle > HOLD_LIMIT) begin
+        errors++;
+        $display("FAIL %s: no completion within %0d cycles", name, HOLD_LIMIT);
+        return;
+      end
+    end
+
+    // Watch bypass a little past the completion
+    repeat (16) begin
+      @(negedge core_clk);
+      if (!bypass) begin
+        if (open_cycles == 0) first_open = cycle;
+        open_cycles++;
+      end
+      cycle++;
+    end
+
+    // Judge the case
+    must_ignore = handed_over && offset >= 0 && opcode != OP_INSERT;
+    if (refused_at_head)
+      outcome = "refused at the head because bypass read 0";
+    else if (handed_over)
+      outcome = $sformatf("handed over, completed %s", status_name(lookup_result));
+    else
+      outcome = "bridge not ready in cycle 0";
+
+    if (must_ignore) begin
+      failed = open_cycles != 0;
+      if (failed)
+        outcome = $sformatf("%s (held low from cycle %0d), enable taken, bypass 0 from cycle %0d%s",
+                            outcome, completion_cycle, first_open,
+                            bypass ? " and 1 again later" : " to the end of the watch");
+      else
+        outcome = {outcome, ", enable ignored, bypass stayed 1"};
+    end else begin
+      failed = !(handed_over || refused_at_head) || open_cycles == 0 || first_open > offset + 3;
+      if (open_cycles != 0)
+        outcome = $sformatf("%s, enable taken, bypass 0 from cycle %0d", outcome, first_open);
+      else
+        outcome = {outcome, ", enable lost, bypass stayed 1"};
+    end
+    if (lookup_saw_enforcing)
+      outcome = {outcome, ", lookup side saw enforcement at the start"};
+    check(!failed, {name, ": ", outcome});
+
+    // Show that the gate opens again after the completion
+    if (bypass) begin
+      @(negedge core_clk);
+      enforce_enable = 1'b1;
+      @(negedge core_clk);
+      enforce_enable = 1'b0;
+      core_cycles(3);
+      if (bypass) begin
+        errors++;
+        $display("FAIL %s: an enable after the completion left bypass 1", name);
+      end
+    end
+  endtask
+
+  // Sweep each operation over the offsets
+  logic [OPCODE_W-1:0] opcode;
+  string failed_offsets[3];
+  bit failed;
+
+  initial begin
+    $display("enforce-window: reset and clear the faults");
+    core_cycles(4);
+    core_rst = 1'b0;
+    core_cycles(2);
+    lookup_rst = 1'b0;
+    sram_rst = 1'b0;
+    core_cycles(8);
+    @(negedge core_clk);
+    fault_clear = 1'b1;
+    @(negedge core_clk);
+    fault_clear = 1'b0;
+    core_cycles(8);
+    check(bypass && !fault_present && fault_cause == '0 && enforce_allowed,
+          "in bypass with no fault and the gate open");
+
+    for (int i = 0; i < 3; i++) begin
+      opcode = i == 0 ? OP_REBUILD : i == 1 ? OP_CLEAR : OP_INSERT;
+      $display("enforce-window: %s, enable pulse at offsets %0d to %0d", opcode_name(opcode),
+               FIRST_OFFSET, LAST_OFFSET);
+      failed_offsets[i] = "";
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        run_case(opcode, offset, failed);
+        if (failed) failed_offsets[i] = {failed_offsets[i], $sformatf(" %0d", offset)};
+      end
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      if (failed_offsets[i] == "") failed_offsets[i] = " none";
+      $display("enforce-window: %s offsets that fail:%s",
+               opcode_name(i == 0 ? OP_REBUILD : i == 1 ? OP_CLEAR : OP_INSERT), failed_offsets[i]);
+    end
+    $display("%0d errors", errors);
+    if (errors != 0) begin
+      $display("enforce-window: FAIL");
+      $fatal(1, "%0d checks failed", errors);
+    end
+    $display("enforce-window: PASS");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "enforce-window: timed out");
+  end
+
+endmodule
