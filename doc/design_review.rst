@@ -7,7 +7,7 @@ every test or run that it names exists and passes, and the row then names the ru
 The lines of those runs are kept in runs/review-checks.md. Rows R1 to R8 come from the review of
 the architecture, S1 to S5 from the second review of the update ordering, F1 to F11 from working
 the specification itself, I1 to I5 from building and testing the units, I6 to I8 from working
-the budgets and the statistics path again after those fixes, and I9 to I19 from building the
+the budgets and the statistics path again after those fixes, and I9 to I22 from building the
 lookup side, placing the whole top, measuring both against the budgets and running the top-level
 tests.
 
@@ -755,6 +755,21 @@ be written" has no name in the test plan yet.
          the watermark at 16, 19 or 24 words or at 2 KB, and check-mac-tx-equivalence with the
          reference at the same watermark
      - closed by line_rate_mix at 899aa34 and check-unit-port-tx at 2e9ebdc
+   * - I22
+     - The host writes ENFORCE_ON in the core cycle in which the bridge takes a REBUILD or CLEAR,
+       or in the next. enforce_allowed is registered from the previous cycle's operation_held,
+       and held rises only after the hand-over cycle, so the enable is taken and enforcement stays
+       on through the operation. A REBUILD then completes with BAD_OPCODE, or, if the lookup side
+       starts it before it sees enforcement on, is run while frames are enforced, so blocked keys
+       can pass during the recount.
+     - medium
+     - Gate the enable with the held REBUILD or CLEAR in the same cycle, and let the bridge show
+       the offered operation in held from the hand-over cycle on. Tried on copies of the RTL only
+       (runs/enforce-window.md), not applied, not placed and routed.
+     - * check-enforce-window, outside CI: REBUILD and CLEAR fail at offsets 0 and 1 at d89fccf,
+         and pass at every offset with the fix on copies (runs/enforce-window.md)
+       * a top-level test of the collision, to be written
+     - open
 
 Protocol models
 ---------------
