@@ -4,8 +4,8 @@ ENFORCE_WINDOW_SRC := rtl/shun_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_s
 	rtl/top/lookup_control.sv rtl/top/operation_bridge.sv rtl/top/fault_monitor.sv \
 	tb/top/enforce_window_tb.sv
 
-# Kept out of CHECKS because the present RTL takes the enable in the
-# hand-over cycle and the next (README, known issues)
+# An enable at every offset around the hand-over of a REBUILD, a CLEAR and an INSERT
+CHECKS += enforce-window
 .PHONY: check-enforce-window
 check-enforce-window:
 	@mkdir -p $(ENFORCE_WINDOW_BUILD)

@@ -87,18 +87,23 @@ module lookup_control
 
   // Allow an enable only while the tables can be trusted
   // The held REBUILD or CLEAR is watched as well as the running flag, because
-  // the flag reaches core_clk only after the operation has started.
+  // the flag reaches core_clk only after the operation has started. It gates
+  // the enable in its own cycle, so an enable in the cycle of the hand-over
+  // or the next is refused too.
   logic table_operation_held;
+  logic tables_ready;
 
   assign table_operation_held = operation_held
                                 && (operation_opcode == OP_REBUILD || operation_opcode == OP_CLEAR);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst)
-      enforce_allowed <= 1'b0;
+      tables_ready <= 1'b0;
     else
-      enforce_allowed <= cleared_core && !rebuild_running_core && second_valid_core && !fault_present
-                         && !stale && !table_operation_held;
+      tables_ready <= cleared_core && !rebuild_running_core && second_valid_core && !fault_present
+                      && !stale;
   end
+
+  assign enforce_allowed = tables_ready && !table_operation_held;
 
 endmodule

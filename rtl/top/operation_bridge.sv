@@ -29,17 +29,18 @@ module operation_bridge
   // of one that had already run is harmless.
   logic busy;
   logic unsent;
+  operation_t operation;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       busy <= 1'b0;
       unsent <= 1'b0;
-      send_operation <= '0;
+      operation <= '0;
     end else begin
       if (host_valid && host_ready) begin
         busy <= 1'b1;
         unsent <= 1'b1;
-        send_operation <= host_operation;
+        operation <= host_operation;
       end else if (busy && send_in_reset) begin
         unsent <= 1'b1;
       end else if (send_valid && send_ready) begin
@@ -56,8 +57,12 @@ module operation_bridge
     end
   end
 
+  // Show the operation from the cycle it is taken
+  // held and send_operation cover the hand-over cycle as well, so that
+  // lookup_control can refuse an enable that arrives with a REBUILD or CLEAR.
   assign host_ready = !busy;
-  assign held = busy;
+  assign held = busy || host_valid;
+  assign send_operation = busy ? operation : host_operation;
   assign send_valid = unsent && !send_in_reset;
 
   // Pass the completion straight to the host
