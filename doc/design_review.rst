@@ -757,19 +757,18 @@ be written" has no name in the test plan yet.
      - closed by line_rate_mix at 899aa34 and check-unit-port-tx at 2e9ebdc
    * - I22
      - The host writes ENFORCE_ON in the core cycle in which the bridge takes a REBUILD or CLEAR,
-       or in the next. enforce_allowed is registered from the previous cycle's operation_held,
-       and held rises only after the hand-over cycle, so the enable is taken and enforcement stays
-       on through the operation. A REBUILD then completes with BAD_OPCODE, or, if the lookup side
-       starts it before it sees enforcement on, is run while frames are enforced, so blocked keys
-       can pass during the recount.
+       or in the next. enforce_allowed was registered from the previous cycle's operation_held,
+       and held rose only after the hand-over cycle, so the enable was taken and enforcement
+       stayed on through the operation. A REBUILD then completed with BAD_OPCODE, or, if the
+       lookup side started it before it saw enforcement on, ran while frames were enforced, so
+       blocked keys could pass during the recount.
      - medium
-     - Gate the enable with the held REBUILD or CLEAR in the same cycle, and let the bridge show
-       the offered operation in held from the hand-over cycle on. Tried on copies of the RTL only
-       (runs/enforce-window.md), not applied, not placed and routed.
-     - * check-enforce-window, outside CI: REBUILD and CLEAR fail at offsets 0 and 1 at d89fccf,
-         and pass at every offset with the fix on copies (runs/enforce-window.md)
-       * a top-level test of the collision, to be written
-     - open
+     - The gate takes the held REBUILD or CLEAR in its own cycle, and the bridge shows the offered
+       operation in held and send_operation from the hand-over cycle on (commit 80aa98c).
+     - * check-enforce-window: REBUILD and CLEAR failed at offsets 0 and 1 at d89fccf and pass
+         at every offset at 80aa98c (runs/enforce-window.md)
+       * check-lookup-control, and the named top-level tests of the release run at 80aa98c
+     - closed by check-enforce-window at 80aa98c; no top-level test makes the collision
 
 Protocol models
 ---------------

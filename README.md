@@ -200,18 +200,10 @@ state, and rows stay open until their test passes.
    in hand over lookup_clk (runs/lookup-ooc.md). On seed 3 the worst path runs from bank A's
    scheduler grant into the command register, 8.58 ns with 7.10 ns of routing and 6 LUTs. The whole
    design meets lookup_clk on every seed, at 96.07 MHz or more at 668c44c.
-12. **ENFORCE_ON at the hand-over of a REBUILD or CLEAR.** The interface says that ENFORCE_ON is
-   ignored while a REBUILD or CLEAR is handed over and until it completes, but the RTL takes it in
-   the hand-over cycle and the next, because enforce_allowed (rtl/top/lookup_control.sv) is
-   registered from the previous cycle's operation_held. `make check-enforce-window`, a unit bench
-   outside CI, fails at those two offsets for both operations (runs/enforce-window.md). Nothing
-   drops the enable again, so enforcement stays on, and in the bench a REBUILD then completes with
-   BAD_OPCODE. If the lookup side starts the REBUILD before it sees enforcement on, blocked keys can
-   pass while the counters are recounted. The collision needs an ENFORCE_ON written against the
-   documented order (ENFORCE_OFF, then REBUILD, then ENFORCE_ON after its completion). A same-cycle
-   gate, with the bridge showing the offered operation from the hand-over cycle, passes every
-   offset on copies of the RTL and was neither applied nor placed and routed, because the release
-   run was of the present RTL.
+12. **ENFORCE_ON at the hand-over of a REBUILD or CLEAR is tested in a unit bench only.** The RTL
+   took the enable in the hand-over cycle and the next, against the interface, until 80aa98c.
+   check-enforce-window now passes at every offset (runs/enforce-window.md), but it models the host
+   port and the lookup side, and no top-level test makes the collision.
 13. **Placement of the SRAM reset flops.** Each bank's reset flop stops partway between the shared
    synchronizer stages and its bank, 20 to 45 tiles from its loads, so on some seeds its first route
    (2.0 to 2.4 ns) is still the worst sram_clk path, inside its own bank (runs/pnr-bank-resets.md).

@@ -32,7 +32,7 @@ reads 1 in cycle 0, so a REBUILD is handed over and the lookup side's own check 
 BAD_OPCODE, as the interface describes. At offsets -2 and earlier bypass already reads 0 in cycle
 0 and the host port refuses the REBUILD at the head.
 
-## Present RTL
+## RTL before the fix
 
 At d89fccf (RTL of 7b53b3d), the target fails with exit status 2:
 
@@ -106,6 +106,15 @@ fault (the resend kept after the completion) applied to the patched bridge still
 PROCASSINIT waiver of rtl/top/shun_top.vlt is widened to match the copy, and Icarus elaborates the
 top with them.
 
+## Fix applied
+
+The fix above went into rtl/ unchanged at 80aa98c, and check-enforce-window joined CI. On that
+commit the target passes at every offset (31 checks, `enforce-window: PASS`), check-lookup-control
+passes and still fails with its planted bridge fault, and `make test` passed all 46 checks in 12 min
+5 s at 14 jobs. The new path from the host port's offer through the bridge and lookup_control into
+fault_monitor's `enforcing` flop is timed in core_clk by the release run of 80aa98c
+(runs/release-1.0.md).
+
 ## The target's own failures
 
 Besides the violations above, the target was seen to fail in three other ways. A `vvp` that exits
@@ -115,9 +124,6 @@ iverilog with exit status 2.
 
 ## Not checked
 
-- The fix adds a combinational path from the host port's operation offer through the bridge and
-  lookup_control to fault_monitor's `enforcing` flop in core_clk. It was neither synthesized nor
-  placed and routed, so its depth and core_clk margin are unknown.
 - The host port was not instantiated. The CONTROL write, the REBUILD_NEEDED gate on the enable
   and the local completion of a refused REBUILD are modelled or left out.
 - The lookup side's own judgement of a REBUILD at S_DISPATCH in update_engine was not run. The
@@ -125,4 +131,3 @@ iverilog with exit status 2.
 - No top-level test makes this collision. The sweep covers one hand-over timing per offset, one
   clock phase relation and no reset or fault during the window.
 - An enable in the cycle of the completion or just after it was not swept.
-- The target is not in CHECKS, so CI does not run it.
