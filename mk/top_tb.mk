@@ -6,7 +6,7 @@ TOP_TB_MODELS := tb/models/ecp5/BB.sv tb/models/ecp5/DCCA.sv tb/models/ecp5/EHXP
 TOP_TB_BENCH := model/dpi/shun_model_dpi_pkg.sv tb/top/top_tb_pkg.sv tb/top/qspi_host.sv tb/top/top_tb.sv
 TOP_TB_INCLUDES := tb/top/top_checker.svh tb/top/top_host.svh tb/top/top_traffic.svh tb/top/top_tests.svh \
 	tb/top/top_tests_faults.svh tb/top/top_tests_stats.svh tb/top/top_tests_rates.svh tb/top/top_tests_latency.svh \
-	tb/top/top_tests_line_rate.svh
+	tb/top/top_tests_line_rate.svh tb/top/top_tests_enforce.svh
 TOP_TB_CXX := tb/top/top_tb_dpi.cc
 TOP_TB_MODEL_CXX := model/src/hash.cc model/src/parser.cc model/src/model.cc model/dpi/shun_model_dpi.cc
 TOP_TB_MODEL_HEADERS := model/include/shun_model.h model/include/hash_matrices.h model/dpi/shun_model_dpi.h
@@ -25,7 +25,7 @@ TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_reje
 	fail_open_pll_long fail_open_pll_short fail_open_lookup_clock fail_open_sram_clock fail_open_watchdog \
 	rx_clock_stop reset_smoke rebuild_full reset_during_move_locked reset_between_bank_writes_locked \
 	statistics registers entry_bit_flips runt_flood aging_stale latency_worst \
-	line_rate_min line_rate_mix
+	line_rate_min line_rate_mix enforce_window_top
 
 TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \

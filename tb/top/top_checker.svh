@@ -357,8 +357,12 @@
         || (operation_now.opcode == OP_DELETE && status == ST_ABSENT))
       void'(shun_model_age_delete(model, operation_now.key.high, operation_now.key.low, second));
 
-    model_status = shun_model_apply(model, operation_now.opcode, operation_now.key.high, operation_now.key.low,
-                                    operation_now.ttl, second, detail);
+    // A REBUILD that finds enforcement on when it starts is refused by the lookup side and changes nothing
+    if (operation_now.opcode == OP_REBUILD && status == ST_BAD_OPCODE && !bypass_all(operation_now.taken, now_ps()))
+      model_status = ST_BAD_OPCODE;
+    else
+      model_status = shun_model_apply(model, operation_now.opcode, operation_now.key.high, operation_now.key.low,
+                                      operation_now.ttl, second, detail);
     accepted = model_status == status;
     if (!accepted && operation_now.replayed)
       accepted = (model_status == ST_INSERTED && status == ST_REFRESHED)

@@ -243,6 +243,7 @@ module top_tb;
 `include "top_tests_rates.svh"
 `include "top_tests_latency.svh"
 `include "top_tests_line_rate.svh"
+`include "top_tests_enforce.svh"
 
   // Per-port PHY, sender and monitors
   for (genvar p = 0; p < 4; p++) begin : port

@@ -1593,6 +1593,7 @@
       "latency_worst": run_separate(6);
       "line_rate_min": run_separate(50);
       "line_rate_mix": run_separate(51);
+      "enforce_window_top": run_separate(40);
 `endif
       default: fail($sformatf("no test named %s", test_name));
     endcase
