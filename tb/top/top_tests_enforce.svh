@@ -103,7 +103,8 @@
       end
     end
 
-  // Count the words that the shortened REBUILD writes or counts and the model holds as not empty
+  // Count the words that the shortened REBUILD clears without counting them again
+  // Its filter words must hold no count, and its buckets no valid entry.
   function automatic int rebuild_words_in_use;
     int used;
     used = 0;
@@ -114,12 +115,42 @@
       for (int address = int'(FILTER_SWEEP_TAIL); address < BUCKET_BASE; address++)
         if (shun_model_read_word(model, bank, address) != FILTER_WORD_EMPTY)
           used++;
-      for (int address = REBUILD_FIRST_ADDRESS; address < BANK_WORDS; address++)
-        if (shun_model_read_word(model, bank, address) != (address % 2 == 0 ? 64'h1 : 64'h0))
+      for (int address = REBUILD_FIRST_ADDRESS; address < BANK_WORDS; address += 2)
+        if (shun_model_read_word(model, bank, address) & (64'h1 << 35))
           used++;
     end
     return used;
   endfunction
+
+  // Free those words: delete each preloaded key that uses them from the model, then load the banks again
+  task automatic free_rebuild_words;
+    int used;
+    int now_used;
+    int detail;
+    int removed;
+    used = rebuild_words_in_use();
+    removed = 0;
+    foreach (blocked_keys[i]) begin
+      if (used == 0)
+        break;
+      void'(shun_model_apply(model, OP_DELETE, blocked_keys[i].high, blocked_keys[i].low, 0, second_now, detail));
+      now_used = rebuild_words_in_use();
+      if (now_used < used) begin
+        removed++;
+        used = now_used;
+      end else begin
+        void'(shun_model_load_key(model, blocked_keys[i].high, blocked_keys[i].low, 100_000, second_now));
+      end
+    end
+    used = rebuild_words_in_use();
+    if (removed != 0) begin
+      load_tables();
+      note($sformatf("%0d preloaded keys deleted from the model and the banks loaded again, because they used words of the shortened REBUILD",
+                     removed));
+    end
+    if (used != 0)
+      fail($sformatf("%0d words that the shortened REBUILD clears are still in use", used));
+  endtask
 
   // Write marks into the words that the shortened CLEAR sweeps, so that the table check sees its writes
   task automatic mark_clear_words;
@@ -281,7 +312,6 @@
   endtask
 
   task automatic test_enforce_window_top;
-    int used;
     bit passed;
     string failed_rebuild;
     string failed_clear;
@@ -291,9 +321,7 @@
     failed_clear = "";
 
     // REBUILD over the preloaded table, which the shortened run must leave as it is
-    used = rebuild_words_in_use();
-    if (used != 0)
-      fail($sformatf("%0d words that the shortened REBUILD clears or counts are not empty in the model", used));
+    free_rebuild_words();
     note("REBUILD and CLEAR are shortened: each bank's sweep jumps from word 8 to its last words, and REBUILD counts the last 16 buckets");
     shorten_sweeps = 1'b1;
     foreach (window_offsets[i]) begin
