@@ -239,3 +239,11 @@ TOP_TB_STRICT_CUT_TESTS := domain_reset_each_strict_cut link_drop_midtraffic_str
 TOP_TB_TESTS += $(TOP_TB_STRICT_CUT_TESTS)
 $(foreach test,$(TOP_TB_STRICT_CUT_TESTS),$(eval TOP_TB_RUNS_AS_$(test) := $(test:_strict_cut=)))
 $(foreach test,$(TOP_TB_STRICT_CUT_TESTS),$(eval TOP_TB_ARGS_$(test) := +strict_cut))
+
+# ENFORCE_ON placed around the hand-over of a REBUILD and a CLEAR (runs/enforce-window-top.md)
+# It takes about 30 s once the testbench is built, so CI runs it after the smoke test.
+CHECKS += top-enforce-window
+CHECK_AFTER += top-enforce-window=top-smoke
+.PHONY: check-top-enforce-window
+check-top-enforce-window: $(TOP_TB_BUILD)/sim/Vtop_tb
+	$(call top_tb_run,enforce_window_top,,600)
