@@ -767,8 +767,11 @@ be written" has no name in the test plan yet.
        operation in held and send_operation from the hand-over cycle on (commit 80aa98c).
      - * check-enforce-window: REBUILD and CLEAR failed at offsets 0 and 1 at d89fccf and pass
          at every offset at 80aa98c (runs/enforce-window.md)
+       * tb/top enforce_window_top (check-top-enforce-window), with the enable written through the
+         pins: fails at offsets 0 and 1 with the two files of 7b53b3d and passes at every offset
+         on the RTL of 80aa98c (runs/enforce-window-top.md)
        * check-lookup-control, and the named top-level tests of the release run at 80aa98c
-     - closed by check-enforce-window at 80aa98c; no top-level test makes the collision
+     - closed by check-enforce-window and enforce_window_top on the RTL of 80aa98c
 
 Protocol models
 ---------------

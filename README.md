@@ -200,10 +200,14 @@ state, and rows stay open until their test passes.
    in hand over lookup_clk (runs/lookup-ooc.md). On seed 3 the worst path runs from bank A's
    scheduler grant into the command register, 8.58 ns with 7.10 ns of routing and 6 LUTs. The whole
    design meets lookup_clk on every seed, at 96.07 MHz or more at 668c44c.
-12. **ENFORCE_ON at the hand-over of a REBUILD or CLEAR is tested in a unit bench only.** The RTL
-   took the enable in the hand-over cycle and the next, against the interface, until 80aa98c.
-   check-enforce-window now passes at every offset (runs/enforce-window.md), but it models the host
-   port and the lookup side, and no top-level test makes the collision.
+12. **ENFORCE_ON just before a REBUILD is handed over.** The RTL took the enable in the hand-over
+   cycle and the next, against the interface, until 80aa98c. check-enforce-window and the top-level
+   test enforce_window_top now pass at every offset, and both fail at offsets 0 and 1 on the old RTL
+   (runs/enforce-window.md, runs/enforce-window-top.md). An enable one cycle before the hand-over
+   is allowed, and then the lookup side must refuse the REBUILD. That depends on the enforcing flag
+   crossing into lookup_clk before the operation does, which it did by 1 or 2 lookup cycles in seven
+   runs, a margin that is not proved. A REBUILD that lost the race would run with enforcement on,
+   and blocked keys could pass during the recount, as the interface warns (Operations).
 13. **Placement of the SRAM reset flops.** Each bank's reset flop stops partway between the shared
    synchronizer stages and its bank, 20 to 45 tiles from its loads, so on some seeds its first route
    (2.0 to 2.4 ns) is still the worst sram_clk path, inside its own bank (runs/pnr-bank-resets.md).
