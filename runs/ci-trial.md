@@ -146,3 +146,25 @@ It passed in 10 min 44 s (644 s), with 45 checks.
 A fresh clone of 28c04ea, whose only change to a check since 668c44c is that the drifting-PLL and strict-cut
 variants now run through the one run rule of mk/top_tb.mk, ran through `.ci/run` with an empty HOME on
 an otherwise idle machine. It passed in 9 min 18 s (558 s), with 45 checks.
+
+## Clean clone of c54b36a
+
+A fresh clone of c54b36a ran through `.ci/run` with an empty HOME while rebuild_full of the release run
+took one core. It adds to 28c04ea the enforcement window checks (check-enforce-window and
+check-top-enforce-window), the wait of top-reset-smoke for top-smoke, and the RTL of 80aa98c. It passed
+in 11 min 2 s (662 s), with 47 checks:
+
+```
+run_checks: 47 checks, 6 at a time
+check unit-host                    ... pass (183 s)
+check top-smoke                    ... pass (220 s)
+check synth                        ... pass (254 s)
+check planted-faults               ... pass (661 s)
+47 passed, 0 failed
+```
+
+Before the wait was added, a run of `make test` at 14 jobs on 7b53b3d failed top-smoke and
+top-pll-drift: top-reset-smoke rebuilt the shared testbench folder while top-smoke was building into
+it, and each build removes the folder first. The planted-fault table's anchor for F001 also had to
+follow the host port's new strobe text. Both were mended in 7b53b3d, whose run at 14 jobs then passed
+45 of 45.
