@@ -86,52 +86,46 @@ from Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046 and Icarus Verilog 13.0
 
 ## Status
 
-Release 1.0 is not made yet: `make release` has not run in full on a fresh clone (known issue 1).
-Each row names the run and the commit that its figures come from. The RTL of this commit is that of
-da704ef. Two partial runs of `make release` on fresh clones with empty build folders give most figures:
-at 668c44c every full-size item except rebuild_full and the short tests (runs/release-partial-668c44c.md),
-and at da704ef the testbench build, the four-state run and the 43 named top-level tests other than the
-three long runs (runs/release-summary-check.md, runs/line-rate.md). The RTL of the two commits is the
-same.
+Release 1.0 is commit 80aa98c. `make release` ran every full-size item of it on a fresh clone with an
+empty build folder and passed all 64 jobs (runs/release-1.0.md), and every row below takes its
+figures from that run unless it names another. The RTL of this commit is that of 80aa98c. The later
+commits add enforce_window_top and its check to the top-level testbench and CI, and documents.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, interface, pin and clock plan, timing budgets, review table | written | doc/, and the hand-off above (runs/handoff-trial.md) |
-| Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins in the CI trial of 668c44c |
-| Murphi models, each under five minutes | met | 2,038,240 states in 83 s and 1,645,204 states in 137 s, 18 of 18 fault switches caught at 668c44c |
-| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0724%, worst quarter-second sample 0.1000% (runs/model-studies.md); 0.0737% of clean keys reached the exact table at the top level in line_rate_min, equal to the model's figure for the same keys (line_rate_min at da704ef, runs/line-rate.md) |
+| Pinout on LFE5U-85F CABGA554, banks 2.5 V left, 1.8 V right and top, 3.3 V bottom | met | 205 of 259 I/O, check-pins in the CI trial of c54b36a (runs/ci-trial.md) |
+| Murphi models, each under five minutes | met | 2,038,240 states in 99 s and 1,645,204 states in 183 s, 18 of 18 fault switches caught |
+| False positives at 1.5 million keys, at most 1% | met | 0.0433% to 0.0722%, worst quarter-second sample 0.1000% (studies); 0.0737% of clean keys reached the exact table at the top level in line_rate_min, equal to the model's figure for the same keys |
 | Inserts at 1.5 million keys and under churn | met | no failure; first failure at 82.1% load (runs/model-studies.md) |
-| Lookup rate, four ports of 64-byte frames at line rate | met | 5,952,925 lookups a second against 5,952,941 offered for 10 ms with 1.5 million keys loaded by backdoor, far ends 100 ppm fast and slow, no frame lost or cut, every verdict equal to the model's, hold queues at most 17 words, request FIFOs at most 1, SRAM accesses 21.7 and 21.8 million a second against 210 million (line_rate_min at da704ef, partial release run; runs/line-rate.md) |
-| Long and mixed frames at line rate | met | 1,518-byte frames, then the 64, 594 and 1,518-byte mix of 7:4:1, each for 10 ms on four ports at line rate with the same offsets: no frame lost or cut, every verdict equal to the model's, hold queues at most 22 words, 17 to 36 gaps shortened a phase on each port with a fast far end (smallest 11 bytes), worst 64-byte frame in the mix 1,606 ns, SRAM at most 6.5 million accesses a second a bank (line_rate_mix at da704ef, partial release run; runs/line-rate.md) |
-| Update throughput, at least 100,000 a second | met | 102,062 operations a second through the QSPI pins during line_rate_min, with aging running (da704ef, runs/line-rate.md); 666,765 a second on the model (studies at 668c44c, runs/release-partial-668c44c.md) |
-| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met without a clock offset, missed behind a backlog from a fast far end and by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns, mean 1,076 ns in latency_worst, and worst 1,003 ns, mean 775 ns in line_rate_min, both at da704ef (partial release run); about 1.6 us behind a backlog held at the gap watermark, bound 1,963 ns (known issue 5) |
-| Fail open within 1 ms | met for PLL unlock (long and one cycle, steady and drifting PLL), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.5 us of the fault, and within 52.9 us of a decision timeout (da704ef, partial release run; runs/top-tests-release.md, runs/pll-drift.md) |
-| Full RTL at full size, every unit real | built | 33,809 of 83,640 TRELLIS_COMB placed, 19,300 flip-flops, 51 DP16KD, no multiplier (668c44c, seed 1) |
-| core_clk 125 MHz | met | 148.54, 142.23, 133.01 and 143.99 MHz on seeds 1 to 4 (668c44c) |
-| lookup_clk 90 MHz | met | 109.34, 96.07, 102.19 and 106.48 MHz on seeds 1 to 4 (668c44c) |
-| sram_clk 150 MHz | met | 197.32, 212.99, 190.19 and 187.27 MHz on seeds 1 to 4 (668c44c) |
-| rx_clk 125 MHz | met | 144.91 MHz at worst of the four on seeds 1 to 4 (668c44c) |
-| Hold | met | no violation on seeds 1 to 4 (668c44c); flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
-| Clock crossings bounded in the routed delays, SRAM pins in their I/O cells | met | every cross-domain pair under its bound and flow/check_sram_io.py passing on seeds 1 to 4 (668c44c) |
-| Bitstream | packed | `make bit SEED=1` from the routed seed 1 at 668c44c, not committed |
-| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 | seed 1 at 668c44c: host port 176.52, port_rx 177.65 and port_tx 175.65 MHz against 166, lookup_side 123.08 and the update engine 128.06 MHz against 120, sram_ctrl 403.88 MHz against 200; lookup_side 130.48, 116.58 and 124.58 MHz on seeds 2 to 4 at 958eb62 (runs/lookup-ooc.md) |
-| Named top-level tests | met except one not run on this RTL | the 43 named tests other than the three long runs pass at da704ef; aging_stale passes at 668c44c in 64.9 min, power_up_clear passes at 668c44c in 73.7 min; rebuild_full last passed at 958eb62 (runs/top-rebuild-full.md) |
-| Line coverage 90%, netlist smoke test, four-state run | met | 3,109 of 3,260 RTL lines, 95.4%, the netlist smoke test (160 frames, none lost) and the four-state run passing at 668c44c |
-| Crossing FIFO proofs | met | seven bounded proofs and covers pass and four planted faults are caught, in 50.1 min at 668c44c |
-| CI (make test) | passes | 45 passed, 0 failed in 9 min 18 s on a clean clone of 28c04ea with an empty HOME (runs/ci-trial.md) |
+| Lookup rate, four ports of 64-byte frames at line rate | met | 5,952,925 lookups a second against 5,952,941 offered for 10 ms with 1.5 million keys loaded by backdoor, far ends 100 ppm fast and slow, no frame lost or cut, every verdict equal to the model's, hold queues at most 17 words, request FIFOs at most 1, SRAM accesses 21.7 and 21.8 million a second against 210 million (line_rate_min) |
+| Long and mixed frames at line rate | met | 1,518-byte frames, then the 64, 594 and 1,518-byte mix of 7:4:1, each for 10 ms on four ports at line rate with the same offsets: no frame lost or cut, every verdict equal to the model's, hold queues at most 22 words, 17 to 36 gaps shortened on each port with a fast far end (smallest 11 bytes), worst 64-byte frame in the mix 1,606 ns, SRAM at most 6.5 million accesses a second a bank (line_rate_mix) |
+| Update throughput, at least 100,000 a second | met | 102,062 operations a second through the QSPI pins during line_rate_min, with aging running; 666,765 a second on the model (studies) |
+| Latency of a 64-byte frame, limit 2 us, target 1.25 us | limit met; target met without a clock offset, missed behind a backlog from a fast far end and by about 24 ns on the sum of the worst steps | worst 64-byte probe 1,161 ns in latency_worst, and worst 1,003 ns, mean 775 ns in line_rate_min; 1,606 ns behind a backlog held at the gap watermark in line_rate_mix, bound 1,963 ns (known issue 5) |
+| Fail open within 1 ms | met for PLL unlock (long and one cycle, steady and drifting PLL), stopped lookup_clk, stopped sram_clk, watchdog and decision timeout | bypass 29 ns after a PLL unlock, 4,109 and 4,045 ns after lookup_clk and sram_clk stop, 8 ns after the watchdog lapses and 32.7 us after the lookup engine stalls; a frame forwarded unfiltered on every port within 8.4 us of the fault, and within 52.9 us of a decision timeout |
+| Full RTL at full size, every unit real | built | 33,953 of 83,640 TRELLIS_COMB placed, 19,300 flip-flops, 51 DP16KD, no multiplier (seed 1) |
+| core_clk 125 MHz | met | 142.09, 139.68, 144.26 and 146.16 MHz on seeds 1 to 4 |
+| lookup_clk 90 MHz | met | 108.61, 102.89, 99.48 and 115.67 MHz on seeds 1 to 4 |
+| sram_clk 150 MHz | met | 191.75, 214.36, 219.25 and 211.91 MHz on seeds 1 to 4 |
+| rx_clk 125 MHz | met | 153.37 MHz at worst of the four on seeds 1 to 4 |
+| Hold | met | no violation on seeds 1 to 4; flow/report.py fails on any (runs/hold-check.md shows nextpnr reporting one on a bad input) |
+| Clock crossings bounded in the routed delays, SRAM pins in their I/O cells | met | all 18 cross-domain pairs under their bounds and flow/check_sram_io.py passing on seeds 1 to 4 |
+| Bitstream | packed | `make bit SEED=1` from the routed seed 1, not committed |
+| Units out of context, a third above their clock | met on seed 1; lookup_side misses on seed 3 at 958eb62 | seed 1: host port 172.62, port_rx 177.65 and port_tx 175.65 MHz against 166, lookup_side 123.08 and the update engine 128.06 MHz against 120, sram_ctrl 403.88 MHz against 200; lookup_side 130.48, 116.58 and 124.58 MHz on seeds 2 to 4 at 958eb62 (runs/lookup-ooc.md) |
+| Named top-level tests | met | all 44 named tests of 80aa98c pass, with rebuild_full in 229.6 min, power_up_clear in 88.6 min and aging_stale in 78.5 min; enforce_window_top passes on the same RTL in the CI trial of c54b36a (runs/enforce-window-top.md) |
+| Line coverage 90%, netlist smoke test, four-state run | met | 3,089 of 3,252 RTL lines, 95.0%, the netlist smoke test (160 frames, none lost) and the four-state run passing |
+| Crossing FIFO proofs | met | seven bounded proofs and covers pass and four planted faults are caught, in 79.3 min |
+| CI (make test) | passes | 47 passed, 0 failed in 11 min 2 s on a clean clone of c54b36a with an empty HOME (runs/ci-trial.md) |
 
 ## Known issues
 
 Each entry gives the reason. The review table (doc/design_review.rst) keeps every fault with its
 state, and rows stay open until their test passes.
 
-1. **No release run yet.** `make release` runs every full-size item side by side and ends with one
-   summary (runs/release-summary-check.md), but it has not run in full on a fresh clone of this
-   commit, so the figures below come from the partial runs that each row names. Every item of the
-   release has passed on this RTL in those runs except rebuild_full (about 3.5 h), which last passed
-   at 958eb62, whose RTL lacks the cut-frame fix, the per-bank SRAM reset, the host port's
-   registered decode and the 20-word gap watermark. CI runs none of the long runs, nor latency_worst,
-   the line-rate runs, coverage or the netlist smoke test.
+1. **Runs outside the release.** CI runs none of the long runs, nor latency_worst, the line-rate
+   runs, coverage or the netlist smoke test, so a change after release 1.0 is held to them only by
+   the next `make release`. enforce_window_top was added after the release run and ran on its RTL
+   in CI only.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
    stall are held to the timeout plus 2 us (runs/top-fault-tests.md). A frame cut by its own port's
@@ -155,7 +149,7 @@ state, and rows stay open until their test passes.
    bypass after 29 ns and both banks equal to the model's image after the REBUILD
    (runs/pll-drift.md). Verilator has no setup or hold model, so a runt cannot show a torn register
    there, and the one-cycle drop of fail_open_pll_short_drift (8 ns) ends before any output drifts.
-   The lookup side meets 96.07 MHz or more against 90 on every seed at 668c44c.
+   The lookup side meets 99.48 MHz or more against 90 on every seed of release 1.0.
 5. **Latency target.** The 2 us limit is met in every run. latency_worst gives a worst 64-byte probe
    of 1,161 ns (runs/latency-worst.md), about 1,239 ns carried to the budget's 16 L round trip, and
    the sum of every step at its worst is about 1,274 ns, 24 ns over the 1.25 us target. Behind a
@@ -199,7 +193,7 @@ state, and rows stay open until their test passes.
    130.48, 116.58 and 124.58 MHz on seeds 1 to 4 at 958eb62, against the 120 MHz that keeps a third
    in hand over lookup_clk (runs/lookup-ooc.md). On seed 3 the worst path runs from bank A's
    scheduler grant into the command register, 8.58 ns with 7.10 ns of routing and 6 LUTs. The whole
-   design meets lookup_clk on every seed, at 96.07 MHz or more at 668c44c.
+   design meets lookup_clk on every seed, at 99.48 MHz or more in release 1.0.
 12. **ENFORCE_ON just before a REBUILD is handed over.** The RTL took the enable in the hand-over
    cycle and the next, against the interface, until 80aa98c. check-enforce-window and the top-level
    test enforce_window_top now pass at every offset, and both fail at offsets 0 and 1 on the old RTL
@@ -209,7 +203,8 @@ state, and rows stay open until their test passes.
    runs, a margin that is not proved. A REBUILD that lost the race would run with enforcement on,
    and blocked keys could pass during the recount, as the interface warns (Operations).
 13. **Placement of the SRAM reset flops.** Each bank's reset flop stops partway between the shared
-   synchronizer stages and its bank, 20 to 45 tiles from its loads, so on some seeds its first route
-   (2.0 to 2.4 ns) is still the worst sram_clk path, inside its own bank (runs/pnr-bank-resets.md).
-   A region constraint, or dropping the reset gate on ret_valid and cmd_ready in sram_ctrl, would
-   remove that hop. Neither was tried. sram_clk keeps 25% in hand at 668c44c.
+   synchronizer stages and its bank, 20 to 45 tiles from its loads (runs/pnr-bank-resets.md). In
+   release 1.0 bank A's reset route, 1.91 and 2.15 ns across 35 and 41 tiles, begins the worst
+   sram_clk path on seeds 2 and 4 (runs/release-1.0.md). A region constraint, or dropping the reset
+   gate on ret_valid and cmd_ready in sram_ctrl, would remove that hop. Neither was tried. sram_clk
+   keeps 27.8% in hand in release 1.0.

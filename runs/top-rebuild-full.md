@@ -37,6 +37,13 @@ tests and in latency_worst, neither of which rebuild_full uses. The RTL of 958eb
 bucket read lock of rtl/lookup/update_issue.sv, which acts only when a lookup competes for a
 scheduler, so not during the REBUILD, which runs in bypass.
 
+## Pass in release 1.0 at 80aa98c
+
+The release run of 80aa98c (runs/release-1.0.md) ran the test on a fresh clone and passed in 229.6 min
+of wall time for 242.4 ms of simulated time, with the same lines and frame counts as at 958eb62: the
+REBUILD took 193,035 us, both banks equalled the model's image, and 9,150 frames came in (4,974
+forwarded, 4,176 dropped, none lost or cut, worst 920 ns).
+
 ## Pass at 958eb62
 
 The same target ran on 958eb62, started 86 min later, and passed in 209 min of wall time for
