@@ -115,7 +115,7 @@ commits add enforce_window_top and its check to the top-level testbench and CI, 
 | Named top-level tests | met | all 44 named tests of 80aa98c pass, with rebuild_full in 229.6 min, power_up_clear in 88.6 min and aging_stale in 78.5 min; enforce_window_top passes on the same RTL in the CI trial of c54b36a (runs/enforce-window-top.md) |
 | Line coverage 90%, netlist smoke test, four-state run | met | 3,089 of 3,252 RTL lines, 95.0%, the netlist smoke test (160 frames, none lost) and the four-state run passing |
 | Crossing FIFO proofs | met | seven bounded proofs and covers pass and four planted faults are caught, in 79.3 min |
-| CI (make test) | passes | 47 passed, 0 failed in 11 min 2 s on a clean clone of c54b36a with an empty HOME (runs/ci-trial.md) |
+| CI (make test) | passes | 47 passed, 0 failed in 11 min 2 s on a clean clone of c54b36a and in 14 min 50 s on one of fdcfc5c, with an empty HOME (runs/ci-trial.md) |
 
 ## Known issues
 

@@ -168,3 +168,10 @@ top-pll-drift: top-reset-smoke rebuilt the shared testbench folder while top-smo
 it, and each build removes the folder first. The planted-fault table's anchor for F001 also had to
 follow the host port's new strobe text. Both were mended in 7b53b3d, whose run at 14 jobs then passed
 45 of 45.
+
+## Clean clone of fdcfc5c
+
+A fresh clone of fdcfc5c, which differs from c54b36a in run records and the README alone, ran through
+`.ci/run` with an empty HOME on an otherwise idle machine and passed in 14 min 50 s (890 s), with 47
+checks. The planted-fault check took 888 s against 661 s in the trial of c54b36a, and synthesis 353 s
+against 254 s, so a whole run varies by a few minutes between trials of the same checks.
