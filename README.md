@@ -208,3 +208,9 @@ state, and rows stay open until their test passes.
    sram_clk path on seeds 2 and 4 (runs/release-1.0.md). A region constraint, or dropping the reset
    gate on ret_valid and cmd_ready in sram_ctrl, would remove that hop. Neither was tried. sram_clk
    keeps 27.8% in hand in release 1.0.
+14. **Routing time of seed 2.** In release 1.0 seed 2 took 73.8 min of its 90-minute routing limit,
+   because the router spent 1,087 s and 639 s on two batches of 1,000 arcs before it went on at about
+   1.3 s a batch (runs/release-1.0.md). A seed that stalls longer fails the release on its time-out,
+   though its timing would be met. The cause of the slow batches was not traced.
+15. **Repeated testbench setup.** tb/top/enforce_window_tb.sv repeats the clocks, resets and gate
+   instance of tb/top/lookup_control_tb.sv, because each bench wires the gate to a different driver.
