@@ -74,34 +74,23 @@
   bit shorten_sweeps = 1'b0;
   int sweeps_shortened = 0;
 
-  always @(negedge dut.lookup_clk)
-    if (shorten_sweeps && dut.lookup.updates.bank[0].issuer.request_valid
-        && dut.lookup.updates.bank[0].issuer.request_address == SWEEP_MARK) begin
-      if (dut.lookup.updates.bank[0].issuer.kind_held == update_pkg::ACCESS_SWEEP_FILTER) begin
-        dut.lookup.updates.bank[0].issuer.request_address = FILTER_SWEEP_TAIL;
-        dut.lookup.updates.rebuild_bucket = REBUILD_FIRST_BUCKET;
-        sweeps_shortened++;
-      end else if (dut.lookup.updates.bank[0].issuer.kind_held == update_pkg::ACCESS_SWEEP_ALL) begin
-        dut.lookup.updates.bank[0].issuer.request_address = CLEAR_SWEEP_TAIL;
-        dut.lookup.updates.bank[0].issuer.request_data = shun_pkg::ENTRY_WORD0_EMPTY;
-        dut.lookup.updates.bank[0].issuer.request_lock = 1'b1;
-        sweeps_shortened++;
+  for (genvar b = 0; b < 2; b++) begin : sweep_shortener
+    always @(negedge dut.lookup_clk)
+      if (shorten_sweeps && dut.lookup.updates.bank[b].issuer.request_valid
+          && dut.lookup.updates.bank[b].issuer.request_address == SWEEP_MARK) begin
+        if (dut.lookup.updates.bank[b].issuer.kind_held == update_pkg::ACCESS_SWEEP_FILTER) begin
+          dut.lookup.updates.bank[b].issuer.request_address = FILTER_SWEEP_TAIL;
+          if (b == 0)
+            dut.lookup.updates.rebuild_bucket = REBUILD_FIRST_BUCKET;
+          sweeps_shortened++;
+        end else if (dut.lookup.updates.bank[b].issuer.kind_held == update_pkg::ACCESS_SWEEP_ALL) begin
+          dut.lookup.updates.bank[b].issuer.request_address = CLEAR_SWEEP_TAIL;
+          dut.lookup.updates.bank[b].issuer.request_data = shun_pkg::ENTRY_WORD0_EMPTY;
+          dut.lookup.updates.bank[b].issuer.request_lock = 1'b1;
+          sweeps_shortened++;
+        end
       end
-    end
-
-  always @(negedge dut.lookup_clk)
-    if (shorten_sweeps && dut.lookup.updates.bank[1].issuer.request_valid
-        && dut.lookup.updates.bank[1].issuer.request_address == SWEEP_MARK) begin
-      if (dut.lookup.updates.bank[1].issuer.kind_held == update_pkg::ACCESS_SWEEP_FILTER) begin
-        dut.lookup.updates.bank[1].issuer.request_address = FILTER_SWEEP_TAIL;
-        sweeps_shortened++;
-      end else if (dut.lookup.updates.bank[1].issuer.kind_held == update_pkg::ACCESS_SWEEP_ALL) begin
-        dut.lookup.updates.bank[1].issuer.request_address = CLEAR_SWEEP_TAIL;
-        dut.lookup.updates.bank[1].issuer.request_data = shun_pkg::ENTRY_WORD0_EMPTY;
-        dut.lookup.updates.bank[1].issuer.request_lock = 1'b1;
-        sweeps_shortened++;
-      end
-    end
+  end
 
   // Count the words that the shortened REBUILD clears without counting them again
   // Its filter words must hold no count, and its buckets no valid entry.
