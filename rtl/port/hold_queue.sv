@@ -722,6 +722,7 @@ module hold_queue
   logic released_drop;
   logic released_pass;
   logic released_bypass;
+  logic released_arrived;
   logic malformed_seen;
   logic send_cut;
   logic late_seen;
@@ -733,7 +734,7 @@ module hold_queue
 
   initial begin
     counters = '0;
-    {released, released_down, released_drop, released_pass, released_bypass} = '0;
+    {released, released_down, released_drop, released_pass, released_bypass, released_arrived} = '0;
     {malformed_seen, send_cut, late_seen, late_drop_seen} = '0;
   end
 
@@ -743,15 +744,19 @@ module hold_queue
     released_drop <= drop_decided;
     released_pass <= pass_decided;
     released_bypass <= bypassed;
+    released_arrived <= head_bypass;
     malformed_seen <= malformed;
     send_cut <= sending && tx_down && !frame_end;
     late_seen <= remote_late;
     late_drop_seen <= remote_late && remote.drop;
   end
 
-  // Count a drop, a timeout or a bypass by the reason that released the frame
+  // Count a drop, a timeout or a bypass by the reason that released the frame. A frame
+  // whose arrival stamp says that it arrived in bypass was never waiting for a lookup's
+  // decision, so its release by bypass is not counted, whenever its local decision comes.
   assign count_dropped = released && !released_down && released_drop;
-  assign count_bypassed = released && !released_down && !released_drop && !released_pass && released_bypass;
+  assign count_bypassed = released && !released_down && !released_drop && !released_pass && released_bypass
+                          && !released_arrived;
   assign count_timeout = released && !released_down && !released_drop && !released_pass && !released_bypass;
   assign count_discarded = released && released_down || malformed_seen || send_cut;
 
