@@ -806,7 +806,8 @@ STATUS
      - bit p is the synchronized ``phy_link[p]`` input
    * - 11:8
      - INBAND_LINK
-     - bit p is the link state that PHY p reports in the RGMII in-band status
+     - bit p is the link state that PHY p reports in the RGMII in-band status. It reads 0 while
+       port p is in reset.
    * - 12
      - OPERATION_BUSY
      - an operation has been handed to the lookup side and its completion has not yet returned
@@ -1137,10 +1138,13 @@ The following rules settle the cases that the table below leaves open:
 * A frame that the transmit MAC ends with TX_ER for its receive status or its length counts in
   TX_FRAMES, and every byte sent after its SFD, the error bytes included, counts in TX_BYTES.
 * A frame that a reset of port p cuts with an error slot (Frames) counts in neither
-  TX_FRAMES nor TX_BYTES. A frame whose last byte was already loaded when the reset rose leaves
+  TX_FRAMES nor TX_BYTES. It may count in TX_DISCARDED. A frame whose last byte was already loaded when the reset rose leaves
   whole and counts as usual.
 * BYPASS_RELEASED counts the frames that were waiting for a lookup's decision when bypass started.
-  A frame that arrives in bypass passes with a local decision and is not counted.
+  A frame that arrives in bypass passes with a local decision and is not counted, whatever its
+  length and gap and whenever its local decision comes. A frame arrives in bypass when bypass is on
+  as its first word enters the hold queue, and it is not counted even if bypass ends and starts
+  again before it leaves.
 * A frame for port p that reaches the head of its queue while port p is down is discarded at once
   and counted in TX_DISCARDED. The decision of its lookup arrives after that and counts in
   LATE_DECISIONS.

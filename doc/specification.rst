@@ -803,14 +803,21 @@ Power-up
 
 Power-up here means configuration of the device, whether or not the SRAMs lost power. The second
 counter and its divider, the port epochs and the "tables cleared" flag of the update engine start
-from their configuration values, all zero, and no reset clears them later.
+from their configuration values, all zero, and no reset clears them later. Every other flip-flop
+also starts from its configuration value: the initial value that the RTL gives it, else its reset
+value, else 0. Synthesis writes that value into the flip-flop's set or reset selection, which
+configuration loads, so every reset synchronizer starts asserted. The top-level testbench starts
+each flip-flop at its initial value, else 0, so its reset synchronizers start released, and the
+power-up cause asserts every reset two core_clk cycles later. From then on every flip-flop with a
+reset holds its reset value, as in the device.
 
 The update engine clears both banks by itself. As soon as its copy of the second is valid and the
 flag is still 0, it runs the program of CLEAR, fences and drains, and only then sets the flag. The
 clear has no completion, and the host port sends nothing for it. Until the flag is set the engine
 starts no host operation and no aging delete, the aging scanner stays idle and enforcement cannot
-be enabled (see Leaving bypass). Operations that the host queues meanwhile wait in the operation
-bridge. A lookup-side reset during the clear leaves the flag at 0, so the engine starts the clear
+be enabled (see Leaving bypass). The first operation that the host queues meanwhile is handed over
+and waits in the operation bridge, with STATUS.OPERATION_BUSY set, and the others wait in the
+command FIFO. A lookup-side reset during the clear leaves the flag at 0, so the engine starts the clear
 again from the first address once the reset has ended and the second is valid again. A later core
 reset or lookup-side reset leaves a set flag alone, so the tables are never cleared again without
 a host CLEAR.
