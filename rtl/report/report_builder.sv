@@ -79,6 +79,7 @@ module report_builder
   logic [5:0] next_position;
   logic [3:0] read_byte;
   logic primed;
+  logic fetched;
   logic pair;
   logic finish;
   logic finish_sent;
@@ -276,7 +277,12 @@ module report_builder
 
   assign frame_byte = source_byte | (fcs_phase ? ~crc[7:0] : 8'h00);
 
-  (* ram_style = "block", no_rw_check *) logic [63:0] frame [8];
+  // Frame buffer
+  // Two block RAMs of four bytes a row, written a byte at a time with byte
+  // enables and read 36 bits wide through their output registers, because the
+  // read port's own clock-to-out leaves too little of the cycle for the merge
+  // stage and the MAC. Words outside the frame data read the top half, which is
+  // never written and holds zero from configuration.
   logic [7:0] lane_write;
   logic frame_read_word;
   logic [63:0] frame_word;
@@ -285,15 +291,73 @@ module report_builder
     for (int i = 0; i < 8; i++)
       lane_write[i] = state == PREPARE && primed && position[2:0] == 3'(7 - i);
 
-  always_ff @(posedge core_clk)
-    for (int i = 0; i < 8; i++)
-      if (lane_write[i]) frame[position[5:3]][8 * i +: 8] <= frame_byte;
-
   assign frame_read_word = state == SEND && !position[3];
 
-  always_ff @(posedge core_clk)
-    if (!frame_read_word) frame_word <= '0;
-    else frame_word <= frame[position[2:0]];
+  for (genvar half = 0; half < 2; half++) begin : frame
+    logic [35:0] write_word;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [35:0] read_word;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [13:0] write_address;
+    logic [13:0] read_address;
+
+    assign write_word = {4{1'b0, frame_byte}};
+    assign write_address = {6'b0, position[5:3], 1'b0, lane_write[4 * half +: 4]};
+    assign read_address = {!frame_read_word, 5'b0, position[2:0], 5'b0};
+
+    // verilator lint_off PINMISSING
+    DP16KD #(
+      .DATA_WIDTH_A(36),
+      .DATA_WIDTH_B(36),
+      .REGMODE_A("OUTREG"),
+      .REGMODE_B("OUTREG"),
+      .RESETMODE("SYNC"),
+      .ASYNC_RESET_RELEASE("SYNC"),
+      .CSDECODE_A("0b000"),
+      .CSDECODE_B("0b000"),
+      .CLKAMUX("CLKA"),
+      .CLKBMUX("CLKB"),
+      .GSR("AUTO")
+    ) block (
+      .CLKA(core_clk), .WEA(1'b1), .CEA(1'b1), .OCEA(1'b1), .RSTA(1'b0),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+      .ADA13(write_address[13]), .ADA12(write_address[12]), .ADA11(write_address[11]), .ADA10(write_address[10]),
+      .ADA9(write_address[9]), .ADA8(write_address[8]), .ADA7(write_address[7]), .ADA6(write_address[6]),
+      .ADA5(write_address[5]), .ADA4(write_address[4]), .ADA3(write_address[3]), .ADA2(write_address[2]),
+      .ADA1(write_address[1]), .ADA0(write_address[0]),
+      .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]), .DIA14(write_word[14]),
+      .DIA13(write_word[13]), .DIA12(write_word[12]), .DIA11(write_word[11]), .DIA10(write_word[10]),
+      .DIA9(write_word[9]), .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
+      .DIA5(write_word[5]), .DIA4(write_word[4]), .DIA3(write_word[3]), .DIA2(write_word[2]),
+      .DIA1(write_word[1]), .DIA0(write_word[0]),
+      .DIB17(write_word[35]), .DIB16(write_word[34]), .DIB15(write_word[33]), .DIB14(write_word[32]),
+      .DIB13(write_word[31]), .DIB12(write_word[30]), .DIB11(write_word[29]), .DIB10(write_word[28]),
+      .DIB9(write_word[27]), .DIB8(write_word[26]), .DIB7(write_word[25]), .DIB6(write_word[24]),
+      .DIB5(write_word[23]), .DIB4(write_word[22]), .DIB3(write_word[21]), .DIB2(write_word[20]),
+      .DIB1(write_word[19]), .DIB0(write_word[18]),
+      .CLKB(core_clk), .WEB(1'b0), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+      .ADB13(read_address[13]), .ADB12(read_address[12]), .ADB11(read_address[11]), .ADB10(read_address[10]),
+      .ADB9(read_address[9]), .ADB8(read_address[8]), .ADB7(read_address[7]), .ADB6(read_address[6]),
+      .ADB5(read_address[5]), .ADB4(read_address[4]), .ADB3(read_address[3]), .ADB2(read_address[2]),
+      .ADB1(read_address[1]), .ADB0(read_address[0]),
+      .DOA17(read_word[17]), .DOA16(read_word[16]), .DOA15(read_word[15]), .DOA14(read_word[14]),
+      .DOA13(read_word[13]), .DOA12(read_word[12]), .DOA11(read_word[11]), .DOA10(read_word[10]),
+      .DOA9(read_word[9]), .DOA8(read_word[8]), .DOA7(read_word[7]), .DOA6(read_word[6]),
+      .DOA5(read_word[5]), .DOA4(read_word[4]), .DOA3(read_word[3]), .DOA2(read_word[2]),
+      .DOA1(read_word[1]), .DOA0(read_word[0]),
+      .DOB17(read_word[35]), .DOB16(read_word[34]), .DOB15(read_word[33]), .DOB14(read_word[32]),
+      .DOB13(read_word[31]), .DOB12(read_word[30]), .DOB11(read_word[29]), .DOB10(read_word[28]),
+      .DOB9(read_word[27]), .DOB8(read_word[26]), .DOB7(read_word[25]), .DOB6(read_word[24]),
+      .DOB5(read_word[23]), .DOB4(read_word[22]), .DOB3(read_word[21]), .DOB2(read_word[20]),
+      .DOB1(read_word[19]), .DOB0(read_word[18])
+    );
+    // verilator lint_on PINMISSING
+
+    for (genvar lane = 0; lane < 4; lane++) begin : unpack
+      assign frame_word[32 * half + 8 * lane +: 8] = read_word[9 * lane +: 8];
+    end
+  end
 
   // Send the frame
   assign report_data = frame_word
@@ -313,12 +377,13 @@ module report_builder
   // Step through the frame
   // SETUP reads the head frame's slot 1 mark and copies the header. PREPARE
   // then reads one byte a cycle and takes it three cycles later, and SEND
-  // fetches each word a cycle before writing it. primed is low in those first
-  // cycles, and the mark is taken in the second of them.
+  // fetches each word two cycles before writing it. primed is low in those
+  // first cycles, and the mark is taken in the second of them. The trailer's
+  // write is registered before it ends the frame, so that the merge stage's
+  // ready never reaches the frame's bookkeeping in the same cycle.
   assign report_ready = state == READY;
   assign report_wr = state == SEND && primed && report_rdy && !report_cut;
-  assign finish_cut = state == SEND && report_cut;
-  assign finish_sent = report_wr && position[3:0] == WORD_TRAILER;
+  assign finish_cut = state == SEND && report_cut && !finish_sent;
   assign finish = finish_sent || finish_cut;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -326,9 +391,13 @@ module report_builder
       state <= IDLE;
       position <= '0;
       primed <= 1'b0;
+      fetched <= 1'b0;
+      finish_sent <= 1'b0;
       pair <= 1'b0;
       crc <= '1;
     end else begin
+      finish_sent <= report_wr && position[3:0] == WORD_TRAILER;
+
       case (state)
         IDLE: begin
           position <= 6'd61;
@@ -355,15 +424,19 @@ module report_builder
             state <= SEND;
             position <= 6'(WORD_METADATA);
             primed <= 1'b0;
+            fetched <= 1'b0;
           end
 
         SEND:
           if (finish) begin
             state <= IDLE;
+          end else if (!fetched) begin
+            fetched <= 1'b1;
           end else if (!primed) begin
             primed <= 1'b1;
           end else if (report_wr) begin
             position[3:0] <= next_position[3:0];
+            fetched <= 1'b0;
             primed <= 1'b0;
           end
 
@@ -506,8 +579,9 @@ endmodule
 // Yosys maps an inferred memory with the output register off, so the stores
 // instantiate the cell to turn it on. Yosys reads this module as a black box
 // and puts its own cell in its place. The body models port A as a 36-bit write
-// port with byte enables on ADA3 to ADA0 and port B as a 2, 4 or 9-bit read
-// port, with the lane order of Yosys's mapping, and contents zero at start.
+// port with byte enables on ADA3 to ADA0 and port B as a 2, 4, 9 or 36-bit read
+// port, with the lane order of Yosys's mapping, and contents zero at start. A
+// 36-bit read gives its low half on DOA and its high half on DOB.
 // verilator lint_off UNUSEDSIGNAL
 // verilator lint_off UNUSEDPARAM
 (* blackbox *)
@@ -542,8 +616,8 @@ module DP16KD #(
   logic [35:0] write_word;
   logic [13:0] write_address;
   logic [13:0] read_address;
-  logic [8:0] latch;
-  logic [8:0] out;
+  logic [35:0] latch;
+  logic [35:0] out;
 
   assign write_word = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4,
                        DIB3, DIB2, DIB1, DIB0, DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8,
@@ -553,9 +627,9 @@ module DP16KD #(
 
   // Reject a mode that the body does not model
   initial begin
-    if (DATA_WIDTH_A != 36 || !(DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9)
+    if (DATA_WIDTH_A != 36 || !(DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9 || DATA_WIDTH_B == 36)
         || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG") || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
-      $fatal(1, "DP16KD: only a 36-bit write port A and a 2, 4 or 9-bit read port B are modelled");
+      $fatal(1, "DP16KD: only a 36-bit write port A and a 2, 4, 9 or 36-bit read port B are modelled");
     for (int i = 0; i < 512; i++)
       memory[i] = '0;
     latch = '0;
@@ -572,13 +646,14 @@ module DP16KD #(
       memory[write_address[13:5]] <= memory[write_address[13:5]] & ~lanes | write_word & lanes;
 
   // Read a unit into the latch, then the output register
-  function automatic logic [8:0] unit(input logic [35:0] word, input logic [4:0] select);
+  function automatic logic [35:0] unit(input logic [35:0] word, input logic [4:0] select);
     logic [8:0] lane;
     lane = word[9 * select[4:3] +: 9];
     case (DATA_WIDTH_B)
-      2: return {7'b0, lane[2 * select[2:1] +: 2]};
-      4: return {5'b0, lane[4 * select[2] +: 4]};
-      default: return lane;
+      2: return {34'b0, lane[2 * select[2:1] +: 2]};
+      4: return {32'b0, lane[4 * select[2] +: 4]};
+      36: return word;
+      default: return {27'b0, lane};
     endcase
   endfunction
 
@@ -588,12 +663,15 @@ module DP16KD #(
     if (RSTB || WEB) $error("DP16KD: RSTB and WEB are not modelled and must stay low");
   end
 
-  assign {DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? out : latch;
+  logic [35:0] data;
 
-  // Drive the pins that no modelled mode uses
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9} = '0;
+  assign data = REGMODE_B == "OUTREG" ? out : latch;
+
+  // Split a 36-bit read over both ports' pins, and leave port A's low otherwise
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2,
+          DOB1, DOB0} = DATA_WIDTH_B == 36 ? data[35:18] : data[17:0];
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2,
-          DOA1, DOA0} = '0;
+          DOA1, DOA0} = DATA_WIDTH_B == 36 ? data[17:0] : '0;
 
 endmodule
 // verilator lint_on UNUSEDPARAM
