@@ -1841,6 +1841,7 @@ and at two bytes 93 LUT4, while a 64-bit word taken from one more source costs a
 builder therefore never forms a 64-bit word in fabric. Each of its stores (keys, stamps, flags,
 the header copy and the trailer counts) is a block RAM read a byte at a time, whose output
 register is cleared unless that store owns the byte, so the frame byte is the OR of the stores.
-The byte feeds the CRC and is written with byte enables into the frame buffer, whose 64-bit read
-port drives the push bus. The ring and the builder use 13 DP16KD, and the confirm engine stands at
-4,228 LUT sites and 1,721 flip-flops (runs/report-area.md).
+The byte feeds the CRC and is written with byte enables into the frame buffer, two block RAMs read
+36 bits wide through their output registers, which drive the push bus. The ring and the builder
+use 13 DP16KD, and the confirm engine stands at 4,232 LUT sites and 1,727 flip-flops
+(check-report-size at 1c00aee, runs/pnr-bypass-count.md).

@@ -79,7 +79,8 @@ module report_builder
   logic [5:0] next_position;
   logic [3:0] read_byte;
   logic primed;
-  logic fetched;
+  logic [3:0] fetch_row;
+  logic fetch;
   logic pair;
   logic finish;
   logic finish_sent;
@@ -281,17 +282,21 @@ module report_builder
   // Two block RAMs of four bytes a row, written a byte at a time with byte
   // enables and read 36 bits wide through their output registers, because the
   // read port's own clock-to-out leaves too little of the cycle for the merge
-  // stage and the MAC. Words outside the frame data read the top half, which is
-  // never written and holds zero from configuration.
+  // stage and the MAC. The read latch and the output register form a two-word
+  // prefetch that moves on with each word written, so the words keep the
+  // cadence of a one-cycle fetch, which the MAC needs because it starts its
+  // preamble on the metadata word. Outside SEND both registers load row 8,
+  // which is never written and holds zero from configuration, so the metadata
+  // and sequence words go out with zero from the buffer, and so does the
+  // trailer after rows 8 and 9 follow the data.
   logic [7:0] lane_write;
-  logic frame_read_word;
   logic [63:0] frame_word;
 
   always_comb
     for (int i = 0; i < 8; i++)
       lane_write[i] = state == PREPARE && primed && position[2:0] == 3'(7 - i);
 
-  assign frame_read_word = state == SEND && !position[3];
+  assign fetch = state != SEND || report_wr;
 
   for (genvar half = 0; half < 2; half++) begin : frame
     logic [35:0] write_word;
@@ -303,7 +308,7 @@ module report_builder
 
     assign write_word = {4{1'b0, frame_byte}};
     assign write_address = {6'b0, position[5:3], 1'b0, lane_write[4 * half +: 4]};
-    assign read_address = {!frame_read_word, 5'b0, position[2:0], 5'b0};
+    assign read_address = {5'b0, fetch_row, 5'b0};
 
     // verilator lint_off PINMISSING
     DP16KD #(
@@ -335,7 +340,7 @@ module report_builder
       .DIB9(write_word[27]), .DIB8(write_word[26]), .DIB7(write_word[25]), .DIB6(write_word[24]),
       .DIB5(write_word[23]), .DIB4(write_word[22]), .DIB3(write_word[21]), .DIB2(write_word[20]),
       .DIB1(write_word[19]), .DIB0(write_word[18]),
-      .CLKB(core_clk), .WEB(1'b0), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0),
+      .CLKB(core_clk), .WEB(1'b0), .CEB(fetch), .OCEB(fetch), .RSTB(1'b0),
       .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
       .ADB13(read_address[13]), .ADB12(read_address[12]), .ADB11(read_address[11]), .ADB10(read_address[10]),
       .ADB9(read_address[9]), .ADB8(read_address[8]), .ADB7(read_address[7]), .ADB6(read_address[6]),
@@ -377,10 +382,10 @@ module report_builder
   // Step through the frame
   // SETUP reads the head frame's slot 1 mark and copies the header. PREPARE
   // then reads one byte a cycle and takes it three cycles later, and SEND
-  // fetches each word two cycles before writing it. primed is low in those
-  // first cycles, and the mark is taken in the second of them. The trailer's
-  // write is registered before it ends the frame, so that the merge stage's
-  // ready never reaches the frame's bookkeeping in the same cycle.
+  // writes each word at the earliest in its second cycle. primed is low in
+  // those first cycles, and the mark is taken in the second of them. The
+  // trailer's write is registered before it ends the frame, so that the merge
+  // stage's ready never reaches the frame's bookkeeping in the same cycle.
   assign report_ready = state == READY;
   assign report_wr = state == SEND && primed && report_rdy && !report_cut;
   assign finish_cut = state == SEND && report_cut && !finish_sent;
@@ -391,12 +396,15 @@ module report_builder
       state <= IDLE;
       position <= '0;
       primed <= 1'b0;
-      fetched <= 1'b0;
+      fetch_row <= 4'd8;
       finish_sent <= 1'b0;
       pair <= 1'b0;
       crc <= '1;
     end else begin
       finish_sent <= report_wr && position[3:0] == WORD_TRAILER;
+      if (state == IDLE) fetch_row <= 4'd8;
+      else if (report_start && state == READY) fetch_row <= '0;
+      else if (report_wr) fetch_row <= fetch_row + 1'b1;
 
       case (state)
         IDLE: begin
@@ -424,19 +432,15 @@ module report_builder
             state <= SEND;
             position <= 6'(WORD_METADATA);
             primed <= 1'b0;
-            fetched <= 1'b0;
           end
 
         SEND:
           if (finish) begin
             state <= IDLE;
-          end else if (!fetched) begin
-            fetched <= 1'b1;
           end else if (!primed) begin
             primed <= 1'b1;
           end else if (report_wr) begin
             position[3:0] <= next_position[3:0];
-            fetched <= 1'b0;
             primed <= 1'b0;
           end
 
