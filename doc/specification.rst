@@ -1842,6 +1842,8 @@ builder therefore never forms a 64-bit word in fabric. Each of its stores (keys,
 the header copy and the trailer counts) is a block RAM read a byte at a time, whose output
 register is cleared unless that store owns the byte, so the frame byte is the OR of the stores.
 The byte feeds the CRC and is written with byte enables into the frame buffer, two block RAMs read
-36 bits wide through their output registers, which drive the push bus. The ring and the builder
-use 13 DP16KD, and the confirm engine stands at 4,232 LUT sites and 1,727 flip-flops
-(check-report-size at 1c00aee, runs/pnr-bypass-count.md).
+36 bits wide. Their read latches and output registers hold the next two words and advance with
+each word sent, so the output registers drive the push bus at the cadence of a one-cycle fetch,
+which the transmit MAC needs because it starts its preamble on the metadata word. The ring and
+the builder use 13 DP16KD, and the confirm engine stands at 4,239 LUT sites and 1,730 flip-flops
+(check-report-size at 77a5827, runs/pnr-bypass-count.md).

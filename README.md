@@ -91,7 +91,8 @@ Release 1.0 is commit 80aa98c. `make release` ran every full-size item of it on 
 empty build folder and passed all 64 jobs (runs/release-1.0.md), and every row of the first table
 takes its figures from that run unless it names another. The first table therefore describes
 release 1.0, not this commit. Since then the report upgrade of release 1.1 has been built and
-integrated, and the findings of the release 1.0 review have been mended. The second table gives
+integrated, the findings of the release 1.0 review have been mended, and BYPASS_RELEASED no longer
+counts frames that arrive in bypass. The second table gives
 their state, each figure with the commit and run that made it. Release 1.1 has not been run.
 
 | Item | State | Figure and run |
@@ -126,12 +127,12 @@ their state, each figure with the commit and run that made it. Release 1.1 has n
 |---|---|---|
 | Report upgrade specification, interface and review rows U1 to U7 | written | doc/specification.rst (Report upgrade), doc/interface.rst (Report frames), doc/design_review.rst; records cross into core_clk and frames are built there, which the plan's lookup_clk builder could not fit in the flip-flop bar |
 | Report frame and N | derived and built | 64 bytes with two 16-byte slots, so a 64-byte frame waits at most 1,274 + 672 = 1,946 ns behind one; start only at a hold queue level of 9 words or less, with the report words counted in the gap level |
-| Size bar, confirm engine (lookup engine, aging scanner, ring, builder) | met | 4,229 LUT sites and 1,725 flip-flops against bars of 4,274 and 1,734 (baseline 3,886 and 1,577 at 80aa98c), 13 DP16KD reported (check-report-size at 198471a, runs/report-size-baseline.md, runs/report-area.md) |
-| Size bar, transmit path of REPORT_PORT | met | 1,510 LUT sites and 971 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at 198471a) |
-| Register block, the bar's exception | reported | host_port 4,024 LUT sites and 3,040 flip-flops against 3,791 and 2,691 at 80aa98c (check-report-size at 198471a) |
-| Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at ae060d7, builder 196.81, 181.09, 195.08 and 190.15 MHz on seeds 1 to 4, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, before the control byte change of 1286f25, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
-| Whole design with the report path, seeds 1 to 4 | met, with less margin on core_clk | at 8aaf0ce core_clk 133.49, 130.14, 139.66 and 129.47 MHz and lookup_clk 110.01, 108.81, 103.64 and 109.96 MHz; at 198471a core_clk 126.44, 135.87, 130.36 and 130.75 MHz and lookup_clk 102.94, 104.08, 104.93 and 101.35 MHz; both with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-report-path.md) |
-| Report tests, identity, latency and bandwidth with reports on | pass on the RTL of 8aaf0ce; line-rate runs with reports not run | report_smoke (CI): CONFIRMED +212 = 179 records sent + 33 lost, every frame's FCS checked by the testbench's own CRC; report_latency: worst 64-byte frame 1,720 ns with 123 report frames started at 9 words; report_resets: 400 lookup-side faults and PLL unlocks at 100 phases, 1,600 held records all sent; report_mode_changes, report_timestamps (326 records, within 2,000 ns) and the statistics test with LATE_DROPS pass; report_partial_load: 634,058 report frames a second at half load against the bound of 744,048, identity exact over 10 ms; REPORT_PORT = 2 synthesizes and passes report_smoke (runs/report-tests.md) |
+| Size bar, confirm engine (lookup engine, aging scanner, ring, builder) | met | 4,239 LUT sites and 1,730 flip-flops against bars of 4,274 and 1,734 (baseline 3,886 and 1,577 at 80aa98c), 13 DP16KD reported (check-report-size at 77a5827, runs/pnr-bypass-count.md, runs/report-size-baseline.md) |
+| Size bar, transmit path of REPORT_PORT | met | 1,505 LUT sites and 972 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at 77a5827) |
+| Register block, the bar's exception | reported | host_port 4,024 LUT sites and 3,040 flip-flops against 3,791 and 2,691 at 80aa98c (check-report-size at 77a5827) |
+| Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at 77a5827, builder 207.38, 219.35, 216.40 and 205.55 MHz and port_tx without the merge stage 175.72, 178.64, 182.15 and 175.72 MHz on seeds 1 to 4 (runs/pnr-bypass-count.md); at ae060d7, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
+| Whole design with the report path and the BYPASS_RELEASED mend, seeds 1 to 4 | met | at 77a5827 core_clk 133.49, 138.37, 127.37 and 136.28 MHz, lookup_clk 97.72, 104.98, 105.97 and 100.23 MHz, sram_clk 206.95 MHz or more and rx_clk 144.22 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-count.md, picture runs/pnr-bypass-count-s1.png) |
+| Report tests, identity, latency and bandwidth with reports on | pass on the RTL of 77a5827, except where named; line-rate runs with reports not run | report_smoke (CI): CONFIRMED +212 = 179 records sent + 33 lost, every frame's FCS checked by the testbench's own CRC; report_latency: worst 64-byte frame 1,720 ns; report_resets: 800 report frames with 1,600 held records all sent; report_mode_changes and report_timestamps (326 records) pass; report_partial_load: 634,058 report frames a second at half load against the bound of 744,048, identity exact over 10 ms (runs/pnr-bypass-count.md). REPORT_PORT = 2 synthesized and passed report_smoke at de36776 (runs/report-tests.md) |
 | C++ model of records and report frames | built | checker, encoder, decoder and DPI with unit tests; check-model-unit passes in the CI trial of 94a187c (doc/model.rst) |
 | Release 1.0 review: ENFORCE_ON before a REBUILD (row I23) | fixed | enforcement stamp in the operation word; check-enforce-window and enforce_window_top pass with the flag slowed 0 to 4 cycles, and fail at 3 and 4 before the fix (runs/enforce-window.md) |
 | Release 1.0 review: strict cut check | fixed | the checker fails every silent cut in every test; 39 named tests pass so at af6e20f (runs/strict-cut.md) |
@@ -148,8 +149,8 @@ state, and rows stay open until their test passes.
 1. **Runs outside the release.** CI runs none of the long runs, nor latency_worst, the line-rate
    runs, coverage or the netlist smoke test, so a change after release 1.0 is held to them only by
    the next `make release`. Release 1.1 has not been run, and the RTL now differs from release 1.0
-   by the report path, the enforcement stamp, the transmit pad flops, the QSPI I/O registers and the
-   host registers taken off core_rst. The long tests rebuild_full, power_up_clear and aging_stale
+   by the report path, the enforcement stamp, the transmit pad flops, the QSPI I/O registers, the
+   host registers taken off core_rst and the BYPASS_RELEASED count. The long tests rebuild_full, power_up_clear and aging_stale
    have not run on any of these changes.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
@@ -251,21 +252,23 @@ state, and rows stay open until their test passes.
 15. **Repeated testbench setup.** tb/top/enforce_window_tb.sv repeats the clocks, resets and gate
    instance of tb/top/lookup_control_tb.sv, because each bench wires the gate to a different driver.
 16. **Report upgrade not released.** The report path is built and in shun_top with REPORT_PORT 0,
-   within both size bars (confirm engine 4,229 of 4,274 LUT sites and 1,725 of 1,734 flip-flops,
-   transmit path 1,510 of 1,529 and 971 of 1,041, check-report-size at 198471a), and the whole
-   design meets every clock on seeds 1 to 4 with it (runs/pnr-report-path.md). The release target
+   within both size bars (confirm engine 4,239 of 4,274 LUT sites and 1,730 of 1,734 flip-flops,
+   transmit path 1,505 of 1,529 and 972 of 1,041, check-report-size at 77a5827), and the whole
+   design meets every clock on seeds 1 to 4 with it (runs/pnr-bypass-count.md). The release target
    does not yet run the report tests or the size check, and release 1.1 has not been run. Review
    rows U1 to U5 and U7 are closed by their tests on the RTL of 8aaf0ce, and U6 stays open until
    line_rate_min and line_rate_mix run with reporting on. The top-level report tests do not yet
    cover the 33 us bound of a record behind a held lookup or report frames beside late drop
    decisions in the same run, and no planted fault of tests/cases/planted_faults.tsv lies in the
-   report path (the report tests have their own planted checks, runs/report-tests.md). The report
-   tests other than report_smoke ran before 198471a, which registers the builder's loss counts.
-17. **Report path weaknesses.** core_clk keeps 1.2% in hand on seed 1 at 198471a with the report
-   path, against 11.7% on the worst seed of release 1.0, because the builder's frame buffer is read without its block RAM output
-   register (4.10 ns clock-to-out) into the merge stage and the MAC's decode. The block RAM cell
-   with its output register is declared and modelled in rtl/report/report_builder.sv, so the
-   netlist smoke test cannot yet simulate the report stores, and the path from the ring's read port
+   report path (the report tests have their own planted checks, runs/report-tests.md).
+17. **Report path weaknesses.** core_clk keeps 1.9% in hand on seed 3 at 77a5827, against 11.7%
+   on the worst seed of release 1.0. The report path no longer starts a worst core_clk path, and
+   the worst paths of seeds 1 and 3 run through port 0's hold queue, nine LUTs from its release
+   state into its word stage (runs/pnr-bypass-count.md). The builder's block RAM cells, with their
+   output registers, are declared and modelled in rtl/report/report_builder.sv, so the netlist
+   smoke test cannot yet simulate the report stores or the frame buffer. check-unit-report and
+   check-unit-report-rules stand in for the merge stage without a MAC, so they passed a builder
+   that fed the MAC too slowly for its preamble, which only report_smoke caught. The path from the ring's read port
    into the builder keeps 178 to 185 MHz out of context against 166. The merge stage also waits
    until no earlier report frame is in the MAC, which the start rule does not state, and the MAC
    sees the report words in the gap level one byte time late. Records of a report frame cut after
