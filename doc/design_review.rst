@@ -12,7 +12,8 @@ lookup side, placing the whole top, measuring both against the budgets and runni
 tests, U1 to U5 from the review of the report upgrade's plan, and U6 and U7 from working the
 specification of the upgrade.
 Rows I24 and I25 cover the two paths into output pads that no tool timed in release 1.0, and
-I26 the routing time of seed 2.
+I26 the routing time of seed 2. I27 and I28 cover the count of BYPASS_RELEASED and its test, and
+I29 the report builder's paths in the layout of that change.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
@@ -867,6 +868,23 @@ be written" has no name in the test plan yet.
          (runs/pnr-report-path.md)
      - closed by make pnr-seeds at 8aaf0ce; seed 3's shorter stalls from lookup_rst remain a
        known issue
+   * - I29
+     - Seed 3 at 049d940 missed core_clk at 119.90 MHz on a path from the report builder's
+       position through the merge stage's ready into the frame's end and back to position's
+       enable, 7.22 ns of routing over three hops of the die. On the other seeds the worst path
+       began at the frame buffer's read port, 4.10 ns of block RAM clock-to-out into the merge
+       stage and the MAC's decode (1.2% in hand on seed 1 at 198471a).
+     - high
+     - The trailer's write is registered before it ends the frame. The frame buffer is two block
+       RAMs read through their output registers, whose read latch and output register form a
+       two-word prefetch that advances with each word written, so every word keeps the cadence of
+       a one-cycle fetch, which the MAC needs because it starts its preamble on the metadata word
+       (commits 1c00aee and 77a5827, doc/specification.rst, Report upgrade).
+     - * make pnr-seeds at 77a5827: every clock met on seeds 1 to 4, core_clk 127.37 MHz or more
+         (runs/pnr-bypass-count.md)
+       * tb/top report_smoke, report_latency, report_resets, report_mode_changes,
+         report_timestamps and report_partial_load at 77a5827
+     - closed by make pnr-seeds and the report tests at 77a5827 (runs/pnr-bypass-count.md)
    * - U1
      - A 72-bit block-RAM FIFO takes two DP16KD and the transmit path has nine, so a tenth allows
        none. A 64-bit-a-cycle CRC (about 450 LUT4), a word formatter (about 130) and counters
