@@ -281,35 +281,48 @@ module port_tx_smoke_tb;
     check_count("dropped", stats.dropped, 1);
     check_count("late", stats.late, 1);
 
-    // Seq 20 leaves in bypass without a decision; its drop decision comes too late
-    $display("port_tx_smoke: seq 20, 90 bytes, bypass");
-    bypass = 1'b1;
+    // Seq 20 waits for its decision when bypass starts, so it leaves counted as released by
+    // bypass; its drop decision comes too late
+    $display("port_tx_smoke: seq 20, 90 bytes, waiting for its decision when bypass starts");
     expect_frame(20, 90, -1);
     send_frame(20, 90, '0);
+    repeat (200) @(posedge core_clk);
+    if (frames_seen != 3) fail("seq 20 left before bypass started");
+    bypass = 1'b1;
     repeat (300) @(posedge core_clk);
+    if (frames_seen != 4) fail($sformatf("%0d frames on the wire after bypass started, expected 4", frames_seen));
+    check_count("bypassed", stats.bypassed, 1);
     remote(20, epoch, 1'b1);
     repeat (20) @(posedge core_clk);
+    check_count("late", stats.late, 2);
+
+    // Seq 21 arrives in bypass and leaves without any decision, which is not counted
+    $display("port_tx_smoke: seq 21, 90 bytes, arrives in bypass with no decision");
+    expect_frame(21, 90, -1);
+    send_frame(21, 90, '0);
+    repeat (300) @(posedge core_clk);
     bypass = 1'b0;
+    if (frames_seen != 5) fail($sformatf("%0d frames on the wire after seq 21, expected 5", frames_seen));
     check_count("bypassed", stats.bypassed, 1);
     check_count("late", stats.late, 2);
 
-    // Seq 21 never gets a decision and leaves on the timeout
-    $display("port_tx_smoke: seq 21, 64 bytes, decision timeout");
-    expect_frame(21, 64, -1);
-    send_frame(21, 64, '0);
+    // Seq 22 never gets a decision and leaves on the timeout
+    $display("port_tx_smoke: seq 22, 64 bytes, decision timeout");
+    expect_frame(22, 64, -1);
+    send_frame(22, 64, '0);
     repeat (4000) @(posedge core_clk);
-    if (stats.sent != 4) fail("seq 21 left before the timeout");
+    if (stats.sent != 5) fail("seq 22 left before the timeout");
     repeat (600) @(posedge core_clk);
     check_count("timeouts", stats.timeouts, 1);
 
-    // Seq 22 is cut through at line rate when its source resets: it ends with TX_ER
-    $display("port_tx_smoke: seq 22, 1000 bytes at line rate, source reset while it is sent");
-    expect_frame(22, 1000, CUT);
+    // Seq 23 is cut through at line rate when its source resets: it ends with TX_ER
+    $display("port_tx_smoke: seq 23, 1000 bytes at line rate, source reset while it is sent");
+    expect_frame(23, 1000, CUT);
     fork
-      send_frame_paced(22, 1000, '0, 7, 40);
+      send_frame_paced(23, 1000, '0, 7, 40);
       begin
         repeat (30) @(posedge core_clk);
-        local_pass(22);
+        local_pass(23);
       end
     join
     @(posedge core_clk);
@@ -363,8 +376,8 @@ module port_tx_smoke_tb;
     min_gap = 12;
 
     if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
-    if (frames_seen != 15) fail($sformatf("%0d frames on the wire, expected 15", frames_seen));
-    check_count("sent", stats.sent, 15);
+    if (frames_seen != 16) fail($sformatf("%0d frames on the wire, expected 16", frames_seen));
+    check_count("sent", stats.sent, 16);
     check_count("errored", stats.errored, 2);
     check_count("dropped", stats.dropped, 1);
     check_count("late", stats.late, 2);
