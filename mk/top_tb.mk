@@ -27,7 +27,7 @@ TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_reje
 	fail_open_pll_long fail_open_pll_short fail_open_lookup_clock fail_open_sram_clock fail_open_watchdog \
 	rx_clock_stop reset_smoke rebuild_full reset_during_move_locked reset_between_bank_writes_locked \
 	statistics registers entry_bit_flips runt_flood aging_stale latency_worst \
-	line_rate_min line_rate_mix enforce_window_top
+	line_rate_min line_rate_mix enforce_window_top bypass_arrivals
 
 TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \
@@ -71,6 +71,14 @@ CHECK_AFTER += top-reset-smoke=top-smoke
 .PHONY: check-top-reset-smoke
 check-top-reset-smoke: $(TOP_TB_BUILD)/sim/Vtop_tb
 	$(call top_tb_run,reset_smoke,,600)
+
+# Runts and 8-byte gaps in bypass, and frames held for their decisions across ENFORCE_OFF
+# About 20 s once the testbench is built, so CI runs it after the smoke test.
+CHECKS += top-bypass-arrivals
+CHECK_AFTER += top-bypass-arrivals=top-smoke
+.PHONY: check-top-bypass-arrivals
+check-top-bypass-arrivals: $(TOP_TB_BUILD)/sim/Vtop_tb
+	$(call top_tb_run,bypass_arrivals,,600)
 
 # Every named test, outside CI
 top-tests: $(TOP_TB_BUILD)/sim/Vtop_tb

@@ -138,6 +138,24 @@
       // Without TX_ER it is judged as a silent cut, which fails.
       if (expected[source].size() != 0 && (tx_error === 1'b1 || bytes.size() < 12)) begin
         frame = expected[source].pop_front();
+
+        // Take a whole runt shorter than its number as forwarded
+        if (bytes.size() == frame.out_length && frame.bytes.size() == frame.out_length && tx_error === frame.bad_trailer) begin
+          first_difference = -1;
+          foreach (bytes[i])
+            if (bytes[i] !== frame.bytes[i]) begin
+              first_difference = i;
+              break;
+            end
+          if (first_difference < 0) begin
+            frame.state = FRAME_FORWARDED;
+            frame.t_out = t_out;
+            note_open_frame(frame, out_port);
+            resolved.push_back(frame);
+            return;
+          end
+        end
+
         frame.state = FRAME_CUT;
         frame.t_out = t_out;
         frame.cut_silent = tx_error !== 1'b1;

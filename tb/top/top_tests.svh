@@ -1566,7 +1566,7 @@
       default: ;
     endcase
     if (test_name != "power_up_clear" && test_name != "rebuild_full")
-      start_run(100_000, 1'b1);
+      start_run(100_000, test_name != "bypass_arrivals");
     case (test_name)
       "smoke": test_smoke();
 `ifndef TOP_TB_NETLIST
@@ -1601,6 +1601,7 @@
       "scanner_never_writes": run_separate(38);
       "reset_between_bank_writes": run_separate(39);
       "statistics": run_separate(1);
+      "bypass_arrivals": run_separate(7);
       "registers": run_separate(2);
       "entry_bit_flips": run_separate(3);
       "runt_flood": run_separate(4);

@@ -364,6 +364,68 @@
     wait (error_traffic_done == 4);
   endtask
 
+  // A runt of any length from 1 byte, with good preamble and SFD
+  // Below 4 bytes the frame has no room for its FCS, so it counts as an FCS error.
+  function automatic Frame runt_frame(input int port, input int length, input int gap);
+    Frame frame;
+    if (length >= 30)
+      frame = make_frame(port, KIND_IPV4, 0, length, blocked_keys[$urandom_range(0, blocked_keys.size() - 1)], 1'b0,
+                         -1);
+    else
+      frame = make_frame(port, KIND_NON_IP, 0, length < 4 ? 4 : length, '{0, 0}, 1'b0, -1);
+    while (frame.bytes.size() > length)
+      void'(frame.bytes.pop_back());
+    if (length < 4)
+      frame.fcs_error = 1'b1;
+    frame.out_length = length;
+    frame.gap = gap;
+    return frame;
+  endfunction
+
+  // 64-byte frames, each followed by an 8-byte gap
+  task automatic short_gap_run(input int port, input int count);
+    Frame frame;
+    for (int i = 0; i < count; i++) begin
+      frame = make_frame(port, KIND_NON_IP, 0, 64, '{0, 0}, 1'b0, -1);
+      frame.gap = 8;
+      stats_send(frame);
+    end
+  endtask
+
+  // Runts of 1 to 63 bytes with gaps of 8 and 12 bytes, and a run of 64-byte frames after every ninth
+  task automatic bypass_arrivals_traffic(input int port, input int run);
+    for (int length = 1; length < 64; length++) begin
+      stats_send(runt_frame(port, length, length % 2 == 1 ? 8 : 12));
+      if (length % 9 == 0)
+        short_gap_run(port, run);
+    end
+    error_traffic_done++;
+  endtask
+
+  task automatic bypass_arrivals_all(input int run);
+    error_traffic_done = 0;
+    fork
+      bypass_arrivals_traffic(0, run);
+      bypass_arrivals_traffic(1, run);
+      bypass_arrivals_traffic(2, run);
+      bypass_arrivals_traffic(3, run);
+    join_none
+    wait (error_traffic_done == 4);
+  endtask
+
+  task automatic short_gap_run_all(input int count);
+    error_traffic_done = 0;
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        begin
+          short_gap_run(port, count);
+          error_traffic_done++;
+        end
+      join_none
+    wait (error_traffic_done == 4);
+  endtask
+
   // Keyed frames of given keys, spread over the ports
   task automatic stats_frames_of(input key_t keys[$], input int each);
     for (int round = 0; round < each; round++)
@@ -741,6 +803,79 @@
     check_tables(1'b0, "after the statistics run");
   endtask
 `endif
+
+  // Frames that arrive in bypass, and frames waiting for their decisions when bypass starts
+  task automatic bypass_released_readings(input string when);
+    note($sformatf("BYPASS_RELEASED %s: %0d %0d %0d %0d", when, stat_last[11], stat_last[27], stat_last[43],
+                   stat_last[59]));
+  endtask
+
+  task automatic test_bypass_arrivals;
+    Frame frame;
+    int window;
+    logic [31:0] value;
+    require_lookup();
+    require_sram_controller();
+    stats_bypass_from = now_ps();
+    side_watching = 1'b1;
+    fork
+      watch_tx();
+    join_none
+    stats_filter_parity_start = shun_model_filter_parity_errors(model);
+    stats_entry_parity_start = shun_model_entry_parity_errors(model);
+    read_register(REG_STATUS, value);
+    if (!value[STATUS_BYPASS])
+      fail($sformatf("STATUS reads %08h after bring-up without ENFORCE_ON, expected bypass", value));
+    stats_enforcing = 1'b0;
+    stats_snapshot("after bring-up");
+
+    // Bypass since configuration
+    note("bypass since configuration: runts of 1 to 63 bytes and runs of 64-byte frames with 8-byte gaps");
+    bypass_arrivals_all(12);
+    stats_settle();
+    stats_snapshot("after the traffic in bypass since configuration");
+    bypass_released_readings("after the traffic in bypass since configuration");
+
+    // Three frames a port held without decisions when bypass starts
+    set_enforcement(1'b1);
+    note("lookup requests held, three keyed frames on each port, then ENFORCE_OFF");
+    window = open_loss_window(4'b1111, now_ps(), WINDOW_SLOW);
+    hold_requests(1'b1);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 3; i++) begin
+        if (i == 2)
+          frame = make_frame(p, KIND_IPV4, 0, 40, clean_key(1'b0), 1'b0, -1);
+        else
+          frame = key_frame(p, i == 0 ? blocked_keys[20 + p] : clean_key(p % 2 == 1), 64 + 32 * i, i);
+        frame.note = "held across ENFORCE_OFF";
+        stats_send(frame);
+        stat_firm[16 * (p ^ 1) + 11]++;
+        stat_firm[16 * (p ^ 1) + 14]++;
+        if (i == 0)
+          stat_firm[16 * (p ^ 1) + 15]++;
+      end
+    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+             && send_queue[3].size() == 0))
+      @(queues_moved);
+    #(3 * US);
+
+    // Send into bypass at once, and let the held decisions come late in the middle of it
+    write_register(REG_CONTROL, 32'h1 << CONTROL_ENFORCE_OFF);
+    wait (bypass_a === 1'b1);
+    stats_enforcing = 1'b0;
+    note("ENFORCE_OFF: runts and 64-byte runs from the start of bypass, the held requests released 2 us later");
+    fork
+      begin
+        #(2 * US);
+        hold_requests(1'b0);
+      end
+    join_none
+    bypass_arrivals_all(12);
+    close_loss_window(window, now_ps());
+    stats_settle();
+    stats_snapshot("at the end");
+    bypass_released_readings("at the end");
+  endtask
 
   // Registers test
   typedef struct {
@@ -1621,6 +1756,12 @@
   initial begin : statistics_process
     while (separate_test != 1) @(separate_test);
     test_statistics();
+    separate_done = 1'b1;
+  end
+
+  initial begin : bypass_arrivals_process
+    while (separate_test != 7) @(separate_test);
+    test_bypass_arrivals();
     separate_done = 1'b1;
   end
 
