@@ -332,20 +332,9 @@
     endcase
   endfunction
 
-  // In bypass only frames of 64 bytes and more are sent: a shorter frame can
-  // be complete before its key has given it a local decision, and whether the
-  // hold queue then counts it as released by bypass depends on a few cycles.
-  bit error_traffic_long = 1'b0;
-
   task automatic error_traffic(input int port, input int count);
-    int pick;
-    pick = port;
-    for (int i = 0; i < count; i++) begin
-      while (error_traffic_long && (pick % 10 == 4 || pick % 10 == 5 || pick % 10 == 9))
-        pick++;
-      stats_send(error_frame(port, pick));
-      pick++;
-    end
+    for (int i = 0; i < count; i++)
+      stats_send(error_frame(port, port + i));
     error_traffic_done++;
   endtask
 
@@ -660,10 +649,9 @@
     hold_requests(1'b0);
     #(5 * US);
     close_loss_window(window, now_ps());
-    note("traffic in bypass");
-    error_traffic_long = 1'b1;
-    error_traffic_all(8);
-    error_traffic_long = 1'b0;
+    note("traffic in bypass: the error mix, then 64-byte frames with 8-byte gaps");
+    error_traffic_all(10);
+    short_gap_run_all(16);
     stats_settle();
     set_enforcement(1'b1);
     stats_snapshot("after the bypass");
