@@ -868,6 +868,35 @@ be written" has no name in the test plan yet.
          (runs/pnr-report-path.md)
      - closed by make pnr-seeds at 8aaf0ce; seed 3's shorter stalls from lookup_rst remain a
        known issue
+   * - I27
+     - BYPASS_RELEASED counted frames that arrived in bypass. The hold queue released its head on
+       the live bypass level and counted every such release without a pass decision in hand, so
+       a runt, or a frame behind another after an 8-byte gap, that reached the head before its
+       own local decision was counted: 136 of 147 such frames a port in bypass_arrivals. The
+       counter then grows with ordinary traffic in any long bypass and no longer tells how many frames were waiting when bypass started.
+     - medium
+     - A frame whose arrival stamp says that it arrived in bypass is never counted, whatever its
+       length, its gap and the moment of its local decision; a frame that was waiting for a
+       lookup's decision when bypass started still counts (commit 049d940, doc/interface.rst,
+       Statistics).
+     - * check-port-tx-smoke: a frame waiting for its decision when bypass starts counts, and one
+         that arrives in bypass does not; fails on the hold queue of 53850c6
+       * tb/top bypass_arrivals (check-top-bypass-arrivals): runts of 1 to 63 bytes and 64-byte
+         frames with 8-byte gaps in bypass read 0, and three held frames across ENFORCE_OFF read
+         3; fails before the mend with 136 and 286 (runs/bypass-released.md)
+       * make pnr-seeds after the change: every clock met (runs/pnr-bypass-count.md)
+     - closed by check-port-tx-smoke and check-top-bypass-arrivals at 5c722f0, and make pnr-seeds
+       at 77a5827
+   * - I28
+     - The statistics test sent only frames of 64 bytes and more in bypass, because shorter frames
+       broke the BYPASS_RELEASED rule, and the miss was listed nowhere. 64-byte frames with 8-byte
+       gaps broke the rule too, so the restriction did not keep the test where the rule held.
+     - medium
+     - The bypass phase sends the runt picks like every other phase and 16 frames of 64 bytes
+       with 8-byte gaps, and BYPASS_RELEASED must be exact like the other counters.
+     - * tb/top statistics: passes with 90 of 90 counters after every phase, and fails before the
+         mend with BYPASS_RELEASED 8, 8, 9 and 7 against 2 (runs/bypass-released.md)
+     - closed by tb/top statistics at 5c722f0
    * - I29
      - Seed 3 at 049d940 missed core_clk at 119.90 MHz on a path from the report builder's
        position through the merge stage's ready into the frame's end and back to position's
