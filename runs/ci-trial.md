@@ -196,3 +196,13 @@ passed in 18 min 39 s (1,119 s), with 53 checks. The planted-fault check took 1,
 47 and failed 1 while seven other runs loaded the machine. check-unit-host hit its 360 s limit. Run
 again alone it passed, and the later runs above passed it within the limit. Nothing was changed for
 it, and the README lists it among the known issues.
+
+## Clean clones of d3b412d and 3014f90
+
+A fresh clone of d3b412d, which has the BYPASS_RELEASED mend but not yet its tests, ran through
+`.ci/run` with an empty HOME and passed 52 and failed 1 in 8 min 14 s: check-port-tx-smoke still
+expected the old count (`bypassed is 0, expected 1`). A fresh clone of 3014f90, which adds the
+tests, passed all 54 checks in 8 min 27 s (507 s), check-top-bypass-arrivals among them in 19 s.
+The planted-fault check took 490 and 506 s, against 1,117 s in the trial of 94a187c. These trials
+ran on a replacement machine of the same kind, which is about twice as fast on that check, so the
+time on the earlier machine would be about 20 minutes.
