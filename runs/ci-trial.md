@@ -204,5 +204,5 @@ A fresh clone of d3b412d, which has the BYPASS_RELEASED mend but not yet its tes
 expected the old count (`bypassed is 0, expected 1`). A fresh clone of 3014f90, which adds the
 tests, passed all 54 checks in 8 min 27 s (507 s), check-top-bypass-arrivals among them in 19 s.
 The planted-fault check took 490 and 506 s, against 1,117 s in the trial of 94a187c. These trials
-ran on a replacement machine of the same kind, which is about twice as fast on that check, so the
-time on the earlier machine would be about 20 minutes.
+ran on a replacement machine of the same kind, which took about half the time on that check, and
+were not repeated on a machine like the earlier one.
