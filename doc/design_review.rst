@@ -878,7 +878,8 @@ be written" has no name in the test plan yet.
      - A frame whose arrival stamp says that it arrived in bypass is never counted, whatever its
        length, its gap and the moment of its local decision; a frame that was waiting for a
        lookup's decision when bypass started still counts (commit 049d940, doc/interface.rst,
-       Statistics).
+       Statistics). A frame that arrived just before bypass and had no decision in hand when
+       bypass released it still counts, even without a lookup (README known issue 21).
      - * check-port-tx-smoke: a frame waiting for its decision when bypass starts counts, and one
          that arrives in bypass does not; fails on the hold queue of 53850c6
        * tb/top bypass_arrivals (check-top-bypass-arrivals): runts of 1 to 63 bytes and 64-byte

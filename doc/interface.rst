@@ -1144,7 +1144,9 @@ The following rules settle the cases that the table below leaves open:
   A frame that arrives in bypass passes with a local decision and is not counted, whatever its
   length and gap and whenever its local decision comes. A frame arrives in bypass when bypass is on
   as its first word enters the hold queue, and it is not counted even if bypass ends and starts
-  again before it leaves.
+  again before it leaves. A frame that arrived before bypass started and still had no decision
+  in hand when bypass released it is counted, even when it never needed a lookup (a frame without
+  a key, or a runt, whose local decision had not yet come).
 * A frame for port p that reaches the head of its queue while port p is down is discarded at once
   and counted in TX_DISCARDED. The decision of its lookup arrives after that and counts in
   LATE_DECISIONS.

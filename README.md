@@ -285,6 +285,17 @@ state, and rows stay open until their test passes.
 20. **Short runts in the top-level checker.** A runt shorter than 12 bytes carries no frame number,
    so the checker takes a whole one as forwarded when its bytes, length and TX_ER match the
    partner port's oldest frame, and judges any other as cut. No run has shown that match failing
-   on a wrong runt (runs/bypass-released.md). bypass_arrivals and the statistics test ran on
-   seed 1 only, and runts of 1 to 3 bytes are counted as FCS errors, which the interface
-   specification does not state.
+   on a wrong runt (runs/bypass-released.md). The checker reads the frame number of a runt of 12
+   to 15 bytes partly from its FCS, so such a runt can be taken for another frame and raise false
+   errors. That was seen once in an experimental run with ENFORCE_OFF written during keyless
+   traffic, and not in bypass_arrivals on seeds 1 to 8. The seed changes only the keys of
+   bypass_arrivals, not its timing. Runts of 1 to 3 bytes are counted as FCS errors, which the
+   interface specification does not state.
+21. **BYPASS_RELEASED and frames without a lookup.** A frame that arrived just before bypass
+   started and had no decision in hand when bypass released it is counted, even when it never
+   needed a lookup (a keyless frame or a runt whose local decision had not yet come). The hold
+   queue does not know at release whether a frame without a decision would have needed a lookup,
+   and telling it would take a flag from the key parser into each frame's slot, which was not
+   built. An experimental run that wrote ENFORCE_OFF eight times
+   during keyless traffic counted 8 such frames over 32 port edges. doc/interface.rst
+   (Statistics) states the rule as built, and no committed test covers this edge.

@@ -65,3 +65,14 @@ On 5c722f0, check-top-smoke (9 s), check-top-reset-smoke (5 s) and check-top-byp
 (18 s) passed on one testbench build. bypass_arrivals with `+plant=stat11` failed as it must,
 with counter 11 reading 0 against 1, twice, and 3 against 4. Only seed 1 was run, and no other
 planted counter was tried.
+
+## Keyless frames across ENFORCE_OFF
+
+An experimental test, not committed, wrote ENFORCE_OFF eight times while only non-IP frames and
+runts arrived at empty hold queues, on a copy of f46d875. BYPASS_RELEASED went from 3 3 3 3 to
+4 5 7 4, 8 counts over 32 port edges, although none of those frames had a lookup. A frame that
+arrived just before bypass started and had no decision in hand when bypass released it is counted,
+and doc/interface.rst (Statistics) now states that rule. The same run once took a 15-byte runt
+for another frame, because the checker reads part of a short runt's frame number from its FCS,
+and raised a false DROPPED error from it. Neither case is covered by a committed test (README
+known issues 20 and 21).
