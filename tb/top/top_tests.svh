@@ -1136,9 +1136,7 @@
     // shortened gap, 4 bytes a frame. Each frame behind the stall is held to the
     // timeout plus the 2 us limit instead, and every queue is empty that long
     // after its last frame has arrived.
-    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
-             && send_queue[3].size() == 0))
-      @(queues_moved);
+    wait_queues_taken();
     port[0].phy.wait_sent();
     port[1].phy.wait_sent();
     port[2].phy.wait_sent();

@@ -332,27 +332,6 @@
     endcase
   endfunction
 
-  task automatic error_traffic(input int port, input int count);
-    for (int i = 0; i < count; i++)
-      stats_send(error_frame(port, port + i));
-    error_traffic_done++;
-  endtask
-
-  // The four ports in parallel; join_none and a count, because Verilator can
-  // split a long process between the declaration and the use of a join
-  int error_traffic_done;
-
-  task automatic error_traffic_all(input int count);
-    error_traffic_done = 0;
-    fork
-      error_traffic(0, count);
-      error_traffic(1, count);
-      error_traffic(2, count);
-      error_traffic(3, count);
-    join_none
-    wait (error_traffic_done == 4);
-  endtask
-
   // A runt of any length from 1 byte, with good preamble and SFD
   // Below 4 bytes the frame has no room for its FCS, so it counts as an FCS error.
   function automatic Frame runt_frame(input int port, input int length, input int gap);
@@ -381,38 +360,55 @@
     end
   endtask
 
-  // Runts of 1 to 63 bytes with gaps of 8 and 12 bytes, and a run of 64-byte frames after every ninth
-  task automatic bypass_arrivals_traffic(input int port, input int run);
-    for (int length = 1; length < 64; length++) begin
-      stats_send(runt_frame(port, length, length % 2 == 1 ? 8 : 12));
-      if (length % 9 == 0)
-        short_gap_run(port, run);
-    end
-    error_traffic_done++;
-  endtask
+  // Traffic that the statistics tests send on each port
+  typedef enum {
+    TRAFFIC_ERRORS,           // count picks of the error mix
+    TRAFFIC_SHORT_GAPS,       // count 64-byte frames with 8-byte gaps
+    TRAFFIC_BYPASS_ARRIVALS   // runts of 1 to 63 bytes, and count 64-byte frames after every ninth
+  } traffic_t;
 
-  task automatic bypass_arrivals_all(input int run);
-    error_traffic_done = 0;
-    fork
-      bypass_arrivals_traffic(0, run);
-      bypass_arrivals_traffic(1, run);
-      bypass_arrivals_traffic(2, run);
-      bypass_arrivals_traffic(3, run);
-    join_none
-    wait (error_traffic_done == 4);
-  endtask
-
-  task automatic short_gap_run_all(input int count);
-    error_traffic_done = 0;
-    for (int p = 0; p < 4; p++)
-      fork
-        automatic int port = p;
-        begin
-          short_gap_run(port, count);
-          error_traffic_done++;
+  task automatic port_traffic(input traffic_t kind, input int port, input int count);
+    case (kind)
+      TRAFFIC_ERRORS:
+        for (int i = 0; i < count; i++)
+          stats_send(error_frame(port, port + i));
+      TRAFFIC_SHORT_GAPS:
+        short_gap_run(port, count);
+      TRAFFIC_BYPASS_ARRIVALS:
+        for (int length = 1; length < 64; length++) begin
+          stats_send(runt_frame(port, length, length % 2 == 1 ? 8 : 12));
+          if (length % 9 == 0)
+            short_gap_run(port, count);
         end
-      join_none
-    wait (error_traffic_done == 4);
+    endcase
+    traffic_done++;
+  endtask
+
+  // The four ports in parallel; join_none and a count, because Verilator can
+  // split a long process between the declaration and the use of a join
+  int traffic_done;
+
+  task automatic traffic_all(input traffic_t kind, input int count);
+    traffic_done = 0;
+    fork
+      port_traffic(kind, 0, count);
+      port_traffic(kind, 1, count);
+      port_traffic(kind, 2, count);
+      port_traffic(kind, 3, count);
+    join_none
+    wait (traffic_done == 4);
+  endtask
+
+  // Send a keyed frame whose lookup is held, so that bypass releases it and its decision comes late
+  task automatic send_held_across_bypass(input Frame frame, input bit blocked);
+    int partner;
+    partner = frame.port ^ 1;
+    frame.note = "held across ENFORCE_OFF";
+    stats_send(frame);
+    stat_firm[16 * partner + 11]++;
+    stat_firm[16 * partner + 14]++;
+    if (blocked)
+      stat_firm[16 * partner + 15]++;
   endtask
 
   // Keyed frames of given keys, spread over the ports
@@ -545,7 +541,7 @@
 
     // Errors, runts, truncations and drops on every port
     note("error traffic: bad FCS, RX_ER, runts, truncated and long frames, blocked and clean keys");
-    error_traffic_all(30);
+    traffic_all(TRAFFIC_ERRORS, 30);
     stats_settle();
     stats_snapshot("after the error traffic");
 
@@ -632,17 +628,10 @@
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 2; i++) begin
         frame = key_frame(p, i == 0 ? blocked_keys[20 + p] : clean_key(p % 2 == 1), 64 + 32 * i, i);
-        frame.note = "held across ENFORCE_OFF";
         held.push_back(frame);
-        stats_send(frame);
-        stat_firm[16 * (p ^ 1) + 11]++;
-        stat_firm[16 * (p ^ 1) + 14]++;
-        if (i == 0)
-          stat_firm[16 * (p ^ 1) + 15]++;
+        send_held_across_bypass(frame, i == 0);
       end
-    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
-             && send_queue[3].size() == 0))
-      @(queues_moved);
+    wait_queues_taken();
     #(3 * US);
     set_enforcement(1'b0);
     #(2 * US);
@@ -650,8 +639,8 @@
     #(5 * US);
     close_loss_window(window, now_ps());
     note("traffic in bypass: the error mix, then 64-byte frames with 8-byte gaps");
-    error_traffic_all(10);
-    short_gap_run_all(16);
+    traffic_all(TRAFFIC_ERRORS, 10);
+    traffic_all(TRAFFIC_SHORT_GAPS, 16);
     stats_settle();
     set_enforcement(1'b1);
     stats_snapshot("after the bypass");
@@ -720,7 +709,7 @@
     wait (dut.port_rst[1] === 1'b0);
     #(2 * US);
     close_loss_window(window, now_ps());
-    error_traffic_all(10);
+    traffic_all(TRAFFIC_ERRORS, 10);
     stats_settle();
     stats_snapshot("after the port resets");
 
@@ -738,7 +727,7 @@
 
     // A lookup-side reset: lookups more than 2 us before it must be counted, later ones may be lost
     note("lookup-side reset with four lookups in its last 2 us");
-    error_traffic_all(6);
+    traffic_all(TRAFFIC_ERRORS, 6);
     while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
              && send_queue[3].size() == 0 && input_watch[0].size() == 0 && input_watch[1].size() == 0
              && input_watch[2].size() == 0 && input_watch[3].size() == 0))
@@ -781,7 +770,7 @@
 
     // Traffic after every reset
     note("error traffic after every reset");
-    error_traffic_all(20);
+    traffic_all(TRAFFIC_ERRORS, 20);
     stats_settle();
     read_register(REG_OP_COMPLETED, value);
     if (longint'(value) != stat_firm[66])
@@ -819,7 +808,7 @@
 
     // Bypass since configuration
     note("bypass since configuration: runts of 1 to 63 bytes and runs of 64-byte frames with 8-byte gaps");
-    bypass_arrivals_all(12);
+    traffic_all(TRAFFIC_BYPASS_ARRIVALS, 12);
     stats_settle();
     stats_snapshot("after the traffic in bypass since configuration");
     bypass_released_readings("after the traffic in bypass since configuration");
@@ -835,16 +824,9 @@
           frame = make_frame(p, KIND_IPV4, 0, 40, clean_key(1'b0), 1'b0, -1);
         else
           frame = key_frame(p, i == 0 ? blocked_keys[20 + p] : clean_key(p % 2 == 1), 64 + 32 * i, i);
-        frame.note = "held across ENFORCE_OFF";
-        stats_send(frame);
-        stat_firm[16 * (p ^ 1) + 11]++;
-        stat_firm[16 * (p ^ 1) + 14]++;
-        if (i == 0)
-          stat_firm[16 * (p ^ 1) + 15]++;
+        send_held_across_bypass(frame, i == 0);
       end
-    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
-             && send_queue[3].size() == 0))
-      @(queues_moved);
+    wait_queues_taken();
     #(3 * US);
 
     // Send into bypass at once, and let the held decisions come late in the middle of it
@@ -858,7 +840,7 @@
         hold_requests(1'b0);
       end
     join_none
-    bypass_arrivals_all(12);
+    traffic_all(TRAFFIC_BYPASS_ARRIVALS, 12);
     close_loss_window(window, now_ps());
     stats_settle();
     stats_snapshot("at the end");

@@ -141,6 +141,13 @@
       #(100 * NS);
   endtask
 
+  // Wait until every port's PHY model has taken its queued frames
+  task automatic wait_queues_taken;
+    while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+             && send_queue[3].size() == 0))
+      @(queues_moved);
+  endtask
+
   // Wait until every queued frame has been sent and has had time to leave
   task automatic drain_traffic;
     bit busy;
