@@ -206,3 +206,9 @@ tests, passed all 54 checks in 8 min 27 s (507 s), check-top-bypass-arrivals amo
 The planted-fault check took 490 and 506 s, against 1,117 s in the trial of 94a187c. These trials
 ran on a replacement machine of the same kind, which took about half the time on that check, and
 were not repeated on a machine like the earlier one.
+
+## Clean clone of 7b80089
+
+7b80089 moves the statistics tests' four-port traffic, held-frame tally and send-queue wait into
+shared tasks, with the frames and expectations unchanged. A fresh clone ran through `.ci/run`
+with an empty HOME and passed all 54 checks in 12 min 28 s (748 s).
