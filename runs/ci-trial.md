@@ -211,4 +211,5 @@ were not repeated on a machine like the earlier one.
 
 7b80089 moves the statistics tests' four-port traffic, held-frame tally and send-queue wait into
 shared tasks, with the frames and expectations unchanged. A fresh clone ran through `.ci/run`
-with an empty HOME and passed all 54 checks in 12 min 28 s (748 s).
+with an empty HOME and passed all 54 checks in 12 min 28 s (748 s), the planted-fault check taking
+747 s against 506 s in the trial of 3014f90 on the same machine.
