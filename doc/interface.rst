@@ -1140,13 +1140,16 @@ The following rules settle the cases that the table below leaves open:
 * A frame that a reset of port p cuts with an error slot (Frames) counts in neither
   TX_FRAMES nor TX_BYTES. It may count in TX_DISCARDED. A frame whose last byte was already loaded when the reset rose leaves
   whole and counts as usual.
-* BYPASS_RELEASED counts the frames that were waiting for a lookup's decision when bypass started.
-  A frame that arrives in bypass passes with a local decision and is not counted, whatever its
-  length and gap and whenever its local decision comes. A frame arrives in bypass when bypass is on
-  as its first word enters the hold queue, and it is not counted even if bypass ends and starts
-  again before it leaves. A frame that arrived before bypass started and still had no decision
-  in hand when bypass released it is counted, even when it never needed a lookup (a frame without
-  a key, or a runt, whose local decision had not yet come).
+* BYPASS_RELEASED counts the frames that were waiting for a lookup's decision when bypass started,
+  that is the frames with a key that bypass released before their decision came. A frame without a
+  key needs no lookup and is never counted, whenever its local decision comes. A frame that arrives
+  in bypass passes with a local decision and is not counted, whatever its length and gap. A frame
+  arrives in bypass when bypass is on as its first word enters the hold queue, and it is not
+  counted even if bypass ends and starts again before it leaves. A frame whose key had been read
+  but whose request had not yet entered the request FIFO when bypass started is passed locally,
+  and it counts only if bypass releases it before that local pass reaches the hold queue. A frame
+  that bypass releases less than six core cycles (48 ns) before a reset of its source port begins
+  is not counted.
 * A frame for port p that reaches the head of its queue while port p is down is discarded at once
   and counted in TX_DISCARDED. The decision of its lookup arrives after that and counts in
   LATE_DECISIONS.

@@ -140,6 +140,17 @@ domain as {epoch, seq, drop}, and frames without a key get a local pass decision
 decision whose epoch is not the port's current epoch, or whose sequence number is not that of a
 queued frame still waiting, is discarded and counted as late.
 
+The parser also reports each frame that has a key to the hold queue of its stream, two core cycles
+after the data word that ends the key, and the hold queue writes a key mark into the frame's slot
+of the scoreboard. A slot reads 00 from its allocation, 01 with the mark, 10 with a pass and 11
+with a drop. The mark is written before the next sequence header can reach the queue, and before
+any decision for the frame, because the lookup request leaves key hashing after the report. When
+bypass releases a frame with no decision in hand, the hold queue reads the frame's slot four core
+cycles later and counts the frame in BYPASS_RELEASED only if the slot holds the mark. A frame takes
+at least three words to send, so the slot still belongs to it then, and its key ends at least one
+word before the word that lets it be released, so any mark for it has landed. Simulation checks in
+rtl/port/hold_queue.sv assert both timings and that no mark lands on a slot holding a decision.
+
 The transmit MAC regenerates the preamble and sends with a 12-byte inter-frame gap. While its
 hold queue holds more than 20 words (160 bytes, GAP_WATERMARK_WORDS in rtl/port/port_tx_pkg.sv)
 it shortens the gap, never below 8 bytes, so that a far-end transmitter up to 200 ppm faster than

@@ -24,6 +24,8 @@ module hold_queue
   output logic               decision_ready,
   input  logic               local_valid,
   input  logic [SEQ_W-1:0]   local_seq,
+  input  logic               keyed_valid,
+  input  logic [SEQ_W-1:0]   keyed_seq,
   input  logic               bypass,
 
   output logic [63:0]        out_data,
@@ -212,6 +214,9 @@ module hold_queue
   end
 
   // Decision scoreboard, indexed by the low bits of the sequence number
+  // A slot reads 00 from allocation, 01 once the frame's key is reported, 10 for a pass and 11
+  // for a drop. The key mark only tells the bypass count that the frame needs a lookup, and it
+  // always lands before any lookup decision, because the request leaves key hashing after it.
   (* no_rw_check *)
   logic [1:0] scoreboard [SLOTS];
   logic [1:0] scoreboard_q;
@@ -267,6 +272,7 @@ module hold_queue
   logic remote_ok;
   logic local_write;
   logic remote_write;
+  logic mark_pending;
   logic remote_late;
   logic local_used;
   logic remote_used;
@@ -288,15 +294,19 @@ module hold_queue
   assign remote_pending_next = decision_valid && decision_ready
                                || remote_pending && !(remote_write || remote_late || remote_used);
 
-  // Share the write port: allocation, then local, then lookup decisions
+  // Share the write port: allocations and key marks, then local, then lookup decisions.
+  // The parser reports a key two cycles after a data word of its frame, so the mark is written
+  // before the next sequence header can load the allocation index, and it marks the slot that
+  // the index still holds. It never meets an allocation.
   always_comb begin
     scoreboard_write = 1'b0;
     scoreboard_index = allocate_index;
     scoreboard_value = 2'b00;
     local_write = 1'b0;
     remote_write = 1'b0;
-    if (allocate) begin
+    if (allocate || mark_pending) begin
       scoreboard_write = 1'b1;
+      scoreboard_value = {1'b0, mark_pending};
     end else if (local_ok) begin
       scoreboard_write = 1'b1;
       scoreboard_index = local_pending_seq[SLOT_LOG2-1:0];
@@ -340,6 +350,7 @@ module hold_queue
     if (stream_rst) begin
       allocate <= 1'b0;
       allocate_index <= '0;
+      mark_pending <= 1'b0;
       local_write_ptr <= '0;
       local_read_ptr <= '0;
       local_pending <= 1'b0;
@@ -359,6 +370,7 @@ module hold_queue
     end else begin
       allocate <= sequence_write;
       if (sequence_write) allocate_index <= in_data[SLOT_LOG2-1:0];
+      mark_pending <= keyed_valid;
 
       if (local_push) local_write_ptr <= local_write_ptr + 1'b1;
       if (local_from_queue) local_read_ptr <= local_read_ptr + 1'b1;
@@ -727,6 +739,8 @@ module hold_queue
   logic send_cut;
   logic late_seen;
   logic late_drop_seen;
+  logic bypass_candidate;
+  logic [4:0] bypass_check;
   logic count_dropped;
   logic count_bypassed;
   logic count_timeout;
@@ -755,8 +769,22 @@ module hold_queue
   // whose arrival stamp says that it arrived in bypass was never waiting for a lookup's
   // decision, so its release by bypass is not counted, whenever its local decision comes.
   assign count_dropped = released && !released_down && released_drop;
-  assign count_bypassed = released && !released_down && !released_drop && !released_pass && released_bypass
-                          && !released_arrived;
+  assign bypass_candidate = released && !released_down && !released_drop && !released_pass && released_bypass
+                            && !released_arrived;
+
+  // Count a bypass release only for a frame whose slot holds its key mark. The slot is read
+  // four cycles after the release, which is still the released frame's slot because a frame
+  // takes at least three words to send, and which is late enough for a mark reported two
+  // cycles after the word that ended the key. The check flops are cleared by a source reset
+  // and a release caught by one is not counted.
+  always_ff @(posedge core_clk or posedge stream_rst) begin
+    if (stream_rst)
+      bypass_check <= '0;
+    else
+      bypass_check <= {bypass_check[3:0], bypass_candidate};
+  end
+
+  assign count_bypassed = bypass_check[4] && decision_bits == 2'b01;
   assign count_timeout = released && !released_down && !released_drop && !released_pass && !released_bypass;
   assign count_discarded = released && released_down || malformed_seen || send_cut;
 
@@ -782,6 +810,19 @@ module hold_queue
   initial reset_seen = 1'b0;
   always @(posedge stream_rst) reset_seen <= 1'b1;
 
+  // Keep the head's sequence number of the last cycles, the frame of the key mark, and which
+  // slots hold a decision
+  logic [SEQ_W-1:0] head_history [4];
+  logic [SEQ_W-1:0] marked_seq;
+  bit decided_shadow [SLOTS];
+
+  always @(posedge core_clk) begin
+    head_history[0] <= head_seq;
+    marked_seq <= keyed_seq;
+    for (int i = 1; i < 4; i++) head_history[i] <= head_history[i - 1];
+    if (scoreboard_write_q) decided_shadow[scoreboard_index_q] <= scoreboard_value_q[1];
+  end
+
   task automatic check(input logic holds, input string what);
     if (!holds) begin
       $error("hold_queue: %s", what);
@@ -803,6 +844,13 @@ module hold_queue
           && send_ready == (sending && word_valid && !(word_metadata && !first_word))
           && frame_next == (word_valid && word_metadata && !first_word), "take flags disagree with the state");
     check(!(waiting && head_passed), "head_ready read the cycle after a head pass");
+    check(!(mark_pending && (allocate || marked_seq != newest_seq)),
+          "a key mark met an allocation, or came for a frame other than the newest");
+    if (bypass_check[2])
+      check(head_seq == head_history[3] && !(scoreboard_write_q && scoreboard_index_q == head_slot),
+            "the bypass count read a slot other than the released frame's, or during a write");
+    if (scoreboard_write_q && scoreboard_value_q == 2'b01)
+      check(!decided_shadow[scoreboard_index_q], "a key mark overwrote a decision");
   end
   // synthesis translate_on
 

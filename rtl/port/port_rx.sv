@@ -28,6 +28,8 @@ module port_rx
 
   output logic               local_valid,
   output logic [SEQ_W-1:0]   local_seq,
+  output logic               keyed_valid,
+  output logic [SEQ_W-1:0]   keyed_seq,
 
   output logic               link_up,
   output port_rx_stats_t     stats
@@ -133,6 +135,10 @@ module port_rx
     .parse_has_key(parse_has_key),
     .parse_key(parse_key)
   );
+
+  // Tell the hold queue which frames have a key, straight from the parser's flops
+  assign keyed_valid = parse_valid && parse_has_key;
+  assign keyed_seq = parse_seq;
 
   logic count_no_key;
   logic count_refused;

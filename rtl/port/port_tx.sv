@@ -25,6 +25,8 @@ module port_tx
   output logic               decision_ready,
   input  logic               local_valid,
   input  logic [SEQ_W-1:0]   local_seq,
+  input  logic               keyed_valid,
+  input  logic [SEQ_W-1:0]   keyed_seq,
   input  logic               bypass,
 
   output logic [3:0]         rgmii_txd,
@@ -68,6 +70,8 @@ module port_tx
     .decision_ready(decision_ready),
     .local_valid(local_valid),
     .local_seq(local_seq),
+    .keyed_valid(keyed_valid),
+    .keyed_seq(keyed_seq),
     .bypass(bypass),
     .out_data(queue_data),
     .out_ctrl(queue_ctrl),

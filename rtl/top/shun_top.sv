@@ -183,6 +183,8 @@ module shun_top
   lookup_request_t [PORT_COUNT-1:0] request_wr;
   logic [PORT_COUNT-1:0] local_valid;
   logic [PORT_COUNT-1:0][SEQ_W-1:0] local_seq;
+  logic [PORT_COUNT-1:0] keyed_valid;
+  logic [PORT_COUNT-1:0][SEQ_W-1:0] keyed_seq;
   logic [PORT_COUNT-1:0] stream_link_up;
   port_rx_stats_t [PORT_COUNT-1:0] rx_stats;
   port_tx_stats_t [PORT_COUNT-1:0] tx_stats;
@@ -226,6 +228,8 @@ module shun_top
       .request_ready(request_wr_ready[p]),
       .local_valid(local_valid[p]),
       .local_seq(local_seq[p]),
+      .keyed_valid(keyed_valid[p]),
+      .keyed_seq(keyed_seq[p]),
       .link_up(stream_link_up[p]),
       .stats(rx_stats[p])
     );
@@ -245,6 +249,8 @@ module shun_top
       .decision_ready(decision_rd_ready[PARTNER]),
       .local_valid(local_valid[PARTNER]),
       .local_seq(local_seq[PARTNER]),
+      .keyed_valid(keyed_valid[PARTNER]),
+      .keyed_seq(keyed_seq[PARTNER]),
       .bypass(bypass),
       .rgmii_txd(rgmii_txd[4*p +: 4]),
       .rgmii_tx_ctl(rgmii_tx_ctl[p]),
