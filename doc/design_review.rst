@@ -12,8 +12,9 @@ lookup side, placing the whole top, measuring both against the budgets and runni
 tests, U1 to U5 from the review of the report upgrade's plan, and U6 and U7 from working the
 specification of the upgrade.
 Rows I24 and I25 cover the two paths into output pads that no tool timed in release 1.0, and
-I26 the routing time of seed 2. I27 and I28 cover the count of BYPASS_RELEASED and its test, and
-I29 the report builder's paths in the layout of that change.
+I26 the routing time of seed 2. I27 and I28 cover the count of BYPASS_RELEASED and its test,
+I29 the report builder's paths in the layout of that change, and I30 the same count for frames
+without a key.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
@@ -878,8 +879,7 @@ be written" has no name in the test plan yet.
      - A frame whose arrival stamp says that it arrived in bypass is never counted, whatever its
        length, its gap and the moment of its local decision; a frame that was waiting for a
        lookup's decision when bypass started still counts (commit 049d940, doc/interface.rst,
-       Statistics). A frame that arrived just before bypass and had no decision in hand when
-       bypass released it still counts, even without a lookup (README known issue 21).
+       Statistics). A frame without a key that arrived just before bypass is covered by row I30.
      - * check-port-tx-smoke: a frame waiting for its decision when bypass starts counts, and one
          that arrives in bypass does not; fails on the hold queue of 53850c6
        * tb/top bypass_arrivals (check-top-bypass-arrivals): runts of 1 to 63 bytes and 64-byte
@@ -915,6 +915,21 @@ be written" has no name in the test plan yet.
        * tb/top report_smoke, report_latency, report_resets, report_mode_changes,
          report_timestamps and report_partial_load at 77a5827
      - closed by make pnr-seeds and the report tests at 77a5827 (runs/pnr-bypass-count.md)
+   * - I30
+     - BYPASS_RELEASED counted frames without a key that reached the head of the hold queue just as
+       bypass started. The hold queue counted a bypass release whenever the head had no decision
+       in hand, and a keyless frame's local decision comes several cycles after its last word (a
+       runt that ends before its source field is reported only at its last word). With ENFORCE_OFF
+       written eight times during keyless traffic, the four counters rose by 3 to 8 in all.
+     - medium
+     - The parser's report of a frame with a key marks the frame's scoreboard slot, and a bypass
+       release counts only when the slot, read four cycles later, holds the mark (commit a9a4e76,
+       doc/specification.rst, Hold queue and transmitter, doc/interface.rst, Statistics).
+     - * tb/top bypass_keyless (check-top-bypass-keyless): keyless frames and runts under many
+         ENFORCE_OFF phases read 0, held keyed frames still count; fails before the mend
+       * check-port-tx-smoke: keyless and keyed frames at the head as bypass starts
+       * make pnr-seeds after the change: every clock met
+     - open
    * - U1
      - A 72-bit block-RAM FIFO takes two DP16KD and the transmit path has nine, so a tenth allows
        none. A 64-bit-a-cycle CRC (about 450 LUT4), a word formatter (about 130) and counters

@@ -128,10 +128,10 @@ their state, each figure with the commit and run that made it. Release 1.1 has n
 | Report upgrade specification, interface and review rows U1 to U7 | written | doc/specification.rst (Report upgrade), doc/interface.rst (Report frames), doc/design_review.rst; records cross into core_clk and frames are built there, which the plan's lookup_clk builder could not fit in the flip-flop bar |
 | Report frame and N | derived and built | 64 bytes with two 16-byte slots, so a 64-byte frame waits at most 1,274 + 672 = 1,946 ns behind one; start only at a hold queue level of 9 words or less, with the report words counted in the gap level |
 | Size bar, confirm engine (lookup engine, aging scanner, ring, builder) | met | 4,239 LUT sites and 1,730 flip-flops against bars of 4,274 and 1,734 (baseline 3,886 and 1,577 at 80aa98c), 13 DP16KD reported (check-report-size at 77a5827, runs/pnr-bypass-count.md, runs/report-size-baseline.md) |
-| Size bar, transmit path of REPORT_PORT | met | 1,505 LUT sites and 972 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at 77a5827) |
+| Size bar, transmit path of REPORT_PORT | met | 1,522 LUT sites and 978 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at a9a4e76, runs/pnr-bypass-keyless.md) |
 | Register block, the bar's exception | reported | host_port 4,024 LUT sites and 3,040 flip-flops against 3,791 and 2,691 at 80aa98c (check-report-size at 77a5827) |
-| Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at 77a5827, builder 207.38, 219.35, 216.40 and 205.55 MHz and port_tx without the merge stage 175.72, 178.64, 182.15 and 175.72 MHz on seeds 1 to 4 (runs/pnr-bypass-count.md); at ae060d7, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
-| Whole design with the report path and the BYPASS_RELEASED mend, seeds 1 to 4 | met | at 77a5827 core_clk 133.49, 138.37, 127.37 and 136.28 MHz, lookup_clk 97.72, 104.98, 105.97 and 100.23 MHz, sram_clk 206.95 MHz or more and rx_clk 144.22 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-count.md, picture runs/pnr-bypass-count-s1.png) |
+| Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at a9a4e76, port_tx without the merge stage 173.25, 180.64, 173.19 and 178.76 MHz on seeds 1 to 4 (runs/pnr-bypass-keyless.md); at 77a5827, builder 207.38, 219.35, 216.40 and 205.55 MHz (runs/pnr-bypass-count.md); at ae060d7, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
+| Whole design with the report path and the BYPASS_RELEASED mends, seeds 1 to 4 | met | at a9a4e76 core_clk 138.85, 138.72, 135.34 and 131.44 MHz, lookup_clk 100.64, 98.47, 94.93 and 108.54 MHz, sram_clk 197.28 MHz or more and rx_clk 140.41 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-keyless.md, picture runs/pnr-bypass-keyless-s1.png) |
 | Report tests, identity, latency and bandwidth with reports on | pass on the RTL of 77a5827, except where named; line-rate runs with reports not run | report_smoke (CI): CONFIRMED +212 = 179 records sent + 33 lost, every frame's FCS checked by the testbench's own CRC; report_latency: worst 64-byte frame 1,720 ns; report_resets: 800 report frames with 1,600 held records all sent; report_mode_changes and report_timestamps (326 records) pass; report_partial_load: 634,058 report frames a second at half load against the bound of 744,048, identity exact over 10 ms (runs/pnr-bypass-count.md). REPORT_PORT = 2 synthesized and passed report_smoke at de36776 (runs/report-tests.md) |
 | C++ model of records and report frames | built | checker, encoder, decoder and DPI with unit tests; check-model-unit passes in the CI trial of 94a187c (doc/model.rst) |
 | Release 1.0 review: ENFORCE_ON before a REBUILD (row I23) | fixed | enforcement stamp in the operation word; check-enforce-window and enforce_window_top pass with the flag slowed 0 to 4 cycles, and fail at 3 and 4 before the fix (runs/enforce-window.md) |
@@ -151,7 +151,7 @@ state, and rows stay open until their test passes.
    runs, coverage or the netlist smoke test, so a change after release 1.0 is held to them only by
    the next `make release`. Release 1.1 has not been run, and the RTL now differs from release 1.0
    by the report path, the enforcement stamp, the transmit pad flops, the QSPI I/O registers, the
-   host registers taken off core_rst and the BYPASS_RELEASED count. The long tests rebuild_full, power_up_clear and aging_stale
+   host registers taken off core_rst, the BYPASS_RELEASED count and the key mark behind it. The long tests rebuild_full, power_up_clear and aging_stale
    have not run on any of these changes.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
@@ -254,18 +254,18 @@ state, and rows stay open until their test passes.
    instance of tb/top/lookup_control_tb.sv, because each bench wires the gate to a different driver.
 16. **Report upgrade not released.** The report path is built and in shun_top with REPORT_PORT 0,
    within both size bars (confirm engine 4,239 of 4,274 LUT sites and 1,730 of 1,734 flip-flops,
-   transmit path 1,505 of 1,529 and 972 of 1,041, check-report-size at 77a5827), and the whole
-   design meets every clock on seeds 1 to 4 with it (runs/pnr-bypass-count.md). The release target
+   transmit path 1,522 of 1,529 and 978 of 1,041, check-report-size at a9a4e76), and the whole
+   design meets every clock on seeds 1 to 4 with it (runs/pnr-bypass-keyless.md). The release target
    does not yet run the report tests or the size check, and release 1.1 has not been run. Review
    rows U1 to U5 and U7 are closed by their tests on the RTL of 8aaf0ce, and U6 stays open until
    line_rate_min and line_rate_mix run with reporting on. The top-level report tests do not yet
    cover the 33 us bound of a record behind a held lookup or report frames beside late drop
    decisions in the same run, and no planted fault of tests/cases/planted_faults.tsv lies in the
    report path (the report tests have their own planted checks, runs/report-tests.md).
-17. **Report path weaknesses.** core_clk keeps 1.9% in hand on seed 3 at 77a5827, against 11.7%
-   on the worst seed of release 1.0. The report path no longer starts a worst core_clk path, and
-   the worst paths of seeds 1 and 3 run through port 0's hold queue, nine LUTs from its release
-   state into its word stage (runs/pnr-bypass-count.md). The builder's block RAM cells, with their
+17. **Report path weaknesses.** core_clk keeps 5.2% in hand on seed 4 at a9a4e76, against 11.7%
+   on the worst seed of release 1.0. The worst core_clk paths of seeds 1, 3 and 4 run from the
+   merge stage's report FIFO of port 0 into its MAC's buffer, with 5.4 to 5.6 ns of routing
+   (runs/pnr-bypass-keyless.md). The builder's block RAM cells, with their
    output registers, are declared and modelled in rtl/report/report_builder.sv, so the netlist
    smoke test cannot yet simulate the report stores or the frame buffer. check-unit-report and
    check-unit-report-rules stand in for the merge stage without a MAC, so they passed a builder
@@ -291,11 +291,3 @@ state, and rows stay open until their test passes.
    traffic, and not in bypass_arrivals on seeds 1 to 8. The seed changes only the keys of
    bypass_arrivals, not its timing. Runts of 1 to 3 bytes are counted as FCS errors, which the
    interface specification does not state.
-21. **BYPASS_RELEASED and frames without a lookup.** A frame that arrived just before bypass
-   started and had no decision in hand when bypass released it is counted, even when it never
-   needed a lookup (a keyless frame or a runt whose local decision had not yet come). The hold
-   queue does not know at release whether a frame without a decision would have needed a lookup,
-   and telling it would take a flag from the key parser into each frame's slot, which was not
-   built. An experimental run that wrote ENFORCE_OFF eight times
-   during keyless traffic counted 8 such frames over 32 port edges. doc/interface.rst
-   (Statistics) states the rule as built, and no committed test covers this edge.
