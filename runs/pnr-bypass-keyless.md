@@ -55,6 +55,13 @@ changed write condition. A first version with its own mark register and a fourth
 write index took 1,527 LUT sites, so the mark uses the allocation index instead, which still
 holds the frame's slot when the mark is written.
 
+## Report tests
+
+report_smoke, report_latency, report_resets, report_mode_changes, report_timestamps,
+report_partial_load and reset_smoke pass on the RTL of a9a4e76 (seed 1 of the testbench), with the
+figures of 77a5827: CONFIRMED +212 = 179 records sent + 33 lost in report_smoke, worst 64-byte
+frame 1,720 ns in report_latency, 634,058 report frames a second in report_partial_load.
+
 ## Not run
 
 The long tests, coverage, the netlist smoke test, the line-rate runs and the bitstream did not
