@@ -43,7 +43,8 @@ check-synth-port-tx:
 		{ print "synth-port-tx: expected at least 8 DP16KD, got " found + 0; exit 1 } }' $(PORT_TX_BUILD)/stat.txt
 	@echo "synth-port-tx: hold queue in block RAM"
 
-# Send local passes, a remote drop and a bad trailer through port_tx
+# Send local passes, remote decisions, bypass releases of frames with and without a key, and a bad
+# trailer through port_tx
 CHECKS += port-tx-smoke
 .PHONY: check-port-tx-smoke
 check-port-tx-smoke:

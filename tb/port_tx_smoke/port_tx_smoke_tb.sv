@@ -8,8 +8,10 @@ module port_tx_smoke_tb;
   logic [EPOCH_W-1:0] epoch = 4'd3;
   logic bypass = 1'b0;
   logic core_clk = 1'b0;
-  logic core_rst = 1'b1;
-  logic tx_stream_rst = 1'b1;
+  // Raise the resets after time zero, so that the hold queue sees the edge that arms its checks
+  logic core_rst = 1'b0;
+  logic tx_stream_rst = 1'b0;
+  initial #1 {core_rst, tx_stream_rst} = 2'b11;
 
   always #4 core_clk = !core_clk;
 
@@ -22,6 +24,8 @@ module port_tx_smoke_tb;
   logic decision_ready;
   logic local_valid = 1'b0;
   logic [SEQ_W-1:0] local_seq = '0;
+  logic keyed_valid = 1'b0;
+  logic [SEQ_W-1:0] keyed_seq = '0;
   logic [3:0] rgmii_txd;
   logic rgmii_tx_ctl;
   logic rgmii_txc;
@@ -41,6 +45,8 @@ module port_tx_smoke_tb;
     .decision_ready(decision_ready),
     .local_valid(local_valid),
     .local_seq(local_seq),
+    .keyed_valid(keyed_valid),
+    .keyed_seq(keyed_seq),
     .bypass(bypass),
     .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl),
@@ -109,16 +115,42 @@ module port_tx_smoke_tb;
     decisions.push_back(entry);
   endtask
 
-  // Send one frame on the push bus: metadata, sequence header, data, trailer. A frame
-  // can be paced at line rate, or stopped after some data words without its trailer.
-  task automatic send_frame_paced(input int seq, input int length, input logic [STATUS_W-1:0] status,
-                                  input int spacing, input int stop_after);
+  // Report a key as the parser does, two cycles after the word that ends it. Called on the
+  // falling edge after the edge that took that word.
+  task automatic report_key(input int seq);
+    fork
+      begin
+        @(negedge core_clk);
+        keyed_valid = 1'b1;
+        keyed_seq = SEQ_W'(seq);
+        @(negedge core_clk);
+        keyed_valid = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Last byte of the source field: IPv4 untagged, behind one tag, and IPv4 or IPv6 behind two
+  localparam int NO_KEY = -1;
+  localparam int KEY_IPV4 = 29;
+  localparam int KEY_ONE_TAG = 33;
+  localparam int KEY_TWO_TAGS = 37;
+
+  // Frame on the bus and its words taken so far, counted from the first data word, trailer included
+  int bus_seq = -1;
+  int bus_words = 0;
+
+  // Send one frame on the push bus from a falling edge: metadata, sequence header, data, trailer.
+  // A frame can be paced at line rate, or stopped after some data words without its trailer.
+  // A frame with a key has it reported after the data word that holds byte key_end.
+  task automatic send_words(input int seq, input int length, input logic [STATUS_W-1:0] status,
+                            input int key_end, input int spacing, input int stop_after);
     logic [63:0] data;
     int words;
     words = (length + 7) / 8;
-    @(negedge core_clk);
     push_word(CTRL_METADATA, {16'h0002, 16'h0000, 16'h0000, 16'h0000});
     push_word(CTRL_SEQUENCE, {32'h0000_1000 + 32'(seq), 11'h0, 1'b0, epoch, 4'h0, 12'(seq)});
+    bus_seq = seq;
+    bus_words = 0;
     for (int word = 0; word < words; word++) begin
       int valid;
       if (stop_after >= 0 && word >= stop_after) return;
@@ -127,13 +159,28 @@ module port_tx_smoke_tb;
       for (int lane = 0; lane < valid; lane++)
         data[63 - 8 * lane -: 8] = frame_byte(seq, word * 8 + lane);
       push_word(word == words - 1 ? 8'h80 >> (valid - 1) : CTRL_DATA, data);
+      bus_words++;
+      if (key_end != NO_KEY && word == key_end / 8) report_key(seq);
       repeat (spacing) @(negedge core_clk);
     end
     push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)});
+    bus_words++;
   endtask
 
-  task automatic send_frame(input int seq, input int length, input logic [STATUS_W-1:0] status);
-    send_frame_paced(seq, length, status, 0, -1);
+  task automatic send_frame_paced(input int seq, input int length, input logic [STATUS_W-1:0] status,
+                                  input int key_end, input int spacing, input int stop_after);
+    @(negedge core_clk);
+    send_words(seq, length, status, key_end, spacing, stop_after);
+  endtask
+
+  task automatic send_frame(input int seq, input int length, input logic [STATUS_W-1:0] status,
+                            input int key_end);
+    send_frame_paced(seq, length, status, key_end, 0, -1);
+  endtask
+
+  // Wait for the falling edge after the edge that took word n of frame seq
+  task automatic after_word(input int seq, input int n);
+    wait (bus_seq == seq && bus_words >= n);
   endtask
 
   // RGMII monitor: low nibble and TX_EN on the rising half, high nibble and TX_EN ^ TX_ER on the falling half
@@ -225,16 +272,162 @@ module port_tx_smoke_tb;
     wire_errors.delete();
   endtask
 
+  int frames_expected = 0;
+
   task automatic expect_frame(input int seq, input int length, input int error_from);
     expected_seq.push_back(seq);
     expected_length.push_back(length);
     expected_error_from.push_back(error_from);
+    frames_expected++;
   endtask
 
   task automatic check_count(input string name, input logic [STAT_W-1:0] value, input int want);
     if (value !== STAT_W'(want)) fail($sformatf("%s is %0d, expected %0d", name, value, want));
     else $display("port_tx_smoke: %s = %0d", name, value);
   endtask
+
+  // Count the hold queue's releases by bypass with no decision in hand, from inside the queue,
+  // so that each bypass case is seen to reach the release it stands for. Keep the edges of the
+  // last release and of the last key report.
+  int edge_count = 0;
+  int bypass_releases = 0;
+  int release_edge = -1;
+  int key_edge = -1;
+  int local_edge = -1;
+
+  always @(posedge core_clk) begin
+    if (dut.queue.bypass_candidate === 1'b1) bypass_releases <= bypass_releases + 1;
+    if (dut.queue.release_frame === 1'b1) release_edge <= edge_count;
+    if (keyed_valid) key_edge <= edge_count;
+    if (local_valid) local_edge <= edge_count;
+    edge_count <= edge_count + 1;
+  end
+
+  int bypassed_expected = 0;
+  int late_expected = 0;
+
+  task automatic set_bypass(input logic value);
+    @(negedge core_clk);
+    bypass = value;
+  endtask
+
+  task automatic expect_bypass_releases(input string what, input int count_before, input int want);
+    if (bypass_releases - count_before != want)
+      fail($sformatf("%s: %0d releases by bypass without a decision, expected %0d", what,
+                     bypass_releases - count_before, want));
+  endtask
+
+  // A frame without a key reaches the head as bypass starts, at the edge that takes the word
+  // that lets it go (its eighth data word or its trailer). Its local pass reaches the queue
+  // offset cycles after that edge.
+  task automatic keyless_at_bypass(input int seq, input int length, input int offset);
+    int ready_word;
+    int releases_before;
+    int seen_before;
+    ready_word = length >= 64 ? 8 : (length + 7) / 8 + 1;
+    releases_before = bypass_releases;
+    seen_before = frames_seen;
+    $display("port_tx_smoke: seq %0d, %0d bytes without a key, local pass %0d cycles from the bypass edge",
+             seq, length, offset);
+    expect_frame(seq, length, -1);
+    fork
+      send_frame(seq, length, '0, NO_KEY);
+      begin
+        after_word(seq, ready_word - 2);
+        set_bypass(1'b1);
+      end
+      begin
+        after_word(seq, ready_word - 2);
+        repeat (offset + 1) @(negedge core_clk);
+        local_valid = 1'b1;
+        local_seq = SEQ_W'(seq);
+        @(negedge core_clk);
+        local_valid = 1'b0;
+      end
+    join
+    repeat (length + 80) @(posedge core_clk);
+    if (frames_seen != seen_before + 1) fail($sformatf("seq %0d did not leave", seq));
+
+    // A local pass that reaches the head before bypass releases the frame
+    if (offset < 0) begin
+      expect_bypass_releases($sformatf("seq %0d", seq), releases_before, 0);
+      $display("port_tx_smoke: seq %0d released by its local pass at edge %0d", seq, release_edge);
+    end else begin
+      expect_bypass_releases($sformatf("seq %0d", seq), releases_before, 1);
+      $display("port_tx_smoke: seq %0d released by bypass at edge %0d, local pass at edge %0d",
+               seq, release_edge, local_edge);
+    end
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    set_bypass(1'b0);
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // A runt with a key arrives just before bypass starts and is released by bypass once its
+  // trailer is in. Its key ends in its last data word, so the key report comes a cycle after
+  // the trailer, the latest that the parser gives.
+  task automatic keyed_runt_at_bypass(input int seq, input int length, input int key_end);
+    int releases_before;
+    int seen_before;
+    releases_before = bypass_releases;
+    seen_before = frames_seen;
+    $display("port_tx_smoke: seq %0d, %0d-byte runt with its key in its last word, bypass from its first data word",
+             seq, length);
+    if (key_end / 8 != (length - 1) / 8) fail($sformatf("seq %0d: the key does not end in the last data word", seq));
+    expect_frame(seq, length, -1);
+    fork
+      send_frame(seq, length, '0, key_end);
+      begin
+        after_word(seq, 0);
+        bypass = 1'b1;
+      end
+    join
+    repeat (length + 80) @(posedge core_clk);
+    if (frames_seen != seen_before + 1) fail($sformatf("seq %0d did not leave", seq));
+    expect_bypass_releases($sformatf("seq %0d", seq), releases_before, 1);
+    $display("port_tx_smoke: seq %0d key report at edge %0d, released by bypass at edge %0d", seq, key_edge,
+             release_edge);
+    if (release_edge - key_edge < 0 || release_edge - key_edge > 1)
+      fail($sformatf("seq %0d released %0d edges after its key report, expected 0 or 1", seq,
+                     release_edge - key_edge));
+    bypassed_expected++;
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    set_bypass(1'b0);
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // Frames sent back to back, each with its length and key, from a falling edge
+  int burst_seq[$];
+  int burst_length[$];
+  int burst_key[$];
+  int burst_keyed;
+
+  task automatic burst_clear;
+    burst_seq.delete();
+    burst_length.delete();
+    burst_key.delete();
+    burst_keyed = 0;
+  endtask
+
+  task automatic burst_add(input int seq, input int length, input int key_end);
+    burst_seq.push_back(seq);
+    burst_length.push_back(length);
+    burst_key.push_back(key_end);
+    if (key_end != NO_KEY) burst_keyed++;
+  endtask
+
+  task automatic send_burst;
+    foreach (burst_seq[i]) begin
+      expect_frame(burst_seq[i], burst_length[i], -1);
+      send_words(burst_seq[i], burst_length[i], '0, burst_key[i], 0, -1);
+    end
+  endtask
+
+  int long_offsets[9] = '{-1, 0, 1, 2, 3, 4, 5, 6, 12};
+  int runt_offsets[3] = '{0, 3, 12};
+  int case_seq;
+  int releases_before;
+  int seen_before;
+  int sent_before;
 
   initial begin
     $display("port_tx_smoke: reset");
@@ -247,7 +440,7 @@ module port_tx_smoke_tb;
     $display("port_tx_smoke: seq 16, 64 bytes, local pass");
     expect_frame(16, 64, -1);
     fork
-      send_frame(16, 64, '0);
+      send_frame(16, 64, '0, NO_KEY);
       begin
         repeat (12) @(posedge core_clk);
         local_pass(16);
@@ -256,22 +449,23 @@ module port_tx_smoke_tb;
 
     // Seq 17 is dropped by the lookup side, whose decision comes after that of seq 18
     $display("port_tx_smoke: seq 17, 100 bytes, remote drop");
-    send_frame(17, 100, '0);
+    send_frame(17, 100, '0, KEY_IPV4);
 
     // Seq 18 passes by the lookup side, after a decision with a stale epoch is discarded
     $display("port_tx_smoke: seq 18, 77 bytes, stale decision then remote pass");
     expect_frame(18, 77, -1);
-    send_frame(18, 77, '0);
+    send_frame(18, 77, '0, KEY_ONE_TAG);
     remote(18, epoch - 1'b1, 1'b1);
     remote(18, epoch, 1'b0);
     remote(17, epoch, 1'b1);
+    late_expected++;
 
     // Seq 19 passes locally but its trailer reports an FCS error: TX_ER on its last word.
     // It is sent once seq 18 has started, so that the queue stays below the gap watermark.
     repeat (150) @(posedge core_clk);
     $display("port_tx_smoke: seq 19, 70 bytes, local pass, FCS error in the trailer");
     expect_frame(19, 70, 64);
-    send_frame(19, 70, 5'b00001);
+    send_frame(19, 70, 5'b00001, NO_KEY);
     local_pass(19);
 
     repeat (600) @(posedge core_clk);
@@ -279,50 +473,156 @@ module port_tx_smoke_tb;
     check_count("sent", stats.sent, 3);
     check_count("errored", stats.errored, 1);
     check_count("dropped", stats.dropped, 1);
-    check_count("late", stats.late, 1);
+    check_count("late", stats.late, late_expected);
 
     // Seq 20 waits for its decision when bypass starts, so it leaves counted as released by
     // bypass; its drop decision comes too late
     $display("port_tx_smoke: seq 20, 90 bytes, waiting for its decision when bypass starts");
     expect_frame(20, 90, -1);
-    send_frame(20, 90, '0);
+    send_frame(20, 90, '0, KEY_TWO_TAGS);
     repeat (200) @(posedge core_clk);
     if (frames_seen != 3) fail("seq 20 left before bypass started");
-    bypass = 1'b1;
+    releases_before = bypass_releases;
+    set_bypass(1'b1);
     repeat (300) @(posedge core_clk);
     if (frames_seen != 4) fail($sformatf("%0d frames on the wire after bypass started, expected 4", frames_seen));
-    check_count("bypassed", stats.bypassed, 1);
+    expect_bypass_releases("seq 20", releases_before, 1);
+    bypassed_expected++;
+    check_count("bypassed", stats.bypassed, bypassed_expected);
     remote(20, epoch, 1'b1);
+    late_expected++;
     repeat (20) @(posedge core_clk);
-    check_count("late", stats.late, 2);
+    check_count("late", stats.late, late_expected);
 
-    // Seq 21 arrives in bypass and leaves without any decision, which is not counted
+    // Seq 21 has a key but arrives in bypass and leaves without any decision, which is not counted
     $display("port_tx_smoke: seq 21, 90 bytes, arrives in bypass with no decision");
     expect_frame(21, 90, -1);
-    send_frame(21, 90, '0);
+    send_frame(21, 90, '0, KEY_IPV4);
     repeat (300) @(posedge core_clk);
-    bypass = 1'b0;
+    set_bypass(1'b0);
     if (frames_seen != 5) fail($sformatf("%0d frames on the wire after seq 21, expected 5", frames_seen));
-    check_count("bypassed", stats.bypassed, 1);
-    check_count("late", stats.late, 2);
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    check_count("late", stats.late, late_expected);
+    repeat (10) @(posedge core_clk);
 
-    // Seq 22 never gets a decision and leaves on the timeout
-    $display("port_tx_smoke: seq 22, 64 bytes, decision timeout");
-    expect_frame(22, 64, -1);
-    send_frame(22, 64, '0);
+    // Frames without a key never count, whenever their local pass comes: before bypass, at
+    // the bypass edge, while the count reads the slot, and well after the release
+    case_seq = 22;
+    foreach (long_offsets[i]) begin
+      keyless_at_bypass(case_seq, 70, long_offsets[i]);
+      case_seq++;
+    end
+    foreach (runt_offsets[i]) begin
+      keyless_at_bypass(case_seq, 20, runt_offsets[i]);
+      case_seq++;
+    end
+    keyless_at_bypass(case_seq, 36, 4);
+    case_seq++;
+
+    // Runts with a key count when bypass releases them right after their key report
+    keyed_runt_at_bypass(case_seq, 30, KEY_IPV4);
+    case_seq++;
+    keyed_runt_at_bypass(case_seq, 38, KEY_TWO_TAGS);
+    case_seq++;
+
+    // Back to back behind a frame that waits for its lookup, then all released by bypass:
+    // only the frames with a key count, and their decisions come late
+    burst_clear();
+    burst_add(case_seq, 90, KEY_IPV4);
+    burst_add(case_seq + 1, 64, NO_KEY);
+    burst_add(case_seq + 2, 30, KEY_IPV4);
+    burst_add(case_seq + 3, 20, NO_KEY);
+    burst_add(case_seq + 4, 64, KEY_TWO_TAGS);
+    burst_add(case_seq + 5, 40, NO_KEY);
+    burst_add(case_seq + 6, 38, KEY_TWO_TAGS);
+    $display("port_tx_smoke: seqs %0d to %0d back to back, %0d with a key, held, then released by bypass",
+             case_seq, case_seq + 6, burst_keyed);
+    seen_before = frames_seen;
+    releases_before = bypass_releases;
+    min_gap = 8;
+    @(negedge core_clk);
+    send_burst();
+    repeat (100) @(posedge core_clk);
+    if (frames_seen != seen_before) fail("the held frames left before bypass started");
+    set_bypass(1'b1);
+    repeat (1000) @(posedge core_clk);
+    if (frames_seen != seen_before + 7) fail($sformatf("%0d of 7 held frames left in bypass", frames_seen - seen_before));
+    expect_bypass_releases("held frames", releases_before, 7);
+    bypassed_expected += burst_keyed;
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    foreach (burst_seq[i])
+      if (burst_key[i] != NO_KEY) begin
+        remote(burst_seq[i], epoch, 1'b0);
+        late_expected++;
+      end
+    repeat (60) @(posedge core_clk);
+    foreach (burst_seq[i]) if (burst_key[i] == NO_KEY) local_pass(burst_seq[i]);
+    repeat (20) @(posedge core_clk);
+    check_count("late", stats.late, late_expected);
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    set_bypass(1'b0);
+    repeat (10) @(posedge core_clk);
+    min_gap = 12;
+    case_seq += 7;
+
+    // Back to back across the bypass edge: bypass starts at the first data word of the third
+    // frame, and only the frames with a key that arrived before it count
+    burst_clear();
+    burst_add(case_seq, 64, KEY_IPV4);
+    burst_add(case_seq + 1, 20, NO_KEY);
+    burst_add(case_seq + 2, 30, KEY_IPV4);
+    burst_add(case_seq + 3, 64, KEY_TWO_TAGS);
+    burst_add(case_seq + 4, 64, NO_KEY);
+    burst_add(case_seq + 5, 38, KEY_TWO_TAGS);
+    $display("port_tx_smoke: seqs %0d to %0d back to back, bypass from the first data word of seq %0d",
+             case_seq, case_seq + 5, case_seq + 2);
+    seen_before = frames_seen;
+    releases_before = bypass_releases;
+    min_gap = 8;
+    @(negedge core_clk);
+    fork
+      send_burst();
+      begin
+        after_word(case_seq + 2, 0);
+        bypass = 1'b1;
+      end
+    join
+    repeat (1000) @(posedge core_clk);
+    if (frames_seen != seen_before + 6) fail($sformatf("%0d of 6 frames left in bypass", frames_seen - seen_before));
+    expect_bypass_releases("frames across the bypass edge", releases_before, 3);
+    bypassed_expected += 2;
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    local_pass(case_seq + 1);
+    local_pass(case_seq + 4);
+    repeat (20) @(posedge core_clk);
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    check_count("late", stats.late, late_expected);
+    set_bypass(1'b0);
+    repeat (10) @(posedge core_clk);
+    min_gap = 12;
+    case_seq += 6;
+    if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
+
+    // The next frame has a key, never gets a decision and leaves on the timeout
+    $display("port_tx_smoke: seq %0d, 64 bytes, decision timeout", case_seq);
+    sent_before = stats.sent;
+    expect_frame(case_seq, 64, -1);
+    send_frame(case_seq, 64, '0, KEY_IPV4);
     repeat (4000) @(posedge core_clk);
-    if (stats.sent != 5) fail("seq 22 left before the timeout");
+    if (stats.sent != sent_before) fail($sformatf("seq %0d left before the timeout", case_seq));
     repeat (600) @(posedge core_clk);
     check_count("timeouts", stats.timeouts, 1);
+    check_count("bypassed", stats.bypassed, bypassed_expected);
+    case_seq++;
 
-    // Seq 23 is cut through at line rate when its source resets: it ends with TX_ER
-    $display("port_tx_smoke: seq 23, 1000 bytes at line rate, source reset while it is sent");
-    expect_frame(23, 1000, CUT);
+    // The next frame is cut through at line rate when its source resets: it ends with TX_ER
+    $display("port_tx_smoke: seq %0d, 1000 bytes at line rate, source reset while it is sent", case_seq);
+    expect_frame(case_seq, 1000, CUT);
     fork
-      send_frame_paced(23, 1000, '0, 7, 40);
+      send_frame_paced(case_seq, 1000, '0, NO_KEY, 7, 40);
       begin
         repeat (30) @(posedge core_clk);
-        local_pass(23);
+        local_pass(case_seq);
       end
     join
     @(posedge core_clk);
@@ -336,7 +636,7 @@ module port_tx_smoke_tb;
     // The stream starts again at seq 0 of the next epoch, and access works at once
     $display("port_tx_smoke: seq 0 after the source reset, 66 bytes, local pass");
     expect_frame(0, 66, -1);
-    send_frame(0, 66, '0);
+    send_frame(0, 66, '0, NO_KEY);
     local_pass(0);
     repeat (300) @(posedge core_clk);
 
@@ -344,7 +644,7 @@ module port_tx_smoke_tb;
     $display("port_tx_smoke: seq 1, 80 bytes, transmitter in reset");
     core_rst <= 1'b1;
     repeat (4) @(posedge core_clk);
-    send_frame(1, 80, '0);
+    send_frame(1, 80, '0, NO_KEY);
     local_pass(1);
     repeat (100) @(posedge core_clk);
     core_rst <= 1'b0;
@@ -354,7 +654,7 @@ module port_tx_smoke_tb;
 
     $display("port_tx_smoke: seq 2 after the transmitter reset, 72 bytes, local pass");
     expect_frame(2, 72, -1);
-    send_frame(2, 72, '0);
+    send_frame(2, 72, '0, NO_KEY);
     local_pass(2);
     repeat (300) @(posedge core_clk);
 
@@ -366,7 +666,7 @@ module port_tx_smoke_tb;
     min_gap = 8;
     for (int seq = 3; seq <= 9; seq++) begin
       expect_frame(seq, seq == 9 ? 64 : 800, -1);
-      send_frame(seq, seq == 9 ? 64 : 800, '0);
+      send_frame(seq, seq == 9 ? 64 : 800, '0, NO_KEY);
     end
     for (int seq = 3; seq <= 9; seq++) local_pass(seq);
     repeat (6500) @(posedge core_clk);
@@ -376,13 +676,14 @@ module port_tx_smoke_tb;
     min_gap = 12;
 
     if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
-    if (frames_seen != 16) fail($sformatf("%0d frames on the wire, expected 16", frames_seen));
-    check_count("sent", stats.sent, 16);
+    if (frames_seen != frames_expected)
+      fail($sformatf("%0d frames on the wire, expected %0d", frames_seen, frames_expected));
+    check_count("sent", stats.sent, frames_expected);
     check_count("errored", stats.errored, 2);
     check_count("dropped", stats.dropped, 1);
-    check_count("late", stats.late, 2);
+    check_count("late", stats.late, late_expected);
     check_count("timeouts", stats.timeouts, 1);
-    check_count("bypassed", stats.bypassed, 1);
+    check_count("bypassed", stats.bypassed, bypassed_expected);
     check_count("discarded", stats.discarded, 1);
     if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
     if (dut.mac.check_errors != 0) fail($sformatf("%0d transmit MAC flag check errors", dut.mac.check_errors));
@@ -393,7 +694,7 @@ module port_tx_smoke_tb;
   end
 
   initial begin
-    #200us;
+    #400us;
     $display("FAIL port_tx_smoke: timed out");
     $finish;
   end

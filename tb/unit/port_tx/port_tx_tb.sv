@@ -50,11 +50,18 @@ module port_tx_tb;
   logic decision_ready;
   logic local_valid = 1'b0;
   logic [SEQ_W-1:0] local_seq = '0;
+  logic keyed_valid = 1'b0;
+  logic [SEQ_W-1:0] keyed_seq = '0;
   logic bypass = 1'b0;
   logic [3:0] rgmii_txd;
   logic rgmii_tx_ctl;
   logic rgmii_txc;
   port_tx_stats_t stats;
+  logic unused_report_start;
+  logic unused_report_rdy;
+  logic unused_report_cut;
+  logic unused_report_busy;
+  report_merge_events_t unused_report_events;
 
   port_tx #(.PORT(PORT)) dut (
     .core_clk(core_clk),
@@ -70,20 +77,22 @@ module port_tx_tb;
     .decision_ready(decision_ready),
     .local_valid(local_valid),
     .local_seq(local_seq),
+    .keyed_valid(keyed_valid),
+    .keyed_seq(keyed_seq),
     .bypass(bypass),
     .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_txc(rgmii_txc),
     .stats(stats),
     .report_ready(1'b0),
-    .report_start(),
+    .report_start(unused_report_start),
     .report_data(64'h0),
     .report_ctrl(8'h0),
     .report_wr(1'b0),
-    .report_rdy(),
-    .report_cut(),
-    .report_busy(),
-    .report_events()
+    .report_rdy(unused_report_rdy),
+    .report_cut(unused_report_cut),
+    .report_busy(unused_report_busy),
+    .report_events(unused_report_events)
   );
 
   logic unused_rxc;
@@ -156,10 +165,14 @@ module port_tx_tb;
   logic frame_in_bypass [FRAMES];
   logic frame_own_cut [FRAMES];
   logic frame_unmarked [FRAMES];
+  logic frame_keyed [FRAMES];
+  logic frame_key_reported [FRAMES];
+  int frame_key_word [FRAMES];
   longint frame_header_cycle [FRAMES];
   longint frame_ready_cycle [FRAMES];
   longint frame_trailer_cycle [FRAMES];
   longint frame_decided_cycle [FRAMES];
+  longint frame_key_cycle [FRAMES];
   int frames_made = 0;
   int ring_bytes = 0;
   logic [SEQ_W-1:0] next_seq = '0;
@@ -206,10 +219,13 @@ module port_tx_tb;
     frame_in_bypass[slot] = 1'b0;
     frame_own_cut[slot] = 1'b0;
     frame_unmarked[slot] = unmarked_last;
+    frame_keyed[slot] = 1'b1;
+    frame_key_reported[slot] = 1'b0;
     frame_header_cycle[slot] = -1;
     frame_ready_cycle[slot] = -1;
     frame_trailer_cycle[slot] = -1;
     frame_decided_cycle[slot] = -1;
+    frame_key_cycle[slot] = -1;
     next_seq++;
     for (int i = 0; i < length; i++) frame_ring[(ring_bytes + i) % RING] = random32() >> 24;
     if (length >= 12) begin
@@ -219,6 +235,12 @@ module port_tx_tb;
     ring_bytes += length;
     words = (length + 7) / 8;
     frame_words[slot] = words + 3;
+
+    // End the key at frame byte 29, 33 or 37 (IPv4 untagged, behind one tag, behind two). A
+    // frame shorter than that has its key reported after its last data word, still before the
+    // trailer that lets it go.
+    frame_key_word[slot] = (f % 3 == 0 ? 29 : f % 3 == 1 ? 33 : 37) / 8;
+    if (frame_key_word[slot] > words - 1) frame_key_word[slot] = words - 1;
 
     push_word(CTRL_METADATA, {16'(1 << PORT), 16'h0, 16'(SOURCE), 16'h0}, f, KIND_METADATA, data_spacing * 2);
     push_word(CTRL_SEQUENCE, {32'(f * 7), 11'h0, 1'b0, frame_epoch[slot], 4'h0, frame_seq[slot]}, f,
@@ -236,6 +258,24 @@ module port_tx_tb;
     push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)}, f, KIND_TRAILER, 1);
     return f;
   endfunction
+
+  // Key reports, driven in the cycle after the edge that took the word ending the key, so that
+  // the queue sees them two edges after that word as it would from the parser
+  longint key_report_cycle[$];
+  logic [SEQ_W-1:0] key_report_seq[$];
+
+  always @(posedge core_clk) begin
+    keyed_valid <= 1'b0;
+    if (tx_stream_rst) begin
+      key_report_cycle.delete();
+      key_report_seq.delete();
+    end else if (key_report_cycle.size() > 0 && key_report_cycle[0] == cycle) begin
+      keyed_valid <= 1'b1;
+      keyed_seq <= key_report_seq[0];
+      void'(key_report_cycle.pop_front());
+      void'(key_report_seq.pop_front());
+    end
+  end
 
   // Source: writes when rdy was high at the previous edge, as a sender with a
   // registered rdy may
@@ -259,6 +299,12 @@ module port_tx_tb;
         end
         KIND_DATA: begin
           data_count[slot]++;
+          if (frame_keyed[slot] && data_count[slot] == frame_key_word[slot] + 1) begin
+            key_report_cycle.push_back(cycle + 1);
+            key_report_seq.push_back(frame_seq[slot]);
+            frame_key_reported[slot] = 1'b1;
+            frame_key_cycle[slot] = cycle + 2;
+          end
           if (data_count[slot] == 8) frame_ready_cycle[slot] = cycle;
         end
         KIND_TRAILER: begin
@@ -298,8 +344,9 @@ module port_tx_tb;
     end
   endtask
 
-  // Decisions in the order given, each presented once its frame's header is in
-  // and held until taken
+  // Decisions in the order given, each presented once its frame's header is in and held until
+  // taken. The lookup request of a frame with a key leaves after the key report, so its
+  // decision is presented only after the queue has seen that report.
   logic [EPOCH_W+SEQ_W:0] decision_queue [FRAMES];
   int decision_frame [FRAMES];
   int decision_delay [FRAMES];
@@ -342,7 +389,8 @@ module port_tx_tb;
     if (presented < 0 && decision_head < decision_tail) begin
       f = anchor_frame(decision_head);
       if (frame_header_cycle[f % FRAMES] >= 0
-          && cycle >= frame_header_cycle[f % FRAMES] + decision_delay[decision_head % FRAMES]) begin
+          && cycle >= frame_header_cycle[f % FRAMES] + decision_delay[decision_head % FRAMES]
+          && !(frame_keyed[f % FRAMES] && (frame_key_cycle[f % FRAMES] < 0 || cycle < frame_key_cycle[f % FRAMES]))) begin
         presented = decision_head;
         decision_head++;
         decision_valid <= 1'b1;
@@ -357,7 +405,14 @@ module port_tx_tb;
   int local_head = 0;
   int local_tail = 0;
 
+  // A frame given a local pass has no key, so it must be named before its key word is sent
+  task automatic mark_keyless(input int f);
+    if (frame_key_reported[f % FRAMES]) fail($sformatf("frame %0d given a local pass after its key report", f));
+    frame_keyed[f % FRAMES] = 1'b0;
+  endtask
+
   task automatic push_local(input int f, input int delay);
+    mark_keyless(f);
     local_frame[local_tail % FRAMES] = f;
     local_delay[local_tail % FRAMES] = delay;
     local_tail++;
@@ -944,6 +999,7 @@ module port_tx_tb;
   int f;
   int g;
   int order [16];
+  int keyless [2];
   logic [STAT_W-1:0] counts_sent;
   logic [STAT_W-1:0] counts_bytes;
   int counts_frames;
@@ -1150,10 +1206,19 @@ module port_tx_tb;
     test_begin("bypass");
     f = make_frame(200, '0, FATE_DROP, 1, 1'b0);
     push_decision(f, 1'b1, 5);
+
+    // Two frames without a key lead the queue, and their local passes come only after bypass
+    // has released them, so only the six frames with a key behind them count
+    for (int n = 0; n < 2; n++) begin
+      keyless[n] = make_frame(random_range(60, 300), '0, FATE_SEND, 1, 1'b0);
+      mark_keyless(keyless[n]);
+    end
     for (int n = 0; n < 6; n++) f = make_frame(random_range(60, 300), '0, FATE_SEND, 1, 1'b0);
     wait_quiet(50);
     @(posedge core_clk);
     #1 bypass = 1'b1;
+    for (int n = 0; n < 2; n++)
+      push_local(keyless[n], int'(cycle - frame_header_cycle[keyless[n] % FRAMES]) + 1500);
     for (int n = 0; n < 20; n++) begin
       f = make_frame(random_range(400, 1000), '0, FATE_SEND, 1, 1'b0);
       if (n == 3) push_decision(f, 1'b1, 2);
@@ -1167,6 +1232,7 @@ module port_tx_tb;
     wait_quiet(300);
     expect_stat("late", stats.late, stats_before.late, 1);
     expect_stat("dropped", stats.dropped, stats_before.dropped, 1);
+    expect_stat("bypassed", stats.bypassed, stats_before.bypassed, 6);
     test_end();
 
     // Fill the hold queue to its back-pressure point, then drain it. The level
