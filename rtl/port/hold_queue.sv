@@ -823,8 +823,9 @@ module hold_queue
     if (scoreboard_write_q) decided_shadow[scoreboard_index_q] <= scoreboard_value_q[1];
   end
 
+  // An unknown condition fails too
   task automatic check(input logic holds, input string what);
-    if (!holds) begin
+    if (holds !== 1'b1) begin
       $error("hold_queue: %s", what);
       check_errors++;
     end
