@@ -13,8 +13,8 @@ tests, U1 to U5 from the review of the report upgrade's plan, and U6 and U7 from
 specification of the upgrade.
 Rows I24 and I25 cover the two paths into output pads that no tool timed in release 1.0, and
 I26 the routing time of seed 2. I27 and I28 cover the count of BYPASS_RELEASED and its test,
-I29 the report builder's paths in the layout of that change, and I30 the same count for frames
-without a key.
+I29 the report builder's paths in the layout of that change, I30 the same count for frames
+without a key, and I31 a drop lost when bypass starts.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
@@ -929,6 +929,16 @@ be written" has no name in the test plan yet.
          ENFORCE_OFF phases read 0, held keyed frames still count; fails before the mend
        * check-port-tx-smoke: keyless and keyed frames at the head as bypass starts
        * make pnr-seeds after the change: every clock met
+     - open
+   * - I31
+     - A drop recorded for a frame queued behind an undecided head is lost when bypass starts. Bypass
+       releases a head frame in its first waiting cycle, two cycles before the scoreboard read of
+       its slot comes back, so the frame is forwarded and its drop counted nowhere, against
+       doc/specification.rst (Faults and bypass).
+     - medium
+     - Not mended. Bypass would have to release a frame only once its slot has been read, which
+       changes the release logic and needs a layout of its own (README known issue 21).
+     - * port-tx-drop-in-bypass (outside CI): fails on the present RTL (runs/drop-in-bypass.md)
      - open
    * - U1
      - A 72-bit block-RAM FIFO takes two DP16KD and the transmit path has nine, so a tenth allows

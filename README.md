@@ -291,3 +291,19 @@ state, and rows stay open until their test passes.
    traffic, and not in bypass_arrivals on seeds 1 to 8. The seed changes only the keys of
    bypass_arrivals, not its timing. Runts of 1 to 3 bytes are counted as FCS errors, which the
    interface specification does not state.
+21. **A recorded drop released by bypass.** doc/specification.rst (Faults and bypass) says that
+   frames whose decision was already drop are still dropped in bypass. The hold queue breaks this
+   for a frame queued behind the head: bypass releases a head frame in its first waiting cycle,
+   before the scoreboard read of its slot has come back, so a drop recorded for a frame behind an
+   undecided head is lost when bypass starts, and the frame is forwarded and counted nowhere. It was
+   found by reading the hold queue and shown by port-tx-drop-in-bypass, which fails on the present
+   RTL and runs outside CI (runs/drop-in-bypass.md). The mend changes the release logic, so it needs
+   a layout of its own and was not made with the key mark.
+22. **Limits of the key mark.** The mark is written with the allocation index, which holds the
+   frame's slot only because the parser reports a key two core cycles after the word that ends it.
+   A report a cycle later would mark the next frame's slot, and a decision written before the mark
+   would be overwritten by it. Nothing but that fixed timing and the order of key hashing keeps
+   either from happening, and the hold queue's simulation checks flag both. As doc/interface.rst
+   (Statistics) states, a keyed frame whose request was still in key hashing when bypass started
+   counts only if bypass releases it before its local pass arrives, and a release less than six
+   core cycles before a reset of the frame's source port is not counted.
