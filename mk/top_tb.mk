@@ -27,7 +27,7 @@ TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_reje
 	fail_open_pll_long fail_open_pll_short fail_open_lookup_clock fail_open_sram_clock fail_open_watchdog \
 	rx_clock_stop reset_smoke rebuild_full reset_during_move_locked reset_between_bank_writes_locked \
 	statistics registers entry_bit_flips runt_flood aging_stale latency_worst \
-	line_rate_min line_rate_mix enforce_window_top bypass_arrivals
+	line_rate_min line_rate_mix enforce_window_top bypass_arrivals bypass_keyless
 
 TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \
@@ -79,6 +79,14 @@ CHECK_AFTER += top-bypass-arrivals=top-smoke
 .PHONY: check-top-bypass-arrivals
 check-top-bypass-arrivals: $(TOP_TB_BUILD)/sim/Vtop_tb
 	$(call top_tb_run,bypass_arrivals,,600)
+
+# Keyless frames across 32 ENFORCE_OFF edges, then frames held for their decisions across one more
+# About 45 s once the testbench is built, so CI runs it after the smoke test.
+CHECKS += top-bypass-keyless
+CHECK_AFTER += top-bypass-keyless=top-smoke
+.PHONY: check-top-bypass-keyless
+check-top-bypass-keyless: $(TOP_TB_BUILD)/sim/Vtop_tb
+	$(call top_tb_run,bypass_keyless,,600)
 
 # Every named test, outside CI
 top-tests: $(TOP_TB_BUILD)/sim/Vtop_tb

@@ -1600,6 +1600,7 @@
       "reset_between_bank_writes": run_separate(39);
       "statistics": run_separate(1);
       "bypass_arrivals": run_separate(7);
+      "bypass_keyless": run_separate(8);
       "registers": run_separate(2);
       "entry_bit_flips": run_separate(3);
       "runt_flood": run_separate(4);

@@ -847,6 +847,285 @@
     bypass_released_readings("at the end");
   endtask
 
+`ifndef TOP_TB_NETLIST
+  // Frames without a key across ENFORCE_OFF
+  // Each port's latest frames are kept, so that every bypass edge can be placed against the end
+  // of the last frame that each port received before it.
+  Frame keyless_recent[4][$];
+  bit keyless_stop = 1'b0;
+  int keyless_running = 0;
+  int keyless_since[4];
+  int keyless_length[4];
+  int keyless_bins[9];
+  int keyless_near;
+
+  task automatic keyless_traffic(input int port);
+    Frame frame;
+    keyless_running++;
+    while (!keyless_stop) begin
+      frame = keyless_frame(port);
+      keyless_recent[port].push_back(frame);
+      if (keyless_recent[port].size() > 16)
+        void'(keyless_recent[port].pop_front());
+      stats_send(frame);
+    end
+    keyless_running--;
+  endtask
+
+  task automatic start_keyless;
+    keyless_stop = 1'b0;
+    fork
+      keyless_traffic(0);
+      keyless_traffic(1);
+      keyless_traffic(2);
+      keyless_traffic(3);
+    join_none
+    #(NS);
+  endtask
+
+  task automatic stop_keyless;
+    keyless_stop = 1'b1;
+    wait (keyless_running == 0);
+    keyless_stop = 1'b0;
+  endtask
+
+  // Set a far end's receive clock period offset and its wander, both in ppb
+  function automatic void set_far_end(input int p, input int center_ppb, input int swing_ppb);
+    case (p)
+      0: begin
+        port[0].phy.center_ppb = center_ppb;
+        port[0].phy.swing_ppb = swing_ppb;
+        port[0].phy.offset_ppb = center_ppb;
+      end
+      1: begin
+        port[1].phy.center_ppb = center_ppb;
+        port[1].phy.swing_ppb = swing_ppb;
+        port[1].phy.offset_ppb = center_ppb;
+      end
+      2: begin
+        port[2].phy.center_ppb = center_ppb;
+        port[2].phy.swing_ppb = swing_ppb;
+        port[2].phy.offset_ppb = center_ppb;
+      end
+      default: begin
+        port[3].phy.center_ppb = center_ppb;
+        port[3].phy.swing_ppb = swing_ppb;
+        port[3].phy.offset_ppb = center_ppb;
+      end
+    endcase
+  endfunction
+
+  task automatic wait_frame_start(input int p);
+    case (p)
+      0: @(posedge rgmii_rx_ctl[0]);
+      1: @(posedge rgmii_rx_ctl[1]);
+      2: @(posedge rgmii_rx_ctl[2]);
+      default: @(posedge rgmii_rx_ctl[3]);
+    endcase
+  endtask
+
+  // Place a bypass edge against the last whole frame of each port, and tally it in 100 ns bins
+  function automatic string place_edge(input longint unsigned at);
+    longint unsigned frame_end;
+    string text;
+    text = "";
+    for (int p = 0; p < 4; p++) begin
+      keyless_since[p] = -1;
+      keyless_length[p] = 0;
+      foreach (keyless_recent[p][i])
+        if (keyless_recent[p][i].started) begin
+          frame_end = keyless_recent[p][i].t_in + longint'(8 + keyless_recent[p][i].bytes.size()) * 8 * NS;
+          if (frame_end <= at) begin
+            keyless_since[p] = int'((at - frame_end) / NS);
+            keyless_length[p] = keyless_recent[p][i].bytes.size();
+          end
+        end
+      if (keyless_since[p] >= 0)
+        keyless_bins[keyless_since[p] >= 800 ? 8 : keyless_since[p] / 100]++;
+      if (keyless_since[p] >= 0 && keyless_since[p] < 300 && keyless_length[p] < MIN_FRAME_BYTES)
+        keyless_near++;
+      text = {text, $sformatf("%s%0d ns (%0d bytes)", p == 0 ? "" : ", ", keyless_since[p], keyless_length[p])};
+    end
+    return text;
+  endfunction
+
+  task automatic test_bypass_keyless;
+    Frame frame;
+    int rounds;
+    int window;
+    int counted;
+    longint unsigned phase;
+    longint unsigned bypass_at;
+    longint unsigned start;
+    longint unsigned value;
+    longint unsigned released_before[4];
+    longint unsigned released[4];
+    longint unsigned rises[4];
+    longint unsigned entries_before;
+    longint unsigned lookups_before;
+    longint unsigned held_count;
+    int behind[4];
+    int near_needed;
+    string edge_text;
+    require_lookup();
+    require_sram_controller();
+    long_frames = 1'b0;
+    if (!$value$plusargs("keyless_rounds=%d", rounds))
+      rounds = 32;
+    if (rounds < 16)
+      fail($sformatf("%0d rounds asked for, fewer than the 16 that the test needs", rounds));
+    stats_bypass_from = now_ps();
+    side_watching = 1'b1;
+    fork
+      watch_tx();
+    join_none
+    stats_filter_parity_start = shun_model_filter_parity_errors(model);
+    stats_entry_parity_start = shun_model_entry_parity_errors(model);
+    stats_snapshot("after bring-up");
+
+    // Far ends within 100 ppm of the oscillator, two of them wandering across it
+    set_far_end(0, osc_ppb - 90_000, 10_000);
+    set_far_end(1, osc_ppb + 90_000, 10_000);
+    set_far_end(2, osc_ppb - 30_000, 60_000);
+    set_far_end(3, osc_ppb + 40_000, 50_000);
+    note("far ends against the oscillator: port 0 80 to 100 ppm fast, port 1 80 to 100 ppm slow, port 2 90 ppm fast to 30 ppm slow, port 3 10 ppm fast to 90 ppm slow");
+
+    // ENFORCE_OFF and ENFORCE_ON rounds during keyless traffic
+    note($sformatf("keyless traffic with 12-byte gaps on every port (64-byte LLDP frames and IPv4 runts of 14 to 29 bytes), %0d rounds of ENFORCE_OFF for 4 us",
+                   rounds));
+    entries_before = stat_last[64];
+    lookups_before = stat_last[67];
+    for (int p = 0; p < 4; p++) begin
+      released_before[p] = stat_last[16 * p + 11];
+      released[p] = released_before[p];
+    end
+    keyless_bins = '{default: 0};
+    keyless_near = 0;
+    counted = 0;
+    start_keyless();
+    #(5 * US);
+    for (int round = 0; round < rounds; round++) begin
+      // Spread the write over 700 ns after a frame start, one slice a round
+      phase = (longint'(round) * 700_000 + longint'($urandom_range(0, 699_999))) / longint'(rounds);
+      wait_frame_start(round % 4);
+      #(phase);
+      write_register(REG_CONTROL, 32'h1 << CONTROL_ENFORCE_OFF);
+      wait (bypass_a === 1'b1);
+      bypass_at = now_ps();
+      stats_enforcing = 1'b0;
+      edge_text = place_edge(bypass_at);
+      #(4 * US);
+
+      write_register(REG_CONTROL, 32'h1 << CONTROL_ENFORCE_ON);
+      start = now_ps();
+      while (bypass_a !== 1'b0 && now_ps() < start + 10 * US)
+        #(100 * NS);
+      if (bypass_a !== 1'b0) begin
+        fail($sformatf("round %0d: bypass did not end within 10 us of ENFORCE_ON", round));
+        enable_enforcement();
+      end
+      stats_enforcing = 1'b1;
+      #(2 * US);
+
+      // Read the four counters to tie each count to its edge
+      for (int p = 0; p < 4; p++) begin
+        read_statistic(16 * p + 11, value);
+        rises[p] = value - released[p];
+        released[p] = value;
+      end
+      if (rises[0] + rises[1] + rises[2] + rises[3] != 0)
+        counted++;
+      note($sformatf("round %0d: ENFORCE_OFF %0d ns after a frame start on port %0d, bypass at %0d ns; last frames on ports 0 to 3 ended %s before it; BYPASS_RELEASED rose by %0d %0d %0d %0d",
+                     round, phase / NS, round % 4, bypass_at / NS, edge_text, rises[0], rises[1], rises[2],
+                     rises[3]));
+    end
+    stop_keyless();
+    stats_settle();
+    note($sformatf("bypass edges after the end of a port's last frame, in 100 ns bins from 0 to 800 ns and beyond: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                   keyless_bins[0], keyless_bins[1], keyless_bins[2], keyless_bins[3], keyless_bins[4],
+                   keyless_bins[5], keyless_bins[6], keyless_bins[7], keyless_bins[8]));
+
+    // Require edges just after runts, where a local decision comes last
+    note($sformatf("%0d of %0d port edges came 0 to 300 ns after the end of a runt", keyless_near, 4 * rounds));
+    near_needed = skewed("keyless_near") ? 4 * rounds + 1 : 8;
+    if (keyless_near < near_needed)
+      fail($sformatf("only %0d port edges came within 300 ns of the end of a runt, fewer than the %0d that the test needs",
+                     keyless_near, near_needed));
+    stats_snapshot("after the keyless rounds");
+    bypass_released_readings("after the keyless rounds");
+    for (int p = 0; p < 4; p++)
+      rises[p] = stat_last[16 * p + 11] - released_before[p];
+    if (rises[0] + rises[1] + rises[2] + rises[3] != 0)
+      fail($sformatf("BYPASS_RELEASED rose by %0d %0d %0d %0d over %0d ENFORCE_OFF writes with only keyless frames, in %0d rounds; expected 0 on every port",
+                     rises[0], rises[1], rises[2], rises[3], rounds, counted));
+    if (stat_last[67] - lookups_before != longint'(skewed("keyless_lookups")))
+      fail($sformatf("LOOKUPS rose by %0d with only keyless frames, expected %0d", stat_last[67] - lookups_before,
+                     skewed("keyless_lookups")));
+    if (stat_last[64] - entries_before != longint'(rounds) + longint'(skewed("keyless_entries")))
+      fail($sformatf("BYPASS_ENTRIES rose by %0d over %0d ENFORCE_OFF writes, expected %0d", stat_last[64] - entries_before,
+                     rounds, rounds + int'(skewed("keyless_entries"))));
+    note($sformatf("after %0d rounds: BYPASS_ENTRIES rose by %0d, LOOKUPS by %0d", rounds,
+                   stat_last[64] - entries_before, stat_last[67] - lookups_before));
+
+    // Keyed frames held for their decisions, keyless frames behind them and arriving at the edge
+    note("lookup requests held, a blocked and a clean keyed frame on each port, each with a keyless frame behind it, then ENFORCE_OFF during keyless traffic");
+    for (int p = 0; p < 4; p++)
+      released_before[p] = stat_last[16 * p + 11];
+    window = open_loss_window(4'b1111, now_ps(), WINDOW_SLOW);
+    hold_requests(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      keyless_recent[p] = {};
+      frame = key_frame(p, blocked_keys[20 + p], 64, 0);
+      send_held_across_bypass(frame, 1'b1);
+      frame = keyless_frame(p);
+      keyless_recent[p].push_back(frame);
+      stats_send(frame);
+      frame = key_frame(p, clean_key(p % 2 == 1), 96, 1);
+      send_held_across_bypass(frame, 1'b0);
+      frame = keyless_frame(p);
+      keyless_recent[p].push_back(frame);
+      stats_send(frame);
+    end
+    wait_queues_taken();
+    #(3 * US);
+    start_keyless();
+    #(longint'($urandom_range(0, 700)) * NS);
+    write_register(REG_CONTROL, 32'h1 << CONTROL_ENFORCE_OFF);
+    wait (bypass_a === 1'b1);
+    bypass_at = now_ps();
+    stats_enforcing = 1'b0;
+    stop_keyless();
+    edge_text = place_edge(bypass_at);
+
+    // Count the keyless frames queued behind the held ones when bypass started
+    for (int p = 0; p < 4; p++) begin
+      behind[p] = 0;
+      foreach (keyless_recent[p][i])
+        if (keyless_recent[p][i].started
+            && keyless_recent[p][i].t_in + longint'(8 + keyless_recent[p][i].bytes.size()) * 8 * NS <= bypass_at)
+          behind[p]++;
+    end
+    note($sformatf("bypass at %0d ns with %0d %0d %0d %0d keyless frames in from ports 0 to 3; last frames ended %s before it; held requests released 2 us later",
+                   bypass_at / NS, behind[0], behind[1], behind[2], behind[3], edge_text));
+    #(2 * US);
+    hold_requests(1'b0);
+
+    // Judge every frame before the window closes, because the frames queued behind the held ones
+    // leave more than 2 us after they came in
+    stats_settle();
+    close_loss_window(window, now_ps());
+    stats_snapshot("at the end");
+    bypass_released_readings("at the end");
+    for (int p = 0; p < 4; p++)
+      rises[p] = stat_last[16 * p + 11] - released_before[p];
+    held_count = 2 + longint'(skewed("keyless_held"));
+    if (rises[0] != held_count || rises[1] != held_count || rises[2] != held_count || rises[3] != held_count)
+      fail($sformatf("BYPASS_RELEASED rose by %0d %0d %0d %0d across the held frames, expected %0d on every port",
+                     rises[0], rises[1], rises[2], rises[3], held_count));
+    tx_watching = 1'b0;
+  endtask
+`endif
+
   // Registers test
   typedef struct {
     logic [15:0] address;
@@ -1732,6 +2011,12 @@
   initial begin : bypass_arrivals_process
     while (separate_test != 7) @(separate_test);
     test_bypass_arrivals();
+    separate_done = 1'b1;
+  end
+
+  initial begin : bypass_keyless_process
+    while (separate_test != 8) @(separate_test);
+    test_bypass_keyless();
     separate_done = 1'b1;
   end
 

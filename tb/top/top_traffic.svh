@@ -160,3 +160,43 @@
     #(25 * US);
     final_sweep();
   endtask
+
+  // Frames without a key: 64 bytes of EtherType 0x88CC, or untagged IPv4 runts of 14 to 29 bytes
+  // A runt of 14 or 15 bytes carries part of its frame number in its FCS, so the checker can take
+  // it for a frame queued behind it. Such a runt is lengthened by two bytes when its number would
+  // read as one of the next 256 frames.
+  function automatic bit number_misread(Frame frame);
+    int id;
+    if (frame.bytes.size() < 12 || frame.bytes.size() >= 16)
+      return 1'b0;
+    id = int'({frame.bytes[8], frame.bytes[9], frame.bytes[10], frame.bytes[11]});
+    return id > frame.id && id <= frame.id + 256;
+  endfunction
+
+  function automatic Frame keyless_frame(input int port);
+    Frame frame;
+    logic [31:0] crc;
+    int length;
+    if ($urandom_range(0, 1) == 0) begin
+      frame = make_frame(port, KIND_NON_IP, 0, 64, '{0, 0}, 1'b0, -1);
+
+      // Retype as LLDP and renew the FCS
+      frame.bytes[12] = 8'h88;
+      frame.bytes[13] = 8'hCC;
+      crc = '1;
+      for (int i = 0; i < 60; i++)
+        crc = crc_step(crc, frame.bytes[i]);
+      crc = ~crc;
+      for (int i = 0; i < 4; i++)
+        frame.bytes[60 + i] = crc[8 * i +: 8];
+    end else begin
+      length = $urandom_range(14, 29);
+      frame = make_frame(port, KIND_IPV4, 0, length, '{0, 0}, 1'b0, -1);
+      if (number_misread(frame))
+        frame = make_frame(port, KIND_IPV4, 0, length + 2, '{0, 0}, 1'b0, -1);
+    end
+    if (frame.has_key)
+      fail($sformatf("%s was meant to have no key", frame_text(frame)));
+    frame.gap = 12;
+    return frame;
+  endfunction
