@@ -779,7 +779,6 @@
     tx_watching = 1'b0;
     check_tables(1'b0, "after the statistics run");
   endtask
-`endif
 
   // Frames that arrive in bypass, and frames waiting for their decisions when bypass starts
   task automatic bypass_released_readings(input string when);
@@ -847,7 +846,6 @@
     bypass_released_readings("at the end");
   endtask
 
-`ifndef TOP_TB_NETLIST
   // Frames without a key across ENFORCE_OFF
   // Each port's latest frames are kept, so that every bypass edge can be placed against the end
   // of the last frame that each port received before it.
