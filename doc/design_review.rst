@@ -925,11 +925,15 @@ be written" has no name in the test plan yet.
      - The parser's report of a frame with a key marks the frame's scoreboard slot, and a bypass
        release counts only when the slot, read four cycles later, holds the mark (commit a9a4e76,
        doc/specification.rst, Hold queue and transmitter, doc/interface.rst, Statistics).
-     - * tb/top bypass_keyless (check-top-bypass-keyless): keyless frames and runts under many
-         ENFORCE_OFF phases read 0, held keyed frames still count; fails before the mend
-       * check-port-tx-smoke: keyless and keyed frames at the head as bypass starts
-       * make pnr-seeds after the change: every clock met
-     - open
+     - * tb/top bypass_keyless (check-top-bypass-keyless): keyless frames and runts across 32
+         ENFORCE_OFF phases read 0, held keyed frames still count; fails before the mend with 3 to
+         10 a port (runs/bypass-keyless.md)
+       * check-port-tx-smoke: keyless and keyed frames at the head as bypass starts, and keyed
+         runts released at their key report; fails on a hold queue that ignores the mark
+         (runs/port-tx-key-mark.md)
+       * make pnr-seeds after the change: every clock met (runs/pnr-bypass-keyless.md)
+     - closed by check-top-bypass-keyless on seeds 1 to 3 and check-port-tx-smoke at a9a4e76's
+       RTL, and make pnr-seeds at a9a4e76
    * - I31
      - A drop recorded for a frame queued behind an undecided head is lost when bypass starts. Bypass
        releases a head frame in its first waiting cycle, two cycles before the scoreboard read of
