@@ -39,6 +39,8 @@ module port_rx_tb;
   logic request_ready = 1'b1;
   logic local_valid;
   logic [SEQ_W-1:0] local_seq;
+  logic keyed_valid;
+  logic [SEQ_W-1:0] keyed_seq;
   logic link_up;
   port_rx_stats_t stats;
 
@@ -61,6 +63,8 @@ module port_rx_tb;
     .request_ready(request_ready),
     .local_valid(local_valid),
     .local_seq(local_seq),
+    .keyed_valid(keyed_valid),
+    .keyed_seq(keyed_seq),
     .link_up(link_up),
     .stats(stats)
   );
@@ -288,6 +292,57 @@ module port_rx_tb;
   int frames_lost = 0;
   int writes_in_reset = 0;
 
+  // Key reports, each due two cycles after the bus word that ends its frame's key
+  int edge_now = 0;
+  int key_due_edge [$];
+  logic [SEQ_W-1:0] key_due_seq [$];
+  logic bus_keyed;
+  int key_word_edge = -100;
+  int key_reports = 0;
+  int key_reports_in_reset = 0;
+  int key_to_sequence_min = 1000;
+
+  // Find the last byte of the source field among the bytes seen so far, or -1 while there is no key
+  function automatic int bus_key_end(input int count);
+    int offset;
+    int tags;
+    logic [15:0] ethertype;
+    offset = 12;
+    tags = 0;
+    forever begin
+      if (offset + 1 >= count) return -1;
+      ethertype = {bus_bytes[offset], bus_bytes[offset + 1]};
+      if (ethertype == 16'h8100 || ethertype == 16'h88A8 || ethertype == 16'h9100) begin
+        tags++;
+        if (tags > 2) return -1;
+        offset += 4;
+      end else if (ethertype == 16'h0800 || ethertype == 16'h86DD) begin
+        return offset + 17 < count ? offset + 17 : -1;
+      end else begin
+        return -1;
+      end
+    end
+  endfunction
+
+  // Match the report of this edge against the one due, and keep it off sequence headers
+  task automatic check_key_report;
+    if (key_due_edge.size() != 0 && key_due_edge[0] == edge_now) begin
+      if (keyed_valid !== 1'b1)
+        fail($sformatf("no key report for seq %0d two cycles after the word that ends its key",
+                       key_due_seq[0]));
+      else if (keyed_seq !== key_due_seq[0])
+        fail($sformatf("key report for seq %0d, expected seq %0d", keyed_seq, key_due_seq[0]));
+      void'(key_due_edge.pop_front());
+      void'(key_due_seq.pop_front());
+    end else if (keyed_valid !== 1'b0) begin
+      fail($sformatf("key report for seq %0d with no key ended two cycles before", keyed_seq));
+    end
+    if (keyed_valid === 1'b1) key_reports++;
+    if (keyed_valid === 1'b1 && out_wr === 1'b1 && out_ctrl == CTRL_SEQUENCE)
+      fail($sformatf("key report for seq %0d beside the sequence header of seq %0d", keyed_seq,
+                     out_data[11:0]));
+  endtask
+
   // Reports of completed frames, checked against the request and local-pass records
   logic [EPOCH_W-1:0] done_epoch [FRAMES];
   logic [SEQ_W-1:0] done_seq [FRAMES];
@@ -386,6 +441,11 @@ module port_rx_tb;
       fail($sformatf("frame %0d timestamp %0d outside %0d to %0d", expect_phy[slot], bus_sequence[63:32],
                      first_stamp, bus_sequence_stamp));
 
+    // Compare the key seen on the bus with the one the frame was built with
+    if (!aborted && expect_mode[slot] == MODE_NORMAL && bus_keyed != expect_has_key[slot])
+      fail($sformatf("frame %0d carries a key on the bus %0b, built with %0b", expect_phy[slot], bus_keyed,
+                     expect_has_key[slot]));
+
     // Keep the frame for the request check
     done = done_count % FRAMES;
     done_epoch[done] = bus_sequence[19:16];
@@ -398,6 +458,16 @@ module port_rx_tb;
   endtask
 
   always @(posedge core_clk) begin
+    edge_now++;
+    if (core_rst) begin
+      // A report still due when the reset cuts its frame is lost with the frame
+      if (keyed_valid === 1'b1) key_reports_in_reset++;
+      key_due_edge.delete();
+      key_due_seq.delete();
+    end else begin
+      check_key_report();
+    end
+
     if (core_rst) begin
       if (out_wr === 1'b1) writes_in_reset++;
       bus_state = 0;
@@ -427,7 +497,9 @@ module port_rx_tb;
           bus_byte_count = 0;
           bus_word_count = 0;
           bus_last_seen = 1'b0;
+          bus_keyed = 1'b0;
           bus_state = 2;
+          if (edge_now - key_word_edge < key_to_sequence_min) key_to_sequence_min = edge_now - key_word_edge;
         end
         CTRL_TRAILER: begin
           if (bus_state != 2) fail("trailer out of place");
@@ -435,6 +507,8 @@ module port_rx_tb;
           bus_state = 0;
         end
         default: begin
+          int key_end_before;
+          key_end_before = bus_key_end(bus_byte_count);
           if (bus_state != 2 || bus_last_seen) begin
             fail($sformatf("data word out of place, ctrl %h", out_ctrl));
           end else if (out_ctrl == CTRL_DATA) begin
@@ -452,6 +526,14 @@ module port_rx_tb;
             bus_last_seen = 1'b1;
           end else begin
             fail($sformatf("data ctrl %h is not one-hot", out_ctrl));
+          end
+
+          // Expect the report of a key that ends in this word
+          if (key_end_before < 0 && bus_key_end(bus_byte_count) >= 0) begin
+            key_due_edge.push_back(edge_now + 2);
+            key_due_seq.push_back(bus_sequence[11:0]);
+            key_word_edge = edge_now;
+            bus_keyed = 1'b1;
           end
         end
       endcase
@@ -575,15 +657,18 @@ module port_rx_tb;
     if (request_changes != 0) fail($sformatf("request withdrawn or changed %0d times before taken",
                                              request_changes));
     if (requests_in_bypass != 0) fail($sformatf("%0d requests taken in bypass", requests_in_bypass));
+    if (key_reports_in_reset != 0) fail($sformatf("%0d key reports in reset", key_reports_in_reset));
+    if (key_due_edge.size() != 0) fail($sformatf("%0d key reports still due", key_due_edge.size()));
     if (phy.timing_errors != 0) fail("PHY model timing error");
     writes_in_reset = 0;
     reports_in_reset = 0;
     request_changes = 0;
     requests_in_bypass = 0;
+    key_reports_in_reset = 0;
     if (test_errors == 0) begin
       tests_passed++;
-      $display("  pass %s (%0d frames checked, %0d aborted, %0d lost)", test_name, frames_checked,
-               frames_aborted, frames_lost);
+      $display("  pass %s (%0d frames checked, %0d aborted, %0d lost, %0d key reports)", test_name,
+               frames_checked, frames_aborted, frames_lost, key_reports);
     end else begin
       tests_failed++;
       $display("  FAIL %s with %0d errors", test_name, test_errors);
@@ -591,6 +676,7 @@ module port_rx_tb;
     frames_checked = 0;
     frames_aborted = 0;
     frames_lost = 0;
+    key_reports = 0;
   endtask
 
   // Release the two halves of a port reset on their own clocks
@@ -633,7 +719,7 @@ module port_rx_tb;
     test_begin("power_up_epoch");
     repeat (5) @(posedge core_clk);
     if (epoch !== '0) fail($sformatf("epoch %0d at power-up, expected 0", epoch));
-    if (out_wr !== 1'b0 || request_valid !== 1'b0 || local_valid !== 1'b0)
+    if (out_wr !== 1'b0 || request_valid !== 1'b0 || local_valid !== 1'b0 || keyed_valid !== 1'b0)
       fail("outputs active in reset");
     release_resets(1'b1);
     repeat (4) @(posedge core_clk);
@@ -820,6 +906,23 @@ module port_rx_tb;
     for (int n = 0; n < 30; n++) send_ip(64, n % 3, n[0], 1'b0, 12);
     for (int n = 0; n < 2000; n++) @(posedge core_clk) request_ready <= (random32() % 8) == 0;
     request_ready <= 1'b1;
+    test_end();
+
+    // Short frames whose key ends in their last word, held back and then sent back to back, so
+    // that a sequence header follows a key word as closely as the bus allows
+    test_begin("key_report_backlog");
+    rdy_mode = 3;
+    key_to_sequence_min = 1000;
+    for (int n = 0; n < 12; n++)
+      if (n % 4 == 3) send_ip(n % 8 == 3 ? 29 : 24, 0, 1'b0, 1'b0, 8);
+      else send_ip(30 + 4 * (n % 3), n % 3, n[1], 1'b0, 8);
+    phy.wait_sent();
+    repeat (20) @(posedge core_clk);
+    rdy_mode = 0;
+    wait_quiet();
+    $display("  %0d cycles at least from a key word to the next sequence header", key_to_sequence_min);
+    if (key_to_sequence_min > 3)
+      fail($sformatf("no sequence header came closer than %0d cycles after a key word", key_to_sequence_min));
     test_end();
 
     // Keyed frames pass locally in bypass

@@ -45,6 +45,8 @@ module port_rx_stats_tb;
   lookup_request_t request;
   logic local_valid;
   logic [SEQ_W-1:0] local_seq;
+  logic keyed_valid;
+  logic [SEQ_W-1:0] keyed_seq;
   logic link_up;
   logic [EPOCH_W-1:0] epoch;
   port_rx_stats_t rx_stats;
@@ -69,6 +71,8 @@ module port_rx_stats_tb;
     .request_ready(1'b1),
     .local_valid(local_valid),
     .local_seq(local_seq),
+    .keyed_valid(keyed_valid),
+    .keyed_seq(keyed_seq),
     .link_up(link_up),
     .stats(rx_stats)
   );
