@@ -31,6 +31,8 @@ module port_rx_smoke_tb;
   logic request_ready = 1'b1;
   logic local_valid;
   logic [SEQ_W-1:0] local_seq;
+  logic keyed_valid;
+  logic [SEQ_W-1:0] keyed_seq;
   logic link_up;
   port_rx_stats_t stats;
 
@@ -38,12 +40,13 @@ module port_rx_smoke_tb;
 
   always @(posedge core_clk) timestamp <= timestamp + 1'b1;
 
-  // Push back on the bus one cycle in four, or hold it off entirely
+  // Push back on the bus one cycle in four, or hold it off entirely, or neither
   int rdy_phase = 0;
   logic hold_off = 1'b0;
+  logic steady = 1'b0;
   always @(posedge core_clk) begin
     rdy_phase <= rdy_phase + 1;
-    out_rdy <= (rdy_phase % 4) != 3 && !hold_off;
+    out_rdy <= ((rdy_phase % 4) != 3 || steady) && !hold_off;
   end
 
   int errors = 0;
@@ -62,6 +65,7 @@ module port_rx_smoke_tb;
   logic expected_has_key [$];
   logic [KEY_W-1:0] expected_key [$];
   logic [SEQ_W-1:0] expected_seq [$];
+  logic expected_key_report [$];
   int frames_sent = 0;
 
   // In loose mode only the frame structure is checked
@@ -130,6 +134,7 @@ module port_rx_smoke_tb;
     end
     expected_words.push_back({CTRL_TRAILER, 27'h0, status, 16'(words), 16'(bus_length)});
     expected_has_key.push_back(has_key);
+    expected_key_report.push_back(has_key);
     expected_key.push_back(key);
     expected_seq.push_back(12'(frames_sent));
     frames_sent++;
@@ -218,6 +223,104 @@ module port_rx_smoke_tb;
           last_marked = out_ctrl != CTRL_DATA;
         end
       endcase
+    end
+  end
+
+  // Check key reports: one per frame with a key, two cycles after the bus word that ends the
+  // key, carrying the frame's sequence number, and never beside a sequence header
+  int edge_now = 0;
+  int key_due_edge [$];
+  logic [SEQ_W-1:0] key_due_seq [$];
+  logic [7:0] key_bytes [0:63];
+  int key_byte_count = 0;
+  logic [SEQ_W-1:0] key_frame_seq = '0;
+  logic key_frame_keyed = 1'b0;
+  int key_word_edge = -100;
+  int key_to_sequence_min = 1000;
+  int key_reports = 0;
+
+  // Find the last byte of the source field among the bytes seen so far, or -1 while there is no key
+  function automatic int bus_key_end(input int count);
+    int offset;
+    int tags;
+    logic [15:0] ethertype;
+    offset = 12;
+    tags = 0;
+    forever begin
+      if (offset + 1 >= count) return -1;
+      ethertype = {key_bytes[offset], key_bytes[offset + 1]};
+      if (ethertype == 16'h8100 || ethertype == 16'h88A8 || ethertype == 16'h9100) begin
+        tags++;
+        if (tags > 2) return -1;
+        offset += 4;
+      end else if (ethertype == 16'h0800 || ethertype == 16'h86DD) begin
+        return offset + 17 < count ? offset + 17 : -1;
+      end else begin
+        return -1;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    edge_now++;
+    if (core_rst) begin
+      // The reset is high from time zero, so the parser's flops are unknown until the first edge
+      if (keyed_valid === 1'b1) fail("key report in reset");
+      key_due_edge.delete();
+      key_due_seq.delete();
+    end else begin
+      // Match this edge's report against the one due
+      if (key_due_edge.size() != 0 && key_due_edge[0] == edge_now) begin
+        if (keyed_valid !== 1'b1)
+          fail($sformatf("no key report for frame %0d two cycles after the word that ends its key",
+                         key_due_seq[0]));
+        else if (keyed_seq !== key_due_seq[0])
+          fail($sformatf("key report for frame %0d, expected frame %0d", keyed_seq, key_due_seq[0]));
+        void'(key_due_edge.pop_front());
+        void'(key_due_seq.pop_front());
+      end else if (keyed_valid !== 1'b0) begin
+        fail($sformatf("key report for frame %0d with no key ended two cycles before", keyed_seq));
+      end
+      if (keyed_valid === 1'b1) begin
+        key_reports++;
+        $display("  frame %0d: key report", keyed_seq);
+      end
+      if (keyed_valid === 1'b1 && out_wr && out_ctrl == CTRL_SEQUENCE)
+        fail($sformatf("key report for frame %0d beside a sequence header", keyed_seq));
+
+      // Follow the frame on the bus and note the word that ends its key
+      if (out_wr) begin
+        case (out_ctrl)
+          CTRL_METADATA: ;
+          CTRL_SEQUENCE: begin
+            key_frame_seq = out_data[SEQ_W-1:0];
+            key_frame_keyed = 1'b0;
+            key_byte_count = 0;
+            if (edge_now - key_word_edge < key_to_sequence_min) key_to_sequence_min = edge_now - key_word_edge;
+          end
+          CTRL_TRAILER: begin
+            if (!loose && expected_key_report.size() != 0
+                && expected_key_report.pop_front() != key_frame_keyed)
+              fail($sformatf("frame %0d carries a key on the bus %0b, built otherwise", key_frame_seq,
+                             key_frame_keyed));
+          end
+          default: begin
+            int key_end_before;
+            key_end_before = bus_key_end(key_byte_count);
+            for (int lane = 0; lane < 8; lane++) begin
+              if (key_byte_count < 64) key_bytes[key_byte_count] = out_data[63 - 8 * lane -: 8];
+              key_byte_count++;
+              if (out_ctrl[7 - lane]) break;
+            end
+            if (key_end_before < 0 && bus_key_end(key_byte_count) >= 0) begin
+              key_due_edge.push_back(edge_now + 2);
+              key_due_seq.push_back(key_frame_seq);
+              key_word_edge = edge_now;
+              key_frame_keyed = 1'b1;
+            end
+          end
+        endcase
+      end
     end
   end
 
@@ -447,7 +550,33 @@ module port_rx_smoke_tb;
     if (expected_seq.size() != 0) fail($sformatf("%0d key reports missing", expected_seq.size()));
     if (!link_up) fail("link_up low after the receive reset");
 
-    $display("port_rx smoke: %0d bus words, %0d reports, %0d errors", words_seen, reports_seen, errors);
+    $display("port_rx smoke: three runts with their key in the last word, held and then sent together");
+    hold_off = 1'b1;
+    steady = 1'b1;
+    key_to_sequence_min = 1000;
+    for (int tags = 0; tags < 3; tags++) begin
+      start_frame(26 + 4 * tags);
+      if (tags > 0) put16(12, 16'h8100);
+      if (tags > 1) put16(16, 16'h88A8);
+      put16(12 + 4 * tags, 16'h0800);
+      finish_frame(1'b1, '0, 1'b0);
+      expected_key[expected_key.size() - 1] = {1'b0, 32'h0, frame[26 + 4 * tags], frame[27 + 4 * tags],
+                                               frame[28 + 4 * tags], frame[29 + 4 * tags]};
+      send_frame();
+    end
+    rgmii_idle(20);
+    hold_off = 1'b0;
+    wait_quiet();
+    steady = 1'b0;
+    $display("  %0d cycles at least from a key word to the next sequence header", key_to_sequence_min);
+    if (key_to_sequence_min > 3)
+      fail($sformatf("no sequence header came closer than %0d cycles after a key word", key_to_sequence_min));
+    if (expected_words.size() != 0) fail($sformatf("%0d bus words missing", expected_words.size()));
+    if (expected_seq.size() != 0) fail($sformatf("%0d key reports missing", expected_seq.size()));
+    if (key_due_edge.size() != 0) fail($sformatf("%0d key reports still due", key_due_edge.size()));
+
+    $display("port_rx smoke: %0d bus words, %0d reports, %0d key reports, %0d errors", words_seen, reports_seen,
+             key_reports, errors);
     if (errors == 0) $display("PASS port_rx_smoke");
     else $display("FAIL port_rx_smoke");
     $finish;
