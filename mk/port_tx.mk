@@ -95,3 +95,18 @@ check-mac-tx-equivalence:
 			echo "exit status $$?"; } 2>&1 | grep -v "finish called" | tee $$log; \
 		grep -q "^exit status 0$$" $$log && grep -q "^PASS mac_tx_equivalence seed $$seed$$" $$log || status=1; \
 	done; exit $$status
+
+# Release a frame by bypass while the frame behind it holds a drop decision, outside CI.
+# This fails on the present hold queue, which forwards the second frame.
+.PHONY: port-tx-drop-in-bypass
+port-tx-drop-in-bypass:
+	@mkdir -p $(PORT_TX_BUILD)
+	rm -f $(PORT_TX_BUILD)/drop-in-bypass.vvp $(PORT_TX_BUILD)/drop-in-bypass.log
+	iverilog -g2012 -s port_tx_smoke_tb -o $(PORT_TX_BUILD)/drop-in-bypass.vvp $(PORT_TX_ALL) \
+		tb/port_tx_smoke/port_tx_smoke_tb.sv 2>&1 | { grep -v "sorry: constant selects" || true; }
+	@test -s $(PORT_TX_BUILD)/drop-in-bypass.vvp || { echo "port_tx_smoke_tb did not build"; exit 1; }
+	@{ timeout 300 vvp -n $(PORT_TX_BUILD)/drop-in-bypass.vvp +case=drop_in_bypass; echo "exit status $$?"; } 2>&1 \
+		| tee $(PORT_TX_BUILD)/drop-in-bypass.log
+	@grep -q "^exit status 0$$" $(PORT_TX_BUILD)/drop-in-bypass.log
+	@! grep -q "FAIL" $(PORT_TX_BUILD)/drop-in-bypass.log
+	@grep -q "^PASS port_tx_smoke case drop_in_bypass$$" $(PORT_TX_BUILD)/drop-in-bypass.log

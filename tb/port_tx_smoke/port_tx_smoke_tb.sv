@@ -422,6 +422,150 @@ module port_tx_smoke_tb;
     end
   endtask
 
+  // Decisions taken by the queue, the first edge of each bypass, the frames that the queue
+  // forwards, and the scoreboard slot of a watched frame when it first waits at the head
+  localparam int SLOTS = 1 << (LEVEL_W - 3);
+
+  int decisions_taken = 0;
+  int decision_edge = -1;
+  logic bypass_last = 1'b0;
+  int bypass_edge = -1;
+  int forwarded[$];
+  int watch_seq = -1;
+  logic [1:0] watch_slot = 2'bxx;
+  logic watch_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (decision_valid && decision_ready) begin
+      decisions_taken <= decisions_taken + 1;
+      decision_edge <= edge_count;
+    end
+    bypass_last <= bypass;
+    if (bypass && !bypass_last) bypass_edge <= edge_count;
+    if (dut.queue.out_wr === 1'b1 && dut.queue.out_ctrl == CTRL_SEQUENCE)
+      forwarded.push_back(int'(dut.queue.out_data[SEQ_W-1:0]));
+    if (!watch_seen && dut.queue.waiting === 1'b1 && int'(dut.queue.head_seq) == watch_seq) begin
+      watch_seen <= 1'b1;
+      watch_slot <= dut.queue.scoreboard[watch_seq % SLOTS];
+    end
+  end
+
+  function automatic logic was_forwarded(input int seq);
+    foreach (forwarded[i]) if (forwarded[i] == seq) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Frame A (90 bytes, with a key) waits at the head with no decision, and frame B queues
+  // behind it. B gets its decision or local pass, either once it is complete or while it still
+  // arrives, and bypass starts gap cycles after the queue takes that decision. A leaves by
+  // bypass and counts in BYPASS_RELEASED. A drop for B must hold, so B is not forwarded and
+  // counts in DROPPED. A pass for B lets it leave without counting anywhere.
+  localparam int B_DROP = 0;
+  localparam int B_REMOTE_PASS = 1;
+  localparam int B_LOCAL_PASS = 2;
+
+  int bypass_cases_failed = 0;
+
+  task automatic drop_in_bypass(input int seq, input int kind, input int b_length, input logic early,
+                                input int gap);
+    int errors_before;
+    int dropped_before;
+    int bypassed_before;
+    int late_before;
+    int taken_before;
+    string kind_name;
+    string when_name;
+    if (kind == B_DROP) kind_name = "drop";
+    else if (kind == B_REMOTE_PASS) kind_name = "lookup pass";
+    else kind_name = "local pass";
+    when_name = early ? "while it arrives" : "once complete";
+    $display("port_tx_smoke: seq %0d held, seq %0d (%0d bytes) gets a %s %s, bypass %0d cycles later",
+             seq, seq + 1, b_length, kind_name, when_name, gap);
+    errors_before = errors;
+    dropped_before = stats.dropped;
+    bypassed_before = stats.bypassed;
+    late_before = stats.late;
+    forwarded.delete();
+    watch_seq = seq + 1;
+    watch_seen = 1'b0;
+    expect_frame(seq, 90, -1);
+    if (kind != B_DROP) expect_frame(seq + 1, b_length, -1);
+    fork
+      begin
+        send_frame(seq, 90, '0, KEY_IPV4);
+        send_frame(seq + 1, b_length, '0, kind == B_LOCAL_PASS ? NO_KEY : KEY_IPV4);
+      end
+      begin
+        after_word(seq + 1, early ? 6 : (b_length + 7) / 8 + 1);
+        if (kind == B_LOCAL_PASS) begin
+          local_pass(seq + 1);
+        end else begin
+          taken_before = decisions_taken;
+          remote(seq + 1, epoch, kind == B_DROP);
+          wait (decisions_taken != taken_before);
+          @(negedge core_clk);
+        end
+        repeat (gap - 1) @(negedge core_clk);
+        bypass = 1'b1;
+      end
+    join
+    repeat (400) @(posedge core_clk);
+
+    // Check the setup, then the outcome
+    if (bypass_edge - (kind == B_LOCAL_PASS ? local_edge : decision_edge) != gap)
+      fail($sformatf("seq %0d: bypass came %0d cycles after the decision, meant %0d", seq + 1,
+                     bypass_edge - (kind == B_LOCAL_PASS ? local_edge : decision_edge), gap));
+    if (!watch_seen) fail($sformatf("seq %0d never waited at the head", seq + 1));
+    else if (watch_slot !== (kind == B_DROP ? 2'b11 : 2'b10))
+      fail($sformatf("seq %0d: its slot held %b when it reached the head", seq + 1, watch_slot));
+    if (!was_forwarded(seq)) fail($sformatf("seq %0d was not forwarded", seq));
+    if (kind == B_DROP && was_forwarded(seq + 1))
+      fail($sformatf("seq %0d was forwarded in bypass although its decision was drop", seq + 1));
+    if (kind != B_DROP && !was_forwarded(seq + 1)) fail($sformatf("seq %0d was not forwarded", seq + 1));
+    check_count("dropped", stats.dropped, dropped_before + (kind == B_DROP ? 1 : 0));
+    check_count("bypassed", stats.bypassed, bypassed_before + 1);
+    check_count("late", stats.late, late_before);
+    $display("port_tx_smoke: seq %0d slot %b at the head, forwarded %0b; seq %0d: %s", seq + 1, watch_slot,
+             was_forwarded(seq + 1), seq + 1, errors == errors_before ? "pass" : "FAIL");
+    if (errors != errors_before) bypass_cases_failed++;
+    set_bypass(1'b0);
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // Run the case named by +case= and finish
+  task automatic run_case(input string name);
+    $display("port_tx_smoke: case %s, reset", name);
+    repeat (10) @(posedge core_clk);
+    core_rst <= 1'b0;
+    tx_stream_rst <= 1'b0;
+    repeat (10) @(posedge core_clk);
+    if (name == "drop_in_bypass") begin
+      // A and a long B together pass the gap watermark
+      min_gap = 8;
+      drop_in_bypass(16, B_DROP, 90, 1'b0, 3);
+      drop_in_bypass(18, B_DROP, 90, 1'b0, 4);
+      drop_in_bypass(20, B_DROP, 90, 1'b0, 8);
+      drop_in_bypass(22, B_DROP, 90, 1'b0, 40);
+      drop_in_bypass(24, B_DROP, 90, 1'b0, 300);
+      drop_in_bypass(26, B_DROP, 200, 1'b1, 3);
+      drop_in_bypass(28, B_DROP, 200, 1'b1, 10);
+      drop_in_bypass(30, B_LOCAL_PASS, 90, 1'b0, 3);
+      drop_in_bypass(32, B_LOCAL_PASS, 90, 1'b0, 40);
+      drop_in_bypass(34, B_LOCAL_PASS, 200, 1'b1, 3);
+      drop_in_bypass(36, B_REMOTE_PASS, 90, 1'b0, 8);
+    end else begin
+      fail($sformatf("unknown case %s", name));
+    end
+    if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
+    if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
+    $display("port_tx_smoke: case %s, %0d of its runs failed", name, bypass_cases_failed);
+    if (errors == 0) $display("PASS port_tx_smoke case %s", name);
+    else $display("FAIL port_tx_smoke case %s: %0d errors", name, errors);
+    $finish;
+  endtask
+
+  string case_name;
+
   int long_offsets[9] = '{-1, 0, 1, 2, 3, 4, 5, 6, 12};
   int runt_offsets[3] = '{0, 3, 12};
   int case_seq;
@@ -430,6 +574,7 @@ module port_tx_smoke_tb;
   int sent_before;
 
   initial begin
+    if ($value$plusargs("case=%s", case_name)) run_case(case_name);
     $display("port_tx_smoke: reset");
     repeat (10) @(posedge core_clk);
     core_rst <= 1'b0;
