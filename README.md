@@ -308,3 +308,8 @@ state, and rows stay open until their test passes.
    (Statistics) states, a keyed frame whose request was still in key hashing when bypass started
    counts only if bypass releases it before its local pass arrives, and a release less than six
    core cycles before a reset of the frame's source port is not counted.
+23. **unit-verilator and request_held.** `make unit-verilator`, outside CI, fails one test of the
+   port_rx unit bench, request_held, with a frame given two requests, while Icarus passes it. The
+   bench drives request_ready with a non-blocking assignment at the clock edge, which Verilator
+   orders against key hashing differently, and a copy that drove it a picosecond after the edge
+   passed 18 of 18 (runs/port-rx-key-report.md). The bench was not changed.
