@@ -1147,9 +1147,9 @@ The following rules settle the cases that the table below leaves open:
   arrives in bypass when bypass is on as its first word enters the hold queue, and it is not
   counted even if bypass ends and starts again before it leaves. A frame whose key had been read
   but whose request had not yet entered the request FIFO when bypass started is passed locally,
-  and it counts only if bypass releases it before that local pass reaches the hold queue. A frame
-  that bypass releases less than six core cycles (48 ns) before a reset of its source port begins
-  is not counted.
+  and it may count, when bypass releases it before that local pass arrives. A frame that bypass
+  releases less than six core cycles (48 ns) before a reset of its source port begins is not
+  counted.
 * A frame for port p that reaches the head of its queue while port p is down is discarded at once
   and counted in TX_DISCARDED. The decision of its lookup arrives after that and counts in
   LATE_DECISIONS.

@@ -306,7 +306,7 @@ state, and rows stay open until their test passes.
    would be overwritten by it. Nothing but that fixed timing and the order of key hashing keeps
    either from happening, and the hold queue's simulation checks flag both. As doc/interface.rst
    (Statistics) states, a keyed frame whose request was still in key hashing when bypass started
-   counts only if bypass releases it before its local pass arrives, and a release less than six
+   may count, and a release less than six
    core cycles before a reset of the frame's source port is not counted.
 23. **unit-verilator and request_held.** `make unit-verilator`, outside CI, fails one test of the
    port_rx unit bench, request_held, with a frame given two requests, while Icarus passes it. The
