@@ -213,3 +213,10 @@ were not repeated on a machine like the earlier one.
 shared tasks, with the frames and expectations unchanged. A fresh clone ran through `.ci/run`
 with an empty HOME and passed all 54 checks in 12 min 28 s (748 s), the planted-fault check taking
 747 s against 506 s in the trial of 3014f90 on the same machine.
+
+## Clean clone of 0d566d5
+
+0d566d5 has the key mark of the hold queue, its port_tx and port_rx bench changes and the new
+check-top-bypass-keyless. A fresh clone ran through `.ci/run` with an empty HOME and passed all
+55 checks in 11 min 7 s (667 s), check-top-bypass-keyless among them in 43 s, and the planted-fault
+check in 666 s. The commits after it change only the README, doc/interface.rst and this record.
