@@ -45,7 +45,7 @@ CHECKS += port-rx-smoke
 .PHONY: check-port-rx-smoke
 check-port-rx-smoke:
 	@mkdir -p $(PORT_RX_BUILD)
-	iverilog -g2012 -s port_rx_smoke_tb -o $(PORT_RX_BUILD)/smoke.vvp $(PORT_RX_ALL) \
+	iverilog -g2012 -Itb/common -s port_rx_smoke_tb -o $(PORT_RX_BUILD)/smoke.vvp $(PORT_RX_ALL) \
 		tb/port_rx_smoke/port_rx_smoke_tb.sv
 	timeout 300 vvp -n $(PORT_RX_BUILD)/smoke.vvp | tee $(PORT_RX_BUILD)/smoke.log
 	@! grep -q "FAIL" $(PORT_RX_BUILD)/smoke.log

@@ -28,7 +28,7 @@ UNIT_PORT_RX_SRC := $(UNIT_PKG_SRC) rtl/port/port_pkg.sv rtl/common/sync_bits.sv
 CHECKS += unit-port-rx
 .PHONY: check-unit-port-rx
 check-unit-port-rx:
-	$(call unit_icarus,$(UNIT_BUILD)/port_rx,port_rx_tb,$(UNIT_PORT_RX_SRC),)
+	$(call unit_icarus,$(UNIT_BUILD)/port_rx,port_rx_tb,$(UNIT_PORT_RX_SRC),-Itb/common)
 
 # Port transmit stream
 UNIT_PORT_TX_SRC := $(UNIT_PKG_SRC) rtl/common/sync_bits.sv rtl/io/ddr_out.sv rtl/port/port_tx_pkg.sv \
@@ -72,7 +72,7 @@ $(UNIT_SRAM_RUNS) $(UNIT_SRAM_BAD_RUNS): unit-sram-ctrl-%:
 		$(addprefix -Psram_ctrl_tb.,$(join BANK= FORWARD_PHASE_PS= FLIGHT_PS= SLOW_CORNER=,$(UNIT_SRAM_RUN_$*))))
 
 # Lint the testbenches and the PHY model with the units they drive, outside CI
-UNIT_VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wno-TIMESCALEMOD
+UNIT_VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wno-TIMESCALEMOD -Itb/common
 .PHONY: lint-unit
 lint-unit:
 	verilator --lint-only -Wall $(UNIT_VERILATOR_FLAGS) --top-module port_rx_tb tb/unit/unit.vlt rtl/port/port_rx.vlt \

@@ -229,37 +229,12 @@ module port_rx_smoke_tb;
   // Check key reports: one per frame with a key, two cycles after the bus word that ends the
   // key, carrying the frame's sequence number, and never beside a sequence header
   int edge_now = 0;
-  int key_due_edge [$];
-  logic [SEQ_W-1:0] key_due_seq [$];
-  logic [7:0] key_bytes [0:63];
+  logic [7:0] bus_bytes [0:63];
   int key_byte_count = 0;
   logic [SEQ_W-1:0] key_frame_seq = '0;
   logic key_frame_keyed = 1'b0;
-  int key_word_edge = -100;
-  int key_to_sequence_min = 1000;
-  int key_reports = 0;
 
-  // Find the last byte of the source field among the bytes seen so far, or -1 while there is no key
-  function automatic int bus_key_end(input int count);
-    int offset;
-    int tags;
-    logic [15:0] ethertype;
-    offset = 12;
-    tags = 0;
-    forever begin
-      if (offset + 1 >= count) return -1;
-      ethertype = {key_bytes[offset], key_bytes[offset + 1]};
-      if (ethertype == 16'h8100 || ethertype == 16'h88A8 || ethertype == 16'h9100) begin
-        tags++;
-        if (tags > 2) return -1;
-        offset += 4;
-      end else if (ethertype == 16'h0800 || ethertype == 16'h86DD) begin
-        return offset + 17 < count ? offset + 17 : -1;
-      end else begin
-        return -1;
-      end
-    end
-  endfunction
+  `include "key_report_check.svh"
 
   always @(posedge core_clk) begin
     edge_now++;
@@ -269,24 +244,8 @@ module port_rx_smoke_tb;
       key_due_edge.delete();
       key_due_seq.delete();
     end else begin
-      // Match this edge's report against the one due
-      if (key_due_edge.size() != 0 && key_due_edge[0] == edge_now) begin
-        if (keyed_valid !== 1'b1)
-          fail($sformatf("no key report for frame %0d two cycles after the word that ends its key",
-                         key_due_seq[0]));
-        else if (keyed_seq !== key_due_seq[0])
-          fail($sformatf("key report for frame %0d, expected frame %0d", keyed_seq, key_due_seq[0]));
-        void'(key_due_edge.pop_front());
-        void'(key_due_seq.pop_front());
-      end else if (keyed_valid !== 1'b0) begin
-        fail($sformatf("key report for frame %0d with no key ended two cycles before", keyed_seq));
-      end
-      if (keyed_valid === 1'b1) begin
-        key_reports++;
-        $display("  frame %0d: key report", keyed_seq);
-      end
-      if (keyed_valid === 1'b1 && out_wr && out_ctrl == CTRL_SEQUENCE)
-        fail($sformatf("key report for frame %0d beside a sequence header", keyed_seq));
+      check_key_report();
+      if (keyed_valid === 1'b1) $display("  frame %0d: key report", keyed_seq);
 
       // Follow the frame on the bus and note the word that ends its key
       if (out_wr) begin
@@ -308,7 +267,7 @@ module port_rx_smoke_tb;
             int key_end_before;
             key_end_before = bus_key_end(key_byte_count);
             for (int lane = 0; lane < 8; lane++) begin
-              if (key_byte_count < 64) key_bytes[key_byte_count] = out_data[63 - 8 * lane -: 8];
+              if (key_byte_count < 64) bus_bytes[key_byte_count] = out_data[63 - 8 * lane -: 8];
               key_byte_count++;
               if (out_ctrl[7 - lane]) break;
             end
