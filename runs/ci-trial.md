@@ -220,3 +220,9 @@ with an empty HOME and passed all 54 checks in 12 min 28 s (748 s), the planted-
 check-top-bypass-keyless. A fresh clone ran through `.ci/run` with an empty HOME and passed all
 55 checks in 11 min 7 s (667 s), check-top-bypass-keyless among them in 43 s, and the planted-fault
 check in 666 s. The commits after it change only the README, doc/interface.rst and this record.
+
+## Clean clone of 942c479
+
+942c479 moves the key report check of the two port_rx benches into one include. A fresh clone
+ran through `.ci/run` with an empty HOME and passed all 55 checks in 11 min 33 s (693 s), the
+planted-fault check taking 692 s.
