@@ -276,14 +276,17 @@ module hold_queue
   logic remote_late;
   logic local_used;
   logic remote_used;
+  logic remote_match;
 
   // A sequence number is outstanding while its distance below the newest one is less
   // than the count of frames not yet released. The distance is registered a cycle after
   // the decision, against the value newest_seq takes in the next cycle, and the compare
   // is registered once more, so a decision is checked two cycles after it is taken.
-  // The compare is then a cycle old, so a decision may still be taken for the frame
+  // The compare is then a cycle old, so a local decision may still be taken for the frame
   // released in the cycle before. That slot is dead and is cleared again when it is
-  // next allocated, because at most SLOTS - 2 frames are ever outstanding.
+  // next allocated, because at most SLOTS - 2 frames are ever outstanding. A lookup decision
+  // for the head frame is taken out of the window in the cycle of its release, so that one
+  // that did not release the frame is counted late.
   assign newest_next = sequence_write ? in_data[SEQ_W-1:0] : newest_seq;
   assign local_ok = local_checked && local_window && !local_used;
   assign local_stale = local_checked && !local_window && !local_used;
@@ -404,7 +407,7 @@ module hold_queue
         remote_checked <= remote_counted;
       end
       remote_distance <= newest_next - remote.seq;
-      remote_window <= SEQ_W'(outstanding) > remote_distance;
+      remote_window <= SEQ_W'(outstanding) > remote_distance && !(release_frame && remote_match);
       remote_epoch_ok <= remote.epoch == epoch;
 
       // Keep the pending lookup decision with bypass already applied
@@ -536,7 +539,9 @@ module hold_queue
   // Release state
   // The metadata word waits as the current word and the sequence header at the head of
   // the stage, so both still go out in front of the frame. A decision for the head frame
-  // releases it at once, without waiting for the scoreboard. The state is one-hot.
+  // releases it at once, without waiting for the scoreboard. Bypass and the timeout release
+  // the head only with its own slot read in hand, so a drop recorded there holds. The state
+  // is one-hot.
   logic finding;
   logic waiting;
   logic sending;
@@ -546,6 +551,7 @@ module hold_queue
   logic [STAMP_W-1:0] head_stamp;
   logic head_bypass;
   logic bypassed;
+  logic bypassed_next;
   logic first_word;
   logic first_kept;
   logic open_next;
@@ -559,9 +565,8 @@ module hold_queue
   logic read_ok;
   logic decided_ok;
   logic [1:0] decision_bits;
-  logic timed_out;
+  logic fail_open;
   logic local_match;
-  logic remote_match;
   logic head_settled;
   logic pass_decided;
   logic drop_decided;
@@ -573,7 +578,8 @@ module hold_queue
 
   // Decide the head frame from flops: a term for each source of a decision, then drop and
   // go, then the release. local_counted is only ever set while local_pending is, so the
-  // local term leaves it out.
+  // local term leaves it out. fail_open holds bypass and the timeout in one flop, read only
+  // with the slot, so that a release without a decision needs no term of its own.
   // Keep each term as its own net. This is a workaround: with the terms folded together by
   // synthesis, the static placer did not get through strict legalisation of the whole
   // design on seeds 1 and 3 (runs/pnr-hold-queue.md).
@@ -590,12 +596,13 @@ module hold_queue
   assign remote_drop = remote_live && !remote_used && remote_match && remote.drop;
   assign remote_pass = remote_live && !remote_used && remote_match && !remote.drop;
   assign scoreboard_drop = decided_ok && decision_bits[1] && decision_bits[0];
-  assign scoreboard_go = decided_ok && (decision_bits[1] ? !decision_bits[0] : timed_out);
+  assign scoreboard_go = decided_ok && (decision_bits[1] ? !decision_bits[0] : fail_open);
   assign drop_any = tx_down || scoreboard_drop || remote_drop;
-  assign go_any = scoreboard_go || local_head || bypassed || remote_pass;
+  assign go_any = scoreboard_go || local_head || remote_pass;
   assign release_frame = waiting && (drop_any || head_ready && go_any);
 
-  // A recorded drop holds in bypass too; every other frame fails open
+  // A recorded drop holds in bypass too, because the slot is read before bypass releases;
+  // every other frame fails open
   assign drop_decided = scoreboard_drop || remote_drop;
   assign pass_decided = decided_ok && decision_bits[1] && !decision_bits[0] || remote_pass || local_head;
 
@@ -604,6 +611,7 @@ module hold_queue
   assign to_wait = meta_ready && next_valid && next.seq_header;
   assign malformed = meta_ready && next_valid && !next.seq_header;
   assign frame_end = frame_next || take && word_trailer;
+  assign bypassed_next = bypass || (finding ? word[0] : head_bypass);
   assign head_pass = release_frame || malformed;
 
   // Take the word: skip to the metadata word, pass or drop a released frame. What each
@@ -654,7 +662,7 @@ module hold_queue
       read_ok <= 1'b0;
       decided_ok <= 1'b0;
       decision_bits <= '0;
-      timed_out <= 1'b0;
+      fail_open <= 1'b0;
     end else begin
       finding <= finding_next;
       waiting <= waiting && !release_frame || to_wait;
@@ -675,7 +683,7 @@ module hold_queue
         head_stamp <= word[47:32];
         head_bypass <= word[0];
       end
-      bypassed <= bypass || (finding ? word[0] : head_bypass);
+      bypassed <= bypassed_next;
       local_used <= release_frame && local_head && !local_write && !local_stale;
 
       // Match a local decision against the head a cycle after either was loaded, and a
@@ -690,7 +698,7 @@ module hold_queue
       read_ok <= waiting && !(scoreboard_write_q && scoreboard_index_q == head_slot);
       decided_ok <= read_ok && waiting;
       decision_bits <= scoreboard_q;
-      timed_out <= now - head_stamp >= STAMP_W'(TIMEOUT_CYCLES);
+      fail_open <= now - head_stamp >= STAMP_W'(TIMEOUT_CYCLES) || bypassed_next;
     end
   end
 
@@ -810,17 +818,22 @@ module hold_queue
   initial reset_seen = 1'b0;
   always @(posedge stream_rst) reset_seen <= 1'b1;
 
-  // Keep the head's sequence number of the last cycles, the frame of the key mark, and which
-  // slots hold a decision
+  // Keep the head's sequence number of the last cycles, the frame of the key mark, which
+  // slots hold a decision, which hold a drop and which belong to a frame already released
   logic [SEQ_W-1:0] head_history [4];
   logic [SEQ_W-1:0] marked_seq;
   bit decided_shadow [SLOTS];
+  bit drop_shadow [SLOTS];
+  bit released_shadow [SLOTS];
 
   always @(posedge core_clk) begin
     head_history[0] <= head_seq;
     marked_seq <= keyed_seq;
     for (int i = 1; i < 4; i++) head_history[i] <= head_history[i - 1];
     if (scoreboard_write_q) decided_shadow[scoreboard_index_q] <= scoreboard_value_q[1];
+    if (scoreboard_write_q) drop_shadow[scoreboard_index_q] <= scoreboard_value_q == 2'b11;
+    if (release_frame) released_shadow[head_slot] <= 1'b1;
+    if (allocate) released_shadow[allocate_index] <= 1'b0;
   end
 
   // An unknown condition fails too
@@ -850,6 +863,10 @@ module hold_queue
     if (bypass_check[2])
       check(head_seq == head_history[3] && !(scoreboard_write_q && scoreboard_index_q == head_slot),
             "the bypass count read a slot other than the released frame's, or during a write");
+    if (release_frame && !drop_any)
+      check(!drop_shadow[head_slot], "a frame was let go with a drop recorded in its slot");
+    if (remote_write)
+      check(!released_shadow[remote.seq[SLOT_LOG2-1:0]], "a lookup decision was taken for a frame already released");
     if (scoreboard_write_q && scoreboard_value_q == 2'b01)
       check(!decided_shadow[scoreboard_index_q], "a key mark overwrote a decision");
   end
