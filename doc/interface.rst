@@ -296,7 +296,9 @@ below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and b
    * - Bypass
      - A frame that arrives in bypass is sent without a lookup, even if bypass ends before it
        leaves. A frame that reaches the head of its queue while bypass lasts is sent without
-       waiting for its decision, unless its decision is already in and is a drop.
+       waiting for its decision, unless its decision is already in and is a drop. A decision is
+       in once the hold queue has taken it, which happens only before bypass reaches the queue.
+       The frame waits 16 ns at the head while its recorded decision is read.
 
 Take a reset of port p or a core reset that rises between the core_clk edge that loads slot n
 into the transmit MAC's output register and the next edge. Transfer n on port p's transmit pins is
@@ -1153,6 +1155,11 @@ The following rules settle the cases that the table below leaves open:
 * A frame for port p that reaches the head of its queue while port p is down is discarded at once
   and counted in TX_DISCARDED. The decision of its lookup arrives after that and counts in
   LATE_DECISIONS.
+* Over an interval without a reset, CONFIRMED rises by exactly the sum of DROPPED and LATE_DROPS
+  of the four ports, once every frame of the interval has left and 2 us have passed. A confirmed
+  hit whose decision was taken before bypass counts in DROPPED, and one whose decision arrived in
+  bypass, or after its frame was released by bypass or by a decision timeout, counts in
+  LATE_DROPS.
 * The bypass that a device reset starts in is not counted in BYPASS_ENTRIES.
 * TTL_REJECTED and BAD_OPCODE count only completions made by the lookup side. An operation that the
   host port completes itself (an opcode that the host may not use, an INSERT TTL out of range or a
