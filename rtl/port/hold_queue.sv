@@ -262,7 +262,7 @@ module hold_queue
   logic remote_counted;
   logic remote_checked;
   logic remote_window;
-  logic remote_epoch_ok;
+  logic remote_current;
   decision_t remote;
   logic [SEQ_W-1:0] newest_next;
   logic [SEQ_W-1:0] local_distance;
@@ -285,13 +285,13 @@ module hold_queue
   // The compare is then a cycle old, so a local decision may still be taken for the frame
   // released in the cycle before. That slot is dead and is cleared again when it is
   // next allocated, because at most SLOTS - 2 frames are ever outstanding. A lookup decision
-  // for the head frame is taken out of the window in the cycle of its release, so that one
-  // that did not release the frame is counted late.
+  // for the head frame is no longer current in the cycle after its release, so one that did
+  // not release the frame is counted late.
   assign newest_next = sequence_write ? in_data[SEQ_W-1:0] : newest_seq;
   assign local_ok = local_checked && local_window && !local_used;
   assign local_stale = local_checked && !local_window && !local_used;
-  assign remote_ok = remote_checked && remote_window && remote_epoch_ok && !bypass_now && !remote_used;
-  assign remote_late = remote_checked && !(remote_window && remote_epoch_ok && !bypass_now)
+  assign remote_ok = remote_checked && remote_window && remote_current && !bypass_now && !remote_used;
+  assign remote_late = remote_checked && !(remote_window && remote_current && !bypass_now)
                        && !remote_used;
   assign decision_ready = alive && !remote_pending;
   assign remote_pending_next = decision_valid && decision_ready
@@ -367,7 +367,7 @@ module hold_queue
       remote_counted <= 1'b0;
       remote_checked <= 1'b0;
       remote_window <= 1'b0;
-      remote_epoch_ok <= 1'b0;
+      remote_current <= 1'b0;
       remote <= '0;
       remote_distance <= '0;
     end else begin
@@ -407,8 +407,11 @@ module hold_queue
         remote_checked <= remote_counted;
       end
       remote_distance <= newest_next - remote.seq;
-      remote_window <= SEQ_W'(outstanding) > remote_distance && !(release_frame && remote_match);
-      remote_epoch_ok <= remote.epoch == epoch;
+      remote_window <= SEQ_W'(outstanding) > remote_distance;
+
+      // Take the head frame's decision out in the cycle of its release, away from the window's
+      // carry chain
+      remote_current <= remote.epoch == epoch && !(release_frame && remote_match);
 
       // Keep the pending lookup decision with bypass already applied
       remote_live <= remote_pending_next && !bypass;
