@@ -96,10 +96,12 @@ check-mac-tx-equivalence:
 		grep -q "^exit status 0$$" $$log && grep -q "^PASS mac_tx_equivalence seed $$seed$$" $$log || status=1; \
 	done; exit $$status
 
-# Release a frame by bypass while the frame behind it holds a drop decision, outside CI.
-# This fails on the present hold queue, which forwards the second frame.
-.PHONY: port-tx-drop-in-bypass
-port-tx-drop-in-bypass:
+# Release a frame by bypass while the frame behind it holds a drop or a pass decision. The
+# earlier name still runs the check.
+CHECKS += port-tx-drop-in-bypass
+.PHONY: check-port-tx-drop-in-bypass port-tx-drop-in-bypass
+port-tx-drop-in-bypass: check-port-tx-drop-in-bypass
+check-port-tx-drop-in-bypass:
 	@mkdir -p $(PORT_TX_BUILD)
 	rm -f $(PORT_TX_BUILD)/drop-in-bypass.vvp $(PORT_TX_BUILD)/drop-in-bypass.log
 	iverilog -g2012 -s port_tx_smoke_tb -o $(PORT_TX_BUILD)/drop-in-bypass.vvp $(PORT_TX_ALL) \
