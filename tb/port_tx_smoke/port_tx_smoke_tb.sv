@@ -64,6 +64,7 @@ module port_tx_smoke_tb;
   );
 
   int errors = 0;
+  int edge_count = 0;
 
   task automatic fail(input string message);
     $display("FAIL %s", message);
@@ -135,9 +136,11 @@ module port_tx_smoke_tb;
   localparam int KEY_ONE_TAG = 33;
   localparam int KEY_TWO_TAGS = 37;
 
-  // Frame on the bus and its words taken so far, counted from the first data word, trailer included
+  // Frame on the bus, its words taken so far, counted from the first data word, trailer included,
+  // and the edge that took each of them
   int bus_seq = -1;
   int bus_words = 0;
+  int bus_edges[$];
 
   // Send one frame on the push bus from a falling edge: metadata, sequence header, data, trailer.
   // A frame can be paced at line rate, or stopped after some data words without its trailer.
@@ -151,6 +154,7 @@ module port_tx_smoke_tb;
     push_word(CTRL_SEQUENCE, {32'h0000_1000 + 32'(seq), 11'h0, 1'b0, epoch, 4'h0, 12'(seq)});
     bus_seq = seq;
     bus_words = 0;
+    bus_edges.delete();
     for (int word = 0; word < words; word++) begin
       int valid;
       if (stop_after >= 0 && word >= stop_after) return;
@@ -159,11 +163,13 @@ module port_tx_smoke_tb;
       for (int lane = 0; lane < valid; lane++)
         data[63 - 8 * lane -: 8] = frame_byte(seq, word * 8 + lane);
       push_word(word == words - 1 ? 8'h80 >> (valid - 1) : CTRL_DATA, data);
+      bus_edges.push_back(edge_count - 1);
       bus_words++;
       if (key_end != NO_KEY && word == key_end / 8) report_key(seq);
       repeat (spacing) @(negedge core_clk);
     end
     push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)});
+    bus_edges.push_back(edge_count - 1);
     bus_words++;
   endtask
 
@@ -289,7 +295,6 @@ module port_tx_smoke_tb;
   // Count the hold queue's releases by bypass with no decision in hand, from inside the queue,
   // so that each bypass case is seen to reach the release it stands for. Keep the edges of the
   // last release and of the last key report.
-  int edge_count = 0;
   int bypass_releases = 0;
   int release_edge = -1;
   int key_edge = -1;
@@ -302,6 +307,45 @@ module port_tx_smoke_tb;
     if (local_valid) local_edge <= edge_count;
     edge_count <= edge_count + 1;
   end
+
+  // Decisions taken by the queue, the first edge of each bypass, the frames that the queue
+  // forwards, and the scoreboard slot of a watched frame when it first waits at the head
+  localparam int SLOTS = 1 << (LEVEL_W - 3);
+
+  int decisions_taken = 0;
+  int decision_edge = -1;
+  logic bypass_last = 1'b0;
+  int bypass_edge = -1;
+  int forwarded[$];
+  int watch_seq = -1;
+  logic [1:0] watch_slot = 2'bxx;
+  logic watch_seen = 1'b0;
+  int watch_wait_edge = -1;
+
+  always @(posedge core_clk) begin
+    if (decision_valid && decision_ready) begin
+      decisions_taken <= decisions_taken + 1;
+      decision_edge <= edge_count;
+    end
+    bypass_last <= bypass;
+    if (bypass && !bypass_last) bypass_edge <= edge_count;
+    if (dut.queue.out_wr === 1'b1 && dut.queue.out_ctrl == CTRL_SEQUENCE)
+      forwarded.push_back(int'(dut.queue.out_data[SEQ_W-1:0]));
+    if (!watch_seen && dut.queue.waiting === 1'b1 && int'(dut.queue.head_seq) == watch_seq) begin
+      watch_seen <= 1'b1;
+      watch_slot <= dut.queue.scoreboard[watch_seq % SLOTS];
+      watch_wait_edge <= edge_count;
+    end
+  end
+
+  function automatic int max3(input int a, input int b, input int c);
+    return a > b ? (a > c ? a : c) : (b > c ? b : c);
+  endfunction
+
+  function automatic logic was_forwarded(input int seq);
+    foreach (forwarded[i]) if (forwarded[i] == seq) return 1'b1;
+    return 1'b0;
+  endfunction
 
   int bypassed_expected = 0;
   int late_expected = 0;
@@ -320,13 +364,24 @@ module port_tx_smoke_tb;
   // A frame without a key reaches the head as bypass starts, at the edge that takes the word
   // that lets it go (its eighth data word or its trailer). Its local pass reaches the queue
   // offset cycles after that edge.
+  // Bypass releases the head only with its slot read in hand, so at the earliest at its third
+  // waiting edge, and only once the frame is ready and the queue has seen bypass. A local pass
+  // releases the head two edges after the queue takes it, once the frame is ready and from the
+  // head's second waiting edge. The earlier one releases the frame. At a tie the pass is in
+  // hand, so the release is not one by bypass. Each case must leave by the rule at its edge.
   task automatic keyless_at_bypass(input int seq, input int length, input int offset);
     int ready_word;
     int releases_before;
     int seen_before;
+    int ready_edge;
+    int by_bypass_edge;
+    int by_pass_edge;
+    logic expect_bypass;
     ready_word = length >= 64 ? 8 : (length + 7) / 8 + 1;
     releases_before = bypass_releases;
     seen_before = frames_seen;
+    watch_seq = seq;
+    watch_seen = 1'b0;
     $display("port_tx_smoke: seq %0d, %0d bytes without a key, local pass %0d cycles from the bypass edge",
              seq, length, offset);
     expect_frame(seq, length, -1);
@@ -345,18 +400,26 @@ module port_tx_smoke_tb;
         local_valid = 1'b0;
       end
     join
+    ready_edge = bus_edges[ready_word - 1];
     repeat (length + 80) @(posedge core_clk);
     if (frames_seen != seen_before + 1) fail($sformatf("seq %0d did not leave", seq));
 
-    // A local pass that reaches the head before bypass releases the frame
-    if (offset < 0) begin
-      expect_bypass_releases($sformatf("seq %0d", seq), releases_before, 0);
-      $display("port_tx_smoke: seq %0d released by its local pass at edge %0d", seq, release_edge);
-    end else begin
-      expect_bypass_releases($sformatf("seq %0d", seq), releases_before, 1);
-      $display("port_tx_smoke: seq %0d released by bypass at edge %0d, local pass at edge %0d",
-               seq, release_edge, local_edge);
-    end
+    // Check the setup, then the release against the rule
+    if (!watch_seen) fail($sformatf("seq %0d never waited at the head", seq));
+    if (bypass_edge != ready_edge || local_edge - bypass_edge != offset)
+      fail($sformatf("seq %0d: ready at edge %0d, bypass at %0d, local pass at %0d, meant %0d cycles after both",
+                     seq, ready_edge, bypass_edge, local_edge, offset));
+    by_bypass_edge = max3(watch_wait_edge + 2, ready_edge + 1, bypass_edge + 1);
+    by_pass_edge = max3(local_edge + 2, watch_wait_edge + 1, ready_edge + 1);
+    expect_bypass = by_bypass_edge < by_pass_edge;
+    $display("port_tx_smoke: seq %0d waits from edge %0d, ready at %0d, bypass at %0d, local pass at %0d, released at %0d",
+             seq, watch_wait_edge, ready_edge, bypass_edge, local_edge, release_edge);
+    expect_bypass_releases($sformatf("seq %0d", seq), releases_before, expect_bypass ? 1 : 0);
+    if (release_edge != (expect_bypass ? by_bypass_edge : by_pass_edge))
+      fail($sformatf("seq %0d released at edge %0d, expected %0d by %0s", seq, release_edge,
+                     expect_bypass ? by_bypass_edge : by_pass_edge, expect_bypass ? "bypass" : "its local pass"));
+    else
+      $display("port_tx_smoke: seq %0d released by %0s as expected", seq, expect_bypass ? "bypass" : "its local pass");
     check_count("bypassed", stats.bypassed, bypassed_expected);
     set_bypass(1'b0);
     repeat (10) @(posedge core_clk);
@@ -421,39 +484,6 @@ module port_tx_smoke_tb;
       send_words(burst_seq[i], burst_length[i], '0, burst_key[i], 0, -1);
     end
   endtask
-
-  // Decisions taken by the queue, the first edge of each bypass, the frames that the queue
-  // forwards, and the scoreboard slot of a watched frame when it first waits at the head
-  localparam int SLOTS = 1 << (LEVEL_W - 3);
-
-  int decisions_taken = 0;
-  int decision_edge = -1;
-  logic bypass_last = 1'b0;
-  int bypass_edge = -1;
-  int forwarded[$];
-  int watch_seq = -1;
-  logic [1:0] watch_slot = 2'bxx;
-  logic watch_seen = 1'b0;
-
-  always @(posedge core_clk) begin
-    if (decision_valid && decision_ready) begin
-      decisions_taken <= decisions_taken + 1;
-      decision_edge <= edge_count;
-    end
-    bypass_last <= bypass;
-    if (bypass && !bypass_last) bypass_edge <= edge_count;
-    if (dut.queue.out_wr === 1'b1 && dut.queue.out_ctrl == CTRL_SEQUENCE)
-      forwarded.push_back(int'(dut.queue.out_data[SEQ_W-1:0]));
-    if (!watch_seen && dut.queue.waiting === 1'b1 && int'(dut.queue.head_seq) == watch_seq) begin
-      watch_seen <= 1'b1;
-      watch_slot <= dut.queue.scoreboard[watch_seq % SLOTS];
-    end
-  end
-
-  function automatic logic was_forwarded(input int seq);
-    foreach (forwarded[i]) if (forwarded[i] == seq) return 1'b1;
-    return 1'b0;
-  endfunction
 
   // Frame A (90 bytes, with a key) waits at the head with no decision, and frame B queues
   // behind it. B gets its decision or local pass, either once it is complete or while it still
@@ -568,6 +598,8 @@ module port_tx_smoke_tb;
 
   int long_offsets[9] = '{-1, 0, 1, 2, 3, 4, 5, 6, 12};
   int runt_offsets[3] = '{0, 3, 12};
+  int edge_lengths[6] = '{20, 20, 28, 28, 36, 36};
+  int edge_offsets[6] = '{1, 2, 0, 1, -1, 0};
   int case_seq;
   int releases_before;
   int seen_before;
@@ -747,6 +779,13 @@ module port_tx_smoke_tb;
     min_gap = 12;
     case_seq += 6;
     if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
+
+    // Runts without a key on both sides of the offset where their local pass and bypass meet,
+    // which moves with the length because a shorter runt starts to wait later against its trailer
+    foreach (edge_lengths[i]) begin
+      keyless_at_bypass(case_seq, edge_lengths[i], edge_offsets[i]);
+      case_seq++;
+    end
 
     // The next frame has a key, never gets a decision and leaves on the timeout
     $display("port_tx_smoke: seq %0d, 64 bytes, decision timeout", case_seq);
