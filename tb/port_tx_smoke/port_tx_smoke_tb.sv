@@ -108,8 +108,11 @@ module port_tx_smoke_tb;
     local_valid = 1'b0;
   endtask
 
+  int drops_given = 0;
+
   task automatic remote(input int seq, input logic [EPOCH_W-1:0] epoch, input logic drop);
     decision_t entry;
+    if (drop) drops_given++;
     entry.epoch = epoch;
     entry.seq = SEQ_W'(seq);
     entry.drop = drop;
@@ -142,12 +145,31 @@ module port_tx_smoke_tb;
   int bus_words = 0;
   int bus_edges[$];
 
+  // Push data word n of a frame, or its trailer once n is past the data, and stamp its edge
+  task automatic push_frame_word(input int seq, input int length, input logic [STATUS_W-1:0] status,
+                                 input int n);
+    logic [63:0] data;
+    int words;
+    int valid;
+    words = (length + 7) / 8;
+    if (n < words) begin
+      valid = length - n * 8 < 8 ? length - n * 8 : 8;
+      data = '0;
+      for (int lane = 0; lane < valid; lane++)
+        data[63 - 8 * lane -: 8] = frame_byte(seq, n * 8 + lane);
+      push_word(n == words - 1 ? 8'h80 >> (valid - 1) : CTRL_DATA, data);
+    end else begin
+      push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)});
+    end
+    bus_edges.push_back(edge_count - 1);
+    bus_words++;
+  endtask
+
   // Send one frame on the push bus from a falling edge: metadata, sequence header, data, trailer.
   // A frame can be paced at line rate, or stopped after some data words without its trailer.
   // A frame with a key has it reported after the data word that holds byte key_end.
   task automatic send_words(input int seq, input int length, input logic [STATUS_W-1:0] status,
                             input int key_end, input int spacing, input int stop_after);
-    logic [63:0] data;
     int words;
     words = (length + 7) / 8;
     push_word(CTRL_METADATA, {16'h0002, 16'h0000, 16'h0000, 16'h0000});
@@ -156,21 +178,22 @@ module port_tx_smoke_tb;
     bus_words = 0;
     bus_edges.delete();
     for (int word = 0; word < words; word++) begin
-      int valid;
       if (stop_after >= 0 && word >= stop_after) return;
-      valid = length - word * 8 < 8 ? length - word * 8 : 8;
-      data = '0;
-      for (int lane = 0; lane < valid; lane++)
-        data[63 - 8 * lane -: 8] = frame_byte(seq, word * 8 + lane);
-      push_word(word == words - 1 ? 8'h80 >> (valid - 1) : CTRL_DATA, data);
-      bus_edges.push_back(edge_count - 1);
-      bus_words++;
+      push_frame_word(seq, length, status, word);
       if (key_end != NO_KEY && word == key_end / 8) report_key(seq);
       repeat (spacing) @(negedge core_clk);
     end
-    push_word(CTRL_TRAILER, {27'h0, status, 16'(words), 16'(length)});
-    bus_edges.push_back(edge_count - 1);
-    bus_words++;
+    push_frame_word(seq, length, status, words);
+  endtask
+
+  // Send the rest of a frame that send_words stopped, from data word first on, back to back
+  task automatic send_rest(input int seq, input int length, input int first);
+    for (int word = first; word <= (length + 7) / 8; word++) push_frame_word(seq, length, '0, word);
+  endtask
+
+  // Return at the falling edge before edge n, where a value set is taken at edge n
+  task automatic before_edge(input int n);
+    while (edge_count < n) @(negedge core_clk);
   endtask
 
   task automatic send_frame_paced(input int seq, input int length, input logic [STATUS_W-1:0] status,
@@ -308,27 +331,38 @@ module port_tx_smoke_tb;
     edge_count <= edge_count + 1;
   end
 
-  // Decisions taken by the queue, the first edge of each bypass, the frames that the queue
-  // forwards, and the scoreboard slot of a watched frame when it first waits at the head
+  // Decisions taken by the queue and the edge at which the last one was checked, the first and
+  // the last edge of each bypass, the frames that the queue forwards, the scoreboard slot of a
+  // watched frame when it first waits at the head, and the rises of the four-bit LATE_DROPS
   localparam int SLOTS = 1 << (LEVEL_W - 3);
 
   int decisions_taken = 0;
   int decision_edge = -1;
+  logic checked_last = 1'b0;
+  int check_edge = -1;
   logic bypass_last = 1'b0;
   int bypass_edge = -1;
+  int bypass_end_edge = -1;
   int forwarded[$];
   int watch_seq = -1;
   logic [1:0] watch_slot = 2'bxx;
   logic watch_seen = 1'b0;
   int watch_wait_edge = -1;
+  logic [STAT_LOW_W-1:0] late_drops_last = '0;
+  int late_drops_total = 0;
 
   always @(posedge core_clk) begin
     if (decision_valid && decision_ready) begin
       decisions_taken <= decisions_taken + 1;
       decision_edge <= edge_count;
     end
+    checked_last <= dut.queue.remote_checked === 1'b1;
+    if (dut.queue.remote_checked === 1'b1 && !checked_last) check_edge <= edge_count;
     bypass_last <= bypass;
     if (bypass && !bypass_last) bypass_edge <= edge_count;
+    if (!bypass && bypass_last) bypass_end_edge <= edge_count - 1;
+    late_drops_last <= stats.late_drops;
+    late_drops_total <= late_drops_total + int'(STAT_LOW_W'(stats.late_drops - late_drops_last));
     if (dut.queue.out_wr === 1'b1 && dut.queue.out_ctrl == CTRL_SEQUENCE)
       forwarded.push_back(int'(dut.queue.out_data[SEQ_W-1:0]));
     if (!watch_seen && dut.queue.waiting === 1'b1 && int'(dut.queue.head_seq) == watch_seq) begin
@@ -562,13 +596,266 @@ module port_tx_smoke_tb;
     repeat (20) @(posedge core_clk);
   endtask
 
+  // Frames A and B (90 bytes each, with a key) wait with no decision, A at the head, and frame C
+  // (90 bytes, with a key) queues behind them. C gets a drop once complete, and B a lookup pass
+  // just before it when b_pass is set. Bypass starts gap cycles after the queue takes C's drop.
+  // A leaves by bypass, and B by bypass or by its pass, while C's drop holds.
+  task automatic drop_two_behind(input int seq, input logic b_pass, input int gap);
+    int errors_before;
+    int dropped_before;
+    int bypassed_before;
+    int late_before;
+    int taken_before;
+    $display("port_tx_smoke: seqs %0d and %0d held%0s, seq %0d gets a drop once complete, bypass %0d cycles later",
+             seq, seq + 1, b_pass ? " (the second with a lookup pass)" : "", seq + 2, gap);
+    errors_before = errors;
+    dropped_before = stats.dropped;
+    bypassed_before = stats.bypassed;
+    late_before = stats.late;
+    forwarded.delete();
+    watch_seq = seq + 2;
+    watch_seen = 1'b0;
+    expect_frame(seq, 90, -1);
+    expect_frame(seq + 1, 90, -1);
+    fork
+      begin
+        send_frame(seq, 90, '0, KEY_IPV4);
+        send_frame(seq + 1, 90, '0, KEY_IPV4);
+        send_frame(seq + 2, 90, '0, KEY_IPV4);
+      end
+      begin
+        after_word(seq + 2, 13);
+        taken_before = decisions_taken;
+        if (b_pass) remote(seq + 1, epoch, 1'b0);
+        remote(seq + 2, epoch, 1'b1);
+        wait (decisions_taken == taken_before + (b_pass ? 2 : 1));
+        @(negedge core_clk);
+        repeat (gap - 1) @(negedge core_clk);
+        bypass = 1'b1;
+      end
+    join
+    repeat (600) @(posedge core_clk);
+
+    // Check the setup, then the outcome
+    if (bypass_edge - decision_edge != gap)
+      fail($sformatf("seq %0d: bypass came %0d cycles after the drop, meant %0d", seq + 2,
+                     bypass_edge - decision_edge, gap));
+    if (!watch_seen) fail($sformatf("seq %0d never waited at the head", seq + 2));
+    else if (watch_slot !== 2'b11)
+      fail($sformatf("seq %0d: its slot held %b when it reached the head", seq + 2, watch_slot));
+    if (!was_forwarded(seq)) fail($sformatf("seq %0d was not forwarded", seq));
+    if (!was_forwarded(seq + 1)) fail($sformatf("seq %0d was not forwarded", seq + 1));
+    if (was_forwarded(seq + 2))
+      fail($sformatf("seq %0d was forwarded in bypass although its decision was drop", seq + 2));
+    check_count("dropped", stats.dropped, dropped_before + 1);
+    check_count("bypassed", stats.bypassed, bypassed_before + (b_pass ? 1 : 2));
+    check_count("late", stats.late, late_before);
+    $display("port_tx_smoke: seq %0d slot %b at the head, forwarded %0b; seq %0d: %0s", seq + 2, watch_slot,
+             was_forwarded(seq + 2), seq + 2, errors == errors_before ? "pass" : "FAIL");
+    if (errors != errors_before) bypass_cases_failed++;
+    set_bypass(1'b0);
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // Frame A (90 bytes, with a key) waits at the head with no decision, and frame F (90 bytes,
+  // with a key) queues behind it and gets a drop once complete. Bypass starts 20 cycles after
+  // the queue takes the drop and releases A. Bypass ends end_delay cycles after A's trailer
+  // leaves the hold queue, which puts the end around the edge at which F starts to wait. F
+  // must be dropped whatever the offset, and A alone counts in BYPASS_RELEASED.
+  int end_offsets_seen[$];
+
+  function automatic logic end_offset_seen(input int offset);
+    foreach (end_offsets_seen[i]) if (end_offsets_seen[i] == offset) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic recorded_drop_at_bypass_end(input int seq, input int end_delay);
+    int errors_before;
+    int dropped_before;
+    int bypassed_before;
+    int late_before;
+    int taken_before;
+    int offset;
+    $display("port_tx_smoke: seq %0d held, seq %0d has its drop recorded, bypass ends %0d cycles after seq %0d leaves the queue",
+             seq, seq + 1, end_delay, seq);
+    errors_before = errors;
+    dropped_before = stats.dropped;
+    bypassed_before = stats.bypassed;
+    late_before = stats.late;
+    forwarded.delete();
+    watch_seq = seq + 1;
+    watch_seen = 1'b0;
+    expect_frame(seq, 90, -1);
+    fork
+      begin
+        send_frame(seq, 90, '0, KEY_IPV4);
+        send_frame(seq + 1, 90, '0, KEY_IPV4);
+      end
+      begin
+        after_word(seq + 1, 13);
+        taken_before = decisions_taken;
+        remote(seq + 1, epoch, 1'b1);
+        wait (decisions_taken != taken_before);
+        repeat (20) @(negedge core_clk);
+        bypass = 1'b1;
+        @(posedge core_clk);
+        while (!(dut.queue.out_wr === 1'b1 && dut.queue.out_ctrl == CTRL_TRAILER)) @(posedge core_clk);
+        repeat (end_delay) @(negedge core_clk);
+        bypass = 1'b0;
+      end
+    join
+    repeat (400) @(posedge core_clk);
+
+    // Check the setup, then the outcome
+    offset = bypass_end_edge - watch_wait_edge;
+    end_offsets_seen.push_back(offset);
+    if (!watch_seen) fail($sformatf("seq %0d never waited at the head", seq + 1));
+    else if (watch_slot !== 2'b11)
+      fail($sformatf("seq %0d: its slot held %b when it reached the head", seq + 1, watch_slot));
+    if (!was_forwarded(seq)) fail($sformatf("seq %0d was not forwarded", seq));
+    if (was_forwarded(seq + 1))
+      fail($sformatf("seq %0d was forwarded at the end of bypass although its decision was drop", seq + 1));
+    check_count("dropped", stats.dropped, dropped_before + 1);
+    check_count("bypassed", stats.bypassed, bypassed_before + 1);
+    check_count("late", stats.late, late_before);
+    $display("port_tx_smoke: seq %0d waits from edge %0d, bypass last seen at %0d (%0d), forwarded %0b; seq %0d: %0s",
+             seq + 1, watch_wait_edge, bypass_end_edge, offset, was_forwarded(seq + 1), seq + 1,
+             errors == errors_before ? "pass" : "FAIL");
+    if (errors != errors_before) bypass_cases_failed++;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // Frame F (90 bytes, with a key) waits at the head with seven data words in when bypass
+  // starts, so bypass cannot release it yet. Bypass is last seen at edge e. F's eighth data word,
+  // which makes it ready, is taken at e + ready_offset, and its lookup drop at e + drop_offset.
+  // The drop must count exactly once, in DROPPED or in LATE_DROPS, and F must be on the wire
+  // exactly when it is late. Where the specification fixes the outcome, the bench expects it.
+  // F ready by e is released by bypass and its drop is late. F ready after e waits for its drop,
+  // which it takes when the drop comes after e, and misses when the drop comes before e - 2, so
+  // that F leaves at its decision timeout. A drop taken from e - 2 to e may go either way,
+  // because the specification ties the end of bypass at the queue to no cycle.
+  localparam int LATE = 0;
+  localparam int TAKEN = 1;
+  localparam int EITHER = 2;
+
+  int checked_after_release = 0;
+
+  task automatic drop_at_bypass_end(input int seq, input int ready_offset, input int drop_offset);
+    int errors_before;
+    int dropped_before;
+    int bypassed_before;
+    int late_before;
+    int late_drops_before;
+    int timeouts_before;
+    int releases_before;
+    int end_edge;
+    int dropped_rise;
+    int late_drops_rise;
+    int want;
+    logic sent;
+    string how;
+    string checked;
+    if (ready_offset <= 0) want = LATE;
+    else if (drop_offset > 0) want = TAKEN;
+    else if (drop_offset < -2) want = LATE;
+    else want = EITHER;
+    $display("port_tx_smoke: seq %0d ready at e%+0d, its drop taken at e%+0d, bypass last seen at e",
+             seq, ready_offset, drop_offset);
+    errors_before = errors;
+    dropped_before = stats.dropped;
+    bypassed_before = stats.bypassed;
+    late_before = stats.late;
+    late_drops_before = late_drops_total;
+    timeouts_before = stats.timeouts;
+    releases_before = bypass_releases;
+    forwarded.delete();
+    watch_seq = seq;
+    watch_seen = 1'b0;
+    @(negedge core_clk);
+    check_edge = -1;
+    send_words(seq, 90, '0, KEY_IPV4, 0, 7);
+    repeat (10) @(negedge core_clk);
+    bypass = 1'b1;
+    repeat (20) @(negedge core_clk);
+    end_edge = edge_count + 8;
+    fork
+      begin
+        before_edge(end_edge + 1);
+        bypass = 1'b0;
+      end
+      begin
+        before_edge(end_edge + ready_offset);
+        send_rest(seq, 90, 7);
+      end
+      begin
+        before_edge(end_edge + drop_offset - 1);
+        @(posedge core_clk);
+        #1 remote(seq, epoch, 1'b1);
+      end
+    join
+
+    // Wait for F to leave, by bypass, by its drop or at its timeout
+    sent = 1'b0;
+    for (int n = 0; n < 4400 && !sent && stats.dropped == dropped_before; n++) begin
+      @(posedge core_clk);
+      sent = was_forwarded(seq);
+    end
+    if (sent) expect_frame(seq, 90, -1);
+    repeat (200) @(posedge core_clk);
+    dropped_rise = stats.dropped - dropped_before;
+    late_drops_rise = late_drops_total - late_drops_before;
+    if (stats.dropped != dropped_before) how = "its drop";
+    else if (bypass_releases != releases_before) how = "bypass";
+    else if (stats.timeouts != timeouts_before) how = "its timeout";
+    else how = "nothing";
+
+    // Check the setup
+    if (!watch_seen) fail($sformatf("seq %0d never waited at the head", seq));
+    else if (watch_wait_edge > end_edge - 20) fail($sformatf("seq %0d waited only from edge %0d", seq, watch_wait_edge));
+    if (bypass_end_edge != end_edge || bus_edges[7] != end_edge + ready_offset
+        || decision_edge != end_edge + drop_offset)
+      fail($sformatf("seq %0d: bypass last seen at %0d, ready at %0d, drop taken at %0d, meant e = %0d, e%+0d, e%+0d",
+                     seq, bypass_end_edge, bus_edges[7], decision_edge, end_edge, ready_offset, drop_offset));
+
+    // Check the drop's count, the wire and the release
+    if (dropped_rise + late_drops_rise != 1)
+      fail($sformatf("seq %0d: its drop counts %0d times in DROPPED and %0d in LATE_DROPS, expected once in all",
+                     seq, dropped_rise, late_drops_rise));
+    if (stats.late - late_before != late_drops_rise)
+      fail($sformatf("seq %0d: late rose by %0d with LATE_DROPS by %0d", seq, stats.late - late_before,
+                     late_drops_rise));
+    if (dropped_rise != 0 && was_forwarded(seq)) fail($sformatf("seq %0d was forwarded although its drop was taken", seq));
+    if (late_drops_rise != 0 && !was_forwarded(seq)) fail($sformatf("seq %0d missed its drop and never left", seq));
+    if (want == LATE && late_drops_rise != 1) fail($sformatf("seq %0d: its drop was not counted late", seq));
+    if (want == TAKEN && dropped_rise != 1) fail($sformatf("seq %0d: its drop was not taken", seq));
+    check_count("bypassed", stats.bypassed, bypassed_before + (how == "bypass" ? 1 : 0));
+    check_count("timeouts", stats.timeouts, timeouts_before + (how == "its timeout" ? 1 : 0));
+    if (how == "bypass" && check_edge == release_edge + 1) checked_after_release++;
+    if (check_edge < 0) checked = "used at the head";
+    else checked = $sformatf("checked at %0d", check_edge);
+    $display("port_tx_smoke: seq %0d released at edge %0d by %0s, drop %0s, dropped +%0d, late drops +%0d; seq %0d: %0s",
+             seq, release_edge, how, checked, dropped_rise, late_drops_rise, seq, errors == errors_before ? "pass" : "FAIL");
+    if (errors != errors_before) bypass_cases_failed++;
+    repeat (20) @(posedge core_clk);
+  endtask
+
   // Run the case named by +case= and finish
+  int end_delays[$] = '{1, 2, 3, 4, 5, 6};
+  int drop_offsets[$] = '{-4, -3, -2, -1, 0, 1, 2};
+  int late_drop_offsets[$] = '{-3, -2, -1, 0, 1};
+
   task automatic run_case(input string name);
+    int dropped_start;
+    int late_drops_start;
+    int drops_start;
     $display("port_tx_smoke: case %s, reset", name);
     repeat (10) @(posedge core_clk);
     core_rst <= 1'b0;
     tx_stream_rst <= 1'b0;
     repeat (10) @(posedge core_clk);
+    dropped_start = stats.dropped;
+    late_drops_start = late_drops_total;
+    drops_start = drops_given;
     if (name == "drop_in_bypass") begin
       // A and a long B together pass the gap watermark
       min_gap = 8;
@@ -583,11 +870,38 @@ module port_tx_smoke_tb;
       drop_in_bypass(32, B_LOCAL_PASS, 90, 1'b0, 40);
       drop_in_bypass(34, B_LOCAL_PASS, 200, 1'b1, 3);
       drop_in_bypass(36, B_REMOTE_PASS, 90, 1'b0, 8);
+
+      // A drop two places behind the head
+      drop_two_behind(38, 1'b0, 3);
+      drop_two_behind(41, 1'b1, 8);
+
+      // A recorded drop at the head as bypass ends
+      foreach (end_delays[i]) recorded_drop_at_bypass_end(44 + 2 * i, end_delays[i]);
+      for (int offset = -1; offset <= 3; offset++)
+        if (!end_offset_seen(offset))
+          fail($sformatf("no recorded drop reached the head with bypass last seen %0d edges after", offset));
+
+      // Lookup drops around the end of bypass, for a frame that bypass releases in its last
+      // edge and for one that becomes ready an edge later
+      foreach (drop_offsets[i]) drop_at_bypass_end(80 + i, 0, drop_offsets[i]);
+      foreach (late_drop_offsets[i]) drop_at_bypass_end(90 + i, 1, late_drop_offsets[i]);
+      if (checked_after_release == 0)
+        fail("no lookup drop was checked in the edge after its frame was released by bypass");
+      else
+        $display("port_tx_smoke: %0d lookup drops checked in the edge after a bypass release", checked_after_release);
     end else begin
       fail($sformatf("unknown case %s", name));
     end
     if (expected_seq.size() != 0) fail($sformatf("%0d expected frames never left", expected_seq.size()));
     if (dut.queue.check_errors != 0) fail($sformatf("%0d hold queue flag check errors", dut.queue.check_errors));
+
+    // Every drop given counts once, in DROPPED or in LATE_DROPS
+    if (stats.dropped - dropped_start + late_drops_total - late_drops_start != drops_given - drops_start)
+      fail($sformatf("%0d drops given, %0d counted in DROPPED and %0d in LATE_DROPS", drops_given - drops_start,
+                     stats.dropped - dropped_start, late_drops_total - late_drops_start));
+    else
+      $display("port_tx_smoke: %0d drops given, %0d counted in DROPPED and %0d in LATE_DROPS", drops_given - drops_start,
+               stats.dropped - dropped_start, late_drops_total - late_drops_start);
     $display("port_tx_smoke: case %s, %0d of its runs failed", name, bypass_cases_failed);
     if (errors == 0) $display("PASS port_tx_smoke case %s", name);
     else $display("FAIL port_tx_smoke case %s: %0d errors", name, errors);
