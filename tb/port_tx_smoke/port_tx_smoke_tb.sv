@@ -357,7 +357,8 @@ module port_tx_smoke_tb;
       decision_edge <= edge_count;
     end
     checked_last <= dut.queue.remote_checked === 1'b1;
-    if (dut.queue.remote_checked === 1'b1 && !checked_last) check_edge <= edge_count;
+    if (dut.queue.remote_checked === 1'b1 && !checked_last && dut.queue.remote_used === 1'b0)
+      check_edge <= edge_count;
     bypass_last <= bypass;
     if (bypass && !bypass_last) bypass_edge <= edge_count;
     if (!bypass && bypass_last) bypass_end_edge <= edge_count - 1;
@@ -811,7 +812,8 @@ module port_tx_smoke_tb;
 
     // Check the setup
     if (!watch_seen) fail($sformatf("seq %0d never waited at the head", seq));
-    else if (watch_wait_edge > end_edge - 20) fail($sformatf("seq %0d waited only from edge %0d", seq, watch_wait_edge));
+    else if (watch_wait_edge > end_edge - 20)
+      fail($sformatf("seq %0d waited only from edge %0d", seq, watch_wait_edge));
     if (bypass_end_edge != end_edge || bus_edges[7] != end_edge + ready_offset
         || decision_edge != end_edge + drop_offset)
       fail($sformatf("seq %0d: bypass last seen at %0d, ready at %0d, drop taken at %0d, meant e = %0d, e%+0d, e%+0d",
@@ -824,7 +826,8 @@ module port_tx_smoke_tb;
     if (stats.late - late_before != late_drops_rise)
       fail($sformatf("seq %0d: late rose by %0d with LATE_DROPS by %0d", seq, stats.late - late_before,
                      late_drops_rise));
-    if (dropped_rise != 0 && was_forwarded(seq)) fail($sformatf("seq %0d was forwarded although its drop was taken", seq));
+    if (dropped_rise != 0 && was_forwarded(seq))
+      fail($sformatf("seq %0d was forwarded although its drop was taken", seq));
     if (late_drops_rise != 0 && !was_forwarded(seq)) fail($sformatf("seq %0d missed its drop and never left", seq));
     if (want == LATE && late_drops_rise != 1) fail($sformatf("seq %0d: its drop was not counted late", seq));
     if (want == TAKEN && dropped_rise != 1) fail($sformatf("seq %0d: its drop was not taken", seq));
@@ -832,9 +835,10 @@ module port_tx_smoke_tb;
     check_count("timeouts", stats.timeouts, timeouts_before + (how == "its timeout" ? 1 : 0));
     if (how == "bypass" && check_edge == release_edge + 1) checked_after_release++;
     if (check_edge < 0) checked = "used at the head";
-    else checked = $sformatf("checked at %0d", check_edge);
-    $display("port_tx_smoke: seq %0d released at edge %0d by %0s, drop %0s, dropped +%0d, late drops +%0d; seq %0d: %0s",
-             seq, release_edge, how, checked, dropped_rise, late_drops_rise, seq, errors == errors_before ? "pass" : "FAIL");
+    else checked = $sformatf("checked at e%+0d", check_edge - end_edge);
+    $display("port_tx_smoke: seq %0d released at e%+0d by %0s, drop %0s, dropped +%0d, late drops +%0d; seq %0d: %0s",
+             seq, release_edge - end_edge, how, checked, dropped_rise, late_drops_rise, seq,
+             errors == errors_before ? "pass" : "FAIL");
     if (errors != errors_before) bypass_cases_failed++;
     repeat (20) @(posedge core_clk);
   endtask
