@@ -96,8 +96,9 @@ check-mac-tx-equivalence:
 		grep -q "^exit status 0$$" $$log && grep -q "^PASS mac_tx_equivalence seed $$seed$$" $$log || status=1; \
 	done; exit $$status
 
-# Release a frame by bypass while the frame behind it holds a drop or a pass decision. The
-# earlier name still runs the check.
+# Release frames by bypass while a frame one or two places behind holds a drop or a pass, and
+# meet the end of bypass with a recorded drop and with lookup drops. The earlier name still runs
+# the check.
 CHECKS += port-tx-drop-in-bypass
 .PHONY: check-port-tx-drop-in-bypass port-tx-drop-in-bypass
 port-tx-drop-in-bypass: check-port-tx-drop-in-bypass
