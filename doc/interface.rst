@@ -297,8 +297,8 @@ below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and b
      - A frame that arrives in bypass is sent without a lookup, even if bypass ends before it
        leaves. A frame that reaches the head of its queue while bypass lasts is sent without
        waiting for its decision, unless its decision is already in and is a drop. A decision is
-       in once the hold queue has taken it, which happens only before bypass reaches the queue.
-       The frame waits 16 ns at the head while its recorded decision is read.
+       in once the hold queue has taken it, which happens only outside bypass, 24 ns after the
+       decision arrives. The frame waits 16 ns at the head while its recorded decision is read.
 
 Take a reset of port p or a core reset that rises between the core_clk edge that loads slot n
 into the transmit MAC's output register and the next edge. Transfer n on port p's transmit pins is
@@ -1157,9 +1157,10 @@ The following rules settle the cases that the table below leaves open:
   LATE_DECISIONS.
 * Over an interval without a reset, CONFIRMED rises by exactly the sum of DROPPED and LATE_DROPS
   of the four ports, once every frame of the interval has left and 2 us have passed. A confirmed
-  hit whose decision was taken before bypass counts in DROPPED, and one whose decision arrived in
-  bypass, or after its frame was released by bypass or by a decision timeout, counts in
-  LATE_DROPS.
+  hit counts in DROPPED when the hold queue takes its decision, and in LATE_DROPS when the queue
+  checks it in bypass or after its frame was released by bypass or by a decision timeout. The
+  queue checks a decision 24 ns after it arrives, so a drop that arrives in the last 16 ns of
+  bypass is taken and its frame dropped.
 * The bypass that a device reset starts in is not counted in BYPASS_ENTRIES.
 * TTL_REJECTED and BAD_OPCODE count only completions made by the lookup side. An operation that the
   host port completes itself (an opcode that the host may not use, an INSERT TTL out of range or a
