@@ -69,6 +69,19 @@ check-report-size at e3c2d23: transmit path 1,527 LUT sites and 978 flip-flops a
 1,529 and 1,041, 9 DP16KD as before. That leaves 2 LUT sites under the bar (1,522 at a9a4e76).
 The confirm engine is unchanged at 4,239 of 4,274 LUT sites and 1,730 of 1,734 flip-flops.
 
+## Top-level tests on the RTL
+
+`make -j6 top-test-NAME` at e3c2d23's RTL, seed 1, in 10 min: smoke, decision_timeout, request_hold,
+domain_reset_each, fail_open_watchdog, fail_open_lookup_clock, fail_open_pll_short,
+link_drop_midtraffic, link_drop_drain, link_drop_stale_return, statistics (90 of 90 counters as
+counted, after the lookup-side reset and at the end), bypass_arrivals, bypass_keyless,
+enforce_window_top, reset_smoke, report_smoke, report_mode_changes, report_timestamps and
+latency_worst all pass. latency_worst gives the same worst 64-byte frame as before, 1,161 ns
+(port 2, mean 1,076 ns over 10,240 frames). decision_timeout passes with the timeout now read
+through fail_open.
+
 ## Not run
 
-No bitstream was packed from this layout, and no netlist simulation was run on it.
+No bitstream was packed from this layout, and no netlist simulation was run on it. The long tests
+(rebuild_full, power_up_clear, aging_stale), the line-rate runs, report_resets, report_latency,
+report_partial_load and coverage were not run on this RTL.
