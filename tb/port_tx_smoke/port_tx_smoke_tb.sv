@@ -731,13 +731,12 @@ module port_tx_smoke_tb;
   // which makes it ready, is taken at e + ready_offset, and its lookup drop at e + drop_offset.
   // The drop must count exactly once, in DROPPED or in LATE_DROPS, and F must be on the wire
   // exactly when it is late. Where the specification fixes the outcome, the bench expects it.
-  // F ready by e is released by bypass and its drop is late. F ready after e waits for its drop,
-  // which it takes when the drop comes after e, and misses when the drop comes before e - 2, so
-  // that F leaves at its decision timeout. A drop taken from e - 2 to e may go either way,
-  // because the specification ties the end of bypass at the queue to no cycle.
+  // F ready by e is released by bypass and its drop is late. F ready after e waits for its drop.
+  // The queue checks a drop three edges after it takes it, so a drop taken in the last two edges
+  // of bypass (e - 1 and e) or later is taken, and one taken before e - 1 is late and leaves F to
+  // its decision timeout (doc/interface.rst, Statistics).
   localparam int LATE = 0;
   localparam int TAKEN = 1;
-  localparam int EITHER = 2;
 
   int checked_after_release = 0;
 
@@ -757,9 +756,8 @@ module port_tx_smoke_tb;
     string how;
     string checked;
     if (ready_offset <= 0) want = LATE;
-    else if (drop_offset > 0) want = TAKEN;
-    else if (drop_offset < -2) want = LATE;
-    else want = EITHER;
+    else if (drop_offset >= -1) want = TAKEN;
+    else want = LATE;
     $display("port_tx_smoke: seq %0d ready at e%+0d, its drop taken at e%+0d, bypass last seen at e",
              seq, ready_offset, drop_offset);
     errors_before = errors;

@@ -160,9 +160,9 @@ right after its frame's bypass release.
 | 85 | e | e + 1 | e + 1 | bypass | e + 4 | +0 | +1 | late |
 | 86 | e | e + 2 | e + 1 | bypass | e + 5 | +0 | +1 | late |
 | 90 | e + 1 | e - 3 | e + 4050 | decision timeout | e | +0 | +1 | late |
-| 91 | e + 1 | e - 2 | e + 4050 | decision timeout | e + 1 | +0 | +1 | either |
-| 92 | e + 1 | e - 1 | e + 2 | its drop | e + 2 | +1 | +0 | either |
-| 93 | e + 1 | e | e + 2 | its drop | used at the head | +1 | +0 | either |
+| 91 | e + 1 | e - 2 | e + 4050 | decision timeout | e + 1 | +0 | +1 | late |
+| 92 | e + 1 | e - 1 | e + 2 | its drop | e + 2 | +1 | +0 | taken |
+| 93 | e + 1 | e | e + 2 | its drop | used at the head | +1 | +0 | taken |
 | 94 | e + 1 | e + 1 | e + 2 | its drop | used at the head | +1 | +0 | taken |
 
 Seq 83 is the run that the mend of the remote window is for. Its drop is checked in the edge
@@ -173,9 +173,12 @@ drops were given, and 18 counted in DROPPED and 9 in LATE_DROPS.
 
 The queue decides whether a decision arrived in bypass when it checks it, three edges after the
 handshake, against bypass as it was an edge before. So a drop handed over in the last two edges of
-bypass (seqs 92 and 93) is taken and its frame dropped, while the interface specification
-(Statistics) says that a decision that arrived in bypass counts in LATE_DROPS. The specification
-ties neither word to a cycle, and the bench accepts either outcome from e - 2 to e.
+bypass (seqs 92 and 93) is taken and its frame dropped. The first version of the bench accepted
+either outcome from e - 2 to e, because the interface specification then said only that a
+decision that arrived in bypass counts in LATE_DROPS. Since c9f08e4 doc/interface.rst
+(Statistics) gives the check's 24 ns and the last 16 ns of bypass, and the bench expects the
+outcome of every row. A scratch hold queue that checks against bypass an edge earlier (`bypass`
+for `bypass_now` in remote_ok and remote_late) fails seq 91 (`its drop was not counted late`).
 
 ## Keyless frames at the bypass edge
 
