@@ -78,10 +78,11 @@ counted, after the lookup-side reset and at the end), bypass_arrivals, bypass_ke
 enforce_window_top, reset_smoke, report_smoke, report_mode_changes, report_timestamps and
 latency_worst all pass. latency_worst gives the same worst 64-byte frame as before, 1,161 ns
 (port 2, mean 1,076 ns over 10,240 frames). decision_timeout passes with the timeout now read
-through fail_open.
+through fail_open. report_latency (worst 64-byte frame 1,720 ns, as at a9a4e76), report_resets and
+report_partial_load (634,058 report frames a second at half load, as before) also pass on it.
 
 ## Not run
 
 No bitstream was packed from this layout, and no netlist simulation was run on it. The long tests
-(rebuild_full, power_up_clear, aging_stale), the line-rate runs, report_resets, report_latency,
-report_partial_load and coverage were not run on this RTL.
+(rebuild_full, power_up_clear, aging_stale), the line-rate runs and coverage were not run on this
+RTL.
