@@ -27,7 +27,7 @@ TOP_TB_TESTS := smoke latency_behind_long link_drop_midtraffic ttl_wrap ttl_reje
 	fail_open_pll_long fail_open_pll_short fail_open_lookup_clock fail_open_sram_clock fail_open_watchdog \
 	rx_clock_stop reset_smoke rebuild_full reset_during_move_locked reset_between_bank_writes_locked \
 	statistics registers entry_bit_flips runt_flood aging_stale latency_worst \
-	line_rate_min line_rate_mix enforce_window_top bypass_arrivals bypass_keyless
+	line_rate_min line_rate_mix enforce_window_top bypass_arrivals bypass_keyless bypass_drops
 
 TOP_TB_VERILATOR = verilator --binary --timing --vpi -j $(TOP_TB_JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-TIMESCALEMOD --top-module top_tb -Itb/top $(TOP_TB_DEFINES) \
@@ -87,6 +87,14 @@ CHECK_AFTER += top-bypass-keyless=top-smoke
 .PHONY: check-top-bypass-keyless
 check-top-bypass-keyless: $(TOP_TB_BUILD)/sim/Vtop_tb
 	$(call top_tb_run,bypass_keyless,,600)
+
+# Line-rate traffic with keys in the table across 128 rounds of ENFORCE_OFF: no frame whose drop the
+# hold queue took may leave, and CONFIRMED must rise by DROPPED plus LATE_DROPS
+CHECKS += top-bypass-drops
+CHECK_AFTER += top-bypass-drops=top-smoke
+.PHONY: check-top-bypass-drops
+check-top-bypass-drops: $(TOP_TB_BUILD)/sim/Vtop_tb
+	$(call top_tb_run,bypass_drops,,900)
 
 # Every named test, outside CI
 top-tests: $(TOP_TB_BUILD)/sim/Vtop_tb

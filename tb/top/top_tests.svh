@@ -1601,6 +1601,7 @@
       "statistics": run_separate(1);
       "bypass_arrivals": run_separate(7);
       "bypass_keyless": run_separate(8);
+      "bypass_drops": run_separate(41);
       "registers": run_separate(2);
       "entry_bit_flips": run_separate(3);
       "runt_flood": run_separate(4);
