@@ -690,6 +690,7 @@
     int taken;
     int frames_sent_before[4];
     string levels;
+    string hold_text;
     int hold;
     int window;
     longint unsigned hold_length;
@@ -805,10 +806,13 @@
         round_in_bypass[p] = drops_released_in_bypass[p] - in_bypass_before[p];
         round_held[p] = drops_held_in_bypass[p] - held_before[p];
       end
+      if (hold)
+        hold_text = $sformatf("decisions held %0d ns up to %0d ns before bypass", hold_length / NS,
+                              (longint'(bypass_at) - longint'(released_at)) / longint'(NS));
+      else
+        hold_text = "no hold";
       note($sformatf("round %0d: %s, hold queue levels %s words at ENFORCE_OFF, bypass from %0d to %0d ns; recorded drops released in bypass on ports 0 to 3: %0d %0d %0d %0d, of which held: %0d %0d %0d %0d",
-                     round, hold ? $sformatf("decisions held %0d ns up to %0d ns before bypass", hold_length / NS,
-                                             (longint'(bypass_at) - longint'(released_at)) / longint'(NS)) : "no hold",
-                     levels, bypass_at / NS, now_ps() / NS, round_in_bypass[0], round_in_bypass[1], round_in_bypass[2],
+                     round, hold_text, levels, bypass_at / NS, now_ps() / NS, round_in_bypass[0], round_in_bypass[1], round_in_bypass[2],
                      round_in_bypass[3], round_held[0], round_held[1], round_held[2], round_held[3]));
     end
     #(longint'($urandom_range(2000, 4000)) * NS);
@@ -858,6 +862,7 @@
     for (int p = 0; p < 4; p++) begin
       longint unsigned left_at[int];
       string taken_text;
+      string bypass_text;
       if (drops_unnumbered[p] != 0 || drops_wire_unnumbered[p] != 0)
         fail($sformatf("port %0d: %0d releases and %0d frames at the pins without a frame number, so the wire check cannot cover them",
                        p, drops_unnumbered[p], drops_wire_unnumbered[p]));
@@ -866,19 +871,23 @@
         if (!drops_sent_at[p].exists(frame))
           fail($sformatf("port %0d sent frame %0d of port %0d at %0d ns, which its hold queue was not seen to release",
                          p, frame, p ^ 1, left_at[frame] / NS));
-        if (drops_taken_at[p].exists(frame))
-          taken_text = $sformatf("%s at %0d ns", drops_taken_at_head[p][frame] ? "at the head" : "into its slot",
-                                 drops_taken_at[p][frame] / NS);
-        else if (frame == drops_planted[p])
-          taken_text = "by the plant";
-        else
+        // Build the texts by branches, because a ternary pads the shorter string with spaces
+        if (!drops_taken_at[p].exists(frame) && frame != drops_planted[p])
           continue;
+        if (!drops_taken_at[p].exists(frame))
+          taken_text = "by the plant";
+        else if (drops_taken_at_head[p][frame])
+          taken_text = $sformatf("at the head at %0d ns", drops_taken_at[p][frame] / NS);
+        else
+          taken_text = $sformatf("into its slot at %0d ns", drops_taken_at[p][frame] / NS);
+        if (drops_sent_in_bypass[p].exists(frame) && drops_sent_in_bypass[p][frame])
+          bypass_text = "high";
+        else
+          bypass_text = "low";
         rise = drops_sent_at[p].exists(frame) ? drops_bypass_rise(drops_sent_at[p][frame]) : 0;
         fail($sformatf("port %0d sent frame %0d of port %0d at %0d ns although its hold queue took its drop %s; released at %0d ns with bypass %s (last rise at the pins %0d ns)",
                        p, frame, p ^ 1, left_at[frame] / NS, taken_text,
-                       drops_sent_at[p].exists(frame) ? drops_sent_at[p][frame] / NS : 0,
-                       drops_sent_in_bypass[p].exists(frame) && drops_sent_in_bypass[p][frame] ? "high" : "low",
-                       rise / NS));
+                       drops_sent_at[p].exists(frame) ? drops_sent_at[p][frame] / NS : 0, bypass_text, rise / NS));
       end
     end
 
