@@ -483,7 +483,8 @@
                        frame, q ^ 1, q));
       end
     end
-    if (!drops_taken_at[q].exists(frame) || !in_bypass)
+    // Count only drops from the scoreboard; one used at the head can meet the bypass edge
+    if (!drops_taken_at[q].exists(frame) || drops_taken_at_head[q][frame] || !in_bypass)
       return;
     drops_released_in_bypass[q]++;
     if (dropped)
