@@ -140,13 +140,13 @@ domain as {epoch, seq, drop}, and frames without a key get a local pass decision
 decision whose epoch is not the port's current epoch, or whose sequence number is not that of a
 queued frame still waiting, is discarded and counted as late.
 
-A decision for the head frame releases it as soon as it arrives, without the scoreboard. Every
-other decision is written into the frame's slot of the scoreboard, which the head reads two core
-cycles after it starts to wait (the block RAM read and its output register). Bypass and the
-decision timeout release a frame only with that read in hand, so a frame that reaches the head in
-bypass waits two cycles (16 ns) and a drop already recorded for it holds. In the cycle of a release
-without the frame's lookup decision (bypass, timeout or partner down), that decision leaves the
-window of queued frames, so a lookup decision checked one cycle later is counted late and never
+A decision for the head frame releases it as soon as it arrives, without waiting for the
+scoreboard. Every other decision is written into the frame's slot of the scoreboard, which the head
+reads two core cycles after it starts to wait (the block RAM read and its output register). Bypass
+and the decision timeout release a frame only with that read in hand, so a frame that reaches the
+head in bypass waits two cycles (16 ns) and a drop already recorded for it holds. In the cycle of a
+release without the frame's lookup decision (bypass, timeout or partner down), that decision leaves
+the window of queued frames, so a lookup decision checked one cycle later is counted late and never
 written into the released frame's slot. Simulation checks in rtl/port/hold_queue.sv assert that no
 frame leaves on a pass or a bypass with a drop in its slot, and that no lookup decision is written
 for a frame already released.
@@ -763,12 +763,13 @@ DECISION_TIMEOUTS counter of its port.
 
 In bypass the hold queues release every frame without waiting for its decision and discard late
 decisions, and no lookup requests are sent. A frame that starts in bypass passes even if bypass
-ends before it leaves, because it never had a request. Frames whose decision was already drop
-are still dropped. The hold queue checks each decision three core cycles after it arrives, and
-a decision is already in when that check comes before bypass reaches the queue. A drop decision
-checked in bypass counts in LATE_DROPS, so every confirmed hit counts once, in DROPPED or in
-LATE_DROPS of its port (Hold queue and transmitter). Host operations continue if the lookup side
-is running.
+ends before it leaves, because it never had a request. The exception is a frame whose key is read
+after bypass has ended, which gets a lookup and is dropped if the drop is in when it reaches the
+head. Frames whose decision was already drop are still dropped. The hold queue checks each decision
+three core cycles after it arrives, and a decision is already in when that check comes before
+bypass reaches the queue. A drop decision checked in bypass counts in LATE_DROPS, so every
+confirmed hit counts once, in DROPPED or in LATE_DROPS of its port (Hold queue and transmitter).
+Host operations continue if the lookup side is running.
 
 The forwarding path runs entirely on core_clk from the oscillator and never depends on the PLL.
 The oscillator itself is a single point of failure.
