@@ -14,7 +14,8 @@ specification of the upgrade.
 Rows I24 and I25 cover the two paths into output pads that no tool timed in release 1.0, and
 I26 the routing time of seed 2. I27 and I28 cover the count of BYPASS_RELEASED and its test,
 I29 the report builder's paths in the layout of that change, I30 the same count for frames
-without a key, and I31 a drop lost when bypass starts.
+without a key, I31 a drop lost when bypass starts, and I32 a lookup decision lost in the cycle
+after its frame left.
 
 Severity is high when the fault breaks a guarantee to the customer in ordinary operation or after
 a single reset, medium when it needs a fault, a reset at a chosen moment or hostile traffic, and
@@ -940,10 +941,33 @@ be written" has no name in the test plan yet.
        its slot comes back, so the frame is forwarded and its drop counted nowhere, against
        doc/specification.rst (Faults and bypass).
      - medium
-     - Not mended. Bypass would have to release a frame only once its slot has been read, which
-       changes the release logic and needs a layout of its own (README known issue 21).
-     - * port-tx-drop-in-bypass (outside CI): fails on the present RTL (runs/drop-in-bypass.md)
-     - open
+     - Bypass and the decision timeout share one flip-flop that the scoreboard term reads, so they
+       release a frame only with its slot read in hand, two cycles into its wait (commit 1a4d939,
+       doc/specification.rst, Hold queue and transmitter). A simulation check fails any release
+       on a go with a drop in the slot.
+     - * tb/top bypass_drops (check-top-bypass-drops): 128 ENFORCE_OFF rounds at line rate with
+         lookup decisions held 1 to 3 us; on b7699d1's hold queue 42 to 58 frames with a taken
+         drop reach the pins and CONFIRMED leads DROPPED plus LATE_DROPS by as many, and on the
+         mended one none does and the sums agree on seeds 1 to 3 (runs/bypass-drops.md)
+       * check-port-tx-drop-in-bypass: drops at gaps of 3 to 300 cycles, two places behind the
+         head and at the end of bypass; fails 16 of 31 runs on b7699d1 (runs/drop-in-bypass.md)
+       * make pnr-seeds at e3c2d23: every clock met (runs/pnr-bypass-drops.md)
+     - closed by check-top-bypass-drops on seeds 1 to 3, check-port-tx-drop-in-bypass and
+       make pnr-seeds at e3c2d23
+   * - I32
+     - A lookup decision checked in the cycle after its frame was released without it (by bypass
+       as bypass ends, by the decision timeout or with the partner down) passed the window check,
+       which is a cycle old, and was written into the released frame's slot. It counted in
+       neither DROPPED nor LATE_DROPS. Found by reading the hold queue while mending I31.
+     - medium
+     - The flip-flop that holds the epoch compare (remote_current) also clears for the head
+       frame's decision in the cycle of its release, so that decision is counted late (commit
+       1a4d939, moved off the window compare at e3c2d23 for timing). A simulation check fails any
+       lookup decision written for a frame already released.
+     - * check-port-tx-drop-in-bypass: lookup drops swept from 4 cycles before to 2 after the end
+         of bypass, each counted exactly once; seq 83 fails with the term removed
+         (runs/drop-in-bypass.md)
+     - closed by check-port-tx-drop-in-bypass at e3c2d23's RTL
    * - U1
      - A 72-bit block-RAM FIFO takes two DP16KD and the transmit path has nine, so a tenth allows
        none. A 64-bit-a-cycle CRC (about 450 LUT4), a word formatter (about 130) and counters

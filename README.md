@@ -91,8 +91,9 @@ Release 1.0 is commit 80aa98c. `make release` ran every full-size item of it on 
 empty build folder and passed all 64 jobs (runs/release-1.0.md), and every row of the first table
 takes its figures from that run unless it names another. The first table therefore describes
 release 1.0, not this commit. Since then the report upgrade of release 1.1 has been built and
-integrated, the findings of the release 1.0 review have been mended, and BYPASS_RELEASED no longer
-counts frames that arrive in bypass or have no key. The second table gives
+integrated, the findings of the release 1.0 review have been mended, BYPASS_RELEASED no longer
+counts frames that arrive in bypass or have no key, and bypass no longer lets a frame with a
+recorded drop go. The second table gives
 their state, each figure with the commit and run that made it. Release 1.1 has not been run.
 
 | Item | State | Figure and run |
@@ -128,10 +129,10 @@ their state, each figure with the commit and run that made it. Release 1.1 has n
 | Report upgrade specification, interface and review rows U1 to U7 | written | doc/specification.rst (Report upgrade), doc/interface.rst (Report frames), doc/design_review.rst; records cross into core_clk and frames are built there, which the plan's lookup_clk builder could not fit in the flip-flop bar |
 | Report frame and N | derived and built | 64 bytes with two 16-byte slots, so a 64-byte frame waits at most 1,274 + 672 = 1,946 ns behind one; start only at a hold queue level of 9 words or less, with the report words counted in the gap level |
 | Size bar, confirm engine (lookup engine, aging scanner, ring, builder) | met | 4,239 LUT sites and 1,730 flip-flops against bars of 4,274 and 1,734 (baseline 3,886 and 1,577 at 80aa98c), 13 DP16KD reported (check-report-size at 77a5827, runs/pnr-bypass-count.md, runs/report-size-baseline.md) |
-| Size bar, transmit path of REPORT_PORT | met | 1,522 LUT sites and 978 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at a9a4e76, runs/pnr-bypass-keyless.md) |
+| Size bar, transmit path of REPORT_PORT | met | 1,527 LUT sites and 978 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at e3c2d23, runs/pnr-bypass-drops.md) |
 | Register block, the bar's exception | reported | host_port 4,024 LUT sites and 3,040 flip-flops against 3,791 and 2,691 at 80aa98c (check-report-size at 77a5827) |
-| Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at a9a4e76, port_tx without the merge stage 173.25, 180.64, 173.19 and 178.76 MHz on seeds 1 to 4 (runs/pnr-bypass-keyless.md); at 77a5827, builder 207.38, 219.35, 216.40 and 205.55 MHz (runs/pnr-bypass-count.md); at ae060d7, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
-| Whole design with the report path and the BYPASS_RELEASED mends, seeds 1 to 4 | met | at a9a4e76 core_clk 138.85, 138.72, 135.34 and 131.44 MHz, lookup_clk 100.64, 98.47, 94.93 and 108.54 MHz, sram_clk 197.28 MHz or more and rx_clk 140.41 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-keyless.md, picture runs/pnr-bypass-keyless-s1.png) |
+| Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at e3c2d23, port_tx without the merge stage 180.51, 181.62, 178.92 and 180.44 MHz on seeds 1 to 4 (runs/pnr-bypass-drops.md); at 77a5827, builder 207.38, 219.35, 216.40 and 205.55 MHz (runs/pnr-bypass-count.md); at ae060d7, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
+| Whole design with the report path and the bypass mends, seeds 1 to 4 | met | at e3c2d23 core_clk 139.49, 139.22, 137.67 and 137.72 MHz, lookup_clk 114.72, 105.80, 105.53 and 101.12 MHz, sram_clk 202.80 MHz or more and rx_clk 151.56 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-drops.md, picture runs/pnr-bypass-drops-s1.png); the RTL has not changed since e3c2d23 |
 | Report tests, identity, latency and bandwidth with reports on | pass on the RTL of 77a5827 and again of a9a4e76 with the same figures, except where named; line-rate runs with reports not run | report_smoke (CI): CONFIRMED +212 = 179 records sent + 33 lost, every frame's FCS checked by the testbench's own CRC; report_latency: worst 64-byte frame 1,720 ns; report_resets: 800 report frames with 1,600 held records all sent; report_mode_changes and report_timestamps (326 records) pass; report_partial_load: 634,058 report frames a second at half load against the bound of 744,048, identity exact over 10 ms (runs/pnr-bypass-count.md). REPORT_PORT = 2 synthesized and passed report_smoke at de36776 (runs/report-tests.md) |
 | C++ model of records and report frames | built | checker, encoder, decoder and DPI with unit tests; check-model-unit passes in the CI trial of 94a187c (doc/model.rst) |
 | Release 1.0 review: ENFORCE_ON before a REBUILD (row I23) | fixed | enforcement stamp in the operation word; check-enforce-window and enforce_window_top pass with the flag slowed 0 to 4 cycles, and fail at 3 and 4 before the fix (runs/enforce-window.md) |
@@ -152,8 +153,9 @@ state, and rows stay open until their test passes.
    runs, coverage or the netlist smoke test, so a change after release 1.0 is held to them only by
    the next `make release`. Release 1.1 has not been run, and the RTL now differs from release 1.0
    by the report path, the enforcement stamp, the transmit pad flops, the QSPI I/O registers, the
-   host registers taken off core_rst, the BYPASS_RELEASED count and the key mark behind it. The long tests rebuild_full, power_up_clear and aging_stale
-   have not run on any of these changes.
+   host registers taken off core_rst, the BYPASS_RELEASED count and the key mark behind it, and
+   the hold queue's wait for the slot read in bypass. The long tests rebuild_full, power_up_clear
+   and aging_stale have not run on any of these changes.
 2. **Decision timeout and cut frames.** The decision timeout raises the fault, forces bypass and
    pulses the lookup reset, 32.7 us after the lookup engine is held, and frames queued behind the
    stall are held to the timeout plus 2 us (runs/top-fault-tests.md). A frame cut by its own port's
@@ -255,18 +257,20 @@ state, and rows stay open until their test passes.
    instance of tb/top/lookup_control_tb.sv, because each bench wires the gate to a different driver.
 16. **Report upgrade not released.** The report path is built and in shun_top with REPORT_PORT 0,
    within both size bars (confirm engine 4,239 of 4,274 LUT sites and 1,730 of 1,734 flip-flops,
-   transmit path 1,522 of 1,529 and 978 of 1,041, check-report-size at a9a4e76), and the whole
-   design meets every clock on seeds 1 to 4 with it (runs/pnr-bypass-keyless.md). The release target
+   transmit path 1,527 of 1,529 and 978 of 1,041, check-report-size at e3c2d23), and the whole
+   design meets every clock on seeds 1 to 4 with it (runs/pnr-bypass-drops.md). The transmit path
+   has 2 LUT sites left under its bar, so almost any logic added to port_tx will break it. The release target
    does not yet run the report tests or the size check, and release 1.1 has not been run. Review
    rows U1 to U5 and U7 are closed by their tests on the RTL of 8aaf0ce, and U6 stays open until
    line_rate_min and line_rate_mix run with reporting on. The top-level report tests do not yet
    cover the 33 us bound of a record behind a held lookup or report frames beside late drop
    decisions in the same run, and no planted fault of tests/cases/planted_faults.tsv lies in the
    report path (the report tests have their own planted checks, runs/report-tests.md).
-17. **Report path weaknesses.** core_clk keeps 5.2% in hand on seed 4 at a9a4e76, against 11.7%
-   on the worst seed of release 1.0. The worst core_clk paths of seeds 1, 3 and 4 run from the
-   merge stage's report FIFO of port 0 into its MAC's buffer, with 5.4 to 5.6 ns of routing
-   (runs/pnr-bypass-keyless.md). The builder's block RAM cells, with their
+17. **Report path weaknesses.** core_clk keeps 10.1% in hand on seed 3 at e3c2d23, against 11.7%
+   on the worst seed of release 1.0 and 5.2% at a9a4e76, where the worst core_clk paths of seeds
+   1, 3 and 4 ran from the merge stage's report FIFO of port 0 into its MAC's buffer
+   (runs/pnr-bypass-keyless.md). At e3c2d23 each seed's worst path lies elsewhere, with 5.0 to 5.6
+   ns of routing (runs/pnr-bypass-drops.md). The builder's block RAM cells, with their
    output registers, are declared and modelled in rtl/report/report_builder.sv, so the netlist
    smoke test cannot yet simulate the report stores or the frame buffer. check-unit-report and
    check-unit-report-rules stand in for the merge stage without a MAC, so they passed a builder
@@ -292,15 +296,7 @@ state, and rows stay open until their test passes.
    traffic, and not in bypass_arrivals on seeds 1 to 8. The seed changes only the keys of
    bypass_arrivals, not its timing. Runts of 1 to 3 bytes are counted as FCS errors, which the
    interface specification does not state.
-21. **A recorded drop released by bypass.** doc/specification.rst (Faults and bypass) says that
-   frames whose decision was already drop are still dropped in bypass. The hold queue breaks this
-   for a frame queued behind the head: bypass releases a head frame in its first waiting cycle,
-   before the scoreboard read of its slot has come back, so a drop recorded for a frame behind an
-   undecided head is lost when bypass starts, and the frame is forwarded and counted nowhere. It was
-   found by reading the hold queue and shown by port-tx-drop-in-bypass, which fails on the present
-   RTL and runs outside CI (runs/drop-in-bypass.md). The mend changes the release logic, so it needs
-   a layout of its own and was not made with the key mark.
-22. **Limits of the key mark.** The mark is written with the allocation index, which holds the
+21. **Limits of the key mark.** The mark is written with the allocation index, which holds the
    frame's slot only because the parser reports a key two core cycles after the word that ends it.
    A report a cycle later would mark the next frame's slot, and a decision written before the mark
    would be overwritten by it. Nothing but that fixed timing and the order of key hashing keeps
@@ -308,8 +304,25 @@ state, and rows stay open until their test passes.
    (Statistics) states, a keyed frame whose request was still in key hashing when bypass started
    may count, and a release less than six
    core cycles before a reset of the frame's source port is not counted.
-23. **unit-verilator and request_held.** `make unit-verilator`, outside CI, fails one test of the
+22. **unit-verilator and request_held.** `make unit-verilator`, outside CI, fails one test of the
    port_rx unit bench, request_held, with a frame given two requests, while Icarus passes it. The
    bench drives request_ready with a non-blocking assignment at the clock edge, which Verilator
    orders against key hashing differently, and a copy that drove it a picosecond after the edge
    passed 18 of 18 (runs/port-rx-key-report.md). The bench was not changed.
+23. **A bypass shorter than a frame's wait.** The hold queue discards every lookup decision that it
+   checks in bypass, as doc/specification.rst (Faults and bypass) states. A frame whose decision
+   is discarded so, and which is still queued or not yet ready when bypass ends, then waits for a
+   decision that never comes and leaves at its decision timeout (32.8 us), which raises the fault,
+   resets the lookup side and starts bypass again. check-port-tx-drop-in-bypass shows it for a frame
+   that becomes ready one cycle after bypass ends (seqs 90 and 91, runs/drop-in-bypass.md). In the
+   whole design a decision comes about when its frame reaches the head, so this needs a bypass
+   shorter than the time from a frame's decision to its release. A bypass that the host starts
+   lasts at least one QSPI write frame (14 SCLK cycles, 1.12 us), and a 64-byte frame waits up to
+   about 1.6 us in all behind a backlog from a fast far end (known issue 5), so a host that writes
+   ENFORCE_ON at once after ENFORCE_OFF comes close. No top-level test has shown it, and the design
+   was not changed for it.
+24. **Benches that read the hold queue's internals.** check-port-tx-smoke and
+   check-port-tx-drop-in-bypass read release_frame, bypass_candidate, remote_checked, remote_used,
+   the scoreboard and other internal names of rtl/port/hold_queue.sv, so a rename breaks their
+   build. The release edges that check-port-tx-smoke expects for keyless frames at the bypass edge
+   follow the hold queue's own two-cycle local-pass latency, which the specification does not give.
