@@ -226,3 +226,11 @@ check in 666 s. The commits after it change only the README, doc/interface.rst a
 942c479 moves the key report check of the two port_rx benches into one include. A fresh clone
 ran through `.ci/run` with an empty HOME and passed all 55 checks in 11 min 33 s (693 s), the
 planted-fault check taking 692 s.
+
+## Clean clone of b835a5d
+
+b835a5d carries the hold queue's wait for the slot read before a bypass release, with two new
+checks, check-top-bypass-drops and check-port-tx-drop-in-bypass. A fresh clone ran through
+`.ci/run` with an empty HOME and passed all 57 checks in 11 min 4 s (664 s),
+check-top-bypass-drops among them in 57 s and check-port-tx-drop-in-bypass in 1 s, and the
+planted-fault check in 663 s.
