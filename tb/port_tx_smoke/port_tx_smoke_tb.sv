@@ -531,12 +531,30 @@ module port_tx_smoke_tb;
 
   int bypass_cases_failed = 0;
 
+  // Counters at the start of a drop case, and the frame that it watches at the head
+  int case_errors;
+  int case_dropped;
+  int case_bypassed;
+  int case_late;
+
+  task automatic start_drop_case(input int watched);
+    case_errors = errors;
+    case_dropped = stats.dropped;
+    case_bypassed = stats.bypassed;
+    case_late = stats.late;
+    forwarded.delete();
+    watch_seq = watched;
+    watch_seen = 1'b0;
+  endtask
+
+  // Print a drop case's outcome with its verdict, and count it if it failed
+  task automatic end_drop_case(input string outcome, input int seq);
+    $display("port_tx_smoke: %s; seq %0d: %s", outcome, seq, errors == case_errors ? "pass" : "FAIL");
+    if (errors != case_errors) bypass_cases_failed++;
+  endtask
+
   task automatic drop_in_bypass(input int seq, input int kind, input int b_length, input logic early,
                                 input int gap);
-    int errors_before;
-    int dropped_before;
-    int bypassed_before;
-    int late_before;
     int taken_before;
     string kind_name;
     string when_name;
@@ -546,13 +564,7 @@ module port_tx_smoke_tb;
     when_name = early ? "while it arrives" : "once complete";
     $display("port_tx_smoke: seq %0d held, seq %0d (%0d bytes) gets a %s %s, bypass %0d cycles later",
              seq, seq + 1, b_length, kind_name, when_name, gap);
-    errors_before = errors;
-    dropped_before = stats.dropped;
-    bypassed_before = stats.bypassed;
-    late_before = stats.late;
-    forwarded.delete();
-    watch_seq = seq + 1;
-    watch_seen = 1'b0;
+    start_drop_case(seq + 1);
     expect_frame(seq, 90, -1);
     if (kind != B_DROP) expect_frame(seq + 1, b_length, -1);
     fork
@@ -587,12 +599,11 @@ module port_tx_smoke_tb;
     if (kind == B_DROP && was_forwarded(seq + 1))
       fail($sformatf("seq %0d was forwarded in bypass although its decision was drop", seq + 1));
     if (kind != B_DROP && !was_forwarded(seq + 1)) fail($sformatf("seq %0d was not forwarded", seq + 1));
-    check_count("dropped", stats.dropped, dropped_before + (kind == B_DROP ? 1 : 0));
-    check_count("bypassed", stats.bypassed, bypassed_before + 1);
-    check_count("late", stats.late, late_before);
-    $display("port_tx_smoke: seq %0d slot %b at the head, forwarded %0b; seq %0d: %s", seq + 1, watch_slot,
-             was_forwarded(seq + 1), seq + 1, errors == errors_before ? "pass" : "FAIL");
-    if (errors != errors_before) bypass_cases_failed++;
+    check_count("dropped", stats.dropped, case_dropped + (kind == B_DROP ? 1 : 0));
+    check_count("bypassed", stats.bypassed, case_bypassed + 1);
+    check_count("late", stats.late, case_late);
+    end_drop_case($sformatf("seq %0d slot %b at the head, forwarded %0b", seq + 1, watch_slot,
+                            was_forwarded(seq + 1)), seq + 1);
     set_bypass(1'b0);
     repeat (20) @(posedge core_clk);
   endtask
@@ -602,20 +613,10 @@ module port_tx_smoke_tb;
   // just before it when b_pass is set. Bypass starts gap cycles after the queue takes C's drop.
   // A leaves by bypass, and B by bypass or by its pass, while C's drop holds.
   task automatic drop_two_behind(input int seq, input logic b_pass, input int gap);
-    int errors_before;
-    int dropped_before;
-    int bypassed_before;
-    int late_before;
     int taken_before;
     $display("port_tx_smoke: seqs %0d and %0d held%0s, seq %0d gets a drop once complete, bypass %0d cycles later",
              seq, seq + 1, b_pass ? " (the second with a lookup pass)" : "", seq + 2, gap);
-    errors_before = errors;
-    dropped_before = stats.dropped;
-    bypassed_before = stats.bypassed;
-    late_before = stats.late;
-    forwarded.delete();
-    watch_seq = seq + 2;
-    watch_seen = 1'b0;
+    start_drop_case(seq + 2);
     expect_frame(seq, 90, -1);
     expect_frame(seq + 1, 90, -1);
     fork
@@ -648,12 +649,11 @@ module port_tx_smoke_tb;
     if (!was_forwarded(seq + 1)) fail($sformatf("seq %0d was not forwarded", seq + 1));
     if (was_forwarded(seq + 2))
       fail($sformatf("seq %0d was forwarded in bypass although its decision was drop", seq + 2));
-    check_count("dropped", stats.dropped, dropped_before + 1);
-    check_count("bypassed", stats.bypassed, bypassed_before + (b_pass ? 1 : 2));
-    check_count("late", stats.late, late_before);
-    $display("port_tx_smoke: seq %0d slot %b at the head, forwarded %0b; seq %0d: %0s", seq + 2, watch_slot,
-             was_forwarded(seq + 2), seq + 2, errors == errors_before ? "pass" : "FAIL");
-    if (errors != errors_before) bypass_cases_failed++;
+    check_count("dropped", stats.dropped, case_dropped + 1);
+    check_count("bypassed", stats.bypassed, case_bypassed + (b_pass ? 1 : 2));
+    check_count("late", stats.late, case_late);
+    end_drop_case($sformatf("seq %0d slot %b at the head, forwarded %0b", seq + 2, watch_slot,
+                            was_forwarded(seq + 2)), seq + 2);
     set_bypass(1'b0);
     repeat (20) @(posedge core_clk);
   endtask
@@ -671,21 +671,11 @@ module port_tx_smoke_tb;
   endfunction
 
   task automatic recorded_drop_at_bypass_end(input int seq, input int end_delay);
-    int errors_before;
-    int dropped_before;
-    int bypassed_before;
-    int late_before;
     int taken_before;
     int offset;
     $display("port_tx_smoke: seq %0d held, seq %0d has its drop recorded, bypass ends %0d cycles after seq %0d leaves the queue",
              seq, seq + 1, end_delay, seq);
-    errors_before = errors;
-    dropped_before = stats.dropped;
-    bypassed_before = stats.bypassed;
-    late_before = stats.late;
-    forwarded.delete();
-    watch_seq = seq + 1;
-    watch_seen = 1'b0;
+    start_drop_case(seq + 1);
     expect_frame(seq, 90, -1);
     fork
       begin
@@ -716,13 +706,11 @@ module port_tx_smoke_tb;
     if (!was_forwarded(seq)) fail($sformatf("seq %0d was not forwarded", seq));
     if (was_forwarded(seq + 1))
       fail($sformatf("seq %0d was forwarded at the end of bypass although its decision was drop", seq + 1));
-    check_count("dropped", stats.dropped, dropped_before + 1);
-    check_count("bypassed", stats.bypassed, bypassed_before + 1);
-    check_count("late", stats.late, late_before);
-    $display("port_tx_smoke: seq %0d waits from edge %0d, bypass last seen at %0d (%0d), forwarded %0b; seq %0d: %0s",
-             seq + 1, watch_wait_edge, bypass_end_edge, offset, was_forwarded(seq + 1), seq + 1,
-             errors == errors_before ? "pass" : "FAIL");
-    if (errors != errors_before) bypass_cases_failed++;
+    check_count("dropped", stats.dropped, case_dropped + 1);
+    check_count("bypassed", stats.bypassed, case_bypassed + 1);
+    check_count("late", stats.late, case_late);
+    end_drop_case($sformatf("seq %0d waits from edge %0d, bypass last seen at %0d (%0d), forwarded %0b",
+                            seq + 1, watch_wait_edge, bypass_end_edge, offset, was_forwarded(seq + 1)), seq + 1);
     repeat (20) @(posedge core_clk);
   endtask
 
@@ -741,10 +729,6 @@ module port_tx_smoke_tb;
   int checked_after_release = 0;
 
   task automatic drop_at_bypass_end(input int seq, input int ready_offset, input int drop_offset);
-    int errors_before;
-    int dropped_before;
-    int bypassed_before;
-    int late_before;
     int late_drops_before;
     int timeouts_before;
     int releases_before;
@@ -760,16 +744,10 @@ module port_tx_smoke_tb;
     else want = LATE;
     $display("port_tx_smoke: seq %0d ready at e%+0d, its drop taken at e%+0d, bypass last seen at e",
              seq, ready_offset, drop_offset);
-    errors_before = errors;
-    dropped_before = stats.dropped;
-    bypassed_before = stats.bypassed;
-    late_before = stats.late;
     late_drops_before = late_drops_total;
     timeouts_before = stats.timeouts;
     releases_before = bypass_releases;
-    forwarded.delete();
-    watch_seq = seq;
-    watch_seen = 1'b0;
+    start_drop_case(seq);
     @(negedge core_clk);
     check_edge = -1;
     send_words(seq, 90, '0, KEY_IPV4, 0, 7);
@@ -795,15 +773,15 @@ module port_tx_smoke_tb;
 
     // Wait for F to leave, by bypass, by its drop or at its timeout
     sent = 1'b0;
-    for (int n = 0; n < 4400 && !sent && stats.dropped == dropped_before; n++) begin
+    for (int n = 0; n < 4400 && !sent && stats.dropped == case_dropped; n++) begin
       @(posedge core_clk);
       sent = was_forwarded(seq);
     end
     if (sent) expect_frame(seq, 90, -1);
     repeat (200) @(posedge core_clk);
-    dropped_rise = stats.dropped - dropped_before;
+    dropped_rise = stats.dropped - case_dropped;
     late_drops_rise = late_drops_total - late_drops_before;
-    if (stats.dropped != dropped_before) how = "its drop";
+    if (stats.dropped != case_dropped) how = "its drop";
     else if (bypass_releases != releases_before) how = "bypass";
     else if (stats.timeouts != timeouts_before) how = "its timeout";
     else how = "nothing";
@@ -821,23 +799,21 @@ module port_tx_smoke_tb;
     if (dropped_rise + late_drops_rise != 1)
       fail($sformatf("seq %0d: its drop counts %0d times in DROPPED and %0d in LATE_DROPS, expected once in all",
                      seq, dropped_rise, late_drops_rise));
-    if (stats.late - late_before != late_drops_rise)
-      fail($sformatf("seq %0d: late rose by %0d with LATE_DROPS by %0d", seq, stats.late - late_before,
+    if (stats.late - case_late != late_drops_rise)
+      fail($sformatf("seq %0d: late rose by %0d with LATE_DROPS by %0d", seq, stats.late - case_late,
                      late_drops_rise));
     if (dropped_rise != 0 && was_forwarded(seq))
       fail($sformatf("seq %0d was forwarded although its drop was taken", seq));
     if (late_drops_rise != 0 && !was_forwarded(seq)) fail($sformatf("seq %0d missed its drop and never left", seq));
     if (want == LATE && late_drops_rise != 1) fail($sformatf("seq %0d: its drop was not counted late", seq));
     if (want == TAKEN && dropped_rise != 1) fail($sformatf("seq %0d: its drop was not taken", seq));
-    check_count("bypassed", stats.bypassed, bypassed_before + (how == "bypass" ? 1 : 0));
+    check_count("bypassed", stats.bypassed, case_bypassed + (how == "bypass" ? 1 : 0));
     check_count("timeouts", stats.timeouts, timeouts_before + (how == "its timeout" ? 1 : 0));
     if (how == "bypass" && check_edge == release_edge + 1) checked_after_release++;
     if (check_edge < 0) checked = "used at the head";
     else checked = $sformatf("checked at e%+0d", check_edge - end_edge);
-    $display("port_tx_smoke: seq %0d released at e%+0d by %0s, drop %0s, dropped +%0d, late drops +%0d; seq %0d: %0s",
-             seq, release_edge - end_edge, how, checked, dropped_rise, late_drops_rise, seq,
-             errors == errors_before ? "pass" : "FAIL");
-    if (errors != errors_before) bypass_cases_failed++;
+    end_drop_case($sformatf("seq %0d released at e%+0d by %0s, drop %0s, dropped +%0d, late drops +%0d",
+                            seq, release_edge - end_edge, how, checked, dropped_rise, late_drops_rise), seq);
     repeat (20) @(posedge core_clk);
   endtask
 
