@@ -821,20 +821,18 @@ module hold_queue
   initial reset_seen = 1'b0;
   always @(posedge stream_rst) reset_seen <= 1'b1;
 
-  // Keep the head's sequence number of the last cycles, the frame of the key mark, which
-  // slots hold a decision, which hold a drop and which belong to a frame already released
+  // Keep the head's sequence number of the last cycles, the frame of the key mark, what each
+  // slot holds and which slots belong to a frame already released
   logic [SEQ_W-1:0] head_history [4];
   logic [SEQ_W-1:0] marked_seq;
-  bit decided_shadow [SLOTS];
-  bit drop_shadow [SLOTS];
+  bit [1:0] slot_shadow [SLOTS];
   bit released_shadow [SLOTS];
 
   always @(posedge core_clk) begin
     head_history[0] <= head_seq;
     marked_seq <= keyed_seq;
     for (int i = 1; i < 4; i++) head_history[i] <= head_history[i - 1];
-    if (scoreboard_write_q) decided_shadow[scoreboard_index_q] <= scoreboard_value_q[1];
-    if (scoreboard_write_q) drop_shadow[scoreboard_index_q] <= scoreboard_value_q == 2'b11;
+    if (scoreboard_write_q) slot_shadow[scoreboard_index_q] <= scoreboard_value_q;
     if (release_frame) released_shadow[head_slot] <= 1'b1;
     if (allocate) released_shadow[allocate_index] <= 1'b0;
   end
@@ -867,11 +865,11 @@ module hold_queue
       check(head_seq == head_history[3] && !(scoreboard_write_q && scoreboard_index_q == head_slot),
             "the bypass count read a slot other than the released frame's, or during a write");
     if (release_frame && !drop_any)
-      check(!drop_shadow[head_slot], "a frame was let go with a drop recorded in its slot");
+      check(slot_shadow[head_slot] != 2'b11, "a frame was let go with a drop recorded in its slot");
     if (remote_write)
       check(!released_shadow[remote.seq[SLOT_LOG2-1:0]], "a lookup decision was taken for a frame already released");
     if (scoreboard_write_q && scoreboard_value_q == 2'b01)
-      check(!decided_shadow[scoreboard_index_q], "a key mark overwrote a decision");
+      check(!slot_shadow[scoreboard_index_q][1], "a key mark overwrote a decision");
   end
   // synthesis translate_on
 
