@@ -41,6 +41,7 @@ package top_tb_pkg;
   localparam int STAT_DECISION_TIMEOUTS = 12;
   localparam int STAT_TX_DISCARDED = 13;
   localparam int STAT_LATE_DECISIONS = 14;
+  localparam int STAT_LATE_DROPS = 15;
   localparam int STAT_BYPASS_ENTRIES = 64;
 
   // Operation codes and completion status

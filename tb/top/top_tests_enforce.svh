@@ -656,22 +656,22 @@
   endfunction
 
   // Read every counter in one burst
-  task automatic drops_counters(output longint unsigned values[90]);
+  task automatic drops_counters(output longint unsigned values[STAT_TOTAL]);
     logic [31:0] words[$];
-    read_words(REG_STAT_BASE, 180, words);
-    for (int i = 0; i < 90; i++)
+    read_words(REG_STAT_BASE, 2 * STAT_TOTAL, words);
+    for (int i = 0; i < STAT_TOTAL; i++)
       values[i] = {words[2 * i + 1], words[2 * i]};
   endtask
 
-  function automatic string drops_four(input longint unsigned values[90], input longint unsigned first[90],
-                                       input int offset);
+  function automatic string drops_four(input longint unsigned values[STAT_TOTAL],
+                                       input longint unsigned first[STAT_TOTAL], input int offset);
     return $sformatf("%0d %0d %0d %0d", values[offset] - first[offset], values[16 + offset] - first[16 + offset],
                      values[32 + offset] - first[32 + offset], values[48 + offset] - first[48 + offset]);
   endfunction
 
   task automatic test_bypass_drops;
-    longint unsigned first[90];
-    longint unsigned last[90];
+    longint unsigned first[STAT_TOTAL];
+    longint unsigned last[STAT_TOTAL];
     longint unsigned confirmed;
     longint unsigned counted;
     longint unsigned expected;
@@ -733,8 +733,9 @@
     // Counters at the start of the interval
     drops_counters(first);
     note($sformatf("counters before the traffic: CONFIRMED %0d, DROPPED %0d %0d %0d %0d, LATE_DROPS %0d %0d %0d %0d",
-                   first[69], first[10], first[26], first[42], first[58], first[15], first[31], first[47],
-                   first[63]));
+                   first[STAT_CONFIRMED], first[STAT_DROPPED], first[16 + STAT_DROPPED], first[32 + STAT_DROPPED],
+                   first[48 + STAT_DROPPED], first[STAT_LATE_DROPS], first[16 + STAT_LATE_DROPS],
+                   first[32 + STAT_LATE_DROPS], first[48 + STAT_LATE_DROPS]));
     for (int p = 0; p < 4; p++) begin
       dropped_seen_before[p] = frames_dropped[p];
       frames_sent_before[p] = frames_sent[p];
@@ -834,14 +835,16 @@
                      drops_taken_slot[p], drops_taken_head[p], drops_decided_in_bypass[p], drops_released_in_bypass[p],
                      drops_held_in_bypass[p]));
     note($sformatf("rises over the interval: CONFIRMED %0d; DROPPED %s; LATE_DROPS %s; BYPASS_RELEASED %s; LATE_DECISIONS %s; BYPASS_ENTRIES %0d",
-                   last[69] - first[69], drops_four(last, first, 10), drops_four(last, first, 15),
-                   drops_four(last, first, 11), drops_four(last, first, 14), last[64] - first[64]));
+                   last[STAT_CONFIRMED] - first[STAT_CONFIRMED], drops_four(last, first, STAT_DROPPED),
+                   drops_four(last, first, STAT_LATE_DROPS), drops_four(last, first, STAT_BYPASS_RELEASED),
+                   drops_four(last, first, STAT_LATE_DECISIONS), last[STAT_BYPASS_ENTRIES] - first[STAT_BYPASS_ENTRIES]));
 
     // CONFIRMED against DROPPED and LATE_DROPS of the four ports
-    confirmed = last[69] - first[69];
+    confirmed = last[STAT_CONFIRMED] - first[STAT_CONFIRMED];
     counted = 0;
     for (int p = 0; p < 4; p++)
-      counted += last[16 * p + 10] - first[16 * p + 10] + last[16 * p + 15] - first[16 * p + 15];
+      counted += last[16 * p + STAT_DROPPED] - first[16 * p + STAT_DROPPED]
+                 + last[16 * p + STAT_LATE_DROPS] - first[16 * p + STAT_LATE_DROPS];
     expected = counted + longint'(skewed("drops_sum"));
     note($sformatf("CONFIRMED rose by %0d, DROPPED and LATE_DROPS of the four ports by %0d", confirmed, counted));
     if (confirmed != expected)
@@ -850,7 +853,7 @@
 
     // DROPPED against the frames missing at the pins and the drops that the queues took
     for (int p = 0; p < 4; p++) begin
-      dropped_rise = last[16 * p + 10] - first[16 * p + 10];
+      dropped_rise = last[16 * p + STAT_DROPPED] - first[16 * p + STAT_DROPPED];
       taken = drops_taken_slot[p] + drops_taken_head[p] + int'(skewed("drops_taken"));
       if (dropped_rise != longint'(frames_dropped[p ^ 1] - dropped_seen_before[p ^ 1]) + longint'(skewed("drops_dropped")))
         fail($sformatf("DROPPED of port %0d rose by %0d, but %0d frames for it were dropped at its pins", p,
