@@ -69,17 +69,13 @@ def main():
     # Paint each tile in the colour of its largest unit
     width = (max(x for x, _ in tiles) + 1) * args.scale
     height = (max(y for _, y in tiles) + 1) * args.scale
-    rows = [[0] * (width * 3) for _ in range(height)]
+    rows = [list(EMPTY) * width for _ in range(height)]
     for (x, y), counts in tiles.items():
         colour = max(counts, key=counts.get)
         for dy in range(args.scale):
             row = rows[y * args.scale + dy]
             for dx in range(args.scale):
                 row[(x * args.scale + dx) * 3:(x * args.scale + dx) * 3 + 3] = colour
-    for row in rows:
-        for i in range(0, len(row), 3):
-            if row[i:i + 3] == [0, 0, 0]:
-                row[i:i + 3] = EMPTY
     write_png(args.png, width, height, rows)
     print(f"placement_picture: {len(tiles)} tiles, {width} x {height} pixels")
 
