@@ -296,10 +296,11 @@ below are in ``doc/specification.rst`` (Frame path, Parser and key, Faults and b
    * - Bypass
      - A frame that arrives in bypass is sent without waiting for a lookup, even if bypass ends
        before it leaves. It gets a lookup only when bypass has ended before its key is read, and
-       it is then dropped if that lookup's drop is in when it reaches the head. A frame that reaches the head of its queue while bypass lasts is sent without
-       waiting for its decision, unless its decision is already in and is a drop. A decision is
-       in once the hold queue has taken it, which happens only outside bypass, 24 ns after the
-       decision arrives. The frame waits 16 ns at the head while its recorded decision is read.
+       it is then dropped if that lookup's drop is in when it reaches the head. A frame that
+       reaches the head of its queue while bypass lasts is sent without waiting for its decision,
+       unless its decision is already in and is a drop. A decision is in once the hold queue has
+       taken it, which happens only outside bypass (Statistics). The frame waits 16 ns at the head
+       while its recorded decision is read.
 
 Take a reset of port p or a core reset that rises between the core_clk edge that loads slot n
 into the transmit MAC's output register and the next edge. Transfer n on port p's transmit pins is
