@@ -132,7 +132,7 @@ their state, each figure with the commit and run that made it. Release 1.1 has n
 | Size bar, transmit path of REPORT_PORT | met | 1,527 LUT sites and 978 flip-flops against bars of 1,529 and 1,041, 9 DP16KD as before (check-report-size at e3c2d23, runs/pnr-bypass-drops.md) |
 | Register block, the bar's exception | reported | host_port 4,024 LUT sites and 3,040 flip-flops against 3,791 and 2,691 at 80aa98c (check-report-size at 77a5827) |
 | Report units out of context, 166 MHz core_clk and 120 MHz lookup_clk | met | at e3c2d23, port_tx without the merge stage 180.51, 181.62, 178.92 and 180.44 MHz on seeds 1 to 4 (runs/pnr-bypass-drops.md); at 77a5827, builder 207.38, 219.35, 216.40 and 205.55 MHz (runs/pnr-bypass-count.md); at ae060d7, ring 199.52 MHz or more, ring and builder together 178.35 MHz or more (runs/report-ooc.md); at dd60051, port_tx with the merge stage 184.37, 185.53, 174.58 and 179.05 MHz (runs/report-merge.md) |
-| Whole design with the report path and the bypass mends, seeds 1 to 4 | met | at e3c2d23 core_clk 139.49, 139.22, 137.67 and 137.72 MHz, lookup_clk 114.72, 105.80, 105.53 and 101.12 MHz, sram_clk 202.80 MHz or more and rx_clk 151.56 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-drops.md, picture runs/pnr-bypass-drops-s1.png); the RTL has not changed since e3c2d23 |
+| Whole design with the report path and the bypass mends, seeds 1 to 4 | met | at e3c2d23 core_clk 139.49, 139.22, 137.67 and 137.72 MHz, lookup_clk 114.72, 105.80, 105.53 and 101.12 MHz, sram_clk 202.80 MHz or more and rx_clk 151.56 MHz or more, with no hold violation, every crossing bounded and the SRAM and QSPI I/O checks passing (runs/pnr-bypass-drops.md, picture runs/pnr-bypass-drops-s1.png); since e3c2d23 the RTL has changed only inside translate_off, in the hold queue's simulation checks (1e8303b) |
 | Report tests, identity, latency and bandwidth with reports on | pass on the RTL of 77a5827 and again of a9a4e76 and e3c2d23 with the same figures, except where named (runs/pnr-bypass-drops.md); line-rate runs with reports not run | report_smoke (CI): CONFIRMED +212 = 179 records sent + 33 lost, every frame's FCS checked by the testbench's own CRC; report_latency: worst 64-byte frame 1,720 ns; report_resets: 800 report frames with 1,600 held records all sent; report_mode_changes and report_timestamps (326 records) pass; report_partial_load: 634,058 report frames a second at half load against the bound of 744,048, identity exact over 10 ms (runs/pnr-bypass-count.md). REPORT_PORT = 2 synthesized and passed report_smoke at de36776 (runs/report-tests.md) |
 | C++ model of records and report frames | built | checker, encoder, decoder and DPI with unit tests; check-model-unit passes in the CI trial of 94a187c (doc/model.rst) |
 | Release 1.0 review: ENFORCE_ON before a REBUILD (row I23) | fixed | enforcement stamp in the operation word; check-enforce-window and enforce_window_top pass with the flag slowed 0 to 4 cycles, and fail at 3 and 4 before the fix (runs/enforce-window.md) |
@@ -260,8 +260,9 @@ state, and rows stay open until their test passes.
    within both size bars (confirm engine 4,239 of 4,274 LUT sites and 1,730 of 1,734 flip-flops,
    transmit path 1,527 of 1,529 and 978 of 1,041, check-report-size at e3c2d23), and the whole
    design meets every clock on seeds 1 to 4 with it (runs/pnr-bypass-drops.md). The transmit path
-   has 2 LUT sites left under its bar, so almost any logic added to port_tx will break it. The release target
-   does not yet run the report tests or the size check, and release 1.1 has not been run. Review
+   has 2 LUT sites left under its bar, so almost any logic added to port_tx will break it. The
+   release target does not yet run the report tests or the size check, and release 1.1 has not
+   been run. Review
    rows U1 to U5 and U7 are closed by their tests on the RTL of 8aaf0ce, and U6 stays open until
    line_rate_min and line_rate_mix run with reporting on. The top-level report tests do not yet
    cover the 33 us bound of a record behind a held lookup or report frames beside late drop
@@ -330,5 +331,6 @@ state, and rows stay open until their test passes.
    decision FIFOs' read side and the hold queues' decision_valid to hold lookup decisions for 1 to
    3 us before each bypass, because line-rate traffic alone wrote no lookup decision into any
    scoreboard (runs/bypass-drops.md). Its case therefore rests on that hold, not on a backlog from
-   the far ends, and the 2 us latency limit is judged only on the frames before its rounds. The release edges that check-port-tx-smoke expects for keyless frames at the bypass edge
-   follow the hold queue's own two-cycle local-pass latency, which the specification does not give.
+   the far ends, and the 2 us latency limit is judged only on the frames before its rounds. The
+   release edges that check-port-tx-smoke expects for keyless frames at the bypass edge follow the
+   hold queue's own two-cycle local-pass latency, which the specification does not give.
