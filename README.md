@@ -143,7 +143,7 @@ their state, each figure with the commit and run that made it. Release 1.1 has n
 | BYPASS_RELEASED of frames that arrive in bypass (rows I27, I28) | fixed | a frame stamped as arriving in bypass never counts; check-port-tx-smoke and check-top-bypass-arrivals (runts of 1 to 63 bytes and 64-byte frames with 8-byte gaps in bypass read 0, three held frames across ENFORCE_OFF read 3) and the statistics test (runts and 8-byte gaps in its bypass phase, 90 of 90 counters exact) pass at 5c722f0 and fail on the hold queue of 53850c6 (runs/bypass-released.md) |
 | BYPASS_RELEASED of frames without a key (row I30) | fixed | a bypass release counts only for a frame whose scoreboard slot holds the parser's key mark (a9a4e76); check-top-bypass-keyless (keyless frames and runts of 14 to 29 bytes across 32 ENFORCE_OFF edges read 0 on seeds 1 to 3, held keyed frames rise by exactly 2 a port) passes on the RTL of a9a4e76 and fails on af3b5fd with 3 to 10 a port (runs/bypass-keyless.md); check-port-tx-smoke and check-unit-port-tx pass and fail on a hold queue that ignores the mark (runs/port-tx-key-mark.md); bypass_arrivals, statistics and smoke pass on seeds 1 and 2, and the netlist smoke test passes at 77c9cec |
 | Drops recorded before bypass (rows I31, I32) | fixed | bypass and the decision timeout release a frame only with its scoreboard slot read (1a4d939), and a lookup decision checked after its frame left counts late; check-top-bypass-drops (128 ENFORCE_OFF rounds at line rate, lookup decisions held 1 to 3 us) passes on seeds 1 to 3 with CONFIRMED equal to DROPPED plus LATE_DROPS (446, 423 and 441) and no frame with a taken drop at the pins, and fails on the hold queue of b7699d1 with 42 to 58 such frames (runs/bypass-drops.md); it passes on e3c2d23's RTL with the same figures on seed 1; check-port-tx-drop-in-bypass passes 31 of 31 runs and fails 16 on b7699d1 (runs/drop-in-bypass.md); 19 top-level tests and the report tests pass on e3c2d23's RTL (runs/pnr-bypass-drops.md) |
-| CI (make test) | passes | 57 passed, 0 failed in 11 min 4 s on a clean clone of b835a5d with an empty HOME; 55 passed, 0 failed in 11 min 33 s on a clean clone of 942c479 and in 11 min 7 s on one of 0d566d5, each with an empty HOME (runs/ci-trial.md); 54 passed, 0 failed in 12 min 28 s on a clean clone of 7b80089 and in 8 min 27 s on one of 3014f90, each with an empty HOME, on a machine about twice as fast on the planted faults as the one before; 53 passed in 18 min 39 s on a clean clone of 94a187c with an empty HOME, and in 20 min 43 s at 617f347, in an empty build folder with other runs sharing the machine; 51 passed in 20 min 9 s at 8aaf0ce (runs/ci-trial.md) |
+| CI (make test) | passes | 57 passed, 0 failed in 11 min 29 s on a clean clone of a3f1cff and in 11 min 4 s on one of b835a5d, each with an empty HOME; 55 passed, 0 failed in 11 min 33 s on a clean clone of 942c479 and in 11 min 7 s on one of 0d566d5, each with an empty HOME (runs/ci-trial.md); 54 passed, 0 failed in 12 min 28 s on a clean clone of 7b80089 and in 8 min 27 s on one of 3014f90, each with an empty HOME, on a machine about twice as fast on the planted faults as the one before; 53 passed in 18 min 39 s on a clean clone of 94a187c with an empty HOME, and in 20 min 43 s at 617f347, in an empty build folder with other runs sharing the machine; 51 passed in 20 min 9 s at 8aaf0ce (runs/ci-trial.md) |
 
 ## Known issues
 

@@ -234,3 +234,10 @@ checks, check-top-bypass-drops and check-port-tx-drop-in-bypass. A fresh clone r
 `.ci/run` with an empty HOME and passed all 57 checks in 11 min 4 s (664 s),
 check-top-bypass-drops among them in 57 s and check-port-tx-drop-in-bypass in 1 s, and the
 planted-fault check in 663 s.
+
+## Clean clones of 1e8303b and a3f1cff
+
+1e8303b and the commits up to a3f1cff tidy the port_tx smoke bench, the hold queue's simulation
+checks and the counter names of bypass_drops, with the same output from each check. A fresh clone
+of each ran through `.ci/run` with an empty HOME and passed all 57 checks, in 11 min 44 s for
+1e8303b and in 11 min 29 s (689 s) for a3f1cff, check-top-bypass-drops taking 59 s there.
